@@ -352,6 +352,62 @@ store unit testbenches.
        density must come down as well.
      - runs/2026-12-21-pnr.
 
+Store crossbar and query loads
+------------------------------
+
+The whole design did not route (previous section), so two changes of
+structure were planned: the reference store arbitrates per port and bank
+group and ORs the banks of a group per port instead of per stream, and the
+front sends a batch's queries one a cycle to a query queue in the streamer,
+which passes each to its lane in a load word. The plan was reviewed like
+the first one, with the model's estimator changed to each variant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A corner scene with about 2,000 points in each of eight 1 m voxels
+       (corner_queries with voxel_points = 2,000) runs at rung 4, cap 64,
+       so each bucket streams with stride 32 and all 64 of its words come
+       from one bank when bank = a mod 32. With groups, two streams of a
+       port on buckets of the same group take turns for the whole bucket,
+       and the last pass takes 766,243 cycles against the 750,000-cycle
+       budget (819,440 with another seed). The census has no term for
+       bank conflicts, so the rung choice does not prevent it.
+     - high
+     - Word address a sits at row a div 32 of bank
+       (a + a div 32 + a div 1024) mod 32, so that every stride moves to a
+       new bank with each word. The review's estimate for the two corner
+       scenes fell to 655,765 and 655,441 cycles.
+     - Model study with the two corner scenes, the store testbench's
+       strides 32 and 96, and its write-address check.
+   * - The estimator let any two streams read one bank in a cycle, while
+       only streams of different ports can. Per port and bank it already
+       gives 692,234 cycles on the 2,000-point corner scene against
+       632,074, so the study's margins were optimistic.
+     - medium
+     - The estimator arbitrates per port (stream mod 2) and group, with
+       the rotating priority of the RTL.
+     - Model unit test ``read ports``, model study.
+   * - The plan's XOR fold b[1:0] ^ b[3:2] ^ {b[4], b[4]} puts banks 7 and
+       8, and 23 and 24, in one group, so a stream at stride 1 meets its
+       own group on two steps in 32 and at stride 4 on eight. No two-bit
+       XOR fold keeps strides 1, 2, 4, 8 and 16 apart.
+     - low
+     - A 32-entry table, eight banks a group, with no two banks 1, 2, 4, 8
+       or 16 apart in one group (GROUP_TABLE in back_pkg). Two streams of a
+       port at stride 1 then settle at an offset where they never meet.
+     - Model unit test ``bank group strides``, store testbench.
+   * - The plan named the streams' new input query_space, which
+       search_front already used for the scheduler's space count.
+     - low
+     - The scheduler's signal is renamed scheduler_space.
+     - Lint.
+
 Faults found by the tests
 -------------------------
 
@@ -468,3 +524,12 @@ top-level testbench and the model's study.
        scene leaves 20.4 % to 21.2 % free. A full scan would leave 20 % free
        if the host read at least 151.3 MB/s to 153.0 MB/s.
      - Model study in ``runs/study``, full scans of every scene.
+   * - The store's arbitration counted a conflict whenever the two members
+       of a port named the same bank, even when one of them made no
+       request, and then turned the priority. A stream could wait two
+       cycles. The store testbench of commit 3f15086 run with seeds 1 to 20
+       failed once ("stream 0 waited 2 cycles for bank 27").
+     - low
+     - A conflict needs requests from both members.
+     - ``tests/unit/store_tb.sv``, grant check every cycle, with the
+       planted fault that lets an idle member turn the priority.

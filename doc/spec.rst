@@ -163,7 +163,9 @@ Reference word
 ~~~~~~~~~~~~~~
 
 The reference store has 32,768 words of 54 bits, of which 46 are used. Word
-address a sits in bank a mod 32 at row a div 32.
+address a sits at row a div 32 of bank (a + a div 32 + a div 1024) mod 32,
+so that a capped bucket whose stride is a multiple of 32 still moves to a
+new bank with every word.
 
 =======  =================================================
 Bits     Field

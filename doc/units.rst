@@ -79,9 +79,10 @@ ref_data            out    46     reference word
 voxel_shift         out    4      k of the keyframe
 cap_rung            out    3      the pass's rung, static during a pass
 census_mode         out    1      static during a census
-batch_valid         out    4      one per stream
-batch_ready         in     4
-batch               out    -      batch_t per stream: up to seven queries
+query_valid         out    4      one per stream, at most one high
+query               out    -      query_t, shared by the streams
+query_last          out    1      last query of its batch
+query_space         in     4      the stream's query queue is empty
 bucket_valid        out    4
 bucket_ready        in     4
 bucket              out    -      bucket_t per stream
@@ -93,8 +94,14 @@ words_streamed      in     32     reference words streamed since census_clear,
 back_idle           in     1      no batch, bucket or result inside
 ==================  =====  =====  ==============================================
 
-A batch is followed by its buckets in the order of the specification. A
-batch without buckets still sends one bucket with count zero and
+A batch of n queries is sent to one stream as n consecutive query words,
+positions 0 to n - 1, the last with query_last. A stream's queue holds one
+waiting batch, so the front sends a batch only to a stream whose
+query_space is high and that it is not already sending to. Each streamer
+passes every query to its lane in a load word of its own (kind load, the
+lane's bit set, the query's point, index and out_of_range flag), and the
+lane takes its query from that word. A batch is followed by its buckets in
+the order of the specification. A batch without buckets still sends one bucket with count zero and
 bucket_last high. An out-of-range query is sent as a batch of one with its
 out_of_range flag and no buckets.
 
@@ -110,6 +117,42 @@ census_lanes is the number of lanes that need it and census_queries the
 number of queries in the batch. The accumulator adds census_lanes times n to
 sum 0 and census_queries times min(n, C_r) to sum r for r = 1 to 7. The
 lanes return no results in census mode.
+
+Reference store
+---------------
+
+The store holds 32 banks of three block RAMs in true dual-port mode with
+the output registers on. Stream s reads through port s mod 2, so streams 0
+and 2 share port A and streams 1 and 3 share port B, and a builder write
+takes port A. The banks form four groups of eight, one group to a block RAM
+row. Bank b belongs to group GROUP_TABLE[2b + 1 : 2b] of back_pkg:
+
+=====  ====================================
+Group  Banks
+=====  ====================================
+0      0, 3, 6, 9, 12, 15, 26, 29
+1      1, 4, 7, 18, 21, 24, 27, 30
+2      2, 5, 8, 11, 14, 17, 20, 23
+3      10, 13, 16, 19, 22, 25, 28, 31
+=====  ====================================
+
+No two banks 1, 2, 4, 8 or 16 apart share a group. Each streamer gives the
+bank of its read (read_bank) beside the address, from a register.
+
+In each cycle a port serves at most one read in each group, so streams of a
+port that ask for different groups are both granted. When the two streams
+of a port ask for the same group, the one with priority is granted and the
+other waits exactly one cycle. The priority then passes to the waiting
+stream, so it is granted in the next cycle whatever its partner asks for.
+A cycle in which only one stream of a port asks is not a conflict and
+leaves the priority alone. A builder write holds every port-A read for its
+own cycle and does not change the priority.
+
+For each port and group the words of the eight banks, each gated by its
+own read flag, are ORed into one group word, and each stream selects the
+group word of its port that carries its read. A granted read's word
+reaches the streamer five cycles after the grant: the row register, the
+block RAM latch and output register, the group word and the stream select.
 
 Search back to packer
 ---------------------

@@ -3,7 +3,7 @@
 # The lanes' multipliers and the reference banks' block RAMs are placed by
 # hand. Each lane takes one DSP block, the lanes of a row run from stream 0 on
 # the left to stream 3 on the right, so that a stream and its lanes share one
-# strip of the die, and the banks take the middle of the four block RAM rows.
+# strip of the die, and the banks take the middle of the four block RAM rows, one bank group a row.
 # Without this the placer pulls every lane towards the streamers and the bank
 # multiplexers, and router2 cannot resolve the congestion in the left half of
 # the die.
@@ -14,7 +14,7 @@ STREAMS = 4
 LANES_PER_STREAM = 7
 DSP_ROWS = [10, 34, 58]
 RAM_ROWS = [22, 46, 70, 82]
-GROUP_BANKS = 8
+BANKS = 32
 
 # A DSP block holds four multipliers at x, x + 1, x + 4 and x + 5, and shares
 # four reset nets. A lane's three multipliers each need their own covered
@@ -26,6 +26,21 @@ LANE_SITES = [(0, 0), (1, 1), (4, 4)]
 RAM_TILES = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 RAM_SITES = [(x + 2 * z, z) for x in RAM_TILES for z in range(4)]
 BANK_FIRST_SITE = 14
+
+
+# the store's bank groups, one group a block RAM row, read from the RTL so that the two cannot differ
+table = re.search(r"GROUP_TABLE = 64'h([0-9A-Fa-f_]+);", open("rtl/search/back/back_pkg.sv").read())
+if table is None:
+    raise RuntimeError("floorplan found no GROUP_TABLE in rtl/search/back/back_pkg.sv")
+group_table = int(table.group(1).replace("_", ""), 16)
+
+
+def bank_group(bank):
+    return (group_table >> (2 * bank)) & 3
+
+
+group_banks = {group: [bank for bank in range(BANKS) if bank_group(bank) == group] for group in range(len(RAM_ROWS))}
+bank_place = {bank: (RAM_ROWS[group], order) for group, banks in group_banks.items() for order, bank in enumerate(banks)}
 
 
 def dsp_row(stream, position):
@@ -54,9 +69,9 @@ for name, cell in ctx.cells:
         placed_multipliers += 1
     bank = re.fullmatch(r"back\.store\.banks\[(\d+)\]\.bank_memory\.rams\[(\d)\]\.memory", name)
     if bank and cell.type == "DP16KD":
-        number = int(bank.group(1))
-        x, z = RAM_SITES[BANK_FIRST_SITE + 3 * (number % GROUP_BANKS) + int(bank.group(2))]
-        cell.setAttr("BEL", f"X{x}/Y{RAM_ROWS[number // GROUP_BANKS]}/EBR{z}")
+        row, order = bank_place[int(bank.group(1))]
+        x, z = RAM_SITES[BANK_FIRST_SITE + 3 * order + int(bank.group(2))]
+        cell.setAttr("BEL", f"X{x}/Y{row}/EBR{z}")
         placed_rams += 1
 
 # a renamed hierarchy must not leave the floorplan silently unused

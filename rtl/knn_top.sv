@@ -223,8 +223,9 @@ module knn_top
   logic [3:0] voxel_shift;
   logic [2:0] cap_rung;
   logic census_mode;
-  logic [STREAMS-1:0] batch_valid, batch_ready;
-  batch_t [STREAMS-1:0] batch;
+  logic [STREAMS-1:0] query_valid, query_space;
+  query_t query;
+  logic query_last;
   logic [STREAMS-1:0] bucket_valid, bucket_ready, bucket_last;
   bucket_t [STREAMS-1:0] bucket;
   logic census_clear;
@@ -261,9 +262,10 @@ module knn_top
     .voxel_shift(voxel_shift),
     .cap_rung(cap_rung),
     .census_mode(census_mode),
-    .batch_valid(batch_valid),
-    .batch_ready(batch_ready),
-    .batch(batch),
+    .query_valid(query_valid),
+    .query(query),
+    .query_last(query_last),
+    .query_space(query_space),
     .bucket_valid(bucket_valid),
     .bucket_ready(bucket_ready),
     .bucket(bucket),
@@ -293,9 +295,10 @@ module knn_top
     .voxel_shift(voxel_shift),
     .cap_rung(cap_rung),
     .census_mode(census_mode),
-    .batch_valid(batch_valid),
-    .batch_ready(batch_ready),
-    .batch(batch),
+    .query_valid(query_valid),
+    .query(query),
+    .query_last(query_last),
+    .query_space(query_space),
     .bucket_valid(bucket_valid),
     .bucket_ready(bucket_ready),
     .bucket(bucket),

@@ -18,7 +18,7 @@ STORE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/ref
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \
 	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store
-PLANTED := fifo handshake pulse ram unknown search lane store
+PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority
 
 .PHONY: test planted clean FORCE
 
@@ -42,7 +42,11 @@ PATTERN_ram := FAIL .*4 DP16KD, expected 3
 PATTERN_unknown := FAIL unknown control outputs
 PATTERN_search := FAIL .*neighbor 0 is [0-9]* at [0-9]*, expected
 PATTERN_lane := FAIL planted fault, corrupted nearest distances: .*neighbor 0 is [0-9]* at [0-9]*, expected
+PATTERN_lane_loads := FAIL planted fault, query taken from the next load word: .*first: lane 0 (need|query|result)
 PATTERN_store := FAIL planted fault, corrupted shadow words: .*stream [0-9] read [0-9a-f]* at address [0-9]*, expected
+PATTERN_store_group := FAIL planted fault, expected groups from the XOR fold: .*(with the group free|were granted)
+PATTERN_store_bank := FAIL planted fault, banks without the skew: .*stream [0-9] read [0-9a-f]* at address [0-9]*, expected
+PATTERN_store_priority := FAIL planted fault, expected priority never turns: .*ahead of stream [0-9], which had the priority
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.log)
 	@failed=0; \
@@ -188,8 +192,20 @@ $(BUILD)/planted/search.log: $(BUILD)/search/search_tb $(BUILD)/search/corrupted
 $(BUILD)/planted/lane.log: $(BUILD)/lane/lane_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
 
+$(BUILD)/planted/lane_loads.log: $(BUILD)/lane/lane_tb FORCE
+	$(call run,$< +seed=1 +plant_loads)
+
 $(BUILD)/planted/store.log: $(BUILD)/store/store_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
+
+$(BUILD)/planted/store_group.log: $(BUILD)/store/store_tb FORCE
+	$(call run,$< +seed=1 +plant_group)
+
+$(BUILD)/planted/store_bank.log: $(BUILD)/store/store_tb FORCE
+	$(call run,$< +seed=1 +plant_bank)
+
+$(BUILD)/planted/store_priority.log: $(BUILD)/store/store_tb FORCE
+	$(call run,$< +seed=1 +plant_priority)
 
 clean:
 	rm -rf $(BUILD)

@@ -15,7 +15,6 @@ module lane_tb;
   always #6.667 clock = ~clock;
 
   lane_word_t word = '0;
-  query_t word_query [LANE_COUNT];
   logic need [LANE_COUNT];
   logic header_done [LANE_COUNT];
   logic end_done [LANE_COUNT];
@@ -32,7 +31,6 @@ module lane_tb;
       .clock(clock),
       .reset(reset),
       .word(word),
-      .word_query(word_query[position]),
       .need(need[position]),
       .header_done(header_done[position]),
       .end_done(end_done[position]),
@@ -330,6 +328,7 @@ module lane_tb;
   int key [3];
   int query_point [LANE_COUNT][3];
   int query_index [LANE_COUNT];
+  bit query_out_of_range [LANE_COUNT];
   bit lane_active [LANE_COUNT];
   bit index_used [int];
   int points_sent = 0;
@@ -364,11 +363,33 @@ module lane_tb;
     return index;
   endfunction
 
-  task automatic load_batch(bit out_of_range);
+  // a query differs from every earlier query of its batch in index and on each axis
+  function automatic bit crowded(int position);
+    for (int earlier = 0; earlier < position; earlier++) begin
+      if (query_index[earlier] == query_index[position]) return 1;
+      for (int axis = 0; axis < 3; axis++)
+        if (query_point[earlier][axis] == query_point[position][axis]) return 1;
+    end
+    return 0;
+  endfunction
+
+  // load words and idle words between them
+  int gap_percent = 0;
+  bit spread_queries = 0;
+  int load_words = 0;
+  int loads_after_idle = 0;
+  int lanes_passed = 0;
+  int short_batches = 0;
+  int lanes_left_idle = 0;
+  bit plant_loads = 0;
+  int batches_loaded = 0;
+
+  // One load word a query goes to positions 0 to queries - 1 in order, and a reset may cut the batch after
+  // cut_after of them.
+  task automatic load_batch(bit out_of_range, int queries, int cut_after, output bit cut);
     lane_word_t value;
     int shift;
     int limit;
-    bit any;
 
     // keys at both ends of the coordinate range come often, so that the 27 voxels touch -128 m and +128 m
     shift = random_range(7, 10);
@@ -382,32 +403,56 @@ module lane_tb;
       endcase
     end
 
-    any = 0;
     for (int position = 0; position < LANE_COUNT; position++) begin
-      lane_active[position] = out_of_range ? position == 0 : chance(75);
-      any |= lane_active[position];
-    end
-    if (!any) lane_active[random_range(0, LANE_COUNT - 1)] = 1;
-
-    value = '0;
-    value.kind = WORD_LOAD;
-    value.index = index_t'(random());
-    value.point = point_t'(48'({random(), random()}));
-    for (int position = 0; position < LANE_COUNT; position++) begin
-      value.lanes[position] = lane_active[position];
-      query_index[position] = random_range(0, 32767);
-      for (int axis = 0; axis < 3; axis++) query_point[position][axis] = key[axis] * voxel + offset();
-      word_query[position].valid = lane_active[position];
-      word_query[position].out_of_range = out_of_range;
-      word_query[position].index = index_t'(query_index[position]);
-      word_query[position].point.x = coord_t'(query_point[position][0]);
-      word_query[position].point.y = coord_t'(query_point[position][1]);
-      word_query[position].point.z = coord_t'(query_point[position][2]);
+      lane_active[position] = position < queries;
+      query_out_of_range[position] = out_of_range;
+      do begin
+        query_index[position] = random_range(0, 32767);
+        for (int axis = 0; axis < 3; axis++) query_point[position][axis] = key[axis] * voxel + offset();
+      end while (spread_queries && position < queries && crowded(position));
       best_count[position] = 0;
     end
     index_used.delete();
     points_sent = 0;
-    send(value);
+    cut = 0;
+    if (queries < LANE_COUNT) begin
+      short_batches++;
+      lanes_left_idle += LANE_COUNT - queries;
+    end
+
+    for (int position = 0; position < queries; position++) begin
+      if (position == cut_after) begin
+        cut = 1;
+        return;
+      end
+      if (position > 0 && chance(gap_percent)) begin
+        idle(random_range(1, 3));
+        loads_after_idle++;
+      end
+      value = '0;
+      value.kind = WORD_LOAD;
+      value.lanes[position] = 1'b1;
+      value.index = index_t'(query_index[position]);
+      value.point.x = coord_t'(query_point[position][0]);
+      value.point.y = coord_t'(query_point[position][1]);
+      value.point.z = coord_t'(query_point[position][2]);
+      value.flag = out_of_range;
+      load_words++;
+      lanes_passed += position;
+      send(value);
+    end
+    if (queries == cut_after) begin
+      cut = 1;
+      return;
+    end
+    if (chance(gap_percent)) idle(random_range(1, 3));
+
+    // planted fault, lane 0 of one batch in 16 is expected to hold the query of the load word after its own
+    if (plant_loads && queries > 1 && batches_loaded % 16 == 3) begin
+      query_index[0] = query_index[1];
+      query_point[0] = query_point[1];
+    end
+    batches_loaded++;
   endtask
 
   // a point enters the reference of every active lane
@@ -495,7 +540,7 @@ module lane_tb;
       if (!census && lane_active[position]) begin
         result_record_t expected;
         expected.query = query_index[position];
-        expected.out_of_range = word_query[position].out_of_range;
+        expected.out_of_range = query_out_of_range[position];
         expected.count = best_count[position];
         for (int entry = 0; entry < NEIGHBORS; entry++) begin
           expected.distance[entry] = entry < best_count[position] ? best_distance[position][entry] : '1;
@@ -617,11 +662,11 @@ module lane_tb;
     end
   endtask
 
-  task automatic run_batch(bit boundary, bit census, bit out_of_range, int cut_after, output bit cut,
-                           output bit stuck);
-    cut = 0;
+  task automatic run_batch(bit boundary, bit census, bit out_of_range, int queries, int cut_loads, int cut_after,
+                           output bit cut, output bit stuck);
     stuck = 0;
-    load_batch(out_of_range);
+    load_batch(out_of_range, queries, cut_loads, cut);
+    if (cut) return;
     if (boundary) boundary_body();
     else if (!out_of_range) random_body(census, cut_after, cut);
     if (!cut) send_end(census, stuck);
@@ -634,6 +679,7 @@ module lane_tb;
   int resets_cutting = 0;
   int resets_in_drain = 0;
   int resets_with_shadow = 0;
+  int resets_in_loads = 0;
 
   task automatic clear_expectations();
     for (int position = 0; position < LANE_COUNT; position++) begin
@@ -721,6 +767,12 @@ module lane_tb;
     resets_cutting = 0;
     resets_in_drain = 0;
     resets_with_shadow = 0;
+    resets_in_loads = 0;
+    load_words = 0;
+    loads_after_idle = 0;
+    lanes_passed = 0;
+    short_batches = 0;
+    lanes_left_idle = 0;
   endtask
 
   typedef enum {
@@ -728,7 +780,11 @@ module lane_tb;
     TEST_DRAIN,
     TEST_SLOW_READS,
     TEST_RESETS,
-    TEST_PLANTED
+    TEST_LOAD_GAPS,
+    TEST_OTHER_LOADS,
+    TEST_SHORT_BATCHES,
+    TEST_PLANTED,
+    TEST_PLANTED_LOADS
   } test_t;
 
   // runs of census batches follow result batches, and one batch in twenty is out of range
@@ -745,8 +801,12 @@ module lane_tb;
     bit cut;
     bit stuck;
     int cut_after;
+    int cut_loads;
+    int queries;
 
     boundary = test == TEST_BOUNDARY;
+    gap_percent = test == TEST_LOAD_GAPS ? 70 : 10;
+    spread_queries = test == TEST_OTHER_LOADS || test == TEST_PLANTED_LOADS;
     reset_percent = test == TEST_RESETS ? 5 : 0;
     hold_minimum = test == TEST_SLOW_READS ? 20 : 0;
     hold_maximum = test == TEST_SLOW_READS ? 80 : 12;
@@ -755,6 +815,10 @@ module lane_tb;
       TEST_DRAIN: name = "results drained behind the next batch";
       TEST_SLOW_READS: name = "slow result reads holding back the end word";
       TEST_RESETS: name = "resets in mid-batch and mid-drain";
+      TEST_LOAD_GAPS: name = "idle words between load words";
+      TEST_OTHER_LOADS: name = "load words of later lanes after a lane's own";
+      TEST_SHORT_BATCHES: name = "batches of one to six queries";
+      TEST_PLANTED_LOADS: name = "planted fault, query taken from the next load word";
       default: name = "planted fault, corrupted nearest distances";
     endcase
     if (test != TEST_DRAIN && test != TEST_RESETS) batches = batches / 6;
@@ -771,14 +835,23 @@ module lane_tb;
       census_batches += census;
       out_of_range_batches += out_of_range;
 
+      case (test)
+        TEST_SHORT_BATCHES: queries = random_range(1, LANE_COUNT - 1);
+        TEST_OTHER_LOADS, TEST_PLANTED_LOADS: queries = random_range(2, LANE_COUNT);
+        default: queries = chance(50) ? LANE_COUNT : random_range(1, LANE_COUNT - 1);
+      endcase
+      if (out_of_range) queries = 1;
+
+      cut_loads = reset_percent != 0 && chance(reset_percent) ? random_range(1, queries) : -1;
       cut_after = reset_percent != 0 && chance(reset_percent) ? random_range(0, 12) : -1;
-      run_batch(boundary, census, out_of_range, cut_after, cut, stuck);
+      run_batch(boundary, census, out_of_range, queries, cut_loads, cut_after, cut, stuck);
       if (stuck) begin
         restart();
         continue;
       end
       if (cut) begin
         resets_cutting++;
+        if (cut_loads >= 0) resets_in_loads++;
         pulse_reset();
         continue;
       end
@@ -798,11 +871,19 @@ module lane_tb;
       counts = {counts, $sformatf(" (%0d with index 0 there), %0d one below, %0d one above", box_at_eighth_zero,
                                   box_below_eighth, box_above_eighth)};
     end else if (reset_percent != 0) begin
-      counts = $sformatf("%0d batches, %0d resets, %0d cut a batch, %0d during a drain", batches, resets,
-                         resets_cutting, resets_in_drain);
+      counts = $sformatf("%0d batches, %0d resets, %0d cut a batch (%0d among its load words), %0d during a drain",
+                         batches, resets, resets_cutting, resets_in_loads, resets_in_drain);
       counts = {counts, $sformatf(", %0d with a shadow copy waiting, each followed by a load word in its first cycle",
                                   resets_with_shadow)};
       counts = {counts, $sformatf(", %0d results", results_checked)};
+    end else if (test == TEST_LOAD_GAPS || test == TEST_OTHER_LOADS || test == TEST_SHORT_BATCHES
+                 || test == TEST_PLANTED_LOADS) begin
+      counts = $sformatf("%0d batches, %0d census, %0d out of range, %0d results", batches, census_batches,
+                         out_of_range_batches, results_checked);
+      counts = {counts, $sformatf(", %0d load words, %0d after idle words, %0d passing a lane loaded before",
+                                  load_words, loads_after_idle, lanes_passed)};
+      counts = {counts, $sformatf(", %0d batches of fewer than %0d queries leaving %0d lanes idle", short_batches,
+                                  LANE_COUNT, lanes_left_idle)};
     end else begin
       counts = $sformatf("%0d batches, %0d census, %0d out of range, %0d results", batches, census_batches,
                          out_of_range_batches, results_checked);
@@ -830,7 +911,6 @@ module lane_tb;
     void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("batches=%d", batches));
     for (int position = 0; position < LANE_COUNT; position++) begin
-      word_query[position] = '0;
       needs_written[position] = 0;
       needs_read[position] = 0;
       results_written[position] = 0;
@@ -839,14 +919,21 @@ module lane_tb;
       best_count[position] = 0;
     end
 
-    // planted fault, the nearest distance of one result in 64 is off by one
+    // planted faults, the nearest distance of one result in 64 is off by one, or one lane is expected to
+    // hold the query of the next load word
     first = TEST_BOUNDARY;
-    last = TEST_RESETS;
+    last = TEST_SHORT_BATCHES;
     if ($test$plusargs("corrupt")) begin
       corrupt = 1;
       seeds = 1;
       first = TEST_PLANTED;
       last = TEST_PLANTED;
+    end
+    if ($test$plusargs("plant_loads")) begin
+      plant_loads = 1;
+      seeds = 1;
+      first = TEST_PLANTED_LOADS;
+      last = TEST_PLANTED_LOADS;
     end
 
     for (int run = seed; run < seed + seeds; run++) begin

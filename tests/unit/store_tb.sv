@@ -8,6 +8,9 @@ module store_tb;
   localparam int STREAM_COUNT = STREAMS;
   localparam int PORTS = 2;
   localparam int BANK_BITS = $clog2(REFERENCE_BANKS);
+  localparam int ROWS = REFERENCE_WORDS / REFERENCE_BANKS;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BANKS = REFERENCE_BANKS / GROUPS;
   localparam int READ_SLOTS = 16;
 
   logic clock = 1'b0;
@@ -20,6 +23,7 @@ module store_tb;
   reference_t write_data = '0;
   logic [STREAM_COUNT-1:0] read_valid = '0;
   logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] read_address = '0;
+  logic [STREAM_COUNT-1:0][BANK_BITS-1:0] read_bank = '0;
   logic [STREAM_COUNT-1:0] read_grant;
   logic [STREAM_COUNT-1:0][STORED_WIDTH-1:0] read_data;
 
@@ -43,9 +47,40 @@ module store_tb;
     return random() % 100 < 32'(percent);
   endfunction
 
+  // planted fault, the banks lose the skew and fall back to a mod 32
+  bit plant_bank = 0;
+
+  // word address a sits at row a[14:5] of bank a[4:0] + a[9:5] + a[14:10] (mod 32)
   function automatic int bank_of(int address);
-    return address % REFERENCE_BANKS;
+    if (plant_bank) return address % REFERENCE_BANKS;
+    return ((address & 31) + (address >> 5 & 31) + (address >> 10 & 31)) % REFERENCE_BANKS;
   endfunction
+
+  function automatic int address_at(int row, int bank);
+    for (int offset = 0; offset < REFERENCE_BANKS; offset++)
+      if (bank_of(row * REFERENCE_BANKS + offset) == bank) return row * REFERENCE_BANKS + offset;
+    return -1;
+  endfunction
+
+  // bank groups, bank 0 first
+  localparam int GROUP_TABLE [REFERENCE_BANKS] = '{
+    0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 3, 2, 0, 3, 2, 0, 3, 2, 1, 3, 2, 1, 3, 2, 1, 3, 0, 1, 3, 0, 1, 3
+  };
+
+  function automatic int group_of(int bank);
+    return GROUP_TABLE[bank];
+  endfunction
+
+  // planted fault, the expected grants follow the XOR fold b[1:0] ^ b[3:2] ^ {b[4], b[4]}
+  bit plant_group = 0;
+
+  function automatic int expected_group(int address);
+    int bank;
+    bank = bank_of(address);
+    return plant_group ? (bank & 3) ^ (bank >> 2 & 3) ^ (bank >> 4 & 1) * 3 : group_of(bank);
+  endfunction
+
+  int group_banks [GROUPS][$];
 
   // checks
   int errors = 0;
@@ -66,15 +101,20 @@ module store_tb;
   // requests, held until granted as the streamer's queue head holds them
   typedef enum {
     PATTERN_SWEEP,
+    PATTERN_LIST,
     PATTERN_RANDOM,
     PATTERN_BUCKETS,
-    PATTERN_ONE_BANK
+    PATTERN_ONE_BANK,
+    PATTERN_SAME_GROUP,
+    PATTERN_SPLIT_GROUPS
   } pattern_t;
 
   typedef enum {
     WRITES_OFF,
     WRITES_FILL,
-    WRITES_RANDOM
+    WRITES_LIST,
+    WRITES_RANDOM,
+    WRITES_SINGLE
   } writes_t;
 
   pattern_t pattern = PATTERN_RANDOM;
@@ -90,11 +130,27 @@ module store_tb;
   int focus_bank = 0;
   int fill_order [REFERENCE_WORDS];
   int fill_next = 0;
+  int fill_count = 0;
+  int list_next [STREAM_COUNT];
+  int list_left [STREAM_COUNT];
   int bucket_next [STREAM_COUNT];
   int bucket_left [STREAM_COUNT];
   int bucket_stride [STREAM_COUNT];
   int sweep_next [STREAM_COUNT];
   int sweep_left [STREAM_COUNT];
+  int sweep_stride [STREAM_COUNT];
+  int port_group [PORTS];
+  int stream_group [STREAM_COUNT];
+  int stream_bank [STREAM_COUNT];
+  bit fixed_banks = 0;
+
+  function automatic int row_and_bank(int bank);
+    return address_at(random_range(0, ROWS - 1), bank);
+  endfunction
+
+  function automatic int bank_in(int group);
+    return group_banks[group][random_range(0, GROUP_BANKS - 1)];
+  endfunction
 
   // a bucket is a run of words from its start at a fixed stride, as under a pass cap
   function automatic int next_address(int stream);
@@ -104,12 +160,20 @@ module store_tb;
     case (pattern)
       PATTERN_SWEEP: begin
         address = sweep_next[stream];
-        sweep_next[stream] = (sweep_next[stream] + 1) % REFERENCE_WORDS;
+        sweep_next[stream] = (sweep_next[stream] + sweep_stride[stream]) % REFERENCE_WORDS;
         sweep_left[stream]--;
         return address;
       end
-      PATTERN_ONE_BANK: return random_range(read_low / REFERENCE_BANKS, read_high / REFERENCE_BANKS) * REFERENCE_BANKS
-                               + focus_bank;
+      PATTERN_LIST: begin
+        address = fill_order[list_next[stream]];
+        list_next[stream] = (list_next[stream] + 1) % fill_count;
+        list_left[stream]--;
+        return address;
+      end
+      PATTERN_ONE_BANK: return address_at(random_range(read_low / REFERENCE_BANKS, read_high / REFERENCE_BANKS),
+                                          focus_bank);
+      PATTERN_SAME_GROUP: return row_and_bank(bank_in(port_group[stream % PORTS]));
+      PATTERN_SPLIT_GROUPS: return row_and_bank(fixed_banks ? stream_bank[stream] : bank_in(stream_group[stream]));
       PATTERN_BUCKETS: begin
         if (bucket_left[stream] == 0) begin
           bucket_next[stream] = random_range(0, span - 1);
@@ -131,21 +195,29 @@ module store_tb;
       if (reset) begin
         want = requests_at_release;
       end else if (!read_valid[stream] || read_grant[stream]) begin
-        want = requests_on && chance(request_percent) && !(pattern == PATTERN_SWEEP && sweep_left[stream] == 0);
+        want = requests_on && chance(request_percent) && !(pattern == PATTERN_SWEEP && sweep_left[stream] == 0)
+               && !(pattern == PATTERN_LIST && list_left[stream] == 0);
       end else begin
         continue;
       end
       read_valid[stream] <= want;
-      if (want) read_address[stream] <= INDEX_WIDTH'(next_address(stream));
+      if (want) begin
+        int address;
+        address = next_address(stream);
+        read_address[stream] <= INDEX_WIDTH'(address);
+        read_bank[stream] <= BANK_BITS'(bank_of(address));
+      end
     end
 
+    // the low bits of a written word carry its address, so that no two words of a fill are equal
     write <= 1'b0;
-    if (!reset && writes == WRITES_FILL && fill_next < REFERENCE_WORDS) begin
+    if (!reset && (writes == WRITES_FILL || writes == WRITES_LIST) && fill_next < fill_count) begin
       write <= 1'b1;
       write_address <= INDEX_WIDTH'(fill_order[fill_next]);
-      write_data <= reference_t'(46'({random(), random()}));
+      write_data <= reference_t'(46'({random(), random()} << INDEX_WIDTH | 64'(fill_order[fill_next])));
       fill_next++;
-    end else if (!reset && writes == WRITES_RANDOM && chance(write_percent)) begin
+    end else if (!reset && (writes == WRITES_RANDOM && chance(write_percent)
+                            || writes == WRITES_SINGLE && chance(write ? 20 : write_percent))) begin
       write <= 1'b1;
       write_address <= INDEX_WIDTH'(random_range(write_low, write_high));
       write_data <= reference_t'(46'({random(), random()}));
@@ -172,6 +244,16 @@ module store_tb;
   int grants_beside_writes = 0;
   int longest_wait = 0;
   bit after_reset = 0;
+  int stream_words [STREAM_COUNT];
+
+  // the member of each port that wins its next conflict, unknown after a reset
+  int priority_member [PORTS];
+  bit plant_priority = 0;
+  int rotations = 0;
+  bit write_before = 0;
+  int grants_after_writes = 0;
+  int granted_streams;
+  int full_cycles = 0;
 
   always @(posedge clock) begin
     if (reset) begin
@@ -179,7 +261,9 @@ module store_tb;
         reads_done[stream] = reads_issued[stream];
         waited[stream] = 0;
       end
+      for (int port = 0; port < PORTS; port++) priority_member[port] = -1;
       after_reset = 1;
+      write_before = 0;
     end else begin
       // words due now
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
@@ -190,6 +274,7 @@ module store_tb;
             reads_done[stream]++;
             if (record.checked) begin
               words_checked++;
+              stream_words[stream]++;
               if (read_data[stream] != record.word)
                 fail($sformatf("stream %0d read %h at address %0d, expected %h", stream, read_data[stream],
                                record.address, record.word));
@@ -198,13 +283,61 @@ module store_tb;
         end
       end
 
-      // grants
+      // grants, one read a port and group each cycle
+      for (int port = 0; port < PORTS; port++) begin
+        int members [2];
+        bit asking [2];
+        bit granted [2];
+        int bank [2];
+        int group [2];
+        int winner;
+
+        for (int member = 0; member < 2; member++) begin
+          members[member] = port + member * PORTS;
+          asking[member] = read_valid[members[member]];
+          granted[member] = asking[member] && read_grant[members[member]];
+          bank[member] = bank_of(int'(read_address[members[member]]));
+          group[member] = expected_group(int'(read_address[members[member]]));
+          if (!asking[member]) waited[members[member]] = 0;
+        end
+
+        if (write && port == 0) begin
+          for (int member = 0; member < 2; member++) begin
+            if (granted[member]) fail($sformatf("stream %0d granted port A in a builder write", members[member]));
+            else if (asking[member]) write_stalls++;
+          end
+        end else if (asking[0] && asking[1] && group[0] == group[1]) begin
+          // the other member waits, and the priority turns after every conflict of the port
+          conflicts++;
+          if (granted[0] == granted[1]) begin
+            fail($sformatf("streams %0d and %0d asked for group %0d (banks %0d and %0d) and %0d were granted",
+                           members[0], members[1], group[0], bank[0], bank[1], int'(granted[0]) + int'(granted[1])));
+          end else begin
+            winner = granted[0] ? 0 : 1;
+            if (priority_member[port] >= 0 && priority_member[port] != winner)
+              fail($sformatf("stream %0d granted group %0d ahead of stream %0d, which had the priority",
+                             members[winner], group[0], members[1 - winner]));
+            if (priority_member[port] >= 0) rotations++;
+            // planted fault, the expected priority stays with the first winner
+            if (!plant_priority) priority_member[port] = 1 - winner;
+            else if (priority_member[port] < 0) priority_member[port] = winner;
+            waited[members[1 - winner]]++;
+            if (waited[members[1 - winner]] > longest_wait) longest_wait = waited[members[1 - winner]];
+            if (waited[members[1 - winner]] > 1)
+              fail($sformatf("stream %0d waited %0d cycles for group %0d", members[1 - winner],
+                             waited[members[1 - winner]], group[0]));
+          end
+        end else begin
+          for (int member = 0; member < 2; member++)
+            if (asking[member] && !granted[member])
+              fail($sformatf("stream %0d refused group %0d (bank %0d) with the group free on its port",
+                             members[member], group[member], bank[member]));
+        end
+      end
+
+      // granted reads
+      granted_streams = 0;
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
-        int port;
-        int bank;
-        bit taken;
-        port = stream % PORTS;
-        bank = bank_of(int'(read_address[stream]));
         if (read_valid[stream] && read_grant[stream]) begin
           read_record_t record;
           record.address = 32'(read_address[stream]);
@@ -218,34 +351,15 @@ module store_tb;
             reads_issued[stream]++;
           end
           if (after_reset) first_cycle_reads++;
-          if (write && port == 0) fail($sformatf("stream %0d granted port A in a builder write", stream));
-          if (write && port == 1) grants_beside_writes++;
-          for (int other = stream + PORTS; other < STREAM_COUNT; other += PORTS)
-            if (read_valid[other] && read_grant[other] && bank_of(int'(read_address[other])) == bank)
-              fail($sformatf("streams %0d and %0d both granted bank %0d", stream, other, bank));
-          waited[stream] = 0;
-        end else if (read_valid[stream]) begin
-          // a request waits only for a builder write on port A or for another stream of its port on its bank
-          taken = 0;
-          for (int other = port; other < STREAM_COUNT; other += PORTS)
-            if (other != stream && read_valid[other] && read_grant[other]
-                && bank_of(int'(read_address[other])) == bank) taken = 1;
-          if (write && port == 0) begin
-            write_stalls++;
-          end else if (taken) begin
-            conflicts++;
-            waited[stream]++;
-            if (waited[stream] > longest_wait) longest_wait = waited[stream];
-            if (waited[stream] > 1)
-              fail($sformatf("stream %0d waited %0d cycles for bank %0d", stream, waited[stream], bank));
-          end else begin
-            fail($sformatf("stream %0d refused bank %0d with the bank free on its port", stream, bank));
-          end
-        end else begin
+          if (write && stream % PORTS == 1) grants_beside_writes++;
+          if (write_before && !write && stream % PORTS == 0) grants_after_writes++;
+          granted_streams++;
           waited[stream] = 0;
         end
       end
+      if (granted_streams == STREAM_COUNT) full_cycles++;
       after_reset = 0;
+      write_before = write;
 
       // a write lands after the reads of its cycle
       if (write) begin
@@ -279,6 +393,9 @@ module store_tb;
     write_stalls = 0;
     grants_beside_writes = 0;
     longest_wait = 0;
+    rotations = 0;
+    grants_after_writes = 0;
+    full_cycles = 0;
   endtask
 
   task automatic run_cycles(int cycles);
@@ -293,6 +410,17 @@ module store_tb;
     run_cycles(READ_LATENCY + 4);
   endtask
 
+  function automatic void shuffle_fill(int count);
+    for (int position = count - 1; position > 0; position--) begin
+      int other;
+      int value;
+      other = random_range(0, position);
+      value = fill_order[position];
+      fill_order[position] = fill_order[other];
+      fill_order[other] = value;
+    end
+  endfunction
+
   // The builder writes every word once in a random order, then each stream reads all of them from its own
   // starting point.
   task automatic fill_test(string name);
@@ -300,23 +428,18 @@ module store_tb;
     int waited;
 
     for (int address = 0; address < REFERENCE_WORDS; address++) fill_order[address] = address;
-    for (int address = REFERENCE_WORDS - 1; address > 0; address--) begin
-      int other;
-      int value;
-      other = random_range(0, address);
-      value = fill_order[address];
-      fill_order[address] = fill_order[other];
-      fill_order[other] = value;
-    end
+    shuffle_fill(REFERENCE_WORDS);
     fill_next = 0;
+    fill_count = REFERENCE_WORDS;
     writes = WRITES_FILL;
-    wait (fill_next == REFERENCE_WORDS);
+    wait (fill_next == fill_count);
     quiet();
 
     pattern = PATTERN_SWEEP;
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
       sweep_next[stream] = stream * (REFERENCE_WORDS / STREAM_COUNT + 1);
       sweep_left[stream] = REFERENCE_WORDS;
+      sweep_stride[stream] = 1;
     end
     request_percent = 90;
     requests_on = 1;
@@ -331,6 +454,56 @@ module store_tb;
     quiet();
     report(name, $sformatf("%0d words written, %0d read back, %0d conflicts", REFERENCE_WORDS, words_checked,
                            conflicts));
+  endtask
+
+  // Every word of a few rows is written in a random order, and each stream then reads all of them back, so that a
+  // write placed in another bank than its reads use returns a wrong word. The rows put a[9:5] and a[14:10] at both
+  // ends, and row 0 keeps its words at bank a mod 32.
+  task automatic write_bank_test(string name, int random_rows);
+    int rows [$];
+    int row;
+    bit streaming;
+    int waited;
+
+    rows = '{0, 1, 31, 32, 33, 992, 1023};
+    repeat (random_rows) begin
+      do row = random_range(0, ROWS - 1); while (row inside {rows});
+      rows.push_back(row);
+    end
+    fill_count = 0;
+    foreach (rows[index]) begin
+      for (int offset = 0; offset < REFERENCE_BANKS; offset++) begin
+        fill_order[fill_count] = rows[index] * REFERENCE_BANKS + offset;
+        fill_count++;
+      end
+    end
+    shuffle_fill(fill_count);
+    fill_next = 0;
+    writes = WRITES_LIST;
+    wait (fill_next == fill_count);
+    quiet();
+
+    pattern = PATTERN_LIST;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      list_next[stream] = stream * fill_count / STREAM_COUNT;
+      list_left[stream] = fill_count;
+      stream_words[stream] = 0;
+    end
+    request_percent = 90;
+    requests_on = 1;
+    waited = 0;
+    do begin
+      run_cycles(100);
+      waited += 100;
+      streaming = 0;
+      for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= list_left[stream] != 0 || read_valid[stream];
+    end while (streaming && waited < 4 * fill_count);
+    if (streaming) fail("the streams did not read every written word");
+    quiet();
+    for (int stream = 0; stream < STREAM_COUNT; stream++)
+      if (stream_words[stream] != fill_count)
+        fail($sformatf("stream %0d returned %0d of the %0d written words", stream, stream_words[stream], fill_count));
+    report(name, $sformatf("%0d rows, %0d words written, %0d read back", rows.size(), fill_count, words_checked));
   endtask
 
   task automatic conflict_test(string name);
@@ -395,6 +568,136 @@ module store_tb;
                            resets, words_checked, first_cycle_reads, STREAM_COUNT * resets));
   endtask
 
+  // Both members of each port read banks of one group, so that nearly every cycle of a port is a conflict.
+  task automatic same_group_test(string name, int phases);
+    pattern = PATTERN_SAME_GROUP;
+    request_percent = 100;
+    requests_on = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int port = 0; port < PORTS; port++) port_group[port] = random_range(0, GROUPS - 1);
+      run_cycles(200);
+    end
+    quiet();
+    report(name, $sformatf("%0d words read, %0d conflicts, %0d priority turns, longest wait in cycles %0d",
+                           words_checked, conflicts, rotations, longest_wait));
+  endtask
+
+  // The members of each port read different groups, and each stream of port B shares its group, or its bank,
+  // with one stream of port A. The requests pause between phases, so that no request of one phase meets the
+  // next.
+  task automatic split_groups_test(string name, int phases);
+    int first;
+    int second;
+    bit crossed;
+
+    pattern = PATTERN_SPLIT_GROUPS;
+    request_percent = 100;
+    for (int phase = 0; phase < phases; phase++) begin
+      first = random_range(0, GROUPS - 1);
+      do second = random_range(0, GROUPS - 1); while (second == first);
+      crossed = chance(50);
+      stream_group[0] = first;
+      stream_group[2] = second;
+      stream_group[1] = crossed ? second : first;
+      stream_group[3] = crossed ? first : second;
+      fixed_banks = chance(50);
+      stream_bank[0] = bank_in(first);
+      stream_bank[2] = bank_in(second);
+      stream_bank[1] = crossed ? stream_bank[2] : stream_bank[0];
+      stream_bank[3] = crossed ? stream_bank[0] : stream_bank[2];
+      requests_on = 1;
+      run_cycles(200);
+      requests_on = 0;
+      run_cycles(2);
+    end
+    quiet();
+    report(name, $sformatf("%0d words read, %0d cycles with all four streams granted, %0d conflicts", words_checked,
+                           full_cycles, conflicts));
+  endtask
+
+  // Each round leaves out one of the strides 1, 4, 16, 32 and 96 in turn and gives the others to the four streams
+  // in a random order, from random starts. A stream that loses a conflict wins the next one, so a round lasts at
+  // most two cycles a word.
+  task automatic stride_test(string name, int rounds, int words);
+    int choices [5];
+    int strides [STREAM_COUNT];
+    int expected [STREAM_COUNT];
+    int cycles;
+    int longest;
+    bit streaming;
+
+    pattern = PATTERN_SWEEP;
+    request_percent = 100;
+    longest = 0;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      stream_words[stream] = 0;
+      expected[stream] = 0;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      choices = '{1, 4, 16, 32, 96};
+      for (int stream = 0; stream < STREAM_COUNT; stream++) strides[stream] = choices[(round + 1 + stream) % 5];
+      for (int stream = STREAM_COUNT - 1; stream > 0; stream--) begin
+        int other;
+        int value;
+        other = random_range(0, stream);
+        value = strides[stream];
+        strides[stream] = strides[other];
+        strides[other] = value;
+      end
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        sweep_stride[stream] = strides[stream];
+        sweep_next[stream] = random_range(0, REFERENCE_WORDS - 1);
+        sweep_left[stream] = words;
+        expected[stream] += words;
+      end
+
+      requests_on = 1;
+      cycles = 0;
+      do begin
+        run_cycles(1);
+        cycles++;
+        streaming = 0;
+        for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= sweep_left[stream] != 0 || read_valid[stream];
+      end while (streaming && cycles < 2 * words + 8);
+      if (streaming)
+        fail($sformatf("strides %0d, %0d, %0d and %0d still streaming after %0d cycles", strides[0], strides[1],
+                       strides[2], strides[3], cycles));
+      if (cycles > longest) longest = cycles;
+      requests_on = 0;
+      run_cycles(READ_LATENCY + 2);
+    end
+    quiet();
+    for (int stream = 0; stream < STREAM_COUNT; stream++)
+      if (stream_words[stream] != expected[stream])
+        fail($sformatf("stream %0d returned %0d words of %0d", stream, stream_words[stream], expected[stream]));
+    report(name, $sformatf("%0d rounds of %0d words a stream, %0d words read, %0d conflicts, longest round %0d cycles",
+                           rounds, words, words_checked, conflicts, longest));
+  endtask
+
+  // Writes come one at a time, now and then two in a row, beside requests on every cycle, so that port A
+  // requests meet the cycle after each write.
+  task automatic write_cycle_test(string name);
+    pattern = PATTERN_RANDOM;
+    request_percent = 100;
+    writes = WRITES_SINGLE;
+    write_percent = 30;
+    for (int half = 0; half < 2; half++) begin
+      read_low = half == 0 ? 0 : REFERENCE_WORDS / 2;
+      read_high = read_low + REFERENCE_WORDS / 2 - 1;
+      write_low = half == 0 ? REFERENCE_WORDS / 2 : 0;
+      write_high = write_low + REFERENCE_WORDS / 2 - 1;
+      requests_on = 1;
+      run_cycles(5000);
+      requests_on = 0;
+      run_cycles(READ_LATENCY + 4);
+    end
+    quiet();
+    read_low = 0;
+    read_high = REFERENCE_WORDS - 1;
+    report(name, $sformatf("%0d words read, %0d port A requests held by a write, %0d port A grants in the cycle after",
+                           words_checked, write_stalls, grants_after_writes));
+  endtask
+
   initial begin
     int seed;
     int seeds;
@@ -408,7 +711,9 @@ module store_tb;
       reads_done[stream] = 0;
       waited[stream] = 0;
       bucket_left[stream] = 0;
+      stream_words[stream] = 0;
     end
+    for (int bank = 0; bank < REFERENCE_BANKS; bank++) group_banks[group_of(bank)].push_back(bank);
 
     for (int run = seed; run < seed + seeds; run++) begin
       random_state = 32'(run) * 32'h9E37_79B9 + 32'h1234_5678;
@@ -419,15 +724,37 @@ module store_tb;
       reset = 1'b0;
       run_cycles(2);
 
+      // planted faults
       if ($test$plusargs("corrupt")) begin
         corrupt = 1;
         fill_test("planted fault, corrupted shadow words");
         break;
       end
+      if ($test$plusargs("plant_group")) begin
+        plant_group = 1;
+        same_group_test("planted fault, expected groups from the XOR fold", 5);
+        break;
+      end
+      if ($test$plusargs("plant_bank")) begin
+        plant_bank = 1;
+        write_bank_test("planted fault, banks without the skew", 4);
+        break;
+      end
+      if ($test$plusargs("plant_priority")) begin
+        plant_priority = 1;
+        same_group_test("planted fault, expected priority never turns", 5);
+        break;
+      end
+
       fill_test("every word written once and read on each stream");
+      write_bank_test("whole rows written and read back on each stream", 9);
       conflict_test("bucket reads and bank conflicts");
       write_test("reads beside builder writes on port A");
       reset_test("resets in mid-traffic", 100);
+      same_group_test("both members of a port on one group", 40);
+      split_groups_test("members on different groups beside the other port", 40);
+      stride_test("strides 1, 4, 16, 32 and 96 from random starts", 40, 256);
+      write_cycle_test("a builder write holding port A for its cycle only");
     end
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -5,6 +5,26 @@ package back_pkg;
   // the store keeps the offsets and the index, since every word inside a bucket is valid
   localparam int STORED_WIDTH = REFERENCE_WIDTH - 1;
 
+  // Word address a sits at row a div 32 of bank (a + a div 32 + a div 1024) mod 32. The skew moves a capped
+  // bucket whose stride is a multiple of 32 to a new bank on every word, where a plain a mod 32 would keep it
+  // on one bank for the whole bucket.
+  localparam int BANK_BITS = $clog2(REFERENCE_BANKS);
+
+  function automatic logic [BANK_BITS-1:0] bank_of(input logic [INDEX_WIDTH-1:0] address);
+    return address[4:0] + address[9:5] + address[14:10];
+  endfunction
+
+  // A port of the store reads one bank of each group per cycle. Each group holds eight banks, and no two
+  // banks 1, 2, 4, 8 or 16 apart share a group, so two streams of a port stepping through consecutive
+  // words settle at an offset where they never meet.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam logic [2*REFERENCE_BANKS-1:0] GROUP_TABLE = 64'hD34D_B6DB_2CB2_4924;
+
+  function automatic logic [GROUP_BITS-1:0] group_of(input logic [BANK_BITS-1:0] bank);
+    return GROUP_TABLE[2*bank +: 2];
+  endfunction
+
   // cycles from a granted read request to its word at the streamer
   localparam int READ_LATENCY = 5;
 

@@ -13,11 +13,12 @@ module bucket_streamer
   input  logic [2:0] cap_rung,
   input  logic census_mode,
 
-  input  logic batch_valid,
-  output logic batch_ready,
+  input  logic query_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  batch_t batch,  // the query valid bits give the batch size, so count is not needed
+  input  query_t query,  // query_valid stands for the valid bit
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic query_last,
+  output logic query_space,
 
   input  logic bucket_valid,
   output logic bucket_ready,
@@ -26,11 +27,11 @@ module bucket_streamer
 
   output logic read_valid,
   output logic [INDEX_WIDTH-1:0] read_address,
+  output logic [BANK_BITS-1:0] read_bank,
   input  logic read_grant,
   input  logic [STORED_WIDTH-1:0] read_data,
 
   output lane_word_t lane_word,
-  output query_t [LANES_PER_STREAM-1:0] lane_query,
 
   input  logic [LANES_PER_STREAM-1:0] lane_need,
   input  logic lane_header_done,
@@ -54,6 +55,7 @@ module bucket_streamer
   localparam int OFFSET_WIDTH = 10;
   localparam int AGE_WIDTH = 16;
   localparam int FLIGHT_WIDTH = 6;
+  localparam int QUERY_QUEUE_LOG2 = 3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -149,8 +151,16 @@ module bucket_streamer
   end
 
   // batch
-  // the lanes copy their queries from the latch when the load word reaches them, so the latch waits for
-  // the previous load word to pass before it takes the next batch
+  // Each query of a batch leaves the query queue in a load word of its own, one a cycle, starting in the
+  // idle state. The queue holds one whole batch, because the front sends a batch only to a stream whose
+  // queue is empty.
+  typedef struct packed {
+    logic last;
+    logic out_of_range;
+    index_t index;
+    point_t point;
+  } queued_query_t;
+
   logic [LANE_COUNT-1:0] active_mask;
   logic [2:0] active_count;
   logic [KEY_AXIS_WIDTH-1:0] own_key [3];
@@ -158,29 +168,44 @@ module bucket_streamer
   logic last_seen;
   logic [3:0] batch_words;
   logic filled;
-  logic [LANE_COUNT-1:0] query_valid;
-  logic [READ_LATENCY+1:0] load_track;
-  logic load_waiting;
+  queued_query_t query_head;
+  logic query_empty;
+  logic [LANE_COUNT-1:0] load_lane;
+  logic load_open;
   logic slot_space;
   logic load_slot;
   lane_word_t queue_head;
   logic head_valid;
-  logic head_load;
   logic queue_pop;
 
-  always_comb begin
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      query_valid[lane] = batch.queries[lane].valid;
-    end
-  end
+  lut_fifo #(
+    .WIDTH($bits(queued_query_t)),
+    .DEPTH_LOG2(QUERY_QUEUE_LOG2)
+  ) query_queue (
+    .clock(clock),
+    .reset(reset),
+    .write(query_valid),
+    .write_data({query_last, query.out_of_range, query.index, query.point}),
+    .read(load_slot),
+    .read_data(query_head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .count(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .empty(query_empty),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .full()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
 
-  assign load_slot = state == LOADING && slot_space;
-  assign batch_ready = state == IDLE && !load_waiting && load_track == '0 && !reset;
+  assign load_open = state == IDLE || state == LOADING;
+  assign load_slot = load_open && !query_empty && slot_space;
   assign filled = batch_words[3];
 
-  always_ff @(posedge clock) begin
-    if (batch_valid && batch_ready) begin
-      lane_query <= batch.queries;
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      query_space <= 1'b0;
+    end else begin
+      query_space <= query_empty && !query_valid;
     end
   end
 
@@ -277,7 +302,9 @@ module bucket_streamer
   entry_t prepared;
   logic prepared_take;
 
-  assign pending_pop = pending_count != '0 && (!prepared_valid || prepared_take);
+  // buckets taken while the queries load wait in pending, because the active mask is complete only after
+  // the last load word
+  assign pending_pop = pending_count != '0 && state == RUNNING && (!prepared_valid || prepared_take);
 
   always_ff @(posedge clock) begin
     if (pending_pop) begin
@@ -430,7 +457,7 @@ module bucket_streamer
   assign head_available = !issued_empty && !need_empty;
   assign head_streamed = census_mode ? issued_head.own : need_head_any;
   assign contribution_lanes = issued_head.own ? active_count : lane_total(need_head);
-  assign contribution = census_mode && active_count != '0;
+  assign contribution = census_mode;
   assign next_free = !next_valid;
   assign head_ready = head_available && (!head_streamed || next_free);
   assign head_pop = head_ready && (!contribution || census_ready);
@@ -615,12 +642,12 @@ module bucket_streamer
   assign end_slot = state == ENDING && !end_in_flight && !shadow_busy && slot_space;
   assign batch_drained = last_seen && pending_count == '0 && !prepared_valid && issued_empty
                          && !next_valid && !current_valid;
-  assign idle = state == IDLE && !end_in_flight;
+  assign idle = state == IDLE && !end_in_flight && query_empty;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state <= IDLE;
-      load_track <= '0;
+      load_lane <= LANE_COUNT'(1);
       active_mask <= '0;
       active_count <= '0;
       batch_out_of_range <= 1'b0;
@@ -633,20 +660,24 @@ module bucket_streamer
     end else begin
       case (state)
         IDLE: begin
-          if (batch_valid && batch_ready) begin
-            state <= LOADING;
-            active_mask <= query_valid;
-            active_count <= lane_total(query_valid);
-            batch_out_of_range <= batch.queries[0].out_of_range;
-            last_seen <= batch.queries[0].out_of_range;
+          if (load_slot) begin
+            if (!query_head.last) begin
+              state <= LOADING;
+            end else begin
+              state <= query_head.out_of_range ? ENDING : RUNNING;
+            end
+            batch_out_of_range <= query_head.out_of_range;
+            last_seen <= query_head.out_of_range;
             batch_words <= '0;
-            own_key[0] <= coordinate_key(batch.queries[0].point.x, voxel_shift);
-            own_key[1] <= coordinate_key(batch.queries[0].point.y, voxel_shift);
-            own_key[2] <= coordinate_key(batch.queries[0].point.z, voxel_shift);
+            own_key[0] <= coordinate_key(query_head.point.x, voxel_shift);
+            own_key[1] <= coordinate_key(query_head.point.y, voxel_shift);
+            own_key[2] <= coordinate_key(query_head.point.z, voxel_shift);
           end
         end
         LOADING: begin
-          state <= batch_out_of_range ? ENDING : RUNNING;
+          if (load_slot && query_head.last) begin
+            state <= batch_out_of_range ? ENDING : RUNNING;
+          end
         end
         RUNNING: begin
           if (batch_drained) begin
@@ -669,7 +700,11 @@ module bucket_streamer
         batch_words <= batch_words + 1'b1;
       end
 
-      load_track <= {load_track[READ_LATENCY:0], head_valid && head_load};
+      if (load_slot) begin
+        load_lane <= query_head.last ? LANE_COUNT'(1) : load_lane << 1;
+        active_mask <= (state == IDLE ? '0 : active_mask) | load_lane;
+        active_count <= (state == IDLE ? 3'd0 : active_count) + 3'd1;
+      end
 
       if (end_slot) begin
         end_in_flight <= 1'b1;
@@ -690,7 +725,10 @@ module bucket_streamer
     slot.kind = WORD_NONE;
     if (load_slot) begin
       slot.kind = WORD_LOAD;
-      slot.lanes = active_mask;
+      slot.lanes = load_lane;
+      slot.flag = query_head.out_of_range;
+      slot.index = query_head.index;
+      slot.point = query_head.point;
     end else if (recheck_issue) begin
       slot.kind = WORD_HEADER;
       slot.point = face(next.base, next.below, voxel_mask);
@@ -717,6 +755,13 @@ module bucket_streamer
   logic head_point;
   logic spare_valid;
   lane_word_t spare;
+  logic [BANK_BITS-1:0] spare_bank;
+  logic [BANK_BITS-1:0] head_bank;
+  logic [BANK_BITS-1:0] current_bank;
+
+  // the bank follows the current address and not the slot, since only a point's bank is used
+  assign current_bank = bank_of(current_address);
+  assign read_bank = head_bank;
 
   assign queue_pop = head_valid && (!head_point || read_grant);
   assign slot_space = !spare_valid;
@@ -726,11 +771,12 @@ module bucket_streamer
   always_ff @(posedge clock) begin
     if (queue_pop || !head_valid) begin
       queue_head <= spare_valid ? spare : slot;
+      head_bank <= spare_valid ? spare_bank : current_bank;
       head_point <= spare_valid ? spare.kind == WORD_POINT : point_slot;
-      head_load <= spare_valid ? spare.kind == WORD_LOAD : load_slot;
     end
     if (queue_push && head_valid && !queue_pop) begin
       spare <= slot;
+      spare_bank <= current_bank;
     end
   end
 
@@ -738,19 +784,12 @@ module bucket_streamer
     if (reset) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      load_waiting <= 1'b0;
     end else begin
       if (queue_pop || !head_valid) begin
         head_valid <= spare_valid || queue_push;
       end
       if (spare_valid ? queue_pop : head_valid && !queue_pop && queue_push) begin
         spare_valid <= !spare_valid;
-      end
-
-      if (load_slot) begin
-        load_waiting <= 1'b1;
-      end else if (head_valid && head_load) begin
-        load_waiting <= 1'b0;
       end
     end
   end

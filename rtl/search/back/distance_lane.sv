@@ -8,9 +8,6 @@ module distance_lane
   input  logic reset,
 
   input  lane_word_t word,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  query_t word_query,  // the load word's lane mask says which lanes take a query
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic need,
   output logic header_done,
@@ -71,9 +68,9 @@ module distance_lane
 
   always_ff @(posedge clock) begin
     if (load) begin
-      query <= word_query.point;
-      query_index <= word_query.index;
-      query_out_of_range <= word_query.out_of_range;
+      query <= input_point;
+      query_index <= input_index;
+      query_out_of_range <= input_flag;
     end
   end
 

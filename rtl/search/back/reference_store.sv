@@ -15,20 +15,19 @@ module reference_store
 
   input  logic [STREAM_COUNT-1:0] read_valid,
   input  logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] read_address,
+  input  logic [STREAM_COUNT-1:0][BANK_BITS-1:0] read_bank,  // bank_of(read_address), formed by the streamer
   output logic [STREAM_COUNT-1:0] read_grant,
   output logic [STREAM_COUNT-1:0][STORED_WIDTH-1:0] read_data
 );
 
-  localparam int BANK_BITS = $clog2(REFERENCE_BANKS);
   localparam int ROW_BITS = INDEX_WIDTH - BANK_BITS;
   localparam int PORTS = 2;
   localparam int MEMBERS = (STREAM_COUNT + PORTS - 1) / PORTS;
-  localparam int GROUP_BANKS = 8;
-  localparam int GROUPS = REFERENCE_BANKS / GROUP_BANKS;
 
-  // stream s reads through port s mod 2 of every bank, so each bank serves one stream of each pair per cycle
+  // stream s reads through port s mod 2 of every bank, and each port serves one read a group per cycle
   logic [PORTS-1:0][MEMBERS-1:0] member_valid;
   logic [PORTS-1:0][MEMBERS-1:0][BANK_BITS-1:0] member_bank;
+  logic [PORTS-1:0][MEMBERS-1:0][GROUP_BITS-1:0] member_group;
   logic [PORTS-1:0][MEMBERS-1:0][ROW_BITS-1:0] member_row;
   logic [PORTS-1:0][MEMBERS-1:0] member_grant;
   logic [PORTS-1:0][$clog2(MEMBERS+1)-1:0] priority_first;
@@ -39,7 +38,7 @@ module reference_store
     member_row = '0;
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
       member_valid[stream % PORTS][stream / PORTS] = read_valid[stream];
-      member_bank[stream % PORTS][stream / PORTS] = read_address[stream][BANK_BITS-1:0];
+      member_bank[stream % PORTS][stream / PORTS] = read_bank[stream];
       member_row[stream % PORTS][stream / PORTS] = read_address[stream][INDEX_WIDTH-1:BANK_BITS];
     end
 
@@ -47,8 +46,14 @@ module reference_store
     if (write) begin
       member_valid[0] = '0;
       member_valid[0][0] = 1'b1;
-      member_bank[0][0] = write_address[BANK_BITS-1:0];
+      member_bank[0][0] = bank_of(write_address);
       member_row[0][0] = write_address[INDEX_WIDTH-1:BANK_BITS];
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int member = 0; member < MEMBERS; member++) begin
+        member_group[port][member] = group_of(member_bank[port][member]);
+      end
     end
   end
 
@@ -65,8 +70,9 @@ module reference_store
           if (other != member
               && (other + MEMBERS - int'(priority_first[port])) % MEMBERS
                  < (member + MEMBERS - int'(priority_first[port])) % MEMBERS
+              && member_valid[port][member]
               && member_valid[port][other]
-              && member_bank[port][other] == member_bank[port][member]) begin
+              && member_group[port][other] == member_group[port][member]) begin
             member_grant[port][member] = 1'b0;
             port_conflict[port] = 1'b1;
           end
@@ -95,20 +101,21 @@ module reference_store
   end
 
   // bank port registers
-  logic [PORTS-1:0][REFERENCE_BANKS-1:0][ROW_BITS-1:0] port_row;
-  logic [PORTS-1:0][REFERENCE_BANKS-1:0][MEMBERS-1:0] port_hit;
-  logic [PORTS-1:0][REFERENCE_BANKS-1:0][MEMBERS-1:0] latch_hit;
-  logic [PORTS-1:0][REFERENCE_BANKS-1:0][MEMBERS-1:0] word_hit;
+  // every bank of a group takes the row of the group's one read on that port
+  logic [PORTS-1:0][GROUPS-1:0][ROW_BITS-1:0] group_row;
+  logic [PORTS-1:0][REFERENCE_BANKS-1:0] port_hit;
+  logic [PORTS-1:0][REFERENCE_BANKS-1:0] latch_hit;
+  logic [PORTS-1:0][REFERENCE_BANKS-1:0] word_hit;
   logic [REFERENCE_BANKS-1:0] bank_write;
   logic [STORED_WIDTH-1:0] write_word;
 
   always_ff @(posedge clock) begin
     for (int port = 0; port < PORTS; port++) begin
-      for (int bank = 0; bank < REFERENCE_BANKS; bank++) begin
-        port_row[port][bank] <= member_row[port][0];
+      for (int group = 0; group < GROUPS; group++) begin
+        group_row[port][group] <= member_row[port][0];
         for (int member = 1; member < MEMBERS; member++) begin
-          if (member_grant[port][member] && member_bank[port][member] == BANK_BITS'(bank)) begin
-            port_row[port][bank] <= member_row[port][member];
+          if (member_grant[port][member] && member_group[port][member] == GROUP_BITS'(group)) begin
+            group_row[port][group] <= member_row[port][member];
           end
         end
       end
@@ -124,12 +131,14 @@ module reference_store
       word_hit <= '0;
     end else begin
       for (int bank = 0; bank < REFERENCE_BANKS; bank++) begin
-        bank_write[bank] <= write && write_address[BANK_BITS-1:0] == BANK_BITS'(bank);
+        bank_write[bank] <= write && bank_of(write_address) == BANK_BITS'(bank);
         for (int port = 0; port < PORTS; port++) begin
+          port_hit[port][bank] <= 1'b0;
           for (int member = 0; member < MEMBERS; member++) begin
-            port_hit[port][bank][member] <= member_grant[port][member]
-                                            && member_bank[port][member] == BANK_BITS'(bank)
-                                            && !(write && port == 0);
+            if (member_grant[port][member] && member_bank[port][member] == BANK_BITS'(bank)
+                && !(write && port == 0)) begin
+              port_hit[port][bank] <= 1'b1;
+            end
           end
         end
       end
@@ -144,47 +153,79 @@ module reference_store
   logic [PORTS-1:0][REFERENCE_BANKS-1:0][STORED_WIDTH-1:0] bank_word;
 
   for (genvar bank = 0; bank < REFERENCE_BANKS; bank++) begin : banks
+    localparam int GROUP = int'(group_of(BANK_BITS'(bank)));
+
     reference_bank #(
       .WIDTH(STORED_WIDTH)
     ) bank_memory (
       .clock(clock),
-      .address_a(port_row[0][bank]),
+      .address_a(group_row[0][GROUP]),
       .write_a(bank_write[bank]),
       .data_a(write_word),
       .read_a(bank_word[0][bank]),
-      .address_b(port_row[1][bank]),
+      .address_b(group_row[1][GROUP]),
       .read_b(bank_word[1][bank])
     );
   end
 
-  // bank multiplexers
-  // a stream selects among the eight banks of each group, and a group that it did not read gives zero
-  for (genvar stream = 0; stream < STREAM_COUNT; stream++) begin : multiplexers
-    localparam int PORT = stream % PORTS;
-    localparam int MEMBER = stream / PORTS;
+  // group words
+  // a port reads at most one bank of a group per cycle, so the group's banks are ORed per port
+  logic [PORTS-1:0][GROUPS-1:0][STORED_WIDTH-1:0] group_word;
+  logic [PORTS-1:0][GROUPS-1:0][STORED_WIDTH-1:0] group_next;
 
-    logic [GROUPS-1:0][STORED_WIDTH-1:0] group_word;
-    logic [GROUPS-1:0][STORED_WIDTH-1:0] group_next;
-    logic [STORED_WIDTH-1:0] data_next;
-
-    always_comb begin
-      group_next = '0;
+  always_comb begin
+    group_next = '0;
+    for (int port = 0; port < PORTS; port++) begin
       for (int bank = 0; bank < REFERENCE_BANKS; bank++) begin
-        if (word_hit[PORT][bank][MEMBER]) begin
-          group_next[bank / GROUP_BANKS] = group_next[bank / GROUP_BANKS] | bank_word[PORT][bank];
+        if (word_hit[port][bank]) begin
+          group_next[port][group_of(BANK_BITS'(bank))] = group_next[port][group_of(BANK_BITS'(bank))]
+                                                         | bank_word[port][bank];
         end
       end
+    end
+  end
 
-      data_next = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        data_next = data_next | group_word[group];
+  always_ff @(posedge clock) begin
+    group_word <= group_next;
+  end
+
+  // stream selects
+  // the select waits out the port register, the block RAM latch and output register and the group word
+  localparam int SELECT_STAGES = 4;
+
+  logic [STREAM_COUNT-1:0][SELECT_STAGES-1:0][GROUPS-1:0] stream_group;
+  logic [STREAM_COUNT-1:0][STORED_WIDTH-1:0] data_next;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      stream_group <= '0;
+    end else begin
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        stream_group[stream][0] <= '0;
+        if (read_grant[stream]) begin
+          stream_group[stream][0][member_group[stream % PORTS][stream / PORTS]] <= 1'b1;
+        end
+        for (int stage = 1; stage < SELECT_STAGES; stage++) begin
+          stream_group[stream][stage] <= stream_group[stream][stage-1];
+        end
       end
     end
+  end
 
-    always_ff @(posedge clock) begin
-      group_word <= group_next;
-      read_data[stream] <= data_next;
+  // a stream that did not read gets zero
+  always_comb begin
+    data_next = '0;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if (stream_group[stream][SELECT_STAGES-1][group]) begin
+          data_next[stream] = data_next[stream] | group_word[stream % PORTS][group];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clock) begin
+    read_data <= data_next;
   end
 
 endmodule

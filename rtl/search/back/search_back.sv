@@ -15,9 +15,10 @@ module search_back
   input  logic [2:0] cap_rung,
   input  logic census_mode,
 
-  input  logic [STREAM_COUNT-1:0] batch_valid,
-  output logic [STREAM_COUNT-1:0] batch_ready,
-  input  batch_t [STREAM_COUNT-1:0] batch,
+  input  logic [STREAM_COUNT-1:0] query_valid,
+  input  query_t query,
+  input  logic query_last,
+  output logic [STREAM_COUNT-1:0] query_space,
 
   input  logic [STREAM_COUNT-1:0] bucket_valid,
   output logic [STREAM_COUNT-1:0] bucket_ready,
@@ -39,6 +40,7 @@ module search_back
   // reference store
   logic [STREAM_COUNT-1:0] read_valid;
   logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] read_address;
+  logic [STREAM_COUNT-1:0][BANK_BITS-1:0] read_bank;
   logic [STREAM_COUNT-1:0] read_grant;
   logic [STREAM_COUNT-1:0][STORED_WIDTH-1:0] read_data;
 
@@ -52,13 +54,13 @@ module search_back
     .write_data(ref_data),
     .read_valid(read_valid),
     .read_address(read_address),
+    .read_bank(read_bank),
     .read_grant(read_grant),
     .read_data(read_data)
   );
 
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;
-  query_t [STREAM_COUNT-1:0][LANES_PER_STREAM-1:0] lane_query;
   logic [STREAM_COUNT-1:0][LANES_PER_STREAM-1:0] lane_need;
   /* verilator lint_off UNUSEDSIGNAL */
   // lanes of a stream run in step, so the first lane alone reports headers and ends
@@ -86,19 +88,20 @@ module search_back
       .voxel_shift(voxel_shift),
       .cap_rung(cap_rung),
       .census_mode(census_mode),
-      .batch_valid(batch_valid[stream]),
-      .batch_ready(batch_ready[stream]),
-      .batch(batch[stream]),
+      .query_valid(query_valid[stream]),
+      .query(query),
+      .query_last(query_last),
+      .query_space(query_space[stream]),
       .bucket_valid(bucket_valid[stream]),
       .bucket_ready(bucket_ready[stream]),
       .bucket(bucket[stream]),
       .bucket_last(bucket_last[stream]),
       .read_valid(read_valid[stream]),
       .read_address(read_address[stream]),
+      .read_bank(read_bank[stream]),
       .read_grant(read_grant[stream]),
       .read_data(read_data[stream]),
       .lane_word(lane_word[stream]),
-      .lane_query(lane_query[stream]),
       .lane_need(lane_need[stream]),
       .lane_header_done(lane_header_done[stream][0]),
       .lane_end_done(lane_end_done[stream][0]),
@@ -121,7 +124,6 @@ module search_back
         .clock(clock),
         .reset(reset),
         .word(lane_word[stream]),
-        .word_query(lane_query[stream][position]),
         .need(lane_need[stream][position]),
         .header_done(lane_header_done[stream][position]),
         .end_done(lane_end_done[stream][position]),
@@ -201,6 +203,6 @@ module search_back
     .busy(collector_busy)
   );
 
-  assign back_idle = &stream_idle && batch_valid == '0 && !census_busy && !collector_busy;
+  assign back_idle = &stream_idle && query_valid == '0 && !census_busy && !collector_busy;
 
 endmodule

@@ -17,9 +17,10 @@ module probe_engine
   output logic [SLOT_ADDRESS_WIDTH-1:0] address_b,
   input  directory_slot_t read_data_b,
 
-  output logic [STREAMS-1:0] batch_valid,
-  input  logic [STREAMS-1:0] batch_ready,
-  output batch_t [STREAMS-1:0] batch,
+  output logic [STREAMS-1:0] query_valid,
+  output query_t query,
+  output logic query_last,
+  input  logic [STREAMS-1:0] query_space,
   output logic [STREAMS-1:0] bucket_valid,
   input  logic [STREAMS-1:0] bucket_ready,
   output bucket_t [STREAMS-1:0] bucket,
@@ -96,7 +97,8 @@ module probe_engine
   logic emit_buffer;
 
   // stream slots
-  // the free flags are registered, so the stream taken in the last cycle is masked out
+  // The free flags are registered, so the stream taken in the last cycle is masked out. A stream also
+  // stays taken while its queries are on the bus, since its queue reports them a cycle late.
   logic [STREAMS-1:0] pending;
   logic [STREAMS-1:0][QUEUE_BITS:0] queue_count;
   logic [STREAMS-1:0] stream_free;
@@ -105,6 +107,7 @@ module probe_engine
   logic any_free;
   logic accept;
   logic generating;
+  logic sending;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -112,7 +115,7 @@ module probe_engine
       accepted <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        stream_free[s] <= !batch_valid[s] && !pending[s]
+        stream_free[s] <= query_space[s] && !query_valid[s] && !pending[s]
                           && (queue_count[s] <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - NEIGHBORS_SEARCHED - 2));
         accepted[s] <= accept && (chosen_stream == stream_t'(s));
       end
@@ -129,15 +132,76 @@ module probe_engine
       end
   end
 
-  assign in_ready = any_free && !buffer_busy[issue_buffer] && !generating;
+  assign in_ready = any_free && !buffer_busy[issue_buffer] && !generating && !sending;
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clock) begin
     if (accept) begin
-      batch[chosen_stream] <= in_batch;
       buffer_stream[issue_buffer] <= chosen_stream;
       buffer_out_of_range[issue_buffer] <= in_batch.queries[0].out_of_range;
       buffer_key[issue_buffer] <= in_key;
+    end
+  end
+
+  // query sender
+  // The first query leaves with the accept and the others follow from the batch register in position
+  // order, one a cycle. A position of the register follows the scheduler until it holds a query still to
+  // be sent, so that no single enable fans out to the whole register.
+  query_t [LANES_PER_STREAM-1:1] held_queries;
+  logic [LANES_PER_STREAM-1:1] unsent;
+  logic [LANES_PER_STREAM-1:1] send_now;
+  logic send_last;
+  stream_t send_stream;
+  query_t next_query;
+
+  // the unsent positions are contiguous, so the lowest is sent and the last has none above it
+  assign send_now = unsent & ~(unsent << 1);
+  assign send_last = (send_now & ~(unsent >> 1)) != '0;
+
+  always_comb begin
+    next_query = '0;
+    for (int p = 1; p < LANES_PER_STREAM; p++) begin
+      next_query = next_query | (send_now[p] ? held_queries[p] : '0);
+    end
+    if (!sending) begin
+      next_query = in_batch.queries[0];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int p = 1; p < LANES_PER_STREAM; p++) begin
+      if (!unsent[p]) begin
+        held_queries[p] <= in_batch.queries[p];
+      end
+    end
+    if (!sending) begin
+      send_stream <= chosen_stream;
+    end
+    query <= next_query;
+    query_last <= sending ? send_last : in_batch.count == 3'd1;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      unsent <= '0;
+      sending <= 1'b0;
+      query_valid <= '0;
+    end else begin
+      if (accept) begin
+        for (int p = 1; p < LANES_PER_STREAM; p++) begin
+          unsent[p] <= 3'(p) < in_batch.count;
+        end
+        sending <= in_batch.count != 3'd1;
+      end else begin
+        unsent <= unsent & ~send_now;
+        if (send_last) begin
+          sending <= 1'b0;
+        end
+      end
+
+      for (int s = 0; s < STREAMS; s++) begin
+        query_valid[s] <= sending ? send_stream == stream_t'(s) : accept && chosen_stream == stream_t'(s);
+      end
     end
   end
 
@@ -392,13 +456,10 @@ module probe_engine
       pending <= '0;
       selected_valid <= 1'b0;
       selected_terminator <= 1'b0;
-      batch_valid <= '0;
     end else begin
-      batch_valid <= batch_valid & ~batch_ready;
       for (int b = 0; b < 2; b++)
         all_done[b] <= (&done[b]) && !(accept && issue_buffer == 1'(b));
       if (accept) begin
-        batch_valid[chosen_stream] <= 1'b1;
         pending[chosen_stream] <= 1'b1;
         buffer_busy[issue_buffer] <= 1'b1;
         issue_buffer <= !issue_buffer;
@@ -472,6 +533,6 @@ module probe_engine
   end
 
   assign idle = (buffer_busy == '0) && !selected_valid && !selected_terminator
-                && (batch_valid == '0) && (queue_count == '0);
+                && !sending && (query_valid == '0) && (queue_count == '0);
 
 endmodule

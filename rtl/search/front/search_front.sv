@@ -43,9 +43,10 @@ module search_front
   output logic [3:0] voxel_shift,
   output logic [2:0] cap_rung,
   output logic census_mode,
-  output logic [STREAMS-1:0] batch_valid,
-  input  logic [STREAMS-1:0] batch_ready,
-  output batch_t [STREAMS-1:0] batch,
+  output logic [STREAMS-1:0] query_valid,
+  output query_t query,
+  output logic query_last,
+  input  logic [STREAMS-1:0] query_space,
   output logic [STREAMS-1:0] bucket_valid,
   input  logic [STREAMS-1:0] bucket_ready,
   output bucket_t [STREAMS-1:0] bucket,
@@ -103,7 +104,7 @@ module search_front
 
   // query path
   query_t transformed;
-  logic [4:0] query_space;
+  logic [4:0] scheduler_space;
   logic scheduler_clear;
   logic scheduler_empty;
   logic scheduled_valid;
@@ -133,7 +134,7 @@ module search_front
   // scan read
   assign word_taken = read_valid && read_ready;
   assign query_entering = query_phase && word_taken && !read_error && !(read_last && scan_empty);
-  assign read_ready = building ? builder_ready : query_phase && reading && (5'(in_flight) < query_space);
+  assign read_ready = building ? builder_ready : query_phase && reading && (5'(in_flight) < scheduler_space);
 
   always_comb begin
     read_start = builder_read_start;
@@ -183,7 +184,7 @@ module search_front
     .shift(voxel_shift),
     .clear(scheduler_clear),
     .query(transformed),
-    .query_space(query_space),
+    .query_space(scheduler_space),
     .batch_valid(scheduled_valid),
     .batch_ready(scheduled_ready),
     .batch(scheduled_batch),
@@ -205,9 +206,10 @@ module search_front
     .read_data_a(directory_data_a),
     .address_b(probe_address_b),
     .read_data_b(directory_data_b),
-    .batch_valid(batch_valid),
-    .batch_ready(batch_ready),
-    .batch(batch),
+    .query_valid(query_valid),
+    .query(query),
+    .query_last(query_last),
+    .query_space(query_space),
     .bucket_valid(bucket_valid),
     .bucket_ready(bucket_ready),
     .bucket(bucket),

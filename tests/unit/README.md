@@ -18,8 +18,8 @@ with status zero and its last line reads `N passed, 0 failed` with N above zero,
 so a crash, a time-out or a missing summary fails. The whole set takes about three
 minutes with `-j4`.
 
-`make planted BUILD=<dir>` runs each testbench on a bad input and passes only
-when every one of them fails with the expected message.
+`make planted BUILD=<dir>` runs each testbench on one or more bad inputs and
+passes only when every one of those runs fails with the expected message.
 
 The Verilator testbenches are built with `--binary --timing` and exit through
 the DPI function in `tb_exit.cpp`. The search core's expected results are
@@ -40,8 +40,32 @@ which `+batches=N` changes.
 | `cdc_pulse_tb.sv` | 5,000 events at the smallest source spacing that keeps them four destination cycles apart, and 5,000 at random larger spacing, are all counted, in both clock directions. | *Unit boundaries*, Crossing primitives | `+corrupt` sends events one source cycle apart with the fast source, and only a fifth of them are counted. |
 | `cdc_unknown_tb.sv` (Icarus) | No control output of `cdc_unit_fifo`, `cdc_handshake` or `cdc_pulse` is unknown from the second clock edge of the first reset on, through traffic, a reset of each side alone and an access right after each reset. | *Clock and reset plan*, Resets | `+corrupt` forces `write_ready` to X for three cycles. |
 | `search_tb.sv` with `search_cases.cpp` | A behavioural scan store serves index order, pass order and the census sample from generated scans with random stalls and latency. Builds and passes are started as jobs, and every result (query, count, out-of-range flag, eight neighbors with index and full 24-bit d²) is compared with the bit-exact model, in any order and exactly once. Job status, the build report, the keyframe flag and voxel count, the pass report and the census sums are checked too. Each case is also run with the result consumer ready 15 % of the time. | *kNN accelerator specification*, Keyframe build, Search pass and Jobs, *Unit boundaries*, Scan store and Search front to search back | `search_cases --corrupt` changes the expected d² of some results by one and the run reports the neighbor mismatch. |
-| `lane_tb.sv` | The seven `distance_lane` instances of one stream get a load word with a random lane mask, points of the 27 voxels around one voxel at k = 7 to 10 with keys at both ends of the coordinate range, headers once eight points have streamed and an end word, which waits, as in `bucket_streamer`, until lane 0 has answered the previous end word and no shadow copy is valid. The next batch follows the end word at once, so its words meet the results that are still leaving the sorter. Every need answer is compared with the need rule, and every result read from a shadow copy (query, out-of-range flag, count, eight neighbors with index and full 24-bit d²) with the best eight by (d², index). A lane must drive a zero result word while it is not read. Directed batches put the eighth entry at a box's nearest point, one step from it toward the query or one step from it along the box's face, so that the box lies at, beyond or short of the eighth entry's d², and half of the entries at the box's d² have index 0. Census batches, out-of-range batches, slow result reads, and resets of 3 to 5 cycles that cut a batch, a drain or a waiting shadow copy, each followed by a load word in the first cycle after it. | *kNN accelerator specification*, Neighbor search | `+corrupt` raises the expected d² of the nearest neighbor of one result in 64 by one and the run reports the neighbor mismatch. |
-| `store_tb.sv` | `reference_store` with four streams against a shadow copy. The builder writes all 32,768 words once in a random order and each stream then reads every word, followed by runs of bucket reads at strides of 1 to 8, reads that aim every stream at one bank, and reads of one half beside builder writes to the other half. Every granted word is compared 5 cycles (READ_LATENCY) after its grant. A write holds port A (streams 0 and 2) for its cycle and never port B, two streams of one port never get one bank in one cycle, a request is refused only for a write on its port or for the other stream of its port on the same bank, and no request waits more than one cycle for that stream. Resets of 3 to 5 cycles in mid-traffic, with a request on every stream in the first cycle after each. | *kNN accelerator specification*, Reference word, and the port sharing of `reference_store` | `+corrupt` flips one bit in one word in 64 of the shadow copy and the run reports the word mismatch. |
+| `lane_tb.sv` | The seven `distance_lane` instances of one stream get a batch of one to seven queries as load words, one a query for positions 0 to n - 1 in order, each with its query's point, index and out-of-range flag and the lane bit of its position. Then come points of the 27 voxels around one voxel at k = 7 to 10 with keys at both ends of the coordinate range, headers once eight points have streamed and an end word, which waits, as in `bucket_streamer`, until lane 0 has answered the previous end word and no shadow copy is valid. The next batch follows the end word at once, so its words meet the results that are still leaving the sorter. Every need answer is compared with the need rule, and every result read from a shadow copy (query, out-of-range flag, count, eight neighbors with index and full 24-bit d²) with the best eight by (d², index). A lane must drive a zero result word while it is not read. Directed batches put the eighth entry at a box's nearest point, one step from it toward the query or one step from it along the box's face, so that the box lies at, beyond or short of the eighth entry's d², and half of the entries at the box's d² have index 0. Census batches, out-of-range batches, slow result reads, and resets of 3 to 5 cycles that cut a batch (also among its load words), a drain or a waiting shadow copy, each followed by a load word in the first cycle after it. Three tests aim at the load words: idle words between them, queries of one batch that differ in index and on every axis, so that a lane which takes a later lane's load word gives other results, and batches of one to six queries, which leave the upper lanes without a query. | *kNN accelerator specification*, Neighbor search | `+corrupt` raises the expected d² of the nearest neighbor of one result in 64 by one and the run reports the neighbor mismatch. `+plant_loads` expects lane 0 of one batch in 16 to hold the query of the next load word, and the run reports the need or result mismatch. |
+| `store_tb.sv` | `reference_store` with four streams against a shadow copy. Every request carries its bank in `read_bank`, formed by the bank rule given below. The builder writes all 32,768 words once in a random order and each stream then reads every word. Then every word of 16 rows (rows 0, 1, 31, 32, 33, 992, 1023 and nine random rows) is written once, with its address in its low bits so that no two words are equal, and each stream reads all 512 back, so that a write placed in another bank than its reads use returns a wrong word. Runs of bucket reads at strides of 1 to 8, reads that aim every stream at one bank, and reads of one half beside builder writes to the other half follow. Every granted word is compared 5 cycles (READ_LATENCY) after its grant. The grants are compared every cycle with the group rule given below. Resets of 3 to 5 cycles in mid-traffic, with a request on every stream in the first cycle after each. Four tests aim at the group rule: both streams of each port on one group, the two streams of each port on different groups with each stream of port B on the group or the bank of a stream of port A, strides from random starts, and single builder writes beside a request on every stream in every cycle. Each of the 40 stride rounds leaves out one of the strides 1, 4, 16, 32 and 96 in turn and gives the other four to the streams in a random order, and every stream must return each of its 256 words once within two cycles a word. | *kNN accelerator specification*, Reference word, and the port sharing of `reference_store` | `+corrupt` flips one bit in one word in 64 of the shadow copy and the run reports the word mismatch. `+plant_group` takes the expected groups from the fold b[1:0] ^ b[3:2] ^ {b[4], b[4]} instead of the table, and `+plant_priority` never turns the expected priority, and each run reports a grant mismatch. `+plant_bank` drives `read_bank` with a mod 32 and expects the groups of those banks, so the row test reads other words than it wrote and reports the word mismatch. |
+
+The store testbench expects these banks and grants. Word address a is
+placed at row a div 32 of bank (a[4:0] + a[9:5] + a[14:10]) mod 32. A read
+gives that bank in `read_bank` next to its address, and a builder write gives
+only its address. Stream s reads through port s mod 2 (port A serves streams 0
+and 2, port B streams 1 and 3), and the banks form four groups of eight.
+
+| Group | Banks |
+| --- | --- |
+| 0 | 0, 3, 6, 9, 12, 15, 26, 29 |
+| 1 | 1, 4, 7, 18, 21, 24, 27, 30 |
+| 2 | 2, 5, 8, 11, 14, 17, 20, 23 |
+| 3 | 10, 13, 16, 19, 22, 25, 28, 31 |
+
+| Case | Grants |
+| --- | --- |
+| A builder write | No read of port A in the write's cycle. Port B is not affected. |
+| The streams of a port ask for different groups | Both |
+| The streams of a port ask for one group | Exactly one, the stream that lost the port's previous conflict. After a reset either stream may win the first conflict. |
+| Streams of different ports | Each as its own port allows, whatever their banks |
+
+A conflict is a cycle in which both streams of a port ask for one group and
+no write holds the port. A stream that does not ask takes part in no conflict,
+whatever address it leaves on its bus, so it never turns the priority.
 
 The search cases are a refused pass with no keyframe and a refused build with
 no scan, a small random scene at k = 7, scenes at k = 9 and 10, a lattice with
@@ -88,6 +112,42 @@ a write that also sets the hit of stream 0, only adds a word to stream 0's
 read data in a cycle in which no word of stream 0 is due, which the streamer
 ignores.
 
+The load-word and group cases were written before the restructured
+`distance_lane.sv` and `reference_store.sv`. They were run against copies of
+the previous versions, changed outside the repository to take the query from
+the load word and to arbitrate by group, on which every lane and store test
+passed, and against sixteen faulty versions of those copies, each of which
+failed. The six lane faults were a load on every load word, a lane made active
+by every load word, the query point taken from every load word, a lane that
+counts cycles from the batch's first load word instead of reading its lane bit,
+the out-of-range flag dropped and the lane bit taken one word early. The ten
+store faults were arbitration by bank, the fold of bank bit 4 dropped, a
+priority that never turns, a priority turned by a stream that does not ask,
+port B refused beside a port A read of the same group, a write holding port A
+for two cycles, group words not gated by their read flags, the group select one
+stage early, read data one stage late, and the select taken from the other
+stream of the port.
+
+The bank and group rules above were run in the same way against faulty
+copies of the current `reference_store.sv` and `back_pkg.sv`, made outside the
+repository. Each of the following 22 copies failed. A write placed in bank a
+mod 32, in a bank that leaves out a[14:10], or in the bank that stream 0 gives
+in `read_bank` failed the row test and the fill test with wrong words. Reads
+arbitrated and read on bank a mod 32 instead of `read_bank` failed with grant
+and word mismatches. The group table replaced by the fold above, the groups
+of banks 0 and 1 swapped and the groups of banks 30 and 31 swapped failed
+with grant mismatches in every test, the stride test included. The other
+fifteen were arbitration by bank, a priority that never turns, a priority
+turned whenever both streams of a port ask, a priority turned by a stream that
+does not ask, a write holding port A for two cycles, a write holding port B
+too, a port A grant during a write, port B refused beside a port A grant of the
+same group, stream 3 refused while port B's priority is at stream 1, group
+words not gated by their read flags, the group select one stage early or late,
+the select taken from the other stream of the port, every group row taken from
+the first stream of its port, and the row taken from the low address bits. A
+23rd copy, which leaves stream 2 free during a write, changes no output,
+because a write takes the place of both port A requests in the arbiter.
+
 ## Results
 
 At commit 8834261 with the lane and store testbenches added, `make test` gives
@@ -133,6 +193,8 @@ batch's query count for every present bucket.
   RTL. A search domain reset in mid-pass, pass times and cycle counts are not
   tested. The largest scene has 4,200 points.
 - The Icarus check is one directed sequence.
+- The store testbench never checks `read_grant` of a stream that does not ask,
+  and never sends a `read_bank` that differs from the bank of its address.
 - The lane and store testbenches follow the port behaviour of
   `bucket_streamer`, `result_collector` and the builder's write port as their
   RTL shows it. The lane's end word arrives one cycle after the gate opens,
