@@ -221,8 +221,8 @@ Crowd      Points
 block      a share of every scan inside the block (2 x 2 x 2 and 3 x 3 x 3 voxels)
 centre     a share in the centre voxel of a 3 x 3 x 3 block and a share in the
            26 around it
-corner     200 points in each of the eight voxels that meet at a corner in the
-           keyframe, and every query of the second scan within 10 cm of it
+corner     voxel_points in each of the eight voxels that meet at a corner in
+           the keyframe, and every query of the second scan within radius of it
 columns    slots 16 to 255 of every 256 of each port inside the block, slots 0
            to 15 on the street
 =========  ======================================================================
@@ -298,11 +298,28 @@ the hardware, not a definition of it.
 - The probe engine serves the batches in order at two probes a cycle. A
   lookup costs d + 1 probes when the key sits at displacement d and the home
   slot's longest displacement plus one when it misses.
-- A stream sends a header cycle for every present bucket and then, when a
-  lane needs the bucket, one reference word a cycle under the pass cap. The
-  skip decision uses the lanes' state after the previous bucket. Each of the
-  32 banks serves two reads a cycle, with a rotating priority among the
-  streams, and a stream that loses waits a cycle.
+- A stream first loads the batch's queries into its lanes, one query a
+  cycle. The first two load cycles overlap the streamer's start-up, so a
+  batch of n queries spends max(0, n - 2) cycles before its first header.
+  It then sends a header cycle for every present bucket and, when a lane
+  needs the bucket, one reference word a cycle under the pass cap. The skip
+  decision uses the lanes' state after the previous bucket.
+- Word address a is placed at row a div 32 of bank
+  (a + a div 32 + a div 1024) mod 32. The 32 words of a row are in 32
+  different banks, and a bucket capped to a stride of 32 moves to a new
+  bank, one or two banks on, with every word. The banks form four groups of
+  eight, as listed in the bank group table below, and banks 1, 2, 4, 8 or 16
+  apart are never in the same group. Note that a step across a row boundary
+  moves the bank by the stride plus one, and across a multiple of 1024 by
+  the stride plus two, so two consecutive words at a stride of 1, 2, 4, 8 or
+  16 can fall in one group there.
+- Stream s reads through port s mod 2. A port serves at most one read in
+  each group a cycle, so the two streams of a port are both granted when
+  they read different groups. When both want the same group, the stream
+  with priority is granted and the other waits a cycle, which counts as a
+  bank stall, and the priority then passes to the other stream of the port.
+  With more than two streams on a port, as in the lane study, the priority
+  moves to the next stream of the port.
 - At the end of a batch the stream hands its results to a shadow copy. It
   waits while the shadow still holds the previous batch's results.
 - The packer takes whole records from the shadows, oldest first, and writes
@@ -321,12 +338,23 @@ query read of a 16-slot burst               66 cycles
 reader buffer                               32 queries
 probe rate                                  2 a cycle
 probe latency                               8 cycles
+query load into the lanes                   1 cycle a query, 2 overlapped
 header                                      1 cycle
 gap between two batches of a stream         2 cycles
+reference store                             32 banks in 4 groups, 2 ports
 lane latency, last word to results          24 cycles
 rung choice after the census                16 cycles
 packer                                      1 word a cycle
 ==========================================  ========
+
+=====  ==================================
+Group  Banks
+=====  ==================================
+0      0, 3, 6, 9, 12, 15, 26, 29
+1      1, 4, 7, 18, 21, 24, 27, 30
+2      2, 5, 8, 11, 14, 17, 20, 23
+3      10, 13, 16, 19, 22, 25, 28, 31
+=====  ==================================
 
 The read times come from the HyperRAM access of *kNN accelerator
 specification*, section HyperRAM, at 100 MHz and from the turnaround of the
@@ -358,14 +386,29 @@ census samples where a port ends inside a sample or before a group, the
 census sums at an own voxel of 64 and 65 points and with an out-of-range
 sample, the rung choice at the budget, the lane's need decision, the packing
 of every record including dump blocks of both ports, the scaled distance
-bound, skipping against the full search through the estimator, scenario jobs
-and scenario syntax errors.
+bound, skipping against the full search through the estimator, the banks of
+the 32 words of every row, the change of bank and group at every step of a
+stride of 32, the bank groups against the table as the store packs it
+(64'hD34D_B6DB_2CB2_4924, two bits a bank with bank 0 in bits 1:0) and the
+stride steps across groups, the read port arbitration on a sequence of
+cycles worked out by hand, scenario jobs and scenario syntax errors.
+
+The bank and group tests were seen to fail on altered copies of the
+estimator. A bank of a mod 32 failed ``bank rows``, ``bank stride 32`` and
+``read ports``. A bank of (a + a div 32) mod 32 failed ``bank rows`` and
+``read ports``. A bank of a[4:0] | a[9:5] failed the same three tests as
+a mod 32, and ``bank rows`` reported rows that leave banks unused. A group of
+b[1:0] ^ b[3:2] ^ {b[4], b[4]} and a table with the groups of banks 0 and 1
+swapped each failed ``bank stride 32``, ``bank groups``, ``bank group
+strides`` and ``read ports``. A priority that never rotates, a priority that
+rotates every cycle and streams mapped to port s div 2 each failed ``read
+ports``.
 
 The test ``compare reports difference`` checks that a record compared with a
 copy with one flipped bit reports exactly that word. The runner itself was
 seen to fail: ``make -C model planted`` runs the tests with
 ``KNN_PLANTED_FAULT=1``, which makes the record packing test expect a wrong
-header word. The run printed ``FAIL record packing`` and ``20 passed, 1
+header word. The run printed ``FAIL record packing`` and ``25 passed, 1
 failed`` and exited with status 1, which the target inverts. The census test
 was also seen to fail on three altered copies of the model: an own-voxel
 limit of 65 points, samples read past the end of a port, and a prediction

@@ -136,6 +136,7 @@ struct Stream {
     int current = -1;
     size_t segment = 0;
     uint32_t word = 0;
+    int load_left = 0;
     int header_left = 0;
     uint64_t free_at = 0;
     bool finishing = false;
@@ -179,7 +180,9 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
     std::vector<Stream> streams(config.streams);
     std::vector<Shadow> shadows(config.streams);
     std::deque<int> probe_queue;
-    std::vector<int> bank_use(config.banks, 0);
+    ReadPorts ports(config.streams, config.bank_ports);
+    std::vector<int> wanted(config.streams, -1);
+    std::vector<char> granted(config.streams, 0);
 
     std::vector<uint32_t> exact_slot;
     if (exact) {
@@ -275,31 +278,45 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             stream.pending = -1;
             stream.segment = 0;
             stream.word = 0;
+            stream.load_left = std::max(0, static_cast<int>(batch.queries.size()) * config.load_cycles_per_query
+                                                - config.load_overlap_cycles);
             stream.header_left = config.header_cycles;
             stream.finishing = false;
         }
 
-        // headers and bank reads
-        std::fill(bank_use.begin(), bank_use.end(), 0);
-        for (int k = 0; k < config.streams; k++) {
-            int s = (round + k) % config.streams;
+        // loads, headers and read requests
+        for (int s = 0; s < config.streams; s++) {
             Stream& stream = streams[s];
+            wanted[s] = -1;
             if (stream.current < 0 || stream.finishing)
                 continue;
-            Batch& batch = batches[stream.current];
-            Segment& segment = batch.segments[stream.segment];
+            if (stream.load_left > 0) {
+                stream.load_left--;
+                continue;
+            }
             if (stream.header_left > 0) {
                 stream.header_left--;
-            } else {
-                int bank = static_cast<int>((segment.start + stream.word * segment.stride) % config.banks);
-                if (bank_use[bank] >= config.bank_reads) {
-                    figures.bank_stalls++;
-                    continue;
-                }
-                bank_use[bank]++;
-                stream.word++;
+                continue;
             }
-            if (stream.header_left == 0 && stream.word >= segment.words) {
+            const Segment& segment = batches[stream.current].segments[stream.segment];
+            if (stream.word < segment.words)
+                wanted[s] = group_of(bank_of(segment.start + stream.word * segment.stride));
+        }
+
+        // bank reads
+        ports.arbitrate(wanted, granted);
+        for (int s = 0; s < config.streams; s++) {
+            Stream& stream = streams[s];
+            if (wanted[s] >= 0 && !granted[s]) {
+                figures.bank_stalls++;
+                continue;
+            }
+            if (wanted[s] >= 0)
+                stream.word++;
+            if (stream.current < 0 || stream.finishing || stream.load_left > 0 || stream.header_left > 0)
+                continue;
+            Batch& batch = batches[stream.current];
+            if (stream.word >= batch.segments[stream.segment].words) {
                 stream.segment++;
                 stream.word = 0;
                 stream.header_left = config.header_cycles;
@@ -415,6 +432,48 @@ std::vector<Query> make_queries(const Scan& scan, const Keyframe& keyframe, cons
     return queries;
 }
 
+}
+
+// Address a sits in bank (a + a div 32 + a div 1024) mod 32 at row a div 32. The skew moves a capped bucket
+// whose stride is a multiple of 32 to a new bank on every word.
+int bank_of(uint32_t address)
+{
+    return static_cast<int>((address + (address >> 5) + (address >> 10)) % reference_banks);
+}
+
+// eight banks a group, and banks 1, 2, 4, 8 or 16 apart are never in one group
+int group_of(int bank)
+{
+    static const int groups[reference_banks] = {0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 3, 2, 0, 3, 2, 0,
+                                                3, 2, 1, 3, 2, 1, 3, 2, 1, 3, 0, 1, 3, 0, 1, 3};
+    return groups[bank & (reference_banks - 1)];
+}
+
+ReadPorts::ReadPorts(int streams, int ports) : streams_(streams), ports_(ports), first_(ports, 0) {}
+
+void ReadPorts::arbitrate(const std::vector<int>& wanted, std::vector<char>& granted)
+{
+    granted.assign(streams_, 0);
+    for (int port = 0; port < ports_; port++) {
+        int members = (streams_ - port + ports_ - 1) / ports_;
+        bool taken[bank_groups] = {};
+        bool conflict = false;
+        for (int k = 0; k < members; k++) {
+            int s = port + ((first_[port] + k) % members) * ports_;
+            if (wanted[s] < 0)
+                continue;
+            if (taken[wanted[s]]) {
+                conflict = true;
+                continue;
+            }
+            taken[wanted[s]] = true;
+            granted[s] = 1;
+        }
+
+        // with two members this hands the priority to the one that lost
+        if (conflict)
+            first_[port] = (first_[port] + 1) % members;
+    }
 }
 
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,

@@ -18,9 +18,11 @@ struct EstimatorConfig {
     int probe_latency = 8;
     int lane_latency = 24;
     int header_cycles = 1;
+    int load_cycles_per_query = 1;
+    // the first two load cycles fall in the streamer's own start-up, which the other figures already count
+    int load_overlap_cycles = 2;
     int batch_gap = 2;
-    int banks = 32;
-    int bank_reads = 2;
+    int bank_ports = 2;
     int census_decision_cycles = 16;
     int packer_words_per_cycle = 1;
     int job_start_cycles = 8;
@@ -50,6 +52,26 @@ struct PassEstimate {
     uint64_t result_mismatches = 0;
 
     double mean_batch() const { return search.batches ? double(search.queries) / search.batches : 0.0; }
+};
+
+constexpr int reference_banks = 32;
+constexpr int bank_groups = 4;
+
+int bank_of(uint32_t address);
+int group_of(int bank);
+
+// stream s reads through port s mod ports, and a port serves one read in each bank group a cycle
+class ReadPorts {
+public:
+    ReadPorts(int streams, int ports);
+
+    // wanted holds a group per stream, or -1 for no read, and granted is filled in the same order
+    void arbitrate(const std::vector<int>& wanted, std::vector<char>& granted);
+
+private:
+    int streams_;
+    int ports_;
+    std::vector<int> first_;
 };
 
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,

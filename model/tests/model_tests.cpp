@@ -701,6 +701,100 @@ void test_skipping_exact()
     CHECK_EQUAL(estimate.result_words, 8);
 }
 
+// reference store banks and groups
+
+void test_bank_rows()
+{
+    for (uint32_t row = 0; row < reference_words / reference_banks; row++) {
+        uint32_t used = 0;
+        for (uint32_t column = 0; column < reference_banks; column++)
+            used |= 1u << bank_of(row * reference_banks + column);
+        if (used != UINT32_MAX) {
+            std::printf("  row %u leaves banks 0x%08x unused\n", row, ~used);
+            checks_failed++;
+        }
+    }
+
+    CHECK_EQUAL(bank_of(31), 31);
+    CHECK_EQUAL(bank_of(32), 1);
+    CHECK_EQUAL(bank_of(1023), 30);
+    CHECK_EQUAL(bank_of(1024), 1);
+    CHECK_EQUAL(bank_of(32767), 29);
+}
+
+void test_bank_stride_32()
+{
+    for (uint32_t address = 0; address + 32 < reference_words; address++) {
+        int here = bank_of(address);
+        int next = bank_of(address + 32);
+        if (here == next || group_of(here) == group_of(next)) {
+            std::printf("  stride 32 from address %u reads bank %d, then bank %d\n", address, here, next);
+            checks_failed++;
+        }
+    }
+}
+
+void test_bank_groups()
+{
+    int members[bank_groups] = {};
+    for (int bank = 0; bank < reference_banks; bank++) {
+        int group = group_of(bank);
+        CHECK(group >= 0 && group < bank_groups);
+        if (group >= 0 && group < bank_groups)
+            members[group]++;
+    }
+    for (int group = 0; group < bank_groups; group++)
+        CHECK_EQUAL(members[group], 8);
+
+    // the table as the store packs it, two bits a bank
+    const uint64_t packed = 0xD34DB6DB2CB24924ull;
+    for (int bank = 0; bank < reference_banks; bank++)
+        CHECK_EQUAL(group_of(bank), (packed >> (2 * bank)) & 3);
+}
+
+void test_bank_group_strides()
+{
+    for (int stride : {1, 2, 4, 8, 16})
+        for (int bank = 0; bank < reference_banks; bank++) {
+            int here = group_of(bank);
+            int next = group_of((bank + stride) % reference_banks);
+            if (here == next) {
+                std::printf("  stride %d reads group %d twice from bank %d\n", stride, here, bank);
+                checks_failed++;
+            }
+        }
+}
+
+void test_read_ports()
+{
+    const uint32_t none = UINT32_MAX;
+    ReadPorts ports(4, 2);
+    std::vector<char> granted;
+    auto cycle = [&](std::vector<uint32_t> addresses) {
+        std::vector<int> wanted;
+        for (uint32_t address : addresses)
+            wanted.push_back(address == none ? -1 : group_of(bank_of(address)));
+        ports.arbitrate(wanted, granted);
+        std::string grants;
+        for (char grant : granted)
+            grants += grant ? '1' : '0';
+        return grants;
+    };
+
+    // addresses 0, 3, 34, 40 and 1057 are in group 0, 1 and 35 in group 1, 10 in group 3
+    CHECK(cycle({0, 1, 34, 10}) == "1101");
+    CHECK(cycle({40, 1, 3, 10}) == "0111");
+    CHECK(cycle({0, 1, 3, 35}) == "1100");
+    CHECK(cycle({0, 1, 3, 35}) == "0011");
+
+    // different groups on one port, one group on both ports
+    CHECK(cycle({0, 0, 1, 10}) == "1111");
+    CHECK(cycle({3, 3, none, 1057}) == "1100");
+
+    // port A keeps its priority through cycles without a conflict
+    CHECK(cycle({0, 0, 3, 3}) == "1001");
+}
+
 // scenario files and jobs
 
 std::vector<Section> run_text(const std::string& text, std::string& error, Device& device)
@@ -824,6 +918,11 @@ int main()
         {"scaled distance bound", test_scaled_distance_bound},
         {"compare reports difference", test_compare_reports_difference},
         {"skipping exact", test_skipping_exact},
+        {"bank rows", test_bank_rows},
+        {"bank stride 32", test_bank_stride_32},
+        {"bank groups", test_bank_groups},
+        {"bank group strides", test_bank_group_strides},
+        {"read ports", test_read_ports},
         {"scenario jobs", test_scenario_jobs},
         {"scenario errors", test_scenario_errors},
     };

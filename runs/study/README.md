@@ -1,6 +1,6 @@
 # Study of k, the cap registers, the scheduler window and the lane count
 
-The study ran `make -C model study` on twelve generated scenes of 32,000 points per scan (16,000 per port), from commit 5faaba3 with the model changes that were then committed; `figures.md` was generated again from commit f782904, whose uncommitted changes were RTL files that the study does not read, and its figures did not change. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
+The study ran `make -C model study` on generated scenes of 32,000 points per scan (16,000 per port), from commit 5faaba3 with the model changes that were then committed; `figures.md` was generated again from commit f782904, whose uncommitted changes were RTL files that the study does not read, and its figures did not change. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
 
 | Scene | Content |
 | --- | --- |
@@ -15,6 +15,7 @@ The study ran `make -C model study` on twelve generated scenes of 32,000 points 
 | crowd_columns | slots 16 to 255 of every 256 of each port in a 4 x 2 x 2 block |
 | corner_queries | sparse keyframe with eight voxels of 200 points at a corner, every query within 10 cm of it |
 | two_port | port A sees an open yard, port B shelving racks from 2.5 m |
+| corner_2000, corner_2000_b | corner_queries with 2,000 points in each of the eight voxels, two seeds |
 
 ## Choices
 
@@ -75,8 +76,43 @@ The specification changed after the first study. The census now reads four conse
 
 The first run of the new census kept CENSUS_SCALE at 6,150 and PASS_BUDGET at 600,000. It capped street_canyon, street_boulevard and street_canyon_b to rung 5, with recall down to 56.37 %, because S(0) now counts every present bucket of a query whose own voxel holds more than 64 points. The scale was chosen again from the range above.
 
+## Store crossbar and query loads
+
+The reference store now arbitrates per port and bank group, the banks are
+skewed by row, and every query reaches its lane in a load word of its own
+(*Design review*, section Store crossbar and query loads). The estimator
+follows both, and the study was run again from commit b8a4629 with the
+estimator changes, which also added the two corner_2000 scenes. The figures
+above the Before and after section are those of the earlier study.
+`figures.md` holds the new ones.
+
+The earlier estimator let any two streams read one bank in a cycle. To
+compare like with like, a copy of the new estimator with the old store rule
+(one read per port and bank, bank a mod 32) and the new query loads was run
+on the same scenes, and so was a copy in which any two streams can share a
+group, one on each port. Neither copy is kept.
+
+| Scene, 32,000 queries | Old store rule | Group store (committed) | Any two streams a group |
+| --- | --- | --- | --- |
+| street scenes | 591,484 to 597,115, 20.4 % to 21.1 % free | 591,485 to 597,117 | 591,485 to 597,116 |
+| crowd_block | 591,711, 21.1 % | 611,126, 18.5 % | 591,711, 21.1 % |
+| crowd_centre | 591,340, 21.2 % | 610,452, 18.6 % | 591,340, 21.2 % |
+| corner_2000 | 703,496, 6.2 % | 640,919, 14.5 % | 627,571, 16.3 % |
+| corner_2000_b | 702,467, 6.3 % | 642,678, 14.3 % | 628,489, 16.2 % |
+
+Every pass of every scene stays within 10 ms. The street scenes are still
+limited by the drain of their records. crowd_block and crowd_centre now
+lose the 20 % margin with 32,000 queries, because the two streams of a port
+now wait for each other on a shared group rather than a shared bank, and the corner_2000
+scenes, which the old bank rule would have run to 94 % of the budget, leave
+14.3 % to 14.5 %. Letting any two streams share a group, one on each port,
+recovers the crowd scenes in the model, but it sends every group word to
+all four streams instead of two. crowd_columns at k = 9 now takes up to
+706,308 cycles with a full scan. PASS_BUDGET, the CENSUS_SCALE range and
+every rung are unchanged.
+
 ## What failed or was not run
 
-No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
+No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
