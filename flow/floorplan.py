@@ -3,10 +3,11 @@
 # The lanes' multipliers and the reference banks' block RAMs are placed by
 # hand. Each lane takes one DSP block, the lanes of a row run from stream 0 on
 # the left to stream 3 on the right, so that a stream and its lanes share one
-# strip of the die, and the banks take the middle of the four block RAM rows, one bank group a row.
-# Without this the placer pulls every lane towards the streamers and the bank
-# multiplexers, and router2 cannot resolve the congestion in the left half of
-# the die.
+# strip of the die, and the two middle DSP blocks of each row stay free for
+# the store, the streamers and the front. Each bank group takes the middle of
+# one block RAM row. Without this the placer pulls every lane towards the
+# streamers and the bank multiplexers, and router2 cannot resolve the
+# congestion in the middle of the die.
 
 import re
 
@@ -20,9 +21,12 @@ BANKS = 32
 # four reset nets. A lane's three multipliers each need their own covered
 # signal and RST0 is tied low, so a lane fills three sites of one block.
 DSP_BLOCKS = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
+LANE_BLOCKS = [x for x in DSP_BLOCKS if x not in (49, 58)]
 LANE_SITES = [(0, 0), (1, 1), (4, 4)]
 
-# four block RAMs a tile, at x, x + 2, x + 4 and x + 6
+# Four block RAMs a tile, at x, x + 2, x + 4 and x + 6. The first RAMs of the
+# eight banks of a group sit side by side, then the second and the third, so
+# that each bit of a group word ORs eight neighbouring RAMs.
 RAM_TILES = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 RAM_SITES = [(x + 2 * z, z) for x in RAM_TILES for z in range(4)]
 BANK_FIRST_SITE = 14
@@ -56,7 +60,7 @@ for stream in range(STREAMS):
 lane_block = {}
 for row, lanes in row_lanes.items():
     for order, lane in enumerate(lanes):
-        lane_block[lane] = (DSP_BLOCKS[order * len(DSP_BLOCKS) // len(lanes)], row)
+        lane_block[lane] = (LANE_BLOCKS[order * len(LANE_BLOCKS) // len(lanes)], row)
 
 placed_multipliers = 0
 placed_rams = 0
@@ -70,7 +74,7 @@ for name, cell in ctx.cells:
     bank = re.fullmatch(r"back\.store\.banks\[(\d+)\]\.bank_memory\.rams\[(\d)\]\.memory", name)
     if bank and cell.type == "DP16KD":
         row, order = bank_place[int(bank.group(1))]
-        x, z = RAM_SITES[BANK_FIRST_SITE + 3 * order + int(bank.group(2))]
+        x, z = RAM_SITES[BANK_FIRST_SITE + 8 * int(bank.group(2)) + order]
         cell.setAttr("BEL", f"X{x}/Y{row}/EBR{z}")
         placed_rams += 1
 
