@@ -69,28 +69,33 @@ Before placement ``flow/floorplan.py`` places two groups of cells by hand,
 through the BEL attribute. Each lane takes three multipliers of one DSP block,
 because a block shares four reset nets, RST0 is tied low and each multiplier
 of a lane has its own covered signal. Lane l of stream s goes to DSP row 10,
-34 or 58 by (l + s) mod 3, which gives the rows 10, 9 and 9 lanes, and along
-each row the lanes follow in stream order from the left. A stream and its
-lanes therefore share one strip of the die. The three block RAMs of each
-reference bank take the middle 24 block RAM sites of row 22, 46, 70 or 82,
-banks 8j to 8j + 7 in the row of j, so that the bank multiplexers OR the
-eight banks of a row in their first stage and only the group words cross the
-die. The script fails when it does not place all 84 lane multipliers and 96
-bank RAMs, so that a renamed hierarchy cannot leave it silently unused.
+34 or 58 by (l + s) mod 3, which gives the rows 10, 9 and 9 lanes. Along
+each row the lanes follow in stream order from the left over the eleven
+outer DSP blocks, and the two middle blocks (x = 49 and 58) stay free. A
+stream and its lanes therefore share one strip of the die, and the store,
+the streamers and the front have the middle. Bank group g of the reference
+store takes the middle 24 block RAM sites of row 22, 46, 70 or 82, with the
+first RAMs of its eight banks side by side, then the second RAMs and the
+third, so that each bit of a group word ORs eight neighbouring RAMs. The
+script reads the group table from ``back_pkg.sv`` and fails when it does
+not place all 84 lane multipliers and 96 bank RAMs, so that a renamed
+hierarchy cannot leave it silently unused.
 
-With this floorplan router2 falls to about 16,000 overused wires by its
-eighth iteration and goes no lower, so the whole design does not route yet.
-The remaining overuse lies in a strip in the middle of the die, above the
-block RAM rows, and a third of it is on the bank multiplexers (record
-runs/2026-12-21-pnr). Moving the banks to every other site of a row or the
-lanes to the outer DSP blocks raised the floor to 20,000 and 21,000.
+With this floorplan and the group store, router2 routes the whole design on
+seed 1 (record runs/2026-12-21-routed). With the earlier store, whose every
+bank word fed the multiplexers of two streams, router2 stalled at about
+16,000 overused wires whatever the floorplan (record runs/2026-12-21-pnr).
+On the group store's netlist, the lanes on every DSP block stalled at 1,886
+to 5,622 overused wires on four seeds, the lanes moved off the middle blocks
+at 235 on seed 1, and with the RAMs of a group also laid out by RAM seed 1
+reached zero.
 
-Region constraints were tried first. With the multipliers held to a DSP row
-and the banks to a block RAM row, the placer gathered the lanes and the bank
-multiplexers in the left half of the die, and router2 stalled at about 25,000
-overused wires. With smaller regions for each stream's quarter of the DSP
-rows, the annealing refinement of the placer did not finish an iteration in
-25 minutes.
+Region constraints were tried first, on the earlier store. With the
+multipliers held to a DSP row and the banks to a block RAM row, the placer
+gathered the lanes and the bank multiplexers in the left half of the die,
+and router2 stalled at about 25,000 overused wires. With smaller regions for
+each stream's quarter of the DSP rows, the annealing refinement of the
+placer did not finish an iteration in 25 minutes.
 
 Without any floorplan the placer filled DSP row 58 and block RAM rows 46 and
 70, and router2 stalled at about 40,000 overused wires, with the lanes'
