@@ -177,13 +177,32 @@ module scan_reader
   logic [63:0] held_data;
   logic held_end;
 
+  // a word loaded while the output is stalled waits in the skid register.
+  // take_word and response_ready then never depend on read_ready, which
+  // comes from the consumer at the far side of the die.
+  logic skid_valid;
+  logic [14:0] skid_index;
+  logic [63:0] skid_data;
+  logic skid_last;
+  logic skid_error;
+  logic load_word;
+  logic [14:0] word_index;
+  logic word_last;
+  logic word_error;
+
   assign ready_lost = ready_before && !hram_ready;
   assign abort = active && ready_lost;
-  assign output_free = !read_valid || read_ready;
+  assign output_free = !skid_valid;
   assign take_word = held_valid && !pending_empty && !draining && !abort && output_free;
   assign drop_word = held_valid && (pending_empty || draining);
   assign response_ready = !held_valid || take_word || drop_word;
   assign load_special = special_pending && output_free && !take_word;
+
+  // next output word
+  assign load_word = take_word || load_special;
+  assign word_index = take_word ? head_base + 15'(word_count) : '0;
+  assign word_last = take_word ? held_end && head_last : 1'b1;
+  assign word_error = !take_word && special_error;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -225,6 +244,7 @@ module scan_reader
       special_pending <= 1'b0;
       special_error <= 1'b0;
       word_count <= '0;
+      skid_valid <= 1'b0;
       read_valid <= 1'b0;
       read_index <= '0;
       read_last <= 1'b0;
@@ -297,28 +317,45 @@ module scan_reader
         special_error <= 1'b1;
       end
 
-      // output word
-      if (take_word) begin
-        read_valid <= 1'b1;
-        read_index <= head_base + 15'(word_count);
-        read_last <= held_end && head_last;
-        read_error <= 1'b0;
-      end else if (load_special) begin
+      if (load_special) begin
         special_pending <= 1'b0;
         active <= 1'b0;
-        read_valid <= 1'b1;
-        read_index <= '0;
-        read_last <= 1'b1;
-        read_error <= special_error;
-      end else if (read_ready) begin
-        read_valid <= 1'b0;
+      end
+
+      // output and skid
+      if (!read_valid || read_ready) begin
+        if (skid_valid) begin
+          skid_valid <= 1'b0;
+          read_valid <= 1'b1;
+          read_index <= skid_index;
+          read_last <= skid_last;
+          read_error <= skid_error;
+        end else begin
+          read_valid <= load_word;
+          if (load_word) begin
+            read_index <= word_index;
+            read_last <= word_last;
+            read_error <= word_error;
+          end
+        end
+      end else if (load_word) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (take_word) read_data <= held_data;
-    else if (load_special) read_data <= '0;
+    if (load_word) begin
+      skid_index <= word_index;
+      skid_data <= take_word ? held_data : '0;
+      skid_last <= word_last;
+      skid_error <= word_error;
+    end
+
+    if (!read_valid || read_ready) begin
+      if (skid_valid) read_data <= skid_data;
+      else if (load_word) read_data <= take_word ? held_data : '0;
+    end
   end
 
 endmodule

@@ -80,6 +80,7 @@ module search_front
   logic aborting;
   logic [1:0] settle;
   logic [3:0] in_flight;
+  logic query_room;
   logic word_taken;
   logic query_entering;
   logic front_idle;
@@ -134,7 +135,7 @@ module search_front
   // scan read
   assign word_taken = read_valid && read_ready;
   assign query_entering = query_phase && word_taken && !read_error && !(read_last && scan_empty);
-  assign read_ready = building ? builder_ready : query_phase && reading && (5'(in_flight) < scheduler_space);
+  assign read_ready = building ? builder_ready : query_phase && reading && query_room;
 
   always_comb begin
     read_start = builder_read_start;
@@ -152,14 +153,18 @@ module search_front
     end
   end
 
+  // the room is registered to keep the compare off read_ready, and it counts
+  // a word that may be taken in this cycle as already in flight
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       reading <= 1'b0;
       in_flight <= '0;
+      query_room <= 1'b0;
     end else begin
       if (state == CENSUS_START || state == PASS_START) reading <= 1'b1;
       else if (query_phase && word_taken && read_last) reading <= 1'b0;
       in_flight <= in_flight + 4'(query_entering) - 4'(transformed.valid);
+      query_room <= 5'(in_flight) + 5'(query_room) < scheduler_space;
     end
   end
 
