@@ -149,8 +149,10 @@ failure.
 The model is checked against nextpnr on every run. The greatest delay between
 every pair of clocks must equal the ``Max delay`` line of the log within
 0.015 ns, and the worst path of every clock must equal its Fmax within
-0.015 ns. A difference fails the check, because the bounds below would then
-rest on delays that nextpnr does not use.
+0.015 ns. Paths from an input pin to an output pin count as the pair
+``<async> -> <async>``, which nextpnr reports like any other pair (ft_rst_n
+follows rst_n this way). A difference fails the check, because the bounds
+below would then rest on delays that nextpnr does not use.
 
 Clock crossings
 ---------------
@@ -161,6 +163,16 @@ the register it ends in. Registers are identified by the always block of the
 crossing primitive in ``rtl/cdc`` that the cell's source attribute names, by
 the names that carry the keep attribute (the first stage of every
 synchronizer), or by the public name of the register.
+
+nextpnr writes a single name for each net, the alias that sorts first, and
+copies the attributes of all aliases onto the net. The hdlname attribute can
+therefore name a second signal of the same net, without its bit index, and the
+check takes both names. This matters where yosys merges two equivalent
+registers of one always block. In a unit FIFO whose writer ends every unit on
+every word (the HyperRAM read request queue) committed_pointer always equals
+write_pointer, so one register remains, named committed_pointer and carrying
+write_pointer in its hdlname. A register of a primitive that keeps no name
+from its always block is taken as any register of that block.
 
 ==============  ===============================================  ====================================
 Kind            Endpoint                                         Bound
@@ -183,10 +195,11 @@ unsynchronized  any other register                               failure
 A level, toggle or request synchronizer must be fed by exactly one register,
 because logic that combines several can glitch. A distributed or block RAM
 written on one clock and read on another must be addressed by the
-write_pointer and read_pointer of one ``cdc_unit_fifo``. Any other cell with
-timing checks against two clocks is a failure. An asynchronous reset reached from a pin
-or a PLL lock output must end in a ``reset_sync`` chain, and a PLL lock output
-must not reach any other register without a synchronizer.
+write_pointer and read_pointer of one ``cdc_unit_fifo``, and every address
+register must be known by name, not only by its always block. Any other cell
+with timing checks against two clocks is a failure. An asynchronous reset
+reached from a pin or a PLL lock output must end in a ``reset_sync`` chain, and
+a PLL lock output must not reach any other register without a synchronizer.
 
 Outputs of one PLL are related, and a path between them that does not end in a
 synchronizer is timed against their edges. The phase of an output is
@@ -251,10 +264,15 @@ own, ``flow_crossings.sv`` with ``flow_crossings.lpf``. It has clocks of
 125 MHz and 100 MHz on pins and a PLL that makes 100 MHz and a 90 degree copy
 from a 25 MHz pin. It contains every crossing primitive, unit FIFOs in
 distributed and block RAM, and a transfer to the falling edge of the 90 degree
-clock like the HyperRAM clock enable. Four seeds are run, the third with
-clock_a constrained to 450 MHz so that it fails. One more run leaves clock_b
-without a constraint, and a copy with ``RAW_CROSSING`` set adds a plain
-register on clock_a that samples a register of the PLL clock.
+clock like the HyperRAM clock enable. One distributed RAM FIFO (requests) ends
+a unit on every word like the HyperRAM read request queue, so yosys merges its
+write and committed pointers, and reset_out follows rst_n like ft_rst_n.
+Four seeds are run, the third with clock_a constrained to 450 MHz so that it
+fails. One more run leaves clock_b without a constraint, and a copy with
+``RAW_CROSSING`` set adds a plain register on clock_a that samples a register
+of the PLL clock and a RAM written on clock_a and read on clock_b. That RAM's
+address registers are named write_pointer and read_pointer but are not in a
+unit FIFO.
 
 ==============  ==========================================================================
 Script          Cases
@@ -262,8 +280,11 @@ Script          Cases
 pnr_report      passes the routed design, fails the 450 MHz seed, a run without the
                 constraint of clock_b, a truncated report.json, a log line it cannot parse
                 and a log with hold violations
-crossing_check  passes the synchronized design and finds every kind of crossing, fails the
-                raw crossing, a truncated SDF file and delays scaled by two
+crossing_check  passes the synchronized design and finds every kind of crossing, passes the
+                FIFO with merged pointers (checked to be merged in the synthesized
+                netlist) and matches the pin-to-pin delay of nextpnr, fails that FIFO
+                once the hdlname of its pointer is removed from routed.json, fails the
+                raw flop and the raw RAM, a truncated SDF file and delays scaled by two
 run_record      passes with one failing seed out of four, fails a failing committed seed
                 with a missing seed and still writes the record
 ==============  ==========================================================================

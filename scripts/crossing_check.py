@@ -65,16 +65,24 @@ class Netlist:
             raise CheckError(f"{path}: no cells or nets")
 
         # names by bit
+        # nextpnr writes one name a net, the alias it sorts first, but copies the attributes of every alias onto the
+        # net. The hdlname attribute then keeps the signal of another alias, such as a register that yosys merged
+        # into an equivalent one, though without its bit index.
         self.bit_names = defaultdict(list)
         self.bit_keep = defaultdict(set)
+        self.bit_aliases = defaultdict(set)
         self.name_bit = {}
         for name, record in netnames.items():
-            keep = "keep" in record.get("attributes", {})
+            attributes = record.get("attributes", {})
+            keep = "keep" in attributes
+            alias = ".".join(str(attributes.get("hdlname", "")).split())
             bits = [bit for bit in record["bits"] if isinstance(bit, int)]
             for bit in bits:
                 self.bit_names[bit].append(name)
                 if keep:
                     self.bit_keep[bit].add(name)
+                if alias and alias != re.sub(r"\[\d+\]$", "", name):
+                    self.bit_aliases[bit].add(alias)
             if len(bits) == 1:
                 self.name_bit[name] = bits[0]
 
@@ -118,6 +126,10 @@ class Netlist:
             if self.is_public(name) and match:
                 index = int(match.group(3)) if match.group(3) else None
                 names.append((match.group(1), match.group(2), index, name in self.bit_keep.get(bit, ())))
+        for alias in sorted(self.bit_aliases.get(bit, ())):
+            match = re.match(r"(?:(.*)\.)?([^.\[]+)$", alias)
+            if self.is_public(alias) and match:
+                names.append((match.group(1), match.group(2), None, False))
         return names
 
     def source_files(self, cell_name):
@@ -513,16 +525,20 @@ def read_rtl_blocks(folder):
 def cell_registers(netlist, cell, blocks):
     """Instance, candidate register names, bit index and whether the identity can be trusted.
 
-    The always block named by the cell's src attribute limits the candidates. Without one, a kept name is trusted
-    and any other public name is only reported.
+    The always block named by the cell's src attribute limits the candidates. A register that yosys merged with an
+    equivalent one of the same block keeps the names of both. Without a matching name the instance is unknown and
+    every register of the block is a candidate. Without a block, a kept name is trusted and any other public name
+    is only reported.
     """
     names = netlist.register_names(cell)
     block = next((blocks[entry] for entry in netlist.source_files(cell) if entry in blocks), None)
     if block is not None:
         matching = [entry for entry in names if entry[1] in block]
         if matching:
-            instance, register, index, _ = max(matching, key=lambda entry: entry[3])
-            return instance, {register}, index, True
+            instance = max(matching, key=lambda entry: entry[3])[0]
+            same = [entry for entry in matching if entry[0] == instance]
+            index = next((entry[2] for entry in same if entry[2] is not None), None)
+            return instance, {entry[1] for entry in same}, index, True
         return None, set(block), None, True
     kept = [entry for entry in names if entry[3]]
     if kept:
@@ -583,7 +599,7 @@ def compare_with_nextpnr(graph, log_lines):
                 if launch[1] != "pin":
                     continue
                 launch = "async"
-            if launch == capture or (launch != "async" and capture != "async" and launch[0] == capture[0]):
+            if launch != "async" and capture != "async" and launch[0] == capture[0]:
                 continue
             computed[(launch, capture)] = max(computed.get((launch, capture), 0.0), late + setup)
 
@@ -766,11 +782,13 @@ def analyse(build, rtl_folder):
                         origin_instance, origin_registers, _, _ = cell_registers(netlist, origin[0], blocks)
                         in_fifo = any(name == PRIMITIVE_FIFO for name, _ in netlist.source_files(origin[0]))
                         sides[side].append((origin_instance, origin_registers, in_fifo))
-        instances = {entry[0] for entry in sides["write"] + sides["read"] if entry[0] is not None}
-        valid = bool(sides["write"] and sides["read"]) and len(instances) <= 1 \
+        # The pointers must be known by name, because every register of their always block is a candidate otherwise.
+        instances = {entry[0] for entry in sides["write"] + sides["read"]}
+        valid = bool(sides["write"] and sides["read"]) and len(instances) == 1 and None not in instances \
             and all("write_pointer" in names and in_fifo for _, names, in_fifo in sides["write"]) \
             and all("read_pointer" in names and in_fifo for _, names, in_fifo in sides["read"])
-        name = next(iter(instances)) if instances else ("unit FIFO" if valid else cell)
+        named = instances - {None}
+        name = next(iter(named)) if len(named) == 1 else cell
         key = (kind, clocks.name(write_bit), ", ".join(sorted(clocks.name(root) for root in read_roots)), name)
         entry = memories.setdefault(key, {"kind": kind, "from": key[1], "to": key[2], "name": name, "cells": 0,
                                           "failed": False, "max": None, "bound": None})

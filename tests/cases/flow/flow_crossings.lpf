@@ -12,6 +12,8 @@ IOBUF PORT "clock_c" IO_TYPE=LVCMOS33;
 # reset and results
 LOCATE COMP "rst_n" SITE "T24";
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "reset_out" SITE "D23";
+IOBUF PORT "reset_out" IO_TYPE=LVCMOS25;
 LOCATE COMP "result[0]" SITE "F22";
 IOBUF PORT "result[0]" IO_TYPE=LVCMOS25;
 LOCATE COMP "result[1]" SITE "F23";

@@ -5,6 +5,7 @@ module flow_crossings #(
   input  logic clock_b,
   input  logic clock_c,
   input  logic rst_n,
+  output logic reset_out,
   output logic [3:0] result
 );
 
@@ -38,6 +39,11 @@ module flow_crossings #(
   logic [3:0] ticks_p;
   logic enable_p;
   logic enable_q;
+  logic request_ready;
+  logic request_valid;
+  logic [7:0] request_data;
+  logic [7:0] request_sum_a;
+  logic [7:0] stored_b;
 
   // pll: vco 800 MHz, 100 MHz on CLKOP and the same two vco periods (90 degrees) later on CLKOS
   EHXPLLL #(
@@ -100,10 +106,30 @@ module flow_crossings #(
 
   cdc_sync level (.clock(clock_a), .reset(reset_a), .data_in(ticks_p[3]), .data_out(level_a));
 
+  always_ff @(posedge clock_a or posedge reset_a)
+    if (reset_a) request_sum_a <= '0;
+    else if (request_valid) request_sum_a <= request_sum_a + request_data;
+
+  // raw copy: a flop and a RAM that another clock reaches without a synchronizer
   if (RAW_CROSSING) begin : raw
+    logic [7:0] store [16];
+    logic [3:0] write_pointer = '0;
+    logic [3:0] read_pointer = '0;
+
     always_ff @(posedge clock_a) raw_a <= total_p[0];
+
+    always_ff @(posedge clock_a) begin
+      write_pointer <= write_pointer + 1'b1;
+      store[write_pointer] <= count_a;
+    end
+
+    always_ff @(posedge clock_b) begin
+      read_pointer <= read_pointer + 1'b1;
+      stored_b <= store[read_pointer];
+    end
   end else begin : synchronized
     assign raw_a = level_a;
+    assign stored_b = '0;
   end
 
   // domain b
@@ -115,6 +141,20 @@ module flow_crossings #(
       if (word_valid) sum_b <= sum_b + {word_end, word_data};
       if (block_ready) count_b <= count_b + 1'b1;
     end
+
+  // every word a whole unit, like the HyperRAM request queue, so yosys merges
+  // the write pointer with the committed pointer
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_unit_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) requests (
+    .write_clock(clock_b), .write_reset(reset_b),
+    .write_valid(1'b1), .write_ready(request_ready),
+    .write_data(sum_b[7:0] ^ stored_b), .write_end(1'b1), .write_discard(1'b0),
+    .write_free(),
+    .read_clock(clock_a), .read_reset(reset_a),
+    .read_valid(request_valid), .read_ready(1'b1),
+    .read_data(request_data), .read_end()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   cdc_unit_fifo #(.WIDTH(16), .DEPTH_LOG2(9)) blocks (
     .write_clock(clock_b), .write_reset(reset_b),
@@ -151,6 +191,7 @@ module flow_crossings #(
     if (reset_q) enable_q <= 1'b0;
     else enable_q <= enable_p;
 
-  assign result = {raw_a, ^total_p, enable_q ^ sum_busy, ^{word_free, block_free}};
+  assign reset_out = rst_n;
+  assign result = {raw_a, ^total_p, enable_q ^ sum_busy ^ request_ready, ^{word_free, block_free, request_sum_a}};
 
 endmodule

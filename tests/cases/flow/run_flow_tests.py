@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the place-and-route report scripts on a small routed design and on broken copies of its reports."""
 import argparse
+import json
 import os
 import shutil
 import subprocess
@@ -146,9 +147,41 @@ def main():
     expect("crossing_check passes the synchronized design and finds every kind of crossing",
            code == 0 and not missing, output + f"\nkinds not found: {missing}")
 
+    # the request FIFO only tests the merged pointers while yosys still merges them
+    with open(good) as handle:
+        netnames = json.load(handle)["modules"]["flow_crossings"]["netnames"]
+    pointers = [netnames.get(f"requests.{name}", {}).get("bits") for name in ("write_pointer", "committed_pointer")]
+    merged = pointers[0] is not None and pointers[0] == pointers[1]
+    row = next((line for line in output.splitlines() if "| distributed RAM | requests |" in line), "")
+    expect("crossing_check passes a unit FIFO whose write pointer yosys merged with its committed pointer",
+           code == 0 and merged and row.endswith("| pass |"), output + f"\nmerged {merged}, row '{row}'")
+
+    with open(os.path.join(seed1, "nextpnr.log")) as handle:
+        pin_to_pin = any(line.startswith("Info: Max delay <async>") and line.split("->")[1].strip().startswith("<async>")
+                         for line in handle)
+    expect("crossing_check matches the pin-to-pin delay of nextpnr", code == 0 and pin_to_pin
+           and "disagree with nextpnr" not in output, output + f"\npin-to-pin line in the log: {pin_to_pin}")
+
+    broken = copy_build(seed1, os.path.join(build, "no_alias"))
+    with open(os.path.join(broken, "routed.json")) as handle:
+        routed = json.load(handle)
+    stripped = 0
+    for name, record in next(iter(routed["modules"].values()))["netnames"].items():
+        if name.startswith("requests.committed_pointer[") and "hdlname" in record.get("attributes", {}):
+            del record["attributes"]["hdlname"]
+            stripped += 1
+    with open(os.path.join(broken, "routed.json"), "w") as handle:
+        json.dump(routed, handle)
+    code, output = run("crossing_check.py", broken)
+    expect("crossing_check fails the merged unit FIFO once its write pointer name is removed", code != 0
+           and stripped > 0 and "RAM requests.banks[0].store" in output, output + f"\n{stripped} names removed")
+
     code, output = run("crossing_check.py", os.path.join(build, "raw"))
     expect("crossing_check fails a raw flop-to-flop crossing", code != 0
            and "reaches raw_a" in output and "without a synchronizer" in output, output)
+    expect("crossing_check fails a RAM between two clocks that no unit FIFO addresses", code != 0
+           and "RAM raw.store" in output and "written on clock_a and read on clock_b but is not addressed by one "
+           "unit FIFO's write and read pointers" in output, output)
 
     broken = copy_build(seed1, os.path.join(build, "truncated_sdf"))
     with open(os.path.join(broken, "routed.sdf")) as handle:
