@@ -63,6 +63,7 @@ Figures below name the commit and the run they come from.
 | Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commit 6d73e3b |
 | Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261 and 4dc75ad |
 | Place and route of the whole design | seeds 1 and 4 route with no overused wire, 0 hold violations in nextpnr, and the bitstream of seed 1 packs | runs/2026-12-21-routed, RTL of commit b8a4629, floorplan of commit 36bc2d4 |
+| Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
 | Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 108.1 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer, lane and front at commit b8a4629, the front failing on one of three seeds (97.97 MHz); collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
 
@@ -72,7 +73,6 @@ Figures below name the commit and the run they come from.
 | --- | --- | --- |
 | Timing closure at full size | not met | routed seed 1: search clock 58.11 MHz against 75 MHz, receive clocks 102.82 and 119.50 MHz against 125 MHz; seed 4: search clock 56.10 MHz, HyperRAM clock 95.95 MHz against 100 MHz; the worst search path is one cycle from the front's query count through the scan reader into the HyperRAM response FIFO's read side, 17.2 ns of which 13.9 ns is routing; runs/2026-12-21-routed |
 | Four seeds | seeds 2 and 3 do not route | router2 stalls near 450 overused wires and then rises; runs/2026-12-21-routed |
-| Clock crossings bounded in the routed delays | 100 of 101 crossing rows pass on seed 1 | the check does not find the scan store's request queue RAM addressed by one unit FIFO's pointers, and finds no path for nextpnr's asynchronous-to-asynchronous report; runs/2026-12-21-routed |
 | One full-length record | corner scene, pass 4, query 7,603 returns reference 7,492 twice and misses 7,664 | `make -C tb full`, commit b8a4629; every other record of the five runs is exact |
 | LUT estimate | 56,069 TRELLIS_COMB (67 %) and 41,552 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
 | 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (16.6 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %) | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |

@@ -95,12 +95,19 @@ HyperRAM path from the write queue's fetch to its own queue enables
 
 `crossing_check.py` ran on a whole routed design for the first time. It
 found and bounded 101 rows of crossings (handshake data, levels, Gray
-pointers, toggles, resets and the unit FIFOs' block RAMs). 100 pass. It
-fails the request queue of the scan store, whose distributed RAM is
-written on search_clock and read on hram_clock (24 cells), because it does
-not find that RAM addressed by one unit FIFO's write and read pointers, and
-on seed 1 it finds no path for nextpnr's 1.97 ns `<async> -> <async>`
-report. Neither is settled here.
+pointers, toggles, resets and the unit FIFOs' RAMs). At first 100 passed.
+It failed the scan store's request queue, whose distributed RAM is written
+on search_clock and read on hram_clock, because yosys had merged the
+queue's write_pointer with committed_pointer, which always equal it when
+every word ends a unit, and nextpnr kept only the second name. It also
+found no path for nextpnr's 1.97 ns `<async> -> <async>` report, the pin
+ft_rst_n following rst_n. Neither was an unsafe crossing. The check now
+takes the merged register's second name from its hdlname attribute and
+times pin-to-pin paths, with flow tests that fail without the change and a
+new one in which an unsafe RAM crossing still fails (commit ae977ca). Run
+again on both routed seeds:
+
+    crossings: 899 endpoints and 52 memory cells pass
 
 ## Not checked
 
