@@ -83,6 +83,8 @@ module search_front
   logic query_room;
   logic word_taken;
   logic query_entering;
+  logic entered;
+  logic entered_census;
   logic front_idle;
   logic query_phase;
 
@@ -302,14 +304,19 @@ module search_front
       rung_start <= 1'b0;
       build_report <= '0;
       pass_report <= '0;
+      entered <= 1'b0;
+      entered_census <= 1'b0;
     end else begin
       job_done <= 1'b0;
       rung_start <= 1'b0;
 
       if (query_phase && word_taken && read_error) aborting <= 1'b1;
       if (state != IDLE && hram_lost) aborting <= 1'b1;
-      if (query_entering) begin
-        if (state == CENSUS_RUN) pass_report.census_samples <= pass_report.census_samples + 16'd1;
+      // queries are counted a cycle late, which keeps read_valid off the counters' carry chains
+      entered <= query_entering;
+      entered_census <= state == CENSUS_RUN;
+      if (entered) begin
+        if (entered_census) pass_report.census_samples <= pass_report.census_samples + 16'd1;
         else pass_report.results <= pass_report.results + 32'd1;
       end
       if (transformed.valid && transformed.out_of_range && !census_mode)

@@ -55,17 +55,17 @@ Figures below name the commit and the run they come from.
 | Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit b8a4629 |
 | Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests and reference store 9 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit b8a4629 |
 | Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit b8a4629 |
-| CI on a clean clone | `.ci/run` passed in 10.6 minutes with an empty HOME | commit f1dc10a |
+| CI on a clean clone | `.ci/run` passed in 10.1 minutes with an empty HOME | commit 92a8919 |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
 | Pass time, model | every scene within 10 ms, the slowest 706,308 cycles (crowd_columns at k = 9, full scan); street scenes uncapped at k = 8 | runs/study, commit 003f52b |
 | Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629; one record of the corner scene is wrong, see Open |
 | RTL line coverage | 96.3 % (3,421 of 3,552 lines) against the 90 % target | `make coverage`, commit b8a4629 |
-| Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commit 6d73e3b |
-| Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261 and 4dc75ad |
+| Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commits b8a4629 and 2b69804 |
+| Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261, 4dc75ad and b8a4629 |
 | Place and route of the whole design | seeds 1 and 4 route with no overused wire, 0 hold violations in nextpnr, and the bitstream of seed 1 packs | runs/2026-12-21-routed, RTL of commit b8a4629, floorplan of commit 36bc2d4 |
 | Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
-| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 108.1 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer, lane and front at commit b8a4629, the front failing on one of three seeds (97.97 MHz); collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
+| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at the commit that counts queries a cycle late, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
 
 ### Open
 
