@@ -65,7 +65,7 @@ Figures below name the commit and the run they come from.
 | Place and route of the whole design | seeds 1 and 4 route with no overused wire, 0 hold violations in nextpnr, and the bitstream of seed 1 packs | runs/2026-12-21-routed, RTL of commit b8a4629, floorplan of commit 36bc2d4 |
 | Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
-| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at the commit that counts queries a cycle late, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
+| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at commit 7a026b7, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
 
 ### Open
 
