@@ -468,6 +468,18 @@ top-level testbench and the model's study.
        accelerator specification*, section HyperRAM.
      - Top-level testbench, every test, with the HyperRAM model checking the
        data edge and the burst boundary, and ``check_memory`` in basic.
+   * - In corner_150, pass 4, ft_txe_n rose for a single edge of ft_clk
+       while the first neighbor word of a result record was on the pins. That
+       word was refused and the second neighbor word, already driven behind
+       it, was taken. The bus counted the acceptance as the first word's and
+       sent the second again, so the record reached the host with the second
+       neighbor in place of the first.
+     - high
+     - The registered ft_txe_n masks ft_wr_n, so the word behind a refused
+       one is never taken and upstream order no longer depends on how long
+       ft_txe_n stays high.
+     - ``tests/unit``, ``bridge_tb.sv`` with single and random high edges
+       of ft_txe_n, and the full-length run corner_150.
    * - A HyperRAM reset between two transactions of a build leaves the build
        complete, and the queued passes run on its keyframe.
      - high

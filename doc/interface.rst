@@ -51,14 +51,16 @@ Command words waiting in the bridge chip are read before upstream words are
 sent.
 
 An upstream word moves at each rising edge of ft_clk with ft_wr_n and
-ft_txe_n low. The bridge registers ft_txe_n at the pin and drives ft_wr_n
-from a register, so ft_wr_n is low at a rising edge only if ft_txe_n was low
-at the rising edge two cycles earlier, and up to two words can be on the bus
-after ft_txe_n rises. A word driven while ft_txe_n is high is not taken. The
-bridge then leaves the bus idle for at least one cycle and drives the oldest
-word not taken again once it has seen ft_txe_n low. Upstream order therefore
-relies on an assumed figure of the FT601: ft_txe_n, once high at a rising
-edge of ft_clk, is still high at the next rising edge.
+ft_txe_n low. The bridge registers ft_txe_n at the pin and decides each word
+from that register, so ft_wr_n is low at a rising edge only if ft_txe_n was
+low at the rising edge two cycles earlier, and up to two words can be on the
+bus after ft_txe_n rises. A word driven while ft_txe_n is high is not taken.
+The word behind it is already on the pins by then, so ft_wr_n is the OR of
+its register and the registered ft_txe_n, and that word is driven with
+ft_wr_n high. The bridge then leaves the bus idle for at least one cycle and
+drives the oldest word not taken again once it has seen ft_txe_n low. Upstream
+order therefore holds for any pattern of ft_txe_n, including a single high
+edge between two low ones.
 
 Host commands
 -------------

@@ -130,8 +130,11 @@ module ft601_bus #(
   logic write_allowed;
   logic drive;
   logic push;
+  logic strobe_n;
+  logic pins_strobed;
 
   assign push = upstream_valid && upstream_ready;
+  assign pins_strobed = pins_valid && !txe_seen;
   assign accepted = previous_valid && !txe_seen;
   assign accept_next = accepted ? accept_following : accept_pointer;
   assign fill_next = fill_pointer + 3'(push);
@@ -140,9 +143,7 @@ module ft601_bus #(
   // the strobe it gates, so up to two words are on their way when ft_txe_n
   // rises, and each is confirmed one cycle after it was on the pins. A word is
   // driven only while the last txe_n sample was low. After a refusal the bus
-  // idles at least once and restarts at the oldest unconfirmed word. This keeps
-  // order only if ft_txe_n, once high, stays high for at least two cycles, so
-  // that the second word on its way is refused as well.
+  // idles at least once and restarts at the oldest unconfirmed word.
   always_comb begin
     if (pins_valid) begin
       candidate = pins_following;
@@ -188,8 +189,8 @@ module ft601_bus #(
       fill_pointer <= fill_next;
       accept_pointer <= accept_next;
       accept_following <= accept_next + 1'b1;
-      previous_valid <= pins_valid;
-      previous_mark <= pins_mark;
+      previous_valid <= pins_strobed;
+      previous_mark <= pins_mark && pins_strobed;
       pins_valid <= drive;
       pins_mark <= drive && replay_mark[candidate[1:0]];
       if (drive) pins_following <= candidate + 1'b1;
@@ -227,17 +228,23 @@ module ft601_bus #(
     endcase
   end
 
+  // The word behind a refused one is already on the pins when the refusal is
+  // seen, so the txe_n sample masks its strobe. A chip that takes it after a
+  // single high edge of ft_txe_n would otherwise hold it ahead of the refused
+  // word, while the confirmation counts it as the refused one.
+  assign ft_wr_n = strobe_n || txe_seen;
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       bus_state <= BUS_IDLE;
-      ft_wr_n <= 1'b1;
+      strobe_n <= 1'b1;
       ft_rd_n <= 1'b1;
       ft_oe_n <= 1'b1;
       ft_data_oe <= 1'b0;
       ft_be_oe <= 1'b0;
     end else begin
       bus_state <= bus_next;
-      ft_wr_n <= !drive;
+      strobe_n <= !drive;
       ft_data_oe <= bus_next == BUS_WRITE;
       ft_be_oe <= bus_next == BUS_WRITE;
       ft_oe_n <= !(bus_next == BUS_READ_ENTER || bus_next == BUS_READ);

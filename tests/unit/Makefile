@@ -14,11 +14,12 @@ CELL_MODELS := $(abspath ../../tb/primitives/DP16KD.v ../../tb/primitives/MULT18
 LANE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/distance_lane.sv
 STORE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/reference_bank.sv \
 	$(RTL)/search/back/reference_store.sv
+BRIDGE := $(RTL)/host/ft601_bus.sv
 
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \
-	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store
-PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority
+	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store bridge
+PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority bridge
 
 .PHONY: test planted clean FORCE
 
@@ -47,6 +48,7 @@ PATTERN_store := FAIL planted fault, corrupted shadow words: .*stream [0-9] read
 PATTERN_store_group := FAIL planted fault, expected groups from the XOR fold: .*(with the group free|were granted)
 PATTERN_store_bank := FAIL planted fault, banks without the skew: .*stream [0-9] read [0-9a-f]* at address [0-9]*, expected
 PATTERN_store_priority := FAIL planted fault, expected priority never turns: .*ahead of stream [0-9], which had the priority
+PATTERN_bridge := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.log)
 	@failed=0; \
@@ -111,6 +113,12 @@ $(BUILD)/store/store_tb: store_tb.sv tb_exit.cpp $(STORE) $(CELL_MODELS)
 	  $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
+$(BUILD)/bridge/bridge_tb: bridge_tb.sv tb_exit.cpp $(BRIDGE)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module bridge_tb -Mdir $(@D)/obj -o $(@F) $(BRIDGE) $(HERE)/bridge_tb.sv $(HERE)/tb_exit.cpp \
+	  > $(@D)/build.log 2>&1
+	cp $(@D)/obj/$(@F) $@
+
 $(BUILD)/search/search_cases: search_cases.cpp $(MODEL)/knn_model.cpp $(MODEL)/knn_model.h
 	@mkdir -p $(@D)
 	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL) search_cases.cpp $(MODEL)/knn_model.cpp -o $@
@@ -169,6 +177,9 @@ $(BUILD)/runs/lane.log: $(BUILD)/lane/lane_tb FORCE
 $(BUILD)/runs/store.log: $(BUILD)/store/store_tb FORCE
 	$(call run,$< +seed=1)
 
+$(BUILD)/runs/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
+	$(call run,$< +seed=1)
+
 # planted faults
 $(BUILD)/planted/fifo.log: $(BUILD)/fifo_4/cdc_unit_fifo_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
@@ -206,6 +217,9 @@ $(BUILD)/planted/store_bank.log: $(BUILD)/store/store_tb FORCE
 
 $(BUILD)/planted/store_priority.log: $(BUILD)/store/store_tb FORCE
 	$(call run,$< +seed=1 +plant_priority)
+
+$(BUILD)/planted/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
+	$(call run,$< +seed=1 +corrupt)
 
 clean:
 	rm -rf $(BUILD)

@@ -80,7 +80,8 @@ Figures below name the commit and the run they come from.
 
 ### Known issues
 
-- The HyperRAM timing, the FT601 turn-around (ft_txe_n stays high for at least two clock edges) and the PHYs' internal RGMII delays are assumed figures, marked in doc/spec.rst and doc/interface.rst.
+- The HyperRAM timing and the PHYs' internal RGMII delays are assumed figures, marked in doc/spec.rst and doc/interface.rst.
+- ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. The documents give no timing budget for the bridge pins, so this delay has not been checked against the FT601's setup time.
 - The census samples four slots in every group of 64; a crowd narrower than the sample spacing can be missed, so the pass cap is an estimate, not a bound (doc/design_review.rst).
 - Records still in the result FIFO when the bridge domain resets are lost; doc/spec.rst, End-of-pass record, gives what words 2 and 3 count.
 - In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens at 21 us and counts only reports made inside it, so these do not fail the run.
