@@ -407,6 +407,17 @@ the first one, with the model's estimator changed to each variant.
      - low
      - The scheduler's signal is renamed scheduler_space.
      - Lint.
+   * - With the group store, router2 still stalled at 1,886 to 5,622
+       overused wires on four seeds of the earlier floorplan, around the
+       middle of block RAM rows 46 and 70, where the store's group logic
+       meets the lanes of the two middle streams.
+     - high
+     - The lanes take the eleven outer DSP blocks of each row, and the
+       first, second and third RAMs of a group's eight banks sit side by
+       side. Seeds 1 and 4 route; seeds 2 and 3 stall near 450 overused
+       wires, so the margin is small and later netlists need their seeds
+       checked.
+     - runs/2026-12-21-routed.
 
 Faults found by the tests
 -------------------------

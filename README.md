@@ -58,7 +58,7 @@ Figures below name the commit and the run they come from.
 | CI on a clean clone | `.ci/run` passed in 10.1 minutes with an empty HOME | commit 92a8919 |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
 | Pass time, model | every scene within 10 ms, the slowest 706,308 cycles (crowd_columns at k = 9, full scan); street scenes uncapped at k = 8 | runs/study, commit 003f52b |
-| Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629; one record of the corner scene is wrong, see Open |
+| Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629, with every record exact; the corner scene again at commit e34ff1c, after one record of it had come out of order on the bridge (runs/2026-12-21-bridge-order) |
 | RTL line coverage | 96.3 % (3,421 of 3,552 lines) against the 90 % target | `make coverage`, commit b8a4629 |
 | Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commits b8a4629 and 2b69804 |
 | Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261, 4dc75ad and b8a4629 |
@@ -73,7 +73,7 @@ Figures below name the commit and the run they come from.
 | --- | --- | --- |
 | Timing closure at full size | not met | routed seed 1: search clock 58.11 MHz against 75 MHz, receive clocks 102.82 and 119.50 MHz against 125 MHz; seed 4: search clock 56.10 MHz, HyperRAM clock 95.95 MHz against 100 MHz; the worst search path is one cycle from the front's query count through the scan reader into the HyperRAM response FIFO's read side, 17.2 ns of which 13.9 ns is routing; runs/2026-12-21-routed |
 | Four seeds | seeds 2 and 3 do not route | router2 stalls near 450 overused wires and then rises; runs/2026-12-21-routed |
-| One full-length record | corner scene, pass 4, query 7,603 returns reference 7,492 twice and misses 7,664 | `make -C tb full`, commit b8a4629; every other record of the five runs is exact |
+| Timing budgets of the external interfaces | written for the HyperRAM only | the RGMII and FT601 pins have no budget yet, so their assumed device figures and the LUT after the ft_wr_n register are not checked |
 | LUT estimate | 56,069 TRELLIS_COMB (67 %) and 41,552 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
 | 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (16.6 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %) | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |

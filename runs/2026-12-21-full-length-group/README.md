@@ -14,7 +14,7 @@ the estimator of commit 003f52b.
 | --- | --- | --- | --- | --- | --- |
 | street_150 | 150 MB/s | 576,749 to 581,213 | 7.907 to 7.968 ms | 575,043 to 575,151 | every record exact |
 | crowd_centre | 150 MB/s | 579,199 to 610,569 | 7.941 to 8.357 ms | 574,966 to 594,078 | every record exact |
-| corner_150 | 150 MB/s | 588,657 to 593,016 | 7.879 to 7.942 ms | 575,513 to 576,681 | one record wrong |
+| corner_150 | 150 MB/s | 588,657 to 593,016 | 7.879 to 7.942 ms | 575,513 to 576,681 | one record wrong, exact after the bridge fix |
 | two_port_150 | 150 MB/s | 573,886 to 578,401 | 7.869 to 7.931 ms | 574,597 to 574,657 | every record exact |
 | street_80 | 80 MB/s | 1,065,006 to 1,073,505 | 14.609 to 14.724 ms | 1,064,720 to 1,064,830 | every record exact |
 
@@ -32,7 +32,10 @@ crowded scene.
 In pass 4 of corner_150, query 7,603 returned reference 7,492 at a scaled
 distance of 354 in entries 1 and 2, and not reference 7,664 at 288, which
 the model has in entry 1. Every other record of the forty passes was exact.
-The cause was not found when this record was written.
+The search had the right record. The bridge bus sent a word twice after a
+single high edge of ft_txe_n (runs/2026-12-21-bridge-order), and with that
+fixed in commit e34ff1c corner_150 passes with every record exact and the
+same pass cycles.
 
 The street scene streamed 10 % to 13 % more reference words than the
 model estimates, as before, because the scheduler's direct-mapped group
