@@ -4,8 +4,8 @@
 # hand. Each lane takes one DSP block, the lanes of a row run from stream 0 on
 # the left to stream 3 on the right, so that a stream and its lanes share one
 # strip of the die, and the two middle DSP blocks of each row stay free for
-# the store, the streamers and the front. Each bank group takes the middle of
-# one block RAM row. Without this the placer pulls every lane towards the
+# the store, the streamers and the front. Each bank group takes 24 sites near
+# the middle of one block RAM row. Without this the placer pulls every lane towards the
 # streamers and the bank multiplexers, and router2 cannot resolve the
 # congestion in the middle of the die.
 
@@ -29,7 +29,9 @@ LANE_SITES = [(0, 0), (1, 1), (4, 4)]
 # that each bit of a group word ORs eight neighbouring RAMs.
 RAM_TILES = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 RAM_SITES = [(x + 2 * z, z) for x in RAM_TILES for z in range(4)]
-BANK_FIRST_SITE = 14
+# rows 22 and 70 take the left of the middle and rows 46 and 82 the right, so
+# that the groups' OR logic does not stack in one column of the die
+GROUP_FIRST_SITE = {22: 6, 46: 22, 70: 6, 82: 22}
 
 
 # the store's bank groups, one group a block RAM row, read from the RTL so that the two cannot differ
@@ -74,7 +76,7 @@ for name, cell in ctx.cells:
     bank = re.fullmatch(r"back\.store\.banks\[(\d+)\]\.bank_memory\.rams\[(\d)\]\.memory", name)
     if bank and cell.type == "DP16KD":
         row, order = bank_place[int(bank.group(1))]
-        x, z = RAM_SITES[BANK_FIRST_SITE + 8 * int(bank.group(2)) + order]
+        x, z = RAM_SITES[GROUP_FIRST_SITE[row] + 8 * int(bank.group(2)) + order]
         cell.setAttr("BEL", f"X{x}/Y{row}/EBR{z}")
         placed_rams += 1
 
@@ -83,4 +85,4 @@ if placed_multipliers != 84 or placed_rams != 96:
     raise RuntimeError(f"floorplan placed {placed_multipliers} lane multipliers and {placed_rams} bank RAMs, "
                        "expected 84 and 96")
 print(f"floorplan: {placed_multipliers} lane multipliers in {len(lane_block)} DSP blocks, "
-      f"{placed_rams} bank RAMs in the middle of {len(RAM_ROWS)} block RAM rows")
+      f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows")
