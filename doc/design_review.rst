@@ -414,9 +414,11 @@ the first one, with the model's estimator changed to each variant.
      - high
      - The lanes take the eleven outer DSP blocks of each row, and the
        first, second and third RAMs of a group's eight banks sit side by
-       side. Seeds 1 and 4 route; seeds 2 and 3 stall near 450 overused
-       wires, so the margin is small and later netlists need their seeds
-       checked.
+       side. Seeds 1 and 4 routed; seeds 2 and 3 stalled near 450 overused
+       wires. The netlist of commit e34ff1c then routed on no seed, and
+       with the groups of alternate rows shifted to either side of the
+       middle it routes on seeds 1, 2 and 4. The margin is small, so every
+       new netlist needs its seeds checked.
      - runs/2026-12-21-routed.
 
 Faults found by the tests

@@ -74,21 +74,23 @@ each row the lanes follow in stream order from the left over the eleven
 outer DSP blocks, and the two middle blocks (x = 49 and 58) stay free. A
 stream and its lanes therefore share one strip of the die, and the store,
 the streamers and the front have the middle. Bank group g of the reference
-store takes the middle 24 block RAM sites of row 22, 46, 70 or 82, with the
-first RAMs of its eight banks side by side, then the second RAMs and the
+store takes 24 block RAM sites of row 22, 46, 70 or 82, sites 6 to 29 in
+rows 22 and 70 and sites 22 to 45 in rows 46 and 82, so that the groups'
+OR logic does not stack in one column of the die. Within a group the first
+RAMs of its eight banks sit side by side, then the second RAMs and the
 third, so that each bit of a group word ORs eight neighbouring RAMs. The
 script reads the group table from ``back_pkg.sv`` and fails when it does
 not place all 84 lane multipliers and 96 bank RAMs, so that a renamed
 hierarchy cannot leave it silently unused.
 
-With this floorplan and the group store, router2 routes the whole design on
-seed 1 (record runs/2026-12-21-routed). With the earlier store, whose every
-bank word fed the multiplexers of two streams, router2 stalled at about
-16,000 overused wires whatever the floorplan (record runs/2026-12-21-pnr).
-On the group store's netlist, the lanes on every DSP block stalled at 1,886
-to 5,622 overused wires on four seeds, the lanes moved off the middle blocks
-at 235 on seed 1, and with the RAMs of a group also laid out by RAM seed 1
-reached zero.
+With this floorplan and the group store, router2 routes the whole design
+(record runs/2026-12-21-routed). With the earlier store, whose every bank
+word fed the multiplexers of two streams, router2 stalled at about 16,000
+overused wires whatever the floorplan (record runs/2026-12-21-pnr). The
+margin is small, and a change of the netlist moves it. On the netlist of
+commit b8a4629 the groups centred in their rows routed seeds 1 and 4, and
+on that of commit e34ff1c they routed no seed while the shifted groups
+routed seeds 1, 2 and 4.
 
 Region constraints were tried first, on the earlier store. With the
 multipliers held to a DSP row and the banks to a block RAM row, the placer

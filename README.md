@@ -53,7 +53,7 @@ Figures below name the commit and the run they come from.
 | --- | --- | --- |
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
 | Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit b8a4629 |
-| Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests and reference store 9 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit b8a4629 |
+| Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests, reference store 9 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit e34ff1c |
 | Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit b8a4629 |
 | CI on a clean clone | `.ci/run` passed in 10.1 minutes with an empty HOME | commit 92a8919 |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
@@ -62,8 +62,8 @@ Figures below name the commit and the run they come from.
 | RTL line coverage | 96.3 % (3,421 of 3,552 lines) against the 90 % target | `make coverage`, commit b8a4629 |
 | Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commits b8a4629 and 2b69804 |
 | Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261, 4dc75ad and b8a4629 |
-| Place and route of the whole design | seeds 1 and 4 route with no overused wire, 0 hold violations in nextpnr, and the bitstream of seed 1 packs | runs/2026-12-21-routed, RTL of commit b8a4629, floorplan of commit 36bc2d4 |
-| Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
+| Place and route of the whole design | seeds 1, 2 and 4 route with no overused wire and 0 hold violations in nextpnr; on seed 1 every clock but the search clock is met, and its bitstream packs | runs/2026-12-21-routed, RTL of commit e34ff1c, floorplan of commit 825b691 |
+| Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1, 2 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
 | Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at commit 7a026b7, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
 
@@ -71,10 +71,10 @@ Figures below name the commit and the run they come from.
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Timing closure at full size | not met | routed seed 1: search clock 58.11 MHz against 75 MHz, receive clocks 102.82 and 119.50 MHz against 125 MHz; seed 4: search clock 56.10 MHz, HyperRAM clock 95.95 MHz against 100 MHz; the worst search path is one cycle from the front's query count through the scan reader into the HyperRAM response FIFO's read side, 17.2 ns of which 13.9 ns is routing; runs/2026-12-21-routed |
-| Four seeds | seeds 2 and 3 do not route | router2 stalls near 450 overused wires and then rises; runs/2026-12-21-routed |
+| Timing closure at full size | not met | search clock 58.83, 51.32 and 48.54 MHz against 75 MHz on seeds 1, 2 and 4; seed 2 also misses both receive clocks (122.68 and 107.69 MHz) and the HyperRAM clock (98.02 MHz), seed 4 receive clock A (107.81 MHz) and the bridge clock (98.98 MHz); the worst search path runs in one cycle from the synchronized HyperRAM ready flag through the scan reader's abort and take_word to the response FIFO's read side; runs/2026-12-21-routed |
+| Four seeds | seed 3 does not route | router2 stalls near 370 overused wires and then rises; the routing margin is small, and the netlist of commit e34ff1c routed on no seed with the groups centred in their rows; runs/2026-12-21-routed |
 | Timing budgets of the external interfaces | written for the HyperRAM only | the RGMII and FT601 pins have no budget yet, so their assumed device figures and the LUT after the ft_wr_n register are not checked |
-| LUT estimate | 56,069 TRELLIS_COMB (67 %) and 41,552 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
+| LUT estimate | 56,197 TRELLIS_COMB (67 %) and 41,636 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
 | 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (16.6 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %) | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
