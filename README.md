@@ -52,10 +52,10 @@ Figures below name the commit and the run they come from.
 | Item | Figure | Source |
 | --- | --- | --- |
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
-| Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit b8a4629 |
+| Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit 5aac925 in CI |
 | Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests, reference store 9 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit e34ff1c |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit b8a4629 |
-| CI on a clean clone | `.ci/run` passed in 10.1 minutes with an empty HOME | commit 92a8919 |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit 5aac925 in CI |
+| CI on a clean clone | `.ci/run` passed in 9.2 minutes with an empty HOME | commit 5aac925 |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
 | Pass time, model | every scene within 10 ms, the slowest 706,308 cycles (crowd_columns at k = 9, full scan); street scenes uncapped at k = 8 | runs/study, commit 003f52b |
 | Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629, with every record exact; the corner scene again at commit e34ff1c, after one record of it had come out of order on the bridge (runs/2026-12-21-bridge-order) |
@@ -65,7 +65,7 @@ Figures below name the commit and the run they come from.
 | Place and route of the whole design | seeds 1, 2 and 4 route with no overused wire and 0 hold violations in nextpnr; on seed 1 every clock but the search clock is met, and its bitstream packs | runs/2026-12-21-routed, RTL of commit e34ff1c, floorplan of commit 825b691 |
 | Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1, 2 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
-| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 141.3 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at commit 7a026b7, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; runs/2026-12-21-ethernet-ooc |
+| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 114.7 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at commit 7a026b7, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; scan reader at commit 2b69804; runs/2026-12-21-ethernet-ooc |
 
 ### Open
 
@@ -75,7 +75,7 @@ Figures below name the commit and the run they come from.
 | Four seeds | seed 3 does not route | router2 stalls near 370 overused wires and then rises; the routing margin is small, and the netlist of commit e34ff1c routed on no seed with the groups centred in their rows; runs/2026-12-21-routed |
 | Timing budgets of the external interfaces | written for the HyperRAM only | the RGMII and FT601 pins have no budget yet, so their assumed device figures and the LUT after the ft_wr_n register are not checked |
 | LUT estimate | 56,197 TRELLIS_COMB (67 %) and 41,636 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
-| 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (16.6 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %) | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
+| 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (12.2 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %), all in the model; the crowded scene leaves 16.4 % in the RTL's full-length run | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
 ### Known issues
@@ -85,6 +85,6 @@ Figures below name the commit and the run they come from.
 - The census samples four slots in every group of 64; a crowd narrower than the sample spacing can be missed, so the pass cap is an estimate, not a bound (doc/design_review.rst).
 - Records still in the result FIFO when the bridge domain resets are lost; doc/spec.rst, End-of-pass record, gives what words 2 and 3 count.
 - In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens at 21 us and counts only reports made inside it, so these do not fail the run.
-- The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing. Words streamed run 12 % to 13 % above the model's estimate on the street scene.
+- The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing. Words streamed run 10 % to 14 % above the model's estimate on the street and two-port scenes.
 - A search reset while the end-of-pass record is between the result FIFO and the bridge chip, and one after a dump has ended but before its last blocks have left the result FIFO, are not tested; the specification does not say whether the host then also receives that record.
 - The store's group table puts banks 3 apart in one group, so a capped bucket at a stride of 3 meets its own group on most steps.
