@@ -111,6 +111,15 @@ bridge_clk   rst_n low, PLL A not locked, reset request bridge
 A receive domain whose clock has stopped enters reset at once but leaves it
 only after its clock has returned, because the release needs clock edges.
 
+The search reset reaches about 42,000 flip-flops across the whole die, which
+fabric routing cannot reach within one search clock cycle of its release. Its
+chain therefore drives a DCCA, and the reset is carried on a primary clock
+net. nextpnr gives the net no delay, as it does for the clocks. In the device
+its insertion delay is that of the search clock's own primary net, so the
+release still meets the recovery time of every flip-flop one cycle after the
+last flop of the chain switches. The other domains are small enough for
+fabric routing.
+
 Reset controller
 ~~~~~~~~~~~~~~~~
 

@@ -94,6 +94,13 @@ words_streamed      in     32     reference words streamed since census_clear,
 back_idle           in     1      no batch, bucket or result inside
 ==================  =====  =====  ==============================================
 
+voxel_shift, cap_rung and census_mode change only between jobs, and each
+streamer registers them once before use. census_clear is a registered pulse
+one cycle after the start state of a census. The testbench fails a run in
+which a query reaches a stream whose registered settings differ from the
+front's, or in which a query or a census contribution arrives while its
+clear is high.
+
 A batch of n queries is sent to one stream as n consecutive query words,
 positions 0 to n - 1, the last with query_last. A stream's queue holds one
 waiting batch, so the front sends a batch only to a stream whose

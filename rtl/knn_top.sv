@@ -75,6 +75,7 @@ module knn_top
   logic rx_b_reset;
   logic tx_reset;
   logic search_reset;
+  logic search_reset_fabric;
   logic hram_reset;
   logic bridge_reset;
 
@@ -92,7 +93,11 @@ module knn_top
   reset_sync rx_a_reset_sync (.clock(rgmii_a_rx_clk), .async_reset(domain_reset_request[RX_A]), .reset(rx_a_reset));
   reset_sync rx_b_reset_sync (.clock(rgmii_b_rx_clk), .async_reset(domain_reset_request[RX_B]), .reset(rx_b_reset));
   reset_sync tx_reset_sync (.clock(tx_clock), .async_reset(domain_reset_request[TX]), .reset(tx_reset));
-  reset_sync search_reset_sync (.clock(search_clock), .async_reset(domain_reset_request[SEARCH]), .reset(search_reset));
+  reset_sync search_reset_sync (.clock(search_clock), .async_reset(domain_reset_request[SEARCH]), .reset(search_reset_fabric));
+
+  // The search reset reaches every flip-flop of the search domain, which fabric routing cannot cross in one
+  // cycle. It rides a primary clock net, whose insertion delay matches that of the search clock itself.
+  DCCA search_reset_buffer (.CLKI(search_reset_fabric), .CE(1'b1), .CLKO(search_reset));
   reset_sync hram_reset_sync (.clock(hram_clock), .async_reset(domain_reset_request[HRAM]), .reset(hram_reset));
   reset_sync bridge_reset_sync (.clock(ft_clk), .async_reset(domain_reset_request[BRIDGE]), .reset(bridge_reset));
 

@@ -25,6 +25,13 @@ REPORT_SECTIONS = ("utilization", "fmax", "critical_paths")
 FREQUENCY_LINE = re.compile(r"(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
                             r"\((PASS|FAIL) at ([\d.]+) MHz\)$")
 WORST_PATHS = 5
+FAILING_GROUPS = 40
+
+
+def unit_of(cell):
+    parts = cell.split(".")
+    depth = 3 if parts[0] == "back" and len(parts) > 3 and parts[1].startswith("streams[") else 2
+    return ".".join(parts[:min(depth, len(parts) - 1)]) if len(parts) > 1 else "top"
 
 
 def read_inputs(build):
@@ -167,6 +174,10 @@ def routed_paths(build, report, log_lines):
             slack = window - (late + setup)
             hold_slack = early - hold - offset
             best = entry["paths"].get(pin[0])
+            if slack < 0:
+                failing = entry.setdefault("failing", {})
+                if pin[0] not in failing or slack < failing[pin[0]][0]:
+                    failing[pin[0]] = (slack, launch, pin)
             if best is None or slack < best["slack"]:
                 entry["paths"][pin[0]] = {"slack": slack, "delay": late + setup, "pin": pin, "launch": launch,
                                           "end": f"{pin[0]}.{pin[1]}",
@@ -181,8 +192,31 @@ def routed_paths(build, report, log_lines):
         for path in entry["worst"]:
             path["start"] = graph.path_start(path["pin"], path["launch"])[0]
         del entry["paths"]
+        entry["groups"] = failing_groups(graph, entry.pop("failing", {}))
     unconstrained = unconstrained_clocks(graph, clocks, report, log_lines)
     return {clock: per_clock.get(clocks.root_of_name(clock)) for clock in report["fmax"]}, unconstrained
+
+
+def failing_groups(graph, failing):
+    """Failing endpoints by the unit of their start, the units they pass and the unit of their end."""
+    groups = {}
+    for end_cell, (slack, launch, pin) in failing.items():
+        units, current = [unit_of(end_cell)], pin
+        while True:
+            entry = graph.arrival[current].get(launch)
+            if entry is None or entry[2] is None:
+                break
+            current = entry[2]
+            unit = unit_of(current[0])
+            if unit != units[-1]:
+                units.append(unit)
+        route = " > ".join(reversed(units))
+        group = groups.setdefault(route, {"route": route, "count": 0, "slack": 0.0, "start": current[0],
+                                          "end": end_cell})
+        group["count"] += 1
+        if slack < group["slack"]:
+            group.update(slack=slack, start=current[0], end=end_cell)
+    return sorted(groups.values(), key=lambda group: group["slack"])
 
 
 def evaluate(build):
@@ -250,6 +284,21 @@ def markdown(result):
         for path in result["routed"][row["name"]]["worst"]:
             lines.append(f"| {row['label']} | {path['slack']:.3f} | {path['delay']:.3f} | {path['start']} | "
                          f"{path['end']} |")
+
+    lines += ["", "## Failing endpoints by unit", "",
+              "Each row groups the failing endpoints whose worst path runs through the same units, "
+              "start first. Only the worst path of each endpoint is counted.", "",
+              "| Clock | Endpoints | Worst slack (ns) | Units on the path | Worst start | Worst end |",
+              "| --- | --- | --- | --- | --- | --- |"]
+    for row in result["clocks"]:
+        groups = result["routed"][row["name"]].get("groups", [])
+        for group in groups[:FAILING_GROUPS]:
+            lines.append(f"| {row['label']} | {group['count']} | {group['slack']:.3f} | {group['route']} | "
+                         f"{group['start']} | {group['end']} |")
+        if len(groups) > FAILING_GROUPS:
+            rest = groups[FAILING_GROUPS:]
+            lines.append(f"| {row['label']} | {sum(group['count'] for group in rest)} | {rest[0]['slack']:.3f} | "
+                         f"{len(rest)} further groups | | |")
     return lines
 
 

@@ -612,6 +612,26 @@ module tb_top;
     $finish;
   end
 
+  // registered settings and clears
+  // Each stream holds the pass settings a cycle after the front, and the front's clears follow their start
+  // states by a cycle. Neither may meet a query or a census contribution on its way in.
+  for (genvar stream = 0; stream < 4; stream++) begin : stream_settings
+    always @(posedge dut.search_clock)
+      if (started && dut.back.streams[stream].streamer.query_valid === 1'b1
+          && {dut.back.streams[stream].streamer.shift_setting, dut.back.streams[stream].streamer.rung_setting,
+              dut.back.streams[stream].streamer.census_setting}
+             !== {dut.voxel_shift, dut.cap_rung, dut.census_mode})
+        tb_fail($sformatf("stream %0d took a query while its pass settings changed", stream), $realtime);
+  end
+
+  always @(posedge dut.search_clock)
+    if (started && dut.front.scheduler_clear === 1'b1 && dut.front.transformed.valid === 1'b1)
+      tb_fail("a query reached the scheduler while it was cleared", $realtime);
+
+  always @(posedge dut.search_clock)
+    if (started && dut.back.census_clear === 1'b1 && dut.back.census_valid !== '0)
+      tb_fail("a census contribution arrived while the census was cleared", $realtime);
+
   // a run that never ends fails
   real time_limit_ms;
   initial begin

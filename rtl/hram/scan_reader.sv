@@ -127,6 +127,10 @@ module scan_reader
   assign chosen_last = choose_b ? final_b && !left_a : final_a && !left_b;
   assign stage = generating && !staged;
 
+  // hram_ready is registered once more here, so that abort and take_word
+  // come from registers and the response FIFO's read enables stay short
+  logic ready_now;
+
   // bursts requested and not yet received
   logic [15:0] pending [PENDING_DEPTH];
   logic [3:0] pending_head;
@@ -140,7 +144,7 @@ module scan_reader
 
   assign pending_full = pending_count == 5'(PENDING_DEPTH);
   assign pending_empty = pending_count == '0;
-  assign request_valid = staged && settled && hram_ready && !pending_full;
+  assign request_valid = staged && settled && ready_now && !pending_full;
   assign issue = request_valid && request_ready;
   assign request_data = {staged_slots, 4'b0, buffer, staged_base, 2'b00};
   assign {head_last, head_base} = pending[pending_head];
@@ -190,7 +194,7 @@ module scan_reader
   logic word_last;
   logic word_error;
 
-  assign ready_lost = ready_before && !hram_ready;
+  assign ready_lost = ready_before && !ready_now;
   assign abort = active && ready_lost;
   assign output_free = !skid_valid;
   assign take_word = held_valid && !pending_empty && !draining && !abort && output_free;
@@ -206,10 +210,12 @@ module scan_reader
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
+      ready_now <= 1'b0;
       ready_before <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      ready_before <= hram_ready;
+      ready_now <= hram_ready;
+      ready_before <= ready_now;
       if (response_ready) held_valid <= response_valid;
     end
   end

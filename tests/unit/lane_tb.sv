@@ -212,7 +212,7 @@ module lane_tb;
     int hold = 0;
     int step = 0;
     result_record_t got;
-    logic select_before = 1'b0;
+    logic [1:0] select_before = '0;
 
     task automatic capture(int entry);
       if (entry == 0) begin
@@ -252,9 +252,9 @@ module lane_tb;
 
     // the stream's result words are ORed, so a lane that is not read must give zero
     always @(posedge clock) begin
-      if (!reset && !select_before && read_word[position] != '0)
+      if (!reset && !select_before[1] && read_word[position] != '0)
         fail($sformatf("lane %0d drives a result word while it is not read", position));
-      select_before <= read_select[position];
+      select_before <= {select_before[0], read_select[position]};
     end
 
     always @(posedge clock or posedge reset) begin
@@ -283,16 +283,23 @@ module lane_tb;
             end
           end
           READER_READ: begin
-            // an entry's word leaves the lane one edge after the entry is selected
-            if (step > 0) capture(step - 1);
+            // an entry's word leaves the lane two edges after the entry is selected, since the lane
+            // registers the select and the entry first
+            if (step > 1) capture(step - 2);
             if (step < NEIGHBORS - 1) read_entry[position] <= 3'(step + 1);
             if (step == NEIGHBORS - 1) read_select[position] <= 1'b0;
-            if (step == NEIGHBORS) begin
+            if (step == NEIGHBORS + 1) begin
               check_result();
               shadow_release[position] <= 1'b1;
               state <= READER_SETTLE;
+              hold <= 1;
             end
             step <= step + 1;
+          end
+          // the lane registers the release, so its shadow flag falls two edges later
+          READER_SETTLE: begin
+            if (hold == 0) state <= READER_IDLE;
+            else hold <= hold - 1;
           end
           default: state <= READER_IDLE;
         endcase

@@ -48,6 +48,19 @@ module bucket_streamer
   output logic idle
 );
 
+  // pass settings
+  // They are registered in every stream, so that the front's registers drive only wires across the die.
+  // They change between jobs, long before the first query of the next job reaches a stream.
+  logic [3:0] shift_setting;
+  logic [2:0] rung_setting;
+  logic census_setting;
+
+  always_ff @(posedge clock) begin
+    shift_setting <= voxel_shift;
+    rung_setting <= cap_rung;
+    census_setting <= census_mode;
+  end
+
   localparam int LANE_COUNT = LANES_PER_STREAM;
   localparam int STRIDE_WIDTH = 13;
   localparam int REMAIN_WIDTH = 18;
@@ -117,7 +130,7 @@ module bucket_streamer
   coord_t voxel_mask;
 
   always_comb begin
-    case (voxel_shift)
+    case (shift_setting)
       4'd7: voxel_mask = 16'h007F;
       4'd8: voxel_mask = 16'h00FF;
       4'd9: voxel_mask = 16'h01FF;
@@ -262,7 +275,7 @@ module bucket_streamer
   always_comb begin
     remainder_mask = '0;
     for (int rung = 0; rung < 8; rung++) begin
-      rung_select[rung] = cap_rung == 3'(rung);
+      rung_select[rung] = rung_setting == 3'(rung);
       if (rung != 0 && rung_select[rung]) begin
         remainder_mask = 16'((1 << (TOP_CAP_SHIFT - rung)) - 1);
       end
@@ -279,16 +292,16 @@ module bucket_streamer
     pending_entry.age = '0;
     pending_entry.start = pending_head.start;
     pending_entry.count = pending_head.count;
-    if (rung_select[0] || (census_mode && pending_head.own)) begin
+    if (rung_select[0] || (census_setting && pending_head.own)) begin
       pending_entry.stride = STRIDE_WIDTH'(1);
     end else begin
       pending_entry.stride = quotient + STRIDE_WIDTH'(remainder);
     end
     pending_entry.lengthy = 1'b0;
 
-    pending_entry.base.x = key_base(pending_head.key_x, voxel_shift);
-    pending_entry.base.y = key_base(pending_head.key_y, voxel_shift);
-    pending_entry.base.z = key_base(pending_head.key_z, voxel_shift);
+    pending_entry.base.x = key_base(pending_head.key_x, shift_setting);
+    pending_entry.base.y = key_base(pending_head.key_y, shift_setting);
+    pending_entry.base.z = key_base(pending_head.key_z, shift_setting);
     pending_entry.covered[0] = pending_head.key_x == own_key[0];
     pending_entry.covered[1] = pending_head.key_y == own_key[1];
     pending_entry.covered[2] = pending_head.key_z == own_key[2];
@@ -357,10 +370,10 @@ module bucket_streamer
 
   assign running_slot = state == RUNNING && slot_space;
   assign engine_idle = !current_valid && !next_valid;
-  assign census_own = census_mode && prepared.own;
+  assign census_own = census_setting && prepared.own;
   assign issued_room = issued_count < (QUEUE_LOG2+1)'(STREAMING_AHEAD)
                        && !(next_valid && issued_count == (QUEUE_LOG2+1)'(STREAMING_AHEAD - 1));
-  assign header_time = census_mode ? !own_queued && engine_idle
+  assign header_time = census_setting ? !own_queued && engine_idle
                        : engine_idle ? issued_count < (QUEUE_LOG2+1)'(HEADERS_AHEAD)
                                      : current_valid && (filled ? current_window_reached : current_late)
                                        && issued_room;
@@ -370,8 +383,8 @@ module bucket_streamer
   // enter last. A recheck takes the slot ahead of a header, and a header ahead of a point.
   assign header_open = prepared_valid && !issued_full && !census_own && filled;
   assign header_idle = header_open && engine_idle
-                       && (census_mode ? !own_queued : issued_count < (QUEUE_LOG2+1)'(HEADERS_AHEAD));
-  assign header_streaming = header_open && !census_mode && issued_room;
+                       && (census_setting ? !own_queued : issued_count < (QUEUE_LOG2+1)'(HEADERS_AHEAD));
+  assign header_streaming = header_open && !census_setting && issued_room;
   assign point_held = current_window_reached && (recheck_wanted || header_streaming);
 
   assign recheck_issue = running_slot && current_valid && current_window_reached && recheck_wanted;
@@ -455,9 +468,9 @@ module bucket_streamer
   logic next_drop;
 
   assign head_available = !issued_empty && !need_empty;
-  assign head_streamed = census_mode ? issued_head.own : need_head_any;
+  assign head_streamed = census_setting ? issued_head.own : need_head_any;
   assign contribution_lanes = issued_head.own ? active_count : lane_total(need_head);
-  assign contribution = census_mode;
+  assign contribution = census_setting;
   assign next_free = !next_valid;
   assign head_ready = head_available && (!head_streamed || next_free);
   assign head_pop = head_ready && (!contribution || census_ready);
@@ -473,7 +486,7 @@ module bucket_streamer
       own_queued <= 1'b0;
     end else if (header_bypass && census_own) begin
       own_queued <= 1'b1;
-    end else if (head_pop && census_mode && issued_head.own) begin
+    end else if (head_pop && census_setting && issued_head.own) begin
       own_queued <= 1'b0;
     end
   end
@@ -494,7 +507,7 @@ module bucket_streamer
   logic next_stale;
 
   assign head_age = streamed_count - issued_head.age;
-  assign next_stale = next_valid && !census_mode && next.lengthy && !next_checked && next_aged;
+  assign next_stale = next_valid && !census_setting && next.lengthy && !next_checked && next_aged;
   assign recheck_wanted = next_stale && !recheck_sent && !current_late;
   assign next_drop = recheck_answer && !returned_any;
 
@@ -582,7 +595,6 @@ module bucket_streamer
   assign next_to_current = current_reload && (!current_valid || point_slot);
   assign current_finish = point_slot && current_last;
 
-  assign word_issued = point_slot;
 
   always_ff @(posedge clock) begin
     if (current_step) begin
@@ -669,9 +681,9 @@ module bucket_streamer
             batch_out_of_range <= query_head.out_of_range;
             last_seen <= query_head.out_of_range;
             batch_words <= '0;
-            own_key[0] <= coordinate_key(query_head.point.x, voxel_shift);
-            own_key[1] <= coordinate_key(query_head.point.y, voxel_shift);
-            own_key[2] <= coordinate_key(query_head.point.z, voxel_shift);
+            own_key[0] <= coordinate_key(query_head.point.x, shift_setting);
+            own_key[1] <= coordinate_key(query_head.point.y, shift_setting);
+            own_key[2] <= coordinate_key(query_head.point.z, shift_setting);
           end
         end
         LOADING: begin
@@ -744,7 +756,7 @@ module bucket_streamer
     end else if (end_slot) begin
       slot.kind = WORD_END;
       slot.covered = 3'b111;
-      slot.flag = !census_mode;
+      slot.flag = !census_setting;
     end
   end
 
@@ -791,6 +803,15 @@ module bucket_streamer
       if (spare_valid ? queue_pop : head_valid && !queue_pop && queue_push) begin
         spare_valid <= !spare_valid;
       end
+    end
+  end
+
+  // words streamed, counted a cycle late
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      word_issued <= 1'b0;
+    end else begin
+      word_issued <= point_slot;
     end
   end
 

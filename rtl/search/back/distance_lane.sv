@@ -20,6 +20,27 @@ module distance_lane
   output lane_read_t read_word
 );
 
+  // result reads
+  // The collector's select, entry and release are registered in each lane, so that they cross the die
+  // as wires from one register to the next. The collector allows for the extra cycle.
+  logic select_held;
+  logic [2:0] entry_held;
+  logic release_held;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      select_held <= 1'b0;
+      release_held <= 1'b0;
+    end else begin
+      select_held <= read_select;
+      release_held <= shadow_release;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    entry_held <= read_entry;
+  end
+
   localparam int AXES = 3;
   localparam int ENTRY_WIDTH = DISTANCE_WIDTH + INDEX_WIDTH;
 
@@ -299,7 +320,7 @@ module distance_lane
   always_ff @(posedge clock)
     if (copy_write) shadow_memory[copy_address] <= {entry_distance[NEIGHBORS-1], entry_index[NEIGHBORS-1]};
 
-  assign shadow_read = shadow_memory[read_entry];
+  assign shadow_read = shadow_memory[entry_held];
 
   // the streamer sends an end word only when the previous copy is complete and every lane of its stream
   // has released its shadow copy
@@ -327,7 +348,7 @@ module distance_lane
 
       if (copy_closing && shadow_active) begin
         shadow_valid <= 1'b1;
-      end else if (shadow_release) begin
+      end else if (release_held) begin
         shadow_valid <= 1'b0;
       end
     end
@@ -339,7 +360,7 @@ module distance_lane
   assign filled = shadow_read[ENTRY_WIDTH-1:INDEX_WIDTH] != '1;
 
   always_ff @(posedge clock) begin
-    if (read_select) begin
+    if (select_held) begin
       read_word.query <= shadow_query;
       read_word.out_of_range <= shadow_out_of_range;
     end else begin
@@ -347,7 +368,7 @@ module distance_lane
       read_word.out_of_range <= 1'b0;
     end
 
-    if (read_select && filled) begin
+    if (select_held && filled) begin
       read_word.valid <= 1'b1;
       read_word.neighbor.distance <= shadow_read[ENTRY_WIDTH-1:INDEX_WIDTH];
       read_word.neighbor.index <= shadow_read[INDEX_WIDTH-1:0];

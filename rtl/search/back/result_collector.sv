@@ -21,7 +21,7 @@ module result_collector
 );
 
   localparam int LANE_TOTAL = STREAM_COUNT * LANES_PER_STREAM;
-  localparam int CAPTURE_DELAY = 2;
+  localparam int CAPTURE_DELAY = 3;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -63,7 +63,7 @@ module result_collector
   lane_read_t [STREAM_COUNT-1:0] stream_next;
   lane_read_t gathered;
 
-  // a released lane clears its flag two cycles later, which is before the result it gave is taken,
+  // a released lane clears its flag three cycles later, which is before the result it gave is taken,
   // so the lane is never chosen twice
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin

@@ -42,9 +42,10 @@ module keyframe_builder
     FINISH
   } state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PROBE_IDLE,
     PROBE_WAIT,
+    PROBE_HOLD,
     PROBE_EVALUATE,
     PROBE_WRITE
   } probe_state_t;
@@ -164,9 +165,16 @@ module keyframe_builder
 
   // probe
   // writes of a point go out one cycle after its last read, so the next address never waits on the key compare
-  assign match = read_data_a.valid && (read_data_a.key == probe_key);
-  assign continues = read_data_a.valid && !match && (probe_distance != 5'(PROBE_LIMIT - 1));
-  assign inserting = !read_data_a.valid && !placing && (report.voxels != 13'(MAX_VOXELS));
+  // the slot is registered once more before its compare, since the directory RAMs lie across the die
+  directory_slot_t slot_seen;
+
+  always_ff @(posedge clock) begin
+    slot_seen <= read_data_a;
+  end
+
+  assign match = slot_seen.valid && (slot_seen.key == probe_key);
+  assign continues = slot_seen.valid && !match && (probe_distance != 5'(PROBE_LIMIT - 1));
+  assign inserting = !slot_seen.valid && !placing && (report.voxels != 13'(MAX_VOXELS));
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -185,6 +193,9 @@ module keyframe_builder
           if (take_key) probe_state <= PROBE_WAIT;
 
         PROBE_WAIT:
+          probe_state <= PROBE_HOLD;
+
+        PROBE_HOLD:
           probe_state <= PROBE_EVALUATE;
 
         PROBE_EVALUATE: begin
@@ -199,9 +210,9 @@ module keyframe_builder
             report.voxels <= report.voxels + 13'd1;
             if (probe_distance > report.longest_displacement) report.longest_displacement <= probe_distance;
           end
-          if (!placing && !read_data_a.valid && !inserting)
+          if (!placing && !slot_seen.valid && !inserting)
             report.dropped_full <= report.dropped_full + 16'd1;
-          if (!placing && read_data_a.valid && !match && !continues)
+          if (!placing && slot_seen.valid && !match && !continues)
             report.dropped_probe <= report.dropped_probe + 16'd1;
         end
 
@@ -225,7 +236,7 @@ module keyframe_builder
     end
 
     if (probe_state == PROBE_EVALUATE) begin
-      if (probe_distance == '0) home_data <= read_data_a;
+      if (probe_distance == '0) home_data <= slot_seen;
       if (continues) begin
         probe_address <= probe_next;
         probe_next <= probe_next + 1'b1;
@@ -233,9 +244,9 @@ module keyframe_builder
       end
 
       write_slot <= match || inserting;
-      slot_update <= read_data_a;
+      slot_update <= slot_seen;
       if (match) begin
-        slot_update.count <= read_data_a.count + 16'd1;
+        slot_update.count <= slot_seen.count + 16'd1;
       end else begin
         slot_update.valid <= 1'b1;
         slot_update.key <= probe_key;
@@ -248,7 +259,7 @@ module keyframe_builder
       if (probe_distance > home_data.displacement) home_update.displacement <= probe_distance;
     end
 
-    ref_address <= read_data_a.start + INDEX_WIDTH'(read_data_a.count);
+    ref_address <= slot_seen.start + INDEX_WIDTH'(slot_seen.count);
     ref_data <= probe_reference;
   end
 

@@ -223,6 +223,8 @@ module probe_engine
 
   logic [1:0] request_valid;
   request_t request [2];
+  logic [1:0] spare_valid;
+  request_t spare [2];
   logic [1:0] take;
   logic [1:0] request_move;
   logic [1:0] candidate_move;
@@ -247,12 +249,19 @@ module probe_engine
       end
     end
 
+    request_t candidate_request;
+
+    assign candidate_request = '{position: candidate_position[g], buffer: candidate_buffer[g],
+                                 key: candidate_key[g], home: candidate_home[g]};
+
     home_slot candidate_slot (
       .key(candidate_key[g]),
       .slot(candidate_home[g])
     );
 
-    assign request_move[g] = candidate_valid[g] && candidate_present[g] && (!request_valid[g] || take[g]);
+    // a spare entry behind each request lets the candidate move on registered flags alone, so the ring's
+    // take decision does not reach back into the key generator
+    assign request_move[g] = candidate_valid[g] && candidate_present[g] && !spare_valid[g];
     assign candidate_move[g] = candidate_valid[g] && (!candidate_present[g] || request_move[g]);
 
     always_ff @(posedge clock or posedge reset) begin
@@ -260,6 +269,7 @@ module probe_engine
         generator_active[g] <= 1'b0;
         candidate_valid[g] <= 1'b0;
         request_valid[g] <= 1'b0;
+        spare_valid[g] <= 1'b0;
       end else begin
         if (accept && !in_batch.queries[0].out_of_range) begin
           generator_active[g] <= 1'b1;
@@ -272,8 +282,13 @@ module probe_engine
         if (generator_active[g] && (!candidate_valid[g] || candidate_move[g])) candidate_valid[g] <= 1'b1;
         else if (candidate_move[g]) candidate_valid[g] <= 1'b0;
 
-        if (request_move[g]) request_valid[g] <= 1'b1;
-        else if (take[g]) request_valid[g] <= 1'b0;
+        if (take[g]) begin
+          request_valid[g] <= spare_valid[g] || request_move[g];
+          spare_valid[g] <= 1'b0;
+        end else if (request_move[g]) begin
+          request_valid[g] <= 1'b1;
+          spare_valid[g] <= request_valid[g];
+        end
       end
     end
 
@@ -284,9 +299,14 @@ module probe_engine
         candidate_key[g] <= next_key;
         candidate_present[g] <= in_range;
       end
-      if (request_move[g])
-        request[g] <= '{position: candidate_position[g], buffer: candidate_buffer[g],
-                        key: candidate_key[g], home: candidate_home[g]};
+      if (take[g] && spare_valid[g]) begin
+        request[g] <= spare[g];
+      end else if (request_move[g] && (take[g] || !request_valid[g])) begin
+        request[g] <= candidate_request;
+      end
+      if (request_move[g] && request_valid[g] && !take[g]) begin
+        spare[g] <= candidate_request;
+      end
     end
   end
 

@@ -286,8 +286,18 @@ module search_front
   // job sequence
   assign front_idle = !reading && (in_flight == '0) && scheduler_empty && probe_idle;
   assign builder_start = (state == IDLE) && build_start && scan_status.search_valid;
-  assign scheduler_clear = (state == CENSUS_START) || (state == PASS_START);
-  assign census_clear = (state == CENSUS_START);
+
+  // The clears follow the start states by a cycle, so that they leave a register. The first query of a
+  // census or pass is read from the HyperRAM many cycles after its start state.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      scheduler_clear <= 1'b0;
+      census_clear <= 1'b0;
+    end else begin
+      scheduler_clear <= (state == CENSUS_START) || (state == PASS_START);
+      census_clear <= (state == CENSUS_START);
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
