@@ -32,9 +32,12 @@ unit-test:
 
 flow-test:
 	python3 tests/cases/flow/run_flow_tests.py --build $(ABS_BUILD)/flow
+	python3 tests/cases/faults/run_fault_tests.py --build $(ABS_BUILD)/flow/faults
+	$(MAKE) -C tb coverage-test BUILD=$(ABS_BUILD)/tb
 
-faults:
-	python3 scripts/plant_faults.py run --build $(ABS_BUILD)/faults
+# constraint faults are packed with the unchanged design's netlist
+faults: synth
+	python3 scripts/plant_faults.py run --build $(ABS_BUILD)/faults --netlist $(ABS_BUILD)/synth/$(TOP).json
 
 # a stage reruns when the content of its inputs changes, not their dates
 $(BUILD)/synth/inputs.sha: FORCE

@@ -250,7 +250,12 @@ cycles.
 
 The HyperRAM clock enable leaves a flop on hram_clk and is taken on the
 falling edge of hram_clk_90. The clock cell then pulses hr_ck in the middle
-of the bus cycle of the data cells.
+of the bus cycle of the data cells. The flop on hram_clk_90 has no reset, so
+its output changes only on that edge and the clock cell takes it half a
+period later. A HyperRAM reset reaches it only through the asynchronous clear
+of the hram_clk flop. When that clear meets the falling edge, the flop has
+half a period (5 ns) to settle before the clock cell takes it, and either
+value gives a whole pulse or none.
 
 The HyperRAM read capture is not a crossing in the fabric. DQ and RWDS come
 back from the device a CK to DQ delay after hr_ck, which is generated from
@@ -276,9 +281,10 @@ The configuration of a port is offered continuously, and the receive domain
 takes each value that arrives between frames. The copy in the receive domain
 has no reset and keeps its value through that domain's reset. The transmit
 domain keeps no configuration, because each ARP request carries the port's
-own MAC and IP address as seen by the receive domain. A receive domain that
-is busy with an ARP request drops a further one, and the requester repeats
-it.
+own MAC and IP address as seen by the receive domain. The transmit domain
+keeps one request waiting while it sends a reply and holds the crossing's
+acknowledge until that request starts, so the crossing stays busy. A receive
+domain that finds it busy drops the request and counts it as filtered.
 
 The reset of each side of the bridge crossing is stretched by a
 ``reset_sync`` in the other domain ahead of its ``cdc_sync``, so that even a

@@ -558,3 +558,115 @@ top-level testbench and the model's study.
      - A conflict needs requests from both members.
      - ``tests/unit/store_tb.sv``, grant check every cycle, with the
        planted fault that lets an idle member turn the priority.
+
+Review of the landed design
+---------------------------
+
+A later review read the landed RTL, testbench and run records and worked
+reset and protocol cases through them. The cases that held are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A second RESET_CONTROL write for rx_a, rx_b, tx or hram that reached
+       the reset controller in the last 16 cycles of the first pulse let the
+       domain out of reset before the new pulse started, because the running
+       pulse ended while the new one waited out its 16-cycle delay. For hram
+       the gap was long enough to reach RUN and start a burst that was cut at
+       once.
+     - medium
+     - A pulse that runs out while a new pulse for its domain is pending is
+       held until the new one starts, so the domain stays in reset until the
+       new pulse ends.
+     - Top-level testbench, reset_double.
+   * - Two ARP requests back to back at line rate. The responder took a
+       request only when idle, so the second one reached it during the first
+       reply and was dropped and counted nowhere.
+     - low
+     - The responder keeps one request waiting and starts it in the last
+       cycle of the previous reply's gap, so replies leave back to back at
+       line rate. While one waits, the crossing from the receive domain stays
+       busy, and a further request is counted in PORT_x_FILTERED.
+     - Top-level testbench, arp_burst.
+   * - The flop that enables hr_ck on the falling edge of hram_clk_90 was
+       cleared asynchronously by the HyperRAM reset. A reset near the next
+       rising edge of hram_clk_90 changed the clock cell's input inside its
+       capture window, which can give a runt pulse on hr_ck while CS# is
+       still low.
+     - low
+     - The flop has no reset and follows only its own clock, and the reset
+       reaches it through the enable from hram_clk, so one more whole pulse
+       can follow the reset. CS# rises one HyperRAM clock later after a
+       reset to stay 7.5 ns behind that pulse. The pin cell holds CS# one
+       edge past select and the controller ends select one cycle earlier, so
+       normal bursts keep their timing.
+     - Top-level testbench, hram_reset_ck.
+   * - A search reset while the end-of-pass record is between the result
+       FIFO and the bridge chip, and one after a dump has ended but before
+       its last blocks have left the result FIFO, were neither specified nor
+       tested.
+     - medium
+     - None in the RTL. The result FIFO finishes the record that the bridge
+       has started and drops the records behind it, and the closing record
+       with status 1 is written only when the job's own closing record was
+       not delivered. The interface specification now gives both outcomes,
+       whole records only with exactly one closing record for each job, and
+       the undelivered blocks of an ended dump lost with no record in their
+       place.
+     - Top-level testbench, reset_search_record and reset_search_dump.
+
+Checks that passed too easily
+-----------------------------
+
+A review of the landed testbench and scripts gave the cases below. Each was
+run against the check as it stood at commit e155cac before the check was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - ``tb/line_coverage.py`` took the count of a line from the
+       ``verilator_coverage`` annotation, which shows the highest count of
+       its points, so a one-line ``if (a) b <= c;`` counted as covered
+       whenever its block ran. On a case with two such lines never taken it
+       gave 16 of 16 lines, and the short set gave 96.3 %.
+     - high
+     - A line counts only when every coverage point on it was hit, read from
+       the merged coverage data, and the share of points is reported too.
+       The short set gives 94.6 % (3,378 of 3,571 lines) on the RTL of
+       commit e155cac.
+     - ``make -C tb coverage-test`` on ``tests/cases/coverage``, 14 of 16
+       lines and a failed target, run by ``make flow-test``, and
+       ``make coverage``.
+   * - ``scripts/plant_faults.py`` counted every non-zero exit of a check as
+       a caught fault. A mutant with a syntax error and a pin moved to a site
+       that does not exist both counted as caught.
+     - medium
+     - A fault is caught only when its copy builds (the testbench simulator,
+       or nextpnr packing the design with the changed constraints) and its
+       check then fails. A row that does not build fails the run, and
+       ``plant_faults.py replace`` removes it and draws another at the end
+       of the table.
+     - ``tests/cases/faults/run_fault_tests.py`` in ``make flow-test``, and
+       ``make faults``.
+   * - ``scripts/crossing_check.py`` took a register that kept no name as
+       any register of its always block, synchronizer stages included. A
+       register of clock_a that captures a PLL clock register beside a real
+       synchronizer in one always block, and drives a pin, passed as a level
+       synchronizer.
+     - medium
+     - A register known only by its always block counts as a synchronizer
+       stage only when the block assigns no other register. First stages
+       carry the keep attribute and are known by name.
+     - ``make flow-test``, the ``MIXED_BLOCK`` copy of ``flow_crossings.sv``
+       with ``mixed_sync.sv``.

@@ -159,12 +159,17 @@ scan valid (5), fill scan valid (6), search buffer index (7), port A receive
 clock present (8), port B receive clock present (9), HyperRAM ready (10).
 
 RESET_CONTROL bits are rx_a (0), rx_b (1), tx (2), search (3), hram (4) and
-bridge (5). The write is answered first. A reset pulse starts 16 search cycles
-after the bridge domain has acknowledged that answer and lasts 64 search
-cycles (853 ns). A write during a pulse starts a new pulse for every domain
-it names, and a domain that is already in reset stays in it until the new
-pulse ends. After a write of the search bit, the bridge takes the next
-command only once that reset is over. From the answer to a write of the
+bridge (5). The write is answered first, and it reaches the reset controller
+when the bridge domain has acknowledged that answer. A reset pulse starts 16
+search cycles after that and lasts 64 search cycles (853 ns). A second write
+that reaches the reset controller before the pulses of the first have started
+moves their start to 16 search cycles after the second write. A write that
+reaches it while the pulse of a domain it names is running starts a new
+pulse for that domain as usual, and the domain stays in reset without a
+break until the new pulse ends, 80 search cycles after that write. A write
+that reaches it after the pulse has ended gives a separate pulse. After a
+write of the search bit, the bridge takes the next command only once that
+reset is over. From the answer to a write of the
 bridge bit until that reset starts, the bridge sends no upstream word, so no
 word is on the pins when the reset starts. After a write of the bridge bit, the
 host waits for the resynchronization record before it sends the next
@@ -215,10 +220,10 @@ arrives and the transmitter holds TX_CTL low.
      - from the first frame whose preamble starts after the reset ends
    * - tx
      - The ARP reply being sent is cut, so the PHY sees a short frame with a
-       bad FCS, and it is not counted in PORT_x_ARP. The transmitters of both
-       ports are reset. The forwarded transmit clock keeps running. A request
-       that reaches the transmit domain during the reset is answered after
-       it.
+       bad FCS, and it is not counted in PORT_x_ARP. A request waiting for
+       that reply to end is lost with it. The transmitters of both ports are
+       reset. The forwarded transmit clock keeps running. A request that
+       reaches the transmit domain during the reset is answered after it.
      - unchanged
      - unchanged
      - when the reset ends
@@ -231,19 +236,25 @@ arrives and the transmitter holds TX_CTL low.
        executed after the reset. A read whose answer the reset loses is
        answered with 0xDEADBEEF 256 bridge clocks after the reset ends, and
        a write that the reset loses has no effect. The running job closes as
-       in *kNN accelerator specification*, section Resets.
+       in *kNN accelerator specification*, section Resets. Upstream words
+       that have left the result FIFO are sent, and the FIFO finishes the
+       record it has started to hand to the bridge, so the host receives
+       whole records only (see below).
      - cleared
      - every register and counter returns to its reset value, PASS_SEQUENCE
        included. The clock monitors keep their state.
      - register accesses and JOB writes when the reset ends, HyperRAM
        traffic 128 search cycles later
    * - hram
-     - CK stops after the pulse it has already started, CS# rises two
-       HyperRAM clocks after the reset starts and the burst on the bus is
-       cut. The HyperRAM queues are emptied. A write burst that
-       has not completed is lost and clears the fill buffer's valid flag. A
-       scan read in progress ends with an error, and the running build, pass
-       or dump ends with status 1.
+     - The burst on the bus is cut. While CS# is low, hr_ck gives only
+       whole pulses, the last of them ending at most 15 ns after the reset
+       starts. CS# rises on the third rising edge of the HyperRAM clock after
+       the reset starts (the fourth when the reset starts in the setup window
+       of the first), at least 7.5 ns after the last falling edge of hr_ck.
+       The HyperRAM queues are emptied. A write burst that has not completed
+       is lost and clears the fill buffer's valid flag. A scan read in
+       progress ends with an error, and the running build, pass or dump ends
+       with status 1.
      - unchanged, and they run afterwards
      - unchanged, and STATUS shows the HyperRAM not ready
      - 16 HyperRAM clocks after the reset ends, without a new power-up wait
@@ -259,6 +270,30 @@ arrives and the transmitter holds TX_CTL low.
      - unchanged
      - unchanged, except that command errors not yet counted are lost
      - when the reset ends, starting with the resynchronization record
+
+A search reset leaves the bridge domain running. The upstream words that
+have left the result FIFO are sent, the FIFO hands out the rest of a record
+whose first word the bridge has already taken, and every record behind that
+one is lost whole. The FIFO sees the reset by the third rising edge of ft_clk
+after the reset starts, so a record that the bridge starts to take until then
+still arrives. At most six upstream words wait beyond the FIFO (four in the
+bridge's replay buffer and two ahead of it), however long ft_txe_n stays
+high. The host therefore never receives part of a record, and it receives
+exactly one closing record (end-of-pass or build record) for each build or
+pass:
+
+- When the closing record of the cut job has left the result FIFO, it
+  arrives whole with the status and counts it was written with, and no other
+  closing record follows for that job.
+- Otherwise it is lost with the FIFO, and the closing record with status 1 of
+  *kNN accelerator specification*, section Resets, is written once the reset
+  has ended.
+
+A dump has ended once its last record has entered the result FIFO, so its
+last blocks can still wait there when a search reset starts. The blocks that
+have left the FIFO arrive, and the others are lost with no record in their
+place. The host sees that fewer slots arrived than nA plus nB of the dump
+header record, and LAST_JOB returns to 0 with the other registers.
 
 Requests that meet
 ------------------
@@ -293,6 +328,19 @@ Requests that meet
    * - scan reads and write bursts at the HyperRAM controller
      - The order is free. The controller alternates between a waiting write
        and a waiting read, and they never address the same buffer.
+   * - ARP requests at one port that arrive faster than its replies leave
+     - The port sends one reply at a time, and the next starts right after
+       the inter-frame gap of the one before, so replies leave back to back
+       at line rate. One request waits while a reply is sent, so two
+       requests back to back at line rate are both answered. A request whose
+       frame ends while an earlier one still waits is not answered and is
+       counted in PORT_x_FILTERED. For a frame that ends in the last 100 ns
+       before the reply to the waiting request starts on TX_CTL, either
+       outcome can occur.
+   * - a RESET_CONTROL write while a reset pulse runs
+     - As in section Registers, RESET_CONTROL. A domain named by both writes
+       stays in reset without a break until the pulse of the later write
+       ends.
    * - a reset during a transfer
      - As in section Reset of one domain. A unit that crosses a domain
        boundary arrives whole or not at all.

@@ -237,6 +237,13 @@ domain is in reset. When a search reset cuts the pass, the records still in
 the result FIFO at that reset are counted in neither word. RESULTS_DROPPED
 adds up word 3 of every end-of-pass record that is not a refusal.
 
+The host receives exactly one end-of-pass record for every pass. When a
+search reset comes after the pass has written its end-of-pass record to the
+result FIFO, that record still arrives if it has left the FIFO, and the
+closing record with status 1 of section Resets takes its place otherwise. The
+boundary between the two is given in *Interface specification*, section
+Reset of one domain.
+
 The pass cycle count runs from the cycle after the pass starts to the cycle
 in which word 0 of the end-of-pass record that reaches the host enters the
 result FIFO, in search clock cycles. The time to the last word leaving the
@@ -328,9 +335,8 @@ destination MAC is the broadcast address or the port's, its hardware type is
 target protocol address the port's IP address. The reply is an ARP reply of
 60 bytes plus the frame check sequence, from the port's MAC and IP address to
 the sender hardware and protocol addresses of the request, sent to the sender
-hardware address. A request that arrives while the port is still handing the
-previous one to its transmitter, or while the transmitter is sending a reply
-of the port, is dropped without being counted.
+hardware address. Requests that arrive faster than the replies leave are
+handled as in *Interface specification*, section Requests that meet.
 
 The port's MAC address, IP address and point port reach the receive domain
 only between frames, so every frame is judged against one configuration.
@@ -349,6 +355,7 @@ Class                                                   Counter
 ======================================================  ==================
 bad frame check sequence, RX_ER or a bad length         PORT_x_CRC
 ARP request answered by the port                        none
+ARP request not answered because another one waits      PORT_x_FILTERED
 not a point datagram for the port, other ARP frames     PORT_x_FILTERED
 point datagram with a bad payload                       PORT_x_MALFORMED
 point datagram without room in the point FIFO           PORT_x_OVERFLOW
@@ -589,8 +596,12 @@ with status 1 once the reset has ended. It carries the build's k, or the
 pass's pass number and sequence number with words 2 and 3 as in section
 End-of-pass record, and zero in every other word. It follows every record of
 the cut job that had left the result FIFO and precedes every record of a
-later job. A dump cut by a search reset sends nothing more, so the host sees
-only the blocks that had left the result FIFO.
+later job. A build or pass runs until its closing record has left on the
+bridge, so the reset can find that record already written. If it has left
+the result FIFO it arrives as written and stands for the job, and no record
+with status 1 follows. A dump cut by a search reset sends nothing more, so
+the host sees only the blocks that had left the result FIFO, and the same
+holds for the blocks still in the FIFO of a dump that has ended.
 
 A bridge reset loses the result records that are in the result FIFO or on
 their way to the pins, and every result record that a pass produces while
@@ -659,12 +670,14 @@ After configuration the controller waits 150 us before its first access and
 then trains the read capture. The HyperRAM is reported ready in STATUS when
 both have finished. A HyperRAM reset repeats neither, because neither the
 device nor the delay cells are reset. A read that starts while the HyperRAM
-is not ready waits for it. A HyperRAM reset lets a pulse of hr_ck that has
-already started finish, then stops the clock and raises CS# two HyperRAM
-clock edges after the reset starts, at least 7.5 ns after the last edge of
-hr_ck. A read in progress then ends with read_error, whether or not a burst
-was outstanding, a write burst in progress is lost, and a build, pass or dump
-that is running ends with status 1. After a search reset the scan store waits before
+is not ready waits for it. A HyperRAM reset cuts the burst on the bus with
+whole pulses of hr_ck, and CS# rises at least 7.5 ns after the last of them,
+as given in *Interface specification*, section Reset of one domain. The flop
+that enables hr_ck has no reset and follows only the falling edge of the 90
+degree clock, so the reset never changes the clock cell's input near the edge
+that takes it. A read in progress then ends with read_error, whether or not a
+burst was outstanding, a write burst in progress is lost, and a build, pass or
+dump that is running ends with status 1. After a search reset the scan store waits before
 it sends anything to the HyperRAM, so that a burst that the controller had
 started before the reset ends first. The times are given in *Interface
 specification*, section Reset of one domain.

@@ -40,7 +40,9 @@ tb/make_cases.py                 generator of the directed scenarios in
                                  ``tests/cases/testbench``
 tb/tests.txt                     test list with its sets, time limits and options
 tb/run_tests.py                  runs a set in parallel and prints ``N passed, N failed``
-tb/line_coverage.py              RTL line coverage from ``verilator_coverage`` annotations
+tb/known_misses.txt              tests that fail on the design as it stands, each with its
+                                 reason
+tb/line_coverage.py              RTL line coverage from the merged ``verilator_coverage`` data
 ===============================  ===========================================================
 
 The director in ``tb_top.sv`` asks the harness for one action at a time.
@@ -68,6 +70,18 @@ run the harness reads the port counters, JOBS_REFUSED, BRIDGE_ERRORS,
 RESULTS_DROPPED and PASS_SEQUENCE and compares them with the model and with
 its own count of the frames it sent.
 
+Every ARP request of a run names a different requester IP address, so each
+reply the PHY models receive is matched to its own request, and a later reply
+never stands in for an earlier one.
+
+The oscillator clk25 and the bridge clock can be offset by a given number of
+ppm, the oscillator from power-up so that the PLLs measure the offset.
+``tb_top`` measures the search clock and ft_clk over the run and fails when
+either differs from its setting by more than 1 ppm. When the two settings
+differ, it also fails unless rising edges of ft_clk have fallen in every
+tenth of the search clock period, since with equal settings they meet it at
+three fixed phases only.
+
 Pin models
 ----------
 
@@ -92,8 +106,8 @@ the forwarded clock, as its internal transmit delay does, and checks that the
 data do not change within 1.0 ns before or 0.8 ns after that point while
 TX_CTL is high or changing. It checks
 the 8 ns clock period, the preamble and SFD, the inter-frame gap, the FCS and
-the length of every frame, and hands each frame to the harness, which
-expects only ARP replies.
+the length of every frame, and hands each frame to the harness with the time
+its first byte was sampled. The harness expects only ARP replies.
 
 The MDIO side answers clause 22 reads and writes to its own PHY address, 1
 for PHY A and 2 for PHY B, and checks that MDC stays at 2.5 MHz or below.
@@ -121,20 +135,22 @@ DQ and RWDS setup and hold to CK   1.0 ns
 CS# high between transactions      10 ns
 CS# high after a read              40 ns
 CS# low at most                    4 us
+CK high or low while CS# is low    4.5 ns at least
 first access after power-up        150 us
 =================================  =========
 
 The model reports an access before the power-up time, CS# moving while CK is
-high, a CK period below 10 ns, unknown command or data bytes, register space
-accesses and wrapped bursts (the configuration is never changed), reserved
-command bits, addresses beyond 64 Mbit, a burst that crosses a 128-byte
-boundary, a transaction whose data are not whole 8-byte slots, setup and
-hold violations and a pin driven from both ends. A transaction that a reset
-of the HyperRAM domain cuts short is not checked. Bytes never written read as
-a pattern of their address. ``tb_top`` compares the search buffer in the
-model's memory with the model's scan on request, slot by slot at the address
-given in *kNN accelerator specification*, section Scan slots and HyperRAM
-layout.
+high, a CK period below 10 ns, a CK pulse shorter than 4.5 ns while CS# is
+low, unknown command or data bytes, register space accesses and wrapped
+bursts (the configuration is never changed), reserved command bits,
+addresses beyond 64 Mbit, a burst that crosses a 128-byte boundary, a
+transaction whose data are not whole 8-byte slots, setup and hold violations
+and a pin driven from both ends. The end of a transaction that a reset of
+the HyperRAM domain cuts short is not checked, but its CK pulses are. Bytes
+never written read as a pattern of their address. ``tb_top`` compares the
+search buffer in the model's memory with the model's scan on request, slot
+by slot at the address given in *kNN accelerator specification*, section
+Scan slots and HyperRAM layout.
 
 FT601 host
 ~~~~~~~~~~
@@ -148,6 +164,11 @@ stops the host reading for a given time. Downstream, ft_rxf_n is low while
 the host has command words, the model drives the bus from the edge after it
 sees ft_oe_n low, and a word moves at each edge with ft_oe_n low for a cycle
 already, ft_rd_n low and ft_rxf_n low.
+
+The testbench can also hold ft_txe_n high from the next clock edge on, as a
+full FIFO does, to keep the rest of a record in the bridge. ft_clk can be
+offset by a given number of ppm, and its edges are placed from a base time,
+so that rounding to the simulation precision adds no offset of its own.
 
 The model reports ft_wr_n together with ft_oe_n, ft_rd_n without ft_oe_n,
 byte enables other than all four, unknown data on an accepted word and any
@@ -176,6 +197,13 @@ falling-edge bit on Q1 at the next rising edge. ODDRX1F registers D0 and D1
 on the rising edge and drives D0 while SCLK is high and D1 while it is low.
 DELAYF and DELAYG add 25 ps a step.
 
+The input registers of ODDRX1F have an assumed capture window from 0.2 ns
+before to 0.2 ns after the rising edge of SCLK. An input that changes inside
+it, other than in the simulation step of the edge itself, which is the launch
+from the same clock, leaves the register undecided. The half that it feeds
+then starts at the other value and takes the captured one after 2 ns, so
+that the pin shows a short pulse. A reset on RST clears the cell at once.
+
 Register and memory cells power up at their set or reset value and block
 RAMs at their INITVAL, as the configuration leaves them. ``make -C tb
 cells`` synthesizes ``tb/cells/cells_probe.sv`` (multipliers, block RAMs of
@@ -200,6 +228,9 @@ Directive                                    Effect
 ``host_rate <MB/s>``                         host read rate from here on
 ``stall <time>``                             the host stops reading for that time
 ``ppm <A|B> <ppm>``                          receive clock offset of one PHY
+``ppm bridge <ppm>``                         offset of ft_clk from here on
+``ppm oscillator <ppm>``                     offset of clk25 from power-up, before every
+                                             model line of the scenario
 ``wait <time>``, ``idle``, ``sync``          wait a time, until both ports are idle, or until
                                              every expected record has arrived
 ``reset <domain> [packet <port> <byte>]``    a RESET_CONTROL pulse of rx_a, rx_b, tx, search,
@@ -215,6 +246,32 @@ Directive                                    Effect
 ``reset hram write_burst <time>``            the pulse that time after a HyperRAM write burst
                                              enters its data, failing the run if the reset
                                              then misses every transaction
+``reset hram build_read <n> inside``         the pulse in the next read burst of the build
+                                             once n of its bursts have passed, failing the run
+                                             unless it starts in the data of a read burst of
+                                             a running build
+``reset hram build_read <n> between``        the same between two read bursts of the build,
+                                             with CS# high and more bursts to come
+``reset tx reply <A|B>``                     the pulse in the middle of the reply to the next
+                                             frame of the port, failing the run unless the
+                                             PHY is receiving a frame when it starts
+``reset hram ck_edge <time>``                a HyperRAM reset forced on its synchronizer that
+                                             time before a rising edge of hram_clk_90 in a read
+                                             burst, after it when negative, for 64 search
+                                             cycles
+``reset search end_record <n> [<closing>]``  the pulse once n words of an end-of-pass record
+                                             have reached the host, with ft_txe_n held high
+                                             until 2 us after the reset, failing the run
+                                             unless part of the record is still on its way.
+                                             With closing any (the default), required or
+                                             none, a closing record with status 1 may, must
+                                             or must not follow the whole record
+``reset search dump_end <n>``                with ft_txe_n held high once n blocks of the
+                                             running dump have arrived, the pulse once the
+                                             dump has ended in the search domain
+``reset_twice <domains> <cycles>``           a RESET_CONTROL write for the domains, separated
+                                             by commas, and a second one sent that many search
+                                             cycles after the first
 ``pace <time>``                              least time between the starts of two frames of
                                              one port, 20 us unless set
 ``stop_clock <A|B> <time> [packet <byte>]``  the PHY stops its clock, at once or in its next
@@ -225,8 +282,11 @@ Directive                                    Effect
 ``read_at_release <domain> <address> <v>``   a register read that waits in the bridge chip
                                              while the domain is in reset and must return v
 ``frame <A|B> <kind>``                       a frame the filter must drop or count, by kind
-``arp <A|B> [optional]``                     an ARP request for the port's IP address, which
-                                             must be answered within 100 us unless optional
+``arp <A|B> [optional|cut|release]``         an ARP request for the port's IP address, which
+                                             must be answered within 100 us unless optional,
+                                             must not be answered when cut, and whose reply
+                                             must start within 16 transmit cycles after the
+                                             transmit reset ends when release
 ``expect <address> <value> [<mask>]``        a register read with its expected value
 ``write <address> <value>``                  a register write the model does not follow
 ``command <word>``                           a raw command word for the bridge
@@ -270,6 +330,29 @@ in progress must account for every missing record in end-of-pass word 3,
 and the number of resynchronization records must equal the number of bridge
 resets. Later jobs are compared exactly again.
 
+The host never receives part of a record. When a search reset comes while
+the end-of-pass record of a pass is on its way from the result FIFO to the
+bridge chip, that record must arrive whole and equal the model's, or not at
+all, and the directive says whether a closing record with status 1 may, must
+or must not follow it. When a search reset comes after a dump has ended and
+before all its blocks have reached the host, the blocks that still arrive
+must be whole, exact and in order, and the dump ends at the first record of
+another kind.
+
+Aimed resets land at a set point of the traffic, and the run fails when
+they miss it. A RESET_CONTROL write takes about 0.55 us from the host to
+the start of the pulse. Without ppm settings every clock of the testbench
+repeats its phases every 40 ns, so the testbench measures that latency on
+each write that starts a reset and sends a later write a whole number of
+40 ns after the measured one, which then takes exactly as long. A reset
+between two read bursts, whose gap is 40 ns, and a reset in the middle of an
+ARP reply are aimed this way, so an earlier write must have been measured.
+After a reset aimed at a build, the access waiting at the release (a dump's
+first read) must not reach the pins before 16 HyperRAM clocks and must reach
+them within 48, the 16 clocks after which the controller accepts transfers
+plus the crossings of its ready flag to the search domain and of the read
+request back.
+
 Test plan
 ---------
 
@@ -296,9 +379,11 @@ Test plan
      - bridge flow control, review case of the host read rate
    * - drift
      - receive clocks at +100 ppm and -100 ppm, then swapped, frames back to
-       back on both ports
-     - no point lost or reordered across the point FIFOs
-     - Point input, point FIFO crossing
+       back on both ports, ft_clk at +150 ppm and clk25 at -100 ppm
+     - no point lost or reordered across the point FIFOs, records exact,
+       both clock offsets measured, ft_clk edges in every tenth of the
+       search clock period
+     - Point input, point FIFO crossing, search to bridge crossings
    * - short_frame
      - 500 points on port A, then a scan with 90 points on port A
      - the second scan's records, SEARCH_FILL and dump use only the 90 filled
@@ -336,9 +421,25 @@ Test plan
        PORT_B_LOSSES, records exact
      - Clock monitors, review case of the monitor without reset
    * - reset_tx
-     - RESET_CONTROL tx while ARP replies leave
-     - damaged replies only around the reset, later requests answered
-     - per-domain resets (tx)
+     - a RESET_CONTROL tx write alone, then one aimed at the middle of an
+       ARP reply, with a second request back to back that reaches the
+       transmit domain during the reset, then a request on each port
+     - the reset starts while the PHY receives the reply, that reply is cut
+       and its request never answered, the second reply starts within 16
+       transmit cycles of the release, every reply matched to its request
+     - per-domain resets (tx), access after a reset
+   * - arp_burst
+     - two ARP requests back to back at line rate on port A
+     - both answered, each reply matched to its request
+     - ARP, review case of the request dropped by a busy responder
+   * - reset_double
+     - a RESET_CONTROL write for rx_a, rx_b, tx and hram, and a second one
+       that reaches the reset controller 66 to 82 search cycles after the
+       first, then frames on both ports, an ARP request, a build and a pass
+     - the second write lands in that window, and each domain, probed at its
+       reset net, leaves reset once and not before 80 search cycles after
+       the second write; later traffic exact
+     - review case of the second reset write during a pulse
    * - reset_search
      - RESET_CONTROL search after 100 records of a pass with another queued,
        a register read waiting at the release, then a new scan, build and
@@ -354,12 +455,30 @@ Test plan
        to the records received, the read returns 0, later jobs exact
      - end of a pass in Jobs, per-domain resets (search), access after a
        reset
-   * - reset_hram_build
-     - RESET_CONTROL hram during a build with two passes queued, then a new
+   * - reset_search_record
+     - RESET_CONTROL search once 4 words of the end-of-pass record of a pass
+       have reached the host, with ft_txe_n held high, then a new scan,
        build and pass
-     - build and queued passes end refused or aborted, never complete, then
+     - that record arrives whole and exact or not at all, a closing record
+       with status 1 may follow, no record arrives in part, later jobs exact
+     - end of a pass in Jobs, per-domain resets (search)
+   * - reset_search_dump
+     - ft_txe_n held high after 8 blocks of a dump of 600 slots, RESET_CONTROL
+       search once the dump has ended in the search domain, then a new scan,
+       build and pass
+     - the blocks that still arrive are whole, exact and in order, later jobs
        exact
-     - review case of the HyperRAM reset during a build
+     - dump in Jobs, per-domain resets (search)
+   * - reset_hram_build
+     - RESET_CONTROL hram aimed at a build's own traffic, in the data of its
+       21st read burst and, timed from the first write, in the gap after its
+       22nd, each with a dump and a pass queued, then a new build and pass
+     - each reset lands where aimed while the build runs, the builds end
+       aborted, the dump's first read reaches the pins 16 to 48 HyperRAM
+       clocks after the release and the dumps are exact, the passes end
+       refused, then exact
+     - review case of the HyperRAM reset during a build, access after a
+       reset
    * - reset_hram_pass
      - RESET_CONTROL hram after 40 records of a pass, during its read bursts
      - the pass is aborted, the next pass exact
@@ -369,6 +488,13 @@ Test plan
      - the scan is refused or complete as the fill valid flag says, the next
        scan exact
      - review case of the lost write burst
+   * - hram_reset_ck
+     - HyperRAM resets forced on the synchronizer 0.1 ns before and 0.1 ns
+       after a rising edge of hram_clk_90 in a pass's read burst, then a
+       clean pass
+     - no CK pulse shorter than 4.5 ns while CS# is low, the passes aborted,
+       the last pass exact
+     - review case of the CK enable cleared inside the capture window
    * - reset_bridge
      - RESET_CONTROL bridge after 200 records of a pass with the host at
        60 MB/s, and during a dump, a read waiting at the release
@@ -455,21 +581,47 @@ unknown. The run also reads the ID register through the bridge and fails
 without the answer. ``make -C tb gate`` runs the same top on
 ``build/synth/knn_top_synth.v`` with the gate cell models.
 
+Line coverage
+-------------
+
+``make -C tb coverage`` builds the testbench with ``--coverage-line``, runs
+the short set and merges the coverage points of every run with
+``verilator_coverage``. ``tb/line_coverage.py`` reads the merged data and
+counts a line of ``rtl/`` as covered only when every point on it was hit,
+the branch points of a one-line ``if`` included. The annotation of
+``verilator_coverage`` shows the highest count of a line, which makes such a
+line look covered whenever its block runs, so the figure is not taken from
+it. Verilator keeps one set of points for all instances with equal
+parameters, and a point of such a set is hit when any of them hits it.
+Continuous assignments carry no line points, so files of assignments and
+instances only (reference_bank.sv, rgmii_transmit.sv) are listed without
+points and count neither way. The script also gives the share of points
+hit. It fails below 90 % of the lines, on a data file it cannot read or
+parse and when no RTL line has a point.
+
+``make -C tb coverage-test`` runs the script on
+``tests/cases/coverage/coverage_case.sv``, in which one line holds an ``if``
+that is never taken and another a branch that only one of two parameter sets
+takes. The script must count 14 of 16 lines and fail the target. The earlier
+count, which took the highest count of a line from the annotation, gave 16
+of 16 lines on that case.
+
 Running
 -------
 
-========================  =================================================================
-Target                    Action
-========================  =================================================================
-``make -C tb test``       builds the testbench and runs the short set in parallel
-``make -C tb full``       writes the street_canyon and crowd_centre scenes and runs the
-                          full set
-``make -C tb coverage``   runs the short set with line coverage and reports the RTL line
-                          coverage against 90 %
-``make -C tb smoke``      four-state run of the RTL in Icarus, 60 us
-``make -C tb gate``       two-state run of the synthesized netlist in Verilator, 40 us
-``make -C tb cells``      check of the gate cell models
-========================  =================================================================
+==============================  =================================================================
+Target                          Action
+==============================  =================================================================
+``make -C tb test``             builds the testbench and runs the short set in parallel
+``make -C tb full``             writes the street_canyon and crowd_centre scenes and runs the
+                                full set
+``make -C tb coverage``         runs the short set with line coverage and reports the RTL line
+                                coverage against 90 %
+``make -C tb coverage-test``    runs ``line_coverage.py`` on the case in ``tests/cases/coverage``
+``make -C tb smoke``            four-state run of the RTL in Icarus, 60 us
+``make -C tb gate``             two-state run of the synthesized netlist in Verilator, 40 us
+``make -C tb cells``            check of the gate cell models
+==============================  =================================================================
 
 ``BUILD`` selects the build folder. ``run_tests.py --only <name>`` runs single
 tests, and each run's log is in ``BUILD/logs``. ``--plusarg`` passes a
@@ -477,10 +629,12 @@ plusarg to every run. ``+hyperram_trace`` prints every HyperRAM command and
 write, ``+hyperram_latency_clocks=<n>`` and ``+hyperram_clock_to_data=<ns>``
 change the HyperRAM model's timing, ``+pll_lock_cycles=<n>`` the PLL lock
 time, and the harness option ``trace_upstream`` in the test list prints
-every upstream word. A test passes only when the
-simulation prints its own PASS line and ``1 passed, 0 failed`` and exits with
-status 0. A run that stops early, reaches its time limit or exceeds its
-wall-clock limit fails.
+every upstream word. A test passes only when the simulation prints its own
+PASS line and ``1 passed, 0 failed`` and exits with status 0. A run that
+stops early, reaches its time limit or exceeds its wall-clock limit fails. A
+failing test named in ``tb/known_misses.txt`` is reported as a listed miss
+and does not fail the set, and one that passes while it is still named there
+fails the set.
 
 Results
 -------
@@ -509,6 +663,14 @@ shows no unknown control output from 21 us to 60 us. The full set, built from
 commit d94b37a, passes its three runs with every record exact. Its pass
 times are recorded in ``runs/2026-12-20-full-length``.
 
+With a line counted only when every point on it was hit, ``make coverage``
+on the RTL of commit e155cac gives 94.6 % of the RTL lines (3,378 of 3,571)
+and 2,830 of 2,995 points. The earlier count gives 96.3 % (3,440 lines) on
+the same data. The least covered files are cdc_sync.sv (4 of 7 lines, the
+reset branch of its 2-bit copy, whose reset the unit FIFOs tie low),
+rung_select.sv (27 of 35), register_file.sv (157 of 184), cdc_unit_fifo.sv
+(100 of 116), hram_capture.sv (48 of 55) and result_packer.sv (238 of 270).
+
 With reset_search_end the short set passes 16 of 16 in 48 s on 15 threads,
 24 s of which build the simulator. The new test was checked on copies of the
 design and of its scenario made outside the repository. A design whose job
@@ -530,6 +692,64 @@ to 8 threads and the 40 us run a few seconds. It passed on the netlists of
 commits 094c9b0 and 8834261. A copy of the first netlist with every register
 of the bridge clock moved to clk25 failed with no answer to the ID read.
 
+Reset and drift tests
+~~~~~~~~~~~~~~~~~~~~~
+
+With the tests of the reset and clock cases, ``make tb-test JOBS=3`` on
+commit e155cac with the testbench changes of this section passes 17 tests
+and fails the four listed in ``tb/known_misses.txt``, which the runner
+reports as listed misses. It took 2.3 minutes, the build of the simulator
+included.
+
+=====================  =========  ===========================================================
+Test                   Wall time  Outcome on the RTL as it stands
+=====================  =========  ===========================================================
+drift                  18.7 s     passes, search clock measured at -99.99 ppm and ft_clk at
+                                  +150.00 ppm, ft_clk edges in 10 of 10 phase bins
+reset_tx               3.2 s      fails, the reset starts 36 bytes into the reply, the reply
+                                  is cut and the second reply starts 62 ns after the release,
+                                  but the PHY model sees TX_CTL and TXD change 0.67 ns before its
+                                  sampling point, because RST of the RGMII output cells clears
+                                  them at once
+arp_burst              7.8 s      fails, the second request gets no reply
+reset_double           8.7 s      fails, the second write lands 72 search cycles after the
+                                  first, and rx_a, rx_b, tx and hram leave reset for 71 ns
+                                  between the pulses
+reset_search_record    11.0 s     passes, the reset comes after 5 words of the end-of-pass
+                                  record, which then arrives whole, and no closing record
+                                  follows
+reset_search_dump      7.5 s      passes, 8 blocks (128 slots) arrive before the reset and 1
+                                  more after it, of 600 slots
+reset_hram_build       11.2 s     passes, resets 77 data bytes into read burst 21 and 9.3 ns
+                                  after read burst 22, the dump's first read 33 HyperRAM
+                                  clocks after each release
+hram_reset_ck          7.8 s      fails, CK high for 2.0 ns (reset 0.1 ns before the edge) and
+                                  3.0 ns (0.1 ns after it) while CS# is low
+=====================  =========  ===========================================================
+
+Each new check was seen to fail on a bad input, in runs of copies of the
+scenarios or of the testbench made outside the repository. An inside reset
+aimed at burst 80, past the build, fails on no build running. Without the
+dump behind the build the run fails on no access waiting at the release. A
+between reset with no earlier write fails for want of a latency, and one
+aimed 300 ns late lands in a read burst and fails. Without the aimed
+transmit reset, or with it 700 ns late, the cut request is answered and no
+reply is cut, and a second request paced 3 us after the first starts its
+reply 1,822 ns after the release and fails. An ft_clk offset of -99.99 ppm
+against the oscillator's -100 ppm meets only 4 of 10 phase bins, and a
+bridge model that ignores its ppm setting is measured at 0.00 ppm. A second
+write aimed 40 cycles after the first lands 39 cycles after it and fails on
+the window, while the domains then stay in reset, as they should. Without
+the upstream hold both search resets come after the record or the dump has
+left and fail, and a bridge model that drops one word after the hold fails
+on a record left in part (reset_search_record) or on a word that is not a
+header (reset_search_dump). The two ARP requests of arp_burst sent 20 us
+apart pass, and so do resets forced 2.5 ns before and after the edge of
+hram_clk_90.
+
+The four-state run of the RTL (``make -C tb smoke``) still passes with the
+changed cell and pin models. The gate-level run was not repeated.
+
 Limits
 ------
 
@@ -540,8 +760,8 @@ Limits
   when the values differ. Icarus sees it as unknown in the four-state runs.
 - A job queue filled past four jobs by JOB writes is not tested, because the
   director waits for room.
-- The filters' handling of VLAN tags, of ARP requests that arrive while the
-  transmit domain is in reset and of RX_ER inside a good frame is not tested.
+- The filters' handling of VLAN tags and of RX_ER inside a good frame is not
+  tested.
 - No test sends more than 16,384 points to one port's scan, so the excess
   rule and PORT_A_EXCESS are checked only at zero.
 - PHY_RESET, TIME_LO and TIME_HI, COMMIT_TIME_A and COMMIT_TIME_B and an
@@ -549,9 +769,17 @@ Limits
 - The harness counts a sequence gap against the last datagram that reached
   the search domain and none for the first one after power-up, as
   *kNN accelerator specification*, section Point packet, gives it.
-- A search reset while the end-of-pass record is between the result FIFO and
-  the bridge chip is not tested. The specification does not say whether the
-  host then receives that record as well as the closing record with status 1,
-  and the harness would report the first as a pass that ended normally.
-- A search reset after a dump has ended but before its last blocks have left
-  the result FIFO is not tested, and the harness would expect every block.
+- A search reset after the end-of-pass record has left the result FIFO and
+  before any of its words has reached the bridge chip is not tested.
+- Aimed resets rely on the 40 ns pattern of the clocks, so they work only in
+  scenarios without ppm settings. Both resets aimed at a build fall in its
+  first read of the scan.
+- hram_reset_ck forces the reset on the synchronizer of the HyperRAM domain,
+  so the reset controller takes no part. Through RESET_CONTROL the reset
+  starts on a search clock edge, which in this testbench lies 0.17, 3.5 or
+  6.8 ns after a rising edge of hram_clk_90, the first inside the assumed
+  capture window. The other HyperRAM reset tests land at 3.5 and 6.8 ns.
+- The capture window and settling time of the ODDRX1F model are assumed
+  figures.
+- The harness does not follow a HyperRAM reset during a dump and waits for
+  every block, so no test aims one there.

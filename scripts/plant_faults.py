@@ -35,6 +35,20 @@ LPF_OPERATORS = [
 
 CHECKS = {"rtl": "make tb-test", "constraints": "make pins"}
 
+# a mutant must build before its check counts, so that a syntax error is never taken for a caught fault
+BUILDS = {
+    "rtl": "make -C tb all BUILD={build}/tb",
+    "constraints": "nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json {netlist} --lpf {file} --pack-only "
+                   "--log {build}/pack.log",
+}
+
+
+def category_of(row):
+    category = next((name for name, check in CHECKS.items() if check == row["check"]), None)
+    if category is None:
+        sys.exit(f"FAIL: fault {row['id']} names an unknown check '{row['check']}'")
+    return category
+
 
 def candidates(category):
     if category == "rtl":
@@ -88,18 +102,28 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def draw(arguments):
-    rows = read_table()
-    rng = random.Random(arguments.seed)
-    for category in arguments.categories.split(","):
+def add_rows(rows, seed, categories):
+    # ids keep counting past rows that have left the table
+    rng = random.Random(seed)
+    for category in categories:
         row = draw_one(rng, category)
-        row["id"] = str(len(rows) + 1)
+        row["id"] = str(max((int(existing["id"]) for existing in rows), default=0) + 1)
         rows.append(row)
         print(f"drew {row['id']}: {row['file']}:{row['line']} {row['operator']}")
+
+
+def draw(arguments):
+    rows = read_table()
+    add_rows(rows, arguments.seed, arguments.categories.split(","))
     write_table(rows)
 
 
-def plant(row, build):
+def shell(command, cwd):
+    result = subprocess.run(command, shell=True, cwd=cwd, capture_output=True, text=True, timeout=3600)
+    return result.returncode, result.stdout[-4000:] + result.stderr[-4000:]
+
+
+def plant(row, build, netlist, check=True):
     work = build / f"fault{row['id']}"
     if work.exists():
         shutil.rmtree(work)
@@ -111,16 +135,24 @@ def plant(row, build):
         if source.is_file():
             shutil.copy2(source, target)
     path = work / row["file"]
-    lines = path.read_text().splitlines()
+    lines = path.read_text().splitlines() if path.is_file() else []
     number = int(row["line"]) - 1
     if number >= len(lines) or lines[number] != row["original"]:
         return row, "line gone", ""
     lines[number] = row["mutated"]
     path.write_text("\n".join(lines) + "\n")
-    result = subprocess.run(row["check"] + f" BUILD={work / 'build'}", shell=True, cwd=work,
-                            capture_output=True, text=True, timeout=3600)
-    log = result.stdout[-4000:] + result.stderr[-4000:]
-    return row, "caught" if result.returncode != 0 else "missed", log
+
+    category = category_of(row)
+    if category == "constraints" and not (netlist and Path(netlist).is_file()):
+        return row, "not run", f"no synthesized netlist at {netlist} to pack the constraints with"
+    (work / "build").mkdir(parents=True, exist_ok=True)
+    code, log = shell(BUILDS[category].format(build=work / "build", netlist=netlist, file=row["file"]), work)
+    if code != 0:
+        return row, "does not build", log
+    if not check:
+        return row, "builds", log
+    code, log = shell(row["check"] + f" BUILD={work / 'build'}", work)
+    return row, "caught" if code != 0 else "missed", log
 
 
 def run(arguments):
@@ -129,22 +161,42 @@ def run(arguments):
         sys.exit("FAIL: the fault table holds fewer than three rows")
     if not any(row["check"] == CHECKS["constraints"] for row in rows):
         sys.exit("FAIL: no fault is planted in the constraints")
-    build = Path(arguments.build)
+    build = Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     active = [row for row in rows if not row["status"].startswith("equivalent")]
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for row, outcome, log in pool.map(lambda r: plant(r, build), active):
+        for row, outcome, log in pool.map(lambda r: plant(r, build, arguments.netlist), active):
             print(f"fault {row['id']} {row['file']}:{row['line']} {row['operator']}: {outcome}")
             if outcome != "caught":
                 failures += 1
                 print(log)
+            if outcome in ("line gone", "does not build"):
+                print(f"fault {row['id']} must leave the table: plant_faults.py replace {row['id']} --seed N")
     for row in rows:
         if row["status"].startswith("equivalent"):
             print(f"fault {row['id']} listed as {row['status']}")
     print(f"{len(active) - failures} passed, {failures} failed")
     if failures:
         sys.exit(1)
+
+
+def replace(arguments):
+    rows = read_table()
+    row = next((row for row in rows if row["id"] == arguments.id), None)
+    if row is None:
+        sys.exit(f"FAIL: no fault {arguments.id} in the table")
+    build = Path(arguments.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    _, outcome, log = plant(row, build, arguments.netlist, check=False)
+    if outcome not in ("line gone", "does not build"):
+        print(log)
+        sys.exit(f"FAIL: fault {row['id']} {outcome}, and only a row that does not build or whose line is gone "
+                 "leaves the table")
+    print(f"fault {row['id']} {row['file']}:{row['line']} {row['operator']}: {outcome}, removed")
+    rows.remove(row)
+    add_rows(rows, arguments.seed, [category_of(row)])
+    write_table(rows)
 
 
 def main():
@@ -155,9 +207,15 @@ def main():
     draw_parser.add_argument("--categories", default="rtl,rtl,constraints")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--build", required=True)
+    run_parser.add_argument("--netlist", help="synthesized design that the constraint faults are packed with")
     run_parser.add_argument("--jobs", type=int, default=4)
+    replace_parser = commands.add_parser("replace", help="remove a row that does not build and draw another")
+    replace_parser.add_argument("id")
+    replace_parser.add_argument("--seed", type=int, required=True)
+    replace_parser.add_argument("--build", required=True)
+    replace_parser.add_argument("--netlist")
     arguments = parser.parse_args()
-    draw(arguments) if arguments.command == "draw" else run(arguments)
+    {"draw": draw, "run": run, "replace": replace}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

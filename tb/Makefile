@@ -30,7 +30,7 @@ SMOKE_TIME_US ?= 60
 GATE_TIME_US ?= 40
 GATE_NETLIST ?= $(ROOT)/build/synth/knn_top_synth.v
 
-.PHONY: all test full coverage smoke gate cells cases clean
+.PHONY: all test full coverage coverage-test smoke gate cells cases clean
 
 all: $(SIMULATOR)
 
@@ -61,14 +61,30 @@ full: $(SIMULATOR) $(MODEL_BUILD)/knn_scenes
 	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set full --jobs $(JOBS)
 
 # the report is written even when tests fail, and either failure fails the target
-coverage: $(COVERAGE_SIMULATOR)
+coverage: coverage-test $(COVERAGE_SIMULATOR)
 	rm -rf $(BUILD)/coverage/runs $(BUILD)/coverage/annotated
 	python3 run_tests.py --simulator $(COVERAGE_SIMULATOR) --build $(BUILD)/coverage --set short --jobs $(JOBS) \
 		--coverage; echo $$? > $(BUILD)/coverage/tests_status
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/runs/*.dat
-	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-all --annotate-min 1 $(BUILD)/coverage/merged.dat
-	python3 line_coverage.py --annotated $(BUILD)/coverage/annotated --rtl $(ROOT)/rtl --target 90
+	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-all --annotate-min 1 --annotate-points \
+		$(BUILD)/coverage/merged.dat
+	python3 line_coverage.py --data $(BUILD)/coverage/merged.dat --rtl $(ROOT)/rtl --target 90
 	test "$$(cat $(BUILD)/coverage/tests_status)" = 0
+
+# line_coverage.py on a small case whose partly taken lines must count as missed
+coverage-test:
+	rm -rf $(BUILD)/coverage_test
+	mkdir -p $(BUILD)/coverage_test
+	$(VERILATOR) --binary --timing --coverage-line --top-module coverage_case -Wno-fatal -Wno-lint \
+		--Mdir $(BUILD)/coverage_test/obj $(ROOT)/tests/cases/coverage/coverage_case.sv > $(BUILD)/coverage_test/build.log
+	cd $(BUILD)/coverage_test && obj/Vcoverage_case +verilator+coverage+file+coverage.dat > run.log
+	python3 line_coverage.py --data $(BUILD)/coverage_test/coverage.dat --rtl $(ROOT)/tests/cases/coverage \
+		--target 90 > $(BUILD)/coverage_test/report.txt; test $$? = 1
+	cat $(BUILD)/coverage_test/report.txt
+	grep -Eq '^coverage_case.sv +14 of +16 lines +87.5 %  14, 38$$' $(BUILD)/coverage_test/report.txt
+	grep -q '^RTL coverage points 16 of 18 hit' $(BUILD)/coverage_test/report.txt
+	grep -q '^FAIL coverage: below the target$$' $(BUILD)/coverage_test/report.txt
+	@echo "PASS coverage-test"
 
 # Four-state run of the RTL in Icarus. Icarus reads only part of
 # SystemVerilog, so yosys elaborates the RTL first and the run uses its

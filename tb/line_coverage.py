@@ -3,62 +3,121 @@ import argparse
 import os
 import re
 import sys
+from collections import defaultdict
 
-# verilator_coverage --annotate prefixes every line that holds a coverage
-# point with its count: a space, '~' (some points on the line below the
-# minimum) or '%' (the line's count below the minimum), then six digits.
-COUNT = re.compile(r"^([ ~%])(\d{6,})")
+# a line counts only when every point on it was hit. The annotation of
+# verilator_coverage shows a line's highest count, so "if (a) b <= c;" looks
+# covered whenever its block runs, and the points are read from the data.
+HEADER = "# SystemC::Coverage-3"
+POINT = re.compile(r"^C '(.*)' (\d+)$")
+RANGE = re.compile(r"^(\d+)(?:-(\d+))?$")
+
+
+class CoverageError(Exception):
+    pass
+
+
+def point_lines(fields, where):
+    try:
+        lines = {int(fields["l"])}
+    except (KeyError, ValueError):
+        raise CoverageError(f"{where}: point without a line number")
+    for part in fields.get("S", "").split(","):
+        if not part:
+            continue
+        match = RANGE.match(part)
+        if not match:
+            raise CoverageError(f"{where}: unparsed line range '{part}'")
+        first = int(match.group(1))
+        lines.update(range(first, int(match.group(2) or first) + 1))
+    return lines
+
+
+def read_points(path, rtl):
+    lines = defaultdict(lambda: defaultdict(list))
+    points = defaultdict(list)
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise CoverageError(f"cannot read {path}: {error}")
+    with handle:
+        if handle.readline().rstrip("\n") != HEADER:
+            raise CoverageError(f"{path}: not a Verilator coverage file")
+        for number, line in enumerate(handle, 2):
+            where = f"{path}:{number}"
+            match = POINT.match(line.rstrip("\n"))
+            if not match:
+                raise CoverageError(f"{where}: unparsed line")
+            try:
+                fields = dict(item.split("\x02", 1) for item in match.group(1).split("\x01") if item)
+            except ValueError:
+                raise CoverageError(f"{where}: unparsed point")
+            source = os.path.realpath(fields.get("f", ""))
+            if not source.startswith(rtl + os.sep) or "primitives" in source[len(rtl):].split(os.sep):
+                continue
+            count = int(match.group(2))
+            points[source].append(count)
+            for line_number in point_lines(fields, where):
+                lines[source][line_number].append(count)
+    return lines, points
+
+
+def groups(numbers):
+    spans = []
+    for number in numbers:
+        if spans and number == spans[-1][1] + 1:
+            spans[-1][1] = number
+        else:
+            spans.append([number, number])
+    return ", ".join(str(first) if first == last else f"{first}-{last}" for first, last in spans)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--annotated", required=True)
+    parser.add_argument("--data", required=True, help="merged coverage data of verilator_coverage --write")
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--target", type=float, default=90.0)
     arguments = parser.parse_args()
+    rtl = os.path.realpath(arguments.rtl)
 
-    rtl_files = set()
-    for folder, _, names in os.walk(arguments.rtl):
-        for name in names:
-            if name.endswith(".sv") and "primitives" not in folder:
-                rtl_files.add(name)
+    try:
+        line_counts, point_counts = read_points(arguments.data, rtl)
+    except CoverageError as error:
+        print(f"FAIL coverage: {error}")
+        return 1
 
-    covered_total = lines_total = 0
-    rows = []
-    missing = sorted(rtl_files)
-    if os.path.isdir(arguments.annotated):
-        for name in sorted(os.listdir(arguments.annotated)):
-            if name not in rtl_files:
-                continue
-            missing.remove(name)
-            covered = lines = 0
-            uncovered = []
-            with open(os.path.join(arguments.annotated, name), errors="replace") as annotated:
-                for number, line in enumerate(annotated, start=0):
-                    match = COUNT.match(line)
-                    if not match:
-                        continue
-                    lines += 1
-                    if int(match.group(2)) > 0:
-                        covered += 1
-                    else:
-                        uncovered.append(number)
-            covered_total += covered
-            lines_total += lines
-            rows.append((name, covered, lines, uncovered))
+    rtl_files = []
+    for folder, _, names in os.walk(rtl):
+        if "primitives" in os.path.relpath(folder, rtl).split(os.sep):
+            continue
+        rtl_files += [os.path.join(folder, name) for name in names if name.endswith(".sv")]
 
-    for name, covered, lines, uncovered in rows:
-        share = 100.0 * covered / lines if lines else 100.0
-        shown = ", ".join(str(number) for number in uncovered[:12])
-        print("%-28s %5d of %5d lines  %5.1f %%  %s" % (name, covered, lines, share, shown))
-    for name in missing:
-        print("%-28s no coverage points" % name)
+    covered_total = lines_total = hit_total = points_total = 0
+    for path in sorted(rtl_files, key=os.path.basename):
+        name = os.path.basename(path)
+        lines = line_counts.get(path)
+        if not lines:
+            print("%-28s no coverage points" % name)
+            continue
+        uncovered = sorted(number for number, hits in lines.items() if min(hits) == 0)
+        covered = len(lines) - len(uncovered)
+        points = len(point_counts[path])
+        hit = sum(1 for count in point_counts[path] if count > 0)
+        covered_total += covered
+        lines_total += len(lines)
+        hit_total += hit
+        points_total += points
+        print("%-28s %5d of %5d lines  %5.1f %%  %s" % (
+            name, covered, len(lines), 100.0 * covered / len(lines), groups(uncovered)))
+
     if lines_total == 0:
-        print("FAIL coverage: no RTL lines in %s" % arguments.annotated)
+        print("FAIL coverage: no RTL lines of %s in %s" % (rtl, arguments.data))
         return 1
     share = 100.0 * covered_total / lines_total
     print("RTL line coverage %d of %d lines, %.1f %% against a target of %.0f %%" % (
         covered_total, lines_total, share, arguments.target))
+    print("RTL coverage points %d of %d hit, %.1f %%" % (
+        hit_total, points_total, 100.0 * hit_total / points_total))
     if share < arguments.target:
         print("FAIL coverage: below the target")
         return 1

@@ -143,7 +143,10 @@ def slow_host():
 
 
 def drift():
-    case = Scenario("drift", "receive clocks at +100 ppm on A and -100 ppm on B, frames back to back")
+    case = Scenario("drift", "receive clocks at +100 ppm on A and -100 ppm on B, frames back to back, the bridge "
+                    "clock at +150 ppm against an oscillator at -100 ppm")
+    case.tb("ppm oscillator -100")
+    case.tb("ppm bridge 150")
     case.tb("ppm A 100")
     case.tb("ppm B -100")
     case.tb("pace 0us")
@@ -338,14 +341,46 @@ def clock_stop():
 
 
 def reset_transmit():
-    case = Scenario("reset_tx", "transmit reset while an ARP reply leaves, then a clean reply")
+    case = Scenario("reset_tx", "transmit reset in the middle of an ARP reply, with the next request due at the "
+                    "release")
     case.tb("arp A")
+    case.tb("idle")
     case.tb("sync")
-    case.tb("arp A optional")
-    case.tb("reset tx after 900ns")
-    case.tb("wait 20us")
+    case.tb("reset tx")
+    case.tb("wait 5us")
+    case.tb("pace 0us")
+    case.tb("reset tx reply A")
+    case.tb("arp A cut")
+    case.tb("arp A release")
+    case.tb("idle")
+    case.tb("sync 200us")
+    case.tb("pace 20us")
     case.tb("arp A")
     case.tb("arp B")
+    case.write()
+
+
+def arp_burst():
+    case = Scenario("arp_burst", "two ARP requests back to back at line rate on one port")
+    case.tb("pace 0us")
+    case.tb("arp A")
+    case.tb("arp A")
+    case.tb("idle")
+    case.tb("sync 200us")
+    case.write()
+
+
+def reset_double():
+    case = Scenario("reset_double", "a second RESET_CONTROL write for rx_a, rx_b, tx and hram while the first "
+                    "pulse runs, then traffic on every port")
+    points = street(161, 180)
+    case.tb("reset_twice rx_a,rx_b,tx,hram 74")
+    case.scan("A", points[:90])
+    case.scan("B", points[90:])
+    case.tb("arp A")
+    case.commit()
+    case.build(8)
+    case.pass_()
     case.write()
 
 
@@ -393,17 +428,42 @@ def reset_search_end():
 
 
 def reset_hram_build():
-    case = Scenario("reset_hram_build", "HyperRAM reset during a build with passes queued")
-    keyframe = street(111, 1200)
-    case.scan("A", keyframe[:600])
-    case.scan("B", keyframe[600:])
+    case = Scenario("reset_hram_build", "HyperRAM resets on a build's own read bursts, inside one and between two, "
+                    "with a dump waiting at each release and a pass queued")
+    keyframe = street(111, 600)
+    case.scan("A", keyframe[:300])
+    case.scan("B", keyframe[300:])
     case.commit()
-    case.tb("reset hram after 20us")
+    case.tb("reset hram build_read 20 inside")
     case.build(8)
+    case.dump()
     case.pass_()
+    case.tb("sync")
+    case.tb("reset hram build_read 20 between")
+    case.build(9)
+    case.dump()
     case.pass_(yaw=1.0)
     case.tb("sync")
     case.build(8)
+    case.pass_(yaw=1.0)
+    case.write()
+
+
+def hram_reset_ck():
+    case = Scenario("hram_reset_ck", "HyperRAM resets forced just before and just after a rising edge of the 90 "
+                    "degree clock in the middle of a read burst")
+    keyframe = street(171, 300)
+    case.scan("A", keyframe[:150])
+    case.scan("B", keyframe[150:])
+    case.commit()
+    case.build(8)
+    case.tb("sync")
+    case.tb("reset hram ck_edge 0.1ns")
+    case.pass_()
+    case.tb("sync")
+    case.tb("reset hram ck_edge -0.1ns")
+    case.pass_(yaw=0.5)
+    case.tb("sync")
     case.pass_(yaw=1.0)
     case.write()
 
@@ -438,6 +498,46 @@ def reset_hram_write():
     case.write()
 
 
+def reset_search_record():
+    case = Scenario("reset_search_record", "search reset while the end-of-pass record is on its way from the result "
+                    "FIFO to the bridge chip")
+    keyframe = street(181, 300)
+    case.scan("A", keyframe[:150])
+    case.scan("B", keyframe[150:])
+    case.commit()
+    case.build(8)
+    case.tb("sync")
+    case.tb("reset search end_record 4 any")
+    case.pass_()
+    case.tb("sync")
+    later = street(182, 120)
+    case.scan("A", later[:60])
+    case.scan("B", later[60:])
+    case.commit()
+    case.build(8)
+    case.pass_()
+    case.write()
+
+
+def reset_search_dump():
+    case = Scenario("reset_search_dump", "search reset after a dump has ended and before its last blocks have left "
+                    "the result FIFO")
+    points = street(191, 600)
+    case.scan("A", points[:300])
+    case.scan("B", points[300:])
+    case.commit()
+    case.tb("reset search dump_end 8")
+    case.dump()
+    case.tb("sync")
+    later = street(192, 120)
+    case.scan("A", later[:60])
+    case.scan("B", later[60:])
+    case.commit()
+    case.build(8)
+    case.pass_()
+    case.write()
+
+
 def reset_bridge():
     case = Scenario("reset_bridge", "bridge reset in the middle of a record and in the middle of a dump")
     keyframe = street(141, 900)
@@ -461,8 +561,9 @@ def reset_bridge():
 
 def main():
     for generate in (basic, slow_host, drift, short_frame, edges, faults, registers, reset_receive, clock_stop,
-                     reset_transmit, reset_search, reset_search_end, reset_hram_build, reset_hram_pass,
-                     reset_hram_write, reset_bridge):
+                     reset_transmit, arp_burst, reset_double, reset_search, reset_search_end, reset_search_record,
+                     reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
+                     reset_bridge):
         generate()
 
 if __name__ == "__main__":

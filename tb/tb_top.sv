@@ -11,7 +11,8 @@ module tb_top;
   import "DPI-C" function void tb_note_read(input int address, input int tag);
   import "DPI-C" function void tb_expect_checked_read(input int address, input int expected);
   import "DPI-C" function void tb_transmit_byte(input int port, input int data);
-  import "DPI-C" function void tb_transmit_end(input int port, input int good, input real time_ns);
+  import "DPI-C" function void tb_transmit_end(input int port, input int good, input real time_ns,
+                                               input real start_ns);
   import "DPI-C" function int tb_outstanding();
   import "DPI-C" function int tb_results_received();
   import "DPI-C" function void tb_commit_fill(output int count_a, output int count_b);
@@ -19,7 +20,12 @@ module tb_top;
   import "DPI-C" function void tb_event(input int kind, input int argument, input real time_ns);
   import "DPI-C" function int tb_expected_slot(input int index, output longint word);
   import "DPI-C" function void tb_fail(input string message, input real time_ns);
+  import "DPI-C" function void tb_note(input string message, input real time_ns);
   import "DPI-C" function int tb_finish(input int model_errors);
+  import "DPI-C" function real tb_oscillator_ppm();
+  import "DPI-C" function int tb_record_words(input int record_type);
+  import "DPI-C" function int tb_dump_blocks();
+  import "DPI-C" function int tb_scan_bursts();
 
   // action codes shared with the harness
   localparam int ACTION_END = 0;
@@ -45,6 +51,7 @@ module tb_top;
   localparam int ACTION_FILL_WAIT = 20;
   localparam int ACTION_RELEASE_READ = 21;
   localparam int ACTION_PACE = 22;
+  localparam int ACTION_RESET_TWICE = 23;
 
   // trigger codes of a reset or a clock stop
   localparam int TRIGGER_NOW = 0;
@@ -54,6 +61,11 @@ module tb_top;
   localparam int TRIGGER_HRAM_WRITE = 4;
   localparam int TRIGGER_WORDS = 5;
   localparam int TRIGGER_JOB_DONE = 6;
+  localparam int TRIGGER_BUILD_READ = 7;
+  localparam int TRIGGER_REPLY = 8;
+  localparam int TRIGGER_CLOCK_EDGE = 9;
+  localparam int TRIGGER_END_RECORD = 10;
+  localparam int TRIGGER_DUMP_END = 11;
 
   // event codes reported to the harness
   localparam int EVENT_RESET_START = 1;
@@ -66,12 +78,31 @@ module tb_top;
   localparam int EVENT_DUMP_DONE = 9;
   localparam int EVENT_BUILD_START = 10;
   localparam int EVENT_RESET_REQUEST = 11;
+  localparam int EVENT_FORCED_RESET = 12;
 
   // board
   logic clk25 = 1'b0;
   logic rst_n = 1'b0;
 
-  always #20 clk25 = ~clk25;
+  // The oscillator offset is set at time 0, before the PLLs measure their
+  // input, and edges are placed from time 0 so that rounding never adds up.
+  real oscillator_ppm = 0.0;
+  real oscillator_half = 20.0;
+  bit oscillator_set = 1'b0;
+
+  initial begin : oscillator
+    longint half_cycles;
+    realtime target;
+    half_cycles = 0;
+    wait (oscillator_set);
+    forever begin
+      half_cycles++;
+      target = half_cycles * oscillator_half;
+      if (target > $realtime)
+        #(target - $realtime);
+      clk25 = ~clk25;
+    end
+  end
 
   wire rgmii_a_rx_clk, rgmii_a_rx_ctl;
   wire [3:0] rgmii_a_rxd;
@@ -119,9 +150,132 @@ module tb_top;
   bit started = 1'b0;
   int upstream_in_record = 0;
 
+  // reset times, and the latency of the last RESET_CONTROL write that started a reset
+  realtime reset_started [6] = '{default: -1.0};
+  realtime reset_write_time [6] = '{default: -1.0};
+  typedef struct {
+    int domain;
+    realtime at;
+  } release_t;
+  release_t reset_releases [$];
+  realtime write_latency = -1.0;
+  realtime latency_write_time = -1.0;
+
+  // where an aimed reset must land
+  int hram_aim = 0;
+  int reply_aim = -1;
+  bit release_access_due = 1'b0;
+  int builds_started = 0;
+  int reads_at_build_start = 0;
+
+  // search clock period, measured
+  realtime search_rise = -1.0;
+  real search_period = 40.0 / 3.0;
+
+  always @(posedge dut.search_clock) begin
+    if (search_rise >= 0.0)
+      search_period = $realtime - search_rise;
+    search_rise = $realtime;
+  end
+
+  function automatic string hram_place();
+    if (!memory.selected)
+      return "between transactions";
+    if (!memory.is_read)
+      return $sformatf("in a write burst after %0d data bytes", memory.data_bytes);
+    return $sformatf("in a read burst after %0d data bytes", memory.data_bytes);
+  endfunction
+
+  function automatic void check_hram_landing();
+    int build_reads;
+    int build_bursts;
+    build_reads = memory.reads - reads_at_build_start;
+    build_bursts = 2 * tb_scan_bursts();
+    if (hram_aim == 1) begin
+      if (memory.selected && memory.is_read && memory.usable && memory.data_bytes > 0)
+        tb_note($sformatf("HyperRAM reset in read burst %0d of the build after %0d data bytes", build_reads,
+                          memory.data_bytes), $realtime);
+      else
+        tb_fail($sformatf("the HyperRAM reset aimed inside a read burst of the build came %s", hram_place()),
+                $realtime);
+    end else if (hram_aim == 2) begin
+      if (!memory.selected && memory.last_was_read && build_reads >= 1 && build_reads < build_bursts)
+        tb_note($sformatf("HyperRAM reset %0.1f ns after read burst %0d of the build, %0d bursts to go",
+                          $realtime - memory.deselect_time, build_reads, build_bursts - build_reads), $realtime);
+      else
+        tb_fail($sformatf("the HyperRAM reset aimed between read bursts %0d and %0d of the build came %s",
+                          build_reads, build_reads + 1, hram_place()), $realtime);
+    end
+    if (hram_aim != 0)
+      release_access_due = 1'b1;
+    hram_aim = 0;
+  endfunction
+
+  // The read waiting at the release must not reach the pins before the
+  // controller accepts transfers again, 16 HyperRAM clocks after the release,
+  // and is then delayed only by the ready flag crossing to the search domain
+  // and the request crossing back, which 32 clocks more cover.
+  task automatic check_release_access();
+    realtime release_time;
+    realtime fall;
+    real clocks;
+    bit seen;
+    release_time = $realtime;
+    seen = 1'b0;
+    if (dut.dump_active !== 1'b1) begin
+      tb_fail("no HyperRAM access was waiting when the HyperRAM reset ended", $realtime);
+      return;
+    end
+    fork
+      begin
+        @(negedge hr_cs_n);
+        fall = $realtime;
+        seen = 1'b1;
+      end
+    join_none
+    for (int i = 0; i < 100 && !seen; i++)
+      #(10.0);
+    if (!seen) begin
+      tb_fail("the HyperRAM access due at the release did not start within 1 us", $realtime);
+      return;
+    end
+    clocks = (fall - release_time) / (10.0 / (1.0 + oscillator_ppm * 1.0e-6));
+    if (clocks < 15.99 || clocks > 48.01)
+      tb_fail($sformatf("the HyperRAM access due at the release started %0.1f HyperRAM clocks after it, not 16 to 48",
+                        clocks), $realtime);
+    else
+      tb_note($sformatf("the HyperRAM access due at the release started %0.1f HyperRAM clocks after it", clocks),
+              fall);
+  endtask
+
+  function automatic void check_reply_cut();
+    bit sending;
+    if (reply_aim < 0)
+      return;
+    sending = reply_aim == 0 ? phy_a.in_frame : phy_b.in_frame;
+    if (sending)
+      tb_note($sformatf("transmit reset %0d bytes into the reply on port %s",
+                        reply_aim == 0 ? phy_a.received.size() : phy_b.received.size(), reply_aim == 0 ? "A" : "B"),
+              $realtime);
+    else
+      tb_fail($sformatf("the transmit reset aimed at a reply came while port %s sent nothing",
+                        reply_aim == 0 ? "A" : "B"), $realtime);
+    reply_aim = -1;
+  endfunction
+
   always @(domain_reset) begin
     for (int domain = 0; domain < 6; domain++) begin
       if (started && domain_reset[domain] === 1'b1 && previous_reset[domain] !== 1'b1) begin
+        reset_started[domain] = $realtime;
+        if (reset_write_time[domain] >= 0.0) begin
+          write_latency = $realtime - reset_write_time[domain];
+          latency_write_time = reset_write_time[domain];
+          reset_write_time[domain] = -1.0;
+        end
+        if (domain == 2)
+          check_reply_cut();
+        if (domain == 4)
+          check_hram_landing();
         tb_event(EVENT_RESET_START, domain, $realtime);
         if (domain == 0)
           tb_event(EVENT_FRAME_AT_RESET, phy_a.frame_active ? phy_a.frame_byte : -1, $realtime);
@@ -130,8 +284,16 @@ module tb_top;
         if (domain == 4)
           tb_event(EVENT_HRAM_BUSY_AT_RESET, memory.selected ? memory.data_bytes : -1, $realtime);
       end
-      if (started && domain_reset[domain] === 1'b0 && previous_reset[domain] === 1'b1)
+      if (started && domain_reset[domain] === 1'b0 && previous_reset[domain] === 1'b1) begin
+        reset_releases.push_back('{domain, $realtime});
         tb_event(EVENT_RESET_END, domain, $realtime);
+        if (domain == 4 && release_access_due) begin
+          release_access_due = 1'b0;
+          fork
+            check_release_access();
+          join_none
+        end
+      end
     end
     previous_reset = domain_reset;
   end
@@ -149,8 +311,11 @@ module tb_top;
       tb_event(EVENT_JOB_DONE, int'(dut.job_status), $realtime);
 
   always @(posedge dut.search_clock)
-    if (started && dut.build_start === 1'b1)
+    if (started && dut.build_start === 1'b1) begin
+      builds_started++;
+      reads_at_build_start = memory.reads;
       tb_event(EVENT_BUILD_START, 0, $realtime);
+    end
 
   int commits_done = 0;
 
@@ -165,29 +330,43 @@ module tb_top;
       tb_event(EVENT_DUMP_DONE, 0, $realtime);
 
   // upstream words go to the harness as they arrive
+  int end_record_words = 0;
+  int dump_blocks_seen = 0;
+
   initial
     forever begin
       wait (host.upstream.size() != 0);
       tb_upstream_word(host.upstream.pop_front(), $realtime);
+      end_record_words = tb_record_words(2);
+      dump_blocks_seen = tb_dump_blocks();
     end
 
   // frames transmitted by the design go to the harness
   task automatic forward_transmitted(input int port);
     int length;
     bit good;
+    realtime start;
     if (port == 0) begin
       length = phy_a.received_lengths.pop_front();
       good = phy_a.received_good.pop_front();
+      start = phy_a.received_starts.pop_front();
       for (int i = 0; i < length; i++)
         tb_transmit_byte(port, phy_a.received_bytes.pop_front());
     end else begin
       length = phy_b.received_lengths.pop_front();
       good = phy_b.received_good.pop_front();
+      start = phy_b.received_starts.pop_front();
       for (int i = 0; i < length; i++)
         tb_transmit_byte(port, phy_b.received_bytes.pop_front());
     end
-    tb_transmit_end(port, good, $realtime);
+    tb_transmit_end(port, good, $realtime, start);
   endtask
+
+  // from the start of the last frame sent to a port to the start of the next frame it transmits
+  realtime reply_delay [2] = '{-1.0, -1.0};
+
+  always @(phy_a.transmit_start) reply_delay[0] = phy_a.transmit_start - phy_a.frame_start;
+  always @(phy_b.transmit_start) reply_delay[1] = phy_b.transmit_start - phy_b.frame_start;
 
   initial
     forever begin
@@ -335,7 +514,240 @@ module tb_top;
 
   task automatic pulse_reset(input int domain);
     tb_event(EVENT_RESET_REQUEST, domain, $realtime);
+    reset_write_time[domain] = $realtime;
     host_write(16'h0003, 1 << domain);
+  endtask
+
+  task automatic write_reset_mask(input int mask);
+    for (int domain = 0; domain < 6; domain++)
+      if (mask[domain]) begin
+        tb_event(EVENT_RESET_REQUEST, domain, $realtime);
+        reset_write_time[domain] = $realtime;
+      end
+    host_write(16'h0003, mask);
+  endtask
+
+  // Every clock here repeats its phases every 40 ns unless a ppm is set, so a
+  // write sent a whole number of 40 ns after the measured one takes exactly
+  // as long, as long as the bridge has no other command.
+  function automatic realtime aligned_send(input realtime landing);
+    real steps;
+    steps = $floor((landing - write_latency - latency_write_time) / 40.0 + 0.5);
+    return latency_write_time + 40.0 * steps;
+  endfunction
+
+  // on the build's own read bursts, inside one or in the gap between two
+  task automatic aim_build_read(input int burst, input bit between);
+    int builds_before;
+    int ahead;
+    realtime previous_rise;
+    realtime rise;
+    realtime send;
+    builds_before = builds_started;
+    if (between && write_latency < 0.0) begin
+      tb_fail("a HyperRAM reset between read bursts needs an earlier RESET_CONTROL write to time it", $realtime);
+      return;
+    end
+    wait (builds_started > builds_before);
+    wait (memory.reads - reads_at_build_start >= burst);
+    if (!between) begin
+      @(negedge hr_cs_n);
+      hram_aim = 1;
+      pulse_reset(4);
+      return;
+    end
+    @(posedge hr_cs_n);
+    previous_rise = $realtime;
+    @(posedge hr_cs_n);
+    rise = $realtime;
+    ahead = 1;
+    do begin
+      send = aligned_send(rise + ahead * (rise - previous_rise) + 20.0);
+      ahead++;
+    end while (send < $realtime);
+    #(send - $realtime);
+    hram_aim = 2;
+    pulse_reset(4);
+  endtask
+
+  // the middle of the reply to the next frame the port receives, a 72-byte frame of 576 ns
+  task automatic aim_reply(input int port);
+    int sent_before;
+    realtime send;
+    if (write_latency < 0.0 || reply_delay[port] < 0.0) begin
+      tb_fail("a transmit reset aimed at a reply needs an earlier RESET_CONTROL write and reply to time it",
+              $realtime);
+      return;
+    end
+    sent_before = port == 0 ? phy_a.frames_sent : phy_b.frames_sent;
+    wait ((port == 0 ? phy_a.frames_sent : phy_b.frames_sent) > sent_before);
+    send = (port == 0 ? phy_a.frame_start : phy_b.frame_start) + reply_delay[port] + 288.0 - write_latency;
+    if (send < $realtime) begin
+      tb_fail("the transmit reset cannot reach the middle of the reply", $realtime);
+      return;
+    end
+    #(send - $realtime);
+    reply_aim = port;
+    pulse_reset(2);
+  endtask
+
+  // A HyperRAM reset forced on its synchronizer at a chosen time before the
+  // rising edge of hram_clk_90 in the middle of a read burst, because the
+  // reset controller can only start it on a search clock edge.
+  task automatic force_hram_reset(input int offset_ps);
+    realtime rise;
+    realtime period;
+    wait (memory.selected && memory.is_read && memory.usable && memory.data_bytes >= 16);
+    @(posedge dut.hram_clock_90);
+    rise = $realtime;
+    @(posedge dut.hram_clock_90);
+    period = $realtime - rise;
+    #(period - offset_ps / 1000.0);
+    tb_event(EVENT_FORCED_RESET, offset_ps, $realtime);
+    force dut.hram_reset_sync.chain = 3'b111;
+    #(64.0 * search_period);
+    release dut.hram_reset_sync.chain;
+  endtask
+
+  // the chip holds off upstream words from a given point until the search reset is over
+  task automatic hold_for_search_reset();
+    host.hold_upstream(1'b1);
+    pulse_reset(3);
+    wait (domain_reset[3] === 1'b1);
+    wait (domain_reset[3] === 1'b0);
+    #(2000.0);
+    host.hold_upstream(1'b0);
+  endtask
+
+  task automatic aim_end_record(input int words);
+    wait (end_record_words >= words);
+    hold_for_search_reset();
+  endtask
+
+  task automatic aim_dump_end(input int blocks);
+    wait (dump_blocks_seen >= blocks);
+    host.hold_upstream(1'b1);
+    wait (dut.dump_active === 1'b0);
+    hold_for_search_reset();
+  endtask
+
+  // A second write that reaches the reset controller while the first pulse
+  // runs. The domain reset nets are probed, because no pin shows a receive
+  // domain's reset and the others look idle.
+  task automatic reset_twice(input int mask, input int cycles);
+    realtime first_send;
+    realtime first_landing;
+    realtime second_landing;
+    realtime pulse_end;
+    int spacing;
+    int releases_before;
+    int releases [6];
+    releases_before = reset_releases.size();
+    first_send = $realtime;
+    write_reset_mask(mask);
+    @(posedge dut.search_clock iff dut.reset_request != 6'd0);
+    first_landing = $realtime;
+    if (first_send + cycles * search_period < $realtime) begin
+      tb_fail("the first write reached the reset controller too late to aim the second", $realtime);
+      return;
+    end
+    #(first_send + cycles * search_period - $realtime);
+    write_reset_mask(mask);
+    @(posedge dut.search_clock iff dut.reset_request != 6'd0);
+    second_landing = $realtime;
+    spacing = $rtoi((second_landing - first_landing) / search_period + 0.5);
+    if (spacing < 66 || spacing > 82)
+      tb_fail($sformatf("the second write reached the reset controller %0d search cycles after the first, not 66 to 82",
+                        spacing), $realtime);
+    else
+      tb_note($sformatf("the second write reached the reset controller %0d search cycles after the first", spacing),
+              $realtime);
+
+    // the new pulse starts 16 cycles after the write and lasts 64
+    pulse_end = second_landing + 80.0 * search_period;
+    #(pulse_end - $realtime + 1000.0);
+    releases = '{default: 0};
+    for (int i = releases_before; i < reset_releases.size(); i++) begin
+      automatic int domain = reset_releases[i].domain;
+      if (!mask[domain])
+        continue;
+      releases[domain]++;
+      if (reset_releases[i].at < pulse_end)
+        tb_fail($sformatf("the %s domain left reset %0.0f ns before the second pulse ended", domain_name(domain),
+                          pulse_end - reset_releases[i].at), reset_releases[i].at);
+    end
+    for (int domain = 0; domain < 6; domain++)
+      if (mask[domain]) begin
+        if (reset_started[domain] < first_landing)
+          tb_fail($sformatf("the %s domain never entered reset", domain_name(domain)), $realtime);
+        if (releases[domain] != 1)
+          tb_fail($sformatf("the %s domain left reset %0d times, expected once", domain_name(domain),
+                            releases[domain]), $realtime);
+      end
+  endtask
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      0: return "rx_a";
+      1: return "rx_b";
+      2: return "tx";
+      3: return "search";
+      4: return "hram";
+      default: return "bridge";
+    endcase
+  endfunction
+
+  // measured clock rates, and the phases at which bridge clock edges meet the search clock
+  longint search_rises = 0;
+  realtime search_first = 0.0;
+  realtime search_last = 0.0;
+  longint bridge_rises = 0;
+  realtime bridge_first = 0.0;
+  realtime bridge_last = 0.0;
+  bit [9:0] bridge_phases = '0;
+
+  always @(posedge dut.search_clock)
+    if (dut.search_locked === 1'b1) begin
+      if (search_rises == 0)
+        search_first = $realtime;
+      search_rises++;
+      search_last = $realtime;
+    end
+
+  always @(posedge ft_clk)
+    if (search_rises > 1) begin
+      if (bridge_rises == 0)
+        bridge_first = $realtime;
+      bridge_rises++;
+      bridge_last = $realtime;
+      bridge_phases[$rtoi(($realtime - search_last) / search_period * 10.0) % 10] = 1'b1;
+    end
+
+  task automatic check_clocks();
+    real measured;
+    real search_offset;
+    real bridge_offset;
+    int phases;
+    if (search_rises < 1000 || bridge_rises < 1000) begin
+      tb_fail("too few clock edges to measure the clock rates", $realtime);
+      return;
+    end
+    measured = (search_last - search_first) / (search_rises - 1);
+    search_offset = (40.0 / 3.0 / measured - 1.0) * 1.0e6;
+    measured = (bridge_last - bridge_first) / (bridge_rises - 1);
+    bridge_offset = (10.0 / measured - 1.0) * 1.0e6;
+    phases = $countones(bridge_phases);
+    if (search_offset - oscillator_ppm > 1.0 || search_offset - oscillator_ppm < -1.0)
+      tb_fail($sformatf("search clock at %0.2f ppm, the oscillator is set to %0.2f ppm", search_offset,
+                        oscillator_ppm), $realtime);
+    if (bridge_offset - host.ppm > 1.0 || bridge_offset - host.ppm < -1.0)
+      tb_fail($sformatf("bridge clock at %0.2f ppm, set to %0.2f ppm", bridge_offset, host.ppm), $realtime);
+    if (oscillator_ppm != host.ppm && phases != 10)
+      tb_fail($sformatf("bridge clock edges met only %0d of 10 tenths of the search clock period", phases),
+              $realtime);
+    if (oscillator_ppm != 0.0 || host.ppm != 0.0)
+      tb_note($sformatf("search clock at %0.2f ppm, bridge clock at %0.2f ppm, bridge edges in %0d of 10 phase bins",
+                        search_offset, bridge_offset, phases), $realtime);
   endtask
 
   task automatic triggered_reset(input int domain, input int trigger, input int parameter_a, input int parameter_b);
@@ -431,6 +843,9 @@ module tb_top;
       $display("FAIL: the scenario could not be read");
       $finish;
     end
+    oscillator_ppm = tb_oscillator_ppm();
+    oscillator_half = 20.0 / (1.0 + oscillator_ppm * 1.0e-6);
+    oscillator_set = 1'b1;
 
     // board reset, then wait for the PLLs and the first receive clocks
     rst_n = 1'b0;
@@ -502,18 +917,19 @@ module tb_top;
         end
 
         ACTION_RESET: begin
-          if (arguments[1] == TRIGGER_NOW)
-            pulse_reset(arguments[0]);
-          else
-            begin
-              automatic int domain = arguments[0];
-              automatic int trigger = arguments[1];
-              automatic int first = arguments[2];
-              automatic int second = arguments[3];
-              fork
-                triggered_reset(domain, trigger, first, second);
-              join_none
-            end
+          automatic int domain = arguments[0];
+          automatic int trigger = arguments[1];
+          automatic int first = arguments[2];
+          automatic int second = arguments[3];
+          case (trigger)
+            TRIGGER_NOW: pulse_reset(domain);
+            TRIGGER_BUILD_READ: fork aim_build_read(first, second != 0); join_none
+            TRIGGER_REPLY: fork aim_reply(first); join_none
+            TRIGGER_CLOCK_EDGE: fork force_hram_reset(first); join_none
+            TRIGGER_END_RECORD: fork aim_end_record(first); join_none
+            TRIGGER_DUMP_END: fork aim_dump_end(first); join_none
+            default: fork triggered_reset(domain, trigger, first, second); join_none
+          endcase
         end
 
         ACTION_STOP_CLOCK: begin
@@ -529,9 +945,16 @@ module tb_top;
         ACTION_PPM: begin
           if (arguments[0] == 0)
             phy_a.set_ppm(value);
-          else
+          else if (arguments[0] == 1)
             phy_b.set_ppm(value);
+          else begin
+            host.set_ppm(value);
+            bridge_rises = 0;
+            bridge_phases = '0;
+          end
         end
+
+        ACTION_RESET_TWICE: reset_twice(arguments[0], arguments[1]);
 
         ACTION_HOST_RATE: host.set_rate(value);
 
@@ -608,6 +1031,7 @@ module tb_top;
       endcase
     end
 
+    check_clocks();
     failures = tb_finish(phy_a.errors + phy_b.errors + memory.errors + host.errors);
     $finish;
   end

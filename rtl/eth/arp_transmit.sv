@@ -6,6 +6,7 @@ module arp_transmit
 
   input  logic request_valid,
   input  arp_request_t request,
+  output logic busy,
 
   output logic tx_enable,
   output logic [7:0] tx_data,
@@ -20,22 +21,42 @@ module arp_transmit
 
   logic active;
   logic [6:0] position;
+  logic last;
+  logic waiting;
+  logic take;
+  arp_request_t waiting_request;
   arp_request_t reply;
+
+  // A request that arrives during a reply waits for the last cycle of its
+  // gap, so replies follow each other at line rate. busy holds the crossing
+  // while one waits.
+  assign last = position == 7'(GAP_STOP - 1);
+  assign take = (waiting || request_valid) && (!active || last);
+  assign busy = waiting;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       active <= 1'b0;
       position <= '0;
-    end else if (!active) begin
-      active <= request_valid;
-      position <= '0;
+      waiting <= 1'b0;
     end else begin
-      position <= position + 1'b1;
-      if (position == 7'(GAP_STOP - 1)) active <= 1'b0;
+      if (take) begin
+        active <= 1'b1;
+        position <= '0;
+      end else if (active) begin
+        position <= position + 1'b1;
+        if (last) active <= 1'b0;
+      end
+
+      if (take) waiting <= 1'b0;
+      else if (request_valid) waiting <= 1'b1;
     end
   end
 
-  always_ff @(posedge clock) if (!active && request_valid) reply <= request;
+  always_ff @(posedge clock) begin
+    if (request_valid && !take) waiting_request <= request;
+    if (take) reply <= waiting ? waiting_request : request;
+  end
 
   // variable bytes, numbered in the order of the reply fields
   logic [159:0] field_bytes;

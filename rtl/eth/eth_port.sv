@@ -97,6 +97,7 @@ module eth_port
   token_tag_t token_tag;
   logic arp_valid;
   arp_request_t arp_request;
+  logic arp_busy;
   logic converted_valid;
   logic signed [15:0] converted_value;
   logic converted_drop;
@@ -108,7 +109,7 @@ module eth_port
     .byte_valid, .byte_first, .byte_data, .frame_end, .frame_good,
     .header_valid, .header,
     .token_valid, .token_value, .token_tag,
-    .arp_valid, .arp_request,
+    .arp_valid, .arp_request, .arp_busy,
     .busy(parser_busy)
   );
 
@@ -188,8 +189,10 @@ module eth_port
   );
 
   // ARP replies
-  // a request that finds the crossing busy is dropped, and the requester asks again
-  /* verilator lint_off UNUSEDSIGNAL */ logic arp_busy; /* verilator lint_on UNUSEDSIGNAL */
+  // While a request waits in the responder, the crossing holds back the next
+  // one as it does through a transmit reset and stays busy. A request that
+  // finds the crossing busy is counted as filtered.
+  logic responder_busy;
   logic tx_request_valid;
   arp_request_t tx_request;
   logic tx_enable;
@@ -198,18 +201,18 @@ module eth_port
   cdc_handshake #(.WIDTH($bits(arp_request_t))) arp_crossing (
     .source_clock(rx_clock), .source_reset(rx_reset),
     .source_valid(arp_valid), .source_data(arp_request), .source_busy(arp_busy),
-    .destination_clock(tx_clock), .destination_reset(tx_reset),
+    .destination_clock(tx_clock), .destination_reset(tx_reset || responder_busy),
     .destination_valid(tx_request_valid), .destination_data(tx_request)
   );
 
   arp_transmit responder (
     .clock(tx_clock), .reset(tx_reset),
-    .request_valid(tx_request_valid), .request(tx_request),
+    .request_valid(tx_request_valid), .request(tx_request), .busy(responder_busy),
     .tx_enable, .tx_data, .reply_sent
   );
 
   rgmii_transmit transmit_pins (
-    .clock(tx_clock), .reset(tx_reset),
+    .clock(tx_clock),
     .tx_enable, .tx_data,
     .rgmii_tx_clk, .rgmii_tx_ctl, .rgmii_txd
   );

@@ -23,7 +23,7 @@ module frame_parser
 
   output logic arp_valid,
   output arp_request_t arp_request,
-
+  input  logic arp_busy,
   output logic busy
 );
 
@@ -247,7 +247,7 @@ module frame_parser
 
       if (end_delay[2]) begin
         token_valid <= 1'b1;
-        arp_valid <= end_good && arp_match;
+        arp_valid <= end_good && arp_match && !arp_busy;
       end else if (point_wanted && (point_byte == 4'd3 || point_byte == 4'd7 || point_byte == 4'd12)) begin
         token_valid <= 1'b1;
       end
@@ -260,7 +260,8 @@ module frame_parser
     if (end_delay[2]) begin
       token_tag.kind <= TOKEN_END;
       if (!end_good) token_tag.outcome <= OUTCOME_CRC_ERROR;
-      else if (arp_match) token_tag.outcome <= OUTCOME_ARP;
+      else if (arp_match && !arp_busy) token_tag.outcome <= OUTCOME_ARP;
+      else if (arp_match) token_tag.outcome <= OUTCOME_FILTERED;
       else if (!filter_pass) token_tag.outcome <= OUTCOME_FILTERED;
       else if (!payload_ok || !length_exact) token_tag.outcome <= OUTCOME_MALFORMED;
       else token_tag.outcome <= OUTCOME_POINTS;

@@ -134,8 +134,9 @@ module hram_controller #(
     plan.slots = slots;
     plan.clocks = clocks;
     plan.data_last = 7'(FIRST_DATA - 1) + clocks;
-    plan.select_last = plan.data_last + (read ? 7'(READ_HOLD) : 7'(WRITE_HOLD));
-    plan.penultimate = plan.select_last + 7'(DESELECT_CYCLES - 1);
+    // the pin cell holds CS# low one edge longer than select
+    plan.select_last = plan.data_last + (read ? 7'(READ_HOLD) : 7'(WRITE_HOLD)) - 7'd1;
+    plan.penultimate = plan.select_last + 7'(DESELECT_CYCLES);
     return plan;
   endfunction
 
@@ -288,9 +289,9 @@ module hram_controller #(
     end
   end
 
-  // select has no reset and drops one edge after a reset starts, so CS#
-  // rises after the last pulse of hr_ck and after the device has driven the
-  // data for it.
+  // select has no reset and drops one edge after a reset starts, and the
+  // pin cell adds one more, so CS# rises after the last pulse of hr_ck and
+  // after the device has driven the data for it.
   logic select_register = 1'b0;
 
   always_ff @(posedge clock)

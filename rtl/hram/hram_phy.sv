@@ -2,7 +2,6 @@
 module hram_phy (
   input  logic clock,
   input  logic clock_90,
-  input  logic reset,
 
   input  logic select,
   input  logic clock_enable,
@@ -100,30 +99,36 @@ module hram_phy (
     );
   end
 
-  // Chip select starts high from configuration and rises two edges after a
-  // reset starts, through select, at least 7.5 ns after the last edge of
-  // hr_ck. Its setup and hold margins to hr_ck are wide enough for a fabric
-  // output path.
+  // Chip select starts high from configuration and rises one edge after
+  // select falls, so the controller ends select one bus cycle early. A
+  // reset clears select at the next edge, so CS# rises on the third edge
+  // after the reset starts, at least 7.5 ns after the last edge of hr_ck.
+  // Its setup and hold margins to hr_ck are wide enough for a fabric output
+  // path.
   logic select_n = 1'b1;
+  logic select_previous = 1'b0;
 
-  always_ff @(posedge clock)
-    select_n <= !select;
+  always_ff @(posedge clock) begin
+    select_previous <= select;
+    select_n <= !(select || select_previous);
+  end
 
   assign hr_cs_n = select_n;
 
   // The clock enable is taken over on the falling edge of the 90 degree
   // clock, 7.5 ns after hram_clock launched it. The clock cell drives the
   // pulse in its second half, 7.5 ns into the bus cycle of the data cells,
-  // and keeps its first half low. A cell whose first-half input falls at
-  // the edge that selects that half can show a pulse of zero width, which a
-  // stopping clock would then add to the burst. A reset clears the enable
-  // at once but lets a pulse that the cell has already taken finish.
-  logic clock_enable_90;
+  // and keeps its first half low.
+  //
+  // The flop has no reset, because an asynchronous clear could land in the
+  // clock cell's capture window and give a runt pulse on hr_ck. A reset
+  // reaches it only through clock_enable, and a sample taken as that falls
+  // has half a clock to settle, after which either value gives a whole pulse
+  // or none.
+  logic clock_enable_90 = 1'b0;
 
-  always_ff @(negedge clock_90 or posedge reset) begin
-    if (reset) clock_enable_90 <= 1'b0;
-    else clock_enable_90 <= clock_enable;
-  end
+  always_ff @(negedge clock_90)
+    clock_enable_90 <= clock_enable;
 
   ODDRX1F clock_register (
     .SCLK(clock_90),

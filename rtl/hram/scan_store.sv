@@ -197,7 +197,7 @@ module scan_store
   );
 
   hram_phy phy (
-    .clock(hram_clock), .clock_90(hram_clock_90), .reset(hram_reset),
+    .clock(hram_clock), .clock_90(hram_clock_90),
     .select, .clock_enable, .dq_out, .dq_drive, .rwds_out, .rwds_drive,
     .dq_in, .rwds_in, .delay_load, .delay_move,
     .hr_dq, .hr_rwds, .hr_cs_n, .hr_ck

@@ -43,7 +43,7 @@ module reset_controller #(
       pending <= '0;
       delay <= '0;
     end else if (reset_request != 0) begin
-      pending <= pending | reset_request;
+      pending <= (delay == 0 ? '0 : pending) | reset_request;
       delay <= 5'd16;
     end else if (delay != 0) begin
       delay <= delay - 1'b1;
@@ -53,6 +53,8 @@ module reset_controller #(
   end
 
   // software pulses, one counter per domain
+  // A pulse that runs out while a new one for its domain waits out the delay
+  // is held until the new one starts, so the domain stays in reset between them.
   for (genvar domain = 0; domain < 6; domain++) begin : pulse
     always_ff @(posedge search_clock or posedge global_reset) begin
       if (global_reset) begin
@@ -63,7 +65,7 @@ module reset_controller #(
         software_reset[domain] <= 1'b1;
       end else if (pulse_count[domain] != 0) begin
         pulse_count[domain] <= pulse_count[domain] - 1'b1;
-      end else begin
+      end else if (!pending[domain] && !reset_request[domain]) begin
         software_reset[domain] <= 1'b0;
       end
     end

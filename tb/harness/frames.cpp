@@ -165,7 +165,7 @@ Bytes point_frame(const PortAddress& port, int port_index, uint32_t frame, uint3
     return bytes;
 }
 
-Bytes arp_request(const PortAddress& port, int port_index, uint32_t target_ip)
+Bytes arp_request(const PortAddress& port, int port_index, uint32_t target_ip, uint32_t requester_ip)
 {
     (void)port;
     Bytes bytes;
@@ -178,7 +178,7 @@ Bytes arp_request(const PortAddress& port, int port_index, uint32_t target_ip)
     bytes.push_back(4);
     put16(bytes, 1);
     put_mac(bytes, lidar_mac(port_index));
-    put32(bytes, lidar_ip(port_index));
+    put32(bytes, requester_ip);
     put_mac(bytes, {0, 0, 0, 0, 0, 0});
     put32(bytes, target_ip);
     pad(bytes);
@@ -215,7 +215,7 @@ ArpCheck check_arp_reply(const Bytes& frame, const PortAddress& port, int port_i
     expect(mac_at(22, port.mac), "sender hardware address");
     expect(word32(28) == port.ip, "sender protocol address");
     expect(mac_at(32, lidar_mac(port_index)), "target hardware address");
-    expect(word32(38) == lidar_ip(port_index), "target protocol address");
+    check.requester_ip = word32(38);
     check.reply = check.problem.empty();
     return check;
 }

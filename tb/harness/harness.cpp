@@ -45,6 +45,7 @@ enum Action {
     action_fill_wait = 20,
     action_release_read = 21,
     action_pace = 22,
+    action_reset_twice = 23,
     action_final_checks = 1000,
 };
 
@@ -56,6 +57,11 @@ enum Trigger {
     trigger_hram_write = 4,
     trigger_words = 5,
     trigger_job_done = 6,
+    trigger_build_read = 7,
+    trigger_reply = 8,
+    trigger_clock_edge = 9,
+    trigger_end_record = 10,
+    trigger_dump_end = 11,
 };
 
 enum Event {
@@ -69,7 +75,11 @@ enum Event {
     event_dump_done = 9,
     event_build_start = 10,
     event_reset_request = 11,
+    event_forced_reset = 12,
 };
+
+// what may follow the end-of-pass record of a pass cut by a search reset on its way to the host
+enum class Closing { any, required, none };
 
 enum Domain { rx_a = 0, rx_b = 1, tx = 2, search = 3, hram = 4, bridge = 5 };
 
@@ -114,6 +124,9 @@ struct PendingFrame {
     tb::FrameKind kind = tb::FrameKind::points;
     bool arp = false;
     bool arp_optional = false;
+    bool arp_cut = false;
+    bool arp_release = false;
+    uint32_t requester = 0;
     uint32_t frame_number = 0;
     uint32_t sequence = 0;
 };
@@ -155,6 +168,20 @@ struct Job {
     std::vector<uint32_t> dump_words;
     uint32_t dump_slots = 0;
     uint32_t dump_received = 0;
+    uint32_t dump_blocks = 0;
+    size_t dump_next = 2;
+    bool dump_search_cut = false;
+    bool end_record_cut = false;
+    Closing closing = Closing::any;
+    bool end_record_whole = false;
+};
+
+struct ArpRequest {
+    uint32_t requester = 0;
+    double asked = 0.0;
+    bool optional = false;
+    bool cut = false;
+    bool release = false;
 };
 
 struct PortExpectation {
@@ -212,7 +239,12 @@ public:
     std::array<std::deque<PendingFrame>, 2> pending;
     std::vector<uint8_t> frame_bytes;
     std::array<PortExpectation, 2> ports;
-    std::array<std::deque<double>, 2> arp_expected;
+    std::array<std::deque<ArpRequest>, 2> arp_expected;
+    std::array<uint32_t, 2> arp_requests = {};
+    std::array<uint32_t, 2> damaged_frames = {};
+    std::array<bool, 2> cut_wanted = {};
+    double tx_release = -1.0;
+    double oscillator_ppm = 0.0;
     uint32_t bridge_errors = 0;
     uint32_t results_dropped = 0;
     uint32_t jobs_refused_extra = 0;
@@ -281,6 +313,12 @@ public:
     uint32_t hram_resets_since_commit = 0;
     bool hram_write_target = false;
     int job_done_target = -1;
+    bool build_target = false;
+    bool end_record_target = false;
+    Closing closing_target = Closing::any;
+    bool dump_end_target = false;
+    void end_record_whole(Job& job);
+    void transmitted(int port, bool good, const std::vector<uint8_t>& frame, double start);
     int finish(int model_errors);
     void push(int code, std::initializer_list<int> arguments, double value = 0.0);
     void push_read(const Read& read);
@@ -371,6 +409,18 @@ bool Harness::start(const std::string& path, const std::string& options)
         directive.words = split(text.substr(mark + 4));
         if (!directive.words.empty())
             directives.push_back(directive);
+    }
+
+    // the oscillator offset holds from power-up, so it comes before every model line
+    for (const Directive& directive : directives) {
+        if (directive.words.size() < 3 || directive.words[0] != "ppm" || directive.words[1] != "oscillator")
+            continue;
+        if (!steps.empty() && steps.front().line < directive.line) {
+            std::printf("FAIL %s: line %d: ppm oscillator must come before the first model line\n", name.c_str(),
+                        directive.line);
+            return false;
+        }
+        oscillator_ppm = std::atof(directive.words[2].c_str());
     }
 
     for (size_t i = 0; i < steps.size(); i++)
@@ -630,7 +680,12 @@ void Harness::plan_directive(const Directive& directive)
     } else if (op == "stall" && need(2)) {
         push(action_stall, {}, number_with_unit(w[1]));
     } else if (op == "ppm" && need(3)) {
-        push(action_ppm, {port_index(w[1])}, std::atof(w[2].c_str()));
+        if (w[1] == "bridge")
+            push(action_ppm, {2}, std::atof(w[2].c_str()));
+        else if (w[1] == "A" || w[1] == "B")
+            push(action_ppm, {port_index(w[1])}, std::atof(w[2].c_str()));
+        else if (w[1] != "oscillator")
+            fail("line %d: unknown clock %s", directive.line, w[1].c_str());
     } else if (op == "pace" && need(2)) {
         push(action_pace, {}, number_with_unit(w[1]));
     } else if (op == "wait" && need(2)) {
@@ -665,9 +720,50 @@ void Harness::plan_directive(const Directive& directive)
         } else if (w.size() >= 3 && w[2] == "job_done") {
             push(action_reset, {domain, trigger_job_done});
             job_done_target = domain;
+        } else if (domain == hram && w.size() >= 5 && w[2] == "build_read"
+                   && (w[4] == "inside" || w[4] == "between")) {
+            push(action_reset, {domain, trigger_build_read, std::atoi(w[3].c_str()), w[4] == "between" ? 1 : 0});
+            build_target = true;
+        } else if (domain == tx && w.size() >= 4 && w[2] == "reply") {
+            push(action_reset, {domain, trigger_reply, port_index(w[3])});
+        } else if (domain == hram && w.size() >= 4 && w[2] == "ck_edge") {
+            push(action_reset, {domain, trigger_clock_edge, int(number_with_unit(w[3]) * 1000.0)});
+        } else if (domain == search && w.size() >= 4 && w[2] == "end_record") {
+            push(action_reset, {domain, trigger_end_record, std::atoi(w[3].c_str())});
+            end_record_target = true;
+            closing_target = Closing::any;
+            if (w.size() >= 5) {
+                if (w[4] == "required")
+                    closing_target = Closing::required;
+                else if (w[4] == "none")
+                    closing_target = Closing::none;
+                else if (w[4] != "any")
+                    fail("line %d: the closing record must be any, required or none", directive.line);
+            }
+        } else if (domain == search && w.size() >= 4 && w[2] == "dump_end") {
+            push(action_reset, {domain, trigger_dump_end, std::atoi(w[3].c_str())});
+            dump_end_target = true;
+        } else if (w.size() > 2) {
+            fail("line %d: unknown reset trigger %s", directive.line, w[2].c_str());
         } else {
             push(action_reset, {domain, trigger_now});
         }
+    } else if (op == "reset_twice" && need(3)) {
+        int mask = 0;
+        std::istringstream list(w[1]);
+        std::string name_part;
+        while (std::getline(list, name_part, ',')) {
+            int found = -1;
+            for (int i = 0; i < 6; i++)
+                if (name_part == domain_names[i])
+                    found = i;
+            if (found < 0) {
+                fail("line %d: unknown domain %s", directive.line, name_part.c_str());
+                return;
+            }
+            mask |= 1 << found;
+        }
+        push(action_reset_twice, {mask, std::atoi(w[2].c_str())});
     } else if (op == "stop_clock" && need(3)) {
         int port = port_index(w[1]);
         double duration = number_with_unit(w[2]);
@@ -699,7 +795,7 @@ void Harness::plan_directive(const Directive& directive)
             points[i].intensity = uint32_t(i);
         }
         if (kind == tb::FrameKind::arp_other) {
-            frame_bytes = tb::arp_request(address[port], port, address[port].ip ^ 0x3);
+            frame_bytes = tb::arp_request(address[port], port, address[port].ip ^ 0x3, tb::lidar_ip(port));
         } else {
             frame_bytes = tb::point_frame(address[port], port, 0xFFFF, 0xFFFF, points, kind);
         }
@@ -711,7 +807,12 @@ void Harness::plan_directive(const Directive& directive)
         PendingFrame frame;
         frame.arp = true;
         frame.arp_optional = w.size() > 2 && w[2] == "optional";
-        frame_bytes = tb::arp_request(address[port], port, address[port].ip);
+        frame.arp_cut = w.size() > 2 && w[2] == "cut";
+        frame.arp_release = w.size() > 2 && w[2] == "release";
+        if (w.size() > 2 && !frame.arp_optional && !frame.arp_cut && !frame.arp_release)
+            fail("line %d: unknown ARP request kind %s", directive.line, w[2].c_str());
+        frame.requester = tb::lidar_ip(port) + arp_requests[port]++;
+        frame_bytes = tb::arp_request(address[port], port, address[port].ip, frame.requester);
         pending[port].push_back(frame);
         push(action_frame, {port, int(frame_bytes.size()), 0, -1, 12, 0});
         queued.back().bytes = frame_bytes;
@@ -817,7 +918,15 @@ void Harness::frame_done(int port, bool lost)
         return;
     }
     if (frame.arp) {
-        arp_expected[port].push_back(frame.arp_optional ? -now - 1.0 : now);
+        ArpRequest request;
+        request.requester = frame.requester;
+        request.asked = now;
+        request.optional = frame.arp_optional;
+        request.cut = frame.arp_cut;
+        request.release = frame.arp_release;
+        arp_expected[port].push_back(request);
+        if (frame.arp_cut)
+            cut_wanted[port] = true;
         return;
     }
     if (!frame.points) {
@@ -904,8 +1013,26 @@ void Harness::upstream(uint32_t word)
 void Harness::dispatch()
 {
 
-    // a dump cut by a bridge reset ends when the next job's record arrives
     uint32_t type = record[0] >> 28;
+
+    // a pass whose end-of-pass record arrived whole after a search reset may still get a closing record
+    if (!jobs.empty() && jobs.front().end_record_whole
+        && !(type == 0x2 && (record[0] & 0xF) != knn::status_complete && record[1] == jobs.front().sequence)) {
+        if (jobs.front().closing == Closing::required)
+            fail("pass %u got no closing record after its end-of-pass record", jobs.front().sequence);
+        else
+            note("pass %u: no closing record after its end-of-pass record", jobs.front().sequence);
+        jobs.pop_front();
+    }
+
+    // a dump cut by a search reset ends at the first record that is not one of its blocks
+    if (!jobs.empty() && jobs.front().dump_search_cut && type != 0x6) {
+        note("dump cut by a search reset delivered %u of %u slots", jobs.front().dump_received,
+             jobs.front().dump_slots);
+        jobs.pop_front();
+    }
+
+    // a dump cut by a bridge reset ends when the next job's record arrives
     if (!jobs.empty() && jobs.front().kind == Job::Kind::dump && jobs.front().bridge_reset
         && (type == 0x1 || type == 0x2 || type == 0x3 || (type == 0x4 && !jobs.front().dump_words.empty()))) {
         Job& job = jobs.front();
@@ -958,9 +1085,29 @@ void Harness::pass_end()
         return;
     }
     Job& job = jobs.front();
+    if (job.end_record_cut && !job.end_record_whole && (record[0] & 0xF) == knn::status_complete) {
+        end_record_whole(job);
+        if (job.closing == Closing::none)
+            jobs.pop_front();
+        return;
+    }
+    if (job.end_record_whole)
+        note("pass %u: closing record with status %u after its end-of-pass record", job.sequence, record[0] & 0xF);
     job.end_time = now;
     finish_pass(job);
     jobs.pop_front();
+}
+
+// The end-of-pass record that was on its way to the host at the search reset
+// arrives whole or not at all, so a record spliced from parts fails here.
+void Harness::end_record_whole(Job& job)
+{
+    note("pass %u: its end-of-pass record arrived whole after the search reset", job.sequence);
+    bool aborted = job.aborted;
+    job.aborted = false;
+    finish_pass(job);
+    job.aborted = aborted;
+    job.end_record_whole = true;
 }
 
 void Harness::finish_pass(Job& job)
@@ -1154,6 +1301,19 @@ void Harness::dump_block()
     uint32_t count = (record[0] >> 16) & 0x1F;
     if (count == 0 || count > 16)
         fail("dump block record %08x with %u slots", record[0], count);
+    job.dump_blocks++;
+
+    // after a search reset only whole blocks in order may follow, up to any point
+    if (job.dump_search_cut) {
+        size_t at = job.dump_next;
+        size_t length = at < job.expected.size() ? 1 + 2 * ((job.expected[at] >> 16) & 0x1F) : 0;
+        if (length != record.size() || at + length > job.expected.size()
+            || !std::equal(record.begin(), record.end(), job.expected.begin() + long(at)))
+            fail("dump block %08x after the search reset is not the next block of the dump", record[0]);
+        job.dump_next += length;
+        job.dump_received += count;
+        return;
+    }
 
     // after a bridge reset each block that arrives must still be exact
     if (job.bridge_reset) {
@@ -1178,6 +1338,7 @@ void Harness::dump_block()
 
     job.dump_words.insert(job.dump_words.end(), record.begin(), record.end());
     job.dump_received += count;
+    job.dump_next += record.size();
     if (job.dump_received >= job.dump_slots) {
         if (job.dump_received > job.dump_slots)
             fail("dump blocks carry %u slots, the header announced %u", job.dump_received, job.dump_slots);
@@ -1217,6 +1378,12 @@ void Harness::abort_running(int domain)
     // domain has finished. A HyperRAM reset cuts only a scan read, and a
     // dump has ended once its last record is in the result FIFO.
     for (Job& job : jobs) {
+        if (job.hardware_done && job.kind == Job::Kind::dump && domain == search && !job.bridge_reset) {
+            job.dump_search_cut = true;
+            note("the search reset came after the dump had ended, %u of its slots had reached the host",
+                 job.dump_received);
+            continue;
+        }
         if (job.hardware_done && (domain == hram || job.kind == Job::Kind::dump))
             continue;
         if (job.kind != Job::Kind::dump && !job.started) {
@@ -1301,6 +1468,28 @@ void Harness::event(int kind, int argument, double time)
                      domain_names[argument]);
             job_done_target = -1;
         }
+        if (argument == hram && build_target) {
+            build_target = false;
+            auto running = std::find_if(jobs.begin(), jobs.end(), [](const Job& job) { return !job.hardware_done; });
+            if (running == jobs.end() || running->kind != Job::Kind::build || !running->started)
+                fail("the HyperRAM reset came while no build was running");
+        }
+        if (argument == search && end_record_target) {
+            end_record_target = false;
+            if (record.empty() || (record[0] >> 28) != 0x2 || jobs.empty() || jobs.front().kind != Job::Kind::pass) {
+                fail("the search reset came while no end-of-pass record was on its way to the host");
+            } else {
+                note("search reset after %zu words of the end-of-pass record had reached the host", record.size());
+                jobs.front().end_record_cut = true;
+                jobs.front().closing = closing_target;
+            }
+        }
+        if (argument == search && dump_end_target) {
+            dump_end_target = false;
+            if (jobs.empty() || jobs.front().kind != Job::Kind::dump || !jobs.front().hardware_done
+                || jobs.front().dump_words.empty())
+                fail("the search reset came while no finished dump was on its way to the host");
+        }
         if (argument == bridge) {
             discarding = true;
             resync_first = false;
@@ -1324,6 +1513,12 @@ void Harness::event(int kind, int argument, double time)
         note("%s domain reset ends", domain_names[argument]);
         if (argument == bridge)
             bridge_releases++;
+        if (argument == tx)
+            tx_release = time;
+        break;
+    case event_forced_reset:
+        note("HyperRAM reset forced on its synchronizer %.3f ns before a rising edge of hram_clk_90",
+             argument / 1000.0);
         break;
     case event_hram_busy_at_reset:
         if (argument >= 0)
@@ -1374,6 +1569,49 @@ void Harness::event(int kind, int argument, double time)
     }
 }
 
+// Each reply names its requester, so it is matched to its own request and
+// never stands in for another.
+void Harness::transmitted(int port, bool good, const std::vector<uint8_t>& frame, double start)
+{
+    char name_port = char('A' + port);
+    if (!good) {
+        if (reset_starts[tx] == 0) {
+            fail("port %c transmitted a frame with a bad FCS or length", name_port);
+        } else {
+            damaged_frames[port]++;
+            note("port %c transmitted a damaged frame after a transmit reset", name_port);
+        }
+        return;
+    }
+    note("port %c transmitted a frame of %zu bytes", name_port, frame.size());
+    tb::ArpCheck check = tb::check_arp_reply(frame, address[port], port);
+    if (!check.reply) {
+        fail("port %c transmitted a frame that is not a correct ARP reply: %s", name_port, check.problem.c_str());
+        return;
+    }
+    std::deque<ArpRequest>& asked = arp_expected[port];
+    auto request = std::find_if(asked.begin(), asked.end(),
+                                [&](const ArpRequest& entry) { return entry.requester == check.requester_ip; });
+    if (request == asked.end()) {
+        fail("port %c sent an ARP reply to %08x that no open request asked for", name_port, check.requester_ip);
+        return;
+    }
+    if (request->cut)
+        fail("port %c answered the request whose reply the transmit reset was aimed to cut", name_port);
+    if (request->release) {
+        double after = start - tx_release;
+        if (tx_release < 0 || after < 0 || after > 128.0)
+            fail("the reply due at the transmit release started %.1f ns after it, not within 16 transmit cycles",
+                 after);
+        else
+            note("the reply due at the transmit release started %.1f ns after it", after);
+    }
+    if (now - request->asked > 100e3)
+        fail("ARP reply on port %c came %.1f us after the request", name_port, (now - request->asked) / 1000.0);
+    asked.erase(request);
+    ports[port].arp_replies++;
+}
+
 int Harness::finish(int model_errors)
 {
     if (model_errors)
@@ -1381,6 +1619,12 @@ int Harness::finish(int model_errors)
     for (const Job& job : jobs) {
         if (job.kind == Job::Kind::dump && job.bridge_reset && job.hardware_done)
             note("dump cut by a bridge reset delivered %u of %u slots", job.dump_received, job.dump_slots);
+        else if (job.dump_search_cut)
+            note("dump cut by a search reset delivered %u of %u slots", job.dump_received, job.dump_slots);
+        else if (job.end_record_whole && job.closing == Closing::required)
+            fail("pass %u got no closing record after its end-of-pass record", job.sequence);
+        else if (job.end_record_whole)
+            note("pass %u: no closing record after its end-of-pass record", job.sequence);
         else
             fail("no final record for %s (line %d)", job.title.c_str(), job.line);
     }
@@ -1389,10 +1633,13 @@ int Harness::finish(int model_errors)
             fail("no response to the read of 0x%04x (%s)", read.address, read.what.c_str());
     if (!record.empty())
         fail("%zu words of an incomplete record at the end", record.size());
-    for (int port = 0; port < 2; port++)
-        for (double asked : arp_expected[port])
-            if (asked >= 0)
-                fail("ARP request on port %c got no reply", 'A' + port);
+    for (int port = 0; port < 2; port++) {
+        for (const ArpRequest& request : arp_expected[port])
+            if (!request.optional && !request.cut)
+                fail("ARP request on port %c from %08x got no reply", 'A' + port, request.requester);
+        if (cut_wanted[port] && damaged_frames[port] == 0)
+            fail("no reply on port %c was cut by the transmit reset", 'A' + port);
+    }
     if (resyncs != bridge_releases)
         fail("%u resynchronization records for %u bridge resets", resyncs, bridge_releases);
 
@@ -1502,40 +1749,12 @@ void tb_transmit_byte(int port, int data)
     transmitted[port].push_back(uint8_t(data));
 }
 
-void tb_transmit_end(int port, int good, double time)
+void tb_transmit_end(int port, int good, double time, double start)
 {
     harness.now = time;
     std::vector<uint8_t> frame = transmitted[port];
     transmitted[port].clear();
-    if (!good) {
-        if (harness.reset_starts[tx] == 0)
-            harness.fail("port %c transmitted a frame with a bad FCS or length", 'A' + port);
-        else
-            harness.note("port %c transmitted a damaged frame after a transmit reset", 'A' + port);
-        return;
-    }
-    harness.note("port %c transmitted a frame of %zu bytes", 'A' + port, frame.size());
-    tb::ArpCheck check = tb::check_arp_reply(frame, harness.address[port], port);
-    if (!check.reply) {
-        harness.fail("port %c transmitted a frame that is not a correct ARP reply: %s", 'A' + port,
-                     check.problem.c_str());
-        return;
-    }
-    if (harness.arp_expected[port].empty()) {
-        harness.fail("port %c sent an ARP reply that no request asked for", 'A' + port);
-        return;
-    }
-    // an optional request, one a reset may swallow, gives way to any request after it
-    std::deque<double>& asked_list = harness.arp_expected[port];
-    while (asked_list.size() > 1 && asked_list.front() < 0)
-        asked_list.pop_front();
-    double asked = asked_list.front();
-    if (asked < 0)
-        asked = -asked - 1.0;
-    asked_list.pop_front();
-    harness.ports[port].arp_replies++;
-    if (time - asked > 100e3)
-        harness.fail("ARP reply on port %c came %.1f us after the request", 'A' + port, (time - asked) / 1000.0);
+    harness.transmitted(port, good != 0, frame, start);
 }
 
 // jobs, reads and ARP replies still to come
@@ -1543,10 +1762,12 @@ int tb_outstanding()
 {
     size_t replies = 0;
     for (const auto& asked : harness.arp_expected)
-        replies += std::count_if(asked.begin(), asked.end(), [](double time) { return time >= 0; });
+        replies += std::count_if(asked.begin(), asked.end(),
+                                 [](const ArpRequest& request) { return !request.optional && !request.cut; });
     // a dump cut by a bridge reset has no last record to wait for once the hardware has finished it
     size_t cut = std::count_if(harness.jobs.begin(), harness.jobs.end(), [](const Job& job) {
-        return job.kind == Job::Kind::dump && job.bridge_reset && job.hardware_done;
+        return (job.kind == Job::Kind::dump && job.bridge_reset && job.hardware_done) || job.dump_search_cut
+            || (job.end_record_whole && job.closing != Closing::required);
     });
     return int(harness.jobs.size() - cut + replies
                + std::count_if(harness.reads.begin(), harness.reads.end(), [](const Read& read) { return !read.lost; }));
@@ -1584,6 +1805,39 @@ void tb_fail(const char* message, double time)
 {
     harness.now = time;
     harness.fail("%s", message);
+}
+
+void tb_note(const char* message, double time)
+{
+    harness.now = time;
+    harness.note("%s", message);
+}
+
+double tb_oscillator_ppm()
+{
+    return harness.oscillator_ppm;
+}
+
+// words of a record of this type that have reached the host so far, 0 between records
+int tb_record_words(int type)
+{
+    if (harness.discarding || harness.record.empty() || int(harness.record[0] >> 28) != type)
+        return 0;
+    return int(harness.record.size());
+}
+
+int tb_dump_blocks()
+{
+    if (harness.jobs.empty() || harness.jobs.front().kind != Job::Kind::dump)
+        return 0;
+    return int(harness.jobs.front().dump_blocks);
+}
+
+// read bursts of one read of the whole scan, 16 slots each, which a build makes twice
+int tb_scan_bursts()
+{
+    const knn::Scan& scan = harness.device.writer.search;
+    return int((scan.count(0) + 15) / 16 + (scan.count(1) + 15) / 16);
 }
 
 int tb_finish(int model_errors)

@@ -21,12 +21,14 @@ module ft601_host #(
   // FIFO is full and low again once a packet's worth is free, so the rate
   // and the stalls of the host reach the FPGA only through ft_txe_n.
   real period = 10.0;
+  real ppm = 0.0;
   real output_delay = 2.0;
   int fifo_words = 1024;
   real read_rate = 400.0;
   int burst_words = 256;
   realtime stall_until = 0;
   bit full = 1'b0;
+  bit hold = 1'b0;
 
   int errors = 0;
   longint upstream_count = 0;
@@ -38,13 +40,29 @@ module ft601_host #(
     $display("%0t ERROR %s: %s", $time, NAME, message);
   endtask
 
-  initial begin
+  // Edges are placed from a base time, so that rounding to the time
+  // precision never adds up to an offset of its own.
+  realtime clock_base = 0.0;
+  longint half_cycles = 0;
+
+  initial begin : bridge_clock
+    realtime target;
     ft_clk = 1'b0;
     forever begin
-      #(period / 2.0);
+      half_cycles++;
+      target = clock_base + half_cycles * period / 2.0;
+      if (target > $realtime)
+        #(target - $realtime);
       ft_clk = ~ft_clk;
     end
   end
+
+  task automatic set_ppm(input real value);
+    clock_base = clock_base + half_cycles * period / 2.0;
+    half_cycles = 0;
+    ppm = value;
+    period = 10.0 / (1.0 + value * 1.0e-6);
+  endtask
 
   // upstream, FPGA to host
   logic [31:0] upstream [$];
@@ -58,6 +76,11 @@ module ft601_host #(
 
   task automatic stall(input real duration);
     stall_until = $realtime + duration;
+  endtask
+
+  // the chip refuses words from the next clock edge on, as with a full FIFO
+  task automatic hold_upstream(input bit on);
+    hold = on;
   endtask
 
   // downstream, host to FPGA
@@ -128,7 +151,7 @@ module ft601_host #(
       full_cycles++;
 
     oe_seen = ft_oe_n === 1'b0;
-    ft_txe_n <= #(output_delay) full;
+    ft_txe_n <= #(output_delay) full || hold;
     ft_rxf_n <= #(output_delay) commands.size() == 0;
     bus_driven <= #(output_delay) ft_oe_n === 1'b0;
     bus_value <= #(output_delay) commands.size() != 0 ? commands[0] : 32'h0;

@@ -20,6 +20,7 @@ module hyperram #(
   real select_high = 10.0;
   real read_write_recovery = 40.0;
   real select_low_limit = 4000.0;
+  real clock_half_minimum = 4.5;
   real power_up = 150000.0;
   int latency_clocks = 12;
 
@@ -157,6 +158,9 @@ module hyperram #(
   always @(ck) begin
     if (ck === 1'b1 && last_rise > 0 && selected && $realtime - last_rise < 9.9)
       report($sformatf("CK period %0.3f ns", $realtime - last_rise));
+    if (selected && edge_count > 0 && (ck === 1'b0 || ck === 1'b1)
+        && $realtime - last_clock_edge < clock_half_minimum)
+      report($sformatf("CK %s for %0.3f ns while CS# is low", ck ? "low" : "high", $realtime - last_clock_edge));
     if (ck === 1'b1)
       last_rise = $realtime;
     if (selected && (ck === 1'b0 || ck === 1'b1)) begin

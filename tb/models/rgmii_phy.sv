@@ -48,6 +48,7 @@ module rgmii_phy #(
   // symbol stream, one byte a clock cycle: valid, error and data
   logic [9:0] symbols [$];
   int frames_sent = 0;
+  realtime frame_start = 0;
   int frame_byte = -1;
   bit frame_active = 1'b0;
   longint cycles = 0;
@@ -151,6 +152,7 @@ module rgmii_phy #(
     crc = 32'hFFFFFFFF;
     frame_byte = -1;
     frame_active = 1'b1;
+    frame_start = $realtime;
     for (int i = 0; i < 7; i++)
       symbols.push_back({2'b10, 8'h55});
     symbols.push_back({2'b10, 8'hD5});
@@ -190,6 +192,8 @@ module rgmii_phy #(
   byte unsigned received_bytes [$];
   int received_lengths [$];
   bit received_good [$];
+  realtime received_starts [$];
+  realtime transmit_start = 0;
   int idle_cycles = 100;
   bit in_frame = 1'b0;
   bit frame_error = 1'b0;
@@ -231,6 +235,7 @@ module rgmii_phy #(
           report($sformatf("inter-frame gap of %0d byte times", idle_cycles));
         in_frame = 1'b1;
         frame_error = 1'b0;
+        transmit_start = $realtime;
         received.delete();
       end
       if (error)
@@ -269,6 +274,7 @@ module rgmii_phy #(
       good = 1'b0;
     received_lengths.push_back(size > 0 ? size : 0);
     received_good.push_back(good);
+    received_starts.push_back(transmit_start);
   endtask
 
   // management interface, clause 22 frames. Position 0 is the start bit
