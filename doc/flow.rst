@@ -7,8 +7,10 @@ constraints in ``constraints/knn_top.lpf``, and packed into a bitstream by
 ecppack. One Makefile runs every step. Each seed is placed and routed in its
 own folder, and three scripts read what nextpnr leaves there:
 ``scripts/pnr_report.py`` summarises one seed, ``scripts/crossing_check.py``
-checks its clock crossings, and ``scripts/run_record.py`` writes the run
-record of a set of seeds.
+checks its clock crossings, ``scripts/interface_budget.py`` times its external
+interfaces (*Interface timing budgets*), ``scripts/placement_picture.py``
+draws its placement by unit (*Floorplan*), and ``scripts/run_record.py``
+writes the run record of a set of seeds.
 
 Targets
 -------
@@ -23,7 +25,9 @@ Target                      Steps
                             then ``pnr_report.py`` and ``crossing_check.py`` on that folder
 ``make seeds``              ``make pnr`` for every seed of ``SEEDS``, 1 to 4 by default
 ``make bitstream``          ecppack of the seed ``SEED``
-``make flow-test``          the tests of the report scripts in ``tests/cases/flow``
+``make flow-test``          the tests of the report scripts in ``tests/cases/flow``, of the
+                            fault planter and of the line coverage count
+``make faults``             synthesis, then the planted faults of ``tests/faults/table.tsv``
 ``make full``               the seeds, the bitstream, the full-length testbench, coverage, the
                             smoke and gate-level runs, the study and ``run_record.py``
 ==========================  ==================================================================
@@ -174,7 +178,12 @@ registers of one always block. In a unit FIFO whose writer ends every unit on
 every word (the HyperRAM read request queue) committed_pointer always equals
 write_pointer, so one register remains, named committed_pointer and carrying
 write_pointer in its hdlname. A register of a primitive that keeps no name
-from its always block is taken as any register of that block.
+from its always block is taken as any register of that block, and it counts
+as a synchronizer stage only when the block assigns no other register. A
+register that drives a pin, for example, takes the name of the top-level
+signal, and a raw capture in the always block of a synchronizer would
+otherwise pass as that synchronizer. Every first stage carries the keep
+attribute and keeps its name.
 
 ==============  ===============================================  ====================================
 Kind            Endpoint                                         Bound
@@ -274,22 +283,66 @@ fails. One more run leaves clock_b without a constraint, and a copy with
 ``RAW_CROSSING`` set adds a plain register on clock_a that samples a register
 of the PLL clock and a RAM written on clock_a and read on clock_b. That RAM's
 address registers are named write_pointer and read_pointer but are not in a
-unit FIFO.
+unit FIFO. A copy with ``MIXED_BLOCK`` set adds ``mixed_sync.sv``, whose one
+always block holds a level synchronizer and a register that captures a
+register of the PLL clock directly. That register drives result[3] and keeps
+no name of its own, and the check reads the block with those of ``rtl/cdc``.
 
-==============  ==========================================================================
-Script          Cases
-==============  ==========================================================================
-pnr_report      passes the routed design, fails the 450 MHz seed, a run without the
-                constraint of clock_b, a truncated report.json, a log line it cannot parse
-                and a log with hold violations
-crossing_check  passes the synchronized design and finds every kind of crossing, passes the
-                FIFO with merged pointers (checked to be merged in the synthesized
-                netlist) and matches the pin-to-pin delay of nextpnr, fails that FIFO
-                once the hdlname of its pointer is removed from routed.json, fails the
-                raw flop and the raw RAM, a truncated SDF file and delays scaled by two
-run_record      passes with one failing seed out of four, fails a failing committed seed
-                with a missing seed and still writes the record
-==============  ==========================================================================
+==================  ==========================================================================
+Script              Cases
+==================  ==========================================================================
+pnr_report          passes the routed design, fails the 450 MHz seed, a run without the
+                    constraint of clock_b, a truncated report.json, a log line it cannot parse
+                    and a log with hold violations
+crossing_check      passes the synchronized design and finds every kind of crossing, passes the
+                    FIFO with merged pointers (checked to be merged in the synthesized
+                    netlist) and matches the pin-to-pin delay of nextpnr, fails that FIFO
+                    once the hdlname of its pointer is removed from routed.json, fails the
+                    raw flop and the raw RAM, fails the nameless capture of the mixed block
+                    while its synchronizer passes, fails a truncated SDF file and delays
+                    scaled by two
+run_record          passes with one failing seed out of four, fails a failing committed seed
+                    with a missing seed and still writes the record
+interface_budget    extracts all 160 pin paths of the pin-level design, passes its budgets
+                    with no clock network delay, fails a budget made negative by a larger
+                    FT601 setup time, the copy that samples ft_txe_n on the search clock, a
+                    port removed from routed.json, an output whose pad connection is removed
+                    and a missing Trellis timing database
+placement_picture   draws the pin-level design under 200 KB, fails a routed.json without
+                    cell locations
+==================  ==========================================================================
+
+A second design, ``flow_interfaces.sv``, has the ports of ``knn_top`` and is
+placed with ``constraints/knn_top.lpf``. Behind its pins are the real
+``rgmii_receive``, ``rgmii_transmit``, ``ft601_bus``, ``hram_phy``,
+``mdio_master`` and ``clock_generator``, with counters in place of the rest
+of the design, and a copy with ``WRONG_CLOCK`` set samples ft_txe_n on the
+search clock as well.
 
 The runner prints one line a case and a closing count, and takes about
-90 seconds with the static placer.
+90 seconds with the static placer. The crossing check of commit e155cac
+passed the copy with the mixed block and listed its capture as a level
+synchronizer.
+
+Planted faults
+--------------
+
+``scripts/plant_faults.py`` plants each row of ``tests/faults/table.tsv`` in
+a copy of the checkout. A fault counts as caught only when the copy builds
+and its check then fails. An RTL fault builds when the testbench simulator
+compiles, and a constraint fault when nextpnr packs the synthesized design
+with the changed constraints, so ``make faults`` synthesizes first. A row
+that does not build or whose line is gone fails the run.
+``plant_faults.py replace <id> --seed <n>`` confirms this, removes the row and
+draws another of the same kind at the end of the table, with the next
+unused id. Later draws only add rows.
+
+``make flow-test`` runs ``tests/cases/faults/run_fault_tests.py``, which
+plants the five rows of a small checkout of its own
+(``tests/cases/faults/toy``): a syntax error, a caught RTL fault, an
+unchanged behaviour, a pin site that does not exist and a caught pin move.
+They must come out as does not build, caught, missed, does not build and
+caught, with two rows counted as passed. The runner also checks that a
+constraint fault without a netlist fails and that ``replace`` refuses a row
+that builds. The planter of commit e155cac counted both rows that do not
+build as caught.

@@ -59,6 +59,7 @@ class Netlist:
         if len(modules) != 1:
             raise CheckError(f"{path}: expected one module, found {len(modules)}")
         module = next(iter(modules.values()))
+        self.ports = module.get("ports", {})
         self.cells = module.get("cells")
         netnames = module.get("netnames")
         if not self.cells or not netnames:
@@ -527,8 +528,10 @@ def cell_registers(netlist, cell, blocks):
 
     The always block named by the cell's src attribute limits the candidates. A register that yosys merged with an
     equivalent one of the same block keeps the names of both. Without a matching name the instance is unknown and
-    every register of the block is a candidate. Without a block, a kept name is trusted and any other public name
-    is only reported.
+    every register of the block is a candidate. Such an identity is trusted only when the block assigns a single
+    register, so a synchronizer stage in a block of several registers must be known by name, as every first stage
+    is through its keep attribute. Without a block, a kept name is trusted and any other public name is only
+    reported.
     """
     names = netlist.register_names(cell)
     block = next((blocks[entry] for entry in netlist.source_files(cell) if entry in blocks), None)
@@ -539,7 +542,7 @@ def cell_registers(netlist, cell, blocks):
             same = [entry for entry in matching if entry[0] == instance]
             index = next((entry[2] for entry in same if entry[2] is not None), None)
             return instance, {entry[1] for entry in same}, index, True
-        return None, set(block), None, True
+        return None, set(block), None, len(block) == 1
     kept = [entry for entry in names if entry[3]]
     if kept:
         instance, register, index, _ = kept[0]

@@ -1,5 +1,6 @@
 module flow_crossings #(
-  parameter bit RAW_CROSSING = 1'b0
+  parameter bit RAW_CROSSING = 1'b0,
+  parameter bit MIXED_BLOCK = 1'b0
 ) (
   input  logic clock_a,
   input  logic clock_b,
@@ -44,6 +45,7 @@ module flow_crossings #(
   logic [7:0] request_data;
   logic [7:0] request_sum_a;
   logic [7:0] stored_b;
+  logic mixed_level;
 
   // pll: vco 800 MHz, 100 MHz on CLKOP and the same two vco periods (90 degrees) later on CLKOS
   EHXPLLL #(
@@ -127,9 +129,20 @@ module flow_crossings #(
       read_pointer <= read_pointer + 1'b1;
       stored_b <= store[read_pointer];
     end
+  end else if (MIXED_BLOCK) begin : mixed
+    // the capture register drives a pin, so it keeps no name of its own
+    mixed_sync capture (
+      .clock(clock_a), .level_in(ticks_p[2]), .sample_in(total_p[0]),
+      .level_out(mixed_level), .sample_out(raw_a)
+    );
+    assign stored_b = '0;
   end else begin : synchronized
     assign raw_a = level_a;
     assign stored_b = '0;
+  end
+
+  if (!MIXED_BLOCK) begin : no_mixed
+    assign mixed_level = 1'b0;
   end
 
   // domain b
@@ -192,6 +205,7 @@ module flow_crossings #(
     else enable_q <= enable_p;
 
   assign reset_out = rst_n;
-  assign result = {raw_a, ^total_p, enable_q ^ sum_busy ^ request_ready, ^{word_free, block_free, request_sum_a}};
+  assign result = {raw_a, ^total_p, enable_q ^ sum_busy ^ request_ready,
+                   ^{word_free, block_free, request_sum_a, mixed_level}};
 
 endmodule

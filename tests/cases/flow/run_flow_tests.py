@@ -14,22 +14,49 @@ SCRIPTS = os.path.join(ROOT, "scripts")
 RTL_FILES = ["rtl/primitives/ecp5_cells.sv", "rtl/cdc/reset_sync.sv", "rtl/cdc/cdc_sync.sv", "rtl/cdc/cdc_pulse.sv",
              "rtl/cdc/cdc_handshake.sv", "rtl/cdc/cdc_unit_fifo.sv"]
 DESIGN = os.path.join(HERE, "flow_crossings.sv")
+MIXED = os.path.join(HERE, "mixed_sync.sv")
 LPF = os.path.join(HERE, "flow_crossings.lpf")
+PIN_FILES = ["rtl/primitives/ecp5_cells.sv", "rtl/cdc/reset_sync.sv", "rtl/cdc/cdc_sync.sv", "rtl/top/clock_generator.sv",
+             "rtl/eth/rgmii_receive.sv", "rtl/eth/rgmii_transmit.sv", "rtl/hram/hram_phy.sv", "rtl/host/ft601_bus.sv",
+             "rtl/host/mdio_master.sv"]
+PIN_DESIGN = os.path.join(HERE, "flow_interfaces.sv")
+PIN_LPF = os.path.join(ROOT, "constraints", "knn_top.lpf")
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 CLOCKS = ("clock_a", "clock_b", "clock_p", "clock_q")
 KINDS = ("level", "toggle", "request", "handshake data", "snapshot", "related clocks", "bus skew",
          "distributed RAM", "block RAM")
 
 
-def synthesize(folder, raw):
+def synthesize(folder, raw=False, mixed=False):
     os.makedirs(folder, exist_ok=True)
-    files = " ".join(os.path.join(ROOT, name) for name in RTL_FILES) + " " + DESIGN
-    script = (f"read_slang -G RAW_CROSSING={int(raw)} --top flow_crossings {files}; "
+    files = " ".join(os.path.join(ROOT, name) for name in RTL_FILES) + f" {MIXED} {DESIGN}"
+    script = (f"read_slang -G RAW_CROSSING={int(raw)} -G MIXED_BLOCK={int(mixed)} --top flow_crossings {files}; "
               "hierarchy -check -top flow_crossings; "
               f"synth_ecp5 -nowidelut -top flow_crossings -json {folder}/synth.json")
     subprocess.run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-p", script], check=True, timeout=600,
                    stdout=subprocess.DEVNULL)
     return os.path.join(folder, "synth.json")
+
+
+def synthesize_pins(folder, wrong_clock):
+    os.makedirs(folder, exist_ok=True)
+    files = " ".join(os.path.join(ROOT, name) for name in PIN_FILES) + " " + PIN_DESIGN
+    script = (f"read_slang -G WRONG_CLOCK={int(wrong_clock)} --top flow_interfaces {files}; "
+              "hierarchy -check -top flow_interfaces; "
+              f"synth_ecp5 -nowidelut -top flow_interfaces -json {folder}/synth.json")
+    subprocess.run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-p", script], check=True, timeout=600,
+                   stdout=subprocess.DEVNULL)
+    return os.path.join(folder, "synth.json")
+
+
+def edit_routed(folder, change):
+    path = os.path.join(folder, "routed.json")
+    with open(path) as handle:
+        routed = json.load(handle)
+    changed = change(next(iter(routed["modules"].values())))
+    with open(path, "w") as handle:
+        json.dump(routed, handle)
+    return changed
 
 
 def place_and_route(netlist, folder, lpf, seed, placer):
@@ -71,6 +98,9 @@ def main():
     # designs and place and route
     good = synthesize(os.path.join(build, "synth_good"), raw=False)
     raw = synthesize(os.path.join(build, "synth_raw"), raw=True)
+    mixed = synthesize(os.path.join(build, "synth_mixed"), mixed=True)
+    pins = synthesize_pins(os.path.join(build, "synth_pins"), wrong_clock=False)
+    wrong_pins = synthesize_pins(os.path.join(build, "synth_wrong_pins"), wrong_clock=True)
     with open(LPF) as handle:
         fast_lpf = handle.read().replace('"clock_a" 125 MHz', '"clock_a" 450 MHz')
     if '"clock_a" 450 MHz' not in fast_lpf:
@@ -91,7 +121,10 @@ def main():
             place_and_route(good, os.path.join(seeds, "pnr", "seed3"), fast, 3, arguments.placer),
             place_and_route(good, os.path.join(seeds, "pnr", "seed4"), LPF, 4, arguments.placer),
             place_and_route(raw, os.path.join(build, "raw"), LPF, 1, arguments.placer),
-            place_and_route(good, os.path.join(build, "unconstrained"), unconstrained, 1, arguments.placer)]
+            place_and_route(mixed, os.path.join(build, "mixed"), LPF, 1, arguments.placer),
+            place_and_route(good, os.path.join(build, "unconstrained"), unconstrained, 1, arguments.placer),
+            place_and_route(pins, os.path.join(build, "pins"), PIN_LPF, 1, arguments.placer),
+            place_and_route(wrong_pins, os.path.join(build, "wrong_pins"), PIN_LPF, 1, arguments.placer)]
     codes = [job.wait(timeout=1800) for job in jobs]
     seed1 = os.path.join(seeds, "pnr", "seed1")
     seed3 = os.path.join(seeds, "pnr", "seed3")
@@ -103,7 +136,7 @@ def main():
         if not condition:
             print("     " + output.strip().replace("\n", "\n     ")[-3000:])
 
-    expect("nextpnr routes the test design", codes[:2] + codes[3:] == [0, 0, 0, 0, 0], f"exit codes {codes}")
+    expect("nextpnr routes the test designs", codes[:2] + codes[3:] == [0] * 8, f"exit codes {codes}")
     expect("nextpnr fails the over-constrained seed", codes[2] != 0, f"exit codes {codes}")
 
     # place-and-route report
@@ -183,6 +216,26 @@ def main():
            and "RAM raw.store" in output and "written on clock_a and read on clock_b but is not addressed by one "
            "unit FIFO's write and read pointers" in output, output)
 
+    # the mixed block is read as a crossing primitive beside those of rtl/cdc
+    primitives = os.path.join(build, "mixed_primitives")
+    shutil.rmtree(primitives, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl", "cdc"), primitives)
+    shutil.copy2(MIXED, primitives)
+    with open(os.path.join(build, "mixed", "routed.json")) as handle:
+        module = next(iter(json.load(handle)["modules"].values()))
+    capture = [cell["connections"]["Q"][0] for name, cell in module["cells"].items()
+               if cell["type"] == "TRELLIS_FF" and "capture.sample_out" in name]
+    names = sorted(f"{name} {record.get('attributes', {}).get('hdlname', '')}".strip()
+                   for name, record in module["netnames"].items() if set(capture) & set(record["bits"]))
+    nameless = len(capture) == 1 and not any("sample_out" in name for name in names)
+    code, output = run("crossing_check.py", os.path.join(build, "mixed"), "--rtl", primitives)
+    failures = [line for line in output.splitlines() if line.startswith("FAIL:")]
+    expect("crossing_check fails a nameless capture in the always block of a synchronizer", code != 0 and nameless
+           and len(failures) == 1 and "total_p[0] reaches raw_a" in failures[0]
+           and "| clock_p | clock_a | level | mixed.capture.meta | 1 |" in output
+           and "without a synchronizer" in failures[0],
+           output + f"\nnames of the capture register {names}")
+
     broken = copy_build(seed1, os.path.join(build, "truncated_sdf"))
     with open(os.path.join(broken, "routed.sdf")) as handle:
         text = handle.read()
@@ -199,6 +252,74 @@ def main():
     code, output = run("crossing_check.py", broken)
     expect("crossing_check fails delays that disagree with nextpnr", code != 0
            and "disagree with nextpnr" in output, output)
+
+    # interface delays and budgets
+    pin_build = os.path.join(build, "pins")
+    code, output = run("interface_budget.py", pin_build, "--delays-only")
+    expect("interface_budget extracts every interface pin of the pin-level design", code == 0
+           and "160 pin paths in 23 groups extracted" in output, output)
+
+    # the pin-level design moves whenever a pin module changes, so this case takes a shorter FT601 output
+    # delay to keep every margin clear of zero
+    code, output = run("interface_budget.py", pin_build, "--assume", "clock_tree=0,0",
+                       "--assume", "ft_output_delay=1.0,6.0", "--out", os.path.join(build, "budgets.md"),
+                       "--rst", os.path.join(build, "budgets.rst"))
+    expect("interface_budget passes every budget with figures that leave margin", code == 0
+           and "17 budgets, 0 margins below zero" in output and os.path.exists(os.path.join(build, "budgets.rst")),
+           output)
+
+    code, output = run("interface_budget.py", pin_build, "--assume", "clock_tree=0,0", "--assume", "ft_setup=4")
+    expect("interface_budget fails a budget whose margin is negative", code != 0
+           and "FAIL: FPGA to FT601, ft_wr_n: setup margin" in output, output)
+
+    code, output = run("interface_budget.py", os.path.join(build, "wrong_pins"), "--delays-only")
+    expect("interface_budget fails a pad sampled on another clock", code != 0
+           and "the input of ft_txe_n is timed by search_clock" in output, output)
+
+    broken = copy_build(pin_build, os.path.join(build, "unconnected_pin"))
+
+    def disconnect(module):
+        return module["ports"].pop("ft_wr_n", None) is not None
+
+    removed = edit_routed(broken, disconnect)
+    code, output = run("interface_budget.py", broken, "--delays-only")
+    expect("interface_budget fails a port missing from the routed netlist", code != 0 and removed
+           and "no pad for the port ft_wr_n" in output, output + f"\npad removed: {removed}")
+
+    broken = copy_build(pin_build, os.path.join(build, "cut_path"))
+
+    def cut(module):
+        connections = module["cells"].get("hr_cs_n$tr_io", {}).get("connections", {})
+        return bool(connections.pop("I", None))
+
+    removed = edit_routed(broken, cut)
+    code, output = run("interface_budget.py", broken, "--delays-only")
+    expect("interface_budget fails an output that no register drives", code != 0 and removed
+           and "the output of hr_cs_n is not connected" in output, output + f"\nconnection removed: {removed}")
+
+    code, output = run("interface_budget.py", pin_build, "--trellis", os.path.join(build, "missing", "cells.json"))
+    expect("interface_budget fails without the Trellis timing database", code != 0
+           and "no Trellis timing database" in output, output)
+
+    # placement picture
+    picture = os.path.join(build, "pins.png")
+    code, output = run("placement_picture.py", os.path.join(pin_build, "routed.json"), "--out", picture)
+    expect("placement_picture draws the pin-level design", code == 0 and os.path.exists(picture)
+           and os.path.getsize(picture) <= 200 * 1024, output)
+
+    broken = copy_build(pin_build, os.path.join(build, "unplaced"))
+
+    def unplace(module):
+        count = 0
+        for cell in module["cells"].values():
+            count += cell.get("attributes", {}).pop("NEXTPNR_BEL", None) is not None
+        return count
+
+    removed = edit_routed(broken, unplace)
+    code, output = run("placement_picture.py", os.path.join(broken, "routed.json"), "--out",
+                       os.path.join(build, "unplaced.png"))
+    expect("placement_picture fails a netlist without placement", code != 0 and removed > 0
+           and "no cell with a NEXTPNR_BEL location" in output, output)
 
     # run record
     runs = os.path.join(build, "runs")

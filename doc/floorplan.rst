@@ -1,0 +1,131 @@
+Floorplan
+=========
+
+The LFE5U-85F is a grid of 126 by 95 tiles. nextpnr counts X from the left
+edge and Y from the top edge, and the logic tiles are interrupted by three
+rows of DSP blocks (Y = 10, 34 and 58) and four rows of block RAM (Y = 22, 46,
+70 and 82). The pins set where some units must sit: the HyperRAM in bank 7 on
+the upper left edge, both RGMII ports and the MDIO pair in bank 2 on the
+upper right edge, and the bridge in bank 3 on the lower right edge and bank 4
+on the bottom edge (*Pin and bank plan*). PLL A is in the lower right corner
+and PLL B in the upper left corner (*Clock and reset plan*, section PLLs).
+
+The search back dominates the die. Its 28 lanes hold 84 of the 93
+multipliers and its reference store 96 of the 164 block RAMs, and every lane
+reads the bucket stream of its streamer and the bank words of the store.
+The floorplan therefore fixes these two groups of cells and leaves the rest
+of the design to the placer, which pulls each unit towards the cells it is
+connected to.
+
+Regions
+-------
+
+``flow/floorplan.py`` runs inside nextpnr-ecp5 (``--pre-place``) and sets the
+BEL attribute of the cells below before placement. It fails unless it
+places exactly 84 lane multipliers and 96 bank RAMs, so that a renamed
+hierarchy cannot leave it unused. Each row of this table is one group of
+cells that the script places, in the order of the script.
+
+=====================  ==========================================  ==========================================
+Cells                  Sites                                       Rule in ``flow/floorplan.py``
+=====================  ==========================================  ==========================================
+lane multipliers,      DSP rows Y = 10, 34 and 58, blocks at       lane l of stream s goes to row
+three per lane         X = 4, 13, 22, 31, 40, 69, 78, 87, 96, 105  (l + s) mod 3 (``dsp_row``). Along a row
+                       and 114, multipliers at x, x + 1 and x + 4  the lanes follow in stream order over
+                       of a block                                  ``LANE_BLOCKS``, spread evenly, 10, 9 and
+                                                                   9 lanes to the rows. The blocks at X = 49
+                                                                   and 58 stay free.
+bank RAMs, three per   block RAM rows Y = 22, 46, 70 and 82, one   bank b goes to the row of its group in
+bank                   row per bank group, 24 sites per row,       ``GROUP_TABLE`` of ``back_pkg.sv``. The
+                       X = 17 to 71 in rows 22 and 70, X = 53 to   first RAMs of the group's eight banks
+                       107 in rows 46 and 82                       take eight neighbouring sites, then the
+                                                                   second RAMs and the third
+                                                                   (``GROUP_FIRST_SITE``, ``RAM_SITES``).
+=====================  ==========================================  ==========================================
+
+No other cell has a region. The I/O units, the scan store, the search front,
+the streamers, the census and the host port are placed by the static placer
+alone.
+
+Reasons
+-------
+
+The lanes are the largest unit, so their place decides the rest. Without a
+floorplan the placer filled DSP row 58 and block RAM rows 46 and 70, and
+router2 stalled at about 40,000 overused wires. Spreading each stream's lanes
+along one strip of every DSP row keeps a stream's bucket bus inside its own
+quarter of the die, and rotating the rows by stream gives each row nine or
+ten lanes. A lane uses three multipliers of one DSP block because the four
+multipliers of a block share four reset nets, RST0 is tied low, and each
+multiplier of a lane clears its input registers with its own covered signal.
+
+The two middle DSP blocks of each row are left free so that the store, the
+streamers and the front can take the middle of the die, where all four
+streams meet.
+
+The store combines the eight banks of a group into one word per port, so each
+bit of a group word is an OR of eight RAM outputs. Laying the eight first
+RAMs of a group side by side keeps each OR local to one stretch of its row.
+Rows 22 and 70 hold their groups left of the middle and rows 46 and 82 right
+of it, so that the OR logic of the four groups does not stack in one column.
+With the groups centred in their rows, the netlist of commit e34ff1c routed on
+no seed (runs/2026-12-21-routed).
+
+Region constraints on whole rows were tried first and gathered the lanes and
+the bank multiplexers in the left half of the die, and smaller regions per
+stream stopped the placer's refinement from finishing an iteration. The
+placement attempts are recorded in runs/2026-12-21-pnr and
+runs/2026-12-21-routed and summarized in *Implementation flow*, section
+Placement and routing.
+
+Placement of the committed seed
+-------------------------------
+
+.. image:: floorplan.png
+   :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
+
+The picture shows seed 1 of commit e155cac as placed and routed by ``make
+seeds``, with the RTL of commit e34ff1c and the floorplan of commit 825b691.
+Each tile is one square in the colour of the unit with the most cells in it,
+white where no cell is placed, and the legend gives the cells of each unit.
+The rows of white squares are the DSP and block RAM rows, where only the
+lane multipliers and the RAMs appear.
+
+- The lanes of the four streams stand in four vertical strips from the top of
+  the die to below DSP row 58, stream 0 on the left and stream 3 on the
+  right, as the floorplan sets them.
+- The bucket streamers and the search front fill the lower third of the die,
+  the front on the left and in the middle. The reference store follows its
+  RAM rows and spreads into the streamers' area around rows 70 and 82.
+- The HyperRAM controller sits in the upper left corner next to bank 7, and
+  the scan store beside it along the top edge.
+- Both Ethernet ports sit in the upper right quarter, port B along the top
+  edge and port A below it, above and beside their pins in bank 2 between
+  Y = 11 and 44. They share that quarter with the lanes of stream 3.
+- The host port fills the lower right area next to bank 3 with its bridge
+  side, result FIFO and packer. About half of its register file lies in the
+  upper right quarter near the ports, and more than half of its job queue
+  among the front and the streamers on the left. The census and result
+  collector sit in the lower right corner.
+
+Drawing the picture
+-------------------
+
+``scripts/placement_picture.py ROUTED_JSON --out FILE [--title TEXT]`` reads
+the location of every cell from the NEXTPNR_BEL attribute that nextpnr writes
+into routed.json. A cell belongs to the first unit whose pattern in the
+script's ``UNITS`` table matches its hierarchical name. Cells that nextpnr
+created without a hierarchical name, such as split carry chains, take the
+unit that most of their nets' names match. The script writes an SVG file and
+converts it with ``rsvg-convert``, reducing the tile size until the PNG is at
+most 200 KB. It fails when the netlist holds no placed cell. The picture
+above was made with
+
+::
+
+    python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
+        --out doc/floorplan.png --title "Seed 1, commit e155cac"
+
+The regions table, the picture and the list below it describe one floorplan
+and one routed seed, so they are redrawn and rewritten together whenever
+``flow/floorplan.py`` or the committed seed changes.

@@ -21,6 +21,8 @@ over a 32-bit FT601 FIFO bridge.
 | doc/model.rst | Bit-exact model, scenario files, scene generators, study method |
 | doc/verification.rst | Top-level testbench and test plan |
 | doc/flow.rst | Flow targets, place-and-route reports and the crossing bound check |
+| doc/floorplan.rst | Floorplan regions, their reasons and the placement of the committed seed |
+| doc/timing_budgets.rst | Timing budgets of the RGMII, FT601, HyperRAM and MDIO interfaces |
 | runs/ | Records of the runs that decided something |
 
 ## Building and testing
@@ -54,12 +56,12 @@ Figures below name the commit and the run they come from.
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
 | Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit 5aac925 in CI |
 | Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests, reference store 9 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit e34ff1c |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit 5aac925 in CI |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults` on commit e155cac with the build rule of `scripts/plant_faults.py` |
 | CI on a clean clone | `.ci/run` passed in 9.2 minutes with an empty HOME | commit 5aac925 |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
 | Pass time, model | every scene within 10 ms, the slowest 706,308 cycles (crowd_columns at k = 9, full scan); street scenes uncapped at k = 8 | runs/study, commit 003f52b |
 | Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629, with every record exact; the corner scene again at commit e34ff1c, after one record of it had come out of order on the bridge (runs/2026-12-21-bridge-order) |
-| RTL line coverage | 96.3 % (3,421 of 3,552 lines) against the 90 % target | `make coverage`, commit b8a4629 |
+| RTL line coverage | 94.6 % (3,378 of 3,571 lines) against the 90 % target, a line counted only when every coverage point on it was hit; 2,830 of 2,995 points | `make coverage` on the RTL of commit e155cac |
 | Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commits b8a4629 and 2b69804 |
 | Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261, 4dc75ad and b8a4629 |
 | Place and route of the whole design | seeds 1, 2 and 4 route with no overused wire and 0 hold violations in nextpnr; on seed 1 every clock but the search clock is met, and its bitstream packs | runs/2026-12-21-routed, RTL of commit e34ff1c, floorplan of commit 825b691 |
@@ -73,15 +75,16 @@ Figures below name the commit and the run they come from.
 | --- | --- | --- |
 | Timing closure at full size | not met | search clock 58.83, 51.32 and 48.54 MHz against 75 MHz on seeds 1, 2 and 4; seed 2 also misses both receive clocks (122.68 and 107.69 MHz) and the HyperRAM clock (98.02 MHz), seed 4 receive clock A (107.81 MHz) and the bridge clock (98.98 MHz); the worst search path runs in one cycle from the synchronized HyperRAM ready flag through the scan reader's abort and take_word to the response FIFO's read side; runs/2026-12-21-routed |
 | Four seeds | seed 3 does not route | router2 stalls near 370 overused wires and then rises; the routing margin is small, and the netlist of commit e34ff1c routed on no seed with the groups centred in their rows; runs/2026-12-21-routed |
-| Timing budgets of the external interfaces | written for the HyperRAM only | the RGMII and FT601 pins have no budget yet, so their assumed device figures and the LUT after the ft_wr_n register are not checked |
+| Timing budgets of the external interfaces | 8 margins below zero: RGMII receive hold (-2.00 ns both ports), FT601 to FPGA hold (-2.00 ns data, -0.68 ns flags), FPGA to FT601 setup (-0.77 ns data, -2.46 ns ft_wr_n, -0.66 ns ft_rd_n, -1.05 ns ft_oe_n); the RGMII transmit, HyperRAM and MDIO budgets are met | every miss rests on an assumed primary clock network delay of 1.5 to 2.5 ns that no tool models, and each is met without it; the device figures are assumed; doc/timing_budgets.rst, `scripts/interface_budget.py` on seed 1 of commit e155cac |
 | LUT estimate | 56,197 TRELLIS_COMB (67 %) and 41,636 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
 | 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (12.2 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %), all in the model; the crowded scene leaves 16.4 % in the RTL's full-length run | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
 ### Known issues
 
-- The HyperRAM timing and the PHYs' internal RGMII delays are assumed figures, marked in doc/spec.rst and doc/interface.rst.
-- ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. The documents give no timing budget for the bridge pins, so this delay has not been checked against the FT601's setup time.
+- The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing and the clock network delay are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
+- ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. Its setup margin at the FT601 is 0.04 ns without any clock network delay and -2.46 ns with the assumed one (doc/timing_budgets.rst).
+- MDC runs at exactly 400 ns, the least period of IEEE 802.3 clause 22, so its period margin is zero.
 - The census samples four slots in every group of 64; a crowd narrower than the sample spacing can be missed, so the pass cap is an estimate, not a bound (doc/design_review.rst).
 - Records still in the result FIFO when the bridge domain resets are lost; doc/spec.rst, End-of-pass record, gives what words 2 and 3 count.
 - In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens at 21 us and counts only reports made inside it, so these do not fail the run.
