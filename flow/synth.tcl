@@ -9,9 +9,10 @@ hierarchy -check -top $top
 
 # The lanes of a stream see the same words, and yosys would merge their identical registers into one
 # that drives all seven lanes across the die. Each lane keeps its own, and so does each stream's copy of
-# the pass settings. read_slang gives registers with an asynchronous reset as $aldff.
+# the pass settings and each bank group's copy of the store's write word. read_slang gives registers with
+# an asynchronous reset as $aldff.
 yosys proc
-select -set kept_registers {c:*.lane.*} {c:*.streamer.*_setting} %u {t:$dff} {t:$dffe} {t:$adff} {t:$adffe} {t:$aldff} {t:$aldffe} %u %u %u %u %u %i
+select -set kept_registers {c:*.lane.*} {c:*.streamer.*_setting} {c:*.store.group_write_word*} %u %u {t:$dff} {t:$dffe} {t:$adff} {t:$adffe} {t:$aldff} {t:$aldffe} %u %u %u %u %u %i
 if {$top eq "knn_top"} {
   select -assert-min 1000 @kept_registers
 }

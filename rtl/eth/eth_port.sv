@@ -36,9 +36,16 @@ module eth_port
   port_config_t config_received;
   logic rx_busy;
 
+  // the register file sits in the middle of the die, so its value is registered once here
+  port_config_t config_held;
+
+  always_ff @(posedge search_clock) begin
+    config_held <= port_config;
+  end
+
   cdc_handshake #(.WIDTH($bits(port_config_t))) config_crossing (
     .source_clock(search_clock), .source_reset(search_reset),
-    .source_valid(1'b1), .source_data(port_config), .source_busy(config_busy),
+    .source_valid(1'b1), .source_data(config_held), .source_busy(config_busy),
     .destination_clock(rx_clock), .destination_reset(rx_reset),
     .destination_valid(config_arrived), .destination_data(config_received)
   );

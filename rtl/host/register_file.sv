@@ -173,6 +173,32 @@ module register_file
 
   assign write_now = execute && pending_write;
 
+  // The transform registers lie by the transform, far from the bus, so their writes are decoded a cycle
+  // ahead. Job writes wait as long, so a job still sees every transform write made before it.
+  logic rotation_write;
+  logic translation_write;
+  logic job_strobe;
+  logic [3:0] setting_index;
+  logic [17:0] setting_data;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      rotation_write <= 1'b0;
+      translation_write <= 1'b0;
+      job_strobe <= 1'b0;
+    end else begin
+      rotation_write <= write_now && pending_address >= ADDRESS_R00 && pending_address <= ADDRESS_R22;
+      translation_write <= write_now && pending_address >= ADDRESS_TX && pending_address <= ADDRESS_TZ;
+      job_strobe <= write_now && pending_address == ADDRESS_JOB;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    setting_index <= pending_address >= ADDRESS_TX ? 4'(pending_address[3:0] - ADDRESS_TX[3:0])
+                                                   : pending_address[3:0];
+    setting_data <= pending_data[17:0];
+  end
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       for (int i = 0; i < 9; i++) rotation[i] <= (i % 4 == 0) ? 18'sh10000 : '0;
@@ -191,20 +217,15 @@ module register_file
       mdio_read <= 1'b0;
       mdio_write_data <= '0;
     end else begin
-      job_write <= 1'b0;
       mdio_start <= 1'b0;
 
-      if (write_now) begin
-        if (pending_address >= ADDRESS_R00 && pending_address <= ADDRESS_R22)
-          rotation[pending_address[3:0]] <= pending_data[17:0];
-        if (pending_address >= ADDRESS_TX && pending_address <= ADDRESS_TZ)
-          translation[2'(pending_address[3:0] - ADDRESS_TX[3:0])] <= pending_data[15:0];
+      job_write <= job_strobe;
+      job_word <= setting_data[7:0];
+      if (rotation_write) rotation[setting_index] <= setting_data;
+      if (translation_write) translation[setting_index[1:0]] <= setting_data[15:0];
 
+      if (write_now) begin
         case (pending_address)
-          ADDRESS_JOB: begin
-            job_write <= 1'b1;
-            job_word <= pending_data[7:0];
-          end
           ADDRESS_CAP_MIN_RUNG: cap_min_rung <= pending_data[2:0];
           ADDRESS_PASS_BUDGET: pass_budget <= pending_data[23:0];
           ADDRESS_CENSUS_SCALE: census_scale <= pending_data[15:0];

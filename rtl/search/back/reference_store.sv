@@ -107,7 +107,8 @@ module reference_store
   logic [PORTS-1:0][REFERENCE_BANKS-1:0] latch_hit;
   logic [PORTS-1:0][REFERENCE_BANKS-1:0] word_hit;
   logic [REFERENCE_BANKS-1:0] bank_write;
-  logic [STORED_WIDTH-1:0] write_word;
+  // one copy of the write word a group, so that each drives the 24 block RAMs of one row
+  logic [GROUPS-1:0][STORED_WIDTH-1:0] group_write_word;
 
   always_ff @(posedge clock) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -120,7 +121,9 @@ module reference_store
         end
       end
     end
-    write_word <= write_data[STORED_WIDTH-1:0];
+    for (int group = 0; group < GROUPS; group++) begin
+      group_write_word[group] <= write_data[STORED_WIDTH-1:0];
+    end
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -161,7 +164,7 @@ module reference_store
       .clock(clock),
       .address_a(group_row[0][GROUP]),
       .write_a(bank_write[bank]),
-      .data_a(write_word),
+      .data_a(group_write_word[GROUP]),
       .read_a(bank_word[0][bank]),
       .address_b(group_row[1][GROUP]),
       .read_b(bank_word[1][bank])

@@ -46,6 +46,7 @@ module keyframe_builder
     PROBE_IDLE,
     PROBE_WAIT,
     PROBE_HOLD,
+    PROBE_SEEN,
     PROBE_EVALUATE,
     PROBE_WRITE
   } probe_state_t;
@@ -93,8 +94,8 @@ module keyframe_builder
   directory_slot_t home_update;
 
   // assign pipeline
-  logic [1:0] assign_valid;
-  logic [SLOT_ADDRESS_WIDTH-1:0] assign_address [2];
+  logic [2:0] assign_valid;
+  logic [SLOT_ADDRESS_WIDTH-1:0] assign_address [3];
   logic [15:0] running;
 
   // scan read
@@ -196,6 +197,9 @@ module keyframe_builder
           probe_state <= PROBE_HOLD;
 
         PROBE_HOLD:
+          probe_state <= PROBE_SEEN;
+
+        PROBE_SEEN:
           probe_state <= PROBE_EVALUATE;
 
         PROBE_EVALUATE: begin
@@ -264,48 +268,74 @@ module keyframe_builder
   end
 
   // directory ports
+  // The ports are registered, because the directory's 32 block RAMs spread over the die. Reads therefore
+  // return a cycle later, which the probe states and the assign pipeline allow for.
+  logic [SLOT_ADDRESS_WIDTH-1:0] address_a_next;
+  logic write_a_next;
+  directory_slot_t write_data_a_next;
+  logic [SLOT_ADDRESS_WIDTH-1:0] address_b_next;
+  logic write_b_next;
+  directory_slot_t write_data_b_next;
+
   always_comb begin
-    address_a = probe_address;
-    write_a = 1'b0;
-    write_data_a = slot_update;
-    address_b = probe_home;
-    write_b = 1'b0;
-    write_data_b = home_update;
+    address_a_next = probe_address;
+    write_a_next = 1'b0;
+    write_data_a_next = slot_update;
+    address_b_next = probe_home;
+    write_b_next = 1'b0;
+    write_data_b_next = home_update;
 
     case (state)
       CLEAR: begin
-        address_a = {1'b0, sweep[SLOT_ADDRESS_WIDTH-2:0]};
-        address_b = {1'b1, sweep[SLOT_ADDRESS_WIDTH-2:0]};
-        write_a = 1'b1;
-        write_b = 1'b1;
-        write_data_a = '0;
-        write_data_b = '0;
+        address_a_next = {1'b0, sweep[SLOT_ADDRESS_WIDTH-2:0]};
+        address_b_next = {1'b1, sweep[SLOT_ADDRESS_WIDTH-2:0]};
+        write_a_next = 1'b1;
+        write_b_next = 1'b1;
+        write_data_a_next = '0;
+        write_data_b_next = '0;
       end
 
       ASSIGN: begin
-        address_a = sweep;
-        address_b = assign_address[1];
-        write_b = assign_valid[1] && read_data_a.valid;
-        write_data_b = read_data_a;
-        write_data_b.start = INDEX_WIDTH'(running);
-        write_data_b.count = '0;
+        address_a_next = sweep;
+        address_b_next = assign_address[2];
+        write_b_next = assign_valid[2] && read_data_a.valid;
+        write_data_b_next = read_data_a;
+        write_data_b_next.start = INDEX_WIDTH'(running);
+        write_data_b_next.count = '0;
       end
 
       POINTS:
         case (probe_state)
           PROBE_IDLE:
-            address_a = key_home;
+            address_a_next = key_home;
           PROBE_EVALUATE:
-            address_a = probe_next;
+            address_a_next = probe_next;
           PROBE_WRITE: begin
-            write_a = write_slot;
-            write_b = write_home;
+            write_a_next = write_slot;
+            write_b_next = write_home;
           end
           default: ;
         endcase
 
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= write_a_next;
+      write_b <= write_b_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    address_a <= address_a_next;
+    address_b <= address_b_next;
+    write_data_a <= write_data_a_next;
+    write_data_b <= write_data_b_next;
   end
 
   // sequence
@@ -354,7 +384,7 @@ module keyframe_builder
           end
 
         ASSIGN: begin
-          assign_valid <= {assign_valid[0], !sweep_done};
+          assign_valid <= {assign_valid[1:0], !sweep_done};
           if (!sweep_done) begin
             sweep <= sweep + 1'b1;
             if (sweep == '1) sweep_done <= 1'b1;
@@ -383,8 +413,9 @@ module keyframe_builder
     end
     assign_address[0] <= sweep;
     assign_address[1] <= assign_address[0];
+    assign_address[2] <= assign_address[1];
     if (state == CLEAR) running <= '0;
-    else if (state == ASSIGN && assign_valid[1] && read_data_a.valid) running <= running + read_data_a.count;
+    else if (state == ASSIGN && assign_valid[2] && read_data_a.valid) running <= running + read_data_a.count;
   end
 
 endmodule

@@ -324,19 +324,26 @@ module probe_engine
   end
 
   // probe rings
-  // three lookups share each port in turn: one holds the registered address, one is in the block RAM
-  // and one compares its slot, so neither the compare nor the address routing to the RAMs limits the clock
+  // four lookups share each port in turn: one holds the registered address, one is in the block RAM, one
+  // compares its slot and one decides on the registered compare, so neither the compare nor the address
+  // routing to the RAMs limits the clock
   lookup_t issued [2];
   lookup_t reading [2];
   lookup_t late [2];
+  lookup_t judged [2];
   logic [1:0] issued_valid;
   logic [1:0] reading_valid;
   logic [1:0] late_valid;
+  logic [1:0] judged_valid;
   directory_slot_t slot_data [2];
   logic [1:0] match;
+  logic [4:0] limit [2];
+  logic [1:0] judged_match;
+  logic [1:0] judged_occupied;
+  logic [4:0] judged_limit [2];
+  found_t judged_slot [2];
   logic [1:0] continues;
   logic [1:0] finish;
-  logic [4:0] limit [2];
 
   assign slot_data[0] = read_data_a;
   assign slot_data[1] = read_data_b;
@@ -351,8 +358,8 @@ module probe_engine
     always_comb begin
       match[g] = slot_data[g].valid && (slot_data[g].key == late[g].key);
       limit[g] = late[g].first ? slot_data[g].displacement : late[g].left;
-      continues[g] = late_valid[g] && slot_data[g].valid && !match[g] && (limit[g] != '0);
-      finish[g] = late_valid[g] && !continues[g];
+      continues[g] = judged_valid[g] && judged_occupied[g] && !judged_match[g] && (judged_limit[g] != '0);
+      finish[g] = judged_valid[g] && !continues[g];
       take[g] = !continues[g] && request_valid[g];
     end
 
@@ -361,19 +368,21 @@ module probe_engine
         issued_valid[g] <= 1'b0;
         reading_valid[g] <= 1'b0;
         late_valid[g] <= 1'b0;
+        judged_valid[g] <= 1'b0;
       end else begin
         issued_valid[g] <= continues[g] || take[g];
         reading_valid[g] <= issued_valid[g];
         late_valid[g] <= reading_valid[g];
+        judged_valid[g] <= late_valid[g];
       end
     end
 
     always_ff @(posedge clock) begin
       if (continues[g]) begin
-        issued[g] <= late[g];
-        issued[g].address <= late[g].next_address;
-        issued[g].next_address <= late[g].next_address + 1'b1;
-        issued[g].left <= limit[g] - 1'b1;
+        issued[g] <= judged[g];
+        issued[g].address <= judged[g].next_address;
+        issued[g].next_address <= judged[g].next_address + 1'b1;
+        issued[g].left <= judged_limit[g] - 1'b1;
         issued[g].first <= 1'b0;
       end else begin
         issued[g].position <= request[g].position;
@@ -386,6 +395,11 @@ module probe_engine
       end
       reading[g] <= issued[g];
       late[g] <= reading[g];
+      judged[g] <= late[g];
+      judged_match[g] <= match[g];
+      judged_occupied[g] <= slot_data[g].valid;
+      judged_limit[g] <= limit[g];
+      judged_slot[g] <= '{start: slot_data[g].start, count: slot_data[g].count};
     end
   end
 
@@ -403,10 +417,10 @@ module probe_engine
 
   always_ff @(posedge clock) begin
     for (int g = 0; g < 2; g++) begin
-      completed_found[g] <= match[g];
-      completed_position[g] <= late[g].position;
-      completed_buffer[g] <= late[g].buffer;
-      completed_slot[g] <= '{start: slot_data[g].start, count: slot_data[g].count};
+      completed_found[g] <= judged_match[g];
+      completed_position[g] <= judged[g].position;
+      completed_buffer[g] <= judged[g].buffer;
+      completed_slot[g] <= judged_slot[g];
     end
   end
 
