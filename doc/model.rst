@@ -207,6 +207,9 @@ is chosen so that each lidar gives the table's point count (16,000) in one
 revolution. Points are sent in the vehicle's frame, 90 to a packet, with the
 two ports' packets interleaved. The second scan follows a motion of the
 vehicle of 0.5 m to 1 m and 0.8 to 2 degrees.
+With ``--full-scan`` it writes ``<scene>_full.scn`` instead, in which the
+second scan fills every port to 16,384 slots by repeating the port's own
+valid points from the first, as the study's full scan does.
 
 A layout places the road, curbs, buildings, parked vehicles, poles, trees
 with porous crowns and hedges from the table's seed. The layouts are canyon,

@@ -501,23 +501,79 @@ Test plan
      - resynchronization record, dropped records counted in word 3 and
        RESULTS_DROPPED, the read answered, later jobs exact
      - review cases of the record cut by a bridge reset and of the dump
-   * - street_150
-     - the street_canyon scene, 2 x 16,000 points, build and eight passes,
-       host at 150 MB/s
-     - every record exact, each pass below 750,000 cycles
-     - pass budget, review case of the host read rate
-   * - street_80
-     - the same scene with the host at 80 MB/s
-     - every record exact, pass cycles recorded against the budget
-     - review case of the drain-limited pass
-   * - crowd_centre
-     - the crowd_centre scene, build and eight passes at 150 MB/s
-     - every record exact, each pass below 750,000 cycles
-     - crowded scene budget
 
-Each pass of the full runs prints its cycle count from end-of-pass word 5
-against 750,000 cycles and against the model's estimate, and the time from
-the pass start to its end-of-pass record at the host.
+Full-length runs
+----------------
+
+The full set runs every scene of the study's scene table at full size
+through the pins, as *Bit-exact model*, section Scene generators, writes
+them: a commit and a build of a 32,000-point keyframe, a commit of the
+second scan and eight passes over it, with the host at 150 MB/s. Every
+record is compared with the model as in the short set. One more run fills
+both ports of the street_canyon scene's second scan to 16,384 slots, which
+is the full scan of 32,768 queries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Test
+     - Scene
+     - Covers
+   * - street_150
+     - street_canyon
+     - pass time and tail, review case of the host read rate
+   * - street_80
+     - street_canyon, host at 80 MB/s, pass time recorded, not checked
+     - review case of the drain-limited pass
+   * - street_suburb, street_boulevard, street_junction, street_sparse,
+       street_canyon_b
+     - the other street scenes
+     - pass time and tail on every street layout
+   * - crowd_eight, crowd_block, crowd_centre, crowd_columns
+     - scenes crowded into a few voxels near the sensor
+     - crowded scene budget, capped rungs
+   * - corner_150, corner_2000, corner_2000_b
+     - corner_queries and the two corner scenes of 2,000 points a voxel
+     - queries crowded at one corner
+   * - two_port_150
+     - two_port, an open yard on port A and racks on port B
+     - uneven ports
+   * - full_scan_150
+     - street_canyon_full, 2 x 16,384 queries
+     - a full scan, 512 census samples
+
+The harness times each completed pass. Its pass time runs from
+the search clock edge at which the pass job starts (``pass_start``) to the
+ft_clk edge at which the FT601 model takes the last word of its end-of-pass
+record. Its tail runs from its last query to that same edge. The last query
+is the search clock edge at which ``search_front`` takes the scan reader's
+word flagged last outside the census, which is the last filled slot in the
+order of *kNN accelerator specification*, section Query order and
+transform. ``tb_top`` reads it through a hierarchical probe of
+``dut.front`` (``query_entering``, ``read_last`` and ``census_mode``), so
+the design is not changed. The end-of-pass record follows every result
+record of the pass, so the tail bounds the last result record as well. It
+also counts the queries still waiting in the scheduler window, which a
+definition at the query's entry into the search would leave out.
+
+===================  ===================================================================
+Option               Check
+===================  ===================================================================
+``report_passes``    prints each pass and a table of all passes at the end of the run
+``budget``           the specification's 10 ms for the pass time, and end-of-pass word 5
+                     at most 750,000 cycles, failing a pass whose start was never seen
+``tail``             the specification's 1 ms from the last query to the end-of-pass
+                     record, failing a pass whose last query was never seen
+===================  ===================================================================
+
+Each row of the table gives the test, the pass number, the result records,
+end-of-pass word 5, the model's estimate of it, the pass time, the tail and
+whether the limits were met. ``make -C tb full`` collects the rows of every
+run in ``BUILD/full_passes.md``. Copies of the basic scenario made outside
+the repository show that both checks see a miss. With the host at 10 MB/s
+each of its three passes fails on the tail (1.211 to 1.691 ms), and at
+1.5 MB/s passes 1 and 2 also fail on the pass time (11.601 and 11.605 ms).
 
 Census and rung choice
 ----------------------
@@ -613,8 +669,8 @@ Running
 Target                          Action
 ==============================  =================================================================
 ``make -C tb test``             builds the testbench and runs the short set in parallel
-``make -C tb full``             writes the street_canyon and crowd_centre scenes and runs the
-                                full set
+``make -C tb full``             writes every scene of the scene table and the full scan, runs
+                                the full set and writes ``BUILD/full_passes.md``
 ``make -C tb coverage``         runs the short set with line coverage and reports the RTL line
                                 coverage against 90 %
 ``make -C tb coverage-test``    runs ``line_coverage.py`` on the case in ``tests/cases/coverage``
@@ -670,6 +726,13 @@ the same data. The least covered files are cdc_sync.sv (4 of 7 lines, the
 reset branch of its 2-bit copy, whose reset the unit FIFOs tie low),
 rung_select.sv (27 of 35), register_file.sv (157 of 184), cdc_unit_fifo.sv
 (100 of 116), hram_capture.sv (48 of 55) and result_packer.sv (238 of 270).
+
+The full set of sixteen runs passed on the RTL of commit e155cac, with every
+record of its 128 passes exact. At 150 MB/s the passes take 7.869 to
+8.838 ms and their tails 0.253 to 0.482 ms. At 80 MB/s the passes take
+14.6 ms, as the drain of their records requires, and the tails at most
+0.855 ms. The run took 60 minutes with six runs side by side, and its
+figures are in ``runs/2026-12-21-full-length-scenes``.
 
 With reset_search_end the short set passes 16 of 16 in 48 s on 15 threads,
 24 s of which build the simulator. The new test was checked on copies of the

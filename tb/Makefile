@@ -55,10 +55,12 @@ $(COVERAGE_SIMULATOR): tb_top.sv $(MODELS) $(PRIMITIVES) $(HARNESS) $(HARNESS_HE
 test: $(SIMULATOR)
 	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set short --jobs $(JOBS)
 
-# full-length street and crowded scenes, outside CI
+# every scene of the study at full size, and one full scan, outside CI
 full: $(SIMULATOR) $(MODEL_BUILD)/knn_scenes
-	$(MODEL_BUILD)/knn_scenes $(ROOT)/tests/cases/scenes/scenes.txt $(BUILD) street_canyon crowd_centre corner_queries two_port
-	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set full --jobs $(JOBS)
+	$(MODEL_BUILD)/knn_scenes $(ROOT)/tests/cases/scenes/scenes.txt $(BUILD)
+	$(MODEL_BUILD)/knn_scenes --full-scan $(ROOT)/tests/cases/scenes/scenes.txt $(BUILD) street_canyon
+	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set full --jobs $(JOBS) \
+		--table $(BUILD)/full_passes.md
 
 # the report is written even when tests fail, and either failure fails the target
 coverage: coverage-test $(COVERAGE_SIMULATOR)

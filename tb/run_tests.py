@@ -64,7 +64,9 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
         and re.search(r"^1 passed, 0 failed$", output, re.MULTILINE) is not None
     details = [line for line in output.splitlines() if " FAIL " in line or line.startswith("FAIL")
                or " pass " in line and "cycles" in line]
-    return name, passed, elapsed, details, log_path
+    rows = [line for line in output.splitlines() if line.startswith("| ") and not line.startswith("| Test |")
+            and not line.startswith("| --- |")]
+    return name, passed, elapsed, details, log_path, rows
 
 
 def main():
@@ -77,6 +79,7 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--wall-limit", type=float, default=None)
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--table", help="writes the pass table of every run to this file")
     arguments = parser.parse_args()
 
     build = os.path.abspath(arguments.build)
@@ -100,12 +103,14 @@ def main():
     wall_limit = arguments.wall_limit or (600 if arguments.set == "short" else 30000)
     misses = read_misses(os.path.join(ROOT, "tb", "known_misses.txt"))
     passed = failed = missed = 0
+    table = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run, test, arguments.simulator, build, arguments.coverage, wall_limit,
                                ["+" + plusarg for plusarg in arguments.plusarg])
                    for test in tests]
         for future in futures:
-            name, ok, elapsed, details, log_path = future.result()
+            name, ok, elapsed, details, log_path, rows = future.result()
+            table += rows
             # a listed miss stays in the run and is reported, and one that starts to pass must leave the list
             if name in misses:
                 verdict = "FAIL listed miss now passes, take it off known_misses.txt" if ok else "MISS"
@@ -122,6 +127,12 @@ def main():
                 missed += 1
             else:
                 failed += 1
+    if arguments.table:
+        lines = ["| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | Limits |",
+                 "| --- | --- | --- | --- | --- | --- | --- | --- |"] + table
+        with open(arguments.table, "w") as output:
+            output.write("\n".join(lines) + "\n")
+        print("\n".join([""] + lines + [""]))
     if missed:
         print("%d listed misses failed as listed" % missed)
     print("%d passed, %d failed" % (passed, failed))

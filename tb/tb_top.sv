@@ -79,6 +79,7 @@ module tb_top;
   localparam int EVENT_BUILD_START = 10;
   localparam int EVENT_RESET_REQUEST = 11;
   localparam int EVENT_FORCED_RESET = 12;
+  localparam int EVENT_LAST_QUERY = 13;
 
   // board
   logic clk25 = 1'b0;
@@ -305,6 +306,12 @@ module tb_top;
   always @(posedge dut.search_clock)
     if (started && dut.pass_start === 1'b1)
       tb_event(EVENT_PASS_START, 0, $realtime);
+
+  // last query of a pass, taken by the front outside the census
+  always @(posedge dut.search_clock)
+    if (started && dut.front.query_entering === 1'b1 && dut.front.read_last === 1'b1
+        && dut.front.census_mode === 1'b0)
+      tb_event(EVENT_LAST_QUERY, int'(dut.front.read_index), $realtime);
 
   always @(posedge dut.search_clock)
     if (started && dut.job_done === 1'b1)

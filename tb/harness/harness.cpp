@@ -76,6 +76,7 @@ enum Event {
     event_build_start = 10,
     event_reset_request = 11,
     event_forced_reset = 12,
+    event_last_query = 13,
 };
 
 // what may follow the end-of-pass record of a pass cut by a search reset on its way to the host
@@ -158,6 +159,7 @@ struct Job {
     uint64_t estimate_cycles = 0;
     double start_time = -1.0;
     double end_time = -1.0;
+    double last_query_time = -1.0;
     bool hardware_done = false;
     bool started = false;
     bool bridge_reset = false;
@@ -183,6 +185,21 @@ struct ArpRequest {
     bool cut = false;
     bool release = false;
 };
+
+// one row of the pass table
+struct PassFigures {
+    uint32_t sequence = 0;
+    size_t records = 0;
+    uint32_t cycles = 0;
+    uint64_t estimate = 0;
+    double pass_ms = -1.0;
+    double tail_ms = -1.0;
+    bool met = true;
+};
+
+// the specification's pass time and the time from the last query to the last record
+constexpr double pass_limit_ms = 10.0;
+constexpr double tail_limit_ms = 1.0;
 
 struct PortExpectation {
     uint32_t packets = 0;
@@ -221,6 +238,8 @@ public:
     std::string name;
     bool report_passes = false;
     bool check_budget = false;
+    bool check_tail = false;
+    std::vector<PassFigures> pass_figures;
     bool trace_upstream = false;
     bool estimate = true;
     double start_rate = 400.0;
@@ -325,6 +344,7 @@ public:
     void queue_job(int index);
     void port_register(uint32_t register_address, uint32_t value);
     void final_checks();
+    void print_pass_table();
 };
 
 Harness harness;
@@ -367,6 +387,8 @@ bool Harness::start(const std::string& path, const std::string& options)
             report_passes = true;
         else if (option == "budget")
             check_budget = true;
+        else if (option == "tail")
+            check_tail = true;
         else if (option == "trace_upstream")
             trace_upstream = true;
         else if (option == "no_estimate")
@@ -1202,16 +1224,70 @@ void Harness::finish_pass(Job& job)
     }
     results_dropped += dropped;
 
-    double elapsed_us = job.start_time >= 0 ? (now - job.start_time) / 1000.0 : 0.0;
-    if (report_passes && status == knn::status_complete) {
-        double ms = end[5] / 75e3;
-        std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
-                    "%" PRIu64 " cycles, end record %.1f us after the pass started, %u words streamed (estimate %u)\n",
-                    name.c_str(), job.sequence, job.results.size(), end[5], ms, job.estimate_cycles, elapsed_us,
-                    end[7], want[7]);
-        if (check_budget && end[5] > 750000)
+    if (!report_passes || status != knn::status_complete)
+        return;
+
+    // times run to the last word of the end-of-pass record at the FT601 pins
+    PassFigures figures;
+    figures.sequence = job.sequence;
+    figures.records = job.results.size();
+    figures.cycles = end[5];
+    figures.estimate = job.estimate_cycles;
+    if (job.started)
+        figures.pass_ms = (now - job.start_time) / 1e6;
+    if (job.last_query_time >= 0)
+        figures.tail_ms = (now - job.last_query_time) / 1e6;
+    std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
+                "%" PRIu64 " cycles, end record %.3f ms after the pass started and %.3f ms after its last query, "
+                "%u words streamed (estimate %u)\n",
+                name.c_str(), job.sequence, figures.records, end[5], end[5] / 75e3, job.estimate_cycles,
+                figures.pass_ms, figures.tail_ms, end[7], want[7]);
+
+    if (check_budget) {
+        if (end[5] > 750000) {
+            figures.met = false;
             fail("pass %u took %u cycles, above the 750,000-cycle budget", job.sequence, end[5]);
+        }
+        if (figures.pass_ms < 0) {
+            figures.met = false;
+            fail("pass %u: the pass start was never seen", job.sequence);
+        } else if (figures.pass_ms > pass_limit_ms) {
+            figures.met = false;
+            fail("pass %u: %.3f ms from the pass start to its end-of-pass record on the bridge, limit %.0f ms",
+                 job.sequence, figures.pass_ms, pass_limit_ms);
+        }
     }
+    // a pass with no query has no last query to time from
+    if (check_tail && !job.expected_results.empty()) {
+        if (figures.tail_ms < 0) {
+            figures.met = false;
+            fail("pass %u: the last query was never seen", job.sequence);
+        } else if (figures.tail_ms > tail_limit_ms) {
+            figures.met = false;
+            fail("pass %u: %.3f ms from its last query to its end-of-pass record on the bridge, limit %.0f ms",
+                 job.sequence, figures.tail_ms, tail_limit_ms);
+        }
+    }
+    pass_figures.push_back(figures);
+}
+
+void Harness::print_pass_table()
+{
+    std::printf("\n| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
+                "Limits |\n");
+    std::printf("| --- | --- | --- | --- | --- | --- | --- | --- |\n");
+    for (const PassFigures& row : pass_figures) {
+        const char* verdict = !row.met ? "missed" : check_budget && check_tail ? "met" : check_tail ? "1 ms met"
+                            : check_budget ? "10 ms met" : "not checked";
+        char pass_time[32] = "none", tail[32] = "none";
+        if (row.pass_ms >= 0)
+            std::snprintf(pass_time, sizeof pass_time, "%.3f ms", row.pass_ms);
+        if (row.tail_ms >= 0)
+            std::snprintf(tail, sizeof tail, "%.3f ms", row.tail_ms);
+        std::printf("| %s | %u | %zu | %u | %" PRIu64 " | %s | %s | %s |\n", name.c_str(), row.sequence, row.records,
+                    row.cycles, row.estimate, pass_time, tail, verdict);
+    }
+    std::printf("\n");
 }
 
 void Harness::simple_record(Job::Kind kind, const char* what)
@@ -1546,6 +1622,13 @@ void Harness::event(int kind, int argument, double time)
                 break;
             }
         break;
+    case event_last_query:
+        for (auto job = jobs.rbegin(); job != jobs.rend(); ++job)
+            if (job->kind == Job::Kind::pass && job->started) {
+                job->last_query_time = time;
+                break;
+            }
+        break;
     case event_build_start:
         for (Job& job : jobs)
             if (job.kind == Job::Kind::build && !job.started) {
@@ -1642,6 +1725,9 @@ int Harness::finish(int model_errors)
     }
     if (resyncs != bridge_releases)
         fail("%u resynchronization records for %u bridge resets", resyncs, bridge_releases);
+
+    if (report_passes)
+        print_pass_table();
 
     bool passed = failures.empty();
     std::printf("%s %s", passed ? "PASS" : "FAIL", name.c_str());
