@@ -465,6 +465,39 @@ module host_port
   // the job memory forgets a job once its closing record has been delivered
   assign memory_clear = closing_delivered;
 
+  // dump read skid
+  // Two words of the scan reader wait here. The packer takes a word only when the result FIFO can take its
+  // own, so its ready would otherwise run from the FIFO by the bridge pins to the reader's output registers.
+  logic dump_word_valid;
+  logic dump_word_ready;
+  logic [63:0] dump_word_data;
+  logic dump_word_last;
+  logic dump_word_error;
+  logic [1:0][65:0] dump_words;
+  logic [1:0] dump_count;
+  logic dump_head;
+  logic dump_push;
+  logic dump_pop;
+
+  assign read_ready = dump_count != 2'd2;
+  assign dump_push = read_valid && read_ready;
+  assign dump_pop = dump_word_valid && dump_word_ready;
+  assign dump_word_valid = dump_count != '0;
+  assign {dump_word_last, dump_word_error, dump_word_data} = dump_words[dump_head];
+
+  always_ff @(posedge search_clock or posedge search_reset) begin
+    if (search_reset) begin
+      dump_count <= '0;
+      dump_head <= 1'b0;
+    end else begin
+      dump_count <= dump_count + 2'(dump_push) - 2'(dump_pop);
+      if (dump_pop) dump_head <= !dump_head;
+    end
+  end
+
+  always_ff @(posedge search_clock)
+    if (dump_push) dump_words[dump_head ^ dump_count[0]] <= {read_last, read_error, read_data};
+
   result_packer #(
     .FREE_WIDTH(RESULT_DEPTH_LOG2 + 1)
   ) packer (
@@ -498,11 +531,11 @@ module host_port
     .dump_active(dump_active),
     .read_start(read_start),
     .read_mode(read_mode),
-    .read_valid(read_valid),
-    .read_ready(read_ready),
-    .read_data(read_data),
-    .read_last(read_last),
-    .read_error(read_error),
+    .read_valid(dump_word_valid),
+    .read_ready(dump_word_ready),
+    .read_data(dump_word_data),
+    .read_last(dump_word_last),
+    .read_error(dump_word_error),
     .bridge_down(bridge_down),
     .search_settled(search_settled),
     .counts_settled(counts_settled),
