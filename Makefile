@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc coverage gate smoke clean FORCE
+.PHONY: test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -78,12 +78,44 @@ seeds: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
 bitstream: $(BUILD)/pnr/seed$(SEED)/report.json
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
-# one unit alone, about a third faster than its clock
-ooc:
-	@mkdir -p $(BUILD)/ooc/$(UNIT)
-	BUILD=$(BUILD)/ooc/$(UNIT) TOP=$(UNIT) yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -c flow/synth.tcl
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/$(UNIT).json --out-of-context --freq $(FREQ) \
-	  --placer static --report $(BUILD)/ooc/$(UNIT)/report.json --log $(BUILD)/ooc/$(UNIT)/nextpnr.log
+# one unit alone, each clock a third faster than in the design
+FREQ ?= 100
+OOC_DIR = $(BUILD)/ooc/$(UNIT)
+OOC_SEEDS ?= 1 2
+
+$(OOC_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL) rtl/files.f flow/synth.tcl flow/ooc.tcl | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(OOC_DIR)/$(UNIT).json: $(OOC_DIR)/inputs.sha
+	@mkdir -p $(OOC_DIR)/synth
+	BUILD=$(OOC_DIR)/synth TOP=$(UNIT) yosys -q -l $(OOC_DIR)/synth/yosys.log -c flow/synth.tcl
+	BUILD=$(OOC_DIR) TOP=$(UNIT) yosys -q -l $(OOC_DIR)/cut.log -c flow/ooc.tcl
+
+OOC_PNR = OOC_CLOCKS="$(CLOCKS)" nextpnr-ecp5 $(DEVICE) --json $(OOC_DIR)/$(UNIT).json --out-of-context \
+  --freq $(FREQ) --pre-pack flow/ooc_clocks.py --seed $(SEED) --placer static \
+  --report $(OOC_DIR)/seed$(SEED)/report.json --log $(OOC_DIR)/seed$(SEED)/nextpnr.log
+
+ooc-netlist: $(OOC_DIR)/$(UNIT).json
+
+ooc: $(OOC_DIR)/$(UNIT).json
+	@mkdir -p $(OOC_DIR)/seed$(SEED)
+	$(OOC_PNR)
+
+# the netlist as it is, so that several seeds can run at once
+ooc-pnr:
+	@mkdir -p $(OOC_DIR)/seed$(SEED)
+	$(OOC_PNR)
+
+# every unit of doc/units.rst on each of OOC_SEEDS, four runs at a time
+ooc-units:
+	python3 scripts/ooc_units.py --build $(ABS_BUILD) --seeds "$(OOC_SEEDS)" --jobs 4 --out $(ABS_BUILD)/ooc/units.md
+
+# unit outputs that no flip-flop drives
+outputs:
+	python3 scripts/unit_outputs.py --build $(ABS_BUILD)/outputs --out $(ABS_BUILD)/outputs/report.md
 
 # release runs
 coverage:
@@ -103,4 +135,4 @@ full:
 	$(MAKE) coverage smoke gate study
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/faults $(BUILD)/flow
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/outputs $(BUILD)/faults $(BUILD)/flow

@@ -30,6 +30,19 @@ Target                      Steps
 ``make faults``             synthesis, then the planted faults of ``tests/faults/table.tsv``
 ``make full``               the seeds, the bitstream, the full-length testbench, coverage, the
                             smoke and gate-level runs, the study and ``run_record.py``
+``make outputs``            ``scripts/unit_outputs.py``, the registered-output check of every
+                            unit (*Unit boundaries*, section Registered outputs)
+``make ooc UNIT=M``         unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
+                            out the I/O cells, then nextpnr-ecp5 ``--out-of-context`` on seed
+                            ``SEED`` into ``build/ooc/M/seedN``, with a target of ``FREQ``
+                            MHz (100 by default) or one per clock port from
+                            ``CLOCKS`` (``"clock=100 bridge_clock=133"``), set by
+                            ``flow/ooc_clocks.py``
+``make ooc-units``          every unit of *Unit boundaries*, section Units, on the seeds of
+                            ``OOC_SEEDS`` (1 and 2), four runs at a time, and the table of
+                            ``scripts/ooc_units.py`` in ``build/ooc/units.md``. Each unit is
+                            synthesized once, and its seeds are placed by ``make ooc-pnr``,
+                            which leaves the netlist as it is
 ==========================  ==================================================================
 
 Place and route never uses ``--timing-allow-fail``, ``--lpf-allow-unconstrained``
@@ -310,6 +323,13 @@ interface_budget    extracts all 160 pin paths of the pin-level design, passes i
                     and a missing Trellis timing database
 placement_picture   draws the pin-level design under 200 KB, fails a routed.json without
                     cell locations
+unit_outputs        passes ``flow_outputs.sv`` with its listed outputs and finds a ready decoded
+                    from an input, a feed-through and a block RAM read without its output
+                    register, fails the copy whose sum is added after its register, a listed
+                    output that is registered, a listed output without a reason, a unit that is
+                    not in the design and a document without the table
+ooc_units           passes a unit above its target on two seeds, fails a unit below it, a clock
+                    that is not a port of the unit and a seed without a report
 ==================  ==========================================================================
 
 A second design, ``flow_interfaces.sv``, has the ports of ``knn_top`` and is
@@ -318,6 +338,13 @@ placed with ``constraints/knn_top.lpf``. Behind its pins are the real
 ``mdio_master`` and ``clock_generator``, with counters in place of the rest
 of the design, and a copy with ``WRONG_CLOCK`` set samples ft_txe_n on the
 search clock as well.
+
+``flow_outputs.sv`` is a small design of four units, listed with their
+unregistered outputs in ``flow_units.rst``. Its adder registers every
+output, and its copy ``flow_outputs_late`` adds after the register. Two of
+its units are also placed out of context on two seeds, one at 50 MHz and one
+at 900 MHz.
+
 
 The runner prints one line a case and a closing count, and takes about
 90 seconds with the static placer. The crossing check of commit e155cac

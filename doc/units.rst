@@ -265,3 +265,158 @@ high while the source is in reset.
 
 ``reset_sync`` makes a domain reset from an asynchronous request. Every
 reset lasts at least three cycles of its own clock.
+
+Units
+-----
+
+The units below are synthesized and timed on their own. Every other module
+belongs to the unit that instantiates it. A group (a module of ``knn_top``
+such as ``search_back``) is a unit as well, so that the logic it holds
+between its units is covered too.
+
+Out of context, each clock of a unit has a target a third above its clock in
+the design: 100 MHz for the 75 MHz search clock, 133 MHz for the 100 MHz
+HyperRAM and bridge clocks and 167 MHz for the 125 MHz receive and transmit
+clocks. Each side of a crossing primitive has the target of the fastest
+clock that it meets in the design, which is 167 MHz except on the read side
+of ``cdc_unit_fifo``, because no 125 MHz clock reads one.
+
+A unit is synthesized alone with its default parameters, which can differ
+from those of its instances. ``cdc_unit_fifo`` is run 64 bits wide and 1,024
+words deep, as the point FIFOs are, while the HyperRAM request queue is 27
+bits wide and 16 words deep. ``float_to_fixed`` is run with a tag of one bit
+instead of 13. The I/O cells of a unit (IDDRX1F, ODDRX1F, TRELLIS_IO, DELAYF,
+EHXPLLL) need pins, so they are cut out before placement and the nets on
+their fabric side become ports. The pin paths are therefore not timed out of
+context, and no timed path is left in ``rgmii_receive`` and
+``rgmii_transmit`` or on ``hram_clock_90``, which clocks only I/O cells.
+``clock_generator`` holds only the two PLLs and is not run.
+
+====================  ================  ======================================================
+Unit                  Group             Out-of-context clocks (MHz)
+====================  ================  ======================================================
+clock_generator       knn_top           none
+reset_controller      knn_top           search_clock 100
+clock_monitor         knn_top           receive_clock 167, search_clock 100
+eth_port              knn_top           rx_clock 167, tx_clock 167, search_clock 100
+rgmii_receive         eth_port          clock 167
+mac_receive           eth_port          clock 167
+frame_parser          eth_port          clock 167
+float_to_fixed        eth_port          clock 167
+packet_writer         eth_port          clock 167
+packet_reader         eth_port          clock 100
+port_statistics       eth_port          clock 100
+arp_transmit          eth_port          clock 167
+rgmii_transmit        eth_port          clock 167
+scan_store            knn_top           search_clock 100, hram_clock 133, hram_clock_90 133
+scan_writer           scan_store        clock 100
+scan_reader           scan_store        clock 100
+hram_controller       scan_store        clock 133
+hram_phy              scan_store        clock 133, clock_90 133
+search_front          knn_top           clock 100
+search_back           knn_top           clock 100
+reference_store       search_back       clock 100
+bucket_streamer       search_back       clock 100
+distance_lane         search_back       clock 100
+census_accumulator    search_back       clock 100
+result_collector      search_back       clock 100
+host_port             knn_top           search_clock 100, bridge_clock 133
+cdc_unit_fifo         rtl/cdc           write_clock 167, read_clock 133
+cdc_handshake         rtl/cdc           source_clock 167, destination_clock 167
+cdc_pulse             rtl/cdc           source_clock 167, destination_clock 167
+cdc_sync              rtl/cdc           clock 167
+reset_sync            rtl/cdc           clock 167
+====================  ================  ======================================================
+
+Registered outputs
+------------------
+
+Every output of a unit must be driven directly by a flip-flop, by the output
+register of a block RAM or multiplier, or by a constant, and the outputs of
+the table below are the only exceptions. A path that crosses a unit boundary
+then starts at a register of the driving unit and spends the whole cycle on
+the wire and on the logic of the receiving unit. The following count as
+unregistered: logic after a register, an input passed
+straight through, a distributed RAM read, a block RAM read without its
+output register and a PLL lock output. A wire through a group from a
+registered output of one of its units is registered. Clock outputs and the
+bidirectional pin ports of ``hram_phy`` and ``scan_store`` are outside the
+rule.
+
+``make outputs`` checks the rule with ``scripts/unit_outputs.py``. It
+synthesizes the whole design with ``synth_ecp5 -nowidelut``, as the
+implementation flow does, but keeps every unit of the table above as a
+module of its own, and traces each output bit back through logic, wires and
+unit ports to the registers and inputs that reach it. It lists each
+unregistered output with those sources and its LUT depth, in which a carry
+chain counts as one level, and fails on an
+unregistered output that the table below does not list, on a listed output
+that is registered or does not exist, on a listed output without a reason
+and on a unit that is not in the design. Every instance of a unit is
+checked, and an output is listed when it is unregistered in any instance.
+
+Unregistered outputs
+~~~~~~~~~~~~~~~~~~~~
+
+The routed delay is that of the worst routed path through the output on the
+committed seed, from its launching register to its capturing register. The
+check does not read that column.
+
+====================  ======================  ==============================================  =================
+Unit                  Output                  Reason                                          Routed delay (ns)
+====================  ======================  ==============================================  =================
+clock_generator       hram_locked             PLL lock output, synchronized by
+                                              reset_controller
+clock_generator       search_locked           PLL lock output, synchronized by
+                                              reset_controller
+clock_monitor         clock_present
+eth_port              point_valid             passes point_valid of packet_reader
+mac_receive           busy
+frame_parser          arp_request             own_mac and own_ip pass config_value through
+frame_parser          busy
+packet_writer         events_valid
+packet_reader         point_data              passes read_data of the point FIFO through
+packet_reader         point_last              passes read_end of the point FIFO through
+packet_reader         point_valid
+packet_reader         read_ready
+scan_store            point_ready_a           passes point_ready_a of scan_writer
+scan_store            point_ready_b           passes point_ready_b of scan_writer
+scan_writer           point_ready_a
+scan_writer           point_ready_b
+scan_writer           queue_data
+scan_writer           queue_end
+scan_writer           queue_valid
+scan_reader           request_valid
+scan_reader           response_ready
+hram_controller       request_ready
+hram_controller       write_queue_ready
+search_front          census_clear
+search_front          read_mode
+search_front          read_ready
+search_front          read_start
+search_back           back_idle
+search_back           bucket_ready            passes bucket_ready of the four
+                                              bucket_streamer units
+reference_store       read_grant
+bucket_streamer       bucket_ready
+bucket_streamer       census_count
+bucket_streamer       census_lanes
+bucket_streamer       census_valid
+bucket_streamer       idle
+bucket_streamer       read_valid
+bucket_streamer       word_issued
+census_accumulator    busy
+census_accumulator    contribution_ready
+result_collector      busy
+host_port             ft_wr_n                 the registered ft_txe_n sample masks the
+                                              strobe of the word behind a refused one
+host_port             read_ready
+host_port             result_ready
+cdc_unit_fifo         read_valid
+cdc_unit_fifo         write_free
+cdc_unit_fifo         write_ready
+cdc_handshake         source_busy             held high while the source is in reset, so it
+                                              ORs source_reset
+cdc_pulse             destination_pulse       event decoded from the last two stages of the
+                                              toggle synchronizer
+====================  ======================  ==============================================  =================

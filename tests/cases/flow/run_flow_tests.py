@@ -21,6 +21,8 @@ PIN_FILES = ["rtl/primitives/ecp5_cells.sv", "rtl/cdc/reset_sync.sv", "rtl/cdc/c
              "rtl/host/mdio_master.sv"]
 PIN_DESIGN = os.path.join(HERE, "flow_interfaces.sv")
 PIN_LPF = os.path.join(ROOT, "constraints", "knn_top.lpf")
+OUTPUTS_DESIGN = os.path.join(HERE, "flow_outputs.sv")
+UNITS = os.path.join(HERE, "flow_units.rst")
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 CLOCKS = ("clock_a", "clock_b", "clock_p", "clock_q")
 KINDS = ("level", "toggle", "request", "handshake data", "snapshot", "related clocks", "bus skew",
@@ -66,6 +68,33 @@ def place_and_route(netlist, folder, lpf, seed, placer):
                "--write", f"{folder}/routed.json", "--sdf", f"{folder}/routed.sdf", "--log", f"{folder}/nextpnr.log",
                "-q"]
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+
+def synthesize_unit(folder, unit):
+    os.makedirs(folder, exist_ok=True)
+    script = (f"read_slang --top {unit} {os.path.join(ROOT, 'rtl/primitives/ecp5_cells.sv')} {OUTPUTS_DESIGN}; "
+              f"hierarchy -check -top {unit}; synth_ecp5 -nowidelut -top {unit} -json {folder}/{unit}.json")
+    subprocess.run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-p", script], check=True, timeout=600,
+                   stdout=subprocess.DEVNULL)
+
+
+def place_unit(folder, netlist, clocks, seed):
+    os.makedirs(folder, exist_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--json", netlist, "--out-of-context", "--freq", "50", "--pre-pack",
+               os.path.join(ROOT, "flow", "ooc_clocks.py"), "--seed", str(seed), "--placer", "static",
+               "--report", f"{folder}/report.json", "--log", f"{folder}/nextpnr.log", "-q"]
+    return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                            env={**os.environ, "OOC_CLOCKS": clocks})
+
+
+def edit_units(source, target, old, new):
+    with open(source) as handle:
+        text = handle.read()
+    if old not in text:
+        raise SystemExit(f"FAIL: cannot derive {target}, '{old}' is not in {source}")
+    with open(target, "w") as handle:
+        handle.write(text.replace(old, new))
+    return target
 
 
 def run(script, *arguments):
@@ -345,6 +374,80 @@ def main():
     expect("run_record fails a failing committed seed and a missing seed, and still writes the record",
            code != 0 and written and "does not meet every target" in output and "Seed 5 was not reported" in output,
            output)
+
+    # unit outputs
+    files = os.path.join(build, "outputs_files.f")
+    with open(files, "w") as handle:
+        handle.write(f"{os.path.join(ROOT, 'rtl/primitives/ecp5_cells.sv')}\n{OUTPUTS_DESIGN}\n")
+    outputs = os.path.join(build, "outputs")
+    code, output = run("unit_outputs.py", "--units", UNITS, "--files", files, "--top", "flow_outputs",
+                       "--build", outputs)
+    expected = ["| flow_handshake | ready |", "| flow_handshake | echo |", "| flow_memory | raw_word |",
+                "| flow_group | ready |", "| flow_group | raw_word |"]
+    expect("unit_outputs passes the listed outputs and finds the ready, the feed-through and the RAM latch",
+           code == 0 and all(row in output for row in expected) and "| flow_group | sum |" not in output
+           and "| flow_adder |" not in output and "| flow_memory | word |" not in output, output)
+    netlist = os.path.join(outputs, "flow_outputs_units.json")
+
+    code, output = run("unit_outputs.py", "--units", UNITS, "--files", files, "--top", "flow_outputs_late",
+                       "--build", os.path.join(build, "outputs_late"))
+    expect("unit_outputs fails a sum added after its register", code != 0
+           and "output flow_adder.total is not registered and not listed" in output
+           and "output flow_group.sum is not registered and not listed" in output, output)
+
+    units = edit_units(UNITS, os.path.join(build, "units_stale.rst"), "flow_memory     raw_word",
+                       "flow_memory     word    ")
+    code, output = run("unit_outputs.py", "--units", units, "--netlist", netlist)
+    expect("unit_outputs fails a listed output that is registered", code != 0
+           and "listed output flow_memory.word is registered or does not exist" in output
+           and "output flow_memory.raw_word is not registered and not listed" in output, output)
+
+    units = edit_units(UNITS, os.path.join(build, "units_reason.rst"), "feed-through of value", " " * 21)
+    code, output = run("unit_outputs.py", "--units", units, "--netlist", netlist)
+    expect("unit_outputs fails an output listed without a reason", code != 0
+           and "output flow_handshake.echo is listed without a reason" in output, output)
+
+    units = edit_units(UNITS, os.path.join(build, "units_missing.rst"), "flow_adder      flow_group",
+                       "flow_adders     flow_group")
+    code, output = run("unit_outputs.py", "--units", units, "--netlist", netlist)
+    expect("unit_outputs fails a unit that is not in the design", code != 0
+           and "unit flow_adders is not in the design" in output, output)
+
+    units = edit_units(UNITS, os.path.join(build, "units_heading.rst"), "Unregistered outputs\n",
+                       "Unregistered output\n")
+    code, output = run("unit_outputs.py", "--units", units, "--netlist", netlist)
+    expect("unit_outputs fails a document without the table", code != 0 and "has no section" in output, output)
+
+    # out-of-context table
+    ooc = os.path.join(build, "ooc_build")
+    shutil.rmtree(ooc, ignore_errors=True)
+    jobs = []
+    for unit, clocks in (("flow_adder", "clock=50"), ("flow_handshake", "clock=900")):
+        folder = os.path.join(ooc, "ooc", unit)
+        synthesize_unit(folder, unit)
+        for seed in (1, 2):
+            jobs.append(place_unit(os.path.join(folder, f"seed{seed}"), os.path.join(folder, f"{unit}.json"),
+                                   clocks, seed))
+    codes = [job.wait(timeout=600) for job in jobs]
+    code, output = run("ooc_units.py", "--units", UNITS, "--build", ooc, "--tabulate", "--only", "flow_adder")
+    expect("ooc_units passes a unit above its target on two seeds", code == 0 and codes[:2] == [0, 0]
+           and "| flow_adder | clock | 50 |" in output and "| pass |" in output, output + f"\nexit codes {codes}")
+
+    code, output = run("ooc_units.py", "--units", UNITS, "--build", ooc, "--tabulate", "--only",
+                       "flow_adder flow_handshake")
+    expect("ooc_units fails a unit below its target", code != 0 and codes[2:] != [0, 0]
+           and "flow_handshake: clock clock misses 900 MHz" in output and "| FAIL |" in output, output)
+
+    units = edit_units(UNITS, os.path.join(build, "units_clock.rst"), "flow_adder      flow_group  clock 50",
+                       "flow_adder      flow_group  clk 50  ")
+    code, output = run("ooc_units.py", "--units", units, "--build", ooc, "--tabulate", "--only", "flow_adder")
+    expect("ooc_units fails a clock that is not a port of the unit", code != 0
+           and "flow_adder has no clock port clk" in output, output)
+
+    os.remove(os.path.join(ooc, "ooc", "flow_adder", "seed2", "report.json"))
+    code, output = run("ooc_units.py", "--units", UNITS, "--build", ooc, "--tabulate", "--only", "flow_adder")
+    expect("ooc_units fails a seed without a report", code != 0
+           and "flow_adder, seed 2: cannot read the report" in output, output)
 
     passed = sum(1 for _, condition in results if condition)
     print(f"{passed} passed, {len(results) - passed} failed")
