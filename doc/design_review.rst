@@ -421,6 +421,61 @@ the first one, with the model's estimator changed to each variant.
        new netlist needs its seeds checked.
      - runs/2026-12-21-routed.
 
+Census blind spots and store groups
+-----------------------------------
+
+These cases came from a review of the landed design and were then run on
+it. The progress check proposed for the first is an architecture change,
+and it gets its own review before any RTL is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - The census reads the same slots in every pass. census_object puts
+       30,000 of 32,000 points in a 64-voxel block 3 m ahead, in the 60
+       slots of every 64 that the census does not read. The census predicts
+       a street scan and the pass runs at rung 0, 2,621,097 to 2,830,551
+       cycles (34.9 to 37.7 ms) in the RTL with every record exact. The
+       same share in a 1 m x 1 m x 2 m post (census_post) takes 22.5 M
+       cycles in the model.
+     - high
+     - Open. The progress check of *kNN accelerator specification*, section
+       Progress check, is proposed: once the started queries fall behind a
+       schedule, every batch started later runs at rung 7 and its records
+       say so. In the model every pass of both scenes then ends within
+       651,670 cycles at any k, and no street pass switches. The RTL is not
+       changed yet.
+     - Full-length run census_object (a listed miss), model study with
+       census_object and census_post, model unit test ``progress check``.
+   * - The lowest beam's ground returns near the sensor, one slot in 16
+       with the phase moved away from each group's sample (census_ground,
+       2,000 points in one voxel), are never read by the census either.
+     - low
+     - None needed. A crowd of one query in 16 stays behind the drain. The
+       passes take 576,594 to 586,678 cycles (7.7 to 7.8 ms) in the RTL with
+       every record exact. At a fixed phase the census would read one of
+       its slots in about a quarter of the groups.
+     - Full-length run census_ground, model study, model unit test
+       ``unsampled crowd``.
+   * - The store's group table puts banks 3 apart in one group in 28 of 32
+       pairs, so a capped bucket at a stride of 3 meets its own group on
+       most steps. crowd_wide (75 % of each scan in a 10 x 6 x 5 block, rung
+       5, 91 % of the words at a stride of 3) takes 484,218 search-limited
+       cycles against 437,258 with bank mod 4.
+     - low
+     - None. The pass at 150 MB/s is the same within 12 cycles (593,510,
+       20.9 % free), because the drain bounds it. A table that keeps banks
+       1, 2 and 3 apart in different groups gives every four consecutive
+       banks four groups, so bank b + 4 shares the group of bank b. Bank mod
+       4 slows corner_queries, which streams at a stride of 4, from 572,867
+       to 655,942 search-limited cycles. Of the 16 tables, up to the naming of
+       the groups, that keep banks 1, 2, 4, 8 and 16 apart, the best has 20
+       pairs at a distance of 3 and saves 1.4 % of the search-limited pass
+       of crowd_wide. The table is unchanged.
+     - Model study, section Bank group tables, and the store testbench's
+       check of the package table against its rules.
+
 Faults found by the tests
 -------------------------
 

@@ -66,6 +66,9 @@ Option             Effect
                    record
 --summary          prints one line per pass with the rung, the census cycles
                    and the estimated pass cycles
+--progress-check   applies the proposed progress check of *kNN accelerator
+                   specification*, section Progress check, which the RTL does
+                   not have yet
 =================  ===========================================================
 
 The program exits with a nonzero status on a syntax error, on a register it
@@ -161,7 +164,10 @@ Every word is exact except words 5 and 7 of the end-of-pass record, the pass
 cycle count and the reference words streamed, which depend on scheduling.
 The model writes its estimates there and the testbench does not compare
 them. The rung in word 6 depends only on the census sums and the captured
-registers, so it is exact.
+registers, so it is exact. With ``--progress-check`` the raised bits of the
+result records, and the counts in words 4 and 6 that follow from them, come
+from the estimator too. A testbench of that design must take each query's
+rung from the raised bit it receives and compute the record at that rung.
 
 Short scenarios
 ---------------
@@ -228,6 +234,9 @@ corner     voxel_points in each of the eight voxels that meet at a corner in
            the keyframe, and every query of the second scan within radius of it
 columns    slots 16 to 255 of every 256 of each port inside the block, slots 0
            to 15 on the street
+unsampled  inside the block, every spacing-th slot of each group of 64 from the
+           fourth after the census sample, so the census never reads a crowd
+           point, and the street in every other slot
 =========  ======================================================================
 
 Each line of the table names a scene and gives its fields as key=value.
@@ -241,13 +250,15 @@ points        points per port and scan, 16,000 when not given
 move, yaw     motion of the vehicle between the scans, dx,dy in metres and degrees
 k             voxel shift of the build in the scenario file, 8 when not given
 error         pose error of the first pass, dx,dy,dz in metres and yaw in degrees
-crowd         none, block, centre, corner or columns
+crowd         none, block, centre, corner, columns or unsampled
 at, size      corner of the crowd block in metres and its size in one-metre voxels
 fraction      share of each scan in the block (block) or in the centre voxel
               (centre)
 neighbours    share in the 26 voxels around the centre (centre)
 voxel_points  points in each voxel that meets at the corner ``at`` (corner)
 radius        radius around the corner that holds every query (corner)
+spacing       1 for every slot that the census does not read, 16 for one slot in
+              16 (unsampled)
 ============  =====================================================================
 
 The scenario of a scene commits the first scan, builds it with k = 8, commits
@@ -270,10 +281,15 @@ with every port of the query scan filled to 16,384 slots by repeating the
 port's own points from slot 0, which gives the full scan of 32,768 queries
 and 512 census samples. At the default k it runs the last pass with the host
 at 80 MB/s, with 35 and 42 lanes, and with scheduler windows of 256, 512 and
-2,048. From the census sums and the forced rungs it finds the range of
+2,048, and with two other bank group tables (section Bank group tables of
+the figures). Every pass at the default k, and the first and the last at
+the other k, is run again with the proposed progress check at 150 MB/s.
+From the census sums and the forced rungs it finds the range of
 CENSUS_SCALE that keeps every pass within 10 ms and every street scene
-uncapped at the default k, and it reports the largest census time, from
-which PASS_BUDGET follows. It writes ``runs/study/figures.md``.
+uncapped at the default k, leaving out the scenes named ``census_``, whose
+crowd no scale can see. It reports the largest census time, from which
+PASS_BUDGET follows. It writes ``runs/study/figures.md``. ``--jobs N`` (or
+``JOBS=N`` to make) runs N scenes at a time.
 
 Recall is measured against an unrestricted brute-force search over every
 point of the keyframe scan, with ties broken by index as in the lanes. A
@@ -331,6 +347,13 @@ the hardware, not a definition of it.
   does not bank unused reads while the FIFO is empty. The end-of-pass record
   follows the last result record, and the pass ends when its last word
   leaves the FIFO.
+- With the progress check, the schedule clock counts every search cycle in
+  which the packer did not wait for room in the FIFO, and the check uses
+  the clock and the started count of the cycle before. A batch takes its
+  rung when its stream starts it, and one started after the switch is
+  planned again at rung 7. The model then searches those queries again at
+  rung 7 and sets their raised bits and the counts of the end-of-pass
+  record.
 
 ==========================================  ========
 Estimator parameter                         Value
@@ -389,7 +412,13 @@ census samples where a port ends inside a sample or before a group, the
 census sums at an own voxel of 64 and 65 points and with an out-of-range
 sample, the rung choice at the budget, the lane's need decision, the packing
 of every record including dump blocks of both ports, the scaled distance
-bound, skipping against the full search through the estimator, the banks of
+bound, skipping against the full search through the estimator, the
+progress check on a dense voxel that the census never samples (the switch
+after the slack and before the slack plus half of PASS_BUDGET, every raised
+query searched at rung 7 and the same pass unswitched under the default
+budget), the packing of raised records and their counts, the scene
+generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
+sample, and 60 or 4 slots of 64 in the crowd), the banks of
 the 32 words of every row, the change of bank and group at every step of a
 stride of 32, the bank groups against the table as the store packs it
 (64'hD34D_B6DB_2CB2_4924, two bits a bank with bank 0 in bits 1:0) and the
@@ -411,8 +440,14 @@ The test ``compare reports difference`` checks that a record compared with a
 copy with one flipped bit reports exactly that word. The runner itself was
 seen to fail: ``make -C model planted`` runs the tests with
 ``KNN_PLANTED_FAULT=1``, which makes the record packing test expect a wrong
-header word. The run printed ``FAIL record packing`` and ``25 passed, 1
-failed`` and exited with status 1, which the target inverts. The census test
+header word. The run printed ``FAIL record packing`` and ``27 passed, 1
+failed`` and exited with status 1, which the target inverts. The progress
+check test failed on a copy whose schedule stayed at the slack plus
+PASS_BUDGET instead of rising with the started queries, and record packing
+on a copy that left the raised count out of word 4. The unsampled crowd test
+failed on a copy that put the crowd from the sample on, and on the first
+version of the generator, which let a street sweep that came out short shift
+later crowd points into sampled slots. The census test
 was also seen to fail on three altered copies of the model: an own-voxel
 limit of 65 points, samples read past the end of a port, and a prediction
 compared with the budget by < instead of <=.

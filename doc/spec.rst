@@ -480,6 +480,76 @@ qualifies. The census sample size counts every sampled filled slot,
 out-of-range queries included. The census time counts in the pass time, and
 PASS_BUDGET leaves room for it.
 
+Progress check
+~~~~~~~~~~~~~~
+
+This subsection is proposed and is not yet in the RTL. The bit-exact model
+applies it only when run with its progress-check option, and the records keep
+the form given above until the RTL has it.
+
+The census reads the same slots in every pass, so a crowd that lies only in
+the other 60 slots of each group of 64 is never sampled, and the pass runs at
+the rung of the street around it. The progress check bounds the pass whatever
+the census predicted. It compares the queries started with a schedule, and
+from the first cycle in which the pass is behind it, every batch that a
+stream starts runs at the fallback rung 7.
+
+The schedule clock T counts search clock cycles from the first cycle after
+the rung choice, except the cycles in which the result packer holds a record
+for which the result FIFO has no room. A pass held back by the host's read
+rate therefore never falls behind. The started count I counts the queries of
+every batch that a stream has started, out-of-range queries included. With N
+the number of filled slots of the search scan, the pass is behind in the
+first cycle in which
+
+  T x N > 32,768 x N + PASS_BUDGET x I
+
+and it stays switched until it ends. Two accumulators form both sides, one
+adding N in every cycle that T counts and one adding PASS_BUDGET for every
+started query, so no multiplier is needed. The comparison uses the values of
+the cycle before.
+
+A batch takes its rung when its stream starts it. It runs at the census rung
+before the switch and at rung 7 after it, for every one of its buckets. A
+batch started before the switch ends at the census rung. The census, the
+rung choice and the rung in end-of-pass word 6 are unchanged. Which queries
+are raised depends on timing, so the model does not predict it, as with
+words 5 and 7. Every record stays exact, because each result record names
+its own rung.
+
+=================  ==========================================================
+Field              With the progress check
+=================  ==========================================================
+header bit 21      raised: the query was searched at rung 7 after the switch,
+                   never set for an out-of-range query
+header bit 19      capped: the pass rung is not 0 or the query is raised
+end word 4         queries out of range in bits 15:0, raised result records
+                   counted in word 2 in bits 31:16
+end word 6, bit 3  set when word 4 counts a raised record
+=================  ==========================================================
+
+The bound follows from three figures. A batch started before the switch
+streams at most the 32,768 words of the store, with 27 headers and its load
+words, so it ends within about 33,000 cycles, or 66,000 when the other stream
+of its store port wants the same group on every word. A batch of b queries
+started after the switch streams at most 27 x (8 + 1) + 7 + 2 = 252 cycles,
+63 / b cycles a query over the four streams. For a full scan of 32,768
+queries the schedule allows 17.2 cycles a query at the default PASS_BUDGET
+of 564,000, and the drain at 150 MB/s takes 18 cycles a record.
+
+Without a switch, the last batch starts by T = 32,768 + PASS_BUDGET =
+596,768, so the pass ends within the census time (35,555 cycles at most in
+the study), 16 cycles of rung choice, 596,768 and 66,000 cycles, about
+698,000 cycles (9.3 ms). The cycles that T leaves out are cycles of the
+drain. With a switch, the switch lies on the schedule, which is faster than
+the drain, so the latest end follows a switch at the start: the census time,
+32,768 cycles, the drain of 589,840 cycles and the 66,000 cycles of the
+batches in flight, about 724,000 cycles (9.7 ms). This holds as long as the
+batches started after the switch average at least 4 queries, or 7 when
+every word waits for the other stream of its port. A crowd in a few voxels
+fills every batch with 7 queries. A scan whose queries share no voxel
+within the scheduler window is not bounded this way.
+
 Query order and transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -542,6 +542,12 @@ is the full scan of 32,768 queries.
    * - full_scan_150
      - street_canyon_full, 2 x 16,384 queries
      - a full scan, 512 census samples
+   * - census_object
+     - a crowd in the 60 slots of every 64 that the census does not read
+     - census blind spot, a listed miss while the passes run uncapped
+   * - census_ground
+     - ground returns near the sensor in one slot of 16, none read by the census
+     - census blind spot, pass budget
 
 The harness times each completed pass. Its pass time runs from
 the search clock edge at which the pass job starts (``pass_start``) to the

@@ -60,7 +60,7 @@ scenes: $(BUILD)/knn_scenes | $(BUILD)/scenes
 
 study: $(BUILD)/knn_study scenes
 	mkdir -p $(STUDY)
-	$(BUILD)/knn_study $(SCENES) $(BUILD)/scenes $(BUILD)/study $(STUDY)/figures.md
+	$(BUILD)/knn_study $(SCENES) $(BUILD)/scenes $(BUILD)/study $(STUDY)/figures.md $(if $(JOBS),--jobs $(JOBS))
 
 clean:
 	rm -rf $(BUILD)

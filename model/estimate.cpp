@@ -27,6 +27,21 @@ struct Batch {
     std::vector<Segment> segments;
     uint32_t probes = 0;
     uint64_t ready = UINT64_MAX;
+    int rung = 0;
+    bool probes_counted = false;
+    uint64_t headers = 0;
+    uint64_t skipped = 0;
+    uint64_t words = 0;
+};
+
+struct Progress {
+    bool enabled = false;
+    uint64_t budget = 0;
+    uint64_t slack = 0;
+    bool switched = false;
+    uint64_t switch_cycle = 0;
+    int64_t least_margin = INT64_MAX;
+    std::vector<uint32_t> raised;
 };
 
 class Window {
@@ -71,8 +86,11 @@ private:
 
 // lane work of one batch, with exact skip decisions
 void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, bool census, int rung, Batch& batch,
-                std::vector<NearestList>& lists, PhaseFigures& figures)
+                std::vector<NearestList>& lists)
 {
+    batch.rung = rung;
+    batch.segments.clear();
+    batch.headers = batch.skipped = batch.words = 0;
     lists.assign(batch.queries.size(), NearestList());
     const Query& first = queries[batch.queries[0]];
     if (first.out_of_range) {
@@ -80,6 +98,9 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
         return;
     }
 
+    // a second plan of the batch at another rung reads no directory slot again
+    uint32_t* probes = batch.probes_counted ? nullptr : &batch.probes;
+    batch.probes_counted = true;
     int shift = keyframe.shift;
     int32_t kx = axis_key(first.position.x, shift);
     int32_t ky = axis_key(first.position.y, shift);
@@ -92,10 +113,10 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
         if (!axis_key_in_range(nx, shift) || !axis_key_in_range(ny, shift) || !axis_key_in_range(nz, shift))
             continue;
         Bucket bucket;
-        if (!keyframe.bucket(nx, ny, nz, bucket, &batch.probes))
+        if (!keyframe.bucket(nx, ny, nz, bucket, probes))
             continue;
 
-        figures.headers++;
+        batch.headers++;
         bool own = n == 0;
 
         // the census streams only an own voxel within the limit, uncapped
@@ -103,7 +124,7 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
             bool stream = own && bucket.count <= census_own_limit;
             batch.segments.push_back(Segment{bucket.start, stream ? bucket.count : 0, 1});
             if (stream)
-                figures.words += bucket.count;
+                batch.words += bucket.count;
             continue;
         }
 
@@ -112,13 +133,13 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
             needed = lane_needs(lists[q], box_distance(queries[batch.queries[q]].position, nx, ny, nz, shift));
         if (!needed) {
             batch.segments.push_back(Segment{bucket.start, 0, 1});
-            figures.buckets_skipped++;
+            batch.skipped++;
             continue;
         }
 
         Segment segment{bucket.start, streamed_words(bucket.count, rung), bucket_stride(bucket.count, rung)};
         batch.segments.push_back(segment);
-        figures.words += segment.words;
+        batch.words += segment.words;
         for (uint32_t w = 0; w < segment.words; w++) {
             uint32_t word = segment.start + w * segment.stride;
             for (size_t q = 0; q < batch.queries.size(); q++)
@@ -166,10 +187,18 @@ struct Packer {
     uint64_t full_cycles = 0;
 };
 
+bool same_list(const NearestList& want, const NearestList& got)
+{
+    bool same = want.count == got.count;
+    for (int e = 0; same && e < want.count; e++)
+        same = want.entries[e].index == got.entries[e].index && want.entries[e].distance == got.entries[e].distance;
+    return same;
+}
+
 // runs one phase (census or search) from its start cycle, cycle by cycle
 void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool census, int rung, int read_slots,
                int read_cycles, const EstimatorConfig& config, PhaseFigures& figures, Packer& packer,
-               const PassResult* exact, uint64_t& mismatches, uint64_t& last_query_done)
+               const PassResult* exact, uint64_t& mismatches, uint64_t& last_query_done, Progress& progress)
 {
     int lanes = config.lanes_per_stream;
     size_t total = queries.size();
@@ -201,8 +230,17 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
     int round = 0;
     figures.queries = total;
 
+    // the schedule clock stops while the packer waits for room in the result fifo
+    uint64_t schedule_clock = 0;
+    uint64_t started = 0;
+    bool packer_waited = false;
+
     uint64_t t = figures.start;
     while (true) {
+        if (!packer_waited)
+            schedule_clock++;
+        packer_waited = false;
+
         // reader, one burst at a time into a small buffer
         if (reading && t >= read_done_at) {
             reader_buffered += read_end - read_next;
@@ -231,18 +269,11 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 continue;
             Batch batch;
             batch.queries = window.take_group(lanes);
-            plan_batch(keyframe, queries, census, rung, batch, lists, figures);
-            if (exact && !queries[batch.queries[0]].out_of_range) {
-                for (size_t q = 0; q < batch.queries.size(); q++) {
-                    const NearestList& want = exact->results[exact_slot[queries[batch.queries[q]].index]].nearest;
-                    bool same = want.count == lists[q].count;
-                    for (int e = 0; same && e < want.count; e++)
-                        same = want.entries[e].index == lists[q].entries[e].index
-                            && want.entries[e].distance == lists[q].entries[e].distance;
-                    if (!same)
+            plan_batch(keyframe, queries, census, rung, batch, lists);
+            if (exact && !queries[batch.queries[0]].out_of_range)
+                for (size_t q = 0; q < batch.queries.size(); q++)
+                    if (!same_list(exact->results[exact_slot[queries[batch.queries[q]].index]].nearest, lists[q]))
                         mismatches++;
-                }
-            }
             figures.probes += batch.probes;
             batches.push_back(std::move(batch));
             streams[s].pending = static_cast<int>(batches.size()) - 1;
@@ -267,13 +298,37 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             }
         }
 
-        // streams start batches
+        // progress check, on the search clock of the cycle before
+        if (progress.enabled && !progress.switched && total > 0) {
+            int64_t margin = static_cast<int64_t>(progress.slack + progress.budget * started / total)
+                           - static_cast<int64_t>(schedule_clock);
+            progress.least_margin = std::min(progress.least_margin, margin);
+            if (schedule_clock * total > progress.slack * total + progress.budget * started) {
+                progress.switched = true;
+                progress.switch_cycle = t;
+            }
+        }
+
+        // streams start batches, and a batch takes its rung here
         for (Stream& stream : streams) {
             if (stream.current >= 0 || stream.pending < 0 || t < stream.free_at)
                 continue;
             Batch& batch = batches[stream.pending];
             if (batch.ready > t)
                 continue;
+            if (progress.switched && batch.rung != fallback_rung && !queries[batch.queries[0]].out_of_range) {
+                plan_batch(keyframe, queries, census, fallback_rung, batch, lists);
+                for (size_t q = 0; q < batch.queries.size(); q++) {
+                    const Query& query = queries[batch.queries[q]];
+                    if (exact && !same_list(search_query(keyframe, query.position, fallback_rung), lists[q]))
+                        mismatches++;
+                    progress.raised.push_back(query.index);
+                }
+            }
+            figures.headers += batch.headers;
+            figures.buckets_skipped += batch.skipped;
+            figures.words += batch.words;
+            started += batch.queries.size();
             stream.current = stream.pending;
             stream.pending = -1;
             stream.segment = 0;
@@ -300,7 +355,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             }
             const Segment& segment = batches[stream.current].segments[stream.segment];
             if (stream.word < segment.words)
-                wanted[s] = group_of(bank_of(segment.start + stream.word * segment.stride));
+                wanted[s] = group_of(bank_of(segment.start + stream.word * segment.stride), config.group_table);
         }
 
         // bank reads
@@ -353,6 +408,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 if (packer.record_left > 0) {
                     if (packer.fifo >= packer.capacity) {
                         packer.full_cycles++;
+                        packer_waited = true;
                         break;
                     }
                     uint64_t room = packer.capacity - packer.fifo;
@@ -373,8 +429,10 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                         best = s;
                 bool room = packer.capacity - packer.fifo >= 9;
                 if (!room) {
-                    if (best >= 0)
+                    if (best >= 0) {
                         packer.full_cycles++;
+                        packer_waited = true;
+                    }
                     break;
                 }
                 if (best >= 0) {
@@ -444,9 +502,12 @@ int bank_of(uint32_t address)
 // eight banks a group, and banks 1, 2, 4, 8 or 16 apart are never in one group
 int group_of(int bank)
 {
-    static const int groups[reference_banks] = {0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 3, 2, 0, 3, 2, 0,
-                                                3, 2, 1, 3, 2, 1, 3, 2, 1, 3, 0, 1, 3, 0, 1, 3};
-    return groups[bank & (reference_banks - 1)];
+    return group_of(bank, EstimatorConfig().group_table);
+}
+
+int group_of(int bank, uint64_t table)
+{
+    return static_cast<int>(table >> (2 * (bank & (reference_banks - 1))) & 3);
 }
 
 ReadPorts::ReadPorts(int streams, int ports) : streams_(streams), ports_(ports), first_(ports, 0) {}
@@ -488,8 +549,9 @@ PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const P
     Packer idle;
     uint64_t unused = 0;
     uint64_t done = 0;
+    Progress off;
     run_phase(keyframe, sample, true, 0, census_sample_slots, config.census_read_cycles, config, figures, idle, nullptr,
-              unused, done);
+              unused, done, off);
     return figures;
 }
 
@@ -506,8 +568,15 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
     packer.capacity = config.fifo_words;
     packer.records_total = all.size();
     estimate.search.start = estimate.census.end + config.census_decision_cycles;
+    Progress progress;
+    progress.enabled = parameters.progress_check;
+    progress.budget = parameters.pass_budget;
+    progress.slack = progress_slack;
     run_phase(keyframe, all, false, exact.rung, burst_slots, config.read_burst_cycles, config, estimate.search, packer,
-              &exact, estimate.result_mismatches, estimate.last_query_done);
+              &exact, estimate.result_mismatches, estimate.last_query_done, progress);
+    estimate.raised = std::move(progress.raised);
+    estimate.switch_cycle = progress.switch_cycle;
+    estimate.least_margin = progress.least_margin;
 
     estimate.end_record_written = packer.end_written_at;
     estimate.last_word_out = packer.last_word_out;

@@ -26,6 +26,8 @@ struct EstimatorConfig {
     int census_decision_cycles = 16;
     int packer_words_per_cycle = 1;
     int job_start_cycles = 8;
+    // bank groups of the reference store, two bits a bank with bank 0 in bits 1:0
+    uint64_t group_table = 0xD34DB6DB2CB24924ull;
 };
 
 struct PhaseFigures {
@@ -51,6 +53,12 @@ struct PassEstimate {
     uint64_t result_words = 0;
     uint64_t result_mismatches = 0;
 
+    // progress check: the queries searched at the fallback rung, the cycle of the switch and the least
+    // distance in cycles between the schedule and the search clock before it
+    std::vector<uint32_t> raised;
+    uint64_t switch_cycle = 0;
+    int64_t least_margin = 0;
+
     double mean_batch() const { return search.batches ? double(search.queries) / search.batches : 0.0; }
 };
 
@@ -59,6 +67,7 @@ constexpr int bank_groups = 4;
 
 int bank_of(uint32_t address);
 int group_of(int bank);
+int group_of(int bank, uint64_t table);
 
 // stream s reads through port s mod ports, and a port serves one read in each bank group a cycle
 class ReadPorts {

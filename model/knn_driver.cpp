@@ -26,10 +26,19 @@ public:
         PassEstimate estimate = estimate_pass(scan, keyframe, parameters, result, config);
         counts.cycles = static_cast<uint32_t>(estimate.end_record_written);
         counts.words_streamed = static_cast<uint32_t>(std::min<uint64_t>(estimate.search.words, 0xFFFFFFFFu));
+        counts.raised = estimate.raised;
         if (estimate.result_mismatches)
             std::fprintf(stderr, "pass %u: %llu lane results differ from the full search\n", parameters.sequence,
                          static_cast<unsigned long long>(estimate.result_mismatches));
-        if (summary)
+        if (summary && parameters.progress_check)
+            std::fprintf(stderr,
+                         "pass %u: queries %u, rung %d, census %llu cycles, last word %llu cycles, %zu queries raised "
+                         "from cycle %llu\n",
+                         parameters.sequence, scan.size(), result.rung,
+                         static_cast<unsigned long long>(estimate.census.end),
+                         static_cast<unsigned long long>(estimate.last_word_out), estimate.raised.size(),
+                         static_cast<unsigned long long>(estimate.switch_cycle));
+        else if (summary)
             std::fprintf(stderr, "pass %u: queries %u, rung %d, census %llu cycles, last word %llu cycles\n",
                          parameters.sequence, scan.size(), result.rung,
                          static_cast<unsigned long long>(estimate.census.end),
@@ -44,7 +53,7 @@ public:
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: knn_model [--host-rate MBPS] [--lanes N] [--no-estimate] [--summary] "
+                 "usage: knn_model [--host-rate MBPS] [--lanes N] [--no-estimate] [--summary] [--progress-check] "
                  "scenario [expected]\n");
 }
 
@@ -53,6 +62,7 @@ void usage()
 int main(int argc, char** argv)
 {
     EstimateHook hook;
+    bool progress_check = false;
     std::string scenario_path;
     std::string output_path;
 
@@ -71,6 +81,8 @@ int main(int argc, char** argv)
             hook.enabled = false;
         } else if (option == "--summary") {
             hook.summary = true;
+        } else if (option == "--progress-check") {
+            progress_check = true;
         } else if (!option.empty() && option[0] == '-') {
             usage();
             return 2;
@@ -101,6 +113,7 @@ int main(int argc, char** argv)
     }
 
     Device device;
+    device.progress_check = progress_check;
     std::vector<Section> sections;
     if (!device.run(steps, &hook, sections, error)) {
         std::fprintf(stderr, "knn_model: %s: %s\n", scenario_path.c_str(), error.c_str());

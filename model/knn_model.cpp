@@ -545,6 +545,23 @@ PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParame
     return pass;
 }
 
+void raise_queries(const Keyframe& keyframe, const std::vector<uint32_t>& queries, PassResult& pass)
+{
+    std::vector<int32_t> position(scan_slots, -1);
+    for (size_t i = 0; i < pass.results.size(); i++)
+        position[pass.results[i].query] = static_cast<int32_t>(i);
+    for (uint32_t query : queries) {
+        if (query >= scan_slots || position[query] < 0)
+            continue;
+        QueryResult& result = pass.results[position[query]];
+        if (result.out_of_range || result.raised)
+            continue;
+        result.nearest = search_query(keyframe, result.position, fallback_rung);
+        result.raised = true;
+        pass.raised++;
+    }
+}
+
 // records
 
 uint32_t scaled_distance(uint32_t distance, int shift)
@@ -559,6 +576,7 @@ std::vector<uint32_t> result_record(const QueryResult& result, int shift, bool c
              | (uint32_t(result.nearest.count) << 15)
              | (uint32_t(capped ? 1 : 0) << 19)
              | (uint32_t(result.out_of_range ? 1 : 0) << 20)
+             | (uint32_t(result.raised ? 1 : 0) << 21)
              | ((sequence & 7) << 22)
              | (record_result << 28);
     for (int i = 0; i < result.nearest.count; i++) {
@@ -575,9 +593,9 @@ std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& 
         pass.sequence,
         static_cast<uint32_t>(pass.results.size()),
         0,
-        pass.out_of_range,
+        pass.out_of_range | ((pass.raised & 0xFFFF) << 16),
         counts.cycles,
-        (uint32_t(pass.rung) & 7) | ((pass.census.samples & 0xFFFF) << 16),
+        (uint32_t(pass.rung) & 7) | (uint32_t(pass.raised ? 1 : 0) << 3) | ((pass.census.samples & 0xFFFF) << 16),
         counts.words_streamed,
     };
 }

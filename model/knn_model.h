@@ -21,6 +21,8 @@ constexpr uint32_t census_group = 64;
 constexpr uint32_t census_sample_slots = 4;
 constexpr uint32_t census_own_limit = 64;
 constexpr uint32_t census_seed = 0xACE1;
+constexpr int fallback_rung = 7;
+constexpr uint32_t progress_slack = 32768;
 constexpr int min_voxel_shift = 7;
 constexpr int max_voxel_shift = 10;
 
@@ -151,6 +153,8 @@ struct PassParameters {
     uint32_t pass_budget = default_pass_budget;
     uint32_t census_scale = default_census_scale;
     uint32_t sequence = 0;
+    // the proposed progress check, which the RTL does not have yet
+    bool progress_check = false;
 };
 
 uint32_t rung_cap(int rung);
@@ -188,6 +192,7 @@ NearestList search_query(const Keyframe& keyframe, const Point& query, int rung)
 struct QueryResult {
     uint32_t query = 0;
     bool out_of_range = false;
+    bool raised = false;
     Point position;
     NearestList nearest;
 };
@@ -209,11 +214,15 @@ struct PassResult {
     uint32_t sequence = 0;
     int rung = 0;
     uint32_t out_of_range = 0;
+    uint32_t raised = 0;
     CensusResult census;
     std::vector<QueryResult> results;
 };
 
 PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters);
+
+// searches the given queries again at the fallback rung, after the progress check has switched
+void raise_queries(const Keyframe& keyframe, const std::vector<uint32_t>& queries, PassResult& pass);
 
 // records
 constexpr uint32_t record_result = 0x1;
@@ -229,6 +238,7 @@ std::vector<uint32_t> result_record(const QueryResult& result, int shift, bool c
 struct PassCounts {
     uint32_t cycles = 0;
     uint32_t words_streamed = 0;
+    std::vector<uint32_t> raised;
 };
 
 std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& counts);

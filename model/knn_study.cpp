@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <atomic>
+#include <climits>
 #include <cmath>
 #include <cstdio>
 #include <fstream>
@@ -17,6 +18,14 @@ using namespace knn;
 namespace {
 
 constexpr double fast_host = 1e13;
+
+// Bank group tables compared with the store's. Banks 3 apart share a group in 28 of the 32 pairs of the store's
+// table and in 20 of the best table that keeps banks 1, 2, 4, 8 and 16 apart in different groups. Only a table
+// that gives up those distances can part every bank from the one 3 beyond it, such as bank mod 4.
+const std::vector<std::pair<std::string, uint64_t>> group_tables = {
+    {"table_rules", 0xDB4DB2DB24B24D24ull},
+    {"table_mod4", 0xE4E4E4E4E4E4E4E4ull},
+};
 
 struct Options {
     int shift = 8;
@@ -183,6 +192,8 @@ struct Run {
     PassEstimate fast;
     PassEstimate host;
     bool has_host = false;
+    uint32_t raised = 0;
+    double stride3_share = 0.0;
 
     uint64_t census_time() const { return fast.search.start; }
 };
@@ -201,6 +212,33 @@ struct SceneFigures {
 double milliseconds(uint64_t cycles)
 {
     return double(cycles) / 75000.0;
+}
+
+// share of the words of every present bucket, before skipping, that a query reads at a stride of 3
+double stride3_share(const Keyframe& keyframe, const PassResult& pass)
+{
+    uint64_t all = 0;
+    uint64_t third = 0;
+    int shift = keyframe.shift;
+    for (const QueryResult& result : pass.results) {
+        if (result.out_of_range)
+            continue;
+        int32_t kx = axis_key(result.position.x, shift);
+        int32_t ky = axis_key(result.position.y, shift);
+        int32_t kz = axis_key(result.position.z, shift);
+        for (const auto& offset : neighbor_offsets) {
+            Bucket bucket;
+            if (!axis_key_in_range(kx + offset[0], shift) || !axis_key_in_range(ky + offset[1], shift)
+                || !axis_key_in_range(kz + offset[2], shift)
+                || !keyframe.bucket(kx + offset[0], ky + offset[1], kz + offset[2], bucket))
+                continue;
+            uint32_t words = streamed_words(bucket.count, pass.rung);
+            all += words;
+            if (bucket_stride(bucket.count, pass.rung) == 3)
+                third += words;
+        }
+    }
+    return all ? double(third) / double(all) : 0.0;
 }
 
 PassParameters parameters_for(const Options& options, const Transform& transform, uint32_t sequence)
@@ -226,8 +264,7 @@ Run evaluate(const SceneInput& input, const Keyframe& keyframe, const BuildRepor
     PassResult result = run_pass(scan, keyframe, parameters);
     run.rung = result.rung;
     run.census = result.census;
-    if (truth)
-        run.recall = measure_recall(input.keyframe_scan, keyframe, build, result, *truth, misses_path);
+    run.stride3_share = stride3_share(keyframe, result);
     EstimatorConfig fast = config;
     fast.host_rate = fast_host;
     fast.packer_words_per_cycle = 1 << 20;
@@ -239,6 +276,14 @@ Run evaluate(const SceneInput& input, const Keyframe& keyframe, const BuildRepor
         run.host = estimate_pass(scan, keyframe, parameters, result, host);
         run.has_host = true;
     }
+
+    // with the progress check the host-rate run decides which queries are searched at the fallback rung
+    if (parameters.progress_check) {
+        raise_queries(keyframe, run.has_host ? run.host.raised : run.fast.raised, result);
+        run.raised = result.raised;
+    }
+    if (truth)
+        run.recall = measure_recall(input.keyframe_scan, keyframe, build, result, *truth, misses_path);
     return run;
 }
 
@@ -294,6 +339,14 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
                                             truth_for(pass), "default", misses_path(shift, pass, "default")));
         }
 
+        // the proposed progress check
+        for (size_t pass : passes) {
+            PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
+            parameters.progress_check = true;
+            figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 150e6,
+                                            truth_for(pass), "progress", ""));
+        }
+
         // every port filled to 16,384 slots
         for (size_t pass : {size_t(0), last}) {
             PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
@@ -343,6 +396,15 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
             PassParameters parameters = parameters_for(options, input.transforms[last], static_cast<uint32_t>(last));
             figures.runs.push_back(evaluate(input, keyframe, build, last, false, parameters, config, 80e6,
                                             truth_for(last), "host80", ""));
+        }
+
+        // other bank group tables
+        for (const auto& table : group_tables) {
+            EstimatorConfig other = config;
+            other.group_table = table.second;
+            PassParameters parameters = parameters_for(options, input.transforms[last], static_cast<uint32_t>(last));
+            figures.runs.push_back(evaluate(input, keyframe, build, last, false, parameters, other, 150e6, nullptr,
+                                            table.first, ""));
         }
 
         // lane counts and windows
@@ -409,12 +471,20 @@ bool street(const SceneFigures& scene)
     return scene.name.rfind("street_", 0) == 0;
 }
 
+// scenes whose crowd lies only in the slots that the census never reads
+bool census_blind(const SceneFigures& scene)
+{
+    return scene.name.rfind("census_", 0) == 0;
+}
+
 // why a CENSUS_SCALE is not good, empty when it is
 std::string scale_fault(const std::vector<SceneFigures>& scenes, const Options& options, int last, uint32_t scale)
 {
     for (const SceneFigures& scene : scenes)
         for (int k = min_voxel_shift; k <= max_voxel_shift; k++)
             for (int p = 0; p <= last; p++) {
+                if (census_blind(scene))
+                    continue;
                 const Run* run = find_run(scene, k, p, "default");
                 if (!run)
                     continue;
@@ -576,7 +646,8 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         << with_commas(options.pass_budget)
         << ", and the pass cycles of the first and the last pass at every k from the run with that rung forced. A "
            "scale is good when each of those passes is within 750,000 cycles at 150 MB/s and every pass of every "
-           "street scene stays at rung 0 at the default k.\n\n";
+           "street scene stays at rung 0 at the default k. The census_ scenes are left out, because their crowd lies only in "
+           "slots that the census never reads and no scale sees it.\n\n";
     {
         std::string ranges;
         uint32_t begin = 0;
@@ -736,6 +807,98 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         }
         out << " |\n";
     }
+
+    out << "\n## Progress check (proposed)\n\n";
+    out << "Each pass at the default k with the progress check of *kNN accelerator specification*, section Progress "
+           "check, at 150 MB/s. A pass switches when its schedule clock passes "
+        << with_commas(progress_slack) << " cycles plus PASS_BUDGET times the share of its queries started, and every "
+           "batch started after the switch runs at rung " << fallback_rung << ". The pass cycles without and with the "
+           "check are the larger of the first and the last pass, the slowest pass with it is taken over all eight, "
+           "and its free share is against 750,000 cycles. The passes switched count every run with the check, the "
+           "eight passes at the default k and the first and the last pass at the other k. The margin is the least "
+           "distance in cycles between the schedule and the clock over the passes at the default k that did not "
+           "switch. The last column covers the first and the last pass at k = 7 to 10.\n\n";
+    out << "| Scene | Passes switched | Queries raised, most | Pass cycles without | Pass cycles with | Slowest pass with | "
+           "Free | Lowest recall without | Lowest recall with | Least margin | Slowest pass with, any k |\n";
+    out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
+    for (const SceneFigures& scene : scenes) {
+        int switched = 0;
+        uint32_t raised = 0;
+        uint64_t without = 0;
+        uint64_t with = 0;
+        uint64_t slowest_with = 0;
+        double recall_without = 100.0;
+        double recall_with = 100.0;
+        int64_t margin = INT64_MAX;
+        int passes = 0;
+        for (int p = 0; p <= last; p++) {
+            const Run* plain = find_run(scene, k0, p, "default");
+            const Run* checked = find_run(scene, k0, p, "progress");
+            if (!plain || !checked)
+                continue;
+            passes++;
+            if (checked->raised) {
+                switched++;
+                raised = std::max(raised, checked->raised);
+            } else {
+                margin = std::min(margin, checked->host.least_margin);
+            }
+            if (plain->has_host) {
+                without = std::max(without, plain->host.last_word_out);
+                with = std::max(with, checked->host.last_word_out);
+            }
+            slowest_with = std::max(slowest_with, checked->host.last_word_out);
+            recall_without = std::min(recall_without, plain->recall.percent());
+            recall_with = std::min(recall_with, checked->recall.percent());
+        }
+        if (!passes)
+            continue;
+        const Run* slowest = nullptr;
+        switched = 0;
+        passes = 0;
+        for (const Run& run : scene.runs) {
+            if (run.setting != "progress")
+                continue;
+            passes++;
+            switched += run.raised > 0;
+            if (!slowest || run.host.last_word_out > slowest->host.last_word_out)
+                slowest = &run;
+        }
+        std::snprintf(line, sizeof line,
+                      "| %s | %d of %d | %u | %s | %s | %s | %.1f %% | %.2f %% | %.2f %% | %s | %s at k = %d |\n",
+                      scene.name.c_str(), switched, passes, raised, with_commas(without).c_str(),
+                      with_commas(with).c_str(), with_commas(slowest_with).c_str(),
+                      100.0 - 100.0 * double(slowest_with) / 750000.0, recall_without,
+                      recall_with, margin == INT64_MAX ? "none" : std::to_string(margin).c_str(),
+                      with_commas(slowest->host.last_word_out).c_str(), slowest->shift);
+        out << line;
+    }
+
+    out << "\n## Bank group tables\n\n";
+    out << "The last pass at the default k with the store's bank group table, with the best table that keeps banks "
+           "1, 2, 4, 8 and 16 apart in different groups (0xDB4DB2DB24B24D24, banks 3 apart share a group in 20 of "
+           "32 pairs against 28) and with bank mod 4 (0xE4E4E4E4E4E4E4E4, which parts banks 3 apart and puts banks "
+           "4, 8 and 16 apart in one group). The stride 3 share is the share of the words of every present bucket, "
+           "before skipping, that the pass reads at a stride of 3. Each cell gives the search-limited cycles and "
+           "the pass cycles at 150 MB/s.\n\n";
+    out << "| Scene | Rung | Stride 3 share | Store table | Rules kept | Bank mod 4 | Bank stalls, store table | "
+           "Bank stalls, bank mod 4 |\n";
+    out << "| --- | --- | --- | --- | --- | --- | --- | --- |\n";
+    for (const SceneFigures& scene : scenes) {
+        const Run* base = find_run(scene, k0, last, "default");
+        const Run* rules = find_run(scene, k0, last, "table_rules");
+        const Run* mod4 = find_run(scene, k0, last, "table_mod4");
+        if (!base || !rules || !mod4)
+            continue;
+        std::snprintf(line, sizeof line, "| %s | %d | %.1f %% | %s, %s | %s, %s | %s, %s | %s | %s |\n",
+                      scene.name.c_str(), base->rung, 100.0 * base->stride3_share,
+                      with_commas(base->fast.last_word_out).c_str(), with_commas(base->host.last_word_out).c_str(),
+                      with_commas(rules->fast.last_word_out).c_str(), with_commas(rules->host.last_word_out).c_str(),
+                      with_commas(mod4->fast.last_word_out).c_str(), with_commas(mod4->host.last_word_out).c_str(),
+                      with_commas(base->fast.search.bank_stalls).c_str(),
+                      with_commas(mod4->fast.search.bank_stalls).c_str());
+        out << line;
+    }
 }
 
 }
@@ -743,7 +906,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
 int main(int argc, char** argv)
 {
     if (argc < 5) {
-        std::fprintf(stderr, "usage: knn_study table scene-folder output-folder figures.md [--k K] [--budget B] [--scale S] [--only name]\n");
+        std::fprintf(stderr, "usage: knn_study table scene-folder output-folder figures.md [--k K] [--budget B] [--scale S] [--only name] [--jobs N]\n");
         return 2;
     }
     Options options;
@@ -752,6 +915,7 @@ int main(int argc, char** argv)
     std::string output = argv[3];
     std::string figures_path = argv[4];
     std::vector<std::string> only;
+    unsigned jobs = std::max(1u, std::thread::hardware_concurrency());
     for (int i = 5; i + 1 < argc; i += 2) {
         std::string option = argv[i];
         if (option == "--k")
@@ -762,6 +926,8 @@ int main(int argc, char** argv)
             options.census_scale = static_cast<uint32_t>(std::atol(argv[i + 1]));
         else if (option == "--only")
             only.push_back(argv[i + 1]);
+        else if (option == "--jobs")
+            jobs = static_cast<unsigned>(std::max(1, std::atoi(argv[i + 1])));
         else {
             std::fprintf(stderr, "knn_study: unknown option %s\n", option.c_str());
             return 2;
@@ -799,7 +965,7 @@ int main(int argc, char** argv)
             std::fprintf(stderr, "knn_study: %s %s\n", specs[i].name.c_str(), scenes[i].error.empty() ? "done" : scenes[i].error.c_str());
         }
     };
-    unsigned threads = std::min<unsigned>(std::max(1u, std::thread::hardware_concurrency()), static_cast<unsigned>(specs.size()));
+    unsigned threads = std::min<unsigned>(jobs, static_cast<unsigned>(specs.size()));
     std::vector<std::thread> pool;
     for (unsigned t = 0; t < threads; t++)
         pool.emplace_back(worker);

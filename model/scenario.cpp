@@ -320,14 +320,16 @@ bool Device::run(const std::vector<Step>& steps, PassHook* hook, std::vector<Sec
             parameters.pass_budget = registers.pass_budget;
             parameters.census_scale = registers.census_scale;
             parameters.sequence = pass_sequence++;
+            parameters.progress_check = progress_check;
 
             PassResult result = run_pass(writer.search, keyframe, parameters);
             PassCounts counts;
             if (hook)
                 counts = hook->pass(writer.search, keyframe, parameters, result);
+            raise_queries(keyframe, counts.raised, result);
             section.title = "job " + std::to_string(jobs++) + " pass " + std::to_string(parameters.sequence);
-            bool capped = result.rung != 0;
             for (const QueryResult& query : result.results) {
+                bool capped = result.rung != 0 || query.raised;
                 std::vector<uint32_t> record = result_record(query, keyframe.shift, capped, parameters.sequence);
                 section.words.insert(section.words.end(), record.begin(), record.end());
             }

@@ -65,6 +65,7 @@ public:
     uint32_t last_job = 0;
     uint32_t jobs = 0;
     uint32_t keyframe_voxels = 0;
+    bool progress_check = false;
 
     bool run(const std::vector<Step>& steps, PassHook* hook, std::vector<Section>& sections, std::string& error);
     bool read_register(uint32_t address, uint32_t& value) const;

@@ -765,6 +765,35 @@ bool generate_scene(const SceneSpec& spec, GeneratedScene& scene, std::string& e
                     else if (i % 256 >= 16)
                         points.push_back(crowd_point(extra, low, {size[0], size[1], size[2]}, poses[scan]));
                 }
+            } else if (crowd == "unsampled") {
+                // Within each group of 64 the crowd takes every spacing-th slot from the fourth after the census
+                // sample, so no crowd point is ever read by the census.
+                size_t spacing = static_cast<size_t>(spec.number("spacing", 1));
+                if (spacing < 1 || spacing > 60 || per_port > static_cast<size_t>(port_slots)) {
+                    error = spec.name + ": spacing must be 1 to 60 and points at most 16384";
+                    return false;
+                }
+                std::vector<char> crowded(per_port, 0);
+                size_t street = 0;
+                for (size_t i = 0; i < per_port; i++) {
+                    size_t sample = census_offset(static_cast<uint32_t>(i / census_group));
+                    size_t after = (i % census_group + census_group - sample) % census_group;
+                    crowded[i] = after >= census_sample_slots && (after - census_sample_slots) % spacing == 0;
+                    street += !crowded[i];
+                }
+                // a short sweep is repeated from its start so that the crowd keeps its slots
+                std::vector<ScenePoint> far = sweep_count(world, poses[scan], lidars[port], street, sweep_seed);
+                if (far.empty() && street > 0) {
+                    error = spec.name + ": the sweep gave no street point";
+                    return false;
+                }
+                size_t next = 0;
+                for (size_t i = 0; i < per_port; i++) {
+                    if (crowded[i])
+                        points.push_back(crowd_point(extra, low, {size[0], size[1], size[2]}, poses[scan]));
+                    else
+                        points.push_back(far[next++ % far.size()]);
+                }
             } else {
                 error = spec.name + ": unknown crowd " + crowd;
                 return false;

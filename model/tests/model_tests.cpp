@@ -1,5 +1,6 @@
 #include "estimate.h"
 #include "scenario.h"
+#include "scene.h"
 
 #include <array>
 #include <cmath>
@@ -573,8 +574,17 @@ void test_record_packing()
     pass.out_of_range = 2;
     pass.census.samples = 2048;
     pass.results.resize(5);
-    std::vector<uint32_t> end = pass_end_record(pass, {777, 0xFFFFFFFF});
+    std::vector<uint32_t> end = pass_end_record(pass, {777, 0xFFFFFFFF, {}});
     std::vector<uint32_t> expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x08000003, 0xFFFFFFFF};
+    CHECK(compare_words(expected, end).empty());
+
+    // queries raised by the progress check
+    QueryResult raised = result;
+    raised.raised = true;
+    CHECK_EQUAL(result_record(raised, 8, true, 13)[0], planted() ? 0x11699235u : 0x11699234u);
+    pass.raised = 0x8000;
+    end = pass_end_record(pass, {777, 0xFFFFFFFF, {}});
+    expected = {0x21400000, 0x1234567D, 5, 0, 0x80000002, 777, 0x0800000B, 0xFFFFFFFF};
     CHECK(compare_words(expected, end).empty());
 
     BuildReport build;
@@ -699,6 +709,97 @@ void test_skipping_exact()
     CHECK_EQUAL(pass.results.size(), 0);
     PassEstimate estimate = estimate_pass(scan_of({}), empty_keyframe, parameters, pass, EstimatorConfig());
     CHECK_EQUAL(estimate.result_words, 8);
+}
+
+// progress check: a dense voxel that the census never samples
+
+void test_progress_check()
+{
+    std::vector<Point> dense;
+    uint32_t state = 777;
+    auto next = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    };
+    for (int i = 0; i < 4000; i++)
+        dense.push_back({int32_t(next() % 256), int32_t(next() % 256), int32_t(next() % 256)});
+    Keyframe keyframe;
+    build_keyframe(scan_of(dense), 8, keyframe);
+    Scan queries = scan_of(std::vector<Point>(dense.begin(), dense.begin() + 1500));
+
+    PassParameters parameters;
+    parameters.census_scale = 0;
+    parameters.pass_budget = 100000;
+    PassResult plain = run_pass(queries, keyframe, parameters);
+    CHECK_EQUAL(plain.rung, 0);
+    PassEstimate uncapped = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(uncapped.raised.empty());
+
+    parameters.progress_check = true;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    PassEstimate checked = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(checked.result_mismatches, 0);
+    // the schedule rises with the queries started, so the switch comes well before slack plus budget
+    CHECK(checked.switch_cycle > checked.search.start + progress_slack);
+    CHECK(checked.switch_cycle < checked.search.start + progress_slack + parameters.pass_budget / 2);
+    CHECK(checked.raised.size() > 1000 && checked.raised.size() < 1500);
+    CHECK(checked.end_record_written < uncapped.end_record_written / 2);
+    raise_queries(keyframe, checked.raised, pass);
+    CHECK_EQUAL(pass.raised, checked.raised.size());
+    raise_queries(keyframe, checked.raised, pass);
+    CHECK_EQUAL(pass.raised, checked.raised.size());
+    uint32_t flagged = 0;
+    for (const QueryResult& result : pass.results) {
+        const NearestList want = search_query(keyframe, result.position, result.raised ? fallback_rung : 0);
+        bool same = want.count == result.nearest.count;
+        for (int e = 0; same && e < want.count; e++)
+            same = want.entries[e].index == result.nearest.entries[e].index;
+        CHECK(same);
+        flagged += result.raised;
+    }
+    CHECK_EQUAL(flagged, checked.raised.size());
+
+    // the same pass against a budget it keeps
+    parameters.pass_budget = default_pass_budget;
+    PassResult relaxed = run_pass(queries, keyframe, parameters);
+    CHECK(estimate_pass(queries, keyframe, parameters, relaxed, EstimatorConfig()).raised.empty());
+}
+
+// scene generator: a crowd in the slots that the census never reads
+
+void test_unsampled_crowd()
+{
+    for (int spacing : {1, 16}) {
+        SceneSpec spec;
+        spec.name = "unsampled";
+        spec.fields = {{"layout", "rural"}, {"seed", "5"},       {"points", "2048"},     {"crowd", "unsampled"},
+                       {"spacing", std::to_string(spacing)},   {"at", "3,-1,0"},       {"size", "1,1,1"},
+                       {"passes", "1"}};
+        GeneratedScene scene;
+        std::string error;
+        CHECK(generate_scene(spec, scene, error));
+        if (!error.empty())
+            std::printf("  %s\n", error.c_str());
+        for (int port = 0; port < 2; port++) {
+            const std::vector<ScenePoint>& points = scene.query[port];
+            CHECK_EQUAL(points.size(), 2048);
+            uint32_t crowded = 0;
+            uint32_t sampled = 0;
+            for (uint32_t slot = 0; slot < points.size(); slot++) {
+                const Vector& p = points[slot].position;
+                // the crowd block in the vehicle frame of the second scan, with room for the motion
+                bool in_crowd = p.x > 1.0 && p.x < 4.5 && p.y > -2.0 && p.y < 1.0 && p.z > -0.2 && p.z < 1.2;
+                uint32_t sample = census_offset(slot / census_group);
+                bool in_sample = slot % census_group >= sample && slot % census_group < sample + census_sample_slots;
+                crowded += in_crowd;
+                sampled += in_crowd && in_sample;
+            }
+            CHECK_EQUAL(sampled, 0);
+            CHECK(crowded >= (spacing == 1 ? 1920u : 128u) - 10 && crowded <= (spacing == 1 ? 1920u : 128u) + 10);
+        }
+    }
 }
 
 // reference store banks and groups
@@ -918,6 +1019,8 @@ int main()
         {"scaled distance bound", test_scaled_distance_bound},
         {"compare reports difference", test_compare_reports_difference},
         {"skipping exact", test_skipping_exact},
+        {"progress check", test_progress_check},
+        {"unsampled crowd", test_unsampled_crowd},
         {"bank rows", test_bank_rows},
         {"bank stride 32", test_bank_stride_32},
         {"bank groups", test_bank_groups},

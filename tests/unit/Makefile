@@ -19,7 +19,8 @@ BRIDGE := $(RTL)/host/ft601_bus.sv
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \
 	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store bridge
-PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority bridge
+PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority \
+	store_table bridge
 
 .PHONY: test planted clean FORCE
 
@@ -48,6 +49,7 @@ PATTERN_store := FAIL planted fault, corrupted shadow words: .*stream [0-9] read
 PATTERN_store_group := FAIL planted fault, expected groups from the XOR fold: .*(with the group free|were granted)
 PATTERN_store_bank := FAIL planted fault, banks without the skew: .*stream [0-9] read [0-9a-f]* at address [0-9]*, expected
 PATTERN_store_priority := FAIL planted fault, expected priority never turns: .*ahead of stream [0-9], which had the priority
+PATTERN_store_table := FAIL planted fault, groups of banks 3 and 4 swapped: .*(share group|of the package)
 PATTERN_bridge := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.log)
@@ -217,6 +219,9 @@ $(BUILD)/planted/store_bank.log: $(BUILD)/store/store_tb FORCE
 
 $(BUILD)/planted/store_priority.log: $(BUILD)/store/store_tb FORCE
 	$(call run,$< +seed=1 +plant_priority)
+
+$(BUILD)/planted/store_table.log: $(BUILD)/store/store_tb FORCE
+	$(call run,$< +seed=1 +plant_table)
 
 $(BUILD)/planted/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
 	$(call run,$< +seed=1 +corrupt)

@@ -81,6 +81,7 @@ module store_tb;
   endfunction
 
   int group_banks [GROUPS][$];
+  int group_strides [5] = '{1, 2, 4, 8, 16};
 
   // checks
   int errors = 0;
@@ -676,6 +677,43 @@ module store_tb;
 
   // Writes come one at a time, now and then two in a row, beside requests on every cycle, so that port A
   // requests meet the cycle after each write.
+  // The package's bank group table against the table above and its rules: eight banks a group, banks 1, 2,
+  // 4, 8 or 16 apart never in one group, and a stride of 32 words always moving to another group.
+  task automatic group_table_test(string name, bit planted);
+    int package_groups [REFERENCE_BANKS];
+    int members [GROUPS];
+    int checks;
+
+    checks = 0;
+    for (int group = 0; group < GROUPS; group++) members[group] = 0;
+    for (int bank = 0; bank < REFERENCE_BANKS; bank++) package_groups[bank] = int'(back_pkg::group_of(BANK_BITS'(bank)));
+    if (planted) begin
+      package_groups[3] = package_groups[4];
+      package_groups[4] = int'(back_pkg::group_of(BANK_BITS'(3)));
+    end
+
+    for (int bank = 0; bank < REFERENCE_BANKS; bank++) begin
+      if (package_groups[bank] != group_of(bank))
+        fail($sformatf("bank %0d is in group %0d of the package, expected %0d", bank, package_groups[bank], group_of(bank)));
+      members[package_groups[bank]]++;
+      foreach (group_strides[step]) begin
+        checks++;
+        if (package_groups[bank] == package_groups[(bank + group_strides[step]) % REFERENCE_BANKS])
+          fail($sformatf("banks %0d and %0d, %0d apart, share group %0d", bank,
+                         (bank + group_strides[step]) % REFERENCE_BANKS, group_strides[step], package_groups[bank]));
+      end
+    end
+    for (int group = 0; group < GROUPS; group++)
+      if (members[group] != GROUP_BANKS) fail($sformatf("group %0d has %0d banks", group, members[group]));
+    for (int address = 0; address + 32 < REFERENCE_WORDS; address++) begin
+      checks++;
+      if (package_groups[int'(back_pkg::bank_of(INDEX_WIDTH'(address)))] == package_groups[int'(back_pkg::bank_of(INDEX_WIDTH'(address + 32)))])
+        fail($sformatf("a stride of 32 from address %0d stays in group %0d", address,
+                       package_groups[int'(back_pkg::bank_of(INDEX_WIDTH'(address)))]));
+    end
+    report(name, $sformatf("%0d checks", checks));
+  endtask
+
   task automatic write_cycle_test(string name);
     pattern = PATTERN_RANDOM;
     request_percent = 100;
@@ -740,12 +778,17 @@ module store_tb;
         write_bank_test("planted fault, banks without the skew", 4);
         break;
       end
+      if ($test$plusargs("plant_table")) begin
+        group_table_test("planted fault, groups of banks 3 and 4 swapped", 1);
+        break;
+      end
       if ($test$plusargs("plant_priority")) begin
         plant_priority = 1;
         same_group_test("planted fault, expected priority never turns", 5);
         break;
       end
 
+      group_table_test("bank group table and its rules", 0);
       fill_test("every word written once and read on each stream");
       write_bank_test("whole rows written and read back on each stream", 9);
       conflict_test("bucket reads and bank conflicts");

@@ -78,6 +78,7 @@ Figures below name the commit and the run they come from.
 | Timing budgets of the external interfaces | 8 margins below zero: RGMII receive hold (-2.00 ns both ports), FT601 to FPGA hold (-2.00 ns data, -0.68 ns flags), FPGA to FT601 setup (-0.77 ns data, -2.46 ns ft_wr_n, -0.66 ns ft_rd_n, -1.05 ns ft_oe_n); the RGMII transmit, HyperRAM and MDIO budgets are met | every miss rests on an assumed primary clock network delay of 1.5 to 2.5 ns that no tool models, and each is met without it; the device figures are assumed; doc/timing_budgets.rst, `scripts/interface_budget.py` on seed 1 of commit e155cac |
 | LUT estimate | 56,197 TRELLIS_COMB (67 %) and 41,636 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
 | 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (12.2 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %), all in the model; the crowded scene leaves 16.4 % in the RTL's full-length run | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
+| Pass time on a crowd that the census never samples | not met | census_object, with 30,000 of 32,000 points in the 60 slots of every 64 that the census does not read, runs uncapped at 34.95 to 37.74 ms a pass in the RTL (every record exact) and 2.58 M to 2.64 M cycles in the model, and census_post, the same share in a 1 m x 1 m x 2 m post, 22.5 M cycles (300 ms) in the model. The progress check of *kNN accelerator specification*, section Progress check, is proposed and in the model only, where it keeps every pass of both within 651,670 cycles (8.7 ms) and leaves every street pass unchanged; runs/2026-12-21-census-blind |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
 ### Known issues
@@ -85,9 +86,9 @@ Figures below name the commit and the run they come from.
 - The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing and the clock network delay are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
 - ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. Its setup margin at the FT601 is 0.04 ns without any clock network delay and -2.46 ns with the assumed one (doc/timing_budgets.rst).
 - MDC runs at exactly 400 ns, the least period of IEEE 802.3 clause 22, so its period margin is zero.
-- The census samples four slots in every group of 64; a crowd narrower than the sample spacing can be missed, so the pass cap is an estimate, not a bound (doc/design_review.rst).
+- The census samples the same four slots of every group of 64 in every pass, so a crowd in the other slots is not seen and its pass runs uncapped (census_object, about 35 ms a pass in the RTL at commit e155cac, runs/2026-12-21-census-blind). The full-length run census_object is listed in `tb/known_misses.txt` until the RTL has the proposed progress check.
 - Records still in the result FIFO when the bridge domain resets are lost; doc/spec.rst, End-of-pass record, gives what words 2 and 3 count.
 - In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens at 21 us and counts only reports made inside it, so these do not fail the run.
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing. Words streamed run 10 % to 14 % above the model's estimate on the street and two-port scenes.
 - A search reset while the end-of-pass record is between the result FIFO and the bridge chip, and one after a dump has ended but before its last blocks have left the result FIFO, are not tested; the specification does not say whether the host then also receives that record.
-- The store's group table puts banks 3 apart in one group, so a capped bucket at a stride of 3 meets its own group on most steps.
+- The store's group table puts banks 3 apart in one group in 28 of 32 pairs. On crowd_wide, where 91 % of the words stream at a stride of 3, the search-limited pass takes 484,218 cycles against 437,258 with bank mod 4, and the pass at 150 MB/s is the same within 12 cycles. No table of four groups of eight parts banks 3 apart and keeps banks 4 apart in different groups, so the table is unchanged (runs/study, section Store groups at a stride of 3).

@@ -16,6 +16,10 @@ The study ran `make -C model study` on generated scenes of 32,000 points per sca
 | corner_queries | sparse keyframe with eight voxels of 200 points at a corner, every query within 10 cm of it |
 | two_port | port A sees an open yard, port B shelving racks from 2.5 m |
 | corner_2000, corner_2000_b | corner_queries with 2,000 points in each of the eight voxels, two seeds |
+| crowd_wide | 75 % in a 10 x 6 x 5 block, so that rung 5 streams most buckets at a stride of 3 |
+| census_object | 30,000 of 32,000 points in an 8 x 4 x 2 block 3 m ahead, in the 60 slots of every 64 that the census does not read |
+| census_post | the same slots in a 1 m x 1 m x 2 m post 3 m ahead |
+| census_ground | 2,000 points on a 1 m x 1 m patch of road, one slot in 16 and never one that the census reads |
 
 ## Choices
 
@@ -111,8 +115,52 @@ all four streams instead of two. crowd_columns at k = 9 now takes up to
 706,308 cycles with a full scan. PASS_BUDGET, the CENSUS_SCALE range and
 every rung are unchanged.
 
+## Census blind spots and the progress check
+
+The census_ scenes, the progress check and the bank group comparison were
+added later, and `figures.md` was generated again with
+`make -C model study JOBS=3` on commit e155cac with those model changes. The
+figures of every earlier scene came out as before. The runs and the cause are
+in runs/2026-12-21-census-blind.
+
+The census never reads a crowd point of the three census_ scenes, so it
+predicts a street scan and every pass runs at rung 0. census_object takes
+2.58 M to 2.64 M cycles a pass at k = 8 and census_post 21.8 M to 22.5 M in
+the first and the last pass. census_ground stays within 595,111 cycles,
+because its crowd is one query in 16 and the drain hides it. These scenes
+are left out of the CENSUS_SCALE range, which no scale can change for them.
+
+With the proposed progress check (section Progress check of `figures.md`),
+every pass of census_object ends within 627,944 cycles (16.3 % free) and of
+census_post within 641,205 (14.5 % free) at k = 8, and within 634,368 and
+651,670 at any k. They switch 33,000 to 41,000 cycles into the search. No
+street scene switches in any of its 14 runs with the check, so their records
+and cycles are unchanged. Of the crowded scenes that the census sees, the two
+corner_2000 scenes switch in 10 of 14 runs, and every pass at k = 8 falls
+from about 641,000 to 618,000 cycles, and crowd_columns switches in 4 runs
+at other k, where its slowest pass is 620,466 cycles. The least margin of a
+pass at k = 8 that does not switch is 7,378 cycles (crowd_centre) and
+otherwise 19,479 cycles or more.
+
+## Store groups at a stride of 3
+
+The store's group table puts banks 3 apart in one group in 28 of its 32
+pairs, and any table of four groups of eight that parts banks 1, 2 and 3
+apart puts banks 4 apart together. crowd_wide runs at rung 5 with 91.1 % of
+its words at a stride of 3 (section Bank group tables of `figures.md`).
+
+| Table | crowd_wide, search-limited | crowd_wide at 150 MB/s | corner_queries, search-limited |
+| --- | --- | --- | --- |
+| store, 0xD34DB6DB2CB24924 | 484,218 | 593,510 | 572,867 |
+| best of the 16 that keep banks 1, 2, 4, 8 and 16 apart, 0xDB4DB2DB24B24D24 | 477,547 | 593,509 | 572,391 |
+| bank mod 4, 0xE4E4E4E4E4E4E4E4 | 437,258 | 593,498 | 655,942 |
+
+At 150 MB/s the pass is drain-limited and no table changes it by more than
+12 cycles, while bank mod 4 slows corner_queries, which streams at a stride
+of 4, by 14.5 %. The table was left as it is.
+
 ## What failed or was not run
 
-No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
+census_object and census_post miss 10 ms by a factor of 3.5 and 30 without the progress check, which the RTL does not have, and leave 16.3 % and 14.5 % free with it. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
