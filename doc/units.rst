@@ -152,8 +152,9 @@ of a port ask for the same group, the one with priority is granted and the
 other waits exactly one cycle. The priority then passes to the waiting
 stream, so it is granted in the next cycle whatever its partner asks for.
 A cycle in which only one stream of a port asks is not a conflict and
-leaves the priority alone. A builder write holds every port-A read for its
-own cycle and does not change the priority.
+leaves the priority alone. The store registers a builder write on entry,
+so the write holds every port-A read in the cycle after it is presented and
+does not change the priority. Builds and searches never run together.
 
 For each port and group the words of the eight banks, each gated by its
 own read flag, are ORed into one group word, and each stream selects the

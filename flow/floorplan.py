@@ -81,13 +81,13 @@ for name, cell in ctx.cells:
         placed_rams += 1
 
 # I/O units next to their banks: the PHYs in bank 2 on the upper right, the bridge in banks 3 and 4 on
-# the lower right and the bottom, the HyperRAM in bank 7 on the upper left. The scan reader sits with the
-# HyperRAM, whose response queue it empties every cycle. Each region holds free block RAM sites for its
-# FIFOs beside those of the reference store.
+# the lower right and the bottom, the HyperRAM in bank 7 on the upper left. The scan reader and the scan
+# writer sit with the HyperRAM, whose queues they empty and fill every cycle. Each region holds free block
+# RAM sites for its FIFOs beside those of the reference store.
 REGIONS = {
     "ethernet": ((96, 2, 125, 48), ("port_a.", "port_b.")),
-    "hyperram": ((1, 2, 40, 44), ("scans.controller.", "scans.phy.", "scans.request_queue.", "scans.write_queue.",
-                                  "scans.response_queue.", "scans.reader.")),
+    "hyperram": ((1, 2, 48, 52), ("scans.controller.", "scans.phy.", "scans.request_queue.", "scans.write_queue.",
+                                  "scans.response_queue.", "scans.reader.", "scans.writer.")),
     "bridge": ((88, 50, 125, 94), ("host.bridge.", "host.result_fifo.", "host.request_crossing.",
                                    "host.response_crossing.", "host.delivered_crossing.")),
 }

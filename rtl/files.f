@@ -2,6 +2,7 @@ rtl/knn_pkg.sv
 rtl/eth/eth_pkg.sv
 rtl/search/back/back_pkg.sv
 rtl/primitives/ecp5_cells.sv
+rtl/common/skid_buffer.sv
 rtl/cdc/reset_sync.sv
 rtl/cdc/cdc_sync.sv
 rtl/cdc/cdc_pulse.sv

@@ -29,8 +29,8 @@ module arp_transmit
 
   // A request that arrives during a reply waits for the last cycle of its
   // gap, so replies follow each other at line rate. busy holds the crossing
-  // while one waits.
-  assign last = position == 7'(GAP_STOP - 1);
+  // while one waits. last is registered a step ahead, to keep the position
+  // compare off the reply's enables.
   assign take = (waiting || request_valid) && (!active || last);
   assign busy = waiting;
 
@@ -38,13 +38,16 @@ module arp_transmit
     if (reset) begin
       active <= 1'b0;
       position <= '0;
+      last <= 1'b0;
       waiting <= 1'b0;
     end else begin
       if (take) begin
         active <= 1'b1;
         position <= '0;
+        last <= 1'b0;
       end else if (active) begin
         position <= position + 1'b1;
+        last <= position == 7'(GAP_STOP - 2);
         if (last) active <= 1'b0;
       end
 

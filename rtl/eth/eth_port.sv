@@ -162,11 +162,23 @@ module eth_port
   logic search_header_valid;
   packet_header_t search_header;
 
+  logic reader_valid;
+  logic reader_ready;
+  logic [63:0] reader_data;
+  logic reader_last;
+
   packet_reader reader (
     .clock(search_clock), .reset(search_reset),
     .read_valid, .read_ready, .read_data, .read_end,
-    .point_valid, .point_ready, .point_data, .point_last,
+    .point_valid(reader_valid), .point_ready(reader_ready), .point_data(reader_data), .point_last(reader_last),
     .header_valid(search_header_valid), .header(search_header)
+  );
+
+  // the scan writer sits with the HyperRAM on the far side of the die, so both directions are registered
+  skid_buffer #(.WIDTH(65)) point_skid (
+    .clock(search_clock), .reset(search_reset),
+    .in_valid(reader_valid), .in_ready(reader_ready), .in_data({reader_last, reader_data}),
+    .out_valid(point_valid), .out_ready(point_ready), .out_data({point_last, point_data})
   );
 
   // counters

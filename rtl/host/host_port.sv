@@ -473,30 +473,13 @@ module host_port
   logic [63:0] dump_word_data;
   logic dump_word_last;
   logic dump_word_error;
-  logic [1:0][65:0] dump_words;
-  logic [1:0] dump_count;
-  logic dump_head;
-  logic dump_push;
-  logic dump_pop;
 
-  assign read_ready = dump_count != 2'd2;
-  assign dump_push = read_valid && read_ready;
-  assign dump_pop = dump_word_valid && dump_word_ready;
-  assign dump_word_valid = dump_count != '0;
-  assign {dump_word_last, dump_word_error, dump_word_data} = dump_words[dump_head];
-
-  always_ff @(posedge search_clock or posedge search_reset) begin
-    if (search_reset) begin
-      dump_count <= '0;
-      dump_head <= 1'b0;
-    end else begin
-      dump_count <= dump_count + 2'(dump_push) - 2'(dump_pop);
-      if (dump_pop) dump_head <= !dump_head;
-    end
-  end
-
-  always_ff @(posedge search_clock)
-    if (dump_push) dump_words[dump_head ^ dump_count[0]] <= {read_last, read_error, read_data};
+  skid_buffer #(.WIDTH(66)) dump_skid (
+    .clock(search_clock), .reset(search_reset),
+    .in_valid(read_valid), .in_ready(read_ready), .in_data({read_last, read_error, read_data}),
+    .out_valid(dump_word_valid), .out_ready(dump_word_ready),
+    .out_data({dump_word_last, dump_word_error, dump_word_data})
+  );
 
   result_packer #(
     .FREE_WIDTH(RESULT_DEPTH_LOG2 + 1)

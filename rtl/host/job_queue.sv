@@ -82,10 +82,27 @@ module job_queue
   assign start = !job_running && jobs_queued != '0 && packer_idle;
   assign finish = job_running && ((running_operation == JOB_COMMIT && commit_done) || job_finished);
 
-  assign memory_set = start && (head_entry.operation == JOB_BUILD || head_entry.operation == JOB_PASS);
-  assign memory_operation = head_entry.operation;
-  assign memory_voxel_shift = head_entry.voxel_shift;
-  assign memory_pass_sequence = head_entry.parameters.pass_sequence;
+  // A started job's entry is registered before it goes out, since its parameters are held by the
+  // transform at the far side of the die. Every start output therefore follows the start by one cycle.
+  logic started;
+  entry_t started_entry;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      started <= 1'b0;
+    end else begin
+      started <= start;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    started_entry <= head_entry;
+  end
+
+  assign memory_set = started && (started_entry.operation == JOB_BUILD || started_entry.operation == JOB_PASS);
+  assign memory_operation = started_entry.operation;
+  assign memory_voxel_shift = started_entry.voxel_shift;
+  assign memory_pass_sequence = started_entry.parameters.pass_sequence;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -118,10 +135,13 @@ module job_queue
         head <= head + 1'b1;
         job_running <= 1'b1;
         running_operation <= head_entry.operation;
-        commit_start <= head_entry.operation == JOB_COMMIT;
-        build_start <= head_entry.operation == JOB_BUILD;
-        pass_start <= head_entry.operation == JOB_PASS;
-        dump_start <= head_entry.operation == JOB_DUMP;
+      end
+
+      if (started) begin
+        commit_start <= started_entry.operation == JOB_COMMIT;
+        build_start <= started_entry.operation == JOB_BUILD;
+        pass_start <= started_entry.operation == JOB_PASS;
+        dump_start <= started_entry.operation == JOB_DUMP;
       end
 
       if (finish) begin
@@ -138,9 +158,9 @@ module job_queue
     if (reset) begin
       voxel_shift_request <= '0;
       pass_parameters <= '0;
-    end else if (start) begin
-      if (head_entry.operation == JOB_BUILD) voxel_shift_request <= head_entry.voxel_shift;
-      if (head_entry.operation == JOB_PASS) pass_parameters <= head_entry.parameters;
+    end else if (started) begin
+      if (started_entry.operation == JOB_BUILD) voxel_shift_request <= started_entry.voxel_shift;
+      if (started_entry.operation == JOB_PASS) pass_parameters <= started_entry.parameters;
     end
   end
 

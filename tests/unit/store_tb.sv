@@ -256,6 +256,11 @@ module store_tb;
   int granted_streams;
   int full_cycles = 0;
 
+  // the store registers a builder write on entry, so a write acts in the cycle after it is presented
+  bit held_write = 0;
+  logic [INDEX_WIDTH-1:0] held_address;
+  reference_t held_data;
+
   always @(posedge clock) begin
     if (reset) begin
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
@@ -265,6 +270,7 @@ module store_tb;
       for (int port = 0; port < PORTS; port++) priority_member[port] = -1;
       after_reset = 1;
       write_before = 0;
+      held_write = 0;
     end else begin
       // words due now
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
@@ -302,7 +308,7 @@ module store_tb;
           if (!asking[member]) waited[members[member]] = 0;
         end
 
-        if (write && port == 0) begin
+        if (held_write && port == 0) begin
           for (int member = 0; member < 2; member++) begin
             if (granted[member]) fail($sformatf("stream %0d granted port A in a builder write", members[member]));
             else if (asking[member]) write_stalls++;
@@ -343,7 +349,7 @@ module store_tb;
           read_record_t record;
           record.address = 32'(read_address[stream]);
           record.word = shadow[read_address[stream]];
-          record.checked = known[read_address[stream]] && !(write && write_address == read_address[stream]);
+          record.checked = known[read_address[stream]] && !(held_write && held_address == read_address[stream]);
           record.due = 64'(cycle + READ_LATENCY);
           if (reads_issued[stream] - reads_done[stream] == READ_SLOTS) begin
             fail($sformatf("stream %0d has %0d reads in flight", stream, READ_SLOTS));
@@ -352,24 +358,29 @@ module store_tb;
             reads_issued[stream]++;
           end
           if (after_reset) first_cycle_reads++;
-          if (write && stream % PORTS == 1) grants_beside_writes++;
-          if (write_before && !write && stream % PORTS == 0) grants_after_writes++;
+          if (held_write && stream % PORTS == 1) grants_beside_writes++;
+          if (write_before && !held_write && stream % PORTS == 0) grants_after_writes++;
           granted_streams++;
           waited[stream] = 0;
         end
       end
       if (granted_streams == STREAM_COUNT) full_cycles++;
       after_reset = 0;
-      write_before = write;
+      write_before = held_write;
 
       // a write lands after the reads of its cycle
-      if (write) begin
-        shadow[write_address] = write_data[STORED_WIDTH-1:0];
+      if (held_write) begin
+        shadow[held_address] = held_data[STORED_WIDTH-1:0];
         // planted fault, one word in 64 of the shadow copy has a flipped bit
-        if (corrupt && words_written % 64 == 17) shadow[write_address][random_range(0, STORED_WIDTH - 1)] ^= 1'b1;
-        known[write_address] = 1;
+        if (corrupt && words_written % 64 == 17) shadow[held_address][random_range(0, STORED_WIDTH - 1)] ^= 1'b1;
+        known[held_address] = 1;
         words_written++;
       end
+    end
+    if (!reset) begin
+      held_write = write;
+      held_address = write_address;
+      held_data = write_data;
     end
     cycle <= cycle + 1;
   end

@@ -20,6 +20,26 @@ module reference_store
   output logic [STREAM_COUNT-1:0][STORED_WIDTH-1:0] read_data
 );
 
+  // builder writes
+  // A write is registered on entry, so that the builder's registers, which lie with the front, reach no
+  // grant or bank enable in the cycle they change. Builds and searches never run together.
+  logic held_write;
+  logic [INDEX_WIDTH-1:0] held_address;
+  logic [STORED_WIDTH-1:0] held_data;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      held_write <= 1'b0;
+    end else begin
+      held_write <= write;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    held_address <= write_address;
+    held_data <= write_data[STORED_WIDTH-1:0];
+  end
+
   localparam int ROW_BITS = INDEX_WIDTH - BANK_BITS;
   localparam int PORTS = 2;
   localparam int MEMBERS = (STREAM_COUNT + PORTS - 1) / PORTS;
@@ -43,11 +63,11 @@ module reference_store
     end
 
     // a builder write takes port A of its bank, and reads wait on port A for that cycle
-    if (write) begin
+    if (held_write) begin
       member_valid[0] = '0;
       member_valid[0][0] = 1'b1;
-      member_bank[0][0] = bank_of(write_address);
-      member_row[0][0] = write_address[INDEX_WIDTH-1:BANK_BITS];
+      member_bank[0][0] = bank_of(held_address);
+      member_row[0][0] = held_address[INDEX_WIDTH-1:BANK_BITS];
     end
 
     for (int port = 0; port < PORTS; port++) begin
@@ -96,7 +116,7 @@ module reference_store
 
   always_comb begin
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
-      read_grant[stream] = member_grant[stream % PORTS][stream / PORTS] && !(write && stream % PORTS == 0);
+      read_grant[stream] = member_grant[stream % PORTS][stream / PORTS] && !(held_write && stream % PORTS == 0);
     end
   end
 
@@ -122,7 +142,7 @@ module reference_store
       end
     end
     for (int group = 0; group < GROUPS; group++) begin
-      group_write_word[group] <= write_data[STORED_WIDTH-1:0];
+      group_write_word[group] <= held_data;
     end
   end
 
@@ -134,12 +154,12 @@ module reference_store
       word_hit <= '0;
     end else begin
       for (int bank = 0; bank < REFERENCE_BANKS; bank++) begin
-        bank_write[bank] <= write && bank_of(write_address) == BANK_BITS'(bank);
+        bank_write[bank] <= held_write && bank_of(held_address) == BANK_BITS'(bank);
         for (int port = 0; port < PORTS; port++) begin
           port_hit[port][bank] <= 1'b0;
           for (int member = 0; member < MEMBERS; member++) begin
             if (member_grant[port][member] && member_bank[port][member] == BANK_BITS'(bank)
-                && !(write && port == 0)) begin
+                && !(held_write && port == 0)) begin
               port_hit[port][bank] <= 1'b1;
             end
           end

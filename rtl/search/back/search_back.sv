@@ -203,6 +203,13 @@ module search_back
     .busy(collector_busy)
   );
 
-  assign back_idle = &stream_idle && query_valid == '0 && !census_busy && !collector_busy;
+  // registered, since the front takes it only after four steady cycles
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      back_idle <= 1'b0;
+    end else begin
+      back_idle <= &stream_idle && query_valid == '0 && !census_busy && !collector_busy;
+    end
+  end
 
 endmodule
