@@ -441,11 +441,12 @@ and it gets its own review before any RTL is written.
        cycles in the model.
      - high
      - Open. The progress check of *kNN accelerator specification*, section
-       Progress check, is proposed: once the started queries fall behind a
+       Progress check, was proposed: once the started queries fall behind a
        schedule, every batch started later runs at rung 7 and its records
        say so. In the model every pass of both scenes then ends within
-       651,670 cycles at any k, and no street pass switches. The RTL is not
-       changed yet.
+       651,670 cycles at any k, and no street pass switches. Its review
+       broke the bound (section Progress check review below), so the RTL
+       is unchanged.
      - Full-length run census_object (a listed miss), model study with
        census_object and census_post, model unit test ``progress check``.
    * - The lowest beam's ground returns near the sensor, one slot in 16
@@ -475,6 +476,58 @@ and it gets its own review before any RTL is written.
        of crowd_wide. The table is unchanged.
      - Model study, section Bank group tables, and the store testbench's
        check of the package table against its rules.
+
+Progress check review
+---------------------
+
+The progress check proposed in *kNN accelerator specification*, section
+Progress check, was reviewed in the model before any RTL, with scenes built
+to break it. Its bound does not hold, so it is not built, and census_object
+stays over 10 ms in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - The suburb sweep of seed 3101 in both scans with a 1 m x 1 m x 2 m
+       post 3 m ahead in slots 14,336 to 15,999 of each port, none of them
+       sampled (post_both). The schedule clock leaves out 241,648 cycles in
+       which the packer waits for the result FIFO, so the least margin stays
+       32,675 cycles, no pass switches, and every pass takes 797,294 to
+       804,231 cycles (10.6 to 10.7 ms). census_object's keyframe with the
+       first 14,336 query slots of each port crowd-free (split_14336) takes
+       785,716 to 793,296 cycles without a switch.
+     - high
+     - Open. The credit the waits bank must be bounded, for example by
+       counting wait cycles whenever the schedule is more than its slack
+       ahead, and both bounds derived again with a drain-limited stretch.
+       Not built.
+     - Model runs with the progress-check option on the scenes named, in
+       the review's own folder. Not in the study or the full-length set.
+   * - The same split at 12,288 (split_12288, and full_12288 with 32,768
+       queries) switches at cycle 752,717 and ends at 819,083 cycles
+       (10.9 ms). While the drain limits the pass the clock counts about 9
+       of every 18 cycles against a schedule of 17.2 a query, and the banked
+       credit is then spent on the crowd.
+     - high
+     - Open, as above.
+     - As above.
+   * - Pass 0 of split_12288 at 150 and at 200 MB/s raises 3,648 and 3,662
+       queries, and the record of query 0x3715 changes from rung 0 to rung
+       7. Neighbors then depend on the host's read rate, and a design whose
+       switch is stuck raised would pass a check that takes each record's
+       rung from its own flag.
+     - medium
+     - Open. The switch must be checked against its inequality from values
+       that the end-of-pass record reports, and no record may be raised
+       where the model's margin is large.
+     - Reasoning with the model runs above.
+   * - A bridge reset after the switch loses records whose raised flag the
+       host never sees, so the count of raised records in the end-of-pass
+       record can be checked only as a range.
+     - low
+     - State the check as that range.
+     - Reasoning only.
 
 Faults found by the tests
 -------------------------

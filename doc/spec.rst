@@ -483,9 +483,12 @@ PASS_BUDGET leaves room for it.
 Progress check
 ~~~~~~~~~~~~~~
 
-This subsection is proposed and is not yet in the RTL. The bit-exact model
+This subsection is proposed and is not in the RTL. The bit-exact model
 applies it only when run with its progress-check option, and the records keep
-the form given above until the RTL has it.
+the form given above. Its review found that the bound below does not hold as
+written, because the schedule clock stops while the packer waits and a pass
+can bank that credit (*Design review*, section Progress check review), so it
+must change before any RTL is written.
 
 The census reads the same slots in every pass, so a crowd that lies only in
 the other 60 slots of each group of 64 is never sampled, and the pass runs at
