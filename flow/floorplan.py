@@ -80,35 +80,9 @@ for name, cell in ctx.cells:
         cell.setAttr("BEL", f"X{x}/Y{row}/EBR{z}")
         placed_rams += 1
 
-# I/O units next to their banks: the PHYs in bank 2 on the upper right, the bridge in banks 3 and 4 on
-# the lower right and the bottom, the HyperRAM in bank 7 on the upper left. The scan reader and the scan
-# writer sit with the HyperRAM, whose queues they empty and fill every cycle. Each region holds free block
-# RAM sites for its FIFOs beside those of the reference store.
-REGIONS = {
-    "ethernet": ((96, 2, 125, 48), ("port_a.", "port_b.")),
-    "hyperram": ((1, 2, 48, 52), ("scans.controller.", "scans.phy.", "scans.request_queue.", "scans.write_queue.",
-                                  "scans.response_queue.", "scans.reader.", "scans.writer.")),
-    "bridge": ((88, 50, 125, 94), ("host.bridge.", "host.result_fifo.", "host.request_crossing.",
-                                   "host.response_crossing.", "host.delivered_crossing.")),
-}
-REGION_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
-
-for region, ((x0, y0, x1, y1), _) in REGIONS.items():
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-constrained = {region: 0 for region in REGIONS}
-for name, cell in ctx.cells:
-    for region, (_, prefixes) in REGIONS.items():
-        if name.startswith(prefixes) and cell.type in REGION_CELLS:
-            ctx.constrainCellToRegion(name, region)
-            constrained[region] += 1
-
 # a renamed hierarchy must not leave the floorplan silently unused
 if placed_multipliers != 84 or placed_rams != 96:
     raise RuntimeError(f"floorplan placed {placed_multipliers} lane multipliers and {placed_rams} bank RAMs, "
                        "expected 84 and 96")
-empty = [region for region, count in constrained.items() if count < 100]
-if empty:
-    raise RuntimeError(f"floorplan regions {', '.join(empty)} hold fewer than 100 cells")
 print(f"floorplan: {placed_multipliers} lane multipliers in {len(lane_block)} DSP blocks, "
-      f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows, "
-      + ", ".join(f"{count} cells in the {region} region" for region, count in constrained.items()))
+      f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows")
