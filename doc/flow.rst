@@ -327,7 +327,11 @@ unit_outputs        passes ``flow_outputs.sv`` with its listed outputs and finds
                     from an input, a feed-through and a block RAM read without its output
                     register, fails the copy whose sum is added after its register, a listed
                     output that is registered, a listed output without a reason, a unit that is
-                    not in the design and a document without the table
+                    not in the design and a document without the table. With ``--routed`` it
+                    times the outputs of the placed design through their nets, bounds the ready
+                    by its registers and pad once its net is removed from routed.json, and
+                    fails a routed.json whose names and sources are all changed and a
+                    synthesized netlist that the seed was not placed from
 ooc_units           passes a unit above its target on two seeds, fails a unit below it, a clock
                     that is not a port of the unit and a seed without a report
 ==================  ==========================================================================
@@ -343,7 +347,7 @@ search clock as well.
 unregistered outputs in ``flow_units.rst``. Its adder registers every
 output, and its copy ``flow_outputs_late`` adds after the register. Two of
 its units are also placed out of context on two seeds, one at 50 MHz and one
-at 900 MHz.
+at 900 MHz, and the whole design is placed at 50 MHz for the routed delays.
 
 
 The runner prints one line a case and a closing count, and takes about

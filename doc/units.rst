@@ -359,65 +359,141 @@ checked, and an output is listed when it is unregistered in any instance.
 Unregistered outputs
 ~~~~~~~~~~~~~~~~~~~~
 
-The routed delay is that of the worst routed path through the output on the
-committed seed, from its launching register to its capturing register. The
-check does not read that column.
+The routed delay is that of the worst routed path through the output, from
+its launching register to its capturing register on the same clock, setup
+included. Of all instances and bits, the one whose path comes closest to
+its clock period, or runs furthest past it, is shown. ``scripts/unit_outputs.py --routed``
+prints this table with the column filled from a seed folder of ``make
+seeds``. It needs the synthesized netlist that the seed was placed from
+(``--synth``, by default ``synth/knn_top.json`` of the same build) and fails
+when that netlist and ``routed.json`` differ in their number of flip-flops.
+The check itself does not read the column.
+
+The script looks up the net of each output bit in ``routed.json`` under any
+of its names in the synthesized netlist, and takes the delays from the SDF
+timing graph of the crossing check. Because the implementation flow
+flattens the design, synthesis often merges an unregistered output into the
+LUTs of its consumer, and no net of that name is left. The figure is then
+marked *bound*. It is the worst routed path from the registers that launch
+the output to the registers and pads that capture it, found by the same
+trace as the check, and a path between them need not pass through the
+output. A register is matched by the names of its output or else by a cell
+of the same name and source. One that keeps neither stands for every
+register of its always block, or, without a source (an FSM state bit), for
+the nameless registers that feed most of the named registers it feeds. Both
+widen the bound. *to pad* marks a path that ends at a pin, and *none* an
+output with no such path at all, such as a PLL lock or a pin passed
+straight through. The script fails when an output, or a register of a
+merged output, cannot be found in the routed netlist.
+
+The column below was filled from seed 2 of commit 845b0f7, whose RTL is
+that of commit 1f22c08 (run record *Unit outputs and out-of-context timing
+of every unit*, section Refresh on commit 1f22c08). On that seed the search
+clock reached 60.41 MHz and the HyperRAM clock 96.29 MHz. An entry above the
+period of its clock (13.33 ns for the search clock, 10 ns for the HyperRAM
+and bridge clocks, 8 ns for the receive and transmit clocks) is on a path
+that fails timing on that seed when it is exact, and may be when it is a
+bound.
 
 ====================  ======================  ==============================================  =================
 Unit                  Output                  Reason                                          Routed delay (ns)
 ====================  ======================  ==============================================  =================
-clock_generator       hram_locked             PLL lock output, synchronized by
+clock_generator       hram_locked             PLL lock output, synchronized by                none
                                               reset_controller
-clock_generator       search_locked           PLL lock output, synchronized by
+clock_generator       search_locked           PLL lock output, synchronized by                none
                                               reset_controller
-clock_monitor         clock_present
-eth_port              point_valid             passes point_valid of packet_reader
-mac_receive           busy
-frame_parser          arp_request             own_mac and own_ip pass config_value through
-frame_parser          busy
-packet_writer         events_valid
-packet_reader         point_data              passes read_data of the point FIFO through
-packet_reader         point_last              passes read_end of the point FIFO through
-packet_reader         point_valid
-packet_reader         read_ready
-scan_store            point_ready_a           passes point_ready_a of scan_writer
-scan_store            point_ready_b           passes point_ready_b of scan_writer
-scan_writer           point_ready_a
-scan_writer           point_ready_b
-scan_writer           queue_data
-scan_writer           queue_end
-scan_writer           queue_valid
-scan_reader           request_valid
-scan_reader           response_ready
-hram_controller       request_ready
-hram_controller       write_queue_ready
-search_front          census_clear
-search_front          read_mode
-search_front          read_ready
-search_front          read_start
-search_back           back_idle
-search_back           bucket_ready            passes bucket_ready of the four
+clock_monitor         clock_present           compare of the silence counter, read only by    9.60
+                                              the register file's status word and loss
+                                              counter
+eth_port              point_data              word select of the point skid's two registers   6.41 bound
+                                              by its head register
+eth_port              point_last              word select of the point skid's two registers   6.74 bound
+                                              by its head register
+eth_port              point_valid             the point skid's count compared with zero       10.65 bound
+mac_receive           busy                    includes the arriving rx_valid, so that the     6.45 bound
+                                              port never takes a new configuration as a
+                                              frame starts
+frame_parser          arp_request             own_mac and own_ip pass config_value through    5.81
+frame_parser          busy                    OR of in_frame and end_delay, read only by the  6.40 bound
+                                              port's configuration latch
+packet_writer         events_valid            valid of the events handshake, gated by its     6.93 bound
+                                              source_busy, whose source register takes it
+packet_reader         point_data              passes read_data of the point FIFO through      3.05
+packet_reader         point_last              passes read_end of the point FIFO through       2.85
+packet_reader         point_valid             read_valid of the point FIFO, masked while the  7.03 bound
+                                              header word is consumed
+packet_reader         read_ready              ready of the point FIFO, which follows the      7.94 bound
+                                              point skid's ready except on the header word
+scan_store            point_ready_a           passes point_ready_a of scan_writer             4.52 bound
+scan_store            point_ready_b           passes point_ready_b of scan_writer             4.52 bound
+scan_writer           point_ready_a           ready of the port stream, decoded from the      4.52 bound
+                                              writer's state and packet port
+scan_writer           point_ready_b           ready of the port stream, decoded from the      4.52 bound
+                                              writer's state and packet port
+scan_writer           queue_data              selects the burst header or the gathered slot   6.20
+                                              by the burst index
+scan_writer           queue_end               compare of the burst index with the burst's     6.99
+                                              slot count
+scan_writer           queue_valid             decode of the writer's emit state               8.34 bound
+scan_reader           request_valid           valid of the request queue, gated by the        16.55 bound
+                                              pending count and the input settled
+scan_reader           response_ready          ready of the response queue, which answers      15.23
+                                              held_valid and take_word in the same cycle,
+                                              not yet registered and on a path that fails
+                                              the search clock
+hram_controller       request_ready           grants a waiting read only when no write        8.82
+                                              header is taken in the same cycle, so it
+                                              answers write_queue_valid, not yet registered
+                                              and on the failing out-of-context path of
+                                              scan_store
+hram_controller       write_queue_ready       ready of the write queue, decoded from the      9.41 bound
+                                              controller's bus state
+search_front          read_mode               decode of the front's state, sampled by the     12.41 bound
+                                              reader only with read_start
+search_front          read_ready              ready of the scan read, which the builder       12.41 bound
+                                              answers from its own take in the same cycle
+search_front          read_start              start pulse decoded from the states of the      12.41 bound
+                                              front and the builder
+search_back           bucket_ready            passes bucket_ready of the four                 10.57 bound
                                               bucket_streamer units
-reference_store       read_grant
-bucket_streamer       bucket_ready
-bucket_streamer       census_count
-bucket_streamer       census_lanes
-bucket_streamer       census_valid
-bucket_streamer       idle
-bucket_streamer       read_valid
-bucket_streamer       word_issued
-census_accumulator    busy
-census_accumulator    contribution_ready
-result_collector      busy
-host_port             ft_wr_n                 the registered ft_txe_n sample masks the
+reference_store       read_grant              grant of each stream's read, decided in the     15.21 bound
+                                              same cycle from the streamers' registered
+                                              requests and the held builder write, not yet
+                                              registered and on the failing out-of-context
+                                              path of search_back
+bucket_streamer       bucket_ready            ready of the bucket stream, decoded from the    11.83 bound
+                                              streamer's state and pending count
+bucket_streamer       census_count            count field of the issued queue's head, a       9.40
+                                              distributed RAM read
+bucket_streamer       census_lanes            lane count of the head, from both queues'       12.15
+                                              distributed RAM heads
+bucket_streamer       census_valid            valid of the census contribution, from both     12.18 bound
+                                              queue heads and census_ready
+bucket_streamer       idle                    read only through the registered back_idle of   8.38 bound
+                                              search_back
+bucket_streamer       read_valid              AND of the head's valid and kind registers, so  14.55 bound
+                                              that the grant passes a single gate
+census_accumulator    busy                    read only through the registered back_idle of   8.19 bound
+                                              search_back
+census_accumulator    contribution_ready      inverse of the waiting register                 9.74 bound
+result_collector      busy                    read only through the registered back_idle of   7.31 bound
+                                              search_back
+host_port             ft_wr_n                 the registered ft_txe_n sample masks the        4.61 to pad
                                               strobe of the word behind a refused one
-host_port             read_ready
-host_port             result_ready
-cdc_unit_fifo         read_valid
-cdc_unit_fifo         write_free
-cdc_unit_fifo         write_ready
-cdc_handshake         source_busy             held high while the source is in reset, so it
+host_port             read_ready              the dump skid's count compared with two         8.63 bound
+host_port             result_ready            ready of the result stream, which the packer    8.01 bound
+                                              answers from its state, the result FIFO's room
+                                              and the bridge state in the same cycle
+cdc_unit_fifo         read_valid              decode of the registered queue count and read   8.82 bound
+                                              state, not yet registered and, in the write
+                                              queue, on the failing out-of-context path of
+                                              scan_store
+cdc_unit_fifo         write_free              free count forced to zero by the registered     8.21 bound
+                                              full flag
+cdc_unit_fifo         write_ready             decode of the write state and the registered    13.10 bound
+                                              full flag
+cdc_handshake         source_busy             held high while the source is in reset, so it   6.93 bound
                                               ORs source_reset
-cdc_pulse             destination_pulse       event decoded from the last two stages of the
+cdc_pulse             destination_pulse       event decoded from the last two stages of the   8.20 bound
                                               toggle synchronizer
 ====================  ======================  ==============================================  =================

@@ -8,6 +8,8 @@ import subprocess
 import sys
 import threading
 
+from crossing_check import CheckError as RoutedError
+from output_paths import detail_table, measure, rst_table
 from unit_table import TableError, read_exceptions, read_units
 
 LOGIC = {"LUT4", "CCU2C", "CCU2D", "PFUMX", "L6MUX21", "TRELLIS_DPR16X4", "MULT18X18D"}
@@ -335,6 +337,10 @@ def main():
     parser.add_argument("--build", default="build/outputs", help="folder for the netlist and the log")
     parser.add_argument("--netlist", help="a netlist written earlier by this script, instead of a new synthesis")
     parser.add_argument("--out", help="write the markdown report here too")
+    parser.add_argument("--routed", help="a seed folder of make seeds, to time each listed output there and print "
+                        "the table with its routed delay column")
+    parser.add_argument("--synth", help="the netlist that the seed was placed from, by default synth/<top>.json "
+                        "two levels above the seed folder")
     arguments = parser.parse_args()
 
     lines = []
@@ -348,7 +354,8 @@ def main():
             os.makedirs(arguments.build, exist_ok=True)
             netlist = os.path.join(arguments.build, f"{arguments.top}_units.json")
             synthesize(arguments.files, arguments.top, names, netlist, os.path.join(arguments.build, "yosys.log"))
-        found = analyse(Design(netlist), names)
+        design = Design(netlist)
+        found = analyse(design, names)
     except (TableError, CheckError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -386,10 +393,23 @@ def main():
     lines.append(f"Units checked: {sum(1 for name in names if found[name]['instances'])} of {len(names)}, "
                  f"{sum(found[name]['instances'] for name in names)} instances.")
     lines.append("")
+
+    if arguments.routed:
+        synth = arguments.synth or os.path.join(arguments.routed, "..", "..", "synth", f"{arguments.top}.json")
+        try:
+            results, missed = measure(design, arguments.top, names, exceptions, arguments.routed, synth)
+        except (CheckError, RoutedError) as error:
+            results, missed = {}, [str(error)]
+        failures += [f"routed: {text}" for text in missed]
+        lines.append(f"## Routed delays of {arguments.routed}\n")
+        lines += detail_table(results)
+        lines += ["", "```rst"] + rst_table(exceptions, results) + ["```", ""]
+
     for failure in failures:
         lines.append(f"FAIL: {failure}")
     if not failures:
-        lines.append("PASS: every unregistered unit output is listed with a reason")
+        lines.append("PASS: every unregistered unit output is listed with a reason"
+                     + (", and every listed output is timed in the routed netlist" if arguments.routed else ""))
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.out:

@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -417,6 +418,64 @@ def main():
                        "Unregistered output\n")
     code, output = run("unit_outputs.py", "--units", units, "--netlist", netlist)
     expect("unit_outputs fails a document without the table", code != 0 and "has no section" in output, output)
+
+    # routed delays of the listed outputs
+    flat = os.path.join(build, "outputs_flat")
+    os.makedirs(flat, exist_ok=True)
+    script = (f"read_slang --top flow_outputs {os.path.join(ROOT, 'rtl/primitives/ecp5_cells.sv')} {OUTPUTS_DESIGN}; "
+              f"hierarchy -check -top flow_outputs; synth_ecp5 -nowidelut -top flow_outputs -json {flat}/synth.json")
+    subprocess.run(["yosys", "-q", "-l", f"{flat}/yosys.log", "-p", script], check=True, timeout=600,
+                   stdout=subprocess.DEVNULL)
+    routed = os.path.join(flat, "pnr", "seed1")
+    os.makedirs(routed, exist_ok=True)
+    code = subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", f"{flat}/synth.json", "--freq", "50", "--seed", "1",
+                           "--placer", arguments.placer, "--report", f"{routed}/report.json",
+                           "--detailed-timing-report", "--write", f"{routed}/routed.json", "--sdf",
+                           f"{routed}/routed.sdf", "--log", f"{routed}/nextpnr.log", "-q"],
+                          stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=600).returncode
+    code, output = run("unit_outputs.py", "--units", UNITS, "--netlist", netlist, "--top", "flow_outputs",
+                       "--routed", routed, "--synth", f"{flat}/synth.json")
+    expect("unit_outputs times each listed output through its routed net", code == 0
+           and "every listed output is timed in the routed netlist" in output
+           and re.search(r"\| flow_handshake \| ready \| 1 \| 0 \| [\d.]+ to pad \| \S+ \| [\d.]+ \| net \|", output)
+           and re.search(r"\nflow_memory +raw_word +block RAM without its output register +[\d.]+ to pad\n", output)
+           and re.search(r"\nflow_handshake +echo +feed-through of value +none\n", output), output)
+
+    # without the net of ready, the path between its registers stands in for it
+    merged = copy_build(routed, os.path.join(build, "outputs_merged"))
+
+    def merge_ready(module):
+        names = [name for name in module["netnames"] if name.startswith("ready$")]
+        for name in names:
+            del module["netnames"][name]
+        return names
+
+    removed = edit_routed(merged, merge_ready)
+    code, output = run("unit_outputs.py", "--units", UNITS, "--netlist", netlist, "--top", "flow_outputs",
+                       "--routed", merged, "--synth", f"{flat}/synth.json")
+    expect("unit_outputs bounds an output that has no routed net by its registers and pads", code == 0 and removed
+           and re.search(r"\| flow_handshake \| ready \| 1 \| 1 \| [\d.]+ pad bound \| \S+ \| [\d.]+ \| \w+ bound \|",
+                     output), output)
+
+    renamed = copy_build(routed, os.path.join(build, "outputs_renamed"))
+
+    def rename(module):
+        module["netnames"] = {f"renamed.{name}": record for name, record in module["netnames"].items()}
+        for cell in module["cells"].values():
+            cell.get("attributes", {}).pop("src", None)
+        return True
+
+    edit_routed(renamed, rename)
+    code, output = run("unit_outputs.py", "--units", UNITS, "--netlist", netlist, "--top", "flow_outputs",
+                       "--routed", renamed, "--synth", f"{flat}/synth.json")
+    expect("unit_outputs fails an output that the routed netlist does not hold", code != 0
+           and "FAIL: routed: group.handshake.ready has no net in the routed netlist" in output
+           and "cannot be found there" in output, output)
+
+    code, output = run("unit_outputs.py", "--units", UNITS, "--netlist", netlist, "--top", "flow_outputs",
+                       "--routed", routed, "--synth", good)
+    expect("unit_outputs fails a seed that was not placed from the given netlist", code != 0
+           and "so the seed was not placed from it" in output, output)
 
     # out-of-context table
     ooc = os.path.join(build, "ooc_build")

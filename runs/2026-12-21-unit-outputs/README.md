@@ -165,3 +165,177 @@ to the DSP rows as they are in the whole design.
 - The registered-output check reads a synthesis that keeps the units apart.
   The implementation flow flattens the design, and yosys could then merge
   or share logic across a boundary, which the check does not see.
+
+# Refresh on commit 1f22c08
+
+This run brought the table of unregistered outputs in *Unit boundaries* up
+to date with the RTL of commit 1f22c08, whose RTL is that of 5274e68, and
+timed the units that had missed out of context. The worktree held this
+section, the new table and the `--routed` option of
+`scripts/unit_outputs.py` (with `scripts/output_paths.py`) as uncommitted
+changes. The tools were those of the first run.
+
+    make outputs BUILD=<build>
+    python3 scripts/ooc_units.py --build <build> --seeds "1 2" --jobs 3 --only "search_back scan_store"
+    python3 scripts/ooc_units.py --build <build> --seeds "1 2" --jobs 1 --only "<the other 28 units>"
+    python3 scripts/ooc_units.py --build <build> --seeds "1 2" --tabulate
+    python3 scripts/unit_outputs.py --netlist <netlist> --routed <seed folder> --synth <synth netlist>
+
+The out-of-context units were split over two runner calls to stay within
+four cores, and each unit and seed is the same `make ooc-pnr` run as under
+`make ooc-units`. The same steps were first run on commit 1f1b3b1 (the RTL
+of 5cee269), until the main branch moved on, and that column is kept below.
+
+## Unregistered outputs
+
+`make outputs` took 2 min 20 s and found 47 unregistered outputs in 21 of
+the 31 units. On the old table it failed 38 times: 33 rows without a
+reason, the point skid's point_data and point_last of `eth_port`, which no
+row listed, and the rows of word_issued, census_clear and back_idle, which
+are registered now. Every row now has a reason read from the RTL, and the
+check passes.
+
+| Change | Outputs |
+| --- | --- |
+| dropped, registered | bucket_streamer.word_issued, search_front.census_clear, search_back.back_idle |
+| added | eth_port.point_data, eth_port.point_last (word select of the point skid) |
+| new cause | eth_port.point_valid (the skid's count, no longer packet_reader's), host_port.read_ready (the dump skid's count) |
+
+| Commit | Unregistered outputs | Units | Check on the old table |
+| --- | --- | --- | --- |
+| e155cac | 48 | 21 | 36 without a reason |
+| 1f1b3b1 | 46 | 21 | 34 without a reason, 2 registered |
+| 1f22c08 | 47 | 21 | 33 without a reason, 2 unlisted, 3 registered |
+
+## Routed delays
+
+The new option needs a routed seed of the same RTL. Seed 2 of commit
+1f22c08, placed here with `make seeds SEEDS=2` from the synthesized netlist
+of the main build (the same file, by its SHA-256, as that of the release
+checkout of 5274e68), stayed in the static placer's strict legalisation for
+18 min and was terminated at 15:11 UTC. The four seeds of the release
+checkout had been in that step for 53 min by then. Commit 845b0f7 took the
+I/O regions out of the floorplan without touching the RTL, and seed 2 of it
+then routed in 14 min 44 s with the same synthesized netlist:
+
+| Clock | Target (MHz) | Seed 2 of 845b0f7 (MHz) |
+| --- | --- | --- |
+| search_clock | 75 | **60.41** |
+| hram_clock | 100 | **96.29** |
+| ft_clk | 100 | 102.77 |
+| rgmii_a_rx_clk | 125 | 135.01 |
+| rgmii_b_rx_clk | 125 | 134.39 |
+| tx_clock | 125 | 148.04 |
+
+    python3 scripts/unit_outputs.py --netlist <build>/outputs/knn_top_units.json --routed <build>/pnr/seed2
+
+took 44 s and passed, every listed output found. Of the 47 rows, 11 are
+exact through a routed net, 34 are bounds and two (the PLL locks) have no
+register path. 33 of the bounds matched at least one register by its always
+block. The rows at or above their clock period:
+
+| Output | Delay (ns) | Kind | From | To |
+| --- | --- | --- | --- | --- |
+| scan_reader.request_valid | 16.55 | bound | a register of the reader's state block | scans.reader.read_index |
+| scan_reader.response_ready | 15.23 | exact | a register of the reader's state block | scans.response_queue.queue[2] |
+| reference_store.read_grant | 15.21 | bound | back.store.held_address | a register of streams[0] |
+| bucket_streamer.read_valid | 14.55 | bound | a head register of streams[1] | streams[1].streamer.queue_head |
+
+The 16.55 ns bound equals the worst search-clock path that nextpnr reports
+for the seed. It starts and ends in the scan reader, with 7 LUTs, 1.46 ns of
+logic and 14.64 ns of routing (88 %), and its last wire to the enable of
+read_index is 4.49 ns long. Whether it passes request_valid is not known,
+since that net is merged. response_ready is the known path from the
+reader's registers into the response FIFO's read enables, exact and
+1.9 ns over the period. read_grant and read_valid lie on the loop from
+the streamers' read requests through the store's arbitration back to the
+streamers, the loop on which the held builder write limits search_back out
+of context.
+
+The worst HyperRAM-clock path of the seed (10.39 ns, 82 % routing) runs
+from a read-side register of the write queue through LUTs that nextpnr
+names after the controller's take_header and start_write back to the
+enable of the queue's own output register. In the RTL that is the queue's
+consume, read_valid and the controller's ready, and synthesis shared the
+LUT of take_header for it, so neither read_valid (8.82 ns bound) nor
+write_queue_ready (9.41 ns bound) of the table shows it.
+
+Before the refresh, the same script on seed 2 of commit 5cee269, the last
+routed RTL of 1f1b3b1, gave bounds of 15.80 ns for census_accumulator.busy
+(exactly that seed's worst search-clock path, through back_idle into the
+front), 15.22 ns for read_grant (from the builder's address) and 14.66 ns
+for packet_reader.point_valid (the point FIFO into the scan writer). On
+845b0f7 those read 8.19, 15.21 and 7.03 ns, after the registered back_idle,
+the held write and the point skid.
+
+## Out-of-context timing
+
+Two units still miss on both seeds of commit 1f22c08. Every other unit with
+a timed path meets its target on both (units.md of the tabulation).
+
+| Unit | Clock | Target (MHz) | e155cac | 1f1b3b1 | 1f22c08 |
+| --- | --- | --- | --- | --- | --- |
+| search_back | clock | 100 | 91.7, 97.8 | 91.8, 96.0 | **77.4, 99.2** |
+| scan_store | hram_clock | 133 | 129.2, 127.6 | 131.1, 124.9 | **131.1, 124.9** |
+| search_front | clock | 100 | 102.9, 107.4 | | 107.8, 105.9 |
+| reference_store | clock | 100 | 160.9, 145.2 | | 119.7, 120.7 |
+
+`search_back` got worse on seed 1 with the held builder write. Both worst
+paths start at the store's held_address, compare its bank group with that
+of a streamer's read bank through a carry chain (nextpnr names the LUTs
+after head_bank), pass the port conflict and the grant, and end in a
+streamer, on the read_grant boundary:
+
+    seed 1: store.held_address -> [group compare, 4 LUTs] -> store.port_conflict [3 LUTs]
+            -> streams[2].streamer.point_slot -> head_point -> slot_space CE
+            12.92 ns, 11 logic arcs, 2.48 ns logic, 9.98 ns routing (77 %), one 3.11 ns wire
+    seed 2: store.held_address -> [group compare, 3 LUTs] -> store.port_conflict [4 LUTs]
+            -> ref_write -> streams[0].streamer.delay DI
+            10.08 ns, 10 logic arcs, 2.45 ns logic, 7.17 ns routing (71 %)
+
+The held write only ever takes port A while no search runs, yet the
+arbiter still compares its group with every stream of port A in the
+cycle of the grant. On 1f1b3b1 the worst path of seed 1 ran from
+streams[3].streamer.slot_space to its own prepared register (10.89 ns,
+8 logic arcs, 77 % routing).
+
+The HyperRAM side of `scan_store` did not change. Both worst paths start at
+the write queue's read_running and pass the controller's mode and
+take_header in the same cycle:
+
+    seed 1: write_queue.read_running -> controller.mode -> take_header -> start_read
+            -> 4 LUTs -> request_queue.queue[3] CE
+            7.63 ns, 7 logic arcs, 1.46 ns logic, 5.71 ns routing (75 %)
+    seed 2: write_queue.read_running -> controller.mode -> take_header
+            -> 4 LUTs of write_queue -> write_queue.queue[1] CE
+            8.01 ns, 6 logic arcs, 1.25 ns logic, 6.30 ns routing (79 %)
+
+Seed 1 runs from the write queue's read_valid through the controller's
+take_header and request_ready into the request queue's read enable. Seed 2
+ends at the write queue's own output enable, which is the queue's consume,
+built by synthesis in part from the controller's LUTs, as on the routed
+seed above.
+
+## Not checked
+
+- Only seed 2 was routed, and with the floorplan of 845b0f7. Seeds 1, 3
+  and 4 and the committed seed were not timed by the script.
+- A path that synthesis carries through LUTs shared across a unit boundary
+  is attributed to no row (the HyperRAM clock's worst path above).
+- A bound comes from the registers around an output, not from the output,
+  and a register matched by its always block brings every register of that
+  block in every instance. Several bounds are therefore loose. The scan
+  writer's point_ready_a reads 12.22 ns, and a trial that kept only the
+  block's registers whose cell names begin with the writer's instance gave
+  8.43 ns, but cell names are no proof of the instance, so the tighter
+  figure is not used.
+- Writes into distributed RAM are not followed from a read address, and a
+  distributed RAM read is traced from its read address only.
+- The unit netlist and the routed netlist are not compared with each other,
+  only the synthesized and the routed one. A unit netlist of other RTL
+  shows up as missing names or as odd figures.
+- The flat netlist names cells after nearby nets, so a register is often
+  called after another unit (a census register after a streamer net). The
+  script reports registers by their surviving net names. The I/O regions
+  of commit 5274e68, since taken out, chose their cells by name prefix and
+  met the same naming, which was not looked into further.
