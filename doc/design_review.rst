@@ -728,6 +728,43 @@ reset and protocol cases through them. The cases that held are listed here.
        place.
      - Top-level testbench, reset_search_record and reset_search_dump.
 
+   * - reset_hram_build fired its HyperRAM reset at a fixed delay from its
+       directive and accepted a build that the reset came before, so it
+       passed wherever the reset landed.
+     - high
+     - The test now aims the reset from the build's own HyperRAM traffic,
+       once between two read bursts and once inside one, fails when no
+       build is running, and queues an access due in the first HyperRAM
+       cycle after the reset. It passes on the design; the design was not
+       changed for it.
+     - Top-level testbench, reset_hram_build.
+   * - reset_tx never cut a reply, and a later reply could stand in for an
+       earlier one.
+     - medium
+     - The test resets on TX_CTL high during a reply, fails when no reply is
+       cut, matches each reply to its request by its requester address and
+       sends a request due at the release. It found that the transmit reset
+       cleared the RGMII output cells at once, so TX_CTL and TXD changed
+       inside the PHY's setup window; the output cells are no longer reset.
+     - Top-level testbench, reset_tx.
+   * - Only the PHY receive clocks drifted, so the bridge clock stood at 4:3
+       against the search clock and the crossings saw three repeating
+       phases.
+     - medium
+     - The FT601 model and the oscillator take a ppm setting, and drift
+       runs the bridge clock at +150 ppm and the oscillator at -100 ppm, with
+       bridge clock edges in all ten phase bins of the search clock. It
+       passes on the design.
+     - Top-level testbench, drift.
+   * - The four-state run (60 us) and the netlist run (40 us) end before the
+       HyperRAM's 150 us power-up and read only the ID register, so a
+       broken HyperRAM controller, block RAM or multiplier mapping in the
+       netlist would pass.
+     - high
+     - Open. Runs past power-up with a short scan, a build and a pass,
+       compared with the model, are not in this release.
+     - None yet.
+
 Checks that passed too easily
 -----------------------------
 

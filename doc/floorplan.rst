@@ -47,6 +47,33 @@ No other cell has a region. The I/O units, the scan store, the search front,
 the streamers, the census and the host port are placed by the static placer
 alone.
 
+Regions that held the I/O units next to their banks were tried and taken out
+again. They bound every logic, flip-flop, distributed RAM and block RAM cell
+of the unit with nextpnr's region constraints.
+
+==========  =====================  ==============================================================
+Region      X, Y (inclusive)       Cells
+==========  =====================  ==============================================================
+ethernet    96 to 125, 2 to 48     ``port_a.``, ``port_b.``: both ports, the search side of their
+                                   FIFOs and crossings included
+hyperram    1 to 40, 2 to 44,      ``scans.controller.``, ``scans.phy.``, ``scans.request_queue.``,
+            then 1 to 48, 2 to 52  ``scans.write_queue.``, ``scans.response_queue.``,
+                                   ``scans.reader.``, then ``scans.writer.`` as well
+bridge      88 to 125, 50 to 94    ``host.bridge.``, ``host.result_fifo.``, ``host.request_crossing.``,
+                                   ``host.response_crossing.``, ``host.delivered_crossing.``
+==========  =====================  ==============================================================
+
+With the first regions and the netlist of commit 5cee269 seeds 1 and 2 routed,
+the bridge clock and receive clock B held, and the search clock reached
+63.28 MHz on seed 2, but receive clock A stayed at 119.02 and 124.49 MHz, the
+HyperRAM clock fell to 85.23 and 97.45 MHz and the transmit
+clock to 112.49 and 119.98 MHz, because their logic shared the regions with
+the lanes at the edges of the die, and seeds 3 and 4 did not route. With the
+netlist of commit 5274e68 the static placer's strict legalisation did not
+finish in 45 minutes on any seed with the second regions, nor with the scan
+writer left out, while the same netlist without regions was legalised in
+about eight minutes. The attempts are recorded in runs/2026-12-21-closure.
+
 Reasons
 -------
 
@@ -71,6 +98,13 @@ of it, so that the OR logic of the four groups does not stack in one column.
 With the groups centred in their rows, the netlist of commit e34ff1c routed on
 no seed (runs/2026-12-21-routed).
 
+Every receive port reached 204 MHz out of context but about 108 MHz on some
+seeds of the whole design, because the placer draws the ports' logic away
+from their pins. Without regions the paths that leave an I/O unit start and
+end at registers instead: the scan reader's output register and skid, each
+port's point skid toward the scan writer, the configuration register ahead
+of each port's crossing, and the dump skid ahead of the packer.
+
 Region constraints on whole rows were tried first and gathered the lanes and
 the bank multiplexers in the left half of the die, and smaller regions per
 stream stopped the placer's refinement from finishing an iteration. The
@@ -84,29 +118,24 @@ Placement of the committed seed
 .. image:: floorplan.png
    :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 1 of commit e155cac as placed and routed by ``make
-seeds``, with the RTL of commit e34ff1c and the floorplan of commit 825b691.
-Each tile is one square in the colour of the unit with the most cells in it,
-white where no cell is placed, and the legend gives the cells of each unit.
-The rows of white squares are the DSP and block RAM rows, where only the
-lane multipliers and the RAMs appear.
+The picture shows seed 1 of commit 845b0f7, the committed seed of release
+1.0, as placed and routed by ``make seeds`` with the floorplan of commit
+825b691 (runs/2026-12-21-closure). Each tile is one square in the colour of
+the unit with the most cells in it, white where no cell is placed, and the
+legend gives the cells of each unit. The rows of white squares are the DSP
+and block RAM rows, where only the lane multipliers and the RAMs appear.
 
 - The lanes of the four streams stand in four vertical strips from the top of
   the die to below DSP row 58, stream 0 on the left and stream 3 on the
   right, as the floorplan sets them.
 - The bucket streamers and the search front fill the lower third of the die,
-  the front on the left and in the middle. The reference store follows its
-  RAM rows and spreads into the streamers' area around rows 70 and 82.
-- The HyperRAM controller sits in the upper left corner next to bank 7, and
-  the scan store beside it along the top edge.
-- Both Ethernet ports sit in the upper right quarter, port B along the top
-  edge and port A below it, above and beside their pins in bank 2 between
-  Y = 11 and 44. They share that quarter with the lanes of stream 3.
-- The host port fills the lower right area next to bank 3 with its bridge
-  side, result FIFO and packer. About half of its register file lies in the
-  upper right quarter near the ports, and more than half of its job queue
-  among the front and the streamers on the left. The census and result
-  collector sit in the lower right corner.
+  the front mostly on the left. The reference store follows its RAM rows.
+- The HyperRAM controller and PHY sit in the upper left corner next to bank
+  7, and the scan store beside them along the top edge.
+- Both Ethernet ports sit in the upper right quarter, above and beside their
+  pins in bank 2, sharing it with the lanes of stream 3.
+- The host port fills the right side below the ports and the lower right
+  corner next to bank 3, with the census and result collector at the bottom.
 
 Drawing the picture
 -------------------
@@ -124,8 +153,8 @@ above was made with
 ::
 
     python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
-        --out doc/floorplan.png --title "Seed 1, commit e155cac"
+        --out doc/floorplan.png --title "Seed 1, commit 845b0f7"
 
-The regions table, the picture and the list below it describe one floorplan
+The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever
 ``flow/floorplan.py`` or the committed seed changes.

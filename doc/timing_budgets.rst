@@ -110,17 +110,19 @@ it computes the budgets below and fails when a margin is below zero.
 tables as markdown and ``--rst`` as reStructuredText. *Implementation flow*,
 section Tests, lists the cases that show it failing.
 
-The figures below come from seed 1, the committed seed, of ``make seeds`` at
-commit e155cac (nextpnr-0.11.1), through
+The routed delays and the results below come from seed 1, the committed
+seed, of the release run (``make seeds`` at commit 845b0f7, nextpnr-0.11.1,
+runs/2026-12-21-closure), through
 
 ::
 
     python3 scripts/interface_budget.py build/pnr/seed1 --rst budgets.rst
 
-which prints 160 pin paths in 23 groups and eight margins below zero. Seed 4
-of the same run gives the same I/O cell figures, fabric figures within
-1.1 ns of these and the same eight margins below zero. The tables are those
-that the script prints, with budgets of the same form set side by side.
+which prints 160 pin paths in 23 groups and eight margins below zero. The
+term tables of each interface were first written from seed 1 of commit
+e155cac. Their I/O cell terms are the same on the release seed, and their
+fabric terms moved by up to 1.3 ns; the Results table gives the margins of
+the release seed, and the script's output holds every term.
 
 Routed delays
 -------------
@@ -143,23 +145,23 @@ rgmii_a_tx      5     out        tx_clock        LVCMOS25   0.15             0.9
 rgmii_a_tx_clk  1     out        tx_clock        LVCMOS25   0.15             0.96          1.84                             0     I/O cell
 rgmii_b_tx      5     out        tx_clock        LVCMOS25   0.15             0.96          1.84                             0     I/O cell
 rgmii_b_tx_clk  1     out        tx_clock        LVCMOS25   0.15             0.96          1.84                             0     I/O cell
-ft_data         32    in         ft_clk          LVCMOS33   0.25             0.42 to 1.79  0.96 to 1.05  0.00 / 0.27        0     fabric
-ft_data         32    out        ft_clk          LVCMOS33   0.25             1.11 to 2.53  1.90 to 2.43                     0     fabric
-ft_data         32    enable     ft_clk          LVCMOS33   0.25             1.82 to 4.53  2.16 to 2.78                     1     fabric
-ft_be           4     enable     ft_clk          LVCMOS33   0.25             2.41 to 4.75  2.16 to 2.78                     1     fabric
-ft_flags        2     in         ft_clk          LVCMOS33   0.25             1.74 to 2.64  0.96 to 1.05  0.00 / 0.27        0     fabric
-ft_wr_n         1     out        ft_clk          LVCMOS33   0.25             3.24 to 4.22  1.90 to 2.43                     1     fabric
-ft_rd_n         1     out        ft_clk          LVCMOS33   0.25             1.98 to 2.42  1.90 to 2.43                     0     fabric
-ft_oe_n         1     out        ft_clk          LVCMOS33   0.25             2.27 to 2.81  1.90 to 2.43                     0     fabric
+ft_data         32    in         ft_clk          LVCMOS33   0.25             0.79 to 2.83  0.96 to 1.05  0.00 / 0.27        0     fabric
+ft_data         32    out        ft_clk          LVCMOS33   0.25             1.07 to 2.81  1.90 to 2.43                     0     fabric
+ft_data         32    enable     ft_clk          LVCMOS33   0.25             1.72 to 4.69  2.16 to 2.78                     1     fabric
+ft_be           4     enable     ft_clk          LVCMOS33   0.25             1.94 to 4.92  2.16 to 2.78                     1     fabric
+ft_flags        2     in         ft_clk          LVCMOS33   0.25             1.51 to 3.08  0.96 to 1.05  0.00 / 0.27        0     fabric
+ft_wr_n         1     out        ft_clk          LVCMOS33   0.25             2.76 to 3.73  1.90 to 2.43                     1     fabric
+ft_rd_n         1     out        ft_clk          LVCMOS33   0.25             2.06 to 2.53  1.90 to 2.43                     0     fabric
+ft_oe_n         1     out        ft_clk          LVCMOS33   0.25             2.17 to 2.66  1.90 to 2.43                     0     fabric
 hr_dq           9     in         hram_clock      LVCMOS18   0.15             0.05          1.23 to 1.35  0.35 / 0.21        0     I/O cell
 hr_dq           9     out        hram_clock      LVCMOS18   0.15             0.96          1.52 to 1.79                     0     I/O cell
-hr_dq           9     enable     hram_clock      LVCMOS18   0.15             1.55 to 2.71  1.80 to 2.10                     0     fabric
-hr_cs_n         1     out        hram_clock      LVCMOS18   0.15             2.36 to 2.89  1.52 to 1.79                     0     fabric
+hr_dq           9     enable     hram_clock      LVCMOS18   0.15             1.21 to 2.36  1.80 to 2.10                     0     fabric
+hr_cs_n         1     out        hram_clock      LVCMOS18   0.15             1.65 to 2.06  1.52 to 1.79                     0     fabric
 hr_ck           1     out        hram_clock_90   LVCMOS18D  0.15             0.96          1.52 to 1.79                     0     I/O cell
-mdc             1     out        search_clock    LVCMOS25   0.15             3.15 to 3.87  1.84                             0     fabric
-mdio            1     in         search_clock    LVCMOS25   0.15             0.79 to 1.05  0.86 to 0.94  0.00 / 0.27        0     fabric
-mdio            1     out        search_clock    LVCMOS25   0.15             2.87 to 3.55  1.84                             0     fabric
-mdio            1     enable     search_clock    LVCMOS25   0.15             3.17 to 4.13  1.79 to 2.05                     1     fabric
+mdc             1     out        search_clock    LVCMOS25   0.15             1.31 to 1.69  1.84                             0     fabric
+mdio            1     in         search_clock    LVCMOS25   0.15             0.97 to 1.17  0.86 to 0.94  0.00 / 0.27        0     fabric
+mdio            1     out        search_clock    LVCMOS25   0.15             1.35 to 1.72  1.84                             0     fabric
+mdio            1     enable     search_clock    LVCMOS25   0.15             1.81 to 2.35  1.79 to 2.05                     1     fabric
 rgmii_a_rx_clk  1     clock      rgmii_a_rx_clk  LVCMOS25                                  0.86 to 0.94
 rgmii_b_rx_clk  1     clock      rgmii_b_rx_clk  LVCMOS25                                  0.86 to 0.94
 ft_clk          1     clock      ft_clk          LVCMOS33                                  0.96 to 1.05
@@ -271,8 +273,10 @@ clock network                                    -2.50 / 1.50   -2.50 / 1.50   -
 margin                                           -0.77 / 5.12   -2.46 / 7.25   -0.66 / 5.99   -1.05 / 6.28
 ===============================================  =============  =============  =============  =============  ==========
 
-The ft_wr_n setup margin is 0.04 ns even without any clock network delay,
-and 0.02 ns on seed 4.
+On seed 1 of commit e155cac, from which this table was written, the ft_wr_n
+setup margin was 0.04 ns even without any clock network delay. On the
+release seed it is 0.54 ns without and -1.96 ns with the assumed network
+(Results).
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -420,25 +424,28 @@ Budget                          Setup (ns)  Hold (ns)  Without the clock network
 ==============================  ==========  =========  ==========================  ======
 RGMII receive, ports A and B    2.26        -2.00      0.76 / 0.50                 missed
 RGMII transmit, ports A and B   0.09        0.09                                   met
-FT601 to FPGA, ft_data          2.56        -2.00      1.06 / 0.50                 missed
-FT601 to FPGA, flags            1.71        -0.68      0.21 / 1.82                 missed
-FPGA to FT601, ft_data          -0.77       5.12       1.73 / 3.62                 missed
-FPGA to FT601, ft_wr_n          -2.46       7.25       0.04 / 5.75                 missed
-FPGA to FT601, ft_rd_n          -0.66       5.99       1.84 / 4.49                 missed
-FPGA to FT601, ft_oe_n          -1.05       6.28       1.45 / 4.78                 missed
-ft_data turnaround              7.26        9.74                                   met
+FT601 to FPGA, ft_data          1.52        -1.63      0.02 / 0.87                 missed
+FT601 to FPGA, flags            1.27        -0.90      -0.23 / 1.60                missed
+FPGA to FT601, ft_data          -1.05       5.08       1.45 / 3.58                 missed
+FPGA to FT601, ft_wr_n          -1.96       6.77       0.54 / 5.27                 missed
+FPGA to FT601, ft_rd_n          -0.77       6.07       1.73 / 4.57                 missed
+FPGA to FT601, ft_oe_n          -0.90       6.18       1.60 / 4.68                 missed
+ft_data turnaround              7.00        9.79                                   met
 HyperRAM write data             0.57        0.57                                   met
-HyperRAM CS#                    11.99       8.32                                   met
-HyperRAM DQ and RWDS drivers    2.47        5.39                                   met
-MDIO, FPGA to PHY               174.88      201.73                                 met
-MDIO, PHY to FPGA               64.42       33.04                                  met
+HyperRAM CS#                    12.82       7.61                                   met
+HyperRAM DQ and RWDS drivers    2.82        5.05                                   met
+MDIO, FPGA to PHY               174.81      202.39                                 met
+MDIO, PHY to FPGA               66.49       31.37                                  met
 MDC period, high and low        0.00        40.00                                  met
 ==============================  ==========  =========  ==========================  ======
 
-The eight misses are all budgets of pins timed on a clock from a pin, and
-each of them is met without the clock network delay. The RGMII receive and FT601
-input hold margins need a network delay below 0.50 ns, and the FT601 output
-setup margins below 0.04 to 1.84 ns. The usual cures are to delay the data
+The eight misses are all budgets of pins timed on a clock from a pin. Seven
+of them are met without the clock network delay. The FT601 flags ft_txe_n
+and ft_rxf_n miss by 0.23 ns at setup even without it on the release seed,
+because their route from the pads to the registers is 3.08 ns long. The
+RGMII receive and FT601 input hold margins need a network delay below 0.50 ns
+(0.87 ns for ft_data), and the FT601 output setup margins one below 0.54 to
+1.73 ns. The usual cures are to delay the data
 inputs in their input delay cells by about the network delay, to sample and
 launch the bridge on a PLL copy of ft_clk whose feedback cancels the network
 delay, or to move the bridge registers into the I/O cells. None of these is

@@ -740,6 +740,13 @@ record of its 128 passes exact. At 150 MB/s the passes take 7.869 to
 0.855 ms. The run took 60 minutes with six runs side by side, and its
 figures are in ``runs/2026-12-21-full-length-scenes``.
 
+On the release RTL (commit 5274e68, from a clean checkout) the full set has
+eighteen runs, the two census scenes included. Seventeen pass with every
+record exact: at 150 MB/s every pass takes 7.869 to 8.832 ms and every tail
+0.254 to 0.481 ms, and at 80 MB/s the tails stay within 0.854 ms.
+census_object is the listed miss. Its figures are in
+``runs/2026-12-21-release``.
+
 With reset_search_end the short set passes 16 of 16 in 48 s on 15 threads,
 24 s of which build the simulator. The new test was checked on copies of the
 design and of its scenario made outside the repository. A design whose job

@@ -47,48 +47,60 @@ alone and `make ooc UNIT=<module> FREQ=<MHz>` times one unit out of context.
 
 ## Status
 
-Figures below name the commit and the run they come from.
+This is release 1.0 (VERSION). Its figures come from clean checkouts of two
+commits with the same RTL, constraints and testbench: place and route, the
+bitstream and the four-state and netlist runs from commit 845b0f7, and the
+full-length runs, coverage and study from commit 5274e68, which differs from
+it only in `flow/floorplan.py`. Later commits change only documents and run
+records. Each row names its run.
+Release 1.0 does not close timing: the search clock misses 75 MHz on every
+seed after three attempts, and the open items below say what else is not met.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
-| Short top-level testbench | 16 of 16 tests pass, every record compared word for word with the model, a pass ending at its closing record on the bridge | `make tb-test`, commit 5aac925 in CI |
-| Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model (census and rung choice included), lane 7 tests, reference store 9 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test`, commit e34ff1c |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults` on commit e155cac with the build rule of `scripts/plant_faults.py` |
-| CI on a clean clone | `.ci/run` passed in 9.2 minutes with an empty HOME | commit 5aac925 |
+| Short top-level testbench | 21 of 21 tests pass, every record compared word for word with the model, each reset alone, in mid-traffic and with an access in the first cycle after it | `make tb-test` at commit 5274e68 |
+| Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model, lane 7 tests, reference store 10 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test` at commit 5274e68 |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI_FAULTS |
+| Full-length runs, every record exact | 17 of 18 runs of eight passes (15 scenes at 150 MB/s, street_canyon at 80 MB/s, a full scan of 32,768 queries); census_object is the listed miss (see Open) | `make -C tb full`, commit 5274e68, runs/2026-12-21-release |
+| Pass time at 150 MB/s | 7.869 to 8.832 ms, every pass of the 16 passing runs at 150 MB/s within 10 ms | runs/2026-12-21-release |
+| Last record within 1 ms of the last query | 0.254 to 0.481 ms at 150 MB/s, 0.854 ms at most at 80 MB/s | runs/2026-12-21-release |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
-| Pass time, model | every scene within 10 ms, the slowest 706,308 cycles (crowd_columns at k = 9, full scan); street scenes uncapped at k = 8 | runs/study, commit 003f52b |
-| Pass time, RTL | 7.907 to 7.968 ms for the eight passes of a 32,000-point street scene at 150 MB/s, 7.941 to 8.357 ms for the crowded scene, 7.879 to 7.942 ms for queries crowded at one corner and 7.869 to 7.931 ms for the two-port scene; 14.7 ms at 80 MB/s, drain-limited as the bridge budget expects | runs/2026-12-21-full-length-group, commit b8a4629, with every record exact; the corner scene again at commit e34ff1c, after one record of it had come out of order on the bridge (runs/2026-12-21-bridge-order) |
-| RTL line coverage | 94.6 % (3,378 of 3,571 lines) against the 90 % target, a line counted only when every coverage point on it was hit; 2,830 of 2,995 points | `make coverage` on the RTL of commit e155cac |
-| Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us | `make smoke`, commits b8a4629 and 2b69804 |
-| Smoke test on the synthesized netlist | the ID register is read back through the pins and the pin models report no error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate`, netlists of commits 094c9b0, 8834261, 4dc75ad and b8a4629 |
-| Place and route of the whole design | seeds 1, 2 and 4 route with no overused wire and 0 hold violations in nextpnr; on seed 1 every clock but the search clock is met, and its bitstream packs | runs/2026-12-21-routed, RTL of commit e34ff1c, floorplan of commit 825b691 |
-| Clock crossings bounded in the routed delays | all 101 crossing rows of seeds 1, 2 and 4 pass, 899 endpoints and 52 memory cells | `scripts/crossing_check.py` of commit ae977ca on runs/2026-12-21-routed |
-| Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-routed |
-| Out-of-context timing of every unit at a third above its clock | reference store 162.0 MHz, bucket streamer 134.4 MHz, one lane 159.8 MHz, front 110.9 MHz, result collector 177.3 MHz, census 163.3 MHz, host port search side 110.1 MHz, all against 100 MHz; host port bridge side 142.3 MHz against 133 MHz; HyperRAM controller 205.8 MHz against 133 MHz; scan reader 114.7 MHz against 100 MHz; every module of the Ethernet port 204 MHz or more against 167 MHz on two seeds | `make ooc`, seed 1; store, streamer and lane at commit b8a4629, the front at commit 7a026b7, 102.5 to 110.9 MHz on seeds 1 to 4; collector and census at commit 88a5c86; host port at commit 8834261; scan reader at commit 2b69804; runs/2026-12-21-ethernet-ooc |
+| Pass time, model | every scene whose crowd the census samples within 10 ms; street scenes uncapped at k = 8 | runs/study |
+| RTL line coverage | 94.9 % (3,497 of 3,686 lines) against the 90 % target, 2,924 of 3,088 points, a line counted only when every coverage point on it was hit | `make coverage` at commit 5274e68 |
+| Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us; the run ends before the HyperRAM's 150 us power-up, so no burst is checked | `make smoke` at commit 845b0f7 |
+| Smoke test on the synthesized netlist | the ID register is read back through the pins in 40 us (Verilator, two-state), so the data path of the netlist is not exercised | `make gate` at commit 845b0f7 |
+| Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-closure |
+| Clock crossings bounded in the routed delays | every crossing row passes on seeds 1, 2 and 4, 898 endpoints and 52 memory cells | `scripts/crossing_check.py`, runs/2026-12-21-closure |
+| Hold | nextpnr reports 0 hold violations on seeds 1, 2 and 4, and the worst hold slack from the routed delays is 0.228 ns | runs/2026-12-21-closure |
+| Bitstream | seed 1 packs with `ecppack --compress` (1,645,525 bytes) | `make bitstream`, runs/2026-12-21-closure |
 
 ### Open
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Timing closure at full size | not met | search clock 58.83, 51.32 and 48.54 MHz against 75 MHz on seeds 1, 2 and 4; seed 2 also misses both receive clocks (122.68 and 107.69 MHz) and the HyperRAM clock (98.02 MHz), seed 4 receive clock A (107.81 MHz) and the bridge clock (98.98 MHz); the worst search path runs in one cycle from the synchronized HyperRAM ready flag through the scan reader's abort and take_word to the response FIFO's read side; runs/2026-12-21-routed |
-| Four seeds | seed 3 does not route | router2 stalls near 370 overused wires and then rises; the routing margin is small, and the netlist of commit e34ff1c routed on no seed with the groups centred in their rows; runs/2026-12-21-routed |
-| Timing budgets of the external interfaces | 8 margins below zero: RGMII receive hold (-2.00 ns both ports), FT601 to FPGA hold (-2.00 ns data, -0.68 ns flags), FPGA to FT601 setup (-0.77 ns data, -2.46 ns ft_wr_n, -0.66 ns ft_rd_n, -1.05 ns ft_oe_n); the RGMII transmit, HyperRAM and MDIO budgets are met | every miss rests on an assumed primary clock network delay of 1.5 to 2.5 ns that no tool models, and each is met without it; the device figures are assumed; doc/timing_budgets.rst, `scripts/interface_budget.py` on seed 1 of commit e155cac |
-| LUT estimate | 56,197 TRELLIS_COMB (67 %) and 41,636 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut; runs/2026-12-21-routed |
-| 20 % of the pass budget free at 150 MB/s | missed with a full 32,768-query scan on every scene (12.2 % to 19.3 %), and with 32,000 queries on crowd_block (18.5 %), crowd_centre (18.6 %) and the two corner_2000 scenes (14.3 % and 14.5 %), all in the model; the crowded scene leaves 16.4 % in the RTL's full-length run | the drain of 1.18 MB at the assumed host rate takes 7.86 ms; the store's group arbitration makes the two streams of a port wait for each other on crowded scenes, and letting any two streams share a group recovers the crowd scenes in the model (runs/study) |
-| Pass time on a crowd that the census never samples | not met | census_object, with 30,000 of 32,000 points in the 60 slots of every 64 that the census does not read, runs uncapped at 34.95 to 37.74 ms a pass in the RTL (every record exact) and 2.58 M to 2.64 M cycles in the model, and census_post, the same share in a 1 m x 1 m x 2 m post, 22.5 M cycles (300 ms) in the model. The progress check of *kNN accelerator specification*, section Progress check, is proposed and in the model only, where it keeps every pass of both within 651,670 cycles (8.7 ms) and leaves every street pass unchanged; runs/2026-12-21-census-blind |
+| Search clock at 75 MHz | not met after three attempts | 65.72, 60.41 and 55.40 MHz on seeds 1, 2 and 4 of commit 845b0f7, up from 58.83, 51.32 and 48.54 MHz; the worst path (15.2 ns on seed 1) runs from the scan reader's request issue through the response queue back into its output enables. The remaining paths cross units through valid and ready handshakes that must answer in the same cycle (the store's read grants into the streamers, the result FIFO's write side into the packer) and run across the die; runs/2026-12-21-closure |
+| Other clocks at full size | HyperRAM clock missed on every routed seed (98.89, 96.29 and 74.95 MHz); seed 4 also misses the bridge clock (79.75 MHz) and receive clock B (112.73 MHz); on seed 1 every other clock is met | runs/2026-12-21-closure |
+| Four seeds reported | seeds 1, 2 and 4 route and are reported; seed 3 did not route (2,626 overused wires and rising at iteration 75) | runs/2026-12-21-closure |
+| I/O units in regions next to their banks | not kept | with regions the search clock reached 63.28 MHz on one seed of commit 5cee269, but the HyperRAM and transmit clocks fell and two seeds did not route, and on the release netlist the static placer's strict legalisation did not finish in 45 minutes; *Floorplan*, runs/2026-12-21-closure |
+| Pass time on a crowd that the census never samples | not met | census_object runs uncapped at about 35 ms a pass in the RTL with every record exact (a listed miss in `tb/known_misses.txt`); the proposed progress check was reviewed in the model and its bound broken, so it is not built (*Design review*, section Progress check review) |
+| Timing budgets of the external interfaces | 8 margins below zero with an assumed global clock network delay of 1.5 to 2.5 ns; without it only the FT601 flags miss (setup -0.23 ns) | RGMII receive hold, FT601 receive hold and flags setup, and FT601 transmit setup including ft_wr_n; doc/timing_budgets.rst, seed 1 of commit 845b0f7 |
+| Unit outputs registered, units out of context at 100 MHz | not met | 47 outputs of 21 units are not registered, each listed with its reason and routed delay in doc/units.rst (`make outputs`); out of context search_back reaches 77.4 and 99.2 MHz against 100 MHz and the HyperRAM side of scan_store 131.1 and 124.9 MHz against 133 MHz on seeds 1 and 2 of the release RTL (runs/2026-12-21-unit-outputs) |
+| LUT estimate | 56,960 TRELLIS_COMB (68.1 %) and 43,918 flip-flops on seed 1 against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
+| 20 % of the pass budget free at 150 MB/s | missed on 11 of the 16 passing runs at 150 MB/s in the RTL, 11.7 % on corner_2000_b at worst | the drain of 1.15 MB at the assumed host rate takes 7.7 ms, and crowded scenes wait on shared bank groups; runs/2026-12-21-release |
+| Four-state and netlist runs through a scan, a build and a pass | not built | both runs end before the HyperRAM's 150 us power-up and read only the ID register (*Design review*, section Review of the landed design) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
 ### Known issues
 
-- The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing and the clock network delay are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
-- ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. Its setup margin at the FT601 is 0.04 ns without any clock network delay and -2.46 ns with the assumed one (doc/timing_budgets.rst).
+- The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing and the global clock network delay are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
+- ft_wr_n passes through one LUT after its register, because the registered ft_txe_n masks it in the cycle after a refused word. Its setup margin at the FT601 is 0.54 ns without a clock network delay and -1.96 ns with the assumed one on the release seed (doc/timing_budgets.rst).
 - MDC runs at exactly 400 ns, the least period of IEEE 802.3 clause 22, so its period margin is zero.
-- The census samples the same four slots of every group of 64 in every pass, so a crowd in the other slots is not seen and its pass runs uncapped (census_object, about 35 ms a pass in the RTL at commit e155cac, runs/2026-12-21-census-blind). The full-length run census_object is listed in `tb/known_misses.txt` until the RTL has the proposed progress check.
-- Records still in the result FIFO when the bridge domain resets are lost; doc/spec.rst, End-of-pass record, gives what words 2 and 3 count.
-- In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens at 21 us and counts only reports made inside it, so these do not fail the run.
-- The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing. Words streamed run 10 % to 14 % above the model's estimate on the street and two-port scenes.
-- A search reset while the end-of-pass record is between the result FIFO and the bridge chip, and one after a dump has ended but before its last blocks have left the result FIFO, are not tested; the specification does not say whether the host then also receives that record.
-- The store's group table puts banks 3 apart in one group in 28 of 32 pairs. On crowd_wide, where 91 % of the words stream at a stride of 3, the search-limited pass takes 484,218 cycles against 437,258 with bank mod 4, and the pass at 150 MB/s is the same within 12 cycles. No table of four groups of eight parts banks 3 apart and keeps banks 4 apart in different groups, so the table is unchanged (runs/study, section Store groups at a stride of 3).
+- The census samples the same four slots of every group of 64 in every pass (see Open).
+- The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing. Words streamed run 10 % to 14 % above the model's estimate on the street scenes.
+- The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s, and no table of four groups of eight avoids it while keeping the stride rules.
+- The static placer's strict legalisation ran for more than 45 minutes on the netlist of the release with the I/O regions (runs/2026-12-21-closure).
+- `tb/make_cases.py` repeats a block of its reset directives, and the unit testbenches repeat their xorshift and wait-loop helpers.
+- In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens after reset.
