@@ -63,7 +63,8 @@ seed after three attempts, and the open items below say what else is not met.
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
 | Short top-level testbench | 21 of 21 tests pass, every record compared word for word with the model, each reset alone, in mid-traffic and with an access in the first cycle after it | `make tb-test` at commit 5274e68 |
 | Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model, lane 7 tests, reference store 10 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test` at commit 5274e68 |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI_FAULTS |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults` in the clean-clone CI run of commit 68cc332 |
+| CI on a clean clone | `.ci/run` passed in 8.5 minutes with an empty HOME | commit 68cc332 |
 | Full-length runs, every record exact | 17 of 18 runs of eight passes (15 scenes at 150 MB/s, street_canyon at 80 MB/s, a full scan of 32,768 queries); census_object is the listed miss (see Open) | `make -C tb full`, commit 5274e68, runs/2026-12-21-release |
 | Pass time at 150 MB/s | 7.869 to 8.832 ms, every pass of the 16 passing runs at 150 MB/s within 10 ms | runs/2026-12-21-release |
 | Last record within 1 ms of the last query | 0.254 to 0.481 ms at 150 MB/s, 0.854 ms at most at 80 MB/s | runs/2026-12-21-release |
