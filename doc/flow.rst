@@ -145,6 +145,10 @@ hold          any ``Hold/min time violations`` line in the log is a failure. The
               hold slack of every clock is computed from the routed delays.
 worst paths   the five worst setup endpoints of every clock with their start cells,
               from the routed delays
+failing       every failing setup endpoint of every clock, grouped by the units that
+endpoints     its worst path runs through, start first, with the count, the worst
+              slack and its start and end cells. A unit is the first two levels of a
+              cell's hierarchical name, three for the lanes of a stream.
 ============  =========================================================================
 
 nextpnr checks hold but prints a count only when violations exist, and it
