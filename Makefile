@@ -125,7 +125,7 @@ smoke:
 	$(MAKE) -C tb smoke BUILD=$(ABS_BUILD)/tb
 
 gate: synth
-	$(MAKE) -C tb gate BUILD=$(ABS_BUILD)/tb NETLIST=$(ABS_BUILD)/synth/$(TOP)_synth.v
+	$(MAKE) -C tb gate BUILD=$(ABS_BUILD)/tb GATE_NETLIST=$(ABS_BUILD)/synth/$(TOP)_synth.v
 
 full:
 	-$(MAKE) -k -j4 seeds

@@ -756,14 +756,25 @@ reset and protocol cases through them. The cases that held are listed here.
        bridge clock edges in all ten phase bins of the search clock. It
        passes on the design.
      - Top-level testbench, drift.
-   * - The four-state run (60 us) and the netlist run (40 us) end before the
-       HyperRAM's 150 us power-up and read only the ID register, so a
-       broken HyperRAM controller, block RAM or multiplier mapping in the
-       netlist would pass.
+   * - The netlist run (40 us) and the four-state run (60 us) ended before
+       the HyperRAM's 150 us power-up and read only the ID register, a
+       constant, so a netlist with a broken HyperRAM path, block RAM or
+       multiplier passed, and no HyperRAM transaction was ever checked for
+       unknown values. Run through a build and a pass, the netlist lost a
+       keyframe directory write and 50 of 512 result records differed. The
+       cause was the testbench's DP16KD model: when both ports wrote
+       different words of one 18-bit row in the same edge, each wrote back
+       the whole row and one write was lost.
      - high
-     - Open. Runs past power-up with a short scan, a build and a pass,
-       compared with the model, are not in this release.
-     - None yet.
+     - Both runs now go through power-up and training, send 256 points on
+       each port, commit, build and run one pass, and the harness compares
+       every record with the model from the run's log. The four-state run
+       checks each output group from the end of its domain's reset and every
+       HyperRAM transaction at each CK edge. The DP16KD model writes bit by
+       bit, and the cell check writes two ports into one row. The design
+       needed no change.
+     - ``make -C tb smoke`` and ``make -C tb gate`` with
+       ``tests/cases/testbench/smoke.scn``, and ``make -C tb cells``.
 
 Checks that passed too easily
 -----------------------------

@@ -34,7 +34,10 @@ tb/models/rgmii_phy.sv           RGMII PHY with its MDIO registers
 tb/models/hyperram.sv            64 Mbit HyperRAM
 tb/models/ft601_host.sv          FT601 chip and host reader in 245 synchronous FIFO mode
 tb/primitives/                   ECP5 cell models, one module a file
-tb/smoke_top.sv                  four-state run of the RTL, two-state run of the netlist
+tb/smoke_top.sv                  top level of the four-state run of the RTL and of the run of
+                                 the netlist, director that reads an action file, pin checks
+tb/harness/smoke_replay.cpp      ``knn_smoke``, which writes the action file of a scenario and
+                                 replays a smoke run's log through the harness
 tb/cells/                        check of the gate cell models against yosys' own mapping
 tb/make_cases.py                 generator of the directed scenarios in
                                  ``tests/cases/testbench``
@@ -213,6 +216,16 @@ netlist on the cell models with the RTL for 12,000 random cycles. It passed.
 Runs with the DP16KD halves of the 36-bit mode swapped, with the x4 bit
 mapping changed and with the carry generate inputs of CCU2C swapped each
 failed, so the check sees such faults.
+
+The DP16KD model keeps its memory in rows of 18 bits, so in the 9-, 4-, 2-
+and 1-bit modes several words share a row. It writes each bit of a word
+alone, because the two ports can write different words of one row in the
+same edge, as the voxel directory does. The probe has such a memory: two
+ports on one 9-bit block RAM that write neighbouring words in the same edge.
+``make -C tb cells`` passes with it in 32 s. The same check on the earlier
+model, which wrote a port's word by writing its whole row back, failed on
+2,609 of the 12,000 cycles, and each of the ten mismatches it printed lay in
+the two reads of that memory.
 
 Scenarios and directives
 ------------------------
@@ -629,19 +642,88 @@ and 65 in ``probe_engine`` fail only the census sums of the own voxel case.
 A copy of the case file with one budget, expected rung, census sum or
 neighbor changed fails the run.
 
-Four-state runs
----------------
+Four-state and netlist runs
+---------------------------
 
-``tb/smoke_top.sv`` runs ``knn_top`` with the same pin models in Icarus for
-a short time. Icarus reads only part of SystemVerilog, so ``make -C tb smoke``
-first has yosys elaborate the RTL (``read_slang``, ``proc``) and write it as
-Verilog, with the device cells left as instances of the models. rst_n is released at 1 us, and from 21 us on every control
-output must be 0 or 1 (both transmit clocks, controls and data, mdc, the PHY
-resets, hr_cs_n, hr_ck, the FT601 strobes, ft_siwu_n and ft_rst_n). The data
-buses hr_dq, hr_rwds, ft_data, ft_be and mdio may float but must never be
-unknown. The run also reads the ID register through the bridge and fails
-without the answer. ``make -C tb gate`` runs the same top on
-``build/synth/knn_top_synth.v`` with the gate cell models.
+``tb/smoke_top.sv`` runs ``knn_top`` with the same pin models as ``tb_top``
+in two more settings: the RTL in Icarus with four-state logic, and the
+synthesized netlist on the gate cell models in Verilator. Icarus has no DPI,
+and the netlist keeps few of the internal names that ``tb_top`` probes, so
+the harness works through files here. ``knn_smoke script`` (built from
+``tb/harness/smoke_replay.cpp`` and the harness itself) plans a scenario as
+the harness plans it for ``tb_top`` and writes every action, frame bytes
+included, to a text file. ``smoke_top`` carries the actions out with the
+director's rules and logs each action it takes, each read it sends, the end
+of each frame, each domain reset edge, the end of the commit and every
+upstream word with its time. ``knn_smoke check`` then feeds that log to the
+harness in the same order, so every record is compared with the bit-exact
+model exactly as in the top-level testbench, the counters are read and
+compared at the end, and the pin models' protocol errors count. A log that
+stops before the director's last action fails.
+
+The scenario is ``tests/cases/testbench/smoke.scn``: 256 points on each port
+in three packets, a commit, a read of SEARCH_FILL, a build at k = 8, a read
+of KEYFRAME and one pass with a 0.5 degree turn and an offset, with the host
+at 400 MB/s. The run starts at power-up, so it goes through the HyperRAM's
+150 us wait and the read training before the first frame, and it ends at
+628 us after the counter reads. The only nets that ``smoke_top`` reads inside
+the design are the six domain resets, which keep their names in the
+netlist. The commit is taken as done when the search buffer bit of STATUS
+changes.
+
+Each group of outputs is checked from the end of its own domain's reset on.
+A value is judged 0.1 ns after it changes, so that zero-time steps between
+two drivers are not reported, and once more when the window opens and at
+the end of the run.
+
+=====================  ============================================  =============  =====================
+Group                  Pins                                          From the end   Must be
+                                                                     of reset of
+=====================  ============================================  =============  =====================
+RGMII transmit         rgmii_x_tx_clk, rgmii_x_tx_ctl, rgmii_x_txd   tx             0 or 1
+PHY management         mdc, phy_a_rst_n, phy_b_rst_n                 search         0 or 1
+HyperRAM control       hr_cs_n, hr_ck                                hram           0 or 1
+FT601 strobes          ft_wr_n, ft_rd_n, ft_oe_n, ft_siwu_n          bridge         0 or 1
+board                  ft_rst_n                                      rst_n          0 or 1
+HyperRAM data          hr_dq, hr_rwds                                hram           never X, may float
+FT601 data             ft_data, ft_be                                bridge         never X, may float
+PHY management data    mdio                                          search         never X, may float
+=====================  ============================================  =============  =====================
+
+Every HyperRAM transaction is also checked at each edge of CK, where the
+device samples: DQ and RWDS are never unknown, and DQ, which the FPGA
+drives through the command, is not floating on the six command edges
+either. The run fails when a domain never leaves reset or when no HyperRAM
+transaction is seen, and it prints the time of the first transaction and
+the number of transactions and CK edges checked. Protocol errors of the pin
+models count from the release of rst_n.
+
+The RTL is elaborated by yosys for Icarus (``read_slang``, ``proc``). Two
+more passes make the elaborated registers start as the device's
+configuration leaves them: ``async2sync`` shows a register with an
+asynchronous reset at its reset value while the reset is asserted, and
+``zinit -all`` starts every other register at its initial value or at zero,
+as TRELLIS_FF does. Without ``async2sync`` a reset that is asserted from
+time zero has no edge in Icarus, so every such register stays unknown until
+its first clock edge, and registers without reset that sample it there keep
+the unknown (the HyperRAM controller's write completion count, the training
+result and the two ``cdc_pulse`` toggles). With ``async2sync`` alone the run
+fails at 534.5 us. A lane that holds no query streams the words of its
+stream with its never-loaded query register, so its sorter entries are
+unknown. After the end token marks them as results, each comparison with a
+new key is decided by the result bit at the top of the compared word, but a
+Verilog comparison with any unknown bit is unknown, so the result flags, the
+copy address, shadow_valid and the result collector go unknown, and from
+there the FT601 strobes and the HyperRAM pins. This is pessimism of the
+simulation and not a use of a power-up value, because the marked entries
+leave the sorter through the top bit alone. With every register started as
+in the device, an unknown can only come from an undriven or contended net,
+a memory word read before it is written, an index out of range or the pins.
+
+On the netlist the run is two-state, so the pin checks always pass there
+and unknown values are checked only on the RTL. Both runs use the same
+actions, so the RTL run, the netlist run and the model must agree on every
+record.
 
 Line coverage
 -------------
@@ -680,8 +762,9 @@ Target                          Action
 ``make -C tb coverage``         runs the short set with line coverage and reports the RTL line
                                 coverage against 90 %
 ``make -C tb coverage-test``    runs ``line_coverage.py`` on the case in ``tests/cases/coverage``
-``make -C tb smoke``            four-state run of the RTL in Icarus, 60 us
-``make -C tb gate``             two-state run of the synthesized netlist in Verilator, 40 us
+``make -C tb smoke``            four-state run of the RTL in Icarus, build to pass, 628 us
+``make -C tb gate``             the same run on the synthesized netlist in Verilator, 628 us;
+                                ``GATE_NETLIST`` names the netlist
 ``make -C tb cells``            check of the gate cell models
 ==============================  =================================================================
 
@@ -826,9 +909,72 @@ hram_clk_90.
 The four-state run of the RTL (``make -C tb smoke``) still passes with the
 changed cell and pin models. The gate-level run was not repeated.
 
+The smoke runs were then carried through a build and a pass. On the netlist
+of commit e155cac the first netlist run failed. The build record counted 434
+voxels and 501 points placed where the model has 433 and 512, KEYFRAME
+differed and 50 of the 512 result records lacked neighbors. A trace of the
+keyframe builder, taken on the RTL and on the netlist with a probe module
+outside the repository, parted at the first read of directory slot 0x1827,
+which the netlist found empty. That slot and its home
+slot 0x1826 had been written in one edge through the directory's two ports,
+and in the netlist both lie in one row of a DP16KD in 9-bit mode. The DP16KD
+model wrote a word by reading the row, merging the word and writing the
+whole row back, so one port's write replaced the other's. In the device the
+two writes are independent. With the model writing bit by bit the netlist
+run passes with every record exact. The earlier netlist run, which read only
+the ID register, passed with the faulty model, and the cell check did not
+see it because no probe memory wrote both ports in one edge. The cell
+check's result vector was 256 bits wide for 306 bits of results, so the
+signed product and part of the unsigned one were never compared. It is 512
+bits wide now.
+
+The four-state run first showed three faults of the testbench, each fixed.
+The FT601 model checked its strobes with ``$isunknown`` of a concatenation,
+which Icarus 13 returns as 1 for known nets at some edges, so the model
+reported unknown strobes that were not there. The six reports in the first
+60 ns that the earlier run listed as a known issue were of this kind, and
+none is reported now. Registers with an asynchronous reset stayed unknown
+until their first clock edge, as section Four-state and netlist runs
+describes. The earlier control vector was 21 bits wide for 22 pins, so
+rgmii_a_tx_clk was never checked.
+
+With the RTL and netlist of commit e155cac and the testbench of this change,
+``make smoke`` passed in 7 min 4 s of wall time, elaboration and the Icarus
+compile included, for 628.3 us of simulated time. Every domain left reset
+between 2.68 us and 2.71 us, the first HyperRAM transaction (training) came
+at 150.19 us, and 264 transactions with 26,080 CK edges were checked. The harness compared the
+build record, 512 result records, the end-of-pass record (the pass took
+9,499 search cycles) and 28 register reads with the model, out of 4,890
+upstream words. ``make gate`` passed on the same actions in 13 min 29 s on
+one thread of a shared machine, of which the run took 14.7 s and building
+the netlist's simulator the rest (11 min on two threads).
+
+Each check was seen to fail on a bad input. A module added to the Icarus
+run outside the repository forced hr_dq[3] unknown for one phase of CK in
+the first HyperRAM transaction (training, at 150.2 us). The run failed on
+command edges 1 and 2 of that transaction and the HyperRAM model reported
+unknown command bytes. A copy of the netlist run's log with one neighbor
+word of query 14 changed from 0x81983042 to 0x81983043 failed ("pass 0 query
+14 differs"). A copy of the netlist with the A0 and A1 inputs of one lane's
+y-axis multiplier swapped failed on the four result records that lane
+computed (queries 170, 218, 16,539 and 16,599). The four-state run's log, checked against a copy of the
+scenario whose pass offset TX is 52 instead of 51, failed on all 512 result
+records, and the same log cut after 3,000 lines failed with no final record
+for the pass.
+
 Limits
 ------
 
+- The four-state run starts every register at the value the device's
+  configuration gives it. Whether a register without reset is used before it
+  is written after a later domain reset is therefore not shown. With such
+  registers left unknown the run fails at 534.5 us through the comparison
+  pessimism in lanes without a query that section Four-state and netlist
+  runs describes.
+- The smoke scenario has no reset, no clock drift and no host back pressure,
+  so the netlist is exercised by one build and one pass of 512 queries only.
+  The netlist run has no cell delays and two states, so it shows neither
+  timing faults nor unknown values.
 - The PHY, HyperRAM and FT601 models are written from the protocols, not
   from the parts' own simulation models. Their timing figures are assumed,
   and board delays are not modelled.

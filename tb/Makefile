@@ -26,9 +26,12 @@ VERILATOR_FLAGS = --binary --timing --top-module tb_top --timescale 1ns/1ps -j $
 SIMULATOR = $(BUILD)/obj/Vtb_top
 COVERAGE_SIMULATOR = $(BUILD)/coverage/Vtb_top
 
-SMOKE_TIME_US ?= 60
-GATE_TIME_US ?= 40
+SMOKE_SCENARIO ?= $(ROOT)/tests/cases/testbench/smoke.scn
+SMOKE_TOOL = $(BUILD)/smoke/knn_smoke
+SMOKE_LIMIT_US ?= 1000
+GATE_LIMIT_US ?= 1000
 GATE_NETLIST ?= $(ROOT)/build/synth/knn_top_synth.v
+GATE_SIMULATOR = $(BUILD)/gate/obj/Vsmoke_top
 
 .PHONY: all test full coverage coverage-test smoke gate cells cases clean
 
@@ -88,31 +91,57 @@ coverage-test:
 	grep -q '^FAIL coverage: below the target$$' $(BUILD)/coverage_test/report.txt
 	@echo "PASS coverage-test"
 
+# The smoke runs have no DPI, because Icarus has none. The harness writes
+# the scenario's actions to a file, the simulation logs what it did and
+# what came upstream, and the harness then judges that log against the
+# model as in the top-level testbench.
+$(SMOKE_TOOL): harness/smoke_replay.cpp $(HARNESS) $(HARNESS_HEADERS) $(MODEL_BUILD)/libknn_model.a
+	mkdir -p $(@D)
+	$(CXX) -O1 -std=c++20 -I$(ROOT)/model -Iharness -o $@ harness/smoke_replay.cpp $(HARNESS) \
+		$(MODEL_BUILD)/libknn_model.a -pthread
+
 # Four-state run of the RTL in Icarus. Icarus reads only part of
 # SystemVerilog, so yosys elaborates the RTL first and the run uses its
 # Verilog, with the device cells left as instances of the models.
-smoke:
+# The elaborated RTL starts every register as the configuration leaves it
+# in the device, at its reset value (async2sync, which shows the reset value
+# while the reset is asserted) or else at its initial value or zero (zinit).
+# An unknown can then come only from an undriven or contended net, a memory
+# word read before it is written, an index out of range or the pins.
+smoke: $(SMOKE_TOOL)
 	mkdir -p $(BUILD)/smoke
+	$(SMOKE_TOOL) script $(SMOKE_SCENARIO) $(BUILD)/smoke/actions.txt
 	yosys -q -l $(BUILD)/smoke/elaborate.log -p "read_slang $(RTL_ALL) --top knn_top; hierarchy -top knn_top; \
-		proc; opt_clean; simplemap t:\$$bwmux; write_verilog -noattr $(BUILD)/smoke/elaborated.v"
-	iverilog -g2012 -o $(BUILD)/smoke/rtl.vvp -s smoke_top -D SMOKE_TIME_US=$(SMOKE_TIME_US) \
+		proc; opt_clean; async2sync; zinit -all; simplemap t:\$$bwmux; write_verilog -noattr $(BUILD)/smoke/elaborated.v"
+	iverilog -g2012 -o $(BUILD)/smoke/rtl.vvp -s smoke_top -D SMOKE_LIMIT_US=$(SMOKE_LIMIT_US) \
 		smoke_top.sv $(MODELS) $(PRIMITIVES) $(BUILD)/smoke/elaborated.v
-	vvp -n $(BUILD)/smoke/rtl.vvp | tee $(BUILD)/smoke/rtl.log
-	grep -q '^PASS smoke' $(BUILD)/smoke/rtl.log
+	rm -f $(BUILD)/smoke/rtl_events.log
+	vvp -n $(BUILD)/smoke/rtl.vvp +script=$(BUILD)/smoke/actions.txt +log=$(BUILD)/smoke/rtl_events.log \
+		| tee $(BUILD)/smoke/rtl.log
+	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/smoke/rtl_events.log name=smoke_rtl | tee $(BUILD)/smoke/rtl_check.log
+	grep -q '^PASS smoke pins' $(BUILD)/smoke/rtl.log
+	grep -q '^PASS smoke_rtl$$' $(BUILD)/smoke/rtl_check.log
 
 # The same run on the synthesized netlist, built with Verilator because Icarus
-# takes hours over the 110,000 cells. Verilator has two states, so here the run
-# checks the register answer and the pin models, and unknown outputs are
-# checked only by the Icarus run of the RTL.
-gate:
-	test -f $(GATE_NETLIST) || { echo "FAIL gate: no netlist at $(GATE_NETLIST)"; exit 1; }
+# takes hours over the 110,000 cells. Verilator has two states, so unknown
+# values are checked only by the Icarus run of the RTL.
+$(GATE_SIMULATOR): smoke_top.sv $(MODELS) $(PRIMITIVES) $(GATE_CELLS) $(GATE_NETLIST)
 	mkdir -p $(BUILD)/gate
 	$(VERILATOR) --binary --timing --top-module smoke_top --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint \
-		-Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -DSMOKE_TIME_US=$(GATE_TIME_US) -CFLAGS -O1 \
+		-Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -DSMOKE_LIMIT_US=$(GATE_LIMIT_US) -CFLAGS -O1 \
 		--Mdir $(BUILD)/gate/obj smoke_top.sv $(MODELS) $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(GATE_CELLS)) \
 		$(GATE_NETLIST)
-	$(BUILD)/gate/obj/Vsmoke_top | tee $(BUILD)/gate/gate.log
-	grep -q '^PASS smoke' $(BUILD)/gate/gate.log
+
+gate: $(SMOKE_TOOL)
+	test -f $(GATE_NETLIST) || { echo "FAIL gate: no netlist at $(GATE_NETLIST)"; exit 1; }
+	$(MAKE) $(GATE_SIMULATOR)
+	$(SMOKE_TOOL) script $(SMOKE_SCENARIO) $(BUILD)/gate/actions.txt
+	rm -f $(BUILD)/gate/gate_events.log
+	$(GATE_SIMULATOR) +script=$(BUILD)/gate/actions.txt +log=$(BUILD)/gate/gate_events.log | tee $(BUILD)/gate/gate.log
+	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/gate/gate_events.log name=smoke_gate \
+		| tee $(BUILD)/gate/gate_check.log
+	grep -q '^PASS smoke pins' $(BUILD)/gate/gate.log
+	grep -q '^PASS smoke_gate$$' $(BUILD)/gate/gate_check.log
 
 # the gate-level cell models against yosys' own mapping of a probe design
 cells:

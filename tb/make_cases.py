@@ -559,11 +559,24 @@ def reset_bridge():
     case.write()
 
 
+def smoke():
+    case = Scenario("smoke", "short scan, build and pass for the four-state and netlist runs")
+    keyframe = street(151, 512)
+    case.scan("A", keyframe[:256], per_packet=86)
+    case.scan("B", keyframe[256:], per_packet=86)
+    case.commit()
+    case.add("read 0x0024")
+    case.build(8)
+    case.add("read 0x0023")
+    case.pass_(yaw=0.5, offset=(0.2, 0.05, 0.0))
+    case.write()
+
+
 def main():
     for generate in (basic, slow_host, drift, short_frame, edges, faults, registers, reset_receive, clock_stop,
                      reset_transmit, arp_burst, reset_double, reset_search, reset_search_end, reset_search_record,
                      reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
-                     reset_bridge):
+                     reset_bridge, smoke):
         generate()
 
 if __name__ == "__main__":

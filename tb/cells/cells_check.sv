@@ -8,11 +8,11 @@ module cells_check;
   logic [31:0] stimulus_a = '0;
   logic [31:0] stimulus_b = '0;
   logic [31:0] stimulus_c = '0;
-  wire [255:0] rtl_observed;
-  wire [255:0] gate_observed;
+  wire [511:0] rtl_observed;
+  wire [511:0] gate_observed;
   integer cycle;
   integer mismatches = 0;
-  logic [255:0] known;
+  logic [511:0] known;
 
   cells_probe rtl (.clock, .reset, .enable, .stimulus_a, .stimulus_b, .stimulus_c, .observed(rtl_observed));
   cells_probe_gate gate (.clock, .reset, .enable, .stimulus_a, .stimulus_b, .stimulus_c, .observed(gate_observed));
@@ -23,10 +23,10 @@ module cells_check;
     for (cycle = 0; cycle < 12000; cycle = cycle + 1) begin
       @(negedge clock);
       known = '0;
-      for (int bit_index = 0; bit_index < 256; bit_index++)
+      for (int bit_index = 0; bit_index < 512; bit_index++)
         known[bit_index] = rtl_observed[bit_index] === 1'b0 || rtl_observed[bit_index] === 1'b1;
       // a word read before it is written is unknown in the RTL and zero in the device
-      if (cycle > 3 && ((rtl_observed ^ gate_observed) & known) !== 256'h0) begin
+      if (cycle > 3 && ((rtl_observed ^ gate_observed) & known) !== 512'h0) begin
         mismatches = mismatches + 1;
         if (mismatches <= 10)
           $display("cycle %0d: rtl %h gate %h difference %h", cycle, rtl_observed, gate_observed,

@@ -5,7 +5,7 @@ module cells_probe (
   input logic [31:0] stimulus_a,
   input logic [31:0] stimulus_b,
   input logic [31:0] stimulus_c,
-  output logic [255:0] observed
+  output logic [511:0] observed
 );
 
   // multipliers
@@ -89,6 +89,24 @@ module cells_probe (
     byte_read <= byte_memory[stimulus_c[29:20]];
   end
 
+  // two write ports into one row of a block RAM in the same edge
+  logic [8:0] dual_memory [2048];
+  logic [8:0] dual_read_a;
+  logic [8:0] dual_read_b;
+  logic [10:0] dual_address;
+
+  assign dual_address = stimulus_a[10:0];
+
+  always @(posedge clock) begin
+    if (stimulus_c[19]) dual_memory[dual_address] <= stimulus_b[8:0];
+    dual_read_a <= dual_memory[dual_address];
+  end
+
+  always @(posedge clock) begin
+    if (stimulus_c[18]) dual_memory[dual_address ^ 11'h1] <= stimulus_b[17:9];
+    dual_read_b <= dual_memory[dual_address ^ 11'h1];
+  end
+
   // initialised read-only memories
   logic [17:0] table18 [1024];
   logic [8:0] table9 [2048];
@@ -152,7 +170,8 @@ module cells_probe (
     read18 ^ read18_registered ^ read18_through, read9, read4, read2, read1, read36 ^ {18'h0, byte_read},
     table18_read, table9_read, table4_read,
     small_memory[stimulus_b[23:20]], medium_memory[stimulus_b[28:24]],
-    accumulator ^ difference, less, equal, greater_signed, set_register, synchronous_register
+    accumulator ^ difference, less, equal, greater_signed, set_register, synchronous_register,
+    dual_read_a, dual_read_b
   };
 
 endmodule

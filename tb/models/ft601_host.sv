@@ -124,7 +124,8 @@ module ft601_host #(
     reset_seen = bridge_in_reset === 1'b1;
     if (ft_rd_n === 1'b0 && ft_oe_n !== 1'b0)
       report("ft_rd_n asserted without ft_oe_n");
-    if (bridge_in_reset !== 1'b1 && $isunknown({ft_wr_n, ft_rd_n, ft_oe_n, ft_siwu_n}))
+    // Icarus 13 can give $isunknown of a concatenation of known nets as 1, so the reduction is used
+    if (bridge_in_reset !== 1'b1 && ^{ft_wr_n, ft_rd_n, ft_oe_n, ft_siwu_n} === 1'bx)
       report("bridge strobes unknown");
 
     // a word moves downstream once ft_oe_n has been low for a cycle

@@ -229,47 +229,43 @@ module DP16KD #(
     end
   endfunction
 
-  // memory writes are nonblocking so that a read in the same edge returns the old word
+  // Memory writes are nonblocking so that a read in the same edge returns the old word. Each bit is
+  // written alone, because the two ports can write different words of one row in the same edge.
+  task write_bit(input integer row, input integer position, input value);
+    memory[row][position] <= value;
+  endtask
+
   task write_word(input integer width, input [13:0] address, input [35:0] data);
     integer index;
-    reg [17:0] word;
-    reg [17:0] upper;
     begin
-      word = memory[address[13:4]];
       case (width)
         36: begin
-          word = memory[{address[13:5], 1'b0}];
-          upper = memory[{address[13:5], 1'b1}];
-          if (address[0]) word[8:0] = data[8:0];
-          if (address[1]) word[17:9] = data[17:9];
-          if (address[2]) upper[8:0] = data[26:18];
-          if (address[3]) upper[17:9] = data[35:27];
-          memory[{address[13:5], 1'b0}] <= word;
-          memory[{address[13:5], 1'b1}] <= upper;
+          for (index = 0; index < 9; index = index + 1) begin
+            if (address[0]) write_bit({address[13:5], 1'b0}, index, data[index]);
+            if (address[1]) write_bit({address[13:5], 1'b0}, 9 + index, data[9 + index]);
+            if (address[2]) write_bit({address[13:5], 1'b1}, index, data[18 + index]);
+            if (address[3]) write_bit({address[13:5], 1'b1}, 9 + index, data[27 + index]);
+          end
         end
         18: begin
-          if (address[0]) word[8:0] = data[8:0];
-          if (address[1]) word[17:9] = data[17:9];
-          memory[address[13:4]] <= word;
+          for (index = 0; index < 9; index = index + 1) begin
+            if (address[0]) write_bit(address[13:4], index, data[index]);
+            if (address[1]) write_bit(address[13:4], 9 + index, data[9 + index]);
+          end
         end
         9: begin
-          if (address[3]) word[17:9] = data[8:0]; else word[8:0] = data[8:0];
-          memory[address[13:4]] <= word;
+          for (index = 0; index < 9; index = index + 1)
+            write_bit(address[13:4], (address[3] ? 9 : 0) + index, data[index]);
         end
         4: begin
           for (index = 0; index < 4; index = index + 1)
-            word[data_bit(4 * address[3:2] + index)] = data[index];
-          memory[address[13:4]] <= word;
+            write_bit(address[13:4], data_bit(4 * address[3:2] + index), data[index]);
         end
         2: begin
           for (index = 0; index < 2; index = index + 1)
-            word[data_bit(2 * address[3:1] + index)] = data[index];
-          memory[address[13:4]] <= word;
+            write_bit(address[13:4], data_bit(2 * address[3:1] + index), data[index]);
         end
-        default: begin
-          word[data_bit(address[3:0])] = data[0];
-          memory[address[13:4]] <= word;
-        end
+        default: write_bit(address[13:4], data_bit(address[3:0]), data[0]);
       endcase
     end
   endtask

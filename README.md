@@ -104,4 +104,4 @@ seed after three attempts, and the open items below say what else is not met.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s, and no table of four groups of eight avoids it while keeping the stride rules.
 - The static placer's strict legalisation ran for more than 45 minutes on the netlist of the release with the I/O regions (runs/2026-12-21-closure).
 - `tb/make_cases.py` repeats a block of its reset directives, and the unit testbenches repeat their xorshift and wait-loop helpers.
-- In the four-state run the FT601 host model reports unknown bridge strobes at six clock edges in the first 60 ns, while the reset pin is still held low; the check window opens after reset.
+- The four-state run starts every register at the value that configuration leaves in the device, so it cannot show a register without reset being read before it is written. With only the reset registers defined, lanes without a query compare unknown sorter entries and the unknowns reach the pins at 534.5 us, which is simulator pessimism rather than a design fault (*Verification*, section Limits).
