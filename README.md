@@ -49,10 +49,11 @@ alone and `make ooc UNIT=<module> FREQ=<MHz>` times one unit out of context.
 
 This is release 1.0 (VERSION). Its figures come from clean checkouts of two
 commits with the same RTL, constraints and testbench: place and route, the
-bitstream and the four-state and netlist runs from commit 845b0f7, and the
-full-length runs, coverage and study from commit 5274e68, which differs from
-it only in `flow/floorplan.py`. Later commits change only documents and run
-records. Each row names its run.
+bitstream from commit 845b0f7, the full-length runs, coverage and study from
+commit 5274e68, which differs from it only in `flow/floorplan.py`, and the
+four-state and netlist runs from commit 2a0a730, which changes only the
+testbench's smoke runs and cell models. Later commits change only documents
+and run records. Each row names its run.
 Release 1.0 does not close timing: the search clock misses 75 MHz on every
 seed after three attempts, and the open items below say what else is not met.
 
@@ -63,16 +64,16 @@ seed after three attempts, and the open items below say what else is not met.
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json | `make pins`, commit c2282b4 |
 | Short top-level testbench | 21 of 21 tests pass, every record compared word for word with the model, each reset alone, in mid-traffic and with an access in the first cycle after it | `make tb-test` at commit 5274e68 |
 | Unit testbenches | crossing primitives 11 runs, search core 29 cases against the model, lane 7 tests, reference store 10 tests and bridge bus 5 tests against their own references, every planted fault of the unit runs caught | `make unit-test` at commit 5274e68 |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults` in the clean-clone CI run of commit 68cc332 |
-| CI on a clean clone | `.ci/run` passed in 8.5 minutes with an empty HOME | commit 68cc332 |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults` in the clean-clone CI run of commit 2a0a730 |
+| CI on a clean clone | `.ci/run` passed in 9.5 minutes with an empty HOME | commit 2a0a730 |
 | Full-length runs, every record exact | 17 of 18 runs of eight passes (15 scenes at 150 MB/s, street_canyon at 80 MB/s, a full scan of 32,768 queries); census_object is the listed miss (see Open) | `make -C tb full`, commit 5274e68, runs/2026-12-21-release |
 | Pass time at 150 MB/s | 7.869 to 8.832 ms, every pass of the 16 passing runs at 150 MB/s within 10 ms | runs/2026-12-21-release |
 | Last record within 1 ms of the last query | 0.254 to 0.481 ms at 150 MB/s, 0.854 ms at most at 80 MB/s | runs/2026-12-21-release |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study, commit 003f52b |
 | Pass time, model | every scene whose crowd the census samples within 10 ms; street scenes uncapped at k = 8 | runs/study |
 | RTL line coverage | 94.9 % (3,497 of 3,686 lines) against the 90 % target, 2,924 of 3,088 points, a line counted only when every coverage point on it was hit | `make coverage` at commit 5274e68 |
-| Four-state run after reset (Icarus) | no unknown control output from 21 us to 60 us; the run ends before the HyperRAM's 150 us power-up, so no burst is checked | `make smoke` at commit 845b0f7 |
-| Smoke test on the synthesized netlist | the ID register is read back through the pins in 40 us (Verilator, two-state), so the data path of the netlist is not exercised | `make gate` at commit 845b0f7 |
+| Four-state run (Icarus) | power-up, training, 256 points on each port, commit, build and one pass with every record judged against the model; no unknown control output or data bus from the end of each domain's reset to 662 us, 264 HyperRAM transactions and 26,080 CK edges checked | `make smoke` at commit 2a0a730 |
+| Smoke test on the synthesized netlist | the same run on the netlist of the release RTL, every record judged against the model and no pin model error; two-state (Verilator), so unknown outputs are checked on the RTL only | `make gate` at commit 2a0a730 |
 | Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-closure |
 | Clock crossings bounded in the routed delays | every crossing row passes on seeds 1, 2 and 4, 898 endpoints and 52 memory cells | `scripts/crossing_check.py`, runs/2026-12-21-closure |
 | Hold | nextpnr reports 0 hold violations on seeds 1, 2 and 4, and the worst hold slack from the routed delays is 0.228 ns | runs/2026-12-21-closure |
@@ -91,7 +92,6 @@ seed after three attempts, and the open items below say what else is not met.
 | Unit outputs registered, units out of context at 100 MHz | not met | 47 outputs of 21 units are not registered, each listed with its reason and routed delay in doc/units.rst (`make outputs`); out of context search_back reaches 77.4 and 99.2 MHz against 100 MHz and the HyperRAM side of scan_store 131.1 and 124.9 MHz against 133 MHz on seeds 1 and 2 of the release RTL (runs/2026-12-21-unit-outputs) |
 | LUT estimate | 56,960 TRELLIS_COMB (68.1 %) and 43,918 flip-flops on seed 1 against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
 | 20 % of the pass budget free at 150 MB/s | missed on 11 of the 16 passing runs at 150 MB/s in the RTL, 11.7 % on corner_2000_b at worst | the drain of 1.15 MB at the assumed host rate takes 7.7 ms, and crowded scenes wait on shared bank groups; runs/2026-12-21-release |
-| Four-state and netlist runs through a scan, a build and a pass | not built | both runs end before the HyperRAM's 150 us power-up and read only the ID register (*Design review*, section Review of the landed design) |
 | Later change (maximum correspondence distance, match counters) | not built | registers 0x0060 to 0x006F are reserved |
 
 ### Known issues

@@ -3,7 +3,8 @@
 The release's figures come from clean clones of the repository. Commit
 5274e68 holds the release RTL, constraints and testbench. Commit 845b0f7
 differs from it only in `flow/floorplan.py`, which no longer holds the I/O
-regions (runs/2026-12-21-closure).
+regions (runs/2026-12-21-closure), and commit 2a0a730 only in the
+testbench's smoke runs and cell models.
 
 | Run | Commit | Command | Result |
 | --- | --- | --- | --- |
@@ -11,8 +12,8 @@ regions (runs/2026-12-21-closure).
 | Line coverage | 5274e68 | `make coverage` | 94.9 % of the RTL lines (3,497 of 3,686), 2,924 of 3,088 points, 21 of 21 tests passed |
 | Study | 5274e68 | `make study` | runs/study/figures.md, unchanged but for its header |
 | Place and route | 845b0f7 | `make -k -j4 seeds`, `scripts/run_record.py --seed 1`, `make bitstream` | seeds 1, 2 and 4 routed, seed 3 did not; runs/2026-12-21-closure |
-| Four-state run (Icarus) | 845b0f7 | `make smoke` | no unknown control output from 21 us to 60 us |
-| Netlist smoke run (Verilator) | 845b0f7 | `make gate` | the ID register is read back through the pins with no unknown control output from 21 us to 40 us, two-state |
+| Four-state run (Icarus) | 2a0a730 | `make smoke` | power-up, training, 256 points on each port, commit, build and one pass, every record judged against the model; no unknown control output or data bus from the end of reset to 662 us, 264 HyperRAM transactions checked |
+| Netlist smoke run (Verilator) | 2a0a730 | `make gate` | the same run on the netlist of the release RTL, every record judged against the model, no pin model error, two-state |
 
 The full-length runs ran nine side by side on a machine shared with the
 place-and-route runs; a run at 150 MB/s took 17 to 19 minutes and
