@@ -23,6 +23,9 @@ package knn_pkg;
   localparam int CAP_RUNGS = 8;
   localparam int SCHEDULER_WINDOW = 1024;
 
+  // pass time bound: search cycles a result record takes to drain at the specified host rate
+  localparam int DRAIN_CYCLES = 18;
+
   // record types
   localparam logic [3:0] RECORD_RESULT = 4'h1;
   localparam logic [3:0] RECORD_PASS_END = 4'h2;
@@ -88,8 +91,10 @@ package knn_pkg;
     key_t key;
   } directory_slot_t;
 
+  // unsearched is set by the probe engine or the streamer, never stored in the scheduler
   typedef struct packed {
     logic valid;
+    logic unsearched;
     logic out_of_range;
     index_t index;
     point_t point;
@@ -118,6 +123,8 @@ package knn_pkg;
     index_t query;
     logic [3:0] count;
     logic out_of_range;
+    logic unsearched;
+    logic [2:0] rung;
     neighbor_t [NEIGHBORS-1:0] neighbors;
   } result_t;
 
@@ -156,9 +163,14 @@ package knn_pkg;
   typedef struct packed {
     logic signed [17:0] r00, r01, r02, r10, r11, r12, r20, r21, r22;
     coord_t tx, ty, tz;
+    logic match_enable;
+    logic [15:0] match_distance;
     logic [2:0] cap_min_rung;
     logic [23:0] pass_budget;
     logic [15:0] census_scale;
+    logic [19:0] census_limit;
+    logic [19:0] raise_limit;
+    logic [19:0] cutoff_limit;
     logic [31:0] pass_sequence;
   } pass_parameters_t;
 
@@ -176,8 +188,11 @@ package knn_pkg;
     logic [31:0] results;
     logic [31:0] out_of_range;
     logic [2:0] cap_rung;
+    logic census_cut;
     logic [15:0] census_samples;
     logic [31:0] words_streamed;
+    logic [19:0] raise_cycle;
+    logic [19:0] cutoff_cycle;
   } pass_report_t;
 
 endpackage

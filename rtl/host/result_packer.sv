@@ -8,7 +8,9 @@ module result_packer
 
   input  logic result_valid,
   output logic result_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  result_t result,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0] cap_rung,
   input  logic [3:0] voxel_shift,
 

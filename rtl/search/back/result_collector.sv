@@ -145,6 +145,8 @@ module result_collector
       if (capture_entry[CAPTURE_DELAY-1] == '0) begin
         result.query <= gathered.query;
         result.out_of_range <= gathered.out_of_range;
+        result.unsearched <= 1'b0;
+        result.rung <= '0;
         result.count <= 4'(gathered.valid);
       end else begin
         result.count <= result.count + 4'(gathered.valid);

@@ -7,7 +7,9 @@ module query_scheduler
   input  logic [3:0] shift,
   input  logic clear,
 
-  input  query_t query,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  query_t query,  // the unsearched flag is set later, at a batch start
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0] query_space,
 
   output logic batch_valid,
@@ -426,6 +428,7 @@ module query_scheduler
       batch.count <= walk_count + 1'b1;
       batch.queries[walk_count] <= '{
         valid: 1'b1,
+        unsearched: 1'b0,
         out_of_range: window_read_data.out_of_range,
         index: window_read_data.index,
         point: window_read_data.point
