@@ -2,7 +2,10 @@ module register_file
   import knn_pkg::*;
 #(
   parameter logic [23:0] DEFAULT_PASS_BUDGET = 24'd564000,
-  parameter logic [15:0] DEFAULT_CENSUS_SCALE = 16'd1740
+  parameter logic [15:0] DEFAULT_CENSUS_SCALE = 16'd1740,
+  parameter logic [19:0] DEFAULT_CENSUS_LIMIT = 20'd49152,
+  parameter logic [19:0] DEFAULT_RAISE_LIMIT = 20'd675000,
+  parameter logic [19:0] DEFAULT_CUTOFF_LIMIT = 20'd735000
 ) (
   input  logic clock,
   input  logic reset,
@@ -76,6 +79,7 @@ module register_file
   localparam logic [15:0] ADDRESS_R22 = 16'h0018;
   localparam logic [15:0] ADDRESS_TX = 16'h0019;
   localparam logic [15:0] ADDRESS_TZ = 16'h001B;
+  localparam logic [15:0] ADDRESS_MATCH_LIMIT = 16'h001C;
   localparam logic [15:0] ADDRESS_CAP_MIN_RUNG = 16'h0020;
   localparam logic [15:0] ADDRESS_PASS_BUDGET = 16'h0021;
   localparam logic [15:0] ADDRESS_CENSUS_SCALE = 16'h0022;
@@ -84,6 +88,9 @@ module register_file
   localparam logic [15:0] ADDRESS_FILL_LEVEL = 16'h0025;
   localparam logic [15:0] ADDRESS_COMMIT_TIME_A = 16'h0026;
   localparam logic [15:0] ADDRESS_COMMIT_TIME_B = 16'h0027;
+  localparam logic [15:0] ADDRESS_RAISE_LIMIT = 16'h0028;
+  localparam logic [15:0] ADDRESS_CUTOFF_LIMIT = 16'h0029;
+  localparam logic [15:0] ADDRESS_CENSUS_LIMIT = 16'h002A;
   localparam logic [15:0] ADDRESS_PORT_A = 16'h0030;
   localparam logic [15:0] ADDRESS_PORT_B = 16'h0040;
   localparam logic [15:0] ADDRESS_MDIO_COMMAND = 16'h0050;
@@ -159,6 +166,11 @@ module register_file
   logic [2:0] cap_min_rung;
   logic [23:0] pass_budget;
   logic [15:0] census_scale;
+  logic match_enable;
+  logic [15:0] match_distance;
+  logic [19:0] census_limit;
+  logic [19:0] raise_limit;
+  logic [19:0] cutoff_limit;
   logic [1:0] phy_reset;
   logic [5:0] reset_pending;
   logic reset_armed;
@@ -206,6 +218,11 @@ module register_file
       cap_min_rung <= '0;
       pass_budget <= DEFAULT_PASS_BUDGET;
       census_scale <= DEFAULT_CENSUS_SCALE;
+      match_enable <= 1'b0;
+      match_distance <= '0;
+      census_limit <= DEFAULT_CENSUS_LIMIT;
+      raise_limit <= DEFAULT_RAISE_LIMIT;
+      cutoff_limit <= DEFAULT_CUTOFF_LIMIT;
       port_a_config <= {48'h024B_4E4E_0001, 32'hC0A8_0A02, 16'h1CE8};
       port_b_config <= {48'h024B_4E4E_0002, 32'hC0A8_0B02, 16'h1CE8};
       phy_reset <= '0;
@@ -229,6 +246,10 @@ module register_file
           ADDRESS_CAP_MIN_RUNG: cap_min_rung <= pending_data[2:0];
           ADDRESS_PASS_BUDGET: pass_budget <= pending_data[23:0];
           ADDRESS_CENSUS_SCALE: census_scale <= pending_data[15:0];
+          ADDRESS_MATCH_LIMIT: {match_enable, match_distance} <= pending_data[16:0];
+          ADDRESS_RAISE_LIMIT: raise_limit <= pending_data[19:0];
+          ADDRESS_CUTOFF_LIMIT: cutoff_limit <= pending_data[19:0];
+          ADDRESS_CENSUS_LIMIT: census_limit <= pending_data[19:0];
           ADDRESS_PORT_A + PORT_MAC_HI: port_a_config.mac[47:32] <= pending_data[15:0];
           ADDRESS_PORT_A + PORT_MAC_LO: port_a_config.mac[31:0] <= pending_data;
           ADDRESS_PORT_A + PORT_IP: port_a_config.ip <= pending_data;
@@ -268,6 +289,11 @@ module register_file
     pass_settings.cap_min_rung = cap_min_rung;
     pass_settings.pass_budget = pass_budget;
     pass_settings.census_scale = census_scale;
+    pass_settings.match_enable = match_enable;
+    pass_settings.match_distance = match_distance;
+    pass_settings.census_limit = census_limit;
+    pass_settings.raise_limit = raise_limit;
+    pass_settings.cutoff_limit = cutoff_limit;
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -341,6 +367,8 @@ module register_file
       group_value[1] = {14'b0, rotation[pending_address[3:0]]};
     else if (pending_address[3:0] <= ADDRESS_TZ[3:0])
       group_value[1] = {16'b0, translation[2'(pending_address[3:0] - ADDRESS_TX[3:0])]};
+    else if (pending_address[3:0] == ADDRESS_MATCH_LIMIT[3:0])
+      group_value[1] = {15'b0, match_enable, match_distance};
 
     group_value[2] = UNDEFINED;
     case (pending_address[3:0])
@@ -352,6 +380,9 @@ module register_file
       ADDRESS_FILL_LEVEL[3:0]: group_value[2] = {1'b0, scan_status.fill_count_b, 1'b0, scan_status.fill_count_a};
       ADDRESS_COMMIT_TIME_A[3:0]: group_value[2] = commit_time_a[31:0];
       ADDRESS_COMMIT_TIME_B[3:0]: group_value[2] = commit_time_b[31:0];
+      ADDRESS_RAISE_LIMIT[3:0]: group_value[2] = {12'b0, raise_limit};
+      ADDRESS_CUTOFF_LIMIT[3:0]: group_value[2] = {12'b0, cutoff_limit};
+      ADDRESS_CENSUS_LIMIT[3:0]: group_value[2] = {12'b0, census_limit};
       default: group_value[2] = UNDEFINED;
     endcase
 
