@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke clean FORCE
+.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -62,8 +62,9 @@ $(BUILD)/pnr/seed%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# a seed whose router stops converging is stopped and reported as not routed
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/seed%/inputs.sha
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pre-place flow/floorplan.py \
+	python3 scripts/route_watch.py --folder $(@D) -- nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pre-place flow/floorplan.py \
 	  --seed $* --placer static --router router2 \
 	  --textcfg $(@D)/$(TOP).config --report $@ --detailed-timing-report \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf \
@@ -72,6 +73,8 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/seed%/inputs.sha
 pnr: $(BUILD)/pnr/seed$(SEED)/report.json
 	python3 scripts/pnr_report.py $(BUILD)/pnr/seed$(SEED) --out $(BUILD)/pnr/seed$(SEED)/pnr_report.md
 	python3 scripts/crossing_check.py $(BUILD)/pnr/seed$(SEED) --out $(BUILD)/pnr/seed$(SEED)/crossings.md
+
+.PRECIOUS: $(BUILD)/pnr/seed%/inputs.sha $(BUILD)/pnr/seed%/report.json $(BUILD)/ooc/%/inputs.sha
 
 seeds: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
 
@@ -127,12 +130,27 @@ smoke:
 gate: synth
 	$(MAKE) -C tb gate BUILD=$(ABS_BUILD)/tb GATE_NETLIST=$(ABS_BUILD)/synth/$(TOP)_synth.v
 
-full:
-	-$(MAKE) -k -j4 seeds
-	python3 scripts/run_record.py --build $(ABS_BUILD) --seeds "$(SEEDS)" --seed $(SEED)
-	$(MAKE) bitstream
-	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb
-	$(MAKE) coverage smoke gate study
+# every release run from a clean checkout; each stage runs to its end and the misses are listed last
+FULL_MISSES = $(ABS_BUILD)/full/misses.txt
+
+tools:
+	python3 scripts/check_tools.py
+
+full: tools
+	@mkdir -p $(dir $(FULL_MISSES)) && : > $(FULL_MISSES)
+	$(MAKE) -k -j4 seeds || echo "place and route: a seed did not route or was stopped" >> $(FULL_MISSES)
+	python3 scripts/run_record.py --build $(ABS_BUILD) --seeds "$(SEEDS)" --seed $(SEED) \
+	  || echo "place and route: a target was missed, see $(ABS_BUILD)/record/README.md" >> $(FULL_MISSES)
+	$(MAKE) bitstream || echo "bitstream" >> $(FULL_MISSES)
+	$(MAKE) ooc-units || echo "units alone: a unit missed its clock" >> $(FULL_MISSES)
+	$(MAKE) outputs || echo "unit outputs" >> $(FULL_MISSES)
+	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb || echo "full-length runs" >> $(FULL_MISSES)
+	$(MAKE) coverage || echo "line coverage" >> $(FULL_MISSES)
+	$(MAKE) smoke || echo "four-state run" >> $(FULL_MISSES)
+	$(MAKE) gate || echo "netlist run" >> $(FULL_MISSES)
+	$(MAKE) study || echo "model study" >> $(FULL_MISSES)
+	@if [ -s $(FULL_MISSES) ]; then echo "make full missed:"; cat $(FULL_MISSES); exit 1; fi
+	@echo "make full met every stage"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/outputs $(BUILD)/faults $(BUILD)/flow

@@ -28,8 +28,11 @@ Target                      Steps
 ``make flow-test``          the tests of the report scripts in ``tests/cases/flow``, of the
                             fault planter and of the line coverage count
 ``make faults``             synthesis, then the planted faults of ``tests/faults/table.tsv``
-``make full``               the seeds, the bitstream, the full-length testbench, coverage, the
-                            smoke and gate-level runs, the study and ``run_record.py``
+``make tools``              ``scripts/check_tools.py``, which fails on any program the full
+                            runs need and does not find
+``make full``               ``make tools``, then the seeds, ``run_record.py``, the bitstream,
+                            the units alone, ``make outputs``, the full-length testbench,
+                            coverage, the smoke and gate-level runs and the study
 ``make outputs``            ``scripts/unit_outputs.py``, the registered-output check of every
                             unit (*Unit boundaries*, section Registered outputs)
 ``make ooc UNIT=M``         unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
@@ -44,6 +47,22 @@ Target                      Steps
                             synthesized once, and its seeds are placed by ``make ooc-pnr``,
                             which leaves the netlist as it is
 ==========================  ==================================================================
+
+Each seed runs under ``scripts/route_watch.py``, which reads the router's
+overuse from the log as it is written. From iteration 30 on, a seed whose
+overuse stays above both 500 and four times its least value for five
+iterations, or that passes iteration 400 or four hours, is stopped and
+reported as not routed. The watch writes ``not_routed.txt`` with the hash of
+the seed's inputs and the reason, and a seed stopped on the same inputs is
+not run again. The release 1.0 seeds that routed needed 94 to 175 iterations,
+with overuse at most 26 after iteration 40, and the seed that did not route
+rose from 233 at iteration 31 to 1,470 at iteration 70.
+
+``make full`` runs every stage to its end, whatever an earlier one gave. Each
+stage that misses adds a line to ``build/full/misses.txt``, and the target
+fails at the end with that list. The stamps ``inputs.sha`` and the reports
+of the seeds are kept as precious files, so that a later ``make bitstream``
+reuses the routed seed.
 
 Place and route never uses ``--timing-allow-fail``, ``--lpf-allow-unconstrained``
 or ``--ignore-loops``, and ``run_record.py`` fails if the rule in the Makefile
@@ -267,8 +286,11 @@ Run record
 ----------
 
 ``run_record.py --build DIR --seeds "1 2 3 4" --seed 1`` evaluates every seed
-folder under ``DIR/pnr`` and writes ``runs/<date>-pnr/README.md`` and a
-placement picture ``placement.png``. It exits non-zero, after writing the
+folder under ``DIR/pnr`` and writes ``DIR/record/README.md``, a placement
+picture ``placement.png`` and the report of every other routed seed
+(``seedN.md``). The folder is copied to ``runs/<date>-pnr-<commit>``
+unless a folder of that name exists, which is never overwritten. A seed that
+was stopped is reported as not routed with its reason. It exits non-zero, after writing the
 record, unless every seed is reported, the committed seed meets every clock
 and hold and passes the crossing check, and at least one other seed meets
 every clock and hold. At least four seeds are required.
@@ -318,8 +340,12 @@ crossing_check      passes the synchronized design and finds every kind of cross
                     raw flop and the raw RAM, fails the nameless capture of the mixed block
                     while its synchronizer passes, fails a truncated SDF file and delays
                     scaled by two
-run_record          passes with one failing seed out of four, fails a failing committed seed
-                    with a missing seed and still writes the record
+run_record          passes with one failing seed out of four, keeps a record that exists in
+                    runs/, fails a failing committed seed with a missing seed and a stopped
+                    seed and still writes the record
+route_watch         lets a converging overuse series run, stops a rising one, fails a
+                    missing log, stops a running command whose log rises and marks the seed
+                    not routed, and refuses to run that seed again on the same inputs
 interface_budget    extracts all 160 pin paths of the pin-level design, passes its budgets
                     with no clock network delay, fails a budget made negative by a larger
                     FT601 setup time, the copy that samples ft_txe_n on the search clock, a

@@ -39,13 +39,13 @@ def flow_options(makefile):
     with open(makefile) as handle:
         text = handle.read().replace("\\\n", " ")
     commands = [line.strip() for line in text.splitlines()
-                if line.strip().startswith("nextpnr-ecp5") and "--seed" in line]
+                if "nextpnr-ecp5" in line and "--seed" in line and "--out-of-context" not in line]
     if not commands:
         raise CheckError(f"{makefile} has no nextpnr-ecp5 command with --seed")
     for option in FORBIDDEN_OPTIONS:
         if any(option in command for command in commands):
             raise CheckError(f"the place-and-route rule uses {option}")
-    return re.sub(r"\s+", " ", commands[0])
+    return re.sub(r"\s+", " ", commands[0][commands[0].index("nextpnr-ecp5"):])
 
 
 def placement_png(svg_path, png_path):
@@ -84,6 +84,11 @@ def placement_png(svg_path, png_path):
 def evaluate_seed(build, seed, rtl):
     folder = os.path.join(build, "pnr", f"seed{seed}")
     entry = {"seed": seed, "folder": folder}
+    stopped = os.path.join(folder, "not_routed.txt")
+    if os.path.exists(stopped):
+        with open(stopped) as handle:
+            entry["error"] = "not routed, stopped: " + handle.read().strip().splitlines()[-1]
+        return entry
     try:
         entry["report"] = pnr_report.evaluate(folder)
     except CheckError as error:
@@ -115,6 +120,39 @@ def log_excerpt(folder):
         match = re.search(r"clock\s+'([^']+)'", line)
         final[match.group(1) if match else line] = line
     return list(final.values())
+
+
+def crossing_lines(entry):
+    if "crossings" not in entry:
+        return []
+    lines = []
+    result = entry["crossings"]
+    lines += ["### Clock crossings", "",
+              "| From | To | Kind | Bits or cells | Max delay (ns) | Skew (ns) | Bound (ns) | Result |",
+              "| --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for row in crossing_check.summary_by_kind(result):
+        number = crossing_check.number
+        lines.append(f"| {row['from']} | {row['to']} | {row['kind']} | {row['endpoints']} | {number(row['max'])} | "
+                     f"{number(row['skew'])} | {number(row['bound']) or 'none'} | "
+                     f"{'FAIL' if row['failed'] else 'pass'} |")
+    lines.append("")
+    for failure in result["failures"]:
+        lines.append(f"- FAIL: {failure}")
+    if result["failures"]:
+        lines.append("")
+    return lines
+
+
+def seed_text(entry):
+    """The report of one seed that is not the committed one, kept beside the record."""
+    lines = [f"# Seed {entry['seed']}", ""]
+    for line in pnr_report.markdown(entry["report"]):
+        lines.append("#" + line if line.startswith("## ") else line)
+    lines.append("")
+    lines += crossing_lines(entry)
+    if "crossing_error" in entry:
+        lines += [f"The crossings were not checked: {entry['crossing_error']}", ""]
+    return "\n".join(lines)
 
 
 def write_record(arguments, entries, committed, verdicts, commit, dirty, options, picture):
@@ -159,22 +197,7 @@ def write_record(arguments, entries, committed, verdicts, commit, dirty, options
         lines.append("")
         lines += ["Lines from the nextpnr log:", "", "```"] + log_excerpt(committed["folder"]) + ["```", ""]
 
-    if "crossings" in committed:
-        result = committed["crossings"]
-        lines += ["### Clock crossings", "",
-                  "| From | To | Kind | Bits or cells | Max delay (ns) | Skew (ns) | Bound (ns) | Result |",
-                  "| --- | --- | --- | --- | --- | --- | --- | --- |"]
-        for row in crossing_check.summary_by_kind(result):
-            number = crossing_check.number
-            lines.append(f"| {row['from']} | {row['to']} | {row['kind']} | {row['endpoints']} | {number(row['max'])} | "
-                         f"{number(row['skew'])} | {number(row['bound']) or 'none'} | "
-                         f"{'FAIL' if row['failed'] else 'pass'} |")
-        lines.append("")
-        for failure in result["failures"]:
-            lines.append(f"- FAIL: {failure}")
-        if result["failures"]:
-            lines.append("")
-
+    lines += crossing_lines(committed)
     if picture:
         lines += ["### Placement", "", f"![placement of seed {arguments.seed}](placement.png)", ""]
 
@@ -250,7 +273,8 @@ def main():
     else:
         verdicts.append((False, "None of the other seeds meets every clock and hold."))
 
-    folder = os.path.join(arguments.runs, f"{arguments.date}-pnr")
+    # the record is written in the build folder, and copied to runs/ only where no record of that name exists
+    folder = os.path.join(arguments.build, "record")
     os.makedirs(folder, exist_ok=True)
     picture = None
     try:
@@ -261,6 +285,16 @@ def main():
     text = write_record(arguments, entries, committed, verdicts, commit, dirty, options, picture)
     with open(os.path.join(folder, "README.md"), "w") as handle:
         handle.write(text)
+    for entry in entries:
+        if "report" in entry and entry is not committed:
+            with open(os.path.join(folder, f"seed{entry['seed']}.md"), "w") as handle:
+                handle.write(seed_text(entry))
+    target = os.path.join(arguments.runs, f"{arguments.date}-pnr-{commit[:7]}")
+    if os.path.exists(target):
+        print(f"{target} exists and is kept; the new record is in {folder}")
+    else:
+        shutil.copytree(folder, target)
+        print(f"run record copied to {target}")
     print(f"run record: {os.path.join(folder, 'README.md')}")
     for passed, line in verdicts:
         print(line if passed else f"FAIL: {line}")

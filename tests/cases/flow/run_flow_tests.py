@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
@@ -356,25 +357,42 @@ def main():
     shutil.rmtree(runs, ignore_errors=True)
     code, output = run("run_record.py", "--build", seeds, "--seeds", "1 2 3 4", "--seed", "1", "--runs", runs,
                        "--date", "2000-01-01")
-    record = os.path.join(runs, "2000-01-01-pnr")
+    commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], cwd=ROOT, capture_output=True,
+                            text=True).stdout.strip()
+    record = os.path.join(runs, f"2000-01-01-pnr-{commit}")
     files = sorted(os.listdir(record)) if os.path.isdir(record) else []
     picture = os.path.join(record, "placement.png")
     small = os.path.exists(picture) and os.path.getsize(picture) <= 200 * 1024
     expect("run_record records a passing run with one failing seed", code == 0
-           and files == ["README.md", "placement.png"] and small, output + f"\nfiles {files}")
+           and files == ["README.md", "placement.png", "seed2.md", "seed3.md", "seed4.md"] and small,
+           output + f"\nfiles {files}")
     if files:
         with open(os.path.join(record, "README.md")) as handle:
             text = handle.read()
         expect("the run record lists every seed and the failing one", all(f"| {seed} |" in text for seed in range(1, 5))
                and "missed: clock_a" in text and "## Before and after" in text, text)
 
-    shutil.rmtree(runs, ignore_errors=True)
-    code, output = run("run_record.py", "--build", seeds, "--seeds", "1 2 3 5", "--seed", "3", "--runs", runs,
+    with open(os.path.join(record, "README.md"), "a") as handle:
+        handle.write("kept\n")
+    code, output = run("run_record.py", "--build", seeds, "--seeds", "1 2 3 4", "--seed", "1", "--runs", runs,
                        "--date", "2000-01-01")
+    with open(os.path.join(record, "README.md")) as handle:
+        kept = handle.read().endswith("kept\n")
+    expect("run_record never overwrites a record in runs/", code == 0 and kept and "is kept" in output, output)
+
+    shutil.rmtree(runs, ignore_errors=True)
+    stopped = copy_build(os.path.join(seeds, "pnr", "seed2"), os.path.join(seeds, "pnr", "seed6"))
+    os.remove(os.path.join(stopped, "report.json"))
+    with open(os.path.join(stopped, "not_routed.txt"), "w") as handle:
+        handle.write("inputs\noveruse rose\n")
+    code, output = run("run_record.py", "--build", seeds, "--seeds", "1 2 3 5 6", "--seed", "3", "--runs", runs,
+                       "--date", "2000-01-01")
+    shutil.rmtree(stopped)
     written = os.path.exists(os.path.join(record, "README.md"))
-    expect("run_record fails a failing committed seed and a missing seed, and still writes the record",
-           code != 0 and written and "does not meet every target" in output and "Seed 5 was not reported" in output,
-           output)
+    text = open(os.path.join(record, "README.md")).read() if written else ""
+    expect("run_record fails a failing committed seed, a missing seed and a stopped seed, and still writes the record",
+           code != 0 and written and "does not meet every target" in output and "Seeds 5, 6 were not reported" in output
+           and "not routed, stopped: overuse rose" in text, output)
 
     # unit outputs
     files = os.path.join(build, "outputs_files.f")
@@ -507,6 +525,42 @@ def main():
     code, output = run("ooc_units.py", "--units", UNITS, "--build", ooc, "--tabulate", "--only", "flow_adder")
     expect("ooc_units fails a seed without a report", code != 0
            and "flow_adder, seed 2: cannot read the report" in output, output)
+
+    # router watch
+    watch = os.path.join(build, "route_watch")
+    os.makedirs(watch, exist_ok=True)
+    falling = [max(90000 // (i + 1), 3 if i < 90 else 0) for i in range(95)]
+    rising = [max(90000 // (i + 1), 230) if i < 40 else 230 * (i - 38) for i in range(80)]
+    logs = {}
+    for name, series in (("falling", falling), ("rising", rising)):
+        logs[name] = os.path.join(watch, f"{name}.log")
+        with open(logs[name], "w") as handle:
+            for i, overuse in enumerate(series):
+                handle.write(f"Info:     iter={i + 1} wires=1000000 overused={overuse} overuse={overuse} archfail=NA\n")
+    code, output = run("route_watch.py", "--folder", watch, "--check-log", logs["falling"])
+    expect("route_watch lets a converging router run", code == 0 and "converging" in output, output)
+    code, output = run("route_watch.py", "--folder", watch, "--check-log", logs["rising"])
+    expect("route_watch stops a router whose overuse rises", code == 3 and "stopped" in output, output)
+    code, output = run("route_watch.py", "--folder", watch, "--check-log", os.path.join(watch, "missing.log"))
+    expect("route_watch fails a missing log", code == 2 and "cannot read" in output, output)
+
+    seed = os.path.join(watch, "seed")
+    os.makedirs(seed, exist_ok=True)
+    with open(os.path.join(seed, "inputs.sha"), "w") as handle:
+        handle.write("inputs-one\n")
+    writer = ("import sys, time\n"
+              "with open(sys.argv[1], 'w') as log:\n"
+              "    for line in open(sys.argv[2]):\n"
+              "        log.write(line); log.flush(); time.sleep(0.05)\n"
+              "    time.sleep(600)\n")
+    started = time.monotonic()
+    code, output = run("route_watch.py", "--folder", seed, "--", sys.executable, "-c", writer,
+                       os.path.join(seed, "nextpnr.log"), logs["rising"])
+    expect("route_watch stops a diverging seed and marks it not routed", code == 3
+           and os.path.exists(os.path.join(seed, "not_routed.txt")) and time.monotonic() - started < 120, output)
+    code, output = run("route_watch.py", "--folder", seed, "--", "false")
+    expect("route_watch does not run a stopped seed again on the same inputs", code == 3
+           and "not routed on these inputs" in output, output)
 
     passed = sum(1 for _, condition in results if condition)
     print(f"{passed} passed, {len(results) - passed} failed")
