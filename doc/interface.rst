@@ -86,9 +86,10 @@ Registers
 
 Registers are 32 bits wide at word addresses. Reserved bits read zero and
 ignore writes. A read of an undefined address returns 0xDEADBEEF, and a read
-of a write-only register returns 0. Counters are 32 bits and wrap. A port
-counter can lag its event by up to 0.3 us while the count crosses from the
-receive domain.
+of a write-only register returns 0. Counters are 32 bits and wrap, except the
+match counts of section Distance limit and match counters. A port counter
+can lag its event by up to 0.3 us while the count crosses from the receive
+domain.
 
 =========  ================  ======  ============  ==========================================
 Address    Name              Access  Reset         Content
@@ -117,7 +118,8 @@ Address    Name              Access  Reset         Content
 0x0019     TX                RW      0             offset, 16-bit signed, coordinate units
 0x001A     TY                RW      0
 0x001B     TZ                RW      0
-0x0020     CAP_MIN_RUNG      RW      0             lowest cap rung a pass may use, 2:0
+0x001C     MATCH_LIMIT       RW      0             distance limit R 15:0, enable 16
+0x0020     CAP_MIN_RUNG      RW      0             lowest census rung, 2:0
 0x0021     PASS_BUDGET       RW      0x89B20       pass budget in search cycles, 23:0 (564,000)
 0x0022     CENSUS_SCALE      RW      0x6CC         census scale, 15:0 (1,740)
 0x0023     KEYFRAME          RO      0             k 3:0, valid 4, voxels 28:16
@@ -126,6 +128,12 @@ Address    Name              Access  Reset         Content
 0x0026     COMMIT_TIME_A     RO      0             TIME_LO when the scan writer started port
                                                    A's first packet of the search scan
 0x0027     COMMIT_TIME_B     RO      0             the same for port B
+0x0028     RAISE_LIMIT       RW      0xA4CB8       monitor value from which batches run at
+                                                   rung 7, 19:0 (675,000)
+0x0029     CUTOFF_LIMIT      RW      0xB3718       monitor value from which batches are not
+                                                   searched, 19:0 (735,000)
+0x002A     CENSUS_LIMIT      RW      0xC000        pass cycles in which the census takes
+                                                   sampled slots, 19:0 (49,152)
 0x0030     PORT_A_MAC_HI     RW      0x0000024B    MAC address bits 47:32 in 15:0
 0x0031     PORT_A_MAC_LO     RW      0x4E4E0001    MAC address bits 31:0
 0x0032     PORT_A_IP         RW      0xC0A80A02    IPv4 address
@@ -150,8 +158,11 @@ Address    Name              Access  Reset         Content
 0x0050     MDIO_COMMAND      WO                    starts an MDIO access
 0x0051     MDIO_STATUS       RO      0             busy 16, read data 15:0
 0x0052     PHY_RESET         RW      0             1 in bit 0 or 1 holds phy_a_rst_n or phy_b_rst_n low
-0x0060     (reserved)                              0x0060 to 0x006F are kept free for a maximum
-                                                   correspondence distance and match counters
+0x0060     MATCHED_QUERIES   RO      0             queries with at least one neighbor, 15:0
+0x0061     FULL_QUERIES      RO      0             queries with eight neighbors, 15:0
+0x0062     NEIGHBOR_PAIRS    RO      0             neighbor pairs returned, 18:0
+0x0063     MATCH_SEQUENCE    RO      0xFFFFFFFF    pass sequence number of the counts
+0x0064     BOUND_RECORDS     RO      0             raised records 15:0, unsearched records 31:16
 =========  ================  ======  ============  ==========================================
 
 STATUS holds: job running (0), jobs waiting (3:1), keyframe valid (4), search
@@ -184,9 +195,86 @@ written while four jobs wait are refused and counted in JOBS_REFUSED.
 COMMIT_TIME_A and COMMIT_TIME_B are 0 for a port that delivered no packet to
 the search scan.
 
+RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT set the pass time bound of *kNN
+accelerator specification*, section Pass time bound, which derives their
+reset values and the condition that other values must meet to keep every
+pass within 10 ms. They are captured with the transform when a pass is
+queued.
+
 MDIO_COMMAND holds the register (4:0), the PHY address (9:5), read (10) and
 the write data (31:16). A command written while MDIO_STATUS shows busy is
 ignored.
+
+Distance limit and match counters
+---------------------------------
+
+MATCH_LIMIT holds a distance R in bits 15:0, in coordinate units of 2^-8 m
+(256 is 1 m), and the enable in bit 16. With the enable set, a reference
+point is a neighbor of a query only when its squared distance d^2 is at most
+R^2, where d^2 is the exact squared Euclidean distance in coordinate units,
+compared at full precision. A point at exactly R is therefore kept. Among the
+points that remain, the neighbors are chosen as without the limit, so a query
+can have fewer than eight neighbors or none. The record format does not
+change, and the neighbor count of the result header says how many neighbor
+words are valid. With R = 0 only points that coincide with the query are
+kept. With the enable clear, or with R of 4,096 or more, the results are
+those without a limit, because every point searched lies closer than 4,096
+units.
+
+MATCH_LIMIT is captured with the transform when a pass is queued, so the
+host can write the value for the next pass while a pass runs. For a pass
+with a limit of 1 m, the host writes 0x00010100 to MATCH_LIMIT and then
+queues the pass.
+
+The neighbor words carry the scaled distance d^2 >> (2k - 13), so a host can
+check the limit only at that resolution. Every neighbor word of a pass with
+the limit enabled has a scaled distance of at most R^2 >> (2k - 13).
+
+The result packer counts, for every result record of the pass that it takes
+from the search back, the following. These are the records that end-of-pass
+word 2 counts, including those that a bridge reset then loses.
+
+===============  =============================================  =================
+Count            Adds                                           Range
+===============  =============================================  =================
+matched queries  one for a record with a neighbor count of 1    0 to 32,768
+                 or more
+full queries     one for a record with a neighbor count of 8    0 to 32,768
+neighbor pairs   the record's neighbor count                    0 to 262,144
+===============  =============================================  =================
+
+Out-of-range and unsearched records have zero neighbors and add nothing. The
+counts are cleared when a pass starts and never wrap within a pass. The
+end-of-pass record reports them together with the records of the pass time
+bound, and registers hold the last record's values.
+
+========  ===============  ==================================================
+Word      Register         Content
+========  ===============  ==================================================
+1         MATCH_SEQUENCE   pass sequence number
+8         MATCHED_QUERIES  matched queries
+9         FULL_QUERIES     full queries
+10        NEIGHBOR_PAIRS   neighbor pairs
+11        BOUND_RECORDS    raised records 15:0, unsearched records 31:16
+========  ===============  ==================================================
+
+The word numbers are those of the end-of-pass record in *kNN accelerator
+specification*, section End-of-pass record, which also gives words 12 and 13.
+The five registers take the values of an end-of-pass record in the cycle in
+which the packer writes its word 0 into the result FIFO, and hold them until
+the next end-of-pass record. A refused pass sets them to zero with its own
+sequence number. A closing record that is written again after a bridge reset
+sets the same values again.
+
+MATCH_SEQUENCE reads 0xFFFFFFFF until the first end-of-pass record after
+power-up or a search reset, which no pass sequence number reaches in practice,
+so a host can tell counts that belong to no pass yet. A search reset clears
+the running counts and the four count registers to zero and sets
+MATCH_SEQUENCE to 0xFFFFFFFF, even when the host still receives the
+end-of-pass record that had set them.
+When the reset cuts a pass, the closing record with status 1 that takes the
+pass's place carries zero in words 8 to 13, and the registers take its zeros
+and its sequence number when it is written.
 
 Reset of one domain
 -------------------
@@ -308,8 +396,9 @@ Requests that meet
      - It waits in the job queue and runs after every job written before
        it. A job written while four jobs wait is refused.
    * - a register write during a pass
-     - The running pass keeps the transform and the cap registers captured
-       when it was queued, and the write applies to passes queued after it.
+     - The running pass keeps the transform, MATCH_LIMIT, the cap registers
+       and the three limits captured when it was queued, and the write
+       applies to passes queued after it.
        A new MAC address, IP address or point port applies to every frame
        that starts after it has reached the receive domain, and never to part
        of a frame.
@@ -323,6 +412,10 @@ Requests that meet
        event of that cycle may appear in this read or the next. TIME_HI
        returns the high word latched by the last TIME_LO read, so the two
        reads give one 64-bit time.
+   * - a read of 0x0060 to 0x0064 while an end-of-pass record is written
+     - Each read returns the value before or after the update. A host that
+       reads MATCH_SEQUENCE before and after the counts and finds the same
+       value has counts of that one pass.
    * - a read response and a record produced at the same time
      - The order is free. The response never enters a record.
    * - scan reads and write bursts at the HyperRAM controller

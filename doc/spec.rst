@@ -193,13 +193,19 @@ Bits     Header word 0
 =======  ============================================================
 14:0     query index
 18:15    neighbor count, 0 to 8
-19       capped: the pass ran with a cap below the top rung
+19       capped: the record's rung (bits 27:25) is not 0
 20       out of range: the transformed query left the coordinate range
-21       reserved, zero
+21       unsearched: answered with zero neighbors by the pass time
+         bound, without a search
 24:22    pass number, bits 2:0 of the pass sequence number
-27:25    reserved, zero
+27:25    rung at which the query's batch was searched, 0 to 7
 31:28    type, 0x1
 =======  ============================================================
+
+An out-of-range query has bit 20 set, zero neighbors, bit 21 clear and the
+rung of its batch. An unsearched query has bit 21 set, zero neighbors and
+rung 0, so bit 19 is clear. Section Pass time bound gives the rung of each
+batch and the queries that are unsearched.
 
 Words 1 to 8 hold the neighbors in order, nearest first. A neighbor word
 holds the reference index in bits 31:17 and the scaled squared distance in
@@ -210,7 +216,7 @@ for every point of the 27 searched voxels. A word after the last neighbor is
 End-of-pass record
 ~~~~~~~~~~~~~~~~~~
 
-Each pass ends with one end-of-pass record of eight words, after every result
+Each pass ends with one end-of-pass record of 14 words, after every result
 record of the pass.
 
 ====  =======================================================================
@@ -222,9 +228,23 @@ Word  Content
 3     result records lost to bridge resets
 4     queries out of range
 5     pass cycle count
-6     cap rung in bits 2:0, census sample size in bits 31:16
+6     census rung in bits 2:0, census cut short by CENSUS_LIMIT in bit 3,
+      census sample size in bits 31:16
 7     reference words streamed in the census and the pass, saturating
+8     queries answered with at least one neighbor
+9     queries answered with eight neighbors
+10    neighbor pairs returned
+11    raised result records in bits 15:0, unsearched result records in
+      bits 31:16
+12    pass cycle of the raise in bits 19:0, saturating, 0 without a raise
+13    pass cycle of the cutoff in bits 19:0, saturating, 0 without a cutoff
 ====  =======================================================================
+
+Words 8 to 10 are the match counts of *Interface specification*, section
+Distance limit and match counters, which defines them. Word 11 counts the
+raised and unsearched records among those of word 2, and words 12 and 13
+give the cycles in which pass_raise and pass_cutoff first went high, as in
+section Pass time bound. Unused bits are zero.
 
 Word 2 counts the result records of the pass that reached the host or were
 lost to a bridge reset, and word 3 counts those lost to a bridge reset, so
@@ -426,8 +446,10 @@ Search pass
 Pass cap
 ~~~~~~~~
 
-A pass applies one cap C to every bucket it streams. C is a rung of the
-ladder below, chosen by the census at the start of the pass.
+Each batch streams every one of its buckets under one cap C, that of its
+rung in the ladder below. The census chooses the census rung at the start of
+the pass, and a batch runs at that rung unless the pass time bound raises it
+to rung 7.
 
 ======  ===============
 Rung    C
@@ -462,10 +484,10 @@ in the query order below. Each sample is read as one HyperRAM burst, so a
 full scan is sampled in 512 bursts of 32 bytes.
 
 For a sampled query, the own voxel is streamed without a cap when it holds
-at most 64 points. Each lane then decides, as in a pass, which of the other
-present buckets it would need. When the own voxel is absent or holds more
-than 64 points, it is not streamed and every present bucket counts as
-needed. The census sums over the sampled queries
+at most 64 points. Each lane then decides, as in a pass and with the pass's
+distance seed, which of the other present buckets it would need. When the
+own voxel is absent or holds more than 64 points, it is not streamed and
+every present bucket counts as needed. The census sums over the sampled queries
 
   S(0) = sum of n_own + sum over needed buckets u of n_u
 
@@ -474,84 +496,327 @@ needed. The census sums over the sampled queries
 where n_own is zero when the own voxel is absent. Below the top rung every
 present bucket is counted, because a capped own voxel leaves the eighth
 neighbor farther away and more buckets are then needed. The predicted pass
-cycles are P(r) = (S(r) x CENSUS_SCALE) >> 12. The pass uses the lowest rung
-r at or above CAP_MIN_RUNG with P(r) <= PASS_BUDGET, or rung 7 when none
-qualifies. The census sample size counts every sampled filled slot,
-out-of-range queries included. The census time counts in the pass time, and
-PASS_BUDGET leaves room for it.
+cycles are P(r) = (S(r) x CENSUS_SCALE) >> 12. The census rung is the lowest
+rung r at or above CAP_MIN_RUNG with P(r) <= PASS_BUDGET, or rung 7 when none
+qualifies. The census time counts in the pass time, and PASS_BUDGET leaves
+room for it.
 
-Progress check
-~~~~~~~~~~~~~~
+The census takes sampled slots for CENSUS_LIMIT cycles. A sampled slot is
+taken when the search front takes its word from the scan reader within
+CENSUS_LIMIT cycles of the census start, a few cycles after the pass start.
+From then on the census takes no further slot. The scan reader's
+remaining words are taken and dropped until its last word. The batches
+that the probe engine accepts from then on get no lookups and no buckets,
+as under the cutoff of section Pass time bound, so the sampled queries still
+in the scheduler add nothing to the sums. The batches accepted before the
+limit are searched to the end, and the census rung is chosen from the sums.
+End-of-pass word 6 bit 3 is set when the limit dropped at least one sampled
+filled slot, at the scan reader or at the probe engine. The census sample size counts every sampled filled
+slot that the census took, out-of-range queries included. With CENSUS_LIMIT
+at 0 the census takes no slot, every sum is zero and the census rung is
+CAP_MIN_RUNG.
 
-This subsection is proposed and is not in the RTL. The bit-exact model
-applies it only when run with its progress-check option, and the records keep
-the form given above. Its review found that the bound below does not hold as
-written, because the schedule clock stops while the packer waits and a pass
-can bank that credit (*Design review*, section Progress check review), so it
-must change before any RTL is written.
+Pass time bound
+~~~~~~~~~~~~~~~
 
-The census reads the same slots in every pass, so a crowd that lies only in
-the other 60 slots of each group of 64 is never sampled, and the pass runs at
-the rung of the street around it. The progress check bounds the pass whatever
-the census predicted. It compares the queries started with a schedule, and
-from the first cycle in which the pass is behind it, every batch that a
-stream starts runs at the fallback rung 7.
+The census predicts a pass from a sample, and a sample can miss the work,
+for example a crowd that lies only in the slots the census never reads. The
+pass time bound ends a pass within 10 ms (750,000 search cycles) at the
+specification's host rate of 150 MB/s whatever the census predicted, on any
+scan except the census case of section Census term below. The search front keeps a monitor M, the earliest cycle at which
+the pass could have drained. Once M reaches RAISE_LIMIT, every batch that a
+stream starts runs at rung 7. Once it reaches CUTOFF_LIMIT, every batch that
+is started is not searched, and its queries are answered at once with zero
+neighbors and the unsearched flag.
 
-The schedule clock T counts search clock cycles from the first cycle after
-the rung choice, except the cycles in which the result packer holds a record
-for which the result FIFO has no room. A pass held back by the host's read
-rate therefore never falls behind. The started count I counts the queries of
-every batch that a stream has started, out-of-range queries included. With N
-the number of filled slots of the search scan, the pass is behind in the
-first cycle in which
+Monitor
+^^^^^^^
 
-  T x N > 32,768 x N + PASS_BUDGET x I
+The pass clock T is 0 in the cycle after the pass job starts and grows by
+one in every search cycle, so end-of-pass word 5 is T of the cycle in which
+word 0 enters the result FIFO. N = nA + nB is the number of filled slots of
+the search scan, and P is the number of result records of the pass that the
+result packer has taken from the search back. A result record of 36 bytes
+leaves the bridge in 240 ns at 150 MB/s, which is 18 search cycles
+(DRAIN_CYCLES).
 
-and it stays switched until it ends. Two accumulators form both sides, one
-adding N in every cycle that T counts and one adding PASS_BUDGET for every
-started query, so no multiplier is needed. The comparison uses the values of
-the cycle before.
+A virtual drain stands for a host that reads at exactly 150 MB/s. Its count
+Q grows by one for every record taken and falls by one 18 cycles after the
+virtual drain starts on a record, and the virtual drain starts on the next
+record at once while Q is not zero. The monitor clock T' counts every cycle
+of the pass except a cycle in which the result packer waits for room in the
+result FIFO (packer_waiting, registered in the host port) while Q is zero.
+The monitor is
 
-A batch takes its rung when its stream starts it. It runs at the census rung
-before the switch and at rung 7 after it, for every one of its buckets. A
-batch started before the switch ends at the census rung. The census, the
-rung choice and the rung in end-of-pass word 6 are unchanged. Which queries
-are raised depends on timing, so the model does not predict it, as with
-words 5 and 7. Every record stays exact, because each result record names
-its own rung.
+  M = T' + 18 x (N - P)
 
-=================  ==========================================================
-Field              With the progress check
-=================  ==========================================================
-header bit 21      raised: the query was searched at rung 7 after the switch,
-                   never set for an out-of-range query
-header bit 19      capped: the pass rung is not 0 or the query is raised
-end word 4         queries out of range in bits 15:0, raised result records
-                   counted in word 2 in bits 31:16
-end word 6, bit 3  set when word 4 counts a raised record
-=================  ==========================================================
+M is the cycle at which a host reading at 150 MB/s would take the last record
+of the pass if every record not yet taken were ready now. At 150 MB/s or
+faster the result FIFO never fills while Q is zero, so T' = T and a pass
+held back by the host banks no time. A slower host fills the result FIFO
+while the virtual drain has nothing left, and those cycles are left out, so
+the host's own rate never raises or cuts off a pass.
 
-The bound follows from three figures. A batch started before the switch
-streams at most the 32,768 words of the store, with 27 headers and its load
-words, so it ends within about 33,000 cycles, or 66,000 when the other stream
-of its store port wants the same group on every word. A batch of b queries
-started after the switch streams at most 27 x (8 + 1) + 7 + 2 = 252 cycles,
-63 / b cycles a query over the four streams. For a full scan of 32,768
-queries the schedule allows 17.2 cycles a query at the default PASS_BUDGET
-of 564,000, and the drain at 150 MB/s takes 18 cycles a record.
+M is an accumulator, loaded with 18 x N when the pass starts, which adds one
+in every cycle that T' counts and subtracts 18 for every record_taken pulse
+from the host port, so no multiplier is needed. It saturates at 2^20 - 1.
+M_T is its value in cycle T. A record taken in cycle T is subtracted by
+cycle T + 2 at the latest, and the lag only raises M.
 
-Without a switch, the last batch starts by T = 32,768 + PASS_BUDGET =
-596,768, so the pass ends within the census time (35,555 cycles at most in
-the study), 16 cycles of rung choice, 596,768 and 66,000 cycles, about
-698,000 cycles (9.3 ms). The cycles that T leaves out are cycles of the
-drain. With a switch, the switch lies on the schedule, which is faster than
-the drain, so the latest end follows a switch at the start: the census time,
-32,768 cycles, the drain of 589,840 cycles and the 66,000 cycles of the
-batches in flight, about 724,000 cycles (9.7 ms). This holds as long as the
-batches started after the switch average at least 4 queries, or 7 when
-every word waits for the other stream of its port. A crowd in a few voxels
-fills every batch with 7 queries. A scan whose queries share no voxel
-within the scheduler window is not bounded this way.
+The pass phase begins in the cycle after the census rung is chosen and lasts
+until the job ends. The two switches are registered outputs of the search
+front.
+
+===========  ================================================  ============
+Switch       High from                                         Until
+===========  ================================================  ============
+pass_raise   cycle T + 1, where T is the first cycle of the    the job ends
+             pass phase with M_T >= RAISE_LIMIT
+pass_cutoff  cycle T + 1, where T is the first cycle of the    the job ends
+             pass phase with M_T >= CUTOFF_LIMIT
+===========  ================================================  ============
+
+Both switches are low during the census. End-of-pass word 12 gives the pass
+cycle in which pass_raise is first high, and word 13 that of pass_cutoff,
+each 0 when its switch stayed low and 0xFFFFF when it first went high at
+cycle 1,048,575 or later. M grows by at most one a cycle, so the
+cutoff comes at least CUTOFF_LIMIT - RAISE_LIMIT cycles after the raise
+unless M is already above RAISE_LIMIT when the pass phase begins.
+
+Rung and unsearched flag
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A batch takes its rung when its stream starts it, which is when the stream
+takes the batch's first query. The rung is 7 if pass_raise is high and the
+census rung is below 7, and the census rung otherwise. The batch keeps that
+rung for every one of its buckets, and each of its result records carries it
+in header bits 27:25. A stream sees each switch at most four cycles after
+the cycle T + 1 of the table.
+
+A batch that the probe engine accepts while pass_cutoff is high gets no
+directory lookups, and a batch that a stream starts while pass_cutoff is
+high streams no bucket. The probe engine marks the queries of a batch it
+accepts under the cutoff, and a stream treats a batch whose first query is
+marked as started under the cutoff, whatever its own copy of pass_cutoff
+shows, so that the two never disagree. Each in-range query of such a batch is unsearched,
+and its result record has zero neighbors, header bit 21 set and rung 0. An
+out-of-range query keeps its out-of-range record with the rung of its batch.
+A batch that the probe engine accepted before the cutoff and that its stream
+starts after it has had its lookups, and the stream discards its buckets
+without streaming them. The census is never raised or cut off.
+
+A raised record is a result record whose rung is 7 while the census rung is
+below 7, so the out-of-range records of a raised batch count as raised.
+End-of-pass word 11 counts the raised and the unsearched records among those
+of word 2, and word 6 keeps the census rung.
+
+Every record is exact for what its header states. A record that is not
+unsearched holds the result of section Neighbor search at the rung in its
+bits 27:25. Which queries are raised or unsearched depends on timing, that
+is on the host's read rate, on the HyperRAM traffic of the lidars' writes
+and on the order in which batches reach the streams. The bit-exact model
+therefore reproduces each record at the rung and flag that the record
+states. It does not predict words 5, 7, 12 and 13, and it predicts words 8
+to 11 only for a pass without a raise or a cutoff, since they otherwise
+follow from the records as they came. A census cut by CENSUS_LIMIT depends
+on timing as well, so word 6 and the census rung are then not predicted
+either.
+
+A host that reads more slowly than 150 MB/s fills the result FIFO, and once
+Q is zero the cycles it then holds the packer are left out of T'. Before
+that, M can run ahead of the 150 MB/s monitor by at most one result FIFO of
+records (910 records, 16,380 cycles). A street pass of 32,000 queries at
+80 MB/s (33.75 cycles a record) therefore keeps M at most 16,380 cycles above
+its value at 150 MB/s, which stays below RAISE_LIMIT, so it is neither raised
+nor cut off and takes about 14.6 ms, as its drain requires. The bound of 10
+ms does not hold below 150 MB/s. A pass whose switches come at a slower host
+ends after 750,000 cycles plus the cycles left out plus (c - 18) cycles for
+every record taken between the last cycle with nothing for the bridge to
+send and the first cycle left out, where c is the host's cycles a record
+(about 30,700 cycles at 80 MB/s for a pass that ends on the cutoff term).
+A crowded scene such as corner_2000 can be raised below 150 MB/s.
+
+Derivation of the bound
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivation assumes a host that, from any cycle in which a word waits on
+the bridge, takes at least n words within 2n + J cycles for every n, with a
+pause J of at most 512 search cycles (about one USB packet), and that reads
+at most one register every 10 us during a pass. Both figures are assumed.
+The register reads cost at most 4,000 cycles of the bridge in 10 ms.
+
+Let t be the last cycle of the pass in which the bridge has no word of the
+pass to send. From t on, the bridge sends a word every two cycles until the
+pass ends. The words still to be sent are those of the N - P records not yet
+taken, of the record that the packer may be writing and of the end-of-pass
+record, at most 9 x (N - P) + 23. With L cycles for the first of them to
+reach the pins, the pass ends by M_t + 46 + L. The result FIFO's crossing
+and the bridge take about ten bridge clocks (eight search cycles), the host's
+pause J adds 512 cycles and its register reads 4,000, and the bound allows
+E = 4,612 cycles for these terms, so the pass ends by M_t + E.
+
+It remains to bound M_t. During the census M_t = t + 18 x N, at most C + 18
+x N, where C is the pass cycle at which the pass phase begins. In the pass
+phase before the cutoff, M_t is below CUTOFF_LIMIT + d, where d = 5 covers
+the switch register and the streams' own copies. After the cutoff at t_c, M
+grows by at most one a cycle. The bridge can still run out of words only
+until the batches already under way have given their records, because from
+then on every query is answered without a search, and the search back gives
+a record at least every 14 cycles, faster than the 18 in which the bridge
+sends one. For the batches started at rung 7 between the raise and the
+cutoff, that takes H(7). A batch started at the census rung r before the
+raise at t_r ends by t_r + H(r), and at that cycle M is at most RAISE_LIMIT +
+d + H(r), because the cutoff came at least CUTOFF_LIMIT - RAISE_LIMIT cycles
+after the raise. Every pass therefore ends by
+
+  max(CUTOFF_LIMIT + H(7), RAISE_LIMIT + H(r), C + 18 x N + H(7)) + d + E
+
+where the last term covers a pass whose M is above the limits as soon as its
+pass phase begins.
+
+H(r) is the longest time from a switch to the last record of the batches
+that the probe engine had accepted before it, when the started batches run
+at rung r. Each stream holds at most one started batch and one batch waiting
+behind it, and at most two accepted batches are still in their lookups. In
+the worst case a stream's started batch waits for the lookups of both
+accepted batches, streams at rung r and ends, and then the batch behind it
+runs at the new setting and ends:
+
+  H(r) = 896 + 27 + B(r) + 413 + B' + 413
+
+The lookups of the two accepted batches take 2 x 14 x 32 = 896 cycles, and
+their 27 buckets leave the probe engine one a cycle. A started batch of up
+to seven queries at rung r takes at most
+
+  B(r) = 7 + 27 x (2 + 16) + 2 x w(r)
+
+cycles: seven load words, a header and a recheck for each of the 27 buckets
+with up to 16 cycles for the lanes' answer, and two cycles for each of its
+w(r) words. w(0) = 32,768, the whole store, and w(7) = 27 x 8 = 216, so B(0)
+= 66,029 and B(7) = 925. An end word takes 21 cycles to reach the lanes'
+results, and the collector then serves up to 27 other lanes first, at 14
+cycles each, so each batch ends within 413 cycles of its last word. The
+batch behind takes B' = B(7) after the raise and 34 cycles after the cutoff,
+its seven load words and 27 buckets discarded one a cycle. This gives H(0) =
+68,703 and H(7) = 2,708. H(r) is largest at rung 0, so H(0) stands for any
+census rung.
+
+The figures below are read from the RTL of commit 13fd5d8. The RTL of this
+release is being changed for registered unit interfaces, so each of them
+must be checked again at integration.
+
+=======================================  ======  ==================================================
+Figure                                   Value   Source
+=======================================  ======  ==================================================
+lookups of a batch on directory port A   14      probe_engine.sv, port A looks up the even bucket
+                                                 positions 0 to 26
+probes of a lookup, at most              32      PROBE_LIMIT, knn_pkg.sv
+probes a cycle on each directory port    1       probe_engine.sv, four lookups share a four-stage
+                                                 ring
+accepted batches still in their lookups  2       probe_engine.sv, two result buffers
+batches a stream holds                   2       bucket_streamer.sv query queue and probe_engine.sv
+                                                 stream_free, which sends a batch only to a
+                                                 stream whose query queue is empty
+wait of a word for its bank group        1       reference_store.sv, the priority passes to the
+                                                 stream that waited
+header or recheck slot to the first      16      bucket_streamer.sv slot queue and need queue,
+word of its bucket                               READ_LATENCY = 5, distance_lane.sv stages
+end word to the lanes' results           21      bucket_streamer.sv, distance_lane.sv eight copy
+                                                 tokens
+record spacing of the collector          14      result_collector.sv, seek, eight reads and three
+                                                 capture cycles
+record spacing of the packer             9       result_packer.sv, one word a cycle
+scheduler window and input queue         1,040   query_scheduler.sv, SCHEDULER_WINDOW and
+                                                 QUEUE_DEPTH
+scheduler, a batch of one query          6       query_scheduler.sv, from a window that holds
+                                                 queries, two walk and three invalidate cycles
+                                                 and the next walk's start
+scheduler, a query through an empty      13      query_scheduler.sv, the pop, three insertion
+window                                           stages, the oldest-query scan and the walk
+switch delay d                           5       search_front register, stream copies, to be
+                                                 confirmed at integration
+=======================================  ======  ==================================================
+
+The scan reader needs about 66 cycles for 16 queries (the study's costing
+of a 128-byte read), well under 14 cycles a query even when the lidars'
+writes take every other HyperRAM access. The scheduler passes a query every
+6 cycles while its window holds queries and about every 13 once it has run
+empty, and the probe engine passes a batch without lookups in a few cycles.
+A stream ends an unsearched batch in about 33 cycles, its end word and the
+release of its lanes' copies, so the four streams give a record about every
+9 cycles. The collector's 14 cycles therefore set the pace after the cutoff,
+4 cycles inside the 18 of the drain. A second cycle of wait for a bank group
+would add 32,768 cycles to H(0), and a collector slower than 18 cycles a
+record would leave the bound without its last step.
+
+Census term
+^^^^^^^^^^^
+
+The census ends by C = max(CENSUS_LIMIT + 4,100 + 15 x 1,041, R), where R is
+the time the scan reader needs for the census's 512 bursts of 32 bytes, at
+most about 45,000 cycles when a 128-byte write of the lidars falls between
+every two of them. The 4,100 cycles cover the lookups and buckets of the two
+batches the probe engine has accepted (923 cycles), the census batches at
+the streams (2 x (7 + 27 x 18 + 2 x 64) + 2 x 413 = 2,068 cycles), the
+release of the lanes and the rung choice of 16 cycles. The scheduler then
+still holds up to 1,041 sampled queries (its window of 1,024, its input
+queue of 16 and its batch register), and it passes them, without lookups or
+buckets, at one batch of one query in at most 15 cycles. With the default
+CENSUS_LIMIT, C is at most 68,867 cycles. The bound needs C + 18 x N + H(7) +
+d + E to stay within 750,000 cycles, which for N = 32,768 holds for C up to
+152,851 and therefore for CENSUS_LIMIT up to 133,136.
+
+Default limits
+^^^^^^^^^^^^^^
+
+The defaults follow from the bound with E = 4,612, d = 5, H(0) = 68,703 and
+H(7) = 2,708. H(0) holds only while a word waits at most one cycle for its
+bank group. Each further cycle of wait adds 32,768 cycles to H(0), so the
+reference store must keep that limit.
+
+============  =========  =====================================================================
+Register      Default    Derivation
+============  =========  =====================================================================
+RAISE_LIMIT   675,000    at most 750,000 - E - d - H(0) = 676,680, which leaves 1,680 cycles
+                         for later changes of the RTL figures
+CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) = 742,675, which leaves 7,675 cycles,
+                         and 60,000 cycles after RAISE_LIMIT, so that rung 7 runs for at least
+                         0.8 ms before the cutoff
+CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (street_sparse at
+                         k = 7 with 32,768 queries), by 38 %, so that no street census is cut,
+                         and low enough that C + 18 x 32,768 = 658,691 stays below
+                         RAISE_LIMIT when C is at most CENSUS_LIMIT + 19,715
+============  =========  =====================================================================
+
+With these defaults and C within its term, the bound gives max(735,000 +
+2,708, 675,000 + 68,703) + 5 + 4,612 = 748,320 cycles (9.98 ms). A host that
+writes other limits keeps the bound as long as RAISE_LIMIT + H(0) and
+CUTOFF_LIMIT + H(7) stay within 745,383 cycles and CENSUS_LIMIT at most
+133,136.
+
+At 150 MB/s, M never exceeds the pass time in cycles by more than 8,
+because the records not yet taken need at least 18 cycles each to leave. In
+the run record *Full-length runs of every study scene and a full scan*
+(commit e155cac) the street scenes' passes took at most 8.090 ms (606,750
+cycles) and the full scan of 32,768 queries 8.163 ms (612,225 cycles), so
+their M stays about 62,000 cycles (0.83 ms) below RAISE_LIMIT, and they keep
+the results of a pass without the bound. The corner_2000 scenes took up to
+8.838 ms (662,850 cycles) and stay only about 12,000 cycles below it. These
+figures are those of release 1.0, and the full-length runs of this release
+must show word 12 at 0 on every street pass.
+
+Tail
+^^^^
+
+The tail, from the pass's last query to its last result on the bridge, is
+not bounded by construction. The bound limits the end of the pass, not its
+distance from the last query. When the whole scan fits in the scheduler at
+once, the last query is read a few thousand cycles after the census, and if
+those queries are slow, for example fewer than 1,041 queries next to a crowd
+that the census does not sample, the pass runs to the bound. The tail can
+then reach about 741,000 cycles (9.9 ms) with the default limits. The
+full-length runs of release 1.0 measured tails of 0.25 to 0.48 ms at
+150 MB/s.
 
 Query order and transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,27 +839,47 @@ Neighbor search
 ~~~~~~~~~~~~~~~
 
 For a query q the candidates are the points streamed from the buckets of the
-27 voxels around q's voxel, each bucket under the pass cap. The result is the
-eight candidates with the smallest (d^2, index), compared at full precision,
-where d^2 is the exact squared Euclidean distance in coordinate units. Fewer
-than eight candidates give fewer neighbors.
+27 voxels around q's voxel, each bucket under the cap of its batch's rung,
+less the points that the distance limit of *Interface specification*,
+section Distance limit and match counters, excludes. The result is the eight
+candidates with the smallest (d^2, index), compared at full precision, where
+d^2 is the exact squared Euclidean distance in coordinate units. Fewer than
+eight candidates give fewer neighbors.
 
 The buckets of a batch are visited in this order: the own voxel, the six
 face neighbors, the twelve edge neighbors, the eight corner neighbors. Within
 a group the order is by dz, then dy, then dx, each from -1 to +1. Absent
 keys and keys not in the directory are skipped.
 
+The lanes apply the distance limit through a seed that the search front
+forms once per pass from MATCH_LIMIT:
+
+  match_seed = R x R + 1 when the limit is enabled and R < 4,096, and
+  0xFFFFFF otherwise (24 bits)
+
+Every d^2 inside the 27 voxels is below 3 x 2,047^2 = 12,570,627, less than
+0xFFFFFF, so R of 4,096 or more, or a disabled limit, changes nothing. Every
+lane starts every batch, census batches included, with no entries and an
+eighth-entry bound of (match_seed, index 0). A point enters the sorter only
+when its (d^2, index) is below the eighth entry in (distance, index) order,
+where an empty eighth entry stands for the bound. A point with d^2 = R^2
+therefore enters and one with d^2 = R^2 + 1 never does. The neighbor count
+counts the entries that points filled.
+
 Before a bucket the streamer sends its box to the lanes. A lane needs the
-bucket unless it already holds eight entries and the squared distance from
-its query to the box is strictly greater than its eighth entry's d^2. The
-bucket is streamed when any lane of the batch needs it. Every point of a
-skipped box is strictly farther than that lane's eighth entry, so skipping
-never changes a result.
+bucket unless the squared distance from its query to the box is strictly
+greater than the distance of its eighth entry, where an empty eighth entry
+has the seed's distance. The bucket is streamed when any lane of the batch
+needs it. Every point of a skipped box is strictly farther than that lane's
+eighth entry or bound, so skipping never changes a result. With the limit
+disabled the seed lies above every box distance, so a lane with fewer than
+eight entries needs every bucket.
 
 Scheduling
 ~~~~~~~~~~
 
-Results do not depend on scheduling. The scheduler keeps a window of up to
+Apart from the rung and the unsearched flag of section Pass time bound,
+results do not depend on scheduling. The scheduler keeps a window of up to
 1,024 transformed queries. When a stream is free it issues the group of the
 oldest query in the window: up to seven queries of that voxel, oldest first.
 The four streams serve seven lanes each. The order of result records within
@@ -609,8 +894,9 @@ their JOB writes. A job starts only when the job before it has ended. A
 commit ends when the buffers have flipped, a dump when its last record has
 entered the result FIFO, and a build or pass when the bridge chip has taken
 the last word of its closing record (a build record or an end-of-pass
-record). The transform and the CAP_MIN_RUNG, PASS_BUDGET and CENSUS_SCALE
-registers are captured when a pass is queued. A job that needs the keyframe
+record). The transform and the MATCH_LIMIT, CAP_MIN_RUNG, PASS_BUDGET,
+CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT registers are
+captured when a pass is queued. A job that needs the keyframe
 or the search scan checks the valid flag when it starts, and ends at once
 with a refusal status when it is not set.
 
@@ -629,7 +915,7 @@ the keyframe and the KEYFRAME register unchanged.
 
 A refused pass still takes a sequence number. Its end-of-pass record carries
 the status, the pass number and the sequence number, with zero in words 2,
-3, 4, 6 and 7. The keyframe is checked before the search scan, so status 2
+3, 4 and 6 to 13. The keyframe is checked before the search scan, so status 2
 is reported when both are invalid.
 
 The header record of a refused dump carries nA and nB of the search scan.
@@ -638,8 +924,8 @@ A point with a NaN, an infinity or an out-of-range coordinate is counted as
 invalid and never counts toward the 16,384 points of its port. Every point
 beyond those 16,384 is counted as excess.
 
-The capped flag is set in every result record of a pass whose rung is not 0,
-out-of-range records included.
+The capped flag is set in every result record whose rung is not 0,
+out-of-range records included, and never in an unsearched record.
 
 An out-of-range sampled query counts in the census sample size and adds
 nothing to the census sums. In the census, a lane decides which other

@@ -4,7 +4,13 @@ Unit boundaries
 The RTL is split into groups that meet at the boundaries below. Types and
 sizes are in ``rtl/knn_pkg.sv``. Every stream is valid/ready: a word moves on
 a clock edge where both are high, valid never waits for ready, and the data
-holds while valid is high and ready is low.
+holds while valid is high and ready is low. In the search and HyperRAM
+domains a ready or back-pressure signal that crosses units comes from a
+register, usually an almost-full flag computed a cycle ahead with room for
+the words already on their way, and the consumer must take a word in every
+cycle in which its ready is high. A unit may use another unit's registered
+output in its own logic, so that no path crosses more than one unit
+boundary.
 
 Port to scan writer
 -------------------
@@ -77,7 +83,7 @@ ref_write           out    1      builder writes one reference word
 ref_address         out    15
 ref_data            out    46     reference word
 voxel_shift         out    4      k of the keyframe
-cap_rung            out    3      the pass's rung, static during a pass
+cap_rung            out    3      census rung, static during the pass phase
 census_mode         out    1      static during a census
 query_valid         out    4      one per stream, at most one high
 query               out    -      query_t, shared by the streams
@@ -88,15 +94,28 @@ bucket_ready        in     4
 bucket              out    -      bucket_t per stream
 bucket_last         out    4      last bucket of the batch
 census_clear        out    1      pulse, clears the census sums and words_streamed
+match_seed          out    24     distance seed of the pass, static during a job
+pass_raise          out    1      batches started from now on run at rung 7
+pass_cutoff         out    1      batches started from now on stream no bucket
 census_sums         in     -      eight 32-bit sums S(r)
 words_streamed      in     32     reference words streamed since census_clear,
                                   saturating
 back_idle           in     1      no batch, bucket or result inside
+record_taken        in     1      from ``host_port``, for the monitor
+packer_waiting      in     1      from ``host_port``, for the monitor
 ==================  =====  =====  ==============================================
 
-voxel_shift, cap_rung and census_mode change only between jobs, and each
-streamer registers them once before use. census_clear is a registered pulse
-one cycle after the start state of a census. The testbench fails a run in
+voxel_shift, cap_rung, census_mode and match_seed change only between jobs,
+and each streamer registers them once before use. The search front forms
+match_seed from the pass parameters before the first census batch can reach
+a stream. pass_raise and pass_cutoff are low during the census, rise at most
+once in a pass as given in the specification, section Pass time bound, and
+fall when the job ends. A stream samples them when it takes the first query
+of a batch, through a register of its own, and the batch keeps that setting
+to its end. cap_rung is the census rung, and a batch started while
+pass_raise is high runs at rung 7 instead when cap_rung is below 7.
+census_clear is a registered pulse one cycle after the start state of a
+census. The testbench fails a run in
 which a query reaches a stream whose registered settings differ from the
 front's, or in which a query or a census contribution arrives while its
 clear is high.
@@ -107,9 +126,12 @@ waiting batch, so the front sends a batch only to a stream whose
 query_space is high and that it is not already sending to. Each streamer
 passes every query to its lane in a load word of its own (kind load, the
 lane's bit set, the query's point, index and out_of_range flag), and the
-lane takes its query from that word. A batch is followed by its buckets in
-the order of the specification. A batch without buckets still sends one bucket with count zero and
-bucket_last high. An out-of-range query is sent as a batch of one with its
+lane takes its query from that word. The query's unsearched flag is set by
+the probe engine for every in-range query of a batch that it accepts while
+pass_cutoff is high, and the probe engine makes no lookup for such a batch.
+A batch is followed by its buckets in the order of the specification. A
+batch without buckets still sends one bucket with count zero and bucket_last
+high. An out-of-range query is sent as a batch of one with its
 out_of_range flag and no buckets.
 
 In census mode the first bucket of a batch carries the own flag when it is
@@ -170,8 +192,14 @@ Signal              Dir    Width  Meaning
 ==================  =====  =====  ==============================================
 result_valid        out    1
 result_ready        in     1
-result              out    -      result_t: query, count, flags, eight neighbors
+result              out    -      result_t: query, count, flags, rung, eight
+                                  neighbors
 ==================  =====  =====  ==============================================
+
+The result carries the rung of its batch and the unsearched flag. An
+unsearched result has count zero and rung zero. A stream that starts a batch
+while pass_cutoff is high discards the batch's buckets and gives every
+in-range query of it an unsearched result.
 
 Host side
 ---------
@@ -196,9 +224,22 @@ pass_report           in     -      pass_report_t
 keyframe_valid        in     1      for STATUS and KEYFRAME
 keyframe_voxels       in     13     for KEYFRAME
 voxel_shift           in     4      k of the keyframe, for the distance scale
-cap_rung              in     3      rung of the running pass
+cap_rung              in     3      census rung of the running pass
+record_taken          out    1      registered pulse to ``search_front``, one per
+                                    result record that the packer takes
+packer_waiting        out    1      registered level to ``search_front``, the packer
+                                    holds a result it has no FIFO room to write
 reset_request         out    6      one-cycle pulses to the reset controller
 ====================  =====  =====  ============================================
+
+pass_parameters carries MATCH_LIMIT (match_enable, match_distance),
+RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT besides the transform and the cap
+registers. pass_report carries census_cut, raise_cycle and cutoff_cycle for
+end-of-pass words 6, 12 and 13, and the packer counts the match counts and
+the raised and unsearched records itself from the results it takes.
+record_taken rises in the cycle after the packer takes a record, including a
+record that it drops while the bridge domain is in reset, so the monitor
+subtracts every record of end-of-pass word 2.
 
 The dump is run by ``host_port`` itself through the scan reader, and
 dump_active hands the reader's ports to it. ``host_port`` also gives each
