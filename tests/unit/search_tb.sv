@@ -55,11 +55,22 @@ module search_tb;
   logic [CAP_RUNGS-1:0][31:0] census_sums;
   logic [31:0] words_streamed;
   logic back_idle;
+  logic [DISTANCE_WIDTH-1:0] match_seed;
+  logic pass_raise;
+  logic pass_cutoff;
 
   // results
   logic result_valid;
   logic result_ready = 1'b0;
   result_t result;
+
+  // result records taken, as the packer reports them; this bench never holds the packer for FIFO room
+  logic record_taken;
+  logic packer_waiting = 1'b0;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) record_taken <= 1'b0;
+    else record_taken <= result_valid && result_ready;
 
   search_front front (.*);
   search_back back (.*);
@@ -462,6 +473,9 @@ module search_tb;
         pass_parameters.cap_min_rung = 3'(values[12]);
         pass_parameters.pass_budget = 24'(values[13]);
         pass_parameters.census_scale = 16'(values[14]);
+        pass_parameters.census_limit = 20'd49152;
+        pass_parameters.raise_limit = 20'd675000;
+        pass_parameters.cutoff_limit = 20'd735000;
 
         for (int q = 0; q < SCAN_SLOTS; q++) begin
           expected_query[q] = 0;

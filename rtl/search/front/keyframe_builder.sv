@@ -10,7 +10,8 @@ module keyframe_builder
 
   output logic read_start,
   input  logic read_valid,
-  output logic read_ready,
+  input  logic read_ready,
+  output logic read_ready_next,
   input  index_t read_index,
   input  point_t read_point,
   input  logic read_last,
@@ -76,6 +77,9 @@ module keyframe_builder
   logic [9:0] offset_mask;
   logic take_word;
   logic take_key;
+  logic word_taken;
+  logic word_valid_next;
+  logic inputs_done_next;
 
   // point under probe
   key_t probe_key;
@@ -99,7 +103,25 @@ module keyframe_builder
   logic [15:0] running;
 
   // scan read
-  assign read_ready = (state == POINTS) && !inputs_done && (!word_valid || take_word);
+  // The ready is registered by the front from read_ready_next, so it is raised only for a word stage that
+  // will be empty. The probe of a point takes six cycles, which hides the lost cycle.
+  assign word_taken = read_valid && read_ready;
+
+  always_comb begin
+    word_valid_next = word_valid && !take_word;
+    inputs_done_next = inputs_done;
+    if (state == READ) begin
+      word_valid_next = 1'b0;
+      inputs_done_next = 1'b0;
+    end
+    if (word_taken) begin
+      if (read_last) inputs_done_next = 1'b1;
+      if (!read_error && !(read_last && empty)) word_valid_next = 1'b1;
+    end
+  end
+
+  // an error word is always the last, so a failed read also ends the points state
+  assign read_ready_next = (state == READ || state == POINTS) && !inputs_done_next && !word_valid_next;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -107,22 +129,15 @@ module keyframe_builder
       inputs_done <= 1'b0;
       failed <= 1'b0;
     end else begin
-      if (state == READ) begin
-        word_valid <= 1'b0;
-        inputs_done <= 1'b0;
-        failed <= 1'b0;
-      end
-      if (take_word) word_valid <= 1'b0;
-      if (read_valid && read_ready) begin
-        if (read_last) inputs_done <= 1'b1;
-        if (read_error) failed <= 1'b1;
-        else if (!(read_last && empty)) word_valid <= 1'b1;
-      end
+      word_valid <= word_valid_next;
+      inputs_done <= inputs_done_next;
+      if (state == READ) failed <= 1'b0;
+      if (word_taken && read_error) failed <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (read_valid && read_ready) begin
+    if (word_taken) begin
       word_index <= read_index;
       word_point <= read_point;
     end

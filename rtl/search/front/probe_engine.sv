@@ -6,6 +6,7 @@ module probe_engine
 
   input  logic [3:0] shift,
   input  logic census_mode,
+  input  logic cutoff,
 
   input  logic in_valid,
   output logic in_ready,
@@ -89,7 +90,7 @@ module probe_engine
   // result buffers
   logic [1:0] buffer_busy;
   stream_t buffer_stream [2];
-  logic [1:0] buffer_out_of_range;
+  logic [1:0] buffer_bare;
   key_t buffer_key [2];
   logic [1:0][NEIGHBORS_SEARCHED-1:0] done;
   logic [1:0][NEIGHBORS_SEARCHED-1:0] found;
@@ -108,6 +109,8 @@ module probe_engine
   logic accept;
   logic generating;
   logic sending;
+  logic probed;
+  logic unsearched;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -135,10 +138,14 @@ module probe_engine
   assign in_ready = any_free && !buffer_busy[issue_buffer] && !generating && !sending;
   assign accept = in_valid && in_ready;
 
+  // a batch accepted after the cutoff is treated as an out-of-range one, without lookups or buckets
+  assign unsearched = cutoff && !in_batch.queries[0].out_of_range;
+  assign probed = !in_batch.queries[0].out_of_range && !cutoff;
+
   always_ff @(posedge clock) begin
     if (accept) begin
       buffer_stream[issue_buffer] <= chosen_stream;
-      buffer_out_of_range[issue_buffer] <= in_batch.queries[0].out_of_range;
+      buffer_bare[issue_buffer] <= !probed;
       buffer_key[issue_buffer] <= in_key;
     end
   end
@@ -152,6 +159,7 @@ module probe_engine
   logic [LANES_PER_STREAM-1:1] send_now;
   logic send_last;
   stream_t send_stream;
+  logic send_unsearched;
   query_t next_query;
 
   // the unsent positions are contiguous, so the lowest is sent and the last has none above it
@@ -163,8 +171,10 @@ module probe_engine
     for (int p = 1; p < LANES_PER_STREAM; p++) begin
       next_query = next_query | (send_now[p] ? held_queries[p] : '0);
     end
+    next_query.unsearched = send_unsearched;
     if (!sending) begin
       next_query = in_batch.queries[0];
+      next_query.unsearched = unsearched;
     end
   end
 
@@ -176,6 +186,7 @@ module probe_engine
     end
     if (!sending) begin
       send_stream <= chosen_stream;
+      send_unsearched <= unsearched;
     end
     query <= next_query;
     query_last <= sending ? send_last : in_batch.count == 3'd1;
@@ -271,7 +282,7 @@ module probe_engine
         request_valid[g] <= 1'b0;
         spare_valid[g] <= 1'b0;
       end else begin
-        if (accept && !in_batch.queries[0].out_of_range) begin
+        if (accept && probed) begin
           generator_active[g] <= 1'b1;
           generator_position[g] <= position_t'(g);
         end else if (generator_active[g] && (!candidate_valid[g] || candidate_move[g])) begin
@@ -439,7 +450,7 @@ module probe_engine
       found <= '0;
     end else begin
       if (accept) begin
-        done[issue_buffer] <= in_batch.queries[0].out_of_range ? '1 : '0;
+        done[issue_buffer] <= probed ? '0 : '1;
         found[issue_buffer] <= '0;
       end
       for (int g = 0; g < 2; g++) begin
@@ -500,7 +511,7 @@ module probe_engine
       end
 
       selected_valid <= emitting;
-      selected_terminator <= start_emit && (found[emit_buffer] == '0) && !buffer_out_of_range[emit_buffer];
+      selected_terminator <= start_emit && (found[emit_buffer] == '0) && !buffer_bare[emit_buffer];
       if (start_emit) emitting <= (found[emit_buffer] != '0);
       if (finish_emit) begin
         emitting <= 1'b0;

@@ -12,6 +12,8 @@ module search_front
   // the sequence number is kept by the host side
   input  pass_parameters_t pass_parameters,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic record_taken,
+  input  logic packer_waiting,
   output logic job_done,
   output logic [3:0] job_status,
   output build_report_t build_report,
@@ -52,6 +54,9 @@ module search_front
   output bucket_t [STREAMS-1:0] bucket,
   output logic [STREAMS-1:0] bucket_last,
   output logic census_clear,
+  output logic [DISTANCE_WIDTH-1:0] match_seed,
+  output logic pass_raise,
+  output logic pass_cutoff,
   input  logic [CAP_RUNGS-1:0][31:0] census_sums,
   input  logic [31:0] words_streamed,
   input  logic back_idle
@@ -59,6 +64,7 @@ module search_front
 
   typedef enum logic [3:0] {
     IDLE,
+    SEED,
     BUILD,
     CENSUS_START,
     CENSUS_RUN,
@@ -76,12 +82,17 @@ module search_front
   pass_parameters_t parameters;
   /* verilator lint_on UNUSEDSIGNAL */
   logic scan_empty;
+  logic pass_scan_empty;
+  logic [15:0] scan_total;
   logic reading;
+  logic reading_next;
+  logic room_next;
   logic aborting;
   logic [1:0] settle;
   logic [3:0] in_flight;
   logic query_room;
   logic word_taken;
+  logic query_word;
   logic query_entering;
   logic entered;
   logic entered_census;
@@ -91,7 +102,7 @@ module search_front
   // builder
   logic builder_start;
   logic builder_read_start;
-  logic builder_ready;
+  logic builder_ready_next;
   logic [SLOT_ADDRESS_WIDTH-1:0] builder_address_a, builder_address_b;
   logic builder_write_a, builder_write_b;
   directory_slot_t builder_write_data_a, builder_write_data_b;
@@ -100,6 +111,7 @@ module search_front
   build_report_t builder_report;
 
   // directory
+  // a copy of state == BUILD, since it selects the address of every directory block RAM
   logic building;
   logic [SLOT_ADDRESS_WIDTH-1:0] directory_address_a, directory_address_b;
   directory_slot_t directory_data_a, directory_data_b;
@@ -121,6 +133,30 @@ module search_front
   logic rung_done;
   logic [2:0] rung_chosen;
 
+  // census limit
+  logic [19:0] census_time;
+  logic census_closed;
+  logic closed_next;
+
+  // match seed
+  logic [3:0] seed_step;
+  logic [23:0] square;
+  logic seed_limited;
+
+  // pass time bound
+  logic pass_phase;
+  logic [19:0] pass_time;
+  logic [19:0] pass_time_next;
+  logic [20:0] drain_load;
+  logic [21:0] monitor;
+  logic [21:0] monitor_step;
+  logic pass_raise_next;
+  logic pass_cutoff_next;
+  logic [15:0] drain_queue;
+  logic [4:0] drain_timer;
+  logic drain_done;
+  logic time_counted;
+
   // a HyperRAM reset during a job
   logic hram_ready_before;
   logic hram_lost;
@@ -133,40 +169,47 @@ module search_front
 
   assign scan_empty = (scan_status.search_count_a == '0) && (scan_status.search_count_b == '0);
   assign query_phase = (state == CENSUS_RUN) || (state == PASS_RUN);
+  assign pass_phase = (state == PASS_START) || (state == PASS_RUN) || (state == PASS_DRAIN);
 
   // scan read
+  // A word offered while read_ready is high is always taken. A census word that arrives after the census
+  // limit is taken and dropped, and the empty scan's single word is dropped as well.
   assign word_taken = read_valid && read_ready;
-  assign query_entering = query_phase && word_taken && !read_error && !(read_last && scan_empty);
-  assign read_ready = building ? builder_ready : query_phase && reading && query_room;
+  assign query_word = query_phase && word_taken && !read_error && !(read_last && pass_scan_empty);
+  assign query_entering = query_word && !census_closed;
 
   always_comb begin
-    read_start = builder_read_start;
-    read_mode = READ_INDEX_ORDER;
-    if (state == CENSUS_START) begin
-      read_start = 1'b1;
-      read_mode = READ_CENSUS;
-    end else if (state == CENSUS_RUN || state == CENSUS_DRAIN) begin
-      read_mode = READ_CENSUS;
-    end else if (state == PASS_START) begin
-      read_start = 1'b1;
-      read_mode = READ_PASS_ORDER;
-    end else if (state == PASS_RUN || state == PASS_DRAIN) begin
-      read_mode = READ_PASS_ORDER;
-    end
+    reading_next = reading;
+    if (state == CENSUS_START || state == PASS_START) reading_next = 1'b1;
+    else if (query_phase && word_taken && read_last) reading_next = 1'b0;
   end
 
-  // the room is registered to keep the compare off read_ready, and it counts
-  // a word that may be taken in this cycle as already in flight
+  // the room counts a word that may be taken in this cycle as already in flight
+  assign room_next = 5'(in_flight) + 5'(query_room) < scheduler_space;
+  assign closed_next = (state == CENSUS_RUN) && (census_closed || census_time >= parameters.census_limit);
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       reading <= 1'b0;
       in_flight <= '0;
       query_room <= 1'b0;
+      census_closed <= 1'b0;
+      read_ready <= 1'b0;
+      read_start <= 1'b0;
+      read_mode <= READ_INDEX_ORDER;
     end else begin
-      if (state == CENSUS_START || state == PASS_START) reading <= 1'b1;
-      else if (query_phase && word_taken && read_last) reading <= 1'b0;
+      reading <= reading_next;
       in_flight <= in_flight + 4'(query_entering) - 4'(transformed.valid);
-      query_room <= 5'(in_flight) + 5'(query_room) < scheduler_space;
+      query_room <= room_next;
+      census_closed <= closed_next;
+      read_ready <= builder_ready_next || (reading_next && (room_next || closed_next));
+
+      read_start <= builder_read_start || (state == CENSUS_START) || (state == PASS_START);
+      case (state)
+        CENSUS_START, CENSUS_RUN, CENSUS_DRAIN: read_mode <= READ_CENSUS;
+        PASS_START, PASS_RUN, PASS_DRAIN: read_mode <= READ_PASS_ORDER;
+        default: read_mode <= READ_INDEX_ORDER;
+      endcase
     end
   end
 
@@ -205,6 +248,7 @@ module search_front
     .reset(reset),
     .shift(voxel_shift),
     .census_mode(census_mode),
+    .cutoff(pass_cutoff || census_closed),
     .in_valid(scheduled_valid),
     .in_ready(scheduled_ready),
     .in_batch(scheduled_batch),
@@ -233,7 +277,8 @@ module search_front
     .scan_empty(scan_empty),
     .read_start(builder_read_start),
     .read_valid(read_valid && building),
-    .read_ready(builder_ready),
+    .read_ready(read_ready),
+    .read_ready_next(builder_ready_next),
     .read_index(read_index),
     .read_point(read_data[47:0]),
     .read_last(read_last),
@@ -254,7 +299,6 @@ module search_front
   );
 
   // directory
-  assign building = (state == BUILD);
   assign directory_address_a = building ? builder_address_a : probe_address_a;
   assign directory_address_b = building ? builder_address_b : probe_address_b;
 
@@ -302,6 +346,7 @@ module search_front
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state <= IDLE;
+      building <= 1'b0;
       job_done <= 1'b0;
       job_status <= STATUS_COMPLETE;
       keyframe_valid <= 1'b0;
@@ -331,6 +376,10 @@ module search_front
       end
       if (transformed.valid && transformed.out_of_range && !census_mode)
         pass_report.out_of_range <= pass_report.out_of_range + 32'd1;
+      if (census_closed && (query_word || (scheduled_valid && scheduled_ready)))
+        pass_report.census_cut <= 1'b1;
+      if (pass_raise_next && !pass_raise) pass_report.raise_cycle <= pass_time_next;
+      if (pass_cutoff_next && !pass_cutoff) pass_report.cutoff_cycle <= pass_time_next;
 
       case (state)
         IDLE:
@@ -340,6 +389,7 @@ module search_front
             build_report.voxel_shift <= voxel_shift_request;
             if (scan_status.search_valid) begin
               state <= BUILD;
+              building <= 1'b1;
               keyframe_valid <= 1'b0;
               keyframe_voxels <= '0;
               voxel_shift <= voxel_shift_request;
@@ -357,15 +407,19 @@ module search_front
               state <= FINISH;
               job_status <= STATUS_NO_SCAN;
             end else begin
-              state <= CENSUS_START;
+              state <= SEED;
               census_mode <= 1'b1;
               cap_rung <= '0;
             end
           end
 
+        SEED:
+          if (seed_step == '0) state <= CENSUS_START;
+
         BUILD:
           if (builder_done) begin
             state <= FINISH;
+            building <= 1'b0;
             build_report <= builder_report;
             keyframe_valid <= !(builder_aborted || aborting || hram_lost);
             keyframe_voxels <= builder_report.voxels;
@@ -438,5 +492,89 @@ module search_front
 
   always_ff @(posedge clock)
     if (state == IDLE && pass_start) parameters <= pass_parameters;
+
+  // census limit
+  always_ff @(posedge clock) begin
+    if (state == CENSUS_START) census_time <= 20'd1;
+    else census_time <= census_time + 20'd1;
+  end
+
+  // match seed
+  // R squared is built by shift and add while the pass waits in SEED, so the seed is final in the cycle
+  // that the census read is requested, long before any query can reach a lane
+  assign seed_limited = parameters.match_enable && (parameters.match_distance[15:12] == '0);
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE) begin
+      seed_step <= 4'd11;
+      square <= '0;
+    end else if (state == SEED) begin
+      seed_step <= seed_step - 4'd1;
+      square <= {square[22:0], 1'b0}
+                + (parameters.match_distance[seed_step] ? 24'(parameters.match_distance[11:0]) : 24'd0);
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) match_seed <= '1;
+    else if (state == CENSUS_START) match_seed <= seed_limited ? square + 24'd1 : '1;
+  end
+
+  // pass time bound
+  // M = T' + 18 (N - P) is kept as a sum. It starts at T = 1, takes 18 N + 1 once in the second seed step and
+  // then gains one in every counted cycle and loses 18 for every record that the packer takes.
+  assign pass_time_next = pass_time + 20'(pass_time != '1);
+  assign pass_raise_next = pass_raise || (pass_phase && monitor >= 22'(parameters.raise_limit));
+  assign pass_cutoff_next = pass_cutoff || (pass_phase && monitor >= 22'(parameters.cutoff_limit));
+
+  // The virtual drain takes a record every 18 cycles, as a host at the specified rate would. A cycle in
+  // which the packer waits for FIFO room while the virtual drain has nothing left is the host's own delay,
+  // so it is not counted.
+  assign drain_done = (drain_queue != '0) && (drain_timer == 5'(DRAIN_CYCLES - 1));
+  assign time_counted = !(packer_waiting && drain_queue == '0);
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE) begin
+      drain_queue <= '0;
+      drain_timer <= '0;
+    end else begin
+      drain_queue <= drain_queue + 16'(record_taken) - 16'(drain_done);
+      if (drain_queue == '0 || drain_done) drain_timer <= '0;
+      else drain_timer <= drain_timer + 5'd1;
+    end
+  end
+
+  always_comb begin
+    if (state == SEED && seed_step == 4'd10) monitor_step = 22'(drain_load);
+    else monitor_step = (record_taken ? -22'(DRAIN_CYCLES) : 22'd0) + 22'(time_counted);
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE && pass_start) begin
+      scan_total <= 16'(scan_status.search_count_a) + 16'(scan_status.search_count_b);
+      pass_scan_empty <= scan_empty;
+    end
+    drain_load <= {scan_total, 4'b0} + {4'b0, scan_total, 1'b1};
+    if (state == IDLE) begin
+      pass_time <= 20'd1;
+      monitor <= 22'd1;
+    end else begin
+      pass_time <= pass_time_next;
+      monitor <= monitor + monitor_step;
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      pass_raise <= 1'b0;
+      pass_cutoff <= 1'b0;
+    end else if (state == FINISH) begin
+      pass_raise <= 1'b0;
+      pass_cutoff <= 1'b0;
+    end else begin
+      pass_raise <= pass_raise_next;
+      pass_cutoff <= pass_cutoff_next;
+    end
+  end
 
 endmodule
