@@ -239,6 +239,14 @@ module knn_top
   logic [31:0] words_streamed;
   logic result_valid, result_ready;
   result_t result;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // taken by search_back
+  logic [DISTANCE_WIDTH-1:0] match_seed;
+  logic pass_raise;
+  logic pass_cutoff;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic record_taken;
+  logic packer_waiting;
 
   logic build_start, pass_start, job_done;
   logic [3:0] voxel_shift_request;
@@ -276,9 +284,14 @@ module knn_top
     .bucket(bucket),
     .bucket_last(bucket_last),
     .census_clear(census_clear),
+    .match_seed(match_seed),
+    .pass_raise(pass_raise),
+    .pass_cutoff(pass_cutoff),
     .census_sums(census_sums),
     .back_idle(back_idle),
     .words_streamed(words_streamed),
+    .record_taken(record_taken),
+    .packer_waiting(packer_waiting),
     .build_start(build_start),
     .voxel_shift_request(voxel_shift_request),
     .pass_start(pass_start),
@@ -356,6 +369,8 @@ module knn_top
     .pass_report(pass_report),
     .voxel_shift(voxel_shift),
     .cap_rung(cap_rung),
+    .record_taken(record_taken),
+    .packer_waiting(packer_waiting),
     .commit_start(commit_start),
     .commit_done(commit_done),
     .scan_status(scan_status),

@@ -30,6 +30,8 @@ module host_port
   output logic result_ready,
   input  result_t result,
   input  logic [2:0] cap_rung,
+  output logic record_taken,
+  output logic packer_waiting,
 
   output logic build_start,
   output logic [3:0] voxel_shift_request,
@@ -275,6 +277,12 @@ module host_port
   logic closing_event;
   logic closing_delivered;
   logic closing_lost;
+  logic [15:0] matched_queries;
+  logic [15:0] full_queries;
+  logic [18:0] neighbor_pairs;
+  logic [31:0] match_sequence;
+  logic [15:0] raised_records;
+  logic [15:0] unsearched_records;
 
   register_file #(
     .DEFAULT_PASS_BUDGET(DEFAULT_PASS_BUDGET),
@@ -302,6 +310,12 @@ module host_port
     .pass_sequence(pass_sequence),
     .last_job(last_job),
     .results_dropped(results_dropped),
+    .matched_queries(matched_queries),
+    .full_queries(full_queries),
+    .neighbor_pairs(neighbor_pairs),
+    .match_sequence(match_sequence),
+    .raised_records(raised_records),
+    .unsearched_records(unsearched_records),
     .scan_status(scan_status),
     .commit_time_a(commit_time_a),
     .commit_time_b(commit_time_b),
@@ -465,21 +479,42 @@ module host_port
   // the job memory forgets a job once its closing record has been delivered
   assign memory_clear = closing_delivered;
 
-  // dump read skid
-  // Two words of the scan reader wait here. The packer takes a word only when the result FIFO can take its
-  // own, so its ready would otherwise run from the FIFO by the bridge pins to the reader's output registers.
+  // dump read buffer
+  // Two words of the scan reader wait here. read_ready is a register that
+  // says whether a slot will be free in the next cycle, so the packer's take,
+  // which depends on the result FIFO, stays off the reader.
   logic dump_word_valid;
   logic dump_word_ready;
   logic [63:0] dump_word_data;
   logic dump_word_last;
   logic dump_word_error;
+  logic [1:0][65:0] dump_words;
+  logic [1:0] dump_count;
+  logic [1:0] dump_count_next;
+  logic dump_head;
+  logic dump_push;
+  logic dump_pop;
 
-  skid_buffer #(.WIDTH(66)) dump_skid (
-    .clock(search_clock), .reset(search_reset),
-    .in_valid(read_valid), .in_ready(read_ready), .in_data({read_last, read_error, read_data}),
-    .out_valid(dump_word_valid), .out_ready(dump_word_ready),
-    .out_data({dump_word_last, dump_word_error, dump_word_data})
-  );
+  assign dump_push = read_valid && read_ready;
+  assign dump_pop = dump_word_valid && dump_word_ready;
+  assign dump_count_next = dump_count + 2'(dump_push) - 2'(dump_pop);
+  assign dump_word_valid = dump_count != '0;
+  assign {dump_word_last, dump_word_error, dump_word_data} = dump_words[dump_head];
+
+  always_ff @(posedge search_clock or posedge search_reset) begin
+    if (search_reset) begin
+      dump_count <= '0;
+      dump_head <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      dump_count <= dump_count_next;
+      if (dump_pop) dump_head <= !dump_head;
+      read_ready <= dump_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge search_clock)
+    if (dump_push) dump_words[dump_head ^ dump_count[0]] <= {read_last, read_error, read_data};
 
   result_packer #(
     .FREE_WIDTH(RESULT_DEPTH_LOG2 + 1)
@@ -536,7 +571,15 @@ module host_port
     .write_end(write_end),
     .write_discard(write_discard),
     .write_free(write_free),
-    .results_dropped(results_dropped)
+    .results_dropped(results_dropped),
+    .record_taken(record_taken),
+    .packer_waiting(packer_waiting),
+    .matched_queries(matched_queries),
+    .full_queries(full_queries),
+    .neighbor_pairs(neighbor_pairs),
+    .match_sequence(match_sequence),
+    .raised_records(raised_records),
+    .unsearched_records(unsearched_records)
   );
 
 endmodule

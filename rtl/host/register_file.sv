@@ -32,6 +32,12 @@ module register_file
   input  logic [31:0] pass_sequence,
   input  logic [7:0] last_job,
   input  logic [31:0] results_dropped,
+  input  logic [15:0] matched_queries,
+  input  logic [15:0] full_queries,
+  input  logic [18:0] neighbor_pairs,
+  input  logic [31:0] match_sequence,
+  input  logic [15:0] raised_records,
+  input  logic [15:0] unsearched_records,
 
   input  scan_status_t scan_status,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -96,6 +102,11 @@ module register_file
   localparam logic [15:0] ADDRESS_MDIO_COMMAND = 16'h0050;
   localparam logic [15:0] ADDRESS_MDIO_STATUS = 16'h0051;
   localparam logic [15:0] ADDRESS_PHY_RESET = 16'h0052;
+  localparam logic [15:0] ADDRESS_MATCHED_QUERIES = 16'h0060;
+  localparam logic [15:0] ADDRESS_FULL_QUERIES = 16'h0061;
+  localparam logic [15:0] ADDRESS_NEIGHBOR_PAIRS = 16'h0062;
+  localparam logic [15:0] ADDRESS_MATCH_SEQUENCE = 16'h0063;
+  localparam logic [15:0] ADDRESS_BOUND_RECORDS = 16'h0064;
 
   localparam logic [15:0] PORT_MAC_HI = 16'h0;
   localparam logic [15:0] PORT_MAC_LO = 16'h1;
@@ -135,14 +146,19 @@ module register_file
   logic [31:0] bridge_errors;
 
   logic reading;
+  logic settled;
 
-  assign execute = pending && !reading && !response_busy && !response_valid;
+  // A request waits a cycle after it arrives, so that the port words are
+  // selected by its address a cycle before they are held.
+  assign execute = pending && settled && !reading && !response_busy && !response_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pending <= 1'b0;
+      settled <= 1'b0;
       bridge_errors <= '0;
     end else begin
+      settled <= pending && !execute;
       if (request_valid) begin
         pending <= 1'b1;
         bridge_errors <= bridge_errors + request_errors;
@@ -302,8 +318,8 @@ module register_file
 
   // read values
   logic [31:0] status_word;
-  logic [31:0] group_value [6];
-  logic [31:0] group_held [6];
+  logic [31:0] group_value [7];
+  logic [31:0] group_held [7];
   logic [2:0] read_group;
   logic read_write;
   logic [31:0] port_a_word;
@@ -338,10 +354,12 @@ module register_file
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign port_a_word = port_word(pending_address[3:0], port_a_config, port_a_counters, scan_status.excess_a,
-                                 clock_losses[0]);
-  assign port_b_word = port_word(pending_address[3:0], port_b_config, port_b_counters, scan_status.excess_b,
-                                 clock_losses[1]);
+  always_ff @(posedge clock) begin
+    port_a_word <= port_word(pending_address[3:0], port_a_config, port_a_counters, scan_status.excess_a,
+                             clock_losses[0]);
+    port_b_word <= port_word(pending_address[3:0], port_b_config, port_b_counters, scan_status.excess_b,
+                             clock_losses[1]);
+  end
 
   // read by group of sixteen
   always_comb begin
@@ -396,12 +414,22 @@ module register_file
       ADDRESS_PHY_RESET[3:0]: group_value[5] = {30'b0, phy_reset};
       default: group_value[5] = UNDEFINED;
     endcase
+
+    group_value[6] = UNDEFINED;
+    case (pending_address[3:0])
+      ADDRESS_MATCHED_QUERIES[3:0]: group_value[6] = 32'(matched_queries);
+      ADDRESS_FULL_QUERIES[3:0]: group_value[6] = 32'(full_queries);
+      ADDRESS_NEIGHBOR_PAIRS[3:0]: group_value[6] = 32'(neighbor_pairs);
+      ADDRESS_MATCH_SEQUENCE[3:0]: group_value[6] = match_sequence;
+      ADDRESS_BOUND_RECORDS[3:0]: group_value[6] = {unsearched_records, raised_records};
+      default: group_value[6] = UNDEFINED;
+    endcase
   end
 
   always_ff @(posedge clock)
     if (execute) begin
-      for (int i = 0; i < 6; i++) group_held[i] <= group_value[i];
-      read_group <= pending_address[15:4] <= 12'h005 ? pending_address[6:4] : 3'd7;
+      for (int i = 0; i < 7; i++) group_held[i] <= group_value[i];
+      read_group <= pending_address[15:4] <= 12'h006 ? pending_address[6:4] : 3'd7;
       read_write <= pending_write;
     end
 
@@ -430,7 +458,7 @@ module register_file
         end
       end
 
-      if (reading) response_data <= read_write ? '0 : read_group < 3'd6 ? group_held[read_group] : UNDEFINED;
+      if (reading) response_data <= read_write ? '0 : read_group < 3'd7 ? group_held[read_group] : UNDEFINED;
 
       if (reset_armed && !reading && !response_valid && !response_busy) begin
         reset_request <= reset_pending;

@@ -8,9 +8,7 @@ module result_packer
 
   input  logic result_valid,
   output logic result_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  result_t result,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0] cap_rung,
   input  logic [3:0] voxel_shift,
 
@@ -66,11 +64,20 @@ module result_packer
   output logic write_discard,
   input  logic [FREE_WIDTH-1:0] write_free,
 
-  output logic [31:0] results_dropped
+  output logic [31:0] results_dropped,
+
+  output logic record_taken,
+  output logic packer_waiting,
+  output logic [15:0] matched_queries,
+  output logic [15:0] full_queries,
+  output logic [18:0] neighbor_pairs,
+  output logic [31:0] match_sequence,
+  output logic [15:0] raised_records,
+  output logic [15:0] unsearched_records
 );
 
   localparam int RESULT_WORDS = 1 + NEIGHBORS;
-  localparam int PASS_END_WORDS = 8;
+  localparam int PASS_END_WORDS = 14;
   localparam int BUILD_WORDS = 6;
   localparam int BLOCK_WORDS = 1 + 2 * BURST_SLOTS;
   localparam logic [31:0] FILL_WORD = 32'hFFFF_FFFF;
@@ -102,27 +109,49 @@ module result_packer
     if (reset) room <= 1'b0;
     else room <= write_free > FREE_WIDTH'(BLOCK_WORDS + 4);
 
+  // a result waits for the host when the search back offers it and the result FIFO has no room
+  always_ff @(posedge clock or posedge reset)
+    if (reset) packer_waiting <= 1'b0;
+    else packer_waiting <= result_valid && !bridge_down && !room;
+
   assign advance = !write_valid || write_ready;
   assign end_accepted = write_valid && write_ready && write_end;
   assign cut_now = bridge_down && unit_open && !end_accepted;
 
   // result record
   logic [2:0] scale_shift;
-  neighbor_t [NEIGHBORS-1:0] neighbor_queue;
-  logic [3:0] neighbors_left;
+  neighbor_t [NEIGHBORS-1:0] neighbors;
+  neighbor_t neighbor;
+  logic [3:0] header_count;
+  index_t header_query;
+  logic header_out_of_range;
+  logic header_unsearched;
+  logic [2:0] header_rung;
   logic [31:0] result_header;
   logic [31:0] neighbor_word;
   logic [16:0] scaled_distance;
   logic [31:0] pass_cycles;
+  logic [32:0] pass_cycles_next;
 
-  assign result_header = {RECORD_RESULT, 3'b000, running_pass_sequence[2:0], 1'b0, result.out_of_range,
-                          cap_rung != 3'd0, result.count, result.query};
-  assign scaled_distance = 17'(neighbor_queue[0].distance >> scale_shift);
-  assign neighbor_word = neighbors_left != '0 ? {neighbor_queue[0].index, scaled_distance} : FILL_WORD;
+  assign result_header = {RECORD_RESULT, header_rung, running_pass_sequence[2:0], header_unsearched,
+                          header_out_of_range, header_rung != 3'd0, header_count, header_query};
+
+  // Neighbor word w of the record, 1 to 8, is read from entry w - 1 rather than shifted out, so that
+  // the output handshake enables no more than the output stage.
+  assign neighbor = neighbors[3'(word_index - 1'b1)];
+  assign scaled_distance = 17'(neighbor.distance >> scale_shift);
+  assign neighbor_word = word_index <= header_count ? {neighbor.index, scaled_distance} : FILL_WORD;
 
   // distance scale, 2k - 13
   always_ff @(posedge clock)
     scale_shift <= voxel_shift > 4'd6 ? 3'(2 * voxel_shift - 4'd13) : 3'd0;
+
+  // match counters of the running pass
+  logic [15:0] matched_count;
+  logic [15:0] full_count;
+  logic [18:0] pairs_count;
+  logic [15:0] raised_count;
+  logic [15:0] unsearched_count;
 
   // closing records of passes and builds
   logic close_pending;
@@ -138,6 +167,7 @@ module result_packer
   build_report_t close_build;
   /* verilator lint_on UNUSEDSIGNAL */
   logic close_is_pass;
+  logic close_start;
   logic [3:0] close_last_index;
   logic [31:0] close_word;
   logic abort_pending;
@@ -153,12 +183,18 @@ module result_packer
       case (word_index)
         4'd0: close_word = {RECORD_PASS_END, 3'b000, close_sequence[2:0], 18'b0, close_status};
         4'd1: close_word = close_sequence;
-        4'd2: close_word = close_refused ? '0 : 32'(pass_emitted);
-        4'd3: close_word = close_refused ? '0 : 32'(pass_dropped);
+        4'd2: close_word = 32'(pass_emitted);
+        4'd3: close_word = 32'(pass_dropped);
         4'd4: close_word = close_pass.out_of_range;
         4'd5: close_word = close_cycles;
-        4'd6: close_word = {close_pass.census_samples, 13'b0, close_pass.cap_rung};
+        4'd6: close_word = {close_pass.census_samples, 12'b0, close_pass.census_cut, close_pass.cap_rung};
         4'd7: close_word = close_pass.words_streamed;
+        4'd8: close_word = 32'(matched_count);
+        4'd9: close_word = 32'(full_count);
+        4'd10: close_word = 32'(pairs_count);
+        4'd11: close_word = {unsearched_count, raised_count};
+        4'd12: close_word = 32'(close_pass.raise_cycle);
+        4'd13: close_word = 32'(close_pass.cutoff_cycle);
         default: close_word = '0;
       endcase
     end else begin
@@ -216,20 +252,32 @@ module result_packer
                            : dump_error ? STATUS_ABORTED : STATUS_COMPLETE;
 
   // record starts
-  logic result_start;
+  // result_ready is raised a cycle ahead, only for a cycle in which the packer is idle. A taken record
+  // needs no room in the output stage, because its header waits in its own registers.
+  logic take;
   logic result_drop;
-
+  logic header_drop;
   logic result_cut;
+  logic stays_idle;
+  logic result_leaving;
 
+  assign take = result_valid && result_ready;
   assign result_cut = cut_now && unit_is_result;
-  assign result_start = state == IDLE && !abort_pending && result_valid && search_settled;
-  assign result_drop = result_start && bridge_down;
-  assign result_ready = result_drop || (result_start && advance && room);
+  assign result_drop = take && bridge_down;
+  assign header_drop = state == RESULT && word_index == '0 && bridge_down;
+  assign stays_idle = state == IDLE && (!take || bridge_down) && (result_valid || !(close_pending || dump_pending));
+  assign result_leaving = state == RESULT && (bridge_down || (word_index == 4'(RESULT_WORDS - 1) && advance));
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) result_ready <= 1'b0;
+    else result_ready <= !abort_pending && search_settled && (bridge_down || room) && (stays_idle || result_leaving);
 
   assign idle = state == IDLE && !abort_pending && !close_pending && !dump_pending;
 
   // pass counters
   logic pass_closed;
+
+  assign pass_cycles_next = 33'(pass_cycles) + 33'd1;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -240,17 +288,49 @@ module result_packer
       closing_event <= 1'b0;
       results_dropped <= '0;
     end else begin
+      // saturates, by the carry out of the increment
       if (pass_start) pass_cycles <= '0;
-      else if (pass_cycles != '1) pass_cycles <= pass_cycles + 1'b1;
+      else if (!pass_cycles_next[32]) pass_cycles <= pass_cycles_next[31:0];
 
       // Events are counted a cycle late, which keeps the fifo handshake off the
       // adders.
-      taken_event <= result_valid && result_ready;
-      refused_events <= 2'(result_cut) + 2'(result_drop);
+      taken_event <= take;
+      refused_events <= 2'(result_cut) + 2'(result_drop) + 2'(header_drop);
       committed_event <= end_accepted && unit_is_result;
       closing_event <= end_accepted && !unit_is_result && state == CLOSE;
 
       if (pass_closed && !close_refused) results_dropped <= results_dropped + 32'(pass_dropped);
+    end
+  end
+
+  assign record_taken = taken_event;
+
+  always_ff @(posedge clock)
+    if (take) begin
+      neighbors <= result.neighbors;
+      header_count <= result.count;
+      header_query <= result.query;
+      header_out_of_range <= result.out_of_range;
+      header_unsearched <= result.unsearched;
+      header_rung <= result.rung;
+    end
+
+  // The fields of a taken record stay in the header registers for the cycle after the take, even
+  // when the record is dropped, so every record of the pass is counted a cycle late. The counters
+  // clear synchronously, which leaves their flip-flops a single set or reset input.
+  always_ff @(posedge clock) begin
+    if (reset || pass_start) begin
+      matched_count <= '0;
+      full_count <= '0;
+      pairs_count <= '0;
+      raised_count <= '0;
+      unsearched_count <= '0;
+    end else if (taken_event) begin
+      matched_count <= matched_count + 16'(header_count != '0);
+      full_count <= full_count + 16'(header_count[3]);
+      pairs_count <= pairs_count + 19'(header_count);
+      raised_count <= raised_count + 16'(header_rung == 3'd7 && cap_rung != 3'd7);
+      unsearched_count <= unsearched_count + 16'(header_unsearched);
     end
   end
 
@@ -278,10 +358,50 @@ module result_packer
 
   assign job_refused = job_status == STATUS_NO_KEYFRAME || job_status == STATUS_NO_SCAN;
 
+  assign close_start = state == CLOSE && word_index == '0 && !cut_now && advance && room && counts_settled
+                       && !bridge_down;
+
+  always_ff @(posedge clock)
+    if (close_start) close_cycles <= close_abort ? '0 : pass_cycles;
+
+  // The match registers follow an end-of-pass record a cycle after its first word, while the counters
+  // stand still, which keeps the output handshake off their enables.
+  logic pass_end_written;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      pass_end_written <= 1'b0;
+      matched_queries <= '0;
+      full_queries <= '0;
+      neighbor_pairs <= '0;
+      match_sequence <= '1;
+      raised_records <= '0;
+      unsearched_records <= '0;
+    end else begin
+      pass_end_written <= close_start && close_is_pass;
+      if (pass_end_written) begin
+        matched_queries <= matched_count;
+        full_queries <= full_count;
+        neighbor_pairs <= pairs_count;
+        match_sequence <= close_sequence;
+        raised_records <= raised_count;
+        unsearched_records <= unsearched_count;
+      end
+    end
+  end
+
+  // reports cleared as a synchronous reset
+  always_ff @(posedge clock)
+    if ((job_taken && job_refused) || (!job_taken && state == IDLE && abort_pending)) begin
+      close_pass <= '0;
+      close_build <= '0;
+    end else if (job_taken) begin
+      close_pass <= pass_report;
+      close_build <= build_report;
+    end
+
   always_ff @(posedge clock) begin
     if (job_taken) begin
-      close_pass <= job_refused ? '0 : pass_report;
-      close_build <= job_refused ? '0 : build_report;
       close_refused <= job_refused;
       close_status <= job_status;
       close_operation <= running_operation;
@@ -289,8 +409,6 @@ module result_packer
       close_shift <= running_voxel_shift;
       close_abort <= 1'b0;
     end else if (state == IDLE && abort_pending) begin
-      close_pass <= '0;
-      close_build <= '0;
       close_status <= STATUS_ABORTED;
       close_operation <= memory_operation;
       close_sequence <= memory_pass_sequence;
@@ -300,20 +418,52 @@ module result_packer
     end
   end
 
+  // output word
+  // The word is chosen from the state alone and taken whenever the output stage moves, so that the
+  // result FIFO's ready only enables these registers.
+  logic [31:0] next_word;
+  logic next_end;
+
+  always_comb begin
+    case (state)
+      RESULT: begin
+        next_word = word_index == '0 ? result_header : neighbor_word;
+        next_end = word_index == 4'(RESULT_WORDS - 1);
+      end
+      DUMP_HEADER: begin
+        next_word = dump_header_word;
+        next_end = word_index == 4'd1;
+      end
+      DUMP_BODY: begin
+        next_word = block_boundary ? block_header_word : high_pending ? slot_high : read_data[31:0];
+        next_end = !block_boundary && high_pending && block_left == '0;
+      end
+      default: begin
+        next_word = close_word;
+        next_end = word_index == close_last_index;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      write_data <= '0;
+      write_end <= 1'b0;
+    end else if (advance) begin
+      write_data <= next_word;
+      write_end <= next_end;
+    end
+  end
+
   // record writer
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state <= IDLE;
       word_index <= '0;
       write_valid <= 1'b0;
-      write_data <= '0;
-      write_end <= 1'b0;
       write_discard <= 1'b0;
       unit_open <= 1'b0;
       unit_is_result <= 1'b0;
-      neighbor_queue <= '0;
-      neighbors_left <= '0;
-      close_cycles <= '0;
       job_finished <= 1'b0;
       finished_operation <= '0;
       finished_status <= '0;
@@ -357,23 +507,13 @@ module result_packer
           // A closing record already past the fifo can still leave after a
           // search reset and clear the job memory, so the abort waits for
           // the counts to settle.
-          if (abort_pending) begin
+          if (take) begin
+            if (!bridge_down) state <= RESULT;
+          end else if (abort_pending) begin
             if (counts_settled) state <= CLOSE;
-          end else if (result_valid) begin
-            if (result_ready && !result_drop) begin
-              write_valid <= 1'b1;
-              write_data <= result_header;
-              write_end <= 1'b0;
-              unit_open <= 1'b1;
-              unit_is_result <= 1'b1;
-              neighbor_queue <= result.neighbors;
-              neighbors_left <= result.count;
-              word_index <= 4'd1;
-              state <= RESULT;
-            end
-          end else if (close_pending) begin
+          end else if (!result_valid && close_pending) begin
             state <= CLOSE;
-          end else if (dump_pending) begin
+          end else if (!result_valid && dump_pending) begin
             dump_count_a <= scan_count_a;
             dump_count_b <= scan_count_b;
             slots_left <= 16'(scan_count_a) + 16'(scan_count_b);
@@ -397,17 +537,20 @@ module result_packer
           end
         end
 
+        // A record whose header has not left yet is dropped like one taken
+        // during a bridge reset.
         RESULT: begin
-          if (cut_now) begin
+          if (bridge_down) begin
             state <= IDLE;
           end else if (advance) begin
             write_valid <= 1'b1;
-            write_data <= neighbor_word;
-            write_end <= word_index == 4'(RESULT_WORDS - 1);
-            neighbor_queue <= neighbor_queue >> $bits(neighbor_t);
-            if (neighbors_left != '0) neighbors_left <= neighbors_left - 1'b1;
             word_index <= word_index + 1'b1;
-            if (word_index == 4'(RESULT_WORDS - 1)) state <= IDLE;
+            if (word_index == '0) begin
+              unit_open <= 1'b1;
+              unit_is_result <= 1'b1;
+            end else begin
+              if (word_index == 4'(RESULT_WORDS - 1)) state <= IDLE;
+            end
           end
         end
 
@@ -421,20 +564,15 @@ module result_packer
           if (cut_now) begin
             word_index <= '0;
           end else if (word_index == '0) begin
-            if (advance && room && counts_settled && !bridge_down) begin
+            if (close_start) begin
               write_valid <= 1'b1;
-              write_data <= close_word;
-              write_end <= 1'b0;
               unit_open <= 1'b1;
               unit_is_result <= 1'b0;
-              close_cycles <= close_abort ? '0 : pass_cycles;
               word_index <= 4'd1;
             end
           end else if (word_index <= close_last_index) begin
             if (advance) begin
               write_valid <= 1'b1;
-              write_data <= close_word;
-              write_end <= word_index == close_last_index;
               word_index <= word_index + 1'b1;
             end
           end else if (word_index == close_last_index + 4'd1) begin
@@ -461,8 +599,6 @@ module result_packer
             end
           end else if (advance && (word_index != '0 || room)) begin
             write_valid <= 1'b1;
-            write_data <= dump_header_word;
-            write_end <= word_index == 4'd1;
             unit_open <= 1'b1;
             unit_is_result <= 1'b0;
             word_index <= word_index + 1'b1;
@@ -501,8 +637,6 @@ module result_packer
               dump_cut <= 1'b1;
             end else if (advance && room) begin
               write_valid <= 1'b1;
-              write_data <= block_header_word;
-              write_end <= 1'b0;
               unit_open <= 1'b1;
               unit_is_result <= 1'b0;
               block_left <= block_size;
@@ -510,8 +644,6 @@ module result_packer
           end else if (advance) begin
             if (high_pending) begin
               write_valid <= 1'b1;
-              write_data <= slot_high;
-              write_end <= block_left == '0;
               high_pending <= 1'b0;
             end else if (take_slot) begin
               if (read_last || read_error) read_done <= 1'b1;
@@ -527,8 +659,6 @@ module result_packer
                 block_left <= '0;
               end else begin
                 write_valid <= 1'b1;
-                write_data <= read_data[31:0];
-                write_end <= 1'b0;
                 slot_high <= read_data[63:32];
                 high_pending <= 1'b1;
                 block_left <= block_left - 1'b1;
