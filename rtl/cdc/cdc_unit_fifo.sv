@@ -108,36 +108,37 @@ module cdc_unit_fifo #(
 
   // write side
   logic [POINTER_WIDTH-1:0] read_pointer_seen;
-  logic full;
-  logic [POINTER_WIDTH-1:0] free_words;
   logic write_fire;
   logic reader_clear;
   logic writer_mid_after;
 
-  // the decoded read pointer and the full flag are registered to keep the
-  // gray decode and the subtraction off the write enable. both only ever
-  // overstate the fill, so the FIFO can never overrun.
+  // the decoded read pointer is registered to keep the gray decode off the
+  // write enable, and write_ready and write_free are registered from the
+  // next state. the fill they give is never less than the truth, so the
+  // FIFO can never overrun.
   logic [POINTER_WIDTH-1:0] used;
+  logic full_next;
+  logic [POINTER_WIDTH-1:0] free_next;
+  write_state_t write_state_next;
 
   assign used = write_pointer - read_pointer_seen;
+  assign full_next = !write_running
+                  || (write_fire ? used >= POINTER_WIDTH'(DEPTH - 1) : used >= POINTER_WIDTH'(DEPTH));
+  assign free_next = (full_next || used >= POINTER_WIDTH'(DEPTH)) ? '0 : POINTER_WIDTH'(DEPTH - 1) - used;
 
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
       read_pointer_seen <= '0;
-      full <= 1'b1;
-      free_words <= '0;
+      write_ready <= 1'b0;
+      write_free <= '0;
     end else begin
       read_pointer_seen <= from_gray(read_pointer_seen_gray);
-      if (!write_running) full <= 1'b1;
-      else if (write_fire) full <= used >= POINTER_WIDTH'(DEPTH - 1);
-      else full <= used >= POINTER_WIDTH'(DEPTH);
-      free_words <= (!write_running || used >= POINTER_WIDTH'(DEPTH)) ? '0 : POINTER_WIDTH'(DEPTH - 1) - used;
+      write_ready <= (write_state_next[2] && !full_next) || write_state_next == WRITE_SINK;
+      write_free <= free_next;
     end
   end
 
   assign write_running = write_state[2];
-  assign write_ready = (write_running && !full) || write_state == WRITE_SINK;
-  assign write_free = full ? '0 : free_words;
   assign write_fire = write_valid && write_ready && !write_discard;
   assign reader_clear = !reader_reset_seen && !reader_running_seen;
   assign writer_mid_after = write_discard ? 1'b0
@@ -157,6 +158,20 @@ module cdc_unit_fifo #(
     end
   end
 
+  always_comb begin
+    write_state_next = write_state;
+    case (write_state)
+      WRITE_RESET: if (!reader_running_seen) write_state_next = WRITE_CLEAR;
+      WRITE_CLEAR: if (clear_seen_count == 2'd3 && reader_clear) write_state_next = WRITE_RUN;
+      WRITE_RUN: begin
+        if (reader_reset_seen && writer_mid_after) write_state_next = WRITE_SINK;
+        else if (reader_reset_seen) write_state_next = WRITE_CLEAR;
+      end
+      WRITE_SINK: if (write_discard || (write_valid && write_end)) write_state_next = WRITE_CLEAR;
+      default: write_state_next = WRITE_RESET;
+    endcase
+  end
+
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
       write_state <= WRITE_RESET;
@@ -164,16 +179,13 @@ module cdc_unit_fifo #(
       committed_pointer <= '0;
       clear_seen_count <= '0;
     end else begin
-      case (write_state)
-        WRITE_RESET: begin
-          if (!reader_running_seen) write_state <= WRITE_CLEAR;
-        end
+      write_state <= write_state_next;
 
+      case (write_state)
         WRITE_CLEAR: begin
           write_pointer <= '0;
           committed_pointer <= '0;
           clear_seen_count <= reader_clear ? clear_seen_count + 2'(clear_seen_count != 2'd3) : '0;
-          if (clear_seen_count == 2'd3 && reader_clear) write_state <= WRITE_RUN;
         end
 
         WRITE_RUN: begin
@@ -182,19 +194,10 @@ module cdc_unit_fifo #(
             write_pointer <= write_pointer + 1'b1;
             if (write_end) committed_pointer <= write_pointer + 1'b1;
           end
-
-          if (reader_reset_seen) begin
-            clear_seen_count <= '0;
-            if (writer_mid_after) write_state <= WRITE_SINK;
-            else write_state <= WRITE_CLEAR;
-          end
+          if (reader_reset_seen) clear_seen_count <= '0;
         end
 
-        WRITE_SINK: begin
-          if (write_discard || (write_valid && write_end)) write_state <= WRITE_CLEAR;
-        end
-
-        default: write_state <= WRITE_RESET;
+        default: ;
       endcase
     end
   end
@@ -238,7 +241,6 @@ module cdc_unit_fifo #(
   assign read_running = read_state[1];
   assign fetch = read_running && read_pointer != limit
               && 4'(queue_count) + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2]) <= 4'd4;
-  assign read_valid = queue_count != 0 && read_running;
   assign {read_end, read_data} = queue[0];
   assign consume = read_valid && read_ready;
   assign reader_mid_after = consume ? !read_end : consumer_mid_unit;
@@ -261,6 +263,27 @@ module cdc_unit_fifo #(
     else if (fetch) read_pointer_gray <= to_gray(read_pointer + 1'b1);
   end
 
+  // read_valid is registered from the next count and state
+  read_state_t read_state_next;
+  logic [2:0] queue_count_next;
+
+  assign queue_count_next = read_state == READ_CLEAR ? '0 : queue_count + 3'(in_flight[2]) - 3'(consume);
+
+  always_comb begin
+    read_state_next = read_state;
+    case (read_state)
+      READ_RESET: if (!writer_running_seen) read_state_next = READ_CLEAR;
+      READ_CLEAR: if (run_seen_count == 2'd3 && writer_running_seen) read_state_next = READ_RUN;
+      // the writer has gone, so finish the unit the consumer is inside and drop the rest
+      READ_RUN: begin
+        if (!writer_running_seen && reader_mid_after) read_state_next = READ_FINISH;
+        else if (!writer_running_seen) read_state_next = READ_CLEAR;
+      end
+      READ_FINISH: if (consume && read_end) read_state_next = READ_CLEAR;
+      default: read_state_next = READ_RESET;
+    endcase
+  end
+
   always_ff @(posedge read_clock or posedge read_reset) begin
     if (read_reset) begin
       read_state <= READ_RESET;
@@ -270,28 +293,25 @@ module cdc_unit_fifo #(
       run_seen_count <= '0;
       in_flight <= '0;
       queue_count <= '0;
+      read_valid <= 1'b0;
       consumer_mid_unit <= 1'b0;
     end else begin
+      read_state <= read_state_next;
+      queue_count <= queue_count_next;
+      read_valid <= queue_count_next != '0 && read_state_next[1];
       if (fetch) read_pointer <= read_pointer + 1'b1;
       in_flight <= {in_flight[1:0], fetch};
-      queue_count <= queue_count + 3'(in_flight[2]) - 3'(consume);
 
       if (consume) consumer_mid_unit <= !read_end;
 
       case (read_state)
-        READ_RESET: begin
-          if (!writer_running_seen) read_state <= READ_CLEAR;
-        end
-
         READ_CLEAR: begin
           read_pointer <= '0;
           limit <= '0;
           snapshot_acknowledge <= 1'b0;
           in_flight <= '0;
-          queue_count <= '0;
           consumer_mid_unit <= 1'b0;
           run_seen_count <= writer_running_seen ? run_seen_count + 2'(run_seen_count != 2'd3) : '0;
-          if (run_seen_count == 2'd3 && writer_running_seen) read_state <= READ_RUN;
         end
 
         READ_RUN: begin
@@ -299,20 +319,10 @@ module cdc_unit_fifo #(
             limit <= snapshot;
             snapshot_acknowledge <= request_seen;
           end
-
-          // the writer has gone, so finish the unit the consumer is inside and drop the rest
-          if (!writer_running_seen) begin
-            run_seen_count <= '0;
-            if (reader_mid_after) read_state <= READ_FINISH;
-            else read_state <= READ_CLEAR;
-          end
+          if (!writer_running_seen) run_seen_count <= '0;
         end
 
-        READ_FINISH: begin
-          if (consume && read_end) read_state <= READ_CLEAR;
-        end
-
-        default: read_state <= READ_RESET;
+        default: ;
       endcase
     end
   end

@@ -112,8 +112,6 @@ module hram_controller #(
   logic start_read;
   logic start;
   logic last_was_read;
-  logic free;
-  logic response_room;
   logic fetching;
 
   // The command and step limits of the next write and the next read are
@@ -124,7 +122,7 @@ module hram_controller #(
     logic [6:0] clocks;
     logic [6:0] data_last;
     logic [6:0] select_last;
-    logic [6:0] penultimate;
+    logic [6:0] before_penultimate;
   } plan_t;
 
   function automatic plan_t make_plan(input logic read, input logic [4:0] slots, input logic [6:0] clocks,
@@ -136,7 +134,7 @@ module hram_controller #(
     plan.data_last = 7'(FIRST_DATA - 1) + clocks;
     // the pin cell holds CS# low one edge longer than select
     plan.select_last = plan.data_last + (read ? 7'(READ_HOLD) : 7'(WRITE_HOLD)) - 7'd1;
-    plan.penultimate = plan.select_last + 7'(DESELECT_CYCLES);
+    plan.before_penultimate = plan.select_last + 7'(DESELECT_CYCLES) - 7'd1;
     return plan;
   endfunction
 
@@ -144,10 +142,7 @@ module hram_controller #(
 
   logic [26:0] header;
   logic header_valid;
-  logic header_planned;
-  logic header_room;
   logic take_header;
-  logic read_waiting;
   plan_t write_plan;
   plan_t read_plan;
   plan_t chosen_plan;
@@ -155,16 +150,22 @@ module hram_controller #(
   // A request is planned from the queue's output word, which stays in the
   // queue until its burst starts, so a search reset still drops it there.
   // A header is taken only when the bus is free, and its burst goes next.
-  logic request_planned;
+  //
+  // Both are chosen a cycle ahead, so that request_ready and
+  // write_queue_ready are flops. A header is offered room only if it was
+  // already waiting in the cycle before, and a read chosen this way starts
+  // only if its request is still there, because a search reset can empty
+  // either queue in between.
+  logic go_write;
+  logic go_read;
+  logic go_training;
 
-  assign read_waiting = request_planned && response_room;
-  assign header_room = mode == RUN && free && !header_valid && !fetching && (last_was_read || !read_waiting);
-  assign take_header = header_room && write_queue_valid;
-  assign start_training = mode == TRAIN && free && training_pending;
-  assign start_write = mode == RUN && free && header_planned;
-  assign start_read = mode == RUN && free && read_waiting && !header_valid && !take_header;
+  assign take_header = write_queue_ready && write_queue_valid && !fetching;
+  assign start_training = go_training;
+  assign start_write = go_write;
+  assign start_read = go_read && request_valid;
   assign start = start_training || start_write || start_read;
-  assign request_ready = start_read;
+  assign request_ready = go_read;
   assign chosen_plan = start_write ? write_plan : start_read ? read_plan : TRAINING_PLAN;
 
   always_ff @(posedge clock) begin
@@ -179,9 +180,7 @@ module hram_controller #(
   logic fetch_word;
   logic [47:0] shift_word;
 
-  // ready depends on registers only, and a word moves where valid meets it
-  assign fetch_word = fetching && !next_full && write_queue_valid;
-  assign write_queue_ready = header_room || (fetching && !next_full);
+  assign fetch_word = write_queue_ready && write_queue_valid && fetching;
 
   // Each phase flag describes the current step and is set and cleared on
   // an exact step, so the bus signals need no comparison of ranges.
@@ -193,18 +192,55 @@ module hram_controller #(
   logic [1:0] pair_index;
   logic [6:0] data_last;
   logic [6:0] select_last;
-  logic [6:0] penultimate_step;
+  logic [6:0] before_penultimate_step;
   logic finishing;
   logic write_finish;
 
-  assign free = !busy || finishing;
+  // The bus is free in the next cycle when nothing starts in this one and
+  // the transaction ends or is already over. A header is offered room only
+  // when it is the write's turn, and a read is chosen only when neither a
+  // header is held nor one is offered room.
+  logic penultimate;
+  logic free_after;
+  logic response_room;
+  logic header_seen;
+  logic header_offer;
+  logic data_taken;
+  logic fetching_next;
+  logic next_full_next;
+
+  assign free_after = !start && (!busy || finishing || penultimate);
+  assign header_seen = write_queue_valid && !write_queue_ready;
+  assign header_offer = mode == RUN && free_after && !header_valid && !fetching && header_seen
+                     && (last_was_read || !(request_valid && response_room));
+  assign data_taken = busy && is_write && data_phase && pair_index == 2'd0;
+  assign fetching_next = start_write || (fetching && !(fetch_word && write_queue_end));
+  assign next_full_next = !data_taken && (next_full || fetch_word);
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      go_write <= 1'b0;
+      go_read <= 1'b0;
+      go_training <= 1'b0;
+      write_queue_ready <= 1'b0;
+      response_room <= 1'b0;
+    end else begin
+      go_write <= mode == RUN && free_after && header_valid;
+      go_read <= mode == RUN && free_after && request_valid && response_room && !header_valid && !take_header
+              && !header_offer;
+      go_training <= mode == TRAIN && free_after && (training_pending || training_request);
+      write_queue_ready <= fetching_next ? !next_full_next : header_offer;
+      response_room <= response_free >= 10'(RESPONSE_ROOM);
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       training_pending <= 1'b0;
       busy <= 1'b0;
       step <= '0;
-      penultimate_step <= '0;
+      before_penultimate_step <= '0;
+      penultimate <= 1'b0;
       data_last <= '0;
       select_last <= '0;
       is_write <= 1'b0;
@@ -214,9 +250,6 @@ module hram_controller #(
       burst_slots <= '0;
       last_was_read <= 1'b0;
       header_valid <= 1'b0;
-      header_planned <= 1'b0;
-      request_planned <= 1'b0;
-      response_room <= 1'b0;
       fetching <= 1'b0;
       next_full <= 1'b0;
       command_phase <= 1'b0;
@@ -236,10 +269,6 @@ module hram_controller #(
 
       if (take_header) header_valid <= 1'b1;
       else if (start_write) header_valid <= 1'b0;
-      header_planned <= header_valid && !start_write;
-      request_planned <= request_valid && !start_read;
-
-      response_room <= response_free >= 10'(RESPONSE_ROOM);
 
       if (fetch_word) begin
         next_full <= 1'b1;
@@ -255,7 +284,7 @@ module hram_controller #(
         data_clocks <= chosen_plan.clocks;
         data_last <= chosen_plan.data_last;
         select_last <= chosen_plan.select_last;
-        penultimate_step <= chosen_plan.penultimate;
+        before_penultimate_step <= chosen_plan.before_penultimate;
         command <= chosen_plan.command;
         if (!start_training) last_was_read <= start_read;
         if (start_write) fetching <= 1'b1;
@@ -265,6 +294,7 @@ module hram_controller #(
         select_phase <= 1'b1;
         strobe_phase <= 1'b0;
         pair_index <= '0;
+        penultimate <= 1'b0;
         finishing <= 1'b0;
       end else if (busy) begin
         step <= step + 1'b1;
@@ -274,7 +304,8 @@ module hram_controller #(
         select_phase <= select_phase && step != select_last;
         strobe_phase <= is_write && (step == 7'(STROBE_DRIVE - 1) || (strobe_phase && step != data_last));
         pair_index <= data_phase ? pair_index + 1'b1 : 2'd0;
-        finishing <= step == penultimate_step;
+        penultimate <= step == before_penultimate_step;
+        finishing <= penultimate;
         if (finishing) busy <= 1'b0;
       end
 
@@ -285,7 +316,7 @@ module hram_controller #(
       dq_drive <= busy && (command_phase || (is_write && clock_phase));
       rwds_drive <= busy && strobe_phase;
 
-      if (busy && is_write && data_phase && pair_index == 2'd0) next_full <= 1'b0;
+      if (data_taken) next_full <= 1'b0;
     end
   end
 

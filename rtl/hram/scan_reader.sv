@@ -127,24 +127,23 @@ module scan_reader
   assign chosen_last = choose_b ? final_b && !left_a : final_a && !left_b;
   assign stage = generating && !staged;
 
-  // hram_ready is registered once more here, so that abort and take_word
-  // come from registers and the response FIFO's read enables stay short
+  // hram_ready is registered once more here, and its fall once again, so
+  // that abort and take_word come from registers
   logic ready_now;
+  logic ready_lost;
 
   // bursts requested and not yet received
   logic [15:0] pending [PENDING_DEPTH];
   logic [3:0] pending_head;
   logic [3:0] pending_tail;
   logic [4:0] pending_count;
-  logic pending_full;
+  logic [4:0] pending_count_next;
   logic pending_empty;
   logic issue;
+  logic staged_next;
   logic [14:0] head_base;
   logic head_last;
 
-  assign pending_full = pending_count == 5'(PENDING_DEPTH);
-  assign pending_empty = pending_count == '0;
-  assign request_valid = staged && settled && ready_now && !pending_full;
   assign issue = request_valid && request_ready;
   assign request_data = {staged_slots, 4'b0, buffer, staged_base, 2'b00};
   assign {head_last, head_base} = pending[pending_head];
@@ -161,12 +160,11 @@ module scan_reader
 
   // A HyperRAM reset during a read ends it with the error word, whether or
   // not a burst was requested, and is seen as the fall of hram_ready. A read
-  // started while hram_ready is low waits for it. A unit the read data
-  // queue has begun to deliver still comes whole, so it is drained first.
-  logic ready_before;
-  logic ready_lost;
+  // started while hram_ready is low waits for it. The read data held here
+  // is dropped, and a unit the read data queue has begun to deliver still
+  // comes whole, so the rest of it is dropped as it arrives.
   logic abort;
-  logic draining;
+  logic discarding;
   logic mid_unit;
   logic special_pending;
   logic special_error;
@@ -176,14 +174,23 @@ module scan_reader
   logic output_free;
   logic [4:0] word_count;
 
-  // read data, held one word ahead of the output
+  // read data, the head word and one spare behind it. response_ready is
+  // high exactly while the spare is free, so a word can arrive in every
+  // cycle in which it is high.
+  logic arrive;
+  logic keep;
+  logic pop;
   logic held_valid;
   logic [63:0] held_data;
   logic held_end;
+  logic spare_valid;
+  logic spare_valid_next;
+  logic [63:0] spare_data;
+  logic spare_end;
 
   // a word loaded while the output is stalled waits in the skid register.
-  // take_word and response_ready then never depend on read_ready, which
-  // comes from the consumer at the far side of the die.
+  // take_word never depends on read_ready, which comes from the consumer at
+  // the far side of the die.
   logic skid_valid;
   logic [14:0] skid_index;
   logic [63:0] skid_data;
@@ -194,13 +201,19 @@ module scan_reader
   logic word_last;
   logic word_error;
 
-  assign ready_lost = ready_before && !ready_now;
   assign abort = active && ready_lost;
   assign output_free = !skid_valid;
-  assign take_word = held_valid && !pending_empty && !draining && !abort && output_free;
-  assign drop_word = held_valid && (pending_empty || draining);
-  assign response_ready = !held_valid || take_word || drop_word;
+  assign take_word = held_valid && !pending_empty && !abort && output_free;
+  assign drop_word = held_valid && pending_empty;
+  assign pop = take_word || drop_word;
+  assign arrive = response_valid && response_ready;
+  assign keep = arrive && !discarding && !abort;
   assign load_special = special_pending && output_free && !take_word;
+  assign spare_valid_next = !abort && (spare_valid ? !pop : keep && held_valid && !pop);
+
+  // request flags for the next cycle
+  assign staged_next = !abort && !issue && (staged || stage);
+  assign pending_count_next = abort ? '0 : pending_count + 5'(issue) - 5'(take_word && held_end);
 
   // next output word
   assign load_word = take_word || load_special;
@@ -211,19 +224,43 @@ module scan_reader
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       ready_now <= 1'b0;
-      ready_before <= 1'b0;
+      ready_lost <= 1'b0;
+      request_valid <= 1'b0;
+      pending_empty <= 1'b1;
+      response_ready <= 1'b0;
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      discarding <= 1'b0;
     end else begin
       ready_now <= hram_ready;
-      ready_before <= ready_now;
-      if (response_ready) held_valid <= response_valid;
+      ready_lost <= ready_now && !hram_ready;
+      request_valid <= staged_next && settled && hram_ready && pending_count_next != 5'(PENDING_DEPTH);
+      pending_empty <= pending_count_next == '0;
+      response_ready <= !spare_valid_next;
+      spare_valid <= spare_valid_next;
+
+      if (abort) held_valid <= 1'b0;
+      else if (!held_valid || pop) held_valid <= spare_valid || keep;
+
+      if (abort) discarding <= arrive ? !response_end : mid_unit;
+      else if (arrive && response_end) discarding <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (response_ready && response_valid) begin
-      held_data <= response_data;
-      held_end <= response_end;
+    if (!held_valid || pop) begin
+      if (spare_valid) begin
+        held_data <= spare_data;
+        held_end <= spare_end;
+      end else begin
+        held_data <= response_data;
+        held_end <= response_end;
+      end
+    end
+
+    if (keep && held_valid && !pop) begin
+      spare_data <= response_data;
+      spare_end <= response_end;
     end
   end
 
@@ -245,7 +282,6 @@ module scan_reader
       pending_head <= '0;
       pending_tail <= '0;
       pending_count <= '0;
-      draining <= 1'b0;
       mid_unit <= 1'b0;
       special_pending <= 1'b0;
       special_error <= 1'b0;
@@ -280,7 +316,6 @@ module scan_reader
 
       // requests
       if (stage) begin
-        staged <= 1'b1;
         turn_b <= !choose_b;
         if (choose_b) begin
           remaining_b <= after_b;
@@ -294,14 +329,10 @@ module scan_reader
         if (chosen_last) generating <= 1'b0;
       end
 
-      if (issue) begin
-        staged <= 1'b0;
-        pending_tail <= pending_tail + 1'b1;
-      end
+      if (issue) pending_tail <= pending_tail + 1'b1;
 
       // responses
-      if (response_valid && response_ready) mid_unit <= !response_end;
-      if (drop_word && held_end) draining <= 1'b0;
+      if (arrive) mid_unit <= !response_end;
 
       if (take_word) begin
         word_count <= held_end ? '0 : word_count + 1'b1;
@@ -309,16 +340,14 @@ module scan_reader
         if (held_end && head_last) active <= 1'b0;
       end
 
-      pending_count <= pending_count + 5'(issue) - 5'(take_word && held_end);
+      staged <= staged_next;
+      pending_count <= pending_count_next;
 
       if (abort) begin
         generating <= 1'b0;
-        staged <= 1'b0;
         pending_head <= '0;
         pending_tail <= '0;
-        pending_count <= '0;
         word_count <= '0;
-        draining <= mid_unit || held_valid;
         special_pending <= 1'b1;
         special_error <= 1'b1;
       end

@@ -51,11 +51,14 @@ module scan_store
   logic settled;
 
   always_ff @(posedge search_clock or posedge search_reset) begin
-    if (search_reset) settle_count <= '0;
-    else if (!settled) settle_count <= settle_count + 1'b1;
+    if (search_reset) begin
+      settle_count <= '0;
+      settled <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+      settled <= settle_count == 8'(SETTLE_CYCLES - 1);
+    end
   end
-
-  assign settled = settle_count == 8'(SETTLE_CYCLES);
 
   // controller status in the search domain
   logic hram_ready;

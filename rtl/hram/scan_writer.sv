@@ -76,8 +76,6 @@ module scan_writer (
   logic taken_full;
   logic [63:0] slot_word;
 
-  assign point_ready_a = state == TAKE && !packet_port;
-  assign point_ready_b = state == TAKE && packet_port;
   assign take = packet_port ? point_valid_b && point_ready_b : point_valid_a && point_ready_a;
   assign taken_data = packet_port ? point_data_b : point_data_a;
   assign taken_last = packet_port ? point_last_b : point_last_a;
@@ -85,17 +83,10 @@ module scan_writer (
   assign taken_full = taken_count == PORT_FULL;
   assign slot_word = {7'b0, packet_port, taken_data[55:0]};
 
-  // burst gathering, 16 slots per port
-  logic [63:0] gather [32];
-  logic [4:0] gather_read_address;
-  logic [63:0] gather_word;
-
-  always_ff @(posedge clock) begin
-    if (take && !taken_full) gather[{packet_port, taken_count[3:0]}] <= slot_word;
-    gather_word <= gather[gather_read_address];
-  end
-
   // burst emission
+  // queue_valid is high exactly in the stream state. The word for burst
+  // index i + 1 is loaded while index i is offered: the header on entry,
+  // then the slot gathered at i.
   logic emit_port;
   logic [14:0] emit_base;
   logic [4:0] emit_slots;
@@ -107,12 +98,17 @@ module scan_writer (
 
   assign link_ready = settled && hram_ready;
   assign emit_header = {37'b0, emit_slots, 4'b0, !search_buffer, emit_base, 2'b00};
-  assign gather_read_address = {emit_port, state == EMIT_STREAM ? emit_index[3:0] : 4'd0};
-  assign queue_valid = state == EMIT_STREAM;
-  assign queue_data = emit_index == '0 ? emit_header : gather_word;
-  assign queue_end = emit_index == emit_slots;
-  assign emit_abort = state == EMIT_STREAM && (!queue_ready || !link_ready);
-  assign emit_published = state == EMIT_STREAM && !emit_abort && queue_end;
+  assign emit_abort = queue_valid && (!queue_ready || !link_ready);
+  assign emit_published = queue_valid && !emit_abort && queue_end;
+
+  // burst gathering, 16 slots per port
+  logic [63:0] gather [32];
+
+  always_ff @(posedge clock) begin
+    if (take && !taken_full) gather[{packet_port, taken_count[3:0]}] <= slot_word;
+    if (state == EMIT_WAIT) queue_data <= emit_header;
+    else if (queue_valid) queue_data <= gather[{emit_port, emit_index[3:0]}];
+  end
 
   // Completions arrive as a Gray count. Until the link is settled after a
   // search reset, or while the HyperRAM is not ready, the issued count
@@ -154,6 +150,10 @@ module scan_writer (
       emit_base <= '0;
       emit_slots <= '0;
       emit_index <= '0;
+      point_ready_a <= 1'b0;
+      point_ready_b <= 1'b0;
+      queue_valid <= 1'b0;
+      queue_end <= 1'b0;
       queue_discard <= 1'b0;
       commit_done <= 1'b0;
     end else begin
@@ -169,6 +169,8 @@ module scan_writer (
           end else if (packet_begins) begin
             packet_port <= begin_port;
             last_port <= begin_port;
+            point_ready_a <= !begin_port;
+            point_ready_b <= begin_port;
             state <= TAKE;
           end
         end
@@ -181,8 +183,12 @@ module scan_writer (
               emit_slots <= 5'd16;
               if (taken_last) return_state <= IDLE;
               else return_state <= TAKE;
+              point_ready_a <= 1'b0;
+              point_ready_b <= 1'b0;
               state <= EMIT_WAIT;
             end else if (taken_last) begin
+              point_ready_a <= 1'b0;
+              point_ready_b <= 1'b0;
               state <= IDLE;
             end
           end
@@ -204,20 +210,31 @@ module scan_writer (
 
         EMIT_WAIT: begin
           emit_index <= '0;
-          if (link_ready && queue_free > 10'(emit_slots)) state <= EMIT_STREAM;
+          queue_end <= 1'b0;
+          if (link_ready && queue_free > 10'(emit_slots)) begin
+            queue_valid <= 1'b1;
+            state <= EMIT_STREAM;
+          end
         end
 
         // a burst cut by a reset is sent again whole once the link is back
         EMIT_STREAM: begin
           if (emit_abort) begin
             queue_discard <= 1'b1;
+            queue_valid <= 1'b0;
             state <= EMIT_WAIT;
           end else if (queue_end) begin
+            queue_valid <= 1'b0;
             state <= return_state;
+            if (return_state == TAKE) begin
+              point_ready_a <= !packet_port;
+              point_ready_b <= packet_port;
+            end
             if (return_state == FLUSH) flush_port <= !flush_port;
             if (return_state == FLUSH && flush_port) state <= DRAIN;
           end else begin
             emit_index <= emit_index + 1'b1;
+            queue_end <= emit_index + 1'b1 == emit_slots;
           end
         end
 
@@ -229,7 +246,12 @@ module scan_writer (
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          point_ready_a <= 1'b0;
+          point_ready_b <= 1'b0;
+          queue_valid <= 1'b0;
+          state <= IDLE;
+        end
       endcase
     end
   end
