@@ -64,12 +64,18 @@ Option             Effect
 --lanes N          lanes of the estimate, a multiple of seven, 28 by default
 --no-estimate      writes zero for the two estimated words of each end-of-pass
                    record
---summary          prints one line per pass with the rung, the census cycles
-                   and the estimated pass cycles
---progress-check   applies the proposed progress check of *kNN accelerator
-                   specification*, section Progress check, which the RTL does
-                   not have yet
+--match-limit R    starts with MATCH_LIMIT enabled at R coordinate LSBs
+--raise-limit N    starts with RAISE_LIMIT at N cycles
+--cutoff-limit N   starts with CUTOFF_LIMIT at N cycles
+--census-limit N   starts with CENSUS_LIMIT at N cycles
+--summary          prints one line per pass with the census rung, cycles and
+                   samples taken, the monitor M at the search start and at its
+                   highest, the raise and cutoff cycles, the raised and
+                   unsearched counts and the estimated pass cycles
 =================  ===========================================================
+
+The four register options set the registers before the scenario starts, and
+a ``write`` line of the scenario still changes them.
 
 The program exits with a nonzero status on a syntax error, on a register it
 cannot take or predict, on a write error, and when the estimator's lanes
@@ -107,13 +113,15 @@ runs to the end of the line. Numbers are decimal, or hexadecimal with a
    * - ``dump``
      - Queues a dump.
    * - ``write <address> <value>``
-     - A register write. The model takes R00 to TZ, CAP_MIN_RUNG, PASS_BUDGET
-       and CENSUS_SCALE, and rejects any other address.
+     - A register write. The model takes R00 to TZ, MATCH_LIMIT, CAP_MIN_RUNG,
+       PASS_BUDGET, CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT,
+       and rejects any other address.
    * - ``read <address>``
      - A register read whose answer the model predicts. It takes ID, VERSION,
-       JOBS_REFUSED, PASS_SEQUENCE, LAST_JOB, CAP_MIN_RUNG, PASS_BUDGET,
-       CENSUS_SCALE, KEYFRAME, SEARCH_FILL, FILL_LEVEL and each port's CRC,
-       MALFORMED, INVALID and EXCESS counters, and rejects any other address.
+       JOBS_REFUSED, PASS_SEQUENCE, LAST_JOB, the registers it takes writes
+       to, KEYFRAME, SEARCH_FILL, FILL_LEVEL, each port's CRC, MALFORMED,
+       INVALID and EXCESS counters, the match registers 0x0060 to 0x0064 and
+       the reserved 0x0065 to 0x006F, and rejects any other address.
 
 The lines take effect in file order, and the testbench keeps to these rules
 so that the hardware sees the same sequence:
@@ -160,14 +168,38 @@ The hardware may send them in any order within the pass, so the testbench
 sorts them by query index before it compares. Records of different jobs
 arrive in job order, and a read response arrives between two records.
 
-Every word is exact except words 5 and 7 of the end-of-pass record, the pass
-cycle count and the reference words streamed, which depend on scheduling.
-The model writes its estimates there and the testbench does not compare
-them. The rung in word 6 depends only on the census sums and the captured
-registers, so it is exact. With ``--progress-check`` the raised bits of the
-result records, and the counts in words 4 and 6 that follow from them, come
-from the estimator too. A testbench of that design must take each query's
-rung from the raised bit it receives and compute the record at that rung.
+Words 5 and 7 of the end-of-pass record, the pass cycle count and the
+reference words streamed, depend on scheduling. So does the pass time bound:
+which queries are searched at rung 7 after the raise, which are answered
+unsearched after the cutoff, whether CENSUS_LIMIT cut the census, and words
+11 to 13 and BOUND_RECORDS. The model writes the estimator's choice there and
+the testbench does not compare it. It takes the census sample size from word
+6 when bit 3 is set and runs the pass again with that many samples
+(``run_pass`` with ``census_taken``), then takes each record's rung and
+unsearched flag from its header and computes the record at that rung
+(``requery``). Words 8 to 10 and the match registers are then exact over the
+records as they stand, and so is the rung in word 6.
+
+The model's interface for the testbench is in ``model/knn_model.h``:
+
+=====================================  ============================================================
+Function                               Result
+=====================================  ============================================================
+``match_seed(parameters)``             R x R + 1, or 0xFFFFFF when the limit is off or R >= 4,096
+``search_query(keyframe, q, rung,      the eight nearest by (d^2, index) under the rung's cap, a
+seed)``                                point entering only below (seed, 0) until eight are held
+``run_pass(scan, keyframe,             every query at the census rung, with the census cut to
+parameters, census_taken)``            census_taken samples when given
+``requery(keyframe, parameters,        one query at a stated rung, or unsearched (zero neighbors,
+base, rung, unsearched)``              rung 0), an out-of-range query keeping the stated rung
+``apply_bound(...)``                   requery over lists of raised and unsearched queries
+``count_matches(results)``             words 8 to 10
+``count_bound(pass)``                  raised records (in range, rung 7, census rung below 7) and
+                                       unsearched records, word 11
+``result_record(result, k,             a result record, bit 19 for rung not 0, bit 21 for
+sequence)``                            unsearched, bits 27:25 the rung
+``pass_end_record(pass, counts)``      the 14-word end-of-pass record
+=====================================  ============================================================
 
 Short scenarios
 ---------------
@@ -237,6 +269,10 @@ columns    slots 16 to 255 of every 256 of each port inside the block, slots 0
 unsampled  inside the block, every spacing-th slot of each group of 64 from the
            fourth after the census sample, so the census never reads a crowd
            point, and the street in every other slot
+spread     no street. voxel_points in every voxel of the block (of size k, not
+           one metre) in the keyframe and in the scan. The scan visits the
+           voxels in one shuffled order, round after round, so that every
+           1,024 queries in pass order lie in 1,024 different voxels
 =========  ======================================================================
 
 Each line of the table names a scene and gives its fields as key=value.
@@ -250,12 +286,14 @@ points        points per port and scan, 16,000 when not given
 move, yaw     motion of the vehicle between the scans, dx,dy in metres and degrees
 k             voxel shift of the build in the scenario file, 8 when not given
 error         pose error of the first pass, dx,dy,dz in metres and yaw in degrees
-crowd         none, block, centre, corner, columns or unsampled
+crowd         none, block, centre, corner, columns, unsampled or spread
 at, size      corner of the crowd block in metres and its size in one-metre voxels
+              (in voxels of size k for spread)
 fraction      share of each scan in the block (block) or in the centre voxel
               (centre)
 neighbours    share in the 26 voxels around the centre (centre)
-voxel_points  points in each voxel that meets at the corner ``at`` (corner)
+voxel_points  points in each voxel that meets at the corner ``at`` (corner), or in
+              every voxel of the block (spread)
 radius        radius around the corner that holds every query (corner)
 spacing       1 for every slot that the census does not read, 16 for one slot in
               16 (unsampled)
@@ -282,14 +320,15 @@ port's own points from slot 0, which gives the full scan of 32,768 queries
 and 512 census samples. At the default k it runs the last pass with the host
 at 80 MB/s, with 35 and 42 lanes, and with scheduler windows of 256, 512 and
 2,048, and with two other bank group tables (section Bank group tables of
-the figures). Every pass at the default k, and the first and the last at
-the other k, is run again with the proposed progress check at 150 MB/s.
-From the census sums and the forced rungs it finds the range of
-CENSUS_SCALE that keeps every pass within 10 ms and every street scene
-uncapped at the default k, leaving out the scenes named ``census_``, whose
-crowd no scale can see. It reports the largest census time, from which
-PASS_BUDGET follows. It writes ``runs/study/figures.md``. ``--jobs N`` (or
-``JOBS=N`` to make) runs N scenes at a time.
+the figures). On the street scenes it runs the first and the last pass at
+the default k with MATCH_LIMIT at 128, 256 and 512 LSBs. Every run has the
+pass time bound at the default limits, except the forced rungs. From the
+census sums and the forced rungs it finds the range of CENSUS_SCALE that
+keeps every pass within 10 ms and every street scene uncapped at the default
+k, leaving out the scenes named ``census_``, whose crowd no scale can see,
+and voxel_spread, which no rung thins. It reports the largest census time,
+from which PASS_BUDGET follows. It writes ``runs/study/figures.md``.
+``--jobs N`` (or ``JOBS=N`` to make) runs N scenes at a time.
 
 Recall is measured against an unrestricted brute-force search over every
 point of the keyframe scan, with ties broken by index as in the lanes. A
@@ -298,7 +337,10 @@ true neighbor that the pass does not return. Recall is the share of true
 neighbors returned. Every miss is listed in
 ``BUILD/study/misses/<scene>_k<k>_pass<p>_default.txt`` with the query, the
 rank, the reference, the distance in millimetres and the reason: dropped by
-the build, outside the 27 voxels, or not streamed under the cap.
+the build, outside the 27 voxels, or not streamed under the cap (which here
+includes a query raised or answered unsearched by the pass time bound, and a
+neighbor beyond the distance limit). With a limit the study also gives the
+recall against the brute force's neighbors no farther than R.
 
 The estimator follows one pass cycle by cycle. It is an approximation of
 the hardware, not a definition of it.
@@ -347,13 +389,23 @@ the hardware, not a definition of it.
   does not bank unused reads while the FIFO is empty. The end-of-pass record
   follows the last result record, and the pass ends when its last word
   leaves the FIFO.
-- With the progress check, the schedule clock counts every search cycle in
-  which the packer did not wait for room in the FIFO, and the check uses
-  the clock and the started count of the cycle before. A batch takes its
-  rung when its stream starts it, and one started after the switch is
-  planned again at rung 7. The model then searches those queries again at
-  rung 7 and sets their raised bits and the counts of the end-of-pass
-  record.
+- Every lane starts a batch with the seed of the distance limit, and the
+  skip decisions use it.
+- The census takes queries into its window for CENSUS_LIMIT cycles from its
+  start and then drops the rest of its reads. When it took fewer than all
+  its samples, the rung comes from the sums of those it took.
+- The monitor M = T + 18 (N - P) is formed at the start of every cycle of
+  the pass phase from the records taken before that cycle, so
+  pass_raise and pass_cutoff go high in the cycle after the first cycle in
+  which M reaches RAISE_LIMIT or CUTOFF_LIMIT. T counts every cycle, the
+  packer's waits included. A batch takes its rung when its stream starts
+  it, and one started while pass_raise is high is planned again at rung 7.
+  A batch that the probe engine accepts while pass_cutoff is high gets no
+  probes and one empty bucket, and one that a stream starts while
+  pass_cutoff is high spends a header cycle on each of its buckets and
+  streams none. Their in-range queries are unsearched. The estimator
+  reports the queries moved, and the model computes their records again
+  with ``requery``.
 
 ==========================================  ========
 Estimator parameter                         Value
@@ -412,13 +464,26 @@ census samples where a port ends inside a sample or before a group, the
 census sums at an own voxel of 64 and 65 points and with an out-of-range
 sample, the rung choice at the budget, the lane's need decision, the packing
 of every record including dump blocks of both ports, the scaled distance
-bound, skipping against the full search through the estimator, the
-progress check on a dense voxel that the census never samples (the switch
-after the slack and before the slack plus half of PASS_BUDGET, every raised
-query searched at rung 7 and the same pass unswitched under the default
-budget), the packing of raised records and their counts, the scene
+bound, skipping against the full search through the estimator, the seed of
+the distance limit and the lane's need under it, points at exactly R, one
+LSB inside and outside in coordinates and in d^2, R = 0, R below every
+distance and nine points at exactly R, a limited pass against the unlimited
+one filtered to R at rungs 0 and 5 with the estimator's lanes, the census
+sum at a box one unit inside and outside the seed, every scene of the scene
+table with the limit off and at R = 4,096 against a search without a seed
+(the last pass of each scene), the pass time bound on 1,024 voxels of eight
+points (no switch at the largest limits, the raise and the cutoff in order
+and at least their difference apart, every record as the model computes it
+at its stated rung or flag), the same on a dense voxel with equal limits (no
+batch raised) and with a far cutoff (raised only), a census at rung 7, the
+monitor on a fast search with the host at 150 and 50 MB/s and with a small
+result FIFO, the census limit, the packing of the header's rung, unsearched
+and capped bits and of the 14-word end-of-pass record with the match
+counters, the match registers and refusals through a scenario, the scene
 generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
-sample, and 60 or 4 slots of 64 in the crowd), the banks of
+sample, and 60 or 4 slots of 64 in the crowd), voxel_spread (4,096 voxels of
+eight points and 1,024 different voxels in every window of the pass order),
+the banks of
 the 32 words of every row, the change of bank and group at every step of a
 stride of 32, the bank groups against the table as the store packs it
 (64'hD34D_B6DB_2CB2_4924, two bits a bank with bank 0 in bits 1:0) and the
@@ -440,11 +505,18 @@ The test ``compare reports difference`` checks that a record compared with a
 copy with one flipped bit reports exactly that word. The runner itself was
 seen to fail: ``make -C model planted`` runs the tests with
 ``KNN_PLANTED_FAULT=1``, which makes the record packing test expect a wrong
-header word. The run printed ``FAIL record packing`` and ``27 passed, 1
-failed`` and exited with status 1, which the target inverts. The progress
-check test failed on a copy whose schedule stayed at the slack plus
-PASS_BUDGET instead of rising with the started queries, and record packing
-on a copy that left the raised count out of word 4. The unsampled crowd test
+header word and seeds the exact-distance test with R^2 instead of R^2 + 1.
+The run printed ``FAIL record packing``, ``FAIL match exact distance`` and
+``35 passed, 2 failed`` and exited with status 1, which the target inverts.
+Altered copies of the model failed as follows: the limit ignored only above
+R = 4,096 (match seed), the lane's need with < (lane need, match seed), the
+census counting every bucket beside an own voxel of more than 64 points
+(census seed), a monitor of 17 cycles a record (pass bound, bound host
+rate), raised batches left at the census rung (pass bound), no cutoff at the
+stream start (pass bound), an unsearched record keeping the asked rung (pass
+bound), the census limit ignored (census limit), words 9 and 10 swapped
+(record packing, scenario match) and a scan of rounds of 1,000 voxels
+(voxel spread). The unsampled crowd test
 failed on a copy that put the crowd from the sample on, and on the first
 version of the generator, which let a street sweep that came out short shift
 later crowd points into sampled slots. The census test

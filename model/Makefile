@@ -41,12 +41,12 @@ $(BUILD) $(BUILD)/tests $(BUILD)/scenes $(BUILD)/scenarios:
 	mkdir -p $@
 
 test: $(BUILD)/model_tests $(BUILD)/knn_model
-	$(BUILD)/model_tests
+	$(BUILD)/model_tests $(SCENES)
 	$(MAKE) scenarios
 
 # the planted run must fail, so its exit status is inverted
 planted: $(BUILD)/model_tests
-	! KNN_PLANTED_FAULT=1 $(BUILD)/model_tests
+	! KNN_PLANTED_FAULT=1 $(BUILD)/model_tests $(SCENES)
 
 scenarios: $(BUILD)/knn_model | $(BUILD)/scenarios
 	@test -n "$(SCENARIOS)" || { echo "no scenarios found"; exit 1; }

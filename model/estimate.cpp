@@ -29,19 +29,34 @@ struct Batch {
     uint64_t ready = UINT64_MAX;
     int rung = 0;
     bool probes_counted = false;
+    bool accepted = false;
+    bool unsearched = false;
     uint64_t headers = 0;
     uint64_t skipped = 0;
     uint64_t words = 0;
 };
 
-struct Progress {
-    bool enabled = false;
-    uint64_t budget = 0;
-    uint64_t slack = 0;
-    bool switched = false;
-    uint64_t switch_cycle = 0;
-    int64_t least_margin = INT64_MAX;
+// the phase's limits: the census takes queries for census_limit cycles, the search runs the pass time bound
+struct Limits {
+    uint32_t seed = open_seed;
+    uint64_t census_limit = UINT64_MAX;
+    size_t taken = 0;
+
+    bool bound = false;
+    uint64_t records = 0;
+    uint64_t raise_limit = 0;
+    uint64_t cutoff_limit = 0;
+    int census_rung = 0;
+    bool raise = false;
+    bool cutoff = false;
+    bool raise_next = false;
+    bool cutoff_next = false;
+    uint64_t raise_cycle = 0;
+    uint64_t cutoff_cycle = 0;
+    uint64_t monitor_start = 0;
+    uint64_t monitor_peak = 0;
     std::vector<uint32_t> raised;
+    std::vector<uint32_t> unsearched;
 };
 
 class Window {
@@ -85,13 +100,13 @@ private:
 };
 
 // lane work of one batch, with exact skip decisions
-void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, bool census, int rung, Batch& batch,
-                std::vector<NearestList>& lists)
+void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, bool census, int rung, uint32_t seed,
+                Batch& batch, std::vector<NearestList>& lists)
 {
     batch.rung = rung;
     batch.segments.clear();
     batch.headers = batch.skipped = batch.words = 0;
-    lists.assign(batch.queries.size(), NearestList());
+    lists.assign(batch.queries.size(), NearestList(seed));
     const Query& first = queries[batch.queries[0]];
     if (first.out_of_range) {
         batch.segments.push_back(Segment{0, 0, 1});
@@ -198,7 +213,7 @@ bool same_list(const NearestList& want, const NearestList& got)
 // runs one phase (census or search) from its start cycle, cycle by cycle
 void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool census, int rung, int read_slots,
                int read_cycles, const EstimatorConfig& config, PhaseFigures& figures, Packer& packer,
-               const PassResult* exact, uint64_t& mismatches, uint64_t& last_query_done, Progress& progress)
+               const PassResult* exact, uint64_t& mismatches, uint64_t& last_query_done, Limits& limits)
 {
     int lanes = config.lanes_per_stream;
     size_t total = queries.size();
@@ -213,12 +228,24 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
     std::vector<int> wanted(config.streams, -1);
     std::vector<char> granted(config.streams, 0);
 
+    // the exact pass serves as the reference at its own rung, a direct search at any other
     std::vector<uint32_t> exact_slot;
     if (exact) {
         exact_slot.assign(scan_slots, 0);
         for (size_t i = 0; i < exact->results.size(); i++)
             exact_slot[exact->results[i].query] = static_cast<uint32_t>(i);
     }
+    auto check_batch = [&](const Batch& batch) {
+        if (census || queries[batch.queries[0]].out_of_range)
+            return;
+        for (size_t q = 0; q < batch.queries.size(); q++) {
+            const Query& query = queries[batch.queries[q]];
+            bool same = exact && batch.rung == exact->rung
+                      ? same_list(exact->results[exact_slot[query.index]].nearest, lists[q])
+                      : same_list(search_query(keyframe, query.position, batch.rung, limits.seed), lists[q]);
+            mismatches += !same;
+        }
+    };
 
     size_t read_next = 0;
     size_t reader_buffered = 0;
@@ -230,16 +257,25 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
     int round = 0;
     figures.queries = total;
 
-    // the schedule clock stops while the packer waits for room in the result fifo
-    uint64_t schedule_clock = 0;
-    uint64_t started = 0;
-    bool packer_waited = false;
-
     uint64_t t = figures.start;
     while (true) {
-        if (!packer_waited)
-            schedule_clock++;
-        packer_waited = false;
+        // pass time bound, from the monitor of the cycle before
+        if (limits.bound) {
+            if (limits.raise_next && !limits.raise) {
+                limits.raise = true;
+                limits.raise_cycle = t;
+            }
+            if (limits.cutoff_next && !limits.cutoff) {
+                limits.cutoff = true;
+                limits.cutoff_cycle = t;
+            }
+            uint64_t monitor = t + drain_cycles * (limits.records - packer.records_started);
+            if (t == figures.start)
+                limits.monitor_start = monitor;
+            limits.monitor_peak = std::max(limits.monitor_peak, monitor);
+            limits.raise_next = monitor >= limits.raise_limit;
+            limits.cutoff_next = monitor >= limits.cutoff_limit;
+        }
 
         // reader, one burst at a time into a small buffer
         if (reading && t >= read_done_at) {
@@ -255,8 +291,10 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             read_done_at = t + read_cycles;
         }
 
-        // transform, one query per cycle into the window
-        if (reader_buffered > 0 && window.size() < config.window) {
+        // transform, one query per cycle into the window, and after the census limit every word is dropped
+        if (census && t >= figures.start + limits.census_limit) {
+            reader_buffered = 0;
+        } else if (reader_buffered > 0 && window.size() < config.window) {
             window.add(static_cast<int>(transformed));
             transformed++;
             reader_buffered--;
@@ -269,12 +307,8 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 continue;
             Batch batch;
             batch.queries = window.take_group(lanes);
-            plan_batch(keyframe, queries, census, rung, batch, lists);
-            if (exact && !queries[batch.queries[0]].out_of_range)
-                for (size_t q = 0; q < batch.queries.size(); q++)
-                    if (!same_list(exact->results[exact_slot[queries[batch.queries[q]].index]].nearest, lists[q]))
-                        mismatches++;
-            figures.probes += batch.probes;
+            plan_batch(keyframe, queries, census, rung, limits.seed, batch, lists);
+            check_batch(batch);
             batches.push_back(std::move(batch));
             streams[s].pending = static_cast<int>(batches.size()) - 1;
             probe_queue.push_back(streams[s].pending);
@@ -283,11 +317,21 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         }
         round = (round + 1) % config.streams;
 
-        // probe engine
+        // probe engine, and a batch it accepts under the cutoff gets no probes
         if (!probe_queue.empty()) {
             uint32_t budget = config.probes_per_cycle;
             while (!probe_queue.empty()) {
                 Batch& batch = batches[probe_queue.front()];
+                if (!batch.accepted) {
+                    batch.accepted = true;
+                    if (limits.cutoff && !queries[batch.queries[0]].out_of_range) {
+                        batch.unsearched = true;
+                        batch.probes = 0;
+                        batch.segments.assign(1, Segment{0, 0, 1});
+                        batch.headers = batch.skipped = batch.words = 0;
+                    }
+                    figures.probes += batch.probes;
+                }
                 uint32_t used = std::min(budget, batch.probes);
                 batch.probes -= used;
                 budget -= used;
@@ -298,37 +342,37 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             }
         }
 
-        // progress check, on the search clock of the cycle before
-        if (progress.enabled && !progress.switched && total > 0) {
-            int64_t margin = static_cast<int64_t>(progress.slack + progress.budget * started / total)
-                           - static_cast<int64_t>(schedule_clock);
-            progress.least_margin = std::min(progress.least_margin, margin);
-            if (schedule_clock * total > progress.slack * total + progress.budget * started) {
-                progress.switched = true;
-                progress.switch_cycle = t;
-            }
-        }
-
-        // streams start batches, and a batch takes its rung here
+        // streams start batches, and a batch takes its rung here: the cutoff pops its buckets unstreamed
         for (Stream& stream : streams) {
             if (stream.current >= 0 || stream.pending < 0 || t < stream.free_at)
                 continue;
             Batch& batch = batches[stream.pending];
             if (batch.ready > t)
                 continue;
-            if (progress.switched && batch.rung != fallback_rung && !queries[batch.queries[0]].out_of_range) {
-                plan_batch(keyframe, queries, census, fallback_rung, batch, lists);
-                for (size_t q = 0; q < batch.queries.size(); q++) {
-                    const Query& query = queries[batch.queries[q]];
-                    if (exact && !same_list(search_query(keyframe, query.position, fallback_rung), lists[q]))
-                        mismatches++;
-                    progress.raised.push_back(query.index);
+            bool outside = queries[batch.queries[0]].out_of_range;
+            if (limits.bound && !batch.unsearched) {
+                if (limits.cutoff && !outside) {
+                    batch.unsearched = true;
+                    for (Segment& segment : batch.segments)
+                        segment.words = 0;
+                    batch.headers = batch.skipped = batch.words = 0;
+                } else if (limits.raise && limits.census_rung != fallback_rung) {
+                    if (outside) {
+                        batch.rung = fallback_rung;
+                    } else {
+                        plan_batch(keyframe, queries, census, fallback_rung, limits.seed, batch, lists);
+                        check_batch(batch);
+                    }
+                    for (int id : batch.queries)
+                        limits.raised.push_back(queries[id].index);
                 }
             }
+            if (batch.unsearched)
+                for (int id : batch.queries)
+                    limits.unsearched.push_back(queries[id].index);
             figures.headers += batch.headers;
             figures.buckets_skipped += batch.skipped;
             figures.words += batch.words;
-            started += batch.queries.size();
             stream.current = stream.pending;
             stream.pending = -1;
             stream.segment = 0;
@@ -408,7 +452,6 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 if (packer.record_left > 0) {
                     if (packer.fifo >= packer.capacity) {
                         packer.full_cycles++;
-                        packer_waited = true;
                         break;
                     }
                     uint64_t room = packer.capacity - packer.fifo;
@@ -429,10 +472,8 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                         best = s;
                 bool room = packer.capacity - packer.fifo >= 9;
                 if (!room) {
-                    if (best >= 0) {
+                    if (best >= 0)
                         packer.full_cycles++;
-                        packer_waited = true;
-                    }
                     break;
                 }
                 if (best >= 0) {
@@ -442,7 +483,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                         shadows[best].batch = -1;
                 } else if (!packer.end_started && packer.records_started == packer.records_total) {
                     packer.end_started = true;
-                    packer.record_left = 8;
+                    packer.record_left = static_cast<int>(pass_end_words);
                 } else {
                     break;
                 }
@@ -463,8 +504,9 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 figures.end = t;
                 break;
             }
-        } else if (queries_done == total && read_next == total && !reading) {
+        } else if (queries_done == transformed && reader_buffered == 0 && read_next == total && !reading) {
             figures.end = t + config.lane_latency;
+            limits.taken = transformed;
             break;
         }
 
@@ -538,20 +580,26 @@ void ReadPorts::arbitrate(const std::vector<int>& wanted, std::vector<char>& gra
 }
 
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                             const EstimatorConfig& config)
+                             const EstimatorConfig& config, uint32_t* taken)
 {
     PhaseFigures figures;
     figures.start = config.job_start_cycles;
     figures.end = figures.start;
+    if (taken)
+        *taken = 0;
     std::vector<Query> sample = make_queries(scan, keyframe, parameters, census_order(scan), census_sample_slots);
     if (sample.empty())
         return figures;
     Packer idle;
     uint64_t unused = 0;
     uint64_t done = 0;
-    Progress off;
+    Limits limits;
+    limits.seed = match_seed(parameters);
+    limits.census_limit = parameters.census_limit;
     run_phase(keyframe, sample, true, 0, census_sample_slots, config.census_read_cycles, config, figures, idle, nullptr,
-              unused, done, off);
+              unused, done, limits);
+    if (taken)
+        *taken = static_cast<uint32_t>(limits.taken);
     return figures;
 }
 
@@ -559,7 +607,11 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
                            const PassResult& exact, const EstimatorConfig& config)
 {
     PassEstimate estimate;
-    estimate.census = estimate_census(scan, keyframe, parameters, config);
+    estimate.census = estimate_census(scan, keyframe, parameters, config, &estimate.census_taken);
+    estimate.census_cut = estimate.census_taken < census_order(scan).size();
+    estimate.rung = exact.rung;
+    if (estimate.census_cut)
+        estimate.rung = choose_rung(run_census(scan, keyframe, parameters, estimate.census_taken), parameters);
     std::vector<Query> all = make_queries(scan, keyframe, parameters, scan.pass_order(), burst_slots);
 
     Packer packer;
@@ -568,15 +620,21 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
     packer.capacity = config.fifo_words;
     packer.records_total = all.size();
     estimate.search.start = estimate.census.end + config.census_decision_cycles;
-    Progress progress;
-    progress.enabled = parameters.progress_check;
-    progress.budget = parameters.pass_budget;
-    progress.slack = progress_slack;
-    run_phase(keyframe, all, false, exact.rung, burst_slots, config.read_burst_cycles, config, estimate.search, packer,
-              &exact, estimate.result_mismatches, estimate.last_query_done, progress);
-    estimate.raised = std::move(progress.raised);
-    estimate.switch_cycle = progress.switch_cycle;
-    estimate.least_margin = progress.least_margin;
+    Limits limits;
+    limits.seed = match_seed(parameters);
+    limits.bound = true;
+    limits.records = all.size();
+    limits.raise_limit = parameters.raise_limit;
+    limits.cutoff_limit = parameters.cutoff_limit;
+    limits.census_rung = estimate.rung;
+    run_phase(keyframe, all, false, estimate.rung, burst_slots, config.read_burst_cycles, config, estimate.search,
+              packer, &exact, estimate.result_mismatches, estimate.last_query_done, limits);
+    estimate.monitor_start = limits.monitor_start;
+    estimate.monitor_peak = limits.monitor_peak;
+    estimate.raise_cycle = limits.raise_cycle;
+    estimate.cutoff_cycle = limits.cutoff_cycle;
+    estimate.raised = std::move(limits.raised);
+    estimate.unsearched = std::move(limits.unsearched);
 
     estimate.end_record_written = packer.end_written_at;
     estimate.last_word_out = packer.last_word_out;

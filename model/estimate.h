@@ -53,11 +53,20 @@ struct PassEstimate {
     uint64_t result_words = 0;
     uint64_t result_mismatches = 0;
 
-    // progress check: the queries searched at the fallback rung, the cycle of the switch and the least
-    // distance in cycles between the schedule and the search clock before it
+    // census rung the search ran at, after any census cut
+    int rung = 0;
+    bool census_cut = false;
+    uint32_t census_taken = 0;
+
+    // pass time bound: M at the first cycle of the pass phase and at its highest, the first cycles of
+    // pass_raise and pass_cutoff (0 when never), and the queries moved to rung 7, out-of-range ones too, or
+    // answered unsearched
+    uint64_t monitor_start = 0;
+    uint64_t monitor_peak = 0;
+    uint64_t raise_cycle = 0;
+    uint64_t cutoff_cycle = 0;
     std::vector<uint32_t> raised;
-    uint64_t switch_cycle = 0;
-    int64_t least_margin = 0;
+    std::vector<uint32_t> unsearched;
 
     double mean_batch() const { return search.batches ? double(search.queries) / search.batches : 0.0; }
 };
@@ -83,8 +92,9 @@ private:
     std::vector<int> first_;
 };
 
+// taken, when given, receives the sampled queries the census took before CENSUS_LIMIT
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                             const EstimatorConfig& config);
+                             const EstimatorConfig& config, uint32_t* taken = nullptr);
 
 PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                            const PassResult& exact, const EstimatorConfig& config);

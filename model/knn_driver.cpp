@@ -2,6 +2,7 @@
 #include "scenario.h"
 
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <fstream>
 #include <iostream>
@@ -16,6 +17,7 @@ public:
     EstimatorConfig config;
     bool enabled = true;
     bool summary = false;
+    uint64_t mismatches = 0;
 
     PassCounts pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                     const PassResult& result) override
@@ -26,35 +28,72 @@ public:
         PassEstimate estimate = estimate_pass(scan, keyframe, parameters, result, config);
         counts.cycles = static_cast<uint32_t>(estimate.end_record_written);
         counts.words_streamed = static_cast<uint32_t>(std::min<uint64_t>(estimate.search.words, 0xFFFFFFFFu));
-        counts.raised = estimate.raised;
+        counts.raise_cycle = static_cast<uint32_t>(estimate.raise_cycle);
+        counts.cutoff_cycle = static_cast<uint32_t>(estimate.cutoff_cycle);
+        counts.census_cut = estimate.census_cut;
+        counts.census_taken = estimate.census_taken;
+        counts.raised_queries = estimate.raised;
+        counts.unsearched_queries = estimate.unsearched;
         if (estimate.result_mismatches)
             std::fprintf(stderr, "pass %u: %llu lane results differ from the full search\n", parameters.sequence,
                          static_cast<unsigned long long>(estimate.result_mismatches));
-        if (summary && parameters.progress_check)
-            std::fprintf(stderr,
-                         "pass %u: queries %u, rung %d, census %llu cycles, last word %llu cycles, %zu queries raised "
-                         "from cycle %llu\n",
-                         parameters.sequence, scan.size(), result.rung,
-                         static_cast<unsigned long long>(estimate.census.end),
-                         static_cast<unsigned long long>(estimate.last_word_out), estimate.raised.size(),
-                         static_cast<unsigned long long>(estimate.switch_cycle));
-        else if (summary)
-            std::fprintf(stderr, "pass %u: queries %u, rung %d, census %llu cycles, last word %llu cycles\n",
-                         parameters.sequence, scan.size(), result.rung,
-                         static_cast<unsigned long long>(estimate.census.end),
-                         static_cast<unsigned long long>(estimate.last_word_out));
         mismatches += estimate.result_mismatches;
+        if (summary) {
+            uint32_t raised = 0;
+            for (uint32_t query : estimate.raised)
+                raised += !outside(scan, parameters, query);
+            std::fprintf(stderr,
+                         "pass %u: queries %u, census rung %d, census %llu cycles, samples %u%s, M %llu at the search "
+                         "start, %llu at most, raise at %llu, cutoff at %llu, raised %u, unsearched %zu, end record "
+                         "%llu, last word %llu cycles (%.3f ms)\n",
+                         parameters.sequence, scan.size(), estimate.rung,
+                         static_cast<unsigned long long>(estimate.census.end), estimate.census_taken,
+                         estimate.census_cut ? " (cut)" : "", static_cast<unsigned long long>(estimate.monitor_start),
+                         static_cast<unsigned long long>(estimate.monitor_peak),
+                         static_cast<unsigned long long>(estimate.raise_cycle),
+                         static_cast<unsigned long long>(estimate.cutoff_cycle), raised, estimate.unsearched.size(),
+                         static_cast<unsigned long long>(estimate.end_record_written),
+                         static_cast<unsigned long long>(estimate.last_word_out),
+                         double(estimate.last_word_out) / config.search_clock * 1e3);
+        }
         return counts;
     }
 
-    uint64_t mismatches = 0;
+private:
+    static bool outside(const Scan& scan, const PassParameters& parameters, uint32_t query)
+    {
+        Point position;
+        return !transform_point(parameters.transform, scan.slot(query).point, position);
+    }
 };
 
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: knn_model [--host-rate MBPS] [--lanes N] [--no-estimate] [--summary] [--progress-check] "
-                 "scenario [expected]\n");
+                 "usage: knn_model [--host-rate MBPS] [--lanes N] [--match-limit R] [--raise-limit CYCLES] "
+                 "[--cutoff-limit CYCLES] [--census-limit CYCLES] [--no-estimate] [--summary] scenario [expected]\n");
+}
+
+bool register_option(const std::string& option, const char* text, Registers& registers)
+{
+    char* end = nullptr;
+    unsigned long value = std::strtoul(text, &end, 0);
+    if (*end != '\0' || value > 0xFFFFF)
+        return false;
+    uint32_t number = static_cast<uint32_t>(value);
+    if (option == "--match-limit") {
+        if (number > 0xFFFF)
+            return false;
+        registers.match_enable = true;
+        registers.match_distance = number;
+    } else if (option == "--raise-limit") {
+        registers.raise_limit = number;
+    } else if (option == "--cutoff-limit") {
+        registers.cutoff_limit = number;
+    } else {
+        registers.census_limit = number;
+    }
+    return true;
 }
 
 }
@@ -62,7 +101,7 @@ void usage()
 int main(int argc, char** argv)
 {
     EstimateHook hook;
-    bool progress_check = false;
+    Registers registers;
     std::string scenario_path;
     std::string output_path;
 
@@ -81,8 +120,12 @@ int main(int argc, char** argv)
             hook.enabled = false;
         } else if (option == "--summary") {
             hook.summary = true;
-        } else if (option == "--progress-check") {
-            progress_check = true;
+        } else if ((option == "--match-limit" || option == "--raise-limit" || option == "--cutoff-limit"
+                    || option == "--census-limit") && i + 1 < argc) {
+            if (!register_option(option, argv[++i], registers)) {
+                std::fprintf(stderr, "knn_model: bad value for %s\n", option.c_str());
+                return 2;
+            }
         } else if (!option.empty() && option[0] == '-') {
             usage();
             return 2;
@@ -113,7 +156,7 @@ int main(int argc, char** argv)
     }
 
     Device device;
-    device.progress_check = progress_check;
+    device.registers = registers;
     std::vector<Section> sections;
     if (!device.run(steps, &hook, sections, error)) {
         std::fprintf(stderr, "knn_model: %s: %s\n", scenario_path.c_str(), error.c_str());

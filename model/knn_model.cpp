@@ -339,7 +339,8 @@ uint32_t streamed_words(uint32_t count, int rung)
 void NearestList::insert(uint32_t distance, uint32_t index)
 {
     Neighbor candidate{distance, index};
-    if (count == neighbor_count && !nearer(candidate, entries[neighbor_count - 1]))
+    Neighbor eighth = full() ? entries[neighbor_count - 1] : Neighbor{bound, 0};
+    if (!nearer(candidate, eighth))
         return;
     int position = count < neighbor_count ? count++ : neighbor_count - 1;
     while (position > 0 && nearer(candidate, entries[position - 1])) {
@@ -376,7 +377,7 @@ uint32_t box_distance(const Point& query, int32_t kx, int32_t ky, int32_t kz, in
 
 bool lane_needs(const NearestList& list, uint32_t box)
 {
-    return !list.full() || box <= list.farthest();
+    return box <= list.farthest();
 }
 
 static std::array<std::array<int, 3>, 27> make_neighbor_offsets()
@@ -394,9 +395,17 @@ static std::array<std::array<int, 3>, 27> make_neighbor_offsets()
 
 const std::array<std::array<int, 3>, 27> neighbor_offsets = make_neighbor_offsets();
 
-NearestList search_query(const Keyframe& keyframe, const Point& query, int rung)
+uint32_t match_seed(const PassParameters& parameters)
 {
-    NearestList list;
+    uint32_t distance = parameters.match_distance & 0xFFFF;
+    if (!parameters.match_enable || distance >= match_range)
+        return open_seed;
+    return distance * distance + 1;
+}
+
+NearestList search_query(const Keyframe& keyframe, const Point& query, int rung, uint32_t seed)
+{
+    NearestList list(seed);
     int shift = keyframe.shift;
     int32_t kx = axis_key(query.x, shift);
     int32_t ky = axis_key(query.y, shift);
@@ -450,12 +459,15 @@ std::vector<uint32_t> census_order(const Scan& scan)
     return order;
 }
 
-CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters)
+CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters, uint32_t taken)
 {
     CensusResult census;
     int shift = keyframe.shift;
+    uint32_t seed = match_seed(parameters);
 
     for (uint32_t index : census_order(scan)) {
+        if (census.samples == taken)
+            break;
         census.samples++;
         Point query;
         if (!transform_point(parameters.transform, scan.slot(index).point, query))
@@ -478,18 +490,19 @@ CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassPa
                 present.push_back({n, bucket});
         }
 
-        // the top rung, with the lane's decisions after the own voxel alone
-        bool streamed = !present.empty() && present[0].first == 0 && present[0].second.count <= census_own_limit;
-        NearestList list;
-        if (streamed) {
-            const Bucket& own = present[0].second;
-            for (uint32_t word = own.start; word < own.start + own.count; word++)
-                list.insert(squared_distance(query, keyframe.reference_point[word]), keyframe.reference_index[word]);
-            census.sums[0] += own.count;
+        // the top rung, with the lane's decisions after the own voxel alone, which counts whole
+        bool own = !present.empty() && present[0].first == 0;
+        NearestList list(seed);
+        if (own) {
+            const Bucket& bucket = present[0].second;
+            if (bucket.count <= census_own_limit)
+                for (uint32_t word = bucket.start; word < bucket.start + bucket.count; word++)
+                    list.insert(squared_distance(query, keyframe.reference_point[word]), keyframe.reference_index[word]);
+            census.sums[0] += bucket.count;
         }
-        for (size_t i = streamed ? 1 : 0; i < present.size(); i++) {
+        for (size_t i = own ? 1 : 0; i < present.size(); i++) {
             const auto& offset = neighbor_offsets[present[i].first];
-            if (!streamed || lane_needs(list, box_distance(query, kx + offset[0], ky + offset[1], kz + offset[2], shift)))
+            if (lane_needs(list, box_distance(query, kx + offset[0], ky + offset[1], kz + offset[2], shift)))
                 census.sums[0] += present[i].second.count;
         }
 
@@ -514,7 +527,7 @@ int choose_rung(const CensusResult& census, const PassParameters& parameters)
 
 // pass
 
-PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters)
+PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters, uint32_t census_taken)
 {
     PassResult pass;
     pass.sequence = parameters.sequence;
@@ -527,39 +540,85 @@ PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParame
         return pass;
     }
 
-    pass.census = run_census(scan, keyframe, parameters);
+    pass.census = run_census(scan, keyframe, parameters, census_taken);
+    pass.census_cut = census_taken < census_order(scan).size();
     pass.rung = choose_rung(pass.census, parameters);
 
+    uint32_t seed = match_seed(parameters);
     std::vector<uint32_t> order = scan.index_order();
     pass.results.resize(order.size());
     for (size_t i = 0; i < order.size(); i++) {
         QueryResult& result = pass.results[i];
         result.query = order[i];
+        result.rung = pass.rung;
         if (!transform_point(parameters.transform, scan.slot(order[i]).point, result.position)) {
             result.out_of_range = true;
             pass.out_of_range++;
             continue;
         }
-        result.nearest = search_query(keyframe, result.position, pass.rung);
+        result.nearest = search_query(keyframe, result.position, pass.rung, seed);
     }
     return pass;
 }
 
-void raise_queries(const Keyframe& keyframe, const std::vector<uint32_t>& queries, PassResult& pass)
+QueryResult requery(const Keyframe& keyframe, const PassParameters& parameters, const QueryResult& base, int rung,
+                    bool unsearched)
+{
+    QueryResult result;
+    result.query = base.query;
+    result.out_of_range = base.out_of_range;
+    result.position = base.position;
+    if (base.out_of_range) {
+        result.rung = rung & 7;
+        return result;
+    }
+    if (unsearched) {
+        result.unsearched = true;
+        return result;
+    }
+    result.rung = rung & 7;
+    result.nearest = search_query(keyframe, base.position, result.rung, match_seed(parameters));
+    return result;
+}
+
+void apply_bound(const Keyframe& keyframe, const PassParameters& parameters, const std::vector<uint32_t>& raised,
+                 const std::vector<uint32_t>& unsearched, PassResult& pass)
 {
     std::vector<int32_t> position(scan_slots, -1);
     for (size_t i = 0; i < pass.results.size(); i++)
         position[pass.results[i].query] = static_cast<int32_t>(i);
-    for (uint32_t query : queries) {
-        if (query >= scan_slots || position[query] < 0)
-            continue;
-        QueryResult& result = pass.results[position[query]];
-        if (result.out_of_range || result.raised)
-            continue;
-        result.nearest = search_query(keyframe, result.position, fallback_rung);
-        result.raised = true;
-        pass.raised++;
+    for (uint32_t query : raised)
+        if (query < scan_slots && position[query] >= 0) {
+            QueryResult& result = pass.results[position[query]];
+            result = requery(keyframe, parameters, result, fallback_rung, false);
+        }
+    for (uint32_t query : unsearched)
+        if (query < scan_slots && position[query] >= 0) {
+            QueryResult& result = pass.results[position[query]];
+            result = requery(keyframe, parameters, result, 0, true);
+        }
+}
+
+MatchCounts count_matches(const std::vector<QueryResult>& results)
+{
+    MatchCounts counts;
+    for (const QueryResult& result : results) {
+        counts.matched += result.nearest.count > 0;
+        counts.full += result.nearest.count == neighbor_count;
+        counts.pairs += static_cast<uint32_t>(result.nearest.count);
     }
+    return counts;
+}
+
+BoundCounts count_bound(const PassResult& pass)
+{
+    BoundCounts counts;
+    for (const QueryResult& result : pass.results) {
+        counts.raised += !result.out_of_range && !result.unsearched && result.rung == fallback_rung
+                       && pass.rung != fallback_rung;
+        counts.unsearched += result.unsearched;
+    }
+    return counts;
 }
 
 // records
@@ -569,15 +628,16 @@ uint32_t scaled_distance(uint32_t distance, int shift)
     return distance >> (2 * shift - 13);
 }
 
-std::vector<uint32_t> result_record(const QueryResult& result, int shift, bool capped, uint32_t sequence)
+std::vector<uint32_t> result_record(const QueryResult& result, int shift, uint32_t sequence)
 {
     std::vector<uint32_t> words(9, 0xFFFFFFFFu);
     words[0] = (result.query & 0x7FFF)
              | (uint32_t(result.nearest.count) << 15)
-             | (uint32_t(capped ? 1 : 0) << 19)
+             | (uint32_t(result.rung != 0 ? 1 : 0) << 19)
              | (uint32_t(result.out_of_range ? 1 : 0) << 20)
-             | (uint32_t(result.raised ? 1 : 0) << 21)
+             | (uint32_t(result.unsearched ? 1 : 0) << 21)
              | ((sequence & 7) << 22)
+             | ((uint32_t(result.rung) & 7) << 25)
              | (record_result << 28);
     for (int i = 0; i < result.nearest.count; i++) {
         const Neighbor& neighbor = result.nearest.entries[i];
@@ -588,15 +648,22 @@ std::vector<uint32_t> result_record(const QueryResult& result, int shift, bool c
 
 std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& counts)
 {
+    MatchCounts matches = count_matches(pass.results);
     return {
         (record_pass_end << 28) | ((pass.sequence & 7) << 22) | (pass.status & 0xF),
         pass.sequence,
         static_cast<uint32_t>(pass.results.size()),
         0,
-        pass.out_of_range | ((pass.raised & 0xFFFF) << 16),
+        pass.out_of_range,
         counts.cycles,
-        (uint32_t(pass.rung) & 7) | (uint32_t(pass.raised ? 1 : 0) << 3) | ((pass.census.samples & 0xFFFF) << 16),
+        (uint32_t(pass.rung) & 7) | (uint32_t(counts.census_cut ? 1 : 0) << 3) | ((pass.census.samples & 0xFFFF) << 16),
         counts.words_streamed,
+        matches.matched,
+        matches.full,
+        matches.pairs,
+        (counts.raised & 0xFFFF) | ((counts.unsearched & 0xFFFF) << 16),
+        counts.raise_cycle & 0xFFFFF,
+        counts.cutoff_cycle & 0xFFFFF,
     };
 }
 

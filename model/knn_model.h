@@ -22,13 +22,20 @@ constexpr uint32_t census_sample_slots = 4;
 constexpr uint32_t census_own_limit = 64;
 constexpr uint32_t census_seed = 0xACE1;
 constexpr int fallback_rung = 7;
-constexpr uint32_t progress_slack = 32768;
+constexpr uint32_t drain_cycles = 18;
+constexpr uint32_t open_seed = 0xFFFFFF;
+constexpr uint32_t match_range = 4096;
 constexpr int min_voxel_shift = 7;
 constexpr int max_voxel_shift = 10;
 
 // register defaults chosen by the study
 constexpr uint32_t default_pass_budget = 564000;
 constexpr uint32_t default_census_scale = 1740;
+
+// pass time bound defaults, which the specification derives
+constexpr uint32_t default_census_limit = 49152;
+constexpr uint32_t default_raise_limit = 675000;
+constexpr uint32_t default_cutoff_limit = 735000;
 
 enum Status : uint32_t {
     status_complete = 0,
@@ -152,10 +159,16 @@ struct PassParameters {
     uint32_t cap_min_rung = 0;
     uint32_t pass_budget = default_pass_budget;
     uint32_t census_scale = default_census_scale;
+    bool match_enable = false;
+    uint32_t match_distance = 0;
+    uint32_t census_limit = default_census_limit;
+    uint32_t raise_limit = default_raise_limit;
+    uint32_t cutoff_limit = default_cutoff_limit;
     uint32_t sequence = 0;
-    // the proposed progress check, which the RTL does not have yet
-    bool progress_check = false;
 };
+
+// R x R + 1, or open_seed when the limit is off or R is 4,096 or more
+uint32_t match_seed(const PassParameters& parameters);
 
 uint32_t rung_cap(int rung);
 uint32_t bucket_stride(uint32_t count, int rung);
@@ -171,13 +184,17 @@ inline bool nearer(const Neighbor& a, const Neighbor& b)
     return a.distance < b.distance || (a.distance == b.distance && a.index < b.index);
 }
 
+// an empty eighth entry stands for (bound, 0), so a point enters only below it
 struct NearestList {
     int count = 0;
+    uint32_t bound = UINT32_MAX;
     std::array<Neighbor, neighbor_count> entries;
 
+    NearestList() = default;
+    explicit NearestList(uint32_t seed) : bound(seed) {}
     void insert(uint32_t distance, uint32_t index);
     bool full() const { return count == neighbor_count; }
-    uint32_t farthest() const { return entries[neighbor_count - 1].distance; }
+    uint32_t farthest() const { return full() ? entries[neighbor_count - 1].distance : bound; }
 };
 
 uint32_t squared_distance(const Point& a, const Point& b);
@@ -187,15 +204,20 @@ bool lane_needs(const NearestList& list, uint32_t box);
 // neighbor offsets in bucket order: own, faces, edges, corners
 extern const std::array<std::array<int, 3>, 27> neighbor_offsets;
 
-NearestList search_query(const Keyframe& keyframe, const Point& query, int rung);
+NearestList search_query(const Keyframe& keyframe, const Point& query, int rung, uint32_t seed);
 
 struct QueryResult {
     uint32_t query = 0;
     bool out_of_range = false;
-    bool raised = false;
+    int rung = 0;
+    bool unsearched = false;
     Point position;
     NearestList nearest;
 };
+
+// the expected result of one query at a stated rung, or unsearched with zero neighbors
+QueryResult requery(const Keyframe& keyframe, const PassParameters& parameters, const QueryResult& base, int rung,
+                    bool unsearched);
 
 struct CensusResult {
     std::array<uint64_t, cap_rungs> sums = {};
@@ -206,23 +228,45 @@ struct CensusResult {
 // first sampled slot of a census group, relative to the group
 uint32_t census_offset(uint32_t group);
 std::vector<uint32_t> census_order(const Scan& scan);
-CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters);
+// taken is the number of sampled queries, in census order, that a census cut by CENSUS_LIMIT took
+constexpr uint32_t census_whole = UINT32_MAX;
+CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
+                        uint32_t taken = census_whole);
 int choose_rung(const CensusResult& census, const PassParameters& parameters);
 
 struct PassResult {
     uint32_t status = status_complete;
     uint32_t sequence = 0;
     int rung = 0;
+    bool census_cut = false;
     uint32_t out_of_range = 0;
-    uint32_t raised = 0;
     CensusResult census;
     std::vector<QueryResult> results;
 };
 
-PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters);
+// every query at the census rung, with the census cut to census_taken samples when given
+PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
+                    uint32_t census_taken = census_whole);
 
-// searches the given queries again at the fallback rung, after the progress check has switched
-void raise_queries(const Keyframe& keyframe, const std::vector<uint32_t>& queries, PassResult& pass);
+// moves the given queries to rung 7 or to unsearched, as the pass time bound decided
+void apply_bound(const Keyframe& keyframe, const PassParameters& parameters, const std::vector<uint32_t>& raised,
+                 const std::vector<uint32_t>& unsearched, PassResult& pass);
+
+struct MatchCounts {
+    uint32_t matched = 0;
+    uint32_t full = 0;
+    uint32_t pairs = 0;
+};
+
+MatchCounts count_matches(const std::vector<QueryResult>& results);
+
+// raised counts the in-range records at rung 7 of a pass whose census rung is below 7
+struct BoundCounts {
+    uint32_t raised = 0;
+    uint32_t unsearched = 0;
+};
+
+BoundCounts count_bound(const PassResult& pass);
 
 // records
 constexpr uint32_t record_result = 0x1;
@@ -233,12 +277,22 @@ constexpr uint32_t record_read = 0x5;
 constexpr uint32_t record_dump_block = 0x6;
 
 uint32_t scaled_distance(uint32_t distance, int shift);
-std::vector<uint32_t> result_record(const QueryResult& result, int shift, bool capped, uint32_t sequence);
+std::vector<uint32_t> result_record(const QueryResult& result, int shift, uint32_t sequence);
 
+constexpr size_t pass_end_words = 14;
+
+// figures of the device that depend on timing, and the queries the bound moved
 struct PassCounts {
     uint32_t cycles = 0;
     uint32_t words_streamed = 0;
-    std::vector<uint32_t> raised;
+    uint32_t raised = 0;
+    uint32_t unsearched = 0;
+    uint32_t raise_cycle = 0;
+    uint32_t cutoff_cycle = 0;
+    bool census_cut = false;
+    uint32_t census_taken = census_whole;
+    std::vector<uint32_t> raised_queries;
+    std::vector<uint32_t> unsearched_queries;
 };
 
 std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& counts);

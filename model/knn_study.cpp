@@ -18,6 +18,13 @@ using namespace knn;
 namespace {
 
 constexpr double fast_host = 1e13;
+const uint32_t match_distances[] = {128, 256, 512};
+
+// scenes whose work no rung bounds: a crowd the census never reads, or batches of one query
+bool bound_only(const std::string& name)
+{
+    return name.rfind("census_", 0) == 0 || name == "voxel_spread";
+}
 
 // Bank group tables compared with the store's. Banks 3 apart share a group in 28 of the 32 pairs of the store's
 // table and in 20 of the best table that keeps banks 1, 2, 4, 8 and 16 apart in different groups. Only a table
@@ -192,7 +199,13 @@ struct Run {
     PassEstimate fast;
     PassEstimate host;
     bool has_host = false;
-    uint32_t raised = 0;
+    uint32_t match_distance = 0;
+    MatchCounts matches;
+    Recall within;
+    BoundCounts bound;
+
+    // the estimate that decided the pass time bound
+    const PassEstimate& decided() const { return has_host ? host : fast; }
     double stride3_share = 0.0;
 
     uint64_t census_time() const { return fast.search.start; }
@@ -277,13 +290,31 @@ Run evaluate(const SceneInput& input, const Keyframe& keyframe, const BuildRepor
         run.has_host = true;
     }
 
-    // with the progress check the host-rate run decides which queries are searched at the fallback rung
-    if (parameters.progress_check) {
-        raise_queries(keyframe, run.has_host ? run.host.raised : run.fast.raised, result);
-        run.raised = result.raised;
+    // the host-rate run decides which queries the pass time bound moves
+    const PassEstimate& decided = run.decided();
+    if (decided.census_cut) {
+        result = run_pass(scan, keyframe, parameters, decided.census_taken);
+        run.rung = result.rung;
     }
-    if (truth)
+    apply_bound(keyframe, parameters, decided.raised, decided.unsearched, result);
+    run.bound = count_bound(result);
+    run.matches = count_matches(result.results);
+    run.match_distance = parameters.match_enable ? parameters.match_distance : 0;
+    if (truth) {
         run.recall = measure_recall(input.keyframe_scan, keyframe, build, result, *truth, misses_path);
+        if (parameters.match_enable) {
+            std::vector<NearestList> near = *truth;
+            uint64_t limit = uint64_t(parameters.match_distance) * parameters.match_distance;
+            for (NearestList& list : near) {
+                NearestList kept;
+                for (int e = 0; e < list.count; e++)
+                    if (list.entries[e].distance <= limit)
+                        kept.insert(list.entries[e].distance, list.entries[e].index);
+                list = kept;
+            }
+            run.within = measure_recall(input.keyframe_scan, keyframe, build, result, near, "");
+        }
+    }
     return run;
 }
 
@@ -334,18 +365,22 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
                 passes.push_back(p);
         for (size_t pass : passes) {
             PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
-            double host = pass == last || pass == 0 ? 150e6 : 0.0;
-            figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, host,
+            figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 150e6,
                                             truth_for(pass), "default", misses_path(shift, pass, "default")));
         }
 
-        // the proposed progress check
-        for (size_t pass : passes) {
-            PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
-            parameters.progress_check = true;
-            figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 150e6,
-                                            truth_for(pass), "progress", ""));
-        }
+        // maximum correspondence distance on the street scenes
+        if (shift == options.shift && figures.name.rfind("street_", 0) == 0)
+            for (size_t pass : {size_t(0), last})
+                for (uint32_t distance : match_distances) {
+                    PassParameters parameters =
+                        parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
+                    parameters.match_enable = true;
+                    parameters.match_distance = distance;
+                    std::string setting = "limit" + std::to_string(distance);
+                    figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 0.0,
+                                                    truth_for(pass), setting, misses_path(shift, pass, setting)));
+                }
 
         // every port filled to 16,384 slots
         for (size_t pass : {size_t(0), last}) {
@@ -378,10 +413,13 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
             figures.probes_per_lookup[shift] = lookups ? double(probes) / lookups : 0.0;
         }
 
-        // every rung forced on the first and the last pass, for the census calibration
+        // Every rung forced on the first and the last pass, for the census calibration, without the pass time
+        // bound. The scenes that no rung can bound are left out, because they run for tens of millions of cycles.
         for (size_t pass : {size_t(0), last})
-            for (int rung = 0; rung < cap_rungs; rung++) {
+            for (int rung = 0; rung < cap_rungs && !bound_only(figures.name); rung++) {
                 PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
+                parameters.raise_limit = UINT32_MAX;
+                parameters.cutoff_limit = UINT32_MAX;
                 parameters.cap_min_rung = static_cast<uint32_t>(rung);
                 parameters.census_scale = 0;
                 figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 150e6,
@@ -471,19 +509,13 @@ bool street(const SceneFigures& scene)
     return scene.name.rfind("street_", 0) == 0;
 }
 
-// scenes whose crowd lies only in the slots that the census never reads
-bool census_blind(const SceneFigures& scene)
-{
-    return scene.name.rfind("census_", 0) == 0;
-}
-
 // why a CENSUS_SCALE is not good, empty when it is
 std::string scale_fault(const std::vector<SceneFigures>& scenes, const Options& options, int last, uint32_t scale)
 {
     for (const SceneFigures& scene : scenes)
         for (int k = min_voxel_shift; k <= max_voxel_shift; k++)
             for (int p = 0; p <= last; p++) {
-                if (census_blind(scene))
+                if (bound_only(scene.name))
                     continue;
                 const Run* run = find_run(scene, k, p, "default");
                 if (!run)
@@ -597,7 +629,8 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
                     continue;
                 census = std::max(census, run.census_time());
                 words = std::max(words, run.fast.census.words);
-                if (!largest_census || run.census_time() > largest_census->census_time()) {
+                if (!bound_only(scene.name)
+                    && (!largest_census || run.census_time() > largest_census->census_time())) {
                     largest_census = &run;
                     largest_scene = &scene;
                 }
@@ -611,8 +644,10 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
     if (largest_census) {
         uint64_t census = largest_census->census_time();
         uint64_t budget = census < 600000 ? (600000 - census) / 1000 * 1000 : 0;
-        out << "\nLargest census time: " << with_commas(census) << " cycles (" << largest_scene->name << ", k = "
-            << largest_census->shift << ", pass " << largest_census->pass << ", " << largest_census->queries
+        out << "\nLargest census time, leaving out the census_ scenes and voxel_spread, whose census CENSUS_LIMIT "
+               "bounds: "
+            << with_commas(census) << " cycles (" << largest_scene->name << ", k = " << largest_census->shift
+            << ", pass " << largest_census->pass << ", " << largest_census->queries
             << " queries). 600,000 less this, rounded down to a thousand: " << with_commas(budget) << ".\n";
     }
 
@@ -646,8 +681,9 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         << with_commas(options.pass_budget)
         << ", and the pass cycles of the first and the last pass at every k from the run with that rung forced. A "
            "scale is good when each of those passes is within 750,000 cycles at 150 MB/s and every pass of every "
-           "street scene stays at rung 0 at the default k. The census_ scenes are left out, because their crowd lies only in "
-           "slots that the census never reads and no scale sees it.\n\n";
+           "street scene stays at rung 0 at the default k. The forced runs leave the pass time bound off. The census_ "
+           "scenes and voxel_spread are left out, because no scale can bound them: the census never reads the crowd "
+           "of the first, and rung 7 thins nothing in the second.\n\n";
     {
         std::string ranges;
         uint32_t begin = 0;
@@ -808,71 +844,124 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         out << " |\n";
     }
 
-    out << "\n## Progress check (proposed)\n\n";
-    out << "Each pass at the default k with the progress check of *kNN accelerator specification*, section Progress "
-           "check, at 150 MB/s. A pass switches when its schedule clock passes "
-        << with_commas(progress_slack) << " cycles plus PASS_BUDGET times the share of its queries started, and every "
-           "batch started after the switch runs at rung " << fallback_rung << ". The pass cycles without and with the "
-           "check are the larger of the first and the last pass, the slowest pass with it is taken over all eight, "
-           "and its free share is against 750,000 cycles. The passes switched count every run with the check, the "
-           "eight passes at the default k and the first and the last pass at the other k. The margin is the least "
-           "distance in cycles between the schedule and the clock over the passes at the default k that did not "
-           "switch. The last column covers the first and the last pass at k = 7 to 10.\n\n";
-    out << "| Scene | Passes switched | Queries raised, most | Pass cycles without | Pass cycles with | Slowest pass with | "
-           "Free | Lowest recall without | Lowest recall with | Least margin | Slowest pass with, any k |\n";
+    out << "\n## Maximum correspondence distance\n\n";
+    out << "The six street scenes at the default k, first and last pass, with MATCH_LIMIT off and with R = 128, 256 "
+           "and 512 LSBs (0.5 m, 1 m and 2 m). Words are the reference words streamed by the census and the search. "
+           "Recall is against unrestricted brute force, and recall within R against brute force over the points no "
+           "farther than R. Matched, full and pairs are the match counters of end-of-pass words 8 to 10.\n\n";
+    out << "| Scene | Pass | R | Words streamed | Against the limit off | Recall | Recall within R | Misses within R | "
+           "Matched | Full | Pairs |\n";
     out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
-    for (const SceneFigures& scene : scenes) {
-        int switched = 0;
-        uint32_t raised = 0;
-        uint64_t without = 0;
-        uint64_t with = 0;
-        uint64_t slowest_with = 0;
-        double recall_without = 100.0;
-        double recall_with = 100.0;
-        int64_t margin = INT64_MAX;
-        int passes = 0;
-        for (int p = 0; p <= last; p++) {
-            const Run* plain = find_run(scene, k0, p, "default");
-            const Run* checked = find_run(scene, k0, p, "progress");
-            if (!plain || !checked)
+    for (const SceneFigures& scene : scenes)
+        for (int p : {0, last}) {
+            const Run* open = find_run(scene, k0, p, "default");
+            if (!street(scene) || !open)
                 continue;
+            uint64_t open_words = open->fast.census.words + open->fast.search.words;
+            for (uint32_t distance : {0u, 128u, 256u, 512u}) {
+                const Run* run = distance ? find_run(scene, k0, p, "limit" + std::to_string(distance)) : open;
+                if (!run)
+                    continue;
+                uint64_t words = run->fast.census.words + run->fast.search.words;
+                char within[32] = "";
+                if (distance)
+                    std::snprintf(within, sizeof within, "%.2f %%", run->within.percent());
+                std::string missed = distance ? with_commas(run->within.misses()) : "";
+                std::snprintf(line, sizeof line, "| %s | %d | %s | %s | %.1f %% | %.2f %% | %s | %s | %s | %s | %s |\n",
+                              scene.name.c_str(), p, distance ? std::to_string(distance).c_str() : "off",
+                              with_commas(words).c_str(), 100.0 * double(words) / double(open_words),
+                              run->recall.percent(), within, missed.c_str(),
+                              with_commas(run->matches.matched).c_str(), with_commas(run->matches.full).c_str(),
+                              with_commas(run->matches.pairs).c_str());
+                out << line;
+            }
+        }
+
+    out << "\n## Pass time bound\n\n";
+    out << "Every pass at the default k with RAISE_LIMIT = " << with_commas(default_raise_limit)
+        << ", CUTOFF_LIMIT = " << with_commas(default_cutoff_limit) << " and CENSUS_LIMIT = "
+        << with_commas(default_census_limit)
+        << ", with the host at 150 MB/s, on the scene's own queries (eight passes) and on the full scan (first and "
+           "last pass). M is the monitor T + 18 (N - P), highest over the pass phase. The raise and cutoff cycles are "
+           "the earliest over the passes, and raised and unsearched records the most in one pass. Which queries are "
+           "raised or unsearched depends on timing, so these counts are the estimator's and not a prediction of the "
+           "RTL's.\n\n";
+    out << "| Scene | Census rung | Census cut | Passes raised | Passes cut off | Earliest raise | Earliest cutoff | "
+           "Raised, most | Unsearched, most | Highest M | Slowest pass | Free | Lowest recall |\n";
+    out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
+    for (const SceneFigures& scene : scenes) {
+        int passes = 0;
+        int raised_passes = 0;
+        int cut_passes = 0;
+        int census_cut = 0;
+        uint64_t raise = 0;
+        uint64_t cutoff = 0;
+        uint32_t raised = 0;
+        uint32_t unsearched = 0;
+        uint64_t monitor = 0;
+        uint64_t slowest = 0;
+        double recall = 100.0;
+        std::string rungs;
+        for (const Run& run : scene.runs) {
+            if (run.shift != k0 || (run.setting != "default" && run.setting != "full") || !run.has_host)
+                continue;
+            const PassEstimate& e = run.host;
             passes++;
-            if (checked->raised) {
-                switched++;
-                raised = std::max(raised, checked->raised);
-            } else {
-                margin = std::min(margin, checked->host.least_margin);
-            }
-            if (plain->has_host) {
-                without = std::max(without, plain->host.last_word_out);
-                with = std::max(with, checked->host.last_word_out);
-            }
-            slowest_with = std::max(slowest_with, checked->host.last_word_out);
-            recall_without = std::min(recall_without, plain->recall.percent());
-            recall_with = std::min(recall_with, checked->recall.percent());
+            raised_passes += e.raise_cycle > 0;
+            cut_passes += e.cutoff_cycle > 0;
+            census_cut += e.census_cut;
+            if (e.raise_cycle && (!raise || e.raise_cycle < raise))
+                raise = e.raise_cycle;
+            if (e.cutoff_cycle && (!cutoff || e.cutoff_cycle < cutoff))
+                cutoff = e.cutoff_cycle;
+            raised = std::max(raised, run.bound.raised);
+            unsearched = std::max(unsearched, run.bound.unsearched);
+            monitor = std::max(monitor, e.monitor_peak);
+            slowest = std::max(slowest, e.last_word_out);
+            if (run.setting == "default")
+                recall = std::min(recall, run.recall.percent());
+            std::string rung = std::to_string(run.rung);
+            if (rungs.find(rung) == std::string::npos)
+                rungs += (rungs.empty() ? "" : ", ") + rung;
         }
         if (!passes)
             continue;
-        const Run* slowest = nullptr;
-        switched = 0;
-        passes = 0;
-        for (const Run& run : scene.runs) {
-            if (run.setting != "progress")
-                continue;
-            passes++;
-            switched += run.raised > 0;
-            if (!slowest || run.host.last_word_out > slowest->host.last_word_out)
-                slowest = &run;
-        }
         std::snprintf(line, sizeof line,
-                      "| %s | %d of %d | %u | %s | %s | %s | %.1f %% | %.2f %% | %.2f %% | %s | %s at k = %d |\n",
-                      scene.name.c_str(), switched, passes, raised, with_commas(without).c_str(),
-                      with_commas(with).c_str(), with_commas(slowest_with).c_str(),
-                      100.0 - 100.0 * double(slowest_with) / 750000.0, recall_without,
-                      recall_with, margin == INT64_MAX ? "none" : std::to_string(margin).c_str(),
-                      with_commas(slowest->host.last_word_out).c_str(), slowest->shift);
+                      "| %s | %s | %d of %d | %d of %d | %d of %d | %s | %s | %s | %s | %s | %s | %.1f %% | %.2f %% |\n",
+                      scene.name.c_str(), rungs.c_str(), census_cut, passes, raised_passes, passes, cut_passes, passes,
+                      raise ? with_commas(raise).c_str() : "none", cutoff ? with_commas(cutoff).c_str() : "none",
+                      with_commas(raised).c_str(), with_commas(unsearched).c_str(), with_commas(monitor).c_str(),
+                      with_commas(slowest).c_str(), 100.0 - 100.0 * double(slowest) / 750000.0, recall);
         out << line;
     }
+
+    out << "\nThe last pass in detail, with its own queries at 150 MB/s and at 80 MB/s and with the full scan at "
+           "150 MB/s. The end record is the cycle of end-of-pass word 5, and the last word the cycle in which the "
+           "record's last word leaves toward the host.\n\n";
+    out << "| Scene | Run | Queries | Census cycles | Samples | M at the search start | Highest M | Raise | Cutoff | "
+           "Raised | Unsearched | End record | Last word | Free |\n";
+    out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
+    for (const SceneFigures& scene : scenes)
+        for (const char* setting : {"default", "host80", "full"}) {
+            const Run* run = find_run(scene, k0, last, setting);
+            if (!run || !run->has_host)
+                continue;
+            const PassEstimate& e = run->host;
+            std::string samples = with_commas(e.census_taken) + (e.census_cut ? " (cut)" : "");
+            std::snprintf(line, sizeof line,
+                          "| %s | %s | %u | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %.1f %% |\n",
+                          scene.name.c_str(),
+                          std::string(setting) == "default" ? "150 MB/s" : std::string(setting) == "host80" ? "80 MB/s"
+                                                                                                        : "full scan",
+                          run->queries, with_commas(e.census.end).c_str(), samples.c_str(),
+                          with_commas(e.monitor_start).c_str(), with_commas(e.monitor_peak).c_str(),
+                          e.raise_cycle ? with_commas(e.raise_cycle).c_str() : "none",
+                          e.cutoff_cycle ? with_commas(e.cutoff_cycle).c_str() : "none",
+                          with_commas(run->bound.raised).c_str(), with_commas(run->bound.unsearched).c_str(),
+                          with_commas(e.end_record_written).c_str(), with_commas(e.last_word_out).c_str(),
+                          100.0 - 100.0 * double(e.last_word_out) / 750000.0);
+            out << line;
+        }
 
     out << "\n## Bank group tables\n\n";
     out << "The last pass at the default k with the store's bank group table, with the best table that keeps banks "

@@ -221,6 +221,19 @@ bool Device::write_register(uint32_t address, uint32_t value)
     case 0x0022:
         registers.census_scale = value & 0xFFFF;
         return true;
+    case 0x001C:
+        registers.match_distance = value & 0xFFFF;
+        registers.match_enable = (value >> 16) & 1;
+        return true;
+    case 0x0028:
+        registers.raise_limit = value & 0xFFFFF;
+        return true;
+    case 0x0029:
+        registers.cutoff_limit = value & 0xFFFFF;
+        return true;
+    case 0x002A:
+        registers.census_limit = value & 0xFFFFF;
+        return true;
     default:
         return false;
     }
@@ -239,12 +252,25 @@ bool Device::read_register(uint32_t address, uint32_t& value) const
     case 0x0020: value = registers.cap_min_rung; return true;
     case 0x0021: value = registers.pass_budget; return true;
     case 0x0022: value = registers.census_scale; return true;
+    case 0x001C: value = registers.match_distance | (uint32_t(registers.match_enable) << 16); return true;
+    case 0x0028: value = registers.raise_limit; return true;
+    case 0x0029: value = registers.cutoff_limit; return true;
+    case 0x002A: value = registers.census_limit; return true;
+    case 0x0060: value = match.matched; return true;
+    case 0x0061: value = match.full; return true;
+    case 0x0062: value = match.pairs; return true;
+    case 0x0063: value = match.sequence; return true;
+    case 0x0064: value = match.bound; return true;
     case 0x0023:
         value = keyframe.valid ? (uint32_t(keyframe.shift) | (1u << 4) | (keyframe_voxels << 16)) : 0;
         return true;
     case 0x0024: value = search.count(0) | (search.count(1) << 16); return true;
     case 0x0025: value = fill.count(0) | (fill.count(1) << 16); return true;
     default: break;
+    }
+    if (address >= 0x0065 && address <= 0x006F) {
+        value = 0;
+        return true;
     }
     for (int port = 0; port < 2; port++) {
         uint32_t base = port ? 0x0040 : 0x0030;
@@ -319,22 +345,33 @@ bool Device::run(const std::vector<Step>& steps, PassHook* hook, std::vector<Sec
             parameters.cap_min_rung = registers.cap_min_rung;
             parameters.pass_budget = registers.pass_budget;
             parameters.census_scale = registers.census_scale;
+            parameters.match_enable = registers.match_enable;
+            parameters.match_distance = registers.match_distance;
+            parameters.census_limit = registers.census_limit;
+            parameters.raise_limit = registers.raise_limit;
+            parameters.cutoff_limit = registers.cutoff_limit;
             parameters.sequence = pass_sequence++;
-            parameters.progress_check = progress_check;
 
             PassResult result = run_pass(writer.search, keyframe, parameters);
             PassCounts counts;
             if (hook)
                 counts = hook->pass(writer.search, keyframe, parameters, result);
-            raise_queries(keyframe, counts.raised, result);
+            if (result.status == status_complete) {
+                if (counts.census_cut)
+                    result = run_pass(writer.search, keyframe, parameters, counts.census_taken);
+                apply_bound(keyframe, parameters, counts.raised_queries, counts.unsearched_queries, result);
+                BoundCounts bound = count_bound(result);
+                counts.raised = bound.raised;
+                counts.unsearched = bound.unsearched;
+            }
             section.title = "job " + std::to_string(jobs++) + " pass " + std::to_string(parameters.sequence);
             for (const QueryResult& query : result.results) {
-                bool capped = result.rung != 0 || query.raised;
-                std::vector<uint32_t> record = result_record(query, keyframe.shift, capped, parameters.sequence);
+                std::vector<uint32_t> record = result_record(query, keyframe.shift, parameters.sequence);
                 section.words.insert(section.words.end(), record.begin(), record.end());
             }
             std::vector<uint32_t> end = pass_end_record(result, counts);
             section.words.insert(section.words.end(), end.begin(), end.end());
+            match = {end[8], end[9], end[10], end[1], end[11]};
             last_job = 3 | (result.status << 4);
             break;
         }

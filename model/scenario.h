@@ -53,6 +53,20 @@ struct Registers {
     uint32_t cap_min_rung = 0;
     uint32_t pass_budget = default_pass_budget;
     uint32_t census_scale = default_census_scale;
+    bool match_enable = false;
+    uint32_t match_distance = 0;
+    uint32_t census_limit = default_census_limit;
+    uint32_t raise_limit = default_raise_limit;
+    uint32_t cutoff_limit = default_cutoff_limit;
+};
+
+// held from one end-of-pass record to the next
+struct MatchRegisters {
+    uint32_t matched = 0;
+    uint32_t full = 0;
+    uint32_t pairs = 0;
+    uint32_t sequence = 0;
+    uint32_t bound = 0;
 };
 
 class Device {
@@ -65,7 +79,7 @@ public:
     uint32_t last_job = 0;
     uint32_t jobs = 0;
     uint32_t keyframe_voxels = 0;
-    bool progress_check = false;
+    MatchRegisters match;
 
     bool run(const std::vector<Step>& steps, PassHook* hook, std::vector<Section>& sections, std::string& error);
     bool read_register(uint32_t address, uint32_t& value) const;

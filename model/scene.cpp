@@ -629,6 +629,68 @@ void insert_block(std::vector<ScenePoint>& points, const std::vector<ScenePoint>
     points.insert(points.begin() + static_cast<long>(at), block.begin(), block.end());
 }
 
+// Voxels of a block, each with the same number of points in the keyframe and in the scan. The scan visits
+// the voxels in one shuffled order, again and again, so that queries of one voxel are a whole round apart in
+// pass order.
+bool spread_scene(const SceneSpec& spec, const std::array<Pose, 2>& poses, GeneratedScene& scene, std::string& error)
+{
+    std::vector<double> at = spec.numbers("at", {2, -8, -6});
+    std::vector<double> size = spec.numbers("size", {16, 16, 16});
+    size_t voxel_points = static_cast<size_t>(spec.number("voxel_points", 8));
+    if (at.size() != 3 || size.size() != 3 || size[0] < 1 || size[1] < 1 || size[2] < 1 || voxel_points < 1) {
+        error = spec.name + ": spread needs at, size and voxel_points";
+        return false;
+    }
+    int side = 1 << scene.shift;
+    std::vector<std::array<int32_t, 3>> voxels;
+    for (int z = 0; z < static_cast<int>(size[2]); z++)
+        for (int y = 0; y < static_cast<int>(size[1]); y++)
+            for (int x = 0; x < static_cast<int>(size[0]); x++)
+                voxels.push_back({static_cast<int32_t>(std::floor(at[0] * 256 / side)) + x,
+                                  static_cast<int32_t>(std::floor(at[1] * 256 / side)) + y,
+                                  static_cast<int32_t>(std::floor(at[2] * 256 / side)) + z});
+    size_t total = voxels.size() * voxel_points;
+    if (total % (2 * burst_slots) != 0 || total / 2 > static_cast<size_t>(port_slots)) {
+        error = spec.name + ": spread needs a multiple of 32 points, at most 32,768";
+        return false;
+    }
+
+    Random random(static_cast<uint64_t>(spec.number("seed", 1)));
+    auto point_in = [&](const std::array<int32_t, 3>& voxel, const Pose& pose) {
+        Vector world;
+        double* axis[3] = {&world.x, &world.y, &world.z};
+        for (int a = 0; a < 3; a++)
+            *axis[a] = static_cast<double>(voxel[a] * side + random.integer(0, side - 1)) / 256.0;
+        ScenePoint point;
+        point.position = to_vehicle(pose, world);
+        point.intensity = static_cast<uint32_t>(random.integer(60, 120));
+        return point;
+    };
+
+    std::vector<ScenePoint> keyframe;
+    for (const auto& voxel : voxels)
+        for (size_t i = 0; i < voxel_points; i++)
+            keyframe.push_back(point_in(voxel, poses[0]));
+    scene.keyframe[0].assign(keyframe.begin(), keyframe.begin() + static_cast<long>(total / 2));
+    scene.keyframe[1].assign(keyframe.begin() + static_cast<long>(total / 2), keyframe.end());
+
+    std::vector<size_t> order(voxels.size());
+    for (size_t i = 0; i < order.size(); i++)
+        order[i] = i;
+    for (size_t i = order.size() - 1; i > 0; i--)
+        std::swap(order[i], order[static_cast<size_t>(random.next() % (i + 1))]);
+
+    // pass order alternates bursts of 16 slots between the ports
+    scene.query[0].resize(total / 2);
+    scene.query[1].resize(total / 2);
+    for (size_t i = 0; i < total; i++) {
+        size_t port = (i / burst_slots) & 1;
+        size_t slot = i / (2 * burst_slots) * burst_slots + i % burst_slots;
+        scene.query[port][slot] = point_in(voxels[order[i % order.size()]], poses[1]);
+    }
+    return true;
+}
+
 }
 
 RawPoint raw_point(const ScenePoint& point)
@@ -701,7 +763,9 @@ bool generate_scene(const SceneSpec& spec, GeneratedScene& scene, std::string& e
     Vector low{at[0], at[1], at[2]};
 
     std::array<Pose, 2> poses = {Pose(), scene.motion};
-    for (int scan = 0; scan < 2; scan++) {
+    if (crowd == "spread" && !spread_scene(spec, poses, scene, error))
+        return false;
+    for (int scan = 0; scan < 2 && crowd != "spread"; scan++) {
         for (int port = 0; port < 2; port++) {
             uint64_t sweep_seed = seed * 1000003ull + scan * 17 + port;
             Random extra(sweep_seed ^ 0x5DEECE66Dull);

@@ -2,12 +2,14 @@
 #include "scenario.h"
 #include "scene.h"
 
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <functional>
+#include <map>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -224,15 +226,15 @@ void test_key_edge()
         Keyframe keyframe;
         Scan scan = scan_of({{near_minus, 0, 0}, {near_minus, 5, 0}, {0, near_minus, 0}, {0, 0, near_minus}});
         build_keyframe(scan, shift, keyframe);
-        CHECK_EQUAL(search_query(keyframe, {near_plus, 0, 0}, 0).count, 0);
-        CHECK_EQUAL(search_query(keyframe, {0, near_plus, 0}, 0).count, 0);
-        CHECK_EQUAL(search_query(keyframe, {0, 0, near_plus}, 0).count, 0);
-        CHECK_EQUAL(search_query(keyframe, {near_minus + 3, 0, 0}, 0).count, 2);
+        CHECK_EQUAL(search_query(keyframe, {near_plus, 0, 0}, 0, open_seed).count, 0);
+        CHECK_EQUAL(search_query(keyframe, {0, near_plus, 0}, 0, open_seed).count, 0);
+        CHECK_EQUAL(search_query(keyframe, {0, 0, near_plus}, 0, open_seed).count, 0);
+        CHECK_EQUAL(search_query(keyframe, {near_minus + 3, 0, 0}, 0, open_seed).count, 2);
     }
 
     Keyframe keyframe;
     build_keyframe(scan_of({{near_plus, 0, 0}, {32767, 0, 0}}), 8, keyframe);
-    NearestList list = search_query(keyframe, {near_plus - 300, 0, 0}, 0);
+    NearestList list = search_query(keyframe, {near_plus - 300, 0, 0}, 0, open_seed);
     CHECK_EQUAL(list.count, 2);
 }
 
@@ -255,8 +257,8 @@ void test_directory_full()
     CHECK_EQUAL(report.dropped_full, 2);
     CHECK_EQUAL(report.dropped_probe, 0);
     CHECK_EQUAL(report.placed, 4097);
-    CHECK_EQUAL(search_query(keyframe, last, 0).entries[0].distance == 0 ? 1 : 0, 0);
-    CHECK_EQUAL(search_query(keyframe, points[0], 0).entries[1].index, 4098);
+    CHECK_EQUAL(search_query(keyframe, last, 0, open_seed).entries[0].distance == 0 ? 1 : 0, 0);
+    CHECK_EQUAL(search_query(keyframe, points[0], 0, open_seed).entries[1].index, 4098);
 
     uint32_t valid = 0;
     for (const DirectorySlot& slot : keyframe.directory)
@@ -374,11 +376,11 @@ void test_cap_stride()
         points.push_back({10 + i, 10, 10});
     Keyframe keyframe;
     build_keyframe(scan_of(points), 8, keyframe);
-    NearestList list = search_query(keyframe, {10, 10, 10}, 7);
+    NearestList list = search_query(keyframe, {10, 10, 10}, 7, open_seed);
     CHECK_EQUAL(list.count, 7);
     for (int i = 0; i < list.count; i++)
         CHECK_EQUAL(list.entries[i].index, 3 * i);
-    CHECK_EQUAL(search_query(keyframe, {10, 10, 10}, 0).count, 8);
+    CHECK_EQUAL(search_query(keyframe, {10, 10, 10}, 0, open_seed).count, 8);
 }
 
 void test_tie_by_index()
@@ -388,7 +390,7 @@ void test_tie_by_index()
                                  {100, 100, 90},  {106, 108, 100}, {94, 92, 100},  {108, 100, 106}};
     Keyframe keyframe;
     build_keyframe(scan_of({}, points), 8, keyframe);
-    NearestList list = search_query(keyframe, {100, 100, 100}, 0);
+    NearestList list = search_query(keyframe, {100, 100, 100}, 0, open_seed);
     CHECK_EQUAL(list.count, 8);
     for (int i = 0; i < 8; i++) {
         CHECK_EQUAL(list.entries[i].distance, 100);
@@ -554,9 +556,10 @@ void test_record_packing()
     result.nearest.insert(800, 0x4321);
     result.nearest.insert(7, 0x0001);
     result.nearest.insert(97920 << 3, 0x7FFF);
-    std::vector<uint32_t> words = result_record(result, 8, true, 13);
+    result.rung = 3;
+    std::vector<uint32_t> words = result_record(result, 8, 13);
     CHECK_EQUAL(words.size(), 9);
-    CHECK_EQUAL(words[0], planted() ? 0x11499235u : 0x11499234u);
+    CHECK_EQUAL(words[0], planted() ? 0x17499235u : 0x17499234u);
     CHECK_EQUAL(words[1], 0x00020000);
     CHECK_EQUAL(words[2], 0x86420064);
     CHECK_EQUAL(words[3], 0xFFFF7E80);
@@ -566,7 +569,9 @@ void test_record_packing()
     QueryResult outside;
     outside.query = 0x7FFF;
     outside.out_of_range = true;
-    CHECK_EQUAL(result_record(outside, 10, false, 8)[0], 0x10107FFF);
+    CHECK_EQUAL(result_record(outside, 10, 8)[0], 0x10107FFF);
+    outside.rung = 7;
+    CHECK_EQUAL(result_record(outside, 10, 8)[0], 0x1E187FFF);
 
     PassResult pass;
     pass.sequence = 0x1234567D;
@@ -574,17 +579,36 @@ void test_record_packing()
     pass.out_of_range = 2;
     pass.census.samples = 2048;
     pass.results.resize(5);
-    std::vector<uint32_t> end = pass_end_record(pass, {777, 0xFFFFFFFF, {}});
-    std::vector<uint32_t> expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x08000003, 0xFFFFFFFF};
+    PassCounts counts;
+    counts.cycles = 777;
+    counts.words_streamed = 0xFFFFFFFF;
+    std::vector<uint32_t> end = pass_end_record(pass, counts);
+    std::vector<uint32_t> expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x08000003, 0xFFFFFFFF, 0, 0, 0, 0, 0, 0};
     CHECK(compare_words(expected, end).empty());
 
-    // queries raised by the progress check
+    // a query at rung 7 after the raise, an unsearched one, the counters and the switch cycles
     QueryResult raised = result;
-    raised.raised = true;
-    CHECK_EQUAL(result_record(raised, 8, true, 13)[0], planted() ? 0x11699235u : 0x11699234u);
-    pass.raised = 0x8000;
-    end = pass_end_record(pass, {777, 0xFFFFFFFF, {}});
-    expected = {0x21400000, 0x1234567D, 5, 0, 0x80000002, 777, 0x0800000B, 0xFFFFFFFF};
+    raised.rung = fallback_rung;
+    CHECK_EQUAL(result_record(raised, 8, 13)[0], planted() ? 0x1F499235u : 0x1F499234u);
+    QueryResult unsearched;
+    unsearched.query = 0x0042;
+    unsearched.unsearched = true;
+    words = result_record(unsearched, 8, 13);
+    CHECK_EQUAL(words[0], 0x11600042);
+    CHECK_EQUAL(words[1], 0xFFFFFFFF);
+    pass.results[0] = result;
+    pass.results[1] = raised;
+    pass.results[2] = unsearched;
+    for (int i = 0; i < 8; i++)
+        pass.results[3].nearest.insert(100 + i, i);
+    counts.census_cut = true;
+    counts.raised = 0x18001;
+    counts.unsearched = 0x7FFF;
+    counts.raise_cycle = 0x1A5E0;
+    counts.cutoff_cycle = 0x1234567;
+    end = pass_end_record(pass, counts);
+    expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x0800000B, 0xFFFFFFFF, 3, 1, 3 + 3 + 8, 0x7FFF8001, 0x1A5E0,
+                0x34567};
     CHECK(compare_words(expected, end).empty());
 
     BuildReport build;
@@ -641,7 +665,7 @@ void test_compare_reports_difference()
     QueryResult result;
     result.query = 77;
     result.nearest.insert(64, 5);
-    std::vector<uint32_t> good = result_record(result, 8, false, 1);
+    std::vector<uint32_t> good = result_record(result, 8, 1);
     std::vector<uint32_t> bad = good;
     bad[1] ^= 0x00000100;
     std::vector<WordDifference> differences = compare_words(good, bad);
@@ -687,7 +711,7 @@ void test_skipping_exact()
             CHECK_EQUAL(pass.rung, rung);
             PassEstimate estimate = estimate_pass(query_scan, keyframe, parameters, pass, EstimatorConfig());
             CHECK_EQUAL(estimate.result_mismatches, 0);
-            CHECK_EQUAL(estimate.result_words, 900 * 9 + 8);
+            CHECK_EQUAL(estimate.result_words, 900 * 9 + pass_end_words);
             CHECK(estimate.end_record_written > 0);
         }
     }
@@ -700,7 +724,7 @@ void test_skipping_exact()
     CHECK(shifted.out_of_range > 100 && shifted.out_of_range < 900);
     PassEstimate estimate_outside = estimate_pass(query_scan, keyframe, outside, shifted, EstimatorConfig());
     CHECK_EQUAL(estimate_outside.result_mismatches, 0);
-    CHECK_EQUAL(estimate_outside.result_words, 900 * 9 + 8);
+    CHECK_EQUAL(estimate_outside.result_words, 900 * 9 + pass_end_words);
 
     Keyframe empty_keyframe;
     build_keyframe(scan_of({}), 8, empty_keyframe);
@@ -708,12 +732,308 @@ void test_skipping_exact()
     PassResult pass = run_pass(scan_of({}), empty_keyframe, parameters);
     CHECK_EQUAL(pass.results.size(), 0);
     PassEstimate estimate = estimate_pass(scan_of({}), empty_keyframe, parameters, pass, EstimatorConfig());
-    CHECK_EQUAL(estimate.result_words, 8);
+    CHECK_EQUAL(estimate.result_words, pass_end_words);
 }
 
-// progress check: a dense voxel that the census never samples
+// distance limit
 
-void test_progress_check()
+NearestList limited(const NearestList& open, uint32_t distance)
+{
+    NearestList list;
+    for (int i = 0; i < open.count; i++)
+        if (open.entries[i].distance <= distance * distance)
+            list.insert(open.entries[i].distance, open.entries[i].index);
+    return list;
+}
+
+bool same_neighbors(const NearestList& a, const NearestList& b)
+{
+    bool same = a.count == b.count;
+    for (int i = 0; same && i < a.count; i++)
+        same = a.entries[i].distance == b.entries[i].distance && a.entries[i].index == b.entries[i].index;
+    return same;
+}
+
+void test_match_seed()
+{
+    PassParameters parameters;
+    parameters.match_distance = 128;
+    CHECK_EQUAL(match_seed(parameters), open_seed);
+    parameters.match_enable = true;
+    CHECK_EQUAL(match_seed(parameters), 16385);
+    parameters.match_distance = 0;
+    CHECK_EQUAL(match_seed(parameters), 1);
+    parameters.match_distance = 4095;
+    CHECK_EQUAL(match_seed(parameters), 16769026);
+    parameters.match_distance = 4096;
+    CHECK_EQUAL(match_seed(parameters), 0xFFFFFF);
+    parameters.match_distance = 0xFFFF;
+    CHECK_EQUAL(match_seed(parameters), 0xFFFFFF);
+
+    // the bound stands for the eighth entry until eight are held, for the sorter and for the skip
+    NearestList list(26);
+    list.insert(26, 0);
+    CHECK_EQUAL(list.count, 0);
+    list.insert(25, 9);
+    CHECK_EQUAL(list.count, 1);
+    CHECK(lane_needs(list, 26));
+    CHECK(!lane_needs(list, 27));
+    CHECK(lane_needs(NearestList(open_seed), 3 * 2047 * 2047));
+    for (int i = 0; i < 7; i++)
+        list.insert(1 + i, i);
+    CHECK(list.full());
+    CHECK(lane_needs(list, 25));
+    CHECK(!lane_needs(list, 26));
+}
+
+// points at exactly R, one LSB inside and one outside, in coordinates and in d^2
+void test_match_exact_distance()
+{
+    const Point query{1000, 1000, 1000};
+    std::vector<Point> points = {
+        {1000 + 128, 1000, 1000},      // 0: d^2 = R^2
+        {1000, 1000 + 127, 1000},      // 1: R - 1
+        {1000, 1000, 1000 + 129},      // 2: R + 1
+        {1000 - 128, 1001, 1000},      // 3: R^2 + 1
+        {1000, 1000 - 128, 1000},      // 4: R^2
+        {1000 + 4, 1000 + 2, 1000 + 2} // 5: d^2 = 24
+    };
+    Keyframe keyframe;
+    build_keyframe(scan_of(points), 8, keyframe);
+    PassParameters parameters;
+    parameters.match_enable = true;
+    parameters.match_distance = 128;
+
+    // seeding with R^2 alone would drop the points at exactly R
+    uint32_t seed = planted() ? 128u * 128u : match_seed(parameters);
+    NearestList list = search_query(keyframe, query, 0, seed);
+    CHECK_EQUAL(list.count, 4);
+    if (list.count == 4) {
+        CHECK_EQUAL(list.entries[0].index, 5);
+        CHECK_EQUAL(list.entries[1].index, 1);
+        CHECK_EQUAL(list.entries[2].index, 0);
+        CHECK_EQUAL(list.entries[2].distance, 16384);
+        CHECK_EQUAL(list.entries[3].index, 4);
+    }
+
+    // R = 5: d^2 = 24, 25 and 26 around R^2 = 25
+    std::vector<Point> small = {{1005, 1000, 1000}, {1003, 1004, 1001}, {1004, 1002, 1002}, {1006, 1000, 1000},
+                                {1000, 1000, 1000}};
+    build_keyframe(scan_of(small), 8, keyframe);
+    parameters.match_distance = 5;
+    list = search_query(keyframe, query, 0, match_seed(parameters));
+    CHECK_EQUAL(list.count, 3);
+    if (list.count == 3) {
+        CHECK_EQUAL(list.entries[0].index, 4);
+        CHECK_EQUAL(list.entries[1].distance, 24);
+        CHECK_EQUAL(list.entries[2].distance, 25);
+    }
+
+    // R = 0 keeps a point on the query and nothing else, and R below every distance keeps nothing
+    parameters.match_distance = 0;
+    list = search_query(keyframe, query, 0, match_seed(parameters));
+    CHECK_EQUAL(list.count, 1);
+    list = search_query(keyframe, {1001, 1000, 1000}, 0, match_seed(parameters));
+    CHECK_EQUAL(list.count, 0);
+    parameters.match_distance = 3;
+    list = search_query(keyframe, {1000, 990, 1000}, 0, match_seed(parameters));
+    CHECK_EQUAL(list.count, 0);
+
+    // nine points at exactly R = 5, the highest index is left out
+    std::vector<Point> ring = {{1005, 1000, 1000}, {995, 1000, 1000}, {1000, 1005, 1000}, {1000, 995, 1000},
+                               {1000, 1000, 1005}, {1000, 1000, 995}, {1003, 1004, 1000}, {1004, 1003, 1000},
+                               {997, 996, 1000}};
+    build_keyframe(scan_of({}, ring), 8, keyframe);
+    parameters.match_distance = 5;
+    list = search_query(keyframe, query, 0, match_seed(parameters));
+    CHECK_EQUAL(list.count, 8);
+    for (int i = 0; i < list.count; i++)
+        CHECK_EQUAL(list.entries[i].index, port_slots + i);
+
+    // the records of a whole pass: counts in the header, zero neighbors below every distance
+    Scan queries = scan_of({query, {1001, 1000, 1000}, {1000, 990, 1000}});
+    parameters.match_distance = 0;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    CHECK_EQUAL(pass.results.size(), 3);
+    for (const QueryResult& result : pass.results) {
+        CHECK_EQUAL(result.nearest.count, 0);
+        CHECK_EQUAL(result_record(result, 8, 0)[0], 0x10000000u | result.query);
+    }
+    MatchCounts counts = count_matches(pass.results);
+    CHECK_EQUAL(counts.matched + counts.full + counts.pairs, 0);
+    parameters.match_distance = 5;
+    pass = run_pass(queries, keyframe, parameters);
+    counts = count_matches(pass.results);
+    CHECK_EQUAL(counts.matched, 3);
+    CHECK_EQUAL(counts.full, 1);
+    CHECK_EQUAL(counts.pairs, 8 + 3 + 1);
+}
+
+// a limit gives the unlimited neighbors within R, with and without the lanes' skipping
+void test_match_limit_pass()
+{
+    std::vector<Point> points;
+    uint32_t state = 4242;
+    auto next = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    };
+    for (int i = 0; i < 3000; i++)
+        points.push_back({int32_t(next() % 1500) - 750, int32_t(next() % 1500) - 750, int32_t(next() % 600) - 300});
+    std::vector<Point> queries;
+    for (int i = 0; i < 600; i++)
+        queries.push_back({int32_t(next() % 1600) - 800, int32_t(next() % 1600) - 800, int32_t(next() % 700) - 350});
+    Scan keyframe_scan = scan_of(points);
+    Scan query_scan = scan_of(queries);
+    Keyframe keyframe;
+    build_keyframe(keyframe_scan, 8, keyframe);
+
+    for (int rung : {0, 5}) {
+        PassParameters parameters;
+        parameters.cap_min_rung = static_cast<uint32_t>(rung);
+        parameters.census_scale = 0;
+        PassResult open = run_pass(query_scan, keyframe, parameters);
+        PassEstimate open_estimate = estimate_pass(query_scan, keyframe, parameters, open, EstimatorConfig());
+        uint64_t words = open_estimate.search.words;
+        for (uint32_t distance : {0u, 40u, 64u, 128u, 256u, 4095u, 4096u}) {
+            parameters.match_enable = true;
+            parameters.match_distance = distance;
+            PassResult pass = run_pass(query_scan, keyframe, parameters);
+            CHECK_EQUAL(pass.rung, rung);
+            uint32_t differ = 0;
+            for (size_t q = 0; q < pass.results.size(); q++)
+                differ += !same_neighbors(pass.results[q].nearest, limited(open.results[q].nearest, distance));
+            CHECK_EQUAL(differ, 0);
+            PassEstimate estimate = estimate_pass(query_scan, keyframe, parameters, pass, EstimatorConfig());
+            CHECK_EQUAL(estimate.result_mismatches, 0);
+            if (distance >= match_range)
+                CHECK_EQUAL(estimate.search.words, words);
+            else
+                CHECK(estimate.search.words <= words);
+            if (distance == 40)
+                CHECK(estimate.search.words < words / 2);
+        }
+    }
+}
+
+// the census counts a bucket other than the own voxel only when a lane would need it under the seed
+void test_census_seed()
+{
+    std::vector<Point> crowded;
+    for (int i = 0; i < 65; i++)
+        crowded.push_back({300 + i % 10, 300 + i / 10, 300});
+    crowded.push_back({600, 300, 300});
+    Keyframe keyframe;
+    build_keyframe(scan_of(crowded), 8, keyframe);
+    Scan queries = scan_of(std::vector<Point>(300, {301, 301, 300}));
+    uint64_t samples = census_order(queries).size();
+
+    // the box of voxel (2, 1, 1) is (512 - 301)^2 = 44,521 from the queries
+    PassParameters parameters;
+    parameters.match_enable = true;
+    parameters.match_distance = 211;
+    CHECK_EQUAL(run_census(queries, keyframe, parameters).sums[0], samples * 66);
+    parameters.match_distance = 210;
+    CensusResult census = run_census(queries, keyframe, parameters);
+    CHECK_EQUAL(census.sums[0], samples * 65);
+    CHECK_EQUAL(census.sums[7], samples * 9);
+}
+
+// with the limit off, every result of every scene is the search without a seed
+
+NearestList unseeded_search(const Keyframe& keyframe, const Point& query, int rung)
+{
+    std::vector<Neighbor> candidates;
+    int shift = keyframe.shift;
+    for (const auto& offset : neighbor_offsets) {
+        int32_t kx = axis_key(query.x, shift) + offset[0];
+        int32_t ky = axis_key(query.y, shift) + offset[1];
+        int32_t kz = axis_key(query.z, shift) + offset[2];
+        Bucket bucket;
+        if (!axis_key_in_range(kx, shift) || !axis_key_in_range(ky, shift) || !axis_key_in_range(kz, shift)
+            || !keyframe.bucket(kx, ky, kz, bucket))
+            continue;
+        uint32_t stride = bucket_stride(bucket.count, rung);
+        for (uint32_t word = bucket.start; word < bucket.start + bucket.count; word += stride) {
+            const Point& p = keyframe.reference_point[word];
+            int64_t dx = p.x - query.x;
+            int64_t dy = p.y - query.y;
+            int64_t dz = p.z - query.z;
+            candidates.push_back({static_cast<uint32_t>(dx * dx + dy * dy + dz * dz), keyframe.reference_index[word]});
+        }
+    }
+    size_t keep = std::min<size_t>(candidates.size(), neighbor_count);
+    std::partial_sort(candidates.begin(), candidates.begin() + static_cast<long>(keep), candidates.end(), nearer);
+    NearestList list;
+    list.count = static_cast<int>(keep);
+    for (size_t i = 0; i < keep; i++)
+        list.entries[i] = candidates[i];
+    return list;
+}
+
+std::string scene_table;
+
+void test_scenes_limit_off()
+{
+    std::vector<SceneSpec> specs;
+    std::string error;
+    CHECK(!scene_table.empty() && read_scene_table(scene_table, specs, error));
+    CHECK(!specs.empty());
+    if (!error.empty())
+        std::printf("  %s\n", error.c_str());
+    for (const SceneSpec& spec : specs) {
+        GeneratedScene scene;
+        if (!generate_scene(spec, scene, error)) {
+            std::printf("  %s\n", error.c_str());
+            checks_failed++;
+            continue;
+        }
+        ScanWriter writer;
+        for (int port = 0; port < 2; port++) {
+            std::vector<RawPoint> raw;
+            for (const ScenePoint& point : scene.keyframe[port])
+                raw.push_back(raw_point(point));
+            writer.receive(port, raw, PacketFault::none);
+        }
+        writer.commit();
+        Keyframe keyframe;
+        build_keyframe(writer.search, scene.shift, keyframe);
+        for (int port = 0; port < 2; port++) {
+            std::vector<RawPoint> raw;
+            for (const ScenePoint& point : scene.query[port])
+                raw.push_back(raw_point(point));
+            writer.receive(port, raw, PacketFault::none);
+        }
+        writer.commit();
+
+        PassParameters parameters;
+        parameters.transform = scene.passes.back();
+        PassResult pass = run_pass(writer.search, keyframe, parameters);
+        parameters.match_enable = true;
+        parameters.match_distance = match_range;
+        PassResult far = run_pass(writer.search, keyframe, parameters);
+        uint32_t differ = 0;
+        uint32_t searched = 0;
+        for (size_t q = 0; q < pass.results.size(); q++) {
+            const QueryResult& result = pass.results[q];
+            differ += !same_neighbors(result.nearest, far.results[q].nearest) || far.rung != pass.rung;
+            if (result.out_of_range)
+                continue;
+            searched++;
+            differ += !same_neighbors(result.nearest, unseeded_search(keyframe, result.position, pass.rung));
+        }
+        if (differ || searched == 0) {
+            std::printf("  %s: %u of %u results differ\n", spec.name.c_str(), differ, searched);
+            checks_failed++;
+        }
+    }
+}
+
+// pass time bound: a dense voxel that the census never samples
+
+Keyframe dense_keyframe(Scan& queries)
 {
     std::vector<Point> dense;
     uint32_t state = 777;
@@ -727,44 +1047,200 @@ void test_progress_check()
         dense.push_back({int32_t(next() % 256), int32_t(next() % 256), int32_t(next() % 256)});
     Keyframe keyframe;
     build_keyframe(scan_of(dense), 8, keyframe);
-    Scan queries = scan_of(std::vector<Point>(dense.begin(), dense.begin() + 1500));
+    queries = scan_of(std::vector<Point>(dense.begin(), dense.begin() + 1500));
+    return keyframe;
+}
+
+// 1,024 voxels of 8 points, and queries that visit them in turn, so that every batch holds one query
+Keyframe spread_keyframe(Scan& queries)
+{
+    uint32_t state = 31337;
+    auto inside = [&state](int voxel) {
+        auto next = [&state]() {
+            state ^= state << 13;
+            state ^= state >> 17;
+            state ^= state << 5;
+            return state;
+        };
+        return Point{int32_t((voxel % 16) * 256 + next() % 256), int32_t((voxel / 16 % 8) * 256 + next() % 256),
+                     int32_t((voxel / 128) * 256 + next() % 256)};
+    };
+    std::vector<Point> points;
+    for (int voxel = 0; voxel < 1024; voxel++)
+        for (int i = 0; i < 8; i++)
+            points.push_back(inside(voxel));
+    std::vector<Point> scan;
+    for (int i = 0; i < 3000; i++)
+        scan.push_back(inside(i % 1024));
+    Keyframe keyframe;
+    build_keyframe(scan_of(points), 8, keyframe);
+    queries = scan_of(scan);
+    return keyframe;
+}
+
+void test_pass_bound()
+{
+    Scan queries;
+    Keyframe keyframe = spread_keyframe(queries);
+    const uint64_t records = 3000;
 
     PassParameters parameters;
-    parameters.census_scale = 0;
-    parameters.pass_budget = 100000;
+    parameters.raise_limit = 0xFFFFF;
+    parameters.cutoff_limit = 0xFFFFF;
     PassResult plain = run_pass(queries, keyframe, parameters);
     CHECK_EQUAL(plain.rung, 0);
-    PassEstimate uncapped = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
-    CHECK(uncapped.raised.empty());
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(open.raised.empty() && open.unsearched.empty());
+    CHECK_EQUAL(open.raise_cycle + open.cutoff_cycle, 0);
+    CHECK_EQUAL(open.search.batches, records);
 
-    parameters.progress_check = true;
+    parameters.raise_limit = 62000;
+    parameters.cutoff_limit = 68000;
     PassResult pass = run_pass(queries, keyframe, parameters);
-    PassEstimate checked = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
-    CHECK_EQUAL(checked.result_mismatches, 0);
-    // the schedule rises with the queries started, so the switch comes well before slack plus budget
-    CHECK(checked.switch_cycle > checked.search.start + progress_slack);
-    CHECK(checked.switch_cycle < checked.search.start + progress_slack + parameters.pass_budget / 2);
-    CHECK(checked.raised.size() > 1000 && checked.raised.size() < 1500);
-    CHECK(checked.end_record_written < uncapped.end_record_written / 2);
-    raise_queries(keyframe, checked.raised, pass);
-    CHECK_EQUAL(pass.raised, checked.raised.size());
-    raise_queries(keyframe, checked.raised, pass);
-    CHECK_EQUAL(pass.raised, checked.raised.size());
-    uint32_t flagged = 0;
-    for (const QueryResult& result : pass.results) {
-        const NearestList want = search_query(keyframe, result.position, result.raised ? fallback_rung : 0);
-        bool same = want.count == result.nearest.count;
-        for (int e = 0; same && e < want.count; e++)
-            same = want.entries[e].index == result.nearest.entries[e].index;
-        CHECK(same);
-        flagged += result.raised;
-    }
-    CHECK_EQUAL(flagged, checked.raised.size());
+    PassEstimate bound = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(bound.result_mismatches, 0);
+    CHECK(bound.raise_cycle > bound.search.start);
+    CHECK(bound.cutoff_cycle > bound.raise_cycle);
 
-    // the same pass against a budget it keeps
-    parameters.pass_budget = default_pass_budget;
-    PassResult relaxed = run_pass(queries, keyframe, parameters);
-    CHECK(estimate_pass(queries, keyframe, parameters, relaxed, EstimatorConfig()).raised.empty());
+    // M = T + 18 (N - P) rises by at most one a cycle and never exceeds T + 18 N
+    CHECK(bound.raise_cycle - 1 + drain_cycles * records >= parameters.raise_limit);
+    CHECK(bound.cutoff_cycle - bound.raise_cycle >= parameters.cutoff_limit - parameters.raise_limit);
+    CHECK_EQUAL(bound.monitor_start, bound.search.start + drain_cycles * records);
+    CHECK(!bound.raised.empty() && !bound.unsearched.empty());
+    CHECK(bound.raised.size() + bound.unsearched.size() <= records);
+    CHECK(bound.last_word_out < open.last_word_out);
+
+    // every record as the bound left it, and the model reproduces each at its stated rung or flag
+    apply_bound(keyframe, parameters, bound.raised, bound.unsearched, pass);
+    BoundCounts counts = count_bound(pass);
+    CHECK_EQUAL(counts.raised, bound.raised.size());
+    CHECK_EQUAL(counts.unsearched, bound.unsearched.size());
+    uint32_t differ = 0;
+    for (const QueryResult& result : pass.results) {
+        QueryResult again = requery(keyframe, parameters, plain.results[&result - pass.results.data()], result.rung,
+                                    result.unsearched);
+        differ += !same_neighbors(again.nearest, result.nearest) || again.rung != result.rung;
+        if (result.unsearched) {
+            differ += result.nearest.count != 0 || result.rung != 0;
+            CHECK_EQUAL(result_record(result, 8, 0)[0] & 0x0FFFFFFF, 0x00200000 | result.query);
+        } else if (result.rung == fallback_rung) {
+            differ += !same_neighbors(result.nearest, search_query(keyframe, result.position, 7, open_seed));
+        } else {
+            differ += result.rung != 0;
+        }
+    }
+    CHECK_EQUAL(differ, 0);
+
+    // an unsearched record states rung 0 whatever rung it is asked at, and an out-of-range one keeps its rung
+    QueryResult asked = requery(keyframe, parameters, plain.results[0], fallback_rung, true);
+    CHECK(asked.unsearched && asked.rung == 0 && asked.nearest.count == 0);
+    QueryResult outside = plain.results[0];
+    outside.out_of_range = true;
+    asked = requery(keyframe, parameters, outside, fallback_rung, false);
+    CHECK(!asked.unsearched && asked.rung == fallback_rung && asked.nearest.count == 0);
+
+    // A dense voxel keeps every stream busy, so the batches that wait for a stream were accepted by the probe
+    // engine before the switch. With both limits equal, each of them starts under the cutoff and none is raised.
+    keyframe = dense_keyframe(queries);
+    parameters.census_scale = 0;
+    parameters.raise_limit = 40000;
+    parameters.cutoff_limit = 40000;
+    pass = run_pass(queries, keyframe, parameters);
+    bound = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(bound.cutoff_cycle, bound.raise_cycle);
+    CHECK(bound.raised.empty() && !bound.unsearched.empty());
+    CHECK_EQUAL(bound.result_mismatches, 0);
+
+    // the same voxel: rung 7 clears the backlog, and the pass ends without the cutoff
+    parameters.raise_limit = 60000;
+    parameters.cutoff_limit = 61000;
+    pass = run_pass(queries, keyframe, parameters);
+    bound = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK(bound.raised.size() > 1000 && bound.unsearched.empty());
+    CHECK_EQUAL(bound.cutoff_cycle, 0);
+
+    // a census at rung 7 raises nothing
+    parameters.cap_min_rung = 7;
+    parameters.raise_limit = 1;
+    pass = run_pass(queries, keyframe, parameters);
+    bound = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK(bound.raised.empty());
+    CHECK(bound.raise_cycle > 0);
+}
+
+// the monitor counts every cycle, so a slow host raises a pass that the search alone would not
+void test_bound_host_rate()
+{
+    std::vector<Point> points;
+    uint32_t state = 99;
+    auto next = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    };
+    for (int i = 0; i < 3000; i++)
+        points.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    Keyframe keyframe;
+    build_keyframe(scan_of(points), 8, keyframe);
+    Scan queries = scan_of(points, std::vector<Point>(points.begin(), points.begin() + 1000));
+
+    PassParameters parameters;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    PassEstimate fast = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK(fast.raised.empty());
+    CHECK(fast.monitor_peak < fast.monitor_start + 1000);
+
+    parameters.raise_limit = static_cast<uint32_t>(fast.monitor_peak + 2000);
+    parameters.cutoff_limit = static_cast<uint32_t>(fast.monitor_peak + 12000);
+    CHECK(estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig()).raised.empty());
+    EstimatorConfig slow;
+    slow.host_rate = 50e6;
+    PassEstimate late = estimate_pass(queries, keyframe, parameters, pass, slow);
+    CHECK_EQUAL(late.result_mismatches, 0);
+    CHECK(late.raise_cycle > 0 && late.cutoff_cycle > late.raise_cycle);
+    CHECK(!late.raised.empty() && !late.unsearched.empty());
+
+    // a small result fifo makes the packer wait early, and the monitor still counts those cycles
+    slow.fifo_words = 64;
+    PassEstimate waiting = estimate_pass(queries, keyframe, parameters, pass, slow);
+    CHECK(waiting.fifo_full_cycles > 0);
+    CHECK(waiting.raise_cycle > 0 && waiting.raise_cycle <= late.raise_cycle + 100);
+}
+
+void test_census_limit()
+{
+    Scan queries;
+    Keyframe keyframe = dense_keyframe(queries);
+    Scan scan = scan_of(std::vector<Point>(queries.ports[0].size(), {10, 10, 10}));
+    for (size_t i = 0; i < scan.ports[0].size(); i++)
+        scan.ports[0][i].point = queries.ports[0][i].point;
+    uint32_t samples = static_cast<uint32_t>(census_order(scan).size());
+
+    PassParameters parameters;
+    PassResult whole = run_pass(scan, keyframe, parameters);
+    uint32_t taken = 0;
+    PhaseFigures census = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
+    CHECK_EQUAL(taken, samples);
+    CHECK(!whole.census_cut);
+
+    parameters.census_limit = static_cast<uint32_t>((census.end - census.start) / 3);
+    PhaseFigures cut = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
+    CHECK(taken > 0 && taken < samples);
+    CHECK(cut.end < census.end);
+    PassResult pass = run_pass(scan, keyframe, parameters, taken);
+    CHECK(pass.census_cut);
+    CHECK_EQUAL(pass.census.samples, taken);
+    CHECK(pass.census.sums[0] < whole.census.sums[0]);
+    PassEstimate estimate = estimate_pass(scan, keyframe, parameters, whole, EstimatorConfig());
+    CHECK(estimate.census_cut);
+    CHECK_EQUAL(estimate.census_taken, taken);
+    CHECK_EQUAL(estimate.rung, pass.rung);
+    CHECK_EQUAL(estimate.result_mismatches, 0);
+
+    parameters.census_limit = 0;
+    estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
+    CHECK_EQUAL(taken, 0);
 }
 
 // scene generator: a crowd in the slots that the census never reads
@@ -800,6 +1276,59 @@ void test_unsampled_crowd()
             CHECK(crowded >= (spacing == 1 ? 1920u : 128u) - 10 && crowded <= (spacing == 1 ? 1920u : 128u) + 10);
         }
     }
+}
+
+// scene generator: voxels of eight points, one query of each in every window
+
+void test_voxel_spread()
+{
+    SceneSpec spec;
+    spec.name = "spread";
+    spec.fields = {{"layout", "rural"}, {"seed", "7"},           {"crowd", "spread"}, {"at", "2,-8,-6"},
+                   {"size", "16,16,16"}, {"voxel_points", "8"}, {"move", "0,0"},     {"yaw", "0"},
+                   {"error", "0,0,0,0"}};
+    GeneratedScene scene;
+    std::string error;
+    CHECK(generate_scene(spec, scene, error));
+    if (!error.empty())
+        std::printf("  %s\n", error.c_str());
+    ScanWriter writer;
+    for (const auto* ports : {&scene.keyframe, &scene.query}) {
+        for (int port = 0; port < 2; port++) {
+            CHECK_EQUAL((*ports)[port].size(), port_slots);
+            std::vector<RawPoint> raw;
+            for (const ScenePoint& point : (*ports)[port])
+                raw.push_back(raw_point(point));
+            writer.receive(port, raw, PacketFault::none);
+        }
+        writer.commit();
+        if (ports == &scene.keyframe) {
+            Keyframe keyframe;
+            BuildReport report = build_keyframe(writer.search, scene.shift, keyframe);
+            CHECK_EQUAL(report.voxels, max_voxels);
+            CHECK_EQUAL(report.placed, scan_slots);
+            uint32_t largest = 0;
+            for (const DirectorySlot& slot : keyframe.directory)
+                largest = std::max(largest, slot.count);
+            CHECK_EQUAL(largest, 8);
+        }
+    }
+    CHECK_EQUAL(scene.passes.size(), 8);
+    std::vector<uint32_t> keys;
+    for (uint32_t index : writer.search.pass_order()) {
+        Point position;
+        CHECK(transform_point(scene.passes.back(), writer.search.slot(index).point, position));
+        keys.push_back(pack_key(axis_key(position.x, 8), axis_key(position.y, 8), axis_key(position.z, 8)));
+    }
+    std::map<uint32_t, int> window;
+    uint32_t repeated = 0;
+    for (size_t i = 0; i < keys.size(); i++) {
+        repeated += window[keys[i]]++ > 0;
+        if (i >= 1024 && --window[keys[i - 1024]] == 0)
+            window.erase(keys[i - 1024]);
+    }
+    CHECK_EQUAL(keys.size(), scan_slots);
+    CHECK_EQUAL(repeated, 0);
 }
 
 // reference store banks and groups
@@ -935,7 +1464,7 @@ void test_scenario_jobs()
     if (sections.size() != 11)
         return;
     CHECK(sections[0].title == "job 0 pass 0");
-    CHECK_EQUAL(sections[0].words.size(), 8);
+    CHECK_EQUAL(sections[0].words.size(), pass_end_words);
     CHECK_EQUAL(sections[0].words[0], 0x20000002);
     CHECK(sections[1].title == "job 1 dump");
     CHECK_EQUAL(sections[1].words[0], 0x40000003);
@@ -946,8 +1475,8 @@ void test_scenario_jobs()
     CHECK(sections[5].title == "job 4 build");
     CHECK_EQUAL(sections[5].words[1], 1);
     CHECK(sections[6].title == "job 5 pass 1");
-    CHECK_EQUAL(sections[6].words.size(), 9 + 8);
-    CHECK_EQUAL(sections[6].words[0], 0x10488000);
+    CHECK_EQUAL(sections[6].words.size(), 9 + pass_end_words);
+    CHECK_EQUAL(sections[6].words[0], 0x14488000);
     CHECK_EQUAL(sections[6].words[1], 0);
     CHECK_EQUAL(sections[6].words[9 + 6], 0x00000002);
     CHECK(sections[7].title == "read 0x0023");
@@ -956,6 +1485,80 @@ void test_scenario_jobs()
     CHECK_EQUAL(sections[9].words[1], 1);
     CHECK_EQUAL(sections[10].words[0], 0x50000005);
     CHECK_EQUAL(sections[10].words[1], 1);
+}
+
+void test_scenario_match()
+{
+    std::string error;
+    Device device;
+    std::vector<Section> sections = run_text(
+        "write 0x001C 0x10000\n"
+        "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+        "read 0x0063\n"
+        "packet A 1 0\n"
+        "point 3f800000 40000000 40400000 9\n"
+        "point 3f800000 40000000 40400001 9\n"
+        "point 3f800000 40000000 40800000 9  # 256 units above\n"
+        "commit\n"
+        "build 8\n"
+        "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+        "read 0x0060\n"
+        "read 0x0061\n"
+        "read 0x0062\n"
+        "read 0x0063\n"
+        "read 0x0064\n"
+        "write 0x001C 0x1FF00\n"
+        "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+        "read 0x0062\n"
+        "write 0x001C 0x00100\n"
+        "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+        "read 0x001C\n"
+        "read 0x0062\n"
+        "read 0x0063\n"
+        "write 0x0028 0x123456\n"
+        "read 0x0028\n"
+        "read 0x0029\n"
+        "read 0x002A\n"
+        "read 0x006F\n",
+        error, device);
+    CHECK(error.empty());
+    CHECK_EQUAL(sections.size(), 20);
+    if (sections.size() != 20)
+        return;
+
+    // a refusal carries zeros in words 8 to 13
+    CHECK_EQUAL(sections[0].words.size(), pass_end_words);
+    for (size_t i = 8; i < pass_end_words; i++)
+        CHECK_EQUAL(sections[0].words[i], 0);
+    CHECK_EQUAL(sections[1].words[1], 0);
+
+    // R = 0: two queries on two points each, one on itself alone
+    const std::vector<uint32_t>& pass = sections[4].words;
+    CHECK_EQUAL(pass.size(), 3 * 9 + pass_end_words);
+    if (pass.size() == 3 * 9 + pass_end_words) {
+        CHECK_EQUAL(pass[0], 0x10410000);
+        CHECK_EQUAL(pass[18], 0x10408002);
+        CHECK_EQUAL(pass[27 + 8], 3);
+        CHECK_EQUAL(pass[27 + 9], 0);
+        CHECK_EQUAL(pass[27 + 10], 5);
+        CHECK_EQUAL(pass[27 + 11], 0);
+    }
+    CHECK_EQUAL(sections[5].words[1], 3);
+    CHECK_EQUAL(sections[6].words[1], 0);
+    CHECK_EQUAL(sections[7].words[1], 5);
+    CHECK_EQUAL(sections[8].words[1], 1);
+    CHECK_EQUAL(sections[9].words[1], 0);
+
+    // R = 65,280 and R = 256 both reach every point
+    CHECK_EQUAL(sections[11].words[1], 9);
+    CHECK_EQUAL(sections[13].words[1], 0x00100);
+    CHECK_EQUAL(sections[14].words[1], 9);
+    CHECK_EQUAL(sections[15].words[1], 3);
+    CHECK_EQUAL(sections[16].words[1], 0x23456);
+    CHECK_EQUAL(sections[17].words[1], default_cutoff_limit);
+    CHECK_EQUAL(sections[18].words[1], default_census_limit);
+    CHECK_EQUAL(sections[19].words[0], 0x5000006F);
+    CHECK_EQUAL(sections[19].words[1], 0);
 }
 
 void test_scenario_errors()
@@ -971,6 +1574,8 @@ void test_scenario_errors()
         "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0 8 0 0\n",
         "write 0x0004 3\n",
         "read 0x0034\n",
+        "read 0x0070\n",
+        "write 0x0060 1\n",
         "frobnicate\n",
     };
     for (const char* text : bad) {
@@ -997,8 +1602,10 @@ struct Test {
 
 }
 
-int main()
+int main(int argc, char** argv)
 {
+    if (argc > 1)
+        scene_table = argv[1];
     std::vector<Test> tests = {
         {"conversion ties", test_conversion_ties},
         {"conversion drops", test_conversion_drops},
@@ -1019,14 +1626,23 @@ int main()
         {"scaled distance bound", test_scaled_distance_bound},
         {"compare reports difference", test_compare_reports_difference},
         {"skipping exact", test_skipping_exact},
-        {"progress check", test_progress_check},
+        {"match seed", test_match_seed},
+        {"match exact distance", test_match_exact_distance},
+        {"match limit pass", test_match_limit_pass},
+        {"census seed", test_census_seed},
+        {"scenes limit off", test_scenes_limit_off},
+        {"pass bound", test_pass_bound},
+        {"bound host rate", test_bound_host_rate},
+        {"census limit", test_census_limit},
         {"unsampled crowd", test_unsampled_crowd},
+        {"voxel spread", test_voxel_spread},
         {"bank rows", test_bank_rows},
         {"bank stride 32", test_bank_stride_32},
         {"bank groups", test_bank_groups},
         {"bank group strides", test_bank_group_strides},
         {"read ports", test_read_ports},
         {"scenario jobs", test_scenario_jobs},
+        {"scenario match", test_scenario_match},
         {"scenario errors", test_scenario_errors},
     };
 

@@ -20,6 +20,7 @@ The study ran `make -C model study` on generated scenes of 32,000 points per sca
 | census_object | 30,000 of 32,000 points in an 8 x 4 x 2 block 3 m ahead, in the 60 slots of every 64 that the census does not read |
 | census_post | the same slots in a 1 m x 1 m x 2 m post 3 m ahead |
 | census_ground | 2,000 points on a 1 m x 1 m patch of road, one slot in 16 and never one that the census reads |
+| voxel_spread | a keyframe of 4,096 voxels of 8 points in a 16 x 16 x 16 block, and a scan of 32,768 queries, 8 in each voxel, in which every 1,024 queries in pass order lie in 1,024 different voxels |
 
 ## Choices
 
@@ -115,32 +116,16 @@ all four streams instead of two. crowd_columns at k = 9 now takes up to
 706,308 cycles with a full scan. PASS_BUDGET, the CENSUS_SCALE range and
 every rung are unchanged.
 
-## Census blind spots and the progress check
+## Census blind spots
 
-The census_ scenes, the progress check and the bank group comparison were
-added later, and `figures.md` was generated again with
-`make -C model study JOBS=3` on commit e155cac with those model changes. The
-figures of every earlier scene came out as before. The runs and the cause are
-in runs/2026-12-21-census-blind.
-
-The census never reads a crowd point of the three census_ scenes, so it
-predicts a street scan and every pass runs at rung 0. census_object takes
-2.58 M to 2.64 M cycles a pass at k = 8 and census_post 21.8 M to 22.5 M in
-the first and the last pass. census_ground stays within 595,111 cycles,
-because its crowd is one query in 16 and the drain hides it. These scenes
-are left out of the CENSUS_SCALE range, which no scale can change for them.
-
-With the proposed progress check (section Progress check of `figures.md`),
-every pass of census_object ends within 627,944 cycles (16.3 % free) and of
-census_post within 641,205 (14.5 % free) at k = 8, and within 634,368 and
-651,670 at any k. They switch 33,000 to 41,000 cycles into the search. No
-street scene switches in any of its 14 runs with the check, so their records
-and cycles are unchanged. Of the crowded scenes that the census sees, the two
-corner_2000 scenes switch in 10 of 14 runs, and every pass at k = 8 falls
-from about 641,000 to 618,000 cycles, and crowd_columns switches in 4 runs
-at other k, where its slowest pass is 620,466 cycles. The least margin of a
-pass at k = 8 that does not switch is 7,378 cycles (crowd_centre) and
-otherwise 19,479 cycles or more.
+The census_ scenes were added with a proposed progress check, which the
+review of the plan after release 1.0 replaced by the pass time bound
+(section Pass time bound below). The figures of that run are in
+runs/2026-12-21-census-blind. The census never reads a crowd point of the
+three census_ scenes, so it predicts a street scan and every pass runs at
+rung 0. Without a bound, census_object took 2.58 M to 2.64 M cycles a pass
+at k = 8 and census_post 21.8 M to 22.5 M in the first and the last pass.
+census_ground stays within the drain, because its crowd is one query in 16.
 
 ## Store groups at a stride of 3
 
@@ -159,8 +144,80 @@ At 150 MB/s the pass is drain-limited and no table changes it by more than
 12 cycles, while bank mod 4 slows corner_queries, which streams at a stride
 of 4, by 14.5 %. The table was left as it is.
 
+## Distance limit, match counters and the pass time bound
+
+`figures.md` was generated again with `make study BUILD=... JOBS=2` on
+commit 13fd5d8 with this round's model changes, before they were committed:
+the distance limit, the match counters, the 14-word end-of-pass record, the
+pass time bound with its census limit, and voxel_spread. The run took 16
+minutes on two cores. Every figure of the earlier sections that the bound
+does not touch came out as before, except that every pass now ends 12
+cycles later, because the end-of-pass record grew by six words. The street
+scenes keep their release 1.0 results exactly, with the same recall
+(97.45 % to 99.28 % as the lowest of a scene).
+
+### Maximum correspondence distance
+
+Section Maximum correspondence distance of `figures.md` gives the first and
+the last pass of every street scene at k = 8 with MATCH_LIMIT off and at
+R = 128, 256 and 512 LSBs. Recall is against unrestricted brute force, as
+the requirements measure it, and recall within R against the brute force's
+neighbors no farther than R.
+
+| R | Words streamed, against the limit off | Recall | Recall within R |
+| --- | --- | --- | --- |
+| off | 100 % | 97.45 % to 99.41 % | |
+| 128 (0.5 m) | 83.4 % (street_sparse) to 98.2 % | 55.96 % to 88.16 % | 99.97 % to 100 % |
+| 256 (1 m) | 99.1 % to 99.9 % | 86.33 % to 98.47 % | 99.89 % to 100 % |
+| 512 (2 m) | 100.0 % | 97.43 % to 99.40 % | 98.76 % to 99.79 % |
+
+A limit saves few words on a street scan, because the eighth neighbor is
+usually well inside 0.5 m and the lanes already skip the buckets beyond it.
+Within 0.5 m and 1 m the only misses are street_junction's, whose neighbors
+are among the points that the 4,096-voxel limit drops. At 2 m some true
+neighbors lie outside the 27 voxels of 1 m, as they do without a limit.
+
+### Pass time bound
+
+Section Pass time bound of `figures.md` runs every pass at k = 8 with the
+proposed limits (RAISE_LIMIT 675,000, CUTOFF_LIMIT 735,000, CENSUS_LIMIT
+49,152) and the host at 150 MB/s, on the scene's own queries and on the full
+scan. Which queries are raised or unsearched depends on timing, so the
+counts are the estimator's.
+
+| Scene | Highest M | Raise, earliest | Cutoff, earliest | Raised, most | Unsearched, most | Slowest pass | Free |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| street scenes | 605,998 to 611,651 | none | none | 0 | 0 | 605,998 to 611,651 | 18.4 % to 19.2 % |
+| crowd and corner scenes, two_port | 605,316 to 658,266 (corner_2000_b) | none | none | 0 | 0 | 605,316 to 658,266 | 12.2 % to 19.3 % |
+| census_ground | 609,571 | none | none | 0 | 0 | 609,571 | 18.7 % |
+| census_object | 676,260 | 102,727 | none | 31,765 | 0 | 676,260 | 9.8 % |
+| census_post | 686,372 | 100,459 | none | 31,891 | 0 | 686,372 | 8.5 % |
+| voxel_spread | 735,036 | 211,375 | 413,359 | 7,887 | 17,864 | 735,036 | 2.0 % |
+
+No street, crowd or corner scene reaches RAISE_LIMIT, so they keep their
+results and their pass cycles. The nearest is corner_2000_b with a full
+scan, 16,734 cycles below it. census_object and census_post are raised
+about 100,000 cycles into the pass and end on rung 7 alone, with their
+lowest recall at 10.00 % and 5.30 %. voxel_spread is the case of the
+review: its census (31,278 cycles, 2,048 samples, not cut) predicts rung 0,
+rung 7 thins nothing, and the pass is raised, then cut off, and ends at
+735,036 cycles. Its end follows M closely, because after the cutoff the
+records come faster than the drain. Its 2.0 % margin is what CUTOFF_LIMIT
+leaves, and the specification's derivation of the limits decides it. No
+census reached CENSUS_LIMIT. The longest is voxel_spread's at k = 7, 39,501
+cycles.
+
+With the host at 80 MB/s every scene is raised and cut off, the street
+scenes from about 223,000 and 352,000 cycles, and 20,844 to 26,828 queries
+of a pass are answered unsearched, because M counts the drain at 150 MB/s.
+The pass then takes 1.09 M to 1.19 M cycles, which the drain sets. By the
+same arithmetic, not a run, a street pass of 32,000 queries is raised
+whenever the host reads below about 132 MB/s over the pass
+(M = 597,000 + 32,000 x (2,700 / rate - 18) reaches 675,000), and a full
+scan below about 135 MB/s.
+
 ## What failed or was not run
 
-census_object and census_post miss 10 ms by a factor of 3.5 and 30 without the progress check, which the RTL does not have, and leave 16.3 % and 14.5 % free with it. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
+The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
