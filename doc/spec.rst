@@ -486,8 +486,10 @@ full scan is sampled in 512 bursts of 32 bytes.
 For a sampled query, the own voxel is streamed without a cap when it holds
 at most 64 points. Each lane then decides, as in a pass and with the pass's
 distance seed, which of the other present buckets it would need. When the
-own voxel is absent or holds more than 64 points, it is not streamed and
-every present bucket counts as needed. The census sums over the sampled queries
+own voxel is absent or holds more than 64 points, it is not streamed, the
+lanes hold no entry, and a bucket counts as needed when its box distance is
+at most the seed's bound, which without a limit is every present bucket.
+The census sums over the sampled queries
 
   S(0) = sum of n_own + sum over needed buckets u of n_u
 
