@@ -239,12 +239,9 @@ module knn_top
   logic [31:0] words_streamed;
   logic result_valid, result_ready;
   result_t result;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // taken by search_back
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic record_taken;
   logic packer_waiting;
 
@@ -313,6 +310,9 @@ module knn_top
     .voxel_shift(voxel_shift),
     .cap_rung(cap_rung),
     .census_mode(census_mode),
+    .match_seed(match_seed),
+    .pass_raise(pass_raise),
+    .pass_cutoff(pass_cutoff),
     .query_valid(query_valid),
     .query(query),
     .query_last(query_last),

@@ -15,6 +15,7 @@ module lane_tb;
   always #6.667 clock = ~clock;
 
   lane_word_t word = '0;
+  logic [DISTANCE_WIDTH-1:0] match_seed = '1;
   logic need [LANE_COUNT];
   logic header_done [LANE_COUNT];
   logic end_done [LANE_COUNT];
@@ -31,6 +32,7 @@ module lane_tb;
       .clock(clock),
       .reset(reset),
       .word(word),
+      .match_seed(match_seed),
       .need(need[position]),
       .header_done(header_done[position]),
       .end_done(end_done[position]),

@@ -190,12 +190,28 @@ module store_tb;
     endcase
   endfunction
 
+  // The store answers a request in the next cycle. The driver puts the next request on the bus meanwhile,
+  // and holds it there while the answer is a refusal, because the store then tries the refused request
+  // again from its own copy.
+  logic [STREAM_COUNT-1:0] answer_valid = '0;
+  logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] answer_address = '0;
+
+  function automatic bit requesting(int stream);
+    return read_valid[stream] || answer_valid[stream];
+  endfunction
+
   always @(posedge clock) begin
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
       bit want;
       if (reset) begin
+        answer_valid[stream] <= 1'b0;
+      end else if (!answer_valid[stream] || read_grant[stream]) begin
+        answer_valid[stream] <= read_valid[stream];
+        answer_address[stream] <= read_address[stream];
+      end
+      if (reset) begin
         want = requests_at_release;
-      end else if (!read_valid[stream] || read_grant[stream]) begin
+      end else if (!answer_valid[stream] || read_grant[stream]) begin
         want = requests_on && chance(request_percent) && !(pattern == PATTERN_SWEEP && sweep_left[stream] == 0)
                && !(pattern == PATTERN_LIST && list_left[stream] == 0);
       end else begin
@@ -261,6 +277,11 @@ module store_tb;
   logic [INDEX_WIDTH-1:0] held_address;
   reference_t held_data;
 
+  // the write held in the cycle of the requests that are answered now
+  bit answered_write = 0;
+  logic [INDEX_WIDTH-1:0] answered_write_address;
+  bit answered_after_reset = 0;
+
   always @(posedge clock) begin
     if (reset) begin
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
@@ -269,6 +290,7 @@ module store_tb;
       end
       for (int port = 0; port < PORTS; port++) priority_member[port] = -1;
       after_reset = 1;
+      answered_after_reset = 0;
       write_before = 0;
       held_write = 0;
     end else begin
@@ -301,14 +323,14 @@ module store_tb;
 
         for (int member = 0; member < 2; member++) begin
           members[member] = port + member * PORTS;
-          asking[member] = read_valid[members[member]];
+          asking[member] = answer_valid[members[member]];
           granted[member] = asking[member] && read_grant[members[member]];
-          bank[member] = bank_of(int'(read_address[members[member]]));
-          group[member] = expected_group(int'(read_address[members[member]]));
+          bank[member] = bank_of(int'(answer_address[members[member]]));
+          group[member] = expected_group(int'(answer_address[members[member]]));
           if (!asking[member]) waited[members[member]] = 0;
         end
 
-        if (held_write && port == 0) begin
+        if (answered_write && port == 0) begin
           for (int member = 0; member < 2; member++) begin
             if (granted[member]) fail($sformatf("stream %0d granted port A in a builder write", members[member]));
             else if (asking[member]) write_stalls++;
@@ -345,28 +367,30 @@ module store_tb;
       // granted reads
       granted_streams = 0;
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
-        if (read_valid[stream] && read_grant[stream]) begin
+        if (answer_valid[stream] && read_grant[stream]) begin
           read_record_t record;
-          record.address = 32'(read_address[stream]);
-          record.word = shadow[read_address[stream]];
-          record.checked = known[read_address[stream]] && !(held_write && held_address == read_address[stream]);
-          record.due = 64'(cycle + READ_LATENCY);
+          record.address = 32'(answer_address[stream]);
+          record.word = shadow[answer_address[stream]];
+          record.checked = known[answer_address[stream]]
+                           && !(answered_write && answered_write_address == answer_address[stream]);
+          record.due = 64'(cycle - 1 + READ_LATENCY);
           if (reads_issued[stream] - reads_done[stream] == READ_SLOTS) begin
             fail($sformatf("stream %0d has %0d reads in flight", stream, READ_SLOTS));
           end else begin
             read_slots[stream][reads_issued[stream] % READ_SLOTS] = record;
             reads_issued[stream]++;
           end
-          if (after_reset) first_cycle_reads++;
-          if (held_write && stream % PORTS == 1) grants_beside_writes++;
-          if (write_before && !held_write && stream % PORTS == 0) grants_after_writes++;
+          if (answered_after_reset) first_cycle_reads++;
+          if (answered_write && stream % PORTS == 1) grants_beside_writes++;
+          if (write_before && !answered_write && stream % PORTS == 0) grants_after_writes++;
           granted_streams++;
           waited[stream] = 0;
         end
       end
       if (granted_streams == STREAM_COUNT) full_cycles++;
+      answered_after_reset = after_reset;
       after_reset = 0;
-      write_before = held_write;
+      write_before = answered_write;
 
       // a write lands after the reads of its cycle
       if (held_write) begin
@@ -377,6 +401,8 @@ module store_tb;
         words_written++;
       end
     end
+    answered_write = held_write;
+    answered_write_address = held_address;
     if (!reset) begin
       held_write = write;
       held_address = write_address;
@@ -460,7 +486,7 @@ module store_tb;
       run_cycles(100);
       waited += 100;
       sweeping = 0;
-      for (int stream = 0; stream < STREAM_COUNT; stream++) sweeping |= sweep_left[stream] != 0 || read_valid[stream];
+      for (int stream = 0; stream < STREAM_COUNT; stream++) sweeping |= sweep_left[stream] != 0 || requesting(stream);
     end while (sweeping && waited < 4 * REFERENCE_WORDS);
     if (sweeping) fail("the streams did not read every word");
     quiet();
@@ -508,7 +534,7 @@ module store_tb;
       run_cycles(100);
       waited += 100;
       streaming = 0;
-      for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= list_left[stream] != 0 || read_valid[stream];
+      for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= list_left[stream] != 0 || requesting(stream);
     end while (streaming && waited < 4 * fill_count);
     if (streaming) fail("the streams did not read every written word");
     quiet();
@@ -669,7 +695,7 @@ module store_tb;
         run_cycles(1);
         cycles++;
         streaming = 0;
-        for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= sweep_left[stream] != 0 || read_valid[stream];
+        for (int stream = 0; stream < STREAM_COUNT; stream++) streaming |= sweep_left[stream] != 0 || requesting(stream);
       end while (streaming && cycles < 2 * words + 8);
       if (streaming)
         fail($sformatf("strides %0d, %0d, %0d and %0d still streaming after %0d cycles", strides[0], strides[1],

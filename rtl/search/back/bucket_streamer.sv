@@ -12,6 +12,9 @@ module bucket_streamer
   input  logic [3:0] voxel_shift,
   input  logic [2:0] cap_rung,
   input  logic census_mode,
+  input  logic [DISTANCE_WIDTH-1:0] match_seed,
+  input  logic pass_raise,
+  input  logic pass_cutoff,
 
   input  logic query_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -32,6 +35,7 @@ module bucket_streamer
   input  logic [STORED_WIDTH-1:0] read_data,
 
   output lane_word_t lane_word,
+  output logic [DISTANCE_WIDTH-1:0] lane_seed,
 
   input  logic [LANES_PER_STREAM-1:0] lane_need,
   input  logic lane_header_done,
@@ -44,6 +48,9 @@ module bucket_streamer
   output logic [2:0] census_queries,
   output logic [15:0] census_count,
 
+  output logic [2:0] result_rung,
+  output logic result_unsearched,
+
   output logic word_issued,
   output logic idle
 );
@@ -54,11 +61,31 @@ module bucket_streamer
   logic [3:0] shift_setting;
   logic [2:0] rung_setting;
   logic census_setting;
+  logic [DISTANCE_WIDTH-1:0] seed_setting;
 
   always_ff @(posedge clock) begin
     shift_setting <= voxel_shift;
     rung_setting <= cap_rung;
     census_setting <= census_mode;
+    seed_setting <= match_seed;
+  end
+
+  assign lane_seed = seed_setting;
+
+  // pass time bound
+  // The raise and the cutoff change during a pass, so they are registered with a reset, and a batch
+  // reads them one cycle after the front.
+  logic raise_setting;
+  logic cutoff_setting;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      raise_setting <= 1'b0;
+      cutoff_setting <= 1'b0;
+    end else begin
+      raise_setting <= pass_raise;
+      cutoff_setting <= pass_cutoff;
+    end
   end
 
   localparam int LANE_COUNT = LANES_PER_STREAM;
@@ -142,24 +169,24 @@ module bucket_streamer
   logic [LANE_COUNT-1:0] returned_need;
   logic returned_header;
   logic returned_end;
-  logic [LANE_COUNT-1:0] returned_shadow;
   logic returned_any;
   logic shadow_busy;
 
-  assign returned_any = returned_need != '0;
-  assign shadow_busy = returned_shadow != '0;
+  // the lanes sit across the die, so their flags are ORed before the register
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       returned_need <= '0;
       returned_header <= 1'b0;
       returned_end <= 1'b0;
-      returned_shadow <= '0;
+      returned_any <= 1'b0;
+      shadow_busy <= 1'b0;
     end else begin
       returned_need <= lane_need;
       returned_header <= lane_header_done;
       returned_end <= lane_end_done;
-      returned_shadow <= lane_shadow_valid;
+      returned_any <= lane_need != '0;
+      shadow_busy <= lane_shadow_valid != '0;
     end
   end
 
@@ -169,6 +196,7 @@ module bucket_streamer
   // queue is empty.
   typedef struct packed {
     logic last;
+    logic unsearched;
     logic out_of_range;
     index_t index;
     point_t point;
@@ -178,6 +206,10 @@ module bucket_streamer
   logic [2:0] active_count;
   logic [KEY_AXIS_WIDTH-1:0] own_key [3];
   logic batch_out_of_range;
+  // the probe engine sends no bucket for an out-of-range batch or one it accepted under the cutoff
+  logic batch_bucketless;
+  logic [2:0] batch_rung;
+  logic batch_unsearched;
   logic last_seen;
   logic [3:0] batch_words;
   logic filled;
@@ -187,9 +219,6 @@ module bucket_streamer
   logic load_open;
   logic slot_space;
   logic load_slot;
-  lane_word_t queue_head;
-  logic head_valid;
-  logic queue_pop;
 
   lut_fifo #(
     .WIDTH($bits(queued_query_t)),
@@ -198,7 +227,7 @@ module bucket_streamer
     .clock(clock),
     .reset(reset),
     .write(query_valid),
-    .write_data({query_last, query.out_of_range, query.index, query.point}),
+    .write_data({query_last, query.unsearched, query.out_of_range, query.index, query.point}),
     .read(load_slot),
     .read_data(query_head),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -223,19 +252,26 @@ module bucket_streamer
   end
 
   // bucket intake
-  bucket_t pending [2];
-  logic [1:0] pending_count;
-  logic pending_write_pointer;
-  logic pending_read_pointer;
+  // The ready is registered from the next state and from the pending count before this cycle's pop, so a
+  // bucket offered while it is high always finds room. A batch that streams nothing drops its buckets.
+  localparam int PENDING_LOG2 = 2;
+
+  bucket_t pending [2**PENDING_LOG2];
+  logic [PENDING_LOG2:0] pending_count;
+  logic [PENDING_LOG2-1:0] pending_write_pointer;
+  logic [PENDING_LOG2-1:0] pending_read_pointer;
   logic bucket_take;
   logic pending_push;
   logic pending_pop;
+  logic [PENDING_LOG2:0] pending_level;
   bucket_t pending_head;
+  state_t state_next;
+  logic last_seen_next;
 
-  assign bucket_ready = (state == LOADING || state == RUNNING) && !last_seen && pending_count != 2'd2;
   assign bucket_take = bucket_valid && bucket_ready;
-  assign pending_push = bucket_take && bucket.count != '0;
+  assign pending_push = bucket_take && bucket.count != '0 && !batch_unsearched;
   assign pending_head = pending[pending_read_pointer];
+  assign pending_level = pending_count + (PENDING_LOG2+1)'(pending_push);
 
   always_ff @(posedge clock) begin
     if (pending_push) begin
@@ -246,20 +282,23 @@ module bucket_streamer
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pending_count <= '0;
-      pending_write_pointer <= 1'b0;
-      pending_read_pointer <= 1'b0;
+      pending_write_pointer <= '0;
+      pending_read_pointer <= '0;
+      bucket_ready <= 1'b0;
     end else begin
       if (pending_push) begin
-        pending_write_pointer <= !pending_write_pointer;
+        pending_write_pointer <= pending_write_pointer + 1'b1;
       end
       if (pending_pop) begin
-        pending_read_pointer <= !pending_read_pointer;
+        pending_read_pointer <= pending_read_pointer + 1'b1;
       end
       if (pending_push && !pending_pop) begin
         pending_count <= pending_count + 1'b1;
       end else if (pending_pop && !pending_push) begin
         pending_count <= pending_count - 1'b1;
       end
+      bucket_ready <= (state_next == LOADING || state_next == RUNNING) && !last_seen_next
+                      && pending_level < (PENDING_LOG2+1)'(2**PENDING_LOG2);
     end
   end
 
@@ -275,7 +314,7 @@ module bucket_streamer
   always_comb begin
     remainder_mask = '0;
     for (int rung = 0; rung < 8; rung++) begin
-      rung_select[rung] = rung_setting == 3'(rung);
+      rung_select[rung] = batch_rung == 3'(rung);
       if (rung != 0 && rung_select[rung]) begin
         remainder_mask = 16'((1 << (TOP_CAP_SHIFT - rung)) - 1);
       end
@@ -473,13 +512,27 @@ module bucket_streamer
   assign contribution = census_setting;
   assign next_free = !next_valid;
   assign head_ready = head_available && (!head_streamed || next_free);
-  assign head_pop = head_ready && (!contribution || census_ready);
+  assign head_pop = head_ready && (!contribution || !census_valid || census_ready);
   assign next_load = head_pop && head_streamed;
 
-  assign census_valid = head_ready && contribution;
-  assign census_lanes = contribution_lanes;
-  assign census_queries = active_count;
-  assign census_count = issued_head.count;
+  // a contribution waits in the output register until the census takes it
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      census_valid <= 1'b0;
+    end else if (head_pop && contribution) begin
+      census_valid <= 1'b1;
+    end else if (census_ready) begin
+      census_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (head_pop && contribution) begin
+      census_lanes <= contribution_lanes;
+      census_queries <= active_count;
+      census_count <= issued_head.count;
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -654,8 +707,46 @@ module bucket_streamer
   assign end_slot = state == ENDING && !end_in_flight && !shadow_busy && slot_space;
   assign batch_drained = last_seen && pending_count == '0 && !prepared_valid && issued_empty
                          && !next_valid && !current_valid;
-  assign idle = state == IDLE && !end_in_flight && query_empty;
 
+  always_comb begin
+    state_next = state;
+    last_seen_next = last_seen;
+    case (state)
+      IDLE: begin
+        if (load_slot) begin
+          if (!query_head.last) begin
+            state_next = LOADING;
+          end else begin
+            state_next = query_head.out_of_range || query_head.unsearched ? ENDING : RUNNING;
+          end
+          last_seen_next = query_head.out_of_range || query_head.unsearched;
+        end
+      end
+      LOADING: begin
+        if (load_slot && query_head.last) begin
+          state_next = batch_bucketless ? ENDING : RUNNING;
+        end
+      end
+      RUNNING: begin
+        if (batch_drained) begin
+          state_next = ENDING;
+        end
+      end
+      ENDING: begin
+        if (end_slot) begin
+          state_next = IDLE;
+        end
+      end
+      default: state_next = IDLE;
+    endcase
+
+    if (bucket_take && bucket_last) begin
+      last_seen_next = 1'b1;
+    end
+  end
+
+  // A batch takes its rung and its cutoff when its first query loads. A census batch is never raised or
+  // cut off.
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state <= IDLE;
@@ -663,52 +754,32 @@ module bucket_streamer
       active_mask <= '0;
       active_count <= '0;
       batch_out_of_range <= 1'b0;
+      batch_bucketless <= 1'b0;
+      batch_rung <= '0;
+      batch_unsearched <= 1'b0;
       last_seen <= 1'b0;
       batch_words <= '0;
       end_in_flight <= 1'b0;
+      result_rung <= '0;
+      result_unsearched <= 1'b0;
+      idle <= 1'b0;
       for (int axis = 0; axis < 3; axis++) begin
         own_key[axis] <= '0;
       end
     end else begin
-      case (state)
-        IDLE: begin
-          if (load_slot) begin
-            if (!query_head.last) begin
-              state <= LOADING;
-            end else begin
-              state <= query_head.out_of_range ? ENDING : RUNNING;
-            end
-            batch_out_of_range <= query_head.out_of_range;
-            last_seen <= query_head.out_of_range;
-            batch_words <= '0;
-            own_key[0] <= coordinate_key(query_head.point.x, shift_setting);
-            own_key[1] <= coordinate_key(query_head.point.y, shift_setting);
-            own_key[2] <= coordinate_key(query_head.point.z, shift_setting);
-          end
-        end
-        LOADING: begin
-          if (load_slot && query_head.last) begin
-            state <= batch_out_of_range ? ENDING : RUNNING;
-          end
-        end
-        RUNNING: begin
-          if (batch_drained) begin
-            state <= ENDING;
-          end
-        end
-        ENDING: begin
-          if (end_slot) begin
-            state <= IDLE;
-          end
-        end
-        default: state <= IDLE;
-      endcase
+      state <= state_next;
+      last_seen <= last_seen_next;
 
-      if (bucket_take && bucket_last) begin
-        last_seen <= 1'b1;
-      end
-
-      if (point_slot && !filled) begin
+      if (state == IDLE && load_slot) begin
+        batch_out_of_range <= query_head.out_of_range;
+        batch_bucketless <= query_head.out_of_range || query_head.unsearched;
+        batch_rung <= raise_setting && !census_setting ? 3'd7 : rung_setting;
+        batch_unsearched <= !census_setting && (cutoff_setting || query_head.unsearched);
+        batch_words <= '0;
+        own_key[0] <= coordinate_key(query_head.point.x, shift_setting);
+        own_key[1] <= coordinate_key(query_head.point.y, shift_setting);
+        own_key[2] <= coordinate_key(query_head.point.z, shift_setting);
+      end else if (point_slot && !filled) begin
         batch_words <= batch_words + 1'b1;
       end
 
@@ -720,9 +791,13 @@ module bucket_streamer
 
       if (end_slot) begin
         end_in_flight <= 1'b1;
+        result_rung <= batch_rung;
+        result_unsearched <= batch_unsearched && !batch_out_of_range;
       end else if (returned_end) begin
         end_in_flight <= 1'b0;
       end
+
+      idle <= state == IDLE && !end_in_flight && query_empty && !query_valid && !census_valid;
     end
   end
 
@@ -761,48 +836,81 @@ module bucket_streamer
   end
 
   // slot queue
-  // a point leaves the queue when the store grants its read, so a lost arbitration stalls the queue and
-  // never the decisions above, and the read request comes straight from the head register
-  // A push needs a free spare. The kind of the head is kept decoded, so that the grant passes a single gate.
-  logic head_point;
-  logic spare_valid;
-  lane_word_t spare;
-  logic [BANK_BITS-1:0] spare_bank;
-  logic [BANK_BITS-1:0] head_bank;
-  logic [BANK_BITS-1:0] current_bank;
+  // The store answers a read request in the next cycle, from a register. A refused request is read again by
+  // the store from its own copy in the cycle after, while the request behind it stays on the bus. Both are
+  // held until the grant is seen, so the lanes see the slots in their order. A slot goes to the bus directly
+  // while the queue is empty.
+  localparam int SLOT_LOG2 = 3;
 
-  // the bank follows the current address and not the slot, since only a point's bank is used
-  assign current_bank = bank_of(current_address);
-  assign read_bank = head_bank;
+  typedef struct packed {
+    logic point;
+    logic [BANK_BITS-1:0] bank;
+    lane_word_t word;
+  } queued_slot_t;
 
-  assign queue_pop = head_valid && (!head_point || read_grant);
-  assign slot_space = !spare_valid;
-  assign read_valid = head_valid && head_point;
-  assign read_address = queue_head.index;
+  queued_slot_t slot_entry;
+  queued_slot_t slot_head;
+  queued_slot_t presented;
+  lane_word_t answered;
+  logic answered_point;
+  logic presented_valid;
+  logic answered_valid;
+  logic refused;
+  logic advance;
+  logic slot_bypass;
+  logic slot_write;
+  logic slot_read;
+  logic slot_empty;
+  logic [SLOT_LOG2:0] slot_count;
+
+  assign slot_entry = '{point: point_slot, bank: bank_of(current_address), word: slot};
+  assign refused = answered_valid && answered_point && !read_grant;
+  assign advance = !refused;
+  assign slot_bypass = advance && slot_empty;
+  assign slot_write = queue_push && !slot_bypass;
+  assign slot_read = advance && !slot_empty;
+
+  assign read_address = presented.word.index;
+  assign read_bank = presented.bank;
+
+  lut_fifo #(
+    .WIDTH($bits(queued_slot_t)),
+    .DEPTH_LOG2(SLOT_LOG2)
+  ) slot_queue (
+    .clock(clock),
+    .reset(reset),
+    .write(slot_write),
+    .write_data(slot_entry),
+    .read(slot_read),
+    .read_data(slot_head),
+    .count(slot_count),
+    .empty(slot_empty),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .full()  // slot_space keeps one entry free for the write in the cycle after it is sampled
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
 
   always_ff @(posedge clock) begin
-    if (queue_pop || !head_valid) begin
-      queue_head <= spare_valid ? spare : slot;
-      head_bank <= spare_valid ? spare_bank : current_bank;
-      head_point <= spare_valid ? spare.kind == WORD_POINT : point_slot;
-    end
-    if (queue_push && head_valid && !queue_pop) begin
-      spare <= slot;
-      spare_bank <= current_bank;
+    if (advance) begin
+      presented <= slot_empty ? slot_entry : slot_head;
+      answered <= presented.word;
+      answered_point <= presented.point;
     end
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      presented_valid <= 1'b0;
+      read_valid <= 1'b0;
+      answered_valid <= 1'b0;
+      slot_space <= 1'b0;
     end else begin
-      if (queue_pop || !head_valid) begin
-        head_valid <= spare_valid || queue_push;
+      if (advance) begin
+        presented_valid <= !slot_empty || queue_push;
+        read_valid <= slot_empty ? point_slot : slot_head.point;
+        answered_valid <= presented_valid;
       end
-      if (spare_valid ? queue_pop : head_valid && !queue_pop && queue_push) begin
-        spare_valid <= !spare_valid;
-      end
+      slot_space <= slot_count < (SLOT_LOG2+1)'(2**SLOT_LOG2 - 1);
     end
   end
 
@@ -816,18 +924,19 @@ module bucket_streamer
   end
 
   // read pipeline, aligned with the store
-  lane_word_t delay [READ_LATENCY];
+  // a slot joins the pipeline in the cycle in which its grant is seen
+  lane_word_t delay [1:READ_LATENCY-1];
   lane_word_t arriving;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+      for (int stage = 1; stage < READ_LATENCY; stage++) begin
         delay[stage] <= '0;
       end
       lane_word <= '0;
     end else begin
-      delay[0] <= queue_pop ? queue_head : '0;
-      for (int stage = 1; stage < READ_LATENCY; stage++) begin
+      delay[1] <= answered_valid && advance ? answered : '0;
+      for (int stage = 2; stage < READ_LATENCY; stage++) begin
         delay[stage] <= delay[stage-1];
       end
       lane_word <= arriving;

@@ -28,8 +28,9 @@ module census_accumulator
   logic [STREAM_COUNT-1:0][15:0] waiting_count;
   logic [STREAM_COUNT-1:0] take;
   logic [$clog2(STREAM_COUNT)-1:0] turn;
+  logic [STREAM_COUNT-1:0] waiting_next;
 
-  assign contribution_ready = ~waiting;
+  assign waiting_next = (waiting & ~take) | (contribution_valid & contribution_ready);
 
   always_comb begin
     take = '0;
@@ -44,9 +45,11 @@ module census_accumulator
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       waiting <= '0;
+      contribution_ready <= '0;
       turn <= '0;
     end else begin
-      waiting <= (waiting & ~take) | (contribution_valid & contribution_ready);
+      waiting <= waiting_next;
+      contribution_ready <= ~waiting_next;
       if (take != '0) begin
         turn <= turn == $clog2(STREAM_COUNT)'(STREAM_COUNT - 1) ? '0 : turn + 1'b1;
       end
@@ -137,6 +140,13 @@ module census_accumulator
     end
   end
 
-  assign busy = waiting != '0 || selected_valid || product_valid;
+  // registered, so that it follows the waiting flags by a cycle as the streamers' idle flags do
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= waiting != '0 || selected_valid || product_valid;
+    end
+  end
 
 endmodule

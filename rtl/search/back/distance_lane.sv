@@ -8,6 +8,7 @@ module distance_lane
   input  logic reset,
 
   input  lane_word_t word,
+  input  logic [DISTANCE_WIDTH-1:0] match_seed,
 
   output logic need,
   output logic header_done,
@@ -187,6 +188,39 @@ module distance_lane
     /* verilator lint_on PINMISSING */
   end
 
+  // sum
+  token_kind_t sum_kind;
+  logic sum_flag;
+  logic [DISTANCE_WIDTH-1:0] sum_distance;
+  index_t sum_index;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      sum_kind <= TOKEN_NONE;
+    end else begin
+      sum_kind <= product_kind;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    sum_flag <= product_flag;
+    if (product_kind == TOKEN_NONE) begin
+      sum_distance <= '1;
+      sum_index <= '1;
+    end else begin
+      sum_distance <= square[0] + square[1] + square[2];
+      sum_index <= product_index;
+    end
+  end
+
+  // distance limit
+  // A point at or beyond the seed becomes an idle token, so that it still moves the results of the last
+  // batch but never enters. A header whose box lies beyond the seed loses its flag and is not needed. One
+  // comparison serves both, since the header's extra bit turns d^2 < seed into box <= seed.
+  logic inside_limit;
+
+  assign inside_limit = {sum_distance, 1'b0} < {match_seed, sum_kind == TOKEN_HEADER};
+
   // key
   // an idle token carries the largest key, so that it moves the entries like a point that goes last
   token_kind_t key_kind;
@@ -203,18 +237,18 @@ module distance_lane
     if (reset) begin
       key_kind <= TOKEN_NONE;
     end else begin
-      key_kind <= product_kind;
+      key_kind <= sum_kind;
     end
   end
 
   always_ff @(posedge clock) begin
-    key_flag <= product_flag;
-    if (product_kind == TOKEN_NONE) begin
+    key_flag <= sum_flag && (inside_limit || sum_kind != TOKEN_HEADER);
+    if (sum_kind == TOKEN_POINT && !inside_limit) begin
       key_distance <= '1;
       key_index <= '1;
     end else begin
-      key_distance <= square[0] + square[1] + square[2];
-      key_index <= product_index;
+      key_distance <= sum_distance;
+      key_index <= sum_index;
     end
   end
 

@@ -44,6 +44,25 @@ module reference_store
   localparam int PORTS = 2;
   localparam int MEMBERS = (STREAM_COUNT + PORTS - 1) / PORTS;
 
+  // The grant leaves in a register, so a streamer learns it a cycle after its request and has already put
+  // the request behind it on its bus. A refused request is therefore kept here and tried again in the next
+  // cycle in place of the bus, which the streamer holds until it sees the answer.
+  logic [STREAM_COUNT-1:0] grant;
+  logic [STREAM_COUNT-1:0] retry_valid;
+  logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] retry_address;
+  logic [STREAM_COUNT-1:0][BANK_BITS-1:0] retry_bank;
+  logic [STREAM_COUNT-1:0] request_valid;
+  logic [STREAM_COUNT-1:0][INDEX_WIDTH-1:0] request_address;
+  logic [STREAM_COUNT-1:0][BANK_BITS-1:0] request_bank;
+
+  always_comb begin
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      request_valid[stream] = retry_valid[stream] || read_valid[stream];
+      request_address[stream] = retry_valid[stream] ? retry_address[stream] : read_address[stream];
+      request_bank[stream] = retry_valid[stream] ? retry_bank[stream] : read_bank[stream];
+    end
+  end
+
   // stream s reads through port s mod 2 of every bank, and each port serves one read a group per cycle
   logic [PORTS-1:0][MEMBERS-1:0] member_valid;
   logic [PORTS-1:0][MEMBERS-1:0][BANK_BITS-1:0] member_bank;
@@ -57,9 +76,9 @@ module reference_store
     member_bank = '0;
     member_row = '0;
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
-      member_valid[stream % PORTS][stream / PORTS] = read_valid[stream];
-      member_bank[stream % PORTS][stream / PORTS] = read_bank[stream];
-      member_row[stream % PORTS][stream / PORTS] = read_address[stream][INDEX_WIDTH-1:BANK_BITS];
+      member_valid[stream % PORTS][stream / PORTS] = request_valid[stream];
+      member_bank[stream % PORTS][stream / PORTS] = request_bank[stream];
+      member_row[stream % PORTS][stream / PORTS] = request_address[stream][INDEX_WIDTH-1:BANK_BITS];
     end
 
     // a builder write takes port A of its bank, and reads wait on port A for that cycle
@@ -116,7 +135,26 @@ module reference_store
 
   always_comb begin
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
-      read_grant[stream] = member_grant[stream % PORTS][stream / PORTS] && !(held_write && stream % PORTS == 0);
+      grant[stream] = member_grant[stream % PORTS][stream / PORTS] && !(held_write && stream % PORTS == 0);
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      read_grant <= '0;
+      retry_valid <= '0;
+    end else begin
+      read_grant <= grant;
+      retry_valid <= request_valid & ~grant;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      if (!retry_valid[stream]) begin
+        retry_address[stream] <= read_address[stream];
+        retry_bank[stream] <= read_bank[stream];
+      end
     end
   end
 
@@ -225,7 +263,7 @@ module reference_store
     end else begin
       for (int stream = 0; stream < STREAM_COUNT; stream++) begin
         stream_group[stream][0] <= '0;
-        if (read_grant[stream]) begin
+        if (grant[stream]) begin
           stream_group[stream][0][member_group[stream % PORTS][stream / PORTS]] <= 1'b1;
         end
         for (int stage = 1; stage < SELECT_STAGES; stage++) begin

@@ -8,6 +8,8 @@ module result_collector
   input  logic reset,
 
   input  logic [STREAM_COUNT*LANES_PER_STREAM-1:0] shadow_valid,
+  input  logic [STREAM_COUNT-1:0][2:0] batch_rung,
+  input  logic [STREAM_COUNT-1:0] batch_unsearched,
   input  lane_read_t [STREAM_COUNT*LANES_PER_STREAM-1:0] read_word,
   output logic [STREAM_COUNT*LANES_PER_STREAM-1:0] read_select,
   output logic [2:0] read_entry,
@@ -57,6 +59,7 @@ module result_collector
 
   // read the eight entries of one lane, one per cycle
   logic [LANE_TOTAL-1:0] serving;
+  logic [STREAM_COUNT-1:0] serving_stream;
   logic [CAPTURE_DELAY-1:0] capture_track;
   logic [CAPTURE_DELAY-1:0][2:0] capture_entry;
   lane_read_t [STREAM_COUNT-1:0] stream_word;
@@ -70,6 +73,7 @@ module result_collector
       state <= SEEK;
       start <= LANE_TOTAL'(1);
       serving <= '0;
+      serving_stream <= '0;
       read_select <= '0;
       read_entry <= '0;
       shadow_release <= '0;
@@ -90,6 +94,9 @@ module result_collector
           if (!result_valid && waiting != '0) begin
             state <= READ;
             serving <= chosen;
+            for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+              serving_stream[stream] <= chosen[stream * LANES_PER_STREAM +: LANES_PER_STREAM] != '0;
+            end
             read_select <= chosen;
             read_entry <= '0;
             start <= {chosen[LANE_TOTAL-2:0], chosen[LANE_TOTAL-1]};
@@ -139,14 +146,29 @@ module result_collector
     end
   end
 
+  // the streamer holds its batch's rung and flag until every lane of the batch has been released
+  logic [2:0] served_rung;
+  logic served_unsearched;
+
+  always_comb begin
+    served_rung = '0;
+    served_unsearched = 1'b0;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      if (serving_stream[stream]) begin
+        served_rung = served_rung | batch_rung[stream];
+        served_unsearched = served_unsearched | batch_unsearched[stream];
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (capture_track[CAPTURE_DELAY-1]) begin
       result.neighbors[capture_entry[CAPTURE_DELAY-1]] <= gathered.neighbor;
       if (capture_entry[CAPTURE_DELAY-1] == '0) begin
         result.query <= gathered.query;
         result.out_of_range <= gathered.out_of_range;
-        result.unsearched <= 1'b0;
-        result.rung <= '0;
+        result.unsearched <= served_unsearched;
+        result.rung <= served_unsearched ? 3'd0 : served_rung;
         result.count <= 4'(gathered.valid);
       end else begin
         result.count <= result.count + 4'(gathered.valid);
@@ -154,6 +176,12 @@ module result_collector
     end
   end
 
-  assign busy = state != SEEK || result_valid || waiting != '0;
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= state != SEEK || result_valid || waiting != '0;
+    end
+  end
 
 endmodule

@@ -14,6 +14,9 @@ module search_back
   input  logic [3:0] voxel_shift,
   input  logic [2:0] cap_rung,
   input  logic census_mode,
+  input  logic [DISTANCE_WIDTH-1:0] match_seed,
+  input  logic pass_raise,
+  input  logic pass_cutoff,
 
   input  logic [STREAM_COUNT-1:0] query_valid,
   input  query_t query,
@@ -61,6 +64,9 @@ module search_back
 
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;
+  logic [STREAM_COUNT-1:0][DISTANCE_WIDTH-1:0] lane_seed;
+  logic [STREAM_COUNT-1:0][2:0] batch_rung;
+  logic [STREAM_COUNT-1:0] batch_unsearched;
   logic [STREAM_COUNT-1:0][LANES_PER_STREAM-1:0] lane_need;
   /* verilator lint_off UNUSEDSIGNAL */
   // lanes of a stream run in step, so the first lane alone reports headers and ends
@@ -88,6 +94,9 @@ module search_back
       .voxel_shift(voxel_shift),
       .cap_rung(cap_rung),
       .census_mode(census_mode),
+      .match_seed(match_seed),
+      .pass_raise(pass_raise),
+      .pass_cutoff(pass_cutoff),
       .query_valid(query_valid[stream]),
       .query(query),
       .query_last(query_last),
@@ -102,6 +111,7 @@ module search_back
       .read_grant(read_grant[stream]),
       .read_data(read_data[stream]),
       .lane_word(lane_word[stream]),
+      .lane_seed(lane_seed[stream]),
       .lane_need(lane_need[stream]),
       .lane_header_done(lane_header_done[stream][0]),
       .lane_end_done(lane_end_done[stream][0]),
@@ -111,6 +121,8 @@ module search_back
       .census_lanes(census_lanes[stream]),
       .census_queries(census_queries[stream]),
       .census_count(census_count[stream]),
+      .result_rung(batch_rung[stream]),
+      .result_unsearched(batch_unsearched[stream]),
       .word_issued(word_issued[stream]),
       .idle(stream_idle[stream])
     );
@@ -124,6 +136,7 @@ module search_back
         .clock(clock),
         .reset(reset),
         .word(lane_word[stream]),
+        .match_seed(lane_seed[stream]),
         .need(lane_need[stream][position]),
         .header_done(lane_header_done[stream][position]),
         .end_done(lane_end_done[stream][position]),
@@ -193,6 +206,8 @@ module search_back
     .clock(clock),
     .reset(reset),
     .shadow_valid(lane_shadow_valid),
+    .batch_rung(batch_rung),
+    .batch_unsearched(batch_unsearched),
     .read_word(lane_read),
     .read_select(read_select),
     .read_entry(read_entry),
