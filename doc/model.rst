@@ -70,8 +70,9 @@ Option             Effect
 --census-limit N   starts with CENSUS_LIMIT at N cycles
 --summary          prints one line per pass with the census rung, cycles and
                    samples taken, the monitor M at the search start and at its
-                   highest, the raise and cutoff cycles, the raised and
-                   unsearched counts and the estimated pass cycles
+                   highest, the cycles left out of T', the raise and cutoff
+                   cycles, the raised and unsearched counts and the estimated
+                   pass cycles
 =================  ===========================================================
 
 The four register options set the registers before the scenario starts, and
@@ -121,7 +122,9 @@ runs to the end of the line. Numbers are decimal, or hexadecimal with a
        JOBS_REFUSED, PASS_SEQUENCE, LAST_JOB, the registers it takes writes
        to, KEYFRAME, SEARCH_FILL, FILL_LEVEL, each port's CRC, MALFORMED,
        INVALID and EXCESS counters, the match registers 0x0060 to 0x0064 and
-       the reserved 0x0065 to 0x006F, and rejects any other address.
+       the undefined 0x0065 to 0x006F (0xDEADBEEF), and rejects any other
+       address. MATCH_SEQUENCE reads 0xFFFFFFFF until the first end-of-pass
+       record.
 
 The lines take effect in file order, and the testbench keeps to these rules
 so that the hardware sees the same sequence:
@@ -173,12 +176,14 @@ reference words streamed, depend on scheduling. So does the pass time bound:
 which queries are searched at rung 7 after the raise, which are answered
 unsearched after the cutoff, whether CENSUS_LIMIT cut the census, and words
 11 to 13 and BOUND_RECORDS. The model writes the estimator's choice there and
-the testbench does not compare it. It takes the census sample size from word
-6 when bit 3 is set and runs the pass again with that many samples
-(``run_pass`` with ``census_taken``), then takes each record's rung and
-unsearched flag from its header and computes the record at that rung
-(``requery``). Words 8 to 10 and the match registers are then exact over the
-records as they stand, and so is the rung in word 6.
+the testbench does not compare it. A census cut by CENSUS_LIMIT sums only the
+samples whose batches the probe engine accepted before the limit, which the
+host cannot see, so when word 6 bit 3 is set the testbench takes the census
+rung and the sample size from word 6 and runs the pass again with them
+(``run_pass`` with a ``CensusCut`` that states the rung). It then takes each
+record's rung and unsearched flag from its header and computes the record at
+that rung (``requery``). Words 8 to 11 and the match registers are then exact
+over the records as they stand.
 
 The model's interface for the testbench is in ``model/knn_model.h``:
 
@@ -188,13 +193,14 @@ Function                               Result
 ``match_seed(parameters)``             R x R + 1, or 0xFFFFFF when the limit is off or R >= 4,096
 ``search_query(keyframe, q, rung,      the eight nearest by (d^2, index) under the rung's cap, a
 seed)``                                point entering only below (seed, 0) until eight are held
-``run_pass(scan, keyframe,             every query at the census rung, with the census cut to
-parameters, census_taken)``            census_taken samples when given
+``run_pass(scan, keyframe,             every query at the census rung. A cut gives the samples taken
+parameters, cut)``                     and those summed, or the samples taken and the stated rung
 ``requery(keyframe, parameters,        one query at a stated rung, or unsearched (zero neighbors,
 base, rung, unsearched)``              rung 0), an out-of-range query keeping the stated rung
 ``apply_bound(...)``                   requery over lists of raised and unsearched queries
 ``count_matches(results)``             words 8 to 10
-``count_bound(pass)``                  raised records (in range, rung 7, census rung below 7) and
+``count_bound(pass)``                  raised records (rung 7 with a census rung below 7,
+                                       out-of-range records included) and
                                        unsearched records, word 11
 ``result_record(result, k,             a result record, bit 19 for rung not 0, bit 21 for
 sequence)``                            unsearched, bits 27:25 the rung
@@ -317,11 +323,12 @@ and all eight passes at the default k, with the default cap registers. At
 every k it also runs the first and the last pass with every rung forced, and
 with every port of the query scan filled to 16,384 slots by repeating the
 port's own points from slot 0, which gives the full scan of 32,768 queries
-and 512 census samples. At the default k it runs the last pass with the host
-at 80 MB/s, with 35 and 42 lanes, and with scheduler windows of 256, 512 and
-2,048, and with two other bank group tables (section Bank group tables of
-the figures). On the street scenes it runs the first and the last pass at
-the default k with MATCH_LIMIT at 128, 256 and 512 LSBs. Every run has the
+and 512 census samples. At the default k it runs the first and the last
+pass with the host at 80 MB/s, and the last pass with 35 and 42 lanes, with
+scheduler windows of 256, 512 and 2,048, and with two other bank group
+tables (section Bank group tables of the figures). On the street scenes it
+runs the first and the last pass at the default k with MATCH_LIMIT at 128,
+256 and 512 LSBs. Every run has the
 pass time bound at the default limits, except the forced rungs. From the
 census sums and the forced rungs it finds the range of CENSUS_SCALE that
 keeps every pass within 10 ms and every street scene uncapped at the default
@@ -392,13 +399,20 @@ the hardware, not a definition of it.
 - Every lane starts a batch with the seed of the distance limit, and the
   skip decisions use it.
 - The census takes queries into its window for CENSUS_LIMIT cycles from its
-  start and then drops the rest of its reads. When it took fewer than all
-  its samples, the rung comes from the sums of those it took.
-- The monitor M = T + 18 (N - P) is formed at the start of every cycle of
+  start and then drops the rest of its reads. A census batch that the probe
+  engine accepts from then on gets no probes and one empty bucket, and its
+  queries add nothing to the sums. When the limit dropped a sample, the rung
+  comes from the sums of the samples whose batches were accepted before it.
+- The monitor M = T' + 18 (N - P) is formed at the start of every cycle of
   the pass phase from the records taken before that cycle, so
   pass_raise and pass_cutoff go high in the cycle after the first cycle in
-  which M reaches RAISE_LIMIT or CUTOFF_LIMIT. T counts every cycle, the
-  packer's waits included. A batch takes its rung when its stream starts
+  which M reaches RAISE_LIMIT or CUTOFF_LIMIT. The virtual drain starts on a
+  record in the cycle the packer takes it and lets it go 18 cycles later, so
+  every record keeps Q above zero for exactly 18 cycles. T' counts every
+  cycle except one in which the packer has a record waiting and no room for
+  it while Q is zero. The monitor is followed until the end-of-pass record
+  is written, because a later switch changes no record and no word of it.
+  A batch takes its rung when its stream starts
   it, and one started while pass_raise is high is planned again at rung 7.
   A batch that the probe engine accepts while pass_cutoff is high gets no
   probes and one empty bucket, and one that a stream starts while
@@ -476,10 +490,17 @@ points (no switch at the largest limits, the raise and the cutoff in order
 and at least their difference apart, every record as the model computes it
 at its stated rung or flag), the same on a dense voxel with equal limits (no
 batch raised) and with a far cutoff (raised only), a census at rung 7, the
-monitor on a fast search with the host at 150 and 50 MB/s and with a small
-result FIFO, the census limit, the packing of the header's rung, unsearched
+count of raised records with out-of-range records at rung 7, the monitor on
+a fast search with the host at 150, 80, 50 and 40 MB/s (no cycle left out
+at 150 MB/s, no switch below it with the limits one result FIFO of records
+above the 150 MB/s monitor) and with a 64-word result FIFO (M within seven
+records of its 150 MB/s value), a slow host whose search still raises its
+pass, the census limit (samples taken but still in the scheduler at the
+limit add nothing, a cut that states the rung, the sums over chosen samples
+and a limit of 0), the packing of the header's rung, unsearched
 and capped bits and of the 14-word end-of-pass record with the match
-counters, the match registers and refusals through a scenario, the scene
+counters, the match registers, MATCH_SEQUENCE after power-up, the undefined
+0x0065 to 0x006F and refusals through a scenario, the scene
 generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
 sample, and 60 or 4 slots of 64 in the crowd), voxel_spread (4,096 voxels of
 eight points and 1,024 different voxels in every window of the pass order),
@@ -523,3 +544,12 @@ later crowd points into sampled slots. The census test
 was also seen to fail on three altered copies of the model: an own-voxel
 limit of 65 points, samples read past the end of a port, and a prediction
 compared with the budget by < instead of <=.
+
+The checks of the virtual drain, the census limit, the raised count and the
+registers were seen to fail on altered copies as follows: a monitor that
+counts every cycle (bound host rate), a virtual drain that lets every record
+hold 19 counted cycles (bound host rate, through the 64-word result FIFO),
+raised records counted in range only (pass bound), a census that sums every
+sample it took and an estimator that sums the batches accepted after the
+limit (census limit), and the undefined addresses reading 0 or
+MATCH_SEQUENCE reading 0 after power-up (scenario match).

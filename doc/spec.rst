@@ -543,9 +543,10 @@ leaves the bridge in 240 ns at 150 MB/s, which is 18 search cycles
 (DRAIN_CYCLES).
 
 A virtual drain stands for a host that reads at exactly 150 MB/s. Its count
-Q grows by one for every record taken and falls by one 18 cycles after the
-virtual drain starts on a record, and the virtual drain starts on the next
-record at once while Q is not zero. The monitor clock T' counts every cycle
+Q holds every record taken and not yet drained. A record counts in Q from
+the cycle in which it is taken, the virtual drain works on one record for 18
+cycles, and it starts on the next record at once while Q is not zero, so a
+record taken while Q is zero leaves Q at the end of its 18th cycle. The monitor clock T' counts every cycle
 of the pass except a cycle in which the result packer waits for room in the
 result FIFO (packer_waiting, registered in the host port) while Q is zero.
 The monitor is

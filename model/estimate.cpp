@@ -41,6 +41,8 @@ struct Limits {
     uint32_t seed = open_seed;
     uint64_t census_limit = UINT64_MAX;
     size_t taken = 0;
+    std::vector<uint32_t> summed;
+    bool census_dropped = false;
 
     bool bound = false;
     uint64_t records = 0;
@@ -55,6 +57,11 @@ struct Limits {
     uint64_t cutoff_cycle = 0;
     uint64_t monitor_start = 0;
     uint64_t monitor_peak = 0;
+
+    // virtual drain of a host at 150 MB/s, and the cycles left out of T'
+    uint64_t drain_queue = 0;
+    uint64_t drain_end = 0;
+    uint64_t left_out = 0;
     std::vector<uint32_t> raised;
     std::vector<uint32_t> unsearched;
 };
@@ -259,8 +266,9 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
 
     uint64_t t = figures.start;
     while (true) {
-        // pass time bound, from the monitor of the cycle before
-        if (limits.bound) {
+        // Pass time bound, from the monitor of the cycle before. Once the end-of-pass record is written, a switch
+        // can change no record and no word of it, so the monitor is no longer followed.
+        if (limits.bound && !packer.end_written) {
             if (limits.raise_next && !limits.raise) {
                 limits.raise = true;
                 limits.raise_cycle = t;
@@ -269,7 +277,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 limits.cutoff = true;
                 limits.cutoff_cycle = t;
             }
-            uint64_t monitor = t + drain_cycles * (limits.records - packer.records_started);
+            uint64_t monitor = t - limits.left_out + drain_cycles * (limits.records - packer.records_started);
             if (t == figures.start)
                 limits.monitor_start = monitor;
             limits.monitor_peak = std::max(limits.monitor_peak, monitor);
@@ -292,7 +300,9 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         }
 
         // transform, one query per cycle into the window, and after the census limit every word is dropped
-        if (census && t >= figures.start + limits.census_limit) {
+        bool census_closed = census && t >= figures.start + limits.census_limit;
+        if (census_closed) {
+            limits.census_dropped |= reader_buffered > 0;
             reader_buffered = 0;
         } else if (reader_buffered > 0 && window.size() < config.window) {
             window.add(static_cast<int>(transformed));
@@ -317,15 +327,21 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         }
         round = (round + 1) % config.streams;
 
-        // probe engine, and a batch it accepts under the cutoff gets no probes
+        // probe engine, and a batch it accepts under the cutoff or after the census limit gets no probes
         if (!probe_queue.empty()) {
             uint32_t budget = config.probes_per_cycle;
             while (!probe_queue.empty()) {
                 Batch& batch = batches[probe_queue.front()];
                 if (!batch.accepted) {
                     batch.accepted = true;
-                    if (limits.cutoff && !queries[batch.queries[0]].out_of_range) {
-                        batch.unsearched = true;
+                    bool outside = queries[batch.queries[0]].out_of_range;
+                    if (census_closed)
+                        limits.census_dropped = true;
+                    else if (census && !outside)
+                        for (int id : batch.queries)
+                            limits.summed.push_back(queries[id].index);
+                    if (census_closed || (limits.cutoff && !outside)) {
+                        batch.unsearched = !census;
                         batch.probes = 0;
                         batch.segments.assign(1, Segment{0, 0, 1});
                         batch.headers = batch.skipped = batch.words = 0;
@@ -448,6 +464,8 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         // packer takes whole records into the result fifo
         if (packer.enabled) {
             int budget = config.packer_words_per_cycle;
+            bool waiting = false;
+            uint64_t taken = 0;
             while (budget > 0) {
                 if (packer.record_left > 0) {
                     if (packer.fifo >= packer.capacity) {
@@ -472,13 +490,16 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                         best = s;
                 bool room = packer.capacity - packer.fifo >= 9;
                 if (!room) {
-                    if (best >= 0)
+                    if (best >= 0) {
                         packer.full_cycles++;
+                        waiting = true;
+                    }
                     break;
                 }
                 if (best >= 0) {
                     packer.record_left = 9;
                     packer.records_started++;
+                    taken++;
                     if (++shadows[best].taken == batches[shadows[best].batch].queries.size())
                         shadows[best].batch = -1;
                 } else if (!packer.end_started && packer.records_started == packer.records_total) {
@@ -487,6 +508,21 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 } else {
                     break;
                 }
+            }
+
+            // The virtual drain starts on a record in the cycle it is taken and lets it go 18 cycles later, so a
+            // record holds Q up for exactly 18 counted cycles. A wait for fifo room while Q is zero is the host's
+            // own delay, and T' leaves it out.
+            if (limits.bound) {
+                if (limits.drain_queue > 0 && t == limits.drain_end) {
+                    limits.drain_queue--;
+                    limits.drain_end = t + drain_cycles;
+                }
+                if (waiting && limits.drain_queue == 0)
+                    limits.left_out++;
+                if (limits.drain_queue == 0 && taken > 0)
+                    limits.drain_end = t + drain_cycles;
+                limits.drain_queue += taken;
             }
 
             // host reads at a fixed rate and banks no credit while the fifo is empty
@@ -507,6 +543,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         } else if (queries_done == transformed && reader_buffered == 0 && read_next == total && !reading) {
             figures.end = t + config.lane_latency;
             limits.taken = transformed;
+            figures.cut = census && limits.census_dropped;
             break;
         }
 
@@ -580,13 +617,13 @@ void ReadPorts::arbitrate(const std::vector<int>& wanted, std::vector<char>& gra
 }
 
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                             const EstimatorConfig& config, uint32_t* taken)
+                             const EstimatorConfig& config, CensusCut* cut)
 {
     PhaseFigures figures;
     figures.start = config.job_start_cycles;
     figures.end = figures.start;
-    if (taken)
-        *taken = 0;
+    if (cut)
+        *cut = CensusCut();
     std::vector<Query> sample = make_queries(scan, keyframe, parameters, census_order(scan), census_sample_slots);
     if (sample.empty())
         return figures;
@@ -598,8 +635,10 @@ PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const P
     limits.census_limit = parameters.census_limit;
     run_phase(keyframe, sample, true, 0, census_sample_slots, config.census_read_cycles, config, figures, idle, nullptr,
               unused, done, limits);
-    if (taken)
-        *taken = static_cast<uint32_t>(limits.taken);
+    if (cut) {
+        cut->taken = static_cast<uint32_t>(limits.taken);
+        cut->summed = std::move(limits.summed);
+    }
     return figures;
 }
 
@@ -607,11 +646,12 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
                            const PassResult& exact, const EstimatorConfig& config)
 {
     PassEstimate estimate;
-    estimate.census = estimate_census(scan, keyframe, parameters, config, &estimate.census_taken);
-    estimate.census_cut = estimate.census_taken < census_order(scan).size();
+    estimate.census = estimate_census(scan, keyframe, parameters, config, &estimate.census_left);
+    estimate.census_cut = estimate.census.cut;
+    estimate.census_taken = estimate.census_left.taken;
     estimate.rung = exact.rung;
     if (estimate.census_cut)
-        estimate.rung = choose_rung(run_census(scan, keyframe, parameters, estimate.census_taken), parameters);
+        estimate.rung = choose_rung(run_census(scan, keyframe, parameters, &estimate.census_left), parameters);
     std::vector<Query> all = make_queries(scan, keyframe, parameters, scan.pass_order(), burst_slots);
 
     Packer packer;
@@ -631,6 +671,7 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
               packer, &exact, estimate.result_mismatches, estimate.last_query_done, limits);
     estimate.monitor_start = limits.monitor_start;
     estimate.monitor_peak = limits.monitor_peak;
+    estimate.monitor_left_out = limits.left_out;
     estimate.raise_cycle = limits.raise_cycle;
     estimate.cutoff_cycle = limits.cutoff_cycle;
     estimate.raised = std::move(limits.raised);

@@ -41,6 +41,9 @@ struct PhaseFigures {
     uint64_t words = 0;
     uint64_t bank_stalls = 0;
     uint64_t shadow_stalls = 0;
+
+    // the census limit dropped a sampled query at the reader or at the probe engine
+    bool cut = false;
 };
 
 struct PassEstimate {
@@ -57,12 +60,14 @@ struct PassEstimate {
     int rung = 0;
     bool census_cut = false;
     uint32_t census_taken = 0;
+    CensusCut census_left;
 
-    // pass time bound: M at the first cycle of the pass phase and at its highest, the first cycles of
-    // pass_raise and pass_cutoff (0 when never), and the queries moved to rung 7, out-of-range ones too, or
-    // answered unsearched
+    // pass time bound: M at the first cycle of the pass phase and at its highest, the cycles left out of T', the
+    // first cycles of pass_raise and pass_cutoff (0 when never), and the queries moved to rung 7, out-of-range
+    // ones too, or answered unsearched
     uint64_t monitor_start = 0;
     uint64_t monitor_peak = 0;
+    uint64_t monitor_left_out = 0;
     uint64_t raise_cycle = 0;
     uint64_t cutoff_cycle = 0;
     std::vector<uint32_t> raised;
@@ -92,9 +97,9 @@ private:
     std::vector<int> first_;
 };
 
-// taken, when given, receives the sampled queries the census took before CENSUS_LIMIT
+// cut, when given, receives what CENSUS_LIMIT left of the census
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                             const EstimatorConfig& config, uint32_t* taken = nullptr);
+                             const EstimatorConfig& config, CensusCut* cut = nullptr);
 
 PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                            const PassResult& exact, const EstimatorConfig& config);

@@ -31,7 +31,7 @@ public:
         counts.raise_cycle = static_cast<uint32_t>(estimate.raise_cycle);
         counts.cutoff_cycle = static_cast<uint32_t>(estimate.cutoff_cycle);
         counts.census_cut = estimate.census_cut;
-        counts.census_taken = estimate.census_taken;
+        counts.census = estimate.census_left;
         counts.raised_queries = estimate.raised;
         counts.unsearched_queries = estimate.unsearched;
         if (estimate.result_mismatches)
@@ -39,31 +39,23 @@ public:
                          static_cast<unsigned long long>(estimate.result_mismatches));
         mismatches += estimate.result_mismatches;
         if (summary) {
-            uint32_t raised = 0;
-            for (uint32_t query : estimate.raised)
-                raised += !outside(scan, parameters, query);
             std::fprintf(stderr,
                          "pass %u: queries %u, census rung %d, census %llu cycles, samples %u%s, M %llu at the search "
-                         "start, %llu at most, raise at %llu, cutoff at %llu, raised %u, unsearched %zu, end record "
-                         "%llu, last word %llu cycles (%.3f ms)\n",
+                         "start, %llu at most, %llu cycles left out of T', raise at %llu, cutoff at %llu, raised %zu, "
+                         "unsearched %zu, end record %llu, last word %llu cycles (%.3f ms)\n",
                          parameters.sequence, scan.size(), estimate.rung,
                          static_cast<unsigned long long>(estimate.census.end), estimate.census_taken,
                          estimate.census_cut ? " (cut)" : "", static_cast<unsigned long long>(estimate.monitor_start),
                          static_cast<unsigned long long>(estimate.monitor_peak),
+                         static_cast<unsigned long long>(estimate.monitor_left_out),
                          static_cast<unsigned long long>(estimate.raise_cycle),
-                         static_cast<unsigned long long>(estimate.cutoff_cycle), raised, estimate.unsearched.size(),
+                         static_cast<unsigned long long>(estimate.cutoff_cycle), estimate.raised.size(),
+                         estimate.unsearched.size(),
                          static_cast<unsigned long long>(estimate.end_record_written),
                          static_cast<unsigned long long>(estimate.last_word_out),
                          double(estimate.last_word_out) / config.search_clock * 1e3);
         }
         return counts;
-    }
-
-private:
-    static bool outside(const Scan& scan, const PassParameters& parameters, uint32_t query)
-    {
-        Point position;
-        return !transform_point(parameters.transform, scan.slot(query).point, position);
     }
 };
 

@@ -459,16 +459,26 @@ std::vector<uint32_t> census_order(const Scan& scan)
     return order;
 }
 
-CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters, uint32_t taken)
+CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
+                        const CensusCut* cut)
 {
     CensusResult census;
     int shift = keyframe.shift;
     uint32_t seed = match_seed(parameters);
+    std::vector<char> summed;
+    if (cut) {
+        summed.assign(scan_slots, 0);
+        for (uint32_t index : cut->summed)
+            if (index < scan_slots)
+                summed[index] = 1;
+    }
 
     for (uint32_t index : census_order(scan)) {
-        if (census.samples == taken)
+        if (cut && census.samples == cut->taken)
             break;
         census.samples++;
+        if (cut && !summed[index])
+            continue;
         Point query;
         if (!transform_point(parameters.transform, scan.slot(index).point, query))
             continue;
@@ -527,7 +537,7 @@ int choose_rung(const CensusResult& census, const PassParameters& parameters)
 
 // pass
 
-PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters, uint32_t census_taken)
+PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters, const CensusCut* cut)
 {
     PassResult pass;
     pass.sequence = parameters.sequence;
@@ -540,9 +550,9 @@ PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParame
         return pass;
     }
 
-    pass.census = run_census(scan, keyframe, parameters, census_taken);
-    pass.census_cut = census_taken < census_order(scan).size();
-    pass.rung = choose_rung(pass.census, parameters);
+    pass.census = run_census(scan, keyframe, parameters, cut);
+    pass.census_cut = cut != nullptr;
+    pass.rung = cut && cut->rung >= 0 ? cut->rung & 7 : choose_rung(pass.census, parameters);
 
     uint32_t seed = match_seed(parameters);
     std::vector<uint32_t> order = scan.index_order();
@@ -614,8 +624,7 @@ BoundCounts count_bound(const PassResult& pass)
 {
     BoundCounts counts;
     for (const QueryResult& result : pass.results) {
-        counts.raised += !result.out_of_range && !result.unsearched && result.rung == fallback_rung
-                       && pass.rung != fallback_rung;
+        counts.raised += !result.unsearched && result.rung == fallback_rung && pass.rung != fallback_rung;
         counts.unsearched += result.unsearched;
     }
     return counts;

@@ -225,13 +225,20 @@ struct CensusResult {
     uint32_t samples = 0;
 };
 
+// What CENSUS_LIMIT left of a census: the sampled queries it took, in census order, and the slots of those whose
+// batches the probe engine accepted before the limit, which alone add to the sums. A rung of 0 to 7 replaces the
+// choice from the sums, for a caller that knows only the census rung of end-of-pass word 6.
+struct CensusCut {
+    uint32_t taken = 0;
+    std::vector<uint32_t> summed;
+    int rung = -1;
+};
+
 // first sampled slot of a census group, relative to the group
 uint32_t census_offset(uint32_t group);
 std::vector<uint32_t> census_order(const Scan& scan);
-// taken is the number of sampled queries, in census order, that a census cut by CENSUS_LIMIT took
-constexpr uint32_t census_whole = UINT32_MAX;
 CensusResult run_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                        uint32_t taken = census_whole);
+                        const CensusCut* cut = nullptr);
 int choose_rung(const CensusResult& census, const PassParameters& parameters);
 
 struct PassResult {
@@ -244,9 +251,9 @@ struct PassResult {
     std::vector<QueryResult> results;
 };
 
-// every query at the census rung, with the census cut to census_taken samples when given
+// every query at the census rung, with the census as CENSUS_LIMIT left it when a cut is given
 PassResult run_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
-                    uint32_t census_taken = census_whole);
+                    const CensusCut* cut = nullptr);
 
 // moves the given queries to rung 7 or to unsearched, as the pass time bound decided
 void apply_bound(const Keyframe& keyframe, const PassParameters& parameters, const std::vector<uint32_t>& raised,
@@ -260,7 +267,7 @@ struct MatchCounts {
 
 MatchCounts count_matches(const std::vector<QueryResult>& results);
 
-// raised counts the in-range records at rung 7 of a pass whose census rung is below 7
+// raised counts the records at rung 7 of a pass whose census rung is below 7, out-of-range ones included
 struct BoundCounts {
     uint32_t raised = 0;
     uint32_t unsearched = 0;
@@ -290,7 +297,7 @@ struct PassCounts {
     uint32_t raise_cycle = 0;
     uint32_t cutoff_cycle = 0;
     bool census_cut = false;
-    uint32_t census_taken = census_whole;
+    CensusCut census;
     std::vector<uint32_t> raised_queries;
     std::vector<uint32_t> unsearched_queries;
 };

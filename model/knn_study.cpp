@@ -293,7 +293,7 @@ Run evaluate(const SceneInput& input, const Keyframe& keyframe, const BuildRepor
     // the host-rate run decides which queries the pass time bound moves
     const PassEstimate& decided = run.decided();
     if (decided.census_cut) {
-        result = run_pass(scan, keyframe, parameters, decided.census_taken);
+        result = run_pass(scan, keyframe, parameters, &decided.census_left);
         run.rung = result.rung;
     }
     apply_bound(keyframe, parameters, decided.raised, decided.unsearched, result);
@@ -430,10 +430,10 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
             continue;
 
         // host at 80 MB/s
-        {
-            PassParameters parameters = parameters_for(options, input.transforms[last], static_cast<uint32_t>(last));
-            figures.runs.push_back(evaluate(input, keyframe, build, last, false, parameters, config, 80e6,
-                                            truth_for(last), "host80", ""));
+        for (size_t pass : {size_t(0), last}) {
+            PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
+            figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 80e6,
+                                            truth_for(pass), "host80", ""));
         }
 
         // other bank group tables
@@ -881,59 +881,78 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
     out << "Every pass at the default k with RAISE_LIMIT = " << with_commas(default_raise_limit)
         << ", CUTOFF_LIMIT = " << with_commas(default_cutoff_limit) << " and CENSUS_LIMIT = "
         << with_commas(default_census_limit)
-        << ", with the host at 150 MB/s, on the scene's own queries (eight passes) and on the full scan (first and "
-           "last pass). M is the monitor T + 18 (N - P), highest over the pass phase. The raise and cutoff cycles are "
-           "the earliest over the passes, and raised and unsearched records the most in one pass. Which queries are "
-           "raised or unsearched depends on timing, so these counts are the estimator's and not a prediction of the "
-           "RTL's.\n\n";
-    out << "| Scene | Census rung | Census cut | Passes raised | Passes cut off | Earliest raise | Earliest cutoff | "
-           "Raised, most | Unsearched, most | Highest M | Slowest pass | Free | Lowest recall |\n";
-    out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
-    for (const SceneFigures& scene : scenes) {
-        int passes = 0;
-        int raised_passes = 0;
-        int cut_passes = 0;
-        int census_cut = 0;
-        uint64_t raise = 0;
-        uint64_t cutoff = 0;
-        uint32_t raised = 0;
-        uint32_t unsearched = 0;
-        uint64_t monitor = 0;
-        uint64_t slowest = 0;
-        double recall = 100.0;
-        std::string rungs;
-        for (const Run& run : scene.runs) {
-            if (run.shift != k0 || (run.setting != "default" && run.setting != "full") || !run.has_host)
+        << ". The first table has the host at 150 MB/s, on the scene's own queries (eight passes) and on the full "
+           "scan (first and last pass), and the second the host at 80 MB/s on the first and the last pass of the "
+           "scene's own queries. M is the monitor T' + 18 (N - P), highest over the pass phase, where T' leaves out "
+           "the cycles in which the packer waits for result FIFO room while the virtual drain is empty. The raise "
+           "and cutoff cycles are the earliest over the passes, and raised and unsearched records the most in one "
+           "pass. Which queries are raised or unsearched depends on timing, so these counts are the estimator's and "
+           "not a prediction of the RTL's.\n\n";
+    auto bound_table = [&](const std::vector<std::string>& settings) {
+        out << "| Scene | Census rung | Census cut | Passes raised | Passes cut off | Earliest raise | Earliest cutoff | "
+               "Raised, most | Unsearched, most | Highest M | Cycles left out of T', most | Slowest pass | Free | "
+               "Lowest recall |\n";
+        out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
+        for (const SceneFigures& scene : scenes) {
+            int passes = 0;
+            int raised_passes = 0;
+            int cut_passes = 0;
+            int census_cut = 0;
+            uint64_t raise = 0;
+            uint64_t cutoff = 0;
+            uint32_t raised = 0;
+            uint32_t unsearched = 0;
+            uint64_t monitor = 0;
+            uint64_t left_out = 0;
+            uint64_t slowest = 0;
+            double recall = 100.0;
+            bool measured = false;
+            std::string rungs;
+            for (const Run& run : scene.runs) {
+                if (run.shift != k0 || !run.has_host
+                    || std::find(settings.begin(), settings.end(), run.setting) == settings.end())
+                    continue;
+                const PassEstimate& e = run.host;
+                passes++;
+                raised_passes += e.raise_cycle > 0;
+                cut_passes += e.cutoff_cycle > 0;
+                census_cut += e.census_cut;
+                if (e.raise_cycle && (!raise || e.raise_cycle < raise))
+                    raise = e.raise_cycle;
+                if (e.cutoff_cycle && (!cutoff || e.cutoff_cycle < cutoff))
+                    cutoff = e.cutoff_cycle;
+                raised = std::max(raised, run.bound.raised);
+                unsearched = std::max(unsearched, run.bound.unsearched);
+                monitor = std::max(monitor, e.monitor_peak);
+                left_out = std::max(left_out, e.monitor_left_out);
+                slowest = std::max(slowest, e.last_word_out);
+                if (run.recall.truth) {
+                    recall = std::min(recall, run.recall.percent());
+                    measured = true;
+                }
+                std::string rung = std::to_string(run.rung);
+                if (rungs.find(rung) == std::string::npos)
+                    rungs += (rungs.empty() ? "" : ", ") + rung;
+            }
+            if (!passes)
                 continue;
-            const PassEstimate& e = run.host;
-            passes++;
-            raised_passes += e.raise_cycle > 0;
-            cut_passes += e.cutoff_cycle > 0;
-            census_cut += e.census_cut;
-            if (e.raise_cycle && (!raise || e.raise_cycle < raise))
-                raise = e.raise_cycle;
-            if (e.cutoff_cycle && (!cutoff || e.cutoff_cycle < cutoff))
-                cutoff = e.cutoff_cycle;
-            raised = std::max(raised, run.bound.raised);
-            unsearched = std::max(unsearched, run.bound.unsearched);
-            monitor = std::max(monitor, e.monitor_peak);
-            slowest = std::max(slowest, e.last_word_out);
-            if (run.setting == "default")
-                recall = std::min(recall, run.recall.percent());
-            std::string rung = std::to_string(run.rung);
-            if (rungs.find(rung) == std::string::npos)
-                rungs += (rungs.empty() ? "" : ", ") + rung;
+            char recall_text[16] = "";
+            if (measured)
+                std::snprintf(recall_text, sizeof recall_text, "%.2f %%", recall);
+            std::snprintf(line, sizeof line,
+                          "| %s | %s | %d of %d | %d of %d | %d of %d | %s | %s | %s | %s | %s | %s | %s | %.1f %% | %s |\n",
+                          scene.name.c_str(), rungs.c_str(), census_cut, passes, raised_passes, passes, cut_passes,
+                          passes, raise ? with_commas(raise).c_str() : "none",
+                          cutoff ? with_commas(cutoff).c_str() : "none", with_commas(raised).c_str(),
+                          with_commas(unsearched).c_str(), with_commas(monitor).c_str(),
+                          with_commas(left_out).c_str(), with_commas(slowest).c_str(),
+                          100.0 - 100.0 * double(slowest) / 750000.0, recall_text);
+            out << line;
         }
-        if (!passes)
-            continue;
-        std::snprintf(line, sizeof line,
-                      "| %s | %s | %d of %d | %d of %d | %d of %d | %s | %s | %s | %s | %s | %s | %.1f %% | %.2f %% |\n",
-                      scene.name.c_str(), rungs.c_str(), census_cut, passes, raised_passes, passes, cut_passes, passes,
-                      raise ? with_commas(raise).c_str() : "none", cutoff ? with_commas(cutoff).c_str() : "none",
-                      with_commas(raised).c_str(), with_commas(unsearched).c_str(), with_commas(monitor).c_str(),
-                      with_commas(slowest).c_str(), 100.0 - 100.0 * double(slowest) / 750000.0, recall);
-        out << line;
-    }
+    };
+    bound_table({"default", "full"});
+    out << "\nWith the host at 80 MB/s:\n\n";
+    bound_table({"host80"});
 
     out << "\nThe last pass in detail, with its own queries at 150 MB/s and at 80 MB/s and with the full scan at "
            "150 MB/s. The end record is the cycle of end-of-pass word 5, and the last word the cycle in which the "

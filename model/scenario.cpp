@@ -269,7 +269,7 @@ bool Device::read_register(uint32_t address, uint32_t& value) const
     default: break;
     }
     if (address >= 0x0065 && address <= 0x006F) {
-        value = 0;
+        value = 0xDEADBEEF;
         return true;
     }
     for (int port = 0; port < 2; port++) {
@@ -358,7 +358,7 @@ bool Device::run(const std::vector<Step>& steps, PassHook* hook, std::vector<Sec
                 counts = hook->pass(writer.search, keyframe, parameters, result);
             if (result.status == status_complete) {
                 if (counts.census_cut)
-                    result = run_pass(writer.search, keyframe, parameters, counts.census_taken);
+                    result = run_pass(writer.search, keyframe, parameters, &counts.census);
                 apply_bound(keyframe, parameters, counts.raised_queries, counts.unsearched_queries, result);
                 BoundCounts bound = count_bound(result);
                 counts.raised = bound.raised;

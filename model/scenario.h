@@ -65,7 +65,7 @@ struct MatchRegisters {
     uint32_t matched = 0;
     uint32_t full = 0;
     uint32_t pairs = 0;
-    uint32_t sequence = 0;
+    uint32_t sequence = 0xFFFFFFFF;
     uint32_t bound = 0;
 };
 

@@ -1102,7 +1102,7 @@ void test_pass_bound()
     CHECK(bound.raise_cycle > bound.search.start);
     CHECK(bound.cutoff_cycle > bound.raise_cycle);
 
-    // M = T + 18 (N - P) rises by at most one a cycle and never exceeds T + 18 N
+    // M = T' + 18 (N - P) rises by at most one a cycle and never exceeds T + 18 N
     CHECK(bound.raise_cycle - 1 + drain_cycles * records >= parameters.raise_limit);
     CHECK(bound.cutoff_cycle - bound.raise_cycle >= parameters.cutoff_limit - parameters.raise_limit);
     CHECK_EQUAL(bound.monitor_start, bound.search.start + drain_cycles * records);
@@ -1130,6 +1130,25 @@ void test_pass_bound()
         }
     }
     CHECK_EQUAL(differ, 0);
+
+    // a raised record is one at rung 7 below a census rung of 7, out-of-range records included
+    PassResult counted;
+    counted.rung = 3;
+    counted.results.resize(5);
+    counted.results[0].rung = fallback_rung;
+    counted.results[1].rung = fallback_rung;
+    counted.results[1].out_of_range = true;
+    counted.results[2].out_of_range = true;
+    counted.results[2].rung = 3;
+    counted.results[3].unsearched = true;
+    counted.results[4].rung = 3;
+    BoundCounts tally = count_bound(counted);
+    CHECK_EQUAL(tally.raised, 2);
+    CHECK_EQUAL(tally.unsearched, 1);
+    counted.rung = fallback_rung;
+    tally = count_bound(counted);
+    CHECK_EQUAL(tally.raised, 0);
+    CHECK_EQUAL(tally.unsearched, 1);
 
     // an unsearched record states rung 0 whatever rung it is asked at, and an out-of-range one keeps its rung
     QueryResult asked = requery(keyframe, parameters, plain.results[0], fallback_rung, true);
@@ -1168,7 +1187,8 @@ void test_pass_bound()
     CHECK(bound.raise_cycle > 0);
 }
 
-// the monitor counts every cycle, so a slow host raises a pass that the search alone would not
+// A slow host fills the result fifo while the virtual drain is empty, and T' leaves those cycles out, so the host's
+// rate alone raises no pass. Before that M runs ahead of its value at 150 MB/s by at most one fifo of records.
 void test_bound_host_rate()
 {
     std::vector<Point> points;
@@ -1190,22 +1210,42 @@ void test_bound_host_rate()
     PassEstimate fast = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
     CHECK(fast.raised.empty());
     CHECK(fast.monitor_peak < fast.monitor_start + 1000);
+    CHECK_EQUAL(fast.monitor_left_out, 0);
 
-    parameters.raise_limit = static_cast<uint32_t>(fast.monitor_peak + 2000);
-    parameters.cutoff_limit = static_cast<uint32_t>(fast.monitor_peak + 12000);
+    const uint64_t fifo_records = EstimatorConfig().fifo_words / 9;
+    parameters.raise_limit = static_cast<uint32_t>(fast.monitor_peak + drain_cycles * fifo_records + 100);
+    parameters.cutoff_limit = parameters.raise_limit + 10000;
     CHECK(estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig()).raised.empty());
+    for (double rate : {80e6, 50e6, 40e6}) {
+        EstimatorConfig slow;
+        slow.host_rate = rate;
+        PassEstimate late = estimate_pass(queries, keyframe, parameters, pass, slow);
+        CHECK_EQUAL(late.result_mismatches, 0);
+        CHECK_EQUAL(late.raise_cycle + late.cutoff_cycle, 0);
+        CHECK(late.raised.empty() && late.unsearched.empty());
+        CHECK(late.monitor_left_out > 0);
+        CHECK(late.monitor_peak <= fast.monitor_peak + drain_cycles * fifo_records);
+        CHECK(late.last_word_out > fast.last_word_out + late.monitor_left_out / 2);
+    }
+
+    // A small result fifo makes the packer wait early, and those waits are left out as well. Every record then
+    // holds T' up for exactly 18 cycles, so M stays within one fifo of records, here seven, of its 150 MB/s value.
+    EstimatorConfig waiting_config;
+    waiting_config.host_rate = 50e6;
+    waiting_config.fifo_words = 64;
+    PassEstimate waiting = estimate_pass(queries, keyframe, parameters, pass, waiting_config);
+    CHECK(waiting.fifo_full_cycles > 0);
+    CHECK(waiting.monitor_left_out > 0);
+    CHECK(waiting.monitor_peak <= fast.monitor_peak + drain_cycles * (waiting_config.fifo_words / 9));
+    CHECK(waiting.raised.empty() && waiting.unsearched.empty());
+
+    // the search still raises a slow host's pass when its own work runs ahead
+    parameters.raise_limit = static_cast<uint32_t>(fast.monitor_start - 1000);
+    parameters.cutoff_limit = 0xFFFFF;
     EstimatorConfig slow;
     slow.host_rate = 50e6;
-    PassEstimate late = estimate_pass(queries, keyframe, parameters, pass, slow);
-    CHECK_EQUAL(late.result_mismatches, 0);
-    CHECK(late.raise_cycle > 0 && late.cutoff_cycle > late.raise_cycle);
-    CHECK(!late.raised.empty() && !late.unsearched.empty());
-
-    // a small result fifo makes the packer wait early, and the monitor still counts those cycles
-    slow.fifo_words = 64;
-    PassEstimate waiting = estimate_pass(queries, keyframe, parameters, pass, slow);
-    CHECK(waiting.fifo_full_cycles > 0);
-    CHECK(waiting.raise_cycle > 0 && waiting.raise_cycle <= late.raise_cycle + 100);
+    PassEstimate raised = estimate_pass(queries, keyframe, parameters, pass, slow);
+    CHECK(raised.raise_cycle > 0 && !raised.raised.empty());
 }
 
 void test_census_limit()
@@ -1219,28 +1259,63 @@ void test_census_limit()
 
     PassParameters parameters;
     PassResult whole = run_pass(scan, keyframe, parameters);
-    uint32_t taken = 0;
-    PhaseFigures census = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
-    CHECK_EQUAL(taken, samples);
+    CensusCut cut;
+    PhaseFigures census = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &cut);
+    CHECK_EQUAL(cut.taken, samples);
+    CHECK_EQUAL(cut.summed.size(), samples);
+    CHECK(!census.cut);
     CHECK(!whole.census_cut);
+    CHECK_EQUAL(run_census(scan, keyframe, parameters, &cut).sums[0], whole.census.sums[0]);
 
+    // the samples still in the scheduler at the limit were taken and add nothing
     parameters.census_limit = static_cast<uint32_t>((census.end - census.start) / 3);
-    PhaseFigures cut = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
-    CHECK(taken > 0 && taken < samples);
-    CHECK(cut.end < census.end);
-    PassResult pass = run_pass(scan, keyframe, parameters, taken);
+    PhaseFigures short_census = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &cut);
+    CHECK(short_census.cut);
+    CHECK(cut.taken > 0 && cut.taken < samples);
+    CHECK(!cut.summed.empty() && cut.summed.size() < cut.taken);
+    CHECK(short_census.end < census.end);
+    PassResult pass = run_pass(scan, keyframe, parameters, &cut);
     CHECK(pass.census_cut);
-    CHECK_EQUAL(pass.census.samples, taken);
-    CHECK(pass.census.sums[0] < whole.census.sums[0]);
+    CHECK_EQUAL(pass.census.samples, cut.taken);
+    CensusCut every_taken = cut;
+    std::vector<uint32_t> order = census_order(scan);
+    every_taken.summed.assign(order.begin(), order.begin() + cut.taken);
+    CHECK(pass.census.sums[0] < run_census(scan, keyframe, parameters, &every_taken).sums[0]);
     PassEstimate estimate = estimate_pass(scan, keyframe, parameters, whole, EstimatorConfig());
     CHECK(estimate.census_cut);
-    CHECK_EQUAL(estimate.census_taken, taken);
+    CHECK_EQUAL(estimate.census_taken, cut.taken);
     CHECK_EQUAL(estimate.rung, pass.rung);
     CHECK_EQUAL(estimate.result_mismatches, 0);
 
+    // a caller that knows only word 6 states the rung
+    CensusCut stated;
+    stated.taken = cut.taken;
+    stated.rung = 5;
+    pass = run_pass(scan, keyframe, parameters, &stated);
+    CHECK_EQUAL(pass.rung, 5);
+    CHECK_EQUAL(pass.census.samples, cut.taken);
+    CHECK_EQUAL(pass.results[0].rung, 5);
+
+    // the sums count only the summed samples, each of which adds the same here
+    Scan same = scan_of(std::vector<Point>(300, {301, 301, 300}));
+    std::vector<uint32_t> same_order = census_order(same);
+    PassParameters plain;
+    uint64_t each = run_census(same, keyframe, plain).sums[0] / same_order.size();
+    CHECK(each > 0);
+    CensusCut part;
+    part.taken = 10;
+    part.summed = {same_order[0], same_order[3], same_order[9], same_order[10], same_order[11]};
+    CensusResult partial = run_census(same, keyframe, plain, &part);
+    CHECK_EQUAL(partial.samples, 10);
+    CHECK_EQUAL(partial.sums[0], 3 * each);
+
     parameters.census_limit = 0;
-    estimate_census(scan, keyframe, parameters, EstimatorConfig(), &taken);
-    CHECK_EQUAL(taken, 0);
+    parameters.cap_min_rung = 2;
+    short_census = estimate_census(scan, keyframe, parameters, EstimatorConfig(), &cut);
+    CHECK_EQUAL(cut.taken, 0);
+    CHECK(cut.summed.empty());
+    CHECK(short_census.cut);
+    CHECK_EQUAL(choose_rung(run_census(scan, keyframe, parameters, &cut), parameters), 2);
 }
 
 // scene generator: a crowd in the slots that the census never reads
@@ -1558,7 +1633,19 @@ void test_scenario_match()
     CHECK_EQUAL(sections[17].words[1], default_cutoff_limit);
     CHECK_EQUAL(sections[18].words[1], default_census_limit);
     CHECK_EQUAL(sections[19].words[0], 0x5000006F);
-    CHECK_EQUAL(sections[19].words[1], 0);
+    CHECK_EQUAL(sections[19].words[1], 0xDEADBEEF);
+
+    // MATCH_SEQUENCE after power-up, and the undefined addresses after the counters
+    Device fresh;
+    sections = run_text("read 0x0063\nread 0x0064\nread 0x0065\nread 0x006A\n", error, fresh);
+    CHECK(error.empty());
+    CHECK_EQUAL(sections.size(), 4);
+    if (sections.size() == 4) {
+        CHECK_EQUAL(sections[0].words[1], 0xFFFFFFFF);
+        CHECK_EQUAL(sections[1].words[1], 0);
+        CHECK_EQUAL(sections[2].words[1], 0xDEADBEEF);
+        CHECK_EQUAL(sections[3].words[1], 0xDEADBEEF);
+    }
 }
 
 void test_scenario_errors()

@@ -530,8 +530,9 @@ module search_front
   // The virtual drain takes a record every 18 cycles, as a host at the specified rate would. A cycle in
   // which the packer waits for FIFO room while the virtual drain has nothing left is the host's own delay,
   // so it is not counted.
+  // A record holds the virtual drain for 18 cycles from the cycle in which it is taken.
   assign drain_done = (drain_queue != '0) && (drain_timer == 5'(DRAIN_CYCLES - 1));
-  assign time_counted = !(packer_waiting && drain_queue == '0);
+  assign time_counted = !(packer_waiting && drain_queue == '0 && !record_taken);
 
   always_ff @(posedge clock) begin
     if (state == IDLE) begin
@@ -539,7 +540,8 @@ module search_front
       drain_timer <= '0;
     end else begin
       drain_queue <= drain_queue + 16'(record_taken) - 16'(drain_done);
-      if (drain_queue == '0 || drain_done) drain_timer <= '0;
+      if (drain_queue == '0) drain_timer <= 5'(record_taken);
+      else if (drain_done) drain_timer <= '0;
       else drain_timer <= drain_timer + 5'd1;
     end
   end

@@ -207,17 +207,75 @@ leaves, and the specification's derivation of the limits decides it. No
 census reached CENSUS_LIMIT. The longest is voxel_spread's at k = 7, 39,501
 cycles.
 
-With the host at 80 MB/s every scene is raised and cut off, the street
-scenes from about 223,000 and 352,000 cycles, and 20,844 to 26,828 queries
-of a pass are answered unsearched, because M counts the drain at 150 MB/s.
-The pass then takes 1.09 M to 1.19 M cycles, which the drain sets. By the
-same arithmetic, not a run, a street pass of 32,000 queries is raised
-whenever the host reads below about 132 MB/s over the pass
-(M = 597,000 + 32,000 x (2,700 / rate - 18) reaches 675,000), and a full
-scan below about 135 MB/s.
+With the host at 80 MB/s no street, crowd or corner scene is raised, and
+census_object and census_post are raised as at 150 MB/s. The section below
+gives the figures of the virtual drain that made this so.
+
+## Virtual drain and census limit
+
+The run above let M count every cycle of the pass, so a host below 150 MB/s
+raised and cut off every scene. At 80 MB/s the street scenes were raised
+from about 223,000 cycles and cut off from about 352,000, and 20,844 to
+26,828 queries of a pass came back unsearched over all scenes. The specification now leaves
+out of T' every cycle in which the packer waits for result FIFO room while
+the virtual drain's count Q is zero. The estimator follows it. The virtual
+drain starts on a record in the cycle the packer takes it and lets it go 18
+cycles later, so each record keeps Q above zero for exactly 18 cycles. The
+monitor is followed until the end-of-pass record is written, because a
+later switch changes no record.
+
+The same change brings in the census limit as now specified, where the
+samples still in the scheduler at CENSUS_LIMIT are taken but add nothing to
+the sums, and counts the out-of-range records of a raised batch as raised.
+No census of the study reaches CENSUS_LIMIT and no raised batch of the study
+holds an out-of-range query, so neither changes a figure.
+
+`figures.md` was generated again with `make study BUILD=... JOBS=2` on
+commit 5ed2a06 with these changes, before they were committed. The run took
+17 minutes on two cores. The first pass now runs at 80 MB/s as well as the
+last, and section Pass time bound of `figures.md` has a table for each host
+rate. Every figure at 150 MB/s is as before, except that the highest M is
+now taken up to the end-of-pass record and comes out 25 cycles lower.
+
+| Last pass at 80 MB/s | Before | After |
+| --- | --- | --- |
+| street scenes, highest M | 1,095,500 to 1,101,144 | 591,499 to 597,233 |
+| street scenes, earliest raise and cutoff | 223,111 and 351,691 | none |
+| street scenes, unsearched records | 20,886 to 21,248 | 0 |
+| street scenes, pass cycles | 1,095,500 to 1,101,144 | the same, as the drain requires |
+| census_object, census_post | raised and cut off | raised from 120,745 and 100,459, never cut off |
+| voxel_spread | raised and cut off, 23,595 unsearched | neither, 1,137,495 cycles, every query searched |
+
+The street scenes were also run with `knn_model --summary --host-rate R` on
+all eight passes at 150, 80 and 40 MB/s. The highest M of a scene over its
+eight passes is at most 288 cycles above its 150 MB/s value at 80 MB/s and
+87 cycles above it at 40 MB/s, far inside the specification's 16,380, and no
+pass is raised or cut off at either rate.
+
+| Street scenes, eight passes | 150 MB/s | 80 MB/s | 40 MB/s |
+| --- | --- | --- | --- |
+| highest M | 591,486 to 597,104 | 591,551 to 597,251 | 591,573 to 597,191 |
+| cycles left out of T', most in a pass | 0 | about 473,300 | about 1,522,600 |
+| raise, cutoff, raised, unsearched | none | none | none |
+| pass cycles | 591,429 to 597,129 (7.96 ms) | 1,095,450 to 1,101,144 (14.68 ms) | 2,175,499 to 2,181,193 (29.08 ms) |
+
+A first version of the estimator copied the virtual drain of the search
+front's RTL, whose registered count stays above zero for the 18 cycles
+after the take, while the take cycle itself is counted as well. Each record
+then holds 19 counted cycles, and once the virtual drain runs dry M gains a
+cycle for every record. street_canyon at 80 MB/s reached a highest M of
+621,833, 30,321 above its 150 MB/s value and well past the specification's
+16,380, though still below RAISE_LIMIT. The test with a 64-word result FIFO
+fails on that version.
+
+voxel_spread shows the other side of the rule. At 80 MB/s the host is
+barely faster than its search, the packer waits with Q at zero for 456,546
+cycles while the streams go on searching, and the pass is neither raised
+nor cut off. It takes 1,137,495 cycles (15.2 ms), which the specification
+allows below 150 MB/s.
 
 ## What failed or was not run
 
-The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
+The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. The estimator's virtual drain follows the specification, and the search front's RTL of commit 5ed2a06 holds each record one cycle longer, as described above. No census of the study reached CENSUS_LIMIT, so the rule for the samples left in the scheduler was checked only by the unit tests. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
