@@ -633,10 +633,14 @@ records (910 records, 16,380 cycles). A street pass of 32,000 queries at
 its value at 150 MB/s, which stays below RAISE_LIMIT, so it is neither raised
 nor cut off and takes about 14.6 ms, as its drain requires. The bound of 10
 ms does not hold below 150 MB/s. A pass whose switches come at a slower host
-ends after 750,000 cycles plus the cycles left out plus (c - 18) cycles for
-every record taken between the last cycle with nothing for the bridge to
-send and the first cycle left out, where c is the host's cycles a record
-(about 30,700 cycles at 80 MB/s for a pass that ends on the cutoff term).
+ends at most 750,000 cycles after its start, plus every cycle left out of T'
+in the pass, plus (c - 18) cycles for every record taken between the last
+cycle with nothing for the bridge to send and the first cycle left out,
+where c is the host's cycles a record (about 30,700 cycles at 80 MB/s for a
+pass that ends on the cutoff term). A slow host also hides a slow search,
+because the cycles it holds the packer are left out whatever the search is
+doing, so a scene such as voxel_spread is neither raised nor cut off at
+80 MB/s and its pass runs as long as its search.
 A crowded scene such as corner_2000 can be raised below 150 MB/s.
 
 Derivation of the bound
@@ -788,7 +792,9 @@ CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) = 742,675, which leaves 
 CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (street_sparse at
                          k = 7 with 32,768 queries), by 38 %, so that no street census is cut,
                          and low enough that C + 18 x 32,768 = 658,691 stays below
-                         RAISE_LIMIT when C is at most CENSUS_LIMIT + 19,715
+                         RAISE_LIMIT when C is at most CENSUS_LIMIT + 19,715. For a full scan,
+                         a CENSUS_LIMIT above about 65,000 can raise the whole pass at its
+                         start, and one above about 125,000 can cut it off there
 ============  =========  =====================================================================
 
 With these defaults and C within its term, the bound gives max(735,000 +
@@ -817,9 +823,14 @@ distance from the last query. When the whole scan fits in the scheduler at
 once, the last query is read a few thousand cycles after the census, and if
 those queries are slow, for example fewer than 1,041 queries next to a crowd
 that the census does not sample, the pass runs to the bound. The tail can
-then reach about 741,000 cycles (9.9 ms) with the default limits. The
-full-length runs of release 1.0 measured tails of 0.25 to 0.48 ms at
-150 MB/s.
+then reach about 741,000 cycles (9.9 ms) with the default limits. A full
+scan can exceed 1 ms as well. A batch started at rung 0 just before the
+last query takes up to 66,023 cycles (0.88 ms) with the bank-group stall,
+so no switch can hold the tail to 1 ms, and a crowd that the census does
+not sample near the end of the pass order gives tails of 1.11 to 1.29 ms in
+the model's estimator at 150 and 400 MB/s. The full-length runs of release
+1.0 measured tails of 0.25 to 0.48 ms at 150 MB/s on the scenes of the
+study.
 
 Query order and transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~
