@@ -2,13 +2,13 @@ Clock and reset plan
 ====================
 
 The design runs in six clock domains. The two receive domains take their
-clocks from the PHYs, the bridge domain takes the FT601 clock, and two PLLs
-fed by the 25 MHz board oscillator make the other three. Every pair of
-domains is treated as asynchronous, including the two outputs of PLL A, so
-every signal that passes between domains goes through one of the crossing
-primitives in ``rtl/cdc/``. The one exception is the HyperRAM clock enable,
-which passes from hram_clk to its 90 degree copy on the same PLL as a timed
-path. Every crossing is listed in Clock crossings below.
+clocks from the PHYs, the bridge domain takes a copy of the FT601 clock from
+a PLL, and two PLLs fed by the 25 MHz board oscillator make the other three.
+Every pair of domains is treated as asynchronous, including the two outputs
+of PLL A, so every signal that passes between domains goes through one of
+the crossing primitives in ``rtl/cdc/``. The one exception is the HyperRAM
+clock enable, which passes from hram_clk to its 90 degree copy on the same
+PLL as a timed path. Every crossing is listed in Clock crossings below.
 
 Clocks
 ------
@@ -23,39 +23,43 @@ search_clk    PLL A CLKOS                     75 MHz     13.3 ns  scan writer, b
                                                                   reset controller, clock monitors, MDIO master
 hram_clk      PLL B CLKOP, with hram_clk_90   100 MHz    10 ns    HyperRAM controller
               from CLKOS
-bridge_clk    ft_clk on PCLKT3_0              100 MHz    10 ns    bridge port
+bridge_clk    PLL C CLKOS, from ft_clk on     100 MHz    10 ns    bridge port
+              PCLKT3_0
 ============  ==============================  =========  =======  ================================================
 
-The constraints give the frequency of the four clock inputs (clk25 at
-25 MHz, both receive clocks at 125 MHz and ft_clk at 100 MHz). nextpnr-ecp5
-derives the PLL output frequencies from the PLL parameters. hram_clk_90
-lags hram_clk by 90 degrees and drives only the DDR output cell of hr_ck,
-so the HyperRAM clock edges fall in the middle of the write data bits that
-hram_clk launches.
+The constraints give the frequency of the four clock inputs (clk25 at 25
+MHz, both receive clocks at 125 MHz and ft_clk at 100 MHz). nextpnr-ecp5
+derives the PLL output frequencies from the PLL parameters. Each receive
+clock passes an explicit DCCA from its pin, which is the buffer nextpnr
+would insert, so that the testbench can give the receive domain the clock
+network delay of the device. hram_clk_90 lags hram_clk by 90 degrees and
+drives only the DDR output cell of hr_ck, so the HyperRAM clock edges fall
+in the middle of the write data bits that hram_clk launches.
 
 PLLs
 ----
 
-Both PLLs are EHXPLLL cells fed by clk25 with CLKOP as the feedback
+PLL A and PLL B are EHXPLLL cells fed by clk25 with CLKOP as the feedback
 output, so the CLKOP frequency is 25 MHz x CLKFB_DIV / CLKI_DIV and the VCO
-runs at the CLKOP frequency times CLKOP_DIV.
+runs at the CLKOP frequency times CLKOP_DIV. PLL C is fed by ft_clk and
+retimes the bridge (see Bridge clock below).
 
-==============  ========================  ========================
-Parameter       PLL A                     PLL B
-==============  ========================  ========================
-Site            EHXPLL_LR                 EHXPLL_UL
-CLKI            clk25, dedicated input    clk25, fabric routing
-CLKI_DIV        1                         1
-CLKFB_DIV       5                         4
-FEEDBK_PATH     CLKOP                     CLKOP
-VCO             750 MHz                   800 MHz
-CLKOP_DIV       6 (tx_clk, 125 MHz)       8 (hram_clk, 100 MHz)
-CLKOP_CPHASE    2                         3
-CLKOP_FPHASE    0                         0
-CLKOS_DIV       10 (search_clk, 75 MHz)   8 (hram_clk_90, 100 MHz)
-CLKOS_CPHASE    4                         5
-CLKOS_FPHASE    0                         0
-==============  ========================  ========================
+==============  ========================  ========================  ===========================
+Parameter       PLL A                     PLL B                     PLL C
+==============  ========================  ========================  ===========================
+Site            EHXPLL_LR                 EHXPLL_UL                 EHXPLL_UR
+CLKI            clk25, dedicated input    clk25, fabric routing     ft_clk, fabric routing
+CLKI_DIV        1                         1                         1
+CLKFB_DIV       5                         4                         1
+FEEDBK_PATH     CLKOP                     CLKOP                     CLKOP, through a DCCA
+VCO             750 MHz                   800 MHz                   700 MHz
+CLKOP_DIV       6 (tx_clk, 125 MHz)       8 (hram_clk, 100 MHz)     7 (feedback, 100 MHz)
+CLKOP_CPHASE    2                         3                         2
+CLKOP_FPHASE    0                         0                         0
+CLKOS_DIV       10 (search_clk, 75 MHz)   8 (hram_clk_90, 100 MHz)  7 (bridge_clk, 100 MHz)
+CLKOS_CPHASE    4                         5                         6
+CLKOS_FPHASE    0                         0                         1
+==============  ========================  ========================  ===========================
 
 CPHASE counts whole VCO cycles and FPHASE eighths of one. An output at zero
 phase has CPHASE = DIV / 2 - 1, the value that ecppll writes, and an output's
@@ -71,14 +75,17 @@ parameters are set by hand. For PLL B, ``ecppll -i 25 -o 100 --clkout1 100
 --phase1 90`` chooses a 600 MHz VCO with a 90 degree output of 1.5 VCO
 cycles (CPHASE one above CLKOP and FPHASE 4), which agrees with the phase
 arithmetic above. PLL B keeps the 800 MHz VCO, the top of the range, for the
-whole-cycle phase step. With these parameters nextpnr-ecp5 derived
-125 MHz for tx_clk, 75 MHz for search_clk and 100 MHz for both HyperRAM
-clocks.
+whole-cycle phase step. PLL C runs at 700 MHz, whose phase steps of 0.18 ns
+place the bridge edge where both of its tightest budgets keep a margin
+(*Interface timing budgets*, section FT601). With these parameters
+nextpnr-ecp5 derived 125 MHz for tx_clk, 75 MHz for search_clk and 100 MHz
+for both HyperRAM clocks and both outputs of PLL C.
 
 PLL A is placed at the lower right corner because clk25 enters on
 LRC_GPLL0T_IN, the dedicated input of that PLL. PLL B is placed at the upper
 left corner, next to bank 7, so that the HyperRAM clocks start beside the
-HyperRAM pins and the upper right and lower left PLLs stay free. clk25
+HyperRAM pins. PLL C takes the upper right corner, which is as far from
+ft_clk as the lower right one. clk25
 reaches PLL B through fabric routing, which adds input jitter. No phase
 relation between the outputs of PLL A and PLL B is assumed, because every
 crossing between their domains is asynchronous.
@@ -86,7 +93,31 @@ crossing between their domains is asynchronous.
 nextpnr-ecp5 ignores LOCATE constraints on PLL cells and otherwise gives the
 first PLL it visits the corner nearest clk25. Each EHXPLLL instance
 therefore carries its site as a BEL attribute, ``X124/Y94/EHXPLL_LR`` for
-PLL A and ``X1/Y4/EHXPLL_UL`` for PLL B.
+PLL A, ``X1/Y4/EHXPLL_UL`` for PLL B and ``X125/Y4/EHXPLL_UR`` for PLL C.
+The fourth PLL, at the lower left corner, is free.
+
+Bridge clock
+~~~~~~~~~~~~
+
+ft_clk enters on PCLKT3_0, which is not a dedicated input of any PLL, and
+reaches the CLKI pin of PLL C through fabric routing. CLKOP goes through a
+DCCA onto a primary clock net whose only load is CLKFB, and CLKOS goes
+through a second DCCA onto the bridge clock net. The PLL aligns CLKOP at
+CLKFB with ft_clk at CLKI, so the network delay from CLKOS to the bridge I/O
+cells cancels against the equal delay from CLKOP to CLKFB, whatever that
+delay is. CLKOS lags CLKOP by four VCO periods and one eighth (5.89 ns at
+700 MHz), which places the edge of the bridge registers close to the next
+edge of ft_clk at the FT601 pin. *Interface timing budgets*, section FT601, derives the
+phase. Every bridge pin is registered in its I/O cell except ft_wr_n, which
+is the OR of the strobe register and the registered ft_txe_n, and the output
+enables of ft_data and ft_be.
+
+The bridge domain is held in reset while PLL C is not locked. A PLL whose
+reference stops may keep its lock output or run on, so the search domain also
+watches ft_clk itself (see Clock monitors). A stopped ft_clk therefore
+resets the bridge domain as a bridge reset through RESET_CONTROL does, and
+the domain leaves reset once ft_clk has run for 100 us and PLL C has locked
+again.
 
 Resets
 ------
@@ -95,7 +126,9 @@ Every domain has its own reset. It is asserted asynchronously and released
 synchronously by a ``reset_sync`` chain of three flops clocked by the
 domain's own clock, so every reset lasts at least three cycles of that clock.
 The input of each chain is a registered reset request from the reset
-controller, which combines the domain's reset sources.
+controller, which combines the domain's reset sources. The bridge chain also
+takes the lock output of PLL C and the ft_clk watch directly, through one
+LUT, because neither may wait for a bridge clock edge.
 
 ===========  ===================================================================
 Domain       Reset sources
@@ -105,7 +138,8 @@ rx_b_clk     rst_n low, PLL A not locked, reset request rx_b, port B clock lost
 tx_clk       rst_n low, PLL A not locked, reset request tx
 search_clk   rst_n low, PLL A not locked, reset request search
 hram_clk     rst_n low, PLL A not locked, PLL B not locked, reset request hram
-bridge_clk   rst_n low, PLL A not locked, reset request bridge
+bridge_clk   rst_n low, PLL A not locked, reset request bridge, PLL C not locked,
+             ft_clk lost
 ===========  ===================================================================
 
 A receive domain whose clock has stopped enters reset at once but leaves it
@@ -156,6 +190,16 @@ The monitors are reset only with the reset controller. After that reset a
 monitor reports the clock present and holds nothing, so a port whose PHY
 clock runs leaves reset at once. A port without a clock is then declared
 lost as above, and that loss is counted.
+
+ft_clk feeds PLL C and no register, so its watch works differently. The
+search domain samples the ft_clk pin through a ``cdc_sync`` as data. Three
+samples at 75 MHz lie 3.3 ns apart in the 10 ns period of ft_clk, so a
+running clock changes the sample at least once in any three cycles, at any
+duty cycle between 33 and 67 percent. After 150 search cycles (2 us) without
+a change the watch declares ft_clk lost and holds the bridge domain in
+reset. It releases the domain after 7,500 search cycles (100 us) in which
+the sample never stays put for more than two cycles. The watch is not
+counted in a register.
 
 Clock crossings
 ---------------
@@ -235,6 +279,9 @@ bridge reset seen                  bridge, search    reset, level   ``reset_sync
 search reset seen                  search, bridge    reset, level   ``reset_sync`` then ``cdc_sync``, one bit
 MDIO input                         pin, search       level          one bit
 PLL B lock                         PLL B, search     level          one bit, in the reset controller
+ft_clk watch                       pin, search       level          ft_clk sampled as data, one bit
+PLL C lock                         PLL C, bridge     reset          into the bridge ``reset_sync``
+ft_clk lost                        search, bridge    reset          into the bridge ``reset_sync``
 reset requests                     search, each      reset          release within one period of each domain
 rst_n and PLL A lock               pins, search      reset          as reset requests
 unit FIFO side states              both sides        level          inside every unit FIFO, independent bits
@@ -265,8 +312,8 @@ HyperRAM.
 
 External inputs that are not in the table are sampled at their pins by the
 clock they belong to. The RGMII receive signals are sampled by their own
-receive clocks, and the bridge flags and data by ft_clk. Their timing is
-covered by the interface budgets.
+receive clocks, and the bridge flags and data by the bridge clock in their
+I/O cells. Their timing is covered by the interface budgets.
 
 The event counts of a port are gathered in the receive domain and sent as
 one snapshot whenever the crossing is free, so no bound on event spacing is

@@ -54,19 +54,36 @@ module knn_top
   logic hram_clock;
   logic hram_clock_90;
   logic hram_locked;
+  logic bridge_clock;
+  logic bridge_locked;
+  logic bridge_clock_lost;
+  logic global_reset;
 
   clock_generator clocks (
     .clk25(clk25),
+    .ft_clk(ft_clk),
+    .global_reset(global_reset),
     .tx_clock(tx_clock),
     .search_clock(search_clock),
     .search_locked(search_locked),
     .hram_clock(hram_clock),
     .hram_clock_90(hram_clock_90),
-    .hram_locked(hram_locked)
+    .hram_locked(hram_locked),
+    .bridge_clock(bridge_clock),
+    .bridge_locked(bridge_locked),
+    .bridge_clock_lost(bridge_clock_lost)
   );
 
+  // The receive clocks take primary clock nets from their pins. The explicit
+  // buffers let the testbench give them the network delay that the data
+  // delay cells make up for.
+  logic rx_a_clock;
+  logic rx_b_clock;
+
+  DCCA rx_a_clock_buffer (.CLKI(rgmii_a_rx_clk), .CE(1'b1), .CLKO(rx_a_clock));
+  DCCA rx_b_clock_buffer (.CLKI(rgmii_b_rx_clk), .CE(1'b1), .CLKO(rx_b_clock));
+
   // resets
-  logic global_reset;
   logic [5:0] reset_request;
   logic [5:0] domain_reset_request;
   logic [1:0] port_hold;
@@ -90,8 +107,8 @@ module knn_top
     .domain_reset_request(domain_reset_request)
   );
 
-  reset_sync rx_a_reset_sync (.clock(rgmii_a_rx_clk), .async_reset(domain_reset_request[RX_A]), .reset(rx_a_reset));
-  reset_sync rx_b_reset_sync (.clock(rgmii_b_rx_clk), .async_reset(domain_reset_request[RX_B]), .reset(rx_b_reset));
+  reset_sync rx_a_reset_sync (.clock(rx_a_clock), .async_reset(domain_reset_request[RX_A]), .reset(rx_a_reset));
+  reset_sync rx_b_reset_sync (.clock(rx_b_clock), .async_reset(domain_reset_request[RX_B]), .reset(rx_b_reset));
   reset_sync tx_reset_sync (.clock(tx_clock), .async_reset(domain_reset_request[TX]), .reset(tx_reset));
   reset_sync search_reset_sync (.clock(search_clock), .async_reset(domain_reset_request[SEARCH]), .reset(search_reset_fabric));
 
@@ -99,10 +116,15 @@ module knn_top
   // cycle. It rides a primary clock net, whose insertion delay matches that of the search clock itself.
   DCCA search_reset_buffer (.CLKI(search_reset_fabric), .CE(1'b1), .CLKO(search_reset));
   reset_sync hram_reset_sync (.clock(hram_clock), .async_reset(domain_reset_request[HRAM]), .reset(hram_reset));
-  reset_sync bridge_reset_sync (.clock(ft_clk), .async_reset(domain_reset_request[BRIDGE]), .reset(bridge_reset));
+  // The bridge domain is also held in reset while its PLL is unlocked or ft_clk is lost, as in a bridge reset.
+  logic bridge_reset_source;
+
+  assign bridge_reset_source = domain_reset_request[BRIDGE] || !bridge_locked || bridge_clock_lost;
+
+  reset_sync bridge_reset_sync (.clock(bridge_clock), .async_reset(bridge_reset_source), .reset(bridge_reset));
 
   clock_monitor port_a_monitor (
-    .receive_clock(rgmii_a_rx_clk),
+    .receive_clock(rx_a_clock),
     .search_clock(search_clock),
     .search_reset(global_reset),
     .clock_present(clock_present[0]),
@@ -110,7 +132,7 @@ module knn_top
   );
 
   clock_monitor port_b_monitor (
-    .receive_clock(rgmii_b_rx_clk),
+    .receive_clock(rx_b_clock),
     .search_clock(search_clock),
     .search_reset(global_reset),
     .clock_present(clock_present[1]),
@@ -127,7 +149,7 @@ module knn_top
   logic [63:0] port_a_data, port_b_data;
 
   eth_port #(.PORT_B(1'b0)) port_a (
-    .rx_clock(rgmii_a_rx_clk),
+    .rx_clock(rx_a_clock),
     .rx_reset(rx_a_reset),
     .tx_clock(tx_clock),
     .tx_reset(tx_reset),
@@ -147,7 +169,7 @@ module knn_top
   );
 
   eth_port #(.PORT_B(1'b1)) port_b (
-    .rx_clock(rgmii_b_rx_clk),
+    .rx_clock(rx_b_clock),
     .rx_reset(rx_b_reset),
     .tx_clock(tx_clock),
     .tx_reset(tx_reset),
@@ -342,7 +364,7 @@ module knn_top
     .search_clock(search_clock),
     .search_reset(search_reset),
     .global_reset(global_reset),
-    .bridge_clock(ft_clk),
+    .bridge_clock(bridge_clock),
     .bridge_reset(bridge_reset),
     .ft_data_out(ft_data_out),
     .ft_data_oe(ft_data_oe),

@@ -18,6 +18,10 @@ def bits(name, width):
     return [f"{name}[{index}]" for index in range(width)]
 
 
+# the bridge runs on CLKOS of the PLL that ft_clk feeds
+BRIDGE_CLOCK = "clocks.bridge_clock_pll"
+IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
+
 # group, pins, directions that must be timed, clock that captures or launches them
 PINS = [
     ("rgmii_a_rx", ["rgmii_a_rx_ctl"] + bits("rgmii_a_rxd", 4), ("in",), "rgmii_a_rx_clk"),
@@ -26,19 +30,20 @@ PINS = [
     ("rgmii_a_tx_clk", ["rgmii_a_tx_clk"], ("out",), "tx_clock"),
     ("rgmii_b_tx", ["rgmii_b_tx_ctl"] + bits("rgmii_b_txd", 4), ("out",), "tx_clock"),
     ("rgmii_b_tx_clk", ["rgmii_b_tx_clk"], ("out",), "tx_clock"),
-    ("ft_data", bits("ft_data", 32), ("in", "out", "enable"), "ft_clk"),
-    ("ft_be", bits("ft_be", 4), ("enable",), "ft_clk"),
-    ("ft_flags", ["ft_txe_n", "ft_rxf_n"], ("in",), "ft_clk"),
-    ("ft_wr_n", ["ft_wr_n"], ("out",), "ft_clk"),
-    ("ft_rd_n", ["ft_rd_n"], ("out",), "ft_clk"),
-    ("ft_oe_n", ["ft_oe_n"], ("out",), "ft_clk"),
+    ("ft_data", bits("ft_data", 32), ("in", "out", "enable"), BRIDGE_CLOCK),
+    ("ft_be", bits("ft_be", 4), ("enable",), BRIDGE_CLOCK),
+    ("ft_flags", ["ft_txe_n", "ft_rxf_n"], ("in",), BRIDGE_CLOCK),
+    ("ft_wr_n", ["ft_wr_n"], ("out",), BRIDGE_CLOCK),
+    ("ft_rd_n", ["ft_rd_n"], ("out",), BRIDGE_CLOCK),
+    ("ft_oe_n", ["ft_oe_n"], ("out",), BRIDGE_CLOCK),
     ("hr_dq", bits("hr_dq", 8) + ["hr_rwds"], ("in", "out", "enable"), "hram_clock"),
     ("hr_cs_n", ["hr_cs_n"], ("out",), "hram_clock"),
     ("hr_ck", ["hr_ck"], ("out",), "hram_clock_90"),
     ("mdc", ["mdc"], ("out",), "search_clock"),
     ("mdio", ["mdio"], ("in", "out", "enable"), "search_clock"),
 ]
-CLOCK_PADS = ["rgmii_a_rx_clk", "rgmii_b_rx_clk", "ft_clk"]
+CLOCK_PADS = ["rgmii_a_rx_clk", "rgmii_b_rx_clk"]
+PLL_PADS = ["ft_clk"]
 
 # every device and board figure is assumed, because the project holds no datasheet of the parts. The
 # HyperRAM figures are those of the specification's timing budget.
@@ -50,6 +55,10 @@ ASSUMED = {
     "rgmii_window": 1.2,
     "rgmii_tx_skew": 0.5,
     "rgmii_board_skew": 0.2,
+    # RGMII receive input delay cell, a fixed number of steps
+    "delay_step": 0.025,
+    # bridge PLL: phase of CLKFB against CLKI
+    "pll_phase_offset": 0.1,
     # FT601 in 245 synchronous FIFO mode
     "ft_output_delay": (1.0, 7.0),
     "ft_setup": 1.0,
@@ -79,7 +88,7 @@ HR_HALF = 0.5
 HR_CK_PHASE = 0.25
 HR_CS_SETUP = 17.5
 HR_CS_HOLD_WRITE = 7.5
-MDIO_HALF_PERIOD = 15
+MDIO_HALF_PERIOD = 16
 MDIO_SETUP_CYCLES = MDIO_HALF_PERIOD - 1
 MDIO_HOLD_CYCLES = MDIO_HALF_PERIOD + 1
 MDIO_SAMPLE_CYCLES = 2 * MDIO_HALF_PERIOD - 2
@@ -123,6 +132,15 @@ class Trellis:
             key = f"PIO:IOTYPE={io_type[:-1]}"
         source, target = {"in": ("PAD", "PADDI"), "out": ("PADDO", "PAD"), "enable": ("PADDT", "PAD")}[direction]
         return self.arc(key, source, target)
+
+
+def delay_steps(cell):
+    """Steps of the input delay cell of an I/O logic cell, from its packed parameter."""
+    text = str(cell.get("parameters", {}).get("DELAY.DEL_VALUE", "0")).strip()
+    try:
+        return int(text, 2) if set(text) <= {"0", "1"} else int(text)
+    except ValueError:
+        raise CheckError(f"unparsed DELAY.DEL_VALUE {text}")
 
 
 def reachable_order(edges, start):
@@ -236,13 +254,18 @@ class Design:
                 for clock_pin, edge, setup, hold in graph.checks[pin]:
                     ends.append({"cell": cell, "pin": port, "clock_pin": clock_pin, "edge": edge, "low": low,
                                  "high": high, "setup": setup, "hold": hold, "levels": levels, "kind": "fabric"})
-            elif kind == "IOLOGIC" and port == "PADDI":
-                setup, hold = self.trellis.check("IOLOGIC:MODE=IDDRX1F", "DI")
-                used = [name for name in ("RXDATA0", "RXDATA1") if self.netlist.bit(cell, name) is not None]
-                if not used:
-                    raise CheckError(f"{cell} takes the pad but has no input register in use")
-                ends.append({"cell": cell, "pin": port, "clock_pin": "CLK", "edge": "both", "low": low, "high": high,
-                             "setup": setup, "hold": hold, "levels": levels, "kind": "I/O cell"})
+            elif kind in IO_LOGIC and port == "PADDI":
+                mode = str(cells[cell].get("parameters", {}).get("MODE", ""))
+                if mode == "IREG_OREG" and self.netlist.bit(cell, "INFF") is not None:
+                    setup, hold = self.trellis.check("IOLOGIC:MODE=IREG", "DI")
+                else:
+                    setup, hold = self.trellis.check("IOLOGIC:MODE=IDDRX1F", "DI")
+                    used = [name for name in ("RXDATA0", "RXDATA1") if self.netlist.bit(cell, name) is not None]
+                    if not used:
+                        raise CheckError(f"{cell} takes the pad but has no input register in use")
+                ends.append({"cell": cell, "pin": port, "clock_pin": "CLK", "edge": "both" if mode != "IREG_OREG"
+                             else "posedge", "low": low, "high": high, "setup": setup, "hold": hold,
+                             "levels": levels, "kind": "I/O cell", "steps": delay_steps(cells[cell])})
             elif not graph.forward.get(pin) and pin != start:
                 raise CheckError(f"{pad} reaches {cell}.{port}, which is neither a register nor an I/O cell")
         return ends
@@ -271,8 +294,10 @@ class Design:
                     raise CheckError(f"no clock pin of {cell} carries the clock that launches {cell}.{cell_port}")
                 starts.append({"cell": cell, "clock_pin": clock_pin, "edge": edge, "low": low + out_low,
                                "high": high + out_high, "levels": levels, "kind": "fabric"})
-            elif kind == "IOLOGIC" and cell_port == "IOLDO":
-                out_low, out_high = self.trellis.arc("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
+            elif kind in IO_LOGIC and cell_port == "IOLDO":
+                mode = str(cells[cell].get("parameters", {}).get("MODE", ""))
+                key = "IOLOGIC:MODE=OREG" if mode == "IREG_OREG" else "IOLOGIC:MODE=ODDRX1F"
+                out_low, out_high = self.trellis.arc(key, "CLK", "IOLDO")
                 starts.append({"cell": cell, "clock_pin": "CLK", "edge": "both", "low": low + out_low,
                                "high": high + out_high, "levels": levels, "kind": "I/O cell"})
             elif graph.backward.get(pin) or pin == end:
@@ -321,6 +346,7 @@ class Design:
             "levels": max(entry["levels"] for entry in entries),
             "kinds": sorted({entry["kind"] for entry in entries}),
             "clock_low": clock_low, "clock_high": clock_high, "period": period, "registers": len(entries),
+            "steps": sorted({entry.get("steps", 0) for entry in entries}),
         }
 
     def clock_pad(self, port):
@@ -332,6 +358,77 @@ class Design:
             raise CheckError(f"the clock port {port} does not reach a clock buffer")
         return {"port": port, "io_type": self.io_type(pad), "buffer": self.trellis.buffer(self.io_type(pad), "in"),
                 "period": self.period(self.netlist.bit(pad, "O"))}
+
+    def wire(self, source, sink):
+        for low, high in ((low, high) for wire_source, wire_sink, low, high in self.graph.sdf.wires
+                          if wire_source == source and wire_sink == sink):
+            return low, high
+        raise CheckError(f"no routed delay for {source[0]}.{source[1]} -> {sink[0]}.{sink[1]}")
+
+    def pll_pad(self, port, clock):
+        """A clock pad that feeds a PLL with external feedback, and the output that clocks the interface."""
+        pad = self.pads.get(port)
+        if pad is None:
+            raise CheckError(f"no pad for the clock port {port}")
+        plls = [cell for (cell, pin), _, _ in self.graph.forward.get((pad, "O"), [])
+                if self.netlist.cells[cell]["type"] == "EHXPLLL" and pin == "CLKI"]
+        if len(plls) != 1:
+            raise CheckError(f"the clock port {port} reaches {len(plls)} PLL inputs, expected one")
+        pll = plls[0]
+        parameters = self.netlist.cells[pll].get("parameters", {})
+        path = str(parameters.get("FEEDBK_PATH", "")).strip()
+        if path not in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            raise CheckError(f"{pll} has feedback path {path or 'none'}, expected a primary clock net to CLKFB")
+        output = next((name for name in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+                       if clock_label(self.netlist.net_name(self.netlist.bit(pll, name) or -1)) == clock), None)
+        if output is None:
+            raise CheckError(f"{pll} does not drive the clock {clock}")
+
+        # feedback: the output, its clock buffer and the routing to CLKFB
+        feedback_low = feedback_high = 0.0
+        buffers = 0
+        current = (pll, "CLKFB")
+        while True:
+            driver = self.netlist.driver.get(self.netlist.bit(*current))
+            if driver is None:
+                raise CheckError(f"{current[0]}.{current[1]} is not driven")
+            low, high = self.wire(driver, current)
+            feedback_low, feedback_high = feedback_low + low, feedback_high + high
+            kind = self.netlist.cells[driver[0]]["type"]
+            if kind not in CLOCK_BUFFERS:
+                break
+            arc = self.buffer_arcs.get(driver[0])
+            if arc is None:
+                raise CheckError(f"no delay for the clock buffer {driver[0]}")
+            feedback_low, feedback_high = feedback_low + arc[0], feedback_high + arc[1]
+            buffers += 1
+            if buffers > 3:
+                raise CheckError(f"{pll}.CLKFB passes more than three buffers")
+            current = (driver[0], CLOCK_BUFFERS[kind])
+        if driver != (pll, path):
+            raise CheckError(f"{pll}.CLKFB comes from {driver[0]}.{driver[1]}, not from {path}")
+        if buffers != 1:
+            raise CheckError(f"{pll}.CLKFB passes {buffers} clock buffers, expected the one of a primary clock net")
+
+        def number(name):
+            text = str(parameters.get(name, "0")).strip()
+            try:
+                return int(text, 2) if len(text) > 8 and set(text) <= {"0", "1"} else int(text)
+            except ValueError:
+                raise CheckError(f"{pll}: unparsed {name} {text}")
+
+        divider = number(output + "_DIV")
+        if divider != number(path + "_DIV"):
+            raise CheckError(f"{pll}: {output} and the feedback {path} have different dividers")
+        steps = (number(output + "_CPHASE") - number(path + "_CPHASE")) * 8 \
+            + number(output + "_FPHASE") - number(path + "_FPHASE")
+        period = self.period(self.netlist.bit(pll, output))
+        vco = period / divider
+        low, high = self.wire((pad, "O"), (pll, "CLKI"))
+        return {"port": port, "io_type": self.io_type(pad), "buffer": self.trellis.buffer(self.io_type(pad), "in"),
+                "period": period, "pll": pll, "input_low": low, "input_high": high, "feedback_low": feedback_low,
+                "feedback_high": feedback_high, "phase": (steps / 8.0) * vco % period, "phase_steps": steps,
+                "vco": vco, "output": output}
 
 
 def gather(design):
@@ -350,8 +447,10 @@ def gather(design):
                 "clock_low": min(m["clock_low"] for m in members),
                 "clock_high": max(m["clock_high"] for m in members),
                 "period": members[0]["period"], "members": members,
+                "steps": sorted({step for m in members for step in m["steps"]}),
             }
     clock_pads = {port: design.clock_pad(port) for port in CLOCK_PADS}
+    clock_pads.update({port: design.pll_pad(port, BRIDGE_CLOCK) for port in PLL_PADS})
     return groups, clock_pads
 
 
@@ -360,7 +459,7 @@ class Budget:
         self.title = title
         self.columns = columns
         self.rows = []
-        self.tree = None
+        self.network = None
 
     def add(self, term, first, second, source):
         self.rows.append((term, first, second, source))
@@ -368,28 +467,36 @@ class Budget:
     def margin(self):
         return tuple(sum(row[index] for row in self.rows) for index in (1, 2))
 
+    def at(self, delay):
+        """Margins with the clock network delay at one end of its assumed range."""
+        first, second = self.margin()
+        if self.network is None:
+            return first, second
+        _, first_per_ns, second_per_ns, _ = self.network
+        return first + first_per_ns * delay, second + second_per_ns * delay
+
+    def ends(self):
+        return [(delay, self.at(delay)) for delay in ASSUMED["clock_tree"]]
+
     def final(self):
-        base = self.margin()
-        if self.tree is None:
-            return base
-        return base[0] + self.tree[1], base[1] + self.tree[2]
+        margins = [margin for _, margin in self.ends()]
+        return min(margin[0] for margin in margins), min(margin[1] for margin in margins)
 
     def table(self):
-        rows = [(term, first, second, source) for term, first, second, source in self.rows]
+        rows = list(self.rows)
         first, second = self.margin()
-        if self.tree is None:
-            rows.append(("margin", first, second, ""))
-        else:
-            rows.append(("margin without clock network delay", first, second, ""))
-            rows.append(self.tree)
-            final = self.final()
-            rows.append(("margin", final[0], final[1], ""))
+        if self.network is None:
+            rows.append(("margin, at either end of the clock network range", first, second, ""))
+            return rows
+        term, first_per_ns, second_per_ns, source = self.network
+        rows.append(("margin without clock network delay", first, second, ""))
+        for delay, margin in self.ends():
+            rows.append((f"{term}, {number(delay)} ns", first_per_ns * delay, second_per_ns * delay, source))
+            rows.append((f"margin at {number(delay)} ns", margin[0], margin[1], ""))
         return rows
 
 
 def budgets(groups, clock_pads):
-    tree_low, tree_high = ASSUMED["clock_tree"]
-    tree_source = "assumed"
     result = []
 
     def group(name, direction):
@@ -399,10 +506,15 @@ def budgets(groups, clock_pads):
         entry = clock_pads[port]
         return entry["buffer"], entry["period"]
 
-    # rgmii receive: the PHY centres RXC in the data, and the IDDRX1F cells sample on the clock from its pin
+    # rgmii receive: the PHY centres RXC in the data, the data wait in their delay cells, and the IDDRX1F cells
+    # sample on the clock from its pin
     for port in "ab":
         data = group(f"rgmii_{port}_rx", "in")
         (buffer_low, buffer_high), _ = pad_clock(f"rgmii_{port}_rx_clk")
+        if len(data["steps"]) != 1:
+            raise CheckError(f"the rgmii_{port}_rx pins have different delays: {data['steps']} steps")
+        steps = data["steps"][0]
+        delay = steps * ASSUMED["delay_step"]
         budget = Budget(f"RGMII receive, port {port.upper()}")
         window = ASSUMED["rgmii_window"]
         budget.add("PHY data valid before and after RXC", window, window, "assumed")
@@ -410,11 +522,12 @@ def budgets(groups, clock_pads):
                    -ASSUMED["rgmii_board_skew"], "assumed")
         budget.add("data input buffer", -data["buffer"][1], data["buffer"][0], "Trellis")
         budget.add("data, pad to IDDRX1F", -data["high"], data["low"], "routed")
+        budget.add(f"data delay cell, {steps} steps", -delay, delay, "design, assumed step")
         budget.add("clock input buffer", buffer_low, -buffer_high, "Trellis")
         budget.add("clock, pad to register through the clock buffer", data["clock_low"], -data["clock_high"],
                    "routed")
         budget.add("IDDRX1F setup and hold", -data["setup"], -data["hold"], "Trellis")
-        budget.tree = ("clock network", tree_low, -tree_high, tree_source)
+        budget.network = ("clock network", 1.0, -1.0, "assumed")
         result.append(budget)
 
     # rgmii transmit: clock and data leave ODDRX1F cells on one clock, and the PHY adds the delay
@@ -433,46 +546,66 @@ def budgets(groups, clock_pads):
         budget.add("clock skew between the I/O cells", -ASSUMED["clock_skew"], -ASSUMED["clock_skew"], "assumed")
         result.append(budget)
 
-    # bridge inputs, sampled on ft_clk from its pin
-    (clock_buffer_low, clock_buffer_high), period = pad_clock("ft_clk")
+    # The bridge clock comes from CLKOS of a PLL on ft_clk whose feedback returns from CLKOP through a primary
+    # clock net, so the register edge follows ft_clk at the FT601 by the terms below and the network delay to the
+    # I/O cells cancels against that to CLKFB. The edge that samples or launches a word lies one period ahead.
+    bridge = clock_pads["ft_clk"]
+    period = bridge["period"]
     trace_low, trace_high = ASSUMED["ft_trace"]
     delay_low, delay_high = ASSUMED["ft_output_delay"]
+    phase = bridge["phase"] - period
+    offset = ASSUMED["pll_phase_offset"]
+    skew = ASSUMED["clock_skew"]
+
+    def bridge_clock(budget, entry, later):
+        """Terms of the register clock edge, which help setup at an input and hold at an output."""
+        terms = [
+            ("board trace, ft_clk", trace_low, trace_high, "assumed"),
+            ("clock input buffer", bridge["buffer"][0], bridge["buffer"][1], "Trellis"),
+            ("ft_clk, pad to the PLL input", bridge["input_low"], bridge["input_high"], "routed"),
+            ("PLL, CLKFB against CLKI", -offset, offset, "assumed"),
+            (f"CLKOS after CLKOP, {bridge['phase_steps']} eighths of a VCO period, less one period", phase, phase,
+             "design"),
+            ("bridge clock, PLL to the register", entry["clock_low"], entry["clock_high"], "routed"),
+            ("feedback, PLL to CLKFB", -bridge["feedback_high"], -bridge["feedback_low"], "routed"),
+            ("clock network to the register less that to CLKFB", -skew, skew, "assumed"),
+        ]
+        for term, low, high, source in terms:
+            if later:
+                budget.add(term, low, -high, source)
+            else:
+                budget.add(term, -high, low, source)
+        budget.network = ("clock network, cancelled by the feedback", 0.0, 0.0, "design")
+
     for name, title in (("ft_data", "FT601 to FPGA, ft_data"), ("ft_flags", "FT601 to FPGA, ft_txe_n and ft_rxf_n")):
         data = group(name, "in")
         budget = Budget(title)
         budget.add("ft_clk period", period, 0.0, "constraint")
         budget.add("FT601 output delay", -delay_high, delay_low, "assumed")
         budget.add("board trace, data", -trace_high, trace_low, "assumed")
-        budget.add("board trace, ft_clk", trace_low, -trace_high, "assumed")
         budget.add("data input buffer", -data["buffer"][1], data["buffer"][0], "Trellis")
         budget.add("data, pad to register", -data["high"], data["low"], "routed")
-        budget.add("clock input buffer", clock_buffer_low, -clock_buffer_high, "Trellis")
-        budget.add("clock, pad to register through the clock buffer", data["clock_low"], -data["clock_high"],
-                   "routed")
-        budget.add("register setup and hold", -data["setup"], -data["hold"], "routed")
-        budget.tree = ("clock network", tree_low, -tree_high, tree_source)
+        bridge_clock(budget, data, True)
+        budget.add("register setup and hold", -data["setup"], -data["hold"], "Trellis")
         result.append(budget)
 
-    # bridge outputs, launched on ft_clk from its pin
     outputs = (("ft_data", "FPGA to FT601, ft_data"), ("ft_wr_n", "FPGA to FT601, ft_wr_n"),
                ("ft_rd_n", "FPGA to FT601, ft_rd_n"), ("ft_oe_n", "FPGA to FT601, ft_oe_n"))
     for name, title in outputs:
         data = group(name, "out")
         budget = Budget(title)
         budget.add("ft_clk period", period, 0.0, "constraint")
-        budget.add("board trace, ft_clk", -trace_high, trace_low, "assumed")
-        budget.add("clock input buffer", -clock_buffer_high, clock_buffer_low, "Trellis")
-        budget.add("clock, pad to register through the clock buffer", -data["clock_high"], data["clock_low"],
-                   "routed")
+        bridge_clock(budget, data, False)
         logic = f", {data['levels']} LUT" if data["levels"] else ""
-        budget.add(f"register clock-to-out and route to the pad{logic}", -data["high"], data["low"], "routed")
+        source = "routed and Trellis" if "I/O cell" in data["kinds"] else "routed"
+        budget.add(f"register clock-to-out and route to the pad{logic}", -data["high"], data["low"], source)
         budget.add("output buffer", -data["buffer"][1], data["buffer"][0], "Trellis")
         budget.add("board trace", -trace_high, trace_low, "assumed")
         budget.add("FT601 setup and hold", -ASSUMED["ft_setup"], -ASSUMED["ft_hold"], "assumed")
-        budget.tree = ("clock network", -tree_high, tree_low, tree_source)
         result.append(budget)
 
     # bus turnaround: the FPGA lets go one cycle before ft_oe_n falls and drives two cycles after it rises
+    tree_low, tree_high = ASSUMED["clock_tree"]
     enable = group("ft_data", "enable")
     strobe = group("ft_oe_n", "out")
     budget = Budget("ft_data turnaround", columns=("Write to read", "Read to write"))
@@ -483,12 +616,13 @@ def budgets(groups, clock_pads):
     logic = f", {enable['levels']} LUT" if enable["levels"] else ""
     budget.add(f"enable, register to pad{logic}", -enable["high"], enable["low"], "routed")
     budget.add("enable of the output buffer", -enable["buffer"][1], enable["buffer"][0], "Trellis")
-    budget.add("ft_oe_n, register to pad", strobe["low"], -strobe["high"], "routed")
+    budget.add("ft_oe_n, register to pad", strobe["low"], -strobe["high"], "routed and Trellis")
     budget.add("ft_oe_n output buffer", strobe["buffer"][0], -strobe["buffer"][1], "Trellis")
     budget.add("board trace there and back", 2 * trace_low, -2 * trace_high, "assumed")
     budget.add("FT601 drives after ft_oe_n falls, lets go after it rises", delay_low, -ASSUMED["ft_release"],
                "assumed")
-    budget.tree = ("clock network", tree_low - tree_high, tree_low - tree_high, tree_source)
+    budget.add("clock network spread between the two registers", tree_low - tree_high, tree_low - tree_high,
+               "assumed")
     result.append(budget)
 
     # hyperram write data: CK leaves on the 90 degree clock, a quarter period after the data
@@ -593,7 +727,11 @@ def delay_rows(groups, clock_pads):
                      span(entry["clock_low"], entry["clock_high"]), span(entry["low"], entry["high"]),
                      span(*entry["buffer"]), check, logic, ", ".join(entry["kinds"])])
     for port, entry in clock_pads.items():
-        rows.append([port, "1", "clock", port, entry["io_type"], "", "", span(*entry["buffer"]), "", "", ""])
+        if "pll" in entry:
+            rows.append([port, "1", "clock", port, entry["io_type"], "", span(entry["input_low"], entry["input_high"]),
+                         span(*entry["buffer"]), "", "0", "PLL"])
+        else:
+            rows.append([port, "1", "clock", port, entry["io_type"], "", "", span(*entry["buffer"]), "", "", ""])
     return rows
 
 
@@ -619,6 +757,17 @@ def budget_rows(budget):
     return [[term, number(first), number(second), source] for term, first, second, source in budget.table()]
 
 
+def result_rows(budget_list):
+    rows = []
+    for budget in budget_list:
+        row = [budget.title]
+        for _, margin in budget.ends():
+            row += [number(margin[0]), number(margin[1])]
+        row.append("met" if min(round(value, 2) for value in budget.final()) >= 0 else "missed")
+        rows.append(row)
+    return rows
+
+
 def report(groups, clock_pads, budget_list, style):
     table = markdown_table if style == "markdown" else rst_table
     lines = table(DELAY_HEADER, delay_rows(groups, clock_pads)) + [""]
@@ -626,6 +775,12 @@ def report(groups, clock_pads, budget_list, style):
         lines += [f"{'### ' if style == 'markdown' else ''}{budget.title}", ""]
         lines += table(["Term", f"{budget.columns[0]} (ns)", f"{budget.columns[1]} (ns)", "Source"],
                        budget_rows(budget)) + [""]
+    if budget_list:
+        low, high = (number(delay) for delay in ASSUMED["clock_tree"])
+        header = ["Budget", f"Setup at {low} ns", f"Hold at {low} ns", f"Setup at {high} ns", f"Hold at {high} ns",
+                  "Result"]
+        lines += [f"{'### ' if style == 'markdown' else ''}Margins at both ends of the clock network range", ""]
+        lines += table(header, result_rows(budget_list)) + [""]
     return lines
 
 

@@ -275,7 +275,8 @@ def main():
 
     # the record is written in the build folder, and copied to runs/ only where no record of that name exists
     folder = os.path.join(arguments.build, "record")
-    os.makedirs(folder, exist_ok=True)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
     picture = None
     try:
         picture = placement_png(os.path.join(committed["folder"], "placed.svg"), os.path.join(folder, "placement.png"))

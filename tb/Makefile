@@ -9,7 +9,8 @@ RTL_ALL = $(foreach file,$(shell grep -v '^\s*\#' $(RTL_LIST)),$(if $(filter /%,
 RTL = $(filter-out %/ecp5_cells.sv,$(RTL_ALL))
 TOP_RTL ?= $(RTL)
 
-PRIMITIVES = $(addprefix primitives/,EHXPLLL.v IDDRX1F.v ODDRX1F.v BB.v IB.v OB.v OBZ.v DCCA.v DELAYF.v DELAYG.v \
+PRIMITIVES = $(addprefix primitives/,EHXPLLL.v IDDRX1F.v ODDRX1F.v IFS1P3BX.v IFS1P3DX.v OFS1P3BX.v OFS1P3DX.v BB.v IB.v OB.v \
+	OBZ.v DCCA.v DELAYF.v DELAYG.v \
 	DP16KD.v MULT18X18D.v)
 GATE_CELLS = $(addprefix primitives/,LUT4.v PFUMX.v L6MUX21.v CCU2C.v TRELLIS_FF.v TRELLIS_DPR16X4.v DP16KD.v \
 	MULT18X18D.v TRELLIS_IO.v yosys_tbuf.v)

@@ -1,4 +1,6 @@
-module rgmii_receive (
+module rgmii_receive #(
+  parameter int DATA_DELAY = 85
+) (
   input  logic clock,
   input  logic reset,
   input  logic rgmii_rx_ctl,
@@ -15,9 +17,23 @@ module rgmii_receive (
   logic rising_control;
   logic falling_control;
 
+  // Each pin waits in its input delay cell for the clock network delay that
+  // its receive clock takes to the I/O cells. The fixed value holds both
+  // edges over the whole assumed network range.
+  logic [3:0] rxd_delayed;
+  logic rx_ctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : data_pins
+    DELAYG #(
+      .DEL_MODE("USER_DEFINED"),
+      .DEL_VALUE(DATA_DELAY)
+    ) data_delay (
+      .A(rgmii_rxd[i]),
+      .Z(rxd_delayed[i])
+    );
+
     IDDRX1F data_register (
-      .D(rgmii_rxd[i]),
+      .D(rxd_delayed[i]),
       .SCLK(clock),
       .RST(reset),
       .Q0(rising_data[i]),
@@ -25,8 +41,16 @@ module rgmii_receive (
     );
   end
 
+  DELAYG #(
+    .DEL_MODE("USER_DEFINED"),
+    .DEL_VALUE(DATA_DELAY)
+  ) control_delay (
+    .A(rgmii_rx_ctl),
+    .Z(rx_ctl_delayed)
+  );
+
   IDDRX1F control_register (
-    .D(rgmii_rx_ctl),
+    .D(rx_ctl_delayed),
     .SCLK(clock),
     .RST(reset),
     .Q0(rising_control),

@@ -48,26 +48,24 @@ module ft601_bus #(
   assign ft_be_out = 4'hF;
   assign ft_siwu_n = 1'b1;
 
-  // input registers at the pins
+  // input registers in the I/O cells
   logic txe_seen;
   logic rxf_seen;
   logic [31:0] data_seen;
   logic read_strobe_seen;
+  logic read_strobe_n;
 
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      txe_seen <= 1'b1;
-      rxf_seen <= 1'b1;
-      read_strobe_seen <= 1'b0;
-    end else begin
-      txe_seen <= ft_txe_n;
-      rxf_seen <= ft_rxf_n;
-      read_strobe_seen <= !ft_rd_n;
-    end
+  IFS1P3BX txe_register (.D(ft_txe_n), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(txe_seen));
+  IFS1P3BX rxf_register (.D(ft_rxf_n), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(rxf_seen));
+
+  // an I/O cell has one reset line for its input and output registers, so the data inputs are reset too
+  for (genvar i = 0; i < 32; i++) begin : data_in_register
+    IFS1P3DX pin (.D(ft_data_in[i]), .SP(1'b1), .SCLK(clock), .CD(reset), .Q(data_seen[i]));
   end
 
-  always_ff @(posedge clock)
-    data_seen <= ft_data_in;
+  always_ff @(posedge clock or posedge reset)
+    if (reset) read_strobe_seen <= 1'b0;
+    else read_strobe_seen <= !read_strobe_n;
 
   // downstream command words
   logic [31:0] command_memory [COMMAND_DEPTH];
@@ -106,7 +104,7 @@ module ft601_bus #(
       if (taken) command_write_pointer <= command_write_pointer + 1'b1;
       if (consumed) command_read_pointer <= command_read_pointer + 1'b1;
       command_count <= count_next;
-      read_allowed <= 32'(count_next) + 32'(!ft_rd_n) + 2 <= COMMAND_DEPTH;
+      read_allowed <= 32'(count_next) + 32'(!read_strobe_n) + 2 <= COMMAND_DEPTH;
       read_entry_allowed <= 32'(count_next) + READ_ENTRY_ROOM <= COMMAND_DEPTH;
     end
   end
@@ -168,11 +166,20 @@ module ft601_bus #(
       replay_mark[fill_pointer[1:0]] <= upstream_mark;
     end
 
-  // The data register is reset and loads only words that were written, so the
-  // bus never carries an unknown value while it is driven.
-  always_ff @(posedge clock or posedge reset)
-    if (reset) ft_data_out <= '0;
-    else if (candidate_ready) ft_data_out <= replay_memory[candidate[1:0]];
+  // The pin registers load the candidate word in every cycle, so that their
+  // input does not wait for the txe_n sample from across the die. The replay
+  // memory starts at zero, so the bus never carries an unknown value while it
+  // is driven.
+  logic [31:0] data_next;
+
+  initial
+    for (int i = 0; i < REPLAY_DEPTH; i++) replay_memory[i] = '0;
+
+  assign data_next = replay_memory[candidate[1:0]];
+
+  for (genvar i = 0; i < 32; i++) begin : data_out_register
+    OFS1P3DX pin (.D(data_next[i]), .SP(1'b1), .SCLK(clock), .CD(reset), .Q(ft_data_out[i]));
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -231,24 +238,38 @@ module ft601_bus #(
   // The word behind a refused one is already on the pins when the refusal is
   // seen, so the txe_n sample masks its strobe. A chip that takes it after a
   // single high edge of ft_txe_n would otherwise hold it ahead of the refused
-  // word, while the confirmation counts it as the refused one.
+  // word, while the confirmation counts it as the refused one. This is the one
+  // path from a pin register to a pin through fabric.
   assign ft_wr_n = strobe_n || txe_seen;
+
+  // The read strobes are decoded from the state and the rxf_n sample alone,
+  // so that the pin registers on the bottom edge do not wait for the write side.
+  logic read_strobe_next;
+  logic output_enable_next;
+  logic read_entering;
+  logic read_staying;
+
+  assign read_entering = (bus_state == BUS_IDLE && host_has_data && read_entry_allowed) || bus_state == BUS_WRITE_LEAVE;
+  assign read_staying = bus_state == BUS_READ_ENTER || (bus_state == BUS_READ && host_has_data && read_allowed);
+  assign read_strobe_next = !((bus_state == BUS_READ_ENTER || bus_state == BUS_READ) && read_allowed && host_has_data);
+  assign output_enable_next = !(read_entering || read_staying);
+
+  OFS1P3BX read_strobe_register (.D(read_strobe_next), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_rd_n));
+  OFS1P3BX output_enable_register (.D(output_enable_next), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_oe_n));
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       bus_state <= BUS_IDLE;
       strobe_n <= 1'b1;
-      ft_rd_n <= 1'b1;
-      ft_oe_n <= 1'b1;
+      read_strobe_n <= 1'b1;
       ft_data_oe <= 1'b0;
       ft_be_oe <= 1'b0;
     end else begin
       bus_state <= bus_next;
       strobe_n <= !drive;
+      read_strobe_n <= read_strobe_next;
       ft_data_oe <= bus_next == BUS_WRITE;
       ft_be_oe <= bus_next == BUS_WRITE;
-      ft_oe_n <= !(bus_next == BUS_READ_ENTER || bus_next == BUS_READ);
-      ft_rd_n <= !(bus_next == BUS_READ && read_allowed && host_has_data);
     end
   end
 

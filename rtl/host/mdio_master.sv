@@ -1,5 +1,5 @@
 module mdio_master #(
-  parameter int HALF_PERIOD = 15
+  parameter int HALF_PERIOD = 16
 ) (
   input  logic clock,
   input  logic reset,
@@ -31,9 +31,10 @@ module mdio_master #(
   assign bit_start = phase == '0;
 
   // Read bits are taken on the edge that raises mdc. Behind the two input flops
-  // that is the pin two cycles earlier, 28 cycles after the previous rising
+  // that is the pin two cycles earlier, 30 cycles after the previous rising
   // edge, so well after the PHY's 300 ns output delay and clear of its zero
-  // hold time.
+  // hold time. 32 search cycles make MDC 426.7 ns, which keeps a margin on the
+  // 400 ns least period of clause 22.
   assign sample_point = phase == ($clog2(PERIOD))'(HALF_PERIOD - 1);
 
   always_ff @(posedge clock or posedge reset) begin

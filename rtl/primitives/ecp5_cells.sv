@@ -95,6 +95,54 @@ module ODDRX1F #(
 endmodule
 
 (* blackbox *)
+module IFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module MULT18X18D #(
   parameter REG_INPUTA_CLK = "NONE",
   parameter REG_INPUTA_CE = "CE0",

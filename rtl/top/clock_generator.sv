@@ -1,12 +1,22 @@
 /* verilator lint_off PINCONNECTEMPTY */
-module clock_generator (
+module clock_generator #(
+  parameter int BRIDGE_PHASE_COARSE = 4,
+  parameter int BRIDGE_PHASE_FINE = 1,
+  parameter int BRIDGE_SILENT_CYCLES = 150,
+  parameter int BRIDGE_RUN_CYCLES = 7500
+) (
   input  logic clk25,
+  input  logic ft_clk,
+  input  logic global_reset,
   output logic tx_clock,
   output logic search_clock,
   output logic search_locked,
   output logic hram_clock,
   output logic hram_clock_90,
-  output logic hram_locked
+  output logic hram_locked,
+  output logic bridge_clock,
+  output logic bridge_locked,
+  output logic bridge_clock_lost
 );
 
   // pll a: vco 750 MHz, 125 MHz on CLKOP for transmit and feedback, 75 MHz on CLKOS
@@ -103,5 +113,102 @@ module clock_generator (
     .ENCLKOS3(1'b0),
     .LOCK(hram_locked)
   );
+
+  // pll c: vco 700 MHz, feedback on CLKOP, bridge clock on CLKOS
+  // CLKOP returns to CLKFB through a primary clock net of its own, so the PLL
+  // cancels the network delay to the bridge I/O cells. The CLKOS phase places
+  // their edge close to that of ft_clk at the FT601. The 700 MHz VCO gives
+  // phase steps of 0.18 ns, which split the room between the flag inputs and
+  // ft_wr_n more evenly than the steps of 800 MHz.
+  logic bridge_feedback_pll;
+  logic bridge_feedback;
+  logic bridge_clock_pll;
+
+  (* BEL = "X125/Y4/EHXPLL_UR", FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"),
+    .INTFB_WAKE("DISABLED"),
+    .STDBY_ENABLE("DISABLED"),
+    .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"),
+    .OUTDIVIDER_MUXB("DIVB"),
+    .OUTDIVIDER_MUXC("DIVC"),
+    .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(1),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(7),
+    .CLKOP_CPHASE(2),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(7),
+    .CLKOS_CPHASE(2 + BRIDGE_PHASE_COARSE),
+    .CLKOS_FPHASE(BRIDGE_PHASE_FINE),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKFB_DIV(1)
+  ) pll_c (
+    .RST(1'b0),
+    .STDBY(1'b0),
+    .CLKI(ft_clk),
+    .CLKOP(bridge_feedback_pll),
+    .CLKOS(bridge_clock_pll),
+    .CLKFB(bridge_feedback),
+    .CLKINTFB(),
+    .CLKOS2(),
+    .CLKOS3(),
+    .INTLOCK(),
+    .REFCLK(),
+    .PHASESEL0(1'b0),
+    .PHASESEL1(1'b0),
+    .PHASEDIR(1'b1),
+    .PHASESTEP(1'b1),
+    .PHASELOADREG(1'b1),
+    .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .LOCK(bridge_locked)
+  );
+
+  DCCA bridge_feedback_buffer (.CLKI(bridge_feedback_pll), .CE(1'b1), .CLKO(bridge_feedback));
+  DCCA bridge_clock_buffer (.CLKI(bridge_clock_pll), .CE(1'b1), .CLKO(bridge_clock));
+
+  // ft_clk watch
+  // ft_clk is sampled as data in the search domain, because the PLL may hold
+  // LOCK or keep running when its reference stops. At 100 MHz against 75 MHz
+  // any three samples span 6.7 ns of the 10 ns period, so a running clock
+  // changes the sample at least once in three cycles.
+  localparam int SILENT_WIDTH = $clog2(BRIDGE_SILENT_CYCLES + 1);
+  localparam int RUN_WIDTH = $clog2(BRIDGE_RUN_CYCLES + 1);
+
+  logic ft_clk_seen;
+  logic ft_clk_previous;
+  logic [SILENT_WIDTH-1:0] silent;
+  logic [RUN_WIDTH-1:0] running;
+
+  cdc_sync ft_clk_sync (
+    .clock(search_clock), .reset(global_reset),
+    .data_in(ft_clk), .data_out(ft_clk_seen)
+  );
+
+  always_ff @(posedge search_clock or posedge global_reset) begin
+    if (global_reset) begin
+      ft_clk_previous <= 1'b0;
+      silent <= '0;
+      running <= '0;
+      bridge_clock_lost <= 1'b0;
+    end else begin
+      ft_clk_previous <= ft_clk_seen;
+
+      if (ft_clk_seen != ft_clk_previous) silent <= '0;
+      else if (silent != SILENT_WIDTH'(BRIDGE_SILENT_CYCLES)) silent <= silent + 1'b1;
+
+      if (!bridge_clock_lost || silent > SILENT_WIDTH'(2)) running <= '0;
+      else if (running != RUN_WIDTH'(BRIDGE_RUN_CYCLES)) running <= running + 1'b1;
+
+      if (silent == SILENT_WIDTH'(BRIDGE_SILENT_CYCLES)) bridge_clock_lost <= 1'b1;
+      else if (running == RUN_WIDTH'(BRIDGE_RUN_CYCLES)) bridge_clock_lost <= 1'b0;
+    end
+  end
 
 endmodule

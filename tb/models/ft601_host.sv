@@ -20,15 +20,30 @@ module ft601_host #(
   // read rate, a USB packet of 1 KB at a time. ft_txe_n goes high when the
   // FIFO is full and low again once a packet's worth is free, so the rate
   // and the stalls of the host reach the FPGA only through ft_txe_n.
+  //
+  // The device models have no pad or routing delays, so the board and the
+  // FPGA's own delays are lumped here. output_delay runs from the chip's clock
+  // edge to the FPGA's input registers, input_delay from the FPGA's registers
+  // to the chip's pins, and clock_delay from the chip's edge to the bridge
+  // PLL's input (board trace, pad buffer and the routing to the PLL).
   real period = 10.0;
   real ppm = 0.0;
   real output_delay = 2.0;
+  real input_delay = 3.0;
+  real clock_delay = 3.9;
   int fifo_words = 1024;
   real read_rate = 400.0;
   int burst_words = 256;
   realtime stall_until = 0;
   bit full = 1'b0;
   bit hold = 1'b0;
+
+  // refusals: after every refuse_every words taken, ft_txe_n rises for refuse_clocks edges
+  int refuse_clocks = 0;
+  int refuse_every = 37;
+  int refusing = 0;
+  longint refusals = 0;
+  longint refused_words = 0;
 
   int errors = 0;
   longint upstream_count = 0;
@@ -45,15 +60,75 @@ module ft601_host #(
   realtime clock_base = 0.0;
   longint half_cycles = 0;
 
+  logic chip_clock = 1'b0;
+
   initial begin : bridge_clock
     realtime target;
-    ft_clk = 1'b0;
     forever begin
       half_cycles++;
       target = clock_base + half_cycles * period / 2.0;
       if (target > $realtime)
         #(target - $realtime);
-      ft_clk = ~ft_clk;
+      chip_clock = ~chip_clock;
+    end
+  end
+
+  initial ft_clk = 1'b0;
+
+  always @(chip_clock)
+    ft_clk <= #(clock_delay) chip_clock;
+
+  // the FPGA's outputs as the chip sees them
+  logic [31:0] data_seen;
+  logic [3:0] be_seen;
+  logic wr_n_seen = 1'b1;
+  logic rd_n_seen = 1'b1;
+  logic oe_n_seen = 1'b1;
+
+  always @(ft_data) data_seen <= #(input_delay) ft_data;
+  always @(ft_be) be_seen <= #(input_delay) ft_be;
+  always @(ft_wr_n) wr_n_seen <= #(input_delay) ft_wr_n;
+  always @(ft_rd_n) rd_n_seen <= #(input_delay) ft_rd_n;
+  always @(ft_oe_n) oe_n_seen <= #(input_delay) ft_oe_n;
+
+  // settings from plusargs, or from lines "#ft601 NAME VALUE..." of the scenario
+  task automatic refuse(input int clocks, input int every);
+    refuse_clocks = clocks;
+    refuse_every = every > 0 ? every : 1;
+  endtask
+
+  initial begin : settings
+    string path;
+    string line;
+    string key;
+    string name;
+    int file;
+    int first;
+    int second;
+    real value;
+    void'($value$plusargs("ft601_clock_delay_ns=%f", clock_delay));
+    void'($value$plusargs("ft601_output_delay_ns=%f", output_delay));
+    void'($value$plusargs("ft601_input_delay_ns=%f", input_delay));
+    void'($value$plusargs("ft601_refuse_clocks=%d", refuse_clocks));
+    void'($value$plusargs("ft601_refuse_every=%d", refuse_every));
+    if ($value$plusargs("scenario=%s", path)) begin
+      file = $fopen(path, "r");
+      while (file != 0 && !$feof(file)) begin
+        line = "";
+        void'($fgets(line, file));
+        key = "";
+        name = "";
+        if ($sscanf(line, "%s %s", key, name) != 2 || key != "#ft601")
+          continue;
+        if (name == "refuse" && $sscanf(line, "%s %s %d %d", key, name, first, second) == 4)
+          refuse(first, second);
+        else if (name == "clock_delay" && $sscanf(line, "%s %s %f", key, name, value) == 3)
+          clock_delay = value;
+        else
+          report($sformatf("unknown setting in the scenario: %s", line));
+      end
+      if (file != 0)
+        $fclose(file);
     end
   end
 
@@ -106,30 +181,42 @@ module ft601_host #(
     ft_rxf_n = 1'b1;
   end
 
-  always @(posedge ft_clk) begin
+  always @(posedge chip_clock) begin
+    if (refusing > 0)
+      refusing--;
+
     // a word moves upstream when both ft_txe_n and ft_wr_n are low at the edge
-    if (ft_wr_n === 1'b0 && ft_txe_n === 1'b0) begin
-      if (ft_oe_n === 1'b0)
+    if (wr_n_seen === 1'b0 && ft_txe_n === 1'b0) begin
+      if (oe_n_seen === 1'b0)
         report("ft_wr_n asserted while ft_oe_n is asserted");
-      if (ft_be !== 4'hF)
-        report($sformatf("upstream byte enables %b", ft_be));
-      if ($isunknown(ft_data))
+      if (be_seen !== 4'hF)
+        report($sformatf("upstream byte enables %b", be_seen));
+      if ($isunknown(data_seen))
         report("upstream data unknown");
-      upstream.push_back(ft_data);
+      upstream.push_back(data_seen);
       upstream_count++;
       fifo_level++;
+      if (refuse_clocks > 0 && upstream_count % refuse_every == 0) begin
+        refusing = refuse_clocks;
+        refusals++;
+        if (refusals == 1)
+          $display("%0t %s: ft_txe_n raised for %0d clocks after every %0d words from word %0d on", $time, NAME,
+                   refuse_clocks, refuse_every, upstream_count);
+      end
     end
-    if (bridge_in_reset === 1'b1 && reset_seen && (ft_wr_n !== 1'b1 || ft_rd_n !== 1'b1 || ft_oe_n !== 1'b1))
+    else if (wr_n_seen === 1'b0 && ft_txe_n === 1'b1)
+      refused_words++;
+    if (bridge_in_reset === 1'b1 && reset_seen && (wr_n_seen !== 1'b1 || rd_n_seen !== 1'b1 || oe_n_seen !== 1'b1))
       report("bridge strobes asserted while the bridge domain is in reset");
     reset_seen = bridge_in_reset === 1'b1;
-    if (ft_rd_n === 1'b0 && ft_oe_n !== 1'b0)
+    if (rd_n_seen === 1'b0 && oe_n_seen !== 1'b0)
       report("ft_rd_n asserted without ft_oe_n");
     // Icarus 13 can give $isunknown of a concatenation of known nets as 1, so the reduction is used
-    if (bridge_in_reset !== 1'b1 && ^{ft_wr_n, ft_rd_n, ft_oe_n, ft_siwu_n} === 1'bx)
+    if (bridge_in_reset !== 1'b1 && ^{wr_n_seen, rd_n_seen, oe_n_seen, ft_siwu_n} === 1'bx)
       report("bridge strobes unknown");
 
     // a word moves downstream once ft_oe_n has been low for a cycle
-    if (ft_rd_n === 1'b0 && ft_oe_n === 1'b0 && oe_seen && ft_rxf_n === 1'b0) begin
+    if (rd_n_seen === 1'b0 && oe_n_seen === 1'b0 && oe_seen && ft_rxf_n === 1'b0) begin
       void'(commands.pop_front());
       downstream_count++;
     end
@@ -151,11 +238,17 @@ module ft601_host #(
     if (full)
       full_cycles++;
 
-    oe_seen = ft_oe_n === 1'b0;
-    ft_txe_n <= #(output_delay) full || hold;
+    oe_seen = oe_n_seen === 1'b0;
+    ft_txe_n <= #(output_delay) full || hold || refusing > 0;
     ft_rxf_n <= #(output_delay) commands.size() == 0;
-    bus_driven <= #(output_delay) ft_oe_n === 1'b0;
+    bus_driven <= #(output_delay) oe_n_seen === 1'b0;
     bus_value <= #(output_delay) commands.size() != 0 ? commands[0] : 32'h0;
   end
+
+  // a summary for the run's log
+  final
+    if (refuse_clocks > 0)
+      $display("%s: ft_txe_n raised for %0d clocks %0d times, %0d words refused, %0d words taken", NAME,
+               refuse_clocks, refusals, refused_words, upstream_count);
 
 endmodule

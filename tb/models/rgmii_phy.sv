@@ -21,6 +21,8 @@ module rgmii_phy #(
   // The PHY delays its receive clock by a quarter period (RGMII-ID), so the
   // data change 2 ns before each clock edge at the FPGA pins. The transmit
   // clock from the FPGA is delayed by 2 ns inside the PHY before sampling.
+  // clock_skew may lie anywhere from 1.2 to 2.8 ns, the data valid window
+  // that the receive budget assumes, and +rgmii_clock_skew_ns= sets it.
   real clock_skew = 2.0;
   real transmit_delay = 2.0;
   real setup_time = 1.0;
@@ -43,6 +45,9 @@ module rgmii_phy #(
     rx_clk = 1'b0;
     rx_ctl = 1'b0;
     rxd = 4'hD;
+    void'($value$plusargs("rgmii_clock_skew_ns=%f", clock_skew));
+    if (clock_skew < 1.2 || clock_skew > 2.8)
+      report($sformatf("clock skew %0.2f ns is outside the assumed 1.2 to 2.8 ns", clock_skew));
   end
 
   // symbol stream, one byte a clock cycle: valid, error and data

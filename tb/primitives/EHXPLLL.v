@@ -65,12 +65,6 @@ module EHXPLLL #(
   // reference cycles from a stable input to LOCK, a simulation value
   integer lock_cycles;
 
-  real input_period;
-  real vco_period;
-  real start_time;
-  integer generation;
-  reg running;
-
   wire held = (RST === 1'b1 && PLLRST_ENA == "ENABLED") || (STDBY === 1'b1 && STDBY_ENABLE == "ENABLED");
 
   assign INTLOCK = LOCK;
@@ -110,6 +104,30 @@ module EHXPLLL #(
       feedback_clock = op;
   endfunction
 
+  // an external feedback path comes back on CLKFB through the clock network
+  localparam EXTERNAL_FEEDBACK = FEEDBK_PATH == "CLKOP" || FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "CLKOS2"
+                                 || FEEDBK_PATH == "CLKOS3";
+  localparam integer FEEDBACK_STEPS = CLKFB_DIV * (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS" ? CLKOS_DIV :
+                                      FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2" ? CLKOS2_DIV :
+                                      FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3" ? CLKOS3_DIV : CLKOP_DIV);
+
+  // The outputs are placed on a grid anchored at every CLKI_DIV-th reference
+  // edge and follow the reference period as it is measured, so an input that
+  // drifts keeps its outputs in phase. A feedback path that returns late
+  // through the clock network moves every output earlier by its delay.
+  real input_period;
+  real anchor_time;
+  real anchor_period;
+  real feedback_delay;
+  realtime last_input;
+  realtime feedback_rise;
+  integer input_edges;
+  integer divider_count;
+  integer generation;
+  reg running;
+
+  wire feedback_output = feedback_clock(CLKOP, CLKOS, CLKOS2, CLKOS3);
+
   initial begin
     CLKOP = 1'b0;
     CLKOS = 1'b0;
@@ -118,49 +136,79 @@ module EHXPLLL #(
     LOCK = 1'b0;
     running = 1'b0;
     generation = 0;
+    input_edges = 0;
+    divider_count = 0;
     input_period = 0.0;
-    vco_period = 0.0;
-    start_time = 0.0;
+    anchor_time = 0.0;
+    anchor_period = 0.0;
+    feedback_delay = 0.0;
+    last_input = 0.0;
+    feedback_rise = 0.0;
     if (!$value$plusargs("pll_lock_cycles=%d", lock_cycles))
       lock_cycles = 64;
     if (FEEDBK_PATH == "USERCLOCK")
       $display("ERROR: EHXPLLL %m: FEEDBK_PATH USERCLOCK is not modelled");
   end
 
-  // acquire and lock
-  real first_edge;
-  real frequency;
-  integer cycle;
-  initial begin
-    forever begin
-      wait (!held);
-      @(posedge CLKI);
-      first_edge = $realtime;
-      @(posedge CLKI);
-      if (!held) begin
-        input_period = $realtime - first_edge;
-        vco_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_divider(0));
-        frequency = 1000.0 / vco_period;
-        if (frequency < 400.0 || frequency > 800.0)
-          $display("ERROR: EHXPLLL %m: VCO at %0.3f MHz is outside 400 to 800 MHz", frequency);
-        if (1000.0 * CLKI_DIV / input_period < 10.0)
-          $display("ERROR: EHXPLLL %m: phase detector input below 10 MHz");
-        start_time = $realtime + input_period;
-        generation = generation + 1;
-        running = 1'b1;
-        cycle = 0;
-        while (!held && cycle < lock_cycles) begin
-          @(posedge CLKI or posedge held);
-          cycle = cycle + 1;
-        end
-        if (!held)
-          LOCK = 1'b1;
-        wait (held);
-      end
+  task stop;
+    begin
       running = 1'b0;
       LOCK = 1'b0;
+      input_edges = 0;
+      divider_count = 0;
+      feedback_delay = 0.0;
+      generation = generation + 1;
     end
+  endtask
+
+  // acquire and lock
+  always @(posedge CLKI or posedge held)
+    if (held) begin
+      stop;
+    end else begin
+      if (input_edges > 0)
+        input_period = $realtime - last_input;
+      last_input = $realtime;
+      input_edges = input_edges + 1;
+      if (input_edges == 2) begin
+        if (1000.0 * FEEDBACK_STEPS / (input_period * CLKI_DIV) < 400.0
+            || 1000.0 * FEEDBACK_STEPS / (input_period * CLKI_DIV) > 800.0)
+          $display("ERROR: EHXPLLL %m: VCO at %0.3f MHz is outside 400 to 800 MHz",
+                   1000.0 * FEEDBACK_STEPS / (input_period * CLKI_DIV));
+        if (1000.0 / input_period / CLKI_DIV < 10.0)
+          $display("ERROR: EHXPLLL %m: phase detector input below 10 MHz");
+        running = 1'b1;
+        generation = generation + 1;
+      end
+      if (running) begin
+        if (divider_count == 0) begin
+          anchor_period = input_period * CLKI_DIV;
+          anchor_time = $realtime;
+        end
+        divider_count = (divider_count + 1) % CLKI_DIV;
+        if (input_edges >= lock_cycles)
+          LOCK = 1'b1;
+      end
+    end
+
+  // a reference that stops for four of its periods loses the lock and stops the outputs
+  initial forever begin
+    wait (running);
+    #(4.0 * input_period);
+    if (running && $realtime - last_input > 3.5 * input_period)
+      stop;
   end
+
+  always @(posedge feedback_output)
+    feedback_rise = $realtime;
+
+  always @(posedge CLKFB)
+    if (EXTERNAL_FEEDBACK && running) begin
+      if ($realtime - feedback_rise < 0.001)
+        feedback_delay = 0.0;
+      else if ($realtime - feedback_rise < anchor_period / (2.0 * CLKFB_DIV * CLKI_DIV))
+        feedback_delay = $realtime - feedback_rise;
+    end
 
   // output dividers
   genvar output_index;
@@ -174,38 +222,42 @@ module EHXPLLL #(
                               CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
       localparam ENABLED = output_index == 0 ? CLKOP_ENABLE == "ENABLED" : output_index == 1 ? CLKOS_ENABLE == "ENABLED" :
                            output_index == 2 ? CLKOS2_ENABLE == "ENABLED" : CLKOS3_ENABLE == "ENABLED";
+      // output periods in one anchor period
+      localparam integer PERIODS = FEEDBACK_STEPS / DIVIDE;
 
       real half_period;
-      real first_rise;
-      real edge_time;
       real offset;
-      integer edge_count;
+      real edge_time;
+      integer index;
       integer my_generation;
       reg level;
 
       initial begin
         level = 1'b0;
+        if (ENABLED && PERIODS * DIVIDE != FEEDBACK_STEPS)
+          $display("ERROR: EHXPLLL %m: an output that is not a whole multiple of the reference is not modelled");
         forever begin
-          wait (running);
+          wait (running && ENABLED);
           my_generation = generation;
-          half_period = vco_period * DIVIDE / 2.0;
-          offset = (PHASE - feedback_phase(0)) * vco_period;
-          while (offset < 0.0)
-            offset = offset + 2.0 * half_period;
-          first_rise = start_time + offset;
-          edge_count = 0;
-          while (running && my_generation == generation && ENABLED) begin
-            edge_time = first_rise + edge_count * half_period;
+          edge_time = $realtime;
+          while (running && my_generation == generation) begin
+            half_period = anchor_period / (2.0 * PERIODS);
+            offset = (PHASE - feedback_phase(0)) * anchor_period / FEEDBACK_STEPS - feedback_delay;
+            while (offset < 0.0)
+              offset = offset + 2.0 * half_period;
+            while (offset >= 2.0 * half_period)
+              offset = offset - 2.0 * half_period;
+            // the first edge of the grid more than a quarter period after the last one
+            index = $rtoi($ceil((edge_time + 0.5 * half_period - anchor_time - offset) / half_period));
+            if (index < 0)
+              index = 0;
+            edge_time = anchor_time + offset + index * half_period;
             if (edge_time > $realtime)
               #(edge_time - $realtime);
-            if (running && my_generation == generation) begin
-              level = (edge_count % 2) == 0;
-              edge_count = edge_count + 1;
-            end
+            if (running && my_generation == generation)
+              level = index % 2 == 0;
           end
           level = 1'b0;
-          if (!ENABLED)
-            wait (!running || my_generation != generation);
         end
       end
 

@@ -14,7 +14,7 @@ CELL_MODELS := $(abspath ../../tb/primitives/DP16KD.v ../../tb/primitives/MULT18
 LANE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/distance_lane.sv
 STORE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/reference_bank.sv \
 	$(RTL)/search/back/reference_store.sv
-BRIDGE := $(RTL)/host/ft601_bus.sv
+BRIDGE := $(RTL)/host/ft601_bus.sv $(abspath $(addprefix ../../tb/primitives/,IFS1P3BX.v IFS1P3DX.v OFS1P3BX.v OFS1P3DX.v))
 
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \

@@ -1,6 +1,6 @@
 // The pins of knn_top with the real pin cells behind them and counters in
-// place of the rest, for the interface delay script. WRONG_CLOCK samples
-// ft_txe_n on the search clock instead of ft_clk.
+// place of the rest, for the interface delay script. WRONG_CLOCK runs the
+// bridge pins on the search clock instead of the bridge clock.
 module flow_interfaces #(
   parameter bit WRONG_CLOCK = 1'b0
 ) (
@@ -49,30 +49,47 @@ module flow_interfaces #(
   logic hram_clock;
   logic hram_clock_90;
   logic hram_locked;
+  logic bridge_clock;
+  logic bridge_locked;
+  logic bridge_clock_lost;
+  logic search_reset;
 
   clock_generator clocks (
     .clk25(clk25),
+    .ft_clk(ft_clk),
+    .global_reset(search_reset),
     .tx_clock(tx_clock),
     .search_clock(search_clock),
     .search_locked(search_locked),
     .hram_clock(hram_clock),
     .hram_clock_90(hram_clock_90),
-    .hram_locked(hram_locked)
+    .hram_locked(hram_locked),
+    .bridge_clock(bridge_clock),
+    .bridge_locked(bridge_locked),
+    .bridge_clock_lost(bridge_clock_lost)
   );
 
+  logic rx_a_clock;
+  logic rx_b_clock;
+
+  DCCA rx_a_clock_buffer (.CLKI(rgmii_a_rx_clk), .CE(1'b1), .CLKO(rx_a_clock));
+  DCCA rx_b_clock_buffer (.CLKI(rgmii_b_rx_clk), .CE(1'b1), .CLKO(rx_b_clock));
+
+  logic selected_clock;
   logic rx_a_reset;
   logic rx_b_reset;
   logic tx_reset;
-  logic search_reset;
   logic hram_reset;
   logic bridge_reset;
 
-  reset_sync rx_a_reset_sync (.clock(rgmii_a_rx_clk), .async_reset(!rst_n), .reset(rx_a_reset));
-  reset_sync rx_b_reset_sync (.clock(rgmii_b_rx_clk), .async_reset(!rst_n), .reset(rx_b_reset));
+  reset_sync rx_a_reset_sync (.clock(rx_a_clock), .async_reset(!rst_n), .reset(rx_a_reset));
+  reset_sync rx_b_reset_sync (.clock(rx_b_clock), .async_reset(!rst_n), .reset(rx_b_reset));
   reset_sync tx_reset_sync (.clock(tx_clock), .async_reset(!rst_n || !search_locked), .reset(tx_reset));
   reset_sync search_reset_sync (.clock(search_clock), .async_reset(!rst_n || !search_locked), .reset(search_reset));
   reset_sync hram_reset_sync (.clock(hram_clock), .async_reset(!rst_n || !hram_locked), .reset(hram_reset));
-  reset_sync bridge_reset_sync (.clock(ft_clk), .async_reset(!rst_n), .reset(bridge_reset));
+  reset_sync bridge_reset_sync (
+    .clock(selected_clock), .async_reset(!rst_n || !bridge_locked || bridge_clock_lost), .reset(bridge_reset)
+  );
 
   // ethernet pins
   logic a_valid;
@@ -86,19 +103,19 @@ module flow_interfaces #(
   logic [7:0] tx_count;
 
   rgmii_receive receive_a (
-    .clock(rgmii_a_rx_clk), .reset(rx_a_reset),
+    .clock(rx_a_clock), .reset(rx_a_reset),
     .rgmii_rx_ctl(rgmii_a_rx_ctl), .rgmii_rxd(rgmii_a_rxd),
     .data_valid(a_valid), .data_error(a_error), .data(a_data)
   );
 
   rgmii_receive receive_b (
-    .clock(rgmii_b_rx_clk), .reset(rx_b_reset),
+    .clock(rx_b_clock), .reset(rx_b_reset),
     .rgmii_rx_ctl(rgmii_b_rx_ctl), .rgmii_rxd(rgmii_b_rxd),
     .data_valid(b_valid), .data_error(b_error), .data(b_data)
   );
 
-  always_ff @(posedge rgmii_a_rx_clk) a_sum <= a_sum + (a_valid ? a_data : {7'd0, a_error});
-  always_ff @(posedge rgmii_b_rx_clk) b_sum <= b_sum + (b_valid ? b_data : {7'd0, b_error});
+  always_ff @(posedge rx_a_clock) a_sum <= a_sum + (a_valid ? a_data : {7'd0, a_error});
+  always_ff @(posedge rx_b_clock) b_sum <= b_sum + (b_valid ? b_data : {7'd0, b_error});
   always_ff @(posedge tx_clock) tx_count <= tx_count + 1'b1;
 
   assign phy_a_rst_n = ^a_sum;
@@ -156,29 +173,24 @@ module flow_interfaces #(
   logic [31:0] ft_data_in;
   logic [3:0] ft_be_out;
   logic ft_be_oe;
-  logic txe_sampled;
   logic upstream_ready;
   logic downstream_valid;
   logic [31:0] downstream_data;
   logic [31:0] bridge_sum;
 
-  // the wrong copy samples the flag on the search clock, so its pad reaches a register of another clock
-  if (WRONG_CLOCK) begin : wrong
-    always_ff @(posedge search_clock) txe_sampled <= ft_txe_n;
-  end else begin : right
-    always_ff @(posedge ft_clk) txe_sampled <= ft_txe_n;
-  end
+  // the wrong copy runs the bridge on the search clock, so its pads reach registers of another clock
+  assign selected_clock = WRONG_CLOCK ? search_clock : bridge_clock;
 
-  always_ff @(posedge ft_clk) if (downstream_valid) bridge_sum <= bridge_sum + downstream_data;
+  always_ff @(posedge selected_clock) if (downstream_valid) bridge_sum <= bridge_sum + downstream_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
   ft601_bus bus (
-    .clock(ft_clk), .reset(bridge_reset),
+    .clock(selected_clock), .reset(bridge_reset),
     .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe), .ft_data_in(ft_data_in),
     .ft_be_out(ft_be_out), .ft_be_oe(ft_be_oe),
-    .ft_txe_n(ft_txe_n || (WRONG_CLOCK && txe_sampled)), .ft_rxf_n(ft_rxf_n),
+    .ft_txe_n(ft_txe_n), .ft_rxf_n(ft_rxf_n),
     .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
-    .upstream_valid(1'b1), .upstream_ready(upstream_ready), .upstream_data(bridge_sum ^ {31'd0, txe_sampled}),
+    .upstream_valid(1'b1), .upstream_ready(upstream_ready), .upstream_data(bridge_sum),
     .upstream_mark(bridge_sum[0]), .mark_delivered(), .upstream_empty(), .quiet(1'b0),
     .downstream_valid(downstream_valid), .downstream_ready(1'b1), .downstream_data(downstream_data)
   );

@@ -292,20 +292,20 @@ def main():
 
     # the pin-level design moves whenever a pin module changes, so this case takes a shorter FT601 output
     # delay to keep every margin clear of zero
-    code, output = run("interface_budget.py", pin_build, "--assume", "clock_tree=0,0",
+    code, output = run("interface_budget.py", pin_build,
                        "--assume", "ft_output_delay=1.0,6.0", "--out", os.path.join(build, "budgets.md"),
                        "--rst", os.path.join(build, "budgets.rst"))
     expect("interface_budget passes every budget with figures that leave margin", code == 0
            and "17 budgets, 0 margins below zero" in output and os.path.exists(os.path.join(build, "budgets.rst")),
            output)
 
-    code, output = run("interface_budget.py", pin_build, "--assume", "clock_tree=0,0", "--assume", "ft_setup=4")
+    code, output = run("interface_budget.py", pin_build, "--assume", "ft_setup=4")
     expect("interface_budget fails a budget whose margin is negative", code != 0
            and "FAIL: FPGA to FT601, ft_wr_n: setup margin" in output, output)
 
     code, output = run("interface_budget.py", os.path.join(build, "wrong_pins"), "--delays-only")
     expect("interface_budget fails a pad sampled on another clock", code != 0
-           and "the input of ft_txe_n is timed by search_clock" in output, output)
+           and "the input of ft_data[0] is timed by search_clock" in output, output)
 
     broken = copy_build(pin_build, os.path.join(build, "unconnected_pin"))
 
