@@ -23,6 +23,9 @@ package knn_pkg;
   localparam int CAP_RUNGS = 8;
   localparam int SCHEDULER_WINDOW = 1024;
 
+  // census sample: the LFSR state of group 0, whose low four bits place its first sample
+  localparam logic [15:0] CENSUS_FIRST_STATE = 16'h59C3;
+
   // pass time bound: search cycles a result record takes to drain at the specified host rate
   localparam int DRAIN_CYCLES = 18;
 

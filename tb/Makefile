@@ -119,7 +119,8 @@ smoke: $(SMOKE_TOOL)
 	rm -f $(BUILD)/smoke/rtl_events.log
 	vvp -n $(BUILD)/smoke/rtl.vvp +script=$(BUILD)/smoke/actions.txt +log=$(BUILD)/smoke/rtl_events.log \
 		| tee $(BUILD)/smoke/rtl.log
-	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/smoke/rtl_events.log name=smoke_rtl | tee $(BUILD)/smoke/rtl_check.log
+	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/smoke/rtl_events.log name=smoke_rtl no_bound unwatched \
+		| tee $(BUILD)/smoke/rtl_check.log
 	grep -q '^PASS smoke pins' $(BUILD)/smoke/rtl.log
 	grep -q '^PASS smoke_rtl$$' $(BUILD)/smoke/rtl_check.log
 
@@ -139,7 +140,7 @@ gate: $(SMOKE_TOOL)
 	$(SMOKE_TOOL) script $(SMOKE_SCENARIO) $(BUILD)/gate/actions.txt
 	rm -f $(BUILD)/gate/gate_events.log
 	$(GATE_SIMULATOR) +script=$(BUILD)/gate/actions.txt +log=$(BUILD)/gate/gate_events.log | tee $(BUILD)/gate/gate.log
-	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/gate/gate_events.log name=smoke_gate \
+	$(SMOKE_TOOL) check $(SMOKE_SCENARIO) $(BUILD)/gate/gate_events.log name=smoke_gate no_bound unwatched \
 		| tee $(BUILD)/gate/gate_check.log
 	grep -q '^PASS smoke pins' $(BUILD)/gate/gate.log
 	grep -q '^PASS smoke_gate$$' $(BUILD)/gate/gate_check.log

@@ -71,6 +71,14 @@ class Scenario:
             text += " %d %d %d" % cap
         self.add(text)
 
+    def match(self, distance, enable=True):
+        self.add("write 0x001C 0x%05X" % ((1 << 16 if enable else 0) | distance))
+
+    def limits(self, raise_limit, cutoff_limit, census_limit):
+        self.add("write 0x0028 %d" % raise_limit)
+        self.add("write 0x0029 %d" % cutoff_limit)
+        self.add("write 0x002A %d" % census_limit)
+
     def write(self):
         os.makedirs(OUTPUT, exist_ok=True)
         with open(os.path.join(OUTPUT, self.name + ".scn"), "w") as output:
@@ -265,6 +273,18 @@ def registers():
     case.add("read 0x0020")
     case.add("read 0x0021")
     case.add("read 0x0022")
+    case.add("read 0x001C")
+    case.add("read 0x0028")
+    case.add("read 0x0029")
+    case.add("read 0x002A")
+    case.add("write 0x001C 0xFFFFFFFF")
+    case.add("read 0x001C")
+    case.add("write 0x0028 0xFFFFFFFF")
+    case.add("write 0x0029 0x00123456")
+    case.add("write 0x002A 0x80000001")
+    case.add("read 0x0028")
+    case.add("read 0x0029")
+    case.add("read 0x002A")
     case.tb("expect 0x0030 0x0000024B")
     case.tb("expect 0x0031 0x4E4E0001")
     case.tb("expect 0x0032 0xC0A80A02")
@@ -274,7 +294,8 @@ def registers():
     case.tb("expect 0x0042 0xC0A80B02")
     case.tb("expect 0x0043 0x00001CE8")
     case.tb("expect 0x1234 0xDEADBEEF")
-    case.tb("expect 0x0060 0xDEADBEEF")
+    case.tb("match_registers")
+    case.tb("expect 0x0070 0xDEADBEEF")
     case.tb("command 0x30000001")
     case.tb("command 0x00000000")
     case.add("read 0x0000")
@@ -544,6 +565,178 @@ def reset_bridge():
     case.write()
 
 
+def match_edge():
+    case = Scenario("match_edge", "reference points at exactly R, one LSB inside and one outside, R = 0, the limit "
+                    "off and R of 4,095 and more, with R changed between queued passes")
+    lsb = 1.0 / 256
+    radius = 101
+    # offsets in coordinate LSBs, with d squared R^2, R^2 - 1 = 10,200, R^2 + 1, (R - 1)^2 and (R + 1)^2
+    offsets = [(radius, 0, 0), (0, -radius, 0), (100, 10, 10), (radius, 1, 0), (-1, 0, -radius),
+               (radius - 1, 0, 0), (0, 0, -(radius + 1)), (-60, 80, 5)]
+    permutations = [(0, 1, 2), (1, 2, 0), (2, 0, 1), (0, 2, 1), (2, 1, 0), (1, 0, 2)]
+    references = []
+    queries = []
+    for group in range(13):
+        centre = (-20.0 + 3.5 * group + lsb * group, 2.25 - 0.5 * group, -1.0 + 0.25 * (group % 3))
+        order = permutations[group % 6]
+        signs = [-1 if (group >> axis) & 1 else 1 for axis in range(3)]
+        for offset in offsets:
+            moved_offset = [signs[axis] * offset[order[axis]] for axis in range(3)]
+            references.append(tuple(centre[axis] + moved_offset[axis] * lsb for axis in range(3)) + (group,))
+        if group % 2 == 0:
+            references.append(centre + (200,))
+        queries.append(centre + (group,))
+        queries.append((centre[0] + lsb, centre[1], centre[2], group))
+    case.scan_ports(references, len(references) // 2)
+    case.commit()
+    case.build(8)
+    case.scan_ports(queries, 13)
+    case.commit()
+    for value, enable in ((radius, True), (radius - 1, True), (0, True), (radius, False), (4096, True),
+                          (4095, True), (0xFFFF, True), (1, True)):
+        case.match(value, enable)
+        case.pass_()
+    case.add("read 0x001C")
+    case.write()
+
+
+def match_street():
+    case = Scenario("match_street", "R = 0 and R = 1 on a street scan searched against itself, with offsets of one "
+                    "LSB that put every reference point outside R")
+    lsb = 1.0 / 256
+    keyframe = street(201, 600)
+    case.scan_ports(keyframe, 300)
+    case.commit()
+    case.build(8)
+    for distance, offset, matched in ((0, (0.0, 0.0, 0.0), 600), (0, (lsb, 0.0, 0.0), 0), (1, (0.0, -lsb, 0.0), 600),
+                                      (1, (lsb, lsb, 0.0), 0)):
+        case.match(distance)
+        case.pass_(offset=offset)
+        case.tb("sync")
+        case.tb("expect 0x0060 %d" % matched)
+    case.match(256)
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.write()
+
+
+def match_counters():
+    case = Scenario("match_counters", "match registers read during a pass and after it, and MATCH_LIMIT written "
+                    "while a pass runs")
+    keyframe = street(211, 1400)
+    case.scan_ports(keyframe, 700)
+    case.commit()
+    case.build(8)
+    query = moved(keyframe, 0.3, 0.1, 0.5)
+    case.scan_ports(query, 700)
+    case.commit()
+    case.tb("match_registers")
+    case.match(40)
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.tb("sync")
+    case.tb("match_registers")
+    case.match(0, enable=False)
+    case.tb("host_rate 60")
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.tb("wait_records 300")
+    case.tb("match_registers")
+    case.match(25)
+    case.tb("expect 0x001C 0x10019")
+    case.tb("match_registers")
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.tb("sync")
+    case.tb("match_registers")
+    case.write()
+
+
+def match_reset():
+    case = Scenario("match_reset", "search reset in the middle of a pass with the match registers read before, "
+                    "in the first cycle after and once the closing record is out")
+    keyframe = street(221, 900)
+    case.scan_ports(keyframe, 450)
+    case.commit()
+    case.build(8)
+    case.match(64)
+    case.pass_(yaw=0.3)
+    case.tb("sync")
+    case.tb("match_registers")
+    case.tb("reset search records 150")
+    case.tb("read_at_release search 0x0060 0")
+    case.pass_(yaw=0.6)
+    case.tb("sync")
+    case.tb("match_registers")
+    case.scan_ports(keyframe, 450)
+    case.commit()
+    case.build(8)
+    case.pass_(yaw=0.6)
+    case.tb("sync")
+    case.tb("match_registers")
+    case.write()
+
+
+def bound_forced():
+    case = Scenario("bound_forced", "raise, cutoff and census limit forced low so that they act in a short run, "
+                    "each pass checked at the rung or flag that its records state")
+    keyframe = street(231, 1500, spread=8.0)
+    case.scan_ports(keyframe, 750)
+    case.commit()
+    case.build(8)
+    # the last four queries leave the coordinate range under the motion
+    query = moved(keyframe, 0.2, -0.1, 0.4)[:1496] + [(127.9, -30.0 + 10.0 * i, 0.0, i) for i in range(4)]
+    case.scan_ports(query, 750)
+    case.commit()
+    motion = dict(yaw=0.4, offset=(0.2, -0.1, 0.0))
+
+    # switches at the first cycle of the pass phase
+    case.limits(0, 0xFFFFF, 0xFFFFF)
+    case.tb("expect_pass census=none raised=all unsearched=none census_cut=0")
+    case.pass_(**motion)
+    case.limits(0, 0, 0xFFFFF)
+    case.tb("expect_pass census=none raised=none unsearched=all")
+    case.pass_(**motion)
+    case.limits(0, 0xFFFFF, 0xFFFFF)
+    case.tb("expect_pass census=none raised=all unsearched=none")
+    case.pass_(cap=(3, 0xFFFFFF, 1740), **motion)
+    case.tb("expect_pass census=all raised=none unsearched=none")
+    case.pass_(cap=(7, 0xFFFFFF, 1740), **motion)
+
+    # a census cut short
+    case.limits(0xFFFFF, 0xFFFFF, 600)
+    case.tb("expect_pass census=all census_cut=1")
+    case.pass_(cap=(0, 564000, 1740), **motion)
+
+    # A crowd of 2,000 points in eight voxels takes about 48 cycles a query at rung 0, so M grows by about
+    # 0.6 a cycle from 18 N + 2,000 and reaches 18 N + 15,000 near the middle of the pass. Rung 7 is fast
+    # enough that M falls again after a raise, so the cutoff is forced by a second pass.
+    generator = random.Random(241)
+    crowd = [(generator.uniform(0, 2), generator.uniform(0, 2), generator.uniform(0, 1), generator.randrange(256))
+             for _ in range(2000)]
+    case.scan_ports(crowd, 1000)
+    case.commit()
+    case.build(8)
+    crowd_query = [(generator.uniform(0, 2), generator.uniform(0, 2), generator.uniform(0, 1),
+                    generator.randrange(256)) for _ in range(1500)]
+    case.scan_ports(crowd_query, 750)
+    case.commit()
+    middle = 18 * 1500 + 15000
+    case.limits(middle, 0xFFFFF, 0xFFFFF)
+    case.tb("expect_pass census=some raised=some unsearched=none")
+    case.pass_()
+    case.limits(middle, middle, 0xFFFFF)
+    case.tb("expect_pass census=some unsearched=some")
+    case.pass_()
+    case.write()
+
+
+def census_empty():
+    case = Scenario("census_empty", "ports of 12 slots, which end before the first sampled slot of the census")
+    keyframe = street(241, 24)
+    case.scan_ports(keyframe, 12)
+    case.commit()
+    case.build(8)
+    case.pass_()
+    case.write()
+
+
 def smoke():
     case = Scenario("smoke", "short scan, build and pass for the four-state and netlist runs")
     keyframe = street(151, 512)
@@ -561,7 +754,8 @@ def main():
     for generate in (basic, slow_host, drift, short_frame, edges, faults, registers, reset_receive, clock_stop,
                      reset_transmit, arp_burst, reset_double, reset_search, reset_search_end, reset_search_record,
                      reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
-                     reset_bridge, smoke):
+                     reset_bridge, match_edge, match_street, match_counters, match_reset, bound_forced, census_empty,
+                     smoke):
         generate()
 
 if __name__ == "__main__":

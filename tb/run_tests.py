@@ -128,8 +128,9 @@ def main():
             else:
                 failed += 1
     if arguments.table:
-        lines = ["| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | Limits |",
-                 "| --- | --- | --- | --- | --- | --- | --- | --- |"] + table
+        lines = ["| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
+                 "Raised, unsearched | Limits |",
+                 "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + table
         with open(arguments.table, "w") as output:
             output.write("\n".join(lines) + "\n")
         print("\n".join([""] + lines + [""]))

@@ -26,6 +26,9 @@ module tb_top;
   import "DPI-C" function int tb_record_words(input int record_type);
   import "DPI-C" function int tb_dump_blocks();
   import "DPI-C" function int tb_scan_bursts();
+  import "DPI-C" function void tb_pass_bound(input int raise_cycle, input int cutoff_cycle, input int census_taken,
+                                             input int raise_limit, input int cutoff_limit, input int census_limit,
+                                             input real time_ns);
 
   // action codes shared with the harness
   localparam int ACTION_END = 0;
@@ -52,6 +55,7 @@ module tb_top;
   localparam int ACTION_RELEASE_READ = 21;
   localparam int ACTION_PACE = 22;
   localparam int ACTION_RESET_TWICE = 23;
+  localparam int ACTION_WAIT_RECORDS = 24;
 
   // trigger codes of a reset or a clock stop
   localparam int TRIGGER_NOW = 0;
@@ -313,9 +317,139 @@ module tb_top;
         && dut.front.census_mode === 1'b0)
       tb_event(EVENT_LAST_QUERY, int'(dut.front.read_index), $realtime);
 
-  always @(posedge dut.search_clock)
-    if (started && dut.job_done === 1'b1)
+  // Pass time bound, watched from the pass start with M = T' + 18 (N - P). T is the pass cycle of end-of-pass
+  // word 5, 0 in the cycle after pass_start, and P counts the record_taken pulses of the cycles before. T'
+  // leaves out the cycles in which the packer waits for FIFO room while the virtual drain, a host taking a
+  // record for 18 cycles from its record_taken pulse, has nothing left. A switch must rise BOUND_DELAY cycles
+  // after the first cycle of the pass phase in which M reaches its limit, never earlier, and stay high until
+  // the job ends. The census may take a query up to BOUND_DELAY cycles past CENSUS_LIMIT from its start.
+  localparam int BOUND_DELAY = 1;
+  localparam int DRAIN_CYCLES = 18;
+  localparam int BOUND_TOP = 20'hFFFFF;
+
+  bit bound_pass = 1'b0;
+  bit bound_phase = 1'b0;
+  longint bound_m;
+  int drain_queue;
+  int drain_timer;
+  bit drain_taken;
+  int bound_t;
+  int bound_taken;
+  int bound_limits [3];
+  int switch_due [2];
+  int switch_seen [2];
+  bit switch_fell [2];
+  int census_taken;
+  int census_start;
+  bit census_late;
+  bit switch_outside = 1'b0;
+  string switch_names [2] = '{"pass_raise", "pass_cutoff"};
+
+  function automatic void end_bound_watch();
+    tb_pass_bound(switch_seen[0] < 0 ? 0 : switch_seen[0] > BOUND_TOP ? BOUND_TOP : switch_seen[0],
+                  switch_seen[1] < 0 ? 0 : switch_seen[1] > BOUND_TOP ? BOUND_TOP : switch_seen[1], census_taken,
+                  bound_limits[0], bound_limits[1], bound_limits[2], $realtime);
+    bound_pass = 1'b0;
+    bound_phase = 1'b0;
+  endfunction
+
+  function automatic void watch_switch(input int which, input logic level);
+    if (level === 1'b1 && switch_seen[which] < 0) begin
+      switch_seen[which] = bound_t;
+      tb_note($sformatf("%s rose at pass cycle %0d with M at %0d after %0d records taken", switch_names[which],
+                        bound_t, bound_m, bound_taken), $realtime);
+      if (!bound_phase)
+        tb_fail($sformatf("%s rose at pass cycle %0d, before the pass phase", switch_names[which], bound_t),
+                $realtime);
+      else if (switch_due[which] < 0 || bound_t < switch_due[which])
+        tb_fail($sformatf("%s rose at pass cycle %0d, before M reached its limit of %0d (M is %0d)",
+                          switch_names[which], bound_t, bound_limits[which], bound_m), $realtime);
+      else if (bound_t > switch_due[which])
+        tb_fail($sformatf("%s rose at pass cycle %0d, %0d cycles late", switch_names[which], bound_t,
+                          bound_t - switch_due[which]), $realtime);
+    end else if (level !== 1'b1 && switch_seen[which] >= 0 && !switch_fell[which]
+                 && dut.front.state != dut.front.FINISH) begin
+      tb_fail($sformatf("%s fell at pass cycle %0d, before the job ended", switch_names[which], bound_t), $realtime);
+      switch_fell[which] = 1'b1;
+    end else if (level !== 1'b1 && switch_due[which] >= 0 && bound_t == switch_due[which]) begin
+      tb_fail($sformatf("%s is still low at pass cycle %0d, %0d cycle after M reached its limit of %0d",
+                        switch_names[which], bound_t, BOUND_DELAY, bound_limits[which]), $realtime);
+    end
+  endfunction
+
+  // the job's end is reported here, after the switch cycles of a pass
+  always @(posedge dut.search_clock) begin
+    if (!started || dut.search_reset !== 1'b0) begin
+      bound_pass = 1'b0;
+      bound_phase = 1'b0;
+    end else if (dut.job_done === 1'b1) begin
+      if (bound_pass)
+        end_bound_watch();
       tb_event(EVENT_JOB_DONE, int'(dut.job_status), $realtime);
+    end else begin
+      if (bound_pass) begin
+        if (dut.front.state == dut.front.PASS_START)
+          bound_phase = 1'b1;
+        if (dut.front.state == dut.front.CENSUS_START)
+          census_start = bound_t;
+        for (int which = 0; which < 2; which++)
+          if (bound_phase && switch_due[which] < 0 && bound_m >= bound_limits[which])
+            switch_due[which] = bound_t + BOUND_DELAY;
+        watch_switch(0, dut.front.pass_raise);
+        watch_switch(1, dut.front.pass_cutoff);
+        if (dut.front.query_entering === 1'b1 && dut.front.census_mode === 1'b1) begin
+          census_taken++;
+          if (bound_t - census_start > bound_limits[2] + BOUND_DELAY && !census_late) begin
+            census_late = 1'b1;
+            tb_fail($sformatf("the census took a query %0d cycles after it started, past its limit of %0d",
+                              bound_t - census_start, bound_limits[2]), $realtime);
+          end
+        end
+        drain_taken = dut.host.record_taken === 1'b1;
+        if (drain_taken) begin
+          bound_m -= DRAIN_CYCLES;
+          bound_taken++;
+        end
+        if (!(dut.host.packer_waiting === 1'b1 && drain_queue == 0 && !drain_taken))
+          bound_m++;
+        if (bound_m > BOUND_TOP)
+          bound_m = BOUND_TOP;
+        if (drain_queue == 0) begin
+          drain_timer = drain_taken ? 1 : 0;
+        end else if (drain_timer == DRAIN_CYCLES - 1) begin
+          drain_queue--;
+          drain_timer = 0;
+        end else begin
+          drain_timer++;
+        end
+        drain_queue += drain_taken ? 1 : 0;
+        bound_t++;
+      end else if ((dut.front.pass_raise !== 1'b0 || dut.front.pass_cutoff !== 1'b0) && !switch_outside) begin
+        switch_outside = 1'b1;
+        tb_fail("pass_raise or pass_cutoff is high outside a pass", $realtime);
+      end
+    end
+
+    if (started && dut.search_reset === 1'b0 && dut.pass_start === 1'b1) begin
+      bound_pass = 1'b1;
+      bound_phase = 1'b0;
+      bound_t = 0;
+      bound_taken = 0;
+      drain_queue = 0;
+      drain_timer = 0;
+      bound_m = DRAIN_CYCLES * (longint'(dut.front.scan_status.search_count_a)
+                                + longint'(dut.front.scan_status.search_count_b));
+      bound_limits = '{int'(dut.front.pass_parameters.raise_limit), int'(dut.front.pass_parameters.cutoff_limit),
+                       int'(dut.front.pass_parameters.census_limit)};
+      switch_due = '{-1, -1};
+      switch_seen = '{-1, -1};
+      switch_fell = '{1'b0, 1'b0};
+      census_taken = 0;
+      census_start = 0;
+      census_late = 1'b0;
+      switch_outside = 1'b0;
+    end
+  end
 
   always @(posedge dut.search_clock)
     if (started && dut.build_start === 1'b1) begin
@@ -962,6 +1096,8 @@ module tb_top;
         end
 
         ACTION_RESET_TWICE: reset_twice(arguments[0], arguments[1]);
+
+        ACTION_WAIT_RECORDS: wait (tb_results_received() >= arguments[0]);
 
         ACTION_HOST_RATE: host.set_rate(value);
 

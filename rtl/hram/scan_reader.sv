@@ -1,6 +1,7 @@
 module scan_reader
   import knn_pkg::READ_INDEX_ORDER;
   import knn_pkg::READ_CENSUS;
+  import knn_pkg::CENSUS_FIRST_STATE;
 (
   input  logic clock,
   input  logic reset,
@@ -68,7 +69,6 @@ module scan_reader
   // census sample: four slots in each group of 64, at an offset from a
   // 16-bit LFSR stepped once a group. a port whose next group's sample lies
   // beyond its fill count ends one group early, so the last burst is known.
-  localparam logic [15:0] CENSUS_FIRST_STATE = 16'h59C3;
 
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);
     return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};

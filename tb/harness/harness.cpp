@@ -46,6 +46,7 @@ enum Action {
     action_release_read = 21,
     action_pace = 22,
     action_reset_twice = 23,
+    action_wait_records = 24,
     action_final_checks = 1000,
 };
 
@@ -95,6 +96,10 @@ struct Read {
     std::string what;
     bool lost = false;
     bool survives_reset = false;
+    bool match = false;
+    size_t first_state = 0;
+    size_t passes_before = 0;
+    uint32_t resets_before = 0;
 };
 
 // an action carries what the harness must register when the testbench takes it
@@ -143,6 +148,13 @@ struct Snapshot {
     uint32_t keyframe_voxels = 0;
 };
 
+// what a scenario wants of a pass: how many records at the census rung, raised and unsearched (none, some
+// or all, -1 for any), and whether its census is cut
+struct PassWish {
+    std::array<int, 3> kinds = {-1, -1, -1};
+    int census_cut = -1;
+};
+
 struct Job {
     enum class Kind { build, pass, dump } kind = Kind::build;
     int step = -1;
@@ -156,7 +168,14 @@ struct Job {
     uint32_t sequence = 0;
     uint32_t duplicates = 0;
     knn::PassParameters parameters;
+    knn::PassResult base;
+    std::map<uint32_t, size_t> base_position;
     uint64_t estimate_cycles = 0;
+    bool bound_reported = false;
+    uint32_t raise_cycle = 0;
+    uint32_t cutoff_cycle = 0;
+    uint32_t census_taken = 0;
+    PassWish wish;
     double start_time = -1.0;
     double end_time = -1.0;
     double last_query_time = -1.0;
@@ -194,12 +213,46 @@ struct PassFigures {
     uint64_t estimate = 0;
     double pass_ms = -1.0;
     double tail_ms = -1.0;
+    uint32_t raised = 0;
+    uint32_t unsearched = 0;
+    uint32_t raise_cycle = 0;
+    uint32_t cutoff_cycle = 0;
     bool met = true;
+};
+
+// the match registers as one end-of-pass record leaves them, or as power-up and a search reset leave them
+struct MatchState {
+    uint32_t matched = 0;
+    uint32_t full = 0;
+    uint32_t pairs = 0;
+    uint32_t sequence = 0xFFFFFFFF;
+    uint32_t bound = 0;
+
+    uint32_t value(uint32_t address) const
+    {
+        switch (address) {
+        case 0x0060: return matched;
+        case 0x0061: return full;
+        case 0x0062: return pairs;
+        case 0x0063: return sequence;
+        case 0x0064: return bound;
+        default: return 0;
+        }
+    }
+};
+
+// a match register read that gave none of the states seen so far, with the last state it may give
+struct MatchRead {
+    uint32_t address = 0;
+    uint32_t value = 0;
+    size_t last_state = 0;
 };
 
 // the specification's pass time and the time from the last query to the last record
 constexpr double pass_limit_ms = 10.0;
 constexpr double tail_limit_ms = 1.0;
+
+constexpr size_t end_words = 14;
 
 struct PortExpectation {
     uint32_t packets = 0;
@@ -216,14 +269,20 @@ struct PortExpectation {
 class EstimateHook : public knn::PassHook {
 public:
     knn::EstimatorConfig config;
+    bool estimate = true;
     uint64_t last_cycles = 0;
+    knn::PassParameters parameters;
+    knn::PassResult result;
 
+    // the pass as the model ran it, before any figure of the device changes a record
     knn::PassCounts pass(const knn::Scan& scan, const knn::Keyframe& keyframe, const knn::PassParameters& parameters,
                          const knn::PassResult& result) override
     {
         knn::PassCounts counts;
         last_cycles = 0;
-        if (result.status != knn::status_complete)
+        this->parameters = parameters;
+        this->result = result;
+        if (result.status != knn::status_complete || !estimate)
             return counts;
         knn::PassEstimate estimate = knn::estimate_pass(scan, keyframe, parameters, result, config);
         counts.cycles = static_cast<uint32_t>(estimate.end_record_written);
@@ -239,11 +298,18 @@ public:
     bool report_passes = false;
     bool check_budget = false;
     bool check_tail = false;
+    bool no_bound = false;
+    bool unwatched = false;
     std::vector<PassFigures> pass_figures;
+    std::vector<MatchState> match_states = {MatchState()};
+    std::deque<MatchRead> match_reads;
+    uint32_t match_resets = 0;
+    PassWish wish_next;
     bool trace_upstream = false;
     bool estimate = true;
     double start_rate = 400.0;
     double start_pace = 20.0;
+    int64_t match_limit = -1;
 
     std::vector<Step> steps;
     std::vector<Directive> directives;
@@ -345,6 +411,9 @@ public:
     void port_register(uint32_t register_address, uint32_t value);
     void final_checks();
     void print_pass_table();
+    void match_registers();
+    void match_state(const MatchState& state);
+    void check_pass_records(Job& job, const std::vector<uint32_t>& end, bool complete);
 };
 
 Harness harness;
@@ -393,12 +462,18 @@ bool Harness::start(const std::string& path, const std::string& options)
             trace_upstream = true;
         else if (option == "no_estimate")
             estimate = false;
+        else if (option == "no_bound")
+            no_bound = true;
+        else if (option == "unwatched")
+            unwatched = true;
         else if (option.rfind("name=", 0) == 0)
             name = option.substr(5);
         else if (option.rfind("host_rate=", 0) == 0)
             start_rate = std::atof(option.c_str() + 10);
         else if (option.rfind("pace=", 0) == 0)
             start_pace = std::atof(option.c_str() + 5);
+        else if (option.rfind("match_limit=", 0) == 0)
+            match_limit = uint32_t(std::strtoul(option.c_str() + 12, nullptr, 0));
         else {
             std::printf("FAIL %s: unknown option %s\n", name.c_str(), option.c_str());
             return false;
@@ -452,9 +527,20 @@ bool Harness::start(const std::string& path, const std::string& options)
     std::stable_sort(items.begin(), items.end(), [](const Item& a, const Item& b) { return a.line < b.line; });
 
     hook.config.host_rate = start_rate * 1e6;
+    hook.estimate = estimate;
     push(action_host_rate, {}, start_rate);
     push(action_pace, {}, start_pace * 1e3);
     push(action_ready, {}, 3e6);
+
+    // a distance limit for a scene that does not set one, enabled and in coordinate LSBs
+    if (match_limit >= 0) {
+        uint32_t value = 0x10000 | (uint32_t(match_limit) & 0xFFFF);
+        if (!device.write_register(0x001C, value)) {
+            std::printf("FAIL %s: the model does not take MATCH_LIMIT\n", name.c_str());
+            return false;
+        }
+        push(action_write, {0x001C, int(value)});
+    }
     return true;
 }
 
@@ -488,7 +574,7 @@ void Harness::evaluate(Job& job)
     job.before = snapshot();
     std::vector<knn::Section> sections;
     std::string error;
-    if (!device.run({steps[job.step]}, estimate ? &hook : nullptr, sections, error)) {
+    if (!device.run({steps[job.step]}, &hook, sections, error)) {
         fail("model: %s", error.c_str());
         return;
     }
@@ -501,19 +587,25 @@ void Harness::evaluate(Job& job)
     job.expected = sections[0].words;
     if (job.kind == Job::Kind::pass) {
         job.sequence = device.pass_sequence - 1;
-        job.parameters.transform = device.registers.transform;
-        job.parameters.cap_min_rung = device.registers.cap_min_rung;
-        job.parameters.pass_budget = device.registers.pass_budget;
-        job.parameters.census_scale = device.registers.census_scale;
-        job.parameters.sequence = job.sequence;
+        job.parameters = hook.parameters;
+        job.base = hook.result;
+        job.base_position.clear();
+        for (size_t i = 0; i < job.base.results.size(); i++)
+            job.base_position[job.base.results[i].query] = i;
 
-        size_t results = job.expected.size() >= 8 ? (job.expected.size() - 8) / 9 : 0;
+        size_t results = job.expected.size() >= end_words ? (job.expected.size() - end_words) / 9 : 0;
         for (size_t i = 0; i < results; i++) {
             std::vector<uint32_t> words(job.expected.begin() + 9 * i, job.expected.begin() + 9 * i + 9);
             job.expected_results[words[0] & 0x7FFF] = words;
         }
-        job.expected_end.assign(job.expected.end() - 8, job.expected.end());
+        if (job.expected.size() < end_words || job.expected.size() != 9 * results + end_words)
+            fail("model: pass (line %d) gave %zu words, not 9 a query and %zu at the end", job.line,
+                 job.expected.size(), end_words);
+        else
+            job.expected_end.assign(job.expected.end() - long(end_words), job.expected.end());
         job.estimate_cycles = hook.last_cycles;
+        job.wish = wish_next;
+        wish_next = PassWish();
     }
 }
 
@@ -549,8 +641,14 @@ int Harness::next(ActionRecord& action)
         push(action_sync, {}, 2e6);
         return next(action);
     }
-    if (action.has_read)
+    if (action.has_read) {
+        action.read.first_state = match_states.size() - 1;
+        action.read.passes_before = size_t(std::count_if(jobs.begin(), jobs.end(), [](const Job& job) {
+            return job.kind == Job::Kind::pass;
+        }));
+        action.read.resets_before = match_resets;
         reads.push_back(action.read);
+    }
     if (action.code == action_frame)
         frame_bytes = action.bytes;
     if (action.job_step >= 0)
@@ -880,6 +978,28 @@ void Harness::plan_directive(const Directive& directive)
         push(action_mdio, {read ? 1 : 0, phy, reg, read ? 0 : value, read ? value : 0});
     } else if (op == "check_memory") {
         push(action_check_memory, {});
+    } else if (op == "match_registers") {
+        match_registers();
+    } else if (op == "wait_records" && need(2)) {
+        push(action_wait_records, {std::atoi(w[1].c_str())});
+    } else if (op == "expect_pass") {
+        const char* const keys[] = {"census=", "raised=", "unsearched="};
+        const char* const amounts[] = {"none", "some", "all"};
+        for (size_t i = 1; i < w.size(); i++) {
+            bool known = false;
+            for (int key = 0; key < 3; key++)
+                for (int amount = 0; amount < 3; amount++)
+                    if (w[i] == std::string(keys[key]) + amounts[amount]) {
+                        wish_next.kinds[key] = amount;
+                        known = true;
+                    }
+            if (w[i] == "census_cut=0" || w[i] == "census_cut=1") {
+                wish_next.census_cut = w[i].back() - '0';
+                known = true;
+            }
+            if (!known)
+                fail("line %d: expect_pass does not know %s", directive.line, w[i].c_str());
+        }
     } else if (op == "note") {
         std::string text;
         for (size_t i = 1; i < w.size(); i++)
@@ -923,6 +1043,7 @@ void Harness::final_checks()
     expect(0x000A, bridge_errors, "BRIDGE_ERRORS");
     expect(0x000B, results_dropped, "RESULTS_DROPPED");
     expect(0x0006, device.pass_sequence, "PASS_SEQUENCE");
+    match_registers();
 }
 
 void Harness::frame_done(int port, bool lost)
@@ -1014,7 +1135,7 @@ void Harness::upstream(uint32_t word)
         uint32_t type = word >> 28;
         switch (type) {
         case 0x1: record_length = 9; break;
-        case 0x2: record_length = 8; break;
+        case 0x2: record_length = end_words; break;
         case 0x3: record_length = 6; break;
         case 0x4: record_length = 2; break;
         case 0x6: record_length = 1 + 2 * size_t((word >> 16) & 0x1F); break;
@@ -1102,6 +1223,7 @@ void Harness::result_record()
 
 void Harness::pass_end()
 {
+    match_state({record[8], record[9], record[10], record[1], record[11]});
     if (jobs.empty() || jobs.front().kind != Job::Kind::pass) {
         fail("end-of-pass record %08x with no pass running", record[0]);
         return;
@@ -1136,10 +1258,10 @@ void Harness::finish_pass(Job& job)
 {
     const std::vector<uint32_t>& end = record;
     const std::vector<uint32_t>& want = job.expected_end;
-
-    uint32_t rung = end[6] & 7;
-    if ((end[0] & 0xF) == knn::status_complete && !job.aborted && rung != (want[6] & 7))
-        fail("pass %u ran at rung %u, the model chose rung %u", job.sequence, rung, want[6] & 7);
+    if (want.size() != end_words) {
+        fail("pass %u: the model has no end-of-pass record for it", job.sequence);
+        return;
+    }
 
     uint32_t status = end[0] & 0xF;
     uint32_t emitted = end[2];
@@ -1161,33 +1283,7 @@ void Harness::finish_pass(Job& job)
         fail("pass %u status %u, expected %u", job.sequence, status, want[0] & 0xF);
     }
 
-    // every record received is exact; missing ones must be accounted for
-    uint32_t wrong = 0;
-    for (const auto& [query, words] : job.results) {
-        auto expected = job.expected_results.find(query);
-        if (expected == job.expected_results.end()) {
-            if (!job.aborted || status != knn::status_aborted) {
-                wrong++;
-                if (wrong <= 5)
-                    fail("pass %u: result record for query %u that the model does not have", job.sequence, query);
-            }
-            continue;
-        }
-        if (words != expected->second) {
-            wrong++;
-            if (wrong <= 5) {
-                std::string text;
-                for (size_t i = 0; i < 9; i++) {
-                    char part[40];
-                    std::snprintf(part, sizeof part, " %08x/%08x", words[i], expected->second[i]);
-                    text += part;
-                }
-                fail("pass %u query %u differs (got/expected):%s", job.sequence, query, text.c_str());
-            }
-        }
-    }
-    if (wrong > 5)
-        fail("pass %u: %u result records differ in all", job.sequence, wrong);
+    check_pass_records(job, end, status == knn::status_complete && !job.aborted);
 
     size_t missing = 0;
     for (const auto& entry : job.expected_results)
@@ -1198,11 +1294,12 @@ void Harness::finish_pass(Job& job)
         fail("pass %u: end-of-pass record counts %u emitted and %u dropped, the host received %zu", job.sequence,
              emitted, dropped, job.results.size());
 
+    // words 5 and 7 are timing figures, and word 6 is checked with the records
     if (job.aborted) {
         if (dropped != 0 && !job.bridge_reset)
             fail("pass %u: %u records dropped without a bridge reset", job.sequence, dropped);
         if (job.search_abort && status == knn::status_aborted)
-            for (size_t i = 4; i < 8; i++)
+            for (size_t i = 4; i < end_words; i++)
                 if (end[i] != 0)
                     fail("pass %u cut by a search reset: end-of-pass word %zu is %08x, expected 0", job.sequence, i,
                          end[i]);
@@ -1211,15 +1308,14 @@ void Harness::finish_pass(Job& job)
             fail("pass %u: %zu records missing but %u counted as dropped", job.sequence, missing, dropped);
         if (emitted != want[2])
             fail("pass %u: %u records emitted, expected %u", job.sequence, emitted, want[2]);
-        for (size_t i = 4; i < 8; i++)
-            if (i != 5 && i != 7 && end[i] != want[i])
-                fail("pass %u end-of-pass word %zu is %08x, expected %08x", job.sequence, i, end[i], want[i]);
+        if (end[4] != want[4])
+            fail("pass %u end-of-pass word 4 is %08x, expected %08x", job.sequence, end[4], want[4]);
     } else if (!job.refused_after_abort) {
         if (missing)
             fail("pass %u: %zu of %zu queries have no result record", job.sequence, missing,
                  job.expected_results.size());
-        for (size_t i = 2; i < 8; i++)
-            if (i != 5 && i != 7 && end[i] != want[i])
+        for (size_t i = 2; i < 5; i++)
+            if (end[i] != want[i])
                 fail("pass %u end-of-pass word %zu is %08x, expected %08x", job.sequence, i, end[i], want[i]);
     }
     results_dropped += dropped;
@@ -1233,15 +1329,20 @@ void Harness::finish_pass(Job& job)
     figures.records = job.results.size();
     figures.cycles = end[5];
     figures.estimate = job.estimate_cycles;
+    figures.raised = end[11] & 0xFFFF;
+    figures.unsearched = end[11] >> 16;
+    figures.raise_cycle = end[12];
+    figures.cutoff_cycle = end[13];
     if (job.started)
         figures.pass_ms = (now - job.start_time) / 1e6;
     if (job.last_query_time >= 0)
         figures.tail_ms = (now - job.last_query_time) / 1e6;
     std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
                 "%" PRIu64 " cycles, end record %.3f ms after the pass started and %.3f ms after its last query, "
-                "%u words streamed (estimate %u)\n",
+                "%u words streamed (estimate %u), %u raised from cycle %u, %u unsearched from cycle %u\n",
                 name.c_str(), job.sequence, figures.records, end[5], end[5] / 75e3, job.estimate_cycles,
-                figures.pass_ms, figures.tail_ms, end[7], want[7]);
+                figures.pass_ms, figures.tail_ms, end[7], want[7], figures.raised, figures.raise_cycle,
+                figures.unsearched, figures.cutoff_cycle);
 
     if (check_budget) {
         if (end[5] > 750000) {
@@ -1271,11 +1372,237 @@ void Harness::finish_pass(Job& job)
     pass_figures.push_back(figures);
 }
 
+// Every record is checked at the rung or with the unsearched flag that it states, and the counters of
+// the end-of-pass record against the records so checked.
+void Harness::check_pass_records(Job& job, const std::vector<uint32_t>& end, bool complete)
+{
+    uint32_t status = end[0] & 0xF;
+    uint32_t dropped = end[3];
+    int model_rung = job.base.rung;
+    int census_rung = model_rung;
+
+    if (complete) {
+        uint32_t samples = end[6] >> 16;
+        bool cut = (end[6] >> 3) & 1;
+        uint32_t all_samples = job.base.census.samples;
+        if ((end[6] & 0xFFF0) != 0)
+            fail("pass %u: end-of-pass word 6 is %08x, with reserved bits set", job.sequence, end[6]);
+        if (!cut && samples != all_samples)
+            fail("pass %u: the census took %u queries without being cut, the model samples %u", job.sequence, samples,
+                 all_samples);
+        if (cut && samples > all_samples)
+            fail("pass %u: the cut census took %u queries, the model samples only %u", job.sequence, samples,
+                 all_samples);
+        if (job.bound_reported && job.census_taken != samples)
+            fail("pass %u: the front took %u census queries, end-of-pass word 6 counts %u", job.sequence,
+                 job.census_taken, samples);
+        census_rung = int(end[6] & 7);
+        if (!cut && census_rung != model_rung)
+            fail("pass %u ran at rung %d, the model chose rung %d from %u census queries", job.sequence, census_rung,
+                 model_rung, samples);
+
+        // A cut census sums only the taken queries that the probe engine accepted before the limit. Each query
+        // adds to the sums on its own, so the rung lies between CAP_MIN_RUNG and the rung of all taken queries.
+        if (cut && samples <= all_samples) {
+            knn::CensusCut taken;
+            std::vector<uint32_t> order = knn::census_order(job.before.search);
+            taken.taken = samples;
+            taken.summed.assign(order.begin(), order.begin() + long(samples));
+            knn::CensusResult census = knn::run_census(job.before.search, job.before.keyframe, job.parameters, &taken);
+            int highest = knn::choose_rung(census, job.parameters);
+            int lowest = int(job.parameters.cap_min_rung & 7);
+            if (census.samples != samples)
+                fail("pass %u: the model's census of the first %u samples counts %u", job.sequence, samples,
+                     census.samples);
+            if (census_rung < lowest || census_rung > highest)
+                fail("pass %u ran at rung %d after a cut census of %u queries, which allows rungs %d to %d",
+                     job.sequence, census_rung, samples, lowest, highest);
+        }
+    }
+
+    std::vector<knn::QueryResult> checked;
+    checked.reserve(job.results.size());
+    uint32_t raised = 0;
+    uint32_t raised_in_range = 0;
+    uint32_t in_range = 0;
+    uint32_t unsearched = 0;
+    uint32_t wrong = 0;
+    uint32_t at_census_rung = 0;
+    int shift = job.before.keyframe.shift;
+    for (const auto& [query, words] : job.results) {
+        auto position = job.base_position.find(query);
+        if (position == job.base_position.end()) {
+            if (!job.aborted || status != knn::status_aborted) {
+                wrong++;
+                if (wrong <= 5)
+                    fail("pass %u: result record for query %u that the model does not have", job.sequence, query);
+            }
+            continue;
+        }
+        const knn::QueryResult& base = job.base.results[position->second];
+        in_range += base.out_of_range ? 0 : 1;
+        int rung = int((words[0] >> 25) & 7);
+        bool flag = (words[0] >> 21) & 1;
+        std::vector<std::string> problems;
+        char text[160];
+        if (flag) {
+            unsearched++;
+            if (base.out_of_range)
+                problems.push_back("is out of range but marked unsearched");
+            if (((words[0] >> 15) & 0xF) != 0) {
+                std::snprintf(text, sizeof text, "is unsearched with %u neighbors", (words[0] >> 15) & 0xF);
+                problems.push_back(text);
+            }
+        } else if (rung == census_rung) {
+            at_census_rung += base.out_of_range ? 0 : 1;
+        } else if (rung == knn::fallback_rung && census_rung < knn::fallback_rung) {
+            raised++;
+            raised_in_range += base.out_of_range ? 0 : 1;
+        } else {
+            std::snprintf(text, sizeof text, "was searched at rung %d, the pass ran at rung %d", rung, census_rung);
+            problems.push_back(text);
+        }
+
+        knn::QueryResult result = knn::requery(job.before.keyframe, job.parameters, base, rung, flag);
+        std::vector<uint32_t> expected = knn::result_record(result, shift, job.sequence);
+        checked.push_back(result);
+        if (words != expected) {
+            std::string words_text = "differs (got/expected):";
+            for (size_t i = 0; i < 9; i++) {
+                std::snprintf(text, sizeof text, " %08x/%08x", words[i], expected[i]);
+                words_text += text;
+            }
+            problems.push_back(words_text);
+        }
+        if (!problems.empty() && ++wrong <= 5)
+            for (const std::string& problem : problems)
+                fail("pass %u query %u at rung %d%s %s", job.sequence, query, rung, flag ? " unsearched" : "",
+                     problem.c_str());
+    }
+    if (wrong > 5)
+        fail("pass %u: %u result records are wrong in all", job.sequence, wrong);
+    if (wrong)
+        note("pass %u: %u of %zu result records wrong", job.sequence, wrong, job.results.size());
+
+    // a refusal and a pass cut by a search reset carry zeros, checked with the other words
+    bool refused = status == knn::status_no_keyframe || status == knn::status_no_scan;
+    if (refused || (job.search_abort && status == knn::status_aborted)) {
+        if (refused && end[6] != 0)
+            fail("pass %u with status %u: end-of-pass word 6 is %08x, expected 0", job.sequence, status, end[6]);
+        for (size_t i = 8; i < end_words; i++)
+            if (end[i] != 0)
+                fail("pass %u with status %u: end-of-pass word %zu is %08x, expected 0", job.sequence, status, i,
+                     end[i]);
+        return;
+    }
+
+    // records lost to a bridge reset are counted but never seen
+    knn::MatchCounts counts = knn::count_matches(checked);
+    std::array<uint32_t, 4> seen = {counts.matched, counts.full, counts.pairs, raised | (unsearched << 16)};
+    std::array<uint32_t, 4> most = {counts.matched + dropped, counts.full + dropped,
+                                    counts.pairs + knn::neighbor_count * dropped,
+                                    (raised + dropped) | ((unsearched + dropped) << 16)};
+    const char* const names[] = {"queries with a neighbor", "queries with eight", "neighbor pairs",
+                                 "raised records, unsearched records"};
+    for (size_t i = 0; i < 4; i++) {
+        uint32_t got = end[8 + i];
+        bool good = dropped == 0 ? got == seen[i]
+                  : i < 3 ? got >= seen[i] && got <= most[i]
+                  : (got & 0xFFFF) >= (seen[i] & 0xFFFF) && (got & 0xFFFF) <= (most[i] & 0xFFFF)
+                        && (got >> 16) >= (seen[i] >> 16) && (got >> 16) <= (most[i] >> 16);
+        if (!good && i < 3)
+            fail("pass %u: end-of-pass word %zu (%s) is %u, the checked records give %u%s", job.sequence, 8 + i,
+                 names[i], got, seen[i], dropped ? " before the records dropped" : "");
+        else if (!good)
+            fail("pass %u: end-of-pass word 11 (%s) is %u, %u, the records received give %u, %u%s", job.sequence,
+                 names[i], got & 0xFFFF, got >> 16, seen[i] & 0xFFFF, seen[i] >> 16,
+                 dropped ? " before the records dropped" : "");
+    }
+
+    // the switch cycles against the testbench's own watch of pass_raise and pass_cutoff, which a replayed run
+    // has not, so there no switch may happen
+    if (!job.bound_reported && unwatched) {
+        if (end[12] != 0 || end[13] != 0)
+            fail("pass %u: switches at cycles %u and %u in a run that does not watch them", job.sequence, end[12],
+                 end[13]);
+    } else if (!job.bound_reported) {
+        fail("pass %u: the testbench reported no switch cycles for it", job.sequence);
+    } else {
+        if (end[12] != job.raise_cycle)
+            fail("pass %u: end-of-pass word 12 gives the raise at cycle %u, pass_raise rose at cycle %u", job.sequence,
+                 end[12], job.raise_cycle);
+        if (end[13] != job.cutoff_cycle)
+            fail("pass %u: end-of-pass word 13 gives the cutoff at cycle %u, pass_cutoff rose at cycle %u",
+                 job.sequence, end[13], job.cutoff_cycle);
+    }
+    if (raised && end[12] == 0)
+        fail("pass %u: %u records raised with no raise", job.sequence, raised);
+    if (unsearched && end[13] == 0)
+        fail("pass %u: %u records unsearched with no cutoff", job.sequence, unsearched);
+    if ((end[12] >> 20) != 0 || (end[13] >> 20) != 0)
+        fail("pass %u: switch cycles %08x and %08x are wider than 20 bits", job.sequence, end[12], end[13]);
+
+    if (no_bound && (raised || unsearched || end[11] || end[12] || end[13]))
+        fail("pass %u: %u records raised and %u unsearched (words 11 to 13 %08x %08x %08x), where the pass must "
+             "keep its rung", job.sequence, raised, unsearched, end[11], end[12], end[13]);
+    // out-of-range queries take the rung of their batch but are never searched, so they count in no kind
+    std::array<uint32_t, 3> kinds = {at_census_rung, raised_in_range, unsearched};
+    const char* const kind_names[] = {"at the census rung", "raised", "unsearched"};
+    const char* const amounts[] = {"none", "some", "all"};
+    for (int kind = 0; kind < 3; kind++) {
+        int wanted = job.wish.kinds[kind];
+        uint32_t total = in_range;
+        bool good = wanted < 0 || (wanted == 0 && kinds[kind] == 0)
+                 || (wanted == 1 && kinds[kind] > 0 && kinds[kind] < total) || (wanted == 2 && kinds[kind] == total);
+        if (!good)
+            fail("pass %u: %u of %u in-range records %s, the scenario wants %s", job.sequence, kinds[kind], total,
+                 kind_names[kind], amounts[wanted]);
+    }
+    if (job.wish.census_cut >= 0 && int((end[6] >> 3) & 1) != job.wish.census_cut)
+        fail("pass %u: census cut is %u, the scenario wants %d", job.sequence, (end[6] >> 3) & 1, job.wish.census_cut);
+    if (raised || unsearched)
+        note("pass %u: of %u in-range records %u at rung %d, %u raised from cycle %u and %u unsearched from cycle %u",
+             job.sequence, in_range, at_census_rung, census_rung, raised, end[12], unsearched, end[13]);
+}
+
+// The match registers hold the words of the last end-of-pass record written, which can be newer than the
+// last one the host has seen. A read gives the state seen when it was sent or one that a pass queued before
+// it, or a search reset, left since.
+void Harness::match_state(const MatchState& state)
+{
+    match_states.push_back(state);
+    size_t index = match_states.size() - 1;
+    std::deque<MatchRead> waiting;
+    for (MatchRead& read : match_reads) {
+        if (read.value == state.value(read.address))
+            continue;
+        if (index >= read.last_state)
+            fail("register 0x%04x reads 0x%08x, which no end-of-pass record from its read on gave", read.address,
+                 read.value);
+        else
+            waiting.push_back(read);
+    }
+    match_reads = waiting;
+}
+
+void Harness::match_registers()
+{
+    for (uint32_t address = 0x0060; address <= 0x006F; address++) {
+        Read read;
+        read.address = address;
+        read.known = address > 0x0064;
+        read.expected = 0xDEADBEEF;
+        read.match = address <= 0x0064;
+        read.what = "match register";
+        push_read(read);
+    }
+}
+
 void Harness::print_pass_table()
 {
     std::printf("\n| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
-                "Limits |\n");
-    std::printf("| --- | --- | --- | --- | --- | --- | --- | --- |\n");
+                "Raised, unsearched | Limits |\n");
+    std::printf("| --- | --- | --- | --- | --- | --- | --- | --- | --- |\n");
     for (const PassFigures& row : pass_figures) {
         const char* verdict = !row.met ? "missed" : check_budget && check_tail ? "met" : check_tail ? "1 ms met"
                             : check_budget ? "10 ms met" : "not checked";
@@ -1284,8 +1611,12 @@ void Harness::print_pass_table()
             std::snprintf(pass_time, sizeof pass_time, "%.3f ms", row.pass_ms);
         if (row.tail_ms >= 0)
             std::snprintf(tail, sizeof tail, "%.3f ms", row.tail_ms);
-        std::printf("| %s | %u | %zu | %u | %" PRIu64 " | %s | %s | %s |\n", name.c_str(), row.sequence, row.records,
-                    row.cycles, row.estimate, pass_time, tail, verdict);
+        char bound[64] = "none";
+        if (row.raise_cycle || row.cutoff_cycle)
+            std::snprintf(bound, sizeof bound, "%u from cycle %u, %u from cycle %u", row.raised, row.raise_cycle,
+                          row.unsearched, row.cutoff_cycle);
+        std::printf("| %s | %u | %zu | %u | %" PRIu64 " | %s | %s | %s | %s |\n", name.c_str(), row.sequence,
+                    row.records, row.cycles, row.estimate, pass_time, tail, bound, verdict);
     }
     std::printf("\n");
 }
@@ -1440,7 +1771,17 @@ void Harness::read_response()
         fail("read response for 0x%04x, expected one for 0x%04x", address, read.address);
         return;
     }
-    if (read.poll)
+    if (read.match) {
+        size_t last = read.first_state + read.passes_before + (match_resets - read.resets_before);
+        bool found = false;
+        for (size_t i = read.first_state; i < match_states.size() && i <= last; i++)
+            found = found || match_states[i].value(address) == record[1];
+        if (!found && match_states.size() - 1 >= last)
+            fail("register 0x%04x reads 0x%08x, which no end-of-pass record from its read on gave", address,
+                 record[1]);
+        else if (!found)
+            match_reads.push_back({address, record[1], last});
+    } else if (read.poll)
         poll_values[address].push_back(record[1]);
     else if (read.known && (record[1] & read.mask) != (read.expected & read.mask))
         fail("register 0x%04x (%s) reads 0x%08x, expected 0x%08x", address, read.what.c_str(), record[1],
@@ -1506,6 +1847,10 @@ void Harness::abort_running(int domain)
 void Harness::search_reset()
 {
     abort_running(search);
+    match_resets++;
+    for (MatchRead& read : match_reads)
+        read.last_state++;
+    match_state(MatchState());
     size_t kept = 0;
     while (kept < jobs.size() && (jobs[kept].hardware_done || jobs[kept].aborted))
         kept++;
@@ -1716,6 +2061,8 @@ int Harness::finish(int model_errors)
             fail("no response to the read of 0x%04x (%s)", read.address, read.what.c_str());
     if (!record.empty())
         fail("%zu words of an incomplete record at the end", record.size());
+    for (const MatchRead& read : match_reads)
+        fail("register 0x%04x reads 0x%08x, which no end-of-pass record gave", read.address, read.value);
     for (int port = 0; port < 2; port++) {
         for (const ArpRequest& request : arp_expected[port])
             if (!request.optional && !request.cut)
@@ -1857,6 +2204,35 @@ int tb_outstanding()
     });
     return int(harness.jobs.size() - cut + replies
                + std::count_if(harness.reads.begin(), harness.reads.end(), [](const Read& read) { return !read.lost; }));
+}
+
+// the testbench's watch of the pass time bound, taken when a pass job ends in the search domain
+void tb_pass_bound(int raise_cycle, int cutoff_cycle, int census_taken, int raise_limit, int cutoff_limit,
+                   int census_limit, double time)
+{
+    harness.now = time;
+    auto running = std::find_if(harness.jobs.begin(), harness.jobs.end(), [](const Job& job) {
+        return !job.hardware_done;
+    });
+    if (running == harness.jobs.end() || running->kind != Job::Kind::pass) {
+        harness.fail("a pass ended in the search domain while the harness expected no pass");
+        return;
+    }
+    Job& job = *running;
+    job.bound_reported = true;
+    job.raise_cycle = uint32_t(raise_cycle);
+    job.cutoff_cycle = uint32_t(cutoff_cycle);
+    job.census_taken = uint32_t(census_taken);
+    if (job.aborted || job.refused_after_abort)
+        return;
+    std::array<uint32_t, 3> taken = {uint32_t(raise_limit), uint32_t(cutoff_limit), uint32_t(census_limit)};
+    std::array<uint32_t, 3> queued = {job.parameters.raise_limit, job.parameters.cutoff_limit,
+                                      job.parameters.census_limit};
+    const char* const names[] = {"RAISE_LIMIT", "CUTOFF_LIMIT", "CENSUS_LIMIT"};
+    for (int i = 0; i < 3; i++)
+        if (taken[i] != queued[i])
+            harness.fail("pass %u ran with %s %u, the value at its queueing was %u", job.sequence, names[i], taken[i],
+                         queued[i]);
 }
 
 int tb_results_received()

@@ -83,6 +83,8 @@ module search_front
   /* verilator lint_on UNUSEDSIGNAL */
   logic scan_empty;
   logic pass_scan_empty;
+  // no filled slot lies in the census sample, so the census read brings one empty word
+  logic census_scan_empty;
   logic [15:0] scan_total;
   logic reading;
   logic reading_next;
@@ -175,7 +177,8 @@ module search_front
   // A word offered while read_ready is high is always taken. A census word that arrives after the census
   // limit is taken and dropped, and the empty scan's single word is dropped as well.
   assign word_taken = read_valid && read_ready;
-  assign query_word = query_phase && word_taken && !read_error && !(read_last && pass_scan_empty);
+  assign query_word = query_phase && word_taken && !read_error
+                      && !(read_last && (state == CENSUS_RUN ? census_scan_empty : pass_scan_empty));
   assign query_entering = query_word && !census_closed;
 
   always_comb begin
@@ -521,7 +524,7 @@ module search_front
   end
 
   // pass time bound
-  // M = T' + 18 (N - P) is kept as a sum. It starts at T = 1, takes 18 N + 1 once in the second seed step and
+  // M = T' + 18 (N - P) is kept as a sum. It starts at T = 0, takes 18 N + 1 once in the second seed step and
   // then gains one in every counted cycle and loses 18 for every record that the packer takes.
   assign pass_time_next = pass_time + 20'(pass_time != '1);
   assign pass_raise_next = pass_raise || (pass_phase && monitor >= 22'(parameters.raise_limit));
@@ -555,11 +558,13 @@ module search_front
     if (state == IDLE && pass_start) begin
       scan_total <= 16'(scan_status.search_count_a) + 16'(scan_status.search_count_b);
       pass_scan_empty <= scan_empty;
+      census_scan_empty <= scan_status.search_count_a <= 15'(CENSUS_FIRST_STATE[3:0]) * 15'd4
+                           && scan_status.search_count_b <= 15'(CENSUS_FIRST_STATE[3:0]) * 15'd4;
     end
     drain_load <= {scan_total, 4'b0} + {4'b0, scan_total, 1'b1};
     if (state == IDLE) begin
-      pass_time <= 20'd1;
-      monitor <= 22'd1;
+      pass_time <= '0;
+      monitor <= '0;
     end else begin
       pass_time <= pass_time_next;
       monitor <= monitor + monitor_step;
