@@ -529,6 +529,190 @@ stays over 10 ms in the RTL.
      - State the check as that range.
      - Reasoning only.
 
+Plan after release 1.0
+----------------------
+
+The plan for the release after 1.0 was reviewed before its work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A keyframe of 4,096 voxels of 8 points and a scan ordered so that every
+       scheduler window holds 1,024 different voxels: every batch has one
+       query, rung 7 thins nothing, and a pass takes about 2.06 M cycles
+       (27.5 ms). The census time was a measured figure, not a bound.
+     - high
+     - The pass time bound is derived with one-query batches, probes at their
+       worst and a census with its own cycle limit, and its last step answers
+       the remaining queries unsearched.
+     - Full-length runs voxel_spread and census_object, every record exact at
+       its stated rung or flag; model study, section Pass time bound.
+   * - RGMII receive margins of 0.76 ns setup and 0.50 ns hold leave no fixed
+       data delay that holds over a clock network delay of 0 to 2.5 ns.
+     - high
+     - The budget's range is the assumed 1.5 to 2.5 ns, and the receive data
+       pass a fixed delay of 85 steps (2.125 ns).
+     - *Interface timing budgets* at both ends of the range; top-level tests
+       skew_early and skew_late with the PHY model's skew at 1.2 and 2.8 ns.
+   * - With ft_txe_n and ft_wr_n both in I/O registers and no mask, a refusal
+       at one edge is known after the next word is offered, so TXE_N high for
+       one clock delivers a word ahead of the refused one.
+     - high
+     - ft_wr_n keeps its mask by the registered ft_txe_n, and its margin comes
+       from the PLL that retimes the bridge clock.
+     - Top-level tests refuse_one and refuse_two, every record in order; the
+       FT601 transmit budget, whose ft_wr_n setup is still missed (README).
+   * - Bank multiplexers beside the lanes send every store port's 32 x 46 bits
+       to distant streamers, about 5,888 long connections.
+     - medium
+     - The first registered multiplexer stage is placed beside its group of
+       banks by the floorplan, so that only a group's selected word travels.
+     - Place and route of four seeds, congestion of each reported.
+   * - A sorter seeded with R squared as the distance to beat drops a point at
+       exactly R, which the stated rule keeps.
+     - low
+     - The seed is R squared plus one with index 0, and the comparison at
+       exactly R is stated once, in *Interface specification*.
+     - Top-level test match_edge, model unit tests at R, one LSB below and one
+       above.
+
+Distance limit, match counters and pass time bound
+--------------------------------------------------
+
+The change that adds the maximum correspondence distance, the match counters
+and the pass time bound was reviewed twice by readers who had not written it.
+The first review read the requirements and the changed specification and
+worked cases through them by hand. The second worked the pass time bound in
+the bit-exact model's estimator, on the study's scenes and on about thirty
+scenes of its own built to break it (crowds that the census never samples
+early and late in the pass order, scans that fit in the scheduler, one-query
+batches with 31-probe lookups, host rates of 40 to 400 MB/s and the limits at
+their derived maxima), in 90 runs. The RTL of the change was written beside
+the first review, so the first review's fixes reached the RTL as changes to
+it. The estimator's worst pass end was 735,115 cycles with the default limits
+and 743,051 cycles with the limits at their maxima, against the bound of
+748,320 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - The census limit stopped new samples but not the work of the samples
+       already taken: up to 1,041 sampled queries in the scheduler, as
+       one-query batches with 32-probe lookups, need 467,264 cycles, and a full
+       scan then ends after about 1,111,000 cycles (14.8 ms).
+     - high
+     - At the limit the probe engine accepts the remaining census batches
+       without lookups or buckets, so the census ends by CENSUS_LIMIT + 19,715
+       cycles. The bound's census term is derived from it.
+     - Top-level test bound_forced (census cut at 600 cycles), tb_top's check
+       that no sample is taken past the limit, model unit test of the census
+       limit.
+   * - A host reading below 150 MB/s made M = T + 18 (N - P) rise with its own
+       slowness: a street pass at 80 MB/s would be raised at about 3.0 ms and
+       cut off at about 4.7 ms with 21,000 records unsearched, and still take
+       14.6 ms.
+     - high
+     - A virtual drain at 150 MB/s runs beside the monitor, and a cycle in
+       which the packer waits for FIFO room while the virtual drain is empty
+       is left out of the monitor's clock. At 150 MB/s or faster no cycle is
+       left out, so no credit is banked.
+     - Model estimator on the street scenes at 40, 80 and 150 MB/s (no switch,
+       highest M 597,251), tb_top's monitor with the virtual drain, top-level
+       test slow_host.
+   * - The slow-host promise of 10 ms plus the cycles left out did not hold:
+       about 1,950 records taken before the first cycle left out add (c - 18)
+       cycles each, 30,700 cycles at 80 MB/s.
+     - medium
+     - The specification states the figure with that term, as an end at most
+       so far after the start, counting every cycle left out in the pass.
+     - Model estimator at 80 MB/s, least margin 6,901 cycles over the review's
+       scenes.
+   * - The host rate was not defined over time: a 400 MB/s host that pauses
+       100 us as the last records arrive ends a pass at 751,300 cycles.
+     - medium
+     - The specification's host takes n words within 2n + J cycles with a
+       pause J of at most 512 cycles, assumed, and J is part of the bound's
+       allowance E.
+     - Reasoning only; the FT601 host model reads at a steady rate.
+   * - Each further cycle of wait for a bank group adds 32,768 cycles to the
+       longest batch and would break RAISE_LIMIT, and the store's grant was
+       being registered in this release.
+     - medium
+     - The store retries a refused read in the next cycle and wins it, so a
+       word still waits at most one cycle; the specification makes that a
+       rule of the store.
+     - Store unit test (stride rounds of 327 cycles at worst, against 323 before).
+   * - The rule for host-written limits left out CENSUS_LIMIT, and a 20-bit
+       monitor wrapped with CENSUS_LIMIT at its maximum.
+     - medium
+     - The rule bounds CENSUS_LIMIT at 133,136 and states that above about
+       65,000 a full scan can be raised at its start and above about 125,000
+       cut off there. The monitor is 22 bits wide.
+     - Model estimator with the limits at their maxima (long_probes: 743,051
+       cycles, 32,722 of 32,768 queries unsearched).
+   * - The probe engine and a stream could disagree on the cutoff for a batch
+       accepted in the cycles between their views of it.
+     - medium
+     - A stream treats a batch whose first query the probe engine marked as
+       started under the cutoff.
+     - Top-level test bound_forced, a cutoff during the pass, every record
+       exact at its stated flag.
+   * - A pass_raise or pass_cutoff stuck high passes every check that takes
+       each record's rung and flag from its own header.
+     - high
+     - tb_top recomputes the monitor every cycle and fails a switch that
+       rises before, after or outside its cycle, and the harness checks end-of-pass
+       words 11 to 13 against the records and the monitor. Every street
+       scene runs with no switch allowed.
+     - Top-level tests bound_forced and every short test (no_bound), full-length
+       street scenes; each check was seen to fail on a copy of the RTL with
+       the fault planted.
+   * - End-of-pass words 12 and 13 hold 20 bits and would wrap after 13.98 ms.
+     - low
+     - Both saturate at 0xFFFFF.
+     - Reasoning; the RTL's pass clock saturates.
+   * - MATCH_SEQUENCE read 0 after power-up, the sequence number of the first
+       pass, so a host could pair counts of no pass with pass 0.
+     - low
+     - MATCH_SEQUENCE reads 0xFFFFFFFF until the first end-of-pass record
+       after power-up or a search reset.
+     - Top-level tests match_counters and match_reset.
+   * - Register reads during a pass add bridge words that the bound did not
+       count.
+     - low
+     - The specification assumes at most one register read every 10 us during
+       a pass and adds its 4,000 cycles to E.
+     - Reasoning only.
+   * - Registers 0x0065 to 0x006F were given as reading 0.
+     - low
+     - They are undefined and read 0xDEADBEEF.
+     - Top-level test registers.
+   * - The tail exceeds 1 ms on full-size scans too: a crowd that the census
+       never samples in the last 5 % of the pass order gives tails of 1.11 to
+       1.29 ms at 150 and 400 MB/s.
+     - medium
+     - None that a switch can give, because one batch at rung 0 takes up to
+       0.88 ms. The specification states that the tail is not bounded by
+       construction, and the README lists it.
+     - Model estimator, the review's object_late scenes.
+   * - A crowd that the census never samples early in the pass order raises
+       everything after it, about 30,000 street queries, which keep 94.8 % to
+       97.3 % of their rung-0 neighbors.
+     - low
+     - None. The switches never fall back, which the bound's derivation
+       needs.
+     - Model estimator, the review's early scenes.
+
 Faults found by the tests
 -------------------------
 

@@ -43,9 +43,12 @@ def read_misses(path):
 def run(test, simulator, build, coverage, wall_limit, plusargs):
     name, scenario, limit, options = test
     log_path = os.path.join(build, "logs", name + ".log")
+    # an option that starts with + is a plusarg of this test alone, for the models' settings
+    own = [option for option in options if option.startswith("+")]
+    options = [option for option in options if not option.startswith("+")]
     command = [simulator, "+scenario=" + scenario, "+time_limit_ms=%g" % limit,
                "+options=" + " ".join(["name=" + name] + options)]
-    command += plusargs
+    command += plusargs + own
     if coverage:
         command.append("+verilator+coverage+file+" + os.path.join(build, "runs", name + ".dat"))
     started = time.time()
