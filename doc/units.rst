@@ -332,7 +332,7 @@ EHXPLLL) need pins, so they are cut out before placement and the nets on
 their fabric side become ports. The pin paths are therefore not timed out of
 context, and no timed path is left in ``rgmii_receive`` and
 ``rgmii_transmit`` or on ``hram_clock_90``, which clocks only I/O cells.
-``clock_generator`` holds only the two PLLs and is not run.
+``clock_generator`` holds the three PLLs and the watch of ft_clk and is not run.
 
 ====================  ================  ======================================================
 Unit                  Group             Out-of-context clocks (MHz)
@@ -439,6 +439,8 @@ bound.
 ====================  ======================  ==============================================  =================
 Unit                  Output                  Reason                                          Routed delay (ns)
 ====================  ======================  ==============================================  =================
+clock_generator       bridge_locked           PLL lock output, an asynchronous reset source   none
+                                              of the bridge domain's reset_sync
 clock_generator       hram_locked             PLL lock output, synchronized by                none
                                               reset_controller
 clock_generator       search_locked           PLL lock output, synchronized by                none
@@ -465,74 +467,8 @@ packet_reader         point_valid             read_valid of the point FIFO, mask
                                               header word is consumed
 packet_reader         read_ready              ready of the point FIFO, which follows the      7.94 bound
                                               point skid's ready except on the header word
-scan_store            point_ready_a           passes point_ready_a of scan_writer             4.52 bound
-scan_store            point_ready_b           passes point_ready_b of scan_writer             4.52 bound
-scan_writer           point_ready_a           ready of the port stream, decoded from the      4.52 bound
-                                              writer's state and packet port
-scan_writer           point_ready_b           ready of the port stream, decoded from the      4.52 bound
-                                              writer's state and packet port
-scan_writer           queue_data              selects the burst header or the gathered slot   6.20
-                                              by the burst index
-scan_writer           queue_end               compare of the burst index with the burst's     6.99
-                                              slot count
-scan_writer           queue_valid             decode of the writer's emit state               8.34 bound
-scan_reader           request_valid           valid of the request queue, gated by the        16.55 bound
-                                              pending count and the input settled
-scan_reader           response_ready          ready of the response queue, which answers      15.23
-                                              held_valid and take_word in the same cycle,
-                                              not yet registered and on a path that fails
-                                              the search clock
-hram_controller       request_ready           grants a waiting read only when no write        8.82
-                                              header is taken in the same cycle, so it
-                                              answers write_queue_valid, not yet registered
-                                              and on the failing out-of-context path of
-                                              scan_store
-hram_controller       write_queue_ready       ready of the write queue, decoded from the      9.41 bound
-                                              controller's bus state
-search_front          read_mode               decode of the front's state, sampled by the     12.41 bound
-                                              reader only with read_start
-search_front          read_ready              ready of the scan read, which the builder       12.41 bound
-                                              answers from its own take in the same cycle
-search_front          read_start              start pulse decoded from the states of the      12.41 bound
-                                              front and the builder
-search_back           bucket_ready            passes bucket_ready of the four                 10.57 bound
-                                              bucket_streamer units
-reference_store       read_grant              grant of each stream's read, decided in the     15.21 bound
-                                              same cycle from the streamers' registered
-                                              requests and the held builder write, not yet
-                                              registered and on the failing out-of-context
-                                              path of search_back
-bucket_streamer       bucket_ready            ready of the bucket stream, decoded from the    11.83 bound
-                                              streamer's state and pending count
-bucket_streamer       census_count            count field of the issued queue's head, a       9.40
-                                              distributed RAM read
-bucket_streamer       census_lanes            lane count of the head, from both queues'       12.15
-                                              distributed RAM heads
-bucket_streamer       census_valid            valid of the census contribution, from both     12.18 bound
-                                              queue heads and census_ready
-bucket_streamer       idle                    read only through the registered back_idle of   8.38 bound
-                                              search_back
-bucket_streamer       read_valid              AND of the head's valid and kind registers, so  14.55 bound
-                                              that the grant passes a single gate
-census_accumulator    busy                    read only through the registered back_idle of   8.19 bound
-                                              search_back
-census_accumulator    contribution_ready      inverse of the waiting register                 9.74 bound
-result_collector      busy                    read only through the registered back_idle of   7.31 bound
-                                              search_back
 host_port             ft_wr_n                 the registered ft_txe_n sample masks the        4.61 to pad
                                               strobe of the word behind a refused one
-host_port             read_ready              the dump skid's count compared with two         8.63 bound
-host_port             result_ready            ready of the result stream, which the packer    8.01 bound
-                                              answers from its state, the result FIFO's room
-                                              and the bridge state in the same cycle
-cdc_unit_fifo         read_valid              decode of the registered queue count and read   8.82 bound
-                                              state, not yet registered and, in the write
-                                              queue, on the failing out-of-context path of
-                                              scan_store
-cdc_unit_fifo         write_free              free count forced to zero by the registered     8.21 bound
-                                              full flag
-cdc_unit_fifo         write_ready             decode of the write state and the registered    13.10 bound
-                                              full flag
 cdc_handshake         source_busy             held high while the source is in reset, so it   6.93 bound
                                               ORs source_reset
 cdc_pulse             destination_pulse       event decoded from the last two stages of the   8.20 bound
