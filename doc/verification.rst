@@ -514,11 +514,66 @@ Test plan
      - resynchronization record, dropped records counted in word 3 and
        RESULTS_DROPPED, the read answered, later jobs exact
      - review cases of the record cut by a bridge reset and of the dump
+   * - match_edge
+     - reference points at squared distances R^2 - 1, R^2 and R^2 + 1 and at
+       R - 1 and R + 1, eight passes queued back to back with R = 101, 100, 0,
+       the limit off, 4,096, 4,095, 0xFFFF and 1, MATCH_LIMIT read back
+     - the comparison at exactly R, the seed and its clamp
+     - review case of the seed at exactly R
+   * - match_street
+     - a street scan against itself with R = 0 and R = 1, with offsets of one
+       unit, then R = 1 m
+     - R = 0, R below every distance (MATCHED_QUERIES 0), counters
+   * - match_counters
+     - the match registers read before, during and after passes, MATCH_LIMIT
+       written while a pass runs
+     - capture at queueing, register updates at each end-of-pass record
+   * - match_reset
+     - a search reset in mid-pass, 0x0060 read in the first cycle after it
+     - counters and MATCH_SEQUENCE after the reset, the closing record
+   * - bound_forced
+     - RAISE_LIMIT and CUTOFF_LIMIT low enough that the raise and the cutoff
+       come at the pass start and during a pass, a census cut at 600 cycles,
+       cap rung 7, out-of-range queries
+     - every record exact at its stated rung or flag, words 11 to 13, the
+       monitor's switch cycles, the census limit
+     - review cases of the census limit, the cutoff seen by the probe engine
+       and a stream, and a switch stuck high
+   * - census_empty
+     - ports of 12 slots, all before the first sampled slot
+     - an empty census, word 6
+   * - refuse_one, refuse_two
+     - ft_txe_n high for one clock, or for two, after every 11 upstream words,
+       through a build, two passes and a dump
+     - every record in order with ft_wr_n masked by the registered ft_txe_n
+     - review case of the refusal overtaken by the next word
+   * - skew_early, skew_late
+     - the basic scenario with the PHY's clock-to-data skew and the clock
+       network delay at 1.2 and 1.5 ns, and at 2.8 and 2.5 ns
+     - the fixed receive data delay at both ends of its range
+     - review case of the RGMII receive window
+
+Every short test except bound_forced runs with ``no_bound``, which fails a
+pass in which any record is raised or unsearched. ``tb_top`` recomputes the
+monitor of *kNN accelerator specification*, section Pass time bound, in every
+cycle of every pass, with its virtual drain, from hierarchical probes of the
+search front (pass start, records taken, packer_waiting), and fails a switch
+that rises before, after or outside the cycle that the specification gives,
+and a census that takes a query after its limit. The harness checks every
+record at the rung or unsearched flag it states, words 8 to 10 against the
+checked records, word 11 against their flags, words 12 and 13 against the
+monitor, and the limits that the front used against those written before the
+pass was queued. Each of these checks was seen to fail on a copy of the RTL
+with the fault planted outside the repository, except the checks of an
+out-of-range record marked unsearched, of the census sample count in word 6,
+of the reserved bits of word 6, of words 12 and 13 beyond 20 bits, and of
+the ranges allowed after a bridge reset, which were not tried.
 
 Full-length runs
 ----------------
 
-The full set runs every scene of the study's scene table at full size
+The street scenes and the full scan run with ``no_bound``, so that they
+keep the results of a pass without the bound. The full set runs every scene of the study's scene table at full size
 through the pins, as *Bit-exact model*, section Scene generators, writes
 them: a commit and a build of a 32,000-point keyframe, a commit of the
 second scan and eight passes over it, with the host at 150 MB/s. Every
@@ -557,7 +612,18 @@ is the full scan of 32,768 queries.
      - a full scan, 512 census samples
    * - census_object
      - a crowd in the 60 slots of every 64 that the census does not read
-     - census blind spot, a listed miss while the passes run uncapped
+     - census blind spot, the pass time bound's raise
+   * - census_post
+     - a 1 m x 1 m x 2 m post in slots that the census does not read
+     - census blind spot, the pass time bound's raise
+   * - voxel_spread
+     - 4,096 voxels of 8 points, every scheduler window holding 1,024
+       different voxels, so every batch has one query
+     - the pass time bound's raise and cutoff, review case of one-query
+       batches
+   * - street_limit
+     - street_canyon with MATCH_LIMIT at 1 m
+     - the distance limit at full size, the counters
    * - census_ground
      - ground returns near the sensor in one slot of 16, none read by the census
      - census blind spot, pass budget

@@ -66,6 +66,7 @@ for row, lanes in row_lanes.items():
 
 placed_multipliers = 0
 placed_rams = 0
+bank_x = {}
 for name, cell in ctx.cells:
     multiplier = re.fullmatch(r"back\.streams\[(\d+)\]\.lanes\[(\d+)\]\.lane\.squaring\[(\d)\]\.multiplier", name)
     if multiplier and cell.type == "MULT18X18D":
@@ -78,11 +79,65 @@ for name, cell in ctx.cells:
         row, order = bank_place[int(bank.group(1))]
         x, z = RAM_SITES[GROUP_FIRST_SITE[row] + 8 * int(bank.group(2)) + order]
         cell.setAttr("BEL", f"X{x}/Y{row}/EBR{z}")
+        bank_x[name] = x
         placed_rams += 1
+
+# The first stage of the bank multiplexer, the OR of a group's eight banks and the register behind it,
+# is kept beside that group's block RAMs, so that only the group's selected word crosses the die. The
+# stage is found by following each bank RAM's outputs through the logic cells up to the first flip-flops.
+GROUP_MARGIN_X = 3
+GROUP_MARGIN_Y = 6
+STAGE_DEPTH = 4
+
+group_cells = {group: set() for group in range(len(RAM_ROWS))}
+group_span = {group: [None, None] for group in range(len(RAM_ROWS))}
+for name, cell in ctx.cells:
+    bank = re.fullmatch(r"back\.store\.banks\[(\d+)\]\.bank_memory\.rams\[(\d)\]\.memory", name)
+    if not (bank and cell.type == "DP16KD"):
+        continue
+    group = bank_group(int(bank.group(1)))
+    x = bank_x[name]
+    span = group_span[group]
+    span[0] = x if span[0] is None else min(span[0], x)
+    span[1] = x if span[1] is None else max(span[1], x)
+    frontier = [cell]
+    for depth in range(STAGE_DEPTH):
+        following = []
+        for source in frontier:
+            for port_name, port in source.ports:
+                if port.net is None or not (source.type == "DP16KD" and port_name.startswith("DO")
+                                            or source.type == "TRELLIS_COMB" and port_name in ("F", "OFX")):
+                    continue
+                for user in port.net.users:
+                    target = user.cell
+                    if target.type not in ("TRELLIS_COMB", "TRELLIS_FF") or target.name in group_cells[group]:
+                        continue
+                    group_cells[group].add(target.name)
+                    if target.type == "TRELLIS_COMB":
+                        following.append(target)
+        frontier = following
+
+# a cell reached from two groups is left free
+for group, cells in group_cells.items():
+    row = RAM_ROWS[group]
+    region = f"store_group{group}"
+    x0, x1 = group_span[group]
+    ctx.createRectangularRegion(region, max(1, x0 - GROUP_MARGIN_X), row - GROUP_MARGIN_Y,
+                                min(124, x1 + GROUP_MARGIN_X), row + GROUP_MARGIN_Y)
+    owners = [other for other, members in group_cells.items() if other != group]
+    for name in cells:
+        if any(name in group_cells[other] for other in owners):
+            continue
+        ctx.constrainCellToRegion(name, region)
+group_counts = {group: sum(1 for name in cells if not any(name in group_cells[o] for o in group_cells if o != group))
+                for group, cells in group_cells.items()}
+if min(group_counts.values()) < 100:
+    raise RuntimeError(f"floorplan found too few cells of the bank multiplexer's first stage: {group_counts}")
 
 # a renamed hierarchy must not leave the floorplan silently unused
 if placed_multipliers != 84 or placed_rams != 96:
     raise RuntimeError(f"floorplan placed {placed_multipliers} lane multipliers and {placed_rams} bank RAMs, "
                        "expected 84 and 96")
 print(f"floorplan: {placed_multipliers} lane multipliers in {len(lane_block)} DSP blocks, "
-      f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows")
+      f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows, "
+      + ", ".join(f"{count} cells of group {group}'s first multiplexer stage" for group, count in group_counts.items()))
