@@ -1,6 +1,6 @@
 # Study of k, the cap registers, the scheduler window and the lane count
 
-The study ran `make -C model study` on generated scenes of 32,000 points per scan (16,000 per port), from commit 5faaba3 with the model changes that were then committed; `figures.md` was generated again from commit f782904, whose uncommitted changes were RTL files that the study does not read, and its figures did not change. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
+The study ran `make -C model study` on generated scenes of 32,000 points per scan (16,000 per port), first from commit 5faaba3. `figures.md` was last generated from commit 5ed2a06 with the model changes that commit 1558e4f then committed, as the sections below describe. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
 
 | Scene | Content |
 | --- | --- |
@@ -276,6 +276,6 @@ allows below 150 MB/s.
 
 ## What failed or was not run
 
-The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. The estimator's virtual drain follows the specification, and the search front's RTL of commit 5ed2a06 holds each record one cycle longer, as described above. No census of the study reached CENSUS_LIMIT, so the rule for the samples left in the scheduler was checked only by the unit tests. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
+The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. The estimator's virtual drain follows the specification. The search front's RTL of commit 5ed2a06 held each record one cycle longer, as described above, and commit 1558e4f changed it to match. No census of the study reached CENSUS_LIMIT, so the rule for the samples left in the scheduler was checked only by the unit tests. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
