@@ -65,7 +65,7 @@ $(BUILD)/pnr/seed%/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 # a seed whose router stops converging is stopped and reported as not routed
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/seed%/inputs.sha
 	python3 scripts/route_watch.py --folder $(@D) -- nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pre-place flow/floorplan.py \
-	  --seed $* --placer static --router router2 \
+	  --seed $* --placer static --router router1 \
 	  --textcfg $(@D)/$(TOP).config --report $@ --detailed-timing-report \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf \
 	  --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log

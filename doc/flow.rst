@@ -20,7 +20,7 @@ Target                      Steps
 ==========================  ==================================================================
 ``make synth``              ``flow/synth.tcl`` in Yosys, writes ``build/synth/knn_top.json``
 ``make pack``               nextpnr-ecp5 ``--pack-only`` and ``scripts/check_utilization.py``
-``make pnr SEED=N``         nextpnr-ecp5 ``--seed N --placer static --router router2`` with
+``make pnr SEED=N``         nextpnr-ecp5 ``--seed N --placer static --router router1`` with
                             ``flow/floorplan.py`` into ``build/pnr/seedN``,
                             then ``pnr_report.py`` and ``crossing_check.py`` on that folder
 ``make seeds``              ``make pnr`` for every seed of ``SEEDS``, 1 to 4 by default
@@ -48,8 +48,11 @@ Target                      Steps
                             which leaves the netlist as it is
 ==========================  ==================================================================
 
-Each seed runs under ``scripts/route_watch.py``, which reads the router's
-overuse from the log as it is written. From iteration 30 on, a seed whose
+Each seed is routed by router1. On the netlist of this release, router2 did
+not converge on any of four seeds while router1 routed the seeds it was given
+(record runs/2026-12-21-routability). Each seed runs under
+``scripts/route_watch.py``, which stops a seed after four hours and, for
+router2, reads the router's overuse from the log as it is written. From iteration 30 on, a seed whose
 overuse stays above both 500 and four times its least value for five
 iterations, or that passes iteration 400 or four hours, is stopped and
 reported as not routed. The watch writes ``not_routed.txt`` with the hash of
