@@ -14,5 +14,8 @@ tee -o $build/io_cells.txt select -count @io_cells
 expose -input @io_outputs
 expose @io_inputs
 delete @io_cells
+
+# a register meant for an I/O cell is an ordinary flip-flop once its pad is gone
+setattr -unset syn_useioff t:TRELLIS_FF
 opt_clean
 write_json $build/$top.json

@@ -39,7 +39,6 @@ module scan_writer (
   output logic [63:0] commit_time_b
 );
 
-  localparam logic [14:0] PORT_FULL = 15'd16384;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -80,7 +79,8 @@ module scan_writer (
   assign taken_data = packet_port ? point_data_b : point_data_a;
   assign taken_last = packet_port ? point_last_b : point_last_a;
   assign taken_count = packet_port ? fill_count_b : fill_count_a;
-  assign taken_full = taken_count == PORT_FULL;
+  // a count never passes 16,384, so its top bit alone marks a full port
+  assign taken_full = taken_count[14];
   assign slot_word = {7'b0, packet_port, taken_data[55:0]};
 
   // burst emission
