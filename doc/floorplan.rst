@@ -41,11 +41,24 @@ bank                   row per bank group, 24 sites per row,       ``GROUP_TABLE
                        107 in rows 46 and 82                       take eight neighbouring sites, then the
                                                                    second RAMs and the third
                                                                    (``GROUP_FIRST_SITE``, ``RAM_SITES``).
+first stage of the     a region from 3 tiles left of the group's   the logic cells reached from a bank RAM's
+bank multiplexer, per  first RAM to 3 tiles right of its last,     outputs through at most four logic cells,
+bank group             6 rows above and below its block RAM row    and the flip-flops that end them, of one
+                                                                   group only (``group_cells``); about 545
+                                                                   cells a group
 =====================  ==========================================  ==========================================
 
 No other cell has a region. The I/O units, the scan store, the search front,
 the streamers, the census and the host port are placed by the static placer
 alone.
+
+The region of each bank group holds the OR of the group's eight banks for
+both store ports and the group word register behind it, so that only the
+group's selected word crosses the die to the streamers. The cells are found
+by following the netlist rather than by name, because the synthesized OR
+cells keep no index of their group. The static placer legalises the design
+with these regions in about eight minutes on every seed tried
+(runs/2026-12-21-routability).
 
 Regions that held the I/O units next to their banks were tried and taken out
 again. They bound every logic, flip-flop, distributed RAM and block RAM cell
@@ -118,24 +131,27 @@ Placement of the committed seed
 .. image:: floorplan.png
    :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 1 of commit 845b0f7, the committed seed of release
-1.0, as placed and routed by ``make seeds`` with the floorplan of commit
-825b691 (runs/2026-12-21-closure). Each tile is one square in the colour of
-the unit with the most cells in it, white where no cell is placed, and the
-legend gives the cells of each unit. The rows of white squares are the DSP
-and block RAM rows, where only the lane multipliers and the RAMs appear.
+The picture shows seed 3 of commit cad3d40, the committed seed of the run
+record runs/2026-12-21-pnr-cad3d40, as placed by the static placer and routed
+by router1 with the floorplan of that commit. Each tile is one square in the
+colour of the unit with the most cells in it, white where no cell is placed,
+and the legend gives the cells of each unit. The rows of white squares are
+the DSP and block RAM rows, where only the lane multipliers and the RAMs
+appear.
 
-- The lanes of the four streams stand in four vertical strips from the top of
-  the die to below DSP row 58, stream 0 on the left and stream 3 on the
-  right, as the floorplan sets them.
-- The bucket streamers and the search front fill the lower third of the die,
-  the front mostly on the left. The reference store follows its RAM rows.
+- The lanes of the four streams fill the upper two thirds of the die in four
+  bands, stream 0 in the upper left, stream 1 below it, stream 2 in the
+  middle and stream 3 on the right, as the DSP rows set them.
+- The reference store follows its block RAM rows, and the first stage of
+  each bank group sits in its region around its row.
+- The bucket streamers fill the lower left and the bottom middle, and the
+  search front the lower left corner.
 - The HyperRAM controller and PHY sit in the upper left corner next to bank
-  7, and the scan store beside them along the top edge.
-- Both Ethernet ports sit in the upper right quarter, above and beside their
-  pins in bank 2, sharing it with the lanes of stream 3.
-- The host port fills the right side below the ports and the lower right
-  corner next to bank 3, with the census and result collector at the bottom.
+  7, with the scan store beside them along the top edge and in scattered
+  tiles where its paths lead.
+- Both Ethernet ports sit in the upper right, next to their pins in bank 2.
+- The host port fills the lower right, next to banks 3 and 4, with the census
+  and result collector beside it at the bottom.
 
 Drawing the picture
 -------------------
@@ -152,8 +168,8 @@ above was made with
 
 ::
 
-    python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
-        --out doc/floorplan.png --title "Seed 1, commit 845b0f7"
+    python3 scripts/placement_picture.py build/pnr/seed3/routed.json \
+        --out doc/floorplan.png --title "Seed 3, commit cad3d40"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever

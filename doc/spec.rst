@@ -708,9 +708,13 @@ its seven load words and 27 buckets discarded one a cycle. This gives H(0) =
 68,703 and H(7) = 2,708. H(r) is largest at rung 0, so H(0) stands for any
 census rung.
 
-The figures below are read from the RTL of commit 13fd5d8. The RTL of this
-release is being changed for registered unit interfaces, so each of them
-must be checked again at integration.
+The figures below were read from the RTL of commit 13fd5d8 and read again
+in the RTL with registered unit interfaces. There a started batch takes at
+most 2 W + 487 cycles for W words, 66,023 at rung 0 and 919 at rung 7, a
+word still waits at most one cycle for its bank group because the store
+retries a refused read in the next cycle, and the collector still gives a
+record every 14 cycles, so the defaults keep their margins. The stream's
+switch copies add one cycle, which d covers.
 
 =======================================  ======  ==================================================
 Figure                                   Value   Source

@@ -540,6 +540,43 @@ on the assumed step of the delay cell, and the FT601 margins on the assumed
 skew between the feedback and the bridge clock nets and on the assumed phase
 error of PLL C.
 
+Committed seed of commit cad3d40
+--------------------------------
+
+The tables above come from the run described at the start of this
+document. The same script on seed 3 of commit cad3d40, the committed seed of
+the run record runs/2026-12-21-pnr-cad3d40 (router1), gives the margins
+below, in ns. The route from the ft_clk pad to PLL C took 2.03 to 2.40 ns
+there against 2.41 to 2.86 ns in the run above, so the PLL's phase, set from
+that run, now leaves the FT601 inputs 0.20 ns short of setup, while ft_wr_n
+meets its setup by 0.85 ns. The hold margin of the inputs is 1.78 ns, so a
+phase two steps earlier would give both, but a phase set from one seed's
+route moves with the placement, and the route from the pad to the PLL is not
+constrained. The run was not repeated with another phase.
+
+======================================  ========  ========  ========  ========  =======
+Budget                                  Setup     Hold      Setup     Hold      Result
+                                        1.5 ns    1.5 ns    2.5 ns    2.5 ns
+======================================  ========  ========  ========  ========  =======
+RGMII receive, port A                   0.14      1.13      1.14      0.13      met
+RGMII receive, port B                   0.14      1.13      1.14      0.13      met
+RGMII transmit, port A                  0.09      0.09      0.09      0.09      met
+RGMII transmit, port B                  0.09      0.09      0.09      0.09      met
+FT601 to FPGA, ft_data                  -0.20     1.78      -0.20     1.78      missed
+FT601 to FPGA, ft_txe_n and ft_rxf_n    -0.20     1.78      -0.20     1.78      missed
+FPGA to FT601, ft_data                  4.71      1.09      4.71      1.09      met
+FPGA to FT601, ft_wr_n                  0.85      2.29      0.85      2.29      met
+FPGA to FT601, ft_rd_n                  4.71      1.09      4.71      1.09      met
+FPGA to FT601, ft_oe_n                  4.71      1.09      4.71      1.09      met
+ft_data turnaround                      6.85      11.40     6.85      11.40     met
+HyperRAM write data, DQ and RWDS to CK  0.57      0.57      0.57      0.57      met
+HyperRAM CS# to CK                      13.12     7.37      13.12     7.37      met
+HyperRAM DQ and RWDS drivers            3.32      4.93      3.32      4.93      met
+MDIO, FPGA to PHY                       188.30    215.59    188.30    215.59    met
+MDIO, PHY to FPGA                       90.58     33.45     90.58     33.45     met
+MDC                                     26.67     53.33     26.67     53.33     met
+======================================  ========  ========  ========  ========  =======
+
 Not covered
 -----------
 

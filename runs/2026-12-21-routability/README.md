@@ -44,7 +44,14 @@ Info: Max frequency for clock                   '$glbnet$hram_clock': 110.84 MHz
 
 ## Fix
 
-The Makefile's rule routes with router1 (commit 8562f4b), and the floorplan keeps the regions of the bank groups' first stage. The release run of that commit is in runs/2026-12-21-pnr-8562f4b.
+The Makefile's rule routes with router1 (commit 8562f4b), and the floorplan keeps the regions of the bank groups' first stage. Commit 8562f4b then routed on all four seeds, with every clock but the search clock met on each. On every seed the worst search group ran from one port's fill count in the scan writer through both ports' take logic into the other count's enables, because the writer compared a 15-bit count with 16,384. Commit cad3d40 tests the count's top bit instead, which is exact because a count never passes 16,384.
+
+| Search clock (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| 8562f4b | 67.23 | 64.69 | 66.47 | 68.71 |
+| cad3d40 | 58.17 | 72.91 | 73.30 | 62.72 |
+
+The scan writer's group is gone on seeds 1 to 3 of cad3d40 and down to 10 endpoints at -0.45 ns on seed 4. The worst group of seeds 1, 2 and 4 is now the scan reader's path from its pending words through logic that synthesis merged with the search front's read logic into the reader's output registers (70 endpoints at -3.86 ns on seed 1, 17 at -0.38 ns on seed 2), and seed 3 misses by 0.31 ns on 2 endpoints of the keyframe builder. The run of commit cad3d40 is in runs/2026-12-21-pnr-cad3d40.
 
 ![placement of seed 2 with router1](placement.png)
 
