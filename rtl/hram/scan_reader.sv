@@ -120,12 +120,36 @@ module scan_reader
   assign after_a = final_a ? '0 : census ? beyond_a : remaining_a - 15'd16;
   assign after_b = final_b ? '0 : census ? beyond_b : remaining_b - 15'd16;
 
-  assign choose_b = index_order ? !left_a : (turn_b ? left_b : !left_a);
-  assign chosen_slots = choose_b ? slots_b : slots_a;
+  // Each port's next burst is registered a cycle after its counts change, and a burst is staged only from
+  // registers that have settled, so the subtractions and compares above stay off the staging path. fresh is
+  // low for the cycle after a start or a stage.
+  logic fresh;
+  logic next_left_a;
+  logic next_left_b;
+  logic next_final_a;
+  logic next_final_b;
+  logic [4:0] next_slots_a;
+  logic [4:0] next_slots_b;
+  logic [14:0] next_after_a;
+  logic [14:0] next_after_b;
+
+  always_ff @(posedge clock) begin
+    next_left_a <= left_a;
+    next_left_b <= left_b;
+    next_final_a <= final_a;
+    next_final_b <= final_b;
+    next_slots_a <= slots_a;
+    next_slots_b <= slots_b;
+    next_after_a <= after_a;
+    next_after_b <= after_b;
+  end
+
+  assign choose_b = index_order ? !next_left_a : (turn_b ? next_left_b : !next_left_a);
+  assign chosen_slots = choose_b ? next_slots_b : next_slots_a;
   assign chosen_base = census ? {choose_b, choose_b ? burst_b[7:0] : burst_a[7:0], choose_b ? offset_b : offset_a}
                               : {choose_b, choose_b ? burst_b : burst_a, 4'd0};
-  assign chosen_last = choose_b ? final_b && !left_a : final_a && !left_b;
-  assign stage = generating && !staged;
+  assign chosen_last = choose_b ? next_final_b && !next_left_a : next_final_a && !next_left_b;
+  assign stage = generating && !staged && fresh;
 
   // hram_ready is registered once more here, and its fall once again, so
   // that abort and take_word come from registers
@@ -278,6 +302,7 @@ module scan_reader
       lfsr_a <= CENSUS_FIRST_STATE;
       lfsr_b <= CENSUS_FIRST_STATE;
       turn_b <= 1'b0;
+      fresh <= 1'b0;
       staged <= 1'b0;
       pending_head <= '0;
       pending_tail <= '0;
@@ -315,14 +340,16 @@ module scan_reader
       end
 
       // requests
+      fresh <= !(read_start && !active) && !stage;
+
       if (stage) begin
         turn_b <= !choose_b;
         if (choose_b) begin
-          remaining_b <= after_b;
+          remaining_b <= next_after_b;
           burst_b <= burst_b + 1'b1;
           lfsr_b <= lfsr_step(lfsr_b);
         end else begin
-          remaining_a <= after_a;
+          remaining_a <= next_after_a;
           burst_a <= burst_a + 1'b1;
           lfsr_a <= lfsr_step(lfsr_a);
         end

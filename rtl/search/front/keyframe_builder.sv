@@ -182,10 +182,13 @@ module keyframe_builder
   // probe
   // writes of a point go out one cycle after its last read, so the next address never waits on the key compare
   // the slot is registered once more before its compare, since the directory RAMs lie across the die
+  // the count's increment is formed beside it, off the path of the key compare
   directory_slot_t slot_seen;
+  logic [15:0] seen_count_next;
 
   always_ff @(posedge clock) begin
     slot_seen <= read_data_a;
+    seen_count_next <= read_data_a.count + 16'd1;
   end
 
   assign match = slot_seen.valid && (slot_seen.key == probe_key);
@@ -265,7 +268,7 @@ module keyframe_builder
       write_slot <= match || inserting;
       slot_update <= slot_seen;
       if (match) begin
-        slot_update.count <= slot_seen.count + 16'd1;
+        slot_update.count <= seen_count_next;
       end else begin
         slot_update.valid <= 1'b1;
         slot_update.key <= probe_key;
