@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke clean FORCE
+.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -130,27 +130,36 @@ smoke:
 gate: synth
 	$(MAKE) -C tb gate BUILD=$(ABS_BUILD)/tb GATE_NETLIST=$(ABS_BUILD)/synth/$(TOP)_synth.v
 
-# every release run from a clean checkout; each stage runs to its end and the misses are listed last
+# every release run from a clean checkout; each stage runs to its end and the misses are listed last.
+# Place and route and the simulations run side by side after one synthesis, so that neither waits on the
+# other's cores, and the netlist run reads the netlist of that synthesis instead of remaking it.
 FULL_MISSES = $(ABS_BUILD)/full/misses.txt
+SIMULATION_JOBS ?= $(shell n=$$(nproc); [ $$n -gt 5 ] && echo $$((n - 4)) || echo 1)
 
 tools:
 	python3 scripts/check_tools.py
 
 full: tools
 	@mkdir -p $(dir $(FULL_MISSES)) && : > $(FULL_MISSES)
+	$(MAKE) synth || echo "synthesis" >> $(FULL_MISSES)
+	$(MAKE) full-implementation & implementation=$$!; $(MAKE) full-simulation; wait $$implementation
+	@if [ -s $(FULL_MISSES) ]; then echo "make full missed:"; cat $(FULL_MISSES); exit 1; fi
+	@echo "make full met every stage"
+
+full-implementation:
 	$(MAKE) -k -j4 seeds || echo "place and route: a seed did not route or was stopped" >> $(FULL_MISSES)
 	python3 scripts/run_record.py --build $(ABS_BUILD) --seeds "$(SEEDS)" --seed $(SEED) \
 	  || echo "place and route: a target was missed, see $(ABS_BUILD)/record/README.md" >> $(FULL_MISSES)
 	$(MAKE) bitstream || echo "bitstream" >> $(FULL_MISSES)
 	$(MAKE) ooc-units || echo "units alone: a unit missed its clock" >> $(FULL_MISSES)
 	$(MAKE) outputs || echo "unit outputs" >> $(FULL_MISSES)
-	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb || echo "full-length runs" >> $(FULL_MISSES)
-	$(MAKE) coverage || echo "line coverage" >> $(FULL_MISSES)
+
+full-simulation:
+	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb JOBS=$(SIMULATION_JOBS) || echo "full-length runs" >> $(FULL_MISSES)
+	$(MAKE) coverage JOBS=$(SIMULATION_JOBS) || echo "line coverage" >> $(FULL_MISSES)
 	$(MAKE) smoke || echo "four-state run" >> $(FULL_MISSES)
-	$(MAKE) gate || echo "netlist run" >> $(FULL_MISSES)
+	$(MAKE) -C tb gate BUILD=$(ABS_BUILD)/tb GATE_NETLIST=$(ABS_BUILD)/synth/$(TOP)_synth.v || echo "netlist run" >> $(FULL_MISSES)
 	$(MAKE) study || echo "model study" >> $(FULL_MISSES)
-	@if [ -s $(FULL_MISSES) ]; then echo "make full missed:"; cat $(FULL_MISSES); exit 1; fi
-	@echo "make full met every stage"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/outputs $(BUILD)/faults $(BUILD)/flow
