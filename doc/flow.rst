@@ -61,6 +61,11 @@ not run again. The release 1.0 seeds that routed needed 94 to 175 iterations,
 with overuse at most 26 after iteration 40, and the seed that did not route
 rose from 233 at iteration 31 to 1,470 at iteration 70.
 
+``make full`` synthesizes once and then runs two sequences side by side: place
+and route of the seeds, the run record, the bitstream, the units alone and
+``make outputs`` on four cores, and the full-length runs, coverage, the smoke
+and netlist runs and the study on the rest (``SIMULATION_JOBS``, the core
+count less four). The netlist run takes the netlist of that synthesis.
 ``make full`` runs every stage to its end, whatever an earlier one gave. Each
 stage that misses adds a line to ``build/full/misses.txt``, and the target
 fails at the end with that list. The stamps ``inputs.sha`` and the reports

@@ -40,7 +40,8 @@ Full-size runs are one target, run outside CI:
 
     make full
 
-It checks its tools first (`make tools`), places and routes four seeds side by
+It checks its tools first (`make tools`), synthesizes the design, and then
+runs place and route beside the simulations. It places and routes four seeds side by
 side, stopping a seed whose router stops converging, writes the run record in
 the build folder and copies it to `runs/` unless a record of that name exists,
 packs the bitstream, times every unit alone, checks the unit outputs, runs the
