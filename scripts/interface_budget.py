@@ -799,6 +799,34 @@ def assume(settings):
         ASSUMED[name] = values if width > 1 else values[0]
 
 
+def set_bridge_phase(bridge, steps):
+    vco = bridge["vco"]
+    if steps < 0 or steps >= round(8 * bridge["period"] / vco):
+        raise CheckError(f"--bridge-phase {steps}: not a phase step of one period")
+    bridge["phase_steps"] = steps
+    bridge["phase"] = (steps / 8.0) * vco % bridge["period"]
+
+
+def phase_sweep(groups, clock_pads):
+    """Worst FT601 margins at each phase of CLKOS, the phase the design uses marked."""
+    bridge = clock_pads["ft_clk"]
+    design_steps = bridge["phase_steps"]
+    print("| CLKOS phase (eighths) | Worst FT601 setup (ns) | Worst FT601 hold (ns) | Worst of the two (ns) |")
+    print("| --- | --- | --- | --- |")
+    best = None
+    for steps in range(round(8 * bridge["period"] / bridge["vco"])):
+        set_bridge_phase(bridge, steps)
+        bridge_budgets = [budget for budget in budgets(groups, clock_pads) if "FT601" in budget.title]
+        setup = min(budget.final()[0] for budget in bridge_budgets)
+        hold = min(budget.final()[1] for budget in bridge_budgets)
+        mark = " (design)" if steps == design_steps else ""
+        print(f"| {steps}{mark} | {setup:.2f} | {hold:.2f} | {min(setup, hold):.2f} |")
+        if best is None or min(setup, hold) > best[1]:
+            best = (steps, min(setup, hold))
+    print(f"best phase: {best[0]} eighths, worst FT601 margin {best[1]:.2f} ns")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="one seed's folder with report.json, nextpnr.log, routed.json and routed.sdf")
@@ -808,11 +836,19 @@ def main():
     parser.add_argument("--trellis", help="Trellis timing database of speed grade 7 (cells.json)")
     parser.add_argument("--assume", action="append", default=[], metavar="NAME=VALUE[,VALUE]",
                         help="replace an assumed figure, for example clock_tree=1.0,2.0")
+    parser.add_argument("--bridge-phase", type=int, metavar="STEPS",
+                        help="time the bridge with CLKOS this many eighths of a VCO period after CLKOP")
+    parser.add_argument("--phase-sweep", action="store_true",
+                        help="print the worst FT601 setup and hold margins at every CLKOS phase and stop")
     arguments = parser.parse_args()
     try:
         assume(arguments.assume)
         design = Design(arguments.build, Trellis(arguments.trellis))
         groups, clock_pads = gather(design)
+        if arguments.bridge_phase is not None:
+            set_bridge_phase(clock_pads["ft_clk"], arguments.bridge_phase)
+        if arguments.phase_sweep:
+            return phase_sweep(groups, clock_pads)
         budget_list = [] if arguments.delays_only else budgets(groups, clock_pads)
     except CheckError as error:
         print(f"FAIL: {error}")
