@@ -3,6 +3,7 @@ rtl/eth/eth_pkg.sv
 rtl/search/back/back_pkg.sv
 rtl/primitives/ecp5_cells.sv
 rtl/common/skid_buffer.sv
+rtl/common/register_slice.sv
 rtl/cdc/reset_sync.sv
 rtl/cdc/cdc_sync.sv
 rtl/cdc/cdc_pulse.sv

@@ -140,16 +140,34 @@ module scan_store
   logic hram_response_discard;
   logic [9:0] hram_response_free;
 
+  // The reader's words pass a register slice on their way to the front, so that the reader's own output
+  // registers and their enables stay beside the reader and only registers drive the long wires.
+  logic reader_valid;
+  logic reader_ready;
+  logic [14:0] reader_index;
+  logic [63:0] reader_data;
+  logic reader_last;
+  logic reader_error;
+
   scan_reader reader (
     .clock(search_clock), .reset(search_reset),
-    .read_start, .read_mode, .read_valid, .read_ready,
-    .read_index, .read_data, .read_last, .read_error,
+    .read_start, .read_mode,
+    .read_valid(reader_valid), .read_ready(reader_ready),
+    .read_index(reader_index), .read_data(reader_data), .read_last(reader_last), .read_error(reader_error),
     .settled, .hram_ready(hram_ready_seen),
     .search_buffer(scan_status.search_buffer),
     .search_count_a(scan_status.search_count_a),
     .search_count_b(scan_status.search_count_b),
     .request_valid, .request_ready, .request_data,
     .response_valid, .response_ready, .response_data, .response_end
+  );
+
+  register_slice #(.WIDTH(81)) read_slice (
+    .clock(search_clock), .reset(search_reset),
+    .in_valid(reader_valid), .in_ready(reader_ready),
+    .in_data({reader_index, reader_data, reader_last, reader_error}),
+    .out_valid(read_valid), .out_ready(read_ready),
+    .out_data({read_index, read_data, read_last, read_error})
   );
 
   // A request is a single word, so the queue never has a unit in progress.

@@ -182,16 +182,19 @@ module keyframe_builder
   // probe
   // writes of a point go out one cycle after its last read, so the next address never waits on the key compare
   // the slot is registered once more before its compare, since the directory RAMs lie across the die
-  // the count's increment is formed beside it, off the path of the key compare
+  // The key compare and the count's increment are formed as the slot is registered, so that the evaluation
+  // only selects. probe_key is loaded in PROBE_IDLE alone, so it holds from the read to the evaluation.
   directory_slot_t slot_seen;
+  logic seen_match;
   logic [15:0] seen_count_next;
 
   always_ff @(posedge clock) begin
     slot_seen <= read_data_a;
+    seen_match <= read_data_a.valid && (read_data_a.key == probe_key);
     seen_count_next <= read_data_a.count + 16'd1;
   end
 
-  assign match = slot_seen.valid && (slot_seen.key == probe_key);
+  assign match = seen_match;
   assign continues = slot_seen.valid && !match && (probe_distance != 5'(PROBE_LIMIT - 1));
   assign inserting = !slot_seen.valid && !placing && (report.voxels != 13'(MAX_VOXELS));
 
