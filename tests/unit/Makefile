@@ -15,12 +15,14 @@ LANE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/dist
 STORE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/reference_bank.sv \
 	$(RTL)/search/back/reference_store.sv
 BRIDGE := $(RTL)/host/ft601_bus.sv $(abspath $(addprefix ../../tb/primitives/,IFS1P3BX.v IFS1P3DX.v OFS1P3BX.v OFS1P3DX.v))
+SLICE ?= $(RTL)/common/register_slice.sv
 
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \
-	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store bridge
+	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store bridge \
+	slice slice_seed_2
 PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority \
-	store_table bridge
+	store_table bridge slice
 
 .PHONY: test planted clean FORCE
 
@@ -51,6 +53,7 @@ PATTERN_store_bank := FAIL planted fault, banks without the skew: .*stream [0-9]
 PATTERN_store_priority := FAIL planted fault, expected priority never turns: .*ahead of stream [0-9], which had the priority
 PATTERN_store_table := FAIL planted fault, groups of banks 3 and 4 swapped: .*(share group|of the package)
 PATTERN_bridge := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
+PATTERN_slice := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.log)
 	@failed=0; \
@@ -121,6 +124,12 @@ $(BUILD)/bridge/bridge_tb: bridge_tb.sv tb_exit.cpp $(BRIDGE)
 	  > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
+$(BUILD)/slice/slice_tb: slice_tb.sv tb_exit.cpp $(SLICE)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module slice_tb -Mdir $(@D)/obj -o $(@F) $(SLICE) $(HERE)/slice_tb.sv $(HERE)/tb_exit.cpp \
+	  > $(@D)/build.log 2>&1
+	cp $(@D)/obj/$(@F) $@
+
 $(BUILD)/search/search_cases: search_cases.cpp $(MODEL)/knn_model.cpp $(MODEL)/knn_model.h
 	@mkdir -p $(@D)
 	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL) search_cases.cpp $(MODEL)/knn_model.cpp -o $@
@@ -182,6 +191,12 @@ $(BUILD)/runs/store.log: $(BUILD)/store/store_tb FORCE
 $(BUILD)/runs/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
 	$(call run,$< +seed=1)
 
+$(BUILD)/runs/slice.log: $(BUILD)/slice/slice_tb FORCE
+	$(call run,$< +seed=1)
+
+$(BUILD)/runs/slice_seed_2.log: $(BUILD)/slice/slice_tb FORCE
+	$(call run,$< +seed=2)
+
 # planted faults
 $(BUILD)/planted/fifo.log: $(BUILD)/fifo_4/cdc_unit_fifo_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
@@ -224,6 +239,9 @@ $(BUILD)/planted/store_table.log: $(BUILD)/store/store_tb FORCE
 	$(call run,$< +seed=1 +plant_table)
 
 $(BUILD)/planted/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
+	$(call run,$< +seed=1 +corrupt)
+
+$(BUILD)/planted/slice.log: $(BUILD)/slice/slice_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
 
 clean:
