@@ -114,8 +114,8 @@ no seed (runs/2026-12-21-routed).
 Every receive port reached 204 MHz out of context but about 108 MHz on some
 seeds of the whole design, because the placer draws the ports' logic away
 from their pins. Without regions the paths that leave an I/O unit start and
-end at registers instead: the scan reader's output register and skid, each
-port's point skid toward the scan writer, the configuration register ahead
+end at registers instead: the register slice after the scan reader, each
+port's point slice toward the scan writer, the configuration register ahead
 of each port's crossing, and the dump skid ahead of the packer.
 
 Region constraints on whole rows were tried first and gathered the lanes and

@@ -43,6 +43,9 @@ Scan store
 
 ``scan_store`` holds the scan writer, the HyperRAM controller and the scan
 reader. Jobs drive it through these signals, all in the search clock domain.
+The read words pass a register slice (``register_slice``) between the reader
+and the port, so that the reader's own output registers stay beside it and
+only the slice's registers drive the wires to the search front.
 
 ==================  =====  =====  ==============================================
 Signal              Dir    Width  Meaning
@@ -448,11 +451,6 @@ clock_generator       search_locked           PLL lock output, synchronized by  
 clock_monitor         clock_present           compare of the silence counter, read only by    9.60
                                               the register file's status word and loss
                                               counter
-eth_port              point_data              word select of the point skid's two registers   6.41 bound
-                                              by its head register
-eth_port              point_last              word select of the point skid's two registers   6.74 bound
-                                              by its head register
-eth_port              point_valid             the point skid's count compared with zero       10.65 bound
 mac_receive           busy                    includes the arriving rx_valid, so that the     6.45 bound
                                               port never takes a new configuration as a
                                               frame starts
@@ -466,7 +464,7 @@ packet_reader         point_last              passes read_end of the point FIFO 
 packet_reader         point_valid             read_valid of the point FIFO, masked while the  7.03 bound
                                               header word is consumed
 packet_reader         read_ready              ready of the point FIFO, which follows the      7.94 bound
-                                              point skid's ready except on the header word
+                                              point slice's ready except on the header word
 host_port             ft_wr_n                 the registered ft_txe_n sample masks the        4.61 to pad
                                               strobe of the word behind a refused one
 cdc_handshake         source_busy             held high while the source is in reset, so it   6.93 bound

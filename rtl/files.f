@@ -2,7 +2,6 @@ rtl/knn_pkg.sv
 rtl/eth/eth_pkg.sv
 rtl/search/back/back_pkg.sv
 rtl/primitives/ecp5_cells.sv
-rtl/common/skid_buffer.sv
 rtl/common/register_slice.sv
 rtl/cdc/reset_sync.sv
 rtl/cdc/cdc_sync.sv

@@ -175,7 +175,7 @@ module eth_port
   );
 
   // the scan writer sits with the HyperRAM on the far side of the die, so both directions are registered
-  skid_buffer #(.WIDTH(65)) point_skid (
+  register_slice #(.WIDTH(65)) point_slice (
     .clock(search_clock), .reset(search_reset),
     .in_valid(reader_valid), .in_ready(reader_ready), .in_data({reader_last, reader_data}),
     .out_valid(point_valid), .out_ready(point_ready), .out_data({point_last, point_data})
