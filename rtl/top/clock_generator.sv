@@ -1,7 +1,7 @@
 /* verilator lint_off PINCONNECTEMPTY */
 module clock_generator #(
   parameter int BRIDGE_PHASE_COARSE = 4,
-  parameter int BRIDGE_PHASE_FINE = 1,
+  parameter int BRIDGE_PHASE_FINE = 3,
   parameter int BRIDGE_SILENT_CYCLES = 150,
   parameter int BRIDGE_RUN_CYCLES = 7500
 ) (
