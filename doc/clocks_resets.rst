@@ -105,10 +105,10 @@ DCCA onto a primary clock net whose only load is CLKFB, and CLKOS goes
 through a second DCCA onto the bridge clock net. The PLL aligns CLKOP at
 CLKFB with ft_clk at CLKI, so the network delay from CLKOS to the bridge I/O
 cells cancels against the equal delay from CLKOP to CLKFB, whatever that
-delay is. CLKOS lags CLKOP by four VCO periods and one eighth (5.89 ns at
-700 MHz), which places the edge of the bridge registers close to the next
-edge of ft_clk at the FT601 pin. *Interface timing budgets*, section FT601, derives the
-phase. Every bridge pin is registered in its I/O cell except ft_wr_n, which
+delay is. CLKOS lags CLKOP by four VCO periods and three eighths (6.25 ns
+at 700 MHz), which places the edge of the bridge registers close to the next
+edge of ft_clk at the FT601 pin. *Interface timing budgets*, section FT601,
+derives the phase from a sweep over the routed seeds. Every bridge pin is registered in its I/O cell except ft_wr_n, which
 is the OR of the strobe register and the registered ft_txe_n, and the output
 enables of ft_data and ft_be.
 

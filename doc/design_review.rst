@@ -566,7 +566,8 @@ The plan for the release after 1.0 was reviewed before its work started.
      - ft_wr_n keeps its mask by the registered ft_txe_n, and its margin comes
        from the PLL that retimes the bridge clock.
      - Top-level tests refuse_one and refuse_two, every record in order; the
-       FT601 transmit budget, whose ft_wr_n setup is still missed (README).
+       FT601 transmit budget, met on the four seeds of the release run with
+       ft_wr_n's setup margin at 0.24 ns on the committed seed.
    * - Bank multiplexers beside the lanes send every store port's 32 x 46 bits
        to distant streamers, about 5,888 long connections.
      - medium

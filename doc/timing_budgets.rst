@@ -122,23 +122,26 @@ on any error of the timing graph. With ``--delays-only`` it stops there.
 Otherwise it computes the budgets below at both ends of the clock network
 range and fails when a margin is below zero at either end. ``--assume
 NAME=VALUE`` replaces an assumed figure, ``--out`` writes the tables as
-markdown and ``--rst`` as reStructuredText. *Implementation flow*, section
-Tests, lists the cases that show it failing.
+markdown and ``--rst`` as reStructuredText. ``--bridge-phase STEPS`` times
+the bridge with CLKOS that many eighths of a VCO period after CLKOP in place
+of the phase in the PLL's parameters. ``--phase-sweep`` prints the worst
+setup and hold margin of the FT601 budgets at every phase step of one
+period, marks the phase of the design, names the phase whose worse margin of
+the two is the largest and stops. *Implementation flow*, section Tests, lists
+the cases that show the script failing.
 
-The routed delays and the results below come from seed 1 of a place and
-route run (``make pnr SEED=1``, nextpnr-0.11.1) of a design that differs
-from the RTL in two details: the LUT of ft_wr_n was fixed beside its pad by
-a BEL attribute, and MDC had 30 search cycles. The script takes the MDC
-cycles from its own table, and the routed paths of mdc and mdio do not
-depend on the count. The current RTL did not route on seed 1: router2 came
-down to two overused wires and then diverged, and the run was stopped after
-377 iterations. The run was made through
+The routed delays and the results below come from seed 1 of commit
+d239360, which ``make full`` placed and routed from a clean checkout on
+seeds 1 to 4 with nextpnr-0.11.1. Seed 1 is the committed seed, and the run
+is recorded in runs/2026-12-22-pnr-d239360. The tables were made through
 
 ::
 
     python3 scripts/interface_budget.py build/pnr/seed1 --rst budgets.rst
 
-which prints 160 pin paths in 23 groups and 1 margin below zero.
+which prints 160 pin paths in 23 groups, 17 budgets and 0 margins below
+zero. The seed table under Phase comes from the same command on each of
+the four seeds, with and without ``--phase-sweep``.
 
 Routed delays
 -------------
@@ -164,24 +167,24 @@ rgmii_b_tx      5     out        tx_clock                 LVCMOS25   0.15       
 rgmii_b_tx_clk  1     out        tx_clock                 LVCMOS25   0.15             0.96          1.84                             0     I/O cell
 ft_data         32    in         clocks.bridge_clock_pll  LVCMOS33   0.15             0.05          0.96 to 1.05  0.38 / 0.28        0     I/O cell
 ft_data         32    out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
-ft_data         32    enable     clocks.bridge_clock_pll  LVCMOS33   0.15             2.32 to 4.42  2.16 to 2.78                     1     fabric
-ft_be           4     enable     clocks.bridge_clock_pll  LVCMOS33   0.15             2.80 to 4.45  2.16 to 2.78                     1     fabric
+ft_data         32    enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.81 to 3.90  2.16 to 2.78                     1     fabric
+ft_be           4     enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.49 to 3.32  2.16 to 2.78                     1     fabric
 ft_flags        2     in         clocks.bridge_clock_pll  LVCMOS33   0.15             0.05          0.96 to 1.05  0.38 / 0.28        0     I/O cell
-ft_wr_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             2.26 to 6.42  1.90 to 2.43                     1     fabric
+ft_wr_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             2.73 to 5.33  1.90 to 2.43                     1     fabric
 ft_rd_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
 ft_oe_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
 hr_dq           9     in         hram_clock               LVCMOS18   0.15             0.05          1.23 to 1.35  0.35 / 0.21        0     I/O cell
 hr_dq           9     out        hram_clock               LVCMOS18   0.15             0.96          1.52 to 1.79                     0     I/O cell
-hr_dq           9     enable     hram_clock               LVCMOS18   0.15             2.16 to 3.38  1.80 to 2.10                     0     fabric
-hr_cs_n         1     out        hram_clock               LVCMOS18   0.15             2.59 to 3.13  1.52 to 1.79                     0     fabric
+hr_dq           9     enable     hram_clock               LVCMOS18   0.15             2.39 to 3.49  1.80 to 2.10                     0     fabric
+hr_cs_n         1     out        hram_clock               LVCMOS18   0.15             1.83 to 2.27  1.52 to 1.79                     0     fabric
 hr_ck           1     out        hram_clock_90            LVCMOS18D  0.15             0.96          1.52 to 1.79                     0     I/O cell
-mdc             1     out        search_clock             LVCMOS25   0.15             2.39 to 2.96  1.84                             0     fabric
-mdio            1     in         search_clock             LVCMOS25   0.15             2.12 to 2.61  0.86 to 0.94  0.00 / 0.27        0     fabric
-mdio            1     out        search_clock             LVCMOS25   0.15             2.35 to 2.92  1.84                             0     fabric
-mdio            1     enable     search_clock             LVCMOS25   0.15             3.11 to 3.92  1.79 to 2.05                     1     fabric
+mdc             1     out        search_clock             LVCMOS25   0.15             2.45 to 3.06  1.84                             0     fabric
+mdio            1     in         search_clock             LVCMOS25   0.15             2.13 to 2.59  0.86 to 0.94  0.00 / 0.27        0     fabric
+mdio            1     out        search_clock             LVCMOS25   0.15             2.31 to 2.91  1.84                             0     fabric
+mdio            1     enable     search_clock             LVCMOS25   0.15             2.81 to 3.63  1.79 to 2.05                     1     fabric
 rgmii_a_rx_clk  1     clock      rgmii_a_rx_clk           LVCMOS25                                  0.86 to 0.94
 rgmii_b_rx_clk  1     clock      rgmii_b_rx_clk           LVCMOS25                                  0.86 to 0.94
-ft_clk          1     clock      ft_clk                   LVCMOS33                    2.41 to 2.86  0.96 to 1.05                     0     PLL
+ft_clk          1     clock      ft_clk                   LVCMOS33                    2.03 to 2.40  0.96 to 1.05                     0     PLL
 ==============  ====  =========  =======================  =========  ===============  ============  ============  =================  ====  ========
 
 hr_dq includes hr_rwds. The ft_be pins carry the constant 0xF and are timed
@@ -271,39 +274,60 @@ IFS1P3DX in, OFS1P3BX and OFS1P3DX out), except ft_wr_n and the output
 enables. ft_wr_n is the OR of the strobe register and the registered
 ft_txe_n (*Interface specification*, section Bridge bus), because a word
 refused for one clock would otherwise be overtaken by the next one. Its path
-runs from the ft_txe_n register in the middle of the right side, through one
-LUT, to the ft_wr_n pad on the bottom edge, 6.42 ns from the clock edge.
-nextpnr does not time a path that ends at a pad, so this route is whatever
-the router leaves.
+runs from fabric registers through one LUT to the ft_wr_n pad and takes 2.73
+to 5.33 ns from the clock edge. nextpnr does not time a path that ends at a
+pad, so this route is whatever the router leaves.
 
 Phase
 ~~~~~
 
 Let c be the time from the edge of ft_clk at the FT601 to the nearest edge
 of the bridge registers. With the figures of the tables below, c runs from
--0.85 to 0.60 ns, a spread of 1.45 ns that does not depend on the network
-delay. The phase of CLKOS enters as its lag less one period (-4.11 ns). Two
+-0.86 to 0.50 ns, a spread of 1.36 ns that does not depend on the network
+delay. The phase of CLKOS enters as its lag less one period (-3.75 ns). Two
 budgets bound c, and neither depends on the phase in any other way.
 
 - The flag inputs need c of at least -1.02 ns, because the latest flag
   reaches its register 8.98 ns after the edge that launched it (7.0 ns
   output delay, 0.5 ns trace, 1.05 ns buffer, 0.05 ns routing and 0.38 ns
   setup).
-- ft_wr_n needs c of at most -0.36 ns, which is 10 ns less its path
-  of 6.42 ns, 2.43 ns of pad buffer, 0.5 ns of trace and the 1.0 ns
-  setup of the FT601.
+- ft_wr_n needs c of at most 0.74 ns, which is 10 ns less its path of
+  5.33 ns, 2.43 ns of pad buffer, 0.5 ns of trace and the 1.0 ns setup of
+  the FT601.
 
-The window between the two is 0.66 ns wide against a spread of 1.45 ns. The
-sum of the two setup margins is therefore -0.79 ns whatever the phase, so on
-this seed the two cannot both hold. The window reaches the spread when the
-path of ft_wr_n is 5.64 ns or less. ft_txe_n and ft_wr_n sit 48 rows and 14
-columns apart, and the route between them is the part of the chain that the
-design does not set.
+The window between the two bounds is 1.76 ns wide against a spread of
+1.36 ns. The two setup margins therefore add up to 0.40 ns whatever the
+phase, and the phase only decides how they are shared. On seed 1 the flag
+inputs keep 0.16 ns and ft_wr_n keeps 0.24 ns. Both can hold while the path
+of ft_wr_n is 5.73 ns or less.
 
-PLL C runs its VCO at 700 MHz, so CLKOS moves in steps of 0.18 ns (an eighth
-of a VCO period). 33 steps (4 whole VCO periods and one eighth, 5.89 ns,
-CLKOS_CPHASE 6 and CLKOS_FPHASE 1 against CLKOP_CPHASE 2) give the flag
-inputs a setup margin of 0.17 ns, so that the miss stays with ft_wr_n alone.
+The route from the ft_clk pad to PLL C and the fabric path of ft_wr_n are
+set by the router, not by the design, so every later netlist needs the phase
+sweep again. The phase is set from the routed seeds. PLL C runs its VCO at
+700 MHz, so CLKOS moves in steps of 0.18 ns (an eighth of a VCO period), 56
+steps to a period of ft_clk. ``--phase-sweep`` is run on every seed, and the
+phase whose worst FT601 margin is the largest on every seed is taken. On the four
+seeds of commit cad3d40, where 33 steps left the FT601 inputs 0.20 ns short
+of setup, the sweep found 36 steps best on seeds 1 to 3 and no phase that
+met both bounds on seed 4. The route to the flag inputs was the same on
+every seed and the path of ft_wr_n was not, so the design takes 35 steps,
+one short of that, to leave ft_wr_n more of the window (4 whole VCO periods
+and three eighths, 6.25 ns, CLKOS_CPHASE 6 and CLKOS_FPHASE 3 against
+CLKOP_CPHASE 2). The sweep of the four seeds of d239360 finds 35 steps best
+on each.
+
+====  ========================  =================  ============================  ===========================  ====================
+Seed  ft_clk, pad to CLKI (ns)  ft_wr_n path (ns)  Worst FT601 setup at 35 (ns)  Worst FT601 hold at 35 (ns)  Best phase (eighths)
+====  ========================  =================  ============================  ===========================  ====================
+1     2.03 to 2.40              2.73 to 5.33       0.16                          1.42                         35
+2     2.03 to 2.40              2.49 to 5.50       0.07                          1.42                         35
+3     2.03 to 2.40              2.73 to 5.34       0.16                          1.42                         35
+4     2.03 to 2.41              2.79 to 5.44       0.11                          1.41                         35
+====  ========================  =================  ============================  ===========================  ====================
+
+The worst setup margin is that of the flag inputs on seeds 1 and 3 and that
+of ft_wr_n on seeds 2 and 4. One step earlier the flag inputs miss setup by
+0.02 ns on every seed, and one step later ft_wr_n misses on seeds 2 and 4.
 Input hold, the outputs from I/O cells and the turnaround keep more than a
 nanosecond at this phase.
 
@@ -320,22 +344,21 @@ data input buffer                                               -1.05       0.96
 data, pad to register                                           -0.05       0.05       routed
 board trace, ft_clk                                             0.20        -0.50      assumed
 clock input buffer                                              0.96        -1.05      Trellis
-ft_clk, pad to the PLL input                                    2.41        -2.86      routed
+ft_clk, pad to the PLL input                                    2.03        -2.40      routed
 PLL, CLKFB against CLKI                                         -0.10       -0.10      assumed
-CLKOS after CLKOP, 33 eighths of a VCO period, less one period  -4.11       4.11       design
+CLKOS after CLKOP, 35 eighths of a VCO period, less one period  -3.75       3.75       design
 bridge clock, PLL to the register                               0.15        -0.15      routed
 feedback, PLL to CLKFB                                          -0.15       0.15       routed
 clock network to the register less that to CLKFB                -0.20       -0.20      assumed
 register setup and hold                                         -0.38       -0.28      Trellis
-margin without clock network delay                              0.17        1.32
+margin without clock network delay                              0.16        1.42
 clock network, cancelled by the feedback, 1.50 ns               0.00        0.00       design
-margin at 1.50 ns                                               0.17        1.32
+margin at 1.50 ns                                               0.16        1.42
 clock network, cancelled by the feedback, 2.50 ns               0.00        0.00       design
-margin at 2.50 ns                                               0.17        1.32
+margin at 2.50 ns                                               0.16        1.42
 ==============================================================  ==========  =========  ==========
 
-ft_data has the same terms apart from its routing and buffer spread
-(Results).
+The budget of ft_data has the same terms and the same margins.
 
 FPGA to FT601
 ~~~~~~~~~~~~~
@@ -346,26 +369,26 @@ Term                                                            Setup (ns)  Hold
 ft_clk period                                                   10.00       0.00       constraint
 board trace, ft_clk                                             -0.50       0.20       assumed
 clock input buffer                                              -1.05       0.96       Trellis
-ft_clk, pad to the PLL input                                    -2.86       2.41       routed
+ft_clk, pad to the PLL input                                    -2.40       2.03       routed
 PLL, CLKFB against CLKI                                         -0.10       -0.10      assumed
-CLKOS after CLKOP, 33 eighths of a VCO period, less one period  4.11        -4.11      design
+CLKOS after CLKOP, 35 eighths of a VCO period, less one period  3.75        -3.75      design
 bridge clock, PLL to the register                               -0.15       0.15       routed
 feedback, PLL to CLKFB                                          0.15        -0.15      routed
 clock network to the register less that to CLKFB                -0.20       -0.20      assumed
-register clock-to-out and route to the pad, 1 LUT               -6.42       2.26       routed
+register clock-to-out and route to the pad, 1 LUT               -5.33       2.73       routed
 output buffer                                                   -2.43       1.90       Trellis
 board trace                                                     -0.50       0.20       assumed
 FT601 setup and hold                                            -1.00       -1.00      assumed
-margin without clock network delay                              -0.96       2.51
+margin without clock network delay                              0.24        2.98
 clock network, cancelled by the feedback, 1.50 ns               0.00        0.00       design
-margin at 1.50 ns                                               -0.96       2.51
+margin at 1.50 ns                                               0.24        2.98
 clock network, cancelled by the feedback, 2.50 ns               0.00        0.00       design
-margin at 2.50 ns                                               -0.96       2.51
+margin at 2.50 ns                                               0.24        2.98
 ==============================================================  ==========  =========  ==========
 
 ft_data, ft_rd_n and ft_oe_n leave OREG cells and differ from ft_wr_n only
-in the register term (1.21 ns), so their setup margins are larger by
-the difference.
+in the register term (1.21 ns), so their setup margin is 4.36 ns and their
+hold margin 1.45 ns.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -381,14 +404,14 @@ Term                                                      Write to read (ns)  Re
 cycles between the enable edge and the ft_oe_n edge       10.00               20.00               design
 clock path to the enable register                         -0.15               0.15                routed
 clock path to the ft_oe_n register                        0.15                -0.15               routed
-enable, register to pad, 1 LUT                            -4.42               2.32                routed
+enable, register to pad, 1 LUT                            -3.90               1.81                routed
 enable of the output buffer                               -2.78               2.16                Trellis
 ft_oe_n, register to pad                                  1.21                -1.21               routed and Trellis
 ft_oe_n output buffer                                     1.90                -2.43               Trellis
 board trace there and back                                0.40                -1.00               assumed
 FT601 drives after ft_oe_n falls, lets go after it rises  1.00                -7.00               assumed
 clock network spread between the two registers            -1.00               -1.00               assumed
-margin, at either end of the clock network range          6.31                11.84
+margin, at either end of the clock network range          6.83                11.33
 ========================================================  ==================  ==================  ==================
 
 The clock network row is the spread of the assumed network between the two
@@ -410,7 +433,7 @@ same buffer, so the routed skew is the buffer's spread, 0.27 ns. The budget
 below also carries 0.2 ns of clock skew between the I/O cells of the two
 HyperRAM clocks, a term that the specification's budget does not have.
 Without it the margin left each side before the device's setup and hold is
-1.78 ns against the specification's 1.75 ns.
+1.77 ns against the specification's 1.75 ns.
 
 ================================================  ==========  =========  ==================
 Term                                              Setup (ns)  Hold (ns)  Source
@@ -435,13 +458,13 @@ the specification's CS# table, between the launching edges of CS# and CK.
 Term                                              Setup (ns)  Hold, write (ns)  Source
 ================================================  ==========  ================  ==================
 launch edges apart                                17.50       7.50              design
-CS#, register to pad                              -3.13       2.59              routed
+CS#, register to pad                              -2.27       1.83              routed
 CS# output buffer                                 -1.79       1.52              Trellis
 CK, ODDRX1F to pad                                0.96        -0.96             routed and Trellis
 CK output buffer                                  1.52        -1.79             Trellis
 clock skew, PLL phase error                       -0.30       -0.30             assumed
 device CS# setup and hold                         -3.00       0.00              assumed
-margin, at either end of the clock network range  11.76       8.55
+margin, at either end of the clock network range  12.62       7.79
 ================================================  ==========  ================  ==================
 
 The DQ and RWDS drivers are enabled by a fabric register on hram_clock. The
@@ -455,12 +478,12 @@ falling edge after it, as the testbench's model of the cell does.
 Term                                              On before the first byte (ns)  Off after the last byte (ns)  Source
 ================================================  =============================  ============================  ==================
 time from the enable edge to the byte edge        5.00                           5.00                          design
-enable, register to pad                           -3.38                          2.16                          routed
+enable, register to pad                           -3.49                          2.39                          routed
 enable of the output buffer                       -2.10                          1.80                          Trellis
 DQ, ODDRX1F to pad                                0.96                           -0.96                         routed and Trellis
 DQ output buffer                                  1.52                           -1.79                         Trellis
 clock skew between fabric and I/O cells           -0.20                          -0.20                         assumed
-margin, at either end of the clock network range  1.81                           6.00
+margin, at either end of the clock network range  1.70                           6.23
 ================================================  =============================  ============================  ==================
 
 MDIO
@@ -475,12 +498,12 @@ synchronizer (``mdio_master``, HALF_PERIOD 16).
 Term                                                         Setup (ns)  Hold (ns)  Source
 ===========================================================  ==========  =========  ==================
 search cycles between the MDIO edge and the MDC rising edge  200.00      226.67     design
-MDC, register to pad and output buffer                       4.23        -4.80      routed and Trellis
-MDIO and its enable, register to pad and output buffer       -5.97       4.19       routed and Trellis
+MDC, register to pad and output buffer                       4.29        -4.90      routed and Trellis
+MDIO and its enable, register to pad and output buffer       -5.68       4.16       routed and Trellis
 board skew                                                   -0.40       -0.40      assumed
 clock skew                                                   -0.20       -0.20      assumed
 PHY setup and hold                                           -10.00      -10.00     assumed
-margin, at either end of the clock network range             187.66      215.45
+margin, at either end of the clock network range             188.02      215.32
 ===========================================================  ==========  =========  ==================
 
 For a read the setup column runs to the sample 30 cycles after the MDC
@@ -490,14 +513,14 @@ rising edge, and the hold column to the next rising edge two cycles later.
 Term                                              Setup (ns)  Hold (ns)  Source
 ================================================  ==========  =========  ==================
 search cycles from the MDC rising edge            400.00      26.67      design
-MDC, register to pad and output buffer            -4.80       4.23       routed and Trellis
+MDC, register to pad and output buffer            -4.90       4.29       routed and Trellis
 board traces, MDC and MDIO                        -1.00       0.20       assumed
 PHY output delay                                  -300.00     0.00       assumed
 MDIO input buffer                                 -0.94       0.86       Trellis
-MDIO, pad to the synchronizer                     -2.61       2.12       routed
+MDIO, pad to the synchronizer                     -2.59       2.13       routed
 synchronizer setup and hold                       0.00        -0.27      routed
 clock skew                                        -0.20       -0.20      assumed
-margin, at either end of the clock network range  90.45       33.61
+margin, at either end of the clock network range  90.37       33.67
 ================================================  ==========  =========  ==================
 
 MDC is 32 search cycles, 426.7 ns, with 213.3 ns high and low, which leaves
@@ -515,67 +538,31 @@ RGMII receive, port A                   0.14              1.13             1.14 
 RGMII receive, port B                   0.14              1.13             1.14              0.13             met
 RGMII transmit, port A                  0.09              0.09             0.09              0.09             met
 RGMII transmit, port B                  0.09              0.09             0.09              0.09             met
-FT601 to FPGA, ft_data                  0.17              1.32             0.17              1.32             met
-FT601 to FPGA, ft_txe_n and ft_rxf_n    0.17              1.32             0.17              1.32             met
-FPGA to FT601, ft_data                  4.25              1.47             4.25              1.47             met
-FPGA to FT601, ft_wr_n                  -0.96             2.51             -0.96             2.51             missed
-FPGA to FT601, ft_rd_n                  4.25              1.47             4.25              1.47             met
-FPGA to FT601, ft_oe_n                  4.25              1.47             4.25              1.47             met
-ft_data turnaround                      6.31              11.84            6.31              11.84            met
+FT601 to FPGA, ft_data                  0.16              1.42             0.16              1.42             met
+FT601 to FPGA, ft_txe_n and ft_rxf_n    0.16              1.42             0.16              1.42             met
+FPGA to FT601, ft_data                  4.36              1.45             4.36              1.45             met
+FPGA to FT601, ft_wr_n                  0.24              2.98             0.24              2.98             met
+FPGA to FT601, ft_rd_n                  4.36              1.45             4.36              1.45             met
+FPGA to FT601, ft_oe_n                  4.36              1.45             4.36              1.45             met
+ft_data turnaround                      6.83              11.33            6.83              11.33            met
 HyperRAM write data, DQ and RWDS to CK  0.57              0.57             0.57              0.57             met
-HyperRAM CS# to CK                      11.76             8.55             11.76             8.55             met
-HyperRAM DQ and RWDS drivers            1.81              6.00             1.81              6.00             met
-MDIO, FPGA to PHY                       187.66            215.45           187.66            215.45           met
-MDIO, PHY to FPGA                       90.45             33.61            90.45             33.61            met
+HyperRAM CS# to CK                      12.62             7.79             12.62             7.79             met
+HyperRAM DQ and RWDS drivers            1.70              6.23             1.70              6.23             met
+MDIO, FPGA to PHY                       188.02            215.32           188.02            215.32           met
+MDIO, PHY to FPGA                       90.37             33.67            90.37             33.67            met
 MDC                                     26.67             53.33            26.67             53.33            met
 ======================================  ================  ===============  ================  ===============  ======
 
-Every budget holds at both ends of the clock network range except the setup
-of ft_wr_n, which misses by 0.96 ns on this seed for the reason given under
-Phase. Release 1.0 missed eight budgets once the network delay was counted.
-The RGMII receive budgets now hold at both ends through their delay cells,
-with about 0.13 ns each way, and the FT601 inputs and the outputs from I/O
-cells no longer depend on the network delay. The RGMII receive margins rest
-on the assumed step of the delay cell, and the FT601 margins on the assumed
-skew between the feedback and the bridge clock nets and on the assumed phase
-error of PLL C.
-
-Committed seed of commit cad3d40
---------------------------------
-
-The tables above come from the run described at the start of this
-document. The same script on seed 3 of commit cad3d40, the committed seed of
-the run record runs/2026-12-21-pnr-cad3d40 (router1), gives the margins
-below, in ns. The route from the ft_clk pad to PLL C took 2.03 to 2.40 ns
-there against 2.41 to 2.86 ns in the run above, so the PLL's phase, set from
-that run, now leaves the FT601 inputs 0.20 ns short of setup, while ft_wr_n
-meets its setup by 0.85 ns. The hold margin of the inputs is 1.78 ns, so a
-phase two steps earlier would give both, but a phase set from one seed's
-route moves with the placement, and the route from the pad to the PLL is not
-constrained. The run was not repeated with another phase.
-
-======================================  ========  ========  ========  ========  =======
-Budget                                  Setup     Hold      Setup     Hold      Result
-                                        1.5 ns    1.5 ns    2.5 ns    2.5 ns
-======================================  ========  ========  ========  ========  =======
-RGMII receive, port A                   0.14      1.13      1.14      0.13      met
-RGMII receive, port B                   0.14      1.13      1.14      0.13      met
-RGMII transmit, port A                  0.09      0.09      0.09      0.09      met
-RGMII transmit, port B                  0.09      0.09      0.09      0.09      met
-FT601 to FPGA, ft_data                  -0.20     1.78      -0.20     1.78      missed
-FT601 to FPGA, ft_txe_n and ft_rxf_n    -0.20     1.78      -0.20     1.78      missed
-FPGA to FT601, ft_data                  4.71      1.09      4.71      1.09      met
-FPGA to FT601, ft_wr_n                  0.85      2.29      0.85      2.29      met
-FPGA to FT601, ft_rd_n                  4.71      1.09      4.71      1.09      met
-FPGA to FT601, ft_oe_n                  4.71      1.09      4.71      1.09      met
-ft_data turnaround                      6.85      11.40     6.85      11.40     met
-HyperRAM write data, DQ and RWDS to CK  0.57      0.57      0.57      0.57      met
-HyperRAM CS# to CK                      13.12     7.37      13.12     7.37      met
-HyperRAM DQ and RWDS drivers            3.32      4.93      3.32      4.93      met
-MDIO, FPGA to PHY                       188.30    215.59    188.30    215.59    met
-MDIO, PHY to FPGA                       90.58     33.45     90.58     33.45     met
-MDC                                     26.67     53.33     26.67     53.33     met
-======================================  ========  ========  ========  ========  =======
+Every budget holds at both ends of the clock network range. Release 1.0
+missed eight budgets once the network delay was counted. The RGMII receive
+budgets now hold at both ends through their delay cells, with about 0.13 ns
+each way, and the FT601 inputs and the outputs from I/O cells no longer
+depend on the network delay. The RGMII receive margins rest on the assumed
+step of the delay cell, and the FT601 margins on the assumed skew between
+the feedback and the bridge clock nets and on the assumed phase error of
+PLL C. Seeds 2 to 4 of the same run also end with 0 margins below zero, and
+their worst FT601 margins are 0.07, 0.16 and 0.11 ns at setup and 1.42,
+1.42 and 1.41 ns at hold.
 
 Not covered
 -----------
@@ -592,6 +579,6 @@ Not covered
   on, and board signal integrity.
 - The latency of the ODDRX1F and IDDRX1F cells in silicon, taken from the
   testbench's models.
-- Other seeds than seed 1 of the run above. The routed path of ft_wr_n and
-  the route from ft_clk to PLL C move with the placement, and the ft_wr_n
-  and flag setup margins move with them.
+- Other placements than seeds 1 to 4 of the run above. The routed path of
+  ft_wr_n and the route from ft_clk to PLL C move with the placement, and
+  the ft_wr_n and flag setup margins move with them.
