@@ -147,7 +147,7 @@ full: tools
 	@echo "make full met every stage"
 
 full-implementation:
-	$(MAKE) -k -j4 seeds || echo "place and route: a seed did not route or was stopped" >> $(FULL_MISSES)
+	$(MAKE) -k -j4 seeds || echo "nextpnr ended with an error on a seed; the run record judges the seeds"
 	python3 scripts/run_record.py --build $(ABS_BUILD) --seeds "$(SEEDS)" --seed $(SEED) \
 	  || echo "place and route: a target was missed, see $(ABS_BUILD)/record/README.md" >> $(FULL_MISSES)
 	$(MAKE) bitstream || echo "bitstream" >> $(FULL_MISSES)

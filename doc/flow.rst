@@ -68,7 +68,10 @@ and netlist runs and the study on the rest (``SIMULATION_JOBS``, the core
 count less four). The netlist run takes the netlist of that synthesis.
 ``make full`` runs every stage to its end, whatever an earlier one gave. Each
 stage that misses adds a line to ``build/full/misses.txt``, and the target
-fails at the end with that list. The stamps ``inputs.sha`` and the reports
+fails at the end with that list. nextpnr exits with an error on any seed that
+misses a clock, so the seeds are judged by ``run_record.py`` against the
+targets (the committed seed and one other meeting every clock, hold too,
+every seed reported), not by the exit status of the place-and-route step. The stamps ``inputs.sha`` and the reports
 of the seeds are kept as precious files, so that a later ``make bitstream``
 reuses the routed seed.
 

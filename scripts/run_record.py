@@ -269,7 +269,8 @@ def main():
         verdicts.append((False, f"The committed seed {arguments.seed} does not meet every target."))
     met_others = [str(entry["seed"]) for entry in others if timing_met(entry)]
     if met_others:
-        verdicts.append((True, f"Of the other seeds, {', '.join(met_others)} meet every clock, hold too."))
+        named = f"seed {met_others[0]} meets" if len(met_others) == 1 else f"seeds {', '.join(met_others)} meet"
+        verdicts.append((True, f"Of the other seeds, {named} every clock, hold too."))
     else:
         verdicts.append((False, "None of the other seeds meets every clock and hold."))
 
