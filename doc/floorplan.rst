@@ -131,8 +131,8 @@ Placement of the committed seed
 .. image:: floorplan.png
    :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 3 of commit cad3d40, the committed seed of the run
-record runs/2026-12-21-pnr-cad3d40, as placed by the static placer and routed
+The picture shows seed 1 of commit d239360, the committed seed of the run
+record runs/2026-12-22-pnr-d239360, as placed by the static placer and routed
 by router1 with the floorplan of that commit. Each tile is one square in the
 colour of the unit with the most cells in it, white where no cell is placed,
 and the legend gives the cells of each unit. The rows of white squares are
@@ -144,14 +144,16 @@ appear.
   middle and stream 3 on the right, as the DSP rows set them.
 - The reference store follows its block RAM rows, and the first stage of
   each bank group sits in its region around its row.
-- The bucket streamers fill the lower left and the bottom middle, and the
+- The bucket streamers fill the left edge and the lower middle, and the
   search front the lower left corner.
 - The HyperRAM controller and PHY sit in the upper left corner next to bank
-  7, with the scan store beside them along the top edge and in scattered
-  tiles where its paths lead.
-- Both Ethernet ports sit in the upper right, next to their pins in bank 2.
-- The host port fills the lower right, next to banks 3 and 4, with the census
-  and result collector beside it at the bottom.
+  7, with the scan store beside them along the top edge and in a patch below
+  the middle, between the streamers and the host port.
+- Both Ethernet ports sit in the upper right, next to their pins in bank 2,
+  port B along the top.
+- The host port fills the lower right, next to banks 3 and 4, with a patch
+  between the two ports, and the census and result collector sit at the
+  bottom middle.
 
 Drawing the picture
 -------------------
@@ -168,8 +170,8 @@ above was made with
 
 ::
 
-    python3 scripts/placement_picture.py build/pnr/seed3/routed.json \
-        --out doc/floorplan.png --title "Seed 3, commit cad3d40"
+    python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
+        --out doc/floorplan.png --title "Seed 1, commit d239360"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever
