@@ -482,7 +482,8 @@ std::string command_output(const char* command)
 std::string source_state()
 {
     std::string commit = command_output("git rev-parse --short HEAD 2>/dev/null");
-    std::string changes = command_output("git status --porcelain 2>/dev/null");
+    // the run records and figures that make full writes under runs/ are outputs, not sources
+    std::string changes = command_output("git status --porcelain --untracked-files=no -- ':(top)' ':(exclude,top)runs' 2>/dev/null");
     if (commit.empty())
         return "a tree without a commit";
     return "commit " + commit + (changes.empty() ? "" : " with uncommitted changes");
