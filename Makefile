@@ -28,7 +28,7 @@ tb-test:
 	$(MAKE) -C tb test BUILD=$(ABS_BUILD)/tb
 
 unit-test:
-	$(MAKE) -C tests/unit test BUILD=$(ABS_BUILD)/unit
+	$(MAKE) -C tests/unit test planted BUILD=$(ABS_BUILD)/unit
 
 flow-test:
 	python3 tests/cases/flow/run_flow_tests.py --build $(ABS_BUILD)/flow

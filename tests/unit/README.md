@@ -21,6 +21,7 @@ minutes with `-j4`.
 
 `make planted BUILD=<dir>` runs each testbench on one or more bad inputs and
 passes only when every one of those runs fails with the expected message.
+The top-level `make unit-test`, and so CI, runs both targets.
 
 The Verilator testbenches are built with `--binary --timing` and exit through
 the DPI function in `tb_exit.cpp`. The search core's expected results are
@@ -177,9 +178,8 @@ out_ready is low, three reported that out_data changed.
 
 ## Results
 
-At commit 8834261 with the lane and store testbenches added, `make test` gives
-the results below in 3.0 minutes from a clean build with `-j4`, and
-`make planted` catches all eight planted faults.
+At commit ed2a87c, `make unit-test` from the top folder gives the results
+below, and `make planted` catches all fifteen planted faults.
 
 | Run | Result |
 | --- | --- |
@@ -189,8 +189,10 @@ the results below in 3.0 minutes from a clean build with `-j4`, and
 | `ram_64x1024`, `ram_32x8192` | 1 passed, 0 failed each |
 | `unknown` | 1 passed, 0 failed |
 | `search`, `search_backpressure` | 29 passed, 0 failed each |
-| `lane` | 4 passed, 0 failed |
-| `store` | 4 passed, 0 failed |
+| `lane` | 7 passed, 0 failed |
+| `store` | 10 passed, 0 failed |
+| `bridge` | 5 passed, 0 failed |
+| `slice`, `slice_seed_2` | 5 passed, 0 failed each |
 
 ## Known misses
 
