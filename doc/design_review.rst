@@ -851,6 +851,28 @@ top-level testbench and the model's study.
      - A conflict needs requests from both members.
      - ``tests/unit/store_tb.sv``, grant check every cycle, with the
        planted fault that lets an idle member turn the priority.
+   * - The first register slice, put between the scan reader and the search
+       front to keep the reader's output registers beside it, drove in_ready
+       as the inverse of its skid flag, which its reset clears. A word
+       offered during a reset completed the handshake and was lost, which
+       breaks the rule that no port takes a transfer while the logic behind
+       it is in reset.
+     - medium
+     - in_ready has a flip-flop of its own, low in reset, and gates both
+       loads.
+     - ``tests/unit/slice_tb.sv``, 300 resets in mid-traffic on seeds 1 and
+       2, each followed by an offer in its first cycle.
+   * - A scan read started in the cycle in which the HyperRAM becomes not
+       ready, or in the next, sees the registered fall as a reset during the
+       read and ends with the error word, where the specification lets a
+       read started while the HyperRAM is not ready wait for it.
+     - low
+     - None yet, listed in the README. The read belongs to a job that is
+       running when the reset comes, and such a job ends with the abort
+       status of a HyperRAM reset. The case was not run at the top level.
+     - A side-by-side simulation of the scan reader before and after its
+       staging change, 52,000 reads with HyperRAM resets, run outside the
+       repository; no test of the repository covers it.
 
 Review of the landed design
 ---------------------------
