@@ -107,10 +107,13 @@ design the script fails when it marks fewer than 1,000 registers.
 Placement and routing
 ---------------------
 
-nextpnr places with its static placer and routes with router2. On the first
-whole netlist router1 still had 286,600 of 313,526 arcs to route after 50
-minutes, and the heap placer's result had 30 % more estimated wire length
-than the static placer's.
+nextpnr places with its static placer and, since the netlist of the
+registered unit interfaces, routes with router1 (section Targets). Earlier
+netlists were routed with router2, because on the first whole netlist
+router1 still had 286,600 of 313,526 arcs to route after 50 minutes. The
+heap placer's result had 30 % more estimated wire length than the static
+placer's. On the release netlist of commit d239360 router1 took 657 to
+1,301 s a seed.
 
 Before placement ``flow/floorplan.py`` places two groups of cells by hand,
 through the BEL attribute. Each lane takes three multipliers of one DSP block,
