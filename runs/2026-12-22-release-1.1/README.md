@@ -95,3 +95,16 @@ Commit c287294 leaves the judgement of the seeds to the run record.
 
 The run record says "Of the other seeds, 3 meet every clock", meaning seed
 3; the same commit makes the sentence name a single seed as one.
+
+## Repeat on commit 17e3436
+
+Commit 17e3436 has the RTL, constraints and floorplan of d239360, the
+judgement of the seeds by the run record and the documents of the release.
+`make full` of a clean clone of it ended with "make full met every stage"
+in 1 hour 21 minutes. Every seed's clocks, the bitstream (byte for byte),
+the units alone, the full-length pass table and the coverage figure were
+the same as those above. Its run record, which differs from
+runs/2026-12-22-pnr-d239360 only in its commit and in naming seed 3 as one
+seed, was not committed. The study's header still called that clean
+checkout changed, because the run record lies under runs/; commit ed2a87c
+no longer counts runs/.
