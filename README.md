@@ -52,71 +52,69 @@ alone and `make ooc UNIT=<module> FREQ=<MHz>` times one unit out of context.
 
 ## Status
 
-The released version is 1.0 (VERSION). The repository now also holds the
-customer's later change, the maximum correspondence distance and the per-pass
-match counters, the pass time bound that ends every pass within 10 ms at the
-specified host rate whatever the census predicted, registered unit
-interfaces, and the FT601 and RGMII interface timing by design. Release 1.1
-is open: the search clock still misses 75 MHz, two FT601 budgets miss on the
-committed seed, and `make full` has not yet been run as one command from a
-clean checkout; its stages were run separately on clean checkouts, as each
-row says.
+The released version is 1.1 (VERSION, and the VERSION register reads
+0x00010001). It adds the customer's later change, the maximum
+correspondence distance and the per-pass match counters, and a pass time
+bound that ends every pass within 10 ms at the specified host rate whatever
+the census predicted. Every clock of the image closes at full size with real
+I/O on the committed seed and on one other, with registered unit interfaces
+and the FT601 and RGMII interface timing by design. The committed seed is
+seed 1, the default of `SEED` in the Makefile.
 
-The figures come from clean checkouts of these commits, which have the same
-RTL except where a row says otherwise:
-
-- e2d3d26: the full-length runs, line coverage, the four-state and netlist
-  runs and the units alone;
-- cad3d40: place and route of four seeds, the bitstream and the interface
-  budgets. It differs from e2d3d26 in the scan writer's full-port test, the
-  out-of-context flow and the router (router1);
-- 85a9489: the clean-clone CI run.
+The release figures come from `make full` of commit d239360 on a clean
+checkout (runs/2026-12-22-release-1.1, runs/2026-12-22-pnr-d239360), and
+`make full` of commit 17e3436 on a clean checkout gave the same figures.
+Later commits change only documents, flow scripts, the study's header and
+the unit-test target, not the RTL, constraints or floorplan. The short tests
+and CI come from the clean-clone CI run of the commit named in their row.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json, 86 pins | `make pins` |
-| Short top-level testbench | 31 of 31 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the distance limit at exactly R and one LSB either side, the counters, a forced raise and cutoff checked against the testbench's own monitor, FT601 refusals of one and two clocks, the PHY skew at both ends | `make tb-test`, CI of commit 85a9489 |
-| Unit testbenches | 16 runs, every planted fault of the unit runs caught | `make unit-test`, CI of commit 85a9489 |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI of commit 85a9489 |
-| CI on a clean clone | `.ci/run` passed in about 19 minutes with an empty HOME | commit 85a9489 |
-| Full-length runs, every record exact | 21 of 21 runs of eight passes: 19 scenes at 150 MB/s, street_canyon at 80 MB/s, a full scan of 32,768 queries, street_canyon with the distance limit at 1 m | `make -C tb full`, commit e2d3d26, runs/2026-12-21-distance-limit |
-| Pass time at 150 MB/s | 7.869 to 9.827 ms, every pass of every scene within 10 ms, census_object 8.977 to 9.047 ms (37.8 ms in release 1.0), voxel_spread 9.775 to 9.827 ms | runs/2026-12-21-distance-limit |
-| Last record within 1 ms of the last query | 0.256 to 0.488 ms at 150 MB/s, 0.855 ms at most at 80 MB/s | runs/2026-12-21-distance-limit |
+| Short top-level testbench | 31 of 31 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the distance limit at exactly R and one LSB either side, the counters, a forced raise and cutoff checked against the testbench's own monitor, FT601 refusals of one and two clocks, the PHY skew at both ends | `make tb-test`, CI of commit afbdcaa |
+| Unit testbenches | 18 runs pass, 15 of 15 planted faults of the unit runs caught | `make unit-test`, CI of commit afbdcaa |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI of commit afbdcaa |
+| CI on a clean clone | `.ci/run` passed in about 15 minutes (888 s) with an empty HOME | commit afbdcaa |
+| `make full` from a clean checkout | on commit d239360 every stage ran to its end in 1 hour 13 minutes, with one false line in its list of misses; on commit 17e3436, which has the same RTL, constraints and floorplan and the fixed judgement of the seeds, it ended with "make full met every stage" in 1 hour 21 minutes, with the same figures and a byte-identical bitstream | runs/2026-12-22-release-1.1 |
+| Every clock at full size | seeds 1 (committed) and 3 meet every clock, hold too: search 81.59 and 79.11 MHz against 75, HyperRAM 148.39 and 117.63 against 100, bridge 136.15 and 119.26 against 100, receive and transmit at least 127.53 against 125 | runs/2026-12-22-pnr-d239360 |
+| Four seeds routed and reported | all four route with router1; seeds 2 and 4 meet the search clock (75.74 and 78.63 MHz) and miss one 125 MHz clock each by 0.29 and 0.04 ns | runs/2026-12-22-pnr-d239360 |
+| Hold | 0 violations on every seed | runs/2026-12-22-pnr-d239360 |
+| Clock crossings bounded in the routed delays | every crossing row passes on all four seeds | `scripts/crossing_check.py`, runs/2026-12-22-pnr-d239360 |
+| Interface budgets | all 17 budgets (RGMII receive and transmit, FT601 in and out with ft_wr_n's mask, bus turnaround, HyperRAM, MDIO, MDC) hold at both ends of the assumed 1.5 to 2.5 ns clock network delay on all four seeds; worst FT601 setup 0.16 ns on the committed seed | `scripts/interface_budget.py`, doc/timing_budgets.rst |
+| Bitstream | seed 1 packs with `ecppack --compress` (1,669,876 bytes) | `make bitstream`, commit d239360 |
+| Units alone | every clock of every unit meets a third above its design clock on seeds 1 and 2 (100 MHz search, 133 MHz HyperRAM and bridge, 167 MHz Ethernet); search_back 110.8 and 102.7 MHz, the HyperRAM side of scan_store 163.8 and 158.7 MHz | `make ooc-units`, commit d239360 |
+| Registered unit outputs | every output of the HyperRAM and search data path units leaves a flip-flop; 15 outputs remain unregistered, each listed with its reason in doc/units.rst | `make outputs`, commit d239360 |
+| Full-length runs, every record exact | 21 of 21 runs of eight passes: 19 scenes at 150 MB/s, street_canyon at 80 MB/s, a full scan of 32,768 queries, street_canyon with the distance limit at 1 m | `make -C tb full`, commit d239360 |
+| Pass time at 150 MB/s | 7.869 to 9.827 ms, every pass of every scene within 10 ms, census_object 8.977 to 9.047 ms (37.8 ms in release 1.0), voxel_spread 9.775 to 9.827 ms | runs/2026-12-22-release-1.1 |
+| Last record within 1 ms of the last query | 0.256 to 0.488 ms at 150 MB/s, 0.855 ms at most at 80 MB/s | runs/2026-12-22-release-1.1 |
 | Street scenes keep their results | no record raised or unsearched on the six street scenes and the full scan | full-length runs with `no_bound` |
 | Distance limit and match counters | specified in *Interface specification*; lane 775 to 803 LUTs (+3.6 %), packer 1,326 to 1,418 LUTs (+6.9 %), each under a tenth | runs/2026-12-21-distance-limit |
 | Pass time bound | derived in *kNN accelerator specification*, section Pass time bound (748,320 cycles at the default limits), reviewed in the model on about thirty scenes built to break it, worst estimated pass 743,051 cycles with the limits at their maxima | *Design review*, runs/study |
 | Recall | 97.45 % to 99.28 % lowest over eight passes on six street scenes at k = 8, misses listed by the study | runs/study |
-| RTL line coverage | 95.6 % (3,826 of 4,004 lines) against the 90 % target, 3,171 of 3,324 points, a line counted only when every coverage point on it was hit | `make coverage`, commit e2d3d26 |
-| Four-state run (Icarus) | power-up, training, points on each port, commit, build and one pass with every record judged against the model, no unknown control output after reset | `make smoke`, commit e2d3d26 |
-| Smoke test on the synthesized netlist | the same run on the netlist, every record judged against the model | `make gate`, commit e2d3d26 |
-| Units alone | every unit meets a third above its clock on seeds 1 and 2 (100 MHz search, 133 MHz HyperRAM and bridge, 167 MHz Ethernet); search_back 110.8 and 102.7 MHz, the HyperRAM side of scan_store 161.5 and 156.1 MHz | `make ooc-units`, commit e2d3d26 with the out-of-context flow of cad3d40 for host_port |
-| Registered unit outputs | every output of the search and HyperRAM data path units leaves a flip-flop; 18 outputs remain unregistered, each listed with its reason | `make outputs`, doc/units.rst |
-| Four seeds routed | seeds 1 to 4 route with router1; every clock but the search clock is met on all four, 0 hold violations | runs/2026-12-21-pnr-cad3d40 |
-| Clock crossings bounded in the routed delays | every crossing row passes on all four seeds | `scripts/crossing_check.py`, runs/2026-12-21-pnr-cad3d40 |
-| Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-21-pnr-cad3d40 |
-| Bitstream | seed 3 packs with `ecppack --compress` (1,673,214 bytes) | `make bitstream SEED=3`, commit cad3d40 |
-| RGMII receive and transmit, HyperRAM, MDIO and ft_wr_n budgets | hold at both ends of the assumed 1.5 to 2.5 ns clock network delay; MDC at 426.7 ns | `scripts/interface_budget.py`, seed 3 of commit cad3d40, doc/timing_budgets.rst |
+| RTL line coverage | 95.6 % (3,847 of 4,025 lines) against the 90 % target, 3,188 of 3,341 points, a line counted only when every coverage point on it was hit | `make coverage`, commit d239360 |
+| Four-state run (Icarus) | power-up, training, points on each port, commit, build and one pass with every record judged against the model, no unknown control output or data bus after reset | `make smoke`, commit d239360 |
+| Smoke test on the synthesized netlist | the same run on the netlist, every record judged against the model | `make gate`, commit d239360 |
+| Block RAM and multipliers | 164 DP16KD of 208, 93 MULT18X18D of 156 | runs/2026-12-22-pnr-d239360 |
 
 ### Open
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Search clock at 75 MHz | not met after three attempts of this release | 58.17, 72.91, 73.30 and 62.72 MHz on seeds 1 to 4 of commit cad3d40 (best 73.30, -0.31 ns on 2 endpoints in the keyframe builder). On seeds 1, 2 and 4 the worst group runs from the scan reader's pending words through logic that synthesis merges with the search front's read logic back into the reader's output registers. The attempts: registered unit interfaces, the bank groups' first stage beside their RAMs, and the scan writer's full-port test; runs/2026-12-21-routability, runs/2026-12-21-pnr-cad3d40 |
-| FT601 inputs setup | -0.20 ns at both ends of the network range on seed 3 of commit cad3d40 | the PLL's phase was set from another seed's route from the ft_clk pad to PLL C (2.41 to 2.86 ns there, 2.03 to 2.40 ns here), and that route is not constrained; doc/timing_budgets.rst |
-| `make full` from a clean checkout | not run as one command | its stages were run separately on clean checkouts of e2d3d26 and cad3d40 as the rows above say |
-| Release 1.1 | not made | VERSION stays 1.0 and the VERSION register reads 0x00010000, although the record formats and registers have changed |
-| LUT estimate | 59,412 TRELLIS_COMB (71 %) and 46,135 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
+| LUT estimate | 59,562 TRELLIS_COMB (71.2 %) and 46,321 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
 | 20 % of the pass budget free at 150 MB/s | missed on most scenes | the drain of 1.15 MB at the assumed host rate takes 7.7 ms; voxel_spread leaves 1.7 % |
 | Tail within 1 ms by construction | not bounded | a batch at rung 0 can take 0.88 ms, and the model's estimator gives 1.11 to 1.29 ms tails on crowds that the census never samples near the end of the pass order; the full-length scenes all meet it |
 
 ### Known issues
 
 - The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing, the global clock network delay, the delay cell's step and the host's read rate and pause are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
+- The route from the ft_clk pad to PLL C and the fabric path of ft_wr_n are left to the router. The bridge phase of 35 eighths is the best of the sweep on all four seeds of commit d239360, with 0.07 to 0.16 ns of FT601 setup margin; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
+- The 125 MHz clocks keep little margin on some paths: port B's ARP responder keeps 0.16 ns on the committed seed and misses by 0.04 ns on seed 4, and port A's point FIFO snapshot misses by 0.29 ns on seed 2.
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
+- A scan read started in the cycle in which the HyperRAM becomes not ready, or in the next, ends with the error word instead of waiting for it, so which read is cut by a HyperRAM reset depends on that cycle. A side-by-side simulation of the scan reader found it, before and after the reader's staging change.
 - router2 does not converge on this netlist on any seed tried, so the flow uses router1 (runs/2026-12-21-routability).
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
