@@ -5,7 +5,7 @@ HERE := $(abspath .)
 CXX ?= g++
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-INITIALDLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY
+	-Wno-INITIALDLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY -I$(HERE)
 
 CDC := $(RTL)/cdc
 SEARCH := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv \
@@ -76,19 +76,19 @@ define run
 endef
 
 # testbenches
-$(BUILD)/fifo_%/cdc_unit_fifo_tb: cdc_unit_fifo_tb.sv tb_exit.cpp $(CDC)/cdc_sync.sv $(CDC)/cdc_unit_fifo.sv
+$(BUILD)/fifo_%/cdc_unit_fifo_tb: cdc_unit_fifo_tb.sv tb_exit.cpp random_numbers.svh $(CDC)/cdc_sync.sv $(CDC)/cdc_unit_fifo.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module cdc_unit_fifo_tb -GDEPTH_LOG2=$* -Mdir $(@D)/obj -o $(@F) \
 	  $(CDC)/cdc_sync.sv $(CDC)/cdc_unit_fifo.sv $(HERE)/cdc_unit_fifo_tb.sv $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/handshake/cdc_handshake_tb: cdc_handshake_tb.sv tb_exit.cpp $(CDC)/cdc_sync.sv $(CDC)/cdc_handshake.sv
+$(BUILD)/handshake/cdc_handshake_tb: cdc_handshake_tb.sv tb_exit.cpp random_numbers.svh $(CDC)/cdc_sync.sv $(CDC)/cdc_handshake.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module cdc_handshake_tb -Mdir $(@D)/obj -o $(@F) \
 	  $(CDC)/cdc_sync.sv $(CDC)/cdc_handshake.sv $(HERE)/cdc_handshake_tb.sv $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/pulse/cdc_pulse_tb: cdc_pulse_tb.sv tb_exit.cpp $(CDC)/cdc_pulse.sv
+$(BUILD)/pulse/cdc_pulse_tb: cdc_pulse_tb.sv tb_exit.cpp random_numbers.svh $(CDC)/cdc_pulse.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module cdc_pulse_tb -Mdir $(@D)/obj -o $(@F) \
 	  $(CDC)/cdc_pulse.sv $(HERE)/cdc_pulse_tb.sv $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
@@ -100,31 +100,31 @@ $(BUILD)/unknown/cdc_unknown_tb.vvp: cdc_unknown_tb.sv $(CDC)/cdc_sync.sv $(CDC)
 	iverilog -g2012 -o $@ $(CDC)/cdc_sync.sv $(CDC)/cdc_unit_fifo.sv $(CDC)/cdc_handshake.sv $(CDC)/cdc_pulse.sv \
 	  $(HERE)/cdc_unknown_tb.sv
 
-$(BUILD)/search/search_tb: search_tb.sv tb_exit.cpp $(SEARCH) $(CELL_MODELS)
+$(BUILD)/search/search_tb: search_tb.sv tb_exit.cpp random_numbers.svh $(SEARCH) $(CELL_MODELS)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module search_tb -Mdir $(@D)/obj -o $(@F) $(SEARCH) $(CELL_MODELS) $(HERE)/search_tb.sv \
 	  $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/lane/lane_tb: lane_tb.sv tb_exit.cpp $(LANE) $(CELL_MODELS)
+$(BUILD)/lane/lane_tb: lane_tb.sv tb_exit.cpp random_numbers.svh $(LANE) $(CELL_MODELS)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module lane_tb -Mdir $(@D)/obj -o $(@F) $(LANE) $(CELL_MODELS) $(HERE)/lane_tb.sv \
 	  $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/store/store_tb: store_tb.sv tb_exit.cpp $(STORE) $(CELL_MODELS)
+$(BUILD)/store/store_tb: store_tb.sv tb_exit.cpp random_numbers.svh $(STORE) $(CELL_MODELS)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module store_tb -Mdir $(@D)/obj -o $(@F) $(STORE) $(CELL_MODELS) $(HERE)/store_tb.sv \
 	  $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/bridge/bridge_tb: bridge_tb.sv tb_exit.cpp $(BRIDGE)
+$(BUILD)/bridge/bridge_tb: bridge_tb.sv tb_exit.cpp random_numbers.svh $(BRIDGE)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module bridge_tb -Mdir $(@D)/obj -o $(@F) $(BRIDGE) $(HERE)/bridge_tb.sv $(HERE)/tb_exit.cpp \
 	  > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
-$(BUILD)/slice/slice_tb: slice_tb.sv tb_exit.cpp $(SLICE)
+$(BUILD)/slice/slice_tb: slice_tb.sv tb_exit.cpp random_numbers.svh $(SLICE)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module slice_tb -Mdir $(@D)/obj -o $(@F) $(SLICE) $(HERE)/slice_tb.sv $(HERE)/tb_exit.cpp \
 	  > $(@D)/build.log 2>&1

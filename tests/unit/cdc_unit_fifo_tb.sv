@@ -60,22 +60,7 @@ module cdc_unit_fifo_tb;
   cdc_unit_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
 
   // random numbers
-  logic [31:0] random_state = 32'h1234_5678;
-
-  function automatic logic [31:0] random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random() % 32'(high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random() % 100 < 32'(percent);
-  endfunction
+  `include "random_numbers.svh"
 
   // clocks
   int write_half = 4000;

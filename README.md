@@ -118,5 +118,5 @@ and CI come from the clean-clone CI run of the commit named in their row.
 - router2 does not converge on this netlist on any seed tried, so the flow uses router1 (runs/2026-12-21-routability).
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
-- `tb/make_cases.py` repeats a block of its reset directives, and the unit testbenches repeat their xorshift and wait-loop helpers.
+- `tb/make_cases.py` repeats a block of its reset directives, and the unit testbenches repeat their wait-loop helpers.
 - The four-state run starts every register at the value that configuration leaves in the device, so it cannot show a register without reset being read before it is written (*Verification*, section Limits).

@@ -24,7 +24,8 @@ passes only when every one of those runs fails with the expected message.
 The top-level `make unit-test`, and so CI, runs both targets.
 
 The Verilator testbenches are built with `--binary --timing` and exit through
-the DPI function in `tb_exit.cpp`. The search core's expected results are
+the DPI function in `tb_exit.cpp`. They share the xorshift random numbers of
+`random_numbers.svh`, which each includes inside its module. The search core's expected results are
 written by `search_cases.cpp`, which is compiled with `model/knn_model.cpp`.
 The search core, lane and store testbenches use the DP16KD and MULT18X18D
 models in `tb/primitives`. The lane and store testbenches run seed 1, and
