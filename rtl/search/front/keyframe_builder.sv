@@ -181,9 +181,9 @@ module keyframe_builder
 
   // probe
   // writes of a point go out one cycle after its last read, so the next address never waits on the key compare
-  // the slot is registered once more before its compare, since the directory RAMs lie across the die
-  // The key compare and the count's increment are formed as the slot is registered, so that the evaluation
-  // only selects. probe_key is loaded in PROBE_IDLE alone, so it holds from the read to the evaluation.
+  // The slot is registered once more, and the key compare and the count's increment are formed beside it,
+  // so that the evaluation only selects. probe_key is loaded in PROBE_IDLE alone, so it holds from the read
+  // to the evaluation.
   directory_slot_t slot_seen;
   logic seen_match;
   logic [15:0] seen_count_next;
