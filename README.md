@@ -64,8 +64,9 @@ seed 1, the default of `SEED` in the Makefile.
 The release figures come from `make full` of commit d239360 on a clean
 checkout (runs/2026-12-22-release-1.1, runs/2026-12-22-pnr-d239360), and
 `make full` of commit 17e3436 on a clean checkout gave the same figures.
-Later commits change only documents, flow scripts, the study's header and
-the unit-test target, not the RTL, constraints or floorplan. The short tests
+Later commits change only documents, flow scripts, the study's header, the
+unit testbenches' shared helpers and the unit-test target, and one comment
+of the RTL, not its logic, the constraints or the floorplan. The short tests
 and CI come from the clean-clone CI run of the commit named in their row.
 
 ### Met
