@@ -74,10 +74,10 @@ and CI come from the clean-clone CI run of the commit named in their row.
 | Item | Figure | Source |
 | --- | --- | --- |
 | Pin plan | every port has a pin and an I/O standard, checked against iodb.json, 86 pins | `make pins` |
-| Short top-level testbench | 31 of 31 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the distance limit at exactly R and one LSB either side, the counters, a forced raise and cutoff checked against the testbench's own monitor, FT601 refusals of one and two clocks, the PHY skew at both ends | `make tb-test`, CI of commit afbdcaa |
-| Unit testbenches | 18 runs pass, 15 of 15 planted faults of the unit runs caught | `make unit-test`, CI of commit afbdcaa |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI of commit afbdcaa |
-| CI on a clean clone | `.ci/run` passed in about 15 minutes (888 s) with an empty HOME | commit afbdcaa |
+| Short top-level testbench | 31 of 31 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the distance limit at exactly R and one LSB either side, the counters, a forced raise and cutoff checked against the testbench's own monitor, FT601 refusals of one and two clocks, the PHY skew at both ends | `make tb-test`, CI of commit 2df4835 |
+| Unit testbenches | 18 runs pass, 15 of 15 planted faults of the unit runs caught | `make unit-test`, CI of commit 2df4835 |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints), each built before its check failed | `make faults`, CI of commit 2df4835 |
+| CI on a clean clone | `.ci/run` passed in about 14 minutes (858 s) with an empty HOME | commit 2df4835 |
 | `make full` from a clean checkout | on commit d239360 every stage ran to its end in 1 hour 13 minutes, with one false line in its list of misses; on commit 17e3436, which has the same RTL, constraints and floorplan and the fixed judgement of the seeds, it ended with "make full met every stage" in 1 hour 21 minutes, with the same figures and a byte-identical bitstream | runs/2026-12-22-release-1.1 |
 | Every clock at full size | seeds 1 (committed) and 3 meet every clock, hold too: search 81.59 and 79.11 MHz against 75, HyperRAM 148.39 and 117.63 against 100, bridge 136.15 and 119.26 against 100, receive and transmit at least 127.53 against 125 | runs/2026-12-22-pnr-d239360 |
 | Four seeds routed and reported | all four route with router1; seeds 2 and 4 meet the search clock (75.74 and 78.63 MHz) and miss one 125 MHz clock each by 0.29 and 0.04 ns | runs/2026-12-22-pnr-d239360 |
