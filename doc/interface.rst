@@ -134,6 +134,13 @@ Address    Name              Access  Reset         Content
                                                    searched, 19:0 (735,000)
 0x002A     CENSUS_LIMIT      RW      0xC000        pass cycles in which the census takes
                                                    sampled slots, 19:0 (49,152)
+0x002B     TAIL_RAISE_LIMIT  RW      0x7530        tail monitor value from which batches run
+                                                   at rung 7, 16:0 (30,000)
+0x002C     TAIL_LIMIT        RW      0x101D0       tail monitor value from which batches are
+                                                   not searched, and the stop limit, 16:0
+                                                   (66,000)
+0x002D     TAIL_PACE_LIMIT   RW      0x8000        held words of a stream, doubled, up to
+                                                   which the last query is read, 16:0 (32,768)
 0x0030     PORT_A_MAC_HI     RW      0x0000024B    MAC address bits 47:32 in 15:0
 0x0031     PORT_A_MAC_LO     RW      0x4E4E0001    MAC address bits 31:0
 0x0032     PORT_A_IP         RW      0xC0A80A02    IPv4 address
@@ -200,6 +207,13 @@ accelerator specification*, section Pass time bound, which derives their
 reset values and the condition that other values must meet to keep every
 pass within 10 ms. They are captured with the transform when a pass is
 queued.
+
+TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT set the tail bound of *kNN
+accelerator specification*, section Tail bound, which derives their reset
+values. The last word of a pass leaves within 1 ms of its last query for
+any TAIL_LIMIT up to 68,386 and any value of the other two, which change
+only which records are raised, stopped or unsearched. Bits above 16 read as
+zero. They are captured with the transform when a pass is queued.
 
 MDIO_COMMAND holds the register (4:0), the PHY address (9:5), read (10) and
 the write data (31:16). A command written while MDIO_STATUS shows busy is
@@ -397,7 +411,7 @@ Requests that meet
        it. A job written while four jobs wait is refused.
    * - a register write during a pass
      - The running pass keeps the transform, MATCH_LIMIT, the cap registers
-       and the three limits captured when it was queued, and the write
+       and the six limits captured when it was queued, and the write
        applies to passes queued after it.
        A new MAC address, IP address or point port applies to every frame
        that starts after it has reached the receive domain, and never to part

@@ -408,9 +408,9 @@ the hardware, not a definition of it.
   pass_raise and pass_cutoff go high in the cycle after the first cycle in
   which M reaches RAISE_LIMIT or CUTOFF_LIMIT. The virtual drain starts on a
   record in the cycle the packer takes it and lets it go 18 cycles later, so
-  every record keeps Q above zero for exactly 18 cycles. T' counts every
+  every record keeps V above zero for exactly 18 cycles. T' counts every
   cycle except one in which the packer has a record waiting and no room for
-  it while Q is zero. The monitor is followed until the end-of-pass record
+  it while V is zero. The monitor is followed until the end-of-pass record
   is written, because a later switch changes no record and no word of it.
   A batch takes its rung when its stream starts
   it, and one started while pass_raise is high is planned again at rung 7.

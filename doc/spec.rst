@@ -216,7 +216,7 @@ for every point of the 27 searched voxels. A word after the last neighbor is
 End-of-pass record
 ~~~~~~~~~~~~~~~~~~
 
-Each pass ends with one end-of-pass record of 14 words, after every result
+Each pass ends with one end-of-pass record of 17 words, after every result
 record of the pass.
 
 ====  =======================================================================
@@ -238,13 +238,18 @@ Word  Content
       bits 31:16
 12    pass cycle of the raise in bits 19:0, saturating, 0 without a raise
 13    pass cycle of the cutoff in bits 19:0, saturating, 0 without a cutoff
+14    records raised by tail_raise in bits 15:0, records unsearched by
+      tail_cutoff in bits 31:16
+15    unsearched records of stopped batches in bits 15:0
+16    pass cycle of Q in bits 19:0, saturating, 0 for an empty scan
 ====  =======================================================================
 
 Words 8 to 10 are the match counts of *Interface specification*, section
 Distance limit and match counters, which defines them. Word 11 counts the
 raised and unsearched records among those of word 2, and words 12 and 13
 give the cycles in which pass_raise and pass_cutoff first went high, as in
-section Pass time bound. Unused bits are zero.
+section Pass time bound. Words 14 to 16 are those of section Tail bound, and
+the records they count are among those of word 11. Unused bits are zero.
 
 Word 2 counts the result records of the pass that reached the host or were
 lost to a bridge reset, and word 3 counts those lost to a bridge reset, so
@@ -543,19 +548,19 @@ leaves the bridge in 240 ns at 150 MB/s, which is 18 search cycles
 (DRAIN_CYCLES).
 
 A virtual drain stands for a host that reads at exactly 150 MB/s. Its count
-Q holds every record taken and not yet drained. A record counts in Q from
+V holds every record taken and not yet drained. A record counts in V from
 the cycle in which it is taken, the virtual drain works on one record for 18
-cycles, and it starts on the next record at once while Q is not zero, so a
-record taken while Q is zero leaves Q at the end of its 18th cycle. The monitor clock T' counts every cycle
+cycles, and it starts on the next record at once while V is not zero, so a
+record taken while V is zero leaves V at the end of its 18th cycle. The monitor clock T' counts every cycle
 of the pass except a cycle in which the result packer waits for room in the
-result FIFO (packer_waiting, registered in the host port) while Q is zero.
+result FIFO (packer_waiting, registered in the host port) while V is zero.
 The monitor is
 
   M = T' + 18 x (N - P)
 
 M is the cycle at which a host reading at 150 MB/s would take the last record
 of the pass if every record not yet taken were ready now. At 150 MB/s or
-faster the result FIFO never fills while Q is zero, so T' = T and a pass
+faster the result FIFO never fills while V is zero, so T' = T and a pass
 held back by the host banks no time. A slower host fills the result FIFO
 while the virtual drain has nothing left, and those cycles are left out, so
 the host's own rate never raises or cuts off a pass.
@@ -626,7 +631,7 @@ on timing as well, so word 6 and the census rung are then not predicted
 either.
 
 A host that reads more slowly than 150 MB/s fills the result FIFO, and once
-Q is zero the cycles it then holds the packer are left out of T'. Before
+V is zero the cycles it then holds the packer are left out of T'. Before
 that, M can run ahead of the 150 MB/s monitor by at most one result FIFO of
 records (910 records, 16,380 cycles). A street pass of 32,000 queries at
 80 MB/s (33.75 cycles a record) therefore keeps M at most 16,380 cycles above
@@ -656,8 +661,8 @@ Let t be the last cycle of the pass in which the bridge has no word of the
 pass to send. From t on, the bridge sends a word every two cycles until the
 pass ends. The words still to be sent are those of the N - P records not yet
 taken, of the record that the packer may be writing and of the end-of-pass
-record, at most 9 x (N - P) + 23. With L cycles for the first of them to
-reach the pins, the pass ends by M_t + 46 + L. The result FIFO's crossing
+record, at most 9 x (N - P) + 26. With L cycles for the first of them to
+reach the pins, the pass ends by M_t + 52 + L. The result FIFO's crossing
 and the bridge take about ten bridge clocks (eight search cycles), the host's
 pause J adds 512 cycles and its register reads 4,000, and the bound allows
 E = 4,612 cycles for these terms, so the pass ends by M_t + E.
@@ -818,23 +823,213 @@ the results of a pass without the bound. The corner_2000 scenes took up to
 figures are those of release 1.0, and the full-length runs of this release
 must show word 12 at 0 on every street pass.
 
-Tail
-^^^^
+Tail bound
+^^^^^^^^^^
 
-The tail, from the pass's last query to its last result on the bridge, is
-not bounded by construction. The bound limits the end of the pass, not its
-distance from the last query. When the whole scan fits in the scheduler at
-once, the last query is read a few thousand cycles after the census, and if
-those queries are slow, for example fewer than 1,041 queries next to a crowd
-that the census does not sample, the pass runs to the bound. The tail can
-then reach about 741,000 cycles (9.9 ms) with the default limits. A full
-scan can exceed 1 ms as well. A batch started at rung 0 just before the
-last query takes up to 66,023 cycles (0.88 ms) with the bank-group stall,
-so no switch can hold the tail to 1 ms, and a crowd that the census does
-not sample near the end of the pass order gives tails of 1.11 to 1.29 ms in
-the model's estimator at 150 and 400 MB/s. The full-length runs of release
-1.0 measured tails of 0.25 to 0.48 ms at 150 MB/s on the scenes of the
-study.
+Q is the cycle in which the search front takes the pass's last query word
+from the scan reader. A pass over an empty scan has no Q. The pass's last
+word leaves on the bridge by Q + 75,000 search cycles (1 ms) for the
+specification's host of section Derivation of the bound, whatever the scan
+holds. Three mechanisms give the bound. The front paces the last read, so
+that Q comes only once the work before it fits. From Q on, two tail switches
+raise or cut off the batches that start late. A batch that is still
+streaming when its remaining words can no longer fit is stopped.
+
+Remaining words
+"""""""""""""""
+
+The remaining words W of a batch are the sum, over the buckets of the batch
+that its stream has received from the probe engine and not yet finished, of
+min(n, C), where n is the bucket's point count and C the cap of the batch's
+rung, less the words already issued of the bucket being streamed. A skipped
+bucket is finished when it is skipped. Because s = ceil(n / C) gives at most
+C words, W is at least the number of words that the batch still streams. A
+batch that waits behind a started batch counts at the census rung. The held
+words of a stream are the remaining words of its started batch and of the
+batch waiting behind it.
+
+Pacing
+""""""
+
+In the pass phase the front takes the last query of the pass only in a
+cycle in which both of the following hold, each as registered in the cycle
+before:
+
+- every earlier query of the pass has left the probe engine for a stream,
+  so the transform, the scheduler and the probe engine hold no query and no
+  lookup is under way
+- every stream's held words W_h satisfy 2 x W_h <= TAIL_PACE_LIMIT
+
+Until then the last query waits in the scan reader, and the scheduler
+issues the queries of its window as usual. The time spent waiting counts in
+the pass and is covered by the pass time bound. The census is not paced.
+
+Tail monitor and switches
+"""""""""""""""""""""""""
+
+The tail clock U counts the cycles that the monitor clock T' counts from Q
+on, so U is 0 in cycle Q. The tail monitor is
+
+  G = U + 18 x (min(V, 910) + N - P)
+
+with V, N and P as in section Monitor. G - U is the drain still owed in
+cycles at 150 MB/s: the records that the result FIFO can hold at most (910),
+capped by those that a host at exactly 150 MB/s would not yet have taken,
+and the records not yet taken from the search back. A host faster than 150
+MB/s leaves V above the FIFO's fill, and the cap of 910 keeps G within one
+FIFO of the true drain. A slower host fills the FIFO, but V counts only what
+a host at 150 MB/s would still hold, and the cycles in which it holds the
+packer are left out of U as they are of T'. A cycle held by a host slower
+than the specification's therefore never causes a switch.
+
+===========  ================================================  ============
+Switch       High from                                         Until
+===========  ================================================  ============
+tail_raise   cycle t + 1, where t is the first cycle at or     the job ends
+             after Q with G_t >= TAIL_RAISE_LIMIT
+tail_cutoff  cycle t + 1, where t is the first cycle at or     the job ends
+             after Q with G_t >= TAIL_LIMIT
+===========  ================================================  ============
+
+A batch that a stream starts while pass_raise or tail_raise is high runs at
+rung 7 when the census rung is below 7. A batch that the probe engine
+accepts, or that a stream starts, while pass_cutoff or tail_cutoff is high
+is unsearched, with every rule of section Rung and unsearched flag. The
+streams and the probe engine see the OR of each pair, registered as the pass
+switches are.
+
+Stop
+""""
+
+From Q on, a stream stops its started batch in the first cycle t in which
+
+  U_t + 2 x W_t + STOP_COST >= TAIL_LIMIT
+
+where W_t is the batch's remaining words and STOP_COST is 1,536 cycles. A
+batch that is already unsearched is never stopped. A stopped batch issues no
+further word, header or recheck and ends at once, its lanes' entries are
+discarded, and each of its in-range queries is answered as an unsearched
+query: zero neighbors, header bit 21 set and rung 0. An out-of-range query
+of a stopped batch keeps its out-of-range record with the rung of its batch.
+No record of a stopped batch depends on where the stream stopped. The stream
+compares with U and W as registered, so the stop comes at most d = 5 cycles
+after cycle t.
+
+STOP_COST covers what a batch still needs beside its words: the lookups of a
+batch accepted after Q (448 cycles), the header and recheck slots of 27
+buckets (486 cycles), the end word (21 cycles) and the collector (413
+cycles), 1,368 cycles in all. A batch that is not stopped therefore has its
+last record taken by the packer by T'_Q + TAIL_LIMIT. A stopped batch ends
+and has its records taken within K = 450 cycles of the stop: the stream's
+reaction, the end word and the collector.
+
+Records
+"""""""
+
+A record names its cause as before: rung 7 for a raised batch, header bit 21
+with rung 0 for an unsearched query. End-of-pass word 11 counts every raised
+and every unsearched record, word 14 counts those that the tail switches
+caused (a raise or cutoff while the pass switch of the same kind was low),
+word 15 counts the unsearched records of stopped batches, and word 16 gives
+the pass cycle T of Q. Which records are raised, stopped or unsearched
+depends on timing, that is on the host's read rate, on the HyperRAM traffic
+and on the order in which batches reach the streams. The bit-exact model
+therefore reproduces each record at the rung and flag that it states, as in
+section Rung and unsearched flag, and it predicts words 14 to 16 only for a
+pass in which no switch is taken and no batch stopped, where words 14 and 15
+are zero.
+
+Derivation of the tail bound
+""""""""""""""""""""""""""""
+
+The derivation assumes the host of section Derivation of the bound (n words
+within 2n + J cycles, J at most 512) and E = 4,612 cycles for the bridge
+latency, the host's pause and register reads. At that rate T' = T, so U
+counts every cycle from Q.
+
+At Q, pacing leaves at most these records not yet taken by the packer: the
+last query, two batches of seven in each of the four streams (56) and one
+result in the shadow copy of each of the 28 lanes, 85 in all. The result
+FIFO holds at most 910 records. So G_Q <= 18 x (910 + 85) = 17,910.
+
+While V is not zero the virtual drain ends a record every 18 cycles and
+takes 18 from G, so G rises by at most 17 above its value in the last cycle
+at or after Q in which V was zero, or above G_Q. Let t* be that last cycle
+before the packer takes the pass's last result record. Two cases bound
+G_t*:
+
+- Before tail_cutoff, G_t* < TAIL_LIMIT.
+- After tail_cutoff, every batch accepted or started from d cycles later on
+  is unsearched, and the search back gives its records at least every 14
+  cycles, faster than the 18 of the drain, so V falls to zero again only
+  while a batch started earlier is still running. By the stop rule such a
+  batch has its records taken by T'_Q + TAIL_LIMIT, or within K cycles of
+  its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 85
+  records above are still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 85 =
+  TAIL_LIMIT + 1,985.
+
+As in section Derivation of the bound, the bridge then sends a word every
+two cycles from the last cycle in which it has nothing to send, and the
+pass's last word, the end-of-pass record of 17 words included, leaves by
+
+  Q + max(G_Q, TAIL_LIMIT + 1,985) + 17 + E
+
+which is Q + TAIL_LIMIT + 6,614 when TAIL_LIMIT is at least 15,925. The
+bound of 75,000 cycles therefore holds for TAIL_LIMIT up to 68,386.
+
+The figures of the plan for the worst input each enter once:
+
+=======================================  ======================================================
+Case                                     Where it is bounded
+=======================================  ======================================================
+a batch at rung 0 (66,023 cycles)        stopped by the stop rule unless it fits, so its own
+started just before Q                    term is TAIL_LIMIT + K
+a window of 1,041 one-query batches      emptied before Q by pacing, and the waiting counts in
+with probes at their worst (about        the pass time bound
+466,000 cycles of lookups)
+the worst bank-group stall (a word       inside W, which counts two cycles a word
+waits one cycle)
+a full result FIFO at Q (910 records,    G_Q <= 17,910
+16,380 cycles)
+the host's pause J and register reads    E
+the end-of-pass record (17 words)        52 cycles, inside E
+=======================================  ======================================================
+
+Default limits
+""""""""""""""
+
+================  =========  ==================================================================
+Register          Default    Derivation
+================  =========  ==================================================================
+TAIL_LIMIT        66,000     at most 68,386, which leaves 2,386 cycles for later changes of the
+                             RTL figures
+TAIL_RAISE_LIMIT  30,000     above G_Q of a pass that ends with a full result FIFO (at most
+                             17,910), so that a pass whose drain lags its search is not
+                             raised, and far enough below TAIL_LIMIT that a rung 7 batch of at
+                             most 925 cycles fits after it
+TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cycles, well
+                             inside TAIL_LIMIT, so pacing alone keeps it from being stopped
+================  =========  ==================================================================
+
+A host that writes other values keeps the tail bound as long as TAIL_LIMIT
+stays within 68,386. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
+records are raised, stopped or unsearched. A TAIL_LIMIT of zero stops every
+started batch at Q and cuts off every later one.
+
+The pass time bound still holds with pacing. After pass_cutoff the window
+empties at the rate of unsearched batches and the streams' batches end
+within H(r), as in section Derivation of the bound, and the last query then
+needs at most 500 cycles to reach the packer as an unsearched record. The
+pass therefore ends by 748,320 + 500 = 748,820 cycles with the default
+limits, and RAISE_LIMIT keeps 1,180 cycles for later changes.
+
+Below the specification's host rate the tail, like the pass time, is not
+bounded: a slower host holds the drain of the records owed at Q for as long
+as it takes them. Its cycles never cause a switch or a stop, so the search
+itself still ends within TAIL_LIMIT + K of Q.
+
+The full-length runs of release 1.1 measured tails of 0.256 to 0.488 ms at
+150 MB/s without these mechanisms.
 
 Query order and transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -913,7 +1108,8 @@ commit ends when the buffers have flipped, a dump when its last record has
 entered the result FIFO, and a build or pass when the bridge chip has taken
 the last word of its closing record (a build record or an end-of-pass
 record). The transform and the MATCH_LIMIT, CAP_MIN_RUNG, PASS_BUDGET,
-CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT registers are
+CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT, CENSUS_LIMIT, TAIL_RAISE_LIMIT,
+TAIL_LIMIT and TAIL_PACE_LIMIT registers are
 captured when a pass is queued. A job that needs the keyframe
 or the search scan checks the valid flag when it starts, and ends at once
 with a refusal status when it is not set.
