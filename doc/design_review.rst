@@ -1033,3 +1033,47 @@ changed.
        carry the keep attribute and are known by name.
      - ``make flow-test``, the ``MIXED_BLOCK`` copy of ``flow_crossings.sv``
        with ``mixed_sync.sv``.
+
+Plan for release 1.2
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A rung chosen at run time and applied to a bucket that the build
+       thinned (100 points stored as every second point) would select points
+       that are not in the store, so the model and the RTL would disagree on
+       every raised record.
+     - medium as reported, plan text only
+     - No change of the design. The build stores every point, and the cap of
+       a rung is applied when a bucket is streamed, over the whole stored
+       bucket (*kNN accelerator specification*, section Pass cap).
+     - bound_forced and tail_forced (short), census_object and census_post
+       (full length), every raised record compared with the model
+   * - A host that pauses 0.8 ms from Q with a full result FIFO ends the tail
+       near Q + 77,400 cycles whatever the search does, and tail switches
+       counted in wall cycles from Q would answer street queries unsearched,
+       at 80 MB/s too, without gaining anything.
+     - medium
+     - The tail bound holds for the specification's host (n words within
+       2n + J cycles, J at most 512). The tail switches compare the tail
+       monitor G, which counts only the cycles of the monitor clock and the
+       drain of a host at exactly 150 MB/s, so a slower host never causes a
+       switch. Below that rate the tail is stated as not bounded.
+     - street_80 (full length, no switch taken), tail_pause (short, the host
+       pausing 512 cycles at Q)
+   * - A 28-query pass in a crowd at rung 0 has four batches of about 66,023
+       cycles under way at its last query. Fixed switches near Q + 55,000
+       would stop them all and answer every query unsearched, although
+       letting them finish and draining 29 records ends near Q + 68,000.
+     - low
+     - Pacing counts the streams' batches at their remaining words, the
+       switches compare the drain actually owed with the limit, and a batch
+       is stopped only when its remaining words can no longer fit
+       (*kNN accelerator specification*, section Tail bound).
+     - tail_crowd_28 (short), the estimator on the same scene
