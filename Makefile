@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
+.PHONY: tools test lint pins model model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -23,6 +23,10 @@ model-test:
 
 study:
 	$(MAKE) -C model study BUILD=$(ABS_BUILD)/model
+
+# Murphi models of the FT601 bridge, outside CI
+model:
+	python3 model/murphi/run_models.py --build $(ABS_BUILD)/murphi
 
 tb-test:
 	$(MAKE) -C tb test BUILD=$(ABS_BUILD)/tb
@@ -155,6 +159,7 @@ full-implementation:
 	$(MAKE) outputs || echo "unit outputs" >> $(FULL_MISSES)
 
 full-simulation:
+	$(MAKE) model || echo "bridge protocol model" >> $(FULL_MISSES)
 	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb JOBS=$(SIMULATION_JOBS) || echo "full-length runs" >> $(FULL_MISSES)
 	$(MAKE) coverage JOBS=$(SIMULATION_JOBS) || echo "line coverage" >> $(FULL_MISSES)
 	$(MAKE) smoke || echo "four-state run" >> $(FULL_MISSES)

@@ -11,6 +11,8 @@ TOOLS = {
     "iverilog": "the machine image",
     "vvp": "the machine image",
     "g++": "Debian package g++",
+    "cc": "Debian package gcc",
+    "rumur": "Debian package rumur",
     "make": "Debian package make",
     "git": "Debian package git",
     "rsvg-convert": "Debian package librsvg2-bin",
@@ -22,7 +24,7 @@ def main():
     for entry in missing:
         print(f"FAIL: {entry} is not installed")
     if missing:
-        print("install the Debian packages with apt-get install, as .ci/run does")
+        print("install the Debian packages with apt-get install, as .ci/run does, and rumur, which CI does not need")
         return 1
     print(f"{len(TOOLS)} tools found")
     return 0
