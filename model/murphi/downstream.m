@@ -140,6 +140,7 @@ ruleset host_writes: boolean; upstream_waiting: boolean; parser_ready: boolean d
     -- the chip at the edge
     assert !(strobe & !oe_n) "ft_wr_n low while ft_oe_n is low";
     assert !(data_oe & !oe_n) "bus driven from both ends";
+    assert strobe -> data_oe "word offered on an undriven bus";
     assert !(!rd_n & oe_n) "ft_rd_n low without ft_oe_n";
     transfer := !rd_n & !oe_n & oe_was_low & !chip_rxf_n;
     cover "word taken while the parser stalls" transfer & command_count >= COMMAND_DEPTH - 2;
