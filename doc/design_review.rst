@@ -1033,3 +1033,64 @@ changed.
        carry the keep attribute and are known by name.
      - ``make flow-test``, the ``MIXED_BLOCK`` copy of ``flow_crossings.sv``
        with ``mixed_sync.sv``.
+
+Bridge output registers, release 1.2
+------------------------------------
+
+Release 1.2 moves ft_wr_n into an output register in its I/O cell, as every
+other bridge output is. The change was reviewed before its RTL was written,
+by working refusal and reset cases through the Murphi models of
+*Verification*, section Bridge protocol model. The top-level tests named here
+run on the RTL of the change, which is written from *Interface
+specification*, section Bridge bus, after this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A refusal of one clock at full rate with the strobe in an I/O
+       register delivers the next word ahead of the refused one. With w4, w5
+       and w6 offered at edges 4 to 6 and ft_txe_n high at edge 5 only, w6
+       is loaded before the refusal of w5 is seen, the chip takes it, and the
+       host receives w4 w6 w5, or w6 twice.
+     - high
+     - The bridge offers a word at most every second clock, so that each
+       offer knows the fate of the one before, and offers a refused word
+       again in order. The rate is 200 MB/s at most, above the
+       specification's host rate of 150 MB/s. Full rate keeps the order only
+       while ft_txe_n stays high for two clocks or more, which the assumed
+       FT601 figures do not give.
+     - Murphi model, ``make model`` runs upstream and upstream_full_rate;
+       top-level tests refuse_one, refuse_two and refuse_three.
+   * - A bridge reset while offered words are unconfirmed, from the PLL
+       losing lock, leaves the host with part of a record.
+     - medium
+     - After any bridge reset, from RESET_CONTROL, from PLL C losing lock or
+       from a lost ft_clk, the first upstream unit is the resynchronization
+       record, and the host realigns on it wherever it arrives in a record.
+     - Murphi model, ``make model`` runs upstream with resets during
+       refusals and inside the resynchronization record; a top-level bridge
+       reset test in mid-record with ft_txe_n toggling.
+   * - A reset that clears ft_data at once can start inside the FT601's
+       setup window while ft_wr_n still reads low, and the chip takes a word
+       of mixed bits.
+     - medium
+     - ft_data, ft_be and their output enables keep their values until the
+       first edge of the bridge clock in reset.
+     - Murphi model, run upstream_data_cleared_by_reset. No top-level test
+       can aim a reset into the setup window.
+   * - A word taken at the edge at which a bridge reset starts, or at the
+       edge before it, is not counted as delivered. A closing record ending
+       there is written again and reaches the host twice, and a result
+       record ending there reaches the host while word 3 of the end-of-pass
+       record counts it as lost.
+     - low
+     - None in the bridge, because the count can only follow the ft_txe_n
+       sample. *Interface specification*, section Bridge bus, states both
+       outcomes, and the host keeps the later copy of the closing record.
+     - Murphi model, cover of a record reaching the host twice. Not tested
+       at the top level.

@@ -31,8 +31,10 @@ Target                      Steps
 ``make tools``              ``scripts/check_tools.py``, which fails on any program the full
                             runs need and does not find
 ``make full``               ``make tools``, then the seeds, ``run_record.py``, the bitstream,
-                            the units alone, ``make outputs``, the full-length testbench,
-                            coverage, the smoke and gate-level runs and the study
+                            the units alone, ``make outputs``, ``make model``, the full-length
+                            testbench, coverage, the smoke and gate-level runs and the study
+``make model``              the Murphi models of the FT601 bridge (*Verification*, section
+                            Bridge protocol model), outside CI
 ``make outputs``            ``scripts/unit_outputs.py``, the registered-output check of every
                             unit (*Unit boundaries*, section Registered outputs)
 ``make ooc UNIT=M``         unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
@@ -63,8 +65,8 @@ rose from 233 at iteration 31 to 1,470 at iteration 70.
 
 ``make full`` synthesizes once and then runs two sequences side by side: place
 and route of the seeds, the run record, the bitstream, the units alone and
-``make outputs`` on four cores, and the full-length runs, coverage, the smoke
-and netlist runs and the study on the rest (``SIMULATION_JOBS``, the core
+``make outputs`` on four cores, and the bridge model, the full-length runs,
+coverage, the smoke and netlist runs and the study on the rest (``SIMULATION_JOBS``, the core
 count less four). The netlist run takes the netlist of that synthesis.
 ``make full`` runs every stage to its end, whatever an earlier one gave. Each
 stage that misses adds a line to ``build/full/misses.txt``, and the target

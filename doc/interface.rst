@@ -44,23 +44,130 @@ ft_rst_n               out    1      bridge reset, follows rst_n
 Bridge bus
 ~~~~~~~~~~
 
-The bridge runs in 245 synchronous FIFO mode, and every transfer uses all four
-byte enables. Downstream words are taken after ft_oe_n has been low for one
-cycle, on each rising edge of ft_clk with ft_rd_n low and ft_rxf_n low.
-Command words waiting in the bridge chip are read before upstream words are
-sent.
+The bridge runs in 245 synchronous FIFO mode, and every transfer uses all
+four byte enables. Every bridge output leaves an output register in its I/O
+cell, and ft_data, ft_txe_n and ft_rxf_n enter through input registers in
+theirs. In this section edge k is a rising edge of ft_clk, and the level of
+ft_txe_n or ft_rxf_n at edge k is the level that the chip presents at that
+edge. The bridge holds that level in the cycle after edge k, so the first
+outputs that can depend on it are those the chip samples at edge k + 2.
 
-An upstream word moves at each rising edge of ft_clk with ft_wr_n and
-ft_txe_n low. The bridge registers ft_txe_n at the pin and decides each word
-from that register, so ft_wr_n is low at a rising edge only if ft_txe_n was
-low at the rising edge two cycles earlier, and up to two words can be on the
-bus after ft_txe_n rises. A word driven while ft_txe_n is high is not taken.
-The word behind it is already on the pins by then, so ft_wr_n is the OR of
-its register and the registered ft_txe_n, and that word is driven with
-ft_wr_n high. The bridge then leaves the bus idle for at least one cycle and
-drives the oldest word not taken again once it has seen ft_txe_n low. Upstream
-order therefore holds for any pattern of ft_txe_n, including a single high
-edge between two low ones.
+A word moves upstream at an edge at which ft_wr_n and ft_txe_n are both low.
+The bridge offers a word by holding it on ft_data with ft_wr_n low at an
+edge, and ft_wr_n is never low at two consecutive edges. A word offered at
+edge k is taken when ft_txe_n is low at edge k and refused when it is high.
+The bridge knows which in the cycle after edge k, before it loads the outputs
+for edge k + 2, so the next word it offers is always the oldest word that
+the chip has not taken: the following word after a word taken at edge k, the
+same word again after a refusal. A refused word is offered at every second
+edge until the chip takes it, whatever ft_txe_n does in between, and the
+bridge never waits for ft_txe_n to fall before an offer. No word is offered
+while an earlier one is untaken, so the host receives the words in order and
+each of them once, for any pattern of ft_txe_n.
+
+While a word waits and the bus is in the write direction, ft_wr_n is low at
+every edge that follows an edge with ft_wr_n high. Of two consecutive edges
+with ft_txe_n low, a word that waits through both is taken at one of them,
+unless the bus turns to read. At one word every second edge the upstream
+rate is at most 50 M words/s (200 MB/s), above the host rate of 150 MB/s
+that *kNN accelerator specification*, section Pass time bound, assumes.
+ft_data and ft_be are driven in every cycle of the write direction, and the
+value of ft_data at an edge with ft_wr_n high is not specified. The bridge
+counts a word as delivered in the cycle after the edge that took it, from
+its ft_txe_n sample of that edge.
+
+====  ========  =======  =======  ===========
+Edge  ft_txe_n  ft_wr_n  ft_data  Chip
+====  ========  =======  =======  ===========
+4     0         0        w4       takes w4
+5     0         1
+6     1         0        w5       refuses w5
+7     0         1
+8     0         0        w5       takes w5
+9     1         1
+10    1         0        w6       refuses w6
+11    1         1
+12    0         0        w6       takes w6
+====  ========  =======  =======  ===========
+
+A word at every edge is not possible with ft_wr_n in its output register,
+because the outputs for edge k + 1 are loaded before the ft_txe_n sample of
+edge k arrives. With words w4, w5 and w6 offered at edges 4 to 6 and
+ft_txe_n high at edge 5 alone, w6 is taken ahead of w5, and the host receives
+w4 w6 w5, or w4 w6 w6 when the bridge counts the acceptance of w6 as that of
+w5. The pointer logic of release 1.1 without its mask on ft_wr_n, which
+offers at every edge while the last ft_txe_n sample was low and returns to
+the oldest untaken word after a refusal, keeps the order only when every rise
+of ft_txe_n lasts two edges or more. The FT601 figures that this
+specification assumes give no such minimum, so the bridge does not use it.
+
+Command words waiting in the chip are read before upstream words are
+offered. The bridge releases ft_data one cycle before ft_oe_n falls. With
+ft_oe_n low from edge j, ft_rd_n can be low from edge j + 1, and the chip
+drives ft_data from the edge after it sees ft_oe_n low. A word moves downstream at
+each edge at which ft_oe_n is low and was low at the edge before, ft_rd_n is
+low and ft_rxf_n is low. The bridge sets ft_rd_n for edge k + 2 from the
+ft_rxf_n sample of edge k, so ft_rd_n can stay low for up to two edges after
+ft_rxf_n rises, and those edges move no word. The bridge takes the word
+sampled at edge k exactly when its own ft_rd_n and its ft_rxf_n sample were
+both low at edge k. After a read ft_oe_n rises, and ft_data is driven again
+from the second edge after that at the earliest.
+
+The command FIFO holds 16 words. Let n be its level after the word that
+enters it and the word that leaves it in a cycle. The bridge enters a read
+only when n + 4 is at most 16, and it goes on reading only while n + r + 2 is
+at most 16, where r is 1 when ft_rd_n is low at the coming edge. Both
+decisions are registered, and the margins cover the words that the pins can
+still take after each decision.
+
+A bridge reset starts asynchronously, from RESET_CONTROL, from PLL C losing
+lock, from a lost ft_clk or from a reset of the whole design, and it sets
+ft_wr_n, ft_rd_n and ft_oe_n high at once. ft_data, ft_be and their output
+enables keep their values until the first rising edge of the bridge clock in
+reset, so the word on ft_data at the edge at which the reset starts is whole.
+The chip may take that word or not. After every bridge reset, and after
+power-up, the first upstream unit is the resynchronization record
+(0xF0000000, then 0x5AC3E10F), offered under the rules above. The host
+discards words until it sees that pair, wherever in a record the pair
+arrives, and drops the part of a record it received before it.
+
+A word taken at the edge at which a reset starts, or at the edge before it,
+can reach the host without being counted as delivered. When it is the last
+word of a closing record, that record is written again after the reset, and
+the host receives it twice with one sequence number, before and after the
+resynchronization record. The host keeps the later copy, which carries the
+counts that the reset changed. When it is the last word of a result record,
+the host receives that record although word 3 of the end-of-pass record
+counts it as lost to the reset.
+
+The rules of this section were checked in the Murphi models of
+*Verification*, section Bridge protocol model, before their RTL was written.
+The models found the following, and the rules above are the decisions taken
+on it.
+
+- Offers at every second edge keep order, data and the delivery count for
+  any pattern of ft_txe_n, with refusals of one, two, three and more edges,
+  with reads between offers and with a reset at any cycle, and a waiting
+  word is never left while the chip is willing.
+- A word at every edge fails on a refusal of one edge, as above. Offering at
+  every edge without looking at the ft_txe_n sample fails on refusals of
+  one, two and three edges alike, whenever a word is offered at the last
+  high edge. Offering the next word right behind a re-offered one fails on
+  a second refusal of the re-offered word.
+- A reset that clears ft_data at once can start inside the chip's setup
+  window while ft_wr_n still reads low, and the chip takes a word of mixed
+  bits. ft_data is therefore held until the first edge in reset.
+- A reset can cut a record at any word, so the host realigns on the
+  resynchronization record anywhere, not only at a record boundary. A record
+  whose data hold 0xF0000000 followed by 0x5AC3E10F would mislead such a
+  host. The models' data words never equal the pair.
+- A reset can come between a word taken and its delivery count, and a
+  record written again after the reset then reaches the host twice. The
+  result record counted as lost follows from the same window and the
+  counting of *kNN accelerator specification*, section End-of-pass record,
+  which the models leave out.
+- The read rule overflows the command FIFO when its margin of two words in
+  flight is cut to one.
 
 Host commands
 -------------
@@ -352,12 +459,17 @@ arrives and the transmitter holds TX_CTL low.
        so are result records produced while the bridge domain is in reset,
        all counted as in *kNN accelerator specification*, section End-of-pass
        record. A closing record that the bridge chip has not taken is
-       written again after the reset. A dump loses its block in progress and
-       every later block. Command words read and not executed are lost, and a
-       read executed in the search domain is not answered.
+       written again after the reset, and so is one whose last word the chip
+       took at the edge at which the reset started or at the edge before,
+       which the host then receives twice (section Bridge bus). A dump loses
+       its block in progress and every later block. Command words read and
+       not executed are lost, and a read executed in the search domain is not
+       answered. A reset from PLL C losing lock or from a lost ft_clk does
+       the same.
      - unchanged
      - unchanged, except that command errors not yet counted are lost
-     - when the reset ends, starting with the resynchronization record
+     - when the reset ends, starting with the resynchronization record,
+       whatever started the reset
 
 A search reset leaves the bridge domain running. The upstream words that
 have left the result FIFO are sent, the FIFO hands out the rest of a record

@@ -816,6 +816,155 @@ takes. The script must count 14 of 16 lines and fail the target. The earlier
 count, which took the highest count of a line from the annotation, gave 16
 of 16 lines on that case.
 
+Bridge protocol model
+---------------------
+
+The offer, refusal and read rules of *Interface specification*, section
+Bridge bus, were model-checked in Murphi with rumur before their RTL was
+written. Two models in ``model/murphi`` take one rule step per rising edge of
+ft_clk and hold the registers of the bridge as the specification places
+them, with every field that holds no word left undefined.
+
+``upstream.m`` holds the source of words (the resynchronization record, then
+six data words in records of two), the replay buffer of four words with its
+fill and accept pointers and its registered room flag, the strobe and data
+registers of the I/O cells, the registered ft_txe_n and ft_rxf_n, the bus
+direction and ft_oe_n. The chip chooses ft_txe_n at every edge, so refusals
+of every length and pattern occur. The host takes every word the chip takes,
+parses records and realigns on the resynchronization record. Up to two
+bridge resets can come between any two edges, including during a refusal
+and inside the resynchronization record. After a reset the source resumes at
+the next record, or writes again the record of the oldest word not
+confirmed, as it does for a closing record. One read burst can turn the bus
+at any time, with room in the command FIFO.
+
+``downstream.m`` holds the chip with ten command words that the host writes
+at any time, ft_oe_n, ft_rd_n and the samples of ft_rd_n, ft_rxf_n and
+ft_data, a command FIFO of eight words with the room rule scaled to it, a
+command parser that takes a word or stalls in any cycle, and the bus
+direction with upstream words waiting or not in any cycle and offered at
+every second edge.
+
+==========  ==============================================================
+Model       Check
+==========  ==============================================================
+upstream    every word the chip takes is the next word of its reset epoch,
+            starting with the resynchronization record, never repeated,
+            overtaken or of mixed bits
+upstream    the bridge counts a word as taken exactly when the chip took
+            it at the edge before, and counts the word that was taken
+upstream    once the replay buffer is empty, every word it received in the
+            epoch has reached the chip
+upstream    the host is aligned once the chip has taken the
+            resynchronization record, and every record it accepts is whole
+            and in order, repeated only right after a realignment
+upstream    of two consecutive edges with ft_txe_n low and the bus free for
+            writing, a waiting word is taken at one
+upstream    from every state, every word can still reach the host
+            (liveness)
+both        no ft_wr_n low or ft_data driven at an edge with ft_oe_n low,
+            no word offered on an undriven bus
+downstream  no command FIFO overflow, the bridge and the chip agree on
+            every word read, command words reach the parser in order,
+            ft_rd_n low only with ft_oe_n low, and every command word can
+            still reach the parser (liveness)
+==========  ==============================================================
+
+The models also carry cover statements: refusals of one, two, three and
+four or more edges during an offer, a reset during a refusal with a word not
+confirmed, a reset between a word taken and its confirmation, a reset inside
+the resynchronization record, the host dropping a cut record, a record
+reaching the host twice, the bus turning to read while a word waits, a full
+command FIFO, a read ended for room and a read ended by ft_rxf_n. rumur
+counts a cover that is never hit as an error and then skips the liveness
+check, so a run that must pass fails on any cover not hit, and a run that
+must fail has its covers removed.
+
+``make model`` runs ``model/murphi/run_models.py``, which writes each run's
+variant of a model with its constants set, generates the checker with
+``rumur --threads 1``, compiles it with ``cc -std=c11 -O2 -mcx16`` and reads
+its machine-readable output. It fails when rumur or the compiler is missing,
+when a run that must pass finds an error or leaves a cover unhit, when a run
+that must fail finds no error or another one, on output it cannot parse and
+on a checker that runs past 240 s. Each counterexample is printed edge by
+edge in ``build/murphi/report.txt``. ``make full`` runs the target with the
+simulations. ``make model`` on commit 7da7335 took 63 s on one core, most
+of it in the compiler, and gave the figures below.
+
+=================================  =========================================  ==============================  =======
+Run                                Constants                                  Outcome                         States
+=================================  =========================================  ==============================  =======
+upstream                           every second edge                          no error, 3.1 s                 72,262
+upstream_long                      eight data words, three resets, two read   no error, 27.5 s                502,473
+                                   bursts
+upstream_full_rate                 every edge while the last ft_txe_n sample  word overtaken                  314
+                                   was low
+upstream_full_rate_data            the same, the first refusal after three    word overtaken                  1,356
+                                   data words
+upstream_full_rate_long_refusals   every edge while the last sample was low,  no error, 2.8 s                 71,951
+                                   ft_txe_n high for two edges or more
+upstream_blind_refuse_one          every edge whatever ft_txe_n, high for     word overtaken                  1,292
+                                   one edge at a time
+upstream_blind_refuse_two          the same, high for two edges at a time     word overtaken                  1,896
+upstream_blind_refuse_three        the same, high for three edges at a time   word overtaken                  2,906
+upstream_offer_behind_reoffer      planted: the next word right behind a      word overtaken                  6,267
+                                   re-offered word
+upstream_room_held                 planted: the room flag, high at reset,     liveness violated               80,347
+                                   changes only when a word enters
+upstream_data_cleared_by_reset     the reset clears ft_data at once           word of mixed bits taken        105
+downstream                         the room rule n + r + 2                    no error, 0.1 s                 1,571
+downstream_read_room_one           planted: n + r + 1                         command FIFO overflow           1,165
+=================================  =========================================  ==============================  =======
+
+The full-rate counterexample with data words runs as follows (from
+``build/murphi/report.txt``). w4 is refused at edge 9 while w5 is already
+loaded for edge 10, and the chip takes w5 ahead of w4.
+
+====  ========  =======  ==========  ==========  ===============
+edge  ft_txe_n  ft_wr_n  ft_data     chip takes  bridge confirms
+====  ========  =======  ==========  ==========  ===============
+4     0         0        0xF0000000  0xF0000000
+5     0         0        0x5AC3E10F  0x5AC3E10F  0xF0000000
+6     0         0        w1          w1          0x5AC3E10F
+7     0         0        w2          w2          w1
+8     0         0        w3          w3          w2
+9     1         0        w4                      w3
+10    0         0        w5          w5
+====  ========  =======  ==========  ==========  ===============
+
+The planted fault of the every-second-edge model offers the next word right
+behind a re-offered one. It fails when the re-offered word is refused again:
+w4 is refused at edges 14 and 16, and w5, offered at edge 17 behind it, is
+taken. The blind runs and this planted fault let the chip refuse only after
+three data words, so that their traces show data words.
+
+While the models were written, copies made outside the repository showed the
+other checks failing. A bridge that waits one more edge before a re-offer
+broke the bound of one untaken edge (634 states). One that stops offering
+after a refusal once the resets are used up, checked without that bound,
+broke the liveness property (116,342 states). A source that leaves out the
+resynchronization record after a reset broke the check of an empty replay
+buffer, and a host that keeps a cut record when the resynchronization
+header arrives lost its record alignment.
+
+The models leave out the following.
+
+- The command parser, the register file, the result FIFO and the record
+  framing. Records are two words long, and the data words never equal the
+  resynchronization pair.
+- The quiet period before a reset through RESET_CONTROL, which only holds
+  offers back, and the crossing of the delivery count to the search domain.
+- The bridge clock while PLL C loses lock before its lock output falls. The
+  models' reset comes between whole edges, and words on the bus in that time
+  can be lost, repeated or of mixed bits.
+- Resets on the read side. Command words read and not executed are lost in
+  a reset, and after a reset from PLL C the second word of a write can be
+  taken as a command.
+- The room of the command FIFO in the upstream model, which takes the room
+  as given, and a FIFO of 16 words, which the downstream model scales to 8
+  with ten words so that it fills.
+- Timing within a cycle, which *Interface timing budgets* covers.
+
 Running
 -------
 
