@@ -1,5 +1,3 @@
--- FT601 bridge, downstream read side, one rule step per rising edge of ft_clk
-
 const
   COMMANDS: 10;
   COMMAND_DEPTH: 8;

@@ -1,5 +1,3 @@
--- FT601 bridge, upstream offer pipeline, one rule step per rising edge of ft_clk
-
 const
   DATA_WORDS: 6;
   RECORD_LENGTH: 2;
