@@ -65,12 +65,13 @@ bridge never waits for ft_txe_n to fall before an offer. No word is offered
 while an earlier one is untaken, so the host receives the words in order and
 each of them once, for any pattern of ft_txe_n.
 
-While a word waits and the bus is in the write direction, ft_wr_n is low at
-every edge that follows an edge with ft_wr_n high. Of two consecutive edges
-with ft_txe_n low, a word that waits through both is taken at one of them,
-unless the bus turns to read. At one word every second edge the upstream
-rate is at most 50 M words/s (200 MB/s), above the host rate of 150 MB/s
-that *kNN accelerator specification*, section Pass time bound, assumes.
+While a word has waited in the replay buffer since edge k and the bus is in
+the write direction, ft_wr_n is low at edge k + 2 unless it is low at edge
+k + 1. Of two consecutive edges with ft_txe_n low, a word that waits through
+both is taken at one of them, unless the bus turns to read. At one word every
+second edge the upstream rate is at most 50 M words/s (200 MB/s), above the
+host rate of 150 MB/s that *kNN accelerator specification*, section Pass
+time bound, assumes.
 ft_data and ft_be are driven in every cycle of the write direction, and the
 value of ft_data at an edge with ft_wr_n high is not specified. The bridge
 counts a word as delivered in the cycle after the edge that took it, from
