@@ -152,7 +152,9 @@ module scan_reader
   assign stage = generating && !staged && fresh;
 
   // hram_ready is registered once more here, and its fall once again, so
-  // that abort and take_word come from registers
+  // that abort and take_word come from registers. Only a read that was
+  // active in the cycle of the fall is aborted, so a read started in that
+  // cycle waits like any later one.
   logic ready_now;
   logic ready_lost;
 
@@ -257,7 +259,7 @@ module scan_reader
       discarding <= 1'b0;
     end else begin
       ready_now <= hram_ready;
-      ready_lost <= ready_now && !hram_ready;
+      ready_lost <= active && ready_now && !hram_ready;
       request_valid <= staged_next && settled && hram_ready && pending_count_next != 5'(PENDING_DEPTH);
       pending_empty <= pending_count_next == '0;
       response_ready <= !spare_valid_next;
