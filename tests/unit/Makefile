@@ -16,13 +16,14 @@ STORE := $(RTL)/knn_pkg.sv $(RTL)/search/back/back_pkg.sv $(RTL)/search/back/ref
 	$(RTL)/search/back/reference_store.sv
 BRIDGE := $(RTL)/host/ft601_bus.sv $(abspath $(addprefix ../../tb/primitives/,IFS1P3BX.v IFS1P3DX.v OFS1P3BX.v OFS1P3DX.v))
 SLICE ?= $(RTL)/common/register_slice.sv
+READER ?= $(RTL)/hram/scan_reader.sv
 
 FIFO_RUNS := fifo_16_fast_writer fifo_16_fast_reader fifo_64 fifo_1024
 RUNS := $(FIFO_RUNS) handshake_fast_source handshake_fast_destination pulse_fast_source pulse_fast_destination \
 	ram_64x1024 ram_32x8192 unknown search search_backpressure lane store bridge \
-	slice slice_seed_2
+	slice slice_seed_2 reader reader_seed_2
 PLANTED := fifo handshake pulse ram unknown search lane lane_loads store store_group store_bank store_priority \
-	store_table bridge slice
+	store_table bridge slice reader reader_boundary
 
 .PHONY: test planted clean FORCE
 
@@ -54,6 +55,8 @@ PATTERN_store_priority := FAIL planted fault, expected priority never turns: .*a
 PATTERN_store_table := FAIL planted fault, groups of banks 3 and 4 swapped: .*(share group|of the package)
 PATTERN_bridge := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
 PATTERN_slice := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
+PATTERN_reader := FAIL planted fault, corrupted expected words: .*word [0-9]* is [0-9a-f]*, expected
+PATTERN_reader_boundary := FAIL planted fault, reads started a cycle before the fall expected whole: .*started 1 cycle before the fall ended with the error word
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.log)
 	@failed=0; \
@@ -130,6 +133,12 @@ $(BUILD)/slice/slice_tb: slice_tb.sv tb_exit.cpp random_numbers.svh $(SLICE)
 	  > $(@D)/build.log 2>&1
 	cp $(@D)/obj/$(@F) $@
 
+$(BUILD)/reader/reader_tb: reader_tb.sv tb_exit.cpp random_numbers.svh $(RTL)/knn_pkg.sv $(READER)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module reader_tb -Mdir $(@D)/obj -o $(@F) $(RTL)/knn_pkg.sv $(READER) $(HERE)/reader_tb.sv \
+	  $(HERE)/tb_exit.cpp > $(@D)/build.log 2>&1
+	cp $(@D)/obj/$(@F) $@
+
 $(BUILD)/search/search_cases: search_cases.cpp $(MODEL)/knn_model.cpp $(MODEL)/knn_model.h
 	@mkdir -p $(@D)
 	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL) search_cases.cpp $(MODEL)/knn_model.cpp -o $@
@@ -197,6 +206,12 @@ $(BUILD)/runs/slice.log: $(BUILD)/slice/slice_tb FORCE
 $(BUILD)/runs/slice_seed_2.log: $(BUILD)/slice/slice_tb FORCE
 	$(call run,$< +seed=2)
 
+$(BUILD)/runs/reader.log: $(BUILD)/reader/reader_tb FORCE
+	$(call run,$< +seed=1)
+
+$(BUILD)/runs/reader_seed_2.log: $(BUILD)/reader/reader_tb FORCE
+	$(call run,$< +seed=2)
+
 # planted faults
 $(BUILD)/planted/fifo.log: $(BUILD)/fifo_4/cdc_unit_fifo_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
@@ -243,6 +258,12 @@ $(BUILD)/planted/bridge.log: $(BUILD)/bridge/bridge_tb FORCE
 
 $(BUILD)/planted/slice.log: $(BUILD)/slice/slice_tb FORCE
 	$(call run,$< +seed=1 +corrupt)
+
+$(BUILD)/planted/reader.log: $(BUILD)/reader/reader_tb FORCE
+	$(call run,$< +seed=1 +corrupt)
+
+$(BUILD)/planted/reader_boundary.log: $(BUILD)/reader/reader_tb FORCE
+	$(call run,$< +seed=1 +plant_boundary)
 
 clean:
 	rm -rf $(BUILD)

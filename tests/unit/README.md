@@ -2,7 +2,7 @@
 
 These testbenches check the crossing primitives in `rtl/cdc/`, the search core
 (`search_front` with `search_back`), the distance lane, the reference store,
-the bridge bus and the register slice against *Unit boundaries*, *Interface*
+the bridge bus, the register slice and the scan reader against *Unit boundaries*, *Interface*
 and the *kNN accelerator specification*. They were written from those
 documents, not from the RTL, except for the ports of `distance_lane`,
 `reference_store` and `ft601_bus`. No document describes those ports, so their
@@ -32,7 +32,10 @@ models in `tb/primitives`. The lane and store testbenches run seed 1, and
 `+seeds=N` repeats every test for N seeds from `+seed`. The lane testbench
 runs 3,000 batches in its longer tests and a sixth of that in the others,
 which `+batches=N` changes. The slice testbench runs seeds 1 and 2, and
-`+phases=N` sets its number of random phases of 5,000 cycles (40).
+`+phases=N` sets its number of random phases of 5,000 cycles (40). The
+reader testbench runs seeds 1 and 2, `+reads=N` sets the reads of its random
+reset test (3,000, and a tenth of that without resets), and `READER=<file>`
+builds it with another copy of `scan_reader.sv`.
 
 ## Testbenches
 
@@ -48,6 +51,7 @@ which `+batches=N` changes. The slice testbench runs seeds 1 and 2, and
 | `store_tb.sv` | The package's bank group table (`group_of` in `back_pkg`) equals the table below, has eight banks a group, never puts banks 1, 2, 4, 8 or 16 apart in one group, and moves to another group at every step of a stride of 32 words under the package's `bank_of`. `reference_store` with four streams against a shadow copy. Every request carries its bank in `read_bank`, formed by the bank rule given below. The builder writes all 32,768 words once in a random order and each stream then reads every word. Then every word of 16 rows (rows 0, 1, 31, 32, 33, 992, 1023 and nine random rows) is written once, with its address in its low bits so that no two words are equal, and each stream reads all 512 back, so that a write placed in another bank than its reads use returns a wrong word. Runs of bucket reads at strides of 1 to 8, reads that aim every stream at one bank, and reads of one half beside builder writes to the other half follow. Every granted word is compared 5 cycles (READ_LATENCY) after the cycle in which the store took its request. The grants are compared every cycle with the group rule given below. Resets of 3 to 5 cycles in mid-traffic, with a request on every stream in the first cycle after each. Four tests aim at the group rule: both streams of each port on one group, the two streams of each port on different groups with each stream of port B on the group or the bank of a stream of port A, strides from random starts, and single builder writes beside a request on every stream in every cycle. Each of the 40 stride rounds leaves out one of the strides 1, 4, 16, 32 and 96 in turn and gives the other four to the streams in a random order, and every stream must return each of its 256 words once within two cycles a word. | *kNN accelerator specification*, Reference word, and the port sharing of `reference_store` | `+corrupt` flips one bit in one word in 64 of the shadow copy and the run reports the word mismatch. `+plant_group` takes the expected groups from the fold b[1:0] ^ b[3:2] ^ {b[4], b[4]} instead of the table, and `+plant_priority` never turns the expected priority, and each run reports a grant mismatch. `+plant_bank` drives `read_bank` with a mod 32 and expects the groups of those banks, so the row test reads other words than it wrote and reports the word mismatch. `+plant_table` swaps the groups of banks 3 and 4 in the table under check, which then puts banks 0 and 4 in one group, and the run reports the rule and the table mismatch. A copy of `back_pkg` with the table of bank mod 4 failed the table test with 120 errors. |
 | `bridge_tb.sv` | `ft601_bus` sends 6,000 numbered words, every fifth marked, from a source with random gaps, and takes command words from a chip model that raises ft_rxf_n while it holds none. ft_txe_n stays low, goes high for single edges, goes high for pairs of edges, goes high at random edges with random quiet cycles, or follows a 64-word chip FIFO emptied 16 words at a time. Every word the chip takes (ft_wr_n and ft_txe_n low at an edge) must be the next one in order, every word must arrive once, each delivery mark must follow a marked word taken at the edge before, the command words must arrive in order, and ft_wr_n, ft_rd_n and the data enable must never meet ft_oe_n in the wrong state. | *Interface*, Bridge bus | `+corrupt` changes the expected value of one word in 64 and the run reports the word mismatch. |
 | `slice_tb.sv` | `register_slice` at WIDTH 37 against a scoreboard of random words. The source changes in_valid and in_data at random, in 40 phases of 5,000 cycles with in_valid and out_ready each high in a random 10 to 100 percent of cycles, then for 20,000 cycles with out_ready always high. Every word taken (in_valid and in_ready high at an edge) must leave once and in order, out_valid and out_data must hold while out_ready is low, and in_ready may be low at no more than two edges in a row at which out_ready is high. With both held high, from an empty and from a full slice, a word must enter and leave at each of 2,000 edges after the first four. 300 resets of 1 to 4 cycles fall in mid-traffic, each followed by an offer with out_ready high in its first cycle. No word may be taken or given at an edge in reset, and after a reset only words taken after it may leave. | *Unit boundaries*, streams, and *Interface*, Reset of one domain | `+corrupt` flips the top bit of the expected value of one word in 64 and the run reports the word mismatch. |
+| `reader_tb.sv` | `scan_reader` alone. A model of the HyperRAM behind the request and read data queues serves requests in order as whole units after 1 to 50 cycles, and the queues and the consumer refuse and stall at random. Every read in index order, pass order and the census sample is compared slot by slot (index, word and read_last) with the order that the testbench computes from nA and nB, empty reads and ports of 16,345 to 16,384 slots included, and every request must name the read's buffer and stay in one group of 16 slots. HyperRAM resets: the ready that the reader sees falls 1 to 4 cycles after the controller's reset starts, requests waiting or taken from then on are lost, the request queue refuses, and the read data queue drops every unit it has not begun by the cycle after the fall and delivers a begun unit whole. A read started before the fall that still had three or more words to give at it must end with the error word after a correct prefix of its words, and a read started in the cycle of the fall or later, or in no fall at all, must deliver every word. No request may leave after a cycle of low ready. Sweeps start 8 rounds of reads at every cycle from six before to six after the fall in each read order, and 3,000 reads follow with random resets, a third of them within 8 cycles of a start. | *kNN accelerator specification*, Scan slots and HyperRAM layout, Census, Query order and transform, and Power-up and resets, *Unit boundaries*, Scan store | `+corrupt` flips one bit of the expected word of one word in 64 and the run reports the word mismatch. `+plant_boundary` expects a read started in the cycle before the fall to wait, and the run reports that read's error word. The reader of commit 694e21a, which aborted a read started in the cycle of the fall, failed the three sweeps and the random test on seeds 1, 2 and 4, every error a read started in the cycle of the fall that ended with the error word. |
 
 The store testbench expects these banks and grants. Word address a is
 placed at row a div 32 of bank (a[4:0] + a[9:5] + a[14:10]) mod 32. A read
@@ -233,6 +237,16 @@ batch's query count for every present bucket.
 - The lane testbench sends every reference index at most once a batch, as
   the buckets of a keyframe hold every point once, so two points of equal
   distance and equal index never meet in a sorter.
+- The reader testbench models the queues and the ready synchronizer around
+  `scan_reader`. Its read data queue begins no unit after the cycle after the
+  fall of ready. `cdc_unit_fifo` sees the controller's reset through a
+  two-flop synchronizer, as the ready does, and both resolve in two or three
+  search cycles, so it begins its last unit at the latest in the cycle in
+  which the reader aborts. A unit begun later and delivered slowly would be
+  taken by the next read. A probe that let the model's queue begin units up
+  to four cycles after the controller's reset, with the fall one cycle after
+  it, showed this on seed 4 with both the current reader and the reader
+  before the fix.
 - The store testbench never reads a word in the cycle in which it is written,
   because builds and passes never overlap. It expects the banks to keep their
   words across a reset, as block RAM does, and leaves `read_data` unchecked in
