@@ -867,12 +867,17 @@ top-level testbench and the model's study.
        read and ends with the error word, where the specification lets a
        read started while the HyperRAM is not ready wait for it.
      - low
-     - None yet, listed in the README. The read belongs to a job that is
-       running when the reset comes, and such a job ends with the abort
-       status of a HyperRAM reset. The case was not run at the top level.
-     - A side-by-side simulation of the scan reader before and after its
-       staging change, 52,000 reads with HyperRAM resets, run outside the
-       repository; no test of the repository covers it.
+     - The reader registers the fall of the ready only while a read is
+       active, so it aborts a read that was active in the first cycle of
+       low ready and no later one. A read started in that cycle waits like
+       any later read. The rule is stated in *kNN accelerator
+       specification*, section Power-up and resets. The reader testbench
+       run on the reader before the fix cut exactly the reads whose
+       read_start came in the first cycle of low ready.
+     - ``tests/unit/reader_tb.sv``, reads started at every cycle from six
+       before to six after the fall of ready in each read order, and 3,000
+       reads with HyperRAM resets at random times, on seeds 1 and 2. Top-level
+       test reset_hram_ready.
 
 Review of the landed design
 ---------------------------

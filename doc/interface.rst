@@ -340,9 +340,9 @@ arrives and the transmitter holds TX_CTL low.
        the reset starts (the fourth when the reset starts in the setup window
        of the first), at least 7.5 ns after the last falling edge of hr_ck.
        The HyperRAM queues are emptied. A write burst that has not completed
-       is lost and clears the fill buffer's valid flag. A scan read in
-       progress ends with an error, and the running build, pass or dump ends
-       with status 1.
+       is lost and clears the fill buffer's valid flag. The scan reads and
+       jobs that the reset cuts are given in *kNN accelerator
+       specification*, section Power-up and resets.
      - unchanged, and they run afterwards
      - unchanged, and STATUS shows the HyperRAM not ready
      - 16 HyperRAM clocks after the reset ends, without a new power-up wait

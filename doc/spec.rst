@@ -1046,18 +1046,43 @@ Power-up and resets
 After configuration the controller waits 150 us before its first access and
 then trains the read capture. The HyperRAM is reported ready in STATUS when
 both have finished. A HyperRAM reset repeats neither, because neither the
-device nor the delay cells are reset. A read that starts while the HyperRAM
-is not ready waits for it. A HyperRAM reset cuts the burst on the bus with
-whole pulses of hr_ck, and CS# rises at least 7.5 ns after the last of them,
-as given in *Interface specification*, section Reset of one domain. The flop
-that enables hr_ck has no reset and follows only the falling edge of the 90
-degree clock, so the reset never changes the clock cell's input near the edge
-that takes it. A read in progress then ends with read_error, whether or not a
-burst was outstanding, a write burst in progress is lost, and a build, pass or
-dump that is running ends with status 1. After a search reset the scan store waits before
-it sends anything to the HyperRAM, so that a burst that the controller had
-started before the reset ends first. The times are given in *Interface
-specification*, section Reset of one domain.
+device nor the delay cells are reset. A HyperRAM reset cuts the burst on the
+bus with whole pulses of hr_ck, and CS# rises at least 7.5 ns after the last
+of them, as given in *Interface specification*, section Reset of one domain.
+The flop that enables hr_ck has no reset and follows only the falling edge of
+the 90 degree clock, so the reset never changes the clock cell's input near
+the edge that takes it. A write burst in progress is lost. After a search
+reset the scan store waits before it sends anything to the HyperRAM, so that
+a burst that the controller had started before the reset ends first. The
+times are given in *Interface specification*, section Reset of one domain.
+
+The search domain sees a HyperRAM reset as the fall of the controller's
+ready, synchronized into the search clock domain, which is the value that
+STATUS shows. The first search clock cycle in which it is low is called
+cycle F here. A scan read starts in the cycle in which the scan store takes
+read_start (*Unit boundaries*, section Scan store), a build or pass starts in
+the cycle in which the search front takes it from the job queue, and a dump
+starts with its read. Which reads and jobs the reset cuts depends only on
+whether they started before cycle F:
+
+- A scan read that started before cycle F and had not moved its last word
+  into the scan reader's output registers by the end of cycle F ends with
+  read_error, whether or not a burst was outstanding. The words it delivered
+  before the error word are correct.
+- A scan read that starts in cycle F or later waits until the ready is high
+  again and then delivers every word, as does a read that starts before the
+  first training has finished.
+- A build or pass that started before cycle F and is still running ends with
+  status 1, and a build leaves the keyframe invalid, also when its own read
+  starts later and is not cut. Such a pass sends no result record when cycle
+  F comes before its census has ended, and otherwise a record for every
+  query that its query read delivered, which is every query when that read
+  starts in cycle F or later.
+- A dump ends with status 1 and sends only the blocks before the cut exactly
+  when its read is cut. A dump that starts in cycle F or later sends every
+  block and ends with status 0.
+- A build or pass that starts in cycle F or later waits for the HyperRAM and
+  ends as it would without the reset.
 
 Timing budget
 ~~~~~~~~~~~~~
