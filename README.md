@@ -65,9 +65,15 @@ The release figures come from `make full` of commit d239360 on a clean
 checkout (runs/2026-12-22-release-1.1, runs/2026-12-22-pnr-d239360), and
 `make full` of commit 17e3436 on a clean checkout gave the same figures.
 Later commits change only documents, flow scripts, the study's header, the
-unit testbenches' shared helpers and the unit-test target, and one comment
-of the RTL, not its logic, the constraints or the floorplan. The short tests
-and CI come from the clean-clone CI run of the commit named in their row.
+unit testbenches and the unit-test target, one comment of the RTL, and the
+scan reader's abort term (commit bcec7c6, one more input to the logic in
+front of one flip-flop), not the constraints or the floorplan. The release
+figures were not remade after that change. Timed alone with
+`scripts/ooc_units.py --only "scan_store scan_reader"` on seeds 1 and 2, both
+units still meet a third above every clock on commit bcec7c6:
+search 136.7 and 143.2 MHz and HyperRAM 148.4 and 164.1 MHz for scan_store,
+144.6 and 140.1 MHz for scan_reader. The short tests and CI come from the
+clean-clone CI run of the commit named in their row.
 
 ### Met
 
