@@ -65,9 +65,15 @@ The release figures come from `make full` of commit d239360 on a clean
 checkout (runs/2026-12-22-release-1.1, runs/2026-12-22-pnr-d239360), and
 `make full` of commit 17e3436 on a clean checkout gave the same figures.
 Later commits change only documents, flow scripts, the study's header, the
-unit testbenches' shared helpers and the unit-test target, and one comment
-of the RTL, not its logic, the constraints or the floorplan. The short tests
-and CI come from the clean-clone CI run of the commit named in their row.
+unit testbenches and the unit-test target, one comment of the RTL, and the
+scan reader's abort term (commit bcec7c6, one more input to the logic in
+front of one flip-flop), not the constraints or the floorplan. The release
+figures were not remade after that change. Timed alone with
+`scripts/ooc_units.py --only "scan_store scan_reader"` on seeds 1 and 2, both
+units still meet a third above every clock on commit bcec7c6:
+search 136.7 and 143.2 MHz and HyperRAM 148.4 and 164.1 MHz for scan_store,
+144.6 and 140.1 MHz for scan_reader. The short tests and CI come from the
+clean-clone CI run of the commit named in their row.
 
 ### Met
 
@@ -115,7 +121,6 @@ and CI come from the clean-clone CI run of the commit named in their row.
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
-- A scan read started in the cycle in which the HyperRAM becomes not ready, or in the next, ends with the error word instead of waiting for it, so which read is cut by a HyperRAM reset depends on that cycle. A side-by-side simulation of the scan reader found it, before and after the reader's staging change.
 - router2 does not converge on this netlist on any seed tried, so the flow uses router1 (runs/2026-12-21-routability).
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
