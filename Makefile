@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
+.PHONY: tools test lint pins model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream release ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -81,6 +81,23 @@ seeds: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
 bitstream: $(BUILD)/pnr/seed$(SEED)/report.json
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
+# hand-off of the committed seed, the configuration settings of *Interface specification*, section Configuration
+RELEASE = $(BUILD)/release
+CONFIG = $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+SPI_MODE = fast-read
+SPI_FREQ = 38.8
+FLASH_BYTES = 4194304
+
+release: $(BUILD)/pnr/seed$(SEED)/report.json
+	git diff --quiet HEAD -- rtl constraints flow scripts Makefile VERSION || { echo "release: uncommitted changes to the sources"; exit 1; }
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	usercode=$$(python3 scripts/release.py usercode) && \
+	ecppack --compress --usercode $$usercode $(CONFIG) $(RELEASE)/$(TOP).bit && \
+	ecppack --compress --usercode $$usercode --spimode $(SPI_MODE) --freq $(SPI_FREQ) $(CONFIG) $(RELEASE)/$(TOP)_flash.bin
+	python3 scripts/pin_table.py $(LPF) --top rtl/$(TOP).sv --out $(RELEASE)/$(TOP)_pins.csv
+	cd $(RELEASE) && sha256sum $(TOP).bit $(TOP)_flash.bin $(TOP)_pins.csv > SHA256SUMS
+	python3 scripts/release.py handoff --folder $(RELEASE) --flash-bytes $(FLASH_BYTES) --doc doc/handoff.rst
+
 # one unit alone, each clock a third faster than in the design
 FREQ ?= 100
 OOC_DIR = $(BUILD)/ooc/$(UNIT)
@@ -151,6 +168,7 @@ full-implementation:
 	python3 scripts/run_record.py --build $(ABS_BUILD) --seeds "$(SEEDS)" --seed $(SEED) \
 	  || echo "place and route: a target was missed, see $(ABS_BUILD)/record/README.md" >> $(FULL_MISSES)
 	$(MAKE) bitstream || echo "bitstream" >> $(FULL_MISSES)
+	$(MAKE) release || echo "release hand-off" >> $(FULL_MISSES)
 	$(MAKE) ooc-units || echo "units alone: a unit missed its clock" >> $(FULL_MISSES)
 	$(MAKE) outputs || echo "unit outputs" >> $(FULL_MISSES)
 
