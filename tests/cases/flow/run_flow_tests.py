@@ -25,6 +25,21 @@ PIN_DESIGN = os.path.join(HERE, "flow_interfaces.sv")
 PIN_LPF = os.path.join(ROOT, "constraints", "knn_top.lpf")
 OUTPUTS_DESIGN = os.path.join(HERE, "flow_outputs.sv")
 UNITS = os.path.join(HERE, "flow_units.rst")
+PIN_TABLE_LPF = os.path.join(HERE, "pin_table.lpf")
+PIN_TABLE_TOP = os.path.join(HERE, "pin_table_top.sv")
+PIN_TABLE = [
+    "pin,ball,bank,io_standard,drive_ma,slew,pull,direction",
+    "clk25,W25,3,LVCMOS33,n/a,n/a,default,in",
+    "mode_a,H24,3,LVCMOS33,n/a,n/a,UP,in",
+    "mode_b,J24,3,LVCMOS33,n/a,n/a,DOWN,in",
+    "status[0],AA25,4,LVCMOS33,4,SLOW,default,out",
+    "status[1],AA23,4,LVCMOS33,default,default,default,out",
+    "ft_be[0],N26,3,LVCMOS33,8,FAST,default,inout",
+    "ft_be[1],V23,3,LVCMOS33,8,FAST,default,inout",
+    "mdio,F23,2,LVCMOS25,default,SLOW,UP,inout",
+    "hr_ck,F2,7,LVCMOS18D,default,FAST,default,out",
+    "hr_ck_n,F1,7,LVCMOS18D,default,FAST,default,out",
+]
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 CLOCKS = ("clock_a", "clock_b", "clock_p", "clock_q")
 KINDS = ("level", "toggle", "request", "handshake data", "snapshot", "related clocks", "bus skew",
@@ -112,10 +127,66 @@ def copy_build(source, target):
     return target
 
 
+def pin_table_tests(build, expect):
+    folder = os.path.join(build, "pin_table")
+    os.makedirs(folder, exist_ok=True)
+    table = os.path.join(folder, "pins.csv")
+
+    def pin_table(lpf, top):
+        if os.path.exists(table):
+            os.remove(table)
+        return run("pin_table.py", lpf, "--top", top, "--out", table)
+
+    code, output = pin_table(PIN_TABLE_LPF, PIN_TABLE_TOP)
+    written = open(table).read().splitlines() if os.path.exists(table) else []
+    expect("pin_table writes every port bit and the differential complement", code == 0 and written == PIN_TABLE,
+           output + "\n" + "\n".join(written))
+
+    lpf = edit_units(PIN_TABLE_LPF, os.path.join(folder, "unknown_ball.lpf"), 'SITE "V23"', 'SITE "Z99"')
+    code, output = pin_table(lpf, PIN_TABLE_TOP)
+    expect("pin_table fails an unknown ball and writes no table", code == 1 and not os.path.exists(table)
+           and "Z99 is not a CABGA554 pin" in output, output)
+
+    lpf = edit_units(PIN_TABLE_LPF, os.path.join(folder, "no_standard.lpf"), 'PORT "mdio" IO_TYPE=LVCMOS25 ',
+                     'PORT "mdio" ')
+    code, output = pin_table(lpf, PIN_TABLE_TOP)
+    expect("pin_table fails a pin without an I/O standard", code == 1 and "mdio has no IO_TYPE" in output, output)
+
+    top = edit_units(PIN_TABLE_TOP, os.path.join(folder, "spare.sv"), "output logic hr_ck\n",
+                     "output logic hr_ck,\n  output logic spare\n")
+    code, output = pin_table(PIN_TABLE_LPF, top)
+    expect("pin_table fails a port that the LPF does not place", code == 1 and "spare has no LOCATE" in output
+           and "spare has no IOBUF" in output, output)
+
+    top = edit_units(PIN_TABLE_TOP, os.path.join(folder, "parameter.sv"), "output logic [1:0] status",
+                     "output logic [WIDTH-1:0] status")
+    code, output = pin_table(PIN_TABLE_LPF, top)
+    expect("pin_table fails a port list that it cannot parse", code == 1
+           and "cannot parse the port 'output logic [WIDTH-1:0] status'" in output, output)
+
+    # the release version against the VERSION register
+    version = os.path.join(folder, "VERSION")
+    with open(version, "w") as handle:
+        handle.write("99.99\n")
+    code, output = run("release.py", "--version-file", version, "usercode")
+    expect("release fails a VERSION file that the VERSION register does not match", code == 1
+           and "register 0x00630063, but DESIGN_VERSION is" in output, output)
+    code, output = run("release.py", "usercode")
+    expect("release derives the USERCODE of the repository's VERSION", code == 0
+           and re.search(r"^\d+$", output, re.M) and "USERCODE 0x" in output, output)
+
+
+def summary(results):
+    passed = sum(1 for _, condition in results if condition)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=None, help="scratch folder, a temporary folder by default")
     parser.add_argument("--placer", default="static", help="nextpnr placer, static as in the Makefile")
+    parser.add_argument("--pin-table-only", action="store_true", help="run only the pin table and version tests")
     arguments = parser.parse_args()
     build = arguments.build or tempfile.mkdtemp(prefix="flow_tests_")
     os.makedirs(build, exist_ok=True)
@@ -125,6 +196,19 @@ def main():
             print(f"FAIL: {tool} is not installed")
             print("0 passed, 1 failed")
             return 1
+
+    results = []
+
+    def expect(name, condition, output):
+        results.append((name, condition))
+        print(f"{'ok  ' if condition else 'MISS'} {name}")
+        if not condition:
+            print("     " + output.strip().replace("\n", "\n     ")[-3000:])
+
+    # pin table and release version
+    pin_table_tests(build, expect)
+    if arguments.pin_table_only:
+        return summary(results)
 
     # designs and place and route
     good = synthesize(os.path.join(build, "synth_good"), raw=False)
@@ -159,14 +243,6 @@ def main():
     codes = [job.wait(timeout=1800) for job in jobs]
     seed1 = os.path.join(seeds, "pnr", "seed1")
     seed3 = os.path.join(seeds, "pnr", "seed3")
-    results = []
-
-    def expect(name, condition, output):
-        results.append((name, condition))
-        print(f"{'ok  ' if condition else 'MISS'} {name}")
-        if not condition:
-            print("     " + output.strip().replace("\n", "\n     ")[-3000:])
-
     expect("nextpnr routes the test designs", codes[:2] + codes[3:] == [0] * 8, f"exit codes {codes}")
     expect("nextpnr fails the over-constrained seed", codes[2] != 0, f"exit codes {codes}")
 
@@ -562,9 +638,7 @@ def main():
     expect("route_watch does not run a stopped seed again on the same inputs", code == 3
            and "not routed on these inputs" in output, output)
 
-    passed = sum(1 for _, condition in results if condition)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    return 0 if passed == len(results) else 1
+    return summary(results)
 
 
 if __name__ == "__main__":
