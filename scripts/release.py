@@ -11,9 +11,8 @@ REGISTER = re.compile(r"localparam\s+logic\s*\[31:0\]\s*DESIGN_VERSION\s*=\s*32'
 CHECKSUM = re.compile(r"^([0-9a-f]{64})  (\S+)$")
 KINDS = ((".bit", "JTAG bitstream"), ("_flash.bin", "flash image"), ("_pins.csv", "pin table"))
 
-# ISC_PROGRAM_USERCODE with its CRC flag, followed by the code, near the end of the bitstream
-USERCODE_COMMAND = bytes([0xC2, 0x80, 0x00, 0x00])
-TRAILER_BYTES = 256
+# ISC_PROGRAM_USERCODE with its CRC flag, the code and the CRC, then EBR_ADDRESS or ISC_PROGRAM_DONE
+USERCODE_COMMAND = re.compile(rb"\xC2\x80\x00\x00(.{4})..[\xF6\x5E]", re.S)
 
 
 class ReleaseError(Exception):
@@ -47,13 +46,10 @@ def read_version(version_path, register_path):
 
 def bitstream_usercode(path):
     with open(path, "rb") as handle:
-        data = handle.read()
-    trailer = data[-TRAILER_BYTES:]
-    count = trailer.count(USERCODE_COMMAND)
-    if count != 1:
-        raise ReleaseError("%s has %d USERCODE commands near its end, expected exactly one" % (path, count))
-    start = trailer.index(USERCODE_COMMAND) + len(USERCODE_COMMAND)
-    return int.from_bytes(trailer[start:start + 4], "big")
+        found = USERCODE_COMMAND.findall(handle.read())
+    if len(found) != 1:
+        raise ReleaseError("%s has %d USERCODE commands, expected exactly one" % (path, len(found)))
+    return int.from_bytes(found[0], "big")
 
 
 def read_checksums(folder):
