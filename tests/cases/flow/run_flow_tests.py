@@ -127,8 +127,8 @@ def copy_build(source, target):
     return target
 
 
-def pin_table_tests(build, expect):
-    folder = os.path.join(build, "pin_table")
+def hand_off_tests(build, expect):
+    folder = os.path.join(build, "hand_off")
     os.makedirs(folder, exist_ok=True)
     table = os.path.join(folder, "pins.csv")
 
@@ -172,8 +172,53 @@ def pin_table_tests(build, expect):
     expect("release fails a VERSION file that the VERSION register does not match", code == 1
            and "register 0x00630063, but DESIGN_VERSION is" in output, output)
     code, output = run("release.py", "usercode")
-    expect("release derives the USERCODE of the repository's VERSION", code == 0
-           and re.search(r"^\d+$", output, re.M) and "USERCODE 0x" in output, output)
+    number = re.search(r"^(\d+)$", output, re.M)
+    expect("release derives the USERCODE of the repository's VERSION", code == 0 and number
+           and "USERCODE 0x%08X" % int(number.group(1)) in output, output)
+
+    # release folder with stand-in bitstreams that carry only the USERCODE command
+    usercode = int(number.group(1)) if number else 0
+    release = os.path.join(folder, "release")
+    doc = os.path.join(folder, "handoff.rst")
+
+    def stand_in(name, code):
+        with open(os.path.join(release, name), "wb") as handle:
+            handle.write(b"\xff" * 64 + bytes([0xC2, 0x80, 0, 0]) + code.to_bytes(4, "big") + b"\x12\x34"
+                         + bytes([0x5E, 0, 0, 0]) + b"\xff" * 4)
+
+    def hand_off(flash_code=usercode, flash_bytes=4096, tamper=False):
+        shutil.rmtree(release, ignore_errors=True)
+        os.makedirs(release)
+        stand_in("knn_top.bit", usercode)
+        stand_in("knn_top_flash.bin", flash_code)
+        shutil.copy(table, os.path.join(release, "knn_top_pins.csv"))
+        subprocess.run("sha256sum knn_top.bit knn_top_flash.bin knn_top_pins.csv > SHA256SUMS", shell=True,
+                       cwd=release, check=True)
+        if tamper:
+            with open(os.path.join(release, "knn_top_pins.csv"), "a") as handle:
+                handle.write("spare,A1,0,LVCMOS33,n/a,n/a,default,in\n")
+        with open(doc, "w") as handle:
+            handle.write("Release hand-off\n================\n\nFiles\n-----\n\nLoading\n-------\n\nkept\n")
+        return run("release.py", "handoff", "--folder", release, "--flash-bytes", str(flash_bytes), "--doc", doc)
+
+    pin_table(PIN_TABLE_LPF, PIN_TABLE_TOP)
+    code, output = hand_off()
+    text = open(doc).read()
+    expect("release writes the file table of a checked hand-off", code == 0
+           and re.search(r"``knn_top_flash.bin``\s+82\s+[0-9a-f]{64}\s+[0-9a-f]{7}\n", text)
+           and "\nLoading\n-------\n\nkept\n" in text, output + "\n" + text)
+
+    code, output = hand_off(flash_code=usercode + 1)
+    expect("release fails a flash image with another USERCODE", code == 1
+           and "knn_top_flash.bin carries USERCODE 0x%08X" % (usercode + 1) in output, output)
+
+    code, output = hand_off(flash_bytes=80)
+    expect("release fails a flash image larger than the flash", code == 1
+           and "knn_top_flash.bin takes 82 bytes, more than the flash's 80" in output, output)
+
+    code, output = hand_off(tamper=True)
+    expect("release fails a file that does not match SHA256SUMS", code == 1
+           and "knn_top_pins.csv does not match its line in SHA256SUMS" in output, output)
 
 
 def summary(results):
@@ -186,7 +231,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=None, help="scratch folder, a temporary folder by default")
     parser.add_argument("--placer", default="static", help="nextpnr placer, static as in the Makefile")
-    parser.add_argument("--pin-table-only", action="store_true", help="run only the pin table and version tests")
+    parser.add_argument("--hand-off-only", action="store_true", help="run only the tests of the release hand-off")
     arguments = parser.parse_args()
     build = arguments.build or tempfile.mkdtemp(prefix="flow_tests_")
     os.makedirs(build, exist_ok=True)
@@ -205,9 +250,9 @@ def main():
         if not condition:
             print("     " + output.strip().replace("\n", "\n     ")[-3000:])
 
-    # pin table and release version
-    pin_table_tests(build, expect)
-    if arguments.pin_table_only:
+    # release hand-off
+    hand_off_tests(build, expect)
+    if arguments.hand_off_only:
         return summary(results)
 
     # designs and place and route
