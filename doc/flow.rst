@@ -25,14 +25,19 @@ Target                      Steps
                             then ``pnr_report.py`` and ``crossing_check.py`` on that folder
 ``make seeds``              ``make pnr`` for every seed of ``SEEDS``, 1 to 4 by default
 ``make bitstream``          ecppack of the seed ``SEED``
+``make release``            the hand-off of the seed ``SEED`` into ``build/release``: the JTAG
+                            bitstream, the flash image, ``scripts/pin_table.py`` and
+                            ``SHA256SUMS``, then ``scripts/release.py``, which writes the file
+                            table of *Release hand-off*
 ``make flow-test``          the tests of the report scripts in ``tests/cases/flow``, of the
                             fault planter and of the line coverage count
 ``make faults``             synthesis, then the planted faults of ``tests/faults/table.tsv``
 ``make tools``              ``scripts/check_tools.py``, which fails on any program the full
                             runs need and does not find
 ``make full``               ``make tools``, then the seeds, ``run_record.py``, the bitstream,
-                            the units alone, ``make outputs``, the full-length testbench,
-                            coverage, the smoke and gate-level runs and the study
+                            ``make release``, the units alone, ``make outputs``, the
+                            full-length testbench, coverage, the smoke and gate-level runs
+                            and the study
 ``make outputs``            ``scripts/unit_outputs.py``, the registered-output check of every
                             unit (*Unit boundaries*, section Registered outputs)
 ``make ooc UNIT=M``         unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
@@ -62,10 +67,10 @@ with overuse at most 26 after iteration 40, and the seed that did not route
 rose from 233 at iteration 31 to 1,470 at iteration 70.
 
 ``make full`` synthesizes once and then runs two sequences side by side: place
-and route of the seeds, the run record, the bitstream, the units alone and
-``make outputs`` on four cores, and the full-length runs, coverage, the smoke
-and netlist runs and the study on the rest (``SIMULATION_JOBS``, the core
-count less four). The netlist run takes the netlist of that synthesis.
+and route of the seeds, the run record, the bitstream, the release hand-off,
+the units alone and ``make outputs`` on four cores, and the full-length runs,
+coverage, the smoke and netlist runs and the study on the rest
+(``SIMULATION_JOBS``, the core count less four). The netlist run takes the netlist of that synthesis.
 ``make full`` runs every stage to its end, whatever an earlier one gave. Each
 stage that misses adds a line to ``build/full/misses.txt``, and the target
 fails at the end with that list. nextpnr exits with an error on any seed that

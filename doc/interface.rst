@@ -437,3 +437,34 @@ Requests that meet
    * - a reset during a transfer
      - As in section Reset of one domain. A unit that crosses a domain
        boundary arrives whole or not at all.
+
+Configuration
+-------------
+
+The FPGA configures itself at power-up and at each PROGRAMN pulse from a
+serial NOR flash on the configuration pins of bank 8 (VCCIO 3.3 V), in the
+master SPI mode of the ECP5. The flash is the only device on those pins and
+holds the flash image of *Release hand-off* from address 0. The settings
+marked assumed are board figures.
+
+===================  ==================================================  =======
+Setting              Value                                               Assumed
+===================  ==================================================  =======
+SPI read mode        fast read (command 0x0B) on one data line           yes
+Configuration clock  38.8 MHz (``ecppack --freq 38.8``)                  yes
+Flash size           32 Mbit (4 MiB)                                     yes
+USERCODE             the value of the VERSION register                   no
+===================  ==================================================  =======
+
+Fast read on one data line works on any serial NOR flash of this size without
+a quad-enable bit in its status register, so a second-source part boots
+without being prepared first. Dual and quad reads would shorten configuration
+but depend on the part fitted. The flash must be rated for fast read at
+38.8 MHz or more. The flash image of commit 3cc5292 holds 1,669,880 bytes and
+is read in about 0.34 s at this clock.
+
+The image needs 1.6 MiB, so a 16 Mbit (2 MiB) flash would hold it. The
+uncompressed bitstream of the same configuration (``ecppack`` without
+``--compress``) holds 2,307,877 bytes, more than 2 MiB, so the board takes a
+32 Mbit flash, which holds either. ``make release`` fails when the flash image
+is larger than 4 MiB (``FLASH_BYTES`` in the Makefile).

@@ -23,6 +23,7 @@ over a 32-bit FT601 FIFO bridge.
 | doc/flow.rst | Flow targets, place-and-route reports and the crossing bound check |
 | doc/floorplan.rst | Floorplan regions, their reasons and the placement of the committed seed |
 | doc/timing_budgets.rst | Timing budgets of the RGMII, FT601, HyperRAM and MDIO interfaces |
+| doc/handoff.rst | Release hand-off: SRAM bitstream, flash image, pin table and checksums, and how each is loaded |
 | runs/ | Records of the runs that decided something |
 
 ## Building and testing
