@@ -671,8 +671,8 @@ std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& 
         matches.full,
         matches.pairs,
         (counts.raised & 0xFFFF) | ((counts.unsearched & 0xFFFF) << 16),
-        counts.raise_cycle & 0xFFFFF,
-        counts.cutoff_cycle & 0xFFFFF,
+        std::min(counts.raise_cycle, 0xFFFFFu),
+        std::min(counts.cutoff_cycle, 0xFFFFFu),
     };
 }
 

@@ -608,7 +608,7 @@ void test_record_packing()
     counts.cutoff_cycle = 0x1234567;
     end = pass_end_record(pass, counts);
     expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x0800000B, 0xFFFFFFFF, 3, 1, 3 + 3 + 8, 0x7FFF8001, 0x1A5E0,
-                0x34567};
+                0xFFFFF};
     CHECK(compare_words(expected, end).empty());
 
     BuildReport build;
