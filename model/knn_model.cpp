@@ -630,6 +630,29 @@ BoundCounts count_bound(const PassResult& pass)
     return counts;
 }
 
+TailCounts count_tail(const PassResult& pass, const PassCounts& counts)
+{
+    std::vector<int32_t> position(scan_slots, -1);
+    for (size_t i = 0; i < pass.results.size(); i++)
+        position[pass.results[i].query] = static_cast<int32_t>(i);
+    auto tally = [&](const std::vector<uint32_t>& queries, bool raised) {
+        uint32_t count = 0;
+        for (uint32_t query : queries) {
+            if (query >= scan_slots || position[query] < 0)
+                continue;
+            const QueryResult& result = pass.results[position[query]];
+            count += raised ? !result.unsearched && result.rung == fallback_rung && pass.rung != fallback_rung
+                            : result.unsearched;
+        }
+        return count;
+    };
+    TailCounts tail;
+    tail.raised = tally(counts.tail_raised_queries, true);
+    tail.unsearched = tally(counts.tail_unsearched_queries, false);
+    tail.stopped = tally(counts.stopped_queries, false);
+    return tail;
+}
+
 // records
 
 uint32_t scaled_distance(uint32_t distance, int shift)
@@ -673,6 +696,9 @@ std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& 
         (counts.raised & 0xFFFF) | ((counts.unsearched & 0xFFFF) << 16),
         std::min(counts.raise_cycle, 0xFFFFFu),
         std::min(counts.cutoff_cycle, 0xFFFFFu),
+        (counts.tail_raised & 0xFFFF) | ((counts.tail_unsearched & 0xFFFF) << 16),
+        counts.stopped & 0xFFFF,
+        std::min(counts.last_query_cycle, 0xFFFFFu),
     };
 }
 

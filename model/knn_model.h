@@ -23,6 +23,7 @@ constexpr uint32_t census_own_limit = 64;
 constexpr uint32_t census_seed = 0xACE1;
 constexpr int fallback_rung = 7;
 constexpr uint32_t drain_cycles = 18;
+constexpr uint32_t fifo_records = 910;
 constexpr uint32_t open_seed = 0xFFFFFF;
 constexpr uint32_t match_range = 4096;
 constexpr int min_voxel_shift = 7;
@@ -36,6 +37,12 @@ constexpr uint32_t default_census_scale = 1740;
 constexpr uint32_t default_census_limit = 49152;
 constexpr uint32_t default_raise_limit = 675000;
 constexpr uint32_t default_cutoff_limit = 735000;
+
+// tail bound defaults and the stop rule's allowance, which the specification derives
+constexpr uint32_t default_tail_raise_limit = 30000;
+constexpr uint32_t default_tail_limit = 66000;
+constexpr uint32_t default_tail_pace_limit = 32768;
+constexpr uint32_t stop_cost = 1536;
 
 enum Status : uint32_t {
     status_complete = 0,
@@ -164,6 +171,9 @@ struct PassParameters {
     uint32_t census_limit = default_census_limit;
     uint32_t raise_limit = default_raise_limit;
     uint32_t cutoff_limit = default_cutoff_limit;
+    uint32_t tail_raise_limit = default_tail_raise_limit;
+    uint32_t tail_limit = default_tail_limit;
+    uint32_t tail_pace_limit = default_tail_pace_limit;
     uint32_t sequence = 0;
 };
 
@@ -286,9 +296,10 @@ constexpr uint32_t record_dump_block = 0x6;
 uint32_t scaled_distance(uint32_t distance, int shift);
 std::vector<uint32_t> result_record(const QueryResult& result, int shift, uint32_t sequence);
 
-constexpr size_t pass_end_words = 14;
+constexpr size_t pass_end_words = 17;
 
-// figures of the device that depend on timing, and the queries the bound moved
+// Figures of the device that depend on timing, and the queries the bound moved. The raised and unsearched lists
+// hold every moved query, and the tail lists repeat those that tail_raise, tail_cutoff and the stop moved.
 struct PassCounts {
     uint32_t cycles = 0;
     uint32_t words_streamed = 0;
@@ -300,7 +311,23 @@ struct PassCounts {
     CensusCut census;
     std::vector<uint32_t> raised_queries;
     std::vector<uint32_t> unsearched_queries;
+    uint32_t tail_raised = 0;
+    uint32_t tail_unsearched = 0;
+    uint32_t stopped = 0;
+    uint32_t last_query_cycle = 0;
+    std::vector<uint32_t> tail_raised_queries;
+    std::vector<uint32_t> tail_unsearched_queries;
+    std::vector<uint32_t> stopped_queries;
 };
+
+// words 14 and 15: records of the tail lists that are raised or unsearched as the pass stands
+struct TailCounts {
+    uint32_t raised = 0;
+    uint32_t unsearched = 0;
+    uint32_t stopped = 0;
+};
+
+TailCounts count_tail(const PassResult& pass, const PassCounts& counts);
 
 std::vector<uint32_t> pass_end_record(const PassResult& pass, const PassCounts& counts);
 std::vector<uint32_t> build_record(const BuildReport& report);

@@ -234,6 +234,15 @@ bool Device::write_register(uint32_t address, uint32_t value)
     case 0x002A:
         registers.census_limit = value & 0xFFFFF;
         return true;
+    case 0x002B:
+        registers.tail_raise_limit = value & 0x1FFFF;
+        return true;
+    case 0x002C:
+        registers.tail_limit = value & 0x1FFFF;
+        return true;
+    case 0x002D:
+        registers.tail_pace_limit = value & 0x1FFFF;
+        return true;
     default:
         return false;
     }
@@ -256,6 +265,9 @@ bool Device::read_register(uint32_t address, uint32_t& value) const
     case 0x0028: value = registers.raise_limit; return true;
     case 0x0029: value = registers.cutoff_limit; return true;
     case 0x002A: value = registers.census_limit; return true;
+    case 0x002B: value = registers.tail_raise_limit; return true;
+    case 0x002C: value = registers.tail_limit; return true;
+    case 0x002D: value = registers.tail_pace_limit; return true;
     case 0x0060: value = match.matched; return true;
     case 0x0061: value = match.full; return true;
     case 0x0062: value = match.pairs; return true;
@@ -350,6 +362,9 @@ bool Device::run(const std::vector<Step>& steps, PassHook* hook, std::vector<Sec
             parameters.census_limit = registers.census_limit;
             parameters.raise_limit = registers.raise_limit;
             parameters.cutoff_limit = registers.cutoff_limit;
+            parameters.tail_raise_limit = registers.tail_raise_limit;
+            parameters.tail_limit = registers.tail_limit;
+            parameters.tail_pace_limit = registers.tail_pace_limit;
             parameters.sequence = pass_sequence++;
 
             PassResult result = run_pass(writer.search, keyframe, parameters);
@@ -363,6 +378,10 @@ bool Device::run(const std::vector<Step>& steps, PassHook* hook, std::vector<Sec
                 BoundCounts bound = count_bound(result);
                 counts.raised = bound.raised;
                 counts.unsearched = bound.unsearched;
+                TailCounts tail = count_tail(result, counts);
+                counts.tail_raised = tail.raised;
+                counts.tail_unsearched = tail.unsearched;
+                counts.stopped = tail.stopped;
             }
             section.title = "job " + std::to_string(jobs++) + " pass " + std::to_string(parameters.sequence);
             for (const QueryResult& query : result.results) {

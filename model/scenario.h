@@ -58,6 +58,9 @@ struct Registers {
     uint32_t census_limit = default_census_limit;
     uint32_t raise_limit = default_raise_limit;
     uint32_t cutoff_limit = default_cutoff_limit;
+    uint32_t tail_raise_limit = default_tail_raise_limit;
+    uint32_t tail_limit = default_tail_limit;
+    uint32_t tail_pace_limit = default_tail_pace_limit;
 };
 
 // held from one end-of-pass record to the next

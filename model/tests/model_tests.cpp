@@ -583,7 +583,9 @@ void test_record_packing()
     counts.cycles = 777;
     counts.words_streamed = 0xFFFFFFFF;
     std::vector<uint32_t> end = pass_end_record(pass, counts);
-    std::vector<uint32_t> expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x08000003, 0xFFFFFFFF, 0, 0, 0, 0, 0, 0};
+    std::vector<uint32_t> expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x08000003, 0xFFFFFFFF, 0,
+                                      0,          0,          0, 0, 0,   0,          0,          0};
+    CHECK_EQUAL(pass_end_words, 17);
     CHECK(compare_words(expected, end).empty());
 
     // a query at rung 7 after the raise, an unsearched one, the counters and the switch cycles
@@ -606,10 +608,16 @@ void test_record_packing()
     counts.unsearched = 0x7FFF;
     counts.raise_cycle = 0x1A5E0;
     counts.cutoff_cycle = 0x1234567;
+    counts.tail_raised = 0x8001;
+    counts.tail_unsearched = 0x7FFE;
+    counts.stopped = 0x4003;
+    counts.last_query_cycle = 0x100000;
     end = pass_end_record(pass, counts);
     expected = {0x21400000, 0x1234567D, 5, 0, 2, 777, 0x0800000B, 0xFFFFFFFF, 3, 1, 3 + 3 + 8, 0x7FFF8001, 0x1A5E0,
-                0xFFFFF};
+                0xFFFFF, 0x7FFE8001, 0x4003, 0xFFFFF};
     CHECK(compare_words(expected, end).empty());
+    counts.last_query_cycle = 0xFFFFE;
+    CHECK_EQUAL(pass_end_record(pass, counts)[16], 0xFFFFE);
 
     BuildReport build;
     build.shift = 9;
@@ -1318,6 +1326,52 @@ void test_census_limit()
     CHECK_EQUAL(choose_rung(run_census(scan, keyframe, parameters, &cut), parameters), 2);
 }
 
+class TailHook : public PassHook {
+public:
+    std::vector<PassParameters> seen;
+
+    PassCounts pass(const Scan&, const Keyframe&, const PassParameters& parameters, const PassResult&) override
+    {
+        seen.push_back(parameters);
+        return PassCounts();
+    }
+};
+
+// TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT: reset values, 17 bits, captured when a pass is queued
+void test_tail_registers()
+{
+    Device device;
+    TailHook hook;
+    std::istringstream input("read 0x002B\nread 0x002C\nread 0x002D\n"
+                             "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+                             "write 0x002B 0x3FFFF\nwrite 0x002C 100\nwrite 0x002D 0x12345\n"
+                             "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
+                             "write 0x002C 0x20000\n"
+                             "read 0x002B\nread 0x002C\nread 0x002D\n");
+    std::vector<Step> steps;
+    std::vector<Section> sections;
+    std::string error;
+    CHECK(parse_scenario(input, steps, error) && device.run(steps, &hook, sections, error));
+    CHECK_EQUAL(sections.size(), 8);
+    CHECK_EQUAL(hook.seen.size(), 2);
+    if (sections.size() != 8 || hook.seen.size() != 2)
+        return;
+    CHECK_EQUAL(sections[0].words[1], 30000);
+    CHECK_EQUAL(sections[1].words[1], 66000);
+    CHECK_EQUAL(sections[2].words[1], 32768);
+    CHECK_EQUAL(sections[5].words[0], 0x5000002B);
+    CHECK_EQUAL(sections[5].words[1], 0x1FFFF);
+    CHECK_EQUAL(sections[6].words[1], 0);
+    CHECK_EQUAL(sections[7].words[1], 0x12345);
+    CHECK_EQUAL(hook.seen[0].tail_raise_limit, default_tail_raise_limit);
+    CHECK_EQUAL(hook.seen[0].tail_limit, default_tail_limit);
+    CHECK_EQUAL(hook.seen[0].tail_pace_limit, default_tail_pace_limit);
+    CHECK_EQUAL(hook.seen[1].tail_raise_limit, 0x1FFFF);
+    CHECK_EQUAL(hook.seen[1].tail_limit, 100);
+    CHECK_EQUAL(hook.seen[1].tail_pace_limit, 0x12345);
+}
+
+// a forced low TAIL_LIMIT stops the batches still streaming at Q, and a TAIL_LIMIT of zero cuts off the rest
 // scene generator: a crowd in the slots that the census never reads
 
 void test_unsampled_crowd()
@@ -1663,6 +1717,8 @@ void test_scenario_errors()
         "read 0x0034\n",
         "read 0x0070\n",
         "write 0x0060 1\n",
+        "write 0x002E 1\n",
+        "read 0x002E\n",
         "frobnicate\n",
     };
     for (const char* text : bad) {
@@ -1721,6 +1777,7 @@ int main(int argc, char** argv)
         {"pass bound", test_pass_bound},
         {"bound host rate", test_bound_host_rate},
         {"census limit", test_census_limit},
+        {"tail registers", test_tail_registers},
         {"unsampled crowd", test_unsampled_crowd},
         {"voxel spread", test_voxel_spread},
         {"bank rows", test_bank_rows},
