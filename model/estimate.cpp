@@ -16,10 +16,12 @@ struct Query {
     int burst = 0;
 };
 
+// held is min(n, C) of the bucket, what it adds to the remaining words W until it is finished
 struct Segment {
     uint32_t start = 0;
     uint32_t words = 0;
     uint32_t stride = 1;
+    uint32_t held = 0;
 };
 
 struct Batch {
@@ -31,6 +33,9 @@ struct Batch {
     bool probes_counted = false;
     bool accepted = false;
     bool unsearched = false;
+    bool tail_cut = false;
+    bool stopped = false;
+    uint64_t held = 0;
     uint64_t headers = 0;
     uint64_t skipped = 0;
     uint64_t words = 0;
@@ -64,7 +69,36 @@ struct Limits {
     uint64_t left_out = 0;
     std::vector<uint32_t> raised;
     std::vector<uint32_t> unsearched;
+
+    // tail bound, with Q, the cycles left out of T' before Q, and the drain owed 18 (min(V, 910) + N - P)
+    bool tail = false;
+    uint64_t tail_raise_limit = 0;
+    uint64_t tail_limit = 0;
+    uint64_t tail_pace_limit = 0;
+    uint64_t host_pause = 0;
+    bool last_read = false;
+    uint64_t last_query = 0;
+    uint64_t left_out_at_last = 0;
+    uint64_t owed = 0;
+    bool tail_raise = false;
+    bool tail_cutoff = false;
+    bool tail_raise_next = false;
+    bool tail_cutoff_next = false;
+    uint64_t tail_raise_cycle = 0;
+    uint64_t tail_cutoff_cycle = 0;
+    uint64_t tail_monitor_start = 0;
+    uint64_t tail_monitor_peak = 0;
+    uint64_t stops = 0;
+    std::vector<uint32_t> tail_raised;
+    std::vector<uint32_t> tail_unsearched;
+    std::vector<uint32_t> stopped;
 };
+
+uint32_t capped_words(uint32_t count, int rung)
+{
+    uint32_t cap = rung_cap(rung);
+    return cap == 0 ? count : std::min(count, cap);
+}
 
 class Window {
 public:
@@ -112,7 +146,7 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
 {
     batch.rung = rung;
     batch.segments.clear();
-    batch.headers = batch.skipped = batch.words = 0;
+    batch.headers = batch.skipped = batch.words = batch.held = 0;
     lists.assign(batch.queries.size(), NearestList(seed));
     const Query& first = queries[batch.queries[0]];
     if (first.out_of_range) {
@@ -150,16 +184,18 @@ void plan_batch(const Keyframe& keyframe, const std::vector<Query>& queries, boo
             continue;
         }
 
+        uint32_t held = capped_words(bucket.count, rung);
+        batch.held += held;
         bool needed = own;
         for (size_t q = 0; q < batch.queries.size() && !needed; q++)
             needed = lane_needs(lists[q], box_distance(queries[batch.queries[q]].position, nx, ny, nz, shift));
         if (!needed) {
-            batch.segments.push_back(Segment{bucket.start, 0, 1});
+            batch.segments.push_back(Segment{bucket.start, 0, 1, held});
             batch.skipped++;
             continue;
         }
 
-        Segment segment{bucket.start, streamed_words(bucket.count, rung), bucket_stride(bucket.count, rung)};
+        Segment segment{bucket.start, streamed_words(bucket.count, rung), bucket_stride(bucket.count, rung), held};
         batch.segments.push_back(segment);
         batch.words += segment.words;
         for (uint32_t w = 0; w < segment.words; w++) {
@@ -183,6 +219,11 @@ struct Stream {
     int header_left = 0;
     uint64_t free_at = 0;
     bool finishing = false;
+
+    // remaining words W of the started batch, its words issued, and a batch the stop rule ends next cycle
+    uint64_t remaining = 0;
+    uint64_t issued = 0;
+    int stop = -1;
 };
 
 struct Shadow {
@@ -277,12 +318,38 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 limits.cutoff = true;
                 limits.cutoff_cycle = t;
             }
+            if (limits.tail_raise_next && !limits.tail_raise) {
+                limits.tail_raise = true;
+                limits.tail_raise_cycle = t;
+            }
+            if (limits.tail_cutoff_next && !limits.tail_cutoff) {
+                limits.tail_cutoff = true;
+                limits.tail_cutoff_cycle = t;
+            }
             uint64_t monitor = t - limits.left_out + drain_cycles * (limits.records - packer.records_started);
             if (t == figures.start)
                 limits.monitor_start = monitor;
             limits.monitor_peak = std::max(limits.monitor_peak, monitor);
             limits.raise_next = monitor >= limits.raise_limit;
             limits.cutoff_next = monitor >= limits.cutoff_limit;
+            limits.owed = drain_cycles * (std::min<uint64_t>(limits.drain_queue, fifo_records) + limits.records
+                                          - packer.records_started);
+        }
+
+        // The last query waits in the reader until every earlier one has left the probe engine and every stream
+        // holds 2 W_h <= TAIL_PACE_LIMIT, both as registered at the end of the cycle before.
+        bool last_waits = false;
+        if (limits.tail && transformed + 1 == total) {
+            last_waits = window.size() > 0 || !probe_queue.empty();
+            for (const Stream& stream : streams) {
+                uint64_t held = stream.current >= 0 ? stream.remaining : 0;
+                if (stream.pending >= 0) {
+                    const Batch& waiting = batches[stream.pending];
+                    last_waits |= waiting.ready >= t;
+                    held += waiting.held;
+                }
+                last_waits |= 2 * held > limits.tail_pace_limit;
+            }
         }
 
         // reader, one burst at a time into a small buffer
@@ -304,10 +371,38 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
         if (census_closed) {
             limits.census_dropped |= reader_buffered > 0;
             reader_buffered = 0;
-        } else if (reader_buffered > 0 && window.size() < config.window) {
+        } else if (reader_buffered > 0 && window.size() < config.window && !last_waits) {
             window.add(static_cast<int>(transformed));
             transformed++;
             reader_buffered--;
+            if (!census && transformed == total) {
+                limits.last_read = true;
+                limits.last_query = t;
+                limits.left_out_at_last = limits.left_out;
+            }
+        }
+
+        // Tail monitor G = U + 18 (min(V, 910) + N - P) from Q on, where U counts the cycles T' counts. The tail
+        // switches follow one cycle later, as the pass switches do, and so does the stop of a started batch whose
+        // remaining words can no longer fit: U + 2 W + STOP_COST >= TAIL_LIMIT.
+        if (limits.bound && limits.last_read && !packer.end_written) {
+            uint64_t tail_clock = t - limits.last_query - (limits.left_out - limits.left_out_at_last);
+            uint64_t tail_monitor = tail_clock + limits.owed;
+            if (t == limits.last_query)
+                limits.tail_monitor_start = tail_monitor;
+            limits.tail_monitor_peak = std::max(limits.tail_monitor_peak, tail_monitor);
+            if (limits.tail) {
+                limits.tail_raise_next = tail_monitor >= limits.tail_raise_limit;
+                limits.tail_cutoff_next = tail_monitor >= limits.tail_limit;
+                for (Stream& stream : streams) {
+                    if (stream.current < 0)
+                        continue;
+                    const Batch& batch = batches[stream.current];
+                    if (!batch.unsearched && !batch.stopped
+                        && tail_clock + 2 * stream.remaining + stop_cost >= limits.tail_limit)
+                        stream.stop = stream.current;
+                }
+            }
         }
 
         // scheduler, one batch per cycle
@@ -340,11 +435,12 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                     else if (census && !outside)
                         for (int id : batch.queries)
                             limits.summed.push_back(queries[id].index);
-                    if (census_closed || (limits.cutoff && !outside)) {
+                    if (census_closed || ((limits.cutoff || limits.tail_cutoff) && !outside)) {
                         batch.unsearched = !census;
+                        batch.tail_cut = !census && !limits.cutoff;
                         batch.probes = 0;
                         batch.segments.assign(1, Segment{0, 0, 1});
-                        batch.headers = batch.skipped = batch.words = 0;
+                        batch.headers = batch.skipped = batch.words = batch.held = 0;
                     }
                     figures.probes += batch.probes;
                 }
@@ -367,25 +463,32 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 continue;
             bool outside = queries[batch.queries[0]].out_of_range;
             if (limits.bound && !batch.unsearched) {
-                if (limits.cutoff && !outside) {
+                if ((limits.cutoff || limits.tail_cutoff) && !outside) {
                     batch.unsearched = true;
+                    batch.tail_cut = !limits.cutoff;
                     for (Segment& segment : batch.segments)
                         segment.words = 0;
-                    batch.headers = batch.skipped = batch.words = 0;
-                } else if (limits.raise && limits.census_rung != fallback_rung) {
+                    batch.headers = batch.skipped = batch.words = batch.held = 0;
+                } else if ((limits.raise || limits.tail_raise) && limits.census_rung != fallback_rung) {
                     if (outside) {
                         batch.rung = fallback_rung;
                     } else {
                         plan_batch(keyframe, queries, census, fallback_rung, limits.seed, batch, lists);
                         check_batch(batch);
                     }
-                    for (int id : batch.queries)
+                    for (int id : batch.queries) {
                         limits.raised.push_back(queries[id].index);
+                        if (!limits.raise)
+                            limits.tail_raised.push_back(queries[id].index);
+                    }
                 }
             }
             if (batch.unsearched)
-                for (int id : batch.queries)
+                for (int id : batch.queries) {
                     limits.unsearched.push_back(queries[id].index);
+                    if (batch.tail_cut)
+                        limits.tail_unsearched.push_back(queries[id].index);
+                }
             figures.headers += batch.headers;
             figures.buckets_skipped += batch.skipped;
             figures.words += batch.words;
@@ -397,6 +500,30 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                                                 - config.load_overlap_cycles);
             stream.header_left = config.header_cycles;
             stream.finishing = false;
+            stream.remaining = batch.held;
+            stream.issued = 0;
+        }
+
+        // a stopped batch issues nothing more and ends at once, its in-range queries unsearched
+        for (Stream& stream : streams) {
+            if (stream.stop < 0)
+                continue;
+            int id = stream.stop;
+            stream.stop = -1;
+            if (stream.current != id)
+                continue;
+            Batch& batch = batches[id];
+            batch.stopped = true;
+            figures.words -= batch.words - stream.issued;
+            stream.finishing = true;
+            stream.remaining = 0;
+            limits.stops++;
+            if (queries[batch.queries[0]].out_of_range)
+                continue;
+            for (int query : batch.queries) {
+                limits.unsearched.push_back(queries[query].index);
+                limits.stopped.push_back(queries[query].index);
+            }
         }
 
         // loads, headers and read requests
@@ -426,12 +553,17 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 figures.bank_stalls++;
                 continue;
             }
-            if (wanted[s] >= 0)
+            if (wanted[s] >= 0) {
                 stream.word++;
+                stream.issued++;
+                stream.remaining -= std::min<uint64_t>(stream.remaining, 1);
+            }
             if (stream.current < 0 || stream.finishing || stream.load_left > 0 || stream.header_left > 0)
                 continue;
             Batch& batch = batches[stream.current];
-            if (stream.word >= batch.segments[stream.segment].words) {
+            const Segment& segment = batch.segments[stream.segment];
+            if (stream.word >= segment.words) {
+                stream.remaining -= std::min<uint64_t>(stream.remaining, segment.held - segment.words);
                 stream.segment++;
                 stream.word = 0;
                 stream.header_left = config.header_cycles;
@@ -525,8 +657,9 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 limits.drain_queue += taken;
             }
 
-            // host reads at a fixed rate and banks no credit while the fifo is empty
-            packer.credit += packer.rate;
+            // host reads at a fixed rate and banks no credit while the fifo is empty or during its pause at Q
+            if (!limits.last_read || t >= limits.last_query + limits.host_pause)
+                packer.credit += packer.rate;
             uint64_t out = std::min<uint64_t>(packer.fifo, static_cast<uint64_t>(packer.credit));
             if (out > 0) {
                 packer.fifo -= out;
@@ -667,6 +800,11 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
     limits.raise_limit = parameters.raise_limit;
     limits.cutoff_limit = parameters.cutoff_limit;
     limits.census_rung = estimate.rung;
+    limits.tail = config.tail_bound;
+    limits.tail_raise_limit = parameters.tail_raise_limit;
+    limits.tail_limit = parameters.tail_limit;
+    limits.tail_pace_limit = parameters.tail_pace_limit;
+    limits.host_pause = static_cast<uint64_t>(std::max(0, config.host_pause));
     run_phase(keyframe, all, false, estimate.rung, burst_slots, config.read_burst_cycles, config, estimate.search,
               packer, &exact, estimate.result_mismatches, estimate.last_query_done, limits);
     estimate.monitor_start = limits.monitor_start;
@@ -676,12 +814,61 @@ PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const Pas
     estimate.cutoff_cycle = limits.cutoff_cycle;
     estimate.raised = std::move(limits.raised);
     estimate.unsearched = std::move(limits.unsearched);
+    estimate.last_query_read = limits.last_query;
+    estimate.tail_monitor_start = limits.tail_monitor_start;
+    estimate.tail_monitor_peak = limits.tail_monitor_peak;
+    estimate.tail_left_out = limits.left_out - limits.left_out_at_last;
+    estimate.tail_raise_cycle = limits.tail_raise_cycle;
+    estimate.tail_cutoff_cycle = limits.tail_cutoff_cycle;
+    estimate.batches_stopped = limits.stops;
+    estimate.tail_raised = std::move(limits.tail_raised);
+    estimate.tail_unsearched = std::move(limits.tail_unsearched);
+    estimate.stopped = std::move(limits.stopped);
 
     estimate.end_record_written = packer.end_written_at;
     estimate.last_word_out = packer.last_word_out;
     estimate.fifo_full_cycles = packer.full_cycles;
     estimate.result_words = packer.words_out;
     return estimate;
+}
+
+PassCounts pass_counts(const PassEstimate& estimate)
+{
+    PassCounts counts;
+    counts.cycles = static_cast<uint32_t>(std::min<uint64_t>(estimate.end_record_written, 0xFFFFFFFFu));
+    counts.words_streamed = static_cast<uint32_t>(std::min<uint64_t>(estimate.search.words, 0xFFFFFFFFu));
+    counts.raise_cycle = static_cast<uint32_t>(std::min<uint64_t>(estimate.raise_cycle, 0xFFFFFFFFu));
+    counts.cutoff_cycle = static_cast<uint32_t>(std::min<uint64_t>(estimate.cutoff_cycle, 0xFFFFFFFFu));
+    counts.census_cut = estimate.census_cut;
+    counts.census = estimate.census_left;
+    counts.raised_queries = estimate.raised;
+    counts.unsearched_queries = estimate.unsearched;
+    counts.last_query_cycle = static_cast<uint32_t>(std::min<uint64_t>(estimate.last_query_read, 0xFFFFFFFFu));
+    counts.tail_raised_queries = estimate.tail_raised;
+    counts.tail_unsearched_queries = estimate.tail_unsearched;
+    counts.stopped_queries = estimate.stopped;
+    return counts;
+}
+
+// a query of a stopped batch may have been raised when its batch started, and its record is unsearched
+BoundRecords PassEstimate::records() const
+{
+    std::vector<char> unsearched_query(scan_slots, 0);
+    for (uint32_t query : unsearched)
+        unsearched_query[query & (scan_slots - 1)] = 1;
+    auto still_raised = [&](const std::vector<uint32_t>& queries) {
+        uint32_t count = 0;
+        for (uint32_t query : queries)
+            count += !unsearched_query[query & (scan_slots - 1)];
+        return count;
+    };
+    BoundRecords records;
+    records.tail_raised = still_raised(tail_raised);
+    records.pass_raised = still_raised(raised) - records.tail_raised;
+    records.tail_unsearched = static_cast<uint32_t>(tail_unsearched.size());
+    records.stopped = static_cast<uint32_t>(stopped.size());
+    records.pass_unsearched = static_cast<uint32_t>(unsearched.size()) - records.tail_unsearched - records.stopped;
+    return records;
 }
 
 }

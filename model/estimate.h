@@ -26,6 +26,10 @@ struct EstimatorConfig {
     int census_decision_cycles = 16;
     int packer_words_per_cycle = 1;
     int job_start_cycles = 8;
+    // host's pause J from the cycle of Q, in which it reads nothing
+    int host_pause = 0;
+    // pacing of the last read, the tail switches and the stop, which false leaves out
+    bool tail_bound = true;
     // bank groups of the reference store, two bits a bank with bank 0 in bits 1:0
     uint64_t group_table = 0xD34DB6DB2CB24924ull;
 };
@@ -44,6 +48,19 @@ struct PhaseFigures {
 
     // the census limit dropped a sampled query at the reader or at the probe engine
     bool cut = false;
+};
+
+// the specification's bounds from the pass start and from Q
+constexpr uint64_t pass_bound_cycles = 750000;
+constexpr uint64_t tail_bound_cycles = 75000;
+
+// records by the switch or stop that moved them, as they stand at the end of the pass
+struct BoundRecords {
+    uint32_t pass_raised = 0;
+    uint32_t tail_raised = 0;
+    uint32_t pass_unsearched = 0;
+    uint32_t tail_unsearched = 0;
+    uint32_t stopped = 0;
 };
 
 struct PassEstimate {
@@ -73,7 +90,26 @@ struct PassEstimate {
     std::vector<uint32_t> raised;
     std::vector<uint32_t> unsearched;
 
+    // Tail bound: Q (0 for an empty scan), G = U + 18 (min(V, 910) + N - P) at Q and at its highest, the cycles
+    // left out of U, the first cycles of tail_raise and tail_cutoff (0 when never), the batches stopped, and the
+    // queries that tail_raise raised, that tail_cutoff left unsearched and that stopped batches left unsearched.
+    // Each of these queries is in raised or unsearched as well.
+    uint64_t last_query_read = 0;
+    uint64_t tail_monitor_start = 0;
+    uint64_t tail_monitor_peak = 0;
+    uint64_t tail_left_out = 0;
+    uint64_t tail_raise_cycle = 0;
+    uint64_t tail_cutoff_cycle = 0;
+    uint64_t batches_stopped = 0;
+    std::vector<uint32_t> tail_raised;
+    std::vector<uint32_t> tail_unsearched;
+    std::vector<uint32_t> stopped;
+
     double mean_batch() const { return search.batches ? double(search.queries) / search.batches : 0.0; }
+    uint64_t tail() const { return search.queries ? last_word_out - last_query_read : 0; }
+    bool tail_bound_met() const { return tail() <= tail_bound_cycles; }
+    bool pass_bound_met() const { return last_word_out <= pass_bound_cycles; }
+    BoundRecords records() const;
 };
 
 constexpr int reference_banks = 32;
@@ -100,6 +136,9 @@ private:
 // cut, when given, receives what CENSUS_LIMIT left of the census
 PhaseFigures estimate_census(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                              const EstimatorConfig& config, CensusCut* cut = nullptr);
+
+// the end-of-pass figures and moved queries of an estimate, as a PassHook returns them
+PassCounts pass_counts(const PassEstimate& estimate);
 
 PassEstimate estimate_pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                            const PassResult& exact, const EstimatorConfig& config);

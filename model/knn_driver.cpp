@@ -22,18 +22,10 @@ public:
     PassCounts pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
                     const PassResult& result) override
     {
-        PassCounts counts;
         if (!enabled || result.status != status_complete)
-            return counts;
+            return PassCounts();
         PassEstimate estimate = estimate_pass(scan, keyframe, parameters, result, config);
-        counts.cycles = static_cast<uint32_t>(estimate.end_record_written);
-        counts.words_streamed = static_cast<uint32_t>(std::min<uint64_t>(estimate.search.words, 0xFFFFFFFFu));
-        counts.raise_cycle = static_cast<uint32_t>(estimate.raise_cycle);
-        counts.cutoff_cycle = static_cast<uint32_t>(estimate.cutoff_cycle);
-        counts.census_cut = estimate.census_cut;
-        counts.census = estimate.census_left;
-        counts.raised_queries = estimate.raised;
-        counts.unsearched_queries = estimate.unsearched;
+        PassCounts counts = pass_counts(estimate);
         if (estimate.result_mismatches)
             std::fprintf(stderr, "pass %u: %llu lane results differ from the full search\n", parameters.sequence,
                          static_cast<unsigned long long>(estimate.result_mismatches));
@@ -54,6 +46,23 @@ public:
                          static_cast<unsigned long long>(estimate.end_record_written),
                          static_cast<unsigned long long>(estimate.last_word_out),
                          double(estimate.last_word_out) / config.search_clock * 1e3);
+            BoundRecords records = estimate.records();
+            std::fprintf(stderr,
+                         "pass %u: Q %llu, tail %llu cycles (%.3f ms), G %llu at Q, %llu at most, %llu cycles left out "
+                         "of U, tail_raise at %llu, tail_cutoff at %llu, %llu batches stopped, records raised %u by "
+                         "pass_raise and %u by tail_raise, unsearched %u by pass_cutoff, %u by tail_cutoff and %u in "
+                         "stopped batches, tail bound %s, pass bound %s\n",
+                         parameters.sequence, static_cast<unsigned long long>(estimate.last_query_read),
+                         static_cast<unsigned long long>(estimate.tail()),
+                         double(estimate.tail()) / config.search_clock * 1e3,
+                         static_cast<unsigned long long>(estimate.tail_monitor_start),
+                         static_cast<unsigned long long>(estimate.tail_monitor_peak),
+                         static_cast<unsigned long long>(estimate.tail_left_out),
+                         static_cast<unsigned long long>(estimate.tail_raise_cycle),
+                         static_cast<unsigned long long>(estimate.tail_cutoff_cycle),
+                         static_cast<unsigned long long>(estimate.batches_stopped), records.pass_raised,
+                         records.tail_raised, records.pass_unsearched, records.tail_unsearched, records.stopped,
+                         estimate.tail_bound_met() ? "met" : "missed", estimate.pass_bound_met() ? "met" : "missed");
         }
         return counts;
     }
@@ -62,8 +71,10 @@ public:
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: knn_model [--host-rate MBPS] [--lanes N] [--match-limit R] [--raise-limit CYCLES] "
-                 "[--cutoff-limit CYCLES] [--census-limit CYCLES] [--no-estimate] [--summary] scenario [expected]\n");
+                 "usage: knn_model [--host-rate MBPS] [--host-pause CYCLES] [--lanes N] [--match-limit R] "
+                 "[--raise-limit CYCLES] [--cutoff-limit CYCLES] [--census-limit CYCLES] [--tail-raise-limit G] "
+                 "[--tail-limit G] [--tail-pace-limit WORDS] [--no-tail-bound] [--no-estimate] [--summary] scenario "
+                 "[expected]\n");
 }
 
 bool register_option(const std::string& option, const char* text, Registers& registers)
@@ -73,7 +84,16 @@ bool register_option(const std::string& option, const char* text, Registers& reg
     if (*end != '\0' || value > 0xFFFFF)
         return false;
     uint32_t number = static_cast<uint32_t>(value);
-    if (option == "--match-limit") {
+    bool tail = option.rfind("--tail-", 0) == 0;
+    if (tail && number > 0x1FFFF)
+        return false;
+    if (option == "--tail-raise-limit") {
+        registers.tail_raise_limit = number;
+    } else if (option == "--tail-limit") {
+        registers.tail_limit = number;
+    } else if (option == "--tail-pace-limit") {
+        registers.tail_pace_limit = number;
+    } else if (option == "--match-limit") {
         if (number > 0xFFFF)
             return false;
         registers.match_enable = true;
@@ -108,12 +128,17 @@ int main(int argc, char** argv)
                 return 2;
             }
             hook.config.streams = lanes / 7;
+        } else if (option == "--host-pause" && i + 1 < argc) {
+            hook.config.host_pause = std::atoi(argv[++i]);
+        } else if (option == "--no-tail-bound") {
+            hook.config.tail_bound = false;
         } else if (option == "--no-estimate") {
             hook.enabled = false;
         } else if (option == "--summary") {
             hook.summary = true;
         } else if ((option == "--match-limit" || option == "--raise-limit" || option == "--cutoff-limit"
-                    || option == "--census-limit") && i + 1 < argc) {
+                    || option == "--census-limit" || option == "--tail-raise-limit" || option == "--tail-limit"
+                    || option == "--tail-pace-limit") && i + 1 < argc) {
             if (!register_option(option, argv[++i], registers)) {
                 std::fprintf(stderr, "knn_model: bad value for %s\n", option.c_str());
                 return 2;

@@ -1041,7 +1041,7 @@ void test_scenes_limit_off()
 
 // pass time bound: a dense voxel that the census never samples
 
-Keyframe dense_keyframe(Scan& queries)
+Keyframe dense_keyframe(Scan& queries, int points = 4000, int count = 1500)
 {
     std::vector<Point> dense;
     uint32_t state = 777;
@@ -1051,11 +1051,30 @@ Keyframe dense_keyframe(Scan& queries)
         state ^= state << 5;
         return state;
     };
-    for (int i = 0; i < 4000; i++)
+    for (int i = 0; i < points; i++)
         dense.push_back({int32_t(next() % 256), int32_t(next() % 256), int32_t(next() % 256)});
     Keyframe keyframe;
     build_keyframe(scan_of(dense), 8, keyframe);
-    queries = scan_of(std::vector<Point>(dense.begin(), dense.begin() + 1500));
+    queries = scan_of(std::vector<Point>(dense.begin(), dense.begin() + count));
+    return keyframe;
+}
+
+// 3,000 points spread over about 12 m x 12 m x 2.3 m, queried by all of them and by the first 1,000 again
+Keyframe scattered_keyframe(Scan& queries)
+{
+    std::vector<Point> points;
+    uint32_t state = 99;
+    auto next = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    };
+    for (int i = 0; i < 3000; i++)
+        points.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    Keyframe keyframe;
+    build_keyframe(scan_of(points), 8, keyframe);
+    queries = scan_of(points, std::vector<Point>(points.begin(), points.begin() + 1000));
     return keyframe;
 }
 
@@ -1199,19 +1218,8 @@ void test_pass_bound()
 // rate alone raises no pass. Before that M runs ahead of its value at 150 MB/s by at most one fifo of records.
 void test_bound_host_rate()
 {
-    std::vector<Point> points;
-    uint32_t state = 99;
-    auto next = [&state]() {
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        return state;
-    };
-    for (int i = 0; i < 3000; i++)
-        points.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
-    Keyframe keyframe;
-    build_keyframe(scan_of(points), 8, keyframe);
-    Scan queries = scan_of(points, std::vector<Point>(points.begin(), points.begin() + 1000));
+    Scan queries;
+    Keyframe keyframe = scattered_keyframe(queries);
 
     PassParameters parameters;
     PassResult pass = run_pass(queries, keyframe, parameters);
@@ -1326,22 +1334,129 @@ void test_census_limit()
     CHECK_EQUAL(choose_rung(run_census(scan, keyframe, parameters, &cut), parameters), 2);
 }
 
+// tail bound: a voxel of 2,000 points and 200 queries in it, seven to a batch of 2,000 words at rung 0
+
 class TailHook : public PassHook {
 public:
+    bool estimate = true;
     std::vector<PassParameters> seen;
+    std::vector<PassEstimate> estimates;
 
-    PassCounts pass(const Scan&, const Keyframe&, const PassParameters& parameters, const PassResult&) override
+    PassCounts pass(const Scan& scan, const Keyframe& keyframe, const PassParameters& parameters,
+                    const PassResult& result) override
     {
         seen.push_back(parameters);
-        return PassCounts();
+        if (!estimate || result.status != status_complete)
+            return PassCounts();
+        estimates.push_back(estimate_pass(scan, keyframe, parameters, result, EstimatorConfig()));
+        return pass_counts(estimates.back());
     }
 };
+
+const char* const rung_zero_pass = "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0 0 564000 0\n";
+
+// the 17-word end-of-pass record through a scenario, with the stop forced by a low TAIL_LIMIT
+void test_tail_record()
+{
+    Scan queries;
+    Keyframe keyframe = dense_keyframe(queries, 2000, 200);
+    Device device;
+    device.writer.search = queries;
+    device.keyframe = keyframe;
+    TailHook hook;
+    std::istringstream input(std::string(rung_zero_pass) + "write 0x002C 3000\n" + rung_zero_pass
+                             + "write 0x002C 66000\nwrite 0x002B 1000\n" + rung_zero_pass + "write 0x002C 0\n"
+                             + rung_zero_pass);
+    std::vector<Step> steps;
+    std::vector<Section> sections;
+    std::string error;
+    CHECK(parse_scenario(input, steps, error) && device.run(steps, &hook, sections, error));
+    CHECK_EQUAL(sections.size(), 4);
+    CHECK_EQUAL(hook.estimates.size(), 4);
+    if (sections.size() != 4 || hook.estimates.size() != 4)
+        return;
+
+    const size_t records = queries.size();
+    for (const Section& section : sections)
+        CHECK_EQUAL(section.words.size(), 9 * records + 17);
+    std::vector<uint32_t> end(sections[0].words.end() - 17, sections[0].words.end());
+    CHECK_EQUAL(end[11], 0);
+    CHECK_EQUAL(end[14], 0);
+    CHECK_EQUAL(end[15], 0);
+    CHECK(end[16] > 0);
+    CHECK_EQUAL(end[16], hook.estimates[0].last_query_read);
+
+    // every stopped query answered as the cutoff answers one, and words 11, 14 and 15 count them
+    const PassEstimate& stopped = hook.estimates[1];
+    CHECK(!stopped.stopped.empty());
+    end.assign(sections[1].words.end() - 17, sections[1].words.end());
+    CHECK_EQUAL(end[15], stopped.stopped.size());
+    CHECK_EQUAL(end[14], stopped.records().tail_raised | (stopped.records().tail_unsearched << 16));
+    CHECK_EQUAL(end[11] >> 16, stopped.unsearched.size());
+    CHECK_EQUAL(end[16], stopped.last_query_read);
+    PassResult plain = run_pass(queries, keyframe, hook.seen[1]);
+    std::vector<char> is_stopped(scan_slots, 0);
+    for (uint32_t query : stopped.stopped)
+        is_stopped[query] = 1;
+    uint32_t unsearched = 0;
+    for (size_t i = 0; i < records; i++) {
+        std::vector<uint32_t> record(sections[1].words.begin() + 9 * i, sections[1].words.begin() + 9 * i + 9);
+        const QueryResult& base = plain.results[i];
+        if (!is_stopped[base.query]) {
+            CHECK_EQUAL(record[0] & (1u << 21), 0);
+            continue;
+        }
+        unsearched++;
+        CHECK(record == result_record(requery(keyframe, hook.seen[1], base, 0, true), 8, 1));
+        CHECK_EQUAL(record[0], 0x10600000u | base.query);
+        for (size_t w = 1; w < 9; w++)
+            CHECK_EQUAL(record[w], 0xFFFFFFFF);
+    }
+    CHECK_EQUAL(unsearched, stopped.stopped.size());
+
+    // tail_raise alone, then tail_cutoff and the stop together, each counted in words 11, 14 and 15
+    for (size_t pass = 2; pass < 4; pass++) {
+        const PassEstimate& estimate = hook.estimates[pass];
+        BoundRecords moved = estimate.records();
+        end.assign(sections[pass].words.end() - 17, sections[pass].words.end());
+        CHECK(pass == 2 ? moved.tail_raised > 0 : moved.tail_unsearched > 0 && moved.stopped > 0);
+        CHECK_EQUAL(moved.pass_raised + moved.pass_unsearched, 0);
+        CHECK_EQUAL(end[11], (moved.tail_raised & 0xFFFF) | ((moved.tail_unsearched + moved.stopped) << 16));
+        CHECK_EQUAL(end[12] + end[13], 0);
+        CHECK_EQUAL(end[14], moved.tail_raised | (moved.tail_unsearched << 16));
+        CHECK_EQUAL(end[15], moved.stopped);
+        CHECK_EQUAL(end[16], estimate.last_query_read);
+    }
+
+    // without an estimate the timing words are zero, and an empty scan has no Q
+    Device plain_device;
+    plain_device.writer.search = queries;
+    plain_device.keyframe = keyframe;
+    sections.clear();
+    CHECK(plain_device.run(steps, nullptr, sections, error));
+    for (const Section& section : sections)
+        for (size_t w = section.words.size() - 3; w < section.words.size(); w++)
+            CHECK_EQUAL(section.words[w], 0);
+    Device empty;
+    empty.writer.search.valid = true;
+    empty.keyframe = keyframe;
+    TailHook empty_hook;
+    sections.clear();
+    CHECK(empty.run(steps, &empty_hook, sections, error));
+    CHECK_EQUAL(sections.size(), 4);
+    for (const Section& section : sections) {
+        CHECK_EQUAL(section.words.size(), 17);
+        CHECK_EQUAL(section.words[0] & 0xF, status_complete);
+        CHECK_EQUAL(section.words[16], 0);
+    }
+}
 
 // TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT: reset values, 17 bits, captured when a pass is queued
 void test_tail_registers()
 {
     Device device;
     TailHook hook;
+    hook.estimate = false;
     std::istringstream input("read 0x002B\nread 0x002C\nread 0x002D\n"
                              "pass 65536 0 0 0 65536 0 0 0 65536 0 0 0\n"
                              "write 0x002B 0x3FFFF\nwrite 0x002C 100\nwrite 0x002D 0x12345\n"
@@ -1372,6 +1487,188 @@ void test_tail_registers()
 }
 
 // a forced low TAIL_LIMIT stops the batches still streaming at Q, and a TAIL_LIMIT of zero cuts off the rest
+void test_tail_stop()
+{
+    Scan queries;
+    Keyframe keyframe = dense_keyframe(queries, 2000, 200);
+    PassParameters parameters;
+    parameters.census_scale = 0;
+    PassResult plain = run_pass(queries, keyframe, parameters);
+    CHECK_EQUAL(plain.rung, 0);
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(open.raised.empty() && open.unsearched.empty() && open.stopped.empty());
+    CHECK_EQUAL(open.batches_stopped + open.tail_raise_cycle + open.tail_cutoff_cycle, 0);
+    CHECK(open.tail_bound_met() && open.pass_bound_met());
+
+    parameters.tail_limit = 3000;
+    PassEstimate low = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK_EQUAL(low.result_mismatches, 0);
+    CHECK(low.batches_stopped > 0 && !low.stopped.empty());
+    CHECK_EQUAL(low.tail_cutoff_cycle, 0);
+    CHECK(low.tail_unsearched.empty());
+    CHECK(low.search.words < open.search.words);
+    CHECK(low.last_word_out < open.last_word_out);
+    CHECK(low.tail_monitor_peak < parameters.tail_limit);
+    BoundRecords records = low.records();
+    CHECK_EQUAL(records.stopped, low.stopped.size());
+    CHECK_EQUAL(records.pass_unsearched + records.tail_unsearched, 0);
+    CHECK(records.stopped <= 7 * low.batches_stopped);
+
+    // the stopped records are the cutoff's unsearched records, and no other record moves
+    PassResult bound = plain;
+    apply_bound(keyframe, parameters, low.raised, low.unsearched, bound);
+    PassCounts counts = pass_counts(low);
+    TailCounts tail = count_tail(bound, counts);
+    CHECK_EQUAL(tail.stopped, low.stopped.size());
+    CHECK_EQUAL(count_bound(bound).unsearched, low.stopped.size());
+    uint32_t differ = 0;
+    for (size_t i = 0; i < bound.results.size(); i++) {
+        const QueryResult& result = bound.results[i];
+        if (!result.unsearched) {
+            differ += !same_neighbors(result.nearest, plain.results[i].nearest);
+            continue;
+        }
+        QueryResult cut = requery(keyframe, parameters, plain.results[i], 0, true);
+        differ += result_record(result, 8, 0) != result_record(cut, 8, 0) || result.rung != 0
+                || result.nearest.count != 0;
+    }
+    CHECK_EQUAL(differ, 0);
+
+    // With TAIL_PACE_LIMIT at 0 the last query's batch runs alone after Q and holds W = min(2,000, C) words when
+    // it starts a few cycles after Q, so it is stopped while TAIL_LIMIT <= U + 2 W + STOP_COST and never above
+    uint32_t last = queries.pass_order().back();
+    for (int rung : {0, 1}) {
+        PassParameters paced = parameters;
+        paced.cap_min_rung = static_cast<uint32_t>(rung);
+        paced.tail_pace_limit = 0;
+        PassResult at_rung = run_pass(queries, keyframe, paced);
+        uint32_t words = rung == 0 ? 2000 : rung_cap(rung);
+        paced.tail_limit = 2 * words + stop_cost;
+        PassEstimate alone = estimate_pass(queries, keyframe, paced, at_rung, EstimatorConfig());
+        CHECK_EQUAL(alone.batches_stopped, 1);
+        CHECK(alone.stopped == std::vector<uint32_t>{last});
+        CHECK_EQUAL(alone.tail_cutoff_cycle, 0);
+        paced.tail_limit += 100;
+        alone = estimate_pass(queries, keyframe, paced, at_rung, EstimatorConfig());
+        CHECK_EQUAL(alone.batches_stopped, 0);
+        CHECK(alone.unsearched.empty());
+    }
+
+    // a low TAIL_RAISE_LIMIT raises every batch started after Q, and the model computes them at rung 7
+    PassParameters raising = parameters;
+    raising.tail_limit = default_tail_limit;
+    raising.tail_raise_limit = 1000;
+    PassEstimate raised = estimate_pass(queries, keyframe, raising, plain, EstimatorConfig());
+    CHECK_EQUAL(raised.result_mismatches, 0);
+    CHECK_EQUAL(raised.tail_raise_cycle, raised.last_query_read + 1);
+    CHECK_EQUAL(raised.raise_cycle, 0);
+    CHECK(!raised.raised.empty() && raised.tail_raised == raised.raised);
+    CHECK(raised.unsearched.empty());
+    bound = plain;
+    apply_bound(keyframe, raising, raised.raised, raised.unsearched, bound);
+    CHECK_EQUAL(count_tail(bound, pass_counts(raised)).raised, raised.raised.size());
+    CHECK_EQUAL(count_bound(bound).raised, raised.raised.size());
+
+    // a TAIL_LIMIT of zero stops the batches started at Q, at most one a stream, and cuts off every later one
+    parameters.tail_limit = 0;
+    PassEstimate none = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK_EQUAL(none.result_mismatches, 0);
+    CHECK_EQUAL(none.tail_cutoff_cycle, none.last_query_read + 1);
+    CHECK(none.batches_stopped > 0 && !none.tail_unsearched.empty());
+    CHECK(none.batches_stopped <= static_cast<uint64_t>(EstimatorConfig().streams));
+    CHECK(none.search.probes < open.search.probes);
+    CHECK(none.raised.empty());
+    records = none.records();
+    CHECK_EQUAL(records.pass_unsearched, 0);
+    CHECK_EQUAL(records.tail_unsearched + records.stopped, none.unsearched.size());
+    std::vector<uint32_t> moved = none.unsearched;
+    std::sort(moved.begin(), moved.end());
+    CHECK(std::adjacent_find(moved.begin(), moved.end()) == moved.end());
+}
+
+// pacing holds the last query until the window and the probe engine are empty and the streams hold little
+void test_tail_pacing()
+{
+    Scan queries;
+    Keyframe keyframe = dense_keyframe(queries, 2000, 200);
+    PassParameters parameters;
+    parameters.census_scale = 0;
+    PassResult plain = run_pass(queries, keyframe, parameters);
+    EstimatorConfig unpaced;
+    unpaced.tail_bound = false;
+    PassEstimate free_read = estimate_pass(queries, keyframe, parameters, plain, unpaced);
+    PassEstimate paced = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    parameters.tail_pace_limit = 0;
+    PassEstimate empty_streams = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(free_read.last_query_read > free_read.search.start);
+    CHECK(paced.last_query_read > free_read.last_query_read + 5000);
+    CHECK(empty_streams.last_query_read > paced.last_query_read + 2000);
+    CHECK(paced.tail() < free_read.tail());
+    CHECK(empty_streams.tail() < paced.tail());
+    for (const PassEstimate* estimate : {&free_read, &paced, &empty_streams}) {
+        CHECK_EQUAL(estimate->result_mismatches, 0);
+        CHECK(estimate->raised.empty() && estimate->unsearched.empty() && estimate->stopped.empty());
+    }
+
+    // At 150 MB/s a fast search fills the result fifo, and an unpaced last read leaves a window of records
+    // owed at Q, which would raise the tail at once. Paced, G at Q is within 18 (910 + 85).
+    keyframe = scattered_keyframe(queries);
+    parameters = PassParameters();
+    plain = run_pass(queries, keyframe, parameters);
+    free_read = estimate_pass(queries, keyframe, parameters, plain, unpaced);
+    paced = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(free_read.tail_monitor_start >= default_tail_raise_limit);
+    CHECK(paced.tail_monitor_start <= drain_cycles * (fifo_records + 85));
+    CHECK_EQUAL(paced.tail_raise_cycle, 0);
+    CHECK(paced.raised.empty() && paced.unsearched.empty());
+    CHECK(paced.last_word_out <= free_read.last_word_out + 100);
+}
+
+// A host below 150 MB/s holds the packer while V is zero, and U leaves those cycles out, so its tail, longer
+// than TAIL_LIMIT, causes no switch and no stop. At 1 MB/s the end-of-pass record is written more than
+// TAIL_RAISE_LIMIT cycles after Q. The pause J at Q delays the last word by J.
+void test_tail_host()
+{
+    Scan queries;
+    Keyframe keyframe = scattered_keyframe(queries);
+    PassParameters parameters;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    PassEstimate fast = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(fast.tail_left_out, 0);
+    CHECK(fast.tail_bound_met());
+    for (double rate : {80e6, 40e6, 20e6, 1e6}) {
+        EstimatorConfig slow;
+        slow.host_rate = rate;
+        PassEstimate late = estimate_pass(queries, keyframe, parameters, pass, slow);
+        CHECK_EQUAL(late.result_mismatches, 0);
+        CHECK(late.tail_left_out > 0);
+        CHECK_EQUAL(late.tail_raise_cycle + late.tail_cutoff_cycle + late.batches_stopped, 0);
+        CHECK(late.raised.empty() && late.unsearched.empty());
+        CHECK(late.tail_monitor_peak <= fast.tail_monitor_peak);
+        CHECK(late.tail() > fast.tail());
+        if (rate <= 20e6)
+            CHECK(late.tail() > default_tail_limit && !late.tail_bound_met());
+        if (rate == 1e6)
+            CHECK(late.end_record_written > late.last_query_read + default_tail_raise_limit);
+    }
+
+    // a fast host leaves V far above the fifo's fill, and the cap of 910 keeps G as at 150 MB/s
+    EstimatorConfig faster;
+    faster.host_rate = 400e6;
+    PassEstimate early = estimate_pass(queries, keyframe, parameters, pass, faster);
+    CHECK(early.tail_monitor_peak <= drain_cycles * (fifo_records + 85));
+    CHECK_EQUAL(early.tail_raise_cycle + early.tail_cutoff_cycle + early.batches_stopped, 0);
+    CHECK(early.tail() < fast.tail());
+
+    EstimatorConfig pause;
+    pause.host_pause = 512;
+    PassEstimate paused = estimate_pass(queries, keyframe, parameters, pass, pause);
+    CHECK_EQUAL(paused.last_query_read, fast.last_query_read);
+    CHECK(paused.last_word_out >= fast.last_word_out + 500 && paused.last_word_out <= fast.last_word_out + 530);
+    CHECK_EQUAL(paused.tail_raise_cycle + paused.tail_cutoff_cycle + paused.batches_stopped, 0);
+    CHECK(paused.tail_bound_met());
+}
+
 // scene generator: a crowd in the slots that the census never reads
 
 void test_unsampled_crowd()
@@ -1777,7 +2074,11 @@ int main(int argc, char** argv)
         {"pass bound", test_pass_bound},
         {"bound host rate", test_bound_host_rate},
         {"census limit", test_census_limit},
+        {"tail record", test_tail_record},
         {"tail registers", test_tail_registers},
+        {"tail stop", test_tail_stop},
+        {"tail pacing", test_tail_pacing},
+        {"tail host", test_tail_host},
         {"unsampled crowd", test_unsampled_crowd},
         {"voxel spread", test_voxel_spread},
         {"bank rows", test_bank_rows},
