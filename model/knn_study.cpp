@@ -3,6 +3,7 @@
 #include "scene.h"
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <climits>
 #include <cmath>
@@ -203,6 +204,7 @@ struct Run {
     MatchCounts matches;
     Recall within;
     BoundCounts bound;
+    TailCounts tail;
 
     // the estimate that decided the pass time bound
     const PassEstimate& decided() const { return has_host ? host : fast; }
@@ -298,6 +300,7 @@ Run evaluate(const SceneInput& input, const Keyframe& keyframe, const BuildRepor
     }
     apply_bound(keyframe, parameters, decided.raised, decided.unsearched, result);
     run.bound = count_bound(result);
+    run.tail = count_tail(result, pass_counts(decided));
     run.matches = count_matches(result.results);
     run.match_distance = parameters.match_enable ? parameters.match_distance : 0;
     if (truth) {
@@ -434,6 +437,15 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
             PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
             figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 80e6,
                                             truth_for(pass), "host80", ""));
+        }
+
+        // the host's pause J at Q
+        {
+            EstimatorConfig paused = config;
+            paused.host_pause = 512;
+            PassParameters parameters = parameters_for(options, input.transforms[last], static_cast<uint32_t>(last));
+            figures.runs.push_back(evaluate(input, keyframe, build, last, false, parameters, paused, 150e6, nullptr,
+                                            "pause512", ""));
         }
 
         // other bank group tables
@@ -591,10 +603,9 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
 
     out << "\n## Pass time at 150 MB/s\n\n";
     out << "The last pass at the default k, split into the census time (job start to the first query read), the "
-           "drain of every result and end-of-pass word at 150 MB/s (two cycles a word), and the tail, which is the "
-           "rest: the first query read to the first word leaving, and any cycle in which the result FIFO runs "
-           "empty.\n\n";
-    out << "| Scene | Queries | Census | Drain | Tail | Pass cycles | Free |\n";
+           "drain of every result and end-of-pass word at 150 MB/s (two cycles a word), and the rest: the first "
+           "query read to the first word leaving, and any cycle in which the result FIFO runs empty.\n\n";
+    out << "| Scene | Queries | Census | Drain | Rest | Pass cycles | Free |\n";
     out << "| --- | --- | --- | --- | --- | --- | --- |\n";
     for (const SceneFigures& scene : scenes)
         for (const char* setting : {"default", "full"}) {
@@ -776,7 +787,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         }
 
     out << "\n## Pass detail at the default k, last pass\n\n";
-    out << "| Scene | Census cycles | Census words | Batches | Queries per batch | Probes | Headers | Buckets skipped | Words streamed | Bank stalls | Shadow stalls | Search-limited | 150 MB/s | 80 MB/s | FIFO full cycles at 150 | Last query to last word at 150, us | Same at 80, us |\n";
+    out << "| Scene | Census cycles | Census words | Batches | Queries per batch | Probes | Headers | Buckets skipped | Words streamed | Bank stalls | Shadow stalls | Search-limited | 150 MB/s | 80 MB/s | FIFO full cycles at 150 | Tail at 150 MB/s, us | Tail at 80 MB/s, us |\n";
     out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
     for (const SceneFigures& scene : scenes) {
         const Run* run = find_run(scene, k0, last, "default");
@@ -793,8 +804,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
                       (unsigned long long)f.search.shadow_stalls, (unsigned long long)f.last_word_out,
                       (unsigned long long)run->host.last_word_out, (unsigned long long)slow->host.last_word_out,
                       (unsigned long long)run->host.fifo_full_cycles,
-                      double(run->host.last_word_out - run->host.last_query_done) / 75.0,
-                      double(slow->host.last_word_out - slow->host.last_query_done) / 75.0);
+                      double(run->host.tail()) / 75.0, double(slow->host.tail()) / 75.0);
         out << line;
     }
 
@@ -982,6 +992,75 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
                           100.0 - 100.0 * double(e.last_word_out) / 750000.0);
             out << line;
         }
+
+    out << "\n## Tail bound\n\n";
+    out << "Every pass at the default k with TAIL_RAISE_LIMIT = " << with_commas(default_tail_raise_limit)
+        << ", TAIL_LIMIT = " << with_commas(default_tail_limit) << " and TAIL_PACE_LIMIT = "
+        << with_commas(default_tail_pace_limit)
+        << ". Q is the cycle in which the paced last read takes the pass's last query, and the tail runs from Q to "
+           "the cycle in which the last word of the end-of-pass record leaves toward the host, against the bound of "
+           "75,000 cycles (1 ms). G is the tail monitor U + 18 (min(V, 910) + N - P). The first table has the host "
+           "at 150 MB/s on the scene's own queries (eight passes) and on the full scan (first and last pass), the "
+           "second the host at 80 MB/s on the first and the last pass, and the third the last pass at 150 MB/s with "
+           "a pause of 512 cycles at Q in which the host reads nothing. The passes with a switch are counted, and "
+           "the batches stopped and the records moved by each switch or by the stop are the most in one pass. They "
+           "depend on timing, so they are the estimator's and not a prediction of the RTL's.\n\n";
+    auto tail_table = [&](const std::vector<std::string>& settings) {
+        out << "| Scene | Longest tail | ms | Its Q | Highest G at Q | Highest G | tail_raise | tail_cutoff | "
+               "Batches stopped | Raised by pass_raise | Raised by tail_raise | Unsearched by pass_cutoff | "
+               "Unsearched by tail_cutoff | Unsearched, stopped | Tail bound | Pass bound |\n";
+        out << "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n";
+        for (const SceneFigures& scene : scenes) {
+            int passes = 0;
+            int tail_raised = 0;
+            int tail_cut = 0;
+            int tail_met = 0;
+            int pass_met = 0;
+            const Run* longest = nullptr;
+            uint64_t start = 0;
+            uint64_t peak = 0;
+            uint64_t stops = 0;
+            std::array<uint32_t, 5> moved = {};
+            for (const Run& run : scene.runs) {
+                if (run.shift != k0 || !run.has_host
+                    || std::find(settings.begin(), settings.end(), run.setting) == settings.end())
+                    continue;
+                const PassEstimate& e = run.host;
+                passes++;
+                tail_raised += e.tail_raise_cycle > 0;
+                tail_cut += e.tail_cutoff_cycle > 0;
+                tail_met += e.tail_bound_met();
+                pass_met += e.pass_bound_met();
+                if (!longest || e.tail() > longest->host.tail())
+                    longest = &run;
+                start = std::max(start, e.tail_monitor_start);
+                peak = std::max(peak, e.tail_monitor_peak);
+                stops = std::max(stops, e.batches_stopped);
+                std::array<uint32_t, 5> counts = {run.bound.raised - run.tail.raised, run.tail.raised,
+                                                  run.bound.unsearched - run.tail.unsearched - run.tail.stopped,
+                                                  run.tail.unsearched, run.tail.stopped};
+                for (size_t i = 0; i < moved.size(); i++)
+                    moved[i] = std::max(moved[i], counts[i]);
+            }
+            if (!passes)
+                continue;
+            std::snprintf(line, sizeof line,
+                          "| %s | %s | %.3f | %s | %s | %s | %d of %d | %d of %d | %s | %s | %s | %s | %s | %s | "
+                          "met in %d of %d | met in %d of %d |\n",
+                          scene.name.c_str(), with_commas(longest->host.tail()).c_str(),
+                          milliseconds(longest->host.tail()), with_commas(longest->host.last_query_read).c_str(),
+                          with_commas(start).c_str(), with_commas(peak).c_str(), tail_raised, passes, tail_cut, passes,
+                          with_commas(stops).c_str(), with_commas(moved[0]).c_str(), with_commas(moved[1]).c_str(),
+                          with_commas(moved[2]).c_str(), with_commas(moved[3]).c_str(), with_commas(moved[4]).c_str(),
+                          tail_met, passes, pass_met, passes);
+            out << line;
+        }
+    };
+    tail_table({"default", "full"});
+    out << "\nWith the host at 80 MB/s:\n\n";
+    tail_table({"host80"});
+    out << "\nThe last pass at 150 MB/s with the host's pause of 512 cycles at Q:\n\n";
+    tail_table({"pause512"});
 
     out << "\n## Bank group tables\n\n";
     out << "The last pass at the default k with the store's bank group table, with the best table that keeps banks "
