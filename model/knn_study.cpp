@@ -899,6 +899,10 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
            "and cutoff cycles are the earliest over the passes, and raised and unsearched records the most in one "
            "pass. Which queries are raised or unsearched depends on timing, so these counts are the estimator's and "
            "not a prediction of the RTL's.\n\n";
+    auto selected = [k0](const Run& run, const std::vector<std::string>& settings) {
+        return run.shift == k0 && run.has_host
+            && std::find(settings.begin(), settings.end(), run.setting) != settings.end();
+    };
     auto bound_table = [&](const std::vector<std::string>& settings) {
         out << "| Scene | Census rung | Census cut | Passes raised | Passes cut off | Earliest raise | Earliest cutoff | "
                "Raised, most | Unsearched, most | Highest M | Cycles left out of T', most | Slowest pass | Free | "
@@ -920,8 +924,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
             bool measured = false;
             std::string rungs;
             for (const Run& run : scene.runs) {
-                if (run.shift != k0 || !run.has_host
-                    || std::find(settings.begin(), settings.end(), run.setting) == settings.end())
+                if (!selected(run, settings))
                     continue;
                 const PassEstimate& e = run.host;
                 passes++;
@@ -1022,8 +1025,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
             uint64_t stops = 0;
             std::array<uint32_t, 5> moved = {};
             for (const Run& run : scene.runs) {
-                if (run.shift != k0 || !run.has_host
-                    || std::find(settings.begin(), settings.end(), run.setting) == settings.end())
+                if (!selected(run, settings))
                     continue;
                 const PassEstimate& e = run.host;
                 passes++;
