@@ -624,9 +624,10 @@ bits 27:25. Which queries are raised or unsearched depends on timing, that
 is on the host's read rate, on the HyperRAM traffic of the lidars' writes
 and on the order in which batches reach the streams. The bit-exact model
 therefore reproduces each record at the rung and flag that the record
-states. It does not predict words 5, 7, 12 and 13, and it predicts words 8
-to 11 only for a pass without a raise or a cutoff, since they otherwise
-follow from the records as they came. A census cut by CENSUS_LIMIT depends
+states. It does not predict words 5, 7, 12, 13 and 16, and it predicts words
+8 to 11 only for a pass in which no switch of this section or of section
+Tail bound is taken and no batch is stopped, since they otherwise follow
+from the records as they came. A census cut by CENSUS_LIMIT depends
 on timing as well, so word 6 and the census rung are then not predicted
 either.
 
@@ -935,9 +936,10 @@ the pass cycle T of Q. Which records are raised, stopped or unsearched
 depends on timing, that is on the host's read rate, on the HyperRAM traffic
 and on the order in which batches reach the streams. The bit-exact model
 therefore reproduces each record at the rung and flag that it states, as in
-section Rung and unsearched flag, and it predicts words 14 to 16 only for a
-pass in which no switch is taken and no batch stopped, where words 14 and 15
-are zero.
+section Rung and unsearched flag, and it predicts words 14 and 15 only for a
+pass in which no switch is taken and no batch stopped, where they are zero.
+Word 16 depends on timing even then, as word 5 does, and is never
+predicted.
 
 Derivation of the tail bound
 """"""""""""""""""""""""""""
