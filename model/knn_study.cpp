@@ -416,13 +416,16 @@ void study_scene(const std::string& path, const Options& options, SceneFigures& 
             figures.probes_per_lookup[shift] = lookups ? double(probes) / lookups : 0.0;
         }
 
-        // Every rung forced on the first and the last pass, for the census calibration, without the pass time
-        // bound. The scenes that no rung can bound are left out, because they run for tens of millions of cycles.
+        // Every rung forced on the first and the last pass, for the census calibration, without the switches of
+        // the pass time bound and the tail bound, but paced. The scenes that no rung can bound are left out,
+        // because they run for tens of millions of cycles.
         for (size_t pass : {size_t(0), last})
             for (int rung = 0; rung < cap_rungs && !bound_only(figures.name); rung++) {
                 PassParameters parameters = parameters_for(options, input.transforms[pass], static_cast<uint32_t>(pass));
                 parameters.raise_limit = UINT32_MAX;
                 parameters.cutoff_limit = UINT32_MAX;
+                parameters.tail_raise_limit = 0x1FFFF;
+                parameters.tail_limit = 0x1FFFF;
                 parameters.cap_min_rung = static_cast<uint32_t>(rung);
                 parameters.census_scale = 0;
                 figures.runs.push_back(evaluate(input, keyframe, build, pass, false, parameters, config, 150e6,
@@ -693,7 +696,8 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         << with_commas(options.pass_budget)
         << ", and the pass cycles of the first and the last pass at every k from the run with that rung forced. A "
            "scale is good when each of those passes is within 750,000 cycles at 150 MB/s and every pass of every "
-           "street scene stays at rung 0 at the default k. The forced runs leave the pass time bound off. The census_ "
+           "street scene stays at rung 0 at the default k. The forced runs leave the switches of the pass time bound "
+           "and the tail bound off. The census_ "
            "scenes and voxel_spread are left out, because no scale can bound them: the census never reads the crowd "
            "of the first, and rung 7 thins nothing in the second.\n\n";
     {
