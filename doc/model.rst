@@ -57,26 +57,39 @@ study     runs the study and writes ``runs/study/figures.md``
 ``knn_model [options] scenario [expected]`` writes the expected output to the
 second file, or to standard output.
 
-=================  ===========================================================
-Option             Effect
-=================  ===========================================================
---host-rate MBPS   host read rate of the estimate, 150 by default
---lanes N          lanes of the estimate, a multiple of seven, 28 by default
---no-estimate      writes zero for the two estimated words of each end-of-pass
-                   record
---match-limit R    starts with MATCH_LIMIT enabled at R coordinate LSBs
---raise-limit N    starts with RAISE_LIMIT at N cycles
---cutoff-limit N   starts with CUTOFF_LIMIT at N cycles
---census-limit N   starts with CENSUS_LIMIT at N cycles
---summary          prints one line per pass with the census rung, cycles and
-                   samples taken, the monitor M at the search start and at its
-                   highest, the cycles left out of T', the raise and cutoff
-                   cycles, the raised and unsearched counts and the estimated
-                   pass cycles
-=================  ===========================================================
+=====================  ===========================================================
+Option                 Effect
+=====================  ===========================================================
+--host-rate MBPS       host read rate of the estimate, 150 by default
+--host-pause J         the host reads nothing for J cycles from Q, 0 by default
+--lanes N              lanes of the estimate, a multiple of seven, 28 by default
+--no-estimate          writes zero for the end-of-pass words that depend on
+                       timing (5, 7, 12, 13 and 16) and moves no record
+--no-tail-bound        leaves pacing, the tail switches and the stop out of the
+                       estimate, which still reports Q and G
+--match-limit R        starts with MATCH_LIMIT enabled at R coordinate LSBs
+--raise-limit N        starts with RAISE_LIMIT at N cycles
+--cutoff-limit N       starts with CUTOFF_LIMIT at N cycles
+--census-limit N       starts with CENSUS_LIMIT at N cycles
+--tail-raise-limit N   starts with TAIL_RAISE_LIMIT at N
+--tail-limit N         starts with TAIL_LIMIT at N
+--tail-pace-limit N    starts with TAIL_PACE_LIMIT at N
+--summary              prints two lines per pass. The first gives the census
+                       rung, cycles and samples taken, the monitor M at the
+                       search start and at its highest, the cycles left out of
+                       T', the raise and cutoff cycles, the raised and
+                       unsearched counts and the estimated pass cycles. The
+                       second gives Q, the tail in cycles and ms, G at Q and at
+                       its highest, the cycles left out of U, the tail_raise
+                       and tail_cutoff cycles, the batches stopped, the records
+                       raised by pass_raise and by tail_raise, those unsearched
+                       by pass_cutoff, by tail_cutoff and in stopped batches,
+                       and whether the tail bound (Q + 75,000 cycles) and the
+                       pass bound (750,000 cycles) held
+=====================  ===========================================================
 
-The four register options set the registers before the scenario starts, and
-a ``write`` line of the scenario still changes them.
+The register options set the registers before the scenario starts, and a
+``write`` line of the scenario still changes them.
 
 The program exits with a nonzero status on a syntax error, on a register it
 cannot take or predict, on a write error, and when the estimator's lanes
@@ -115,8 +128,9 @@ runs to the end of the line. Numbers are decimal, or hexadecimal with a
      - Queues a dump.
    * - ``write <address> <value>``
      - A register write. The model takes R00 to TZ, MATCH_LIMIT, CAP_MIN_RUNG,
-       PASS_BUDGET, CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT,
-       and rejects any other address.
+       PASS_BUDGET, CENSUS_SCALE, RAISE_LIMIT, CUTOFF_LIMIT, CENSUS_LIMIT,
+       TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT, and rejects any other
+       address.
    * - ``read <address>``
      - A register read whose answer the model predicts. It takes ID, VERSION,
        JOBS_REFUSED, PASS_SEQUENCE, LAST_JOB, the registers it takes writes
@@ -171,15 +185,18 @@ The hardware may send them in any order within the pass, so the testbench
 sorts them by query index before it compares. Records of different jobs
 arrive in job order, and a read response arrives between two records.
 
-Words 5 and 7 of the end-of-pass record, the pass cycle count and the
-reference words streamed, depend on scheduling. So does the pass time bound:
-which queries are searched at rung 7 after the raise, which are answered
-unsearched after the cutoff, whether CENSUS_LIMIT cut the census, and words
-11 to 13 and BOUND_RECORDS. The model writes the estimator's choice there and
-the testbench does not compare it. A census cut by CENSUS_LIMIT sums only the
-samples whose batches the probe engine accepted before the limit, which the
-host cannot see, so when word 6 bit 3 is set the testbench takes the census
-rung and the sample size from word 6 and runs the pass again with them
+Words 5, 7 and 16 of the end-of-pass record, the pass cycle count, the
+reference words streamed and the cycle of Q, depend on scheduling. So do the
+pass time bound and the tail bound: which queries are searched at rung 7
+after a raise, which are answered unsearched after a cutoff or in a stopped
+batch, whether CENSUS_LIMIT cut the census, and words 11 to 15 and
+BOUND_RECORDS. The model writes the estimator's choice there and the
+testbench does not compare it. Words 11, 14 and 15 are zero, and so
+predicted, when no switch is taken and no batch is stopped. A census cut by
+CENSUS_LIMIT sums only the samples whose batches the probe engine accepted
+before the limit, which the host cannot see, so when word 6 bit 3 is set the
+testbench takes the census rung and the sample size from word 6 and runs the
+pass again with them
 (``run_pass`` with a ``CensusCut`` that states the rung). It then takes each
 record's rung and unsearched flag from its header and computes the record at
 that rung (``requery``). Words 8 to 11 and the match registers are then exact
@@ -204,8 +221,18 @@ base, rung, unsearched)``              rung 0), an out-of-range query keeping th
                                        unsearched records, word 11
 ``result_record(result, k,             a result record, bit 19 for rung not 0, bit 21 for
 sequence)``                            unsearched, bits 27:25 the rung
-``pass_end_record(pass, counts)``      the 14-word end-of-pass record
+``count_tail(pass, counts)``           words 14 and 15, the records of the tail lists of ``counts``
+                                       that are raised or unsearched as the pass stands
+``pass_end_record(pass, counts)``      the 17-word end-of-pass record
 =====================================  ============================================================
+
+A ``PassHook`` returns a ``PassCounts`` for every pass. Its raised and
+unsearched lists hold every query that a switch or a stop moved, and the lists
+``tail_raised_queries``, ``tail_unsearched_queries`` and ``stopped_queries``
+repeat those that tail_raise, tail_cutoff and the stop moved. A stopped query
+is answered through ``requery`` as unsearched, so its record is the one the
+cutoff gives. ``pass_counts(estimate)`` in ``model/estimate.h`` fills a
+``PassCounts`` from an estimate.
 
 Short scenarios
 ---------------
@@ -325,11 +352,14 @@ with every port of the query scan filled to 16,384 slots by repeating the
 port's own points from slot 0, which gives the full scan of 32,768 queries
 and 512 census samples. At the default k it runs the first and the last
 pass with the host at 80 MB/s, and the last pass with 35 and 42 lanes, with
-scheduler windows of 256, 512 and 2,048, and with two other bank group
-tables (section Bank group tables of the figures). On the street scenes it
-runs the first and the last pass at the default k with MATCH_LIMIT at 128,
-256 and 512 LSBs. Every run has the
-pass time bound at the default limits, except the forced rungs. From the
+scheduler windows of 256, 512 and 2,048, with two other bank group tables
+(section Bank group tables of the figures) and with a host's pause of 512
+cycles at Q. On the street scenes it runs the first and the last pass at the
+default k with MATCH_LIMIT at 128, 256 and 512 LSBs. Every run has the pass
+time bound and the tail bound at the default limits, except the forced
+rungs, which are paced but take no switch of either bound. Section Tail
+bound of the figures gives each scene's longest tail from Q, G, the
+switches and stops, and the records that each moved. From the
 census sums and the forced rungs it finds the range of CENSUS_SCALE that
 keeps every pass within 10 ms and every street scene uncapped at the default
 k, leaving out the scenes named ``census_``, whose crowd no scale can see,
@@ -420,6 +450,29 @@ the hardware, not a definition of it.
   streams none. Their in-range queries are unsearched. The estimator
   reports the queries moved, and the model computes their records again
   with ``requery``.
+- The remaining words W of a started batch are min(n, C) summed over its
+  buckets not yet finished, less the words issued of the current one, and a
+  bucket that the lanes skip is finished at its header. A batch waiting
+  behind it counts whole at the census rung once its lookups are done. The
+  transform takes the pass's last query only in a cycle in which, as things
+  stood at the end of the cycle before, the window and the probe queue are
+  empty, every waiting batch has its lookups done and every stream holds
+  2 (W of its started batch + W of its waiting batch) <= TAIL_PACE_LIMIT.
+  That cycle is Q.
+- From Q on, G = U + 18 (min(V, 910) + N - P), where U counts the cycles
+  that T' counts from Q and N - P and V are those of the monitor M at the
+  start of the cycle. tail_raise and tail_cutoff go high in the cycle after
+  G first reaches TAIL_RAISE_LIMIT or TAIL_LIMIT and act as pass_raise and
+  pass_cutoff do. A batch moved while the pass switch of the same kind was
+  low counts as moved by the tail switch. G is followed until the
+  end-of-pass record is written.
+- In the cycle after U + 2 W + 1,536 >= TAIL_LIMIT holds for a started batch
+  that is not unsearched, its stream stops it. It issues nothing more, ends
+  as if its last bucket were done, and its in-range queries are unsearched.
+  A batch that has issued its last word but not yet handed its results to
+  the shadow copy is still started and can be stopped.
+- With a pause J the host reads nothing in the J cycles from Q and banks no
+  credit for them.
 
 ==========================================  ========
 Estimator parameter                         Value
@@ -497,9 +550,25 @@ above the 150 MB/s monitor) and with a 64-word result FIFO (M within seven
 records of its 150 MB/s value), a slow host whose search still raises its
 pass, the census limit (samples taken but still in the scheduler at the
 limit add nothing, a cut that states the rung, the sums over chosen samples
-and a limit of 0), the packing of the header's rung, unsearched
-and capped bits and of the 14-word end-of-pass record with the match
-counters, the match registers, MATCH_SEQUENCE after power-up, the undefined
+and a limit of 0), the tail bound on a voxel of 2,000 points with 200
+queries in it (pacing that moves Q later as TAIL_PACE_LIMIT falls and
+shortens the tail, the stop of the batches still streaming at Q under a
+TAIL_LIMIT of 3,000, the last query's batch stopped alone exactly when
+TAIL_LIMIT <= 2 W + 1,536 at rungs 0 and 1 and not 100 cycles above,
+tail_raise alone under a TAIL_RAISE_LIMIT of 1,000, and a TAIL_LIMIT of 0
+that stops at most one batch a stream and cuts off the rest without their
+lookups), G at Q within 18 (910 + 85) when paced and above TAIL_RAISE_LIMIT
+when not, a host at 80, 40, 20 and 1 MB/s whose tail causes no switch or
+stop, a host at 400 MB/s whose G stays below 17,910, the host's pause of 512
+cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
+15 and 16 against the estimate with no switch, with stops, with tail_raise
+and with tail_cutoff and stops, every stopped record equal to the cutoff's
+unsearched record, zero timing words without an estimate and word 16 at 0
+for an empty scan), TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT through
+a scenario (reset values, 17 bits, capture when a pass is queued), the
+packing of the header's rung, unsearched and capped bits and of the 17-word
+end-of-pass record with the match counters, words 12, 13 and 16 saturating
+at 0xFFFFF, the match registers, MATCH_SEQUENCE after power-up, the undefined
 0x0065 to 0x006F and refusals through a scenario, the scene
 generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
 sample, and 60 or 4 slots of 64 in the crowd), voxel_spread (4,096 voxels of
@@ -553,3 +622,18 @@ raised records counted in range only (pass bound), a census that sums every
 sample it took and an estimator that sums the batches accepted after the
 limit (census limit), and the undefined addresses reading 0 or
 MATCH_SEQUENCE reading 0 after power-up (scenario match).
+
+The tail tests were seen to fail on altered copies as follows: word 16
+masked to 20 bits instead of saturating, and the halves of word 14 swapped
+(record packing), stopped queries left off the unsearched list (tail record,
+tail stop), the model not counting word 15 (tail record), TAIL_LIMIT kept to
+20 bits, TAIL_PACE_LIMIT not captured and TAIL_RAISE_LIMIT reading back
+TAIL_LIMIT (tail registers), no stop, a stop without STOP_COST, with W
+counted once instead of twice, with W uncapped and of an unsearched batch
+(tail stop), no pacing, pacing without the probe engine (bound host rate,
+tail record, tail stop, tail pacing, tail host) and pacing without the held
+words (tail stop, tail pacing), a U that counts every cycle, V without the
+cap of 910 and no pause (tail host), tail_cutoff ignored at the stream start
+or at the probe engine (tail stop), tail_raise ignored, tail raises counted
+as pass raises and tail raises counted as unsearched by ``count_tail`` (tail
+record, tail stop).
