@@ -1,6 +1,6 @@
 # Study of k, the cap registers, the scheduler window and the lane count
 
-The study ran `make -C model study` on generated scenes of 32,000 points per scan (16,000 per port), first from commit 5faaba3. `figures.md` was last generated from commit 5ed2a06 with the model changes that commit 1558e4f then committed, as the sections below describe. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
+The study ran `make -C model study` on generated scenes of 32,000 points per scan (16,000 per port), first from commit 5faaba3. `figures.md` was last generated from commit f311767 on a clean tree, after the tail bound (section Tail bound below); the sections before it describe earlier runs. It measures recall against brute force and estimates the cycles of every pass with the model's estimator, as described in *Bit-exact model*, section Study. Each scene is also run with every port of the query scan filled to 16,384 slots by repeating its own points, which gives the full scan of 32,768 queries and 512 census samples. All figures are in `figures.md`, which the same target writes. The misses of every run are listed under the build folder in `model/study/misses/`.
 
 | Scene | Content |
 | --- | --- |
@@ -274,8 +274,51 @@ cycles while the streams go on searching, and the pass is neither raised
 nor cut off. It takes 1,137,495 cycles (15.2 ms), which the specification
 allows below 150 MB/s.
 
+## Tail bound
+
+The specification now bounds the tail, from the last query Q to the pass's
+last word, by Q + 75,000 cycles: the last read is paced, the tail monitor G
+drives tail_raise and tail_cutoff, and a batch whose remaining words can no
+longer fit is stopped. The end-of-pass record grew to 17 words. The
+estimator follows all of it (*Bit-exact model*, section Study), and
+`figures.md` was generated again with `make study JOBS=2` from commit
+f311767 on a clean tree. The run took 20 minutes on two cores. Section Tail
+bound of `figures.md` is new, the pass detail's tail columns now run from Q,
+and the remainder column of the pass time split is called the rest.
+
+With the tail mechanisms left out (`knn_model --no-tail-bound`), every pass
+of every scene gives the estimate of the earlier study plus 6 cycles at
+150 MB/s, the drain of the three new record words. With them, no pass of
+any scene takes a tail switch or a stop, at 150 MB/s, at 80 MB/s or with the
+host's pause of 512 cycles, and every record, recall, match count and
+raised or unsearched count is as before. Pacing moves Q 14,541 to 20,743
+cycles later and leaves the pass's end where it was, beside those 6 cycles,
+except on the search-limited corner_2000 scenes, which end up to 306 cycles
+later because the last query's batch now runs alone.
+
+| Eight passes at 150 MB/s | Pass cycles, earlier study | Now | Tail, unpaced | Tail, paced | G at Q, paced |
+| --- | --- | --- | --- | --- | --- |
+| street scenes | 591,429 to 597,129 | 591,435 to 597,135 | 35,330 to 36,135 (0.482 ms) | 16,607 to 17,071 (0.228 ms) | 17,046 at most |
+| crowd, corner_queries, two_port, census_ground | 590,983 to 613,700 | 590,989 to 613,706 | 31,162 to 36,316 (0.484 ms) | 16,200 to 17,774 (0.237 ms) | 17,748 at most |
+| corner_2000, corner_2000_b | 640,057 to 646,555 | 640,228 to 646,561 | 21,303 to 21,928 (0.292 ms) | 1,146 to 1,515 (0.020 ms) | 1,134 at most |
+| census_object, census_post, voxel_spread | 675,171 to 735,036 | 675,177 to 735,042 | 35,060 to 36,350 (0.485 ms) | 16,638 to 17,007 (0.227 ms) | 16,974 at most |
+
+The unpaced tails come from `knn_model --summary --no-tail-bound` on each
+scene's scenario, the paced ones from `knn_model --summary`, both at commit
+f311767. Unpaced, the reader takes the last query while about a thousand
+queries still wait in the scheduler, so G at Q is about 35,900, above
+TAIL_RAISE_LIMIT, and tail_raise would raise the last batches of every
+pass. Paced, the last query comes only once the search back owes at most
+85 records, and G at Q stays within the specification's 17,910. The
+paced tail at 150 MB/s is then the drain of a full result FIFO, about
+16,400 cycles. At 80 MB/s the longest tail is 33,353 cycles (0.445 ms,
+corner_2000_b), and the pause of 512 cycles lengthens the tails by at most
+512 cycles.
+
 ## What failed or was not run
 
 The pass time bound is in the model and the estimator only. Its figures have not been compared with the RTL, and the raised and unsearched counts are the estimator's choice, which the RTL's timing will change. The estimator's virtual drain follows the specification. The search front's RTL of commit 5ed2a06 held each record one cycle longer, as described above, and commit 1558e4f changed it to match. No census of the study reached CENSUS_LIMIT, so the rule for the samples left in the scheduler was checked only by the unit tests. voxel_spread leaves 2.0 % of the 10 ms free and census_post 8.5 %. No scene leaves 20 % free with 32,768 queries at 150 MB/s, as shown above, and with the group store crowd_block, crowd_centre and the two corner_2000 scenes miss it with 32,000 queries too. At k = 7 the census takes up to 35,555 cycles because its probes run long in a full directory, and the street scenes take up to 610,942 cycles with 32,000 queries. The first and the last pass at k = 7, 9 and 10 were checked for 10 ms, the six middle passes only at k = 8.
 
 The estimator has not been compared with the RTL, so every cycle figure is the model's estimate, including the controller turnaround that it takes from the HyperRAM controller as it stands. The full scans repeat each port's first points, so their search work is the scene's own and not that of a denser scan. The CENSUS_SCALE range was checked on the scenes' own 32,000 queries only. Recall was measured on generated scenes only.
+
+No scene of the study takes a tail switch or a stop, so those mechanisms are checked only by the model's unit tests on small scenes. The tail figures are the estimator's; the RTL has no tail bound yet, and the stop acts one cycle after its condition in the estimator, where the specification allows five.
