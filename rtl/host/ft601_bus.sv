@@ -29,7 +29,6 @@ module ft601_bus #(
   output logic [31:0] downstream_data
 );
 
-  localparam int REPLAY_DEPTH = 4;
   localparam int COMMAND_DEPTH = 1 << COMMAND_DEPTH_LOG2;
   localparam int READ_ENTRY_ROOM = 4;
 
@@ -58,9 +57,11 @@ module ft601_bus #(
   IFS1P3BX txe_register (.D(ft_txe_n), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(txe_seen));
   IFS1P3BX rxf_register (.D(ft_rxf_n), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(rxf_seen));
 
-  // an I/O cell has one reset line for its input and output registers, so the data inputs are reset too
+  // The ft_data output registers have no reset, so that a reset cannot cut the
+  // word on the pins before the chip's edge. Their input registers share the
+  // I/O cell's one reset line and go without it too.
   for (genvar i = 0; i < 32; i++) begin : data_in_register
-    IFS1P3DX pin (.D(ft_data_in[i]), .SP(1'b1), .SCLK(clock), .CD(reset), .Q(data_seen[i]));
+    IFS1P3DX pin (.D(ft_data_in[i]), .SP(1'b1), .SCLK(clock), .CD(1'b0), .Q(data_seen[i]));
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -110,110 +111,94 @@ module ft601_bus #(
   end
 
   // upstream replay buffer
+  // One word every second edge leaves at most one word unconfirmed, so two
+  // slots hold it and the word behind it, which its ft_txe_n sample selects.
+  localparam int REPLAY_DEPTH = 2;
+  localparam int SLOT_WIDTH = $clog2(REPLAY_DEPTH);
+  localparam int POINTER_WIDTH = SLOT_WIDTH + 1;
+
   logic [31:0] replay_memory [REPLAY_DEPTH];
   logic [REPLAY_DEPTH-1:0] replay_mark;
+  logic [POINTER_WIDTH-1:0] fill_pointer;
+  logic [POINTER_WIDTH-1:0] accept_pointer;
+  logic [POINTER_WIDTH-1:0] accept_following;
+  logic [POINTER_WIDTH-1:0] accept_next;
+  logic [POINTER_WIDTH-1:0] fill_next;
+  logic strobe;
+  logic offered;
   logic pins_mark;
-  logic previous_mark;
-  logic [2:0] fill_pointer;
-  logic [2:0] accept_pointer;
-  logic [2:0] accept_following;
-  logic [2:0] accept_next;
-  logic [2:0] fill_next;
-  logic [2:0] pins_following;
-  logic pins_valid;
-  logic previous_valid;
+  logic offered_mark;
   logic accepted;
-  logic [2:0] candidate;
-  logic candidate_ready;
+  logic words_waiting;
   logic write_allowed;
   logic drive;
   logic push;
-  logic strobe_n;
-  logic pins_strobed;
 
   assign push = upstream_valid && upstream_ready;
-  assign pins_strobed = pins_valid && !txe_seen;
-  assign accepted = previous_valid && !txe_seen;
+  assign accepted = offered && !txe_seen;
   assign accept_next = accepted ? accept_following : accept_pointer;
-  assign fill_next = fill_pointer + 3'(push);
+  assign fill_next = fill_pointer + POINTER_WIDTH'(push);
+  assign words_waiting = accept_next != fill_pointer;
 
-  // The output and input registers put two edges between a txe_n sample and
-  // the strobe it gates, so up to two words are on their way when ft_txe_n
-  // rises, and each is confirmed one cycle after it was on the pins. A word is
-  // driven only while the last txe_n sample was low. After a refusal the bus
-  // idles at least once and restarts at the oldest unconfirmed word.
-  always_comb begin
-    if (pins_valid) begin
-      candidate = pins_following;
-      candidate_ready = !txe_seen && pins_following != fill_pointer;
-    end else if (previous_valid) begin
-      candidate = accept_following;
-      candidate_ready = !txe_seen && accept_following != fill_pointer;
-    end else begin
-      candidate = accept_pointer;
-      candidate_ready = !txe_seen && accept_pointer != fill_pointer;
-    end
-  end
-
-  // A ready candidate in the idle state means words are waiting, so this
-  // matches bus_next == BUS_WRITE wherever a word is driven.
+  // The txe_n sample of the last offer arrives in the cycle that loads the
+  // pins for the edge after next, so the offer alternates with an idle edge
+  // and is always the oldest word the chip has not taken.
   assign write_allowed = (bus_state == BUS_IDLE || bus_state == BUS_WRITE) && !(host_has_data && read_entry_allowed);
-  assign drive = write_allowed && candidate_ready && !quiet;
+  assign drive = write_allowed && !strobe && words_waiting && !quiet;
 
   always_ff @(posedge clock)
     if (push) begin
-      replay_memory[fill_pointer[1:0]] <= upstream_data;
-      replay_mark[fill_pointer[1:0]] <= upstream_mark;
+      replay_memory[fill_pointer[SLOT_WIDTH-1:0]] <= upstream_data;
+      replay_mark[fill_pointer[SLOT_WIDTH-1:0]] <= upstream_mark;
     end
 
-  // The pin registers load the candidate word in every cycle, so that their
-  // input does not wait for the txe_n sample from across the die. The replay
-  // memory starts at zero, so the bus never carries an unknown value while it
-  // is driven.
+  // The data registers load the selected word in every cycle and are read
+  // by the chip only with ft_wr_n low. The replay memory starts at zero, so
+  // the bus never carries an unknown value while it is driven.
   logic [31:0] data_next;
+  logic mark_next;
 
   initial
     for (int i = 0; i < REPLAY_DEPTH; i++) replay_memory[i] = '0;
 
-  assign data_next = replay_memory[candidate[1:0]];
+  assign data_next = accepted ? replay_memory[accept_following[SLOT_WIDTH-1:0]]
+                              : replay_memory[accept_pointer[SLOT_WIDTH-1:0]];
+  assign mark_next = accepted ? replay_mark[accept_following[SLOT_WIDTH-1:0]]
+                              : replay_mark[accept_pointer[SLOT_WIDTH-1:0]];
 
   for (genvar i = 0; i < 32; i++) begin : data_out_register
-    OFS1P3DX pin (.D(data_next[i]), .SP(1'b1), .SCLK(clock), .CD(reset), .Q(ft_data_out[i]));
+    OFS1P3DX pin (.D(data_next[i]), .SP(1'b1), .SCLK(clock), .CD(1'b0), .Q(ft_data_out[i]));
   end
+
+  OFS1P3BX write_strobe_register (.D(!drive), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_wr_n));
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       fill_pointer <= '0;
       accept_pointer <= '0;
-      accept_following <= 3'd1;
-      pins_following <= 3'd1;
-      pins_valid <= 1'b0;
+      accept_following <= POINTER_WIDTH'(1);
+      strobe <= 1'b0;
+      offered <= 1'b0;
       pins_mark <= 1'b0;
-      previous_valid <= 1'b0;
-      previous_mark <= 1'b0;
+      offered_mark <= 1'b0;
       upstream_ready <= 1'b0;
     end else begin
       fill_pointer <= fill_next;
       accept_pointer <= accept_next;
       accept_following <= accept_next + 1'b1;
-      previous_valid <= pins_strobed;
-      previous_mark <= pins_mark && pins_strobed;
-      pins_valid <= drive;
-      pins_mark <= drive && replay_mark[candidate[1:0]];
-      if (drive) pins_following <= candidate + 1'b1;
-      upstream_ready <= 3'(fill_next - accept_next) < 3'(REPLAY_DEPTH);
+      strobe <= drive;
+      offered <= strobe;
+      pins_mark <= drive && mark_next;
+      offered_mark <= pins_mark;
+      upstream_ready <= POINTER_WIDTH'(fill_next - accept_next) < POINTER_WIDTH'(REPLAY_DEPTH);
     end
   end
 
   // a marked word counts once the chip has taken it
-  assign mark_delivered = previous_mark && !txe_seen;
+  assign mark_delivered = offered_mark && !txe_seen;
   assign upstream_empty = fill_pointer == accept_pointer;
 
   // bus direction
-  logic words_waiting;
-
-  assign words_waiting = fill_pointer != accept_next;
-
   always_comb begin
     bus_next = bus_state;
     case (bus_state)
@@ -235,13 +220,6 @@ module ft601_bus #(
     endcase
   end
 
-  // The word behind a refused one is already on the pins when the refusal is
-  // seen, so the txe_n sample masks its strobe. A chip that takes it after a
-  // single high edge of ft_txe_n would otherwise hold it ahead of the refused
-  // word, while the confirmation counts it as the refused one. This is the one
-  // path from a pin register to a pin through fabric.
-  assign ft_wr_n = strobe_n || txe_seen;
-
   // The read strobes are decoded from the state and the rxf_n sample alone,
   // so that the pin registers on the bottom edge do not wait for the write side.
   logic read_strobe_next;
@@ -260,14 +238,20 @@ module ft601_bus #(
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       bus_state <= BUS_IDLE;
-      strobe_n <= 1'b1;
       read_strobe_n <= 1'b1;
+    end else begin
+      bus_state <= bus_next;
+      read_strobe_n <= read_strobe_next;
+    end
+  end
+
+  // The output enables take the reset at the first edge in reset, with the
+  // data, so that the word on the pins stays whole while ft_wr_n rises.
+  always_ff @(posedge clock) begin
+    if (reset) begin
       ft_data_oe <= 1'b0;
       ft_be_oe <= 1'b0;
     end else begin
-      bus_state <= bus_next;
-      strobe_n <= !drive;
-      read_strobe_n <= read_strobe_next;
       ft_data_oe <= bus_next == BUS_WRITE;
       ft_be_oe <= bus_next == BUS_WRITE;
     end
