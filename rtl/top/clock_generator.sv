@@ -1,7 +1,7 @@
 /* verilator lint_off PINCONNECTEMPTY */
 module clock_generator #(
   parameter int BRIDGE_PHASE_COARSE = 4,
-  parameter int BRIDGE_PHASE_FINE = 3,
+  parameter int BRIDGE_PHASE_FINE = 7,
   parameter int BRIDGE_SILENT_CYCLES = 150,
   parameter int BRIDGE_RUN_CYCLES = 7500
 ) (
@@ -118,8 +118,8 @@ module clock_generator #(
   // CLKOP returns to CLKFB through a primary clock net of its own, so the PLL
   // cancels the network delay to the bridge I/O cells. The CLKOS phase places
   // their edge close to that of ft_clk at the FT601. The 700 MHz VCO gives
-  // phase steps of 0.18 ns, which split the room between the flag inputs and
-  // ft_wr_n more evenly than the steps of 800 MHz.
+  // phase steps of 0.18 ns, which split the room between setup and hold of
+  // the bridge inputs more evenly than the steps of 800 MHz.
   logic bridge_feedback_pll;
   logic bridge_feedback;
   logic bridge_clock_pll;
