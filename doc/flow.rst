@@ -364,9 +364,10 @@ route_watch         lets a converging overuse series run, stops a rising one, fa
                     not routed, and refuses to run that seed again on the same inputs
 interface_budget    extracts all 160 pin paths of the pin-level design, passes its budgets
                     with no clock network delay, fails a budget made negative by a larger
-                    FT601 setup time, the copy that samples ft_txe_n on the search clock, a
-                    port removed from routed.json, an output whose pad connection is removed
-                    and a missing Trellis timing database
+                    FT601 setup time, the copy whose ft_wr_n passes a LUT after a fabric
+                    register, the copy that samples ft_txe_n on the search clock, a port
+                    removed from routed.json, an output whose pad connection is removed and
+                    a missing Trellis timing database
 placement_picture   draws the pin-level design under 200 KB, fails a routed.json without
                     cell locations
 unit_outputs        passes ``flow_outputs.sv`` with its listed outputs and finds a ready decoded
@@ -386,8 +387,9 @@ A second design, ``flow_interfaces.sv``, has the ports of ``knn_top`` and is
 placed with ``constraints/knn_top.lpf``. Behind its pins are the real
 ``rgmii_receive``, ``rgmii_transmit``, ``ft601_bus``, ``hram_phy``,
 ``mdio_master`` and ``clock_generator``, with counters in place of the rest
-of the design, and a copy with ``WRONG_CLOCK`` set samples ft_txe_n on the
-search clock as well.
+of the design. A copy with ``WRONG_CLOCK`` set samples ft_txe_n on the
+search clock as well, and one with ``FABRIC_STROBE`` set drives ft_wr_n from
+a fabric register through a LUT, as release 1.1 did.
 
 ``flow_outputs.sv`` is a small design of four units, listed with their
 unregistered outputs in ``flow_units.rst``. Its adder registers every

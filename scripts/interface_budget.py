@@ -45,6 +45,10 @@ PINS = [
 CLOCK_PADS = ["rgmii_a_rx_clk", "rgmii_b_rx_clk"]
 PLL_PADS = ["ft_clk"]
 
+# outputs that must leave their I/O cell register with no logic behind it, because their budgets and the bridge
+# phase count on the fixed clock-to-out of that register
+IO_CELL_OUTPUTS = ["ft_data", "ft_wr_n", "ft_rd_n", "ft_oe_n"]
+
 # every device and board figure is assumed, because the project holds no datasheet of the parts. The
 # HyperRAM figures are those of the specification's timing budget.
 ASSUMED = {
@@ -436,6 +440,11 @@ def gather(design):
     for group, ports, directions, clock in PINS:
         for direction in directions:
             members = [design.measure(port, direction, clock) for port in ports]
+            for member in members:
+                if group in IO_CELL_OUTPUTS and direction == "out" and (member["kinds"] != ["I/O cell"]
+                                                                        or member["levels"]):
+                    raise CheckError(f"the output of {member['port']} comes from {' and '.join(member['kinds'])} "
+                                     f"registers through {member['levels']} LUT, expected its I/O cell register alone")
             groups[(group, direction)] = {
                 "group": group, "direction": direction, "clock": clock, "pins": len(members),
                 "ports": ports, "io_type": members[0]["io_type"],

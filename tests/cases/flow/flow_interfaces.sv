@@ -1,8 +1,10 @@
 // The pins of knn_top with the real pin cells behind them and counters in
 // place of the rest, for the interface delay script. WRONG_CLOCK runs the
-// bridge pins on the search clock instead of the bridge clock.
+// bridge pins on the search clock instead of the bridge clock, and
+// FABRIC_STROBE drives ft_wr_n from a fabric register through a LUT.
 module flow_interfaces #(
-  parameter bit WRONG_CLOCK = 1'b0
+  parameter bit WRONG_CLOCK = 1'b0,
+  parameter bit FABRIC_STROBE = 1'b0
 ) (
   input  logic clk25,
   input  logic rst_n,
@@ -177,6 +179,8 @@ module flow_interfaces #(
   logic downstream_valid;
   logic [31:0] downstream_data;
   logic [31:0] bridge_sum;
+  logic bus_wr_n;
+  logic fabric_strobe_n;
 
   // the wrong copy runs the bridge on the search clock, so its pads reach registers of another clock
   assign selected_clock = WRONG_CLOCK ? search_clock : bridge_clock;
@@ -189,12 +193,17 @@ module flow_interfaces #(
     .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe), .ft_data_in(ft_data_in),
     .ft_be_out(ft_be_out), .ft_be_oe(ft_be_oe),
     .ft_txe_n(ft_txe_n), .ft_rxf_n(ft_rxf_n),
-    .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
+    .ft_wr_n(bus_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
     .upstream_valid(1'b1), .upstream_ready(upstream_ready), .upstream_data(bridge_sum),
     .upstream_mark(bridge_sum[0]), .mark_delivered(), .upstream_empty(), .quiet(1'b0),
     .downstream_valid(downstream_valid), .downstream_ready(1'b1), .downstream_data(downstream_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // a strobe as in release 1.1, with a LUT between its register and the pad
+  always_ff @(posedge selected_clock) fabric_strobe_n <= bridge_sum[1];
+
+  assign ft_wr_n = FABRIC_STROBE ? fabric_strobe_n || bridge_sum[2] : bus_wr_n;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_pad
     BB buffer (.I(ft_data_out[bit_index]), .T(!ft_data_oe), .O(ft_data_in[bit_index]), .B(ft_data[bit_index]));

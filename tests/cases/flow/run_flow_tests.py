@@ -42,10 +42,11 @@ def synthesize(folder, raw=False, mixed=False):
     return os.path.join(folder, "synth.json")
 
 
-def synthesize_pins(folder, wrong_clock):
+def synthesize_pins(folder, wrong_clock, fabric_strobe=False):
     os.makedirs(folder, exist_ok=True)
     files = " ".join(os.path.join(ROOT, name) for name in PIN_FILES) + " " + PIN_DESIGN
-    script = (f"read_slang -G WRONG_CLOCK={int(wrong_clock)} --top flow_interfaces {files}; "
+    script = (f"read_slang -G WRONG_CLOCK={int(wrong_clock)} -G FABRIC_STROBE={int(fabric_strobe)} "
+              f"--top flow_interfaces {files}; "
               "hierarchy -check -top flow_interfaces; "
               f"synth_ecp5 -nowidelut -top flow_interfaces -json {folder}/synth.json")
     subprocess.run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-p", script], check=True, timeout=600,
@@ -132,6 +133,7 @@ def main():
     mixed = synthesize(os.path.join(build, "synth_mixed"), mixed=True)
     pins = synthesize_pins(os.path.join(build, "synth_pins"), wrong_clock=False)
     wrong_pins = synthesize_pins(os.path.join(build, "synth_wrong_pins"), wrong_clock=True)
+    fabric_strobe = synthesize_pins(os.path.join(build, "synth_fabric_strobe"), wrong_clock=False, fabric_strobe=True)
     with open(LPF) as handle:
         fast_lpf = handle.read().replace('"clock_a" 125 MHz', '"clock_a" 450 MHz')
     if '"clock_a" 450 MHz' not in fast_lpf:
@@ -155,7 +157,8 @@ def main():
             place_and_route(mixed, os.path.join(build, "mixed"), LPF, 1, arguments.placer),
             place_and_route(good, os.path.join(build, "unconstrained"), unconstrained, 1, arguments.placer),
             place_and_route(pins, os.path.join(build, "pins"), PIN_LPF, 1, arguments.placer),
-            place_and_route(wrong_pins, os.path.join(build, "wrong_pins"), PIN_LPF, 1, arguments.placer)]
+            place_and_route(wrong_pins, os.path.join(build, "wrong_pins"), PIN_LPF, 1, arguments.placer),
+            place_and_route(fabric_strobe, os.path.join(build, "fabric_strobe"), PIN_LPF, 1, arguments.placer)]
     codes = [job.wait(timeout=1800) for job in jobs]
     seed1 = os.path.join(seeds, "pnr", "seed1")
     seed3 = os.path.join(seeds, "pnr", "seed3")
@@ -167,7 +170,7 @@ def main():
         if not condition:
             print("     " + output.strip().replace("\n", "\n     ")[-3000:])
 
-    expect("nextpnr routes the test designs", codes[:2] + codes[3:] == [0] * 8, f"exit codes {codes}")
+    expect("nextpnr routes the test designs", codes[:2] + codes[3:] == [0] * 9, f"exit codes {codes}")
     expect("nextpnr fails the over-constrained seed", codes[2] != 0, f"exit codes {codes}")
 
     # place-and-route report
@@ -299,9 +302,14 @@ def main():
            and "17 budgets, 0 margins below zero" in output and os.path.exists(os.path.join(build, "budgets.rst")),
            output)
 
-    code, output = run("interface_budget.py", pin_build, "--assume", "ft_setup=4")
+    code, output = run("interface_budget.py", pin_build, "--assume", "ft_setup=6")
     expect("interface_budget fails a budget whose margin is negative", code != 0
            and "FAIL: FPGA to FT601, ft_wr_n: setup margin" in output, output)
+
+    code, output = run("interface_budget.py", os.path.join(build, "fabric_strobe"), "--delays-only")
+    expect("interface_budget fails a bridge output that passes a LUT after its register", code != 0
+           and "the output of ft_wr_n comes from" in output and "expected its I/O cell register alone" in output,
+           output)
 
     code, output = run("interface_budget.py", os.path.join(build, "wrong_pins"), "--delays-only")
     expect("interface_budget fails a pad sampled on another clock", code != 0
