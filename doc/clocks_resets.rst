@@ -58,7 +58,7 @@ CLKOP_CPHASE    2                         3                         2
 CLKOP_FPHASE    0                         0                         0
 CLKOS_DIV       10 (search_clk, 75 MHz)   8 (hram_clk_90, 100 MHz)  7 (bridge_clk, 100 MHz)
 CLKOS_CPHASE    4                         5                         6
-CLKOS_FPHASE    0                         0                         1
+CLKOS_FPHASE    0                         0                         7
 ==============  ========================  ========================  ===========================
 
 CPHASE counts whole VCO cycles and FPHASE eighths of one. An output at zero
@@ -76,8 +76,8 @@ parameters are set by hand. For PLL B, ``ecppll -i 25 -o 100 --clkout1 100
 cycles (CPHASE one above CLKOP and FPHASE 4), which agrees with the phase
 arithmetic above. PLL B keeps the 800 MHz VCO, the top of the range, for the
 whole-cycle phase step. PLL C runs at 700 MHz, whose phase steps of 0.18 ns
-place the bridge edge where both of its tightest budgets keep a margin
-(*Interface timing budgets*, section FT601). With these parameters
+place the bridge edge where setup and hold of the bridge inputs both keep a
+margin (*Interface timing budgets*, section FT601). With these parameters
 nextpnr-ecp5 derived 125 MHz for tx_clk, 75 MHz for search_clk and 100 MHz
 for both HyperRAM clocks and both outputs of PLL C.
 
@@ -105,12 +105,15 @@ DCCA onto a primary clock net whose only load is CLKFB, and CLKOS goes
 through a second DCCA onto the bridge clock net. The PLL aligns CLKOP at
 CLKFB with ft_clk at CLKI, so the network delay from CLKOS to the bridge I/O
 cells cancels against the equal delay from CLKOP to CLKFB, whatever that
-delay is. CLKOS lags CLKOP by four VCO periods and three eighths (6.25 ns
+delay is. CLKOS lags CLKOP by four VCO periods and seven eighths (6.96 ns
 at 700 MHz), which places the edge of the bridge registers close to the next
 edge of ft_clk at the FT601 pin. *Interface timing budgets*, section FT601,
-derives the phase from a sweep over the routed seeds. Every bridge pin is registered in its I/O cell except ft_wr_n, which
-is the OR of the strobe register and the registered ft_txe_n, and the output
-enables of ft_data and ft_be.
+derives the phase from a sweep over the routed seeds. Every bridge input and
+output, the three strobes included, is registered in its I/O cell, and only
+the output enables of ft_data and ft_be leave fabric registers. The three
+strobes rise as soon as a bridge reset starts. The ft_data registers have no
+reset, and the output enables take it at the first clock edge in reset, so
+the word on ft_data stays whole while the strobes rise.
 
 The bridge domain is held in reset while PLL C is not locked. A PLL whose
 reference stops may keep its lock output or run on, so the search domain also
@@ -270,7 +273,7 @@ HyperRAM clock enable              hram, hram_90     related        one flop on 
 HyperRAM read capture              pins, hram        capture        DELAYF and IDDRX1F, see below
 result FIFO                        search, bridge    unit FIFO      32 bits x 8,192, pointer skew below
                                                                     13.3 ns, snapshot within 10 ns
-records delivered                  bridge, search    toggle         spacing 60 ns or more
+records delivered                  bridge, search    toggle         spacing 120 ns or more
 upstream empty                     bridge, search    level          one bit
 register request                   bridge, search    handshake      tag, error count, write flag, address and
                                                                     data, 85 bits, within 13.3 ns
@@ -320,9 +323,10 @@ one snapshot whenever the crossing is free, so no bound on event spacing is
 needed. The frame number of the last committed packet travels with the
 packet in its header word through the point FIFO. ARP replies are whole
 frames with the inter-frame gap. A delivery is reported for the last word of
-every result, end-of-pass and build record, and each of these records has at
-least six words of one bridge cycle each. This gives the spacings in the
-table, above four search cycles (53.3 ns).
+every result, end-of-pass and build record. Each of these records has at
+least six words, and the bridge offers a word at most every second bridge
+cycle, so two deliveries lie at least 120 ns apart. This gives the spacings
+in the table, above four search cycles (53.3 ns).
 
 The configuration of a port is offered continuously, and the receive domain
 takes each value that arrives between frames. The copy in the receive domain

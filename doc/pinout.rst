@@ -181,8 +181,8 @@ ft_rst_n      AA23  PB107B  bank 4
 ft_clk drives no register. Its pin is a primary clock input and no
 dedicated PLL input, so it reaches the upper right PLL through fabric
 routing, and the PLL's copy clocks the bridge (*Clock and reset plan*,
-section Bridge clock). Every other bridge pin except ft_wr_n is
-registered in its own I/O cell.
+section Bridge clock). ft_data, ft_txe_n, ft_rxf_n and the three strobes
+are registered in their own I/O cells.
 
 All bridge pins are LVCMOS33. Data, byte enables and the three strobes drive
 8 mA with the fast slew rate. ft_siwu_n and ft_rst_n are static and drive

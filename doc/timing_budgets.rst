@@ -34,8 +34,7 @@ RGMII transmit   tx_clock, PLL A         ODDRX1F      source synchronous, DDR, T
                                                       with the data, the PHY adds the delay
 FT601            bridge_clk, PLL C on    I/O cell     system synchronous, SDR, 100 MHz, clock
                  ft_clk                  registers,   from the FT601, retimed by a PLL with
-                                         ft_wr_n and  feedback through the clock network
-                                         the enables
+                                         the enables  feedback through the clock network
                                          in fabric
 HyperRAM         hram_clock and          ODDRX1F,     source synchronous, DDR, CK 90 degrees
                  hram_clock_90, PLL B    IDDRX1F      after the data; reads trained
@@ -115,8 +114,10 @@ CLKOS against CLKOP from the PLL's parameters.
 The script fails when a pin of the table has no pad, when an input reaches
 no register or an output is driven by none, when a pin is taken or driven on
 another clock than the table's, when a pin reaches anything other than a
-register or an I/O cell, when the bridge PLL takes its feedback otherwise
-than from its own output through one clock buffer, when the pins of one
+register or an I/O cell, when ft_data, ft_wr_n, ft_rd_n or ft_oe_n is driven
+otherwise than from its I/O cell register alone, when the bridge PLL takes
+its feedback otherwise than from its own output through one clock buffer,
+when the pins of one
 RGMII port have different delays, when the Trellis database is missing, and
 on any error of the timing graph. With ``--delays-only`` it stops there.
 Otherwise it computes the budgets below at both ends of the clock network
@@ -131,9 +132,10 @@ the two is the largest and stops. *Implementation flow*, section Tests, lists
 the cases that show the script failing.
 
 The routed delays and the results below come from seed 1 of commit
-d239360, which ``make full`` placed and routed from a clean checkout on
-seeds 1 to 4 with nextpnr-0.11.1. Seed 1 is the committed seed, and the run
-is recorded in runs/2026-12-22-pnr-d239360. The tables were made through
+9b708fb, which ``make seeds`` placed and routed on seeds 1 to 4 with
+nextpnr-0.11.1. Seed 1 is the committed seed, and the run is recorded in
+runs/2026-12-22-bridge-strobe. A release repeats them on its own seeds,
+whose netlist holds every later change. The tables were made through
 
 ::
 
@@ -167,21 +169,21 @@ rgmii_b_tx      5     out        tx_clock                 LVCMOS25   0.15       
 rgmii_b_tx_clk  1     out        tx_clock                 LVCMOS25   0.15             0.96          1.84                             0     I/O cell
 ft_data         32    in         clocks.bridge_clock_pll  LVCMOS33   0.15             0.05          0.96 to 1.05  0.38 / 0.28        0     I/O cell
 ft_data         32    out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
-ft_data         32    enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.81 to 3.90  2.16 to 2.78                     1     fabric
-ft_be           4     enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.49 to 3.32  2.16 to 2.78                     1     fabric
+ft_data         32    enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.68 to 3.87  2.16 to 2.78                     1     fabric
+ft_be           4     enable     clocks.bridge_clock_pll  LVCMOS33   0.15             1.96 to 3.16  2.16 to 2.78                     1     fabric
 ft_flags        2     in         clocks.bridge_clock_pll  LVCMOS33   0.15             0.05          0.96 to 1.05  0.38 / 0.28        0     I/O cell
-ft_wr_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             2.73 to 5.33  1.90 to 2.43                     1     fabric
+ft_wr_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
 ft_rd_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
 ft_oe_n         1     out        clocks.bridge_clock_pll  LVCMOS33   0.15             1.21          1.90 to 2.43                     0     I/O cell
 hr_dq           9     in         hram_clock               LVCMOS18   0.15             0.05          1.23 to 1.35  0.35 / 0.21        0     I/O cell
 hr_dq           9     out        hram_clock               LVCMOS18   0.15             0.96          1.52 to 1.79                     0     I/O cell
-hr_dq           9     enable     hram_clock               LVCMOS18   0.15             2.39 to 3.49  1.80 to 2.10                     0     fabric
-hr_cs_n         1     out        hram_clock               LVCMOS18   0.15             1.83 to 2.27  1.52 to 1.79                     0     fabric
+hr_dq           9     enable     hram_clock               LVCMOS18   0.15             1.03 to 2.47  1.80 to 2.10                     0     fabric
+hr_cs_n         1     out        hram_clock               LVCMOS18   0.15             1.50 to 1.92  1.52 to 1.79                     0     fabric
 hr_ck           1     out        hram_clock_90            LVCMOS18D  0.15             0.96          1.52 to 1.79                     0     I/O cell
-mdc             1     out        search_clock             LVCMOS25   0.15             2.45 to 3.06  1.84                             0     fabric
-mdio            1     in         search_clock             LVCMOS25   0.15             2.13 to 2.59  0.86 to 0.94  0.00 / 0.27        0     fabric
-mdio            1     out        search_clock             LVCMOS25   0.15             2.31 to 2.91  1.84                             0     fabric
-mdio            1     enable     search_clock             LVCMOS25   0.15             2.81 to 3.63  1.79 to 2.05                     1     fabric
+mdc             1     out        search_clock             LVCMOS25   0.15             2.46 to 3.11  1.84                             0     fabric
+mdio            1     in         search_clock             LVCMOS25   0.15             1.85 to 2.25  0.86 to 0.94  0.00 / 0.27        0     fabric
+mdio            1     out        search_clock             LVCMOS25   0.15             2.36 to 2.95  1.84                             0     fabric
+mdio            1     enable     search_clock             LVCMOS25   0.15             3.36 to 4.28  1.79 to 2.05                     1     fabric
 rgmii_a_rx_clk  1     clock      rgmii_a_rx_clk           LVCMOS25                                  0.86 to 0.94
 rgmii_b_rx_clk  1     clock      rgmii_b_rx_clk           LVCMOS25                                  0.86 to 0.94
 ft_clk          1     clock      ft_clk                   LVCMOS33                    2.03 to 2.40  0.96 to 1.05                     0     PLL
@@ -270,66 +272,85 @@ error, the phase of CLKOS, the routed paths from the PLL to the register and
 to CLKFB, and the skew between the two clock nets.
 
 Every bridge input and output is registered in its I/O cell (IFS1P3BX and
-IFS1P3DX in, OFS1P3BX and OFS1P3DX out), except ft_wr_n and the output
-enables. ft_wr_n is the OR of the strobe register and the registered
-ft_txe_n (*Interface specification*, section Bridge bus), because a word
-refused for one clock would otherwise be overtaken by the next one. Its path
-runs from fabric registers through one LUT to the ft_wr_n pad and takes 2.73
-to 5.33 ns from the clock edge. nextpnr does not time a path that ends at a
-pad, so this route is whatever the router leaves.
+IFS1P3DX in, OFS1P3BX and OFS1P3DX out), and only the output enables of
+ft_data and ft_be leave fabric registers. ft_wr_n leaves an OFS1P3BX as
+ft_rd_n and ft_oe_n do. The bridge offers a word at most every second clock
+(*Interface specification*, section Bridge bus), so the strobe needs no mask
+from the ft_txe_n sample. Every FT601 output therefore has the same path of
+1.21 ns from the clock edge, and the route from the ft_clk pad to PLL C is
+the one FT601 path that the router sets.
 
 Phase
 ~~~~~
 
 Let c be the time from the edge of ft_clk at the FT601 to the nearest edge
-of the bridge registers. With the figures of the tables below, c runs from
--0.86 to 0.50 ns, a spread of 1.36 ns that does not depend on the network
-delay. The phase of CLKOS enters as its lag less one period (-3.75 ns). Two
-budgets bound c, and neither depends on the phase in any other way.
+of the bridge registers. With the figures of the tables below, c spreads
+over 1.36 ns whatever the network delay, from -0.15 to 1.22 ns at the phase
+of the design. The phase of CLKOS enters as its lag less one period (-3.04
+ns). Four bounds apply to c, and none depends on the phase in any other way.
 
-- The flag inputs need c of at least -1.02 ns, because the latest flag
-  reaches its register 8.98 ns after the edge that launched it (7.0 ns
+- Input setup needs c of at least -1.02 ns, because the latest flag or data
+  bit reaches its register 8.98 ns after the edge that launched it (7.0 ns
   output delay, 0.5 ns trace, 1.05 ns buffer, 0.05 ns routing and 0.38 ns
   setup).
-- ft_wr_n needs c of at most 0.74 ns, which is 10 ns less its path of
-  5.33 ns, 2.43 ns of pad buffer, 0.5 ns of trace and the 1.0 ns setup of
-  the FT601.
+- Input hold needs c of at most 1.92 ns, which is the 2.21 ns after that
+  edge at which the earliest change reaches the register (1.0 ns output
+  delay, 0.2 ns trace, 0.96 ns buffer and 0.05 ns routing) less the
+  register's hold time of 0.285 ns.
+- Output setup needs c of at most 4.86 ns, which is 10 ns less the 1.21 ns
+  clock-to-out of the I/O cell register, 2.43 ns of pad buffer, 0.5 ns of
+  trace and the 1.0 ns setup of the FT601. ft_wr_n has this bound as well.
+- Output hold needs c of at least -2.31 ns, which is 1.21 ns, 1.90 ns and
+  0.2 ns less the 1.0 ns hold of the FT601.
 
-The window between the two bounds is 1.76 ns wide against a spread of
-1.36 ns. The two setup margins therefore add up to 0.40 ns whatever the
-phase, and the phase only decides how they are shared. On seed 1 the flag
-inputs keep 0.16 ns and ft_wr_n keeps 0.24 ns. Both can hold while the path
-of ft_wr_n is 5.73 ns or less.
+The inputs leave c a window of 2.94 ns for its spread of 1.36 ns, so their
+setup and hold margins add up to about 1.58 ns whatever the phase, and the
+phase decides how they are shared. The output bounds lie well outside that
+window.
 
-The route from the ft_clk pad to PLL C and the fabric path of ft_wr_n are
-set by the router, not by the design, so every later netlist needs the phase
-sweep again. The phase is set from the routed seeds. PLL C runs its VCO at
-700 MHz, so CLKOS moves in steps of 0.18 ns (an eighth of a VCO period), 56
-steps to a period of ft_clk. ``--phase-sweep`` is run on every seed, and the
-phase whose worst FT601 margin is the largest on every seed is taken. On the four
-seeds of commit cad3d40, where 33 steps left the FT601 inputs 0.20 ns short
-of setup, the sweep found 36 steps best on seeds 1 to 3 and no phase that
-met both bounds on seed 4. The route to the flag inputs was the same on
-every seed and the path of ft_wr_n was not, so the design takes 35 steps,
-one short of that, to leave ft_wr_n more of the window (4 whole VCO periods
-and three eighths, 6.25 ns, CLKOS_CPHASE 6 and CLKOS_FPHASE 3 against
-CLKOP_CPHASE 2). The sweep of the four seeds of d239360 finds 35 steps best
-on each.
+The route from the ft_clk pad to PLL C is set by the router, not by the
+design, so every later netlist needs the phase sweep again. PLL C runs its
+VCO at 700 MHz, so CLKOS moves in steps of 0.18 ns (an eighth of a VCO
+period), 56 steps to a period of ft_clk. ``--phase-sweep`` is run on every
+seed, and the phase whose worst FT601 margin is the largest on every seed is
+taken. On the four seeds of commit 0de9ad3, which has ft_wr_n in its I/O
+cell and still the phase of release 1.1 (35 steps), the inputs kept 0.16 ns
+of setup and the sweep found 39 steps best on each. The design takes 39
+steps (4 whole VCO periods and seven eighths, 6.96 ns, CLKOS_CPHASE 6 and
+CLKOS_FPHASE 7 against CLKOP_CPHASE 2). Commit 9b708fb sets that phase, and
+the sweep of its seed 1 runs as follows. Seeds 2 to 4 give the same figures
+within 0.01 ns, and steps outside the table lose more.
 
-====  ========================  =================  ============================  ===========================  ====================
-Seed  ft_clk, pad to CLKI (ns)  ft_wr_n path (ns)  Worst FT601 setup at 35 (ns)  Worst FT601 hold at 35 (ns)  Best phase (eighths)
-====  ========================  =================  ============================  ===========================  ====================
-1     2.03 to 2.40              2.73 to 5.33       0.16                          1.42                         35
-2     2.03 to 2.40              2.49 to 5.50       0.07                          1.42                         35
-3     2.03 to 2.40              2.73 to 5.34       0.16                          1.42                         35
-4     2.03 to 2.41              2.79 to 5.44       0.11                          1.41                         35
-====  ========================  =================  ============================  ===========================  ====================
+===================  ======================  =====================
+CLKOS phase (steps)  Worst FT601 setup (ns)  Worst FT601 hold (ns)
+===================  ======================  =====================
+33                   -0.20                   1.09
+34                   -0.02                   1.27
+35                   0.16                    1.42
+36                   0.33                    1.24
+37                   0.51                    1.06
+38                   0.69                    0.88
+39, the design       0.87                    0.70
+40                   1.05                    0.53
+41                   1.23                    0.35
+42                   1.41                    0.17
+43                   1.58                    -0.01
+===================  ======================  =====================
 
-The worst setup margin is that of the flag inputs on seeds 1 and 3 and that
-of ft_wr_n on seeds 2 and 4. One step earlier the flag inputs miss setup by
-0.02 ns on every seed, and one step later ft_wr_n misses on seeds 2 and 4.
-Input hold, the outputs from I/O cells and the turnaround keep more than a
-nanosecond at this phase.
+====  ========================  =================  ============================  ===========================  ==================
+Seed  ft_clk, pad to CLKI (ns)  ft_wr_n path (ns)  Worst FT601 setup at 39 (ns)  Worst FT601 hold at 39 (ns)  Best phase (steps)
+====  ========================  =================  ============================  ===========================  ==================
+1     2.03 to 2.40              1.21               0.87                          0.70                         39
+2     2.03 to 2.40              1.21               0.87                          0.70                         39
+3     2.03 to 2.40              1.21               0.87                          0.70                         39
+4     2.03 to 2.40              1.21               0.87                          0.70                         39
+====  ========================  =================  ============================  ===========================  ==================
+
+The worst setup margin is that of the inputs, ft_data and the flags, on
+every seed, and so is the worst hold margin. ft_wr_n keeps 3.64 ns of setup
+and 2.17 ns of hold, as every other output does. Every phase from 37 to 40
+steps keeps at least 0.5 ns on every FT601 budget of the four seeds, and 38
+steps would leave 0.69 ns of setup and 0.88 ns of hold.
 
 FT601 to FPGA
 ~~~~~~~~~~~~~
@@ -346,49 +367,49 @@ board trace, ft_clk                                             0.20        -0.5
 clock input buffer                                              0.96        -1.05      Trellis
 ft_clk, pad to the PLL input                                    2.03        -2.40      routed
 PLL, CLKFB against CLKI                                         -0.10       -0.10      assumed
-CLKOS after CLKOP, 35 eighths of a VCO period, less one period  -3.75       3.75       design
+CLKOS after CLKOP, 39 eighths of a VCO period, less one period  -3.04       3.04       design
 bridge clock, PLL to the register                               0.15        -0.15      routed
 feedback, PLL to CLKFB                                          -0.15       0.15       routed
 clock network to the register less that to CLKFB                -0.20       -0.20      assumed
 register setup and hold                                         -0.38       -0.28      Trellis
-margin without clock network delay                              0.16        1.42
+margin without clock network delay                              0.87        0.70
 clock network, cancelled by the feedback, 1.50 ns               0.00        0.00       design
-margin at 1.50 ns                                               0.16        1.42
+margin at 1.50 ns                                               0.87        0.70
 clock network, cancelled by the feedback, 2.50 ns               0.00        0.00       design
-margin at 2.50 ns                                               0.16        1.42
+margin at 2.50 ns                                               0.87        0.70
 ==============================================================  ==========  =========  ==========
 
-The budget of ft_data has the same terms and the same margins.
+ft_data and the flags, ft_txe_n and ft_rxf_n, have this budget, with the same
+terms and the same margins.
 
 FPGA to FT601
 ~~~~~~~~~~~~~
 
-==============================================================  ==========  =========  ==========
+==============================================================  ==========  =========  ==================
 Term                                                            Setup (ns)  Hold (ns)  Source
-==============================================================  ==========  =========  ==========
+==============================================================  ==========  =========  ==================
 ft_clk period                                                   10.00       0.00       constraint
 board trace, ft_clk                                             -0.50       0.20       assumed
 clock input buffer                                              -1.05       0.96       Trellis
 ft_clk, pad to the PLL input                                    -2.40       2.03       routed
 PLL, CLKFB against CLKI                                         -0.10       -0.10      assumed
-CLKOS after CLKOP, 35 eighths of a VCO period, less one period  3.75        -3.75      design
+CLKOS after CLKOP, 39 eighths of a VCO period, less one period  3.04        -3.04      design
 bridge clock, PLL to the register                               -0.15       0.15       routed
 feedback, PLL to CLKFB                                          0.15        -0.15      routed
 clock network to the register less that to CLKFB                -0.20       -0.20      assumed
-register clock-to-out and route to the pad, 1 LUT               -5.33       2.73       routed
+register clock-to-out and route to the pad                      -1.21       1.21       routed and Trellis
 output buffer                                                   -2.43       1.90       Trellis
 board trace                                                     -0.50       0.20       assumed
 FT601 setup and hold                                            -1.00       -1.00      assumed
-margin without clock network delay                              0.24        2.98
+margin without clock network delay                              3.64        2.17
 clock network, cancelled by the feedback, 1.50 ns               0.00        0.00       design
-margin at 1.50 ns                                               0.24        2.98
+margin at 1.50 ns                                               3.64        2.17
 clock network, cancelled by the feedback, 2.50 ns               0.00        0.00       design
-margin at 2.50 ns                                               0.24        2.98
-==============================================================  ==========  =========  ==========
+margin at 2.50 ns                                               3.64        2.17
+==============================================================  ==========  =========  ==================
 
-ft_data, ft_rd_n and ft_oe_n leave OREG cells and differ from ft_wr_n only
-in the register term (1.21 ns), so their setup margin is 4.36 ns and their
-hold margin 1.45 ns.
+ft_data, ft_wr_n, ft_rd_n and ft_oe_n have this budget, with the same terms
+and the same margins, since each of them leaves an OREG cell.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -404,14 +425,14 @@ Term                                                      Write to read (ns)  Re
 cycles between the enable edge and the ft_oe_n edge       10.00               20.00               design
 clock path to the enable register                         -0.15               0.15                routed
 clock path to the ft_oe_n register                        0.15                -0.15               routed
-enable, register to pad, 1 LUT                            -3.90               1.81                routed
+enable, register to pad, 1 LUT                            -3.87               1.68                routed
 enable of the output buffer                               -2.78               2.16                Trellis
 ft_oe_n, register to pad                                  1.21                -1.21               routed and Trellis
 ft_oe_n output buffer                                     1.90                -2.43               Trellis
 board trace there and back                                0.40                -1.00               assumed
 FT601 drives after ft_oe_n falls, lets go after it rises  1.00                -7.00               assumed
 clock network spread between the two registers            -1.00               -1.00               assumed
-margin, at either end of the clock network range          6.83                11.33
+margin, at either end of the clock network range          6.86                11.19
 ========================================================  ==================  ==================  ==================
 
 The clock network row is the spread of the assumed network between the two
@@ -458,13 +479,13 @@ the specification's CS# table, between the launching edges of CS# and CK.
 Term                                              Setup (ns)  Hold, write (ns)  Source
 ================================================  ==========  ================  ==================
 launch edges apart                                17.50       7.50              design
-CS#, register to pad                              -2.27       1.83              routed
+CS#, register to pad                              -1.92       1.50              routed
 CS# output buffer                                 -1.79       1.52              Trellis
 CK, ODDRX1F to pad                                0.96        -0.96             routed and Trellis
 CK output buffer                                  1.52        -1.79             Trellis
 clock skew, PLL phase error                       -0.30       -0.30             assumed
 device CS# setup and hold                         -3.00       0.00              assumed
-margin, at either end of the clock network range  12.62       7.79
+margin, at either end of the clock network range  12.97       7.46
 ================================================  ==========  ================  ==================
 
 The DQ and RWDS drivers are enabled by a fabric register on hram_clock. The
@@ -478,12 +499,12 @@ falling edge after it, as the testbench's model of the cell does.
 Term                                              On before the first byte (ns)  Off after the last byte (ns)  Source
 ================================================  =============================  ============================  ==================
 time from the enable edge to the byte edge        5.00                           5.00                          design
-enable, register to pad                           -3.49                          2.39                          routed
+enable, register to pad                           -2.47                          1.03                          routed
 enable of the output buffer                       -2.10                          1.80                          Trellis
 DQ, ODDRX1F to pad                                0.96                           -0.96                         routed and Trellis
 DQ output buffer                                  1.52                           -1.79                         Trellis
 clock skew between fabric and I/O cells           -0.20                          -0.20                         assumed
-margin, at either end of the clock network range  1.70                           6.23
+margin, at either end of the clock network range  2.71                           4.87
 ================================================  =============================  ============================  ==================
 
 MDIO
@@ -498,12 +519,12 @@ synchronizer (``mdio_master``, HALF_PERIOD 16).
 Term                                                         Setup (ns)  Hold (ns)  Source
 ===========================================================  ==========  =========  ==================
 search cycles between the MDIO edge and the MDC rising edge  200.00      226.67     design
-MDC, register to pad and output buffer                       4.29        -4.90      routed and Trellis
-MDIO and its enable, register to pad and output buffer       -5.68       4.16       routed and Trellis
+MDC, register to pad and output buffer                       4.31        -4.96      routed and Trellis
+MDIO and its enable, register to pad and output buffer       -6.33       4.20       routed and Trellis
 board skew                                                   -0.40       -0.40      assumed
 clock skew                                                   -0.20       -0.20      assumed
 PHY setup and hold                                           -10.00      -10.00     assumed
-margin, at either end of the clock network range             188.02      215.32
+margin, at either end of the clock network range             187.37      215.31
 ===========================================================  ==========  =========  ==================
 
 For a read the setup column runs to the sample 30 cycles after the MDC
@@ -513,14 +534,14 @@ rising edge, and the hold column to the next rising edge two cycles later.
 Term                                              Setup (ns)  Hold (ns)  Source
 ================================================  ==========  =========  ==================
 search cycles from the MDC rising edge            400.00      26.67      design
-MDC, register to pad and output buffer            -4.90       4.29       routed and Trellis
+MDC, register to pad and output buffer            -4.96       4.31       routed and Trellis
 board traces, MDC and MDIO                        -1.00       0.20       assumed
 PHY output delay                                  -300.00     0.00       assumed
 MDIO input buffer                                 -0.94       0.86       Trellis
-MDIO, pad to the synchronizer                     -2.59       2.13       routed
+MDIO, pad to the synchronizer                     -2.25       1.85       routed
 synchronizer setup and hold                       0.00        -0.27      routed
 clock skew                                        -0.20       -0.20      assumed
-margin, at either end of the clock network range  90.37       33.67
+margin, at either end of the clock network range  90.65       33.41
 ================================================  ==========  =========  ==================
 
 MDC is 32 search cycles, 426.7 ns, with 213.3 ns high and low, which leaves
@@ -538,18 +559,18 @@ RGMII receive, port A                   0.14              1.13             1.14 
 RGMII receive, port B                   0.14              1.13             1.14              0.13             met
 RGMII transmit, port A                  0.09              0.09             0.09              0.09             met
 RGMII transmit, port B                  0.09              0.09             0.09              0.09             met
-FT601 to FPGA, ft_data                  0.16              1.42             0.16              1.42             met
-FT601 to FPGA, ft_txe_n and ft_rxf_n    0.16              1.42             0.16              1.42             met
-FPGA to FT601, ft_data                  4.36              1.45             4.36              1.45             met
-FPGA to FT601, ft_wr_n                  0.24              2.98             0.24              2.98             met
-FPGA to FT601, ft_rd_n                  4.36              1.45             4.36              1.45             met
-FPGA to FT601, ft_oe_n                  4.36              1.45             4.36              1.45             met
-ft_data turnaround                      6.83              11.33            6.83              11.33            met
+FT601 to FPGA, ft_data                  0.87              0.70             0.87              0.70             met
+FT601 to FPGA, ft_txe_n and ft_rxf_n    0.87              0.70             0.87              0.70             met
+FPGA to FT601, ft_data                  3.64              2.17             3.64              2.17             met
+FPGA to FT601, ft_wr_n                  3.64              2.17             3.64              2.17             met
+FPGA to FT601, ft_rd_n                  3.64              2.17             3.64              2.17             met
+FPGA to FT601, ft_oe_n                  3.64              2.17             3.64              2.17             met
+ft_data turnaround                      6.86              11.19            6.86              11.19            met
 HyperRAM write data, DQ and RWDS to CK  0.57              0.57             0.57              0.57             met
-HyperRAM CS# to CK                      12.62             7.79             12.62             7.79             met
-HyperRAM DQ and RWDS drivers            1.70              6.23             1.70              6.23             met
-MDIO, FPGA to PHY                       188.02            215.32           188.02            215.32           met
-MDIO, PHY to FPGA                       90.37             33.67            90.37             33.67            met
+HyperRAM CS# to CK                      12.97             7.46             12.97             7.46             met
+HyperRAM DQ and RWDS drivers            2.71              4.87             2.71              4.87             met
+MDIO, FPGA to PHY                       187.37            215.31           187.37            215.31           met
+MDIO, PHY to FPGA                       90.65             33.41            90.65             33.41            met
 MDC                                     26.67             53.33            26.67             53.33            met
 ======================================  ================  ===============  ================  ===============  ======
 
@@ -560,9 +581,8 @@ each way, and the FT601 inputs and the outputs from I/O cells no longer
 depend on the network delay. The RGMII receive margins rest on the assumed
 step of the delay cell, and the FT601 margins on the assumed skew between
 the feedback and the bridge clock nets and on the assumed phase error of
-PLL C. Seeds 2 to 4 of the same run also end with 0 margins below zero, and
-their worst FT601 margins are 0.07, 0.16 and 0.11 ns at setup and 1.42,
-1.42 and 1.41 ns at hold.
+PLL C. Seeds 2 to 4 of the same run also end with 0 margins below zero and
+the same worst FT601 margins, 0.87 ns at setup and 0.70 ns at hold.
 
 Not covered
 -----------
@@ -579,6 +599,6 @@ Not covered
   on, and board signal integrity.
 - The latency of the ODDRX1F and IDDRX1F cells in silicon, taken from the
   testbench's models.
-- Other placements than seeds 1 to 4 of the run above. The routed path of
-  ft_wr_n and the route from ft_clk to PLL C move with the placement, and
-  the ft_wr_n and flag setup margins move with them.
+- Other placements than seeds 1 to 4 of the run above. The route from
+  ft_clk to PLL C moves with the placement, and the setup and hold margins
+  of the FT601 inputs move with it.

@@ -465,8 +465,6 @@ packet_reader         point_valid             read_valid of the point FIFO, mask
                                               header word is consumed
 packet_reader         read_ready              ready of the point FIFO, which follows the      7.94 bound
                                               point slice's ready except on the header word
-host_port             ft_wr_n                 the registered ft_txe_n sample masks the        4.61 to pad
-                                              strobe of the word behind a refused one
 cdc_handshake         source_busy             held high while the source is in reset, so it   6.93 bound
                                               ORs source_reset
 cdc_pulse             destination_pulse       event decoded from the last two stages of the   8.20 bound

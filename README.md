@@ -110,7 +110,7 @@ and CI come from the clean-clone CI run of the commit named in their row.
 ### Known issues
 
 - The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing, the global clock network delay, the delay cell's step and the host's read rate and pause are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
-- The route from the ft_clk pad to PLL C and the fabric path of ft_wr_n are left to the router. The bridge phase of 35 eighths is the best of the sweep on all four seeds of commit d239360, with 0.07 to 0.16 ns of FT601 setup margin; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
+- The route from the ft_clk pad to PLL C is left to the router. Every bridge output, ft_wr_n included, leaves its I/O cell register, and the bridge phase of 39 eighths is the best of the sweep on all four seeds of commit 9b708fb, with 0.87 ns of setup and 0.70 ns of hold margin on the FT601 inputs; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
 - The 125 MHz clocks keep little margin on some paths: port B's ARP responder keeps 0.16 ns on the committed seed and misses by 0.04 ns on seed 4, and port A's point FIFO snapshot misses by 0.29 ns on seed 2.
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
