@@ -491,7 +491,7 @@ have left the result FIFO are sent, the FIFO hands out the rest of a record
 whose first word the bridge has already taken, and every record behind that
 one is lost whole. The FIFO sees the reset by the third rising edge of ft_clk
 after the reset starts, so a record that the bridge starts to take until then
-still arrives. At most six upstream words wait beyond the FIFO (four in the
+still arrives. At most four upstream words wait beyond the FIFO (two in the
 bridge's replay buffer and two ahead of it), however long ft_txe_n stays
 high. The host therefore never receives part of a record, and it receives
 exactly one closing record (end-of-pass or build record) for each build or
