@@ -306,6 +306,10 @@ spread     no street. voxel_points in every voxel of the block (of size k, not
            one metre) in the keyframe and in the scan. The scan visits the
            voxels in one shuffled order, round after round, so that every
            1,024 queries in pass order lie in 1,024 different voxels
+late       a share of each port of the keyframe inside the block, and the last
+           late queries of the pass order of the second scan, or with
+           unsampled=1 the last late of those that the census never reads, the
+           street in every other slot
 =========  ======================================================================
 
 Each line of the table names a scene and gives its fields as key=value.
@@ -319,17 +323,19 @@ points        points per port and scan, 16,000 when not given
 move, yaw     motion of the vehicle between the scans, dx,dy in metres and degrees
 k             voxel shift of the build in the scenario file, 8 when not given
 error         pose error of the first pass, dx,dy,dz in metres and yaw in degrees
-crowd         none, block, centre, corner, columns, unsampled or spread
+crowd         none, block, centre, corner, columns, unsampled, spread or late
 at, size      corner of the crowd block in metres and its size in one-metre voxels
               (in voxels of size k for spread)
-fraction      share of each scan in the block (block) or in the centre voxel
-              (centre)
+fraction      share of each scan in the block (block), in the centre voxel
+              (centre) or of the keyframe in the block (late)
 neighbours    share in the 26 voxels around the centre (centre)
 voxel_points  points in each voxel that meets at the corner ``at`` (corner), or in
               every voxel of the block (spread)
 radius        radius around the corner that holds every query (corner)
 spacing       1 for every slot that the census does not read, 16 for one slot in
               16 (unsampled)
+late          queries at the end of the pass order that lie in the block, 200 when
+              not given, and unsampled=1 to skip the slots the census reads (late)
 ============  =====================================================================
 
 The scenario of a scene commits the first scan, builds it with k = 8, commits
@@ -571,7 +577,9 @@ end-of-pass record with the match counters, words 12, 13 and 16 saturating
 at 0xFFFFF, the match registers, MATCH_SEQUENCE after power-up, the undefined
 0x0065 to 0x006F and refusals through a scenario, the scene
 generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
-sample, and 60 or 4 slots of 64 in the crowd), voxel_spread (4,096 voxels of
+sample, and 60 or 4 slots of 64 in the crowd), the late crowd (the last 200
+queries of the pass order in the block, with and without the sampled slots,
+and a quarter of the keyframe in it), voxel_spread (4,096 voxels of
 eight points and 1,024 different voxels in every window of the pass order),
 the banks of
 the 32 words of every row, the change of bank and group at every step of a
@@ -609,7 +617,9 @@ bound), the census limit ignored (census limit), words 9 and 10 swapped
 (voxel spread). The unsampled crowd test
 failed on a copy that put the crowd from the sample on, and on the first
 version of the generator, which let a street sweep that came out short shift
-later crowd points into sampled slots. The census test
+later crowd points into sampled slots. The late crowd test failed on a copy
+that counted the late slots from the start of the pass order and on one that
+kept the sampled slots with unsampled=1. The census test
 was also seen to fail on three altered copies of the model: an own-voxel
 limit of 65 points, samples read past the end of a port, and a prediction
 compared with the budget by < instead of <=.

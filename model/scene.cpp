@@ -765,6 +765,33 @@ bool generate_scene(const SceneSpec& spec, GeneratedScene& scene, std::string& e
     std::array<Pose, 2> poses = {Pose(), scene.motion};
     if (crowd == "spread" && !spread_scene(spec, poses, scene, error))
         return false;
+
+    // slots of the query scan that a late crowd takes, counted back from the end of the pass order
+    std::array<std::vector<char>, 2> late_slots;
+    if (crowd == "late") {
+        size_t late = static_cast<size_t>(spec.number("late", 200));
+        bool unsampled = spec.number("unsampled", 0) != 0;
+        if (per_port > static_cast<size_t>(port_slots) || late > 2 * per_port || fraction <= 0.0 || fraction > 1.0) {
+            error = spec.name + ": late needs points of at most 16384, late of at most both ports and a fraction";
+            return false;
+        }
+        Scan shape;
+        for (int port = 0; port < 2; port++) {
+            shape.ports[port].resize(per_port);
+            late_slots[port].assign(per_port, 0);
+        }
+        std::vector<uint32_t> order = shape.pass_order();
+        for (size_t rank = order.size(); rank > 0 && late > 0; rank--) {
+            uint32_t index = order[rank - 1];
+            uint32_t slot = index % port_slots;
+            uint32_t first = census_offset(slot / census_group);
+            bool sampled = slot % census_group >= first && slot % census_group < first + census_sample_slots;
+            if (unsampled && sampled)
+                continue;
+            late_slots[index / port_slots][slot] = 1;
+            late--;
+        }
+    }
     for (int scan = 0; scan < 2 && crowd != "spread"; scan++) {
         for (int port = 0; port < 2; port++) {
             uint64_t sweep_seed = seed * 1000003ull + scan * 17 + port;
@@ -857,6 +884,23 @@ bool generate_scene(const SceneSpec& spec, GeneratedScene& scene, std::string& e
                         points.push_back(crowd_point(extra, low, {size[0], size[1], size[2]}, poses[scan]));
                     else
                         points.push_back(far[next++ % far.size()]);
+                }
+            } else if (crowd == "late" && scan == 0) {
+                size_t crowded = static_cast<size_t>(per_port * fraction);
+                points = sweep_count(world, poses[scan], lidars[port], per_port - crowded, sweep_seed);
+                for (size_t i = 0; i < crowded; i++)
+                    block.push_back(crowd_point(extra, low, {size[0], size[1], size[2]}, poses[scan]));
+            } else if (crowd == "late") {
+                std::vector<ScenePoint> far = sweep_count(world, poses[scan], lidars[port], per_port, sweep_seed);
+                if (far.empty()) {
+                    error = spec.name + ": the sweep gave no street point";
+                    return false;
+                }
+                for (size_t i = 0; i < per_port; i++) {
+                    if (late_slots[port][i])
+                        points.push_back(crowd_point(extra, low, {size[0], size[1], size[2]}, poses[scan]));
+                    else
+                        points.push_back(far[i % far.size()]);
                 }
             } else {
                 error = spec.name + ": unknown crowd " + crowd;

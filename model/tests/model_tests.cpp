@@ -1704,6 +1704,73 @@ void test_unsampled_crowd()
     }
 }
 
+// scene generator: a crowd in the last queries of the pass order, and in the keyframe
+
+void test_late_crowd()
+{
+    for (int unsampled : {0, 1}) {
+        SceneSpec spec;
+        spec.name = "late";
+        spec.fields = {{"layout", "rural"}, {"seed", "5"},    {"points", "2048"},   {"crowd", "late"},
+                       {"late", "200"},     {"at", "3,-1,0"}, {"size", "1,1,1"},    {"fraction", "0.25"},
+                       {"passes", "1"},     {"unsampled", std::to_string(unsampled)}};
+        GeneratedScene scene;
+        std::string error;
+        CHECK(generate_scene(spec, scene, error));
+        if (!error.empty())
+            std::printf("  %s\n", error.c_str());
+
+        // the crowd block in the vehicle frame of each scan, with room for the motion
+        auto in_crowd = [](const Vector& p) {
+            return p.x > 1.0 && p.x < 4.5 && p.y > -2.0 && p.y < 1.0 && p.z > -0.2 && p.z < 1.2;
+        };
+        Scan shape;
+        for (int port = 0; port < 2; port++) {
+            CHECK_EQUAL(scene.query[port].size(), 2048);
+            CHECK_EQUAL(scene.keyframe[port].size(), 2048);
+            shape.ports[port].resize(scene.query[port].size());
+            uint32_t keyframe_crowd = 0;
+            for (const ScenePoint& point : scene.keyframe[port])
+                keyframe_crowd += in_crowd(point.position);
+            CHECK(keyframe_crowd >= 512 && keyframe_crowd <= 522);
+        }
+
+        // every late slot, counted back from the end of the pass order, holds a crowd point
+        std::vector<uint32_t> order = shape.pass_order();
+        uint32_t late = 0;
+        uint32_t skipped = 0;
+        uint32_t sampled = 0;
+        std::vector<char> is_late(scan_slots, 0);
+        for (size_t rank = order.size(); rank > 0 && late < 200; rank--) {
+            uint32_t index = order[rank - 1];
+            uint32_t slot = index % port_slots;
+            uint32_t sample = census_offset(slot / census_group);
+            bool in_sample = slot % census_group >= sample && slot % census_group < sample + census_sample_slots;
+            const ScenePoint& point = scene.query[index / port_slots][slot];
+            if (unsampled && in_sample) {
+                skipped++;
+                continue;
+            }
+            is_late[index] = 1;
+            late++;
+            sampled += in_sample;
+            CHECK(in_crowd(point.position));
+        }
+        CHECK(unsampled ? sampled == 0 && skipped > 0 : sampled > 0);
+        uint32_t elsewhere = 0;
+        for (uint32_t index : order)
+            elsewhere += !is_late[index] && in_crowd(scene.query[index / port_slots][index % port_slots].position);
+        CHECK(elsewhere <= 10);
+    }
+
+    SceneSpec bad;
+    bad.name = "late";
+    bad.fields = {{"layout", "rural"}, {"crowd", "late"}, {"points", "100"}, {"late", "201"}, {"fraction", "0.5"}};
+    GeneratedScene scene;
+    std::string error;
+    CHECK(!generate_scene(bad, scene, error) && error.find("late needs") != std::string::npos);
+}
+
 // scene generator: voxels of eight points, one query of each in every window
 
 void test_voxel_spread()
@@ -2080,6 +2147,7 @@ int main(int argc, char** argv)
         {"tail pacing", test_tail_pacing},
         {"tail host", test_tail_host},
         {"unsampled crowd", test_unsampled_crowd},
+        {"late crowd", test_late_crowd},
         {"voxel spread", test_voxel_spread},
         {"bank rows", test_bank_rows},
         {"bank stride 32", test_bank_stride_32},
