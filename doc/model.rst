@@ -465,9 +465,10 @@ the hardware, not a definition of it.
   empty, every waiting batch has its lookups done and every stream holds
   2 (W of its started batch + W of its waiting batch) <= TAIL_PACE_LIMIT.
   That cycle is Q.
-- From Q on, G = U + 18 (min(V, 910) + N - P), where U counts the cycles
-  that T' counts from Q and N - P and V are those of the monitor M at the
-  start of the cycle. tail_raise and tail_cutoff go high in the cycle after
+- From Q on, G = U + 18 (V_t + N - P), where U counts the cycles that T'
+  counts from Q and N - P is that of the monitor M at the start of the
+  cycle. V_t is a second virtual drain with its own 18-cycle timer, which
+  adds no record taken while it holds 910. tail_raise and tail_cutoff go high in the cycle after
   G first reaches TAIL_RAISE_LIMIT or TAIL_LIMIT and act as pass_raise and
   pass_cutoff do. A batch moved while the pass switch of the same kind was
   low counts as moved by the tail switch. G is followed until the
@@ -565,8 +566,11 @@ tail_raise alone under a TAIL_RAISE_LIMIT of 1,000, and a TAIL_LIMIT of 0
 that stops at most one batch a stream and cuts off the rest without their
 lookups), G at Q within 18 (910 + 85) when paced and above TAIL_RAISE_LIMIT
 when not, a host at 80, 40, 20 and 1 MB/s whose tail causes no switch or
-stop, a host at 400 MB/s whose G stays below 17,910, the host's pause of 512
-cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
+stop, a host at 400 MB/s whose G stays below 17,910, hosts at 150, 200 and
+400 MB/s on two full scans that end on dense voxels (queries 28 and 21 in
+voxels of 16,000 and 1,000 points, and 14 and 21 in 16,000 and 3,000), with
+no tail switch, no record moved and G below TAIL_RAISE_LIMIT at every rate,
+the host's pause of 512 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
 15 and 16 against the estimate with no switch, with stops, with tail_raise
 and with tail_cutoff and stops, every stopped record equal to the cutoff's
 unsearched record, zero timing words without an estimate and word 16 at 0
@@ -646,4 +650,8 @@ words (tail stop, tail pacing), a U that counts every cycle, V without the
 cap of 910 and no pause (tail host), tail_cutoff ignored at the stream start
 or at the probe engine (tail stop), tail_raise ignored, tail raises counted
 as pass raises and tail raises counted as unsearched by ``count_tail`` (tail
-record, tail stop).
+record, tail stop). The tail fast host test failed on a copy whose G took
+min(V, 910), as the first version of the tail monitor did (tail_raise about
+13,000 cycles after Q at 200 and 400 MB/s on both scans, raising 21 records
+at 400 MB/s on the first and 7 and 13 at 200 and 400 MB/s on the second), and
+on a copy whose V_t never stopped at 910 (G at Q above 18 (910 + 85)).

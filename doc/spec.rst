@@ -871,17 +871,21 @@ Tail monitor and switches
 The tail clock U counts the cycles that the monitor clock T' counts from Q
 on, so U is 0 in cycle Q. The tail monitor is
 
-  G = U + 18 x (min(V, 910) + N - P)
+  G = U + 18 x (V_t + N - P)
 
-with V, N and P as in section Monitor. G - U is the drain still owed in
-cycles at 150 MB/s: the records that the result FIFO can hold at most (910),
-capped by those that a host at exactly 150 MB/s would not yet have taken,
+with N and P as in section Monitor. V_t is a second virtual drain that
+works as the one of V, except that a record taken while V_t is 910, the
+records that the result FIFO can hold, is not added to it. G - U is the
+drain still owed in cycles at 150 MB/s: the records taken that a host at
+exactly 150 MB/s would not yet have drained, at most a result FIFO of them,
 and the records not yet taken from the search back. A host faster than 150
-MB/s leaves V above the FIFO's fill, and the cap of 910 keeps G within one
-FIFO of the true drain. A slower host fills the FIFO, but V counts only what
-a host at 150 MB/s would still hold, and the cycles in which it holds the
-packer are left out of U as they are of T'. A cycle held by a host slower
-than the specification's therefore never causes a switch.
+MB/s takes records that the virtual drain still holds, so V runs above the
+FIFO's fill. V_t never exceeds 910 and falls as the virtual drain works, so
+it counts no drain that such a host has already done, and G stays within
+one FIFO of the true drain. A slower host fills the FIFO, but V_t counts
+only what a host at 150 MB/s would still hold, and the cycles in which it
+holds the packer are left out of U as they are of T'. A cycle held by a
+host slower than the specification's therefore never causes a switch.
 
 ===========  ================================================  ============
 Switch       High from                                         Until
@@ -954,16 +958,17 @@ last query, two batches of seven in each of the four streams (56) and one
 result in the shadow copy of each of the 28 lanes, 85 in all. The result
 FIFO holds at most 910 records. So G_Q <= 18 x (910 + 85) = 17,910.
 
-While V is not zero the virtual drain ends a record every 18 cycles and
-takes 18 from G, so G rises by at most 17 above its value in the last cycle
-at or after Q in which V was zero, or above G_Q. Let t* be that last cycle
+While V_t is not zero its virtual drain ends a record every 18 cycles and
+takes 18 from G, and a record taken moves 18 from N - P to V_t or, with V_t
+at 910, takes 18 from G. So G rises by at most 17 above its value in the
+last cycle at or after Q in which V_t was zero, or above G_Q. Let t* be that last cycle
 before the packer takes the pass's last result record. Two cases bound
 G_t*:
 
 - Before tail_cutoff, G_t* < TAIL_LIMIT.
 - After tail_cutoff, every batch accepted or started from d cycles later on
   is unsearched, and the search back gives its records at least every 14
-  cycles, faster than the 18 of the drain, so V falls to zero again only
+  cycles, faster than the 18 of the drain, so V_t falls to zero again only
   while a batch started earlier is still running. By the stop rule such a
   batch has its records taken by T'_Q + TAIL_LIMIT, or within K cycles of
   its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 85

@@ -70,7 +70,8 @@ struct Limits {
     std::vector<uint32_t> raised;
     std::vector<uint32_t> unsearched;
 
-    // tail bound, with Q, the cycles left out of T' before Q, and the drain owed 18 (min(V, 910) + N - P)
+    // Tail bound, with Q, the cycles left out of T' before Q, and the drain owed 18 (V_t + N - P). V_t is a second
+    // virtual drain that takes no record while it holds 910, so a host faster than 150 MB/s leaves no phantom drain.
     bool tail = false;
     uint64_t tail_raise_limit = 0;
     uint64_t tail_limit = 0;
@@ -80,6 +81,8 @@ struct Limits {
     uint64_t last_query = 0;
     uint64_t left_out_at_last = 0;
     uint64_t owed = 0;
+    uint64_t tail_drain_queue = 0;
+    uint64_t tail_drain_end = 0;
     bool tail_raise = false;
     bool tail_cutoff = false;
     bool tail_raise_next = false;
@@ -332,8 +335,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             limits.monitor_peak = std::max(limits.monitor_peak, monitor);
             limits.raise_next = monitor >= limits.raise_limit;
             limits.cutoff_next = monitor >= limits.cutoff_limit;
-            limits.owed = drain_cycles * (std::min<uint64_t>(limits.drain_queue, fifo_records) + limits.records
-                                          - packer.records_started);
+            limits.owed = drain_cycles * (limits.tail_drain_queue + limits.records - packer.records_started);
         }
 
         // The last query waits in the reader until every earlier one has left the probe engine and every stream
@@ -382,7 +384,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
             }
         }
 
-        // Tail monitor G = U + 18 (min(V, 910) + N - P) from Q on, where U counts the cycles T' counts. The tail
+        // Tail monitor G = U + 18 (V_t + N - P) from Q on, where U counts the cycles T' counts. The tail
         // switches follow one cycle later, as the pass switches do, and so does the stop of a started batch whose
         // remaining words can no longer fit: U + 2 W + STOP_COST >= TAIL_LIMIT.
         if (limits.bound && limits.last_read && !packer.end_written) {
@@ -655,6 +657,14 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                 if (limits.drain_queue == 0 && taken > 0)
                     limits.drain_end = t + drain_cycles;
                 limits.drain_queue += taken;
+
+                if (limits.tail_drain_queue > 0 && t == limits.tail_drain_end) {
+                    limits.tail_drain_queue--;
+                    limits.tail_drain_end = t + drain_cycles;
+                }
+                if (limits.tail_drain_queue == 0 && taken > 0)
+                    limits.tail_drain_end = t + drain_cycles;
+                limits.tail_drain_queue = std::min<uint64_t>(limits.tail_drain_queue + taken, fifo_records);
             }
 
             // host reads at a fixed rate and banks no credit while the fifo is empty or during its pause at Q

@@ -90,7 +90,7 @@ struct PassEstimate {
     std::vector<uint32_t> raised;
     std::vector<uint32_t> unsearched;
 
-    // Tail bound: Q (0 for an empty scan), G = U + 18 (min(V, 910) + N - P) at Q and at its highest, the cycles
+    // Tail bound: Q (0 for an empty scan), G = U + 18 (V_t + N - P) at Q and at its highest, the cycles
     // left out of U, the first cycles of tail_raise and tail_cutoff (0 when never), the batches stopped, and the
     // queries that tail_raise raised, that tail_cutoff left unsearched and that stopped batches left unsearched.
     // Each of these queries is in raised or unsearched as well.

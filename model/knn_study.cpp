@@ -1006,7 +1006,7 @@ void write_figures(std::ostream& out, const std::vector<SceneFigures>& scenes, c
         << with_commas(default_tail_pace_limit)
         << ". Q is the cycle in which the paced last read takes the pass's last query, and the tail runs from Q to "
            "the cycle in which the last word of the end-of-pass record leaves toward the host, against the bound of "
-           "75,000 cycles (1 ms). G is the tail monitor U + 18 (min(V, 910) + N - P). The first table has the host "
+           "75,000 cycles (1 ms). G is the tail monitor U + 18 (V_t + N - P). The first table has the host "
            "at 150 MB/s on the scene's own queries (eight passes) and on the full scan (first and last pass), the "
            "second the host at 80 MB/s on the first and the last pass, and the third the last pass at 150 MB/s with "
            "a pause of 512 cycles at Q in which the host reads nothing. The passes with a switch are counted, and "

@@ -1652,7 +1652,7 @@ void test_tail_host()
             CHECK(late.end_record_written > late.last_query_read + default_tail_raise_limit);
     }
 
-    // a fast host leaves V far above the fifo's fill, and the cap of 910 keeps G as at 150 MB/s
+    // a fast host leaves V far above the fifo's fill, and V_t, which keeps at most 910, keeps G as at 150 MB/s
     EstimatorConfig faster;
     faster.host_rate = 400e6;
     PassEstimate early = estimate_pass(queries, keyframe, parameters, pass, faster);
@@ -1667,6 +1667,84 @@ void test_tail_host()
     CHECK(paused.last_word_out >= fast.last_word_out + 500 && paused.last_word_out <= fast.last_word_out + 530);
     CHECK_EQUAL(paused.tail_raise_cycle + paused.tail_cutoff_cycle + paused.batches_stopped, 0);
     CHECK(paused.tail_bound_met());
+}
+
+// A full scan of 32,768 queries over 3,000 scattered points, whose last queries in pass order lie in dense
+// voxels: first_queries in a voxel of first_points, then second_queries in one of second_points.
+Keyframe late_keyframe(Scan& queries, int first_points, int second_points, size_t first_queries,
+                       size_t second_queries)
+{
+    uint32_t state = 11;
+    auto next = [&state]() {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    };
+    auto first = [&next]() { return Point{int32_t(4096 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    auto second = [&next]() { return Point{int32_t(6144 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    std::vector<Point> scattered;
+    for (int i = 0; i < 3000; i++)
+        scattered.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    std::vector<Point> points = scattered;
+    for (int i = 0; i < first_points; i++)
+        points.push_back(first());
+    for (int i = 0; i < second_points; i++)
+        points.push_back(second());
+    Keyframe keyframe;
+    build_keyframe(scan_of(std::vector<Point>(points.begin(), points.begin() + std::min<size_t>(points.size(), port_slots)),
+                           points.size() > size_t(port_slots)
+                               ? std::vector<Point>(points.begin() + port_slots, points.end())
+                               : std::vector<Point>()),
+                   8, keyframe);
+
+    queries = scan_of(std::vector<Point>(port_slots), std::vector<Point>(port_slots));
+    std::vector<uint32_t> order = queries.pass_order();
+    for (size_t rank = 0; rank < order.size(); rank++) {
+        size_t back = order.size() - rank;
+        Point point = scattered[next() % scattered.size()];
+        point.x += int32_t(next() % 16) - 8;
+        if (back <= second_queries)
+            point = second();
+        else if (back <= first_queries + second_queries)
+            point = first();
+        Slot& slot = order[rank] < uint32_t(port_slots) ? queries.ports[0][order[rank]]
+                                                        : queries.ports[1][order[rank] - port_slots];
+        slot.point = point;
+    }
+    return keyframe;
+}
+
+// A host faster than 150 MB/s takes records before the virtual drain lets them go, so V runs far above the
+// fifo's fill. V_t keeps at most 910 of them and drains as the host did, so the tail switches see no drain that
+// the host has already done, and the records are those of a 150 MB/s host.
+void test_tail_fast_host()
+{
+    struct Case {
+        int first_points;
+        int second_points;
+        size_t first_queries;
+        size_t second_queries;
+    };
+    for (const Case& shape : {Case{16000, 1000, 28, 21}, Case{16000, 3000, 14, 21}}) {
+        Scan queries;
+        Keyframe keyframe = late_keyframe(queries, shape.first_points, shape.second_points, shape.first_queries,
+                                          shape.second_queries);
+        PassParameters parameters;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.rung, 0);
+        for (double rate : {150e6, 200e6, 400e6}) {
+            EstimatorConfig host;
+            host.host_rate = rate;
+            PassEstimate estimate = estimate_pass(queries, keyframe, parameters, pass, host);
+            CHECK_EQUAL(estimate.result_mismatches, 0);
+            CHECK_EQUAL(estimate.tail_raise_cycle + estimate.tail_cutoff_cycle + estimate.batches_stopped, 0);
+            CHECK(estimate.raised.empty() && estimate.unsearched.empty());
+            CHECK(estimate.tail_monitor_start <= drain_cycles * (fifo_records + 85));
+            CHECK(estimate.tail_monitor_peak < default_tail_raise_limit);
+            CHECK(estimate.tail_bound_met() && estimate.pass_bound_met());
+        }
+    }
 }
 
 // scene generator: a crowd in the slots that the census never reads
@@ -2146,6 +2224,7 @@ int main(int argc, char** argv)
         {"tail stop", test_tail_stop},
         {"tail pacing", test_tail_pacing},
         {"tail host", test_tail_host},
+        {"tail fast host", test_tail_fast_host},
         {"unsampled crowd", test_unsampled_crowd},
         {"late crowd", test_late_crowd},
         {"voxel spread", test_voxel_spread},
