@@ -319,7 +319,7 @@ queued.
 TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT set the tail bound of *kNN
 accelerator specification*, section Tail bound, which derives their reset
 values. The last word of a pass leaves within 1 ms of its last query for
-any TAIL_LIMIT up to 68,386 and any value of the other two, which change
+any TAIL_LIMIT up to 68,368 and any value of the other two, which change
 only which records are raised, stopped or unsearched. Bits above 16 read as
 zero. They are captured with the transform when a pass is queued.
 

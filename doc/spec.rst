@@ -954,9 +954,12 @@ latency, the host's pause and register reads. At that rate T' = T, so U
 counts every cycle from Q.
 
 At Q, pacing leaves at most these records not yet taken by the packer: the
-last query, two batches of seven in each of the four streams (56) and one
-result in the shadow copy of each of the 28 lanes, 85 in all. The result
-FIFO holds at most 910 records. So G_Q <= 18 x (910 + 85) = 17,910.
+last query, two batches of seven in each of the four streams (56), one
+result in the shadow copy of each of the 28 lanes and the record that the
+result collector holds for the packer, 86 in all. The collector releases a
+lane's shadow copy when it has read the lane, before the packer takes the
+record, so the lane can take its next result meanwhile. The result FIFO
+holds at most 910 records. So G_Q <= 18 x (910 + 86) = 17,928.
 
 While V_t is not zero its virtual drain ends a record every 18 cycles and
 takes 18 from G, and a record taken moves 18 from N - P to V_t or, with V_t
@@ -971,18 +974,18 @@ G_t*:
   cycles, faster than the 18 of the drain, so V_t falls to zero again only
   while a batch started earlier is still running. By the stop rule such a
   batch has its records taken by T'_Q + TAIL_LIMIT, or within K cycles of
-  its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 85
-  records above are still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 85 =
-  TAIL_LIMIT + 1,985.
+  its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 86
+  records above are still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 86 =
+  TAIL_LIMIT + 2,003.
 
 As in section Derivation of the bound, the bridge then sends a word every
 two cycles from the last cycle in which it has nothing to send, and the
 pass's last word, the end-of-pass record of 17 words included, leaves by
 
-  Q + max(G_Q, TAIL_LIMIT + 1,985) + 17 + E
+  Q + max(G_Q, TAIL_LIMIT + 2,003) + 17 + E
 
-which is Q + TAIL_LIMIT + 6,614 when TAIL_LIMIT is at least 15,925. The
-bound of 75,000 cycles therefore holds for TAIL_LIMIT up to 68,386.
+which is Q + TAIL_LIMIT + 6,632 when TAIL_LIMIT is at least 15,925. The
+bound of 75,000 cycles therefore holds for TAIL_LIMIT up to 68,368.
 
 The figures of the plan for the worst input each enter once:
 
@@ -996,7 +999,7 @@ with probes at their worst (about        the pass time bound
 466,000 cycles of lookups)
 the worst bank-group stall (a word       inside W, which counts two cycles a word
 waits one cycle)
-a full result FIFO at Q (910 records,    G_Q <= 17,910
+a full result FIFO at Q (910 records,    G_Q <= 17,928
 16,380 cycles)
 the host's pause J and register reads    E
 the end-of-pass record (17 words)        52 cycles, inside E
@@ -1008,10 +1011,10 @@ Default limits
 ================  =========  ==================================================================
 Register          Default    Derivation
 ================  =========  ==================================================================
-TAIL_LIMIT        66,000     at most 68,386, which leaves 2,386 cycles for later changes of the
+TAIL_LIMIT        66,000     at most 68,368, which leaves 2,368 cycles for later changes of the
                              RTL figures
 TAIL_RAISE_LIMIT  30,000     above G_Q of a pass that ends with a full result FIFO (at most
-                             17,910), so that a pass whose drain lags its search is not
+                             17,928), so that a pass whose drain lags its search is not
                              raised, and far enough below TAIL_LIMIT that a rung 7 batch of at
                              most 925 cycles fits after it
 TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cycles, well
@@ -1019,7 +1022,7 @@ TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cy
 ================  =========  ==================================================================
 
 A host that writes other values keeps the tail bound as long as TAIL_LIMIT
-stays within 68,386. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
+stays within 68,368. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
 records are raised, stopped or unsearched. A TAIL_LIMIT of zero stops every
 started batch at Q and cuts off every later one.
 
