@@ -794,11 +794,11 @@ reference store must keep that limit.
 ============  =========  =====================================================================
 Register      Default    Derivation
 ============  =========  =====================================================================
-RAISE_LIMIT   675,000    at most 750,000 - E - d - H(0) = 676,680, which leaves 1,680 cycles
-                         for later changes of the RTL figures
-CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) = 742,675, which leaves 7,675 cycles,
-                         and 60,000 cycles after RAISE_LIMIT, so that rung 7 runs for at least
-                         0.8 ms before the cutoff
+RAISE_LIMIT   675,000    at most 750,000 - E - d - H(0) - 500 = 676,180, which leaves 1,180
+                         cycles for later changes of the RTL figures
+CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) - 500 = 742,175, which leaves 7,175
+                         cycles, and 60,000 cycles after RAISE_LIMIT, so that rung 7 runs for
+                         at least 0.8 ms before the cutoff
 CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (street_sparse at
                          k = 7 with 32,768 queries), by 38 %, so that no street census is cut,
                          and low enough that C + 18 x 32,768 = 658,691 stays below
@@ -808,10 +808,11 @@ CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (s
 ============  =========  =====================================================================
 
 With these defaults and C within its term, the bound gives max(735,000 +
-2,708, 675,000 + 68,703) + 5 + 4,612 = 748,320 cycles (9.98 ms). A host that
-writes other limits keeps the bound as long as RAISE_LIMIT + H(0) and
-CUTOFF_LIMIT + H(7) stay within 745,383 cycles and CENSUS_LIMIT at most
-133,136.
+2,708, 675,000 + 68,703) + 5 + 4,612 = 748,320 cycles (9.98 ms), and the
+paced last query of section Tail bound adds at most 500 cycles to the
+raise and cutoff terms, 748,820 cycles in all. A host that writes other
+limits keeps the bound as long as RAISE_LIMIT + H(0) and CUTOFF_LIMIT + H(7)
+stay within 744,883 cycles and CENSUS_LIMIT at most 133,136.
 
 At 150 MB/s, M never exceeds the pass time in cycles by more than 8,
 because the records not yet taken need at least 18 cycles each to leave. In
