@@ -476,8 +476,8 @@ the hardware, not a definition of it.
 - In the cycle after U + 2 W + 1,536 >= TAIL_LIMIT holds for a started batch
   that is not unsearched, its stream stops it. It issues nothing more, ends
   as if its last bucket were done, and its in-range queries are unsearched.
-  A batch that has issued its last word but not yet handed its results to
-  the shadow copy is still started and can be stopped.
+  A batch that has finished its last bucket and waits to hand its results
+  to the shadow copy is never stopped.
 - With a pause J the host reads nothing in the J cycles from Q and banks no
   credit for them.
 
@@ -570,7 +570,10 @@ stop, a host at 400 MB/s whose G stays below 17,910, hosts at 150, 200 and
 400 MB/s on two full scans that end on dense voxels (queries 28 and 21 in
 voxels of 16,000 and 1,000 points, and 14 and 21 in 16,000 and 3,000), with
 no tail switch, no record moved and G below TAIL_RAISE_LIMIT at every rate,
-the host's pause of 512 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
+a TAIL_LIMIT of 1,536 on a full scan whose last 2,700 queries lie in a voxel
+of 2,000 points (the four batches that wait for their shadow copies at Q
+keep their records, and the pass ends in the same cycle as at the default
+limit), the host's pause of 512 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
 15 and 16 against the estimate with no switch, with stops, with tail_raise
 and with tail_cutoff and stops, every stopped record equal to the cutoff's
 unsearched record, zero timing words without an estimate and word 16 at 0
@@ -654,4 +657,6 @@ record, tail stop). The tail fast host test failed on a copy whose G took
 min(V, 910), as the first version of the tail monitor did (tail_raise about
 13,000 cycles after Q at 200 and 400 MB/s on both scans, raising 21 records
 at 400 MB/s on the first and 7 and 13 at 200 and 400 MB/s on the second), and
-on a copy whose V_t never stopped at 910 (G at Q above 18 (910 + 85)).
+on a copy whose V_t never stopped at 910 (G at Q above 18 (910 + 85)). The
+tail stop finished test failed on a copy that stopped a batch waiting for
+its shadow copy (four batches and 28 records stopped at Q).

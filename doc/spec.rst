@@ -912,7 +912,11 @@ From Q on, a stream stops its started batch in the first cycle t in which
   U_t + 2 x W_t + STOP_COST >= TAIL_LIMIT
 
 where W_t is the batch's remaining words and STOP_COST is 1,536 cycles. A
-batch that is already unsearched is never stopped. A stopped batch issues no
+batch that is already unsearched is never stopped, and neither is a batch
+that has finished every one of its buckets and has only its end word left
+to send. Its records are then complete, and a stop would end it no sooner,
+because a stopped batch sends its end word and passes the collector in the
+same way. A stopped batch issues no
 further word, header or recheck and ends at once, its lanes' entries are
 discarded, and each of its in-range queries is answered as an unsearched
 query: zero neighbors, header bit 21 set and rung 0. An out-of-range query
@@ -1025,7 +1029,8 @@ TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cy
 A host that writes other values keeps the tail bound as long as TAIL_LIMIT
 stays within 68,368. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
 records are raised, stopped or unsearched. A TAIL_LIMIT of zero stops every
-started batch at Q and cuts off every later one.
+started batch that still has a bucket to finish at Q and cuts off every
+later one.
 
 The pass time bound still holds with pacing. After pass_cutoff the window
 empties at the rate of unsearched batches and the streams' batches end

@@ -400,7 +400,7 @@ void run_phase(const Keyframe& keyframe, const std::vector<Query>& queries, bool
                     if (stream.current < 0)
                         continue;
                     const Batch& batch = batches[stream.current];
-                    if (!batch.unsearched && !batch.stopped
+                    if (!batch.unsearched && !batch.stopped && !stream.finishing
                         && tail_clock + 2 * stream.remaining + stop_cost >= limits.tail_limit)
                         stream.stop = stream.current;
                 }

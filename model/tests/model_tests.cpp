@@ -1747,6 +1747,30 @@ void test_tail_fast_host()
     }
 }
 
+// A batch that has finished its buckets waits only for its shadow copy, so a stop would throw its records away and
+// end it no sooner. Under a TAIL_LIMIT of 1,536 every started batch with a bucket left is stopped at Q, and the four
+// batches that wait for their shadow copies at Q keep their records.
+void test_tail_stop_finished()
+{
+    Scan queries;
+    Keyframe keyframe = late_keyframe(queries, 2000, 0, 2700, 0);
+    PassParameters parameters;
+    PassResult plain = run_pass(queries, keyframe, parameters);
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(open.stopped.empty() && open.tail_unsearched.empty());
+
+    parameters.tail_limit = stop_cost;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    PassEstimate low = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(low.result_mismatches, 0);
+    CHECK_EQUAL(low.tail_cutoff_cycle, low.last_query_read + 1);
+    CHECK(!low.tail_unsearched.empty());
+    CHECK_EQUAL(low.batches_stopped, 0);
+    CHECK(low.stopped.empty());
+    CHECK_EQUAL(low.last_word_out, open.last_word_out);
+    CHECK(low.tail_bound_met() && low.pass_bound_met());
+}
+
 // scene generator: a crowd in the slots that the census never reads
 
 void test_unsampled_crowd()
@@ -2225,6 +2249,7 @@ int main(int argc, char** argv)
         {"tail pacing", test_tail_pacing},
         {"tail host", test_tail_host},
         {"tail fast host", test_tail_fast_host},
+        {"tail stop finished", test_tail_stop_finished},
         {"unsampled crowd", test_unsampled_crowd},
         {"late crowd", test_late_crowd},
         {"voxel spread", test_voxel_spread},
