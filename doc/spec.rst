@@ -925,13 +925,20 @@ No record of a stopped batch depends on where the stream stopped. The stream
 compares with U and W as registered, so the stop comes at most d = 5 cycles
 after cycle t.
 
-STOP_COST covers what a batch still needs beside its words: the lookups of a
-batch accepted after Q (448 cycles), the header and recheck slots of 27
-buckets (486 cycles), the end word (21 cycles) and the collector (413
-cycles), 1,368 cycles in all. A batch that is not stopped therefore has its
-last record taken by the packer by T'_Q + TAIL_LIMIT. A stopped batch ends
-and has its records taken within K = 450 cycles of the stop: the stream's
-reaction, the end word and the collector.
+STOP_COST covers what a batch still needs beside its words: the header and
+recheck slots of 27 buckets (486 cycles), the wait for its lanes' shadow
+copies (392 cycles), the end word and the collector (413 cycles), and its
+seven load words and d, 1,303 cycles in all. A stream sends the end word
+only when its lanes' shadow copies are free, and the collector frees them
+when it has read them, after serving up to 27 other lanes at 14 cycles
+each. A bucket whose lookup is still under way when the batch starts adds
+its words to W when it arrives, and the stream compares again, so the
+lookups of a batch accepted after Q need no allowance. A batch that is not
+stopped therefore has its last record taken by the packer by T'_Q +
+TAIL_LIMIT. A stopped batch waits for its lanes' shadow copies in the same
+way, and then ends and has its records taken within K = 450 cycles: the
+stream's reaction, the end word and the collector. While it waits, the
+collector serves the other lanes and gives a record every 14 cycles.
 
 Records
 """""""
@@ -978,10 +985,13 @@ G_t*:
   is unsearched, and the search back gives its records at least every 14
   cycles, faster than the 18 of the drain, so V_t falls to zero again only
   while a batch started earlier is still running. By the stop rule such a
-  batch has its records taken by T'_Q + TAIL_LIMIT, or within K cycles of
-  its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 86
-  records above are still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 86 =
-  TAIL_LIMIT + 2,003.
+  batch has its records taken by T'_Q + TAIL_LIMIT, or it is stopped at
+  T'_Q + TAIL_LIMIT + d at the latest and has its records taken within K
+  cycles once its lanes' shadow copies are free. While it waits for them,
+  the collector gives a record every 14 cycles and each record taken takes
+  18 from 18 x (N - P), so the wait does not raise U + 18 x (N - P), which
+  is G in a cycle with V_t at zero. At t* at most the 86 records above are
+  still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 86 = TAIL_LIMIT + 2,003.
 
 As in section Derivation of the bound, the bridge then sends a word every
 two cycles from the last cycle in which it has nothing to send, and the
