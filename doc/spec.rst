@@ -1052,7 +1052,11 @@ limits, and RAISE_LIMIT keeps 1,180 cycles for later changes.
 Below the specification's host rate the tail, like the pass time, is not
 bounded: a slower host holds the drain of the records owed at Q for as long
 as it takes them. Its cycles never cause a switch or a stop, so the search
-itself still ends within TAIL_LIMIT + K of Q.
+itself still ends within TAIL_LIMIT + 392 + K cycles of the tail clock U.
+A host that pauses for longer than J is outside both bounds as well. The
+derivations then hold with E larger by the excess of its pause, and a pause
+of 60,000 cycles (0.8 ms) at Q with a full result FIFO of 16,380 cycles
+leaves the last word near Q + 76,380 cycles, beyond 1 ms.
 
 The full-length runs of release 1.1 measured tails of 0.256 to 0.488 ms at
 150 MB/s without these mechanisms.
