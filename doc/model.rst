@@ -573,7 +573,18 @@ no tail switch, no record moved and G below TAIL_RAISE_LIMIT at every rate,
 a TAIL_LIMIT of 1,536 on a full scan whose last 2,700 queries lie in a voxel
 of 2,000 points (the four batches that wait for their shadow copies at Q
 keep their records, and the pass ends in the same cycle as at the default
-limit), the host's pause of 512 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
+limit), the cases of the tail bound review (a scan of 1,040 queries whose
+slots that the census never reads lie in a voxel of 16,000 points, a full
+scan whose last 200 unsampled queries lie in a voxel of 24,000, one port of
+16,384 queries ending on 300 in a voxel of 16,000, and 28 and 1 queries in a
+voxel of the whole store, each at 80, 150 and 400 MB/s and with a pause of
+512 cycles, with the tail and pass bounds met at 150 MB/s and above, no
+switch or stop at 80 MB/s that 150 MB/s does not take, every moved record
+as the model computes it, and the last query of a whole-store voxel stopped
+alone), TAIL_LIMIT at 68,368 with the other two at 0 and 0x1FFFF and at
+0x1FFFF beyond 1 ms, and a pause of 60,000 cycles at Q that delays the last
+word by exactly its length without a switch or stop, the host's pause of 512
+cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
 15 and 16 against the estimate with no switch, with stops, with tail_raise
 and with tail_cutoff and stops, every stopped record equal to the cutoff's
 unsearched record, zero timing words without an estimate and word 16 at 0
@@ -659,4 +670,6 @@ min(V, 910), as the first version of the tail monitor did (tail_raise about
 at 400 MB/s on the first and 7 and 13 at 200 and 400 MB/s on the second), and
 on a copy whose V_t never stopped at 910 (G at Q above 18 (910 + 85)). The
 tail stop finished test failed on a copy that stopped a batch waiting for
-its shadow copy (four batches and 28 records stopped at Q).
+its shadow copy (four batches and 28 records stopped at Q). The tail review
+test failed on a copy without the stop, one without pacing and one whose
+host paused twice as long as asked.

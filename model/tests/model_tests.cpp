@@ -1671,16 +1671,22 @@ void test_tail_host()
 
 // A full scan of 32,768 queries over 3,000 scattered points, whose last queries in pass order lie in dense
 // voxels: first_queries in a voxel of first_points, then second_queries in one of second_points.
-Keyframe late_keyframe(Scan& queries, int first_points, int second_points, size_t first_queries,
-                       size_t second_queries)
-{
-    uint32_t state = 11;
-    auto next = [&state]() {
+struct Xorshift {
+    uint32_t state;
+
+    uint32_t operator()()
+    {
         state ^= state << 13;
         state ^= state >> 17;
         state ^= state << 5;
         return state;
-    };
+    }
+};
+
+Keyframe late_keyframe(Scan& queries, int first_points, int second_points, size_t first_queries,
+                       size_t second_queries)
+{
+    Xorshift next{11};
     auto first = [&next]() { return Point{int32_t(4096 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
     auto second = [&next]() { return Point{int32_t(6144 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
     std::vector<Point> scattered;
@@ -1769,6 +1775,150 @@ void test_tail_stop_finished()
     CHECK(low.stopped.empty());
     CHECK_EQUAL(low.last_word_out, open.last_word_out);
     CHECK(low.tail_bound_met() && low.pass_bound_met());
+}
+
+// A scan whose queries in the slots that crowded() picks, by port slot and rank in pass order, lie in a voxel of
+// dense_points, and the others near background_points scattered over about 12 m x 12 m x 2.3 m.
+Keyframe crowd_scene(Scan& queries, int dense_points, int background_points, uint32_t port_a, uint32_t port_b,
+                     const std::function<bool(uint32_t, size_t)>& crowded)
+{
+    Xorshift next{7};
+    auto dense = [&next]() { return Point{int32_t(4096 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    std::vector<Point> background;
+    for (int i = 0; i < background_points; i++)
+        background.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    std::vector<Point> points = background;
+    for (int i = 0; i < dense_points; i++)
+        points.push_back(dense());
+    size_t split = std::min<size_t>(points.size(), port_slots);
+    Keyframe keyframe;
+    build_keyframe(scan_of(std::vector<Point>(points.begin(), points.begin() + split),
+                           std::vector<Point>(points.begin() + split, points.end())),
+                   8, keyframe);
+
+    queries = scan_of(std::vector<Point>(port_a), std::vector<Point>(port_b));
+    std::vector<uint32_t> order = queries.pass_order();
+    for (size_t rank = 0; rank < order.size(); rank++) {
+        uint32_t slot = order[rank] % port_slots;
+        Point point;
+        if (crowded(slot, rank) || background.empty()) {
+            point = dense();
+        } else {
+            point = background[next() % background.size()];
+            point.x += int32_t(next() % 16) - 8;
+        }
+        (order[rank] < uint32_t(port_slots) ? queries.ports[0] : queries.ports[1])[slot].point = point;
+    }
+    return keyframe;
+}
+
+bool census_sampled(uint32_t slot)
+{
+    uint32_t first = census_offset(slot / census_group);
+    return slot % census_group >= first && slot % census_group < first + census_sample_slots;
+}
+
+// The cases of the tail bound review (Design review, section Tail bound review). At the specification's host every
+// tail ends within 75,000 cycles of Q and every pass within 750,000 cycles, every record is the model's at its rung
+// or flag, and a host at 80 MB/s takes no switch and stops no batch that one at 150 MB/s does not.
+void test_tail_review()
+{
+    struct Case {
+        const char* name;
+        int dense_points;
+        int background_points;
+        uint32_t port_a;
+        uint32_t port_b;
+        std::function<bool(uint32_t, size_t)> crowded;
+    };
+    const std::vector<Case> cases = {
+        {"small scan, unsampled crowd", 16000, 2000, 520, 520, [](uint32_t slot, size_t) { return !census_sampled(slot); }},
+        {"late crowd, full scan", 24000, 3000, port_slots, port_slots,
+         [](uint32_t slot, size_t rank) { return rank + 200 >= size_t(scan_slots) && !census_sampled(slot); }},
+        {"one port, late crowd", 16000, 3000, port_slots, 0,
+         [](uint32_t, size_t rank) { return rank + 300 >= size_t(port_slots); }},
+        {"28 queries at rung 0", 32768, 0, 28, 0, [](uint32_t, size_t) { return true; }},
+        {"one query at rung 0", 32768, 0, 1, 0, [](uint32_t, size_t) { return true; }},
+    };
+    for (const Case& review : cases) {
+        Scan queries;
+        Keyframe keyframe =
+            crowd_scene(queries, review.dense_points, review.background_points, review.port_a, review.port_b, review.crowded);
+        PassParameters parameters;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.rung, 0);
+        PassEstimate paced = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        for (double rate : {80e6, 150e6, 400e6, 0.0}) {
+            EstimatorConfig host;
+            host.host_rate = rate > 0 ? rate : 150e6;
+            host.host_pause = rate > 0 ? 0 : 512;
+            PassEstimate estimate = estimate_pass(queries, keyframe, parameters, pass, host);
+            int before = checks_failed;
+            CHECK_EQUAL(estimate.result_mismatches, 0);
+            CHECK(estimate.tail_monitor_start <= drain_cycles * (fifo_records + 85));
+            if (rate != 80e6) {
+                CHECK(estimate.tail_bound_met() && estimate.pass_bound_met());
+            } else {
+                CHECK(estimate.tail_raise_cycle == 0 || paced.tail_raise_cycle > 0);
+                CHECK(estimate.tail_cutoff_cycle == 0 || paced.tail_cutoff_cycle > 0);
+                CHECK(estimate.batches_stopped <= paced.batches_stopped);
+            }
+
+            // every moved record as the model computes it at its stated rung or flag
+            PassResult bound = pass;
+            apply_bound(keyframe, parameters, estimate.raised, estimate.unsearched, bound);
+            BoundCounts counts = count_bound(bound);
+            BoundRecords moved = estimate.records();
+            CHECK_EQUAL(counts.raised, moved.pass_raised + moved.tail_raised);
+            CHECK_EQUAL(counts.unsearched, estimate.unsearched.size());
+            for (const QueryResult& result : bound.results)
+                if (result.unsearched)
+                    CHECK(result.nearest.count == 0 && result.rung == 0);
+                else
+                    CHECK(same_neighbors(result.nearest, search_query(keyframe, result.position, result.rung, open_seed)));
+            if (checks_failed != before)
+                std::printf("  %s at %.0f MB/s, pause %d\n", review.name, host.host_rate / 1e6, host.host_pause);
+        }
+
+        // A batch of the whole store, 32,768 words, cannot fit under the default TAIL_LIMIT, so the last query's
+        // batch is stopped when it starts, behind a batch held at Q or alone. Every other query is searched.
+        if (review.dense_points == scan_slots) {
+            uint32_t last = queries.pass_order().back();
+            CHECK(paced.stopped == std::vector<uint32_t>{last});
+            CHECK(paced.raised.empty() && paced.unsearched == std::vector<uint32_t>{last});
+        }
+    }
+
+    // Limits at their ends on a crowd of 100 queries: a TAIL_LIMIT of 68,368 bounds the tail with the other two at
+    // 0x1FFFF or 0, and one of 0x1FFFF, above the derivation's limit, lets a batch held at Q run past 1 ms.
+    Scan queries;
+    Keyframe keyframe = crowd_scene(queries, 32768, 0, 50, 50, [](uint32_t, size_t) { return true; });
+    PassParameters parameters;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    for (uint32_t others : {0u, 0x1FFFFu}) {
+        parameters.tail_limit = 68368;
+        parameters.tail_pace_limit = others;
+        parameters.tail_raise_limit = others;
+        PassEstimate limited = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        CHECK_EQUAL(limited.result_mismatches, 0);
+        CHECK(limited.tail_bound_met() && limited.pass_bound_met());
+    }
+    parameters.tail_limit = 0x1FFFF;
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK(!open.tail_bound_met() && open.stopped.empty());
+
+    // A host pausing 60,000 cycles at Q, outside the specification, delays the last word by its pause and causes
+    // no switch or stop.
+    keyframe = crowd_scene(queries, 0, 6000, port_slots, port_slots, [](uint32_t, size_t) { return false; });
+    parameters = PassParameters();
+    pass = run_pass(queries, keyframe, parameters);
+    PassEstimate reading = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    EstimatorConfig pausing;
+    pausing.host_pause = 60000;
+    PassEstimate paused = estimate_pass(queries, keyframe, parameters, pass, pausing);
+    CHECK(reading.tail_bound_met() && !paused.tail_bound_met());
+    CHECK_EQUAL(paused.last_word_out, reading.last_word_out + 60000);
+    CHECK_EQUAL(paused.tail_raise_cycle + paused.tail_cutoff_cycle + paused.batches_stopped, 0);
 }
 
 // scene generator: a crowd in the slots that the census never reads
@@ -2250,6 +2400,7 @@ int main(int argc, char** argv)
         {"tail host", test_tail_host},
         {"tail fast host", test_tail_fast_host},
         {"tail stop finished", test_tail_stop_finished},
+        {"tail review", test_tail_review},
         {"unsampled crowd", test_unsampled_crowd},
         {"late crowd", test_late_crowd},
         {"voxel spread", test_voxel_spread},
