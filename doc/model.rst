@@ -623,7 +623,7 @@ seen to fail: ``make -C model planted`` runs the tests with
 ``KNN_PLANTED_FAULT=1``, which makes the record packing test expect a wrong
 header word and seeds the exact-distance test with R^2 instead of R^2 + 1.
 The run printed ``FAIL record packing``, ``FAIL match exact distance`` and
-``40 passed, 2 failed`` and exited with status 1, which the target inverts.
+``44 passed, 2 failed`` and exited with status 1, which the target inverts.
 Altered copies of the model failed as follows: the limit ignored only above
 R = 4,096 (match seed), the lane's need with < (lane need, match seed), the
 census counting every bucket beside an own voxel of more than 64 points
