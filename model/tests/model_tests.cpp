@@ -1889,6 +1889,25 @@ void test_tail_review()
         }
     }
 
+    // The same 28 queries with the last one out of range. Its batch has no bucket, so nothing is stopped and the
+    // other 27 are searched at rung 0.
+    {
+        Scan queries;
+        Keyframe keyframe = crowd_scene(queries, 32768, 0, 28, 0, [](uint32_t, size_t) { return true; });
+        uint32_t last = queries.pass_order().back();
+        queries.ports[0][last].point.x = 32767;
+        PassParameters parameters;
+        parameters.transform.translation[0] = 1;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.out_of_range, 1);
+        CHECK(pass.results[last].out_of_range);
+        PassEstimate outside = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        CHECK_EQUAL(outside.result_mismatches, 0);
+        CHECK_EQUAL(outside.batches_stopped, 0);
+        CHECK(outside.raised.empty() && outside.unsearched.empty());
+        CHECK(outside.tail_bound_met() && outside.pass_bound_met());
+    }
+
     // Limits at their ends on a crowd of 100 queries: a TAIL_LIMIT of 68,368 bounds the tail with the other two at
     // 0x1FFFF or 0, and one of 0x1FFFF, above the derivation's limit, lets a batch held at Q run past 1 ms.
     Scan queries;
