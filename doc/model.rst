@@ -581,7 +581,9 @@ voxel of the whole store, each at 80, 150 and 400 MB/s and with a pause of
 512 cycles, with the tail and pass bounds met at 150 MB/s and above, no
 switch or stop at 80 MB/s that 150 MB/s does not take, every moved record
 as the model computes it, the last query of a whole-store voxel stopped
-alone, and no stop when that query is out of range), TAIL_LIMIT at 68,368 with the other two at 0 and 0x1FFFF and at
+alone, and no stop when that query is out of range), RAISE_LIMIT and
+CUTOFF_LIMIT at their largest (676,180 and 742,175) with TAIL_PACE_LIMIT at 0
+and 0x1FFFF on a small scan over a voxel of 30,000 points, TAIL_LIMIT at 68,368 with the other two at 0 and 0x1FFFF and at
 0x1FFFF beyond 1 ms, and a pause of 60,000 cycles at Q that delays the last
 word by exactly its length without a switch or stop, the host's pause of 512
 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,

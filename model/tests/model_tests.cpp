@@ -1926,6 +1926,23 @@ void test_tail_review()
     PassEstimate open = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
     CHECK(!open.tail_bound_met() && open.stopped.empty());
 
+    // RAISE_LIMIT and CUTOFF_LIMIT at their largest with the paced last query, and pacing that holds the last
+    // query until every stream is empty, on a small scan whose unsampled crowd needs about a second of rung 0
+    keyframe = crowd_scene(queries, 30000, 2000, 520, 520, [](uint32_t slot, size_t) { return !census_sampled(slot); });
+    parameters = PassParameters();
+    parameters.raise_limit = 676180;
+    parameters.cutoff_limit = 742175;
+    pass = run_pass(queries, keyframe, parameters);
+    for (uint32_t pace : {0u, 0x1FFFFu}) {
+        parameters.tail_pace_limit = pace;
+        EstimatorConfig pausing;
+        pausing.host_pause = 512;
+        PassEstimate longest = estimate_pass(queries, keyframe, parameters, pass, pausing);
+        CHECK_EQUAL(longest.result_mismatches, 0);
+        CHECK(longest.raise_cycle > 0 && !longest.raised.empty());
+        CHECK(longest.tail_bound_met() && longest.pass_bound_met());
+    }
+
     // A host pausing 60,000 cycles at Q, outside the specification, delays the last word by its pause and causes
     // no switch or stop.
     keyframe = crowd_scene(queries, 0, 6000, port_slots, port_slots, [](uint32_t, size_t) { return false; });
