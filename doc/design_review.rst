@@ -1083,6 +1083,246 @@ Plan for release 1.2
        (*kNN accelerator specification*, section Tail bound).
      - tail_crowd_28 (short), the estimator on the same scene
 
+Tail bound review
+-----------------
+
+The tail bound of *kNN accelerator specification*, section Tail bound, with
+TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT of *Interface
+specification*, was reviewed in the model's estimator on scenes built to
+break it, and against the RTL figures of section Derivation of the bound and
+the RTL of the bucket streamer and the result collector. The scenes are kept
+as the model tests tail fast host, tail stop finished and tail review and as
+the scene generator's late crowd (*Bit-exact model*, sections Unit tests and
+Scene generators). Figures come from the estimator of commit 1cc0f33 unless
+a row names another. The estimator has its own host, probe engine and packer
+and leaves out register reads, so its tails and passes stay well inside the
+derivation's worst case, and a row that rests on the RTL says so.
+
+Six faults were shown, and each is fixed in the specification. Rows 1 and 4
+are fixed in the estimator as well, and the tail RTL on its branches, which
+follows the earlier text, still needs both changes. The part of row 5 that
+concerns H(r) of the pass time bound stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A host faster than 150 MB/s takes records before the virtual drain
+       lets them go, so V at Q lies far above the result FIFO's fill, and G
+       = U + 18 x (min(V, 910) + N - P) then grows by one a cycle until V
+       falls to 910. The derivation's step that G rises by at most 17 above
+       G_Q is false, and tail_raise acts on drain that the host has already
+       done. A full scan of 3,000 scattered points whose last 28 queries lie
+       in a voxel of 16,000 points and last 21 in one of 1,000: at 400 MB/s
+       V is 16,040 at Q and never zero after it, G climbs from 17,262 to
+       33,095, and tail_raise at Q + 12,739 raises 21 records. With 14 and
+       21 queries and a second voxel of 3,000 points, 200 MB/s (the
+       bridge's highest rate in release 1.2) raises 7 records at Q +
+       13,243. At 150 MB/s
+       neither scan takes a switch. The generated scene tail_late_u took
+       tail_raise in all eight passes at 200 MB/s and raised a record in
+       five. Estimator of commit 4b0d280.
+     - medium
+     - Fixed (commit e2812db and the estimator). G counts V_t, a second
+       virtual drain that adds no record taken while it holds 910, so V_t
+       never exceeds the FIFO and falls as the drain works, and the step
+       holds for V_t. Both scans then take no switch at 150, 200 or 400
+       MB/s (G at most 17,334), and tail_late_u at 200 MB/s takes
+       tail_raise only on tails above 30,000 cycles (five passes, up to
+       34,069) and moves no record. G at 150 MB/s reads 18 lower where V
+       had reached 911, and runs/study, which was not made again, shows the
+       earlier G. The tail monitor of the RTL still takes min(V, 910).
+     - tail fast host (model test). tail_late_u at 200 MB/s (full length,
+       not run)
+   * - The derivation counts 85 records not yet taken at Q, but the result
+       collector releases a lane's shadow copy when it has read the lane
+       and holds the record until the packer takes it (result_collector.sv,
+       shadow_release at the end of its eight reads). With the FIFO full at
+       Q, the collector holds the last record of stream 0's batch while
+       stream 0 hands its next batch's results to its shadow copies: 28
+       results in shadow copies, one in the collector, two batches of seven
+       in each stream and the last query, 86 records. G_Q can reach 17,928
+       and G_t* TAIL_LIMIT + 2,003, so a TAIL_LIMIT of 68,369 to 68,386,
+       which both specifications allowed, ends the tail past Q + 75,000.
+     - low
+     - Fixed in the text (commit 17eb842): 86 records, G_Q at most 17,928
+       and TAIL_LIMIT at most 68,368 in both specifications, the default
+       keeping 2,368 cycles. The estimator's packer takes records straight
+       from the shadow copies, so its G at Q stays within 18 x (910 + 85).
+     - Reasoning from the collector's RTL. tail pacing and tail review
+       check the estimator's G at Q
+   * - The pass time bound's default limits allowed RAISE_LIMIT up to
+       750,000 - E - d - H(0) = 676,680 and CUTOFF_LIMIT up to 742,675, and
+       other limits while RAISE_LIMIT + H(0) and CUTOFF_LIMIT + H(7) stay
+       within 745,383 cycles. The paced last query adds 500 cycles to both
+       terms (section Tail bound), so RAISE_LIMIT at 676,680 gives 676,680
+       + 68,703 + 5 + 4,612 + 500 = 750,500 cycles.
+     - low
+     - Fixed in the text (commit c55d2c1): RAISE_LIMIT at most 676,180
+       (1,180 cycles left), CUTOFF_LIMIT at most 742,175 and other limits
+       within 744,883. CENSUS_LIMIT keeps 133,136, because a pass that is
+       cut off from its start never leaves the bridge waiting for its last
+       query.
+     - Arithmetic. The estimator cannot reach H(0): at the new maxima a
+       scan of 1,040 queries over a voxel of 30,000 points ends at 702,241
+       cycles with TAIL_PACE_LIMIT at 0, 32,768 or 0x1FFFF (tail review)
+   * - The stop rule also stops a batch that has finished its buckets and
+       waits only to send its end word. Its W is zero, so it is stopped once
+       U + STOP_COST reaches TAIL_LIMIT and its complete records are thrown
+       away, although a stopped batch sends its end word and passes the
+       collector in the same way and ends no sooner. A full scan whose last
+       2,700 queries lie in a voxel of 2,000 points, under a TAIL_LIMIT of
+       1,536: four such batches stopped at Q, 28 records unsearched, and the
+       pass ends at 675,131 cycles either way (estimator of commit
+       e2812db). The streamer's stoppable (branch tail-stream) holds in
+       every state but IDLE, so at the default TAIL_LIMIT a batch whose end
+       word waits across U = TAIL_LIMIT - 1,536 loses its records too.
+     - low
+     - Fixed (commit 3528fea and the estimator): a batch that has finished
+       every bucket is never stopped. Its records still come before T'_Q +
+       TAIL_LIMIT, because its last word came before T'_Q + TAIL_LIMIT -
+       1,538. The streamer's stoppable must leave out its end-word state.
+     - tail stop finished (model test)
+   * - A stream sends its end word only when its lanes' shadow copies are
+       free (bucket_streamer.sv, end_slot), and the collector serves the 28
+       lanes round robin at 14 cycles a record. With every shadow copy full
+       and a stream's lanes served last, its batch waits 392 cycles before
+       the end word. STOP_COST listed 1,368 cycles without this wait, and K
+       = 450 stated that a stopped batch gives its records within 450 cycles
+       of the stop, where 5 + 392 + 413 = 810 cycles are possible.
+     - low
+     - Fixed in the text (commit ebe66bd). STOP_COST lists the wait and
+       leaves out the lookups, which need no allowance because W grows as
+       buckets arrive and is compared again: 1,303 cycles within 1,536. The
+       collector gives a record every 14 cycles during the wait, so the
+       wait does not raise U + 18 x (N - P), and G_t* stays within
+       TAIL_LIMIT + 2,003. H(r) of section Derivation of the bound leaves
+       out the same wait. The same argument keeps the pass time bound, and
+       that text is left open.
+     - Reasoning from the streamer's and the collector's RTL. The
+       estimator's packer has no collector
+   * - The specification said what a slower host does to the tail, but not
+       what a host does that pauses longer than J. A full scan of 6,000
+       scattered points with a pause of 60,000 cycles at Q: tail 76,031
+       cycles (16,031 without the pause), no switch or stop. A full scan
+       ending on 400 queries in a voxel of 16,000 points with a pause of
+       80,000 cycles: pass 764,515 cycles.
+     - low
+     - Fixed in the text (commit 93bc1b7): such a host is outside both
+       bounds, and the derivations hold with E larger by the excess of its
+       pause.
+     - tail review (the pause of 60,000 cycles)
+
+The cases below held. Each tail is from Q to the last word at the
+specification's host (150 MB/s, and 150 MB/s with J = 512 at Q), and every
+record matched the model at its stated rung or flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Figures
+     - Test or run
+   * - 1,040 queries, all that fit the scheduler at once, whose slots that
+       the census never reads lie in a voxel of 16,000 points (census rung
+       0)
+     - Q 582,128, tail 30,883 (30,927 at 80 MB/s, 30,859 at 400 MB/s), G
+       720 at Q and 30,870 at most, tail_raise at Q + 29,983 with no record
+       moved, pass 613,011 cycles
+     - tail review
+   * - A full scan whose last 200 unsampled queries in pass order lie in a
+       voxel of 24,000 points
+     - pass_raise at 673,147 (75 records), Q 688,804, tail 526 (1,038 with
+       J), pass 689,330. At 80 MB/s tail 3,639, no tail switch. At 200 and
+       400 MB/s no pass_raise, tails 25,230 and 35,136, tail_raise at Q +
+       29,983 at 400 MB/s with no record moved
+     - tail review
+   * - Row 18 of section Plan for release 1.2: 28 queries in a voxel of the
+       whole store (32,768 points), census rung 0
+     - pacing reads the last query at 83,184, once every stream holds at
+       most 16,384 words. 27 records at rung 0, the last query's batch of
+       32,768 words stopped when it starts behind a held batch, tail 16,582
+       (16,511 to 16,737 from 400 to 80 MB/s and with J), no tail switch.
+       With TAIL_PACE_LIMIT at 0x1FFFF and TAIL_LIMIT at 68,368: Q 33,062,
+       tail 34,072
+     - tail review
+   * - The same 28 queries with the last one out of range
+     - no batch stopped, 27 records at rung 0, tail 16,582
+     - tail review
+   * - One query in that voxel (N = 1)
+     - stopped when it starts, tail 95 (561 with J). A lone stream would
+       stream its 32,768 words in about 32,800 cycles (tail 32,862 at a
+       TAIL_LIMIT of 68,368), but the stop rule counts two cycles a word
+       whatever the other stream of the port does, as specified
+     - tail review
+   * - One port only: 16,384 queries whose last 300 lie in a voxel of
+       16,000 points
+     - tail 31,667 (17,317 at 80 MB/s, 26,478 at 400 MB/s), tail_raise at Q
+       + 29,983 with no record moved
+     - tail review
+   * - The six street scenes at 80, 150, 200 and 400 MB/s and with J at 150
+       MB/s, eight passes each
+     - no tail switch and no stop. Tails at most 17,071 at 150 MB/s (17,583
+       with J), 12,796 at 200 MB/s, 376 at 400 MB/s and 32,036 at 80 MB/s,
+       where the pass takes over 10 ms as stated. G at Q at most 17,028
+     - knn_model --host-rate and --host-pause on the scene table
+   * - A full result FIFO at Q
+     - corner_queries: G at Q up to 17,730 (17,928 allowed), tail 17,774
+       (18,286 with J)
+     - as above
+   * - Windows of one-query batches (voxel_spread, 1,024 different voxels
+       in every window). Probes at their worst were not built: the hash
+       spreads a query's 27 keys, and at most 128 home slots can hold 32
+       keys
+     - tail at most 16,638 (17,150 with J), G at Q 16,596, every pass
+       within 750,000 cycles
+     - as above
+   * - A host slower than 150 MB/s
+     - at 80 MB/s no switch or stop on any review case that 150 MB/s does
+       not take. A sweep of 14 built scenes with TAIL_LIMIT from 16,000 to
+       68,386 at 150, 80 and 40 MB/s (980 comparisons, estimator of commit
+       4b0d280, scenes not kept) found none either
+     - tail review
+   * - TAIL_LIMIT at 68,368 with TAIL_PACE_LIMIT and TAIL_RAISE_LIMIT both
+       at 0, at their defaults or both at 0x1FFFF, with J, on the five
+       review scans
+     - longest tail 46,497 (the scan of 1,040 queries, 0x1FFFF). TAIL_LIMIT
+       at 0x1FFFF, above the limit: 96,496 cycles on 100 queries in the
+       whole-store voxel. TAIL_LIMIT at 0, 1,536 and 15,925: tails at most
+       1,744
+     - tail review
+   * - RAISE_LIMIT and CUTOFF_LIMIT at their maxima with pacing held long
+       (TAIL_PACE_LIMIT 0), and CENSUS_LIMIT at 133,136
+     - pass 702,241 cycles (row 3). CENSUS_LIMIT at 133,136 changed
+       nothing, because no census here took more than 18,641 cycles
+     - tail review, and knn_model --census-limit on tail_late_u
+
+The derivation's arithmetic was recomputed. B(0) = 66,029, B(7) = 925,
+H(0) = 68,703, H(7) = 2,708, the pass bound of 748,320 and, with the paced
+last query, 748,820 cycles, C = 68,867 and CENSUS_LIMIT up to 133,136 are
+right. G_Q <= 17,910, TAIL_LIMIT + 1,985, the + 17 + E of 6,614 cycles and
+the limit of 68,386 are right for 85 records and become 17,928, 2,003, 6,632
+and 68,368 with 86 (row 2). The 1,368 cycles of STOP_COST add up, but the
+list left out the shadow copy wait (row 5), and the RAISE_LIMIT and
+CUTOFF_LIMIT maxima left out the paced last query (row 3).
+
+Of these scenes, a full scan holds the late crowd, and the one worth a
+full-length testbench run of eight passes, at 150 and at 200 MB/s, is this
+line of a scene table, written by ``knn_scenes`` as tail_late_u.scn:
+
+::
+
+  tail_late_u  layout=suburb seed=3505 move=0.6,0.0 yaw=1.0 crowd=late at=3,-2,0 size=1,1,1 fraction=0.5 late=200 unsampled=1 points=16384
+
+At 150 MB/s its passes are raised by pass_raise (at most 69 records), their
+tails reach 14,469 cycles and no tail switch is taken. At 200 MB/s it shows
+row 1 before and after the fix.
+
 Bridge output registers, release 1.2
 ------------------------------------
 
