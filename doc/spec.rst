@@ -916,10 +916,10 @@ batch that is already unsearched is never stopped, and neither is a batch
 that has finished every one of its buckets and has only its end word left
 to send. Its records are then complete, and a stop would end it no sooner,
 because a stopped batch sends its end word and passes the collector in the
-same way. A stopped batch issues no
-further word, header or recheck and ends at once, its lanes' entries are
-discarded, and each of its in-range queries is answered as an unsearched
-query: zero neighbors, header bit 21 set and rung 0. An out-of-range query
+same way. A stopped batch issues no further word, header or recheck and
+ends at once, its lanes' entries are discarded, and each of its in-range
+queries is answered as an unsearched query: zero neighbors, header bit 21
+set and rung 0. An out-of-range query
 of a stopped batch keeps its out-of-range record with the rung of its batch.
 No record of a stopped batch depends on where the stream stopped. The stream
 compares with U and W as registered, so the stop comes at most d = 5 cycles
@@ -929,9 +929,10 @@ STOP_COST covers what a batch still needs beside its words: the header and
 recheck slots of 27 buckets (486 cycles), the wait for its lanes' shadow
 copies (392 cycles), the end word and the collector (413 cycles), and its
 seven load words and d, 1,303 cycles in all. A stream sends the end word
-only when its lanes' shadow copies are free, and the collector frees them
-when it has read them, after serving up to 27 other lanes at 14 cycles
-each. A bucket whose lookup is still under way when the batch starts adds
+only when its lanes' shadow copies are free. The collector frees a copy
+when it has read it, at 14 cycles a lane, and with every shadow copy full
+it may read the other streams' 21 lanes first, 392 cycles with the
+stream's own seven. A bucket whose lookup is still under way when the batch starts adds
 its words to W when it arrives, and the stream compares again, so the
 lookups of a batch accepted after Q need no allowance. A batch that is not
 stopped therefore has its last record taken by the packer by T'_Q +
