@@ -306,6 +306,10 @@ spread     no street. voxel_points in every voxel of the block (of size k, not
            one metre) in the keyframe and in the scan. The scan visits the
            voxels in one shuffled order, round after round, so that every
            1,024 queries in pass order lie in 1,024 different voxels
+late       a share of each port of the keyframe inside the block, and the last
+           late queries of the pass order of the second scan, or with
+           unsampled=1 the last late of those that the census never reads, the
+           street in every other slot
 =========  ======================================================================
 
 Each line of the table names a scene and gives its fields as key=value.
@@ -319,17 +323,19 @@ points        points per port and scan, 16,000 when not given
 move, yaw     motion of the vehicle between the scans, dx,dy in metres and degrees
 k             voxel shift of the build in the scenario file, 8 when not given
 error         pose error of the first pass, dx,dy,dz in metres and yaw in degrees
-crowd         none, block, centre, corner, columns, unsampled or spread
+crowd         none, block, centre, corner, columns, unsampled, spread or late
 at, size      corner of the crowd block in metres and its size in one-metre voxels
               (in voxels of size k for spread)
-fraction      share of each scan in the block (block) or in the centre voxel
-              (centre)
+fraction      share of each scan in the block (block), in the centre voxel
+              (centre) or of the keyframe in the block (late)
 neighbours    share in the 26 voxels around the centre (centre)
 voxel_points  points in each voxel that meets at the corner ``at`` (corner), or in
               every voxel of the block (spread)
 radius        radius around the corner that holds every query (corner)
 spacing       1 for every slot that the census does not read, 16 for one slot in
               16 (unsampled)
+late          queries at the end of the pass order that lie in the block, 200 when
+              not given, and unsampled=1 to skip the slots the census reads (late)
 ============  =====================================================================
 
 The scenario of a scene commits the first scan, builds it with k = 8, commits
@@ -459,9 +465,10 @@ the hardware, not a definition of it.
   empty, every waiting batch has its lookups done and every stream holds
   2 (W of its started batch + W of its waiting batch) <= TAIL_PACE_LIMIT.
   That cycle is Q.
-- From Q on, G = U + 18 (min(V, 910) + N - P), where U counts the cycles
-  that T' counts from Q and N - P and V are those of the monitor M at the
-  start of the cycle. tail_raise and tail_cutoff go high in the cycle after
+- From Q on, G = U + 18 (V_t + N - P), where U counts the cycles that T'
+  counts from Q and N - P is that of the monitor M at the start of the
+  cycle. V_t is a second virtual drain with its own 18-cycle timer, which
+  adds no record taken while it holds 910. tail_raise and tail_cutoff go high in the cycle after
   G first reaches TAIL_RAISE_LIMIT or TAIL_LIMIT and act as pass_raise and
   pass_cutoff do. A batch moved while the pass switch of the same kind was
   low counts as moved by the tail switch. G is followed until the
@@ -469,8 +476,8 @@ the hardware, not a definition of it.
 - In the cycle after U + 2 W + 1,536 >= TAIL_LIMIT holds for a started batch
   that is not unsearched, its stream stops it. It issues nothing more, ends
   as if its last bucket were done, and its in-range queries are unsearched.
-  A batch that has issued its last word but not yet handed its results to
-  the shadow copy is still started and can be stopped.
+  A batch that has finished its last bucket and waits to hand its results
+  to the shadow copy is never stopped.
 - With a pause J the host reads nothing in the J cycles from Q and banks no
   credit for them.
 
@@ -559,7 +566,26 @@ tail_raise alone under a TAIL_RAISE_LIMIT of 1,000, and a TAIL_LIMIT of 0
 that stops at most one batch a stream and cuts off the rest without their
 lookups), G at Q within 18 (910 + 85) when paced and above TAIL_RAISE_LIMIT
 when not, a host at 80, 40, 20 and 1 MB/s whose tail causes no switch or
-stop, a host at 400 MB/s whose G stays below 17,910, the host's pause of 512
+stop, a host at 400 MB/s whose G stays below 17,910, hosts at 150, 200 and
+400 MB/s on two full scans that end on dense voxels (queries 28 and 21 in
+voxels of 16,000 and 1,000 points, and 14 and 21 in 16,000 and 3,000), with
+no tail switch, no record moved and G below TAIL_RAISE_LIMIT at every rate,
+a TAIL_LIMIT of 1,536 on a full scan whose last 2,700 queries lie in a voxel
+of 2,000 points (the four batches that wait for their shadow copies at Q
+keep their records, and the pass ends in the same cycle as at the default
+limit), the cases of the tail bound review (a scan of 1,040 queries whose
+slots that the census never reads lie in a voxel of 16,000 points, a full
+scan whose last 200 unsampled queries lie in a voxel of 24,000, one port of
+16,384 queries ending on 300 in a voxel of 16,000, and 28 and 1 queries in a
+voxel of the whole store, each at 80, 150 and 400 MB/s and with a pause of
+512 cycles, with the tail and pass bounds met at 150 MB/s and above, no
+switch or stop at 80 MB/s that 150 MB/s does not take, every moved record
+as the model computes it, the last query of a whole-store voxel stopped
+alone, and no stop when that query is out of range), RAISE_LIMIT and
+CUTOFF_LIMIT at their largest (676,180 and 742,175) with TAIL_PACE_LIMIT at 0
+and 0x1FFFF on a small scan over a voxel of 30,000 points, TAIL_LIMIT at 68,368 with the other two at 0 and 0x1FFFF and at
+0x1FFFF beyond 1 ms, and a pause of 60,000 cycles at Q that delays the last
+word by exactly its length without a switch or stop, the host's pause of 512
 cycles at Q, the 17-word end-of-pass record through a scenario (words 11, 14,
 15 and 16 against the estimate with no switch, with stops, with tail_raise
 and with tail_cutoff and stops, every stopped record equal to the cutoff's
@@ -571,7 +597,9 @@ end-of-pass record with the match counters, words 12, 13 and 16 saturating
 at 0xFFFFF, the match registers, MATCH_SEQUENCE after power-up, the undefined
 0x0065 to 0x006F and refusals through a scenario, the scene
 generator's unsampled crowd at spacings 1 and 16 (no crowd point in a census
-sample, and 60 or 4 slots of 64 in the crowd), voxel_spread (4,096 voxels of
+sample, and 60 or 4 slots of 64 in the crowd), the late crowd (the last 200
+queries of the pass order in the block, with and without the sampled slots,
+and a quarter of the keyframe in it), voxel_spread (4,096 voxels of
 eight points and 1,024 different voxels in every window of the pass order),
 the banks of
 the 32 words of every row, the change of bank and group at every step of a
@@ -597,7 +625,7 @@ seen to fail: ``make -C model planted`` runs the tests with
 ``KNN_PLANTED_FAULT=1``, which makes the record packing test expect a wrong
 header word and seeds the exact-distance test with R^2 instead of R^2 + 1.
 The run printed ``FAIL record packing``, ``FAIL match exact distance`` and
-``40 passed, 2 failed`` and exited with status 1, which the target inverts.
+``44 passed, 2 failed`` and exited with status 1, which the target inverts.
 Altered copies of the model failed as follows: the limit ignored only above
 R = 4,096 (match seed), the lane's need with < (lane need, match seed), the
 census counting every bucket beside an own voxel of more than 64 points
@@ -609,7 +637,9 @@ bound), the census limit ignored (census limit), words 9 and 10 swapped
 (voxel spread). The unsampled crowd test
 failed on a copy that put the crowd from the sample on, and on the first
 version of the generator, which let a street sweep that came out short shift
-later crowd points into sampled slots. The census test
+later crowd points into sampled slots. The late crowd test failed on a copy
+that counted the late slots from the start of the pass order and on one that
+kept the sampled slots with unsampled=1. The census test
 was also seen to fail on three altered copies of the model: an own-voxel
 limit of 65 points, samples read past the end of a port, and a prediction
 compared with the budget by < instead of <=.
@@ -636,4 +666,12 @@ words (tail stop, tail pacing), a U that counts every cycle, V without the
 cap of 910 and no pause (tail host), tail_cutoff ignored at the stream start
 or at the probe engine (tail stop), tail_raise ignored, tail raises counted
 as pass raises and tail raises counted as unsearched by ``count_tail`` (tail
-record, tail stop).
+record, tail stop). The tail fast host test failed on a copy whose G took
+min(V, 910), as the first version of the tail monitor did (tail_raise about
+13,000 cycles after Q at 200 and 400 MB/s on both scans, raising 21 records
+at 400 MB/s on the first and 7 and 13 at 200 and 400 MB/s on the second), and
+on a copy whose V_t never stopped at 910 (G at Q above 18 (910 + 85)). The
+tail stop finished test failed on a copy that stopped a batch waiting for
+its shadow copy (four batches and 28 records stopped at Q). The tail review
+test failed on a copy without the stop, one without pacing and one whose
+host paused twice as long as asked.

@@ -1652,7 +1652,7 @@ void test_tail_host()
             CHECK(late.end_record_written > late.last_query_read + default_tail_raise_limit);
     }
 
-    // a fast host leaves V far above the fifo's fill, and the cap of 910 keeps G as at 150 MB/s
+    // a fast host leaves V far above the fifo's fill, and V_t, which keeps at most 910, keeps G as at 150 MB/s
     EstimatorConfig faster;
     faster.host_rate = 400e6;
     PassEstimate early = estimate_pass(queries, keyframe, parameters, pass, faster);
@@ -1667,6 +1667,294 @@ void test_tail_host()
     CHECK(paused.last_word_out >= fast.last_word_out + 500 && paused.last_word_out <= fast.last_word_out + 530);
     CHECK_EQUAL(paused.tail_raise_cycle + paused.tail_cutoff_cycle + paused.batches_stopped, 0);
     CHECK(paused.tail_bound_met());
+}
+
+// A full scan of 32,768 queries over 3,000 scattered points, whose last queries in pass order lie in dense
+// voxels: first_queries in a voxel of first_points, then second_queries in one of second_points.
+struct Xorshift {
+    uint32_t state;
+
+    uint32_t operator()()
+    {
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    }
+};
+
+Keyframe late_keyframe(Scan& queries, int first_points, int second_points, size_t first_queries,
+                       size_t second_queries)
+{
+    Xorshift next{11};
+    auto first = [&next]() { return Point{int32_t(4096 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    auto second = [&next]() { return Point{int32_t(6144 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    std::vector<Point> scattered;
+    for (int i = 0; i < 3000; i++)
+        scattered.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    std::vector<Point> points = scattered;
+    for (int i = 0; i < first_points; i++)
+        points.push_back(first());
+    for (int i = 0; i < second_points; i++)
+        points.push_back(second());
+    Keyframe keyframe;
+    build_keyframe(scan_of(std::vector<Point>(points.begin(), points.begin() + std::min<size_t>(points.size(), port_slots)),
+                           points.size() > size_t(port_slots)
+                               ? std::vector<Point>(points.begin() + port_slots, points.end())
+                               : std::vector<Point>()),
+                   8, keyframe);
+
+    queries = scan_of(std::vector<Point>(port_slots), std::vector<Point>(port_slots));
+    std::vector<uint32_t> order = queries.pass_order();
+    for (size_t rank = 0; rank < order.size(); rank++) {
+        size_t back = order.size() - rank;
+        Point point = scattered[next() % scattered.size()];
+        point.x += int32_t(next() % 16) - 8;
+        if (back <= second_queries)
+            point = second();
+        else if (back <= first_queries + second_queries)
+            point = first();
+        Slot& slot = order[rank] < uint32_t(port_slots) ? queries.ports[0][order[rank]]
+                                                        : queries.ports[1][order[rank] - port_slots];
+        slot.point = point;
+    }
+    return keyframe;
+}
+
+// A host faster than 150 MB/s takes records before the virtual drain lets them go, so V runs far above the
+// fifo's fill. V_t keeps at most 910 of them and drains as the host did, so the tail switches see no drain that
+// the host has already done, and the records are those of a 150 MB/s host.
+void test_tail_fast_host()
+{
+    struct Case {
+        int first_points;
+        int second_points;
+        size_t first_queries;
+        size_t second_queries;
+    };
+    for (const Case& shape : {Case{16000, 1000, 28, 21}, Case{16000, 3000, 14, 21}}) {
+        Scan queries;
+        Keyframe keyframe = late_keyframe(queries, shape.first_points, shape.second_points, shape.first_queries,
+                                          shape.second_queries);
+        PassParameters parameters;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.rung, 0);
+        for (double rate : {150e6, 200e6, 400e6}) {
+            EstimatorConfig host;
+            host.host_rate = rate;
+            PassEstimate estimate = estimate_pass(queries, keyframe, parameters, pass, host);
+            CHECK_EQUAL(estimate.result_mismatches, 0);
+            CHECK_EQUAL(estimate.tail_raise_cycle + estimate.tail_cutoff_cycle + estimate.batches_stopped, 0);
+            CHECK(estimate.raised.empty() && estimate.unsearched.empty());
+            CHECK(estimate.tail_monitor_start <= drain_cycles * (fifo_records + 85));
+            CHECK(estimate.tail_monitor_peak < default_tail_raise_limit);
+            CHECK(estimate.tail_bound_met() && estimate.pass_bound_met());
+        }
+    }
+}
+
+// A batch that has finished its buckets waits only for its shadow copy, so a stop would throw its records away and
+// end it no sooner. Under a TAIL_LIMIT of 1,536 every started batch with a bucket left is stopped at Q, and the four
+// batches that wait for their shadow copies at Q keep their records.
+void test_tail_stop_finished()
+{
+    Scan queries;
+    Keyframe keyframe = late_keyframe(queries, 2000, 0, 2700, 0);
+    PassParameters parameters;
+    PassResult plain = run_pass(queries, keyframe, parameters);
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, plain, EstimatorConfig());
+    CHECK(open.stopped.empty() && open.tail_unsearched.empty());
+
+    parameters.tail_limit = stop_cost;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    PassEstimate low = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK_EQUAL(low.result_mismatches, 0);
+    CHECK_EQUAL(low.tail_cutoff_cycle, low.last_query_read + 1);
+    CHECK(!low.tail_unsearched.empty());
+    CHECK_EQUAL(low.batches_stopped, 0);
+    CHECK(low.stopped.empty());
+    CHECK_EQUAL(low.last_word_out, open.last_word_out);
+    CHECK(low.tail_bound_met() && low.pass_bound_met());
+}
+
+// A scan whose queries in the slots that crowded() picks, by port slot and rank in pass order, lie in a voxel of
+// dense_points, and the others near background_points scattered over about 12 m x 12 m x 2.3 m.
+Keyframe crowd_scene(Scan& queries, int dense_points, int background_points, uint32_t port_a, uint32_t port_b,
+                     const std::function<bool(uint32_t, size_t)>& crowded)
+{
+    Xorshift next{7};
+    auto dense = [&next]() { return Point{int32_t(4096 + next() % 256), int32_t(next() % 256), int32_t(next() % 256)}; };
+    std::vector<Point> background;
+    for (int i = 0; i < background_points; i++)
+        background.push_back({int32_t(next() % 3000) - 1500, int32_t(next() % 3000) - 1500, int32_t(next() % 600) - 300});
+    std::vector<Point> points = background;
+    for (int i = 0; i < dense_points; i++)
+        points.push_back(dense());
+    size_t split = std::min<size_t>(points.size(), port_slots);
+    Keyframe keyframe;
+    build_keyframe(scan_of(std::vector<Point>(points.begin(), points.begin() + split),
+                           std::vector<Point>(points.begin() + split, points.end())),
+                   8, keyframe);
+
+    queries = scan_of(std::vector<Point>(port_a), std::vector<Point>(port_b));
+    std::vector<uint32_t> order = queries.pass_order();
+    for (size_t rank = 0; rank < order.size(); rank++) {
+        uint32_t slot = order[rank] % port_slots;
+        Point point;
+        if (crowded(slot, rank) || background.empty()) {
+            point = dense();
+        } else {
+            point = background[next() % background.size()];
+            point.x += int32_t(next() % 16) - 8;
+        }
+        (order[rank] < uint32_t(port_slots) ? queries.ports[0] : queries.ports[1])[slot].point = point;
+    }
+    return keyframe;
+}
+
+bool census_sampled(uint32_t slot)
+{
+    uint32_t first = census_offset(slot / census_group);
+    return slot % census_group >= first && slot % census_group < first + census_sample_slots;
+}
+
+// The cases of the tail bound review (Design review, section Tail bound review). At the specification's host every
+// tail ends within 75,000 cycles of Q and every pass within 750,000 cycles, every record is the model's at its rung
+// or flag, and a host at 80 MB/s takes no switch and stops no batch that one at 150 MB/s does not.
+void test_tail_review()
+{
+    struct Case {
+        const char* name;
+        int dense_points;
+        int background_points;
+        uint32_t port_a;
+        uint32_t port_b;
+        std::function<bool(uint32_t, size_t)> crowded;
+    };
+    const std::vector<Case> cases = {
+        {"small scan, unsampled crowd", 16000, 2000, 520, 520, [](uint32_t slot, size_t) { return !census_sampled(slot); }},
+        {"late crowd, full scan", 24000, 3000, port_slots, port_slots,
+         [](uint32_t slot, size_t rank) { return rank + 200 >= size_t(scan_slots) && !census_sampled(slot); }},
+        {"one port, late crowd", 16000, 3000, port_slots, 0,
+         [](uint32_t, size_t rank) { return rank + 300 >= size_t(port_slots); }},
+        {"28 queries at rung 0", 32768, 0, 28, 0, [](uint32_t, size_t) { return true; }},
+        {"one query at rung 0", 32768, 0, 1, 0, [](uint32_t, size_t) { return true; }},
+    };
+    for (const Case& review : cases) {
+        Scan queries;
+        Keyframe keyframe =
+            crowd_scene(queries, review.dense_points, review.background_points, review.port_a, review.port_b, review.crowded);
+        PassParameters parameters;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.rung, 0);
+        PassEstimate paced = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        for (double rate : {80e6, 150e6, 400e6, 0.0}) {
+            EstimatorConfig host;
+            host.host_rate = rate > 0 ? rate : 150e6;
+            host.host_pause = rate > 0 ? 0 : 512;
+            PassEstimate estimate = estimate_pass(queries, keyframe, parameters, pass, host);
+            int before = checks_failed;
+            CHECK_EQUAL(estimate.result_mismatches, 0);
+            CHECK(estimate.tail_monitor_start <= drain_cycles * (fifo_records + 85));
+            if (rate != 80e6) {
+                CHECK(estimate.tail_bound_met() && estimate.pass_bound_met());
+            } else {
+                CHECK(estimate.tail_raise_cycle == 0 || paced.tail_raise_cycle > 0);
+                CHECK(estimate.tail_cutoff_cycle == 0 || paced.tail_cutoff_cycle > 0);
+                CHECK(estimate.batches_stopped <= paced.batches_stopped);
+            }
+
+            // every moved record as the model computes it at its stated rung or flag
+            PassResult bound = pass;
+            apply_bound(keyframe, parameters, estimate.raised, estimate.unsearched, bound);
+            BoundCounts counts = count_bound(bound);
+            BoundRecords moved = estimate.records();
+            CHECK_EQUAL(counts.raised, moved.pass_raised + moved.tail_raised);
+            CHECK_EQUAL(counts.unsearched, estimate.unsearched.size());
+            for (const QueryResult& result : bound.results)
+                if (result.unsearched)
+                    CHECK(result.nearest.count == 0 && result.rung == 0);
+                else
+                    CHECK(same_neighbors(result.nearest, search_query(keyframe, result.position, result.rung, open_seed)));
+            if (checks_failed != before)
+                std::printf("  %s at %.0f MB/s, pause %d\n", review.name, host.host_rate / 1e6, host.host_pause);
+        }
+
+        // A batch of the whole store, 32,768 words, cannot fit under the default TAIL_LIMIT, so the last query's
+        // batch is stopped when it starts, behind a batch held at Q or alone. Every other query is searched.
+        if (review.dense_points == scan_slots) {
+            uint32_t last = queries.pass_order().back();
+            CHECK(paced.stopped == std::vector<uint32_t>{last});
+            CHECK(paced.raised.empty() && paced.unsearched == std::vector<uint32_t>{last});
+        }
+    }
+
+    // The same 28 queries with the last one out of range. Its batch has no bucket, so nothing is stopped and the
+    // other 27 are searched at rung 0.
+    {
+        Scan queries;
+        Keyframe keyframe = crowd_scene(queries, 32768, 0, 28, 0, [](uint32_t, size_t) { return true; });
+        uint32_t last = queries.pass_order().back();
+        queries.ports[0][last].point.x = 32767;
+        PassParameters parameters;
+        parameters.transform.translation[0] = 1;
+        PassResult pass = run_pass(queries, keyframe, parameters);
+        CHECK_EQUAL(pass.out_of_range, 1);
+        CHECK(pass.results[last].out_of_range);
+        PassEstimate outside = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        CHECK_EQUAL(outside.result_mismatches, 0);
+        CHECK_EQUAL(outside.batches_stopped, 0);
+        CHECK(outside.raised.empty() && outside.unsearched.empty());
+        CHECK(outside.tail_bound_met() && outside.pass_bound_met());
+    }
+
+    // Limits at their ends on a crowd of 100 queries: a TAIL_LIMIT of 68,368 bounds the tail with the other two at
+    // 0x1FFFF or 0, and one of 0x1FFFF, above the derivation's limit, lets a batch held at Q run past 1 ms.
+    Scan queries;
+    Keyframe keyframe = crowd_scene(queries, 32768, 0, 50, 50, [](uint32_t, size_t) { return true; });
+    PassParameters parameters;
+    PassResult pass = run_pass(queries, keyframe, parameters);
+    for (uint32_t others : {0u, 0x1FFFFu}) {
+        parameters.tail_limit = 68368;
+        parameters.tail_pace_limit = others;
+        parameters.tail_raise_limit = others;
+        PassEstimate limited = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+        CHECK_EQUAL(limited.result_mismatches, 0);
+        CHECK(limited.tail_bound_met() && limited.pass_bound_met());
+    }
+    parameters.tail_limit = 0x1FFFF;
+    PassEstimate open = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    CHECK(!open.tail_bound_met() && open.stopped.empty());
+
+    // RAISE_LIMIT and CUTOFF_LIMIT at their largest with the paced last query, and pacing that holds the last
+    // query until every stream is empty, on a small scan whose unsampled crowd needs about a second of rung 0
+    keyframe = crowd_scene(queries, 30000, 2000, 520, 520, [](uint32_t slot, size_t) { return !census_sampled(slot); });
+    parameters = PassParameters();
+    parameters.raise_limit = 676180;
+    parameters.cutoff_limit = 742175;
+    pass = run_pass(queries, keyframe, parameters);
+    for (uint32_t pace : {0u, 0x1FFFFu}) {
+        parameters.tail_pace_limit = pace;
+        EstimatorConfig pausing;
+        pausing.host_pause = 512;
+        PassEstimate longest = estimate_pass(queries, keyframe, parameters, pass, pausing);
+        CHECK_EQUAL(longest.result_mismatches, 0);
+        CHECK(longest.raise_cycle > 0 && !longest.raised.empty());
+        CHECK(longest.tail_bound_met() && longest.pass_bound_met());
+    }
+
+    // A host pausing 60,000 cycles at Q, outside the specification, delays the last word by its pause and causes
+    // no switch or stop.
+    keyframe = crowd_scene(queries, 0, 6000, port_slots, port_slots, [](uint32_t, size_t) { return false; });
+    parameters = PassParameters();
+    pass = run_pass(queries, keyframe, parameters);
+    PassEstimate reading = estimate_pass(queries, keyframe, parameters, pass, EstimatorConfig());
+    EstimatorConfig pausing;
+    pausing.host_pause = 60000;
+    PassEstimate paused = estimate_pass(queries, keyframe, parameters, pass, pausing);
+    CHECK(reading.tail_bound_met() && !paused.tail_bound_met());
+    CHECK_EQUAL(paused.last_word_out, reading.last_word_out + 60000);
+    CHECK_EQUAL(paused.tail_raise_cycle + paused.tail_cutoff_cycle + paused.batches_stopped, 0);
 }
 
 // scene generator: a crowd in the slots that the census never reads
@@ -1702,6 +1990,73 @@ void test_unsampled_crowd()
             CHECK(crowded >= (spacing == 1 ? 1920u : 128u) - 10 && crowded <= (spacing == 1 ? 1920u : 128u) + 10);
         }
     }
+}
+
+// scene generator: a crowd in the last queries of the pass order, and in the keyframe
+
+void test_late_crowd()
+{
+    for (int unsampled : {0, 1}) {
+        SceneSpec spec;
+        spec.name = "late";
+        spec.fields = {{"layout", "rural"}, {"seed", "5"},    {"points", "2048"},   {"crowd", "late"},
+                       {"late", "200"},     {"at", "3,-1,0"}, {"size", "1,1,1"},    {"fraction", "0.25"},
+                       {"passes", "1"},     {"unsampled", std::to_string(unsampled)}};
+        GeneratedScene scene;
+        std::string error;
+        CHECK(generate_scene(spec, scene, error));
+        if (!error.empty())
+            std::printf("  %s\n", error.c_str());
+
+        // the crowd block in the vehicle frame of each scan, with room for the motion
+        auto in_crowd = [](const Vector& p) {
+            return p.x > 1.0 && p.x < 4.5 && p.y > -2.0 && p.y < 1.0 && p.z > -0.2 && p.z < 1.2;
+        };
+        Scan shape;
+        for (int port = 0; port < 2; port++) {
+            CHECK_EQUAL(scene.query[port].size(), 2048);
+            CHECK_EQUAL(scene.keyframe[port].size(), 2048);
+            shape.ports[port].resize(scene.query[port].size());
+            uint32_t keyframe_crowd = 0;
+            for (const ScenePoint& point : scene.keyframe[port])
+                keyframe_crowd += in_crowd(point.position);
+            CHECK(keyframe_crowd >= 512 && keyframe_crowd <= 522);
+        }
+
+        // every late slot, counted back from the end of the pass order, holds a crowd point
+        std::vector<uint32_t> order = shape.pass_order();
+        uint32_t late = 0;
+        uint32_t skipped = 0;
+        uint32_t sampled = 0;
+        std::vector<char> is_late(scan_slots, 0);
+        for (size_t rank = order.size(); rank > 0 && late < 200; rank--) {
+            uint32_t index = order[rank - 1];
+            uint32_t slot = index % port_slots;
+            uint32_t sample = census_offset(slot / census_group);
+            bool in_sample = slot % census_group >= sample && slot % census_group < sample + census_sample_slots;
+            const ScenePoint& point = scene.query[index / port_slots][slot];
+            if (unsampled && in_sample) {
+                skipped++;
+                continue;
+            }
+            is_late[index] = 1;
+            late++;
+            sampled += in_sample;
+            CHECK(in_crowd(point.position));
+        }
+        CHECK(unsampled ? sampled == 0 && skipped > 0 : sampled > 0);
+        uint32_t elsewhere = 0;
+        for (uint32_t index : order)
+            elsewhere += !is_late[index] && in_crowd(scene.query[index / port_slots][index % port_slots].position);
+        CHECK(elsewhere <= 10);
+    }
+
+    SceneSpec bad;
+    bad.name = "late";
+    bad.fields = {{"layout", "rural"}, {"crowd", "late"}, {"points", "100"}, {"late", "201"}, {"fraction", "0.5"}};
+    GeneratedScene scene;
+    std::string error;
+    CHECK(!generate_scene(bad, scene, error) && error.find("late needs") != std::string::npos);
 }
 
 // scene generator: voxels of eight points, one query of each in every window
@@ -2079,7 +2434,11 @@ int main(int argc, char** argv)
         {"tail stop", test_tail_stop},
         {"tail pacing", test_tail_pacing},
         {"tail host", test_tail_host},
+        {"tail fast host", test_tail_fast_host},
+        {"tail stop finished", test_tail_stop_finished},
+        {"tail review", test_tail_review},
         {"unsampled crowd", test_unsampled_crowd},
+        {"late crowd", test_late_crowd},
         {"voxel spread", test_voxel_spread},
         {"bank rows", test_bank_rows},
         {"bank stride 32", test_bank_stride_32},
