@@ -174,6 +174,9 @@ package knn_pkg;
     logic [19:0] census_limit;
     logic [19:0] raise_limit;
     logic [19:0] cutoff_limit;
+    logic [16:0] tail_raise_limit;
+    logic [16:0] tail_limit;
+    logic [16:0] tail_pace_limit;
     logic [31:0] pass_sequence;
   } pass_parameters_t;
 

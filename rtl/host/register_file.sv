@@ -5,7 +5,10 @@ module register_file
   parameter logic [15:0] DEFAULT_CENSUS_SCALE = 16'd1740,
   parameter logic [19:0] DEFAULT_CENSUS_LIMIT = 20'd49152,
   parameter logic [19:0] DEFAULT_RAISE_LIMIT = 20'd675000,
-  parameter logic [19:0] DEFAULT_CUTOFF_LIMIT = 20'd735000
+  parameter logic [19:0] DEFAULT_CUTOFF_LIMIT = 20'd735000,
+  parameter logic [16:0] DEFAULT_TAIL_RAISE_LIMIT = 17'd30000,
+  parameter logic [16:0] DEFAULT_TAIL_LIMIT = 17'd66000,
+  parameter logic [16:0] DEFAULT_TAIL_PACE_LIMIT = 17'd32768
 ) (
   input  logic clock,
   input  logic reset,
@@ -97,6 +100,9 @@ module register_file
   localparam logic [15:0] ADDRESS_RAISE_LIMIT = 16'h0028;
   localparam logic [15:0] ADDRESS_CUTOFF_LIMIT = 16'h0029;
   localparam logic [15:0] ADDRESS_CENSUS_LIMIT = 16'h002A;
+  localparam logic [15:0] ADDRESS_TAIL_RAISE_LIMIT = 16'h002B;
+  localparam logic [15:0] ADDRESS_TAIL_LIMIT = 16'h002C;
+  localparam logic [15:0] ADDRESS_TAIL_PACE_LIMIT = 16'h002D;
   localparam logic [15:0] ADDRESS_PORT_A = 16'h0030;
   localparam logic [15:0] ADDRESS_PORT_B = 16'h0040;
   localparam logic [15:0] ADDRESS_MDIO_COMMAND = 16'h0050;
@@ -187,6 +193,9 @@ module register_file
   logic [19:0] census_limit;
   logic [19:0] raise_limit;
   logic [19:0] cutoff_limit;
+  logic [16:0] tail_raise_limit;
+  logic [16:0] tail_limit;
+  logic [16:0] tail_pace_limit;
   logic [1:0] phy_reset;
   logic [5:0] reset_pending;
   logic reset_armed;
@@ -239,6 +248,9 @@ module register_file
       census_limit <= DEFAULT_CENSUS_LIMIT;
       raise_limit <= DEFAULT_RAISE_LIMIT;
       cutoff_limit <= DEFAULT_CUTOFF_LIMIT;
+      tail_raise_limit <= DEFAULT_TAIL_RAISE_LIMIT;
+      tail_limit <= DEFAULT_TAIL_LIMIT;
+      tail_pace_limit <= DEFAULT_TAIL_PACE_LIMIT;
       port_a_config <= {48'h024B_4E4E_0001, 32'hC0A8_0A02, 16'h1CE8};
       port_b_config <= {48'h024B_4E4E_0002, 32'hC0A8_0B02, 16'h1CE8};
       phy_reset <= '0;
@@ -266,6 +278,9 @@ module register_file
           ADDRESS_RAISE_LIMIT: raise_limit <= pending_data[19:0];
           ADDRESS_CUTOFF_LIMIT: cutoff_limit <= pending_data[19:0];
           ADDRESS_CENSUS_LIMIT: census_limit <= pending_data[19:0];
+          ADDRESS_TAIL_RAISE_LIMIT: tail_raise_limit <= pending_data[16:0];
+          ADDRESS_TAIL_LIMIT: tail_limit <= pending_data[16:0];
+          ADDRESS_TAIL_PACE_LIMIT: tail_pace_limit <= pending_data[16:0];
           ADDRESS_PORT_A + PORT_MAC_HI: port_a_config.mac[47:32] <= pending_data[15:0];
           ADDRESS_PORT_A + PORT_MAC_LO: port_a_config.mac[31:0] <= pending_data;
           ADDRESS_PORT_A + PORT_IP: port_a_config.ip <= pending_data;
@@ -310,6 +325,9 @@ module register_file
     pass_settings.census_limit = census_limit;
     pass_settings.raise_limit = raise_limit;
     pass_settings.cutoff_limit = cutoff_limit;
+    pass_settings.tail_raise_limit = tail_raise_limit;
+    pass_settings.tail_limit = tail_limit;
+    pass_settings.tail_pace_limit = tail_pace_limit;
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -401,6 +419,9 @@ module register_file
       ADDRESS_RAISE_LIMIT[3:0]: group_value[2] = {12'b0, raise_limit};
       ADDRESS_CUTOFF_LIMIT[3:0]: group_value[2] = {12'b0, cutoff_limit};
       ADDRESS_CENSUS_LIMIT[3:0]: group_value[2] = {12'b0, census_limit};
+      ADDRESS_TAIL_RAISE_LIMIT[3:0]: group_value[2] = {15'b0, tail_raise_limit};
+      ADDRESS_TAIL_LIMIT[3:0]: group_value[2] = {15'b0, tail_limit};
+      ADDRESS_TAIL_PACE_LIMIT[3:0]: group_value[2] = {15'b0, tail_pace_limit};
       default: group_value[2] = UNDEFINED;
     endcase
 

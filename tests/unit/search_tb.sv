@@ -465,6 +465,9 @@ module search_tb;
         pass_parameters.census_limit = 20'd49152;
         pass_parameters.raise_limit = 20'd675000;
         pass_parameters.cutoff_limit = 20'd735000;
+        pass_parameters.tail_raise_limit = 17'd30000;
+        pass_parameters.tail_limit = 17'd66000;
+        pass_parameters.tail_pace_limit = 17'd32768;
 
         for (int q = 0; q < SCAN_SLOTS; q++) begin
           expected_query[q] = 0;
