@@ -94,10 +94,12 @@ package knn_pkg;
     key_t key;
   } directory_slot_t;
 
-  // unsearched is set by the probe engine or the streamer, never stored in the scheduler
+  // unsearched and tail_mark are set by the probe engine or the streamer, never stored in the scheduler.
+  // tail_mark goes with unsearched when the probe engine's cutoff was tail_cutoff alone.
   typedef struct packed {
     logic valid;
     logic unsearched;
+    logic tail_mark;
     logic out_of_range;
     index_t index;
     point_t point;
@@ -199,6 +201,7 @@ package knn_pkg;
     logic [31:0] words_streamed;
     logic [19:0] raise_cycle;
     logic [19:0] cutoff_cycle;
+    logic [19:0] last_query_cycle;
   } pass_report_t;
 
 endpackage

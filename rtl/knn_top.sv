@@ -264,6 +264,10 @@ module knn_top
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
+  logic tail_raise;
+  logic tail_cutoff;
+  logic [17:0] tail_room;
+  logic [STREAMS-1:0][16:0] held_words;
   logic record_taken;
   logic packer_waiting;
 
@@ -306,6 +310,10 @@ module knn_top
     .match_seed(match_seed),
     .pass_raise(pass_raise),
     .pass_cutoff(pass_cutoff),
+    .tail_raise(tail_raise),
+    .tail_cutoff(tail_cutoff),
+    .tail_room(tail_room),
+    .held_words(held_words),
     .census_sums(census_sums),
     .back_idle(back_idle),
     .words_streamed(words_streamed),
@@ -335,6 +343,10 @@ module knn_top
     .match_seed(match_seed),
     .pass_raise(pass_raise),
     .pass_cutoff(pass_cutoff),
+    .tail_raise(tail_raise),
+    .tail_cutoff(tail_cutoff),
+    .tail_room(tail_room),
+    .held_words(held_words),
     .query_valid(query_valid),
     .query(query),
     .query_last(query_last),

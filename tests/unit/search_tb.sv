@@ -58,6 +58,10 @@ module search_tb;
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
+  logic tail_raise;
+  logic tail_cutoff;
+  logic [17:0] tail_room;
+  logic [STREAMS-1:0][16:0] held_words;
 
   // results
   logic result_valid;

@@ -17,6 +17,13 @@ module search_back
   input  logic [DISTANCE_WIDTH-1:0] match_seed,
   input  logic pass_raise,
   input  logic pass_cutoff,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // temporary: the streamers take the tail switches and the room once they stop batches
+  input  logic tail_raise,
+  input  logic tail_cutoff,
+  input  logic [17:0] tail_room,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [STREAM_COUNT-1:0][16:0] held_words,
 
   input  logic [STREAM_COUNT-1:0] query_valid,
   input  query_t query,
@@ -61,6 +68,10 @@ module search_back
     .read_grant(read_grant),
     .read_data(read_data)
   );
+
+  // temporary: held at zero until the streamers count their held words, so the front's pacing sees idle
+  // streams
+  assign held_words = '0;
 
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;

@@ -7,6 +7,7 @@ module probe_engine
   input  logic [3:0] shift,
   input  logic census_mode,
   input  logic cutoff,
+  input  logic cutoff_tail,
 
   input  logic in_valid,
   output logic in_ready,
@@ -111,6 +112,7 @@ module probe_engine
   logic sending;
   logic probed;
   logic unsearched;
+  logic tail_mark;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -140,6 +142,7 @@ module probe_engine
 
   // a batch accepted after the cutoff is treated as an out-of-range one, without lookups or buckets
   assign unsearched = cutoff && !in_batch.queries[0].out_of_range;
+  assign tail_mark = unsearched && cutoff_tail;
   assign probed = !in_batch.queries[0].out_of_range && !cutoff;
 
   always_ff @(posedge clock) begin
@@ -160,6 +163,7 @@ module probe_engine
   logic send_last;
   stream_t send_stream;
   logic send_unsearched;
+  logic send_tail_mark;
   query_t next_query;
 
   // the unsent positions are contiguous, so the lowest is sent and the last has none above it
@@ -172,9 +176,11 @@ module probe_engine
       next_query = next_query | (send_now[p] ? held_queries[p] : '0);
     end
     next_query.unsearched = send_unsearched;
+    next_query.tail_mark = send_tail_mark;
     if (!sending) begin
       next_query = in_batch.queries[0];
       next_query.unsearched = unsearched;
+      next_query.tail_mark = tail_mark;
     end
   end
 
@@ -187,6 +193,7 @@ module probe_engine
     if (!sending) begin
       send_stream <= chosen_stream;
       send_unsearched <= unsearched;
+      send_tail_mark <= tail_mark;
     end
     query <= next_query;
     query_last <= sending ? send_last : in_batch.count == 3'd1;

@@ -8,7 +8,7 @@ module query_scheduler
   input  logic clear,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  query_t query,  // the unsearched flag is set later, at a batch start
+  input  query_t query,  // the unsearched flag and the tail mark are set later, at a batch start
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0] query_space,
 
@@ -429,6 +429,7 @@ module query_scheduler
       batch.queries[walk_count] <= '{
         valid: 1'b1,
         unsearched: 1'b0,
+        tail_mark: 1'b0,
         out_of_range: window_read_data.out_of_range,
         index: window_read_data.index,
         point: window_read_data.point

@@ -36,7 +36,8 @@ module query_transform
   index_t out_index;
   point_t out_point;
 
-  assign out_query = '{valid: valid[5], unsearched: 1'b0, out_of_range: out_of_range, index: out_index, point: out_point};
+  assign out_query = '{valid: valid[5], unsearched: 1'b0, tail_mark: 1'b0, out_of_range: out_of_range,
+                       index: out_index, point: out_point};
 
   // input registers
   always_ff @(posedge clock) begin

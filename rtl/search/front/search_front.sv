@@ -57,10 +57,18 @@ module search_front
   output logic [DISTANCE_WIDTH-1:0] match_seed,
   output logic pass_raise,
   output logic pass_cutoff,
+  output logic tail_raise,
+  output logic tail_cutoff,
+  output logic [17:0] tail_room,
+  input  logic [STREAMS-1:0][16:0] held_words,
   input  logic [CAP_RUNGS-1:0][31:0] census_sums,
   input  logic [31:0] words_streamed,
   input  logic back_idle
 );
+
+  // tail bound: the result FIFO's records and the cycles a batch needs beside its words
+  localparam int FIFO_RECORDS = 910;
+  localparam int STOP_COST = 1536;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -100,6 +108,17 @@ module search_front
   logic entered_census;
   logic front_idle;
   logic query_phase;
+
+  // pacing of the last read
+  logic pass_reading;
+  logic taken_before;
+  logic [15:0] words_left;
+  logic one_left;
+  logic two_left;
+  logic three_left;
+  logic streams_light;
+  logic last_allowed;
+  logic pace_hold;
 
   // builder
   logic builder_start;
@@ -159,6 +178,17 @@ module search_front
   logic drain_done;
   logic time_counted;
 
+  // tail bound
+  logic last_taken;
+  logic tail_phase;
+  logic tail_counting;
+  logic owed_step;
+  logic [20:0] tail_step;
+  logic [20:0] tail_monitor;
+  logic tail_raise_next;
+  logic tail_cutoff_next;
+  logic [16:0] room_start;
+
   // a HyperRAM reset during a job
   logic hram_ready_before;
   logic hram_lost;
@@ -172,6 +202,7 @@ module search_front
   assign scan_empty = (scan_status.search_count_a == '0) && (scan_status.search_count_b == '0);
   assign query_phase = (state == CENSUS_RUN) || (state == PASS_RUN);
   assign pass_phase = (state == PASS_START) || (state == PASS_RUN) || (state == PASS_DRAIN);
+  assign pass_reading = (state == PASS_START) || (state == PASS_RUN);
 
   // scan read
   // A word offered while read_ready is high is always taken. A census word that arrives after the census
@@ -205,7 +236,7 @@ module search_front
       in_flight <= in_flight + 4'(query_entering) - 4'(transformed.valid);
       query_room <= room_next;
       census_closed <= closed_next;
-      read_ready <= builder_ready_next || (reading_next && (room_next || closed_next));
+      read_ready <= builder_ready_next || (reading_next && (room_next || closed_next) && !pace_hold);
 
       read_start <= builder_read_start || (state == CENSUS_START) || (state == PASS_START);
       case (state)
@@ -213,6 +244,44 @@ module search_front
         PASS_START, PASS_RUN, PASS_DRAIN: read_mode <= READ_PASS_ORDER;
         default: read_mode <= READ_INDEX_ORDER;
       endcase
+    end
+  end
+
+  // pacing of the last read
+  // The words left are counted a cycle late, as the queries are, and two flags say whether one or two
+  // words are left, so that the take only steers a mux on the way to read_ready. The pacing test is
+  // registered once more. The front and the streams can only empty while the last word waits, so the test
+  // still holds in the cycle before the take.
+  assign three_left = words_left == (taken_before ? 16'd4 : 16'd3);
+  assign pace_hold = pass_reading && !last_allowed && (word_taken ? two_left : one_left);
+
+  always_comb begin
+    streams_light = 1'b1;
+    for (int s = 0; s < STREAMS; s++)
+      if (held_words[s] > 17'(parameters.tail_pace_limit[16:1])) streams_light = 1'b0;
+  end
+
+  always_ff @(posedge clock)
+    if (state != PASS_RUN) words_left <= scan_total;
+    else words_left <= words_left - 16'(taken_before);
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      taken_before <= 1'b0;
+      one_left <= 1'b0;
+      two_left <= 1'b0;
+      last_allowed <= 1'b0;
+    end else begin
+      taken_before <= word_taken;
+      if (state != PASS_RUN) begin
+        one_left <= scan_total == 16'd1;
+        two_left <= scan_total == 16'd2;
+      end else if (word_taken) begin
+        one_left <= two_left;
+        two_left <= three_left;
+      end
+      last_allowed <= (state == PASS_RUN) && !word_taken && (in_flight == '0) && scheduler_empty && probe_idle
+                      && streams_light;
     end
   end
 
@@ -251,7 +320,8 @@ module search_front
     .reset(reset),
     .shift(voxel_shift),
     .census_mode(census_mode),
-    .cutoff(pass_cutoff || census_closed),
+    .cutoff(pass_cutoff || tail_cutoff || census_closed),
+    .cutoff_tail(tail_cutoff && !pass_cutoff),
     .in_valid(scheduled_valid),
     .in_ready(scheduled_ready),
     .in_batch(scheduled_batch),
@@ -383,6 +453,7 @@ module search_front
         pass_report.census_cut <= 1'b1;
       if (pass_raise_next && !pass_raise) pass_report.raise_cycle <= pass_time_next;
       if (pass_cutoff_next && !pass_cutoff) pass_report.cutoff_cycle <= pass_time_next;
+      if (last_taken) pass_report.last_query_cycle <= pass_time;
 
       case (state)
         IDLE:
@@ -581,6 +652,54 @@ module search_front
     end else begin
       pass_raise <= pass_raise_next;
       pass_cutoff <= pass_cutoff_next;
+    end
+  end
+
+  // tail bound
+  // G = U + 18 (min(V, 910) + N - P) is a sum loaded with 18 N beside M. A take adds to V and to P, so it
+  // takes 18 off only with V at 910 or above, and a drain completion takes 18 off with V at 910 or below.
+  // When both come in one cycle V stands still, and P alone takes 18 off.
+  assign last_taken = (state == PASS_RUN) && word_taken && read_last && !read_error && !pass_scan_empty;
+  assign tail_counting = tail_phase || last_taken;
+  assign owed_step = record_taken ? drain_done || drain_queue >= 16'(FIFO_RECORDS)
+                                  : drain_done && drain_queue <= 16'(FIFO_RECORDS);
+  assign tail_raise_next = tail_raise || (tail_counting && tail_monitor >= 21'(parameters.tail_raise_limit));
+  assign tail_cutoff_next = tail_cutoff || (tail_counting && tail_monitor >= 21'(parameters.tail_limit));
+
+  always_comb begin
+    case ({owed_step, tail_counting && time_counted})
+      2'b01: tail_step = 21'd1;
+      2'b10: tail_step = -21'(DRAIN_CYCLES);
+      2'b11: tail_step = 21'd1 - 21'(DRAIN_CYCLES);
+      default: tail_step = '0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    room_start <= parameters.tail_limit > 17'(STOP_COST) ? parameters.tail_limit - 17'(STOP_COST) : '0;
+    if (state == IDLE) tail_monitor <= '0;
+    else if (state == SEED && seed_step == 4'd10) tail_monitor <= {drain_load[20:1], 1'b0};
+    else tail_monitor <= tail_monitor + tail_step;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      tail_phase <= 1'b0;
+      tail_raise <= 1'b0;
+      tail_cutoff <= 1'b0;
+      tail_room <= '1;
+    end else if (state == FINISH) begin
+      tail_phase <= 1'b0;
+      tail_raise <= 1'b0;
+      tail_cutoff <= 1'b0;
+      tail_room <= '1;
+    end else begin
+      tail_phase <= tail_counting;
+      tail_raise <= tail_raise_next;
+      tail_cutoff <= tail_cutoff_next;
+      if (!tail_counting) tail_room <= '1;
+      else if (!tail_phase) tail_room <= 18'(room_start) - 18'(time_counted && room_start != '0);
+      else tail_room <= tail_room - 18'(time_counted && tail_room != '0);
     end
   end
 
