@@ -261,6 +261,7 @@ module knn_top
   logic [31:0] words_streamed;
   logic result_valid, result_ready;
   result_t result;
+  logic [1:0] result_cause;
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
@@ -361,7 +362,8 @@ module knn_top
     .words_streamed(words_streamed),
     .result_valid(result_valid),
     .result_ready(result_ready),
-    .result(result)
+    .result(result),
+    .result_cause(result_cause)
   );
 
   // host
@@ -393,6 +395,7 @@ module knn_top
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result(result),
+    .result_cause(result_cause),
     .build_start(build_start),
     .voxel_shift_request(voxel_shift_request),
     .pass_start(pass_start),

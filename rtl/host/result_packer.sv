@@ -9,6 +9,7 @@ module result_packer
   input  logic result_valid,
   output logic result_ready,
   input  result_t result,
+  input  logic [1:0] result_cause,
   input  logic [2:0] cap_rung,
   input  logic [3:0] voxel_shift,
 
@@ -77,11 +78,16 @@ module result_packer
 );
 
   localparam int RESULT_WORDS = 1 + NEIGHBORS;
-  localparam int PASS_END_WORDS = 14;
+  localparam int PASS_END_WORDS = 17;
   localparam int BUILD_WORDS = 6;
   localparam int BLOCK_WORDS = 1 + 2 * BURST_SLOTS;
   localparam logic [31:0] FILL_WORD = 32'hFFFF_FFFF;
   localparam logic [14:0] PORT_B_FIRST_SLOT = 15'(PORT_SLOTS);
+
+  // causes that a result carries besides its rung and flag
+  localparam logic [1:0] CAUSE_TAIL_RAISE = 2'd1;
+  localparam logic [1:0] CAUSE_TAIL_CUTOFF = 2'd2;
+  localparam logic [1:0] CAUSE_STOP = 2'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -92,7 +98,7 @@ module result_packer
   } state_t;
 
   state_t state;
-  logic [3:0] word_index;
+  logic [4:0] word_index;
 
   // output stage
   logic advance;
@@ -127,6 +133,7 @@ module result_packer
   logic header_out_of_range;
   logic header_unsearched;
   logic [2:0] header_rung;
+  logic [1:0] header_cause;
   logic [31:0] result_header;
   logic [31:0] neighbor_word;
   logic [16:0] scaled_distance;
@@ -140,7 +147,7 @@ module result_packer
   // the output handshake enables no more than the output stage.
   assign neighbor = neighbors[3'(word_index - 1'b1)];
   assign scaled_distance = 17'(neighbor.distance >> scale_shift);
-  assign neighbor_word = word_index <= header_count ? {neighbor.index, scaled_distance} : FILL_WORD;
+  assign neighbor_word = word_index <= 5'(header_count) ? {neighbor.index, scaled_distance} : FILL_WORD;
 
   // distance scale, 2k - 13
   always_ff @(posedge clock)
@@ -152,6 +159,9 @@ module result_packer
   logic [18:0] pairs_count;
   logic [15:0] raised_count;
   logic [15:0] unsearched_count;
+  logic [15:0] tail_raised_count;
+  logic [15:0] tail_unsearched_count;
+  logic [15:0] stopped_count;
 
   // closing records of passes and builds
   logic close_pending;
@@ -168,43 +178,46 @@ module result_packer
   /* verilator lint_on UNUSEDSIGNAL */
   logic close_is_pass;
   logic close_start;
-  logic [3:0] close_last_index;
+  logic [4:0] close_last_index;
   logic [31:0] close_word;
   logic abort_pending;
 
   assign abort_pending = (memory_operation == JOB_BUILD || memory_operation == JOB_PASS) && !job_running
                          && !closing_delivered;
   assign close_is_pass = close_operation == JOB_PASS;
-  assign close_last_index = close_is_pass ? 4'(PASS_END_WORDS - 1) : 4'(BUILD_WORDS - 1);
+  assign close_last_index = close_is_pass ? 5'(PASS_END_WORDS - 1) : 5'(BUILD_WORDS - 1);
 
   always_comb begin
     close_word = '0;
     if (close_is_pass) begin
       case (word_index)
-        4'd0: close_word = {RECORD_PASS_END, 3'b000, close_sequence[2:0], 18'b0, close_status};
-        4'd1: close_word = close_sequence;
-        4'd2: close_word = 32'(pass_emitted);
-        4'd3: close_word = 32'(pass_dropped);
-        4'd4: close_word = close_pass.out_of_range;
-        4'd5: close_word = close_cycles;
-        4'd6: close_word = {close_pass.census_samples, 12'b0, close_pass.census_cut, close_pass.cap_rung};
-        4'd7: close_word = close_pass.words_streamed;
-        4'd8: close_word = 32'(matched_count);
-        4'd9: close_word = 32'(full_count);
-        4'd10: close_word = 32'(pairs_count);
-        4'd11: close_word = {unsearched_count, raised_count};
-        4'd12: close_word = 32'(close_pass.raise_cycle);
-        4'd13: close_word = 32'(close_pass.cutoff_cycle);
+        5'd0: close_word = {RECORD_PASS_END, 3'b000, close_sequence[2:0], 18'b0, close_status};
+        5'd1: close_word = close_sequence;
+        5'd2: close_word = 32'(pass_emitted);
+        5'd3: close_word = 32'(pass_dropped);
+        5'd4: close_word = close_pass.out_of_range;
+        5'd5: close_word = close_cycles;
+        5'd6: close_word = {close_pass.census_samples, 12'b0, close_pass.census_cut, close_pass.cap_rung};
+        5'd7: close_word = close_pass.words_streamed;
+        5'd8: close_word = 32'(matched_count);
+        5'd9: close_word = 32'(full_count);
+        5'd10: close_word = 32'(pairs_count);
+        5'd11: close_word = {unsearched_count, raised_count};
+        5'd12: close_word = 32'(close_pass.raise_cycle);
+        5'd13: close_word = 32'(close_pass.cutoff_cycle);
+        5'd14: close_word = {tail_unsearched_count, tail_raised_count};
+        5'd15: close_word = 32'(stopped_count);
+        5'd16: close_word = 32'(close_pass.last_query_cycle);
         default: close_word = '0;
       endcase
     end else begin
       case (word_index)
-        4'd0: close_word = {RECORD_BUILD, 20'b0, close_shift, close_status};
-        4'd1: close_word = 32'(close_build.voxels);
-        4'd2: close_word = 32'(close_build.points_placed);
-        4'd3: close_word = 32'(close_build.dropped_full);
-        4'd4: close_word = 32'(close_build.dropped_probe);
-        4'd5: close_word = {close_build.probes, 3'b000, close_build.longest_displacement};
+        5'd0: close_word = {RECORD_BUILD, 20'b0, close_shift, close_status};
+        5'd1: close_word = 32'(close_build.voxels);
+        5'd2: close_word = 32'(close_build.points_placed);
+        5'd3: close_word = 32'(close_build.dropped_full);
+        5'd4: close_word = 32'(close_build.dropped_probe);
+        5'd5: close_word = {close_build.probes, 3'b000, close_build.longest_displacement};
         default: close_word = '0;
       endcase
     end
@@ -245,7 +258,7 @@ module result_packer
   assign block_broken = read_error || (read_last && slots_left != 16'd1);
   assign read_ready = take_slot || drain_word;
   assign read_mode = READ_INDEX_ORDER;
-  assign dump_header_word = word_index == 4'd0 ? {RECORD_DUMP, 24'b0, dump_status}
+  assign dump_header_word = word_index == 5'd0 ? {RECORD_DUMP, 24'b0, dump_status}
                                                : {1'b0, dump_count_b, 1'b0, dump_count_a};
   assign block_header_word = {RECORD_DUMP_BLOCK, 7'b0, block_size, 1'b0, slot_index};
   assign dump_final_status = dump_status != STATUS_COMPLETE ? dump_status
@@ -266,7 +279,7 @@ module result_packer
   assign result_drop = take && bridge_down;
   assign header_drop = state == RESULT && word_index == '0 && bridge_down;
   assign stays_idle = state == IDLE && (!take || bridge_down) && (result_valid || !(close_pending || dump_pending));
-  assign result_leaving = state == RESULT && (bridge_down || (word_index == 4'(RESULT_WORDS - 1) && advance));
+  assign result_leaving = state == RESULT && (bridge_down || (word_index == 5'(RESULT_WORDS - 1) && advance));
 
   always_ff @(posedge clock or posedge reset)
     if (reset) result_ready <= 1'b0;
@@ -313,6 +326,7 @@ module result_packer
       header_out_of_range <= result.out_of_range;
       header_unsearched <= result.unsearched;
       header_rung <= result.rung;
+      header_cause <= result_cause;
     end
 
   // The fields of a taken record stay in the header registers for the cycle after the take, even
@@ -325,19 +339,25 @@ module result_packer
       pairs_count <= '0;
       raised_count <= '0;
       unsearched_count <= '0;
+      tail_raised_count <= '0;
+      tail_unsearched_count <= '0;
+      stopped_count <= '0;
     end else if (taken_event) begin
       matched_count <= matched_count + 16'(header_count != '0);
       full_count <= full_count + 16'(header_count[3]);
       pairs_count <= pairs_count + 19'(header_count);
       raised_count <= raised_count + 16'(header_rung == 3'd7 && cap_rung != 3'd7);
       unsearched_count <= unsearched_count + 16'(header_unsearched);
+      tail_raised_count <= tail_raised_count + 16'(header_cause == CAUSE_TAIL_RAISE);
+      tail_unsearched_count <= tail_unsearched_count + 16'(header_cause == CAUSE_TAIL_CUTOFF && header_unsearched);
+      stopped_count <= stopped_count + 16'(header_cause == CAUSE_STOP && header_unsearched);
     end
   end
 
   // job completion reports
   logic job_taken;
 
-  assign pass_closed = state == CLOSE && close_is_pass && word_index == close_last_index + 4'd2 && closing_delivered;
+  assign pass_closed = state == CLOSE && close_is_pass && word_index == close_last_index + 5'd2 && closing_delivered;
   assign job_taken = job_done && job_running && (running_operation == JOB_BUILD || running_operation == JOB_PASS);
 
   always_ff @(posedge clock or posedge reset) begin
@@ -428,11 +448,11 @@ module result_packer
     case (state)
       RESULT: begin
         next_word = word_index == '0 ? result_header : neighbor_word;
-        next_end = word_index == 4'(RESULT_WORDS - 1);
+        next_end = word_index == 5'(RESULT_WORDS - 1);
       end
       DUMP_HEADER: begin
         next_word = dump_header_word;
-        next_end = word_index == 4'd1;
+        next_end = word_index == 5'd1;
       end
       DUMP_BODY: begin
         next_word = block_boundary ? block_header_word : high_pending ? slot_high : read_data[31:0];
@@ -549,7 +569,7 @@ module result_packer
               unit_open <= 1'b1;
               unit_is_result <= 1'b1;
             end else begin
-              if (word_index == 4'(RESULT_WORDS - 1)) state <= IDLE;
+              if (word_index == 5'(RESULT_WORDS - 1)) state <= IDLE;
             end
           end
         end
@@ -568,14 +588,14 @@ module result_packer
               write_valid <= 1'b1;
               unit_open <= 1'b1;
               unit_is_result <= 1'b0;
-              word_index <= 4'd1;
+              word_index <= 5'd1;
             end
           end else if (word_index <= close_last_index) begin
             if (advance) begin
               write_valid <= 1'b1;
               word_index <= word_index + 1'b1;
             end
-          end else if (word_index == close_last_index + 4'd1) begin
+          end else if (word_index == close_last_index + 5'd1) begin
             if (end_accepted) word_index <= word_index + 1'b1;
           end else if (closing_lost) begin
             word_index <= '0;
@@ -602,7 +622,7 @@ module result_packer
             unit_open <= 1'b1;
             unit_is_result <= 1'b0;
             word_index <= word_index + 1'b1;
-            if (word_index == 4'd1) begin
+            if (word_index == 5'd1) begin
               if (dump_status == STATUS_COMPLETE) begin
                 state <= DUMP_BODY;
               end else begin

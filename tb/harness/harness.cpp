@@ -252,7 +252,9 @@ struct MatchRead {
 constexpr double pass_limit_ms = 10.0;
 constexpr double tail_limit_ms = 1.0;
 
-constexpr size_t end_words = 14;
+// end-of-pass record lengths of the device and of the model, whose words alone are compared
+constexpr size_t end_words = 17;
+constexpr size_t model_end_words = knn::pass_end_words;
 
 struct PortExpectation {
     uint32_t packets = 0;
@@ -593,16 +595,16 @@ void Harness::evaluate(Job& job)
         for (size_t i = 0; i < job.base.results.size(); i++)
             job.base_position[job.base.results[i].query] = i;
 
-        size_t results = job.expected.size() >= end_words ? (job.expected.size() - end_words) / 9 : 0;
+        size_t results = job.expected.size() >= model_end_words ? (job.expected.size() - model_end_words) / 9 : 0;
         for (size_t i = 0; i < results; i++) {
             std::vector<uint32_t> words(job.expected.begin() + 9 * i, job.expected.begin() + 9 * i + 9);
             job.expected_results[words[0] & 0x7FFF] = words;
         }
-        if (job.expected.size() < end_words || job.expected.size() != 9 * results + end_words)
+        if (job.expected.size() < model_end_words || job.expected.size() != 9 * results + model_end_words)
             fail("model: pass (line %d) gave %zu words, not 9 a query and %zu at the end", job.line,
-                 job.expected.size(), end_words);
+                 job.expected.size(), model_end_words);
         else
-            job.expected_end.assign(job.expected.end() - long(end_words), job.expected.end());
+            job.expected_end.assign(job.expected.end() - long(model_end_words), job.expected.end());
         job.estimate_cycles = hook.last_cycles;
         job.wish = wish_next;
         wish_next = PassWish();
@@ -1258,7 +1260,7 @@ void Harness::finish_pass(Job& job)
 {
     const std::vector<uint32_t>& end = record;
     const std::vector<uint32_t>& want = job.expected_end;
-    if (want.size() != end_words) {
+    if (want.size() != model_end_words) {
         fail("pass %u: the model has no end-of-pass record for it", job.sequence);
         return;
     }

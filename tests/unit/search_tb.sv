@@ -67,6 +67,7 @@ module search_tb;
   logic result_valid;
   logic result_ready = 1'b0;
   result_t result;
+  logic [1:0] result_cause;
 
   // result records taken, as the packer reports them; this bench never holds the packer for FIFO room
   logic record_taken;

@@ -42,7 +42,8 @@ module search_back
 
   output logic result_valid,
   input  logic result_ready,
-  output result_t result
+  output result_t result,
+  output logic [1:0] result_cause
 );
 
   localparam int LANE_TOTAL = STREAM_COUNT * LANES_PER_STREAM;
@@ -69,9 +70,10 @@ module search_back
     .read_data(read_data)
   );
 
-  // temporary: held at zero until the streamers count their held words, so the front's pacing sees idle
-  // streams
+  // temporary: held at zero until the streamers count their held words and the collector passes on the
+  // streams' causes, so the front's pacing sees idle streams and no record has a tail cause
   assign held_words = '0;
+  assign result_cause = '0;
 
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;
