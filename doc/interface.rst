@@ -273,7 +273,7 @@ Word      Register         Content
 ========  ===============  ==================================================
 
 The word numbers are those of the end-of-pass record in *kNN accelerator
-specification*, section End-of-pass record, which also gives words 12 and 13.
+specification*, section End-of-pass record, which also gives words 12 to 16.
 The five registers take the values of an end-of-pass record in the cycle in
 which the packer writes its word 0 into the result FIFO, and hold them until
 the next end-of-pass record. A refused pass sets them to zero with its own
@@ -287,7 +287,7 @@ the running counts and the four count registers to zero and sets
 MATCH_SEQUENCE to 0xFFFFFFFF, even when the host still receives the
 end-of-pass record that had set them.
 When the reset cuts a pass, the closing record with status 1 that takes the
-pass's place carries zero in words 8 to 13, and the registers take its zeros
+pass's place carries zero in words 8 to 16, and the registers take its zeros
 and its sequence number when it is written.
 
 Reset of one domain

@@ -100,6 +100,12 @@ census_clear        out    1      pulse, clears the census sums and words_stream
 match_seed          out    24     distance seed of the pass, static during a job
 pass_raise          out    1      batches started from now on run at rung 7
 pass_cutoff         out    1      batches started from now on stream no bucket
+tail_raise          out    1      as pass_raise, from the tail monitor
+tail_cutoff         out    1      as pass_cutoff, from the tail monitor
+tail_room           out    18     cycles left for the words of a started
+                                  batch, 0x3FFFF before Q and outside a pass
+held_words          in     -      each stream's held words W_h, 17 bits,
+                                  registered in the stream
 census_sums         in     -      eight 32-bit sums S(r)
 words_streamed      in     32     reference words streamed since census_clear,
                                   saturating
@@ -113,15 +119,23 @@ and each streamer registers them once before use. The search front forms
 match_seed from the pass parameters before the first census batch can reach
 a stream. pass_raise and pass_cutoff are low during the census, rise at most
 once in a pass as given in the specification, section Pass time bound, and
-fall when the job ends. A stream samples them when it takes the first query
-of a batch, through a register of its own, and the batch keeps that setting
-to its end. cap_rung is the census rung, and a batch started while
-pass_raise is high runs at rung 7 instead when cap_rung is below 7.
+fall when the job ends. tail_raise and tail_cutoff behave alike from Q on,
+as given in section Tail bound of the specification. A stream samples the switches when it takes
+the first query of a batch, through a register of its own, and the batch
+keeps that setting to its end. cap_rung is the census rung, and a batch
+started while pass_raise or tail_raise is high runs at rung 7 instead when
+cap_rung is below 7.
 census_clear is a registered pulse one cycle after the start state of a
 census. The testbench fails a run in
 which a query reaches a stream whose registered settings differ from the
 front's, or in which a query or a census contribution arrives while its
 clear is high.
+
+From the cycle after Q, tail_room is max(0, TAIL_LIMIT - 1,536 - U), and a
+stream stops its started batch when twice its remaining words reach
+tail_room. The front takes the last query word of a pass only when every
+stream's held_words, doubled, is at most TAIL_PACE_LIMIT, so a stream counts
+in held_words every bucket that it has taken from the probe engine.
 
 A batch of n queries is sent to one stream as n consecutive query words,
 positions 0 to n - 1, the last with query_last. A stream's queue holds one
@@ -131,7 +145,9 @@ passes every query to its lane in a load word of its own (kind load, the
 lane's bit set, the query's point, index and out_of_range flag), and the
 lane takes its query from that word. The query's unsearched flag is set by
 the probe engine for every in-range query of a batch that it accepts while
-pass_cutoff is high, and the probe engine makes no lookup for such a batch.
+pass_cutoff or tail_cutoff is high, and the probe engine makes no lookup for
+such a batch. The query's tail_mark is set beside unsearched when tail_cutoff
+was high and pass_cutoff low.
 A batch is followed by its buckets in the order of the specification. A
 batch without buckets still sends one bucket with count zero and bucket_last
 high. An out-of-range query is sent as a batch of one with its
@@ -197,6 +213,9 @@ result_valid        out    1
 result_ready        in     1
 result              out    -      result_t: query, count, flags, rung, eight
                                   neighbors
+result_cause        out    2      with result: 0 none or a pass switch, 1 raised
+                                  by tail_raise, 2 unsearched by tail_cutoff,
+                                  3 stopped
 ==================  =====  =====  ==============================================
 
 The result carries the rung of its batch and the unsearched flag. An
@@ -236,10 +255,12 @@ reset_request         out    6      one-cycle pulses to the reset controller
 ====================  =====  =====  ============================================
 
 pass_parameters carries MATCH_LIMIT (match_enable, match_distance),
-RAISE_LIMIT, CUTOFF_LIMIT and CENSUS_LIMIT besides the transform and the cap
-registers. pass_report carries census_cut, raise_cycle and cutoff_cycle for
-end-of-pass words 6, 12 and 13, and the packer counts the match counts and
-the raised and unsearched records itself from the results it takes.
+RAISE_LIMIT, CUTOFF_LIMIT, CENSUS_LIMIT, TAIL_RAISE_LIMIT, TAIL_LIMIT and
+TAIL_PACE_LIMIT besides the transform and the cap registers. pass_report
+carries census_cut, raise_cycle, cutoff_cycle and last_query_cycle for
+end-of-pass words 6, 12, 13 and 16, and the packer counts the match counts
+and the raised, unsearched and stopped records of words 11, 14 and 15
+itself from the results it takes.
 record_taken rises in the cycle after the packer takes a record, including a
 record that it drops while the bridge domain is in reset, so the monitor
 subtracts every record of end-of-pass word 2.
