@@ -58,11 +58,16 @@ module search_tb;
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
+  logic tail_raise;
+  logic tail_cutoff;
+  logic [17:0] tail_room;
+  logic [STREAMS-1:0][16:0] held_words;
 
   // results
   logic result_valid;
   logic result_ready = 1'b0;
   result_t result;
+  logic [1:0] result_cause;
 
   // result records taken, as the packer reports them; this bench never holds the packer for FIFO room
   logic record_taken;
@@ -465,6 +470,9 @@ module search_tb;
         pass_parameters.census_limit = 20'd49152;
         pass_parameters.raise_limit = 20'd675000;
         pass_parameters.cutoff_limit = 20'd735000;
+        pass_parameters.tail_raise_limit = 17'd30000;
+        pass_parameters.tail_limit = 17'd66000;
+        pass_parameters.tail_pace_limit = 17'd32768;
 
         for (int q = 0; q < SCAN_SLOTS; q++) begin
           expected_query[q] = 0;

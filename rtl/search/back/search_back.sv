@@ -17,6 +17,13 @@ module search_back
   input  logic [DISTANCE_WIDTH-1:0] match_seed,
   input  logic pass_raise,
   input  logic pass_cutoff,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // temporary: the streamers take the tail switches and the room once they stop batches
+  input  logic tail_raise,
+  input  logic tail_cutoff,
+  input  logic [17:0] tail_room,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [STREAM_COUNT-1:0][16:0] held_words,
 
   input  logic [STREAM_COUNT-1:0] query_valid,
   input  query_t query,
@@ -35,7 +42,8 @@ module search_back
 
   output logic result_valid,
   input  logic result_ready,
-  output result_t result
+  output result_t result,
+  output logic [1:0] result_cause
 );
 
   localparam int LANE_TOTAL = STREAM_COUNT * LANES_PER_STREAM;
@@ -61,6 +69,11 @@ module search_back
     .read_grant(read_grant),
     .read_data(read_data)
   );
+
+  // temporary: held at zero until the streamers count their held words and the collector passes on the
+  // streams' causes, so the front's pacing sees idle streams and no record has a tail cause
+  assign held_words = '0;
+  assign result_cause = '0;
 
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;
