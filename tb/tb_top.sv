@@ -70,6 +70,8 @@ module tb_top;
   localparam int TRIGGER_CLOCK_EDGE = 9;
   localparam int TRIGGER_END_RECORD = 10;
   localparam int TRIGGER_DUMP_END = 11;
+  localparam int TRIGGER_LOCK = 20;
+  localparam int TRIGGER_READ_START = 21;
 
   // event codes reported to the harness
   localparam int EVENT_RESET_START = 1;
@@ -84,6 +86,10 @@ module tb_top;
   localparam int EVENT_RESET_REQUEST = 11;
   localparam int EVENT_FORCED_RESET = 12;
   localparam int EVENT_LAST_QUERY = 13;
+  localparam int EVENT_UPSTREAM_EPOCH = 20;
+  localparam int EVENT_READ_AT_FALL = 21;
+  localparam int EVENT_DUMP_READ_END = 22;
+  localparam int EVENT_LOCK_LOSS = 23;
 
   // board
   logic clk25 = 1'b0;
@@ -182,6 +188,15 @@ module tb_top;
       search_period = $realtime - search_rise;
     search_rise = $realtime;
   end
+
+  // the command words that the bridge reads while the parser waits for a search reset to end
+  longint search_write_words = -1;
+
+  function automatic void note_held_commands();
+    tb_note($sformatf("%0d command words read from a RESET_CONTROL write of the search bit to the end of its reset",
+                      host.downstream_count - search_write_words), $realtime);
+    search_write_words = -1;
+  endfunction
 
   function automatic string hram_place();
     if (!memory.selected)
@@ -291,6 +306,8 @@ module tb_top;
       end
       if (started && domain_reset[domain] === 1'b0 && previous_reset[domain] === 1'b1) begin
         reset_releases.push_back('{domain, $realtime});
+        if (domain == 3 && search_write_words >= 0)
+          note_held_commands();
         tb_event(EVENT_RESET_END, domain, $realtime);
         if (domain == 4 && release_access_due) begin
           release_access_due = 1'b0;
@@ -474,9 +491,16 @@ module tb_top;
   int end_record_words = 0;
   int dump_blocks_seen = 0;
 
+  int upstream_epoch = 0;
+
   initial
     forever begin
       wait (host.upstream.size() != 0);
+      if (host.upstream_epochs[0] != upstream_epoch) begin
+        upstream_epoch = host.upstream_epochs[0];
+        tb_event(EVENT_UPSTREAM_EPOCH, upstream_epoch, $realtime);
+      end
+      void'(host.upstream_epochs.pop_front());
       tb_upstream_word(host.upstream.pop_front(), $realtime);
       end_record_words = tb_record_words(2);
       dump_blocks_seen = tb_dump_blocks();
@@ -643,6 +667,7 @@ module tb_top;
     deadline = $realtime + 50000000.0;
     forever begin
       host_read(16'h0002, value);
+      last_status = value;
       if (((value >> 1) & 7) < 3)
         return;
       if ($realtime > deadline) begin
@@ -654,17 +679,20 @@ module tb_top;
   endtask
 
   task automatic pulse_reset(input int domain);
-    tb_event(EVENT_RESET_REQUEST, domain, $realtime);
-    reset_write_time[domain] = $realtime;
-    host_write(16'h0003, 1 << domain);
+    write_reset_mask(1 << domain);
   endtask
 
+  // the bridge offers no word from the answer to a write of its bit until that reset starts
   task automatic write_reset_mask(input int mask);
     for (int domain = 0; domain < 6; domain++)
       if (mask[domain]) begin
         tb_event(EVENT_RESET_REQUEST, domain, $realtime);
         reset_write_time[domain] = $realtime;
       end
+    if (mask[5])
+      host.expect_quiet();
+    if (mask[3])
+      search_write_words = host.downstream_count + host.pending_commands();
     host_write(16'h0003, mask);
   endtask
 
@@ -770,6 +798,169 @@ module tb_top;
     host.hold_upstream(1'b1);
     wait (dut.dump_active === 1'b0);
     hold_for_search_reset();
+  endtask
+
+  // PLL C losing lock, forced on its lock output at a point of the upstream traffic, because only a lock loss
+  // or a lost ft_clk starts a bridge reset with a word on the pins. The PLL's clocks keep running.
+  localparam int LOCK_REFUSAL = 0;
+  localparam int LOCK_WORD = 1;
+  localparam int LOCK_END_RECORD = 2;
+  localparam int LOCK_EDGE = 3;
+  localparam real LOCK_LOST_TIME = 1000.0;
+
+  task automatic lose_bridge_lock(input int kind, input int value, input int words);
+    longint count;
+    realtime next_edge;
+    count = host.upstream_count;
+    wait (host.upstream_count >= count + words);
+    case (kind)
+      LOCK_REFUSAL: begin
+        count = host.refused_words;
+        wait (host.refused_words > count);
+        #(2.0);
+      end
+      LOCK_WORD: begin
+        do
+          @(host.upstream_count);
+        while (host.last_taken !== value);
+        #(2.0);
+      end
+      LOCK_END_RECORD: begin
+        wait (end_record_words == 13);
+        @(host.upstream_count);
+        #(1.0);
+      end
+      default: begin
+        // the strobe of an offer that the chip will take rises at its pins value ps before its edge
+        forever begin
+          @(posedge host.chip_clock);
+          next_edge = $realtime + host.period;
+          #(3.5);
+          if (host.wr_n_seen === 1'b0 && host.ft_txe_n === 1'b0 && dut.bridge_reset === 1'b0)
+            break;
+        end
+        count = host.window_offers;
+        #(next_edge - host.input_delay - value / 1000.0 - $realtime);
+      end
+    endcase
+    tb_event(EVENT_LOCK_LOSS, kind, $realtime);
+    force dut.clocks.pll_c.LOCK = 1'b0;
+    if (kind == LOCK_EDGE) begin
+      #(next_edge + 0.1 - $realtime);
+      if (host.window_offers == count)
+        tb_fail($sformatf("the lock loss aimed %0d ps before an offer edge missed the chip's setup window", value),
+                $realtime);
+      else
+        tb_note($sformatf("ft_wr_n rose at the chip's pins %0.2f ns before the edge of an offer it takes",
+                          next_edge - host.wr_n_rise), $realtime);
+    end
+    #(LOCK_LOST_TIME);
+    release dut.clocks.pll_c.LOCK;
+  endtask
+
+  // search cycles of the dump's read start and of cycle F, the first cycle of low ready after a HyperRAM reset
+  longint search_cycle = 0;
+  int dump_read_starts = 0;
+  longint dump_start_cycle = 0;
+  realtime dump_start_time = 0.0;
+  int ready_falls = 0;
+  longint ready_fall_cycle = 0;
+  bit ready_seen = 1'b0;
+
+  always @(posedge dut.search_clock) begin
+    search_cycle++;
+    if (started && dut.read_start === 1'b1 && dut.dump_active === 1'b1) begin
+      dump_read_starts++;
+      dump_start_cycle = search_cycle;
+      dump_start_time = $realtime;
+    end
+    if (started && ready_seen && dut.scans.hram_ready_seen === 1'b0) begin
+      ready_falls++;
+      ready_fall_cycle = search_cycle;
+    end
+    ready_seen = dut.scans.hram_ready_seen === 1'b1;
+    if (started && dut.dump_active === 1'b1 && dut.read_valid === 1'b1 && dut.read_ready === 1'b1
+        && dut.read_last === 1'b1)
+      tb_event(EVENT_DUMP_READ_END, int'(dut.read_error), $realtime);
+  end
+
+  // Every clock here repeats its phases every 40 ns, so a dump written a whole number of 40 ns after the
+  // measured one to an idle job queue starts its read after the same time.
+  int last_status = 0;
+  realtime dump_sent = -1.0;
+  bit dump_sent_idle = 1'b0;
+  realtime dump_latency = -1.0;
+  realtime dump_grid = -1.0;
+  bit dump_aim_armed = 1'b0;
+  realtime aimed_dump_sent = -1.0;
+
+  task automatic send_dump();
+    realtime send;
+    if (dump_aim_armed && dump_latency >= 0.0) begin
+      send = dump_grid + 40.0 * $ceil(($realtime - dump_grid) / 40.0);
+      #(send - $realtime);
+      aimed_dump_sent = $realtime;
+      dump_aim_armed = 1'b0;
+    end
+    dump_sent = $realtime;
+    dump_sent_idle = (last_status & 32'hF) == 0;
+    host_write(16'h0004, 4);
+  endtask
+
+  always @(posedge dut.search_clock)
+    if (started && dut.read_start === 1'b1 && dut.dump_active === 1'b1 && dump_sent >= 0.0) begin
+      if (dump_sent_idle && dump_sent != aimed_dump_sent) begin
+        dump_latency = $realtime - dump_sent;
+        dump_grid = dump_sent;
+      end
+      dump_sent = -1.0;
+    end
+
+  // The HyperRAM reset is forced on its synchronizer 1 ns after a search clock edge E, as in force_hram_reset,
+  // so that cycle F comes READY_LAG cycles after E and the read of the next dump starts offset cycles after F.
+  localparam int READY_LAG = 3;
+
+  task automatic aim_read_start(input int offset);
+    int starts;
+    int falls;
+    realtime read_start;
+    realtime force_time;
+    longint force_cycle;
+    starts = dump_read_starts;
+    if (dump_latency < 0.0) begin
+      tb_fail("a HyperRAM reset aimed at a read start needs an earlier dump written to an idle job queue to time it",
+              $realtime);
+      return;
+    end
+    wait (aimed_dump_sent >= 0.0);
+    read_start = aimed_dump_sent + dump_latency;
+    aimed_dump_sent = -1.0;
+    force_time = read_start - (offset + READY_LAG) * search_period + 1.0;
+    if (force_time < $realtime) begin
+      tb_fail("the HyperRAM reset cannot come early enough for the read start it is aimed at", $realtime);
+      return;
+    end
+    #(force_time - $realtime);
+    if (dut.scans.hram_ready_seen !== 1'b1) begin
+      tb_fail("the HyperRAM was not ready when the reset aimed at a read start came", $realtime);
+      return;
+    end
+    falls = ready_falls;
+    force_cycle = search_cycle;
+    tb_note("HyperRAM reset forced on its synchronizer 1 ns after a search clock edge", $realtime);
+    force dut.hram_reset_sync.chain = 3'b111;
+    wait (dump_read_starts > starts && ready_falls > falls);
+    tb_event(EVENT_READ_AT_FALL, int'(dump_start_cycle - ready_fall_cycle), $realtime);
+    if (dump_start_cycle - ready_fall_cycle != offset)
+      tb_fail($sformatf("the read aimed at %0d cycles after cycle F started %0d after it (F %0d after the force, %0.1f ns)",
+                        offset,
+                        dump_start_cycle - ready_fall_cycle, ready_fall_cycle - force_cycle,
+                        dump_start_time - read_start), $realtime);
+    else
+      tb_note($sformatf("cycle F came %0d cycles after the forced reset", ready_fall_cycle - force_cycle), $realtime);
+    if (force_time + 64.0 * search_period > $realtime)
+      #(force_time + 64.0 * search_period - $realtime);
+    release dut.hram_reset_sync.chain;
   endtask
 
   // A second write that reaches the reset controller while the first pulse
@@ -1042,7 +1233,10 @@ module tb_top;
 
         ACTION_JOB: begin
           wait_job_space();
-          host_write(16'h0004, arguments[0]);
+          if (arguments[0] == 4)
+            send_dump();
+          else
+            host_write(16'h0004, arguments[0]);
         end
 
         ACTION_WAIT: #(value);
@@ -1062,6 +1256,7 @@ module tb_top;
           automatic int trigger = arguments[1];
           automatic int first = arguments[2];
           automatic int second = arguments[3];
+          automatic int third = arguments[4];
           case (trigger)
             TRIGGER_NOW: pulse_reset(domain);
             TRIGGER_BUILD_READ: fork aim_build_read(first, second != 0); join_none
@@ -1069,6 +1264,11 @@ module tb_top;
             TRIGGER_CLOCK_EDGE: fork force_hram_reset(first); join_none
             TRIGGER_END_RECORD: fork aim_end_record(first); join_none
             TRIGGER_DUMP_END: fork aim_dump_end(first); join_none
+            TRIGGER_LOCK: fork lose_bridge_lock(first, second, third); join_none
+            TRIGGER_READ_START: begin
+              dump_aim_armed = 1'b1;
+              fork aim_read_start(first); join_none
+            end
             default: fork triggered_reset(domain, trigger, first, second); join_none
           endcase
         end
@@ -1175,6 +1375,7 @@ module tb_top;
     end
 
     check_clocks();
+    host.check_patterns();
     failures = tb_finish(phy_a.errors + phy_b.errors + memory.errors + host.errors);
     $finish;
   end
@@ -1206,6 +1407,7 @@ module tb_top;
       time_limit_ms = 50.0;
     #(time_limit_ms * 1.0e6);
     tb_fail($sformatf("simulation time limit of %0.1f ms reached", time_limit_ms), $realtime);
+    host.check_patterns();
     failures = tb_finish(phy_a.errors + phy_b.errors + memory.errors + host.errors);
     $finish;
   end

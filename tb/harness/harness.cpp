@@ -63,6 +63,8 @@ enum Trigger {
     trigger_clock_edge = 9,
     trigger_end_record = 10,
     trigger_dump_end = 11,
+    trigger_lock = 20,
+    trigger_read_start = 21,
 };
 
 enum Event {
@@ -78,7 +80,14 @@ enum Event {
     event_reset_request = 11,
     event_forced_reset = 12,
     event_last_query = 13,
+    event_upstream_epoch = 20,
+    event_read_at_fall = 21,
+    event_dump_read_end = 22,
+    event_lock_loss = 23,
 };
+
+// where a forced loss of PLL C's lock lands
+enum LockAim { lock_refusal = 0, lock_word = 1, lock_end_record = 2, lock_edge = 3 };
 
 // what may follow the end-of-pass record of a pass cut by a search reset on its way to the host
 enum class Closing { any, required, none };
@@ -195,6 +204,10 @@ struct Job {
     bool end_record_cut = false;
     Closing closing = Closing::any;
     bool end_record_whole = false;
+    bool hram_cut = false;
+    bool read_aimed = false;
+    int read_at_fall = 0;
+    uint32_t received_counted_lost = 0;
 };
 
 struct ArpRequest {
@@ -345,6 +358,28 @@ public:
     bool resync_first = false;
     uint32_t resyncs = 0;
     uint32_t bridge_releases = 0;
+
+    // Words of one reset epoch were taken by the chip after the same number of bridge resets, and each epoch
+    // starts with the resynchronization record. A word taken at the edge of the reset belongs to the old one.
+    int epoch_words = 0;
+    int epoch = 0;
+    uint64_t upstream_words = 0;
+    uint32_t resyncs_cut = 0;
+    bool awaiting_resync = false;
+    double bridge_reset_time = -1.0;
+    double last_record_time = -1.0;
+    uint32_t last_record_type = 0;
+    bool closing_kept = false;
+    Job kept_closing;
+    double kept_closing_time = -1.0;
+    uint32_t kept_closing_dropped = 0;
+    bool closing_again_allowed = false;
+    bool closing_twice_target = false;
+    bool closing_twice_seen = false;
+    bool read_start_target = false;
+    void upstream_epoch(int next);
+    void keep_closing(const Job& job);
+    bool closing_again(uint32_t type);
 
     // reset bookkeeping
     std::array<uint32_t, 6> reset_starts = {};
@@ -860,6 +895,27 @@ void Harness::plan_directive(const Directive& directive)
                 else if (w[4] != "any")
                     fail("line %d: the closing record must be any, required or none", directive.line);
             }
+        } else if (domain == bridge && w.size() >= 4 && w[2] == "lock") {
+            // PLL C loses its lock at a point of the upstream traffic, after some words when a count is given
+            int kind = w[3] == "refusal" ? lock_refusal : w[3] == "word" ? lock_word
+                     : w[3] == "end_record" ? lock_end_record : w[3] == "edge" ? lock_edge : -1;
+            size_t counted = kind == lock_word || kind == lock_edge ? 5 : 4;
+            int value = 0;
+            if (kind == lock_word && w.size() >= 5)
+                value = int(std::strtoul(w[4].c_str(), nullptr, 0));
+            if (kind == lock_edge && w.size() >= 5)
+                value = int(number_with_unit(w[4]) * 1000.0);
+            if (kind < 0 || ((kind == lock_word || kind == lock_edge) && w.size() < 5)) {
+                fail("line %d: a lock loss needs refusal, word <value>, end_record or edge <time>", directive.line);
+                return;
+            }
+            int words = w.size() > counted ? std::atoi(w[counted].c_str()) : 0;
+            push(action_reset, {domain, trigger_lock, kind, value, words});
+            if (kind == lock_end_record)
+                closing_twice_target = true;
+        } else if (domain == hram && w.size() >= 4 && w[2] == "read_start") {
+            push(action_reset, {domain, trigger_read_start, std::atoi(w[3].c_str())});
+            read_start_target = true;
         } else if (domain == search && w.size() >= 4 && w[2] == "dump_end") {
             push(action_reset, {domain, trigger_dump_end, std::atoi(w[3].c_str())});
             dump_end_target = true;
@@ -1119,10 +1175,22 @@ void Harness::upstream(uint32_t word)
 {
     if (trace_upstream)
         std::printf("%.0f ns upstream %08x%s\n", now, word, discarding ? " discarded" : "");
+    upstream_words++;
+
+    // after power-up and after every bridge reset the chip has seen, the resynchronization record comes first
+    if (epoch_words < 2) {
+        uint32_t want = epoch_words == 0 ? 0xF0000000 : 0x5AC3E10F;
+        if (word != want)
+            fail("upstream word %d after %s is %08x, not %08x of the resynchronization record", epoch_words + 1,
+                 bridge_reset_time < 0 ? "power-up" : "the bridge reset", word, want);
+        epoch_words++;
+    }
+
     if (discarding) {
         if (resync_first && word == 0x5AC3E10F) {
             discarding = false;
             resync_first = false;
+            awaiting_resync = false;
             resyncs++;
             return;
         }
@@ -1149,8 +1217,84 @@ void Harness::upstream(uint32_t word)
     }
     if (record.size() < record_length)
         return;
-    dispatch();
+    uint32_t type = record[0] >> 28;
+    if (!closing_again(type))
+        dispatch();
+    if (type != 0xF && type != 0x5) {
+        last_record_time = now;
+        last_record_type = type;
+    }
     record.clear();
+}
+
+// The first word of a new reset epoch ends the record in progress, which the host drops when the
+// resynchronization record arrives. A record whose last word was taken at the edge of the reset or the edge
+// before it can have reached the host without the bridge counting it as delivered.
+void Harness::upstream_epoch(int next)
+{
+    // a reset can also cut the resynchronization record, or come before any word of it
+    if (upstream_words)
+        resyncs_cut += uint32_t(next - epoch - 1) + (epoch_words < 2 ? 1 : 0);
+    epoch = next;
+    epoch_words = 0;
+    if (!record.empty())
+        note("bridge reset after %zu words of a record of type %u", record.size(), record[0] >> 28);
+    record.clear();
+    discarding = true;
+    resync_first = false;
+    if (bridge_reset_time < 0 || last_record_time < bridge_reset_time - 11.0)
+        return;
+    note("the last record before the bridge reset, of type %u, ended %.1f ns before it", last_record_type,
+         bridge_reset_time - last_record_time);
+    if (last_record_type == 0x1 && !jobs.empty() && jobs.front().kind == Job::Kind::pass)
+        jobs.front().received_counted_lost++;
+    if ((last_record_type == 0x2 || last_record_type == 0x3) && closing_kept && kept_closing_time == last_record_time)
+        closing_again_allowed = true;
+}
+
+void Harness::keep_closing(const Job& job)
+{
+    closing_kept = true;
+    kept_closing = job;
+    kept_closing_time = now;
+    kept_closing_dropped = record[0] >> 28 == 0x2 ? record[3] : 0;
+}
+
+// A closing record that reached the host just before a bridge reset is written again after it. The host
+// keeps the later copy, so that copy is judged in place of the first.
+bool Harness::closing_again(uint32_t type)
+{
+    bool closing = type == 0x2 || type == 0x3;
+    bool same = closing && closing_kept
+             && (type == 0x2 ? kept_closing.kind == Job::Kind::pass && record[1] == kept_closing.sequence
+                             : kept_closing.kind == Job::Kind::build);
+    bool allowed = closing_again_allowed;
+    if (type != 0x5 && type != 0xF)
+        closing_again_allowed = false;
+    if (!same)
+        return false;
+    if (!allowed) {
+        bool expected = !jobs.empty() && (type == 0x2 ? jobs.front().kind == Job::Kind::pass
+                                                        && jobs.front().sequence == record[1]
+                                                      : jobs.front().kind == Job::Kind::build);
+        if (expected)
+            return false;
+        fail("the closing record of %s arrived twice, although no bridge reset followed its last word within an edge",
+             kept_closing.title.c_str());
+        return true;
+    }
+    note("the closing record of %s arrived again after the resynchronization record, the later copy is kept",
+         kept_closing.title.c_str());
+    closing_twice_seen = true;
+    closing_kept = false;
+    results_dropped -= kept_closing_dropped;
+    jobs.push_front(kept_closing);
+    jobs.front().bridge_reset = true;
+    if (type == 0x2)
+        pass_end();
+    else
+        simple_record(Job::Kind::build, "build");
+    return true;
 }
 
 void Harness::dispatch()
@@ -1165,6 +1309,14 @@ void Harness::dispatch()
             fail("pass %u got no closing record after its end-of-pass record", jobs.front().sequence);
         else
             note("pass %u: no closing record after its end-of-pass record", jobs.front().sequence);
+        jobs.pop_front();
+    }
+
+    // a dump whose read a HyperRAM reset cut ends at the first record of a later job
+    if (!jobs.empty() && jobs.front().hram_cut && jobs.front().hardware_done && type != 0x6 && type != 0x5
+        && type != 0xF && !(type == 0x4 && jobs.front().dump_words.empty())) {
+        note("dump cut by a HyperRAM reset delivered %u of %u slots", jobs.front().dump_received,
+             jobs.front().dump_slots);
         jobs.pop_front();
     }
 
@@ -1239,6 +1391,7 @@ void Harness::pass_end()
         note("pass %u: closing record with status %u after its end-of-pass record", job.sequence, record[0] & 0xF);
     job.end_time = now;
     finish_pass(job);
+    keep_closing(job);
     jobs.pop_front();
 }
 
@@ -1290,9 +1443,11 @@ void Harness::finish_pass(Job& job)
         if (!job.results.count(entry.first))
             missing++;
 
-    if (emitted != job.results.size() + dropped)
-        fail("pass %u: end-of-pass record counts %u emitted and %u dropped, the host received %zu", job.sequence,
-             emitted, dropped, job.results.size());
+    // a result record whose last word the chip took at the edge of a bridge reset can count as dropped too
+    uint32_t twice = job.received_counted_lost;
+    if (job.results.size() + dropped < emitted || job.results.size() + dropped > emitted + twice)
+        fail("pass %u: end-of-pass record counts %u emitted and %u dropped, the host received %zu%s", job.sequence,
+             emitted, dropped, job.results.size(), twice ? ", one of them possibly counted as dropped" : "");
 
     // words 5 and 7 are timing figures, and word 6 is checked with the records
     if (job.aborted) {
@@ -1304,7 +1459,7 @@ void Harness::finish_pass(Job& job)
                     fail("pass %u cut by a search reset: end-of-pass word %zu is %08x, expected 0", job.sequence, i,
                          end[i]);
     } else if (job.bridge_reset) {
-        if (missing != dropped)
+        if (dropped < missing || dropped > missing + twice)
             fail("pass %u: %zu records missing but %u counted as dropped", job.sequence, missing, dropped);
         if (emitted != want[2])
             fail("pass %u: %u records emitted, expected %u", job.sequence, emitted, want[2]);
@@ -1664,6 +1819,8 @@ void Harness::simple_record(Job::Kind kind, const char* what)
         if (differences > 5)
             fail("%s record: %zu words differ", what, differences);
     }
+    if (kind == Job::Kind::build)
+        keep_closing(job);
     jobs.pop_front();
 }
 
@@ -1710,15 +1867,19 @@ void Harness::dump_block()
         fail("dump block record %08x with %u slots", record[0], count);
     job.dump_blocks++;
 
-    // after a search reset only whole blocks in order may follow, up to any point
-    if (job.dump_search_cut) {
+    // after a search reset, or when a HyperRAM reset cut the read, only whole blocks in order may follow, up to
+    // any point, and a cut read never delivers its last block
+    if (job.dump_search_cut || job.hram_cut) {
         size_t at = job.dump_next;
         size_t length = at < job.expected.size() ? 1 + 2 * ((job.expected[at] >> 16) & 0x1F) : 0;
         if (length != record.size() || at + length > job.expected.size()
             || !std::equal(record.begin(), record.end(), job.expected.begin() + long(at)))
-            fail("dump block %08x after the search reset is not the next block of the dump", record[0]);
+            fail("dump block %08x after the %s reset is not the next block of the dump", record[0],
+                 job.hram_cut ? "HyperRAM" : "search");
         job.dump_next += length;
         job.dump_received += count;
+        if (job.hram_cut && !job.dump_words.empty() && job.dump_received >= job.dump_slots)
+            fail("the dump whose read the HyperRAM reset cut delivered all %u slots", job.dump_slots);
         return;
     }
 
@@ -1803,14 +1964,15 @@ void Harness::abort_running(int domain)
         }
         if (job.hardware_done && (domain == hram || job.kind == Job::Kind::dump))
             continue;
+        if (job.kind == Job::Kind::dump && domain == hram) {
+            note("the dump's outcome follows whether its read ends with the error word");
+            break;
+        }
         if (job.kind != Job::Kind::dump && !job.started) {
             note("the reset came before %s started", job.title.c_str());
             break;
         }
-        if (job.kind == Job::Kind::dump && domain == hram) {
-            job.aborted = true;
-            job.abort_reason = "a HyperRAM reset";
-        } else if (job.kind != Job::Kind::dump) {
+        if (job.kind != Job::Kind::dump) {
             if (domain == search && !job.aborted)
                 job.search_abort = true;
             job.aborted = true;
@@ -1912,11 +2074,8 @@ void Harness::event(int kind, int argument, double time)
                 fail("the search reset came while no finished dump was on its way to the host");
         }
         if (argument == bridge) {
-            discarding = true;
-            resync_first = false;
-            if (!record.empty())
-                note("bridge reset after %zu words of a record of type %u", record.size(), record[0] >> 28);
-            record.clear();
+            awaiting_resync = true;
+            bridge_reset_time = now;
             for (Job& job : jobs)
                 job.bridge_reset = true;
             for (Read& read : reads)
@@ -1937,6 +2096,46 @@ void Harness::event(int kind, int argument, double time)
         if (argument == tx)
             tx_release = time;
         break;
+    case event_upstream_epoch:
+        upstream_epoch(argument);
+        break;
+    case event_lock_loss:
+        note("PLL C loses its lock, forced %s", argument == lock_refusal ? "after a refused offer"
+             : argument == lock_word ? "after the chip took the aimed word"
+             : argument == lock_end_record ? "after the chip took the last word of an end-of-pass record"
+             : "so that ft_wr_n rises in the chip's setup window");
+        break;
+    case event_read_at_fall: {
+        read_start_target = false;
+        auto dump = std::find_if(jobs.begin(), jobs.end(), [](const Job& job) {
+            return job.kind == Job::Kind::dump && !job.hardware_done;
+        });
+        if (dump == jobs.end()) {
+            fail("a dump's read started around a HyperRAM reset while the harness expected no dump");
+            break;
+        }
+        dump->read_aimed = true;
+        dump->read_at_fall = argument;
+        note("the dump's read started %d cycles %s cycle F, so it must %s", std::abs(argument),
+             argument < 0 ? "before" : "after", argument < 0 ? "end with the error word" : "deliver every word");
+        break;
+    }
+    case event_dump_read_end: {
+        auto dump = std::find_if(jobs.begin(), jobs.end(), [](const Job& job) {
+            return job.kind == Job::Kind::dump && !job.hardware_done;
+        });
+        if (dump == jobs.end()) {
+            fail("a dump's read ended while the harness expected no dump");
+            break;
+        }
+        dump->hram_cut = argument != 0;
+        if (dump->read_aimed && dump->hram_cut != (dump->read_at_fall < 0))
+            fail("the read that started %d cycles %s cycle F ended %s the error word", std::abs(dump->read_at_fall),
+                 dump->read_at_fall < 0 ? "before" : "after", dump->hram_cut ? "with" : "without");
+        if (dump->hram_cut)
+            note("the dump's read ended with the error word, so the dump ends with the blocks before the cut");
+        break;
+    }
     case event_forced_reset:
         note("HyperRAM reset forced on its synchronizer %.3f ns before a rising edge of hram_clk_90",
              argument / 1000.0);
@@ -2047,6 +2246,8 @@ int Harness::finish(int model_errors)
     for (const Job& job : jobs) {
         if (job.kind == Job::Kind::dump && job.bridge_reset && job.hardware_done)
             note("dump cut by a bridge reset delivered %u of %u slots", job.dump_received, job.dump_slots);
+        else if (job.kind == Job::Kind::dump && job.hram_cut && job.hardware_done)
+            note("dump cut by a HyperRAM reset delivered %u of %u slots", job.dump_received, job.dump_slots);
         else if (job.dump_search_cut)
             note("dump cut by a search reset delivered %u of %u slots", job.dump_received, job.dump_slots);
         else if (job.end_record_whole && job.closing == Closing::required)
@@ -2070,8 +2271,13 @@ int Harness::finish(int model_errors)
         if (cut_wanted[port] && damaged_frames[port] == 0)
             fail("no reply on port %c was cut by the transmit reset", 'A' + port);
     }
-    if (resyncs != bridge_releases)
-        fail("%u resynchronization records for %u bridge resets", resyncs, bridge_releases);
+    if (resyncs + resyncs_cut != bridge_releases)
+        fail("%u resynchronization records and %u cut by a later reset for %u bridge resets", resyncs, resyncs_cut,
+             bridge_releases);
+    if (closing_twice_target && !closing_twice_seen)
+        fail("the lock loss after the last word of an end-of-pass record did not make that record arrive twice");
+    if (read_start_target)
+        fail("the HyperRAM reset aimed at a read start never came");
 
     if (report_passes)
         print_pass_table();
@@ -2170,7 +2376,7 @@ int tb_take_read(int address, int* value)
         return 1;
     }
     for (const Read& read : harness.reads)
-        if (read.poll && read.address == uint32_t(address) && read.lost && !harness.discarding)
+        if (read.poll && read.address == uint32_t(address) && read.lost && !harness.awaiting_resync)
             return 2;
     return 0;
 }
@@ -2199,7 +2405,8 @@ int tb_outstanding()
                                  [](const ArpRequest& request) { return !request.optional && !request.cut; });
     // a dump cut by a bridge reset has no last record to wait for once the hardware has finished it
     size_t cut = std::count_if(harness.jobs.begin(), harness.jobs.end(), [](const Job& job) {
-        return (job.kind == Job::Kind::dump && job.bridge_reset && job.hardware_done) || job.dump_search_cut
+        return (job.kind == Job::Kind::dump && (job.bridge_reset || job.hram_cut) && job.hardware_done)
+            || job.dump_search_cut
             || (job.end_record_whole && job.closing != Closing::required);
     });
     return int(harness.jobs.size() - cut + replies

@@ -38,12 +38,33 @@ module ft601_host #(
   bit full = 1'b0;
   bit hold = 1'b0;
 
-  // refusals: after every refuse_every words taken, ft_txe_n rises for refuse_clocks edges
-  int refuse_clocks = 0;
-  int refuse_every = 37;
-  int refusing = 0;
-  longint refusals = 0;
+  // ft_txe_n patterns: after every pattern_every words taken, ft_txe_n follows the next pattern at the edges
+  // that follow the last of them. Levels are 0 low, 1 high, R high at an edge with a word offered, N high at
+  // an edge without one and T low at an edge with a word offered. A trigger counts as aimed when every R, N
+  // and T met its edge.
+  string patterns [$];
+  int pattern_levels [$];
+  int pattern_start [$];
+  int pattern_length [$];
+  int pattern_every = 37;
+  int pattern_least [$];
+  longint pattern_triggers [$];
+  longint pattern_aimed [$];
+  int pattern_next = 0;
+  int pattern_index = -1;
+  int pattern_step = 0;
+  bit pattern_hit = 1'b0;
+  int words_since_pattern = 0;
+  bit pattern_level = 1'b0;
   longint refused_words = 0;
+
+  // the first offer after power-up and after every bridge reset is refused for one edge
+  bit refuse_first = 1'b0;
+  bit first_armed = 1'b0;
+  bit first_due = 1'b0;
+  bit late_level = 1'b0;
+  longint first_refusals = 0;
+  real decide_delay = 6.0;
 
   int errors = 0;
   longint upstream_count = 0;
@@ -92,9 +113,38 @@ module ft601_host #(
   always @(ft_oe_n) oe_n_seen <= #(input_delay) ft_oe_n;
 
   // settings from plusargs, or from lines "#ft601 NAME VALUE..." of the scenario
+  localparam int LEVEL_LOW = 0;
+  localparam int LEVEL_HIGH = 1;
+  localparam int LEVEL_REFUSE = 2;
+  localparam int LEVEL_IDLE = 3;
+  localparam int LEVEL_TAKE = 4;
+
+  task automatic add_pattern(input string levels, input int every, input int least);
+    pattern_start.push_back(pattern_levels.size());
+    for (int i = 0; i < levels.len(); i++)
+      case (levels.getc(i))
+        "0": pattern_levels.push_back(LEVEL_LOW);
+        "1": pattern_levels.push_back(LEVEL_HIGH);
+        "R": pattern_levels.push_back(LEVEL_REFUSE);
+        "N": pattern_levels.push_back(LEVEL_IDLE);
+        "T": pattern_levels.push_back(LEVEL_TAKE);
+        default: report($sformatf("ft_txe_n pattern %s has a level other than 0, 1, R, N and T", levels));
+      endcase
+    patterns.push_back(levels);
+    pattern_length.push_back(pattern_levels.size() - pattern_start[pattern_start.size() - 1]);
+    pattern_least.push_back(least);
+    pattern_triggers.push_back(0);
+    pattern_aimed.push_back(0);
+    pattern_every = every > 0 ? every : 1;
+  endtask
+
   task automatic refuse(input int clocks, input int every);
-    refuse_clocks = clocks;
-    refuse_every = every > 0 ? every : 1;
+    string levels;
+    levels = "";
+    for (int i = 0; i < clocks; i++)
+      levels = {levels, "1"};
+    if (clocks > 0)
+      add_pattern(levels, every, 0);
   endtask
 
   initial begin : settings
@@ -102,15 +152,21 @@ module ft601_host #(
     string line;
     string key;
     string name;
+    string levels;
     int file;
     int first;
     int second;
+    int refuse_clocks;
+    int refuse_every;
     real value;
     void'($value$plusargs("ft601_clock_delay_ns=%f", clock_delay));
     void'($value$plusargs("ft601_output_delay_ns=%f", output_delay));
     void'($value$plusargs("ft601_input_delay_ns=%f", input_delay));
-    void'($value$plusargs("ft601_refuse_clocks=%d", refuse_clocks));
-    void'($value$plusargs("ft601_refuse_every=%d", refuse_every));
+    refuse_every = 37;
+    if ($value$plusargs("ft601_refuse_clocks=%d", refuse_clocks)) begin
+      void'($value$plusargs("ft601_refuse_every=%d", refuse_every));
+      refuse(refuse_clocks, refuse_every);
+    end
     if ($value$plusargs("scenario=%s", path)) begin
       file = $fopen(path, "r");
       while (file != 0 && !$feof(file)) begin
@@ -122,6 +178,12 @@ module ft601_host #(
           continue;
         if (name == "refuse" && $sscanf(line, "%s %s %d %d", key, name, first, second) == 4)
           refuse(first, second);
+        else if (name == "pattern" && $sscanf(line, "%s %s %d %s %d", key, name, first, levels, second) == 5)
+          add_pattern(levels, first, second);
+        else if (name == "pattern" && $sscanf(line, "%s %s %d %s", key, name, first, levels) == 4)
+          add_pattern(levels, first, 0);
+        else if (name == "refuse_first")
+          refuse_first = 1'b1;
         else if (name == "clock_delay" && $sscanf(line, "%s %s %f", key, name, value) == 3)
           clock_delay = value;
         else
@@ -130,6 +192,7 @@ module ft601_host #(
       if (file != 0)
         $fclose(file);
     end
+    first_armed = refuse_first;
   end
 
   task automatic set_ppm(input real value);
@@ -176,17 +239,159 @@ module ft601_host #(
     return commands.size();
   endfunction
 
-  initial begin
-    ft_txe_n = 1'b1;
-    ft_rxf_n = 1'b1;
+  // upstream words reach the harness with the count of bridge resets that the chip had seen when it took them
+  int upstream_epochs [$];
+  int epoch = 0;
+  realtime reset_arrivals [$];
+
+  // the rules of the offer, judged at the chip's pins
+  real setup_time = 1.0;
+  real hold_time = 1.0;
+  longint edge_count = 0;
+  logic [31:0] last_taken = '0;
+  bit offered_before = 1'b0;
+  bit refused_waiting = 1'b0;
+  logic [31:0] refused_word;
+  longint refused_edge = 0;
+  bit read_since_refusal = 1'b0;
+  bit reoffer_missed = 1'b0;
+  bit quiet = 1'b0;
+  longint reoffers = 0;
+  longint reoffer_takes = 0;
+  longint window_offers = 0;
+  realtime wr_n_rise = -100.0;
+  int rule_reports = 0;
+
+  // the checks below can fail at every edge, so only the first reports are printed
+  task automatic rule_broken(input string message);
+    errors++;
+    rule_reports++;
+    if (rule_reports <= 20)
+      $display("%0t ERROR %s: %s", $time, NAME, message);
+    else if (rule_reports == 21)
+      $display("%0t ERROR %s: further offer rule reports are counted but not printed", $time, NAME);
+  endtask
+
+  // from a RESET_CONTROL write of the bridge bit until that reset starts the bridge offers no word
+  task automatic expect_quiet();
+    quiet = 1'b1;
+  endtask
+
+  always @(posedge wr_n_seen)
+    wr_n_rise = $realtime;
+
+  // the pins one setup time before each edge and one hold time after it
+  logic [31:0] data_early;
+  logic wr_n_early = 1'b1;
+  bit take_pending = 1'b0;
+  logic [31:0] take_data;
+
+  always @(posedge chip_clock) begin
+    #(period - setup_time);
+    data_early = data_seen;
+    wr_n_early = wr_n_seen;
   end
 
   always @(posedge chip_clock) begin
-    if (refusing > 0)
-      refusing--;
+    #(hold_time);
+    if (take_pending && data_seen !== take_data)
+      rule_broken("ft_data changed within the hold time after the edge of a word the chip may take");
+    take_pending = 1'b0;
+  end
+
+  always @(posedge bridge_in_reset) begin
+    reset_arrivals.push_back($realtime + input_delay);
+    first_armed = refuse_first;
+  end
+
+  logic txe_flag;
+
+  initial begin
+    txe_flag = 1'b1;
+    ft_rxf_n = 1'b1;
+  end
+
+  assign ft_txe_n = txe_flag || late_level;
+
+  // The refusal of the first offer is decided when the strobe for the coming edge is already at the pins,
+  // 6 ns after the edge, within the chip's assumed output delay of 1 to 7 ns.
+  always @(posedge chip_clock) begin
+    #(decide_delay);
+    late_level = 1'b0;
+    if (first_armed && bridge_in_reset !== 1'b1 && wr_n_seen === 1'b0 && oe_n_seen !== 1'b0) begin
+      late_level = 1'b1;
+      first_armed = 1'b0;
+      first_due = 1'b1;
+    end
+  end
+
+  always @(posedge chip_clock) begin
+    bit offer;
+    bit taken;
+    int level;
+    edge_count++;
+
+    // a bridge reset counts once its strobes have reached the chip and passed its setup window
+    while (reset_arrivals.size() != 0 && reset_arrivals[0] <= $realtime - setup_time) begin
+      void'(reset_arrivals.pop_front());
+      epoch++;
+      refused_waiting = 1'b0;
+      offered_before = 1'b0;
+      quiet = 1'b0;
+    end
+
+    // A strobe that rose inside the setup window may still be taken, so the chip takes it, as the worse case.
+    offer = wr_n_seen === 1'b0 || (wr_n_early === 1'b0 && wr_n_seen === 1'b1);
+    if (offer && wr_n_seen !== 1'b0)
+      window_offers++;
+    taken = offer && ft_txe_n === 1'b0;
+    if (taken && data_seen !== data_early)
+      rule_broken("ft_data changed within the setup time before the edge of a word the chip may take");
+    take_pending = taken;
+    take_data = data_seen;
+
+    // a word at most every second edge, and a refused word offered again two edges later, before any other
+    if (offer && offered_before)
+      rule_broken("ft_wr_n low at two consecutive edges");
+    // the bus turning to read releases ft_data one edge before ft_oe_n falls, so a missed re-offer is judged
+    // an edge later
+    if (oe_n_seen === 1'b0)
+      read_since_refusal = 1'b1;
+    if (reoffer_missed && !read_since_refusal && reset_arrivals.size() == 0 && bridge_in_reset !== 1'b1)
+      rule_broken($sformatf("word %08x refused at edge %0d is not offered again at edge %0d", refused_word,
+                            refused_edge, refused_edge + 2));
+    reoffer_missed = refused_waiting && !quiet && !read_since_refusal && edge_count == refused_edge + 2 && !offer
+                     && reset_arrivals.size() == 0 && bridge_in_reset !== 1'b1;
+    if (refused_waiting && offer && data_seen !== refused_word)
+      rule_broken($sformatf("word %08x offered while the refused word %08x waits", data_seen, refused_word));
+    if (refused_waiting && offer && edge_count == refused_edge + 2)
+      reoffers++;
+    if (refused_waiting && taken && edge_count == refused_edge + 2)
+      reoffer_takes++;
+    if (first_due && offer && data_seen !== 32'hF000_0000)
+      rule_broken($sformatf("the first word offered after a bridge reset is %08x, not 0xF0000000", data_seen));
+    if (first_due && offer && ft_txe_n === 1'b1)
+      first_refusals++;
+    first_due = 1'b0;
+    offered_before = offer;
+
+    // ft_txe_n pattern in progress
+    if (pattern_index >= 0) begin
+      level = pattern_levels[pattern_start[pattern_index] + pattern_step];
+      if ((level == LEVEL_REFUSE || level == LEVEL_TAKE) && !offer)
+        pattern_hit = 1'b0;
+      if (level == LEVEL_IDLE && offer)
+        pattern_hit = 1'b0;
+      pattern_step++;
+      if (pattern_step == pattern_length[pattern_index]) begin
+        if (pattern_hit)
+          pattern_aimed[pattern_index]++;
+        pattern_index = -1;
+      end
+    end
 
     // a word moves upstream when both ft_txe_n and ft_wr_n are low at the edge
-    if (wr_n_seen === 1'b0 && ft_txe_n === 1'b0) begin
+    if (taken) begin
       if (oe_n_seen === 1'b0)
         report("ft_wr_n asserted while ft_oe_n is asserted");
       if (be_seen !== 4'hF)
@@ -194,18 +399,30 @@ module ft601_host #(
       if ($isunknown(data_seen))
         report("upstream data unknown");
       upstream.push_back(data_seen);
+      upstream_epochs.push_back(epoch);
+      last_taken = data_seen;
       upstream_count++;
       fifo_level++;
-      if (refuse_clocks > 0 && upstream_count % refuse_every == 0) begin
-        refusing = refuse_clocks;
-        refusals++;
-        if (refusals == 1)
-          $display("%0t %s: ft_txe_n raised for %0d clocks after every %0d words from word %0d on", $time, NAME,
-                   refuse_clocks, refuse_every, upstream_count);
+      refused_waiting = 1'b0;
+      if (pattern_index < 0)
+        words_since_pattern++;
+      if (pattern_index < 0 && patterns.size() != 0 && words_since_pattern >= pattern_every) begin
+        words_since_pattern = 0;
+        pattern_index = pattern_next;
+        pattern_next = (pattern_next + 1) % patterns.size();
+        pattern_step = 0;
+        pattern_hit = 1'b1;
+        pattern_triggers[pattern_index]++;
       end
     end
-    else if (wr_n_seen === 1'b0 && ft_txe_n === 1'b1)
+    else if (offer && ft_txe_n === 1'b1) begin
       refused_words++;
+      if (!refused_waiting)
+        refused_word = data_seen;
+      refused_waiting = 1'b1;
+      refused_edge = edge_count;
+      read_since_refusal = 1'b0;
+    end
     if (bridge_in_reset === 1'b1 && reset_seen && (wr_n_seen !== 1'b1 || rd_n_seen !== 1'b1 || oe_n_seen !== 1'b1))
       report("bridge strobes asserted while the bridge domain is in reset");
     reset_seen = bridge_in_reset === 1'b1;
@@ -238,17 +455,31 @@ module ft601_host #(
     if (full)
       full_cycles++;
 
+    level = pattern_index >= 0 ? pattern_levels[pattern_start[pattern_index] + pattern_step] : LEVEL_LOW;
+    pattern_level = level == LEVEL_HIGH || level == LEVEL_REFUSE || level == LEVEL_IDLE;
     oe_seen = oe_n_seen === 1'b0;
-    ft_txe_n <= #(output_delay) full || hold || refusing > 0;
+    txe_flag <= #(output_delay) full || hold || pattern_level;
     ft_rxf_n <= #(output_delay) commands.size() == 0;
     bus_driven <= #(output_delay) oe_n_seen === 1'b0;
     bus_value <= #(output_delay) commands.size() != 0 ? commands[0] : 32'h0;
   end
 
-  // a summary for the run's log
-  final
-    if (refuse_clocks > 0)
-      $display("%s: ft_txe_n raised for %0d clocks %0d times, %0d words refused, %0d words taken", NAME,
-               refuse_clocks, refusals, refused_words, upstream_count);
+  // the patterns must have met their edges as often as the scenario asks
+  task automatic check_patterns();
+    for (int i = 0; i < patterns.size(); i++) begin
+      $display("%s: ft_txe_n pattern %s after every %0d words: %0d times, %0d as aimed", NAME, patterns[i],
+               pattern_every, pattern_triggers[i], pattern_aimed[i]);
+      if (pattern_aimed[i] < pattern_least[i])
+        report($sformatf("ft_txe_n pattern %s met its edges %0d times, fewer than %0d", patterns[i],
+                         pattern_aimed[i], pattern_least[i]));
+    end
+    if (refuse_first)
+      $display("%s: first offer after power-up or a bridge reset refused %0d times", NAME, first_refusals);
+    if (refuse_first && first_refusals == 0)
+      report("no first offer after power-up or a bridge reset was refused");
+    if (refused_words != 0)
+      $display("%s: %0d offers refused, %0d offered again two edges later, %0d taken there, %0d words taken", NAME,
+               refused_words, reoffers, reoffer_takes, upstream_count);
+  endtask
 
 endmodule
