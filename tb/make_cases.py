@@ -737,6 +737,128 @@ def census_empty():
     case.write()
 
 
+def refusal_grid():
+    """Four columns of points on each side of the sensor, one voxel apart."""
+    grid = []
+    for column in range(4):
+        for y in (-1.0, 1.0):
+            for z in (-1.5, 0.5):
+                grid.append((float(column + 1), y, z, len(grid)))
+    return grid, [(-x, y, z, intensity) for x, y, z, intensity in grid]
+
+
+def refusal_case(name, purpose, settings):
+    """A build, two passes and a dump of a small scan under the FT601 settings given."""
+    case = Scenario(name, purpose)
+    for setting in settings:
+        case.add("#ft601 " + setting)
+    port_a, port_b = refusal_grid()
+    case.scan("A", port_a)
+    case.scan("B", port_b)
+    case.commit()
+    case.add("read 0x0024")
+    case.build(8)
+    case.add("read 0x0023")
+    case.pass_()
+    case.pass_(yaw=0.5, offset=(0.2, 0.05, 0.0))
+    case.dump()
+    return case
+
+
+def refusals():
+    refusal_case("refuse_one", "ft_txe_n high for one edge between two offers and at an offer edge, low on both "
+                 "sides, after every 11 upstream words",
+                 ["pattern 11 NT 20", "pattern 11 0R0T 20"]).write()
+    refusal_case("refuse_two", "ft_txe_n high for two edges, the second an offer edge, after every 11 upstream words",
+                 ["pattern 11 NR0T 20", "pattern 11 0TNR0T 20"]).write()
+    refusal_case("refuse_three", "ft_txe_n high for three edges, the last an offer edge or not, after every 11 "
+                 "upstream words", ["pattern 11 0RNR0T 20", "pattern 11 NRNT 20"]).write()
+
+
+def refuse_patterns():
+    case = Scenario("refuse_patterns", "the first word of every resynchronization record refused once, a word "
+                    "refused twice, a refusal of one edge and one of nine edges, before and after two bridge resets")
+    case.add("#ft601 refuse_first")
+    case.add("#ft601 pattern 13 0R0R0T 40")
+    case.add("#ft601 pattern 13 0R0T 40")
+    case.add("#ft601 pattern 13 0RNRNRNRNR0T 40")
+    keyframe = street(251, 300)
+    case.scan_ports(keyframe, 150)
+    case.commit()
+    case.build(8)
+    case.tb("sync")
+    case.tb("reset bridge records 100")
+    case.tb("read_at_release bridge 0x0000 0x4B4E4E31")
+    case.pass_(yaw=0.3)
+    case.tb("sync")
+    case.tb("reset bridge words 200")
+    case.dump()
+    case.tb("sync")
+    case.pass_(yaw=0.6, offset=(0.1, 0.0, 0.0))
+    case.write()
+
+
+def reset_bridge_record():
+    case = Scenario("reset_bridge_record", "PLL C losing lock with ft_txe_n toggling: during a refusal, inside the "
+                    "resynchronization record, after the last word of an end-of-pass record and with ft_wr_n rising "
+                    "in the chip's setup window")
+    case.add("#ft601 refuse_first")
+    case.add("#ft601 pattern 7 0R0T")
+    case.add("#ft601 pattern 7 NR0T")
+    keyframe = street(261, 400)
+    case.scan_ports(keyframe, 200)
+    case.commit()
+    case.build(8)
+    case.tb("sync")
+    case.tb("reset bridge lock refusal 300")
+    case.tb("reset bridge lock word 0xF0000000 2")
+    case.pass_(yaw=0.4)
+    case.tb("sync")
+    case.tb("reset bridge lock end_record")
+    case.pass_(yaw=0.8)
+    case.tb("sync")
+    case.tb("reset bridge lock edge 0.5ns 200")
+    case.pass_(yaw=1.2, offset=(0.1, 0.1, 0.0))
+    case.tb("sync")
+    case.pass_(yaw=1.2, offset=(0.1, 0.1, 0.0))
+    case.write()
+
+
+def command_burst():
+    case = Scenario("command_burst", "register writes and reads sent back to back behind a search reset, which "
+                    "holds the command parser while the bridge fills its command FIFO")
+    values = [(0x0010 + i, (0x1F00 + 0x111 * i) & 0x3FFFF) for i in range(9)]
+    values += [(0x0019 + i, 0x0A0 + 0x10 * i) for i in range(3)]
+    for burst in range(2):
+        case.tb("reset search")
+        for address, value in values:
+            case.tb("write 0x%04X 0x%X" % (address, value + burst))
+        for address, value in values:
+            case.tb("expect 0x%04X 0x%X" % (address, value + burst))
+        case.tb("sync")
+    case.write()
+
+
+def reset_hram_ready():
+    case = Scenario("reset_hram_ready", "dumps whose scan reads start two cycles before to three cycles after cycle "
+                    "F, the first search cycle of low HyperRAM ready after a HyperRAM reset")
+    points = street(271, 80)
+    case.scan_ports(points, 40)
+    case.commit()
+    case.tb("sync")
+    case.dump()
+    case.tb("sync")
+    for offset in range(-2, 4):
+        case.tb("wait 5us")
+        case.tb("reset hram read_start %d" % offset)
+        case.dump()
+        case.tb("sync 100us")
+        case.tb("expect 0x0007 0x%02X" % (0x14 if offset < 0 else 0x04))
+    case.tb("wait 5us")
+    case.dump()
+    case.write()
+
+
 def smoke():
     case = Scenario("smoke", "short scan, build and pass for the four-state and netlist runs")
     keyframe = street(151, 512)
@@ -755,7 +877,7 @@ def main():
                      reset_transmit, arp_burst, reset_double, reset_search, reset_search_end, reset_search_record,
                      reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
                      reset_bridge, match_edge, match_street, match_counters, match_reset, bound_forced, census_empty,
-                     smoke):
+                     refusals, refuse_patterns, reset_bridge_record, command_burst, reset_hram_ready, smoke):
         generate()
 
 if __name__ == "__main__":
