@@ -1114,7 +1114,10 @@ specification*, section Bridge bus, after this review.
        while ft_txe_n stays high for two clocks or more, which the assumed
        FT601 figures do not give.
      - Murphi model, ``make model`` runs upstream and upstream_full_rate;
-       top-level tests refuse_one, refuse_two and refuse_three.
+       top-level tests refuse_one, refuse_two, refuse_three and
+       refuse_patterns, and in every test the FT601 model's check of ft_wr_n
+       low at two consecutive edges and of the re-offer two edges after a
+       refusal.
    * - A bridge reset while offered words are unconfirmed, from the PLL
        losing lock, leaves the host with part of a record.
      - medium
@@ -1122,16 +1125,20 @@ specification*, section Bridge bus, after this review.
        from a lost ft_clk, the first upstream unit is the resynchronization
        record, and the host realigns on it wherever it arrives in a record.
      - Murphi model, ``make model`` runs upstream with resets during
-       refusals and inside the resynchronization record; a top-level bridge
-       reset test in mid-record with ft_txe_n toggling.
+       refusals and inside the resynchronization record; top-level test
+       reset_bridge_record (PLL C's lock lost during a refusal and inside
+       the resynchronization record, ft_txe_n toggling) and refuse_patterns
+       (RESET_CONTROL).
    * - A reset that clears ft_data at once can start inside the FT601's
        setup window while ft_wr_n still reads low, and the chip takes a word
        of mixed bits.
      - medium
      - ft_data, ft_be and their output enables keep their values until the
        first edge of the bridge clock in reset.
-     - Murphi model, run upstream_data_cleared_by_reset. No top-level test
-       can aim a reset into the setup window.
+     - Murphi model, run upstream_data_cleared_by_reset; top-level test
+       reset_bridge_record, whose lock loss raises ft_wr_n 0.5 ns before
+       the chip's edge, with the FT601 model's setup and hold check of
+       ft_data.
    * - A word taken at the edge at which a bridge reset starts, or at the
        edge before it, is not counted as delivered. A closing record ending
        there is written again and reaches the host twice, and a result
@@ -1141,5 +1148,6 @@ specification*, section Bridge bus, after this review.
      - None in the bridge, because the count can only follow the ft_txe_n
        sample. *Interface specification*, section Bridge bus, states both
        outcomes, and the host keeps the later copy of the closing record.
-     - Murphi model, cover of a record reaching the host twice. Not tested
-       at the top level.
+     - Murphi model, cover of a record reaching the host twice; top-level
+       test reset_bridge_record for the closing record. The result record
+       counted as lost is allowed by the harness and not aimed at.

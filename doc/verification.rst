@@ -177,6 +177,42 @@ The model reports ft_wr_n together with ft_oe_n, ft_rd_n without ft_oe_n,
 byte enables other than all four, unknown data on an accepted word and any
 strobe while the bridge domain has been in reset for a cycle.
 
+It also judges the offer rule of *Interface specification*, section Bridge
+bus, at its pins in every test. An offer is an edge with ft_wr_n low, and
+the model reports:
+
+- ft_wr_n low at two consecutive edges,
+- a refused word that is not offered again two edges after the refusal,
+  unless ft_oe_n falls by the edge after that (the bus turns to read), a
+  bridge reset intervenes or a RESET_CONTROL write of the bridge bit is
+  pending, whose quiet period holds offers back,
+- any other word offered while a refused word waits,
+- ft_data changing within 1.0 ns before or after the edge of a word that
+  the chip takes, the assumed setup and hold time of the FT601.
+
+A strobe that rises inside the setup window of an edge may or may not be
+seen by a real chip. The model then takes the word, the worse case, because
+the bridge must keep that word whole. Each upstream word is passed on with
+the number of bridge resets whose strobes had reached the chip and passed
+its setup window when it was taken, so the harness knows which words came
+before a reset and which after.
+
+Patterns drive ft_txe_n at given edges. ``#ft601 pattern <n> <levels>
+[<least>]`` in the scenario starts the next pattern of the list after every
+n words taken, at the edge after the n-th word. Each level covers one edge:
+``0`` low, ``1`` high, ``R`` high at an edge that must carry an offer, ``N``
+high at an edge that must not, and ``T`` low at an edge that must carry an
+offer. The bridge offers the next word two edges after a word is taken at
+the earliest, so ``0R`` refuses that next offer. A trigger counts as aimed
+when every ``R``, ``N`` and ``T`` met its edge, and the run fails when fewer
+than least triggers of a pattern were aimed. ``#ft601 refuse_first``
+refuses the first offer after power-up and after every bridge reset for one
+edge, and the model reports that offer unless it carries 0xF0000000. For it
+the model sets ft_txe_n 6 ns after the edge before, when the strobe of the
+coming edge is already at its pins, which the assumed output delay of 1.0 to
+7.0 ns allows. ``#ft601 refuse <clocks> <n>`` is the pattern of that many
+``1`` levels.
+
 ECP5 cells
 ----------
 
@@ -282,6 +318,20 @@ Directive                                    Effect
 ``reset search dump_end <n>``                with ft_txe_n held high once n blocks of the
                                              running dump have arrived, the pulse once the
                                              dump has ended in the search domain
+``reset bridge lock <aim> [<n>]``            PLL C's lock output forced low for 1 us, once n
+                                             more upstream words have arrived and then at the
+                                             aim: ``refusal``, 2 ns after the next refused
+                                             offer, ``word <value>``, 2 ns after the chip takes
+                                             that word, ``end_record``, 1 ns after it takes the
+                                             last word of an end-of-pass record, which must
+                                             then arrive twice, or ``edge <time>``, so that
+                                             ft_wr_n of an offer that the chip takes rises at
+                                             its pins that time before the edge, failing the
+                                             run unless it rises inside the setup window
+``reset hram read_start <n>``                a HyperRAM reset forced on its synchronizer so
+                                             that the read of the next dump starts n search
+                                             cycles after cycle F, failing the run when it
+                                             starts at another cycle
 ``reset_twice <domains> <cycles>``           a RESET_CONTROL write for the domains, separated
                                              by commas, and a second one sent that many search
                                              cycles after the first
@@ -323,9 +373,13 @@ frames have reached the fill buffer before the reset, so that only the cut
 frame is lost. A HyperRAM or search reset marks the job that was running as
 aborted. A build or pass runs until the bridge chip has taken the last word
 of its closing record, so a search reset also aborts one that the search
-domain has already finished. A HyperRAM reset aborts only a job that the
-search domain has not finished, and a dump has ended once its last record is
-in the result FIFO. The end-of-pass or build record of an aborted job must
+domain has already finished. A HyperRAM reset aborts only a build or pass
+that the search domain has not finished. A dump's outcome follows its scan
+read, which ``tb_top`` watches at the scan store's output: a read that ends
+with the error word must leave the dump with its header and only whole,
+exact blocks in order and fewer slots than the header announces, and any
+other read must deliver the whole dump. A dump has ended once its last
+record is in the result FIFO. The end-of-pass or build record of an aborted job must
 then carry a status other than complete, every result record it did send
 must still be exact and the counts in the end-of-pass record must agree with
 the records received. After a search reset, words 4 to 7 of the end-of-pass
@@ -337,11 +391,24 @@ also clears the queued jobs, the registers and the counters and leaves no
 valid scan or keyframe, so the harness starts the model again from its
 power-up state. Before each commit the harness reads the fill buffer's valid
 flag from STATUS, which only a HyperRAM reset since the last commit may have
-cleared. After a bridge
-reset the harness discards words until the resynchronization record, a pass
-in progress must account for every missing record in end-of-pass word 3,
-and the number of resynchronization records must equal the number of bridge
-resets. Later jobs are compared exactly again.
+cleared.
+
+After power-up and after every bridge reset that the FT601 model has seen,
+the first two words must be 0xF0000000 and 0x5AC3E10F. The words the chip
+took before it saw the reset, including one taken at the edge of the reset,
+are parsed as before, and from the first word after it the harness discards
+words until the resynchronization record, which drops the record cut by the
+reset. A pass in progress must account for every missing record in
+end-of-pass word 3. The number of resynchronization records, together with
+those that a later reset cut before their second word, must equal the number
+of bridge resets. Later jobs are compared exactly again. A closing record
+whose last word the chip took at the edge of the reset or the edge before
+it (the record ended at most 11 ns before the reset started) may arrive a
+second time, as the first record after the resynchronization record, and
+the harness then judges the later copy in place of the first. A copy that
+arrives twice without such a reset fails the run. A result record in that
+position may also be counted in end-of-pass word 3 although it arrived, so
+word 3 may exceed the missing records by one for each such reset.
 
 The host never receives part of a record. When a search reset comes while
 the end-of-pass record of a pass is on its way from the result FIFO to the
@@ -508,6 +575,17 @@ Test plan
      - no CK pulse shorter than 4.5 ns while CS# is low, the passes aborted,
        the last pass exact
      - review case of the CK enable cleared inside the capture window
+   * - reset_hram_ready
+     - a dump of 80 slots, then six dumps whose reads start 2 cycles before
+       to 3 cycles after cycle F of a HyperRAM reset forced on its
+       synchronizer, then a dump
+     - each read starts at its aimed cycle, the reads started before F end
+       with the error word, their dumps send the header and no block and
+       LAST_JOB reads 0x14, the others deliver every word and block and
+       LAST_JOB reads 0x04
+     - *kNN accelerator specification*, section Power-up and resets, review
+       case of the scan read started in the cycle in which the HyperRAM
+       becomes not ready
    * - reset_bridge
      - RESET_CONTROL bridge after 200 records of a pass with the host at
        60 MB/s, and during a dump, a read waiting at the release
@@ -542,11 +620,52 @@ Test plan
    * - census_empty
      - ports of 12 slots, all before the first sampled slot
      - an empty census, word 6
-   * - refuse_one, refuse_two
-     - ft_txe_n high for one clock, or for two, after every 11 upstream words,
+   * - refuse_one
+     - after every 11 upstream words in turn: ft_txe_n high for the edge
+       after the word, between two offers, or for the next offer alone,
        through a build, two passes and a dump
-     - every record in order with ft_wr_n masked by the registered ft_txe_n
-     - review case of the refusal overtaken by the next word
+     - at least 20 of each pattern aimed, the refused word offered again
+       and taken two edges later, every record exact
+     - section Bridge protocol model, refusal of one edge, review case of
+       the refusal overtaken by the next word
+   * - refuse_two
+     - ft_txe_n high for two edges, the second at an offer edge, right
+       after a word taken and one edge later
+     - as refuse_one
+     - section Bridge protocol model, refusal of two edges
+   * - refuse_three
+     - ft_txe_n high for three edges, the first and last at offers, and for
+       three edges with an offer in the middle
+     - as refuse_one
+     - section Bridge protocol model, refusal of three edges
+   * - refuse_patterns
+     - the first offer after power-up and after each bridge reset refused,
+       a word refused at two offers with one low edge between, refusals of
+       one edge and of nine edges after every 13 words, two RESET_CONTROL
+       bridge resets in mid-record during a pass and a dump
+     - the refused first word is 0xF0000000, each refused word is offered
+       again at the edge two after its refusal, at least 40 of each pattern
+       aimed, every word arrives in order, later records exact
+     - section Bridge protocol model, first word refused, the same word
+       refused twice, re-offer, nine edges high
+   * - reset_bridge_record
+     - PLL C's lock forced low with ft_txe_n toggling after every 7 words:
+       2 ns after a refused offer in mid-pass, 2 ns after the chip takes the
+       first word of the resynchronization record that follows, 1 ns after
+       it takes the last word of an end-of-pass record, and so that ft_wr_n
+       of an offer rises 0.5 ns before the chip's edge
+     - each reset epoch starts with the resynchronization pair, the cut
+       record dropped, the end-of-pass record arrives twice and the later
+       copy is exact, the word taken at the reset edge is whole, later
+       records exact
+     - section Bridge protocol model, the three reset rows, review cases of
+       the bridge reset from PLL C and of the reset in the setup window
+   * - command_burst
+     - twice a RESET_CONTROL search write followed at once by 12 register
+       writes and 12 reads (38 command words)
+     - every read returns the value written, no response missing or extra,
+       BRIDGE_ERRORS 0, the words read while the parser waits noted
+     - section Bridge protocol model, command FIFO overflow
    * - skew_early, skew_late
      - the basic scenario with the PHY's clock-to-data skew and the clock
        network delay at 1.2 and 1.5 ns, and at 2.8 and 2.5 ns
@@ -965,6 +1084,38 @@ The models leave out the following.
   with ten words so that it fills.
 - Timing within a cycle, which *Interface timing budgets* covers.
 
+Each counterexample and finding of the models is a top-level test on the
+RTL. The FT601 model's checks of the offer rule (section FT601 host) run in
+every test, so every refusal of every test also checks the edge of its
+re-offer.
+
+================================  ================================  ==========================================
+Counterexample or finding         Murphi run                        Top-level test
+================================  ================================  ==========================================
+refusal of one edge at an offer   upstream_full_rate,               refuse_one
+or between two offers             upstream_full_rate_data,
+                                  upstream_blind_refuse_one
+refusal of two edges, the         upstream_blind_refuse_two         refuse_two
+second at an offer
+refusal of three edges, the       upstream_blind_refuse_three       refuse_three
+last at an offer
+first word of the                 upstream (cover)                  refuse_patterns, reset_bridge_record
+resynchronization record refused
+the same word refused twice       upstream_offer_behind_reoffer     refuse_patterns
+re-offer two edges after a        upstream, bound of one untaken    every test, pattern ``0R0T`` in
+refusal                           edge                              refuse_one and refuse_patterns
+ft_txe_n high for nine edges,     upstream_room_held                refuse_patterns
+also after two bridge resets
+bridge reset in mid-record, in a  upstream (covers)                 reset_bridge_record
+refusal and inside the
+resynchronization record
+closing record taken just before  upstream (cover)                  reset_bridge_record
+a reset arrives twice
+reset inside the chip's setup     upstream_data_cleared_by_reset    reset_bridge_record
+window
+command FIFO overflow             downstream_read_room_one          command_burst
+================================  ================================  ==========================================
+
 Running
 -------
 
@@ -1177,6 +1328,95 @@ scenario whose pass offset TX is 52 instead of 51, failed on all 512 result
 records, and the same log cut after 3,000 lines failed with no final record
 for the pass.
 
+Bridge offer rule and read-start tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of the bridge rules of release 1.2 and reset_hram_ready were run
+on the RTL of the bridge with ft_wr_n in its I/O cell (commit 0de9ad3,
+merged), and on the RTL of commit 5d95135, whose bridge offers at every
+edge while its last ft_txe_n sample was low. ``run_tests.py --set short
+--jobs 3`` gave:
+
+===================  ===========  ==================================  ===================================
+Test                 Wall time    Bridge RTL of commit 0de9ad3        RTL of commit 5d95135
+===================  ===========  ==================================  ===================================
+refuse_one           6.5 s        passes, 42 and 30 of 44 triggers    fails, ft_wr_n low at two
+                                  aimed, 30 refusals, each word       consecutive edges, refused word not
+                                  taken two edges after its refusal   offered again two edges later,
+                                                                      no trigger aimed
+refuse_two           7.0 s        passes                              fails as refuse_one
+refuse_three         7.0 s        passes, 43 and 30 of 44 triggers    fails as refuse_one
+                                  aimed
+refuse_patterns      10.0 s       passes, 142 to 143 of 146 or 147    fails as refuse_one, word
+                                  triggers aimed per pattern, the     0xF0000000 refused at edge 265 not
+                                  first word refused 3 times, 1,144   offered again at edge 267
+                                  refusals each re-offered two edges
+                                  later
+reset_bridge_record  14.6 s       passes, the record cut after one    fails, ft_wr_n low at two
+                                  word, the resynchronization record  consecutive edges
+                                  cut after its first word, the
+                                  end-of-pass record twice, ft_wr_n
+                                  rising 0.50 ns before the edge
+command_burst        3.5 s        passes, 19 words read while the     fails, ft_wr_n low at two
+                                  parser waits                        consecutive edges
+reset_hram_ready     4.5 s        passes, every read at its aimed     fails, ft_wr_n low at two
+                                  cycle, cycle F 3 cycles after the   consecutive edges, every dump and
+                                  force                               LAST_JOB as specified
+===================  ===========  ==================================  ===================================
+
+On the RTL of commit 5d95135 every other short test fails too, on ft_wr_n
+low at two consecutive edges, which is the rule that release 1.2 changes.
+On the merged bridge RTL every other short test passes except
+reset_hram_build. Its reset aimed into the 21st read burst of a build ends
+the build, whose build record now takes 120 ns to leave at one word every
+second edge, and the dump behind it starts its read only after the
+HyperRAM reset has ended, so the check that a HyperRAM access waits at the
+release fails ("no HyperRAM access was waiting when the HyperRAM reset
+ended"). On the RTL of commit 5d95135 that dump was waiting.
+
+Each new check was seen to fail on a copy of the RTL or of the testbench
+made outside the repository.
+
+=========================================  ===================  ============================================================
+Fault planted in the copy                  Test                 Failure
+=========================================  ===================  ============================================================
+bridge RTL of commit 5d95135, offers at    every test           ft_wr_n low at two consecutive edges
+every edge
+drive also waits for the offered flag, so  refuse_one           ft_txe_n pattern 0R0T met its edges 0 times, fewer than 20
+a word is offered every third edge
+the same                                   refuse_patterns      word f0000000 refused at edge 265 is not offered again at
+                                                                edge 267
+after a refusal the pins load the word     refuse_one           word 000e2000 offered while the refused word 00060000
+behind the refused one                                          waits
+ft_data output registers cleared by the    reset_bridge_record  ft_data changed within the setup time before the edge of a
+reset                                                           word the chip may take
+upstream multiplexer leaves reset at the   refuse_patterns      upstream word 1 after power-up is 5ac3e10f, not f0000000
+second resynchronization word                                   of the resynchronization record; the first word offered
+                                                                after power-up or a bridge reset is 5ac3e10f, not
+                                                                0xF0000000; 0 resynchronization records and 0 cut by a
+                                                                later reset for 1 bridge resets
+read room n + r + 1 instead of n + r + 2   command_burst        register 0x0010 (line 16) reads 0x00002788, expected
+                                                                0x00001f00
+delivery counted while the marked word is  reset_bridge_record  the lock loss after the last word of an end-of-pass record
+loaded onto the pins                                            did not make that record arrive twice
+delivery counted two cycles late, the      reset_bridge_record  the closing record of job 3 pass 1 arrived twice,
+lock loss 21 ns after the last word                             although no bridge reset followed its last word within an
+                                                                edge
+scan reader with the abort term before     reset_hram_ready     the read that started 0 cycles after cycle F ended with the
+commit bcec7c6                                                  error word; register 0x0007 (line 103) reads 0x00000014,
+                                                                expected 0x00000004
+testbench with cycle F taken as 2 cycles   reset_hram_ready     the read aimed at 0 cycles after cycle F started -1 after it
+after the forced reset
+scenario with the lock loss aimed 1.5 ns   reset_bridge_record  the lock loss aimed 1500 ps before an offer edge missed the
+before the edge                                                 chip's setup window
+=========================================  ===================  ============================================================
+
+The reader before commit bcec7c6 fails only the read started in cycle F,
+and its other five reads end as specified. The hold-time side of the
+ft_data check, the check that a dump whose read was cut delivers fewer
+slots than its header, and the check that refuse_first refused at least
+one offer were not tried on a bad input.
+
 Limits
 ------
 
@@ -1218,5 +1458,28 @@ Limits
   capture window. The other HyperRAM reset tests land at 3.5 and 6.8 ns.
 - The capture window and settling time of the ODDRX1F model are assumed
   figures.
-- The harness does not follow a HyperRAM reset during a dump and waits for
-  every block, so no test aims one there.
+- reset_bridge_record loses PLL C's lock by forcing the PLL model's lock
+  output low. The PLL's clocks keep running, so the bridge clock while the
+  PLL loses lock, which the Murphi models leave out too, is not tested, and
+  no test stops ft_clk.
+- When the strobe of an offer rises inside the chip's setup window, the
+  FT601 model always takes the word. The other outcome, which the
+  specification allows, is not run at that point.
+- A result record whose last word the chip takes at the edge of a bridge
+  reset may be counted in end-of-pass word 3, which the harness allows, but
+  no test aims a reset there. Resets on the read side, with command words
+  in flight, are not aimed either.
+- The bridge's command FIFO level is not visible at the pins. command_burst
+  judges an overflow by the effects of the commands, and the number of
+  words read while the parser waits for the search reset is noted, not
+  checked, because the specification gives the depth of the FIFO but not
+  how many words the parser holds.
+- reset_hram_ready aims at dumps only. Builds and passes whose reads start
+  around cycle F are not aimed at the top level. The unit testbench of the
+  scan reader starts reads at every cycle around the fall in each read
+  order. The HyperRAM reset is forced on its synchronizer, as in
+  hram_reset_ck, because a RESET_CONTROL write can only be aimed on the
+  40 ns grid of a measured write, which reaches every third search cycle
+  against a dump written on the same grid. The aim also takes cycle F as
+  three search cycles after the edge before the forced reset, and fails
+  when it is not.

@@ -369,7 +369,7 @@ module ft601_host #(
     if (refused_waiting && taken && edge_count == refused_edge + 2)
       reoffer_takes++;
     if (first_due && offer && data_seen !== 32'hF000_0000)
-      rule_broken($sformatf("the first word offered after a bridge reset is %08x, not 0xF0000000", data_seen));
+      rule_broken($sformatf("the first word offered after power-up or a bridge reset is %08x, not 0xF0000000", data_seen));
     if (first_due && offer && ft_txe_n === 1'b1)
       first_refusals++;
     first_due = 1'b0;

@@ -121,7 +121,6 @@ clean-clone CI run of the commit named in their row.
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
-- A scan read started in the cycle in which the HyperRAM becomes not ready was cut with the error word instead of waiting. Commit bcec7c6 fixes it, and the scan reader's unit testbench starts reads at every cycle around the fall; the top-level test reset_hram_ready is not yet written, so this stays listed.
 - router2 does not converge on this netlist on any seed tried, so the flow uses router1 (runs/2026-12-21-routability).
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
