@@ -831,11 +831,13 @@ module tb_top;
         #(1.0);
       end
       default: begin
-        // the strobe of an offer that the chip will take rises at its pins value ps before its edge
+        // The strobe of an offer that the chip will take rises at its pins value ps before its edge. The
+        // bridge edge lags the chip's by about 1 ns here and the model's input delay is 3 ns, so the strobe
+        // for the next edge is at the chip's pins 5 ns after an edge.
         forever begin
           @(posedge host.chip_clock);
           next_edge = $realtime + host.period;
-          #(3.5);
+          #(5.0);
           if (host.wr_n_seen === 1'b0 && host.ft_txe_n === 1'b0 && dut.bridge_reset === 1'b0)
             break;
         end
