@@ -770,7 +770,7 @@ def refusals():
                  "sides, after every 11 upstream words",
                  ["pattern 11 NT 20", "pattern 11 0R0T 20"]).write()
     refusal_case("refuse_two", "ft_txe_n high for two edges, the second an offer edge, after every 11 upstream words",
-                 ["pattern 11 NR0T 20", "pattern 11 0TNR0T 20"]).write()
+                 ["pattern 11 NR0T 20", "pattern 11 0TNR0T 15"]).write()
     refusal_case("refuse_three", "ft_txe_n high for three edges, the last an offer edge or not, after every 11 "
                  "upstream words", ["pattern 11 0RNR0T 20", "pattern 11 NRNT 20"]).write()
 

@@ -119,17 +119,25 @@ module ft601_host #(
   localparam int LEVEL_IDLE = 3;
   localparam int LEVEL_TAKE = 4;
 
+  // Icarus takes neither getc nor a case on string characters, so the levels are compared one by one
   task automatic add_pattern(input string levels, input int every, input int least);
+    byte character;
     pattern_start.push_back(pattern_levels.size());
-    for (int i = 0; i < levels.len(); i++)
-      case (levels.getc(i))
-        "0": pattern_levels.push_back(LEVEL_LOW);
-        "1": pattern_levels.push_back(LEVEL_HIGH);
-        "R": pattern_levels.push_back(LEVEL_REFUSE);
-        "N": pattern_levels.push_back(LEVEL_IDLE);
-        "T": pattern_levels.push_back(LEVEL_TAKE);
-        default: report($sformatf("ft_txe_n pattern %s has a level other than 0, 1, R, N and T", levels));
-      endcase
+    for (int i = 0; i < levels.len(); i++) begin
+      character = levels[i];
+      if (character == "0")
+        pattern_levels.push_back(LEVEL_LOW);
+      else if (character == "1")
+        pattern_levels.push_back(LEVEL_HIGH);
+      else if (character == "R")
+        pattern_levels.push_back(LEVEL_REFUSE);
+      else if (character == "N")
+        pattern_levels.push_back(LEVEL_IDLE);
+      else if (character == "T")
+        pattern_levels.push_back(LEVEL_TAKE);
+      else
+        report($sformatf("ft_txe_n pattern %s has a level other than 0, 1, R, N and T", levels));
+    end
     patterns.push_back(levels);
     pattern_length.push_back(pattern_levels.size() - pattern_start[pattern_start.size() - 1]);
     pattern_least.push_back(least);
