@@ -631,7 +631,7 @@ Test plan
    * - refuse_two
      - ft_txe_n high for two edges, the second at an offer edge, right
        after a word taken and one edge later
-     - as refuse_one
+     - as refuse_one, with at least 20 and 15 triggers aimed
      - section Bridge protocol model, refusal of two edges
    * - refuse_three
      - ft_txe_n high for three edges, the first and last at offers, and for
@@ -1332,50 +1332,55 @@ Bridge offer rule and read-start tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tests of the bridge rules of release 1.2 and reset_hram_ready were run
-on the RTL of the bridge with ft_wr_n in its I/O cell (commit 0de9ad3,
-merged), and on the RTL of commit 5d95135, whose bridge offers at every
-edge while its last ft_txe_n sample was low. ``run_tests.py --set short
---jobs 3`` gave:
+with ``make -C tb test JOBS=3`` on commit 2aa85f9, which holds the bridge
+RTL with ft_wr_n in its I/O cell and the bridge PLL phase of 39 eighths
+(commit f8379a9), and with ``run_tests.py --set short --jobs 3`` on the
+testbench of commit 8db0831 with the RTL of commit 5d95135, whose bridge
+offers at every edge while its last ft_txe_n sample was low.
 
 ===================  ===========  ==================================  ===================================
-Test                 Wall time    Bridge RTL of commit 0de9ad3        RTL of commit 5d95135
+Test                 Wall time    Commit 2aa85f9                      RTL of commit 5d95135
 ===================  ===========  ==================================  ===================================
-refuse_one           6.5 s        passes, 42 and 30 of 44 triggers    fails, ft_wr_n low at two
+refuse_one           9.3 s        passes, 42 and 30 of 44 triggers    fails, ft_wr_n low at two
                                   aimed, 30 refusals, each word       consecutive edges, refused word not
                                   taken two edges after its refusal   offered again two edges later,
                                                                       no trigger aimed
-refuse_two           7.0 s        passes                              fails as refuse_one
-refuse_three         7.0 s        passes, 43 and 30 of 44 triggers    fails as refuse_one
-                                  aimed
-refuse_patterns      10.0 s       passes, 142 to 143 of 146 or 147    fails as refuse_one, word
+refuse_two           7.8 s        passes, 42 of 43 and 24 of 42       fails as refuse_one
+                                  triggers aimed, 67 refusals
+refuse_three         8.4 s        passes, 43 and 30 of 44 triggers    fails as refuse_one
+                                  aimed, 117 refusals
+refuse_patterns      11.4 s       passes, 142 to 143 of 146 or 147    fails as refuse_one, word
                                   triggers aimed per pattern, the     0xF0000000 refused at edge 265 not
                                   first word refused 3 times, 1,144   offered again at edge 267
-                                  refusals each re-offered two edges
-                                  later
-reset_bridge_record  14.6 s       passes, the record cut after one    fails, ft_wr_n low at two
+                                  refusals each offered again two
+                                  edges later
+reset_bridge_record  18.0 s       passes, the record cut after one    fails, ft_wr_n low at two
                                   word, the resynchronization record  consecutive edges
                                   cut after its first word, the
                                   end-of-pass record twice, ft_wr_n
                                   rising 0.50 ns before the edge
-command_burst        3.5 s        passes, 19 words read while the     fails, ft_wr_n low at two
+command_burst        3.9 s        passes, 19 words read while the     fails, ft_wr_n low at two
                                   parser waits                        consecutive edges
-reset_hram_ready     4.5 s        passes, every read at its aimed     fails, ft_wr_n low at two
+reset_hram_ready     4.7 s        passes, every read at its aimed     fails, ft_wr_n low at two
                                   cycle, cycle F 3 cycles after the   consecutive edges, every dump and
                                   force                               LAST_JOB as specified
 ===================  ===========  ==================================  ===================================
 
 On the RTL of commit 5d95135 every other short test fails too, on ft_wr_n
 low at two consecutive edges, which is the rule that release 1.2 changes.
-On the merged bridge RTL every other short test passes except
-reset_hram_build. Its reset aimed into the 21st read burst of a build ends
+On commit 2aa85f9 every other short test passes except reset_hram_build,
+and the short set passes 35 of 36. ``make -C tb smoke`` passed on commit
+48fe259 in 8 min 35 s, with the FT601 model's checks of the offer rule in
+the Icarus run, and refuse_one and refuse_two passed again there. Its reset aimed into the 21st read burst of a build ends
 the build, whose build record now takes 120 ns to leave at one word every
 second edge, and the dump behind it starts its read only after the
 HyperRAM reset has ended, so the check that a HyperRAM access waits at the
 release fails ("no HyperRAM access was waiting when the HyperRAM reset
 ended"). On the RTL of commit 5d95135 that dump was waiting.
 
-Each new check was seen to fail on a copy of the RTL or of the testbench
-made outside the repository.
+Each new check was seen to fail on a copy of the RTL or of the testbench of
+commit 8db0831 (with the bridge RTL of commit 0de9ad3) made outside the
+repository.
 
 =========================================  ===================  ============================================================
 Fault planted in the copy                  Test                 Failure
