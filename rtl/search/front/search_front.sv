@@ -183,6 +183,9 @@ module search_front
   logic tail_phase;
   logic tail_counting;
   logic owed_step;
+  logic [9:0] tail_queue;
+  logic [4:0] tail_timer;
+  logic tail_drain_done;
   logic [20:0] tail_step;
   logic [20:0] tail_monitor;
   logic tail_raise_next;
@@ -656,13 +659,26 @@ module search_front
   end
 
   // tail bound
-  // G = U + 18 (min(V, 910) + N - P) is a sum loaded with 18 N beside M. A take adds to V and to P, so it
-  // takes 18 off only with V at 910 or above, and a drain completion takes 18 off with V at 910 or below.
-  // When both come in one cycle V stands still, and P alone takes 18 off.
+  // G = U + 18 (V_t + N - P) is a sum loaded with 18 N beside M. V_t is a second virtual drain that takes no
+  // record while it holds 910. A take moves a record from N - P to V_t, so it takes 18 off only when V_t is
+  // full and does not drain in that cycle, and a completion of V_t's drain takes 18 off.
   assign last_taken = (state == PASS_RUN) && word_taken && read_last && !read_error && !pass_scan_empty;
   assign tail_counting = tail_phase || last_taken;
-  assign owed_step = record_taken ? drain_done || drain_queue >= 16'(FIFO_RECORDS)
-                                  : drain_done && drain_queue <= 16'(FIFO_RECORDS);
+  assign tail_drain_done = (tail_queue != '0) && (tail_timer == 5'(DRAIN_CYCLES - 1));
+  assign owed_step = tail_drain_done || (record_taken && tail_queue == 10'(FIFO_RECORDS));
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE) begin
+      tail_queue <= '0;
+      tail_timer <= '0;
+    end else begin
+      tail_queue <= tail_queue + 10'(record_taken && (tail_queue != 10'(FIFO_RECORDS) || tail_drain_done))
+                    - 10'(tail_drain_done);
+      if (tail_queue == '0) tail_timer <= 5'(record_taken);
+      else if (tail_drain_done) tail_timer <= '0;
+      else tail_timer <= tail_timer + 5'd1;
+    end
+  end
   assign tail_raise_next = tail_raise || (tail_counting && tail_monitor >= 21'(parameters.tail_raise_limit));
   assign tail_cutoff_next = tail_cutoff || (tail_counting && tail_monitor >= 21'(parameters.tail_limit));
 
