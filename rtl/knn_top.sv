@@ -323,6 +323,12 @@ module knn_top
     .keyframe_voxels(keyframe_voxels)
   );
 
+  // TEMPORARY until the front paces on held_words and the packer counts by result_cause
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STREAMS-1:0][16:0] held_words;
+  logic [1:0] result_cause;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   search_back back (
     .clock(search_clock),
     .reset(search_reset),
@@ -349,7 +355,9 @@ module knn_top
     .words_streamed(words_streamed),
     .result_valid(result_valid),
     .result_ready(result_ready),
-    .result(result)
+    .result(result),
+    .result_cause(result_cause),
+    .held_words(held_words)
   );
 
   // host

@@ -58,11 +58,13 @@ module search_tb;
   logic [DISTANCE_WIDTH-1:0] match_seed;
   logic pass_raise;
   logic pass_cutoff;
+  logic [STREAMS-1:0][16:0] held_words;
 
   // results
   logic result_valid;
   logic result_ready = 1'b0;
   result_t result;
+  logic [1:0] result_cause;
 
   // result records taken, as the packer reports them; this bench never holds the packer for FIFO room
   logic record_taken;

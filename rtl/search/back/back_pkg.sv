@@ -39,6 +39,18 @@ package back_pkg;
   // a bucket of at least 2^RECHECK_SHIFT words is worth a second look before it streams
   localparam int RECHECK_SHIFT = 4;
 
+  // tail bound: remaining words of a stream and the room the front leaves for them, doubled
+  localparam int HELD_WIDTH = 17;
+  localparam int ROOM_WIDTH = 18;
+
+  // why a batch's records are raised, unsearched or stopped, when the pass switches are not the cause
+  typedef enum logic [1:0] {
+    CAUSE_NONE,
+    CAUSE_TAIL_RAISE,
+    CAUSE_TAIL_CUTOFF,
+    CAUSE_STOP
+  } cause_t;
+
   typedef enum logic [2:0] {
     WORD_NONE,
     WORD_POINT,

@@ -15,11 +15,16 @@ module bucket_streamer
   input  logic [DISTANCE_WIDTH-1:0] match_seed,
   input  logic pass_raise,
   input  logic pass_cutoff,
+  input  logic tail_raise,
+  input  logic tail_cutoff,
+  input  logic [ROOM_WIDTH-1:0] tail_room,
 
   input  logic query_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  query_t query,  // query_valid stands for the valid bit
   /* verilator lint_on UNUSEDSIGNAL */
+  // the probe engine's tail mark of the query, kept apart until query_t carries it
+  input  logic query_tail_mark,
   input  logic query_last,
   output logic query_space,
 
@@ -50,6 +55,9 @@ module bucket_streamer
 
   output logic [2:0] result_rung,
   output logic result_unsearched,
+  output logic [1:0] result_cause,
+
+  output logic [HELD_WIDTH-1:0] held_words,
 
   output logic word_issued,
   output logic idle
@@ -72,19 +80,28 @@ module bucket_streamer
 
   assign lane_seed = seed_setting;
 
-  // pass time bound
-  // The raise and the cutoff change during a pass, so they are registered with a reset, and a batch
+  // pass time bound and tail bound
+  // The switches and the room change during a pass, so they are registered with a reset, and a batch
   // reads them one cycle after the front.
   logic raise_setting;
   logic cutoff_setting;
+  logic tail_raise_setting;
+  logic tail_cutoff_setting;
+  logic [ROOM_WIDTH-1:0] room_setting;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       raise_setting <= 1'b0;
       cutoff_setting <= 1'b0;
+      tail_raise_setting <= 1'b0;
+      tail_cutoff_setting <= 1'b0;
+      room_setting <= '1;
     end else begin
       raise_setting <= pass_raise;
       cutoff_setting <= pass_cutoff;
+      tail_raise_setting <= tail_raise;
+      tail_cutoff_setting <= tail_cutoff;
+      room_setting <= tail_room;
     end
   end
 
@@ -107,6 +124,7 @@ module bucket_streamer
   // age is the running word count when the decision was taken
   typedef struct packed {
     logic own;
+    logic capped;
     logic lengthy;
     logic [AGE_WIDTH-1:0] age;
     logic [2:0] below;
@@ -144,6 +162,12 @@ module bucket_streamer
       total = total + 3'(lanes[lane]);
     end
     return total;
+  endfunction
+
+  // min(n, C) of a bucket, C when the count is above the cap
+  function automatic logic [15:0] bucket_words(input logic capped, input logic [15:0] count,
+                                                input logic [TOP_CAP_SHIFT:0] cap);
+    return capped ? 16'(cap) : count;
   endfunction
 
   // a box below the query is measured from its upper face, a box above from its lower face
@@ -196,6 +220,7 @@ module bucket_streamer
   // queue is empty.
   typedef struct packed {
     logic last;
+    logic tail_mark;
     logic unsearched;
     logic out_of_range;
     index_t index;
@@ -210,6 +235,10 @@ module bucket_streamer
   logic batch_bucketless;
   logic [2:0] batch_rung;
   logic batch_unsearched;
+  logic batch_tail_raised;
+  logic batch_tail_cut;
+  // a stopped batch streams nothing more and drops its buckets, as one started under the cutoff does
+  logic batch_stopped;
   logic last_seen;
   logic [3:0] batch_words;
   logic filled;
@@ -227,7 +256,7 @@ module bucket_streamer
     .clock(clock),
     .reset(reset),
     .write(query_valid),
-    .write_data({query_last, query.unsearched, query.out_of_range, query.index, query.point}),
+    .write_data({query_last, query_tail_mark, query.unsearched, query.out_of_range, query.index, query.point}),
     .read(load_slot),
     .read_data(query_head),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -269,7 +298,7 @@ module bucket_streamer
   logic last_seen_next;
 
   assign bucket_take = bucket_valid && bucket_ready;
-  assign pending_push = bucket_take && bucket.count != '0 && !batch_unsearched;
+  assign pending_push = bucket_take && bucket.count != '0 && !batch_unsearched && !batch_stopped;
   assign pending_head = pending[pending_read_pointer];
   assign pending_level = pending_count + (PENDING_LOG2+1)'(pending_push);
 
@@ -289,13 +318,18 @@ module bucket_streamer
       if (pending_push) begin
         pending_write_pointer <= pending_write_pointer + 1'b1;
       end
-      if (pending_pop) begin
-        pending_read_pointer <= pending_read_pointer + 1'b1;
-      end
-      if (pending_push && !pending_pop) begin
-        pending_count <= pending_count + 1'b1;
-      end else if (pending_pop && !pending_push) begin
-        pending_count <= pending_count - 1'b1;
+      if (batch_stopped) begin
+        pending_read_pointer <= pending_write_pointer;
+        pending_count <= '0;
+      end else begin
+        if (pending_pop) begin
+          pending_read_pointer <= pending_read_pointer + 1'b1;
+        end
+        if (pending_push && !pending_pop) begin
+          pending_count <= pending_count + 1'b1;
+        end else if (pending_pop && !pending_push) begin
+          pending_count <= pending_count - 1'b1;
+        end
       end
       bucket_ready <= (state_next == LOADING || state_next == RUNNING) && !last_seen_next
                       && pending_level < (PENDING_LOG2+1)'(2**PENDING_LOG2);
@@ -307,6 +341,8 @@ module bucket_streamer
   // bit, so that the shift is done ahead of the carry chain.
   logic [7:0] rung_select;
   logic [15:0] remainder_mask;
+  logic [TOP_CAP_SHIFT:0] cap_words;
+  logic cap_open;
   logic [STRIDE_WIDTH-1:0] quotient;
   logic remainder;
   entry_t pending_entry;
@@ -328,6 +364,7 @@ module bucket_streamer
     remainder = (pending_head.count & remainder_mask) != '0;
 
     pending_entry.own = pending_head.own;
+    pending_entry.capped = !cap_open && !(census_setting && pending_head.own) && pending_head.count > 16'(cap_words);
     pending_entry.age = '0;
     pending_entry.start = pending_head.start;
     pending_entry.count = pending_head.count;
@@ -366,6 +403,8 @@ module bucket_streamer
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
+      prepared_valid <= 1'b0;
+    end else if (batch_stopped) begin
       prepared_valid <= 1'b0;
     end else if (pending_pop) begin
       prepared_valid <= 1'b1;
@@ -407,7 +446,7 @@ module bucket_streamer
   logic recheck_wanted;
   logic point_held;
 
-  assign running_slot = state == RUNNING && slot_space;
+  assign running_slot = state == RUNNING && slot_space && !batch_stopped;
   assign engine_idle = !current_valid && !next_valid;
   assign census_own = census_setting && prepared.own;
   assign issued_room = issued_count < (QUEUE_LOG2+1)'(STREAMING_AHEAD)
@@ -600,7 +639,9 @@ module bucket_streamer
       recheck_ahead <= '0;
       recheck_ahead_clear <= 1'b1;
     end else begin
-      if (next_load) begin
+      if (batch_stopped) begin
+        next_valid <= 1'b0;
+      end else if (next_load) begin
         next_valid <= 1'b1;
       end else if (next_to_current || next_drop) begin
         next_valid <= 1'b0;
@@ -635,6 +676,7 @@ module bucket_streamer
   logic signed [REMAIN_WIDTH-1:0] current_remain;
   logic signed [WINDOW_WIDTH-1:0] current_window;
   logic signed [WINDOW_WIDTH-1:0] current_late_count;
+  logic [15:0] current_budget;
   point_t current_base;
   logic current_last;
   logic next_ready;
@@ -658,11 +700,13 @@ module bucket_streamer
         current_window <= next_window;
         current_late_count <= next_late;
         current_base <= next.base;
+        current_budget <= bucket_words(next.capped, next.count, cap_words);
       end else begin
         current_address <= current_address + INDEX_WIDTH'(current_stride);
         current_remain <= current_remain - REMAIN_WIDTH'(current_stride);
         current_window <= current_window - WINDOW_WIDTH'(current_stride);
         current_late_count <= current_late_count - WINDOW_WIDTH'(current_stride);
+        current_budget <= current_budget - 1'b1;
       end
     end
   end
@@ -675,7 +719,9 @@ module bucket_streamer
       current_late <= 1'b0;
       streamed_count <= '0;
     end else begin
-      if (next_to_current) begin
+      if (batch_stopped) begin
+        current_valid <= 1'b0;
+      end else if (next_to_current) begin
         current_valid <= 1'b1;
       end else if (current_finish) begin
         current_valid <= 1'b0;
@@ -699,6 +745,82 @@ module bucket_streamer
     end
   end
 
+  // remaining words
+  // Every bucket taken adds min(n, C) words, each point word and a skipped or dropped bucket take its
+  // words off again, and the last word of a bucket takes off what is left of its min(n, C). Each event
+  // is registered and summed before it reaches the count, so that no slot decision feeds the adders.
+  // The count is three cycles behind the events, and both directions are, so it never goes below zero.
+  // A stopped batch clears it. The batch waiting behind the started one has no bucket here yet.
+  logic stoppable;
+  logic stop_due;
+  logic intake_taken;
+  logic [15:0] intake_count;
+  logic intake_own;  // a census own voxel, streamed without a cap
+  logic word_taken;
+  logic word_closing;
+  logic [15:0] budget_held;
+  logic skip_taken;
+  logic [15:0] skip_words;
+  logic drop_taken;
+  logic [15:0] drop_words;
+  logic [HELD_WIDTH-1:0] added_words;
+  logic [HELD_WIDTH-1:0] spent_words;
+  logic [HELD_WIDTH-1:0] remaining_words;
+
+  always_ff @(posedge clock) begin
+    cap_open <= batch_rung == 3'd0;
+    cap_words <= (TOP_CAP_SHIFT+1)'(1) << (TOP_CAP_SHIFT - 32'(batch_rung));
+    intake_count <= bucket.count;
+    intake_own <= bucket.own && census_setting;
+    budget_held <= current_budget;
+    word_closing <= current_last;
+    skip_words <= bucket_words(issued_head.capped, issued_head.count, cap_words);
+    drop_words <= bucket_words(next.capped, next.count, cap_words);
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      intake_taken <= 1'b0;
+      word_taken <= 1'b0;
+      skip_taken <= 1'b0;
+      drop_taken <= 1'b0;
+      added_words <= '0;
+      spent_words <= '0;
+      remaining_words <= '0;
+    end else begin
+      // a stopped batch takes no bucket and issues no word, so its other events are masked here
+      intake_taken <= pending_push;
+      word_taken <= point_slot;
+      skip_taken <= head_pop && !head_streamed && !batch_stopped;
+      drop_taken <= next_drop && !batch_stopped;
+
+      if (intake_taken && !batch_stopped) begin
+        added_words <= HELD_WIDTH'(bucket_words(!cap_open && !intake_own && intake_count > 16'(cap_words),
+                                                intake_count, cap_words));
+      end else begin
+        added_words <= '0;
+      end
+
+      if (batch_stopped) begin
+        spent_words <= '0;
+        remaining_words <= '0;
+      end else begin
+        spent_words <= (word_taken ? (word_closing ? HELD_WIDTH'(budget_held) : HELD_WIDTH'(1)) : '0)
+                       + (skip_taken ? HELD_WIDTH'(skip_words) : '0) + (drop_taken ? HELD_WIDTH'(drop_words) : '0);
+        remaining_words <= remaining_words + added_words - spent_words;
+      end
+    end
+  end
+
+  assign held_words = remaining_words;
+
+  // stop
+  // The doubled count is compared with the room the front leaves. A room of all ones is above every
+  // doubled count, so no batch stops before the front starts the tail.
+  assign stoppable = state != IDLE && !census_setting && !batch_unsearched && !batch_out_of_range
+                     && !batch_stopped;
+  assign stop_due = stoppable && {remaining_words, 1'b0} >= room_setting;
+
   // batch control
   logic end_in_flight;
   logic end_slot;
@@ -706,7 +828,7 @@ module bucket_streamer
 
   assign end_slot = state == ENDING && !end_in_flight && !shadow_busy && slot_space;
   assign batch_drained = last_seen && pending_count == '0 && !prepared_valid && issued_empty
-                         && !next_valid && !current_valid;
+                         && !next_valid && !current_valid && !recheck_sent;
 
   always_comb begin
     state_next = state;
@@ -757,11 +879,15 @@ module bucket_streamer
       batch_bucketless <= 1'b0;
       batch_rung <= '0;
       batch_unsearched <= 1'b0;
+      batch_tail_raised <= 1'b0;
+      batch_tail_cut <= 1'b0;
+      batch_stopped <= 1'b0;
       last_seen <= 1'b0;
       batch_words <= '0;
       end_in_flight <= 1'b0;
       result_rung <= '0;
       result_unsearched <= 1'b0;
+      result_cause <= CAUSE_NONE;
       idle <= 1'b0;
       for (int axis = 0; axis < 3; axis++) begin
         own_key[axis] <= '0;
@@ -773,8 +899,10 @@ module bucket_streamer
       if (state == IDLE && load_slot) begin
         batch_out_of_range <= query_head.out_of_range;
         batch_bucketless <= query_head.out_of_range || query_head.unsearched;
-        batch_rung <= raise_setting && !census_setting ? 3'd7 : rung_setting;
-        batch_unsearched <= !census_setting && (cutoff_setting || query_head.unsearched);
+        batch_rung <= (raise_setting || tail_raise_setting) && !census_setting ? 3'd7 : rung_setting;
+        batch_unsearched <= !census_setting && (cutoff_setting || tail_cutoff_setting || query_head.unsearched);
+        batch_tail_raised <= !census_setting && tail_raise_setting && !raise_setting && rung_setting != 3'd7;
+        batch_tail_cut <= query_head.tail_mark || tail_cutoff_setting && !cutoff_setting;
         batch_words <= '0;
         own_key[0] <= coordinate_key(query_head.point.x, shift_setting);
         own_key[1] <= coordinate_key(query_head.point.y, shift_setting);
@@ -792,9 +920,22 @@ module bucket_streamer
       if (end_slot) begin
         end_in_flight <= 1'b1;
         result_rung <= batch_rung;
-        result_unsearched <= batch_unsearched && !batch_out_of_range;
+        result_unsearched <= batch_unsearched && !batch_out_of_range || batch_stopped || stop_due;
+        if (batch_stopped || stop_due) begin
+          result_cause <= CAUSE_STOP;
+        end else if (batch_unsearched && !batch_out_of_range) begin
+          result_cause <= batch_tail_cut ? CAUSE_TAIL_CUTOFF : CAUSE_NONE;
+        end else begin
+          result_cause <= batch_tail_raised ? CAUSE_TAIL_RAISE : CAUSE_NONE;
+        end
       end else if (returned_end) begin
         end_in_flight <= 1'b0;
+      end
+
+      if (end_slot) begin
+        batch_stopped <= 1'b0;
+      end else if (stop_due) begin
+        batch_stopped <= 1'b1;
       end
 
       idle <= state == IDLE && !end_in_flight && query_empty && !query_valid && !census_valid;

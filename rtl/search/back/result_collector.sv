@@ -10,6 +10,7 @@ module result_collector
   input  logic [STREAM_COUNT*LANES_PER_STREAM-1:0] shadow_valid,
   input  logic [STREAM_COUNT-1:0][2:0] batch_rung,
   input  logic [STREAM_COUNT-1:0] batch_unsearched,
+  input  logic [STREAM_COUNT-1:0][1:0] batch_cause,
   input  lane_read_t [STREAM_COUNT*LANES_PER_STREAM-1:0] read_word,
   output logic [STREAM_COUNT*LANES_PER_STREAM-1:0] read_select,
   output logic [2:0] read_entry,
@@ -18,6 +19,7 @@ module result_collector
   output logic result_valid,
   input  logic result_ready,
   output result_t result,
+  output logic [1:0] result_cause,
 
   output logic busy
 );
@@ -146,32 +148,40 @@ module result_collector
     end
   end
 
-  // the streamer holds its batch's rung and flag until every lane of the batch has been released
+  // The streamer holds its batch's rung, flag and cause until every lane of the batch has been released.
+  // A stopped batch is unsearched but has streamed words, so the neighbors of every unsearched result
+  // are dropped here.
   logic [2:0] served_rung;
   logic served_unsearched;
+  logic [1:0] served_cause;
+  logic kept;
 
   always_comb begin
     served_rung = '0;
     served_unsearched = 1'b0;
+    served_cause = '0;
     for (int stream = 0; stream < STREAM_COUNT; stream++) begin
       if (serving_stream[stream]) begin
         served_rung = served_rung | batch_rung[stream];
         served_unsearched = served_unsearched | batch_unsearched[stream];
+        served_cause = served_cause | batch_cause[stream];
       end
     end
+    kept = gathered.valid && !served_unsearched;
   end
 
   always_ff @(posedge clock) begin
     if (capture_track[CAPTURE_DELAY-1]) begin
-      result.neighbors[capture_entry[CAPTURE_DELAY-1]] <= gathered.neighbor;
+      result.neighbors[capture_entry[CAPTURE_DELAY-1]] <= kept ? gathered.neighbor : '0;
       if (capture_entry[CAPTURE_DELAY-1] == '0) begin
         result.query <= gathered.query;
         result.out_of_range <= gathered.out_of_range;
         result.unsearched <= served_unsearched;
         result.rung <= served_unsearched ? 3'd0 : served_rung;
-        result.count <= 4'(gathered.valid);
+        result.count <= 4'(kept);
+        result_cause <= served_cause;
       end else begin
-        result.count <= result.count + 4'(gathered.valid);
+        result.count <= result.count + 4'(kept);
       end
     end
   end

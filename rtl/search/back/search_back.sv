@@ -33,12 +33,27 @@ module search_back
   output logic [31:0] words_streamed,
   output logic back_idle,
 
+  output logic [STREAM_COUNT-1:0][HELD_WIDTH-1:0] held_words,
+
   output logic result_valid,
   input  logic result_ready,
-  output result_t result
+  output result_t result,
+  output logic [1:0] result_cause
 );
 
   localparam int LANE_TOTAL = STREAM_COUNT * LANES_PER_STREAM;
+
+  // TEMPORARY tie-off until the search front drives the tail bound: remove these lines when tail_raise,
+  // tail_cutoff and tail_room become ports and query_t carries the probe engine's tail mark
+  logic tail_raise;
+  logic tail_cutoff;
+  logic [ROOM_WIDTH-1:0] tail_room;
+  logic query_tail_mark;
+
+  assign tail_raise = 1'b0;
+  assign tail_cutoff = 1'b0;
+  assign tail_room = '1;
+  assign query_tail_mark = 1'b0;
 
   // reference store
   logic [STREAM_COUNT-1:0] read_valid;
@@ -67,6 +82,7 @@ module search_back
   logic [STREAM_COUNT-1:0][DISTANCE_WIDTH-1:0] lane_seed;
   logic [STREAM_COUNT-1:0][2:0] batch_rung;
   logic [STREAM_COUNT-1:0] batch_unsearched;
+  logic [STREAM_COUNT-1:0][1:0] batch_cause;
   logic [STREAM_COUNT-1:0][LANES_PER_STREAM-1:0] lane_need;
   /* verilator lint_off UNUSEDSIGNAL */
   // lanes of a stream run in step, so the first lane alone reports headers and ends
@@ -97,8 +113,12 @@ module search_back
       .match_seed(match_seed),
       .pass_raise(pass_raise),
       .pass_cutoff(pass_cutoff),
+      .tail_raise(tail_raise),
+      .tail_cutoff(tail_cutoff),
+      .tail_room(tail_room),
       .query_valid(query_valid[stream]),
       .query(query),
+      .query_tail_mark(query_tail_mark),
       .query_last(query_last),
       .query_space(query_space[stream]),
       .bucket_valid(bucket_valid[stream]),
@@ -123,6 +143,8 @@ module search_back
       .census_count(census_count[stream]),
       .result_rung(batch_rung[stream]),
       .result_unsearched(batch_unsearched[stream]),
+      .result_cause(batch_cause[stream]),
+      .held_words(held_words[stream]),
       .word_issued(word_issued[stream]),
       .idle(stream_idle[stream])
     );
@@ -208,6 +230,7 @@ module search_back
     .shadow_valid(lane_shadow_valid),
     .batch_rung(batch_rung),
     .batch_unsearched(batch_unsearched),
+    .batch_cause(batch_cause),
     .read_word(lane_read),
     .read_select(read_select),
     .read_entry(read_entry),
@@ -215,6 +238,7 @@ module search_back
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result(result),
+    .result_cause(result_cause),
     .busy(collector_busy)
   );
 
