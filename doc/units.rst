@@ -100,6 +100,11 @@ census_clear        out    1      pulse, clears the census sums and words_stream
 match_seed          out    24     distance seed of the pass, static during a job
 pass_raise          out    1      batches started from now on run at rung 7
 pass_cutoff         out    1      batches started from now on stream no bucket
+tail_raise          out    1      as pass_raise, from the tail monitor
+tail_cutoff         out    1      as pass_cutoff, from the tail monitor
+tail_room           out    18     room for a stream's remaining words, doubled,
+                                  0x3FFFF for no stop
+held_words          in     4x17   remaining words of each stream, registered
 census_sums         in     -      eight 32-bit sums S(r)
 words_streamed      in     32     reference words streamed since census_clear,
                                   saturating
@@ -117,6 +122,8 @@ fall when the job ends. A stream samples them when it takes the first query
 of a batch, through a register of its own, and the batch keeps that setting
 to its end. cap_rung is the census rung, and a batch started while
 pass_raise is high runs at rung 7 instead when cap_rung is below 7.
+tail_raise, tail_cutoff and tail_room are registered in the same way, and a
+stream treats each tail switch as it treats the pass switch of the same kind.
 census_clear is a registered pulse one cycle after the start state of a
 census. The testbench fails a run in
 which a query reaches a stream whose registered settings differ from the
@@ -149,6 +156,31 @@ census_lanes is the number of lanes that need it and census_queries the
 number of queries in the batch. The accumulator adds census_lanes times n to
 sum 0 and census_queries times min(n, C_r) to sum r for r = 1 to 7. The
 lanes return no results in census mode.
+
+The remaining words of a stream (held_words) follow the specification,
+section Tail bound. Each bucket taken adds min(n, C) at the batch's rung, or
+n for a census own voxel. Each word issued takes off one, the last word of a
+bucket takes off what is left of its min(n, C), and a bucket skipped or
+dropped by its recheck takes off the whole. The count shows an event three
+cycles after it. A batch waiting behind the started one adds nothing,
+because a stream takes no bucket of a batch before it starts the batch, so
+those buckets are still in the probe engine's queue for the stream.
+
+A stream stops its started batch in the cycle after the first cycle in which
+2 x held_words is at least its registered tail_room, unless the batch is
+unsearched, out of range or a census batch. A room of 0x3FFFF is above every
+doubled count, so it stops nothing. The stop therefore comes four cycles
+after a bucket is taken and two cycles after tail_room changes at the
+stream's port. A stopped batch issues no further point, header or recheck.
+It drops the buckets it holds and takes the rest of its buckets up to
+bucket_last one a cycle, as a batch started under the cutoff does, waits
+for the answers of headers already sent, and then ends with its normal end
+word. Words already in the slot queue and the read pipeline therefore reach
+only the stopped batch's lanes, ahead of its end word. Every in-range query
+of a stopped batch gets an unsearched result with result_cause 3, and
+held_words is zero from the cycle after the stop. A batch that the probe
+engine has not finished looking up ends only when its last bucket has
+arrived.
 
 Reference store
 ---------------
@@ -197,12 +229,20 @@ result_valid        out    1
 result_ready        in     1
 result              out    -      result_t: query, count, flags, rung, eight
                                   neighbors
+result_cause        out    2      with result: 0 none or a pass switch, 1 raised
+                                  by tail_raise, 2 unsearched by tail_cutoff,
+                                  3 stopped
 ==================  =====  =====  ==============================================
 
 The result carries the rung of its batch and the unsearched flag. An
-unsearched result has count zero and rung zero. A stream that starts a batch
-while pass_cutoff is high discards the batch's buckets and gives every
-in-range query of it an unsearched result.
+unsearched result has count zero, rung zero and eight zero neighbors, since
+the collector drops the neighbors of every unsearched result. A stream that
+starts a batch while pass_cutoff or tail_cutoff is high discards the batch's
+buckets and gives every in-range query of it an unsearched result.
+result_cause is 1 for every result of a batch raised by tail_raise while
+pass_raise was low at its start, out-of-range results included, and 2 for
+the unsearched results of a batch started while tail_cutoff was high and
+pass_cutoff low, or whose first query carries the probe engine's tail mark.
 
 Host side
 ---------
