@@ -364,7 +364,9 @@ module bucket_streamer
     remainder = (pending_head.count & remainder_mask) != '0;
 
     pending_entry.own = pending_head.own;
-    pending_entry.capped = !cap_open && !(census_setting && pending_head.own) && pending_head.count > 16'(cap_words);
+    // n > C exactly when the quotient is above one or one with a remainder, which is C < n at the intake
+    pending_entry.capped = !(census_setting && pending_head.own) && (quotient[STRIDE_WIDTH-1:1] != '0
+                                                                     || quotient[0] && remainder);
     pending_entry.age = '0;
     pending_entry.start = pending_head.start;
     pending_entry.count = pending_head.count;
