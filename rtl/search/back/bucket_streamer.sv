@@ -678,7 +678,6 @@ module bucket_streamer
   logic signed [REMAIN_WIDTH-1:0] current_remain;
   logic signed [WINDOW_WIDTH-1:0] current_window;
   logic signed [WINDOW_WIDTH-1:0] current_late_count;
-  logic [15:0] current_budget;
   point_t current_base;
   logic current_last;
   logic next_ready;
@@ -702,13 +701,11 @@ module bucket_streamer
         current_window <= next_window;
         current_late_count <= next_late;
         current_base <= next.base;
-        current_budget <= bucket_words(next.capped, next.count, cap_words);
       end else begin
         current_address <= current_address + INDEX_WIDTH'(current_stride);
         current_remain <= current_remain - REMAIN_WIDTH'(current_stride);
         current_window <= current_window - WINDOW_WIDTH'(current_stride);
         current_late_count <= current_late_count - WINDOW_WIDTH'(current_stride);
-        current_budget <= current_budget - 1'b1;
       end
     end
   end
@@ -750,17 +747,18 @@ module bucket_streamer
   // remaining words
   // Every bucket taken adds min(n, C) words, each point word and a skipped or dropped bucket take its
   // words off again, and the last word of a bucket takes off what is left of its min(n, C). Each event
-  // is registered and summed before it reaches the count, so that no slot decision feeds the adders.
-  // The count is three cycles behind the events, and both directions are, so it never goes below zero.
-  // A stopped batch clears it. The batch waiting behind the started one has no bucket here yet.
+  // is registered and summed before it reaches the count, so that no slot decision feeds the adders or
+  // enables a register of its own. The count is three cycles behind the events, and both directions
+  // are, so it never goes below zero. A stopped batch clears it. The batch waiting behind the started
+  // one has no bucket here yet.
   logic stoppable;
   logic stop_due;
   logic intake_taken;
   logic [15:0] intake_count;
   logic intake_own;  // a census own voxel, streamed without a cap
-  logic word_taken;
   logic word_closing;
-  logic [15:0] budget_held;
+  logic reload_taken;
+  logic [15:0] streaming_budget;
   logic skip_taken;
   logic [15:0] skip_words;
   logic drop_taken;
@@ -774,16 +772,22 @@ module bucket_streamer
     cap_words <= (TOP_CAP_SHIFT+1)'(1) << (TOP_CAP_SHIFT - 32'(batch_rung));
     intake_count <= bucket.count;
     intake_own <= bucket.own && census_setting;
-    budget_held <= current_budget;
     word_closing <= current_last;
     skip_words <= bucket_words(issued_head.capped, issued_head.count, cap_words);
     drop_words <= bucket_words(next.capped, next.count, cap_words);
+
+    // what is left of min(n, C) of the bucket that streams, a word behind the slots
+    if (reload_taken) begin
+      streaming_budget <= drop_words;
+    end else if (word_issued) begin
+      streaming_budget <= streaming_budget - 1'b1;
+    end
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       intake_taken <= 1'b0;
-      word_taken <= 1'b0;
+      reload_taken <= 1'b0;
       skip_taken <= 1'b0;
       drop_taken <= 1'b0;
       added_words <= '0;
@@ -792,7 +796,7 @@ module bucket_streamer
     end else begin
       // a stopped batch takes no bucket and issues no word, so its other events are masked here
       intake_taken <= pending_push;
-      word_taken <= point_slot;
+      reload_taken <= next_to_current;
       skip_taken <= head_pop && !head_streamed && !batch_stopped;
       drop_taken <= next_drop && !batch_stopped;
 
@@ -807,7 +811,7 @@ module bucket_streamer
         spent_words <= '0;
         remaining_words <= '0;
       end else begin
-        spent_words <= (word_taken ? (word_closing ? HELD_WIDTH'(budget_held) : HELD_WIDTH'(1)) : '0)
+        spent_words <= (word_issued ? (word_closing ? HELD_WIDTH'(streaming_budget) : HELD_WIDTH'(1)) : '0)
                        + (skip_taken ? HELD_WIDTH'(skip_words) : '0) + (drop_taken ? HELD_WIDTH'(drop_words) : '0);
         remaining_words <= remaining_words + added_words - spent_words;
       end
