@@ -148,13 +148,10 @@ module result_collector
     end
   end
 
-  // The streamer holds its batch's rung, flag and cause until every lane of the batch has been released.
-  // A stopped batch is unsearched but has streamed words, so the neighbors of every unsearched result
-  // are dropped here.
+  // the streamer holds its batch's rung, flag and cause until every lane of the batch has been released
   logic [2:0] served_rung;
   logic served_unsearched;
   logic [1:0] served_cause;
-  logic kept;
 
   always_comb begin
     served_rung = '0;
@@ -167,21 +164,31 @@ module result_collector
         served_cause = served_cause | batch_cause[stream];
       end
     end
-    kept = gathered.valid && !served_unsearched;
+  end
+
+  // A stopped batch is unsearched but has streamed words, so the neighbors of every unsearched result are
+  // dropped. The flag is taken through two local registers, which the first capture, three cycles into the
+  // read, already finds settled, so that the streamers' wires reach no neighbor register.
+  logic [STREAM_COUNT-1:0] unsearched_held;
+  logic dropping;
+
+  always_ff @(posedge clock) begin
+    unsearched_held <= batch_unsearched;
+    dropping <= (serving_stream & unsearched_held) != '0;
   end
 
   always_ff @(posedge clock) begin
     if (capture_track[CAPTURE_DELAY-1]) begin
-      result.neighbors[capture_entry[CAPTURE_DELAY-1]] <= kept ? gathered.neighbor : '0;
+      result.neighbors[capture_entry[CAPTURE_DELAY-1]] <= dropping ? '0 : gathered.neighbor;
       if (capture_entry[CAPTURE_DELAY-1] == '0) begin
         result.query <= gathered.query;
         result.out_of_range <= gathered.out_of_range;
         result.unsearched <= served_unsearched;
         result.rung <= served_unsearched ? 3'd0 : served_rung;
-        result.count <= 4'(kept);
+        result.count <= 4'(gathered.valid && !dropping);
         result_cause <= served_cause;
       end else begin
-        result.count <= result.count + 4'(kept);
+        result.count <= result.count + 4'(gathered.valid && !dropping);
       end
     end
   end
