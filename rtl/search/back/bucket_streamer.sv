@@ -237,7 +237,9 @@ module bucket_streamer
   logic batch_unsearched;
   logic batch_tail_raised;
   logic batch_tail_cut;
-  // a stopped batch streams nothing more and drops its buckets, as one started under the cutoff does
+  // A stopped batch drops its buckets, as one started under the cutoff does. Its pending, prepared, next
+  // and current buckets are cleared in its first stopped cycle, so it issues no slot from the cycle after
+  // on. The slot decision does not read the stop, because it lies on the streamer's longest path.
   logic batch_stopped;
   logic last_seen;
   logic [3:0] batch_words;
@@ -448,7 +450,7 @@ module bucket_streamer
   logic recheck_wanted;
   logic point_held;
 
-  assign running_slot = state == RUNNING && slot_space && !batch_stopped;
+  assign running_slot = state == RUNNING && slot_space;
   assign engine_idle = !current_valid && !next_valid;
   assign census_own = census_setting && prepared.own;
   assign issued_room = issued_count < (QUEUE_LOG2+1)'(STREAMING_AHEAD)
