@@ -169,18 +169,19 @@ those buckets are still in the probe engine's queue for the stream.
 A stream stops its started batch in the cycle after the first cycle in which
 2 x held_words is at least its registered tail_room, unless the batch is
 unsearched, out of range or a census batch. A room of 0x3FFFF is above every
-doubled count, so it stops nothing. The stop therefore comes four cycles
-after a bucket is taken and two cycles after tail_room changes at the
-stream's port. A stopped batch issues no further point, header or recheck.
-It drops the buckets it holds and takes the rest of its buckets up to
-bucket_last one a cycle, as a batch started under the cutoff does, waits
-for the answers of headers already sent, and then ends with its normal end
-word. Words already in the slot queue and the read pipeline therefore reach
-only the stopped batch's lanes, ahead of its end word. Every in-range query
-of a stopped batch gets an unsearched result with result_cause 3, and
-held_words is zero from the cycle after the stop. A batch that the probe
-engine has not finished looking up ends only when its last bucket has
-arrived.
+doubled count, so it stops nothing. The stopped batch clears the buckets it
+holds in that cycle and issues no further point, header or recheck from the
+next. Its last slot is therefore issued at most four cycles after the
+bucket that brings the count to the room is taken, or two cycles after such
+a tail_room reaches the stream's port. It then takes
+the rest of its buckets up to bucket_last one a cycle, as a batch started
+under the cutoff does, waits for the answers of headers already sent, and
+ends with its normal end word. Words already in the slot queue and the read
+pipeline therefore reach only the stopped batch's lanes, ahead of its end
+word. Every in-range query of a stopped batch gets an unsearched result with
+result_cause 3, and held_words is zero from the cycle after the stop. A
+batch that the probe engine has not finished looking up ends only when its
+last bucket has arrived.
 
 Reference store
 ---------------
