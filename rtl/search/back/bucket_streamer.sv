@@ -796,7 +796,7 @@ module bucket_streamer
       spent_words <= '0;
       remaining_words <= '0;
     end else begin
-      // a stopped batch takes no bucket and issues no word, so its other events are masked here
+      // while a batch is stopped the count stays at zero, and events of the buckets it cleared are masked
       intake_taken <= pending_push;
       reload_taken <= next_to_current;
       skip_taken <= head_pop && !head_streamed && !batch_stopped;
