@@ -102,9 +102,9 @@ pass_raise          out    1      batches started from now on run at rung 7
 pass_cutoff         out    1      batches started from now on stream no bucket
 tail_raise          out    1      as pass_raise, from the tail monitor
 tail_cutoff         out    1      as pass_cutoff, from the tail monitor
-tail_room           out    18     cycles left for the words of a started
-                                  batch, 0x3FFFF before Q and outside a pass
-held_words          in     -      each stream's held words W_h, 17 bits,
+tail_room           out    18     room for a stream's remaining words, doubled,
+                                  0x3FFFF before Q, outside a pass and for no stop
+held_words          in     4x17   remaining words of each stream's started batch,
                                   registered in the stream
 census_sums         in     -      eight 32-bit sums S(r)
 words_streamed      in     32     reference words streamed since census_clear,
@@ -166,6 +166,32 @@ number of queries in the batch. The accumulator adds census_lanes times n to
 sum 0 and census_queries times min(n, C_r) to sum r for r = 1 to 7. The
 lanes return no results in census mode.
 
+The remaining words of a stream (held_words) follow the specification,
+section Tail bound. Each bucket taken adds min(n, C) at the batch's rung, or
+n for a census own voxel. Each word issued takes off one, the last word of a
+bucket takes off what is left of its min(n, C), and a bucket skipped or
+dropped by its recheck takes off the whole. The count shows an event three
+cycles after it. A batch waiting behind the started one adds nothing,
+because a stream takes no bucket of a batch before it starts the batch, so
+those buckets are still in the probe engine's queue for the stream.
+
+A stream stops its started batch in the cycle after the first cycle in which
+2 x held_words is at least its registered tail_room, unless the batch is
+unsearched, out of range or a census batch. A room of 0x3FFFF is above every
+doubled count, so it stops nothing. The stopped batch clears the buckets it
+holds in that cycle and issues no further point, header or recheck from the
+next. Its last slot is therefore issued at most four cycles after the
+bucket that brings the count to the room is taken, or two cycles after such
+a tail_room reaches the stream's port. It then takes
+the rest of its buckets up to bucket_last one a cycle, as a batch started
+under the cutoff does, waits for the answers of headers already sent, and
+ends with its normal end word. Words already in the slot queue and the read
+pipeline therefore reach only the stopped batch's lanes, ahead of its end
+word. Every in-range query of a stopped batch gets an unsearched result with
+result_cause 3, and held_words is zero from the cycle after the stop. A
+batch that the probe engine has not finished looking up ends only when its
+last bucket has arrived.
+
 Reference store
 ---------------
 
@@ -219,9 +245,14 @@ result_cause        out    2      with result: 0 none or a pass switch, 1 raised
 ==================  =====  =====  ==============================================
 
 The result carries the rung of its batch and the unsearched flag. An
-unsearched result has count zero and rung zero. A stream that starts a batch
-while pass_cutoff is high discards the batch's buckets and gives every
-in-range query of it an unsearched result.
+unsearched result has count zero, rung zero and eight zero neighbors, since
+the collector drops the neighbors of every unsearched result. A stream that
+starts a batch while pass_cutoff or tail_cutoff is high discards the batch's
+buckets and gives every in-range query of it an unsearched result.
+result_cause is 1 for every result of a batch raised by tail_raise while
+pass_raise was low at its start, out-of-range results included, and 2 for
+the unsearched results of a batch started while tail_cutoff was high and
+pass_cutoff low, or whose first query carries the probe engine's tail mark.
 
 Host side
 ---------

@@ -332,6 +332,7 @@ module knn_top
     .keyframe_voxels(keyframe_voxels)
   );
 
+
   search_back back (
     .clock(search_clock),
     .reset(search_reset),

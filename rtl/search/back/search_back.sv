@@ -17,13 +17,9 @@ module search_back
   input  logic [DISTANCE_WIDTH-1:0] match_seed,
   input  logic pass_raise,
   input  logic pass_cutoff,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // temporary: the streamers take the tail switches and the room once they stop batches
   input  logic tail_raise,
   input  logic tail_cutoff,
-  input  logic [17:0] tail_room,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic [STREAM_COUNT-1:0][16:0] held_words,
+  input  logic [ROOM_WIDTH-1:0] tail_room,
 
   input  logic [STREAM_COUNT-1:0] query_valid,
   input  query_t query,
@@ -39,6 +35,8 @@ module search_back
   output logic [CAP_RUNGS-1:0][31:0] census_sums,
   output logic [31:0] words_streamed,
   output logic back_idle,
+
+  output logic [STREAM_COUNT-1:0][HELD_WIDTH-1:0] held_words,
 
   output logic result_valid,
   input  logic result_ready,
@@ -70,16 +68,12 @@ module search_back
     .read_data(read_data)
   );
 
-  // temporary: held at zero until the streamers count their held words and the collector passes on the
-  // streams' causes, so the front's pacing sees idle streams and no record has a tail cause
-  assign held_words = '0;
-  assign result_cause = '0;
-
   // streams and lanes
   lane_word_t [STREAM_COUNT-1:0] lane_word;
   logic [STREAM_COUNT-1:0][DISTANCE_WIDTH-1:0] lane_seed;
   logic [STREAM_COUNT-1:0][2:0] batch_rung;
   logic [STREAM_COUNT-1:0] batch_unsearched;
+  logic [STREAM_COUNT-1:0][1:0] batch_cause;
   logic [STREAM_COUNT-1:0][LANES_PER_STREAM-1:0] lane_need;
   /* verilator lint_off UNUSEDSIGNAL */
   // lanes of a stream run in step, so the first lane alone reports headers and ends
@@ -110,8 +104,12 @@ module search_back
       .match_seed(match_seed),
       .pass_raise(pass_raise),
       .pass_cutoff(pass_cutoff),
+      .tail_raise(tail_raise),
+      .tail_cutoff(tail_cutoff),
+      .tail_room(tail_room),
       .query_valid(query_valid[stream]),
       .query(query),
+      .query_tail_mark(query.tail_mark),
       .query_last(query_last),
       .query_space(query_space[stream]),
       .bucket_valid(bucket_valid[stream]),
@@ -136,6 +134,8 @@ module search_back
       .census_count(census_count[stream]),
       .result_rung(batch_rung[stream]),
       .result_unsearched(batch_unsearched[stream]),
+      .result_cause(batch_cause[stream]),
+      .held_words(held_words[stream]),
       .word_issued(word_issued[stream]),
       .idle(stream_idle[stream])
     );
@@ -221,6 +221,7 @@ module search_back
     .shadow_valid(lane_shadow_valid),
     .batch_rung(batch_rung),
     .batch_unsearched(batch_unsearched),
+    .batch_cause(batch_cause),
     .read_word(lane_read),
     .read_select(read_select),
     .read_entry(read_entry),
@@ -228,6 +229,7 @@ module search_back
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result(result),
+    .result_cause(result_cause),
     .busy(collector_busy)
   );
 
