@@ -34,7 +34,7 @@ GATE_LIMIT_US ?= 1000
 GATE_NETLIST ?= $(ROOT)/build/synth/knn_top_synth.v
 GATE_SIMULATOR = $(BUILD)/gate/obj/Vsmoke_top
 
-.PHONY: all test full coverage coverage-test smoke gate cells cases clean
+.PHONY: all test planted full coverage coverage-test smoke gate cells cases clean
 
 all: $(SIMULATOR)
 
@@ -55,9 +55,13 @@ $(COVERAGE_SIMULATOR): tb_top.sv $(MODELS) $(PRIMITIVES) $(HARNESS) $(HARNESS_HE
 	$(VERILATOR) $(VERILATOR_FLAGS) --coverage-line --Mdir $(BUILD)/coverage $(TOP_RTL) $(PRIMITIVES) $(MODELS) \
 		tb_top.sv $(abspath $(HARNESS))
 
-# short set for every landing
+# short set and the planted faults of the testbench's own monitors, for every landing
 test: $(SIMULATOR)
-	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set short --jobs $(JOBS)
+	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --set short --jobs $(JOBS); \
+	short=$$?; $(MAKE) planted; planted=$$?; test $$short = 0 && test $$planted = 0
+
+planted: $(SIMULATOR)
+	python3 run_tests.py --simulator $(SIMULATOR) --build $(BUILD) --planted planted.txt --jobs $(JOBS)
 
 # every scene of the study at full size, and one full scan, outside CI
 full: $(SIMULATOR) $(MODEL_BUILD)/knn_scenes

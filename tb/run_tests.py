@@ -19,7 +19,7 @@ def read_tests(path, wanted, build):
                 continue
             fields = line.split()
             name, test_set, scenario, limit = fields[:4]
-            if test_set != wanted:
+            if wanted is not None and test_set != wanted:
                 continue
             scenario = scenario.replace("$BUILD", build)
             if not os.path.isabs(scenario):
@@ -38,6 +38,17 @@ def read_misses(path):
                     name, _, reason = line.partition(" ")
                     misses[name] = reason.strip()
     return misses
+
+
+def read_planted(path):
+    rows = []
+    with open(path) as table:
+        for line in table:
+            if line.lstrip().startswith("#") or not line.strip():
+                continue
+            fault, test, pattern = line.strip().split(None, 2)
+            rows.append((fault, test, pattern))
+    return rows
 
 
 def run(test, simulator, build, coverage, wall_limit, plusargs):
@@ -72,6 +83,43 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
     return name, passed, elapsed, details, log_path, rows
 
 
+# A planted fault is caught when its run fails with the message of every check that the table names for it.
+def run_planted(arguments, build, wall_limit):
+    tests = {test[0]: test for test in read_tests(os.path.join(ROOT, "tb", "tests.txt"), None, build)}
+    groups = {}
+    for fault, test, pattern in read_planted(arguments.planted):
+        groups.setdefault((fault, test), []).append(pattern)
+    caught = missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {}
+        for (fault, test), patterns in groups.items():
+            if test not in tests:
+                print("FAIL  %s on %s: no such test" % (fault, test))
+                missed += 1
+                continue
+            name, scenario, limit, options = tests[test]
+            planted = ("%s_%s" % (name, fault), scenario, limit, options + ["plant=" + fault, "+plant=" + fault])
+            futures[(fault, test)] = pool.submit(run, planted, arguments.simulator, build, False, wall_limit, [])
+        for (fault, test), future in futures.items():
+            name, passed, elapsed, details, log_path, rows = future.result()
+            with open(log_path) as log:
+                failures = [line for line in log.read().splitlines() if " FAIL " in line or line.startswith("FAIL")]
+            unseen = [pattern for pattern in groups[(fault, test)]
+                      if not any(re.search(pattern, line) for line in failures)]
+            if not passed and not unseen:
+                caught += 1
+                print("ok    %-24s on %-16s %6.1f s" % (fault, test, elapsed))
+                for pattern in groups[(fault, test)]:
+                    print("    " + next(line for line in failures if re.search(pattern, line)).strip()[:160])
+            else:
+                missed += 1
+                print("FAIL  %-24s on %-16s %6.1f s  %s" % (fault, test, elapsed, log_path))
+                for pattern in unseen:
+                    print("    no failure matches: " + pattern)
+    print("%d planted faults caught, %d missed" % (caught, missed))
+    return 1 if missed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True)
@@ -83,11 +131,17 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=None)
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--table", help="writes the pass table of every run to this file")
+    parser.add_argument("--planted", help="runs the planted faults of this table instead of a set")
     arguments = parser.parse_args()
 
     build = os.path.abspath(arguments.build)
     os.makedirs(os.path.join(build, "logs"), exist_ok=True)
     os.makedirs(os.path.join(build, "runs"), exist_ok=True)
+    if arguments.planted:
+        if not os.access(arguments.simulator, os.X_OK):
+            print("FAIL: simulator %s is missing" % arguments.simulator)
+            return 1
+        return run_planted(arguments, build, arguments.wall_limit or 600)
     tests = read_tests(os.path.join(ROOT, "tb", "tests.txt"), arguments.set, build)
     if arguments.only:
         tests = [test for test in tests if test[0] in arguments.only]
@@ -132,8 +186,8 @@ def main():
                 failed += 1
     if arguments.table:
         lines = ["| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
-                 "Raised, unsearched | Limits |",
-                 "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + table
+                 "Raised, unsearched | Tail raised, tail unsearched, stopped | Limits |",
+                 "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + table
         with open(arguments.table, "w") as output:
             output.write("\n".join(lines) + "\n")
         print("\n".join([""] + lines + [""]))

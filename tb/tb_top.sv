@@ -56,6 +56,7 @@ module tb_top;
   localparam int ACTION_PACE = 22;
   localparam int ACTION_RESET_TWICE = 23;
   localparam int ACTION_WAIT_RECORDS = 24;
+  localparam int ACTION_HOST_PAUSE = 25;
 
   // trigger codes of a reset or a clock stop
   localparam int TRIGGER_NOW = 0;
@@ -70,6 +71,7 @@ module tb_top;
   localparam int TRIGGER_CLOCK_EDGE = 9;
   localparam int TRIGGER_END_RECORD = 10;
   localparam int TRIGGER_DUMP_END = 11;
+  localparam int TRIGGER_LAST_QUERY = 12;
 
   // event codes reported to the harness
   localparam int EVENT_RESET_START = 1;
@@ -172,6 +174,16 @@ module tb_top;
   bit release_access_due = 1'b0;
   int builds_started = 0;
   int reads_at_build_start = 0;
+
+  // a planted fault of the testbench's own monitors, named by +plant
+  string plant = "";
+
+  initial void'($value$plusargs("plant=%s", plant));
+
+  // search cycles for which the host stops reading at the last query of a pass
+  int host_pause_cycles = 0;
+  realtime last_query_time = -1.0;
+  int last_queries_seen = 0;
 
   // search clock period, measured
   realtime search_rise = -1.0;
@@ -311,12 +323,6 @@ module tb_top;
     if (started && dut.pass_start === 1'b1)
       tb_event(EVENT_PASS_START, 0, $realtime);
 
-  // last query of a pass, taken by the front outside the census
-  always @(posedge dut.search_clock)
-    if (started && dut.front.query_entering === 1'b1 && dut.front.read_last === 1'b1
-        && dut.front.census_mode === 1'b0)
-      tb_event(EVENT_LAST_QUERY, int'(dut.front.read_index), $realtime);
-
   // Pass time bound, watched from the pass start with M = T' + 18 (N - P). T is the pass cycle of end-of-pass
   // word 5, 0 in the cycle after pass_start, and P counts the record_taken pulses of the cycles before. T'
   // leaves out the cycles in which the packer waits for FIFO room while the virtual drain, a host taking a
@@ -346,11 +352,54 @@ module tb_top;
   string switch_names [2] = '{"pass_raise", "pass_cutoff"};
 
   function automatic void end_bound_watch();
-    tb_pass_bound(switch_seen[0] < 0 ? 0 : switch_seen[0] > BOUND_TOP ? BOUND_TOP : switch_seen[0],
-                  switch_seen[1] < 0 ? 0 : switch_seen[1] > BOUND_TOP ? BOUND_TOP : switch_seen[1], census_taken,
-                  bound_limits[0], bound_limits[1], bound_limits[2], $realtime);
+    if (plant != "bound_unreported" && plant != "bound_unwatched")
+      tb_pass_bound(switch_seen[0] < 0 ? 0 : switch_seen[0] > BOUND_TOP ? BOUND_TOP : switch_seen[0],
+                    switch_seen[1] < 0 ? 0 : switch_seen[1] > BOUND_TOP ? BOUND_TOP : switch_seen[1],
+                    plant == "census_count" ? census_taken + 1 : census_taken,
+                    plant == "limit_read" ? bound_limits[0] + 1 : bound_limits[0], bound_limits[1], bound_limits[2],
+                    $realtime);
     bound_pass = 1'b0;
     bound_phase = 1'b0;
+  endfunction
+
+  // The last query of a pass is taken by the front outside the census. Its pass cycle is that of end-of-pass
+  // word 16, and the host can pause its reads from it.
+  task automatic last_query();
+    realtime seen;
+    seen = plant == "q_early" ? $realtime - 1.0e6 : $realtime;
+    if (!bound_pass) begin
+      tb_fail("the front took a last query outside a pass", $realtime);
+      if (plant == "q_outside")
+        tb_event(EVENT_LAST_QUERY, 0, seen);
+      return;
+    end
+    last_query_time = $realtime;
+    last_queries_seen++;
+    if (plant != "q_lost")
+      tb_event(EVENT_LAST_QUERY, plant == "q_cycle" ? bound_t + 1 : bound_t, seen);
+    if (plant == "q_twice")
+      tb_event(EVENT_LAST_QUERY, bound_t, seen);
+    if (host_pause_cycles > 0) begin
+      host.stall(host_pause_cycles * search_period);
+      tb_note($sformatf("the host pauses its reads for %0d search cycles from the last query",
+                        host_pause_cycles), $realtime);
+    end
+  endtask
+
+  // the switch levels as the watch sees them, where a planted fault can change them
+  logic raise_before = 1'b0;
+
+  function automatic logic seen_raise();
+    logic level;
+    level = dut.front.pass_raise;
+    if (plant == "raise_in_census" && !bound_phase)
+      level = 1'b1;
+    if (plant == "raise_early" && bound_phase)
+      level = 1'b1;
+    if (plant == "raise_late")
+      level = raise_before;
+    raise_before = dut.front.pass_raise;
+    return level;
   endfunction
 
   function automatic void watch_switch(input int which, input logic level);
@@ -383,7 +432,7 @@ module tb_top;
       bound_pass = 1'b0;
       bound_phase = 1'b0;
     end else if (dut.job_done === 1'b1) begin
-      if (bound_pass)
+      if (bound_pass || plant == "bound_on_build")
         end_bound_watch();
       tb_event(EVENT_JOB_DONE, int'(dut.job_status), $realtime);
     end else begin
@@ -395,16 +444,19 @@ module tb_top;
         for (int which = 0; which < 2; which++)
           if (bound_phase && switch_due[which] < 0 && bound_m >= bound_limits[which])
             switch_due[which] = bound_t + BOUND_DELAY;
-        watch_switch(0, dut.front.pass_raise);
+        watch_switch(0, seen_raise());
         watch_switch(1, dut.front.pass_cutoff);
         if (dut.front.query_entering === 1'b1 && dut.front.census_mode === 1'b1) begin
           census_taken++;
-          if (bound_t - census_start > bound_limits[2] + BOUND_DELAY && !census_late) begin
+          if (bound_t - census_start > (plant == "census_late" ? 0 : bound_limits[2]) + BOUND_DELAY
+              && !census_late) begin
             census_late = 1'b1;
             tb_fail($sformatf("the census took a query %0d cycles after it started, past its limit of %0d",
                               bound_t - census_start, bound_limits[2]), $realtime);
           end
         end
+        if (dut.front.query_entering === 1'b1 && dut.front.read_last === 1'b1 && dut.front.census_mode === 1'b0)
+          last_query();
         drain_taken = dut.host.record_taken === 1'b1;
         if (drain_taken) begin
           bound_m -= DRAIN_CYCLES;
@@ -424,9 +476,13 @@ module tb_top;
         end
         drain_queue += drain_taken ? 1 : 0;
         bound_t++;
-      end else if ((dut.front.pass_raise !== 1'b0 || dut.front.pass_cutoff !== 1'b0) && !switch_outside) begin
+      end else if ((dut.front.pass_raise !== 1'b0 || dut.front.pass_cutoff !== 1'b0 || plant == "cutoff_outside")
+                   && !switch_outside) begin
         switch_outside = 1'b1;
         tb_fail("pass_raise or pass_cutoff is high outside a pass", $realtime);
+      end else if (dut.front.query_entering === 1'b1 && dut.front.read_last === 1'b1
+                   && dut.front.census_mode === 1'b0) begin
+        last_query();
       end
     end
 
@@ -448,11 +504,14 @@ module tb_top;
       census_start = 0;
       census_late = 1'b0;
       switch_outside = 1'b0;
+      raise_before = 1'b0;
     end
   end
 
   always @(posedge dut.search_clock)
     if (started && dut.build_start === 1'b1) begin
+      if (plant == "q_outside")
+        last_query();
       builds_started++;
       reads_at_build_start = memory.reads;
       tb_event(EVENT_BUILD_START, 0, $realtime);
@@ -772,6 +831,33 @@ module tb_top;
     hold_for_search_reset();
   endtask
 
+  // a search reset that many search cycles after the next last query, within the 40 ns pattern of the clocks
+  task automatic aim_last_query(input int cycles);
+    int seen_before;
+    realtime send;
+    real landed;
+    if (write_latency < 0.0) begin
+      tb_fail("a search reset aimed from the last query needs an earlier RESET_CONTROL write to time it", $realtime);
+      return;
+    end
+    seen_before = last_queries_seen;
+    wait (last_queries_seen > seen_before);
+    send = aligned_send(last_query_time + (plant == "aim_late" ? cycles + 10 : cycles) * search_period);
+    if (send < $realtime) begin
+      tb_fail($sformatf("the search reset cannot reach %0d cycles after the last query", cycles), $realtime);
+      return;
+    end
+    #(send - $realtime);
+    pulse_reset(3);
+    wait (domain_reset[3] === 1'b1);
+    landed = ($realtime - last_query_time) / search_period;
+    if (landed < cycles - 3.0 || landed > cycles + 3.0)
+      tb_fail($sformatf("the search reset aimed %0d cycles after the last query came %0.1f cycles after it", cycles,
+                        landed), $realtime);
+    else
+      tb_note($sformatf("search reset %0.1f search cycles after the last query", landed), $realtime);
+  endtask
+
   // A second write that reaches the reset controller while the first pulse
   // runs. The domain reset nets are probed, because no pin shows a receive
   // domain's reset and the others look idle.
@@ -1069,6 +1155,7 @@ module tb_top;
             TRIGGER_CLOCK_EDGE: fork force_hram_reset(first); join_none
             TRIGGER_END_RECORD: fork aim_end_record(first); join_none
             TRIGGER_DUMP_END: fork aim_dump_end(first); join_none
+            TRIGGER_LAST_QUERY: fork aim_last_query(first); join_none
             default: fork triggered_reset(domain, trigger, first, second); join_none
           endcase
         end
@@ -1100,6 +1187,8 @@ module tb_top;
         ACTION_WAIT_RECORDS: wait (tb_results_received() >= arguments[0]);
 
         ACTION_HOST_RATE: host.set_rate(value);
+
+        ACTION_HOST_PAUSE: host_pause_cycles = arguments[0];
 
         ACTION_PACE: frame_spacing = value;
 

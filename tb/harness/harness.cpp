@@ -47,6 +47,7 @@ enum Action {
     action_pace = 22,
     action_reset_twice = 23,
     action_wait_records = 24,
+    action_host_pause = 25,
     action_final_checks = 1000,
 };
 
@@ -63,6 +64,7 @@ enum Trigger {
     trigger_clock_edge = 9,
     trigger_end_record = 10,
     trigger_dump_end = 11,
+    trigger_last_query = 12,
 };
 
 enum Event {
@@ -153,6 +155,8 @@ struct Snapshot {
 struct PassWish {
     std::array<int, 3> kinds = {-1, -1, -1};
     int census_cut = -1;
+    std::array<int, 3> tail = {-1, -1, -1};
+    int pass_switches = -1;
 };
 
 struct Job {
@@ -179,6 +183,8 @@ struct Job {
     double start_time = -1.0;
     double end_time = -1.0;
     double last_query_time = -1.0;
+    uint32_t last_query_cycle = 0;
+    uint32_t last_queries = 0;
     bool hardware_done = false;
     bool started = false;
     bool bridge_reset = false;
@@ -217,6 +223,9 @@ struct PassFigures {
     uint32_t unsearched = 0;
     uint32_t raise_cycle = 0;
     uint32_t cutoff_cycle = 0;
+    uint32_t tail_raised = 0;
+    uint32_t tail_unsearched = 0;
+    uint32_t stopped = 0;
     bool met = true;
 };
 
@@ -252,7 +261,8 @@ struct MatchRead {
 constexpr double pass_limit_ms = 10.0;
 constexpr double tail_limit_ms = 1.0;
 
-constexpr size_t end_words = 14;
+constexpr size_t end_words = 17;
+static_assert(knn::pass_end_words == end_words, "the model's end-of-pass record is not the specification's");
 
 struct PortExpectation {
     uint32_t packets = 0;
@@ -309,6 +319,8 @@ public:
     bool estimate = true;
     double start_rate = 400.0;
     double start_pace = 20.0;
+    long host_pause = 0;
+    std::string plant;
     int64_t match_limit = -1;
 
     std::vector<Step> steps;
@@ -340,6 +352,7 @@ public:
 
     // upstream parser
     std::vector<uint32_t> record;
+    int short_words = 0;
     size_t record_length = 0;
     bool discarding = false;
     bool resync_first = false;
@@ -387,6 +400,8 @@ public:
     void dispatch();
     void result_record();
     void pass_end();
+    void plant_end_record();
+    void plant_result_record();
     void simple_record(Job::Kind kind, const char* what);
     void read_response();
     void dump_header();
@@ -414,6 +429,8 @@ public:
     void match_registers();
     void match_state(const MatchState& state);
     void check_pass_records(Job& job, const std::vector<uint32_t>& end, bool complete);
+    void check_tail_words(Job& job, const std::vector<uint32_t>& end, bool complete, uint32_t raised,
+                          uint32_t unsearched);
 };
 
 Harness harness;
@@ -426,6 +443,37 @@ std::vector<std::string> split(const std::string& text)
     while (stream >> word)
         words.push_back(word);
     return words;
+}
+
+bool whole_number(const std::string& text, long& value)
+{
+    char* end = nullptr;
+    value = std::strtol(text.c_str(), &end, 0);
+    return !text.empty() && *end == 0 && value >= 0;
+}
+
+// what a scenario can want of the tail counts of a pass, each none or at least one record
+const char* const tail_keys[] = {"tail_raised", "tail_unsearched", "stopped"};
+const char* const tail_amounts[] = {"none", "any"};
+
+// Planted faults of the testbench's own monitors. The first group corrupts what tb_top watches, the second the
+// words that the harness reads, and each must make its check fail.
+const char* const planted_faults[] = {
+    "q_lost", "q_cycle", "q_early", "q_twice", "q_outside", "raise_in_census", "raise_early", "raise_late",
+    "cutoff_outside", "census_late", "census_count", "limit_read", "bound_unreported", "bound_on_build",
+    "bound_unwatched",
+    "word_6_count", "word_6_reserved", "word_6_rung", "word_6_cut_count", "word_6_cut_rung", "word_8_dropped",
+    "word_11", "word_12_wide", "word_12_13_zero", "refused_words", "result_query", "result_rung", "result_word",
+    "result_flags", "expect_pass_flip", "word_14_raised", "word_14_unsearched", "word_15", "word_16_unused",
+    "word_16_one", "end_record_short", "aim_late",
+};
+
+bool planted_fault(const std::string& name)
+{
+    for (const char* known : planted_faults)
+        if (name == known)
+            return true;
+    return false;
 }
 
 void Harness::push(int code, std::initializer_list<int> arguments, double value)
@@ -472,6 +520,10 @@ bool Harness::start(const std::string& path, const std::string& options)
             start_rate = std::atof(option.c_str() + 10);
         else if (option.rfind("pace=", 0) == 0)
             start_pace = std::atof(option.c_str() + 5);
+        else if (option.rfind("host_pause=", 0) == 0 && whole_number(option.substr(11), host_pause))
+            ;
+        else if (option.rfind("plant=", 0) == 0 && planted_fault(option.substr(6)))
+            plant = option.substr(6);
         else if (option.rfind("match_limit=", 0) == 0)
             match_limit = uint32_t(std::strtoul(option.c_str() + 12, nullptr, 0));
         else {
@@ -530,6 +582,9 @@ bool Harness::start(const std::string& path, const std::string& options)
     hook.estimate = estimate;
     push(action_host_rate, {}, start_rate);
     push(action_pace, {}, start_pace * 1e3);
+    push(action_host_pause, {int(host_pause)});
+    if (plant == "bound_unwatched")
+        unwatched = true;
     push(action_ready, {}, 3e6);
 
     // a distance limit for a scene that does not set one, enabled and in coordinate LSBs
@@ -797,6 +852,12 @@ void Harness::plan_directive(const Directive& directive)
         double rate = std::atof(w[1].c_str());
         hook.config.host_rate = rate * 1e6;
         push(action_host_rate, {}, rate);
+    } else if (op == "host_pause" && need(2)) {
+        long cycles = 0;
+        if (whole_number(w[1], cycles))
+            push(action_host_pause, {int(cycles)});
+        else
+            fail("line %d: host_pause needs a number of search cycles, not %s", directive.line, w[1].c_str());
     } else if (op == "stall" && need(2)) {
         push(action_stall, {}, number_with_unit(w[1]));
     } else if (op == "ppm" && need(3)) {
@@ -860,6 +921,13 @@ void Harness::plan_directive(const Directive& directive)
                 else if (w[4] != "any")
                     fail("line %d: the closing record must be any, required or none", directive.line);
             }
+        } else if (domain == search && w.size() >= 4 && w[2] == "last_query") {
+            long cycles = 0;
+            if (whole_number(w[3], cycles))
+                push(action_reset, {domain, trigger_last_query, int(cycles)});
+            else
+                fail("line %d: reset search last_query needs a number of search cycles, not %s", directive.line,
+                     w[3].c_str());
         } else if (domain == search && w.size() >= 4 && w[2] == "dump_end") {
             push(action_reset, {domain, trigger_dump_end, std::atoi(w[3].c_str())});
             dump_end_target = true;
@@ -997,8 +1065,29 @@ void Harness::plan_directive(const Directive& directive)
                 wish_next.census_cut = w[i].back() - '0';
                 known = true;
             }
+            for (int key = 0; key < 3; key++)
+                for (int amount = 0; amount < 2; amount++)
+                    if (w[i] == std::string(tail_keys[key]) + "=" + tail_amounts[amount]) {
+                        wish_next.tail[key] = amount;
+                        known = true;
+                    }
+            for (int amount = 0; amount < 2; amount++)
+                if (w[i] == std::string("pass_switches=") + tail_amounts[amount]) {
+                    wish_next.pass_switches = amount;
+                    known = true;
+                }
             if (!known)
                 fail("line %d: expect_pass does not know %s", directive.line, w[i].c_str());
+        }
+        if (plant == "expect_pass_flip") {
+            for (int& amount : wish_next.kinds)
+                amount = amount < 0 ? -1 : 2 - amount;
+            if (wish_next.census_cut >= 0)
+                wish_next.census_cut ^= 1;
+            for (int& amount : wish_next.tail)
+                amount = amount < 0 ? -1 : 1 - amount;
+            if (wish_next.pass_switches >= 0)
+                wish_next.pass_switches ^= 1;
         }
     } else if (op == "note") {
         std::string text;
@@ -1130,6 +1219,12 @@ void Harness::upstream(uint32_t word)
         return;
     }
 
+    // as a design that sends only the first 14 words of an end-of-pass record
+    if (plant == "end_record_short" && record.size() == 14 && (record[0] >> 28) == 0x2 && short_words < 3) {
+        short_words++;
+        return;
+    }
+    short_words = 0;
     record.push_back(word);
     if (record.size() == 1) {
         uint32_t type = word >> 28;
@@ -1209,6 +1304,7 @@ void Harness::result_record()
     if (job.start_time < 0)
         job.start_time = now;
     uint32_t query = record[0] & 0x7FFF;
+    plant_result_record();
     if (((record[0] >> 22) & 7) != (job.sequence & 7))
         fail("result record for query %u carries pass number %u, expected %u", query, (record[0] >> 22) & 7,
              job.sequence & 7);
@@ -1224,6 +1320,7 @@ void Harness::result_record()
 void Harness::pass_end()
 {
     match_state({record[8], record[9], record[10], record[1], record[11]});
+    plant_end_record();
     if (jobs.empty() || jobs.front().kind != Job::Kind::pass) {
         fail("end-of-pass record %08x with no pass running", record[0]);
         return;
@@ -1240,6 +1337,58 @@ void Harness::pass_end()
     job.end_time = now;
     finish_pass(job);
     jobs.pop_front();
+}
+
+// the words of a record as a planted fault changes them before they are checked
+void Harness::plant_end_record()
+{
+    uint32_t status = record[0] & 0xF;
+    bool cut = (record[6] >> 3) & 1;
+    if (plant == "word_6_count")
+        record[6] += 1u << 16;
+    else if (plant == "word_6_reserved")
+        record[6] |= 0x10;
+    else if (plant == "word_6_rung" && !cut)
+        record[6] ^= 1;
+    else if (plant == "word_6_cut_count" && cut)
+        record[6] |= 0xFFFFu << 16;
+    else if (plant == "word_6_cut_rung" && cut)
+        record[6] |= 7;
+    else if (plant == "word_8_dropped" && record[3] != 0)
+        record[8] += record[3] + 1;
+    else if (plant == "word_11")
+        record[11] += 1;
+    else if (plant == "word_12_wide")
+        record[12] |= 1u << 20;
+    else if (plant == "word_12_13_zero")
+        record[12] = record[13] = 0;
+    else if (plant == "refused_words" && (status == knn::status_no_keyframe || status == knn::status_no_scan))
+        record[9] = 1;
+    else if (plant == "word_14_raised" && status == knn::status_complete)
+        record[14] += 1;
+    else if (plant == "word_14_unsearched" && status == knn::status_complete)
+        record[14] += 1u << 16;
+    else if (plant == "word_15" && status == knn::status_complete)
+        record[15] += 1;
+    else if (plant == "word_16_unused")
+        record[16] |= 1u << 20;
+    else if (plant == "word_16_one")
+        record[16] += 1;
+}
+
+void Harness::plant_result_record()
+{
+    bool unsearched = (record[0] >> 21) & 1;
+    if (plant == "result_query")
+        record[0] ^= 0x2000;
+    else if (plant == "result_rung" && !unsearched)
+        record[0] ^= 3u << 25;
+    else if (plant == "result_word")
+        record[1] ^= 1;
+    else if (plant == "result_flags" && ((record[0] >> 20) & 1))
+        record[0] |= 1u << 21;
+    else if (plant == "result_flags" && unsearched)
+        record[0] |= 1u << 15;
 }
 
 // The end-of-pass record that was on its way to the host at the search reset
@@ -1320,7 +1469,7 @@ void Harness::finish_pass(Job& job)
     }
     results_dropped += dropped;
 
-    if (!report_passes || status != knn::status_complete)
+    if (status != knn::status_complete)
         return;
 
     // times run to the last word of the end-of-pass record at the FT601 pins
@@ -1333,16 +1482,22 @@ void Harness::finish_pass(Job& job)
     figures.unsearched = end[11] >> 16;
     figures.raise_cycle = end[12];
     figures.cutoff_cycle = end[13];
+    figures.tail_raised = end[14] & 0xFFFF;
+    figures.tail_unsearched = end[14] >> 16;
+    figures.stopped = end[15] & 0xFFFF;
     if (job.started)
         figures.pass_ms = (now - job.start_time) / 1e6;
     if (job.last_query_time >= 0)
         figures.tail_ms = (now - job.last_query_time) / 1e6;
-    std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
-                "%" PRIu64 " cycles, end record %.3f ms after the pass started and %.3f ms after its last query, "
-                "%u words streamed (estimate %u), %u raised from cycle %u, %u unsearched from cycle %u\n",
-                name.c_str(), job.sequence, figures.records, end[5], end[5] / 75e3, job.estimate_cycles,
-                figures.pass_ms, figures.tail_ms, end[7], want[7], figures.raised, figures.raise_cycle,
-                figures.unsearched, figures.cutoff_cycle);
+    if (report_passes)
+        std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
+                    "%" PRIu64 " cycles, end record %.3f ms after the pass started and %.3f ms after its last query "
+                    "at cycle %u, %u words streamed (estimate %u), %u raised from cycle %u, %u unsearched from cycle "
+                    "%u, %u raised and %u unsearched by the tail switches, %u unsearched by stops\n",
+                    name.c_str(), job.sequence, figures.records, end[5], end[5] / 75e3, job.estimate_cycles,
+                    figures.pass_ms, figures.tail_ms, end[16], end[7], want[7], figures.raised, figures.raise_cycle,
+                    figures.unsearched, figures.cutoff_cycle, figures.tail_raised, figures.tail_unsearched,
+                    figures.stopped);
 
     if (check_budget) {
         if (end[5] > 750000) {
@@ -1369,7 +1524,8 @@ void Harness::finish_pass(Job& job)
                  job.sequence, figures.tail_ms, tail_limit_ms);
         }
     }
-    pass_figures.push_back(figures);
+    if (report_passes)
+        pass_figures.push_back(figures);
 }
 
 // Every record is checked at the rung or with the unsearched flag that it states, and the counters of
@@ -1535,16 +1691,24 @@ void Harness::check_pass_records(Job& job, const std::vector<uint32_t>& end, boo
             fail("pass %u: end-of-pass word 13 gives the cutoff at cycle %u, pass_cutoff rose at cycle %u",
                  job.sequence, end[13], job.cutoff_cycle);
     }
-    if (raised && end[12] == 0)
-        fail("pass %u: %u records raised with no raise", job.sequence, raised);
-    if (unsearched && end[13] == 0)
-        fail("pass %u: %u records unsearched with no cutoff", job.sequence, unsearched);
+    // records that the tail switches and the stop did not cause need a pass switch
+    uint32_t tail_raised = end[14] & 0xFFFF;
+    uint32_t tail_unsearched = (end[14] >> 16) + (end[15] & 0xFFFF);
+    if (raised > tail_raised && end[12] == 0)
+        fail("pass %u: %u records raised with no raise, %u of them by tail_raise", job.sequence, raised, tail_raised);
+    if (unsearched > tail_unsearched && end[13] == 0)
+        fail("pass %u: %u records unsearched with no cutoff, %u of them by tail_cutoff or a stop", job.sequence,
+             unsearched, tail_unsearched);
     if ((end[12] >> 20) != 0 || (end[13] >> 20) != 0)
         fail("pass %u: switch cycles %08x and %08x are wider than 20 bits", job.sequence, end[12], end[13]);
+    check_tail_words(job, end, complete, raised, unsearched);
 
     if (no_bound && (raised || unsearched || end[11] || end[12] || end[13]))
         fail("pass %u: %u records raised and %u unsearched (words 11 to 13 %08x %08x %08x), where the pass must "
              "keep its rung", job.sequence, raised, unsearched, end[11], end[12], end[13]);
+    if (no_bound && (end[14] || end[15]))
+        fail("pass %u: end-of-pass words 14 and 15 are %08x %08x, where no tail switch or stop may act",
+             job.sequence, end[14], end[15]);
     // out-of-range queries take the rung of their batch but are never searched, so they count in no kind
     std::array<uint32_t, 3> kinds = {at_census_rung, raised_in_range, unsearched};
     const char* const kind_names[] = {"at the census rung", "raised", "unsearched"};
@@ -1558,11 +1722,71 @@ void Harness::check_pass_records(Job& job, const std::vector<uint32_t>& end, boo
             fail("pass %u: %u of %u in-range records %s, the scenario wants %s", job.sequence, kinds[kind], total,
                  kind_names[kind], amounts[wanted]);
     }
+    std::array<uint32_t, 3> tail_counts = {end[14] & 0xFFFF, end[14] >> 16, end[15] & 0xFFFF};
+    for (int key = 0; key < 3; key++) {
+        int wanted = job.wish.tail[key];
+        if (wanted >= 0 && (tail_counts[key] > 0) != (wanted > 0))
+            fail("pass %u: %s is %u, the scenario wants %s", job.sequence, tail_keys[key], tail_counts[key],
+                 tail_amounts[wanted]);
+    }
+    if (job.wish.pass_switches >= 0 && (end[12] || end[13]) != (job.wish.pass_switches > 0))
+        fail("pass %u: pass switches at cycles %u and %u, the scenario wants %s", job.sequence, end[12], end[13],
+             tail_amounts[job.wish.pass_switches]);
     if (job.wish.census_cut >= 0 && int((end[6] >> 3) & 1) != job.wish.census_cut)
         fail("pass %u: census cut is %u, the scenario wants %d", job.sequence, (end[6] >> 3) & 1, job.wish.census_cut);
     if (raised || unsearched)
         note("pass %u: of %u in-range records %u at rung %d, %u raised from cycle %u and %u unsearched from cycle %u",
              job.sequence, in_range, at_census_rung, census_rung, raised, end[12], unsearched, end[13]);
+}
+
+// Words 14 to 16 of the tail bound. Records raised by tail_raise, unsearched by tail_cutoff and unsearched by
+// a stop are among those of word 11, and all of them when the pass switch of the kind stayed low. Word 16 is
+// the pass cycle of Q, a timing word, checked against the cycle in which the testbench saw the front take the
+// last query. The model predicts words 14 and 15 only where no record was raised or unsearched.
+void Harness::check_tail_words(Job& job, const std::vector<uint32_t>& end, bool complete, uint32_t raised,
+                               uint32_t unsearched)
+{
+    uint32_t word_raised = end[11] & 0xFFFF;
+    uint32_t word_unsearched = end[11] >> 16;
+    uint32_t tail_raised = end[14] & 0xFFFF;
+    uint32_t tail_unsearched = end[14] >> 16;
+    uint32_t stopped = end[15] & 0xFFFF;
+    if ((end[15] >> 16) != 0 || (end[16] >> 20) != 0)
+        fail("pass %u: end-of-pass words 15 and 16 are %08x %08x, with unused bits set", job.sequence, end[15],
+             end[16]);
+    if (tail_raised > word_raised || (end[12] == 0 && tail_raised != word_raised))
+        fail("pass %u: end-of-pass word 14 counts %u records raised by tail_raise, word 11 counts %u raised%s",
+             job.sequence, tail_raised, word_raised, end[12] == 0 ? " with pass_raise low" : "");
+    if (tail_unsearched + stopped > word_unsearched || (end[13] == 0 && tail_unsearched + stopped != word_unsearched))
+        fail("pass %u: end-of-pass words 14 and 15 count %u records unsearched by tail_cutoff and %u by stops, word "
+             "11 counts %u unsearched%s", job.sequence, tail_unsearched, stopped, word_unsearched,
+             end[13] == 0 ? " with pass_cutoff low" : "");
+    if (raised == 0 && unsearched == 0 && end[3] == 0)
+        for (size_t i = 14; i < 16; i++)
+            if (end[i] != job.expected_end[i])
+                fail("pass %u: end-of-pass word %zu is %08x, expected %08x", job.sequence, i, end[i],
+                     job.expected_end[i]);
+    if (!complete)
+        return;
+
+    // a pass over an empty scan has no Q, and a replayed run does not watch the front
+    if (job.last_queries > 1)
+        fail("pass %u: the front took a last query %u times", job.sequence, job.last_queries);
+    if (job.base.results.empty()) {
+        if (job.last_queries || end[14] || end[15] || end[16])
+            fail("pass %u over an empty scan: %u last queries seen, end-of-pass words 14 to 16 %08x %08x %08x",
+                 job.sequence, job.last_queries, end[14], end[15], end[16]);
+    } else if (unwatched) {
+        if (end[16] == 0 || end[16] >= end[5])
+            fail("pass %u: end-of-pass word 16 gives Q at cycle %u, outside the pass of %u cycles", job.sequence,
+                 end[16], end[5]);
+    } else if (job.last_queries == 0) {
+        fail("pass %u: the front was never seen to take its last query, so word 16 and the tail cannot be checked",
+             job.sequence);
+    } else if (end[16] != std::min<uint32_t>(job.last_query_cycle, 0xFFFFF)) {
+        fail("pass %u: end-of-pass word 16 gives Q at pass cycle %u, the front took the last query at pass cycle %u",
+             job.sequence, end[16], job.last_query_cycle);
+    }
 }
 
 // The match registers hold the words of the last end-of-pass record written, which can be newer than the
@@ -1601,8 +1825,8 @@ void Harness::match_registers()
 void Harness::print_pass_table()
 {
     std::printf("\n| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
-                "Raised, unsearched | Limits |\n");
-    std::printf("| --- | --- | --- | --- | --- | --- | --- | --- | --- |\n");
+                "Raised, unsearched | Tail raised, tail unsearched, stopped | Limits |\n");
+    std::printf("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |\n");
     for (const PassFigures& row : pass_figures) {
         const char* verdict = !row.met ? "missed" : check_budget && check_tail ? "met" : check_tail ? "1 ms met"
                             : check_budget ? "10 ms met" : "not checked";
@@ -1611,12 +1835,16 @@ void Harness::print_pass_table()
             std::snprintf(pass_time, sizeof pass_time, "%.3f ms", row.pass_ms);
         if (row.tail_ms >= 0)
             std::snprintf(tail, sizeof tail, "%.3f ms", row.tail_ms);
-        char bound[64] = "none";
+        // word 11, with the pass switch cycles of words 12 and 13 where they rose
+        char bound[96] = "none";
         if (row.raise_cycle || row.cutoff_cycle)
             std::snprintf(bound, sizeof bound, "%u from cycle %u, %u from cycle %u", row.raised, row.raise_cycle,
                           row.unsearched, row.cutoff_cycle);
-        std::printf("| %s | %u | %zu | %u | %" PRIu64 " | %s | %s | %s | %s |\n", name.c_str(), row.sequence,
-                    row.records, row.cycles, row.estimate, pass_time, tail, bound, verdict);
+        else if (row.raised || row.unsearched)
+            std::snprintf(bound, sizeof bound, "%u, %u, no pass switch", row.raised, row.unsearched);
+        std::printf("| %s | %u | %zu | %u | %" PRIu64 " | %s | %s | %s | %u, %u, %u | %s |\n", name.c_str(),
+                    row.sequence, row.records, row.cycles, row.estimate, pass_time, tail, bound, row.tail_raised,
+                    row.tail_unsearched, row.stopped, verdict);
     }
     std::printf("\n");
 }
@@ -1967,13 +2195,19 @@ void Harness::event(int kind, int argument, double time)
                 break;
             }
         break;
-    case event_last_query:
-        for (auto job = jobs.rbegin(); job != jobs.rend(); ++job)
-            if (job->kind == Job::Kind::pass && job->started) {
-                job->last_query_time = time;
-                break;
-            }
+    case event_last_query: {
+        auto job = std::find_if(jobs.rbegin(), jobs.rend(), [](const Job& entry) {
+            return entry.kind == Job::Kind::pass && entry.started;
+        });
+        if (job == jobs.rend()) {
+            fail("the front took a last query while no pass was running");
+            break;
+        }
+        job->last_queries++;
+        job->last_query_time = time;
+        job->last_query_cycle = uint32_t(argument);
         break;
+    }
     case event_build_start:
         for (Job& job : jobs)
             if (job.kind == Job::Kind::build && !job.started) {
