@@ -79,6 +79,11 @@ class Scenario:
         self.add("write 0x0029 %d" % cutoff_limit)
         self.add("write 0x002A %d" % census_limit)
 
+    def tail_limits(self, raise_limit, limit, pace_limit):
+        self.add("write 0x002B %d" % raise_limit)
+        self.add("write 0x002C %d" % limit)
+        self.add("write 0x002D %d" % pace_limit)
+
     def write(self):
         os.makedirs(OUTPUT, exist_ok=True)
         with open(os.path.join(OUTPUT, self.name + ".scn"), "w") as output:
@@ -103,6 +108,41 @@ def street(seed, count, spread=25.0):
             z = generator.uniform(-1.7, 3.0)
         points.append((x, y, z, generator.randrange(256)))
     return points
+
+
+def crowd(seed, count, low, high):
+    """Points spread evenly over a box, in metres."""
+    generator = random.Random(seed)
+    return [tuple(generator.uniform(low[axis], high[axis]) for axis in range(3)) + (generator.randrange(256),)
+            for _ in range(count)]
+
+
+def census_slots(count):
+    """Slots of a port of count filled slots that the census samples, from the specification's LFSR."""
+    state = 0xACE1
+    sampled = set()
+    for group in range((count + 63) // 64):
+        feedback = ((state >> 15) ^ (state >> 13) ^ (state >> 12) ^ (state >> 10)) & 1
+        state = ((state << 1) | feedback) & 0xFFFF
+        first = 64 * group + 4 * (state & 15)
+        sampled.update(slot for slot in range(first, first + 4) if slot < count)
+    return sampled
+
+
+def pass_order(count_a, count_b):
+    """Port and slot of each query in the order of a pass, bursts of 16 slots from the ports in turn."""
+    order = []
+    following = {"A": 0, "B": 0}
+    counts = {"A": count_a, "B": count_b}
+    port = "A"
+    while following["A"] < count_a or following["B"] < count_b:
+        if following[port] >= counts[port]:
+            port = "B" if port == "A" else "A"
+        end = min(following[port] + 16, counts[port])
+        order += [(port, slot) for slot in range(following[port], end)]
+        following[port] = end
+        port = "B" if port == "A" else "A"
+    return order
 
 
 def moved(points, dx, dy, yaw):
@@ -737,6 +777,141 @@ def census_empty():
     case.write()
 
 
+def tail_forced():
+    case = Scenario("tail_forced", "tail switches forced by low TAIL_RAISE_LIMIT and TAIL_LIMIT, each pass checked at "
+                    "the rung or flag that its records state")
+    keyframe = street(251, 1500, spread=8.0)
+    case.scan_ports(keyframe, 750)
+    case.commit()
+    case.build(8)
+    query = moved(keyframe, 0.2, -0.1, 0.4)
+    case.scan_ports(query, 750)
+    case.commit()
+    motion = dict(yaw=0.4, offset=(0.2, -0.1, 0.0))
+
+    # the three limits read back, bits above 16 as zero
+    case.tail_limits(0xFFFFFFFF, 0x12345678, 0x80000001)
+    case.add("read 0x002B")
+    case.add("read 0x002C")
+    case.add("read 0x002D")
+
+    # tail_raise from Q, the pass switches at their defaults
+    case.tail_limits(0, 0x1FFFF, 32768)
+    case.tb("expect_pass raised=some unsearched=none tail_raised=any tail_unsearched=none stopped=none "
+            "pass_switches=none")
+    case.pass_(**motion)
+
+    # tail_cutoff from Q, and every batch that is streaming at Q stopped
+    case.tail_limits(0x1FFFF, 0, 32768)
+    case.tb("expect_pass raised=none unsearched=some tail_raised=none tail_unsearched=any pass_switches=none")
+    case.pass_(**motion)
+
+    # an empty scan has no Q
+    case.commit()
+    case.pass_(**motion)
+    case.write()
+
+
+def tail_stop_scene(case):
+    """A street with a crowd of 4,000 points in one voxel, whose seven queries come 60 queries before the last in
+    the pass order, so that a stream is in the middle of the crowd's bucket when the last query is read."""
+    keyframe = street(261, 1200) + crowd(262, 4000, (0.05, 0.05, 0.05), (0.95, 0.95, 0.95))
+    case.scan_ports(keyframe, 2600)
+    case.commit()
+    case.build(8)
+    query = moved(street(261, 1400), 0.3, 0.0, 0.5)
+    queries = {"A": query[:700], "B": query[700:]}
+    order = pass_order(700, 700)
+    for index, (port, slot) in enumerate(order[-60:-53]):
+        queries[port][slot] = crowd(263 + index, 1, (0.1, 0.1, 0.1), (0.9, 0.9, 0.9))[0]
+    case.scan("A", queries["A"])
+    case.scan("B", queries["B"])
+    case.commit()
+
+
+def tail_stop():
+    case = Scenario("tail_stop", "a batch in the middle of a large bucket at the last query, stopped under the "
+                    "largest TAIL_PACE_LIMIT and a low TAIL_LIMIT")
+    tail_stop_scene(case)
+    case.tail_limits(30000, 4000, 0x1FFFF)
+    case.tb("expect_pass stopped=any pass_switches=none")
+    case.pass_(cap=(0, 0xFFFFFF, 1740))
+    case.write()
+
+
+def tail_stop_reset():
+    case = Scenario("tail_stop_reset", "search reset aimed from the last query while a batch is being stopped, with "
+                    "a read of TAIL_LIMIT waiting at the release")
+    case.tb("reset search")
+    case.tb("wait 10us")
+    tail_stop_scene(case)
+    case.tail_limits(30000, 4000, 0x1FFFF)
+    case.tb("expect_pass stopped=any pass_switches=none")
+    case.pass_(cap=(0, 0xFFFFFF, 1740))
+    case.tb("sync")
+    case.tb("reset search last_query 100")
+    case.tb("read_at_release search 0x002C 0x101D0")
+    case.pass_(cap=(0, 0xFFFFFF, 1740))
+    case.tb("sync")
+    later = street(264, 300)
+    case.scan_ports(later, 150)
+    case.commit()
+    case.build(8)
+    case.pass_()
+    case.write()
+
+
+def tail_small_crowd():
+    case = Scenario("tail_small_crowd", "a scan of 640 queries, which the scheduler holds at once, in a crowd that "
+                    "the census never samples")
+    keyframe = street(271, 1000) + crowd(272, 2000, (0.0, 0.0, 0.0), (2.0, 2.0, 1.0))
+    case.scan_ports(keyframe, 1500)
+    case.commit()
+    case.build(8)
+    street_queries = moved(street(271, 80), 0.2, 0.0, 0.3)
+    crowd_queries = crowd(273, 640, (0.0, 0.0, 0.0), (2.0, 2.0, 1.0))
+    sampled = census_slots(320)
+    for port in ("A", "B"):
+        case.scan(port, [street_queries.pop() if slot in sampled else crowd_queries.pop() for slot in range(320)])
+    case.commit()
+    case.pass_(yaw=0.3, offset=(0.2, 0.0, 0.0))
+    case.write()
+
+
+def tail_crowd_28():
+    case = Scenario("tail_crowd_28", "28 queries in a crowd of 4,096 points at rung 0, at the default limits and "
+                    "with the three tail limits scaled to the crowd")
+    keyframe = crowd(281, 4096, (0.02, 0.02, 0.02), (0.98, 0.98, 0.98)) + street(282, 200)
+    case.scan_ports(keyframe, 2148)
+    case.commit()
+    case.build(8)
+    query = crowd(283, 28, (0.1, 0.1, 0.1), (0.9, 0.9, 0.9))
+    case.scan_ports(query, 14)
+    case.commit()
+    case.tb("expect_pass census=all unsearched=none stopped=none pass_switches=none")
+    case.pass_(cap=(0, 0xFFFFFF, 1740))
+
+    # an eighth of the store, an eighth of each limit
+    case.tail_limits(3750, 8250, 4096)
+    case.tb("expect_pass unsearched=none tail_raised=any stopped=none pass_switches=none")
+    case.pass_(cap=(0, 0xFFFFFF, 1740))
+    case.write()
+
+
+def tail_pause():
+    case = Scenario("tail_pause", "a street pass with the host pausing its reads at the last query")
+    keyframe = street(291, 1500)
+    case.scan_ports(keyframe, 750)
+    case.commit()
+    case.build(8)
+    query = moved(keyframe, 0.3, 0.1, 0.5)
+    case.scan_ports(query, 750)
+    case.commit()
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.pass_(yaw=0.5, offset=(0.3, 0.1, 0.0))
+    case.write()
+
+
 def smoke():
     case = Scenario("smoke", "short scan, build and pass for the four-state and netlist runs")
     keyframe = street(151, 512)
@@ -755,7 +930,7 @@ def main():
                      reset_transmit, arp_burst, reset_double, reset_search, reset_search_end, reset_search_record,
                      reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
                      reset_bridge, match_edge, match_street, match_counters, match_reset, bound_forced, census_empty,
-                     smoke):
+                     tail_forced, tail_stop, tail_stop_reset, tail_small_crowd, tail_crowd_28, tail_pause, smoke):
         generate()
 
 if __name__ == "__main__":
