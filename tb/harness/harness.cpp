@@ -175,6 +175,7 @@ struct Job {
     knn::PassResult base;
     std::map<uint32_t, size_t> base_position;
     uint64_t estimate_cycles = 0;
+    uint64_t estimate_tail = 0;
     bool bound_reported = false;
     uint32_t raise_cycle = 0;
     uint32_t cutoff_cycle = 0;
@@ -281,6 +282,7 @@ public:
     knn::EstimatorConfig config;
     bool estimate = true;
     uint64_t last_cycles = 0;
+    uint64_t last_tail = 0;
     knn::PassParameters parameters;
     knn::PassResult result;
 
@@ -290,6 +292,7 @@ public:
     {
         knn::PassCounts counts;
         last_cycles = 0;
+        last_tail = 0;
         this->parameters = parameters;
         this->result = result;
         if (result.status != knn::status_complete || !estimate)
@@ -297,7 +300,9 @@ public:
         knn::PassEstimate estimate = knn::estimate_pass(scan, keyframe, parameters, result, config);
         counts.cycles = static_cast<uint32_t>(estimate.end_record_written);
         counts.words_streamed = static_cast<uint32_t>(std::min<uint64_t>(estimate.search.words, 0xFFFFFFFFu));
+        counts.last_query_cycle = static_cast<uint32_t>(std::min<uint64_t>(estimate.last_query_read, 0xFFFFFu));
         last_cycles = estimate.end_record_written;
+        last_tail = estimate.tail();
         return counts;
     }
 };
@@ -579,6 +584,7 @@ bool Harness::start(const std::string& path, const std::string& options)
     std::stable_sort(items.begin(), items.end(), [](const Item& a, const Item& b) { return a.line < b.line; });
 
     hook.config.host_rate = start_rate * 1e6;
+    hook.config.host_pause = int(host_pause);
     hook.estimate = estimate;
     push(action_host_rate, {}, start_rate);
     push(action_pace, {}, start_pace * 1e3);
@@ -659,6 +665,7 @@ void Harness::evaluate(Job& job)
         else
             job.expected_end.assign(job.expected.end() - long(end_words), job.expected.end());
         job.estimate_cycles = hook.last_cycles;
+        job.estimate_tail = hook.last_tail;
         job.wish = wish_next;
         wish_next = PassWish();
     }
@@ -854,9 +861,10 @@ void Harness::plan_directive(const Directive& directive)
         push(action_host_rate, {}, rate);
     } else if (op == "host_pause" && need(2)) {
         long cycles = 0;
-        if (whole_number(w[1], cycles))
+        if (whole_number(w[1], cycles)) {
+            hook.config.host_pause = int(cycles);
             push(action_host_pause, {int(cycles)});
-        else
+        } else
             fail("line %d: host_pause needs a number of search cycles, not %s", directive.line, w[1].c_str());
     } else if (op == "stall" && need(2)) {
         push(action_stall, {}, number_with_unit(w[1]));
@@ -1303,8 +1311,8 @@ void Harness::result_record()
     Job& job = jobs.front();
     if (job.start_time < 0)
         job.start_time = now;
-    uint32_t query = record[0] & 0x7FFF;
     plant_result_record();
+    uint32_t query = record[0] & 0x7FFF;
     if (((record[0] >> 22) & 7) != (job.sequence & 7))
         fail("result record for query %u carries pass number %u, expected %u", query, (record[0] >> 22) & 7,
              job.sequence & 7);
@@ -1489,15 +1497,21 @@ void Harness::finish_pass(Job& job)
         figures.pass_ms = (now - job.start_time) / 1e6;
     if (job.last_query_time >= 0)
         figures.tail_ms = (now - job.last_query_time) / 1e6;
+    // a pass over an empty scan has no last query
+    char tail_text[64] = "no last query";
+    if (figures.tail_ms >= 0)
+        std::snprintf(tail_text, sizeof tail_text, "%.3f ms after its last query at cycle %u", figures.tail_ms,
+                      end[16]);
     if (report_passes)
         std::printf("%s pass %u: %zu records, %u cycles (%.3f ms) against the 750,000-cycle budget, model estimate "
-                    "%" PRIu64 " cycles, end record %.3f ms after the pass started and %.3f ms after its last query "
-                    "at cycle %u, %u words streamed (estimate %u), %u raised from cycle %u, %u unsearched from cycle "
-                    "%u, %u raised and %u unsearched by the tail switches, %u unsearched by stops\n",
+                    "%" PRIu64 " cycles, end record %.3f ms after the pass started and %s (model estimate of the "
+                    "tail %" PRIu64 " cycles), %u words streamed (estimate %u), %u raised from cycle %u, %u "
+                    "unsearched from cycle %u, %u raised and %u unsearched by the tail switches, %u unsearched by "
+                    "stops\n",
                     name.c_str(), job.sequence, figures.records, end[5], end[5] / 75e3, job.estimate_cycles,
-                    figures.pass_ms, figures.tail_ms, end[16], end[7], want[7], figures.raised, figures.raise_cycle,
-                    figures.unsearched, figures.cutoff_cycle, figures.tail_raised, figures.tail_unsearched,
-                    figures.stopped);
+                    figures.pass_ms, tail_text, job.estimate_tail, end[7], want[7], figures.raised,
+                    figures.raise_cycle, figures.unsearched, figures.cutoff_cycle, figures.tail_raised,
+                    figures.tail_unsearched, figures.stopped);
 
     if (check_budget) {
         if (end[5] > 750000) {
