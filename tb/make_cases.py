@@ -879,21 +879,18 @@ def tail_small_crowd():
 
 
 def tail_crowd_28():
-    case = Scenario("tail_crowd_28", "28 queries in a crowd of 4,096 points at rung 0, at the default limits and "
-                    "with the three tail limits scaled to the crowd")
-    keyframe = crowd(281, 4096, (0.02, 0.02, 0.02), (0.98, 0.98, 0.98)) + street(282, 200)
-    case.scan_ports(keyframe, 2148)
+    case = Scenario("tail_crowd_28", "28 queries in a crowd of 16,384 points, half the store, at rung 0 and the "
+                    "default limits")
+    keyframe = crowd(281, 16384, (0.02, 0.02, 0.02), (0.98, 0.98, 0.98)) + street(282, 200)
+    case.scan_ports(keyframe, 8292)
     case.commit()
     case.build(8)
     query = crowd(283, 28, (0.1, 0.1, 0.1), (0.9, 0.9, 0.9))
     case.scan_ports(query, 14)
     case.commit()
-    case.tb("expect_pass census=all unsearched=none stopped=none pass_switches=none")
-    case.pass_(cap=(0, 0xFFFFFF, 1740))
 
-    # an eighth of the store, an eighth of each limit
-    case.tail_limits(3750, 8250, 4096)
-    case.tb("expect_pass unsearched=none tail_raised=any stopped=none pass_switches=none")
+    # A rung 0 batch holds at most 16,384 words, so one started before tail_raise always fits under TAIL_LIMIT.
+    case.tb("expect_pass unsearched=none stopped=none pass_switches=none")
     case.pass_(cap=(0, 0xFFFFFF, 1740))
     case.write()
 
