@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -51,9 +52,8 @@ def read_planted(path):
     return rows
 
 
-def run(test, simulator, build, coverage, wall_limit, plusargs):
+def command_of(test, simulator, build, coverage, plusargs):
     name, scenario, limit, options = test
-    log_path = os.path.join(build, "logs", name + ".log")
     # an option that starts with + is a plusarg of this test alone, for the models' settings
     own = [option for option in options if option.startswith("+")]
     options = [option for option in options if not option.startswith("+")]
@@ -62,6 +62,13 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
     command += plusargs + own
     if coverage:
         command.append("+verilator+coverage+file+" + os.path.join(build, "runs", name + ".dat"))
+    return command
+
+
+def run(test, simulator, build, coverage, wall_limit, plusargs):
+    name = test[0]
+    log_path = os.path.join(build, "logs", name + ".log")
+    command = command_of(test, simulator, build, coverage, plusargs)
     started = time.time()
     try:
         completed = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=wall_limit,
@@ -83,6 +90,34 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
     return name, passed, elapsed, details, log_path, rows
 
 
+# A failure that the harness has printed fails the run, so a planted run is stopped once the message of every
+# check that the table names for its fault has appeared.
+def run_until(test, simulator, build, wall_limit, patterns):
+    log_path = os.path.join(build, "logs", test[0] + ".log")
+    command = command_of(test, simulator, build, False, [])
+    started = time.time()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=build)
+    timer = threading.Timer(wall_limit, process.kill)
+    timer.start()
+    lines = []
+    unseen = list(patterns)
+    for raw in process.stdout:
+        line = raw.decode(errors="replace").rstrip("\n")
+        lines.append(line)
+        if " FAIL " in line or line.startswith("FAIL"):
+            unseen = [pattern for pattern in unseen if not re.search(pattern, line)]
+        if not unseen:
+            lines.append("stopped once every planted message had appeared")
+            process.kill()
+            break
+    process.wait()
+    timer.cancel()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n" + "\n".join(lines) + "\n")
+    failures = [line for line in lines if " FAIL " in line or line.startswith("FAIL")]
+    return unseen, failures, time.time() - started, log_path
+
+
 # A planted fault is caught when its run fails with the message of every check that the table names for it.
 def run_planted(arguments, build, wall_limit):
     tests = {test[0]: test for test in read_tests(os.path.join(ROOT, "tb", "tests.txt"), None, build)}
@@ -99,14 +134,11 @@ def run_planted(arguments, build, wall_limit):
                 continue
             name, scenario, limit, options = tests[test]
             planted = ("%s_%s" % (name, fault), scenario, limit, options + ["plant=" + fault, "+plant=" + fault])
-            futures[(fault, test)] = pool.submit(run, planted, arguments.simulator, build, False, wall_limit, [])
+            futures[(fault, test)] = pool.submit(run_until, planted, arguments.simulator, build, wall_limit,
+                                                 groups[(fault, test)])
         for (fault, test), future in futures.items():
-            name, passed, elapsed, details, log_path, rows = future.result()
-            with open(log_path) as log:
-                failures = [line for line in log.read().splitlines() if " FAIL " in line or line.startswith("FAIL")]
-            unseen = [pattern for pattern in groups[(fault, test)]
-                      if not any(re.search(pattern, line) for line in failures)]
-            if not passed and not unseen:
+            unseen, failures, elapsed, log_path = future.result()
+            if not unseen:
                 caught += 1
                 print("ok    %-24s on %-16s %6.1f s" % (fault, test, elapsed))
                 for pattern in groups[(fault, test)]:

@@ -380,6 +380,7 @@ public:
         failures.push_back(text);
         if (failures.size() <= 40)
             std::printf("%.0f ns FAIL %s: %s\n", now, name.c_str(), text);
+        std::fflush(stdout);
     }
 
     void note(const char* format, ...) __attribute__((format(printf, 2, 3)))
