@@ -1081,7 +1081,10 @@ Plan for release 1.2
        switches compare the drain actually owed with the limit, and a batch
        is stopped only when its remaining words can no longer fit
        (*kNN accelerator specification*, section Tail bound).
-     - tail_crowd_28 (short), the estimator on the same scene
+     - tail_crowd_28 (short, a crowd of 16,384 points, half the store, at
+       the default limits, no record unsearched or stopped), tail_stop
+       (short, a batch stopped in a large bucket), the estimator on the same
+       scene
 
 Bridge output registers, release 1.2
 ------------------------------------

@@ -67,8 +67,10 @@ of a pass are collected by query index. When the end-of-pass record
 arrives, the harness checks that every query has exactly one record, that no
 record came after it, that every record equals the model's word for word and
 that the end-of-pass words equal the model's except words 5 and 7, which the
-model only estimates. Build, dump and read response records are compared
-whole. A word that is not a known header fails the run. At the end of every
+model only estimates, word 16, which is checked against the testbench's own
+view of the last query, and the words of the pass time bound and the tail
+bound, which section Pass time bound and tail bound gives. Build, dump and
+read response records are compared whole. A word that is not a known header fails the run. At the end of every
 run the harness reads the port counters, JOBS_REFUSED, BRIDGE_ERRORS,
 RESULTS_DROPPED and PASS_SEQUENCE and compares them with the model and with
 its own count of the frames it sent.
@@ -239,6 +241,8 @@ lines.
 Directive                                    Effect
 ===========================================  ==================================================
 ``host_rate <MB/s>``                         host read rate from here on
+``host_pause <cycles>``                      from here on the host stops reading for that many
+                                             search cycles from the last query of each pass
 ``stall <time>``                             the host stops reading for that time
 ``ppm <A|B> <ppm>``                          receive clock offset of one PHY
 ``ppm bridge <ppm>``                         offset of ft_clk from here on
@@ -282,6 +286,9 @@ Directive                                    Effect
 ``reset search dump_end <n>``                with ft_txe_n held high once n blocks of the
                                              running dump have arrived, the pulse once the
                                              dump has ended in the search domain
+``reset search last_query <n>``              the pulse n search cycles after the next last query
+                                             of a pass, aimed as in section Resets, failing
+                                             the run unless it starts within 3 cycles of that
 ``reset_twice <domains> <cycles>``           a RESET_CONTROL write for the domains, separated
                                              by commas, and a second one sent that many search
                                              cycles after the first
@@ -307,6 +314,11 @@ Directive                                    Effect
                                              MDIO_STATUS
 ``check_memory``                             compares the search buffer in the HyperRAM model
                                              with the model's scan
+``expect_pass <key>=<amount> ...``           what the next pass must show: census, raised and
+                                             unsearched in-range records none, some or all,
+                                             census_cut 0 or 1, tail_raised, tail_unsearched and
+                                             stopped (words 14 and 15) none or any, and
+                                             pass_switches (words 12 and 13) none or any
 ===========================================  ==================================================
 
 Frame kinds are wrong_mac, broadcast_points, wrong_ethertype, wrong_ip,
@@ -524,13 +536,16 @@ Test plan
      - a street scan against itself with R = 0 and R = 1, with offsets of one
        unit, then R = 1 m
      - R = 0, R below every distance (MATCHED_QUERIES 0), counters
+     - Distance limit and match counters
    * - match_counters
      - the match registers read before, during and after passes, MATCH_LIMIT
        written while a pass runs
      - capture at queueing, register updates at each end-of-pass record
+     - Distance limit and match counters
    * - match_reset
      - a search reset in mid-pass, 0x0060 read in the first cycle after it
      - counters and MATCH_SEQUENCE after the reset, the closing record
+     - per-domain resets (search), access after a reset
    * - bound_forced
      - RAISE_LIMIT and CUTOFF_LIMIT low enough that the raise and the cutoff
        come at the pass start and during a pass, a census cut at 600 cycles,
@@ -542,6 +557,7 @@ Test plan
    * - census_empty
      - ports of 12 slots, all before the first sampled slot
      - an empty census, word 6
+     - Census
    * - refuse_one, refuse_two
      - ft_txe_n high for one clock, or for two, after every 11 upstream words,
        through a build, two passes and a dump
@@ -552,22 +568,364 @@ Test plan
        network delay at 1.2 and 1.5 ns, and at 2.8 and 2.5 ns
      - the fixed receive data delay at both ends of its range
      - review case of the RGMII receive window
+   * - tail_forced
+     - a street scan of 1,500 queries, TAIL_RAISE_LIMIT at 0 with TAIL_LIMIT
+       at its largest value, then TAIL_LIMIT at 0, the three tail limits
+       written with bits above 16 set and read back
+     - every record exact at its stated rung or flag, records raised by
+       tail_raise and unsearched by tail_cutoff (word 14) with the pass
+       switches low, the limits read back as 17 bits
+     - tail switches, review case of the run-time rung on a thinned bucket
+   * - tail_stop
+     - TAIL_PACE_LIMIT at 0x1FFFF and TAIL_LIMIT at 4,000 at rung 0, with the
+       seven queries of a voxel of 4,000 points 60 queries before the last in
+       the pass order, so that a stream is in the middle of that bucket when
+       the last query is read
+     - a batch stopped (word 15), every record exact at its stated rung or
+       flag
+     - stop of a batch that can no longer fit
+   * - tail_stop_reset
+     - the tail_stop pass, then the same pass with a search reset aimed 100
+       search cycles after its last query and a read of TAIL_LIMIT waiting
+       at the release, then a new scan, build and pass
+     - the reset lands within 3 cycles of its aim while the stopped batch
+       ends, the pass closes with status 1 and zero in words 4 to 16,
+       TAIL_LIMIT reads its reset value, later jobs exact
+     - per-domain resets (search) during a stop, access after a reset
+   * - tail_small_crowd
+     - 640 queries, which the scheduler holds at once, of which the 40 that
+       the census samples lie on a street and the others in a crowd of 2,000
+       points in eight voxels
+     - tail within 1 ms, every record exact at its stated rung or flag
+     - pacing of the last read, a crowd that the census never samples
+   * - tail_crowd_28
+     - 28 queries in a voxel of 16,384 points, half the store, at rung 0 and
+       the default limits
+     - every record exact at its stated rung, none unsearched or stopped,
+       tail within 1 ms
+     - review case of the 28-query pass in a crowd at rung 0
+   * - tail_pause
+     - two street passes of 1,500 queries with the host at 150 MB/s pausing
+       512 search cycles from each last query
+     - tail within 1 ms, pass within its bound, no record raised, unsearched
+       or stopped
+     - review case of the host pausing from Q
 
-Every short test except bound_forced runs with ``no_bound``, which fails a
-pass in which any record is raised or unsearched. ``tb_top`` recomputes the
-monitor of *kNN accelerator specification*, section Pass time bound, in every
-cycle of every pass, with its virtual drain, from hierarchical probes of the
-search front (pass start, records taken, packer_waiting), and fails a switch
-that rises before, after or outside the cycle that the specification gives,
-and a census that takes a query after its limit. The harness checks every
-record at the rung or unsearched flag it states, words 8 to 10 against the
-checked records, word 11 against their flags, words 12 and 13 against the
-monitor, and the limits that the front used against those written before the
-pass was queued. Each of these checks was seen to fail on a copy of the RTL
-with the fault planted outside the repository, except the checks of an
-out-of-range record marked unsearched, of the census sample count in word 6,
-of the reserved bits of word 6, of words 12 and 13 beyond 20 bits, and of
-the ranges allowed after a bridge reset, which were not tried.
+Pass time bound and tail bound
+------------------------------
+
+Every short test except bound_forced and the tail tests runs with
+``no_bound``, which fails a pass in which any record is raised or
+unsearched or any of end-of-pass words 11 to 15 is not zero. tail_pause
+runs with it as well. ``tb_top`` recomputes the monitor of *kNN accelerator
+specification*, section Pass time bound, in every cycle of every pass, with
+its virtual drain, from hierarchical probes of the search front (pass start,
+records taken, packer_waiting), and fails a switch that rises before, after
+or outside the cycle that the specification gives, and a census that takes a
+query after its limit. The harness checks every record at the rung or
+unsearched flag it states, words 8 to 10 against the checked records, word
+11 against their flags, words 12 and 13 against the monitor, and the limits
+that the front used against those written before the pass was queued.
+
+The tail bound of *kNN accelerator specification*, section Tail bound, is
+judged from the testbench's own view of Q. ``tb_top`` takes Q from the probes
+that section Full-length runs gives for the last query, inside its watch of
+the monitor, so it has the pass cycle T of Q as well as its time. For every
+complete pass over a scan with records the harness requires exactly one Q, and end-of-pass word
+16 must equal its pass cycle, saturated at 0xFFFFF. A pass over an empty scan
+must show no Q and zero in words 14 to 16. Words 14 and 15 count records
+among those of word 11. The raised records of word 14 may not exceed those
+of word 11, the unsearched records of word 14 and those of word 15 together
+may not exceed the unsearched records of word 11, and each must equal word
+11's count when the pass switch of its kind stayed low. A record raised or
+unsearched beyond the tail counts needs a pass switch of its kind. Where no
+record of the pass is raised or unsearched, words 14 and 15 must equal the
+model's, which are zero. Bits 31:16 of word 15 and 31:20 of word 16 must be
+zero, which also fails an end-of-pass record that is shorter than 17 words,
+because the next record's words then fill them.
+
+The records of a stopped batch and of a batch cut off by tail_cutoff are
+unsearched records and are checked as such, with zero neighbors, header bit
+21 and rung 0. A record does not tell which switch or stop touched it, so
+words 14 and 15 are judged against word 11 and the switch words only, and a
+scenario states with ``expect_pass`` which of them its pass must show. A
+replayed run (``make -C tb smoke`` and ``gate``) has no probe of the front,
+so there word 16 must only lie inside the pass (above 0 and below word 5).
+
+Planted faults of the monitors
+------------------------------
+
+Each check that judges the pass time bound or the tail bound is seen to fail
+on a planted fault of its own input. ``run_tests.py --planted
+tb/planted.txt`` runs a test of the list with the harness option
+``plant=<fault>`` and the plusarg ``+plant=<fault>``, and a fault counts as
+caught only when its run fails with a message that matches every pattern
+that the table gives for it. A failure that the harness has printed fails
+the run, so the runner stops a run once all its patterns have appeared. The
+faults q_*, raise_*, cutoff_outside, census_late, census_count, limit_read,
+bound_* and aim_late change what ``tb_top`` sees or reports: the pass cycle or time of Q, the level of
+pass_raise, the census limit it compares with, the census count or a limit
+that it reports, the report itself or the aim of the reset. The others
+change a record after it has arrived and before the harness checks it: the
+query index, rung, flags or first neighbor word of a result record, or a
+word of the end-of-pass record. end_record_short drops words 14 to 16 of
+every end-of-pass record as they arrive, as a design that sends 14 words
+would. ``make -C tb test`` runs the table after the short set, and a fault
+name that the harness does not know fails the run.
+
+The table lists every check of the testbench's watch of the pass time bound,
+of the harness checks that take its report, and of the tail bound. The
+second column says whether the check had been seen to fail before: yes where
+the earlier text of this section named it as seen to fail on a copy of the
+RTL with a planted fault, not tried where it named it as not tried, not
+recorded where it did not name it, changed for the two checks whose rule now
+allows for the tail counts, and new for the checks of the tail bound. The
+messages are those of the run named in section Results, Tail bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 22 38
+
+   * - Check
+     - Seen to fail before
+     - Planted fault
+     - Message seen
+   * - pass_raise or pass_cutoff high before the pass phase
+     - not recorded
+     - ``raise_in_census`` on census_empty
+     - pass_raise rose at pass cycle 0, before the pass phase
+   * - a switch falling before the job ends
+     - not recorded
+     - ``raise_in_census`` on census_empty
+     - pass_raise fell at pass cycle 1063, before the job ended
+   * - a switch rising before M reaches its limit
+     - yes
+     - ``raise_early`` on basic
+     - pass_raise rose at pass cycle 1545, before M reached its limit of 675000 (M is 10185)
+   * - a switch still low in the cycle after M reached its limit
+     - not recorded
+     - ``raise_late`` on bound_forced
+     - pass_raise is still low at pass cycle 2676, 1 cycle after M reached its limit of 0
+   * - a switch rising late
+     - yes
+     - ``raise_late`` on bound_forced
+     - pass_raise rose at pass cycle 2677, 1 cycles late
+   * - a switch high outside a pass
+     - yes
+     - ``cutoff_outside`` on census_empty
+     - pass_raise or pass_cutoff is high outside a pass
+   * - a census query taken past CENSUS_LIMIT
+     - yes
+     - ``census_late`` on basic
+     - the census took a query 51 cycles after it started, past its limit of 49152
+   * - census queries taken by the front against word 6
+     - not tried
+     - ``census_count`` on census_empty
+     - pass 0: the front took 1 census queries, end-of-pass word 6 counts 0
+   * - the limits a pass ran with against those at its queueing
+     - yes
+     - ``limit_read`` on census_empty
+     - pass 0 ran with RAISE_LIMIT 675001, the value at its queueing was 675000
+   * - a pass whose switch cycles the watch never reported
+     - not recorded
+     - ``bound_unreported`` on census_empty
+     - pass 0: the testbench reported no switch cycles for it
+   * - a pass end reported while no pass runs
+     - not recorded
+     - ``bound_on_build`` on census_empty
+     - a pass ended in the search domain while the harness expected no pass
+   * - switches in a run that does not watch them
+     - not recorded
+     - ``bound_unwatched`` on bound_forced
+     - pass 0: switches at cycles 2676 and 0 in a run that does not watch them
+   * - census sample count of word 6 against the model
+     - not tried
+     - ``word_6_count`` on basic
+     - pass 0: the census took 29 queries without being cut, the model samples 28
+   * - reserved bits of word 6
+     - not tried
+     - ``word_6_reserved`` on census_empty
+     - pass 0: end-of-pass word 6 is 00000010, with reserved bits set
+   * - census rung of word 6 against the model
+     - not recorded
+     - ``word_6_rung`` on basic
+     - pass 0 ran at rung 1, the model chose rung 0 from 28 census queries
+   * - sample count of a cut census against the model
+     - not tried
+     - ``word_6_cut_count`` on bound_forced
+     - pass 4: the cut census took 65535 queries, the model samples only 96
+   * - rung of a cut census within its allowed range
+     - not recorded
+     - ``word_6_cut_rung`` on bound_forced
+     - pass 4 ran at rung 7 after a cut census of 16 queries, which allows rungs 0 to 0
+   * - words 8 to 11 within their ranges after a bridge reset
+     - not tried
+     - ``word_8_dropped`` on reset_bridge
+     - pass 0: end-of-pass word 8 (queries with a neighbor) is 942, the checked records give 859
+       before the records dropped
+   * - word 11 against the records
+     - yes
+     - ``word_11`` on census_empty
+     - pass 0: end-of-pass word 11 (raised records, unsearched records) is 1, 0, the records
+       received give 0, 0
+   * - no_bound, words 11 to 13
+     - not recorded
+     - ``word_11`` on census_empty
+     - pass 0: 0 records raised and 0 unsearched (words 11 to 13 00000001 00000000 00000000), where
+       the pass must keep its rung
+   * - words 12 and 13 within 20 bits
+     - not tried
+     - ``word_12_wide`` on bound_forced
+     - pass 0: switch cycles 00100a74 and 00000000 are wider than 20 bits
+   * - word 12 against the watch
+     - yes
+     - ``word_12_13_zero`` on bound_forced
+     - pass 0: end-of-pass word 12 gives the raise at cycle 0, pass_raise rose at cycle 2676
+   * - word 13 against the watch
+     - yes
+     - ``word_12_13_zero`` on bound_forced
+     - pass 1: end-of-pass word 13 gives the cutoff at cycle 0, pass_cutoff rose at cycle 2676
+   * - raised records beyond word 14's need a raise
+     - changed
+     - ``word_12_13_zero`` on bound_forced
+     - pass 0: 1500 records raised with no raise, 0 of them by tail_raise
+   * - unsearched records beyond words 14 and 15 need a cutoff
+     - changed
+     - ``word_12_13_zero`` on bound_forced
+     - pass 1: 1496 records unsearched with no cutoff, 0 of them by tail_cutoff or a stop
+   * - zero words of a refused pass
+     - not recorded
+     - ``refused_words`` on registers
+     - pass 0 with status 2: end-of-pass word 9 is 00000001, expected 0
+   * - a record of a query the model does not have
+     - not recorded
+     - ``result_query`` on census_empty
+     - pass 0: result record for query 8192 that the model does not have
+   * - a record at neither the census rung nor rung 7
+     - yes
+     - ``result_rung`` on census_empty
+     - pass 0 query 0 at rung 3 was searched at rung 3, the pass ran at rung 0
+   * - a record that differs from the model at its rung
+     - yes
+     - ``result_word`` on census_empty
+     - pass 0 query 0 at rung 0 differs (got/expected) ...
+   * - the count of wrong records
+     - not recorded
+     - ``result_word`` on census_empty
+     - pass 0: 24 result records are wrong in all
+   * - an out-of-range record marked unsearched
+     - not tried
+     - ``result_flags`` on bound_forced
+     - pass 0 query 17130 at rung 7 unsearched is out of range but marked unsearched
+   * - an unsearched record with neighbors
+     - not recorded
+     - ``result_flags`` on bound_forced
+     - pass 1 query 0 at rung 0 unsearched is unsearched with 1 neighbors
+   * - records at the census rung, raised or unsearched as the scenario states
+     - not recorded
+     - ``expect_pass_flip`` on bound_forced
+     - pass 0: 1496 of 1496 in-range records raised, the scenario wants none
+   * - a census cut as the scenario states
+     - not recorded
+     - ``expect_pass_flip`` on bound_forced
+     - pass 4: census cut is 1, the scenario wants 0
+   * - Q outside a pass (tb_top)
+     - new
+     - ``q_outside`` on census_empty
+     - the front took a last query outside a pass
+   * - Q while no pass job runs (harness)
+     - new
+     - ``q_outside`` on census_empty
+     - the front took a last query while no pass was running
+   * - the tail within 1 ms
+     - yes
+     - ``q_early`` on tail_pause
+     - pass 0: 1.054 ms from its last query to its end-of-pass record on the bridge, limit 1 ms
+   * - a Q seen for every pass with records
+     - new
+     - ``q_lost`` on tail_pause
+     - pass 0: the front was never seen to take its last query, so word 16 and the tail cannot be
+       checked
+   * - Q seen under the tail option
+     - not recorded
+     - ``q_lost`` on tail_pause
+     - pass 0: the last query was never seen
+   * - word 16 against the pass cycle of Q
+     - new
+     - ``q_cycle`` on census_empty
+     - pass 0: end-of-pass word 16 gives Q at pass cycle 2459, the front took the last query at pass
+       cycle 2460
+   * - one Q a pass
+     - new
+     - ``q_twice`` on census_empty
+     - pass 0: the front took a last query 2 times
+   * - word 14's raised records against word 11
+     - new
+     - ``word_14_raised`` on tail_forced
+     - pass 0: end-of-pass word 14 counts 1 records raised by tail_raise, word 11 counts 0 raised
+       with pass_raise low
+   * - words 14 and 15 against the model
+     - new
+     - ``word_14_unsearched`` on census_empty
+     - pass 0: end-of-pass word 14 is 00010000, expected 00000000
+   * - word 14's and word 15's unsearched records against word 11
+     - new
+     - ``word_14_unsearched`` on census_empty
+     - pass 0: end-of-pass words 14 and 15 count 1 records unsearched by tail_cutoff and 0 by stops,
+       word 11 counts 0 unsearched with pass_cutoff low
+   * - no_bound, words 14 and 15
+     - new
+     - ``word_14_unsearched`` on census_empty
+     - pass 0: end-of-pass words 14 and 15 are 00010000 00000000, where no tail switch or stop may
+       act
+   * - word 15's stopped records against word 11
+     - new
+     - ``word_15`` on tail_stop
+     - pass 0: end-of-pass words 14 and 15 count 0 records unsearched by tail_cutoff and 1 by stops,
+       word 11 counts 0 unsearched with pass_cutoff low
+   * - unused bits of words 15 and 16
+     - new
+     - ``word_16_unused`` on census_empty
+     - pass 0: end-of-pass words 15 and 16 are 00000000 0010099b, with unused bits set
+   * - an end-of-pass record shorter than 17 words
+     - new
+     - ``end_record_short`` on basic
+     - pass 0: end-of-pass words 15 and 16 are 00000770 50000002, with unused bits set
+   * - tail counts as the scenario states
+     - new
+     - ``expect_pass_flip`` on tail_forced
+     - pass 0: tail_unsearched is 0, the scenario wants any
+   * - pass switches as the scenario states
+     - new
+     - ``expect_pass_flip`` on tail_forced
+     - pass 0: pass switches at cycles 0 and 0, the scenario wants any
+   * - a reset aimed from Q within 3 cycles
+     - new
+     - ``aim_late`` on tail_stop_reset
+     - the search reset aimed 100 cycles after the last query came 109.2 cycles after it
+   * - a pass over an empty scan, no Q and words 14 to 16 zero
+     - new
+     - ``word_16_one`` on tail_forced
+     - pass 2 over an empty scan: 0 last queries seen, end-of-pass words 14 to 16 00000000 00000000
+       00000001
+   * - word 16 against the pass cycle of Q, with the word changed
+     - new
+     - ``word_16_one`` on tail_forced
+     - pass 0: end-of-pass word 16 gives Q at pass cycle 25143, the front took the last query at
+       pass cycle 25142
+
+The three checks of the registered pass settings and clears (a stream that
+takes a query while its pass settings change, a query that reaches the
+cleared scheduler, a census contribution while the census is cleared) are
+checks of the registered unit interfaces, not of the monitor, and have no
+planted fault here. The guards of the reset aimed from Q and the reading of
+the new numbers were seen to fail on copies of census_empty made outside the
+repository: with no earlier RESET_CONTROL write the run fails with "a search
+reset aimed from the last query needs an earlier RESET_CONTROL write to time
+it", an aim of 0 cycles fails with "the search reset cannot reach 0 cycles
+after the last query", ``host_pause 5x`` and ``reset search last_query ten``
+fail on their lines, and the option ``host_pause=abc`` is refused as an
+unknown option.
 
 Full-length runs
 ----------------
@@ -635,27 +993,35 @@ record. Its tail runs from its last query to that same edge. The last query
 is the search clock edge at which ``search_front`` takes the scan reader's
 word flagged last outside the census, which is the last filled slot in the
 order of *kNN accelerator specification*, section Query order and
-transform. ``tb_top`` reads it through a hierarchical probe of
-``dut.front`` (``query_entering``, ``read_last`` and ``census_mode``), so
-the design is not changed. The end-of-pass record follows every result
-record of the pass, so the tail bounds the last result record as well. It
-also counts the queries still waiting in the scheduler window, which a
-definition at the query's entry into the search would leave out.
+transform, and the cycle Q of *kNN accelerator specification*, section Tail
+bound. ``tb_top`` reads it through a hierarchical probe of ``dut.front``
+(``query_entering``, ``read_last`` and ``census_mode``), so the design is not
+changed. The end-of-pass record follows every result record of the pass, so
+the tail bounds the last result record as well. It also counts the queries
+still waiting in the scheduler window, which a definition at the query's
+entry into the search would leave out.
 
-===================  ===================================================================
-Option               Check
-===================  ===================================================================
-``report_passes``    prints each pass and a table of all passes at the end of the run
-``budget``           the specification's 10 ms for the pass time, and end-of-pass word 5
-                     at most 750,000 cycles, failing a pass whose start was never seen
-``tail``             the specification's 1 ms from the last query to the end-of-pass
-                     record, failing a pass whose last query was never seen
-===================  ===================================================================
+=====================  ===================================================================
+Option                 Check
+=====================  ===================================================================
+``report_passes``      prints each pass and a table of all passes at the end of the run
+``budget``             the specification's 10 ms for the pass time, and end-of-pass word 5
+                       at most 750,000 cycles, failing a pass whose start was never seen
+``tail``               the specification's 1 ms (75,000 search cycles) from Q to the last
+                       word of the end-of-pass record, failing a pass whose Q was never seen
+``no_bound``           no record raised, unsearched or stopped, words 11 to 15 zero
+``host_rate=<MB/s>``   the host's read rate from the start of the run, 400 MB/s unless set
+``host_pause=<J>``     the host stops reading for J search cycles from each Q, the
+                       specification's host pause, 0 unless set
+``plant=<fault>``      a planted fault of section Planted faults of the monitors
+=====================  ===================================================================
 
 Each row of the table gives the test, the pass number, the result records,
-end-of-pass word 5, the model's estimate of it, the pass time, the tail and
-whether the limits were met. ``make -C tb full`` collects the rows of every
-run in ``BUILD/full_passes.md``. Copies of the basic scenario made outside
+end-of-pass word 5, the model's estimate of it, the pass time, the tail, the
+raised and unsearched records of word 11 with the pass switch cycles, the
+records raised and unsearched by the tail switches and those of stopped
+batches (words 14 and 15), and whether the limits were met. ``make -C tb
+full`` collects the rows of every run in ``BUILD/full_passes.md``. Copies of the basic scenario made outside
 the repository show that both checks see a miss. With the host at 10 MB/s
 each of its three passes fails on the tail (1.211 to 1.691 ms), and at
 1.5 MB/s passes 1 and 2 also fail on the pass time (11.601 and 11.605 ms).
@@ -971,7 +1337,9 @@ Running
 ==============================  =================================================================
 Target                          Action
 ==============================  =================================================================
-``make -C tb test``             builds the testbench and runs the short set in parallel
+``make -C tb test``             builds the testbench, runs the short set in parallel and then
+                                the planted faults of ``tb/planted.txt``
+``make -C tb planted``          the planted faults of ``tb/planted.txt`` alone
 ``make -C tb full``             writes every scene of the scene table and the full scan, runs
                                 the full set and writes ``BUILD/full_passes.md``
 ``make -C tb coverage``         runs the short set with line coverage and reports the RTL line
@@ -1177,9 +1545,67 @@ scenario whose pass offset TX is 52 instead of 51, failed on all 512 result
 records, and the same log cut after 3,000 lines failed with no final record
 for the pass.
 
+Tail bound
+~~~~~~~~~~
+
+The tail tests and the checks of words 14 to 16 were run on commit 08e9c53,
+which holds the model and the search front's half of the tail bound (pacing,
+the tail monitor and switches, the 17-word end-of-pass record) but not the
+streams' half (remaining words, the stop, the tail switches at the streams
+and the cause of each record). The streams' half does not merge cleanly with
+the front's in ``rtl/knn_top.sv``, ``doc/units.rst`` and
+``tests/unit/search_tb.sv``, so it was left out. With ``make -C tb all
+JOBS=3`` and ``run_tests.py --jobs 3`` the short set passed 33 of 37 tests,
+every earlier test among them with the 17-word record, its Q and its word 16
+checked. The tail tests gave:
+
+================  =======  ========  ========  =====================================================
+Test              Result   Pass      Tail      Failure lines
+================  =======  ========  ========  =====================================================
+tail_forced       fails    0.384 ms  0.049 ms  "pass 0: tail_raised is 0, the scenario wants any",
+                                               "pass 1: 1 records unsearched with no cutoff, 0 of
+                                               them by tail_cutoff or a stop"
+tail_stop         fails    0.357 ms  0.003 ms  "pass 0: stopped is 0, the scenario wants any"
+tail_stop_reset   fails    0.357 ms  0.003 ms  "pass 0: stopped is 0, the scenario wants any", the
+                                               reset landed 100.2 search cycles after Q and the
+                                               read of TAIL_LIMIT returned 66,000
+tail_small_crowd  passes   0.491 ms  0.023 ms
+tail_crowd_28     passes   0.906 ms  0.438 ms
+tail_pause        passes   0.389 ms  0.054 ms  the host paused 512 search cycles from each Q
+================  =======  ========  ========  =====================================================
+
+The failures are those the missing half explains: no batch is raised or
+stopped by a stream, and the records unsearched by the probe engine under
+tail_cutoff are not counted in word 14, which the check against word 11
+reports. Without the streams' remaining words the front reads the last query
+only when the streams are nearly done, so Q comes 101 to 154 cycles before
+the end-of-pass record in the street tests, where the model's estimator
+gives a tail of 11,317 to 12,866 cycles. The estimator predicts the forced
+switches and the stop that the scenarios ask for: in tail_forced one record
+raised by tail_raise, then one unsearched by tail_cutoff and three in
+stopped batches, in tail_stop the crowd batch of seven queries stopped and
+two records cut off, and in tail_crowd_28 no record moved with a tail of
+16,658 cycles.
+
+Every row of the planted-fault table was caught on the same build, 38 runs
+in 3.7 minutes on three jobs. The rows of the pass time bound were first
+caught on the release RTL with the 14-word record, before the tail bound was
+merged, and the short set then passed 31 of 31 with Q taken inside the
+watch.
+
 Limits
 ------
 
+- The tail tests have not run on the streams' half of the tail bound, so
+  the stop, the tail switches at the streams and the counting of words 14
+  and 15 by cause are not shown at the top level (section Results, Tail
+  bound).
+- A test cannot see where in a bucket a stream is stopped. tail_stop places
+  the crowd batch so that the estimator stops it in the middle of its bucket
+  of 4,000 points, and the top-level run shows only that a batch was
+  stopped.
+- The tail is measured in ns and judged against 1 ms, which is 75,000
+  search cycles only without a ppm setting.
 - The four-state run starts every register at the value the device's
   configuration gives it. Whether a register without reset is used before it
   is written after a later domain reset is therefore not shown. With such
