@@ -1548,16 +1548,17 @@ for the pass.
 Tail bound
 ~~~~~~~~~~
 
-The tail tests and the checks of words 14 to 16 were run on commit 08e9c53,
+The tail tests and the checks of words 14 to 16 were run on commit 952f434,
 which holds the model and the search front's half of the tail bound (pacing,
 the tail monitor and switches, the 17-word end-of-pass record) but not the
 streams' half (remaining words, the stop, the tail switches at the streams
 and the cause of each record). The streams' half does not merge cleanly with
 the front's in ``rtl/knn_top.sv``, ``doc/units.rst`` and
-``tests/unit/search_tb.sv``, so it was left out. With ``make -C tb all
-JOBS=3`` and ``run_tests.py --jobs 3`` the short set passed 33 of 37 tests,
-every earlier test among them with the 17-word record, its Q and its word 16
-checked. The tail tests gave:
+``tests/unit/search_tb.sv``, so it was left out. ``make -C tb test JOBS=3``
+took 10 min 13 s for the build, the short set and the planted faults. The
+short set passed 34 of 37 tests, every earlier test among them with the
+17-word record, its Q and its word 16 checked, in 978 s of simulator time.
+The tail tests gave:
 
 ================  =======  ========  ========  =====================================================
 Test              Result   Pass      Tail      Failure lines
@@ -1587,8 +1588,11 @@ stopped batches, in tail_stop the crowd batch of seven queries stopped and
 two records cut off, and in tail_crowd_28 no record moved with a tail of
 16,658 cycles.
 
-Every row of the planted-fault table was caught on the same build, 38 runs
-in 3.7 minutes on three jobs. The rows of the pass time bound were first
+Every row of the planted-fault table was caught in the same run, 38 runs
+that stop at their last expected message. ``make -C tb smoke`` passed with
+the 17-word record, its word 16 judged only as lying inside the pass, once
+the harness stopped sending the host pause action, which the smoke director
+does not know, to a run that sets no pause. The rows of the pass time bound were first
 caught on the release RTL with the 14-word record, before the tail bound was
 merged, and the short set then passed 31 of 31 with Q taken inside the
 watch.

@@ -589,7 +589,8 @@ bool Harness::start(const std::string& path, const std::string& options)
     hook.estimate = estimate;
     push(action_host_rate, {}, start_rate);
     push(action_pace, {}, start_pace * 1e3);
-    push(action_host_pause, {int(host_pause)});
+    if (host_pause > 0)
+        push(action_host_pause, {int(host_pause)});
     if (plant == "bound_unwatched")
         unwatched = true;
     push(action_ready, {}, 3e6);
