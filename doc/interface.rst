@@ -319,7 +319,7 @@ queued.
 TAIL_RAISE_LIMIT, TAIL_LIMIT and TAIL_PACE_LIMIT set the tail bound of *kNN
 accelerator specification*, section Tail bound, which derives their reset
 values. The last word of a pass leaves within 1 ms of its last query for
-any TAIL_LIMIT up to 68,386 and any value of the other two, which change
+any TAIL_LIMIT up to 68,368 and any value of the other two, which change
 only which records are raised, stopped or unsearched. Bits above 16 read as
 zero. They are captured with the transform when a pass is queued.
 
@@ -491,7 +491,7 @@ have left the result FIFO are sent, the FIFO hands out the rest of a record
 whose first word the bridge has already taken, and every record behind that
 one is lost whole. The FIFO sees the reset by the third rising edge of ft_clk
 after the reset starts, so a record that the bridge starts to take until then
-still arrives. At most six upstream words wait beyond the FIFO (four in the
+still arrives. At most four upstream words wait beyond the FIFO (two in the
 bridge's replay buffer and two ahead of it), however long ft_txe_n stays
 high. The host therefore never receives part of a record, and it receives
 exactly one closing record (end-of-pass or build record) for each build or

@@ -794,11 +794,11 @@ reference store must keep that limit.
 ============  =========  =====================================================================
 Register      Default    Derivation
 ============  =========  =====================================================================
-RAISE_LIMIT   675,000    at most 750,000 - E - d - H(0) = 676,680, which leaves 1,680 cycles
-                         for later changes of the RTL figures
-CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) = 742,675, which leaves 7,675 cycles,
-                         and 60,000 cycles after RAISE_LIMIT, so that rung 7 runs for at least
-                         0.8 ms before the cutoff
+RAISE_LIMIT   675,000    at most 750,000 - E - d - H(0) - 500 = 676,180, which leaves 1,180
+                         cycles for later changes of the RTL figures
+CUTOFF_LIMIT  735,000    at most 750,000 - E - d - H(7) - 500 = 742,175, which leaves 7,175
+                         cycles, and 60,000 cycles after RAISE_LIMIT, so that rung 7 runs for
+                         at least 0.8 ms before the cutoff
 CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (street_sparse at
                          k = 7 with 32,768 queries), by 38 %, so that no street census is cut,
                          and low enough that C + 18 x 32,768 = 658,691 stays below
@@ -808,10 +808,11 @@ CENSUS_LIMIT  49,152     above the longest census of the study, 35,555 cycles (s
 ============  =========  =====================================================================
 
 With these defaults and C within its term, the bound gives max(735,000 +
-2,708, 675,000 + 68,703) + 5 + 4,612 = 748,320 cycles (9.98 ms). A host that
-writes other limits keeps the bound as long as RAISE_LIMIT + H(0) and
-CUTOFF_LIMIT + H(7) stay within 745,383 cycles and CENSUS_LIMIT at most
-133,136.
+2,708, 675,000 + 68,703) + 5 + 4,612 = 748,320 cycles (9.98 ms), and the
+paced last query of section Tail bound adds at most 500 cycles to the
+raise and cutoff terms, 748,820 cycles in all. A host that writes other
+limits keeps the bound as long as RAISE_LIMIT + H(0) and CUTOFF_LIMIT + H(7)
+stay within 744,883 cycles and CENSUS_LIMIT at most 133,136.
 
 At 150 MB/s, M never exceeds the pass time in cycles by more than 8,
 because the records not yet taken need at least 18 cycles each to leave. In
@@ -871,17 +872,21 @@ Tail monitor and switches
 The tail clock U counts the cycles that the monitor clock T' counts from Q
 on, so U is 0 in cycle Q. The tail monitor is
 
-  G = U + 18 x (min(V, 910) + N - P)
+  G = U + 18 x (V_t + N - P)
 
-with V, N and P as in section Monitor. G - U is the drain still owed in
-cycles at 150 MB/s: the records that the result FIFO can hold at most (910),
-capped by those that a host at exactly 150 MB/s would not yet have taken,
+with N and P as in section Monitor. V_t is a second virtual drain that
+works as the one of V, except that a record taken while V_t is 910, the
+records that the result FIFO can hold, is not added to it. G - U is the
+drain still owed in cycles at 150 MB/s: the records taken that a host at
+exactly 150 MB/s would not yet have drained, at most a result FIFO of them,
 and the records not yet taken from the search back. A host faster than 150
-MB/s leaves V above the FIFO's fill, and the cap of 910 keeps G within one
-FIFO of the true drain. A slower host fills the FIFO, but V counts only what
-a host at 150 MB/s would still hold, and the cycles in which it holds the
-packer are left out of U as they are of T'. A cycle held by a host slower
-than the specification's therefore never causes a switch.
+MB/s takes records that the virtual drain still holds, so V runs above the
+FIFO's fill. V_t never exceeds 910 and falls as the virtual drain works, so
+it counts no drain that such a host has already done, and G stays within
+one FIFO of the true drain. A slower host fills the FIFO, but V_t counts
+only what a host at 150 MB/s would still hold, and the cycles in which it
+holds the packer are left out of U as they are of T'. A cycle held by a
+host slower than the specification's therefore never causes a switch.
 
 ===========  ================================================  ============
 Switch       High from                                         Until
@@ -907,22 +912,34 @@ From Q on, a stream stops its started batch in the first cycle t in which
   U_t + 2 x W_t + STOP_COST >= TAIL_LIMIT
 
 where W_t is the batch's remaining words and STOP_COST is 1,536 cycles. A
-batch that is already unsearched is never stopped. A stopped batch issues no
-further word, header or recheck and ends at once, its lanes' entries are
-discarded, and each of its in-range queries is answered as an unsearched
-query: zero neighbors, header bit 21 set and rung 0. An out-of-range query
+batch that is already unsearched is never stopped, and neither is a batch
+that has finished every one of its buckets and has only its end word left
+to send. Its records are then complete, and a stop would end it no sooner,
+because a stopped batch sends its end word and passes the collector in the
+same way. A stopped batch issues no further word, header or recheck and
+ends at once, its lanes' entries are discarded, and each of its in-range
+queries is answered as an unsearched query: zero neighbors, header bit 21
+set and rung 0. An out-of-range query
 of a stopped batch keeps its out-of-range record with the rung of its batch.
 No record of a stopped batch depends on where the stream stopped. The stream
 compares with U and W as registered, so the stop comes at most d = 5 cycles
 after cycle t.
 
-STOP_COST covers what a batch still needs beside its words: the lookups of a
-batch accepted after Q (448 cycles), the header and recheck slots of 27
-buckets (486 cycles), the end word (21 cycles) and the collector (413
-cycles), 1,368 cycles in all. A batch that is not stopped therefore has its
-last record taken by the packer by T'_Q + TAIL_LIMIT. A stopped batch ends
-and has its records taken within K = 450 cycles of the stop: the stream's
-reaction, the end word and the collector.
+STOP_COST covers what a batch still needs beside its words: the header and
+recheck slots of 27 buckets (486 cycles), the wait for its lanes' shadow
+copies (392 cycles), the end word and the collector (413 cycles), and its
+seven load words and d, 1,303 cycles in all. A stream sends the end word
+only when its lanes' shadow copies are free. The collector frees a copy
+when it has read it, at 14 cycles a lane, and with every shadow copy full
+it may read the other streams' 21 lanes first, 392 cycles with the
+stream's own seven. A bucket whose lookup is still under way when the batch starts adds
+its words to W when it arrives, and the stream compares again, so the
+lookups of a batch accepted after Q need no allowance. A batch that is not
+stopped therefore has its last record taken by the packer by T'_Q +
+TAIL_LIMIT. A stopped batch waits for its lanes' shadow copies in the same
+way, and then ends and has its records taken within K = 450 cycles: the
+stream's reaction, the end word and the collector. While it waits, the
+collector serves the other lanes and gives a record every 14 cycles.
 
 Records
 """""""
@@ -950,34 +967,41 @@ latency, the host's pause and register reads. At that rate T' = T, so U
 counts every cycle from Q.
 
 At Q, pacing leaves at most these records not yet taken by the packer: the
-last query, two batches of seven in each of the four streams (56) and one
-result in the shadow copy of each of the 28 lanes, 85 in all. The result
-FIFO holds at most 910 records. So G_Q <= 18 x (910 + 85) = 17,910.
+last query, two batches of seven in each of the four streams (56), one
+result in the shadow copy of each of the 28 lanes and the record that the
+result collector holds for the packer, 86 in all. The collector releases a
+lane's shadow copy when it has read the lane, before the packer takes the
+record, so the lane can take its next result meanwhile. The result FIFO
+holds at most 910 records. So G_Q <= 18 x (910 + 86) = 17,928.
 
-While V is not zero the virtual drain ends a record every 18 cycles and
-takes 18 from G, so G rises by at most 17 above its value in the last cycle
-at or after Q in which V was zero, or above G_Q. Let t* be that last cycle
+While V_t is not zero its virtual drain ends a record every 18 cycles and
+takes 18 from G, and a record taken moves 18 from N - P to V_t or, with V_t
+at 910, takes 18 from G. So G rises by at most 17 above its value in the
+last cycle at or after Q in which V_t was zero, or above G_Q. Let t* be that last cycle
 before the packer takes the pass's last result record. Two cases bound
 G_t*:
 
 - Before tail_cutoff, G_t* < TAIL_LIMIT.
 - After tail_cutoff, every batch accepted or started from d cycles later on
   is unsearched, and the search back gives its records at least every 14
-  cycles, faster than the 18 of the drain, so V falls to zero again only
+  cycles, faster than the 18 of the drain, so V_t falls to zero again only
   while a batch started earlier is still running. By the stop rule such a
-  batch has its records taken by T'_Q + TAIL_LIMIT, or within K cycles of
-  its stop at T'_Q + TAIL_LIMIT + d at the latest. At t* at most the 85
-  records above are still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 85 =
-  TAIL_LIMIT + 1,985.
+  batch has its records taken by T'_Q + TAIL_LIMIT, or it is stopped at
+  T'_Q + TAIL_LIMIT + d at the latest and has its records taken within K
+  cycles once its lanes' shadow copies are free. While it waits for them,
+  the collector gives a record every 14 cycles and each record taken takes
+  18 from 18 x (N - P), so the wait does not raise U + 18 x (N - P), which
+  is G in a cycle with V_t at zero. At t* at most the 86 records above are
+  still owed, so G_t* <= TAIL_LIMIT + d + K + 18 x 86 = TAIL_LIMIT + 2,003.
 
 As in section Derivation of the bound, the bridge then sends a word every
 two cycles from the last cycle in which it has nothing to send, and the
 pass's last word, the end-of-pass record of 17 words included, leaves by
 
-  Q + max(G_Q, TAIL_LIMIT + 1,985) + 17 + E
+  Q + max(G_Q, TAIL_LIMIT + 2,003) + 17 + E
 
-which is Q + TAIL_LIMIT + 6,614 when TAIL_LIMIT is at least 15,925. The
-bound of 75,000 cycles therefore holds for TAIL_LIMIT up to 68,386.
+which is Q + TAIL_LIMIT + 6,632 when TAIL_LIMIT is at least 15,925. The
+bound of 75,000 cycles therefore holds for TAIL_LIMIT up to 68,368.
 
 The figures of the plan for the worst input each enter once:
 
@@ -991,7 +1015,7 @@ with probes at their worst (about        the pass time bound
 466,000 cycles of lookups)
 the worst bank-group stall (a word       inside W, which counts two cycles a word
 waits one cycle)
-a full result FIFO at Q (910 records,    G_Q <= 17,910
+a full result FIFO at Q (910 records,    G_Q <= 17,928
 16,380 cycles)
 the host's pause J and register reads    E
 the end-of-pass record (17 words)        52 cycles, inside E
@@ -1003,10 +1027,10 @@ Default limits
 ================  =========  ==================================================================
 Register          Default    Derivation
 ================  =========  ==================================================================
-TAIL_LIMIT        66,000     at most 68,386, which leaves 2,386 cycles for later changes of the
+TAIL_LIMIT        66,000     at most 68,368, which leaves 2,368 cycles for later changes of the
                              RTL figures
 TAIL_RAISE_LIMIT  30,000     above G_Q of a pass that ends with a full result FIFO (at most
-                             17,910), so that a pass whose drain lags its search is not
+                             17,928), so that a pass whose drain lags its search is not
                              raised, and far enough below TAIL_LIMIT that a rung 7 batch of at
                              most 925 cycles fits after it
 TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cycles, well
@@ -1014,9 +1038,10 @@ TAIL_PACE_LIMIT   32,768     a batch held at Q ends within 32,768 + STOP_COST cy
 ================  =========  ==================================================================
 
 A host that writes other values keeps the tail bound as long as TAIL_LIMIT
-stays within 68,386. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
+stays within 68,368. TAIL_RAISE_LIMIT and TAIL_PACE_LIMIT change only which
 records are raised, stopped or unsearched. A TAIL_LIMIT of zero stops every
-started batch at Q and cuts off every later one.
+started batch that still has a bucket to finish at Q and cuts off every
+later one.
 
 The pass time bound still holds with pacing. After pass_cutoff the window
 empties at the rate of unsearched batches and the streams' batches end
@@ -1028,7 +1053,11 @@ limits, and RAISE_LIMIT keeps 1,180 cycles for later changes.
 Below the specification's host rate the tail, like the pass time, is not
 bounded: a slower host holds the drain of the records owed at Q for as long
 as it takes them. Its cycles never cause a switch or a stop, so the search
-itself still ends within TAIL_LIMIT + K of Q.
+itself still ends within TAIL_LIMIT + 392 + K cycles of the tail clock U.
+A host that pauses for longer than J is outside both bounds as well. The
+derivations then hold with E larger by the excess of its pause, and a pause
+of 60,000 cycles (0.8 ms) at Q with a full result FIFO of 16,380 cycles
+leaves the last word near Q + 76,380 cycles, beyond 1 ms.
 
 The full-length runs of release 1.1 measured tails of 0.256 to 0.488 ms at
 150 MB/s without these mechanisms.

@@ -117,12 +117,11 @@ clean-clone CI run of the commit named in their row.
 ### Known issues
 
 - The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing, the global clock network delay, the delay cell's step and the host's read rate and pause are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
-- The route from the ft_clk pad to PLL C and the fabric path of ft_wr_n are left to the router. The bridge phase of 35 eighths is the best of the sweep on all four seeds of commit d239360, with 0.07 to 0.16 ns of FT601 setup margin; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
+- The route from the ft_clk pad to PLL C is left to the router. Every bridge output, ft_wr_n included, leaves its I/O cell register, and the bridge phase of 39 eighths is the best of the sweep on all four seeds of commit 9b708fb, with 0.87 ns of setup and 0.70 ns of hold margin on the FT601 inputs; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
 - The 125 MHz clocks keep little margin on some paths: port B's ARP responder keeps 0.16 ns on the committed seed and misses by 0.04 ns on seed 4, and port A's point FIFO snapshot misses by 0.29 ns on seed 2.
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
-- A scan read started in the cycle in which the HyperRAM becomes not ready was cut with the error word instead of waiting. Commit bcec7c6 fixes it, and the scan reader's unit testbench starts reads at every cycle around the fall; the top-level test reset_hram_ready is not yet written, so this stays listed.
 - router2 does not converge on this netlist on any seed tried, so the flow uses router1 (runs/2026-12-21-routability).
 - The scheduler's group table is direct-mapped, so a hash collision splits a voxel's queries over two batches; results are unaffected, only packing.
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
