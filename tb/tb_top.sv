@@ -891,6 +891,7 @@ module tb_top;
   localparam int LOCK_REFUSAL = 0;
   localparam int LOCK_WORD = 1;
   localparam int LOCK_END_RECORD = 2;
+  localparam int END_RECORD_WORDS = 17;
   localparam int LOCK_EDGE = 3;
   localparam real LOCK_LOST_TIME = 1000.0;
 
@@ -912,7 +913,7 @@ module tb_top;
         #(2.0);
       end
       LOCK_END_RECORD: begin
-        wait (end_record_words == 13);
+        wait (end_record_words == END_RECORD_WORDS - 1);
         @(host.upstream_count);
         #(1.0);
       end
