@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -19,7 +20,7 @@ def read_tests(path, wanted, build):
                 continue
             fields = line.split()
             name, test_set, scenario, limit = fields[:4]
-            if test_set != wanted:
+            if wanted is not None and test_set != wanted:
                 continue
             scenario = scenario.replace("$BUILD", build)
             if not os.path.isabs(scenario):
@@ -40,9 +41,19 @@ def read_misses(path):
     return misses
 
 
-def run(test, simulator, build, coverage, wall_limit, plusargs):
+def read_planted(path):
+    rows = []
+    with open(path) as table:
+        for line in table:
+            if line.lstrip().startswith("#") or not line.strip():
+                continue
+            fault, test, pattern = line.strip().split(None, 2)
+            rows.append((fault, test, pattern))
+    return rows
+
+
+def command_of(test, simulator, build, coverage, plusargs):
     name, scenario, limit, options = test
-    log_path = os.path.join(build, "logs", name + ".log")
     # an option that starts with + is a plusarg of this test alone, for the models' settings
     own = [option for option in options if option.startswith("+")]
     options = [option for option in options if not option.startswith("+")]
@@ -51,6 +62,13 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
     command += plusargs + own
     if coverage:
         command.append("+verilator+coverage+file+" + os.path.join(build, "runs", name + ".dat"))
+    return command
+
+
+def run(test, simulator, build, coverage, wall_limit, plusargs):
+    name = test[0]
+    log_path = os.path.join(build, "logs", name + ".log")
+    command = command_of(test, simulator, build, coverage, plusargs)
     started = time.time()
     try:
         completed = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=wall_limit,
@@ -72,6 +90,68 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
     return name, passed, elapsed, details, log_path, rows
 
 
+# A failure that the harness has printed fails the run, so a planted run is stopped once the message of every
+# check that the table names for its fault has appeared.
+def run_until(test, simulator, build, wall_limit, patterns):
+    log_path = os.path.join(build, "logs", test[0] + ".log")
+    command = command_of(test, simulator, build, False, [])
+    started = time.time()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=build)
+    timer = threading.Timer(wall_limit, process.kill)
+    timer.start()
+    lines = []
+    unseen = list(patterns)
+    for raw in process.stdout:
+        line = raw.decode(errors="replace").rstrip("\n")
+        lines.append(line)
+        if " FAIL " in line or line.startswith("FAIL"):
+            unseen = [pattern for pattern in unseen if not re.search(pattern, line)]
+        if not unseen:
+            lines.append("stopped once every planted message had appeared")
+            process.kill()
+            break
+    process.wait()
+    timer.cancel()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n" + "\n".join(lines) + "\n")
+    failures = [line for line in lines if " FAIL " in line or line.startswith("FAIL")]
+    return unseen, failures, time.time() - started, log_path
+
+
+# A planted fault is caught when its run fails with the message of every check that the table names for it.
+def run_planted(arguments, build, wall_limit):
+    tests = {test[0]: test for test in read_tests(os.path.join(ROOT, "tb", "tests.txt"), None, build)}
+    groups = {}
+    for fault, test, pattern in read_planted(arguments.planted):
+        groups.setdefault((fault, test), []).append(pattern)
+    caught = missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {}
+        for (fault, test), patterns in groups.items():
+            if test not in tests:
+                print("FAIL  %s on %s: no such test" % (fault, test))
+                missed += 1
+                continue
+            name, scenario, limit, options = tests[test]
+            planted = ("%s_%s" % (name, fault), scenario, limit, options + ["plant=" + fault, "+plant=" + fault])
+            futures[(fault, test)] = pool.submit(run_until, planted, arguments.simulator, build, wall_limit,
+                                                 groups[(fault, test)])
+        for (fault, test), future in futures.items():
+            unseen, failures, elapsed, log_path = future.result()
+            if not unseen:
+                caught += 1
+                print("ok    %-24s on %-16s %6.1f s" % (fault, test, elapsed))
+                for pattern in groups[(fault, test)]:
+                    print("    " + next(line for line in failures if re.search(pattern, line)).strip()[:160])
+            else:
+                missed += 1
+                print("FAIL  %-24s on %-16s %6.1f s  %s" % (fault, test, elapsed, log_path))
+                for pattern in unseen:
+                    print("    no failure matches: " + pattern)
+    print("%d planted faults caught, %d missed" % (caught, missed))
+    return 1 if missed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True)
@@ -83,11 +163,17 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=None)
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--table", help="writes the pass table of every run to this file")
+    parser.add_argument("--planted", help="runs the planted faults of this table instead of a set")
     arguments = parser.parse_args()
 
     build = os.path.abspath(arguments.build)
     os.makedirs(os.path.join(build, "logs"), exist_ok=True)
     os.makedirs(os.path.join(build, "runs"), exist_ok=True)
+    if arguments.planted:
+        if not os.access(arguments.simulator, os.X_OK):
+            print("FAIL: simulator %s is missing" % arguments.simulator)
+            return 1
+        return run_planted(arguments, build, arguments.wall_limit or 600)
     tests = read_tests(os.path.join(ROOT, "tb", "tests.txt"), arguments.set, build)
     if arguments.only:
         tests = [test for test in tests if test[0] in arguments.only]
@@ -132,8 +218,8 @@ def main():
                 failed += 1
     if arguments.table:
         lines = ["| Test | Pass | Records | Cycles, word 5 | Model estimate | Pass time | Last query to end | "
-                 "Raised, unsearched | Limits |",
-                 "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + table
+                 "Raised, unsearched | Tail raised, tail unsearched, stopped | Limits |",
+                 "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + table
         with open(arguments.table, "w") as output:
             output.write("\n".join(lines) + "\n")
         print("\n".join([""] + lines + [""]))
