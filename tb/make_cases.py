@@ -443,7 +443,7 @@ def reset_search_end():
 
 def reset_hram_build():
     case = Scenario("reset_hram_build", "HyperRAM resets on a build's own read bursts, inside one and between two, "
-                    "with a dump waiting at each release and a pass queued")
+                    "each held by a second write, with a dump waiting at each release and a pass queued")
     keyframe = street(111, 600)
     case.scan_ports(keyframe, 300)
     case.commit()

@@ -722,21 +722,40 @@ module tb_top;
     if (!between) begin
       @(negedge hr_cs_n);
       hram_aim = 1;
-      pulse_reset(4);
-      return;
+    end else begin
+      @(posedge hr_cs_n);
+      previous_rise = $realtime;
+      @(posedge hr_cs_n);
+      rise = $realtime;
+      ahead = 1;
+      do begin
+        send = aligned_send(rise + ahead * (rise - previous_rise) + 20.0);
+        ahead++;
+      end while (send < $realtime);
+      #(send - $realtime);
+      hram_aim = 2;
     end
-    @(posedge hr_cs_n);
-    previous_rise = $realtime;
-    @(posedge hr_cs_n);
-    rise = $realtime;
-    ahead = 1;
-    do begin
-      send = aligned_send(rise + ahead * (rise - previous_rise) + 20.0);
-      ahead++;
-    end while (send < $realtime);
-    #(send - $realtime);
-    hram_aim = 2;
     pulse_reset(4);
+    hold_hram_reset();
+  endtask
+
+  // The dump queued behind the cut build starts only after the build record
+  // has left at one word every second bridge clock, which is about when a
+  // single pulse ends. A second write sent as the reset starts holds the
+  // domain for one write latency more, so the dump's read waits at the release.
+  task automatic hold_hram_reset();
+    // the first write's latency is taken at the reset start, before a second write may replace its time
+    wait (reset_write_time[4] < 0.0);
+    write_reset_mask(1 << 4);
+
+    // the domain is already in reset, so this write starts no reset and gives no latency
+    reset_write_time[4] = -1.0;
+    @(posedge dut.search_clock iff dut.reset_request[4] === 1'b1);
+    if (dut.resets.software_reset[4] !== 1'b1)
+      tb_fail("the second HyperRAM reset write reached the reset controller after the first pulse had ended",
+              $realtime);
+    else
+      tb_note("the second HyperRAM reset write reached the reset controller during the first pulse", $realtime);
   endtask
 
   // the middle of the reply to the next frame the port receives, a 72-byte frame of 576 ns
