@@ -67,38 +67,67 @@ module arp_transmit
   assign field_bytes = {reply.requester_mac, reply.own_mac, reply.own_ip, reply.requester_ip};
 
   // frame layout, one byte per position
-  logic layout_variable;
-  logic [4:0] layout_field;
-  logic [7:0] layout_constant;
+  typedef struct packed {
+    logic frame;
+    logic data;
+    logic fcs;
+    logic variable;
+    logic [4:0] field;
+    logic [7:0] constant;
+  } layout_t;
 
-  always_comb begin
-    layout_variable = 1'b0;
-    layout_field = '0;
-    layout_constant = 8'h00;
-    case (int'(position))
-      0, 1, 2, 3, 4, 5, 6: layout_constant = 8'h55;
-      7: layout_constant = 8'hD5;
-      FRAME_START + 12, FRAME_START + 16: layout_constant = 8'h08;
-      FRAME_START + 13, FRAME_START + 18: layout_constant = 8'h06;
-      FRAME_START + 15: layout_constant = 8'h01;
-      FRAME_START + 19: layout_constant = 8'h04;
-      FRAME_START + 21: layout_constant = 8'h02;
-      default: layout_constant = 8'h00;
+  function automatic layout_t layout_at(int place);
+    layout_t entry;
+    entry = '0;
+    entry.frame = place < FRAME_STOP;
+    entry.data = place >= FRAME_START && place < FCS_START;
+    entry.fcs = place >= FCS_START && place < FRAME_STOP;
+    case (place)
+      0, 1, 2, 3, 4, 5, 6: entry.constant = 8'h55;
+      7: entry.constant = 8'hD5;
+      FRAME_START + 12, FRAME_START + 16: entry.constant = 8'h08;
+      FRAME_START + 13, FRAME_START + 18: entry.constant = 8'h06;
+      FRAME_START + 15: entry.constant = 8'h01;
+      FRAME_START + 19: entry.constant = 8'h04;
+      FRAME_START + 21: entry.constant = 8'h02;
+      default: entry.constant = 8'h00;
     endcase
 
-    if (position >= 7'(FRAME_START) && position < 7'(FRAME_START + 12)) begin
-      layout_variable = 1'b1;
-      layout_field = 5'(position - 7'(FRAME_START));
-    end else if (position >= 7'(FRAME_START + 22) && position < 7'(FRAME_START + 32)) begin
-      layout_variable = 1'b1;
-      layout_field = 5'(position - 7'(FRAME_START + 22 - 6));
-    end else if (position >= 7'(FRAME_START + 32) && position < 7'(FRAME_START + 38)) begin
-      layout_variable = 1'b1;
-      layout_field = 5'(position - 7'(FRAME_START + 32));
-    end else if (position >= 7'(FRAME_START + 38) && position < 7'(FRAME_START + 42)) begin
-      layout_variable = 1'b1;
-      layout_field = 5'(position - 7'(FRAME_START + 38 - 16));
+    if (place >= FRAME_START && place < FRAME_START + 12) begin
+      entry.variable = 1'b1;
+      entry.field = 5'(place - FRAME_START);
+    end else if (place >= FRAME_START + 22 && place < FRAME_START + 32) begin
+      entry.variable = 1'b1;
+      entry.field = 5'(place - (FRAME_START + 22 - 6));
+    end else if (place >= FRAME_START + 32 && place < FRAME_START + 38) begin
+      entry.variable = 1'b1;
+      entry.field = 5'(place - (FRAME_START + 32));
+    end else if (place >= FRAME_START + 38 && place < FRAME_START + 42) begin
+      entry.variable = 1'b1;
+      entry.field = 5'(place - (FRAME_START + 38 - 16));
     end
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] layout_column(logic [4:0] bit_index);
+    logic [127:0] column;
+    layout_t entry;
+    for (int place = 0; place < 128; place++) begin
+      entry = layout_at(place);
+      column[place] = entry[bit_index];
+    end
+    return column;
+  endfunction
+
+  // The layout is a table of one constant column a bit, indexed by the
+  // position, so each bit is a lookup of seven register bits with no carry
+  // chain. The registers it feeds have the asynchronous reset, so that
+  // synthesis cannot fold the lookup into a synchronous set or reset pin.
+  layout_t layout;
+
+  for (genvar bit_index = 0; bit_index < $bits(layout_t); bit_index++) begin : layout_table
+    localparam logic [127:0] COLUMN = layout_column(5'(bit_index));
+    assign layout[bit_index] = COLUMN[position];
   end
 
   // byte selection over three stages: layout, four-way pick, final pick
@@ -118,10 +147,16 @@ module arp_transmit
       stage_enable <= '0;
       stage_data <= '0;
       stage_fcs <= '0;
+      variable <= '0;
+      field <= '0;
+      constant[0] <= '0;
     end else begin
-      stage_enable <= {stage_enable[1:0], active && position < 7'(FRAME_STOP)};
-      stage_data <= {stage_data[1:0], active && position >= 7'(FRAME_START) && position < 7'(FCS_START)};
-      stage_fcs <= {stage_fcs[1:0], active && position >= 7'(FCS_START) && position < 7'(FRAME_STOP)};
+      stage_enable <= {stage_enable[1:0], active && layout.frame};
+      stage_data <= {stage_data[1:0], active && layout.data};
+      stage_fcs <= {stage_fcs[1:0], active && layout.fcs};
+      variable <= {variable[0], layout.variable};
+      field <= layout.field;
+      constant[0] <= layout.constant;
     end
   end
 
@@ -130,9 +165,6 @@ module arp_transmit
     stage_fcs_byte[1] <= stage_fcs_byte[0];
     stage_fcs_byte[2] <= stage_fcs_byte[1];
 
-    variable <= {variable[0], layout_variable};
-    field <= layout_field;
-    constant[0] <= layout_constant;
     constant[1] <= constant[0];
 
     for (int g = 0; g < 5; g++) group_byte[g] <= field_bytes[159 - 8 * (4 * g + int'(field[1:0])) -: 8];
