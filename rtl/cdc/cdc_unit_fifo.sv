@@ -145,6 +145,14 @@ module cdc_unit_fifo #(
                           : write_fire ? !write_end
                           : write_pointer != committed_pointer;
 
+  // the compare of the snapshot with the committed pointer is registered to
+  // keep it off the snapshot's enable. it lags by one cycle, which is safe
+  // because no snapshot can be taken in the cycle after one is taken, while
+  // the request waits for its acknowledge.
+  logic snapshot_behind = 1'b0;
+
+  always_ff @(posedge write_clock)
+    snapshot_behind <= snapshot != committed_pointer;
 
   // the snapshot is never reset asynchronously, so it holds still while a
   // reader that has not yet seen this side's reset might still sample it
@@ -152,7 +160,7 @@ module cdc_unit_fifo #(
     if (write_state == WRITE_CLEAR) begin
       snapshot <= '0;
       snapshot_request <= 1'b0;
-    end else if (write_running && snapshot_request == acknowledge_seen && snapshot != committed_pointer) begin
+    end else if (write_running && snapshot_request == acknowledge_seen && snapshot_behind) begin
       snapshot <= committed_pointer;
       snapshot_request <= ~snapshot_request;
     end
