@@ -110,29 +110,47 @@ module cdc_unit_fifo #(
   logic [POINTER_WIDTH-1:0] read_pointer_seen;
   logic write_fire;
   logic reader_clear;
+  logic writer_mid;
   logic writer_mid_after;
 
   // the decoded read pointer is registered to keep the gray decode off the
   // write enable, and write_ready and write_free are registered from the
-  // next state. the fill they give is never less than the truth, so the
-  // FIFO can never overrun.
+  // next state. the fill is registered a cycle behind, with and without the
+  // word written in that cycle, so the word offered now only selects among
+  // registers. a read pointer one cycle older only overstates the fill, so
+  // the FIFO can never overrun.
   logic [POINTER_WIDTH-1:0] used;
+  logic fired;
+  logic [2:0] used_at_least;
+  logic [POINTER_WIDTH-1:0] free_after [2];
+  logic filled_but_one;
+  logic filled;
   logic full_next;
   logic [POINTER_WIDTH-1:0] free_next;
   write_state_t write_state_next;
 
   assign used = write_pointer - read_pointer_seen;
-  assign full_next = !write_running
-                  || (write_fire ? used >= POINTER_WIDTH'(DEPTH - 1) : used >= POINTER_WIDTH'(DEPTH));
-  assign free_next = (full_next || used >= POINTER_WIDTH'(DEPTH)) ? '0 : POINTER_WIDTH'(DEPTH - 1) - used;
+  assign filled_but_one = fired ? used_at_least[2] : used_at_least[1];
+  assign filled = fired ? used_at_least[1] : used_at_least[0];
+  assign full_next = !write_running || (write_fire ? filled_but_one : filled);
+  assign free_next = (full_next || filled) ? '0 : free_after[fired];
 
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
       read_pointer_seen <= '0;
+      fired <= 1'b0;
+      used_at_least <= '0;
+      free_after[0] <= '0;
+      free_after[1] <= '0;
       write_ready <= 1'b0;
       write_free <= '0;
     end else begin
       read_pointer_seen <= from_gray(read_pointer_seen_gray);
+      fired <= write_fire;
+      used_at_least <= {used >= POINTER_WIDTH'(DEPTH - 2), used >= POINTER_WIDTH'(DEPTH - 1),
+                        used >= POINTER_WIDTH'(DEPTH)};
+      free_after[0] <= POINTER_WIDTH'(DEPTH - 1) - used;
+      free_after[1] <= POINTER_WIDTH'(DEPTH - 2) - used;
       write_ready <= (write_state_next[2] && !full_next) || write_state_next == WRITE_SINK;
       write_free <= free_next;
     end
@@ -141,9 +159,10 @@ module cdc_unit_fifo #(
   assign write_running = write_state[2];
   assign write_fire = write_valid && write_ready && !write_discard;
   assign reader_clear = !reader_reset_seen && !reader_running_seen;
+  // writer_mid follows write_pointer != committed_pointer without the compare
   assign writer_mid_after = write_discard ? 1'b0
                           : write_fire ? !write_end
-                          : write_pointer != committed_pointer;
+                          : writer_mid;
 
   // the compare of the snapshot with the committed pointer is registered to
   // keep it off the snapshot's enable. it lags by one cycle, which is safe
@@ -185,6 +204,7 @@ module cdc_unit_fifo #(
       write_state <= WRITE_RESET;
       write_pointer <= '0;
       committed_pointer <= '0;
+      writer_mid <= 1'b0;
       clear_seen_count <= '0;
     end else begin
       write_state <= write_state_next;
@@ -193,10 +213,12 @@ module cdc_unit_fifo #(
         WRITE_CLEAR: begin
           write_pointer <= '0;
           committed_pointer <= '0;
+          writer_mid <= 1'b0;
           clear_seen_count <= reader_clear ? clear_seen_count + 2'(clear_seen_count != 2'd3) : '0;
         end
 
         WRITE_RUN: begin
+          writer_mid <= writer_mid_after;
           if (write_discard) write_pointer <= committed_pointer;
           else if (write_fire) begin
             write_pointer <= write_pointer + 1'b1;
