@@ -289,12 +289,14 @@ out of reset.
 The FIFO's read side holds up to eight words beyond the reader's pointer
 (three in flight through the block RAM, the bank register and the bank
 multiplexer, and a five-word queue), so write_free is exact only while the
-reader is stopped. write_ready and write_free are computed from a fill that
-is registered one write cycle earlier, so a read reaches them one write
-cycle later than through the pointer synchronizer alone, and a discard
-returns its words to write_free one cycle after it. Each side watches the
-other's state through synchronizers that are never reset, so a short reset
-on one side cannot make the other side look idle.
+reader is stopped. A step of the reader's pointer reaches write_ready and
+write_free four write cycles after the synchronizer's output, because two
+registers decode it from Gray code, one holds the fill and the last are
+their own. A written word is counted in write_free one edge after the edge
+that takes it, and a discarded unit is given back two edges after the edge
+that takes the discard. Each side watches the other's state through
+synchronizers that are never reset, so a short reset on one side cannot make
+the other side look idle.
 
 ``cdc_sync #(WIDTH)`` is a two-flop synchronizer for levels that change
 rarely and independently, or for a Gray count.

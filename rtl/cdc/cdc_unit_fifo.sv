@@ -42,10 +42,23 @@ module cdc_unit_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] value);
+  // gray decode from the value and the parities of its four-bit blocks
+  localparam int BLOCKS = (POINTER_WIDTH + 3) / 4;
+
+  function automatic logic [BLOCKS-1:0] block_parities(input logic [POINTER_WIDTH-1:0] value);
+    logic [BLOCKS-1:0] parity;
+    parity = '0;
+    for (int i = 0; i < POINTER_WIDTH; i++) parity[i / 4] ^= value[i];
+    return parity;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] from_gray(input logic [POINTER_WIDTH-1:0] value,
+                                                         input logic [BLOCKS-1:0] parity);
     logic [POINTER_WIDTH-1:0] binary;
-    binary[POINTER_WIDTH-1] = value[POINTER_WIDTH-1];
-    for (int i = POINTER_WIDTH - 2; i >= 0; i--) binary[i] = binary[i+1] ^ value[i];
+    for (int i = 0; i < POINTER_WIDTH; i++) begin
+      binary[i] = ^(parity >> (i / 4 + 1));
+      for (int j = i; j < POINTER_WIDTH && j / 4 == i / 4; j++) binary[i] ^= value[j];
+    end
     return binary;
   endfunction
 
@@ -107,15 +120,18 @@ module cdc_unit_fifo #(
   );
 
   // write side
+  logic [POINTER_WIDTH-1:0] read_pointer_held_gray;
+  logic [BLOCKS-1:0] read_pointer_parity;
   logic [POINTER_WIDTH-1:0] read_pointer_seen;
   logic write_fire;
   logic reader_clear;
   logic writer_mid;
   logic writer_mid_after;
 
-  // the decoded read pointer is registered to keep the gray decode off the
-  // write enable, and write_ready and write_free are registered from the
-  // next state. the fill is registered a cycle behind, with and without the
+  // the read pointer is decoded over two registers, the parities of its
+  // blocks first, because synthesis builds a one-cycle decode as an XOR
+  // chain as long as the pointer. write_ready and write_free are registered
+  // from the next state. the fill is registered a cycle behind, with and without the
   // word written in that cycle, so the word offered now only selects among
   // registers. a read pointer one cycle older only overstates the fill, so
   // the FIFO can never overrun.
@@ -137,6 +153,8 @@ module cdc_unit_fifo #(
 
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
+      read_pointer_held_gray <= '0;
+      read_pointer_parity <= '0;
       read_pointer_seen <= '0;
       fired <= 1'b0;
       used_at_least <= '0;
@@ -145,7 +163,9 @@ module cdc_unit_fifo #(
       write_ready <= 1'b0;
       write_free <= '0;
     end else begin
-      read_pointer_seen <= from_gray(read_pointer_seen_gray);
+      read_pointer_held_gray <= read_pointer_seen_gray;
+      read_pointer_parity <= block_parities(read_pointer_seen_gray);
+      read_pointer_seen <= from_gray(read_pointer_held_gray, read_pointer_parity);
       fired <= write_fire;
       used_at_least <= {used >= POINTER_WIDTH'(DEPTH - 2), used >= POINTER_WIDTH'(DEPTH - 1),
                         used >= POINTER_WIDTH'(DEPTH)};
