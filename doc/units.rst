@@ -462,8 +462,9 @@ mac_receive           busy                    includes the arriving rx_valid, so
 frame_parser          arp_request             own_mac and own_ip pass config_value through    5.81
 frame_parser          busy                    OR of in_frame and end_delay, read only by the  6.40 bound
                                               port's configuration latch
-packet_writer         events_valid            valid of the events handshake, gated by its     6.93 bound
-                                              source_busy, whose source register takes it
+packet_writer         events_valid            valid of the events handshake, gated by a       6.93 bound
+                                              registered copy of its source_busy, whose
+                                              source register takes it
 packet_reader         point_data              passes read_data of the point FIFO through      3.05
 packet_reader         point_last              passes read_end of the point FIFO through       2.85
 packet_reader         point_valid             read_valid of the point FIFO, masked while the  7.03 bound

@@ -137,13 +137,28 @@ module packet_writer
     end
   end
 
-  // a flag tracks whether anything is pending, to keep the wide zero test off the path
+  // a flag tracks whether anything is pending, to keep the wide zero test off the path.
+  // the crossing's busy includes the domain reset, whose net spans the port, so a copy
+  // of it is registered here, and the cycle after a transfer is blocked because the
+  // copy has not risen by then.
   logic pending_any;
   logic send;
+  logic busy_seen;
+  logic sent;
 
-  assign send = !events_busy && pending_any;
+  assign send = !busy_seen && !sent && pending_any;
   assign events_valid = send;
   assign events = pending;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      busy_seen <= 1'b1;
+      sent <= 1'b0;
+    end else begin
+      busy_seen <= events_busy;
+      sent <= send;
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
