@@ -140,11 +140,13 @@ module packet_writer
   // a flag tracks whether anything is pending, to keep the wide zero test off the path.
   // the crossing's busy includes the domain reset, whose net spans the port, so a copy
   // of it is registered here, and the cycle after a transfer is blocked because the
-  // copy has not risen by then.
+  // copy has not risen by then. the increment is registered before the adders.
   logic pending_any;
   logic send;
   logic busy_seen;
   logic sent;
+  frame_events_t counted;
+  logic counted_any;
 
   assign send = !busy_seen && !sent && pending_any;
   assign events_valid = send;
@@ -154,9 +156,13 @@ module packet_writer
     if (reset) begin
       busy_seen <= 1'b1;
       sent <= 1'b0;
+      counted <= '0;
+      counted_any <= 1'b0;
     end else begin
       busy_seen <= events_busy;
       sent <= send;
+      counted <= increment;
+      counted_any <= increment != '0;
     end
   end
 
@@ -165,13 +171,13 @@ module packet_writer
       pending <= '0;
       pending_any <= 1'b0;
     end else begin
-      pending_any <= (pending_any && !send) || increment != '0;
-      pending.packets <= (send ? 4'd0 : pending.packets) + increment.packets;
-      pending.crc_errors <= (send ? 4'd0 : pending.crc_errors) + increment.crc_errors;
-      pending.filtered <= (send ? 4'd0 : pending.filtered) + increment.filtered;
-      pending.malformed <= (send ? 4'd0 : pending.malformed) + increment.malformed;
-      pending.overflow_packets <= (send ? 4'd0 : pending.overflow_packets) + increment.overflow_packets;
-      pending.invalid_points <= (send ? 11'd0 : pending.invalid_points) + increment.invalid_points;
+      pending_any <= (pending_any && !send) || counted_any;
+      pending.packets <= (send ? 4'd0 : pending.packets) + counted.packets;
+      pending.crc_errors <= (send ? 4'd0 : pending.crc_errors) + counted.crc_errors;
+      pending.filtered <= (send ? 4'd0 : pending.filtered) + counted.filtered;
+      pending.malformed <= (send ? 4'd0 : pending.malformed) + counted.malformed;
+      pending.overflow_packets <= (send ? 4'd0 : pending.overflow_packets) + counted.overflow_packets;
+      pending.invalid_points <= (send ? 11'd0 : pending.invalid_points) + counted.invalid_points;
     end
   end
 
