@@ -341,7 +341,12 @@ out of reset.
 The FIFO's read side holds up to eight words beyond the reader's pointer
 (three in flight through the block RAM, the bank register and the bank
 multiplexer, and a five-word queue), so write_free is exact only while the
-reader is stopped. Each side watches the other's state through
+reader is stopped. A step of the reader's pointer reaches write_ready and
+write_free four write cycles after the synchronizer's output, because two
+registers decode it from Gray code, one holds the fill and the last are
+their own. A written word is counted in write_free one edge after the edge
+that takes it, and a discarded unit is given back two edges after the edge
+that takes the discard. Each side watches the other's state through
 synchronizers that are never reset, so a short reset on one side cannot make
 the other side look idle.
 
@@ -509,8 +514,9 @@ mac_receive           busy                    includes the arriving rx_valid, so
 frame_parser          arp_request             own_mac and own_ip pass config_value through    5.81
 frame_parser          busy                    OR of in_frame and end_delay, read only by the  6.40 bound
                                               port's configuration latch
-packet_writer         events_valid            valid of the events handshake, gated by its     6.93 bound
-                                              source_busy, whose source register takes it
+packet_writer         events_valid            valid of the events handshake, gated by a       6.93 bound
+                                              registered copy of its source_busy, whose
+                                              source register takes it
 packet_reader         point_data              passes read_data of the point FIFO through      3.05
 packet_reader         point_last              passes read_end of the point FIFO through       2.85
 packet_reader         point_valid             read_valid of the point FIFO, masked while the  7.03 bound
