@@ -1739,6 +1739,19 @@ stopped batches, in tail_stop the crowd batch of seven queries stopped and
 two records cut off, and in tail_crowd_28 no record moved with a tail of
 16,658 cycles.
 
+On commit e553e53, which merges the streams' half, ``make tb-test JOBS=8``
+took 6 min 5 s. The short set passed 40 of 42 tests, and 38 planted faults
+of the monitors were caught. tail_forced now passes: pass 0 raises one
+record by the tail switches, and pass 1 answers one record unsearched by
+tail_cutoff and two in a stopped batch, each matching the model. tail_stop
+and tail_stop_reset still take no stop. Q comes at pass cycle 26,575 and the
+end-of-pass record leaves 154 cycles later, so the crowd batch placed 60
+queries before the last has ended before Q, and pacing, which waits until
+every earlier query has left the probe engine, removes the case that the
+estimator predicted. Both are listed in tb/known_misses.txt until the crowd
+is placed where a batch is still streaming at Q. tail_small_crowd,
+tail_crowd_28 and tail_pause pass with the figures above.
+
 Every row of the planted-fault table was caught in the same run, 38 runs
 that stop at their last expected message. ``make -C tb smoke`` passed with
 the 17-word record, its word 16 judged only as lying inside the pass, once
