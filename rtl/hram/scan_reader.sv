@@ -387,21 +387,15 @@ module scan_reader
       end
 
       // output and skid
+      // The output fields load whenever the output is free, valid or not, so
+      // that their enable is the consumer's handshake alone and load_word
+      // only steers the data.
       if (!read_valid || read_ready) begin
-        if (skid_valid) begin
-          skid_valid <= 1'b0;
-          read_valid <= 1'b1;
-          read_index <= skid_index;
-          read_last <= skid_last;
-          read_error <= skid_error;
-        end else begin
-          read_valid <= load_word;
-          if (load_word) begin
-            read_index <= word_index;
-            read_last <= word_last;
-            read_error <= word_error;
-          end
-        end
+        skid_valid <= 1'b0;
+        read_valid <= skid_valid || load_word;
+        read_index <= skid_valid ? skid_index : word_index;
+        read_last <= skid_valid ? skid_last : word_last;
+        read_error <= skid_valid ? skid_error : word_error;
       end else if (load_word) begin
         skid_valid <= 1'b1;
       end
@@ -416,10 +410,7 @@ module scan_reader
       skid_error <= word_error;
     end
 
-    if (!read_valid || read_ready) begin
-      if (skid_valid) read_data <= skid_data;
-      else if (load_word) read_data <= take_word ? held_data : '0;
-    end
+    if (!read_valid || read_ready) read_data <= skid_valid ? skid_data : take_word ? held_data : '0;
   end
 
 endmodule

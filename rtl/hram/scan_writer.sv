@@ -136,7 +136,13 @@ module scan_writer (
   logic [13:0] flush_count;
 
   assign flush_count = flush_port ? fill_count_b[13:0] : fill_count_a[13:0];
-  assign commit_flip = state == DRAIN && all_complete;
+
+  // The flip is registered a cycle after the drain completes, to keep the
+  // completion compare off the fill and search state enables. Nothing is
+  // outstanding in DRAIN once the counts agree, so the condition still holds.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) commit_flip <= 1'b0;
+    else commit_flip <= state == DRAIN && all_complete && !commit_flip;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
