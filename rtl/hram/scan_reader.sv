@@ -165,6 +165,7 @@ module scan_reader
   logic [4:0] pending_count;
   logic [4:0] pending_count_next;
   logic pending_empty;
+  logic pending_room;
   logic issue;
   logic staged_next;
   logic [14:0] head_base;
@@ -238,6 +239,9 @@ module scan_reader
   assign spare_valid_next = !abort && (spare_valid ? !pop : keep && held_valid && !pop);
 
   // request flags for the next cycle
+  // pending_room is a cycle old, so that the count's adder stays off
+  // request_valid. It is still safe because staged_next is low after an
+  // issue, so the count cannot grow in the cycle in which it is read.
   assign staged_next = !abort && !issue && (staged || stage);
   assign pending_count_next = abort ? '0 : pending_count + 5'(issue) - 5'(take_word && held_end);
 
@@ -253,6 +257,7 @@ module scan_reader
       ready_lost <= 1'b0;
       request_valid <= 1'b0;
       pending_empty <= 1'b1;
+      pending_room <= 1'b1;
       response_ready <= 1'b0;
       held_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -260,8 +265,9 @@ module scan_reader
     end else begin
       ready_now <= hram_ready;
       ready_lost <= active && ready_now && !hram_ready;
-      request_valid <= staged_next && settled && hram_ready && pending_count_next != 5'(PENDING_DEPTH);
+      request_valid <= staged_next && settled && hram_ready && pending_room;
       pending_empty <= pending_count_next == '0;
+      pending_room <= pending_count_next != 5'(PENDING_DEPTH);
       response_ready <= !spare_valid_next;
       spare_valid <= spare_valid_next;
 
