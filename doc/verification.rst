@@ -1052,8 +1052,9 @@ Full-length runs
 The street scenes and the full scan run with ``no_bound``, so that they
 keep the results of a pass without the bound. The full set runs every scene of the study's scene table at full size
 through the pins, as *Bit-exact model*, section Scene generators, writes
-them: a commit and a build of a 32,000-point keyframe, a commit of the
-second scan and eight passes over it, with the host at 150 MB/s. Every
+them: a commit and a build of a 32,000-point keyframe (32,768 points in
+tail_late_u), a commit of the second scan and eight passes over it, with the
+host at 150 MB/s unless the table gives another rate. Every
 record is compared with the model as in the short set. One more run fills
 both ports of the street_canyon scene's second scan to 16,384 slots, which
 is the full scan of 32,768 queries.
@@ -1104,6 +1105,12 @@ is the full scan of 32,768 queries.
    * - census_ground
      - ground returns near the sensor in one slot of 16, none read by the census
      - census blind spot, pass budget
+   * - tail_late_150, tail_late_200
+     - tail_late_u, a full scan of 2 x 16,384 queries whose last 200 in pass
+       order, none of them read by the census, lie in a 1 m block holding
+       half of the keyframe, host at 150 and 200 MB/s
+     - tail bound on a crowd at the end of the pass, pacing, the pass time
+       bound's raise
 
 The harness times each completed pass. Its pass time runs from
 the search clock edge at which the pass job starts (``pass_start``) to the
@@ -1760,6 +1767,17 @@ does not know, to a run that sets no pause. The rows of the pass time bound were
 caught on the release RTL with the 14-word record, before the tail bound was
 merged, and the short set then passed 31 of 31 with Q taken inside the
 watch.
+
+On the RTL of commit d347046 the full-length tests tail_late_150 and
+tail_late_200 pass, each with every record of its eight passes exact. At
+150 MB/s every pass takes 9.028 to 9.109 ms, pass_raise raises 65 to 70 crowd
+records a pass, and the last query is taken 162 to 653 cycles before the
+end-of-pass record, so the tails are 0.003 to 0.009 ms. At 200 MB/s the
+passes take 8.197 to 8.420 ms and the tails 0.241 to 0.437 ms with nothing
+raised. No record is moved by a tail switch or a stop in either run. The
+model's estimator gives tails of 1.361 to 2.143 ms on the same scene without
+pacing and the tail switches. The figures are in
+``runs/2026-12-22-tail-late``.
 
 Bridge offer rule and read-start tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
