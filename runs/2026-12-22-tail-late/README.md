@@ -14,8 +14,7 @@ crowd is met uncapped. `fraction=0.5` puts 16,384 keyframe points, half the
 reference store, into a 1 m block whose corner (3, -2, 0) lies on the voxel
 grid at k = 8, so the block is one voxel. Rounding to coordinate units moves
 84 of them across the block's upper faces into the voxels beside it, and the
-crowd voxel holds 16,300 points.
-The layout and motion are those of census_object, and the seed is used by no
+crowd voxel holds 16,300 points. The layout and motion are those of census_object, and the seed is used by no
 other scene. Each crowd batch at rung 0 streams about 16,300 words.
 
 The tests are tail_late_150 and tail_late_200 in `tb/tests.txt`, both with
@@ -31,7 +30,8 @@ took 1,242 s and 1,144 s.
 
 ## Estimator
 
-`knn_model --summary` of the same commit, at the default limits. Cycles
+`knn_model --summary` built from commit 5e579ce (the model of d347046), at
+the default limits. Cycles
 count from the pass start, and the tail runs from Q to the last word.
 
 | Pass | 150 MB/s, last word | Q | Tail | Raised by pass_raise | 200 MB/s, last word | Q | Tail | Raised |
