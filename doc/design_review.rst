@@ -702,10 +702,12 @@ and 743,051 cycles with the limits at their maxima, against the bound of
        never samples in the last 5 % of the pass order gives tails of 1.11 to
        1.29 ms at 150 and 400 MB/s.
      - medium
-     - None that a switch can give, because one batch at rung 0 takes up to
-       0.88 ms. The specification states that the tail is not bounded by
-       construction, and the README lists it.
-     - Model estimator, the review's object_late scenes.
+     - None in that release, because one batch at rung 0 takes up to 0.88
+       ms. The tail bound of release 1.2 (*kNN accelerator specification*,
+       section Tail bound) paces the last query by the work still owed, so
+       the tail fits whatever the census sampled.
+     - Model estimator, the review's object_late scenes; full-length tests
+       tail_late_150 and tail_late_200 on the scene tail_late_u.
    * - A crowd that the census never samples early in the pass order raises
        everything after it, about 30,000 street queries, which keep 94.8 % to
        97.3 % of their rung-0 neighbors.
