@@ -134,10 +134,24 @@ group_counts = {group: sum(1 for name in cells if not any(name in group_cells[o]
 if min(group_counts.values()) < 100:
     raise RuntimeError(f"floorplan found too few cells of the bank multiplexer's first stage: {group_counts}")
 
+# The scan reader is kept between its HyperRAM queues and the read slice. Left free, its burst generator
+# follows the fill counts to the scan writer and its data path stays by the queues, and the abort and
+# pending count paths between the two then cross half the die.
+READER_REGION = (4, 4, 44, 44)
+ctx.createRectangularRegion("scan_reader", *READER_REGION)
+reader_cells = []
+for name, cell in ctx.cells:
+    if name.startswith("scans.reader."):
+        reader_cells.append(name)
+        ctx.constrainCellToRegion(name, "scan_reader")
+
 # a renamed hierarchy must not leave the floorplan silently unused
+if len(reader_cells) < 500:
+    raise RuntimeError(f"floorplan found {len(reader_cells)} cells of the scan reader, expected at least 500")
 if placed_multipliers != 84 or placed_rams != 96:
     raise RuntimeError(f"floorplan placed {placed_multipliers} lane multipliers and {placed_rams} bank RAMs, "
                        "expected 84 and 96")
 print(f"floorplan: {placed_multipliers} lane multipliers in {len(lane_block)} DSP blocks, "
       f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows, "
-      + ", ".join(f"{count} cells of group {group}'s first multiplexer stage" for group, count in group_counts.items()))
+      + ", ".join(f"{count} cells of group {group}'s first multiplexer stage" for group, count in group_counts.items())
+      + f", {len(reader_cells)} scan reader cells")
