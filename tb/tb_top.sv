@@ -88,6 +88,7 @@ module tb_top;
   localparam int EVENT_RESET_REQUEST = 11;
   localparam int EVENT_FORCED_RESET = 12;
   localparam int EVENT_LAST_QUERY = 13;
+  localparam int EVENT_STOP = 14;
   localparam int EVENT_UPSTREAM_EPOCH = 20;
   localparam int EVENT_READ_AT_FALL = 21;
   localparam int EVENT_DUMP_READ_END = 22;
@@ -402,6 +403,48 @@ module tb_top;
                         host_pause_cycles), $realtime);
     end
   endtask
+
+  // stops of the tail bound
+  // A stop decided while the stream has issued some but not all words of its current bucket is one in
+  // mid-bucket. A stopped batch is still ending until its end word has been sent and the collector has read
+  // the last of its lanes, which the stream's held cause tells apart from a later batch's.
+  localparam logic [1:0] CAUSE_STOP = 2'd3;
+
+  bit stop_ending [knn_pkg::STREAMS];
+
+  function automatic void stop_seen(input int stream, input int words_in_bucket, input bit last_word,
+                                    input bit streaming, input int words_left);
+    bit middle;
+    middle = streaming && words_in_bucket > 0 && !last_word;
+    if (plant == "stop_edge")
+      middle = 1'b0;
+    tb_note($sformatf("stream %0d stopped its batch at pass cycle %0d, %0d words into its bucket%s, %0d words left",
+                      stream, bound_t, words_in_bucket, middle ? " (mid-bucket)" : "", words_left), $realtime);
+    tb_event(EVENT_STOP, middle ? 1 : 0, $realtime);
+  endfunction
+
+  for (genvar stream = 0; stream < knn_pkg::STREAMS; stream++) begin : stop_watch
+    int words_in_bucket = 0;
+
+    always @(posedge dut.search_clock) begin
+      if (!started || dut.search_reset !== 1'b0) begin
+        words_in_bucket = 0;
+      end else begin
+        if (dut.back.streams[stream].streamer.stop_due === 1'b1)
+          stop_seen(stream, words_in_bucket, dut.back.streams[stream].streamer.current_last === 1'b1,
+                    dut.back.streams[stream].streamer.current_valid === 1'b1,
+                    int'(dut.back.streams[stream].streamer.remaining_words));
+        stop_ending[stream] = dut.back.streams[stream].streamer.batch_stopped === 1'b1
+                              || dut.back.batch_cause[stream] === CAUSE_STOP
+                                 && (dut.back.streams[stream].streamer.end_in_flight === 1'b1
+                                     || dut.back.lane_shadow_valid[stream] != '0);
+        if (dut.back.streams[stream].streamer.next_to_current === 1'b1)
+          words_in_bucket = 0;
+        else if (dut.back.streams[stream].streamer.point_slot === 1'b1)
+          words_in_bucket++;
+      end
+    end
+  end
 
   // the switch levels as the watch sees them, where a planted fault can change them
   logic raise_before = 1'b0;
@@ -878,11 +921,13 @@ module tb_top;
     hold_for_search_reset();
   endtask
 
-  // a search reset that many search cycles after the next last query, within the 40 ns pattern of the clocks
-  task automatic aim_last_query(input int cycles);
+  // a search reset that many search cycles after the next last query, within the 40 ns pattern of the clocks,
+  // and while a stopped batch is still ending when the scenario asks for it
+  task automatic aim_last_query(input int cycles, input bit stopping);
     int seen_before;
     realtime send;
     real landed;
+    int ending;
     if (write_latency < 0.0) begin
       tb_fail("a search reset aimed from the last query needs an earlier RESET_CONTROL write to time it", $realtime);
       return;
@@ -903,6 +948,16 @@ module tb_top;
                         landed), $realtime);
     else
       tb_note($sformatf("search reset %0.1f search cycles after the last query", landed), $realtime);
+
+    ending = 0;
+    for (int stream = 0; stream < knn_pkg::STREAMS; stream++)
+      if (stop_ending[stream] && plant != "stop_ended")
+        ending++;
+    if (stopping && ending == 0)
+      tb_fail($sformatf("the search reset %0.1f cycles after the last query came while no stopped batch was ending",
+                        landed), $realtime);
+    else if (stopping)
+      tb_note($sformatf("the search reset came while %0d stopped batches were ending", ending), $realtime);
   endtask
 
   // PLL C losing lock, forced on its lock output at a point of the upstream traffic, because only a lock loss
@@ -1372,7 +1427,7 @@ module tb_top;
             TRIGGER_CLOCK_EDGE: fork force_hram_reset(first); join_none
             TRIGGER_END_RECORD: fork aim_end_record(first); join_none
             TRIGGER_DUMP_END: fork aim_dump_end(first); join_none
-            TRIGGER_LAST_QUERY: fork aim_last_query(first); join_none
+            TRIGGER_LAST_QUERY: fork aim_last_query(first, second != 0); join_none
             TRIGGER_LOCK: fork lose_bridge_lock(first, second, third); join_none
             TRIGGER_READ_START: begin
               dump_aim_armed = 1'b1;

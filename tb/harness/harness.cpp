@@ -82,6 +82,7 @@ enum Event {
     event_reset_request = 11,
     event_forced_reset = 12,
     event_last_query = 13,
+    event_stop = 14,
     event_upstream_epoch = 20,
     event_read_at_fall = 21,
     event_dump_read_end = 22,
@@ -166,6 +167,7 @@ struct PassWish {
     int census_cut = -1;
     std::array<int, 3> tail = {-1, -1, -1};
     int pass_switches = -1;
+    int stopped_mid_bucket = -1;
 };
 
 struct Job {
@@ -195,6 +197,8 @@ struct Job {
     double last_query_time = -1.0;
     uint32_t last_query_cycle = 0;
     uint32_t last_queries = 0;
+    uint32_t stops = 0;
+    uint32_t stops_mid_bucket = 0;
     bool hardware_done = false;
     bool started = false;
     bool bridge_reset = false;
@@ -506,7 +510,7 @@ const char* const planted_faults[] = {
     "word_6_count", "word_6_reserved", "word_6_rung", "word_6_cut_count", "word_6_cut_rung", "word_8_dropped",
     "word_11", "word_12_wide", "word_12_13_zero", "refused_words", "result_query", "result_rung", "result_word",
     "result_flags", "expect_pass_flip", "word_14_raised", "word_14_unsearched", "word_15", "word_16_unused",
-    "word_16_one", "end_record_short", "aim_late",
+    "word_16_one", "end_record_short", "aim_late", "stop_edge", "stop_ended",
 };
 
 bool planted_fault(const std::string& name)
@@ -968,11 +972,14 @@ void Harness::plan_directive(const Directive& directive)
             }
         } else if (domain == search && w.size() >= 4 && w[2] == "last_query") {
             long cycles = 0;
-            if (whole_number(w[3], cycles))
-                push(action_reset, {domain, trigger_last_query, int(cycles)});
-            else
+            if (!whole_number(w[3], cycles))
                 fail("line %d: reset search last_query needs a number of search cycles, not %s", directive.line,
                      w[3].c_str());
+            else if (w.size() >= 5 && w[4] != "stopping")
+                fail("line %d: reset search last_query takes only stopping after its cycles, not %s", directive.line,
+                     w[4].c_str());
+            else
+                push(action_reset, {domain, trigger_last_query, int(cycles), w.size() >= 5 ? 1 : 0});
         } else if (domain == bridge && w.size() >= 4 && w[2] == "lock") {
             // PLL C loses its lock at a point of the upstream traffic, after some words when a count is given
             int kind = w[3] == "refusal" ? lock_refusal : w[3] == "word" ? lock_word
@@ -1138,6 +1145,11 @@ void Harness::plan_directive(const Directive& directive)
                         known = true;
                     }
             for (int amount = 0; amount < 2; amount++)
+                if (w[i] == std::string("stopped_mid_bucket=") + tail_amounts[amount]) {
+                    wish_next.stopped_mid_bucket = amount;
+                    known = true;
+                }
+            for (int amount = 0; amount < 2; amount++)
                 if (w[i] == std::string("pass_switches=") + tail_amounts[amount]) {
                     wish_next.pass_switches = amount;
                     known = true;
@@ -1154,6 +1166,8 @@ void Harness::plan_directive(const Directive& directive)
                 amount = amount < 0 ? -1 : 1 - amount;
             if (wish_next.pass_switches >= 0)
                 wish_next.pass_switches ^= 1;
+            if (wish_next.stopped_mid_bucket >= 0)
+                wish_next.stopped_mid_bucket ^= 1;
         }
     } else if (op == "note") {
         std::string text;
@@ -1900,6 +1914,9 @@ void Harness::check_pass_records(Job& job, const std::vector<uint32_t>& end, boo
             fail("pass %u: %s is %u, the scenario wants %s", job.sequence, tail_keys[key], tail_counts[key],
                  tail_amounts[wanted]);
     }
+    if (job.wish.stopped_mid_bucket >= 0 && (job.stops_mid_bucket > 0) != (job.wish.stopped_mid_bucket > 0))
+        fail("pass %u: %u of %u stopped batches stopped in mid-bucket, the scenario wants %s", job.sequence,
+             job.stops_mid_bucket, job.stops, tail_amounts[job.wish.stopped_mid_bucket]);
     if (job.wish.pass_switches >= 0 && (end[12] || end[13]) != (job.wish.pass_switches > 0))
         fail("pass %u: pass switches at cycles %u and %u, the scenario wants %s", job.sequence, end[12], end[13],
              tail_amounts[job.wish.pass_switches]);
@@ -2421,6 +2438,18 @@ void Harness::event(int kind, int argument, double time)
         job->last_queries++;
         job->last_query_time = time;
         job->last_query_cycle = uint32_t(argument);
+        break;
+    }
+    case event_stop: {
+        auto job = std::find_if(jobs.rbegin(), jobs.rend(), [](const Job& entry) {
+            return entry.kind == Job::Kind::pass && entry.started;
+        });
+        if (job == jobs.rend()) {
+            fail("a stream stopped a batch while no pass was running");
+            break;
+        }
+        job->stops++;
+        job->stops_mid_bucket += argument ? 1 : 0;
         break;
     }
     case event_build_start:
