@@ -812,18 +812,41 @@ def tail_forced():
     case.write()
 
 
+def far_shell(seed, centre, per_voxel):
+    """Points in the 26 voxels around the 1 m voxel at centre, each at least 1.25 m from the centre, so that no
+    bucket of a query there is skipped."""
+    generator = random.Random(seed)
+    spans = {-1: (-1.5, -1.25), 0: (-0.45, 0.45), 1: (1.25, 1.5)}
+    points = []
+    for dz in (-1, 0, 1):
+        for dy in (-1, 0, 1):
+            for dx in (-1, 0, 1):
+                if dx == dy == dz == 0:
+                    continue
+                for _ in range(per_voxel):
+                    point = tuple(generator.uniform(centre[axis] + spans[step][0], centre[axis] + spans[step][1])
+                                  for axis, step in enumerate((dx, dy, dz)))
+                    points.append(point + (generator.randrange(256),))
+    return points
+
+
 def tail_stop_scene(case):
-    """A street with a crowd of 4,000 points in one voxel, whose seven queries come 60 queries before the last in
-    the pass order, so that a stream is in the middle of the crowd's bucket when the last query is read."""
-    keyframe = street(261, 1200) + crowd(262, 4000, (0.05, 0.05, 0.05), (0.95, 0.95, 0.95))
-    case.scan_ports(keyframe, 2600)
+    """A street with a crowd of 4,000 points in one voxel, whose seven queries come just before the pass's last
+    query, and one query between them and the last in an empty voxel whose 26 neighbors are all streamed. Its
+    stream takes those buckets from the probe engine a few at a time, so the front reads the last query only
+    after some 700 cycles, with the crowd batch in the middle of its bucket."""
+    keyframe = street(261, 1200) + crowd(262, 4000, (0.05, 0.05, 0.05), (0.95, 0.95, 0.95)) \
+        + far_shell(265, (7.5, 2.5, 1.5), 40)
+    case.scan_ports(keyframe, 3100)
     case.commit()
     case.build(8)
     query = moved(street(261, 1400), 0.3, 0.0, 0.5)
     queries = {"A": query[:700], "B": query[700:]}
     order = pass_order(700, 700)
-    for index, (port, slot) in enumerate(order[-60:-53]):
+    for index, (port, slot) in enumerate(order[-9:-2]):
         queries[port][slot] = crowd(263 + index, 1, (0.1, 0.1, 0.1), (0.9, 0.9, 0.9))[0]
+    port, slot = order[-2]
+    queries[port][slot] = (7.5, 2.5, 1.5, 7)
     case.scan("A", queries["A"])
     case.scan("B", queries["B"])
     case.commit()
@@ -834,7 +857,7 @@ def tail_stop():
                     "largest TAIL_PACE_LIMIT and a low TAIL_LIMIT")
     tail_stop_scene(case)
     case.tail_limits(30000, 4000, 0x1FFFF)
-    case.tb("expect_pass stopped=any pass_switches=none")
+    case.tb("expect_pass stopped=any stopped_mid_bucket=any pass_switches=none")
     case.pass_(cap=(0, 0xFFFFFF, 1740))
     case.write()
 
@@ -846,10 +869,10 @@ def tail_stop_reset():
     case.tb("wait 10us")
     tail_stop_scene(case)
     case.tail_limits(30000, 4000, 0x1FFFF)
-    case.tb("expect_pass stopped=any pass_switches=none")
+    case.tb("expect_pass stopped=any stopped_mid_bucket=any pass_switches=none")
     case.pass_(cap=(0, 0xFFFFFF, 1740))
     case.tb("sync")
-    case.tb("reset search last_query 100")
+    case.tb("reset search last_query 60 stopping")
     case.tb("read_at_release search 0x002C 0x101D0")
     case.pass_(cap=(0, 0xFFFFFF, 1740))
     case.tb("sync")
