@@ -415,11 +415,15 @@ module tb_top;
   function automatic void stop_seen(input int stream, input int words_in_bucket, input bit last_word,
                                     input bit streaming, input int words_left);
     bit middle;
+    string place;
     middle = streaming && words_in_bucket > 0 && !last_word;
     if (plant == "stop_edge")
       middle = 1'b0;
+    place = "";
+    if (middle)
+      place = " (mid-bucket)";
     tb_note($sformatf("stream %0d stopped its batch at pass cycle %0d, %0d words into its bucket%s, %0d words left",
-                      stream, bound_t, words_in_bucket, middle ? " (mid-bucket)" : "", words_left), $realtime);
+                      stream, bound_t, words_in_bucket, place, words_left), $realtime);
     tb_event(EVENT_STOP, middle ? 1 : 0, $realtime);
   endfunction
 
