@@ -322,9 +322,11 @@ Directive                                    Effect
 ``reset search dump_end <n>``                with ft_txe_n held high once n blocks of the
                                              running dump have arrived, the pulse once the
                                              dump has ended in the search domain
-``reset search last_query <n>``              the pulse n search cycles after the next last query
+``reset search last_query <n> [stopping]``   the pulse n search cycles after the next last query
                                              of a pass, aimed as in section Resets, failing
                                              the run unless it starts within 3 cycles of that
+                                             and, with stopping, unless a stopped batch is
+                                             still ending at the last search cycle before it
 ``reset bridge lock <aim> [<n>]``            PLL C's lock output forced low for 1 us, once n
                                              more upstream words have arrived and then at the
                                              aim: ``refusal``, 2 ns after the next refused
@@ -367,8 +369,10 @@ Directive                                    Effect
 ``expect_pass <key>=<amount> ...``           what the next pass must show: census, raised and
                                              unsearched in-range records none, some or all,
                                              census_cut 0 or 1, tail_raised, tail_unsearched and
-                                             stopped (words 14 and 15) none or any, and
-                                             pass_switches (words 12 and 13) none or any
+                                             stopped (words 14 and 15) none or any,
+                                             stopped_mid_bucket (the stops that tb_top saw)
+                                             none or any, and pass_switches (words 12 and 13)
+                                             none or any
 ===========================================  ==================================================
 
 Frame kinds are wrong_mac, broadcast_points, wrong_ethertype, wrong_ip,
@@ -696,20 +700,21 @@ Test plan
        switches low, the limits read back as 17 bits
      - tail switches, review case of the run-time rung on a thinned bucket
    * - tail_stop
-     - TAIL_PACE_LIMIT at 0x1FFFF and TAIL_LIMIT at 4,000 at rung 0, with the
-       seven queries of a voxel of 4,000 points 60 queries before the last in
-       the pass order, so that a stream is in the middle of that bucket when
-       the last query is read
-     - a batch stopped (word 15), every record exact at its stated rung or
-       flag
+     - TAIL_PACE_LIMIT at 0x1FFFF and TAIL_LIMIT at 4,000 at rung 0. The
+       seven queries of a voxel of 4,000 points come just before one query
+       in an empty voxel whose 26 neighbors hold 40 points each, all at least
+       1.25 m from it, and that query comes just before the last, so that
+       its stream holds back the last read while the crowd batch streams
+     - a batch stopped in mid-bucket (word 15 and the stop watch), every
+       record exact at its stated rung or flag
      - stop of a batch that can no longer fit
    * - tail_stop_reset
-     - the tail_stop pass, then the same pass with a search reset aimed 100
+     - the tail_stop pass, then the same pass with a search reset aimed 60
        search cycles after its last query and a read of TAIL_LIMIT waiting
        at the release, then a new scan, build and pass
      - the reset lands within 3 cycles of its aim while the stopped batch
-       ends, the pass closes with status 1 and zero in words 4 to 16,
-       TAIL_LIMIT reads its reset value, later jobs exact
+       is still ending, the pass closes with status 1 and zero in words 4 to
+       16, TAIL_LIMIT reads its reset value, later jobs exact
      - per-domain resets (search) during a stop, access after a reset
    * - tail_small_crowd
      - 640 queries, which the scheduler holds at once, of which the 40 that
@@ -771,6 +776,17 @@ scenario states with ``expect_pass`` which of them its pass must show. A
 replayed run (``make -C tb smoke`` and ``gate``) has no probe of the front,
 so there word 16 must only lie inside the pass (above 0 and below word 5).
 
+Where a stream stops its batch is seen from probes of the streams.
+``tb_top`` notes every stop with its pass cycle, the words that the stream
+has issued of its current bucket and the batch's remaining words. A stop is
+in mid-bucket when the stream has a bucket streaming, has issued at least
+one of its words and has not reached its last one. ``stopped_mid_bucket``
+of ``expect_pass`` judges these stops. A stopped batch is still ending from
+its stop until its end word has been sent and the collector has read the
+last of its lanes, which the stream's held cause of the batch tells apart
+from a later batch's. ``reset search last_query <n> stopping`` takes that
+state from the last search cycle before the reset.
+
 Planted faults of the monitors
 ------------------------------
 
@@ -782,9 +798,10 @@ caught only when its run fails with a message that matches every pattern
 that the table gives for it. A failure that the harness has printed fails
 the run, so the runner stops a run once all its patterns have appeared. The
 faults q_*, raise_*, cutoff_outside, census_late, census_count, limit_read,
-bound_* and aim_late change what ``tb_top`` sees or reports: the pass cycle or time of Q, the level of
-pass_raise, the census limit it compares with, the census count or a limit
-that it reports, the report itself or the aim of the reset. The others
+bound_*, aim_late, stop_edge and stop_ended change what ``tb_top`` sees or reports: the pass cycle or
+time of Q, the level of pass_raise, the census limit it compares with, the census count or a limit
+that it reports, the report itself, the aim of the reset, the place of a stop in its bucket or a
+stopped batch still ending at the reset. The others
 change a record after it has arrived and before the harness checks it: the
 query index, rung, flags or first neighbor word of a result record, or a
 word of the end-of-pass record. end_record_short drops words 14 to 16 of
@@ -1000,8 +1017,8 @@ messages are those of the run named in section Results, Tail bound.
    * - word 15's stopped records against word 11
      - new
      - ``word_15`` on tail_stop
-     - pass 0: end-of-pass words 14 and 15 count 0 records unsearched by tail_cutoff and 1 by stops,
-       word 11 counts 0 unsearched with pass_cutoff low
+     - pass 0: end-of-pass words 14 and 15 count 1 records unsearched by tail_cutoff and 8 by stops,
+       word 11 counts 8 unsearched with pass_cutoff low
    * - unused bits of words 15 and 16
      - new
      - ``word_16_unused`` on census_empty
@@ -1021,7 +1038,7 @@ messages are those of the run named in section Results, Tail bound.
    * - a reset aimed from Q within 3 cycles
      - new
      - ``aim_late`` on tail_stop_reset
-     - the search reset aimed 100 cycles after the last query came 109.2 cycles after it
+     - the search reset aimed 60 cycles after the last query came 69.2 cycles after it
    * - a pass over an empty scan, no Q and words 14 to 16 zero
      - new
      - ``word_16_one`` on tail_forced
@@ -1032,6 +1049,14 @@ messages are those of the run named in section Results, Tail bound.
      - ``word_16_one`` on tail_forced
      - pass 0: end-of-pass word 16 gives Q at pass cycle 25143, the front took the last query at
        pass cycle 25142
+   * - a stop in mid-bucket as the scenario states
+     - new
+     - ``stop_edge`` on tail_stop
+     - pass 0: 0 of 1 stopped batches stopped in mid-bucket, the scenario wants any
+   * - a reset aimed from Q while a stopped batch is ending
+     - new
+     - ``stop_ended`` on tail_stop_reset
+     - the search reset 60.2 cycles after the last query came while no stopped batch was ending
 
 The three checks of the registered pass settings and clears (a stream that
 takes a query while its pass settings change, a query that reaches the
@@ -1044,7 +1069,11 @@ reset aimed from the last query needs an earlier RESET_CONTROL write to time
 it", an aim of 0 cycles fails with "the search reset cannot reach 0 cycles
 after the last query", ``host_pause 5x`` and ``reset search last_query ten``
 fail on their lines, and the option ``host_pause=abc`` is refused as an
-unknown option.
+unknown option. On copies of tail_stop_reset, ``reset search last_query 60
+stoping`` fails on its line, and an aim of 200 cycles with ``stopping``
+fails with "the search reset 201.2 cycles after the last query came while
+no stopped batch was ending". In a traced copy of the RTL the collector
+read the stopped batch's seven records from 40 to 124 cycles after Q.
 
 Full-length runs
 ----------------
@@ -1744,13 +1773,68 @@ took 6 min 5 s. The short set passed 40 of 42 tests, and 38 planted faults
 of the monitors were caught. tail_forced now passes: pass 0 raises one
 record by the tail switches, and pass 1 answers one record unsearched by
 tail_cutoff and two in a stopped batch, each matching the model. tail_stop
-and tail_stop_reset still take no stop. Q comes at pass cycle 26,575 and the
-end-of-pass record leaves 154 cycles later, so the crowd batch placed 60
-queries before the last has ended before Q, and pacing, which waits until
-every earlier query has left the probe engine, removes the case that the
-estimator predicted. Both are listed in tb/known_misses.txt until the crowd
-is placed where a batch is still streaming at Q. tail_small_crowd,
-tail_crowd_28 and tail_pause pass with the figures above.
+and tail_stop_reset still took no stop, with the seven crowd queries 60
+queries before the last in the pass order. Q came at pass cycle 26,575 and
+word 5 gives 26,729, 154 cycles later, with every record exact. A traced
+copy of the RTL showed why. The probe engine sends a batch to the lowest
+stream whose query queue is empty, so it sent the next batch to the crowd's
+stream, where it waited behind the crowd batch for about 4,000 cycles with
+its buckets in the probe engine's queue toward that stream. The front's
+pacing waits for the probe engine to be idle, and that idle includes empty
+bucket queues, so Q came only once the crowd batch had ended. The
+specification's pacing rule and the estimator both allow Q while a batch
+waits behind a started one, and the estimator put Q at cycle 15,278 with the
+crowd batch stopped. The RTL is the stricter of the two and keeps the tail
+bound, because a batch that holds Q back ends within H(r) as in section
+Derivation of the bound, but a batch with another queued behind it can
+never be stopped. Both tests were listed in tb/known_misses.txt.
+tail_small_crowd, tail_crowd_28 and tail_pause pass with the figures above.
+
+Both tests were then re-aimed so that Q waits for a stream other than the
+crowd's. The crowd's seven queries come just before a single query L in an
+empty voxel whose 26 neighbors each hold 40 points at least 1.25 m from it,
+so the lanes skip none of them, and L comes just before the last query. The
+crowd batch went to stream 1 and L to stream 0, the lowest stream with an
+empty query queue. Stream 0 takes L's buckets a few at a time as it streams
+them, and the front reads the last query only when L's last bucket has left
+the probe engine, by then about 700 cycles into the crowd's bucket. The
+choice of streams depends on the timing of the batches before them, and
+had L gone behind the crowd batch, Q would again come after it.
+``stopped_mid_bucket=any`` and ``stopping`` fail the tests if a later
+change of the RTL's timing moves the stop or the reset out of place.
+On commit 3b108f5 the tests gave:
+
+================  ============  ===============================  ===========================  ==========
+Test, pass        Q             Stop                             End-of-pass record           Result
+================  ============  ===============================  ===========================  ==========
+tail_stop         cycle 23,880  cycle 23,882, stream 1, 702 of   word 5 24,356, on the        passes
+                                4,000 words issued, 3,300 left   bridge 0.039 ms after Q
+tail_stop_reset,  cycle 23,880  cycle 23,882, as in tail_stop    word 5 24,356, on the        passes
+pass 0                                                           bridge 0.039 ms after Q
+tail_stop_reset,  cycle 23,880  cycle 23,882, as in pass 0, the  closes with status 1 and     passes
+pass 1                          reset 60.2 cycles after Q with   zero words, TAIL_LIMIT read
+                                the stopped batch still ending   as 66,000 at the release
+================  ============  ===============================  ===========================  ==========
+
+Each tail_stop pass answers the crowd's seven queries unsearched by the
+stop (word 15) and the last query unsearched by tail_cutoff, since G was
+already above TAIL_LIMIT at Q (4,914 in the traced copy). Every other record
+is exact at rung 0. The write of RESET_CONTROL reaches the search reset
+about 43 search cycles after it is sent, and the stop comes 2 cycles after Q
+with its end word 3 cycles later, so no aim can land before the end word.
+The aim of 60 cycles lands while the collector still holds five of the
+stopped batch's seven records. The later pass of tail_stop_reset (300
+records) is exact, with Q at cycle 6,603 and word 5 at 6,727. The model's
+estimator on the re-aimed scene puts Q at cycle 15,324 with the crowd batch
+stopped and one record cut off, as the RTL shows. Its Q and pass time (word
+5 estimated at 16,428) stay below the RTL's, as on every short test.
+
+On the same commit ``run_tests.py --set short --jobs 4`` passed 42 of 42
+tests, tb/known_misses.txt lists none, and ``make -C tb planted JOBS=4``
+caught all 40 planted faults, stop_edge and stop_ended among them. Of the
+other tests only tail_forced stops batches, two in pass 1 at pass cycle
+25,144 (one a word into its bucket, one before its first word), as before.
+The full-length runs, coverage and the netlist runs were not run.
 
 Every row of the planted-fault table was caught in the same run, 38 runs
 that stop at their last expected message. ``make -C tb smoke`` passed with
@@ -1858,14 +1942,13 @@ one offer were not tried on a bad input.
 Limits
 ------
 
-- The tail tests have not run on the streams' half of the tail bound, so
-  the stop, the tail switches at the streams and the counting of words 14
-  and 15 by cause are not shown at the top level (section Results, Tail
-  bound).
-- A test cannot see where in a bucket a stream is stopped. tail_stop places
-  the crowd batch so that the estimator stops it in the middle of its bucket
-  of 4,000 points, and the top-level run shows only that a batch was
-  stopped.
+- tail_stop and tail_stop_reset reach their stop only through the streams
+  that the probe engine picks near the end of the pass (section Results,
+  Tail bound). Their checks fail when the stop or the reset moves, but a
+  change of the RTL's timing can make the scenes need another re-aim.
+- The place of a stop in its bucket and a stopped batch still ending are
+  seen from probes of the streams, so a replayed run (``make -C tb smoke``
+  and ``gate``) does not check them.
 - The tail is measured in ns and judged against 1 ms, which is 75,000
   search cycles only without a ppm setting.
 - The four-state run starts every register at the value the device's

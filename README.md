@@ -84,7 +84,9 @@ registered boundaries of the 125 MHz units and the hand-off target
 `make release`. On commit e553e53 the short set passes 40 of 42 tests, and
 tail_stop and tail_stop_reset are listed misses in tb/known_misses.txt: no
 batch is stopped in either, because the paced last query comes after the
-crowd batch has ended, while every record still matches the model. Four
+crowd batch has ended, while every record still matches the model. On
+commit 3b108f5 both are re-aimed, stop the crowd batch 702 words into its
+bucket and pass, and the short set passes 42 of 42. Four
 seeds of e553e53 route with 0 hold violations, and every 125 MHz clock and
 the HyperRAM and bridge clocks meet on all four. The search clock meets on
 seeds 2 and 4 (81.91 and 80.19 MHz) and misses on seeds 1 and 3 (73.64 and
@@ -130,7 +132,7 @@ run on this commit. The Met table below is that of release 1.1.
 | --- | --- | --- |
 | LUT estimate | 59,562 TRELLIS_COMB (71.2 %) and 46,321 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
 | 20 % of the pass budget free at 150 MB/s | missed on most scenes | the drain of 1.15 MB at the assumed host rate takes 7.7 ms; voxel_spread leaves 1.7 % |
-| Tail within 1 ms by construction | specified and built, not yet shown at full length | release 1.1 does not bound it (a batch at rung 0 can take 0.88 ms). The head of main bounds it by construction, and its short tail tests pass but for the two listed misses; the full-length runs that close this row were not run on it |
+| Tail within 1 ms by construction | specified and built, not yet shown at full length | release 1.1 does not bound it (a batch at rung 0 can take 0.88 ms). The head of main bounds it by construction, and its short tail tests pass (commit 3b108f5); the full-length runs that close this row were not run on it |
 
 ### Known issues
 
@@ -138,7 +140,7 @@ run on this commit. The Met table below is that of release 1.1.
 - The route from the ft_clk pad to PLL C is left to the router. Every bridge output, ft_wr_n included, leaves its I/O cell register, and the bridge phase of 39 eighths is the best of the sweep on all four seeds of commit 9b708fb, with 0.87 ns of setup and 0.70 ns of hold margin on the FT601 inputs; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
 - The 125 MHz clocks keep little margin on some paths: port B's ARP responder keeps 0.16 ns on the committed seed and misses by 0.04 ns on seed 4, and port A's point FIFO snapshot misses by 0.29 ns on seed 2. On commit e553e53, with those boundaries registered, every 125 MHz clock meets on all four seeds.
 - The search clock misses on seeds 1 and 3 of commit e553e53 by 0.247 and 0.082 ns, on the scan reader's output enable and the scan writer's commit flip (runs/2026-12-22-pnr-e553e53).
-- tail_stop and tail_stop_reset do not reach a stop on the RTL, so a stop in mid-bucket and a search reset during a stop are not yet shown at the top level (tb/known_misses.txt).
+- The front's pacing of the last query also waits until the probe engine's bucket queues toward the streams are empty, which *kNN accelerator specification*, section Tail bound, does not state and the model's estimator does not do. A batch with another queued behind it on its stream therefore ends before Q and is never stopped. The tail bound still holds (doc/verification.rst, section Results, Tail bound).
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
