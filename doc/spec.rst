@@ -858,8 +858,9 @@ cycle in which both of the following hold, each as registered in the cycle
 before:
 
 - every earlier query of the pass has left the probe engine for a stream,
-  so the transform, the scheduler and the probe engine hold no query and no
-  lookup is under way
+  so the transform, the scheduler and the probe engine hold no query, no
+  lookup is under way and the probe engine's bucket queue toward each
+  stream is empty
 - every stream's held words W_h satisfy 2 x W_h <= TAIL_PACE_LIMIT
 
 Until then the last query waits in the scan reader, and the scheduler

@@ -140,7 +140,7 @@ run on this commit. The Met table below is that of release 1.1.
 - The route from the ft_clk pad to PLL C is left to the router. Every bridge output, ft_wr_n included, leaves its I/O cell register, and the bridge phase of 39 eighths is the best of the sweep on all four seeds of commit 9b708fb, with 0.87 ns of setup and 0.70 ns of hold margin on the FT601 inputs; a changed netlist needs the sweep again (doc/timing_budgets.rst, section Phase).
 - The 125 MHz clocks keep little margin on some paths: port B's ARP responder keeps 0.16 ns on the committed seed and misses by 0.04 ns on seed 4, and port A's point FIFO snapshot misses by 0.29 ns on seed 2. On commit e553e53, with those boundaries registered, every 125 MHz clock meets on all four seeds.
 - The search clock misses on seeds 1 and 3 of commit e553e53 by 0.247 and 0.082 ns, on the scan reader's output enable and the scan writer's commit flip (runs/2026-12-22-pnr-e553e53).
-- The front's pacing of the last query also waits until the probe engine's bucket queues toward the streams are empty, which *kNN accelerator specification*, section Tail bound, does not state and the model's estimator does not do. A batch with another queued behind it on its stream therefore ends before Q and is never stopped. The tail bound still holds (doc/verification.rst, section Results, Tail bound).
+- The front's pacing of the last query also waits until the probe engine's bucket queues toward the streams are empty (*kNN accelerator specification*, section Pacing), which the model's estimator does not do, so its Q can come earlier than the RTL's. A batch with another queued behind it on its stream therefore ends before Q and is never stopped. The tail bound still holds (doc/verification.rst, section Results, Tail bound).
 - Which queries the pass time bound raises or answers unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,900 to rung 7. Below 150 MB/s the bound does not hold, and a slow host also hides a slow search.
 - A crowd that the census never samples early in a pass raises every later batch of the pass to rung 7.
 - The census samples the same four slots of every group of 64 in every pass.
