@@ -52,7 +52,7 @@ def bitstream_usercode(path):
     return int.from_bytes(found[0], "big")
 
 
-def read_checksums(folder):
+def read_checksums(folder, document=None):
     path = os.path.join(folder, "SHA256SUMS")
     checksums = {}
     with open(path) as handle:
@@ -61,7 +61,11 @@ def read_checksums(folder):
             if not match:
                 raise ReleaseError("%s line %d: cannot parse: %s" % (path, number, line.strip()))
             checksums[match.group(2)] = match.group(1)
-    files = sorted(name for name in os.listdir(folder) if name != "SHA256SUMS")
+    # the hand-off document is written into the folder it describes, so it has no checksum of its own
+    skipped = {"SHA256SUMS"}
+    if document and os.path.dirname(os.path.abspath(document)) == os.path.abspath(folder):
+        skipped.add(os.path.basename(document))
+    files = sorted(name for name in os.listdir(folder) if name not in skipped)
     if sorted(checksums) != files:
         raise ReleaseError("SHA256SUMS lists %s, the folder holds %s" % (", ".join(sorted(checksums)), ", ".join(files)))
     for name, expected in checksums.items():
@@ -123,7 +127,7 @@ def write_section(doc, heading, body):
 
 def handoff(arguments):
     version, usercode = read_version(arguments.version_file, arguments.register_file)
-    checksums = read_checksums(arguments.folder)
+    checksums = read_checksums(arguments.folder, arguments.doc)
     files = release_files(checksums)
 
     for name, kind in files:

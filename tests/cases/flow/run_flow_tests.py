@@ -180,14 +180,14 @@ def hand_off_tests(build, expect):
     # release folder with stand-in bitstreams that carry only the USERCODE command
     usercode = int(number.group(1)) if number else 0
     release = os.path.join(folder, "release")
-    doc = os.path.join(folder, "handoff.rst")
+    doc = os.path.join(release, "handoff.rst")
 
     def stand_in(name, code):
         with open(os.path.join(release, name), "wb") as handle:
             handle.write(b"\xff" * 64 + bytes([0xC2, 0x80, 0, 0]) + code.to_bytes(4, "big") + b"\x12\x34"
                          + bytes([0x5E, 0, 0, 0]) + b"\xff" * 4)
 
-    def hand_off(flash_code=usercode, flash_bytes=4096, tamper=False):
+    def hand_off(flash_code=usercode, flash_bytes=4096, tamper=False, stray=False):
         shutil.rmtree(release, ignore_errors=True)
         os.makedirs(release)
         stand_in("knn_top.bit", usercode)
@@ -198,6 +198,9 @@ def hand_off_tests(build, expect):
         if tamper:
             with open(os.path.join(release, "knn_top_pins.csv"), "a") as handle:
                 handle.write("spare,A1,0,LVCMOS33,n/a,n/a,default,in\n")
+        if stray:
+            with open(os.path.join(release, "notes.txt"), "w") as handle:
+                handle.write("not listed\n")
         with open(doc, "w") as handle:
             handle.write("Release hand-off\n================\n\nFiles\n-----\n\nLoading\n-------\n\nkept\n")
         return run("release.py", "handoff", "--folder", release, "--flash-bytes", str(flash_bytes), "--doc", doc)
@@ -216,6 +219,10 @@ def hand_off_tests(build, expect):
     code, output = hand_off(flash_bytes=80)
     expect("release fails a flash image larger than the flash", code == 1
            and "knn_top_flash.bin takes 82 bytes, more than the flash's 80" in output, output)
+
+    code, output = hand_off(stray=True)
+    expect("release fails a file in the folder that SHA256SUMS does not list", code == 1
+           and "the folder holds handoff.rst" not in output and "notes.txt" in output, output)
 
     code, output = hand_off(tamper=True)
     expect("release fails a file that does not match SHA256SUMS", code == 1
