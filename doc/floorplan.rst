@@ -46,11 +46,24 @@ bank multiplexer, per  first RAM to 3 tiles right of its last,     outputs throu
 bank group             6 rows above and below its block RAM row    and the flip-flops that end them, of one
                                                                    group only (``group_cells``); about 545
                                                                    cells a group
+scan reader            a region from X = 4 to 44 and Y = 4 to 44   every cell whose name begins with
+                                                                   ``scans.reader.``, about 1,300 cells
+                                                                   (``READER_REGION``)
 =====================  ==========================================  ==========================================
 
-No other cell has a region. The I/O units, the scan store, the search front,
-the streamers, the census and the host port are placed by the static placer
-alone.
+No other cell has a region. The I/O units, the rest of the scan store, the
+search front, the streamers, the census and the host port are placed by the
+static placer alone.
+
+The scan reader reads its fill counts from the scan writer on the right of
+the die, its bursts from the HyperRAM read queue in the upper left and
+delivers its words to the read slice below it. Left free, its burst
+generator followed the fill counts and its data path stayed by the queue,
+and the abort and pending count paths between the two crossed half the die
+(3.6 to 4.2 ns routes, 67 MHz on one seed of each of two netlists). The
+region keeps it between its queues and the read slice. A tighter region, X =
+4 to 30 and Y = 4 to 34, gave 54.7 and 62.5 MHz on two seeds and was not
+kept (runs/2026-12-22-pnr-c096a9a).
 
 The region of each bank group holds the OR of the group's eight banks for
 both store ports and the group word register behind it, so that only the
@@ -131,29 +144,29 @@ Placement of the committed seed
 .. image:: floorplan.png
    :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 1 of commit d239360, the committed seed of the run
-record runs/2026-12-22-pnr-d239360, as placed by the static placer and routed
-by router1 with the floorplan of that commit. Each tile is one square in the
-colour of the unit with the most cells in it, white where no cell is placed,
-and the legend gives the cells of each unit. The rows of white squares are
-the DSP and block RAM rows, where only the lane multipliers and the RAMs
-appear.
+The picture shows seed 1 of commit 40b1870, the committed seed of the
+release 1.2 run (runs/2026-12-22-release-1.2), as placed by the static
+placer and routed by router1 with the floorplan of that commit. Each tile is
+one square in the colour of the unit with the most cells in it, white where
+no cell is placed, and the legend gives the cells of each unit. The rows of
+white squares are the DSP and block RAM rows, where only the lane
+multipliers and the RAMs appear.
 
 - The lanes of the four streams fill the upper two thirds of the die in four
   bands, stream 0 in the upper left, stream 1 below it, stream 2 in the
   middle and stream 3 on the right, as the DSP rows set them.
 - The reference store follows its block RAM rows, and the first stage of
   each bank group sits in its region around its row.
-- The bucket streamers fill the left edge and the lower middle, and the
-  search front the lower left corner.
+- The bucket streamers fill the lower middle, and the search front the
+  lower left corner and the left edge below the middle.
 - The HyperRAM controller and PHY sit in the upper left corner next to bank
-  7, with the scan store beside them along the top edge and in a patch below
-  the middle, between the streamers and the host port.
+  7, with the scan store along the top edge and down the left edge. The
+  scan reader sits in its region among the lanes of stream 0.
 - Both Ethernet ports sit in the upper right, next to their pins in bank 2,
-  port B along the top.
-- The host port fills the lower right, next to banks 3 and 4, with a patch
-  between the two ports, and the census and result collector sit at the
-  bottom middle.
+  port A along the top and port B down the right edge.
+- The host port fills a band across the lower middle and the lower right,
+  next to banks 3 and 4, with a patch between the two ports, and the census
+  and result collector sit on the right edge below the lanes of stream 3.
 
 Drawing the picture
 -------------------
@@ -171,7 +184,7 @@ above was made with
 ::
 
     python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
-        --out doc/floorplan.png --title "Seed 1, commit d239360"
+        --out doc/floorplan.png --title "Seed 1, commit 40b1870"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever

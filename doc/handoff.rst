@@ -30,19 +30,17 @@ when ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``, the Makefile or
 Files
 -----
 
-The files of release 1.1 (USERCODE 0x00010001) come from ``make release`` on
-commit 3cc5292. Every run of ``make release`` writes this document with its
-own table as ``build/release/handoff.rst``, so that the checkout stays
-unchanged while ``make full`` runs, and ``make handoff-doc`` copies it here.
-``SHA256SUMS`` in the same folder holds the checksums in the form that
-``sha256sum -c`` reads.
+The files of release 1.2 (USERCODE 0x00010002) come from ``make release`` on
+commit fc504d2, and ``scripts/release.py`` rewrites this section at the end of
+every run. ``SHA256SUMS`` in the same folder holds the checksums in the form
+that ``sha256sum -c`` reads.
 
 =====================  =========  ================================================================  =======
 File                   Bytes      SHA-256                                                           Commit
 =====================  =========  ================================================================  =======
-``knn_top.bit``        1,669,876  3bf2d998f4e12e01d68d8257ca5231d0f06b5e371601152b4dfa2e6806ab4bdd  3cc5292
-``knn_top_flash.bin``  1,669,880  d1043052af8786e74658e3da9b68b30448c12cc27ededd308d96ff7aafe3d352  3cc5292
-``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  3cc5292
+``knn_top.bit``        1,697,917  c76dabd74959ce47d3825efff68541e239f83c897519758319ff2209f9b4d08b  fc504d2
+``knn_top_flash.bin``  1,697,921  029c54a766af3ad352ec9d2baea543a9e06055cd7017d9a0603bb4c152790d36  fc504d2
+``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  fc504d2
 =====================  =========  ================================================================  =======
 
 Loading

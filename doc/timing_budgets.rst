@@ -352,6 +352,29 @@ and 2.17 ns of hold, as every other output does. Every phase from 37 to 40
 steps keeps at least 0.5 ns on every FT601 budget of the four seeds, and 38
 steps would leave 0.69 ns of setup and 0.88 ns of hold.
 
+The four seeds of the release 1.2 run (commit 40b1870, recorded in
+runs/2026-12-22-release-1.2) did not route ft_clk to PLL C the same way.
+Seeds 2 and 3 took a longer route, which moves c later and takes the
+difference from the inputs' hold margin.
+
+====  ========================  ============================  ===========================  ==================
+Seed  ft_clk, pad to CLKI (ns)  Worst FT601 setup at 39 (ns)  Worst FT601 hold at 39 (ns)  Best phase (steps)
+====  ========================  ============================  ===========================  ==================
+1     2.03 to 2.40              0.87                          0.70                         39
+2     2.54 to 3.05              1.38                          0.05                         35
+3     2.37 to 2.84              1.21                          0.26                         36
+4     2.03 to 2.40              0.87                          0.70                         39
+====  ========================  ============================  ===========================  ==================
+
+Every budget keeps a margin of at least 0 on all four seeds at the phase
+of the design, but the FT601 inputs keep less than 0.5 ns of hold on seeds
+2 and 3. No single phase keeps 0.5 ns on all four, because the route spreads
+over 0.65 ns and the inputs' window leaves about 1.43 ns for both margins.
+The best common phase, 37 steps, keeps 0.41 ns on seed 2. The phase was
+left at 39 steps. Holding 0.5 ns on every seed needs the route from the
+ft_clk pad to the PLL fixed in the floorplan rather than a phase, which has
+not been done.
+
 FT601 to FPGA
 ~~~~~~~~~~~~~
 
