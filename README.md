@@ -83,7 +83,7 @@ on seed 4 (0.119 ns) and 0.5 ns of margin on the FT601 inputs on seeds 2 and
 | Short top-level testbench | 42 of 42 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the tail switch forced, a stop in mid-bucket and a search reset during a stop, FT601 refusals of one, two and three clocks, the PHY skew at both ends; 40 of 40 planted faults of the testbench's monitors caught | `make tb-test`, commit 40b1870 |
 | Unit testbenches | every run passes and every planted fault of the unit runs is caught | `make unit-test`, commit 40b1870 |
 | Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit 40b1870 |
-| CI on a clean clone | `.ci/run` passed in 1,427 s with an empty HOME, beside `make full` | commit 40b1870 |
+| CI on a clean clone | `.ci/run` passed in 1,090 s (18 minutes) with an empty HOME, and in 1,427 s on commit 40b1870 beside `make full` | commit 51cfeab |
 | Every clock on the committed seed and on others | seeds 1 (committed), 2 and 3 meet every clock, hold too: search 75.14, 77.78 and 76.02 MHz against 75, HyperRAM at least 136.97 against 100, bridge at least 107.48 against 100, receive and transmit at least 149.19 against 125 | runs/2026-12-22-pnr-40b1870 |
 | Four seeds routed and reported | all four route with router1, every 125 MHz, HyperRAM and bridge clock meets on all four | runs/2026-12-22-pnr-40b1870 |
 | Hold | 0 violations on every seed | runs/2026-12-22-pnr-40b1870 |
@@ -113,7 +113,6 @@ on seed 4 (0.119 ns) and 0.5 ns of margin on the FT601 inputs on seeds 2 and
 | Units alone a third above their clocks | every unit but search_back meets; search_back reaches 102.8 and 96.6 MHz against 100 on seeds 1 and 2 | its worst path runs from a lane's need flag to the streamer's prepared state; not reworked |
 | LUT estimate | 61,627 TRELLIS_COMB (73.7 %) and 47,631 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
 | 20 % of the pass budget free at 150 MB/s | missed on most scenes | the drain of 1.15 MB at the assumed host rate takes 7.7 ms; voxel_spread leaves 1.7 % |
-| CI near 20 minutes | 1,427 s on a clean clone beside `make full` | the short set, the unit testbenches, synthesis and the planted faults; not reduced |
 
 ### Known issues
 
