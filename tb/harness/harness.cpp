@@ -453,6 +453,7 @@ public:
     void dump_block();
     void finish_pass(Job& job);
     void event(int kind, int argument, double time);
+    Job* running_pass();
     void abort_running(int domain);
     void search_reset();
     uint32_t hram_resets_since_commit = 0;
@@ -2296,6 +2297,15 @@ void Harness::search_reset()
     jobs_refused_extra = 0;
 }
 
+// the latest pass that has started, which a pass event of the search back belongs to
+Job* Harness::running_pass()
+{
+    auto job = std::find_if(jobs.rbegin(), jobs.rend(), [](const Job& entry) {
+        return entry.kind == Job::Kind::pass && entry.started;
+    });
+    return job == jobs.rend() ? nullptr : &*job;
+}
+
 void Harness::event(int kind, int argument, double time)
 {
     now = time;
@@ -2428,10 +2438,8 @@ void Harness::event(int kind, int argument, double time)
             }
         break;
     case event_last_query: {
-        auto job = std::find_if(jobs.rbegin(), jobs.rend(), [](const Job& entry) {
-            return entry.kind == Job::Kind::pass && entry.started;
-        });
-        if (job == jobs.rend()) {
+        Job* job = running_pass();
+        if (!job) {
             fail("the front took a last query while no pass was running");
             break;
         }
@@ -2441,10 +2449,8 @@ void Harness::event(int kind, int argument, double time)
         break;
     }
     case event_stop: {
-        auto job = std::find_if(jobs.rbegin(), jobs.rend(), [](const Job& entry) {
-            return entry.kind == Job::Kind::pass && entry.started;
-        });
-        if (job == jobs.rend()) {
+        Job* job = running_pass();
+        if (!job) {
             fail("a stream stopped a batch while no pass was running");
             break;
         }
