@@ -185,9 +185,10 @@ itself holds that reset while the clock is lost.
 When bit 2 has not changed for 150 search cycles (2 us), the monitor
 declares the clock lost. It asserts the port's reset request and clears the
 port's clock-present bit in STATUS, and the register file counts the falling
-edge in PORT_A_LOSSES or PORT_B_LOSSES. The request is released after bit 2
-has kept changing, with no gap of 150 cycles, for 75,000 search cycles
-(1 ms).
+edge in PORT_A_LOSSES or PORT_B_LOSSES. When the clock returns, the
+clock-present bit is set again at the first change of bit 2, while the port
+stays in reset until bit 2 has kept changing, with no gap of 150 cycles, for
+75,000 search cycles (1 ms).
 
 The monitors are reset only with the reset controller. After that reset a
 monitor reports the clock present and holds nothing, so a port whose PHY

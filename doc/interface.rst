@@ -20,7 +20,7 @@ rgmii_a_tx_clk         out    1      PHY A transmit clock, 125 MHz
 rgmii_a_tx_ctl         out    1      PHY A TX_CTL, DDR
 rgmii_a_txd            out    4      PHY A transmit data, DDR
 rgmii_b_*              ...    ...    PHY B, as for PHY A
-mdc                    out    1      MDIO clock, 2.5 MHz, shared by both PHYs
+mdc                    out    1      MDIO clock, 2.34 MHz, shared by both PHYs
 mdio                   inout  1      MDIO data, shared
 phy_a_rst_n            out    1      PHY A reset, active low
 phy_b_rst_n            out    1      PHY B reset, active low
@@ -103,11 +103,12 @@ of ft_txe_n lasts two edges or more. The FT601 figures that this
 specification assumes give no such minimum, so the bridge does not use it.
 
 Command words waiting in the chip are read before upstream words are
-offered. The bridge releases ft_data one cycle before ft_oe_n falls. With
-ft_oe_n low from edge j, ft_rd_n can be low from edge j + 1, and the chip
-drives ft_data from the edge after it sees ft_oe_n low. A word moves downstream at
-each edge at which ft_oe_n is low and was low at the edge before, ft_rd_n is
-low and ft_rxf_n is low. The bridge sets ft_rd_n for edge k + 2 from the
+offered whenever the command FIFO has room to enter a read. The bridge
+releases ft_data one cycle before ft_oe_n falls. With ft_oe_n low from edge
+j, ft_rd_n can be low from edge j + 1, and the chip drives ft_data from the
+edge after it sees ft_oe_n low. A word moves downstream at each edge at
+which ft_oe_n is low and was low at the edge before, ft_rd_n is low and
+ft_rxf_n is low. The bridge sets ft_rd_n for edge k + 2 from the
 ft_rxf_n sample of edge k, so ft_rd_n can stay low for up to two edges after
 ft_rxf_n rises, and those edges move no word. The bridge takes the word
 sampled at edge k exactly when its own ft_rd_n and its ft_rxf_n sample were
@@ -183,9 +184,11 @@ Word          Meaning
 ============  =======================================================
 
 Any other command word is dropped and counted in BRIDGE_ERRORS when the next
-register access reaches the registers. The parser takes the word after it as
-a command. Register accesses are executed one at a time in the order
-received, and each completes before the next command is taken. A read
+register access reaches the registers, before that access executes, so a
+read of BRIDGE_ERRORS that follows the bad word returns the new count. The
+parser takes the word after it as a command. Register accesses are executed
+one at a time in the order received, and each completes before the next
+command is taken. A read
 answers with a register read response on the upstream stream, placed between
 two records and never inside one.
 
@@ -214,7 +217,8 @@ Address    Name              Access  Reset         Content
 0x0009     TIME_HI           RO      0             count 63:32 as latched by the last TIME_LO read
 0x000A     BRIDGE_ERRORS     RO      0             command words dropped by the parser
 0x000B     RESULTS_DROPPED   RO      0             result records lost to bridge resets
-0x0010     R00               RW      0x10000       rotation, 18-bit signed, 1.0 = 65,536
+0x0010     R00               RW      0x10000       rotation, 18-bit signed in 17:0,
+                                                   1.0 = 65,536, bits 31:18 read zero
 0x0011     R01               RW      0
 0x0012     R02               RW      0
 0x0013     R10               RW      0
@@ -223,7 +227,8 @@ Address    Name              Access  Reset         Content
 0x0016     R20               RW      0
 0x0017     R21               RW      0
 0x0018     R22               RW      0x10000
-0x0019     TX                RW      0             offset, 16-bit signed, coordinate units
+0x0019     TX                RW      0             offset, 16-bit signed in 15:0, coordinate
+                                                   units, bits 31:16 read zero
 0x001A     TY                RW      0
 0x001B     TZ                RW      0
 0x001C     MATCH_LIMIT       RW      0             distance limit R 15:0, enable 16
@@ -283,6 +288,7 @@ Address    Name              Access  Reset         Content
 STATUS holds: job running (0), jobs waiting (3:1), keyframe valid (4), search
 scan valid (5), fill scan valid (6), search buffer index (7), port A receive
 clock present (8), port B receive clock present (9), HyperRAM ready (10).
+The search buffer index is 0 after power-up and after a search reset.
 
 RESET_CONTROL bits are rx_a (0), rx_b (1), tx (2), search (3), hram (4) and
 bridge (5). The write is answered first, and it reaches the reset controller
@@ -299,8 +305,8 @@ reset is over. From the answer to a write of the
 bridge bit until that reset starts, the bridge sends no upstream word, so no
 word is on the pins when the reset starts. After a write of the bridge bit, the
 host waits for the resynchronization record before it sends the next
-command, because command words that the bridge has read and not executed
-are lost in the reset.
+command, because command words that the bridge has read and not yet passed
+to the register crossing are lost in the reset.
 
 JOB holds the operation in bits 3:0: 1 commit, 2 build with k in bits 7:4,
 3 pass, 4 dump. The job queue holds four waiting jobs besides the running
@@ -325,7 +331,8 @@ zero. They are captured with the transform when a pass is queued.
 
 MDIO_COMMAND holds the register (4:0), the PHY address (9:5), read (10) and
 the write data (31:16). A command written while MDIO_STATUS shows busy is
-ignored.
+ignored. Bits 15:0 of MDIO_STATUS hold the data of the last read once busy
+is clear, and a write leaves them unchanged.
 
 Distance limit and match counters
 ---------------------------------
@@ -406,7 +413,9 @@ also held in reset while its clock is lost. No port accepts a transfer while
 the logic behind it is in reset. The point FIFOs, the HyperRAM queues and the
 result FIFO report not ready while either of their sides is in reset. The
 register crossings hold a request or an answer until the receiving side is
-out of reset. The bridge holds ft_wr_n, ft_rd_n and ft_oe_n high, the
+out of reset. A board reset (rst_n low) resets every domain at once, and an
+access that has entered the register crossing is executed after it, with no
+answer to a read. The bridge holds ft_wr_n, ft_rd_n and ft_oe_n high, the
 HyperRAM controller stops CK and raises CS#, the receiver discards what
 arrives and the transmitter holds TX_CTL low.
 
@@ -431,9 +440,10 @@ arrives and the transmitter holds TX_CTL low.
    * - tx
      - The ARP reply being sent is cut, so the PHY sees a short frame with a
        bad FCS, and it is not counted in PORT_x_ARP. A request waiting for
-       that reply to end is lost with it. The transmitters of both ports are
-       reset. The forwarded transmit clock keeps running. A request that
-       reaches the transmit domain during the reset is answered after it.
+       that reply to end is lost with it and is not counted. The
+       transmitters of both ports are reset. The forwarded transmit clock
+       keeps running. A request that reaches the transmit domain during the
+       reset is answered after it.
      - unchanged
      - unchanged
      - when the reset ends
@@ -452,7 +462,9 @@ arrives and the transmitter holds TX_CTL low.
        whole records only (see below).
      - cleared
      - every register and counter returns to its reset value, PASS_SEQUENCE
-       included. The clock monitors keep their state.
+       included. A port count that is still crossing from a receive domain
+       is added after the reset, so an event from before the reset can
+       appear in the count after it. The clock monitors keep their state.
      - register accesses and JOB writes when the reset ends, HyperRAM
        traffic 128 search cycles later
    * - hram
@@ -477,8 +489,9 @@ arrives and the transmitter holds TX_CTL low.
        written again after the reset, and so is one whose last word the chip
        took at the edge at which the reset started or at the edge before,
        which the host then receives twice (section Bridge bus). A dump loses
-       its block in progress and every later block. Command words read and
-       not executed are lost, and a read executed in the search domain is not
+       its block in progress and every later block. Command words not yet
+       passed to the register crossing are lost. An access in the register
+       crossing is executed, and a read executed in the search domain is not
        answered. A reset from PLL C losing lock or from a lost ft_clk does
        the same.
      - unchanged

@@ -360,8 +360,9 @@ destination MAC is the broadcast address or the port's, its hardware type is
 target protocol address the port's IP address. The reply is an ARP reply of
 60 bytes plus the frame check sequence, from the port's MAC and IP address to
 the sender hardware and protocol addresses of the request, sent to the sender
-hardware address. Requests that arrive faster than the replies leave are
-handled as in *Interface specification*, section Requests that meet.
+hardware address. Bytes 42 to 59 of the reply are padded with zero bytes.
+Requests that arrive faster than the replies leave are handled as in
+*Interface specification*, section Requests that meet.
 
 The port's MAC address, IP address and point port reach the receive domain
 only between frames, so every frame is judged against one configuration.
@@ -1161,7 +1162,7 @@ the keyframe and the KEYFRAME register unchanged.
 
 A refused pass still takes a sequence number. Its end-of-pass record carries
 the status, the pass number and the sequence number, with zero in words 2,
-3, 4 and 6 to 13. The keyframe is checked before the search scan, so status 2
+3, 4 and 6 to 16. The keyframe is checked before the search scan, so status 2
 is reported when both are invalid.
 
 The header record of a refused dump carries nA and nB of the search scan.
@@ -1204,9 +1205,12 @@ the cut job that had left the result FIFO and precedes every record of a
 later job. A build or pass runs until its closing record has left on the
 bridge, so the reset can find that record already written. If it has left
 the result FIFO it arrives as written and stands for the job, and no record
-with status 1 follows. A dump cut by a search reset sends nothing more, so
-the host sees only the blocks that had left the result FIFO, and the same
-holds for the blocks still in the FIFO of a dump that has ended.
+with status 1 follows. LAST_JOB shows the cut job with status 1 once the
+bridge chip has taken its record with status 1, and keeps its reset value
+when the job's own closing record stands for it. A dump cut by a search
+reset sends nothing more, so the host sees only the blocks that had left the
+result FIFO, and the same holds for the blocks still in the FIFO of a dump
+that has ended.
 
 A bridge reset loses the result records that are in the result FIFO or on
 their way to the pins, and every result record that a pass produces while
@@ -1302,10 +1306,11 @@ whether they started before cycle F:
   first training has finished.
 - A build or pass that started before cycle F and is still running ends with
   status 1, and a build leaves the keyframe invalid, also when its own read
-  starts later and is not cut. Such a pass sends no result record when cycle
-  F comes before its census has ended, and otherwise a record for every
-  query that its query read delivered, which is every query when that read
-  starts in cycle F or later.
+  starts later and is not cut. The valid bit of KEYFRAME is then clear, and
+  its k and voxel fields are not defined. Such a pass sends no result record
+  when cycle F comes before its census has ended, and otherwise a record for
+  every query that its query read delivered, which is every query when that
+  read starts in cycle F or later.
 - A dump ends with status 1 and sends only the blocks before the cut exactly
   when its read is cut. A dump that starts in cycle F or later sends every
   block and ends with status 0.

@@ -79,7 +79,7 @@ on seed 4 (0.119 ns) and 0.5 ns of margin on the FT601 inputs on seeds 2 and
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Pin plan | every port has a pin and an I/O standard, checked against iodb.json, 86 pins | `make pins` |
+| Pins and I/O standards | every port has a pin and an I/O standard, checked against iodb.json, 86 pins; the bridge's placement departs from the requirements (Known issues) | `make pins` |
 | Short top-level testbench | 42 of 42 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the tail switch forced, a stop in mid-bucket and a search reset during a stop, FT601 refusals of one, two and three clocks, the PHY skew at both ends; 40 of 40 planted faults of the testbench's monitors caught | `make tb-test`, commit 40b1870 |
 | Unit testbenches | every run passes and every planted fault of the unit runs is caught | `make unit-test`, commit 40b1870 |
 | Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit 40b1870 |
@@ -116,6 +116,7 @@ on seed 4 (0.119 ns) and 0.5 ns of margin on the FT601 inputs on seeds 2 and
 
 ### Known issues
 
+- The requirements place the bridge's 44 signals on the bottom edge, which bonds only 27 user pins: 14 in bank 4 and 13 in bank 8, and the 13 of bank 8 are the configuration pins of the SPI flash. At most 14 bottom pins are therefore free, so the bridge fills bank 4 and puts its other 30 signals in bank 3 on the lower right at 3.3 V (*Pin and bank plan*, section Banks).
 - The HyperRAM timing, the PHYs' internal RGMII delays, the FT601 timing, the global clock network delay, the delay cell's step and the host's read rate and pause are assumed figures, marked in doc/spec.rst, doc/interface.rst and doc/timing_budgets.rst.
 - The route from the ft_clk pad to PLL C is left to the router, so the FT601 input margins change with the seed and with every netlist (doc/timing_budgets.rst, section Phase).
 - The search clock keeps less than 0.5 ns on several paths of every seed of commit 40b1870 (the front's tail room, the scan writer's gather enables, the packer's dump count, the register file's port words), so any netlist change can move the worst path.
