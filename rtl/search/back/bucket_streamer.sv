@@ -70,12 +70,14 @@ module bucket_streamer
   logic [2:0] rung_setting;
   logic census_setting;
   logic [DISTANCE_WIDTH-1:0] seed_setting;
+  logic limit_setting;
 
   always_ff @(posedge clock) begin
     shift_setting <= voxel_shift;
     rung_setting <= cap_rung;
     census_setting <= census_mode;
     seed_setting <= match_seed;
+    limit_setting <= match_seed != '1;
   end
 
   assign lane_seed = seed_setting;
@@ -272,7 +274,9 @@ module bucket_streamer
 
   assign load_open = state == IDLE || state == LOADING;
   assign load_slot = load_open && !query_empty && slot_space;
-  assign filled = batch_words[3];
+  // With a distance limit a lane that holds fewer than eight entries can still refuse a bucket, so every
+  // bucket is asked for from the first.
+  assign filled = batch_words[3] || limit_setting;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -418,8 +422,8 @@ module bucket_streamer
   end
 
   // header issue
-  // a bucket decided before eight words of the batch have streamed needs no header, since no lane can be
-  // full yet, so it is answered with the active lanes at once
+  // Without a limit, a bucket decided before eight words of the batch have streamed needs no header, since
+  // no lane can be full yet, so it is answered with the active lanes at once.
   logic issued_empty;
   logic issued_full;
   logic [QUEUE_LOG2:0] issued_count;
