@@ -122,6 +122,19 @@ resets the bridge domain as a bridge reset through RESET_CONTROL does, and
 the domain leaves reset once ft_clk has run for 100 us and PLL C has locked
 again.
 
+The watch takes 2 us, and PLL C can clock the bridge for all of that time
+with no edge of ft_clk behind its edges. ft_clk therefore also drives a DCCA
+and one flip-flop, the edge marker, which toggles at every rising edge of
+ft_clk. The bridge samples the marker at the same edges as its pins, and an
+unchanged sample tells it that its edge has no edge of ft_clk behind it. What
+the bridge then does is given in *Interface specification*, section Bridge
+bus. The marker crosses into the bridge domain at a fixed phase, as the
+FT601 flags do, and its budget is in *Interface timing budgets*, section
+FT601. When ft_clk returns before the watch has declared it lost, the
+bridge requests a reset of its own domain from a register clocked by the
+bridge clock, which the reset clears at the next edge, so the request is
+one cycle long and never a runt pulse.
+
 Resets
 ------
 
@@ -142,7 +155,7 @@ tx_clk       rst_n low, PLL A not locked, reset request tx
 search_clk   rst_n low, PLL A not locked, reset request search
 hram_clk     rst_n low, PLL A not locked, PLL B not locked, reset request hram
 bridge_clk   rst_n low, PLL A not locked, reset request bridge, PLL C not locked,
-             ft_clk lost
+             ft_clk lost, ft_clk returned after a missing edge
 ===========  ===================================================================
 
 A receive domain whose clock has stopped enters reset at once but leaves it
@@ -195,8 +208,9 @@ monitor reports the clock present and holds nothing, so a port whose PHY
 clock runs leaves reset at once. A port without a clock is then declared
 lost as above, and that loss is counted.
 
-ft_clk feeds PLL C and no register, so its watch works differently. The
-search domain samples the ft_clk pin through a ``cdc_sync`` as data. Three
+ft_clk feeds PLL C and only the bridge's edge marker, so its watch works
+differently. The search domain samples the ft_clk pin through a ``cdc_sync``
+as data. Three
 samples at 75 MHz lie 3.3 ns apart in the 10 ns period of ft_clk, so a
 running clock changes the sample at least once in any three cycles, at any
 duty cycle between 33 and 67 percent. After 150 search cycles (2 us) without
@@ -241,6 +255,10 @@ The kinds of crossing and their bounds are these.
   must stay below one period of that domain.
 - Related clocks. A path between two outputs of one PLL is timed against the
   edges of the two clocks.
+- Fixed phase. A register on the reference of PLL C, sampled on its output,
+  has a fixed phase to the sampling edge. The routed path must stay below one
+  bridge period, and its setup and hold margins are budgeted as an FT601
+  input in *Interface timing budgets*.
 
 =================================  ================  =============  ============================================
 Crossing                           From, to          Kind           Size and bound
@@ -285,6 +303,10 @@ MDIO input                         pin, search       level          one bit
 PLL B lock                         PLL B, search     level          one bit, in the reset controller
 ft_clk watch                       pin, search       level          ft_clk sampled as data, one bit
 PLL C lock                         PLL C, bridge     reset          into the bridge ``reset_sync``
+ft_clk edge marker                 ft_clk, bridge    fixed phase    one bit, see *Interface timing budgets*,
+                                                                    section FT601
+ft_clk returned                    bridge, bridge    reset          one-cycle request into the bridge
+                                                                    ``reset_sync``
 ft_clk lost                        search, bridge    reset          into the bridge ``reset_sync``
 reset requests                     search, each      reset          release within one period of each domain
 rst_n and PLL A lock               pins, search      reset          as reset requests

@@ -74,8 +74,9 @@ host rate of 150 MB/s that *kNN accelerator specification*, section Pass
 time bound, assumes.
 ft_data and ft_be are driven in every cycle of the write direction, and the
 value of ft_data at an edge with ft_wr_n high is not specified. The bridge
-counts a word as delivered in the cycle after the edge that took it, from
-its ft_txe_n sample of that edge.
+counts a word as delivered two cycles after the edge that took it, from its
+ft_txe_n sample of that edge, once its next sample has shown that the edge
+came (see Stopped ft_clk below).
 
 ====  ========  =======  =======  ===========
 Edge  ft_txe_n  ft_wr_n  ft_data  Chip
@@ -112,18 +113,48 @@ ft_rxf_n is low. The bridge sets ft_rd_n for edge k + 2 from the
 ft_rxf_n sample of edge k, so ft_rd_n can stay low for up to two edges after
 ft_rxf_n rises, and those edges move no word. The bridge takes the word
 sampled at edge k exactly when its own ft_rd_n and its ft_rxf_n sample were
-both low at edge k. After a read ft_oe_n rises, and ft_data is driven again
-from the second edge after that at the earliest.
+both low at edge k, and passes it to its command FIFO a cycle later, once its
+sample of edge k + 1 has shown that edge k came. After a read ft_oe_n rises,
+and ft_data is driven again from the second edge after that at the earliest.
 
 The command FIFO holds 16 words. Let n be its level after the word that
 enters it and the word that leaves it in a cycle. The bridge enters a read
 only when n + 4 is at most 16, and it goes on reading only while n + r + 2 is
 at most 16, where r is 1 when ft_rd_n is low at the coming edge. Both
 decisions are registered, and the margins cover the words that the pins can
-still take after each decision.
+still take after each decision. A word waiting for the sample of the next
+edge counts in n.
+
+Stopped ft_clk
+~~~~~~~~~~~~~~
+
+PLL C can go on clocking the bridge after ft_clk stops, and the pins then
+hold what the chip drove at its last edge. The bridge samples a flip-flop
+that toggles at every edge of ft_clk together with its pins (*Clock and
+reset plan*, section Bridge clock). Let edge k be the last edge of ft_clk
+before it stops, and let the bridge clock edges that follow stand for edges
+k + 1, k + 2 and so on. The sample of edge k + 2 is the first that finds the
+flip-flop unchanged, which shows that edge k + 1 did not come. From then on
+the bridge takes no command word, counts no word as delivered, offers no
+word and enters no read, and ft_wr_n, ft_rd_n and ft_oe_n are high from the
+bridge clock edge that stands for edge k + 3. A word taken at edge k is
+counted as delivered, and a command word moved at edge k is passed on. A
+word offered for a later edge is not counted, and a command word sampled at
+a later edge is dropped. When PLL C stops within three of its periods after
+ft_clk, the chip can see at its first edges after the stop the strobes that
+the bridge set for edges k + 1 to k + 3. A word that it takes then is not
+counted, and the reset that follows realigns the host.
+
+The bridge domain is then reset. When ft_clk stays stopped, the watch of
+*Clock and reset plan*, section Clock monitors, resets it after 2 us and
+holds it until ft_clk has run for 100 us. When ft_clk returns before that,
+the bridge starts a reset of its own domain one bridge clock edge after the
+first sample that has changed again. Either reset acts as every bridge reset
+does.
 
 A bridge reset starts asynchronously, from RESET_CONTROL, from PLL C losing
-lock, from a lost ft_clk or from a reset of the whole design, and it sets
+lock, from a lost ft_clk, from ft_clk returning after a missing edge or from
+a reset of the whole design, and it sets
 ft_wr_n, ft_rd_n and ft_oe_n high at once. ft_data, ft_be and their output
 enables keep their values until the first rising edge of the bridge clock in
 reset, so the word on ft_data at the edge at which the reset starts is whole.
@@ -133,8 +164,8 @@ power-up, the first upstream unit is the resynchronization record
 discards words until it sees that pair, wherever in a record the pair
 arrives, and drops the part of a record it received before it.
 
-A word taken at the edge at which a reset starts, or at the edge before it,
-can reach the host without being counted as delivered. When it is the last
+A word taken at the edge at which a reset starts, or at one of the two edges
+before it, can reach the host without being counted as delivered. When it is the last
 word of a closing record, that record is written again after the reset, and
 the host receives it twice with one sequence number, before and after the
 resynchronization record. The host keeps the later copy, which carries the
@@ -487,13 +518,14 @@ arrives and the transmitter holds TX_CTL low.
        all counted as in *kNN accelerator specification*, section End-of-pass
        record. A closing record that the bridge chip has not taken is
        written again after the reset, and so is one whose last word the chip
-       took at the edge at which the reset started or at the edge before,
+       took at the edge at which the reset started or at one of the two edges
+       before,
        which the host then receives twice (section Bridge bus). A dump loses
        its block in progress and every later block. Command words not yet
        passed to the register crossing are lost. An access in the register
        crossing is executed, and a read executed in the search domain is not
-       answered. A reset from PLL C losing lock or from a lost ft_clk does
-       the same.
+       answered. A reset from PLL C losing lock, from a lost ft_clk or from
+       ft_clk returning after a missing edge does the same.
      - unchanged
      - unchanged, except that command errors not yet counted are lost
      - when the reset ends, starting with the resynchronization record,

@@ -178,10 +178,10 @@ ft_siwu_n     AA22  PB107A  bank 4
 ft_rst_n      AA23  PB107B  bank 4
 ============  ====  ======  =============================
 
-ft_clk drives no register. Its pin is a primary clock input and no
-dedicated PLL input, so it reaches the upper right PLL through fabric
-routing, and the PLL's copy clocks the bridge (*Clock and reset plan*,
-section Bridge clock). ft_data, ft_txe_n, ft_rxf_n and the three strobes
+ft_clk clocks one register, the edge marker of the bridge. Its pin is a
+primary clock input and no dedicated PLL input, so it reaches the upper
+right PLL through fabric routing, and the PLL's copy clocks the bridge
+(*Clock and reset plan*, section Bridge clock). ft_data, ft_txe_n, ft_rxf_n and the three strobes
 are registered in their own I/O cells.
 
 All bridge pins are LVCMOS33. Data, byte enables and the three strobes drive

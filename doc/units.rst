@@ -392,7 +392,7 @@ EHXPLLL) need pins, so they are cut out before placement and the nets on
 their fabric side become ports. The pin paths are therefore not timed out of
 context, and no timed path is left in ``rgmii_receive`` and
 ``rgmii_transmit`` or on ``hram_clock_90``, which clocks only I/O cells.
-``clock_generator`` holds the three PLLs and the watch of ft_clk and is not run.
+``clock_generator`` holds the three PLLs, the watch of ft_clk and its edge marker and is not run.
 
 ====================  ================  ======================================================
 Unit                  Group             Out-of-context clocks (MHz)

@@ -57,6 +57,7 @@ module knn_top
   logic bridge_clock;
   logic bridge_locked;
   logic bridge_clock_lost;
+  logic ft_clk_toggle;
   logic global_reset;
 
   clock_generator clocks (
@@ -71,7 +72,8 @@ module knn_top
     .hram_locked(hram_locked),
     .bridge_clock(bridge_clock),
     .bridge_locked(bridge_locked),
-    .bridge_clock_lost(bridge_clock_lost)
+    .bridge_clock_lost(bridge_clock_lost),
+    .ft_clk_toggle(ft_clk_toggle)
   );
 
   // The receive clocks take primary clock nets from their pins. The explicit
@@ -117,9 +119,17 @@ module knn_top
   DCCA search_reset_buffer (.CLKI(search_reset_fabric), .CE(1'b1), .CLKO(search_reset));
   reset_sync hram_reset_sync (.clock(hram_clock), .async_reset(domain_reset_request[HRAM]), .reset(hram_reset));
   // The bridge domain is also held in reset while its PLL is unlocked or ft_clk is lost, as in a bridge reset.
+  // A bridge that saw ft_clk stop and return before the watch noticed is reset for one cycle of its own. The
+  // request is cleared by the reset it starts, on a clock edge, so that it is never a runt pulse.
   logic bridge_reset_source;
+  logic bridge_clock_returned;
+  logic bridge_return_reset;
 
-  assign bridge_reset_source = domain_reset_request[BRIDGE] || !bridge_locked || bridge_clock_lost;
+  always_ff @(posedge bridge_clock or posedge global_reset)
+    if (global_reset) bridge_return_reset <= 1'b0;
+    else bridge_return_reset <= bridge_clock_returned && !bridge_reset;
+
+  assign bridge_reset_source = domain_reset_request[BRIDGE] || !bridge_locked || bridge_clock_lost || bridge_return_reset;
 
   reset_sync bridge_reset_sync (.clock(bridge_clock), .async_reset(bridge_reset_source), .reset(bridge_reset));
 
@@ -393,6 +403,8 @@ module knn_top
     .ft_rd_n(ft_rd_n),
     .ft_oe_n(ft_oe_n),
     .ft_siwu_n(ft_siwu_n),
+    .ft_clk_toggle(ft_clk_toggle),
+    .bridge_clock_returned(bridge_clock_returned),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result(result),

@@ -15,6 +15,8 @@ DATA_PINS = {"DI", "M"}
 PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 SYNCHRONIZERS = {"meta": "level", "request_meta": "request", "chain": "reset"}
 BOUNDED = {("hold", "destination_data"): "handshake data", ("snapshot", "limit"): "snapshot"}
+# a register on a PLL's reference, sampled on the PLL's output, whose phase the interface budget bounds
+PHASE_BOUNDED = {("ft_clk_toggle", "toggle_seen"): "edge marker, bounded in the FT601 budget"}
 PRIMITIVE_FIFO = "cdc_unit_fifo.sv"
 TOLERANCE = 0.015
 
@@ -706,6 +708,14 @@ def analyse(build, rtl_folder):
                 if record["slack"] < 0 or hold_slack < 0:
                     fail(record, f"{record['endpoint']}: the transfer {record['from']} -> {record['to']} misses its "
                                  f"window (setup slack {record['slack']:.3f} ns, hold slack {hold_slack:.3f} ns)")
+            elif any(target in registers and source_registers == {source} for source, target in PHASE_BOUNDED):
+                record["kind"] = next(kind for (source, target), kind in PHASE_BOUNDED.items()
+                                      if target in registers and source_registers == {source})
+                record["bound"] = clocks.period(capture[0])
+                record["slack"] = record["bound"] - record["max"]
+                if record["slack"] < 0:
+                    fail(record, f"{record['endpoint']}: edge marker path of {record['max']:.3f} ns exceeds "
+                                 f"one {record['to']} period ({record['bound']:.3f} ns)")
             else:
                 owner = instance or next(iter(source_instances - {None}), None)
                 same_instance = instance is None or source_instances == {instance}

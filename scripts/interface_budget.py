@@ -18,8 +18,10 @@ def bits(name, width):
     return [f"{name}[{index}]" for index in range(width)]
 
 
-# the bridge runs on CLKOS of the PLL that ft_clk feeds
+# the bridge runs on CLKOS of the PLL that ft_clk feeds, and samples a register that ft_clk toggles
 BRIDGE_CLOCK = "clocks.bridge_clock_pll"
+EDGE_MARKER = "ft_clk_toggle"
+MARKER_SAMPLE = "toggle_seen"
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
 # group, pins, directions that must be timed, clock that captures or launches them
@@ -429,10 +431,47 @@ class Design:
         period = self.period(self.netlist.bit(pll, output))
         vco = period / divider
         low, high = self.wire((pad, "O"), (pll, "CLKI"))
-        return {"port": port, "io_type": self.io_type(pad), "buffer": self.trellis.buffer(self.io_type(pad), "in"),
+        return {"marker": self.edge_marker(pad), "port": port, "io_type": self.io_type(pad), "buffer": self.trellis.buffer(self.io_type(pad), "in"),
                 "period": period, "pll": pll, "input_low": low, "input_high": high, "feedback_low": feedback_low,
                 "feedback_high": feedback_high, "phase": (steps / 8.0) * vco % period, "phase_steps": steps,
                 "vco": vco, "output": output}
+
+
+    def named_register(self, name):
+        """The one flip-flop whose output carries a net of this name, in any instance."""
+        cells = set()
+        for bit, names in self.netlist.bit_names.items():
+            if any(entry == name or entry.endswith("." + name) for entry in names):
+                driver = self.netlist.driver.get(bit)
+                if driver and self.netlist.cells[driver[0]]["type"] == "TRELLIS_FF" and driver[1] == "Q":
+                    cells.add(driver[0])
+        if len(cells) != 1:
+            raise CheckError(f"{len(cells)} registers drive {name}, expected one")
+        return cells.pop()
+
+    def edge_marker(self, pad):
+        """The register that ft_clk toggles, its clock path from the pad and its path to the bridge's sample."""
+        marker = self.named_register(EDGE_MARKER)
+        sample = self.named_register(MARKER_SAMPLE)
+        source, clock_low, clock_high = self.clock_path(marker, "CLK")
+        if source != (pad, "O"):
+            raise CheckError(f"the clock of {marker} comes from {source[0]}.{source[1]}, not from the ft_clk pad")
+        memo = {}
+        for pin in ("M", "DI"):
+            checks = self.graph.checks.get((sample, pin))
+            if not checks:
+                continue
+            origins = {origin: delays for origin, delays in self.graph.sources((sample, pin), memo).items()
+                       if origin[0] == marker}
+            if len(origins) != 1:
+                raise CheckError(f"{sample}.{pin} is not reached from {marker}.Q alone")
+            low, high = next(iter(origins.values()))
+            clock_pin = checks[0][0]
+            _, sample_low, sample_high = self.clock_path(sample, clock_pin)
+            return {"clock_low": clock_low, "clock_high": clock_high, "low": low, "high": high,
+                    "setup": max(check[2] for check in checks), "hold": max(check[3] for check in checks),
+                    "sample_clock_low": sample_low, "sample_clock_high": sample_high}
+        raise CheckError(f"the sample register {sample} has no timed data pin")
 
 
 def gather(design):
@@ -597,6 +636,21 @@ def budgets(groups, clock_pads):
         bridge_clock(budget, data, True)
         budget.add("register setup and hold", -data["setup"], -data["hold"], "Trellis")
         result.append(budget)
+
+    # The edge marker toggles on ft_clk through its own primary clock net, whose delay nothing cancels, and the
+    # bridge samples it with the flags, so each toggle must land between two bridge edges as a flag does.
+    marker = bridge["marker"]
+    budget = Budget("FT601 clock to FPGA, ft_clk edge marker")
+    budget.add("ft_clk period", period, 0.0, "constraint")
+    budget.add("board trace, ft_clk", -trace_high, trace_low, "assumed")
+    budget.add("clock input buffer", -bridge["buffer"][1], bridge["buffer"][0], "Trellis")
+    budget.add("ft_clk, pad to the marker through its clock buffer", -marker["clock_high"], marker["clock_low"],
+               "routed")
+    budget.add("marker clock-to-out and route to the sample", -marker["high"], marker["low"], "routed")
+    bridge_clock(budget, {"clock_low": marker["sample_clock_low"], "clock_high": marker["sample_clock_high"]}, True)
+    budget.add("register setup and hold", -marker["setup"], -marker["hold"], "routed")
+    budget.network = ("clock network to the marker", -1.0, 1.0, "assumed")
+    result.append(budget)
 
     outputs = (("ft_data", "FPGA to FT601, ft_data"), ("ft_wr_n", "FPGA to FT601, ft_wr_n"),
                ("ft_rd_n", "FPGA to FT601, ft_rd_n"), ("ft_oe_n", "FPGA to FT601, ft_oe_n"))

@@ -13,6 +13,8 @@ module bridge_port (
   output logic ft_rd_n,
   output logic ft_oe_n,
   output logic ft_siwu_n,
+  input  logic ft_clk_toggle,
+  output logic clock_returned,
 
   input  logic record_valid,
   output logic record_ready,
@@ -65,6 +67,8 @@ module bridge_port (
     .ft_rd_n(ft_rd_n),
     .ft_oe_n(ft_oe_n),
     .ft_siwu_n(ft_siwu_n),
+    .ft_clk_toggle(ft_clk_toggle),
+    .clock_returned(clock_returned),
     .upstream_valid(upstream_valid),
     .upstream_ready(upstream_ready),
     .upstream_data(upstream_data),

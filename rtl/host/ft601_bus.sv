@@ -15,6 +15,8 @@ module ft601_bus #(
   output logic ft_rd_n,
   output logic ft_oe_n,
   output logic ft_siwu_n,
+  input  logic ft_clk_toggle,
+  output logic clock_returned,
 
   input  logic upstream_valid,
   output logic upstream_ready,
@@ -68,45 +70,85 @@ module ft601_bus #(
     if (reset) read_strobe_seen <= 1'b0;
     else read_strobe_seen <= !read_strobe_n;
 
+  // ft_clk edges
+  // PLL C can run on after ft_clk stops, and its edges then sample pins that no longer change. The toggle
+  // of ft_clk is sampled with the pins, so an unchanged sample marks an edge without ft_clk. From the first
+  // such edge the samples are not used until the domain is reset. Whether the edge of a transfer came is
+  // known only from the next sample, so acceptances and command words are confirmed a cycle later.
+  logic toggle_seen;
+  logic toggle_before;
+  logic primed;
+  logic stopped;
+  logic live;
+
+  always_ff @(posedge clock)
+    toggle_seen <= ft_clk_toggle;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      toggle_before <= 1'b0;
+      primed <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      toggle_before <= toggle_seen;
+      primed <= 1'b1;
+      if (primed && toggle_seen == toggle_before) stopped <= 1'b1;
+    end
+  end
+
+  assign live = primed && toggle_seen != toggle_before && !stopped;
+  assign clock_returned = stopped && toggle_seen != toggle_before;
+
   // downstream command words
   logic [31:0] command_memory [COMMAND_DEPTH];
   logic [COMMAND_DEPTH_LOG2-1:0] command_write_pointer;
   logic [COMMAND_DEPTH_LOG2-1:0] command_read_pointer;
   logic [COMMAND_DEPTH_LOG2:0] command_count;
   logic [COMMAND_DEPTH_LOG2:0] count_next;
+  logic [COMMAND_DEPTH_LOG2:0] reserved_next;
+  logic taken_sampled;
+  logic take_pending;
+  logic [31:0] take_word;
   logic taken;
   logic consumed;
   logic read_allowed;
   logic read_entry_allowed;
   logic host_has_data;
 
-  assign taken = read_strobe_seen && !rxf_seen;
+  assign taken_sampled = read_strobe_seen && !rxf_seen && live;
+  assign taken = take_pending && live;
   assign consumed = downstream_valid && downstream_ready;
   assign count_next = command_count + (COMMAND_DEPTH_LOG2 + 1)'(taken) - (COMMAND_DEPTH_LOG2 + 1)'(consumed);
+  assign reserved_next = count_next + (COMMAND_DEPTH_LOG2 + 1)'(taken_sampled);
   assign downstream_valid = command_count != '0;
   assign downstream_data = command_memory[command_read_pointer];
-  assign host_has_data = !rxf_seen;
+  assign host_has_data = !rxf_seen && live;
 
   always_ff @(posedge clock)
-    if (taken) command_memory[command_write_pointer] <= data_seen;
+    take_word <= data_seen;
+
+  always_ff @(posedge clock)
+    if (taken) command_memory[command_write_pointer] <= take_word;
 
   // The read permissions are registered to keep the count off the strobes.
   // Reading goes on only while every word that can still arrive fits: the
   // one taken next cycle, the one the pins may take after it and the one
-  // asked for then.
+  // asked for then. A word waiting for its confirmation counts as arrived.
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       command_write_pointer <= '0;
       command_read_pointer <= '0;
       command_count <= '0;
+      take_pending <= 1'b0;
       read_allowed <= 1'b0;
       read_entry_allowed <= 1'b0;
     end else begin
       if (taken) command_write_pointer <= command_write_pointer + 1'b1;
       if (consumed) command_read_pointer <= command_read_pointer + 1'b1;
       command_count <= count_next;
-      read_allowed <= 32'(count_next) + 32'(!read_strobe_n) + 2 <= COMMAND_DEPTH;
-      read_entry_allowed <= 32'(count_next) + READ_ENTRY_ROOM <= COMMAND_DEPTH;
+      take_pending <= taken_sampled;
+      read_allowed <= 32'(reserved_next) + 32'(!read_strobe_n) + 2 <= COMMAND_DEPTH;
+      read_entry_allowed <= 32'(reserved_next) + READ_ENTRY_ROOM <= COMMAND_DEPTH;
     end
   end
 
@@ -128,6 +170,7 @@ module ft601_bus #(
   logic offered;
   logic pins_mark;
   logic offered_mark;
+  logic accepted_mark;
   logic accepted;
   logic words_waiting;
   logic write_allowed;
@@ -135,7 +178,7 @@ module ft601_bus #(
   logic push;
 
   assign push = upstream_valid && upstream_ready;
-  assign accepted = offered && !txe_seen;
+  assign accepted = offered && !txe_seen && live;
   assign accept_next = accepted ? accept_following : accept_pointer;
   assign fill_next = fill_pointer + POINTER_WIDTH'(push);
   assign words_waiting = accept_next != fill_pointer;
@@ -144,7 +187,7 @@ module ft601_bus #(
   // pins for the edge after next, so the offer alternates with an idle edge
   // and is always the oldest word the chip has not taken.
   assign write_allowed = (bus_state == BUS_IDLE || bus_state == BUS_WRITE) && !(host_has_data && read_entry_allowed);
-  assign drive = write_allowed && !strobe && words_waiting && !quiet;
+  assign drive = write_allowed && !strobe && words_waiting && !quiet && live;
 
   always_ff @(posedge clock)
     if (push) begin
@@ -181,6 +224,7 @@ module ft601_bus #(
       offered <= 1'b0;
       pins_mark <= 1'b0;
       offered_mark <= 1'b0;
+      accepted_mark <= 1'b0;
       upstream_ready <= 1'b0;
     end else begin
       fill_pointer <= fill_next;
@@ -190,18 +234,19 @@ module ft601_bus #(
       offered <= strobe;
       pins_mark <= drive && mark_next;
       offered_mark <= pins_mark;
+      accepted_mark <= offered_mark && accepted;
       upstream_ready <= POINTER_WIDTH'(fill_next - accept_next) < POINTER_WIDTH'(REPLAY_DEPTH);
     end
   end
 
-  // a marked word counts once the chip has taken it
-  assign mark_delivered = offered_mark && !txe_seen;
+  // a marked word counts once the edge that took it is known to have come
+  assign mark_delivered = accepted_mark && live;
   assign upstream_empty = fill_pointer == accept_pointer;
 
   // bus direction
   always_comb begin
     bus_next = bus_state;
-    case (bus_state)
+    if (live) case (bus_state)
       BUS_IDLE:
         if (host_has_data && read_entry_allowed) bus_next = BUS_READ_ENTER;
         else if (words_waiting) bus_next = BUS_WRITE;
@@ -230,7 +275,7 @@ module ft601_bus #(
   assign read_entering = (bus_state == BUS_IDLE && host_has_data && read_entry_allowed) || bus_state == BUS_WRITE_LEAVE;
   assign read_staying = bus_state == BUS_READ_ENTER || (bus_state == BUS_READ && host_has_data && read_allowed);
   assign read_strobe_next = !((bus_state == BUS_READ_ENTER || bus_state == BUS_READ) && read_allowed && host_has_data);
-  assign output_enable_next = !(read_entering || read_staying);
+  assign output_enable_next = !(live && (read_entering || read_staying));
 
   OFS1P3BX read_strobe_register (.D(read_strobe_next), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_rd_n));
   OFS1P3BX output_enable_register (.D(output_enable_next), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_oe_n));

@@ -25,6 +25,8 @@ module host_port
   output logic ft_rd_n,
   output logic ft_oe_n,
   output logic ft_siwu_n,
+  input  logic ft_clk_toggle,
+  output logic bridge_clock_returned,
 
   input  logic result_valid,
   output logic result_ready,
@@ -225,6 +227,8 @@ module host_port
     .ft_rd_n(ft_rd_n),
     .ft_oe_n(ft_oe_n),
     .ft_siwu_n(ft_siwu_n),
+    .ft_clk_toggle(ft_clk_toggle),
+    .clock_returned(bridge_clock_returned),
     .record_valid(record_valid),
     .record_ready(record_ready),
     .record_data(record_data),

@@ -16,7 +16,8 @@ module clock_generator #(
   output logic hram_locked,
   output logic bridge_clock,
   output logic bridge_locked,
-  output logic bridge_clock_lost
+  output logic bridge_clock_lost,
+  output logic ft_clk_toggle
 );
 
   // pll a: vco 750 MHz, 125 MHz on CLKOP for transmit and feedback, 75 MHz on CLKOS
@@ -172,6 +173,19 @@ module clock_generator #(
 
   DCCA bridge_feedback_buffer (.CLKI(bridge_feedback_pll), .CE(1'b1), .CLKO(bridge_feedback));
   DCCA bridge_clock_buffer (.CLKI(bridge_clock_pll), .CE(1'b1), .CLKO(bridge_clock));
+
+  // ft_clk edge marker
+  // A flip-flop on ft_clk itself toggles at every edge, and the bridge samples it beside its pins, so that it
+  // can tell its own clock edges after ft_clk has stopped. It has no reset because nothing compares it
+  // across a reset, and it starts at zero for the simulation.
+  logic ft_clk_buffered;
+
+  DCCA ft_clk_buffer (.CLKI(ft_clk), .CE(1'b1), .CLKO(ft_clk_buffered));
+
+  initial ft_clk_toggle = 1'b0;
+
+  always_ff @(posedge ft_clk_buffered)
+    ft_clk_toggle <= !ft_clk_toggle;
 
   // ft_clk watch
   // ft_clk is sampled as data in the search domain, because the PLL may hold

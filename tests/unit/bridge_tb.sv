@@ -24,6 +24,7 @@ module bridge_tb;
   /* verilator lint_off UNUSEDSIGNAL */
   logic ft_siwu_n;
   logic upstream_empty;
+  logic clock_returned;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic upstream_valid = 1'b0;
@@ -35,6 +36,11 @@ module bridge_tb;
   logic downstream_valid;
   logic downstream_ready = 1'b0;
   logic [31:0] downstream_data;
+
+  // ft_clk never stops here, so its marker toggles at every edge
+  logic ft_clk_toggle = 1'b0;
+
+  always @(posedge clock) ft_clk_toggle <= !ft_clk_toggle;
 
   ft601_bus dut (.*);
 
@@ -117,10 +123,10 @@ module bridge_tb;
 
   always @(posedge clock) begin
     if (!reset) begin
-      // a delivery mark follows the marked word one cycle after the edge that took it
+      // a delivery mark follows the marked word two cycles after the edge that took it
       if (mark_delivered) begin
         marks_seen++;
-        if (last_take_cycle != cycle - 1 || !last_take_marked)
+        if (last_take_cycle != cycle - 2 || !last_take_marked)
           fail($sformatf("delivery mark without a marked word taken at the edge before (%0d words taken)",
                          words_taken));
       end

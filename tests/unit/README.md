@@ -49,7 +49,7 @@ builds it with another copy of `scan_reader.sv`.
 | `search_tb.sv` with `search_cases.cpp` | A behavioural scan store serves index order, pass order and the census sample from generated scans with random stalls and latency. Builds and passes are started as jobs, and every result (query, count, out-of-range flag, eight neighbors with index and full 24-bit d²) is compared with the bit-exact model, in any order and exactly once. Job status, the build report, the keyframe flag and voxel count, the pass report and the census sums are checked too. Each case is also run with the result consumer ready 15 % of the time. | *kNN accelerator specification*, Keyframe build, Search pass and Jobs, *Unit boundaries*, Scan store and Search front to search back | `search_cases --corrupt` changes the expected d² of some results by one and the run reports the neighbor mismatch. |
 | `lane_tb.sv` | The seven `distance_lane` instances of one stream get a batch of one to seven queries as load words, one a query for positions 0 to n - 1 in order, each with its query's point, index and out-of-range flag and the lane bit of its position. Then come points of the 27 voxels around one voxel at k = 7 to 10 with keys at both ends of the coordinate range, headers once eight points have streamed and an end word, which waits, as in `bucket_streamer`, until lane 0 has answered the previous end word and no shadow copy is valid. The next batch follows the end word at once, so its words meet the results that are still leaving the sorter. Every need answer is compared with the need rule, and every result read from a shadow copy (query, out-of-range flag, count, eight neighbors with index and full 24-bit d²) with the best eight by (d², index). A lane must drive a zero result word while it is not read. Directed batches put the eighth entry at a box's nearest point, one step from it toward the query or one step from it along the box's face, so that the box lies at, beyond or short of the eighth entry's d², and half of the entries at the box's d² have index 0. Census batches, out-of-range batches, slow result reads, and resets of 3 to 5 cycles that cut a batch (also among its load words), a drain or a waiting shadow copy, each followed by a load word in the first cycle after it. Three tests aim at the load words: idle words between them, queries of one batch that differ in index and on every axis, so that a lane which takes a later lane's load word gives other results, and batches of one to six queries, which leave the upper lanes without a query. | *kNN accelerator specification*, Neighbor search | `+corrupt` raises the expected d² of the nearest neighbor of one result in 64 by one and the run reports the neighbor mismatch. `+plant_loads` expects lane 0 of one batch in 16 to hold the query of the next load word, and the run reports the need or result mismatch. |
 | `store_tb.sv` | The package's bank group table (`group_of` in `back_pkg`) equals the table below, has eight banks a group, never puts banks 1, 2, 4, 8 or 16 apart in one group, and moves to another group at every step of a stride of 32 words under the package's `bank_of`. `reference_store` with four streams against a shadow copy. Every request carries its bank in `read_bank`, formed by the bank rule given below. The builder writes all 32,768 words once in a random order and each stream then reads every word. Then every word of 16 rows (rows 0, 1, 31, 32, 33, 992, 1023 and nine random rows) is written once, with its address in its low bits so that no two words are equal, and each stream reads all 512 back, so that a write placed in another bank than its reads use returns a wrong word. Runs of bucket reads at strides of 1 to 8, reads that aim every stream at one bank, and reads of one half beside builder writes to the other half follow. Every granted word is compared 5 cycles (READ_LATENCY) after the cycle in which the store took its request. The grants are compared every cycle with the group rule given below. Resets of 3 to 5 cycles in mid-traffic, with a request on every stream in the first cycle after each. Four tests aim at the group rule: both streams of each port on one group, the two streams of each port on different groups with each stream of port B on the group or the bank of a stream of port A, strides from random starts, and single builder writes beside a request on every stream in every cycle. Each of the 40 stride rounds leaves out one of the strides 1, 4, 16, 32 and 96 in turn and gives the other four to the streams in a random order, and every stream must return each of its 256 words once within two cycles a word. | *kNN accelerator specification*, Reference word, and the port sharing of `reference_store` | `+corrupt` flips one bit in one word in 64 of the shadow copy and the run reports the word mismatch. `+plant_group` takes the expected groups from the fold b[1:0] ^ b[3:2] ^ {b[4], b[4]} instead of the table, and `+plant_priority` never turns the expected priority, and each run reports a grant mismatch. `+plant_bank` drives `read_bank` with a mod 32 and expects the groups of those banks, so the row test reads other words than it wrote and reports the word mismatch. `+plant_table` swaps the groups of banks 3 and 4 in the table under check, which then puts banks 0 and 4 in one group, and the run reports the rule and the table mismatch. A copy of `back_pkg` with the table of bank mod 4 failed the table test with 120 errors. |
-| `bridge_tb.sv` | `ft601_bus` sends 6,000 numbered words, every fifth marked, from a source with random gaps, and takes command words from a chip model that raises ft_rxf_n while it holds none. ft_txe_n stays low, goes high for single edges, goes high for pairs of edges, goes high at random edges with random quiet cycles, or follows a 64-word chip FIFO emptied 16 words at a time. Every word the chip takes (ft_wr_n and ft_txe_n low at an edge) must be the next one in order, every word must arrive once, each delivery mark must follow a marked word taken at the edge before, the command words must arrive in order, and ft_wr_n, ft_rd_n and the data enable must never meet ft_oe_n in the wrong state. | *Interface*, Bridge bus | `+corrupt` changes the expected value of one word in 64 and the run reports the word mismatch. |
+| `bridge_tb.sv` | `ft601_bus` sends 6,000 numbered words, every fifth marked, from a source with random gaps, and takes command words from a chip model that raises ft_rxf_n while it holds none. ft_txe_n stays low, goes high for single edges, goes high for pairs of edges, goes high at random edges with random quiet cycles, or follows a 64-word chip FIFO emptied 16 words at a time. Every word the chip takes (ft_wr_n and ft_txe_n low at an edge) must be the next one in order, every word must arrive once, each delivery mark must follow a marked word taken two edges before, with the ft_clk marker toggling at every edge, the command words must arrive in order, and ft_wr_n, ft_rd_n and the data enable must never meet ft_oe_n in the wrong state. | *Interface*, Bridge bus | `+corrupt` changes the expected value of one word in 64 and the run reports the word mismatch. |
 | `slice_tb.sv` | `register_slice` at WIDTH 37 against a scoreboard of random words. The source changes in_valid and in_data at random, in 40 phases of 5,000 cycles with in_valid and out_ready each high in a random 10 to 100 percent of cycles, then for 20,000 cycles with out_ready always high. Every word taken (in_valid and in_ready high at an edge) must leave once and in order, out_valid and out_data must hold while out_ready is low, and in_ready may be low at no more than two edges in a row at which out_ready is high. With both held high, from an empty and from a full slice, a word must enter and leave at each of 2,000 edges after the first four. 300 resets of 1 to 4 cycles fall in mid-traffic, each followed by an offer with out_ready high in its first cycle. No word may be taken or given at an edge in reset, and after a reset only words taken after it may leave. | *Unit boundaries*, streams, and *Interface*, Reset of one domain | `+corrupt` flips the top bit of the expected value of one word in 64 and the run reports the word mismatch. |
 | `reader_tb.sv` | `scan_reader` alone. A model of the HyperRAM behind the request and read data queues serves requests in order as whole units after 1 to 50 cycles, and the queues and the consumer refuse and stall at random. Every read in index order, pass order and the census sample is compared slot by slot (index, word and read_last) with the order that the testbench computes from nA and nB, empty reads and ports of 16,345 to 16,384 slots included, and every request must name the read's buffer and stay in one group of 16 slots. HyperRAM resets: the ready that the reader sees falls 1 to 4 cycles after the controller's reset starts, requests waiting or taken from then on are lost, the request queue refuses, and the read data queue drops every unit it has not begun by the cycle after the fall and delivers a begun unit whole. A read started before the fall that still had three or more words to give at it must end with the error word after a correct prefix of its words, and a read started in the cycle of the fall or later, or in no fall at all, must deliver every word. No request may leave after a cycle of low ready. Sweeps start 8 rounds of reads at every cycle from six before to six after the fall in each read order, and 3,000 reads follow with random resets, a third of them within 8 cycles of a start. | *kNN accelerator specification*, Scan slots and HyperRAM layout, Census, Query order and transform, and Power-up and resets, *Unit boundaries*, Scan store | `+corrupt` flips one bit of the expected word of one word in 64 and the run reports the word mismatch. `+plant_boundary` expects a read started in the cycle before the fall to wait, and the run reports that read's error word. The reader of commit 694e21a, which aborted a read started in the cycle of the fall, failed the three sweeps and the random test on seeds 1, 2 and 4, every error a read started in the cycle of the fall that ended with the error word. |
 
