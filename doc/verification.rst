@@ -175,6 +175,13 @@ full FIFO does, to keep the rest of a record in the bridge. ft_clk can be
 offset by a given number of ppm, and its edges are placed from a base time,
 so that rounding to the simulation precision adds no offset of its own.
 
+ft_clk can be held high from the falling edge after a chosen rising edge for
+a whole number of periods, so the edges that follow keep their grid. The
+chip's outputs change only at its edges, so ft_txe_n, ft_rxf_n and ft_data
+keep the levels that the last edge set, and with ft_rxf_n low the bus shows
+the next command word. The measurement of the ft_clk rate starts again after
+such a stop.
+
 The model reports ft_wr_n together with ft_oe_n, ft_rd_n without ft_oe_n,
 byte enables other than all four, unknown data on an accepted word and any
 strobe while the bridge domain has been in reset for a cycle.
@@ -232,9 +239,18 @@ CLKFB_DIV times the feedback output's divider, reports a VCO outside 400 to
 800 MHz and aligns the feedback output with CLKI. Every other output lags it
 by its CPHASE and FPHASE difference in VCO cycles, as *Clock and reset plan*,
 section PLLs, gives. LOCK rises 64 CLKI cycles after the input is stable, a
-simulation value that ``+pll_lock_cycles`` changes. IDDRX1F registers D on
-both edges and presents the rising-edge bit on Q0 and the following
-falling-edge bit on Q1 at the next rising edge. ODDRX1F registers D0 and D1
+simulation value that ``+pll_lock_cycles`` changes. When CLKI stops, the
+outputs stop and LOCK falls at the first of the model's checks, made every
+four CLKI periods, that finds no edge for 3.5 periods, which is 4 to 7
+periods after the last edge. With ``+pll_run_on`` the outputs run on at the
+last measured period and LOCK stays high, which *Clock and reset plan*,
+section Bridge clock, allows. An edge that comes more than 1.5 periods after
+the one before then anchors the outputs again at that edge without a new
+period measurement, so they step to its phase at once, with one period
+around the step shorter or longer than the others, and LOCK stays high. The
+plusarg applies to all three PLLs, of which only PLL C ever loses its input.
+IDDRX1F registers D on both edges and presents the rising-edge bit on Q0 and
+the following falling-edge bit on Q1 at the next rising edge. ODDRX1F registers D0 and D1
 on the rising edge and drives D0 while SCLK is high and D1 while it is low.
 DELAYF and DELAYG add 25 ps a step.
 
@@ -348,6 +364,17 @@ Directive                                    Effect
                                              one port, 20 us unless set
 ``stop_clock <A|B> <time> [packet <byte>]``  the PHY stops its clock, at once or in its next
                                              frame
+``stop_clock bridge <time> result <n> <w>``  ft_clk held high for that time right after the
+                                             edge at which the chip takes word w (1 to 8) of
+                                             result record n of the running pass
+``stop_clock bridge <time> command <word>``  the same after the edge at which the chip hands
+                                             over that command word, failing the run unless
+                                             another command word still waits in the chip
+``resync [<time>]``                          waits until the ft_clk of the last bridge stop
+                                             runs again and a resynchronization record has
+                                             arrived after that, failing the run when the
+                                             stop never came or no record came within the
+                                             time (400 us unless given)
 ``port_back <A|B>``                          waits until the port is out of reset again
 ``frame_at_release <A|B>``                   the next frame starts on the first receive clock
                                              edge after the port's domain leaves reset
@@ -371,8 +398,10 @@ Directive                                    Effect
                                              census_cut 0 or 1, tail_raised, tail_unsearched and
                                              stopped (words 14 and 15) none or any,
                                              stopped_mid_bucket (the stops that tb_top saw)
-                                             none or any, and pass_switches (words 12 and 13)
-                                             none or any
+                                             none or any, pass_switches (words 12 and 13)
+                                             none or any, rung (the census rung of word 6
+                                             and the rung of every record received) and
+                                             dropped (word 3)
 ===========================================  ==================================================
 
 Frame kinds are wrong_mac, broadcast_points, wrong_ethertype, wrong_ip,
@@ -640,6 +669,15 @@ Test plan
      - ports of 12 slots, all before the first sampled slot
      - an empty census, word 6
      - Census
+   * - census_limit
+     - ten keyframe points in voxel (1, 0, 0) at k = 8 and 64 queries at
+       (128, 128, 128), in the absent voxel (0, 0, 0), with R = 50,
+       CAP_MIN_RUNG 0, PASS_BUDGET 0 and CENSUS_SCALE 4,096
+     - census rung 0 in word 6 and every record at rung 0, as the model
+       chooses from S(0) = 0, because the box distance of 16,384 of every
+       sampled query exceeds the seed of 2,501, every record exact
+     - Census, a sampled query whose own voxel is absent under a distance
+       limit
    * - refuse_one
      - after every 11 upstream words in turn: ft_txe_n high for the edge
        after the word, between two offers, or for the next offer alone,
@@ -680,6 +718,33 @@ Test plan
        records exact
      - section Bridge protocol model, the three reset rows, review cases of
        the bridge reset from PLL C and of the reset in the setup window
+   * - ft_stop_upstream, ft_stop_upstream_run_on
+     - ft_clk held high for 6 us right after the edge at which the chip
+       takes word 8 of the 51st result record of a pass of 200 queries, with
+       ft_txe_n low throughout, the PLL model in its default mode and with
+       ``+pll_run_on``, then a second pass
+     - the host keeps 50 whole records, then the resynchronization record,
+       end-of-pass word 2 is 200 and word 3 is 150, RESULTS_DROPPED agrees,
+       the second pass exact
+     - Bridge bus and Reset of one domain for a stopped ft_clk, Bridge clock
+   * - ft_stop_downstream, ft_stop_downstream_run_on
+     - a write of R01 (0x1000_0011, then 0x0000_2345) with ft_clk held high
+       for 6 us right after the edge that moves its command word, in both PLL
+       modes, then R01 read after the resynchronization record and a scan,
+       build and pass
+     - R01 reads 0 because its data word never moved, LAST_JOB reads 0 and
+       STATUS shows no job, no record of a job the host did not send,
+       BRIDGE_ERRORS 1 for the data word read as a command after the reset,
+       later jobs exact
+     - Bridge bus and Reset of one domain for a stopped ft_clk, Bridge clock
+   * - ft_stop_short_run_on
+     - ft_clk held high for 1 us, shorter than the 2 us of the ft_clk watch,
+       after word 4 of the 101st result record of a pass of 200 queries, with
+       ``+pll_run_on``, then a second pass
+     - a resynchronization record after ft_clk runs again, every record kept
+       exact, word 3 equal to the records not received whole, the second
+       pass exact
+     - Bridge bus for a stop that the ft_clk watch does not see
    * - command_burst
      - twice a RESET_CONTROL search write followed at once by 12 register
        writes and 12 reads (38 command words)
@@ -1543,8 +1608,9 @@ tests, and each run's log is in ``BUILD/logs``. ``--plusarg`` passes a
 plusarg to every run. ``+hyperram_trace`` prints every HyperRAM command and
 write, ``+hyperram_latency_clocks=<n>`` and ``+hyperram_clock_to_data=<ns>``
 change the HyperRAM model's timing, ``+pll_lock_cycles=<n>`` the PLL lock
-time, and the harness option ``trace_upstream`` in the test list prints
-every upstream word. A test passes only when the simulation prints its own
+time, ``+pll_run_on`` lets the PLLs run on without their input, and the
+harness option ``trace_upstream`` in the test list prints every upstream
+word. A test passes only when the simulation prints its own
 PASS line and ``1 passed, 0 failed`` and exits with status 0. A run that
 stops early, reaches its time limit or exceeds its wall-clock limit fails. A
 failing test named in ``tb/known_misses.txt`` is reported as a listed miss
@@ -1957,6 +2023,59 @@ ft_data check, the check that a dump whose read was cut delivers fewer
 slots than its header, and the check that refuse_first refused at least
 one offer were not tried on a bad input.
 
+Stopped ft_clk and census limit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+census_limit and the five ft_stop tests were run with ``make tb-test`` on
+the RTL of commit eeb4e95, whose census and bridge do not follow the rules
+that they check. The 42 other short tests passed and the 40 planted faults
+were caught. The six new tests fail and are listed in
+``tb/known_misses.txt``. The run took 6.2 minutes on 15 threads, with two
+builds of the simulator. Before the testbench changes the short set passed
+42 of 42 on the same commit in 4.5 minutes with 14 runs side by side.
+
+===========================  =========  =================================================
+Test                         Wall time  Outcome on the RTL of commit eeb4e95
+===========================  =========  =================================================
+census_limit                 12.5 s     word 6 gives census rung 7 and all 64 records
+                                        come at rung 7, where the model chooses rung 0
+ft_stop_upstream             21.0 s     the bridge reset starts 74 ns after the chip's
+                                        last edge, as PLL C loses lock, the host keeps 50
+                                        records and 8 words of the 51st, and word 3 is
+                                        149
+ft_stop_upstream_run_on      16.5 s     the ft_clk watch starts the bridge reset 2.02 us
+                                        after the last edge, and word 3 is 139 with 50
+                                        records received
+ft_stop_downstream           15.4 s     R01 reads 0x00002345
+ft_stop_downstream_run_on    11.6 s     R01 reads 0x00002345
+ft_stop_short_run_on         22.6 s     no bridge reset, two words that are not record
+                                        headers, six records missing and one wrong, word
+                                        3 is 0 and no resynchronization record arrives
+                                        within 400 us
+===========================  =========  =================================================
+
+From the edge that moves 0x1000_0011 the chip presents the next command
+word, 0x0000_2345, with ft_rxf_n low, as after any read edge. The stopped
+clock freezes those levels, and the bridge takes that word as the data of
+the write before its reset. The chip still holds the word when ft_clk runs
+again, and the bridge reads it once more as a command after the reset, so
+BRIDGE_ERRORS reads 1 as the harness expects. In census_limit the model
+chooses rung 0 and the harness fails the pass on that comparison and on
+``expect_pass rung=0``. Every record has zero neighbors under R = 50, so
+the records themselves are exact at either rung.
+
+The aims were also run on copies of the scenarios outside the repository.
+A stop aimed at result record 500 of a pass of 200 queries fails with
+"ft_clk was never held as aimed", and one aimed after the last command
+word the host sends fails with "found no later word waiting in the chip".
+The run-on mode of the PLL model was checked in a small Icarus driver
+outside the repository. Without a reference its outputs ran on at 10.000 ns
+with LOCK high, and a reference that returned 3 ns off its old grid gave one
+period of 13 ns and then 10.000 ns again. ``make -C tb smoke`` passed with
+the changed PLL and FT601 models in 14.5 minutes. No test of this change has
+run on a design that follows the rules, so none is seen to pass yet. The
+coverage run, the netlist run and the full set were not run.
+
 Limits
 ------
 
@@ -2008,9 +2127,13 @@ Limits
 - The capture window and settling time of the ODDRX1F model are assumed
   figures.
 - reset_bridge_record loses PLL C's lock by forcing the PLL model's lock
-  output low. The PLL's clocks keep running, so the bridge clock while the
-  PLL loses lock, which the Murphi models leave out too, is not tested, and
-  no test stops ft_clk.
+  output low. The PLL's clocks keep running there. The ft_stop tests stop
+  ft_clk itself, with PLL C stopping or running on as the model's two modes
+  give, but only right after a word of a result record or a command word
+  moved, and for 1 us and 6 us. A stop while a word is refused, inside the
+  resynchronization record or during the turnaround of the bus is not
+  tested, and the model's step to the new phase when the reference returns
+  is not what a real PLL does.
 - When the strobe of an offer rises inside the chip's setup window, the
   FT601 model always takes the word. The other outcome, which the
   specification allows, is not run at that point.

@@ -1034,6 +1034,71 @@ def command_burst():
     case.write()
 
 
+def census_limit():
+    case = Scenario("census_limit", "four sampled queries in an absent voxel whose only present neighbor lies 128 "
+                    "units away, beyond a limit of R = 50, with PASS_BUDGET at 0")
+    lsb = 1.0 / 256
+    # ten points in voxel (1, 0, 0) at k = 8, and queries at (128, 128, 128) in the absent voxel (0, 0, 0)
+    keyframe = [((256 + 25 * i) * lsb, (20 + 23 * i) * lsb, (240 - 21 * i) * lsb, i) for i in range(10)]
+    case.scan("A", keyframe)
+    case.commit()
+    case.build(8)
+    case.scan("A", [(128 * lsb, 128 * lsb, 128 * lsb, i) for i in range(64)])
+    case.commit()
+    case.match(50)
+    case.tb("expect_pass rung=0 census=all")
+    case.pass_(cap=(0, 0, 4096))
+    case.write()
+
+
+def ft_stop_case(name, purpose, seed, stop, wish=None):
+    """A keyframe of 400 points, a pass of 200 queries with ft_clk held high at the stop given, and a second
+    pass once the resynchronization record has arrived."""
+    case = Scenario(name, purpose)
+    keyframe = street(seed, 400)
+    case.scan_ports(keyframe, 200)
+    case.commit()
+    case.build(8)
+    case.scan_ports(moved(street(seed, 200), 0.2, 0.05, 0.5), 100)
+    case.commit()
+    case.tb("stop_clock bridge " + stop)
+    if wish:
+        case.tb("expect_pass " + wish)
+    case.pass_(yaw=0.5, offset=(0.2, 0.05, 0.0))
+    case.tb("resync")
+    case.tb("sync")
+    case.pass_(yaw=0.5, offset=(0.2, 0.05, 0.0))
+    return case
+
+
+def ft_stops():
+    ft_stop_case("ft_stop_upstream", "ft_clk held high for 6 us right after the chip takes word 8 of the 51st result "
+                 "record of a pass of 200 queries, with ft_txe_n low throughout, then a second pass", 301,
+                 "6us result 51 8", "dropped=150").write()
+    ft_stop_case("ft_stop_short", "ft_clk held high for 1 us, shorter than the watch's 2 us, after word 4 of the "
+                 "101st result record of a pass, then a second pass", 311, "1us result 101 4").write()
+
+
+def ft_stop_downstream():
+    case = Scenario("ft_stop_downstream", "ft_clk held high for 6 us right after the chip hands over the command "
+                    "word of a write of R01, whose data word stays in the chip, then R01 read back and a short job "
+                    "sequence")
+    case.tb("stop_clock bridge 6us command 0x10000011")
+    case.tb("command 0x10000011")
+    case.tb("command 0x00002345")
+    case.tb("resync")
+    case.tb("expect 0x0011 0")
+    case.tb("expect 0x0007 0")
+    case.tb("expect 0x0002 0 0xF")
+    port_a, port_b = refusal_grid()
+    case.scan("A", port_a)
+    case.scan("B", port_b)
+    case.commit()
+    case.build(8)
+    case.pass_()
+    case.write()
+
+
 def reset_hram_ready():
     case = Scenario("reset_hram_ready", "dumps whose scan reads start two cycles before to three cycles after cycle "
                     "F, the first search cycle of low HyperRAM ready after a HyperRAM reset")
@@ -1073,7 +1138,8 @@ def main():
                      reset_search_dump, reset_hram_build, reset_hram_pass, reset_hram_write, hram_reset_ck,
                      reset_bridge, match_edge, match_street, match_counters, match_reset, bound_forced, census_empty,
                      tail_forced, tail_stop, tail_stop_reset, tail_small_crowd, tail_crowd_28, tail_pause,
-                     refusals, refuse_patterns, reset_bridge_record, command_burst, reset_hram_ready, smoke):
+                     refusals, refuse_patterns, reset_bridge_record, command_burst, reset_hram_ready, census_limit,
+                     ft_stops, ft_stop_downstream, smoke):
         generate()
 
 if __name__ == "__main__":

@@ -25,6 +25,7 @@ module tb_top;
   import "DPI-C" function real tb_oscillator_ppm();
   import "DPI-C" function int tb_record_words(input int record_type);
   import "DPI-C" function int tb_dump_blocks();
+  import "DPI-C" function int tb_resyncs();
   import "DPI-C" function int tb_scan_bursts();
   import "DPI-C" function void tb_pass_bound(input int raise_cycle, input int cutoff_cycle, input int census_taken,
                                              input int raise_limit, input int cutoff_limit, input int census_limit,
@@ -57,6 +58,8 @@ module tb_top;
   localparam int ACTION_RESET_TWICE = 23;
   localparam int ACTION_WAIT_RECORDS = 24;
   localparam int ACTION_HOST_PAUSE = 25;
+  localparam int ACTION_BRIDGE_STOP = 26;
+  localparam int ACTION_RESYNC = 27;
 
   // trigger codes of a reset or a clock stop
   localparam int TRIGGER_NOW = 0;
@@ -595,7 +598,9 @@ module tb_top;
 
   // upstream words go to the harness as they arrive
   int end_record_words = 0;
+  int result_record_words = 0;
   int dump_blocks_seen = 0;
+  longint forwarded_words = 0;
 
   int upstream_epoch = 0;
 
@@ -609,7 +614,9 @@ module tb_top;
       void'(host.upstream_epochs.pop_front());
       tb_upstream_word(host.upstream.pop_front(), $realtime);
       end_record_words = tb_record_words(2);
+      result_record_words = tb_record_words(1);
       dump_blocks_seen = tb_dump_blocks();
+      forwarded_words++;
     end
 
   // frames transmitted by the design go to the harness
@@ -1025,6 +1032,47 @@ module tb_top;
     release dut.clocks.pll_c.LOCK;
   endtask
 
+  // ft_clk held high right after the edge at which the chip moves a chosen word, upstream or downstream
+  localparam int STOP_RESULT = 0;
+  localparam int STOP_COMMAND = 1;
+
+  int bridge_stops = 0;
+  int resyncs_at_restart = 0;
+
+  task automatic stop_bridge_clock(input int aim, input int first, input int second, input real duration);
+    string place;
+    if (aim == STOP_RESULT) begin
+      forever begin
+        @(forwarded_words);
+        if (tb_results_received() == first - 1 && result_record_words == second)
+          break;
+        if (tb_results_received() >= first) begin
+          tb_fail($sformatf("the ft_clk stop aimed at word %0d of result record %0d found the record whole", second,
+                            first), $realtime);
+          return;
+        end
+      end
+      place = $sformatf("word %0d of result record %0d, after %0d offers refused", second, first,
+                        host.refused_words);
+    end else begin
+      do
+        @(host.downstream_count);
+      while (host.last_moved !== first);
+      if (host.pending_commands() == 0) begin
+        tb_fail($sformatf("the ft_clk stop aimed after command word %08x found no later word waiting in the chip",
+                          first), $realtime);
+        return;
+      end
+      place = $sformatf("command word %08x, with %0d words still in the chip", first, host.pending_commands());
+    end
+    host.hold_clock(duration);
+    wait (host.clock_held);
+    tb_note($sformatf("ft_clk held high for %0.3f us after the edge of %s", duration / 1000.0, place), $realtime);
+    wait (!host.clock_held);
+    resyncs_at_restart = tb_resyncs();
+    bridge_stops++;
+  endtask
+
   // search cycles of the dump's read start and of cycle F, the first cycle of low ready after a HyperRAM reset
   longint search_cycle = 0;
   int dump_read_starts = 0;
@@ -1221,6 +1269,12 @@ module tb_top;
       bridge_last = $realtime;
       bridge_phases[$rtoi(($realtime - search_last) / search_period * 10.0) % 10] = 1'b1;
     end
+
+  // the measured rate of ft_clk starts again after a stop
+  always @(posedge host.clock_held) begin
+    bridge_rises = 0;
+    bridge_phases = '0;
+  end
 
   task automatic check_clocks();
     real measured;
@@ -1464,6 +1518,34 @@ module tb_top;
         end
 
         ACTION_RESET_TWICE: reset_twice(arguments[0], arguments[1]);
+
+        ACTION_BRIDGE_STOP: begin
+          automatic int aim = arguments[0];
+          automatic int first = arguments[1];
+          automatic int second = arguments[2];
+          automatic real duration = value;
+          fork
+            stop_bridge_clock(aim, first, second, duration);
+          join_none
+        end
+
+        // the first resynchronization record after ft_clk has run again
+        ACTION_RESYNC: begin
+          realtime deadline;
+          deadline = $realtime + value;
+          while (bridge_stops < arguments[0] && $realtime < deadline)
+            #(1000);
+          if (bridge_stops < arguments[0])
+            tb_fail("ft_clk was never held as aimed", $realtime);
+          else begin
+            deadline = $realtime + value;
+            while (tb_resyncs() <= resyncs_at_restart && $realtime < deadline)
+              #(1000);
+            if (tb_resyncs() <= resyncs_at_restart)
+              tb_fail($sformatf("no resynchronization record within %0.0f us after ft_clk ran again", value / 1000.0),
+                      $realtime);
+          end
+        end
 
         ACTION_WAIT_RECORDS: wait (tb_results_received() >= arguments[0]);
 

@@ -48,6 +48,8 @@ enum Action {
     action_reset_twice = 23,
     action_wait_records = 24,
     action_host_pause = 25,
+    action_bridge_stop = 26,
+    action_resync = 27,
     action_final_checks = 1000,
 };
 
@@ -91,6 +93,9 @@ enum Event {
 
 // where a forced loss of PLL C's lock lands
 enum LockAim { lock_refusal = 0, lock_word = 1, lock_end_record = 2, lock_edge = 3 };
+
+// the word after whose edge ft_clk is held high
+enum StopAim { stop_result = 0, stop_command = 1 };
 
 // what may follow the end-of-pass record of a pass cut by a search reset on its way to the host
 enum class Closing { any, required, none };
@@ -168,6 +173,8 @@ struct PassWish {
     std::array<int, 3> tail = {-1, -1, -1};
     int pass_switches = -1;
     int stopped_mid_bucket = -1;
+    int rung = -1;
+    int64_t dropped = -1;
 };
 
 struct Job {
@@ -363,6 +370,7 @@ public:
     std::array<uint32_t, 2> damaged_frames = {};
     std::array<bool, 2> cut_wanted = {};
     double tx_release = -1.0;
+    int bridge_stops = 0;
     double oscillator_ppm = 0.0;
     uint32_t bridge_errors = 0;
     uint32_t results_dropped = 0;
@@ -1026,6 +1034,26 @@ void Harness::plan_directive(const Directive& directive)
             mask |= 1 << found;
         }
         push(action_reset_twice, {mask, std::atoi(w[2].c_str())});
+    } else if (op == "stop_clock" && w.size() >= 2 && w[1] == "bridge") {
+        // ft_clk held high after the edge of word <w> of result record <n> of the running pass, or of a command word
+        double duration = w.size() >= 3 ? number_with_unit(w[2]) : 0.0;
+        long record_number = 0, word_number = 0;
+        if (w.size() == 6 && w[3] == "result" && whole_number(w[4], record_number) && whole_number(w[5], word_number)
+            && record_number > 0 && word_number > 0 && word_number < 9) {
+            push(action_bridge_stop, {stop_result, int(record_number), int(word_number)}, duration);
+            bridge_stops++;
+        } else if (w.size() == 5 && w[3] == "command") {
+            push(action_bridge_stop, {stop_command, int(std::strtoul(w[4].c_str(), nullptr, 0))}, duration);
+            bridge_stops++;
+        } else {
+            fail("line %d: stop_clock bridge needs <time> result <record> <word 1 to 8> or <time> command <word>",
+                 directive.line);
+        }
+    } else if (op == "resync") {
+        if (bridge_stops == 0)
+            fail("line %d: resync needs an earlier stop_clock bridge", directive.line);
+        else
+            push(action_resync, {bridge_stops}, w.size() > 1 ? number_with_unit(w[1]) : 400e3);
     } else if (op == "stop_clock" && need(3)) {
         int port = port_index(w[1]);
         double duration = number_with_unit(w[2]);
@@ -1155,6 +1183,15 @@ void Harness::plan_directive(const Directive& directive)
                     wish_next.pass_switches = amount;
                     known = true;
                 }
+            long number = 0;
+            if (w[i].rfind("rung=", 0) == 0 && whole_number(w[i].substr(5), number) && number < knn::cap_rungs) {
+                wish_next.rung = int(number);
+                known = true;
+            }
+            if (w[i].rfind("dropped=", 0) == 0 && whole_number(w[i].substr(8), number)) {
+                wish_next.dropped = number;
+                known = true;
+            }
             if (!known)
                 fail("line %d: expect_pass does not know %s", directive.line, w[i].c_str());
         }
@@ -1923,6 +1960,20 @@ void Harness::check_pass_records(Job& job, const std::vector<uint32_t>& end, boo
              tail_amounts[job.wish.pass_switches]);
     if (job.wish.census_cut >= 0 && int((end[6] >> 3) & 1) != job.wish.census_cut)
         fail("pass %u: census cut is %u, the scenario wants %d", job.sequence, (end[6] >> 3) & 1, job.wish.census_cut);
+    if (job.wish.rung >= 0) {
+        uint32_t other = uint32_t(std::count_if(job.results.begin(), job.results.end(), [&](const auto& entry) {
+            return int((entry.second[0] >> 25) & 7) != job.wish.rung;
+        }));
+        if (int(end[6] & 7) != job.wish.rung)
+            fail("pass %u: census rung %u in end-of-pass word 6, the scenario wants rung %d", job.sequence, end[6] & 7,
+                 job.wish.rung);
+        if (other)
+            fail("pass %u: %u of %zu result records not at rung %d", job.sequence, other, job.results.size(),
+                 job.wish.rung);
+    }
+    if (job.wish.dropped >= 0 && int64_t(dropped) != job.wish.dropped)
+        fail("pass %u: end-of-pass word 3 counts %u records lost to bridge resets, the scenario wants %" PRId64,
+             job.sequence, dropped, job.wish.dropped);
     if (raised || unsearched)
         note("pass %u: of %u in-range records %u at rung %d, %u raised from cycle %u and %u unsearched from cycle %u",
              job.sequence, in_range, at_census_rung, census_rung, raised, end[12], unsearched, end[13]);
@@ -2778,6 +2829,11 @@ int tb_record_words(int type)
     if (harness.discarding || harness.record.empty() || int(harness.record[0] >> 28) != type)
         return 0;
     return int(harness.record.size());
+}
+
+int tb_resyncs()
+{
+    return int(harness.resyncs);
 }
 
 int tb_dump_blocks()

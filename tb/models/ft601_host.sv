@@ -83,6 +83,11 @@ module ft601_host #(
 
   logic chip_clock = 1'b0;
 
+  // A held clock stays high for whole periods, so its edges keep their grid when it runs again. The chip's
+  // outputs change only at its edges, so they hold their levels meanwhile.
+  int hold_periods = 0;
+  bit clock_held = 1'b0;
+
   initial begin : bridge_clock
     realtime target;
     forever begin
@@ -90,9 +95,21 @@ module ft601_host #(
       target = clock_base + half_cycles * period / 2.0;
       if (target > $realtime)
         #(target - $realtime);
+      if (chip_clock && hold_periods > 0) begin
+        clock_base = clock_base + hold_periods * period;
+        hold_periods = 0;
+        clock_held = 1'b1;
+        #(clock_base + half_cycles * period / 2.0 - $realtime);
+        clock_held = 1'b0;
+      end
       chip_clock = ~chip_clock;
     end
   end
+
+  // holds the clock high from the falling edge after the current rising one
+  task automatic hold_clock(input real duration);
+    hold_periods = $rtoi(duration / period + 0.5);
+  endtask
 
   initial ft_clk = 1'b0;
 
@@ -231,6 +248,7 @@ module ft601_host #(
 
   // downstream, host to FPGA
   logic [31:0] commands [$];
+  logic [31:0] last_moved = '0;
   logic bus_driven = 1'b0;
   logic [31:0] bus_value = 32'h0;
   logic oe_seen = 1'b0;
@@ -442,7 +460,7 @@ module ft601_host #(
 
     // a word moves downstream once ft_oe_n has been low for a cycle
     if (rd_n_seen === 1'b0 && oe_n_seen === 1'b0 && oe_seen && ft_rxf_n === 1'b0) begin
-      void'(commands.pop_front());
+      last_moved = commands.pop_front();
       downstream_count++;
     end
 

@@ -65,6 +65,9 @@ module EHXPLLL #(
   // reference cycles from a stable input to LOCK, a simulation value
   integer lock_cycles;
 
+  // +pll_run_on keeps the outputs and LOCK while the reference is stopped
+  reg run_on;
+
   wire held = (RST === 1'b1 && PLLRST_ENA == "ENABLED") || (STDBY === 1'b1 && STDBY_ENABLE == "ENABLED");
 
   assign INTLOCK = LOCK;
@@ -146,6 +149,7 @@ module EHXPLLL #(
     feedback_rise = 0.0;
     if (!$value$plusargs("pll_lock_cycles=%d", lock_cycles))
       lock_cycles = 64;
+    run_on = $test$plusargs("pll_run_on") != 0;
     if (FEEDBK_PATH == "USERCLOCK")
       $display("ERROR: EHXPLLL %m: FEEDBK_PATH USERCLOCK is not modelled");
   end
@@ -166,7 +170,11 @@ module EHXPLLL #(
     if (held) begin
       stop;
     end else begin
-      if (input_edges > 0)
+      // A reference that returns after a gap re-anchors the outputs at this edge and keeps the last period,
+      // so the outputs step to its phase at once and LOCK stays high.
+      if (run_on && running && $realtime - last_input > 1.5 * input_period)
+        divider_count = 0;
+      else if (input_edges > 0)
         input_period = $realtime - last_input;
       last_input = $realtime;
       input_edges = input_edges + 1;
@@ -191,11 +199,11 @@ module EHXPLLL #(
       end
     end
 
-  // a reference that stops for four of its periods loses the lock and stops the outputs
+  // a reference that stops for four of its periods loses the lock and stops the outputs, unless they run on
   initial forever begin
     wait (running);
     #(4.0 * input_period);
-    if (running && $realtime - last_input > 3.5 * input_period)
+    if (running && !run_on && $realtime - last_input > 3.5 * input_period)
       stop;
   end
 
