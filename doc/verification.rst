@@ -1543,6 +1543,9 @@ The models leave out the following.
 - The bridge clock while PLL C loses lock before its lock output falls. The
   models' reset comes between whole edges, and words on the bus in that time
   can be lost, repeated or of mixed bits.
+- A stopped ft_clk and the edge marker. In the models every bridge edge is
+  an edge of the chip, and a delivery counts at the sample of its own edge,
+  where the RTL waits a cycle for the sample of the next edge.
 - Resets on the read side. Command words read and not executed are lost in
   a reset, and after a reset from PLL C the second word of a write can be
   taken as a command.
@@ -2026,55 +2029,29 @@ one offer were not tried on a bad input.
 Stopped ft_clk and census limit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-census_limit and the five ft_stop tests were run with ``make tb-test`` on
-the RTL of commit eeb4e95, whose census and bridge do not follow the rules
-that they check. The 42 other short tests passed and the 40 planted faults
-were caught. The six new tests fail and are listed in
-``tb/known_misses.txt``. The run took 6.2 minutes on 15 threads, with two
-builds of the simulator. Before the testbench changes the short set passed
-42 of 42 on the same commit in 4.5 minutes with 14 runs side by side.
-
-===========================  =========  =================================================
-Test                         Wall time  Outcome on the RTL of commit eeb4e95
-===========================  =========  =================================================
-census_limit                 12.5 s     word 6 gives census rung 7 and all 64 records
-                                        come at rung 7, where the model chooses rung 0
-ft_stop_upstream             21.0 s     the bridge reset starts 74 ns after the chip's
-                                        last edge, as PLL C loses lock, the host keeps 50
-                                        records and 8 words of the 51st, and word 3 is
-                                        149
-ft_stop_upstream_run_on      16.5 s     the ft_clk watch starts the bridge reset 2.02 us
-                                        after the last edge, and word 3 is 139 with 50
-                                        records received
-ft_stop_downstream           15.4 s     R01 reads 0x00002345
-ft_stop_downstream_run_on    11.6 s     R01 reads 0x00002345
-ft_stop_short_run_on         22.6 s     no bridge reset, two words that are not record
-                                        headers, six records missing and one wrong, word
-                                        3 is 0 and no resynchronization record arrives
-                                        within 400 us
-===========================  =========  =================================================
+census_limit and the five ft_stop tests are part of the short set. Their
+checks (the census rung of word 6 and of every record, word 3 against the
+records the host received, R01 after the stop and the wait for the
+resynchronization record) were each seen to fail once, on the RTL before
+the census asked the lanes under a limit and before the bridge watched the
+edges of ft_clk (runs/2026-12-23-release-1.3).
 
 From the edge that moves 0x1000_0011 the chip presents the next command
 word, 0x0000_2345, with ft_rxf_n low, as after any read edge. The stopped
-clock freezes those levels, and the bridge takes that word as the data of
-the write before its reset. The chip still holds the word when ft_clk runs
-again, and the bridge reads it once more as a command after the reset, so
-BRIDGE_ERRORS reads 1 as the harness expects. In census_limit the model
-chooses rung 0 and the harness fails the pass on that comparison and on
-``expect_pass rung=0``. Every record has zero neighbors under R = 50, so
-the records themselves are exact at either rung.
+clock freezes those levels, and the bridge drops that word. The chip still
+holds it when ft_clk runs again, and the bridge reads it as a command after
+the reset, so BRIDGE_ERRORS reads 1 as the harness expects. In census_limit
+every record has zero neighbors under R = 50, so the records are exact at
+either rung, and only the rung checks tell the census apart.
 
-The aims were also run on copies of the scenarios outside the repository.
-A stop aimed at result record 500 of a pass of 200 queries fails with
-"ft_clk was never held as aimed", and one aimed after the last command
-word the host sends fails with "found no later word waiting in the chip".
-The run-on mode of the PLL model was checked in a small Icarus driver
-outside the repository. Without a reference its outputs ran on at 10.000 ns
-with LOCK high, and a reference that returned 3 ns off its old grid gave one
-period of 13 ns and then 10.000 ns again. ``make -C tb smoke`` passed with
-the changed PLL and FT601 models in 14.5 minutes. No test of this change has
-run on a design that follows the rules, so none is seen to pass yet. The
-coverage run, the netlist run and the full set were not run.
+The aims were run on copies of the scenarios outside the repository. A stop
+aimed at result record 500 of a pass of 200 queries fails with "ft_clk was
+never held as aimed", and one aimed after the last command word the host
+sends fails with "found no later word waiting in the chip". The run-on mode
+of the PLL model was checked in a small Icarus driver outside the
+repository. Without a reference its outputs ran on at 10.000 ns with LOCK
+high, and a reference that returned 3 ns off its old grid gave one period of
+13 ns and then 10.000 ns again.
 
 Limits
 ------
