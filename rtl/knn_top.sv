@@ -120,14 +120,16 @@ module knn_top
   reset_sync hram_reset_sync (.clock(hram_clock), .async_reset(domain_reset_request[HRAM]), .reset(hram_reset));
   // The bridge domain is also held in reset while its PLL is unlocked or ft_clk is lost, as in a bridge reset.
   // A bridge that saw ft_clk stop and return before the watch noticed is reset for one cycle of its own. The
-  // request is cleared by the reset it starts, on a clock edge, so that it is never a runt pulse.
+  // request is cleared by the reset it starts, on a clock edge, so that it is never a runt pulse. It takes no
+  // reset, because its input is low throughout every bridge reset, and starts low from configuration.
   logic bridge_reset_source;
   logic bridge_clock_returned;
   logic bridge_return_reset;
 
-  always_ff @(posedge bridge_clock or posedge global_reset)
-    if (global_reset) bridge_return_reset <= 1'b0;
-    else bridge_return_reset <= bridge_clock_returned && !bridge_reset;
+  initial bridge_return_reset = 1'b0;
+
+  always_ff @(posedge bridge_clock)
+    bridge_return_reset <= bridge_clock_returned && !bridge_reset;
 
   assign bridge_reset_source = domain_reset_request[BRIDGE] || !bridge_locked || bridge_clock_lost || bridge_return_reset;
 
