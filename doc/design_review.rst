@@ -1384,8 +1384,8 @@ specification*, section Bridge bus, after this review.
        reset_bridge_record, whose lock loss raises ft_wr_n 0.5 ns before
        the chip's edge, with the FT601 model's setup and hold check of
        ft_data.
-   * - A word taken at the edge at which a bridge reset starts, or at the
-       edge before it, is not counted as delivered. A closing record ending
+   * - A word taken at the edge at which a bridge reset starts, or at one of
+       the two edges before it, is not counted as delivered. A closing record ending
        there is written again and reaches the host twice, and a result
        record ending there reaches the host while word 3 of the end-of-pass
        record counts it as lost.
@@ -1396,3 +1396,42 @@ specification*, section Bridge bus, after this review.
      - Murphi model, cover of a record reaching the host twice; top-level
        test reset_bridge_record for the closing record. The result record
        counted as lost is allowed by the harness and not aimed at.
+
+Census limit and stopped ft_clk
+-------------------------------
+
+These cases came from verifying ``knn_top`` from its ports against the
+specifications, after the layout of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Ten keyframe points in voxel (1, 0, 0) at k = 8 and four sampled
+       queries at (128, 128, 128), whose own voxel is absent, with
+       R = 50. Every box distance is 16,384, above the seed of 2,501, so
+       S(0) is 0 and the census rung 0, but the streamer answered buckets
+       decided before eight words had streamed with every active lane, and
+       the census counted the ten points for each query and chose rung 7.
+     - medium
+     - Under a distance limit every bucket is asked of the lanes from the
+       first word of the batch, in the census and in a pass.
+     - census_limit, and every full-length run with the limit
+       (street_limit).
+   * - ft_clk stops after the chip takes word 8 of a result record, and
+       PLL C clocks the bridge on. A frozen ft_txe_n sample counts word 9 as
+       delivered, and a frozen command word is taken again as the data
+       word of a write.
+     - high
+     - A flip-flop on ft_clk toggles at every edge, and the bridge uses its
+       pin samples only while the sample of that flip-flop changes. Delivery
+       marks and command words wait a cycle for the sample of the next edge.
+       When ft_clk returns before the watch resets the bridge, the bridge
+       resets its own domain.
+     - ft_stop_upstream, ft_stop_downstream and ft_stop_short_run_on, the
+       first two also with the PLL model running on; the edge marker's
+       budget in *Interface timing budgets*, section FT601.

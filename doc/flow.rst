@@ -362,7 +362,8 @@ crossing_check      passes the synchronized design and finds every kind of cross
                     once the hdlname of its pointer is removed from routed.json, fails the
                     raw flop and the raw RAM, fails the nameless capture of the mixed block
                     while its synchronizer passes, fails a truncated SDF file and delays
-                    scaled by two
+                    scaled by two, takes the ft_clk edge marker of the pin-level design as a
+                    fixed-phase crossing and fails it once its sample register has no name
 run_record          passes with one failing seed out of four, keeps a record that exists in
                     runs/, fails a failing committed seed with a missing seed and a stopped
                     seed and still writes the record
@@ -373,8 +374,9 @@ interface_budget    extracts all 160 pin paths of the pin-level design, passes i
                     with no clock network delay, fails a budget made negative by a larger
                     FT601 setup time, the copy whose ft_wr_n passes a LUT after a fabric
                     register, the copy that samples ft_txe_n on the search clock, a port
-                    removed from routed.json, an output whose pad connection is removed and
-                    a missing Trellis timing database
+                    removed from routed.json, an output whose pad connection is removed, a
+                    netlist whose ft_clk edge marker sample has no name and a missing
+                    Trellis timing database
 placement_picture   draws the pin-level design under 200 KB, fails a routed.json without
                     cell locations
 unit_outputs        passes ``flow_outputs.sv`` with its listed outputs and finds a ready decoded

@@ -54,6 +54,7 @@ module flow_interfaces #(
   logic bridge_clock;
   logic bridge_locked;
   logic bridge_clock_lost;
+  logic ft_clk_toggle;
   logic search_reset;
 
   clock_generator clocks (
@@ -68,7 +69,8 @@ module flow_interfaces #(
     .hram_locked(hram_locked),
     .bridge_clock(bridge_clock),
     .bridge_locked(bridge_locked),
-    .bridge_clock_lost(bridge_clock_lost)
+    .bridge_clock_lost(bridge_clock_lost),
+    .ft_clk_toggle(ft_clk_toggle)
   );
 
   logic rx_a_clock;
@@ -194,6 +196,7 @@ module flow_interfaces #(
     .ft_be_out(ft_be_out), .ft_be_oe(ft_be_oe),
     .ft_txe_n(ft_txe_n), .ft_rxf_n(ft_rxf_n),
     .ft_wr_n(bus_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n), .ft_siwu_n(ft_siwu_n),
+    .ft_clk_toggle(ft_clk_toggle), .clock_returned(),
     .upstream_valid(1'b1), .upstream_ready(upstream_ready), .upstream_data(bridge_sum),
     .upstream_mark(bridge_sum[0]), .mark_delivered(), .upstream_empty(), .quiet(1'b0),
     .downstream_valid(downstream_valid), .downstream_ready(1'b1), .downstream_data(downstream_data)

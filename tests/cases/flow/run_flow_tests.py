@@ -427,7 +427,7 @@ def main():
                        "--assume", "ft_output_delay=1.0,6.0", "--out", os.path.join(build, "budgets.md"),
                        "--rst", os.path.join(build, "budgets.rst"))
     expect("interface_budget passes every budget with figures that leave margin", code == 0
-           and "17 budgets, 0 margins below zero" in output and os.path.exists(os.path.join(build, "budgets.rst")),
+           and "18 budgets, 0 margins below zero" in output and os.path.exists(os.path.join(build, "budgets.rst")),
            output)
 
     code, output = run("interface_budget.py", pin_build, "--assume", "ft_setup=6")
@@ -463,6 +463,26 @@ def main():
     code, output = run("interface_budget.py", broken, "--delays-only")
     expect("interface_budget fails an output that no register drives", code != 0 and removed
            and "the output of hr_cs_n is not connected" in output, output + f"\nconnection removed: {removed}")
+
+    code, output = run("crossing_check.py", pin_build)
+    expect("crossing_check takes the ft_clk edge marker as a fixed-phase crossing into the bridge", code == 0
+           and "edge marker, bounded in the FT601 budget" in output, output)
+
+    broken = copy_build(pin_build, os.path.join(build, "no_marker"))
+
+    def unname_marker(module):
+        names = [name for name in module["netnames"] if name.endswith("toggle_seen")]
+        for name in names:
+            module["netnames"].pop(name)
+        return bool(names)
+
+    removed = edit_routed(broken, unname_marker)
+    code, output = run("interface_budget.py", broken)
+    expect("interface_budget fails when the bridge samples no ft_clk edge marker", code != 0 and removed
+           and "0 registers drive toggle_seen" in output, output + f"\nnames removed: {removed}")
+    code, output = run("crossing_check.py", broken)
+    expect("crossing_check fails the edge marker once its sample register is not known by name", code != 0
+           and "ft_clk -> clocks.bridge_clock_pll" in output and "without a synchronizer" in output, output)
 
     code, output = run("interface_budget.py", pin_build, "--trellis", os.path.join(build, "missing", "cells.json"))
     expect("interface_budget fails without the Trellis timing database", code != 0
