@@ -142,10 +142,10 @@ Placement of the committed seed
 -------------------------------
 
 .. image:: floorplan.png
-   :alt: placement of seed 1, each tile coloured by the unit with the most cells in it
+   :alt: placement of seed 3, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 1 of commit 40b1870, the committed seed of the
-release 1.2 run (runs/2026-12-22-release-1.2), as placed by the static
+The picture shows seed 3 of commit 74ba9ad, the committed seed of the
+release 1.3 run (runs/2026-12-23-release-1.3), as placed by the static
 placer and routed by router1 with the floorplan of that commit. Each tile is
 one square in the colour of the unit with the most cells in it, white where
 no cell is placed, and the legend gives the cells of each unit. The rows of
@@ -153,20 +153,20 @@ white squares are the DSP and block RAM rows, where only the lane
 multipliers and the RAMs appear.
 
 - The lanes of the four streams fill the upper two thirds of the die in four
-  bands, stream 0 in the upper left, stream 1 below it, stream 2 in the
-  middle and stream 3 on the right, as the DSP rows set them.
+  bands from left to right, stream 0 in the upper left, stream 1 beside and
+  below it, stream 2 in the middle and stream 3 on the right, as the DSP rows
+  set them.
 - The reference store follows its block RAM rows, and the first stage of
   each bank group sits in its region around its row.
-- The bucket streamers fill the lower middle, and the search front the
-  lower left corner and the left edge below the middle.
+- The bucket streamers fill the lower middle and the lower right, and the
+  search front the lower left corner and a patch in the bottom middle.
 - The HyperRAM controller and PHY sit in the upper left corner next to bank
-  7, with the scan store along the top edge and down the left edge. The
-  scan reader sits in its region among the lanes of stream 0.
+  7, with the scan store along the top edge and down the left edge.
 - Both Ethernet ports sit in the upper right, next to their pins in bank 2,
   port A along the top and port B down the right edge.
-- The host port fills a band across the lower middle and the lower right,
-  next to banks 3 and 4, with a patch between the two ports, and the census
-  and result collector sit on the right edge below the lanes of stream 3.
+- The host port fills bands across the lower middle and the lower right,
+  next to banks 3 and 4, and the census and result collector sit on the
+  right edge below the lanes of stream 3.
 
 Drawing the picture
 -------------------
@@ -183,8 +183,8 @@ above was made with
 
 ::
 
-    python3 scripts/placement_picture.py build/pnr/seed1/routed.json \
-        --out doc/floorplan.png --title "Seed 1, commit 40b1870"
+    python3 scripts/placement_picture.py build/pnr/seed3/routed.json \
+        --out doc/floorplan.png --title "Seed 3, commit 74ba9ad"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever

@@ -527,4 +527,10 @@ cdc_handshake         source_busy             held high while the source is in r
                                               ORs source_reset
 cdc_pulse             destination_pulse       event decoded from the last two stages of the   8.20 bound
                                               toggle synchronizer
+host_port             bridge_clock_returned   compare of the edge marker's sample with the    not timed
+                                              one before, gated by the stop flag, taken only
+                                              by the return reset register of knn_top
 ====================  ======================  ==============================================  =================
+
+bridge_clock_returned came after that seed, so it has no routed figure. Its
+source registers and its one register load are all in the bridge domain.
