@@ -83,7 +83,7 @@ margin on all four seeds, and search_back alone a third above its clock.
 | Unit testbenches | every run passes and every planted fault of the unit runs is caught | `make unit-test`, commit d9ac7b0 |
 | Flow-script tests | 65 of 65 cases, among them the ft_clk edge marker in the crossing check and the interface budget | `make flow-test`, commit d9ac7b0 |
 | Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit d9ac7b0 |
-| CI on a clean clone | `.ci/run` passed with an empty HOME in 2,810 s beside `make full` | commit d9ac7b0 |
+| CI on a clean clone | `.ci/run` passed with an empty HOME in 2,157 s (36 minutes) alone, and in 2,810 s on commit d9ac7b0 beside `make full` | commit c60308d |
 | Every clock on the committed seed and on another | seeds 3 (committed) and 4 meet every clock, hold too: search 80.02 and 80.18 MHz against 75, HyperRAM 114.21 and 136.04 against 100, bridge 112.79 and 107.92 against 100, receive and transmit at least 150.90 against 125 | runs/2026-12-23-pnr-74ba9ad |
 | Hold | 0 violations on every routed seed | runs/2026-12-23-pnr-74ba9ad |
 | Clock crossings bounded in the routed delays | every crossing row passes on seeds 2 to 4, the ft_clk edge marker as a fixed-phase crossing | `scripts/crossing_check.py`, runs/2026-12-23-pnr-74ba9ad |
@@ -126,6 +126,7 @@ margin on all four seeds, and search_back alone a third above its clock.
 - The ft_clk edge marker crosses into the bridge domain at a fixed phase that nextpnr does not time; its margins come from `scripts/interface_budget.py` and rest on the assumed network delay of its own primary clock net.
 - When PLL C stops within three of its periods after ft_clk while keeping its lock, the chip can see at its first edges after the stop the strobes that the bridge set before it saw the stop; the specification states the outcome, and no test runs it. The ft_stop tests stop ft_clk only right after a word moves, for 1 us and 6 us, and the PLL model steps to the new phase at once when its reference returns.
 - After a stop in the middle of a write, the chip still holds the write's data word when ft_clk returns, and the bridge reads it as a command after its reset, so BRIDGE_ERRORS counts one (ft_stop_downstream).
+- CI takes 36 minutes on a clean clone, above the 20 minutes it aims at; the short top-level set and its planted faults take most of it.
 - Seed 1 of the release run did not finish routing in 57 minutes of router1; seed 3 is committed instead.
 - The front's pacing of the last query also waits until the probe engine's bucket queues toward the streams are empty (*kNN accelerator specification*, section Pacing), which the model's estimator does not do, so its Q can come earlier than the RTL's. A batch with another queued behind it on its stream therefore ends before Q and is never stopped. The tail bound still holds (*Verification*, section Results, Tail bound).
 - tail_stop and tail_stop_reset depend on which stream the probe engine gives the last batches; a timing change that moves them makes both fail through their own checks and needs a new aim.
