@@ -31,7 +31,8 @@ Files
 -----
 
 The files of release 1.3 (USERCODE 0x00010003) come from ``make release
-SEED=3`` on commit 74ba9ad, whose Makefile still named seed 1, and ``scripts/release.py`` rewrites this section at the end of
+SEED=3`` on commit 74ba9ad, whose Makefile still named seed 1, and
+``scripts/release.py`` rewrites this section at the end of
 every run. ``SHA256SUMS`` in the same folder holds the checksums in the form
 that ``sha256sum -c`` reads.
 

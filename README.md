@@ -72,7 +72,8 @@ CI run of the commit named in their row.
 
 Three bars are missed and listed under Open: every clock on every seed (seed
 2 misses the search clock, seed 1 did not finish routing), 0.5 ns of FT601
-margin on all four seeds, and search_back alone a third above its clock.
+margin on all four seeds, and every unit alone a third above its clock
+(search_back and host_port's bridge clock miss).
 
 ### Met
 
