@@ -53,6 +53,7 @@ module command_parser #(
   /* verilator lint_on PROCASSINIT */
 
   logic [31:0] errors;
+  logic reset_control_addressed;
   logic cut;
   logic [$clog2(RESPONSE_TIMEOUT)-1:0] cut_timer;
   logic response_matches;
@@ -63,6 +64,7 @@ module command_parser #(
   logic [31:0] held_word;
   logic held_write;
   logic held_read;
+  logic held_reset_control;
   logic consume;
 
   assign consume = held && (state == COMMAND || state == DATA);
@@ -73,10 +75,12 @@ module command_parser #(
       held <= 1'b0;
       held_write <= 1'b0;
       held_read <= 1'b0;
+      held_reset_control <= 1'b0;
     end else if (command_valid && command_ready) begin
       held <= 1'b1;
       held_write <= command_data[31:16] == COMMAND_WRITE;
       held_read <= command_data[31:16] == COMMAND_READ;
+      held_reset_control <= command_data[15:0] == RESET_CONTROL;
     end else if (consume) begin
       held <= 1'b0;
     end
@@ -95,7 +99,7 @@ module command_parser #(
   logic bridge_reset_acknowledged;
 
   assign bridge_reset_acknowledged = state == WAIT && response_matches && request_write
-                                     && request_address == RESET_CONTROL && request_data[BRIDGE_RESET_BIT];
+                                     && reset_control_addressed && request_data[BRIDGE_RESET_BIT];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -127,6 +131,7 @@ module command_parser #(
       errors <= '0;
       request_write <= 1'b0;
       request_address <= '0;
+      reset_control_addressed <= 1'b0;
       request_data <= '0;
       reply_valid <= 1'b0;
       reply_address <= '0;
@@ -140,6 +145,7 @@ module command_parser #(
         COMMAND: begin
           if (held) begin
             request_address <= held_word[15:0];
+            reset_control_addressed <= held_reset_control;
             if (held_write) begin
               request_write <= 1'b1;
               state <= DATA;
@@ -187,7 +193,7 @@ module command_parser #(
             end
             cut <= 1'b0;
             cut_timer <= '0;
-            if (request_write && request_address == RESET_CONTROL && request_data[SEARCH_RESET_BIT])
+            if (request_write && reset_control_addressed && request_data[SEARCH_RESET_BIT])
               state <= SETTLE;
             else
               state <= COMMAND;

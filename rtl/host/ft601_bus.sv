@@ -75,10 +75,13 @@ module ft601_bus #(
   // of ft_clk is sampled with the pins, so an unchanged sample marks an edge without ft_clk. From the first
   // such edge the samples are not used until the domain is reset. Whether the edge of a transfer came is
   // known only from the next sample, so acceptances and command words are confirmed a cycle later.
+  // The marker sample heads the longest paths of the bridge, so every register below is written as if the
+  // edge came and takes live last, in its clock enable or in the one LUT in front of it.
   logic toggle_seen;
   logic toggle_before;
   logic primed;
   logic stopped;
+  logic watching;
   logic live;
 
   always_ff @(posedge clock)
@@ -89,14 +92,16 @@ module ft601_bus #(
       toggle_before <= 1'b0;
       primed <= 1'b0;
       stopped <= 1'b0;
+      watching <= 1'b0;
     end else begin
       toggle_before <= toggle_seen;
       primed <= 1'b1;
       if (primed && toggle_seen == toggle_before) stopped <= 1'b1;
+      watching <= !stopped && !(primed && toggle_seen == toggle_before);
     end
   end
 
-  assign live = primed && toggle_seen != toggle_before && !stopped;
+  assign live = watching && toggle_seen != toggle_before;
   assign clock_returned = stopped && toggle_seen != toggle_before;
 
   // downstream command words
@@ -105,7 +110,6 @@ module ft601_bus #(
   logic [COMMAND_DEPTH_LOG2-1:0] command_read_pointer;
   logic [COMMAND_DEPTH_LOG2:0] command_count;
   logic [COMMAND_DEPTH_LOG2:0] count_next;
-  logic [COMMAND_DEPTH_LOG2:0] reserved_next;
   logic taken_sampled;
   logic take_pending;
   logic [31:0] take_word;
@@ -113,16 +117,17 @@ module ft601_bus #(
   logic consumed;
   logic read_allowed;
   logic read_entry_allowed;
-  logic host_has_data;
+  logic read_allowed_next;
+  logic read_entry_allowed_next;
+  logic host_waiting;
 
-  assign taken_sampled = read_strobe_seen && !rxf_seen && live;
+  assign host_waiting = !rxf_seen;
+  assign taken_sampled = read_strobe_seen && host_waiting && live;
   assign taken = take_pending && live;
   assign consumed = downstream_valid && downstream_ready;
   assign count_next = command_count + (COMMAND_DEPTH_LOG2 + 1)'(taken) - (COMMAND_DEPTH_LOG2 + 1)'(consumed);
-  assign reserved_next = count_next + (COMMAND_DEPTH_LOG2 + 1)'(taken_sampled);
   assign downstream_valid = command_count != '0;
   assign downstream_data = command_memory[command_read_pointer];
-  assign host_has_data = !rxf_seen && live;
 
   always_ff @(posedge clock)
     take_word <= data_seen;
@@ -134,6 +139,42 @@ module ft601_bus #(
   // Reading goes on only while every word that can still arrive fits: the
   // one taken next cycle, the one the pins may take after it and the one
   // asked for then. A word waiting for its confirmation counts as arrived.
+  // The count is compared with the limit for every change that a cycle can
+  // bring, from one word out to three in, and the cycle's words then shift
+  // the choice, so that no adder lies between the pin samples and the
+  // permission registers.
+  logic [4:0] read_room;
+  logic [3:0] entry_room;
+  logic [4:0] read_choice;
+  logic [3:0] entry_choice;
+
+  for (genvar change = -1; change <= 3; change++) begin : room
+    assign read_room[change + 1] = command_count <= (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH - 2 - change);
+    if (change <= 2) begin : entry
+      assign entry_room[change + 1] = command_count <= (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH - READ_ENTRY_ROOM - change);
+    end
+  end
+
+  always_comb begin
+    read_choice = read_room;
+    entry_choice = entry_room;
+    if (!consumed) begin
+      read_choice = read_choice >> 1;
+      entry_choice = entry_choice >> 1;
+    end
+    if (taken) begin
+      read_choice = read_choice >> 1;
+      entry_choice = entry_choice >> 1;
+    end
+    if (taken_sampled) begin
+      read_choice = read_choice >> 1;
+      entry_choice = entry_choice >> 1;
+    end
+    if (!read_strobe_n) read_choice = read_choice >> 1;
+    read_allowed_next = read_choice[0];
+    read_entry_allowed_next = entry_choice[0];
+  end
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       command_write_pointer <= '0;
@@ -147,8 +188,8 @@ module ft601_bus #(
       if (consumed) command_read_pointer <= command_read_pointer + 1'b1;
       command_count <= count_next;
       take_pending <= taken_sampled;
-      read_allowed <= 32'(reserved_next) + 32'(!read_strobe_n) + 2 <= COMMAND_DEPTH;
-      read_entry_allowed <= 32'(reserved_next) + READ_ENTRY_ROOM <= COMMAND_DEPTH;
+      read_allowed <= read_allowed_next;
+      read_entry_allowed <= read_entry_allowed_next;
     end
   end
 
@@ -164,30 +205,38 @@ module ft601_bus #(
   logic [POINTER_WIDTH-1:0] fill_pointer;
   logic [POINTER_WIDTH-1:0] accept_pointer;
   logic [POINTER_WIDTH-1:0] accept_following;
-  logic [POINTER_WIDTH-1:0] accept_next;
   logic [POINTER_WIDTH-1:0] fill_next;
   logic strobe;
   logic offered;
   logic pins_mark;
   logic offered_mark;
   logic accepted_mark;
+  logic accepting;
   logic accepted;
+  logic [POINTER_WIDTH-1:0] accept_live;
   logic words_waiting;
   logic write_allowed;
+  logic drive_wanted;
   logic drive;
   logic push;
+  logic room_live;
+  logic room_held;
 
   assign push = upstream_valid && upstream_ready;
-  assign accepted = offered && !txe_seen && live;
-  assign accept_next = accepted ? accept_following : accept_pointer;
+  assign accepting = offered && !txe_seen;
+  assign accepted = accepting && live;
+  assign accept_live = accepting ? accept_following : accept_pointer;
   assign fill_next = fill_pointer + POINTER_WIDTH'(push);
-  assign words_waiting = accept_next != fill_pointer;
+  assign words_waiting = accept_live != fill_pointer;
+  assign room_live = POINTER_WIDTH'(fill_next - accept_live) < POINTER_WIDTH'(REPLAY_DEPTH);
+  assign room_held = POINTER_WIDTH'(fill_next - accept_pointer) < POINTER_WIDTH'(REPLAY_DEPTH);
 
   // The txe_n sample of the last offer arrives in the cycle that loads the
   // pins for the edge after next, so the offer alternates with an idle edge
   // and is always the oldest word the chip has not taken.
-  assign write_allowed = (bus_state == BUS_IDLE || bus_state == BUS_WRITE) && !(host_has_data && read_entry_allowed);
-  assign drive = write_allowed && !strobe && words_waiting && !quiet && live;
+  assign write_allowed = (bus_state == BUS_IDLE || bus_state == BUS_WRITE) && !(host_waiting && read_entry_allowed);
+  assign drive_wanted = write_allowed && !strobe && words_waiting && !quiet;
+  assign drive = drive_wanted && live;
 
   always_ff @(posedge clock)
     if (push) begin
@@ -197,17 +246,17 @@ module ft601_bus #(
 
   // The data registers load the selected word in every cycle and are read
   // by the chip only with ft_wr_n low. The replay memory starts at zero, so
-  // the bus never carries an unknown value while it is driven.
+  // the bus never carries an unknown value while it is driven. The word is
+  // selected without live, because ft_wr_n stays high at every edge for
+  // which live was low.
   logic [31:0] data_next;
   logic mark_next;
 
   initial
     for (int i = 0; i < REPLAY_DEPTH; i++) replay_memory[i] = '0;
 
-  assign data_next = accepted ? replay_memory[accept_following[SLOT_WIDTH-1:0]]
-                              : replay_memory[accept_pointer[SLOT_WIDTH-1:0]];
-  assign mark_next = accepted ? replay_mark[accept_following[SLOT_WIDTH-1:0]]
-                              : replay_mark[accept_pointer[SLOT_WIDTH-1:0]];
+  assign data_next = replay_memory[accept_live[SLOT_WIDTH-1:0]];
+  assign mark_next = replay_mark[accept_live[SLOT_WIDTH-1:0]];
 
   for (genvar i = 0; i < 32; i++) begin : data_out_register
     OFS1P3DX pin (.D(data_next[i]), .SP(1'b1), .SCLK(clock), .CD(1'b0), .Q(ft_data_out[i]));
@@ -228,14 +277,16 @@ module ft601_bus #(
       upstream_ready <= 1'b0;
     end else begin
       fill_pointer <= fill_next;
-      accept_pointer <= accept_next;
-      accept_following <= accept_next + 1'b1;
+      if (live) begin
+        accept_pointer <= accept_live;
+        accept_following <= accept_live + 1'b1;
+      end
       strobe <= drive;
       offered <= strobe;
       pins_mark <= drive && mark_next;
       offered_mark <= pins_mark;
       accepted_mark <= offered_mark && accepted;
-      upstream_ready <= POINTER_WIDTH'(fill_next - accept_next) < POINTER_WIDTH'(REPLAY_DEPTH);
+      upstream_ready <= live ? room_live : room_held;
     end
   end
 
@@ -246,18 +297,18 @@ module ft601_bus #(
   // bus direction
   always_comb begin
     bus_next = bus_state;
-    if (live) case (bus_state)
+    case (bus_state)
       BUS_IDLE:
-        if (host_has_data && read_entry_allowed) bus_next = BUS_READ_ENTER;
+        if (host_waiting && read_entry_allowed) bus_next = BUS_READ_ENTER;
         else if (words_waiting) bus_next = BUS_WRITE;
       BUS_WRITE:
-        if (host_has_data && read_entry_allowed) bus_next = BUS_WRITE_LEAVE;
+        if (host_waiting && read_entry_allowed) bus_next = BUS_WRITE_LEAVE;
       BUS_WRITE_LEAVE:
         bus_next = BUS_READ_ENTER;
       BUS_READ_ENTER:
         bus_next = BUS_READ;
       BUS_READ:
-        if (!host_has_data || !read_allowed) bus_next = BUS_READ_LEAVE;
+        if (!host_waiting || !read_allowed) bus_next = BUS_READ_LEAVE;
       BUS_READ_LEAVE:
         bus_next = BUS_IDLE;
       default:
@@ -271,10 +322,12 @@ module ft601_bus #(
   logic output_enable_next;
   logic read_entering;
   logic read_staying;
+  logic reading;
 
-  assign read_entering = (bus_state == BUS_IDLE && host_has_data && read_entry_allowed) || bus_state == BUS_WRITE_LEAVE;
-  assign read_staying = bus_state == BUS_READ_ENTER || (bus_state == BUS_READ && host_has_data && read_allowed);
-  assign read_strobe_next = !((bus_state == BUS_READ_ENTER || bus_state == BUS_READ) && read_allowed && host_has_data);
+  assign read_entering = (bus_state == BUS_IDLE && host_waiting && read_entry_allowed) || bus_state == BUS_WRITE_LEAVE;
+  assign read_staying = bus_state == BUS_READ_ENTER || (bus_state == BUS_READ && host_waiting && read_allowed);
+  assign reading = (bus_state == BUS_READ_ENTER || bus_state == BUS_READ) && read_allowed && host_waiting;
+  assign read_strobe_next = !(reading && live);
   assign output_enable_next = !(live && (read_entering || read_staying));
 
   OFS1P3BX read_strobe_register (.D(read_strobe_next), .SP(1'b1), .SCLK(clock), .PD(reset), .Q(ft_rd_n));
@@ -285,7 +338,7 @@ module ft601_bus #(
       bus_state <= BUS_IDLE;
       read_strobe_n <= 1'b1;
     end else begin
-      bus_state <= bus_next;
+      if (live) bus_state <= bus_next;
       read_strobe_n <= read_strobe_next;
     end
   end
@@ -296,7 +349,7 @@ module ft601_bus #(
     if (reset) begin
       ft_data_oe <= 1'b0;
       ft_be_oe <= 1'b0;
-    end else begin
+    end else if (live) begin
       ft_data_oe <= bus_next == BUS_WRITE;
       ft_be_oe <= bus_next == BUS_WRITE;
     end
