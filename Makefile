@@ -7,7 +7,7 @@ LPF := constraints/knn_top.lpf
 RTL := $(shell cat rtl/files.f)
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: tools test lint pins model model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream release handoff-doc ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
+.PHONY: tools test lint pins model bridge-equivalence model-test tb-test unit-test flow-test synth pack faults study full pnr seeds bitstream release handoff-doc ooc ooc-netlist ooc-pnr ooc-units outputs coverage gate smoke full-implementation full-simulation clean FORCE
 
 test: lint pins flow-test model-test unit-test tb-test synth pack faults
 
@@ -27,6 +27,22 @@ study:
 # Murphi models of the FT601 bridge, outside CI
 model:
 	python3 model/murphi/run_models.py --build $(ABS_BUILD)/murphi
+
+# The bridge bus against its form in release 1.3, at every port and at ft_data wherever the chip reads it,
+# outside CI. The planted copy drives ft_wr_n without the edge marker and must fail.
+BRIDGE_REFERENCE = 74ba9ad
+FORMAL = $(ABS_BUILD)/formal/bridge
+BRIDGE_CELLS = $(addprefix tb/primitives/,IFS1P3BX.v IFS1P3DX.v OFS1P3BX.v OFS1P3DX.v)
+
+bridge-equivalence:
+	rm -rf $(FORMAL) && mkdir -p $(FORMAL)
+	git show $(BRIDGE_REFERENCE):rtl/host/ft601_bus.sv | sed 's/^module ft601_bus /module ft601_bus_reference /' > $(FORMAL)/reference.sv
+	grep -q '^module ft601_bus_reference ' $(FORMAL)/reference.sv
+	cp rtl/host/ft601_bus.sv tests/formal/bridge_equivalence.sv tests/formal/bridge_equivalence.sby $(BRIDGE_CELLS) $(FORMAL)/
+	sed 's/assign drive = drive_wanted && live;/assign drive = drive_wanted;/' rtl/host/ft601_bus.sv > $(FORMAL)/planted.sv
+	! cmp -s rtl/host/ft601_bus.sv $(FORMAL)/planted.sv
+	cd $(FORMAL) && sby -f bridge_equivalence.sby control data
+	cd $(FORMAL) && sby -f bridge_equivalence.sby planted; test $$? = 2
 
 tb-test:
 	$(MAKE) -C tb test BUILD=$(ABS_BUILD)/tb
@@ -183,6 +199,7 @@ full-implementation:
 
 full-simulation:
 	$(MAKE) model || echo "bridge protocol model" >> $(FULL_MISSES)
+	$(MAKE) bridge-equivalence || echo "bridge equivalence" >> $(FULL_MISSES)
 	$(MAKE) -C tb full BUILD=$(ABS_BUILD)/tb JOBS=$(SIMULATION_JOBS) || echo "full-length runs" >> $(FULL_MISSES)
 	$(MAKE) coverage JOBS=$(SIMULATION_JOBS) || echo "line coverage" >> $(FULL_MISSES)
 	$(MAKE) smoke || echo "four-state run" >> $(FULL_MISSES)
