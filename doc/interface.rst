@@ -237,7 +237,7 @@ domain.
 Address    Name              Access  Reset         Content
 =========  ================  ======  ============  ==========================================
 0x0000     ID                RO      0x4B4E4E31    identifies the design
-0x0001     VERSION           RO      0x00010003    major 31:16, minor 15:0
+0x0001     VERSION           RO      0x00010004    major 31:16, minor 15:0
 0x0002     STATUS            RO      see below     state summary
 0x0003     RESET_CONTROL     WO                    a 1 pulses the domain's reset
 0x0004     JOB               WO                    queues a job
