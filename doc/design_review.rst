@@ -1435,3 +1435,31 @@ specifications, after the layout of release 1.2.
      - ft_stop_upstream, ft_stop_downstream and ft_stop_short_run_on, the
        first two also with the PLL model running on; the edge marker's
        budget in *Interface timing budgets*, section FT601.
+
+Bridge strobe paths, release 1.3
+--------------------------------
+
+This case came from the units timed alone in the release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - host_port placed and routed alone: the bridge clock reaches 123.5 and
+       114.0 MHz on seeds 1 and 2 against 133. The marker's sample gates
+       the next state of every strobe, flag and bus state register inside
+       its logic, and the read permissions add three carry chains in
+       series, two of them 32 bits wide.
+     - medium
+     - Every register is written as if the edge came and takes the marker
+       last, in its clock enable or in the one LUT in front of it. The read
+       permissions select among compares of the registered count. The
+       command parser decodes the RESET_CONTROL address as the command word
+       is taken.
+     - ``make ooc-units``; ``make bridge-equivalence``, which proves the
+       control outputs of the bus equal to its earlier form and compares
+       its data words over 20 cycles.

@@ -15,46 +15,48 @@ writes the run record of a set of seeds.
 Targets
 -------
 
-==========================  ==================================================================
-Target                      Steps
-==========================  ==================================================================
-``make synth``              ``flow/synth.tcl`` in Yosys, writes ``build/synth/knn_top.json``
-``make pack``               nextpnr-ecp5 ``--pack-only`` and ``scripts/check_utilization.py``
-``make pnr SEED=N``         nextpnr-ecp5 ``--seed N --placer static --router router1`` with
-                            ``flow/floorplan.py`` into ``build/pnr/seedN``,
-                            then ``pnr_report.py`` and ``crossing_check.py`` on that folder
-``make seeds``              ``make pnr`` for every seed of ``SEEDS``, 1 to 4 by default
-``make bitstream``          ecppack of the seed ``SEED``
-``make release``            the hand-off of the seed ``SEED`` into ``build/release``: the JTAG
-                            bitstream, the flash image, ``scripts/pin_table.py`` and
-                            ``SHA256SUMS``, then ``scripts/release.py``, which writes *Release
-                            hand-off* with the run's file table into ``build/release``
-``make handoff-doc``        copies that document into ``doc/handoff.rst``
-``make flow-test``          the tests of the report scripts in ``tests/cases/flow``, of the
-                            fault planter and of the line coverage count
-``make faults``             synthesis, then the planted faults of ``tests/faults/table.tsv``
-``make tools``              ``scripts/check_tools.py``, which fails on any program the full
-                            runs need and does not find
-``make full``               ``make tools``, then the seeds, ``run_record.py``, the bitstream,
-                            ``make release``, the units alone, ``make outputs``, ``make model``,
-                            the full-length testbench, coverage, the smoke and gate-level runs
-                            and the study
-``make model``              the Murphi models of the FT601 bridge (*Verification*, section
-                            Bridge protocol model), outside CI
-``make outputs``            ``scripts/unit_outputs.py``, the registered-output check of every
-                            unit (*Unit boundaries*, section Registered outputs)
-``make ooc UNIT=M``         unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
-                            out the I/O cells, then nextpnr-ecp5 ``--out-of-context`` on seed
-                            ``SEED`` into ``build/ooc/M/seedN``, with a target of ``FREQ``
-                            MHz (100 by default) or one per clock port from
-                            ``CLOCKS`` (``"clock=100 bridge_clock=133"``), set by
-                            ``flow/ooc_clocks.py``
-``make ooc-units``          every unit of *Unit boundaries*, section Units, on the seeds of
-                            ``OOC_SEEDS`` (1 and 2), four runs at a time, and the table of
-                            ``scripts/ooc_units.py`` in ``build/ooc/units.md``. Each unit is
-                            synthesized once, and its seeds are placed by ``make ooc-pnr``,
-                            which leaves the netlist as it is
-==========================  ==================================================================
+=============================  ==================================================================
+Target                         Steps
+=============================  ==================================================================
+``make synth``                 ``flow/synth.tcl`` in Yosys, writes ``build/synth/knn_top.json``
+``make pack``                  nextpnr-ecp5 ``--pack-only`` and ``scripts/check_utilization.py``
+``make pnr SEED=N``            nextpnr-ecp5 ``--seed N --placer static --router router1`` with
+                               ``flow/floorplan.py`` into ``build/pnr/seedN``,
+                               then ``pnr_report.py`` and ``crossing_check.py`` on that folder
+``make seeds``                 ``make pnr`` for every seed of ``SEEDS``, 1 to 4 by default
+``make bitstream``             ecppack of the seed ``SEED``
+``make release``               the hand-off of the seed ``SEED`` into ``build/release``: the JTAG
+                               bitstream, the flash image, ``scripts/pin_table.py`` and
+                               ``SHA256SUMS``, then ``scripts/release.py``, which writes *Release
+                               hand-off* with the run's file table into ``build/release``
+``make handoff-doc``           copies that document into ``doc/handoff.rst``
+``make flow-test``             the tests of the report scripts in ``tests/cases/flow``, of the
+                               fault planter and of the line coverage count
+``make faults``                synthesis, then the planted faults of ``tests/faults/table.tsv``
+``make tools``                 ``scripts/check_tools.py``, which fails on any program the full
+                               runs need and does not find
+``make full``                  ``make tools``, then the seeds, ``run_record.py``, the bitstream,
+                               ``make release``, the units alone, ``make outputs``, ``make model``,
+                               ``make bridge-equivalence``, the full-length testbench, coverage,
+                               the smoke and gate-level runs and the study
+``make model``                 the Murphi models of the FT601 bridge (*Verification*, section
+                               Bridge protocol model), outside CI
+``make bridge-equivalence``    the formal comparison of the bridge bus with its release 1.3 form
+                               (*Verification*, section Bridge bus equivalence), outside CI
+``make outputs``               ``scripts/unit_outputs.py``, the registered-output check of every
+                               unit (*Unit boundaries*, section Registered outputs)
+``make ooc UNIT=M``            unit M alone: ``flow/synth.tcl``, then ``flow/ooc.tcl``, which cuts
+                               out the I/O cells, then nextpnr-ecp5 ``--out-of-context`` on seed
+                               ``SEED`` into ``build/ooc/M/seedN``, with a target of ``FREQ``
+                               MHz (100 by default) or one per clock port from
+                               ``CLOCKS`` (``"clock=100 bridge_clock=133"``), set by
+                               ``flow/ooc_clocks.py``
+``make ooc-units``             every unit of *Unit boundaries*, section Units, on the seeds of
+                               ``OOC_SEEDS`` (1 and 2), four runs at a time, and the table of
+                               ``scripts/ooc_units.py`` in ``build/ooc/units.md``. Each unit is
+                               synthesized once, and its seeds are placed by ``make ooc-pnr``,
+                               which leaves the netlist as it is
+=============================  ==================================================================
 
 Each seed is routed by router1. On the netlist of this release, router2 did
 not converge on any of four seeds while router1 routed the seeds it was given

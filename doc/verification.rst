@@ -2053,6 +2053,36 @@ repository. Without a reference its outputs ran on at 10.000 ns with LOCK
 high, and a reference that returned 3 ns off its old grid gave one period of
 13 ns and then 10.000 ns again.
 
+Bridge bus equivalence
+----------------------
+
+``make bridge-equivalence`` compares ``ft601_bus`` with its form in release
+1.3 (commit 74ba9ad), which it takes from the repository's history, in one
+formal model, ``tests/formal/bridge_equivalence.sv``, run by SymbiYosys. The
+release 1.3 form applies the edge marker inside the next-state logic of each
+register, and the present form applies it last, in the clock enable or the
+one LUT in front of the register. Both copies see the same pins and unit
+inputs, both start in reset, and their outputs are compared from the first
+release of reset on. ft_data is compared only at edges with ft_wr_n low and
+downstream_data only with downstream_valid high, because the present form
+selects the offered word without the marker and the two forms can differ
+only where nothing reads them.
+
+=======  ======================  ==================================  ==================
+Task     Engine                  Inputs                              Result
+=======  ======================  ==================================  ==================
+control  abc pdr, unbounded      every data word tied to zero        proved
+data     smtbmc with yices,      bit 0 of every data word free, the  no difference
+         20 cycles               other bits zero
+planted  abc pdr                 a copy that drives ft_wr_n without  must fail, fails
+                                 the marker                          at step 4
+=======  ======================  ==================================  ==================
+
+One data bit stands for all 32 because every bit passes through the same
+registers and multiplexers. The data task is bounded at 20 cycles, which
+does not reach a full command FIFO. The proof was run on commit 32300ec and
+took about four minutes.
+
 Limits
 ------
 
