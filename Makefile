@@ -1,6 +1,6 @@
 BUILD ?= build
 TOP ?= knn_top
-SEED ?= 3
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/knn_top.lpf

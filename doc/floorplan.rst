@@ -49,11 +49,27 @@ bank group             6 rows above and below its block RAM row    and the flip-
 scan reader            a region from X = 4 to 44 and Y = 4 to 44   every cell whose name begins with
                                                                    ``scans.reader.``, about 1,300 cells
                                                                    (``READER_REGION``)
+host port search       a region from X = 72 to 124 and Y = 56 to   every search clock flip-flop whose source
+flip-flops             94                                          is ``result_packer.sv`` or
+                                                                   ``host_port.sv``, and those of
+                                                                   ``host.result_fifo.``, about 1,470
+                                                                   (``HOST_REGION``)
 =====================  ==========================================  ==========================================
 
 No other cell has a region. The I/O units, the rest of the scan store, the
-search front, the streamers, the census and the host port are placed by the
-static placer alone.
+search front, the streamers, the census and the rest of the host port are
+placed by the static placer alone. The host port's flip-flops are found by
+the source file that synthesis records with each cell, because synthesis
+renames them after their nets.
+
+The result FIFO's write side sits by its block RAMs and the bridge on the
+lower right, and the dump buffer by the scan reader on the left. Left free,
+the packer spread between the two, and the logic of its output stage was
+placed by the FIFO's registered ready, so that a path from the packer's
+record writer to its own word counters crossed the die twice (15.1 ns, four
+of four seeds of commit 2086c55 missed the search clock at 64.5 to 74.4
+MHz). The region keeps the packer with the FIFO, and the dump buffer and
+the scan reader's registered words cross the die instead.
 
 The scan reader reads its fill counts from the scan writer on the right of
 the die, its bursts from the HyperRAM read queue in the upper left and

@@ -145,13 +145,35 @@ for name, cell in ctx.cells:
         reader_cells.append(name)
         ctx.constrainCellToRegion(name, "scan_reader")
 
+# The packer's and the host port's search flip-flops and the search side of the result FIFO are kept
+# in the lower right, beside the FIFO's block RAMs and the bridge. Left free, the packer spread from the
+# dump buffer on the left of the die to the FIFO on the right, and the logic of its output stage sat by
+# the FIFO's ready, so that a path from the packer's state to its own counters crossed the die and came
+# back. The flip-flops are found by their source file, because synthesis renames them.
+HOST_REGION = (72, 56, 124, 94)
+ctx.createRectangularRegion("host_search", *HOST_REGION)
+host_cells = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or "src" not in cell.attrs:
+        continue
+    source = str(cell.attrs["src"]).split("|")[0].split(":")[0]
+    clock = cell.ports["CLK"].net
+    if clock is None or "search_clock" not in clock.name:
+        continue
+    if source.endswith(("result_packer.sv", "host_port.sv")) or (
+            source.endswith("cdc_unit_fifo.sv") and name.startswith("host.result_fifo.")):
+        host_cells.append(name)
+        ctx.constrainCellToRegion(name, "host_search")
+
 # a renamed hierarchy must not leave the floorplan silently unused
 if len(reader_cells) < 500:
     raise RuntimeError(f"floorplan found {len(reader_cells)} cells of the scan reader, expected at least 500")
+if len(host_cells) < 1000:
+    raise RuntimeError(f"floorplan found {len(host_cells)} search flip-flops of the host port, expected at least 1000")
 if placed_multipliers != 84 or placed_rams != 96:
     raise RuntimeError(f"floorplan placed {placed_multipliers} lane multipliers and {placed_rams} bank RAMs, "
                        "expected 84 and 96")
 print(f"floorplan: {placed_multipliers} lane multipliers in {len(lane_block)} DSP blocks, "
       f"{placed_rams} bank RAMs near the middle of {len(RAM_ROWS)} block RAM rows, "
       + ", ".join(f"{count} cells of group {group}'s first multiplexer stage" for group, count in group_counts.items())
-      + f", {len(reader_cells)} scan reader cells")
+      + f", {len(reader_cells)} scan reader cells, {len(host_cells)} host port search flip-flops")
