@@ -441,6 +441,8 @@ class Design:
         """The one flip-flop whose output carries a net of this name, in any instance."""
         cells = set()
         for bit, names in self.netlist.bit_names.items():
+            # nextpnr names a net after one alias, and the hdlname attribute keeps the register's own name
+            names = names + sorted(self.netlist.bit_aliases.get(bit, ()))
             if any(entry == name or entry.endswith("." + name) for entry in names):
                 driver = self.netlist.driver.get(bit)
                 if driver and self.netlist.cells[driver[0]]["type"] == "TRELLIS_FF" and driver[1] == "Q":

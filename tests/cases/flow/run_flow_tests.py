@@ -474,6 +474,11 @@ def main():
         names = [name for name in module["netnames"] if name.endswith("toggle_seen")]
         for name in names:
             module["netnames"].pop(name)
+        for record in module["netnames"].values():
+            attributes = record.get("attributes", {})
+            if str(attributes.get("hdlname", "")).endswith("toggle_seen"):
+                attributes.pop("hdlname")
+                names.append("hdlname")
         return bool(names)
 
     removed = edit_routed(broken, unname_marker)
