@@ -158,10 +158,10 @@ Placement of the committed seed
 -------------------------------
 
 .. image:: floorplan.png
-   :alt: placement of seed 3, each tile coloured by the unit with the most cells in it
+   :alt: placement of seed 2, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 3 of commit 74ba9ad, the committed seed of the
-release 1.3 run (runs/2026-12-23-release-1.3), as placed by the static
+The picture shows seed 2 of commit 1a3c7dc, the committed seed of the
+release 1.4 run (runs/2026-12-23-release-1.4), as placed by the static
 placer and routed by router1 with the floorplan of that commit. Each tile is
 one square in the colour of the unit with the most cells in it, white where
 no cell is placed, and the legend gives the cells of each unit. The rows of
@@ -174,15 +174,15 @@ multipliers and the RAMs appear.
   set them.
 - The reference store follows its block RAM rows, and the first stage of
   each bank group sits in its region around its row.
-- The bucket streamers fill the lower middle and the lower right, and the
-  search front the lower left corner and a patch in the bottom middle.
+- The bucket streamers fill the lower middle, and the search front the lower
+  left corner and a band along the bottom.
 - The HyperRAM controller and PHY sit in the upper left corner next to bank
   7, with the scan store along the top edge and down the left edge.
 - Both Ethernet ports sit in the upper right, next to their pins in bank 2,
   port A along the top and port B down the right edge.
-- The host port fills bands across the lower middle and the lower right,
-  next to banks 3 and 4, and the census and result collector sit on the
-  right edge below the lanes of stream 3.
+- The host port fills the lower right quarter inside its region, next to
+  banks 3 and 4, and the census and result collector sit above it, below
+  the lanes of stream 3.
 
 Drawing the picture
 -------------------
@@ -199,8 +199,8 @@ above was made with
 
 ::
 
-    python3 scripts/placement_picture.py build/pnr/seed3/routed.json \
-        --out doc/floorplan.png --title "Seed 3, commit 74ba9ad"
+    python3 scripts/placement_picture.py build/pnr/seed2/routed.json \
+        --out doc/floorplan.png --title "Seed 2, commit 1a3c7dc"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever

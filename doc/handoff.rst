@@ -2,7 +2,7 @@ Release hand-off
 ================
 
 A release is handed to the board team as the configuration of the committed
-seed (``SEED`` in the Makefile, seed 3) in two forms, one for SRAM loading
+seed (``SEED`` in the Makefile, seed 2) in two forms, one for SRAM loading
 over JTAG and one for the SPI configuration flash, with the pin table of the
 constraints for the schematic. ``make release`` writes them into
 ``build/release/`` from the routed seed, placing and routing it first when
@@ -30,18 +30,17 @@ when ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``, the Makefile or
 Files
 -----
 
-The files of release 1.3 (USERCODE 0x00010003) come from ``make release
-SEED=3`` on commit 74ba9ad, whose Makefile still named seed 1, and
-``scripts/release.py`` rewrites this section at the end of
+The files of release 1.4 (USERCODE 0x00010004) come from ``make release`` on
+commit 1a3c7dc, and ``scripts/release.py`` rewrites this section at the end of
 every run. ``SHA256SUMS`` in the same folder holds the checksums in the form
 that ``sha256sum -c`` reads.
 
 =====================  =========  ================================================================  =======
 File                   Bytes      SHA-256                                                           Commit
 =====================  =========  ================================================================  =======
-``knn_top.bit``        1,707,464  7b25d884638a89e8817d1d74d310e8f7a843edd941113f5d0f203894750c83db  74ba9ad
-``knn_top_flash.bin``  1,707,468  f11e97597627853d97d744506bdeda3a636fe6322e147726bb00d86eaefb358e  74ba9ad
-``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  74ba9ad
+``knn_top.bit``        1,694,888  e590a7a1efa39936c5bff2f8bf2e2ceee64ffe712f71c4efffda40ac7d0e1232  1a3c7dc
+``knn_top_flash.bin``  1,694,892  e7bf02a1fdda3f420132c0bdc8aaaf5b2caecea5cfdb400cce67dec7b94c1c5b  1a3c7dc
+``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  1a3c7dc
 =====================  =========  ================================================================  =======
 
 Loading

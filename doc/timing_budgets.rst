@@ -375,20 +375,20 @@ left at 39 steps. Holding 0.5 ns on every seed needs the route from the
 ft_clk pad to the PLL fixed in the floorplan rather than a phase, which has
 not been done.
 
-The three routed seeds of the release 1.3 run (commit 74ba9ad, recorded in
-runs/2026-12-23-release-1.3) all took the short route. Seed 1 was stopped
-before its routing converged and has no figures.
+All four seeds of the release 1.4 run (commit 1a3c7dc, recorded in
+runs/2026-12-23-release-1.4) took the short route.
 
 ====  ========================  ============================  ===========================  ==================
 Seed  ft_clk, pad to CLKI (ns)  Worst FT601 setup at 39 (ns)  Worst FT601 hold at 39 (ns)  Best phase (steps)
 ====  ========================  ============================  ===========================  ==================
+1     2.03 to 2.40              0.87                          0.70                         39
 2     2.03 to 2.40              0.87                          0.70                         39
 3     2.03 to 2.40              0.87                          0.70                         39
 4     2.03 to 2.40              0.87                          0.70                         39
 ====  ========================  ============================  ===========================  ==================
 
 Each of the 18 budgets, the edge marker's included, keeps a margin of at
-least 0 at both ends of the network range on these three seeds, and every
+least 0 at both ends of the network range on these four seeds, and every
 FT601 budget keeps at least 0.70 ns. The route is still the router's
 choice, so a later netlist can again take a longer one.
 
@@ -489,7 +489,7 @@ the FT601 must, so its budget takes the bridge clock terms of the FT601
 inputs. Its own clock comes from the ft_clk pad through a DCCA and a
 primary clock net whose delay nothing cancels, so the clock network delay
 moves the toggle later, which takes from setup and gives to hold. The table
-is seed 3 of commit 74ba9ad (runs/2026-12-23-release-1.3).
+is seed 2 of commit 1a3c7dc (runs/2026-12-23-release-1.4).
 
 ==============================================================  ==========  =========  ==========
 Term                                                            Setup (ns)  Hold (ns)  Source
@@ -498,7 +498,7 @@ ft_clk period                                                   10.00       0.00
 board trace, ft_clk                                             -0.50       0.20       assumed
 clock input buffer                                              -1.05       0.96       Trellis
 ft_clk, pad to the marker through its clock buffer              -0.25       0.25       routed
-marker clock-to-out and route to the sample                     -1.05       0.85       routed
+marker clock-to-out and route to the sample                     -1.13       0.90       routed
 board trace, ft_clk                                             0.20        -0.50      assumed
 clock input buffer                                              0.96        -1.05      Trellis
 ft_clk, pad to the PLL input                                    2.03        -2.40      routed
@@ -508,15 +508,15 @@ bridge clock, PLL to the register                               0.15        -0.1
 feedback, PLL to CLKFB                                          -0.15       0.15       routed
 clock network to the register less that to CLKFB                -0.20       -0.20      assumed
 register setup and hold                                         0.00        -0.27      routed
-margin without clock network delay                              7.00        0.77
+margin without clock network delay                              6.92        0.82
 clock network to the marker, 1.50 ns                            -1.50       1.50       assumed
-margin at 1.50 ns                                               5.50        2.27
+margin at 1.50 ns                                               5.42        2.32
 clock network to the marker, 2.50 ns                            -2.50       2.50       assumed
-margin at 2.50 ns                                               4.50        3.27
+margin at 2.50 ns                                               4.42        3.32
 ==============================================================  ==========  =========  ==========
 
-The marker keeps at least 4.4 ns of setup and 2.2 ns of hold on every seed
-of that run, so it leaves the choice of the bridge phase to the FT601
+The marker keeps at least 4.42 ns of setup and 2.20 ns of hold on every
+seed of that run, so it leaves the choice of the bridge phase to the FT601
 inputs.
 
 HyperRAM
