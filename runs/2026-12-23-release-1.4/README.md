@@ -29,7 +29,10 @@ VERSION register read 1.4. Two clean checkouts were run.
 | Line coverage | `make coverage` | 2086c55 | 95.6 % (4,086 of 4,275 lines), 3,338 of 3,493 points, 48 of 48 tests passed |
 | Four-state run (Icarus) | `make smoke` | 2086c55 | no unknown control output or data bus from the end of reset to 664.389 us, 264 HyperRAM transactions checked |
 | Netlist run (Verilator) | `make -C tb gate` | 2086c55 | the same run on the synthesized netlist, every record judged against the model |
-| Study | `make study` | 2086c55 | runs/study/figures.md regenerated |
+| Study | `make study` | 2086c55 | runs/study/figures.md regenerated; only its commit line changed |
+
+`make full` of 2086c55 ended with two misses listed: "place and route: a
+target was missed" and "units alone: a unit missed its clock".
 
 ## Bridge clock
 
