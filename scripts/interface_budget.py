@@ -439,14 +439,8 @@ class Design:
 
     def named_register(self, name):
         """The one flip-flop whose output carries a net of this name, in any instance."""
-        cells = set()
-        for bit, names in self.netlist.bit_names.items():
-            # nextpnr names a net after one alias, and the hdlname attribute keeps the register's own name
-            names = names + sorted(self.netlist.bit_aliases.get(bit, ()))
-            if any(entry == name or entry.endswith("." + name) for entry in names):
-                driver = self.netlist.driver.get(bit)
-                if driver and self.netlist.cells[driver[0]]["type"] == "TRELLIS_FF" and driver[1] == "Q":
-                    cells.add(driver[0])
+        cells = {cell for cell in self.netlist.cells
+                 if any(base == name and index is None for _, base, index, _ in self.netlist.register_names(cell))}
         if len(cells) != 1:
             raise CheckError(f"{len(cells)} registers drive {name}, expected one")
         return cells.pop()
