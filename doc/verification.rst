@@ -115,7 +115,9 @@ the length of every frame, and hands each frame to the harness with the time
 its first byte was sampled. The harness expects only ARP replies.
 
 The MDIO side answers clause 22 reads and writes to its own PHY address, 1
-for PHY A and 2 for PHY B, and checks that MDC stays at 2.5 MHz or below.
+for PHY A and 2 for PHY B. It checks every MDC period against 400 ns and
+every high and low time against 160 ns, the clause 22 figures of *Timing
+budgets*, timing only edges between 0 and 1.
 
 HyperRAM
 ~~~~~~~~
@@ -861,7 +863,8 @@ tb/planted.txt`` runs a test of the list with the harness option
 ``plant=<fault>`` and the plusarg ``+plant=<fault>``, and a fault counts as
 caught only when its run fails with a message that matches every pattern
 that the table gives for it. A failure that the harness has printed fails
-the run, so the runner stops a run once all its patterns have appeared. The
+the run, and so does an error that a model prints, so the runner stops a run
+once all its patterns have appeared. The
 faults q_*, raise_*, cutoff_outside, census_late, census_count, limit_read,
 bound_*, aim_late, stop_edge and stop_ended change what ``tb_top`` sees or reports: the pass cycle or
 time of Q, the level of pass_raise, the census limit it compares with, the census count or a limit
@@ -1122,6 +1125,14 @@ messages are those of the run named in section Results, Tail bound.
      - new
      - ``stop_ended`` on tail_stop_reset
      - the search reset 60.2 cycles after the last query came while no stopped batch was ending
+
+The PHY models' MDC checks have two faults of their own, run on the
+registers test. mdc_high_short gives both PHY models an MDC that is high
+for only the search cycle after each rising edge, and mdc_low_short one that
+is low for only the search cycle before each rising edge. Both keep every
+rising edge of the design's mdc, so the period check still passes and only
+the high time or the low time check can fail. The design's own mdc port is
+unchanged.
 
 The three checks of the registered pass settings and clears (a stream that
 takes a query while its pass settings change, a query that reaches the
@@ -1618,7 +1629,10 @@ PASS line and ``1 passed, 0 failed`` and exits with status 0. A run that
 stops early, reaches its time limit or exceeds its wall-clock limit fails. A
 failing test named in ``tb/known_misses.txt`` is reported as a listed miss
 and does not fail the set, and one that passes while it is still named there
-fails the set.
+fails the set. A listed miss can give a pattern between slashes. Its run
+then counts as a listed miss only when the harness fails on nothing but the
+count of model errors and every model error matches the pattern, so that
+every other check of the test still holds.
 
 Results
 -------

@@ -29,6 +29,7 @@ def read_tests(path, wanted, build):
     return tests
 
 
+# a listed miss may give, between slashes, the pattern that every model error of its run must match
 def read_misses(path):
     misses = {}
     if os.path.exists(path):
@@ -37,8 +38,29 @@ def read_misses(path):
                 line = line.split("#", 1)[0].strip()
                 if line:
                     name, _, reason = line.partition(" ")
-                    misses[name] = reason.strip()
+                    reason = reason.strip()
+                    pattern = None
+                    if reason.startswith("/"):
+                        ending = re.search(r"/(\s|$)", reason[1:])
+                        if ending is None:
+                            sys.exit("FAIL: the pattern of listed miss %s has no closing slash" % name)
+                        pattern = reason[1:ending.start() + 1]
+                        reason = reason[ending.end() + 1:].strip()
+                    misses[name] = (pattern, reason)
     return misses
+
+
+# A listed miss with a pattern fails only as listed when the harness fails on nothing but the count of model errors
+# and every one of them matches the pattern, so the run's other checks still hold.
+def failed_as_listed(name, output, pattern):
+    lines = output.splitlines()
+    errors = [line for line in lines if re.match(r"[0-9]+ ERROR ", line)]
+    failures = [line for line in lines if " FAIL " in line or line.startswith("FAIL")]
+    counted = r"[0-9]+ ns FAIL %s: the PHY, HyperRAM and FT601 models reported %d protocol errors$" \
+        % (re.escape(name), len(errors))
+    return len(errors) > 0 and all(re.search(pattern, line) for line in errors) and len(failures) == 2 \
+        and re.match(counted, failures[0]) is not None and failures[1] == "FAIL %s: 1 problems" % name \
+        and re.search(r"^0 passed, 1 failed$", output, re.MULTILINE) is not None
 
 
 def read_planted(path):
@@ -87,11 +109,17 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
                or " pass " in line and "cycles" in line]
     rows = [line for line in output.splitlines() if line.startswith("| ") and not line.startswith("| Test |")
             and not line.startswith("| --- |")]
-    return name, passed, elapsed, details, log_path, rows
+    return name, passed, elapsed, details, log_path, rows, output
 
 
-# A failure that the harness has printed fails the run, so a planted run is stopped once the message of every
-# check that the table names for its fault has appeared.
+# A model prints each protocol error as "<time> ERROR <model>: ..." and the harness counts it into the failure at
+# the end of the run, so those lines are failure lines as well.
+def failure_line(line):
+    return " FAIL " in line or line.startswith("FAIL") or re.match(r"[0-9]+ ERROR ", line) is not None
+
+
+# A failure that the harness or a model has printed fails the run, so a planted run is stopped once the message of
+# every check that the table names for its fault has appeared.
 def run_until(test, simulator, build, wall_limit, patterns):
     log_path = os.path.join(build, "logs", test[0] + ".log")
     command = command_of(test, simulator, build, False, [])
@@ -104,7 +132,7 @@ def run_until(test, simulator, build, wall_limit, patterns):
     for raw in process.stdout:
         line = raw.decode(errors="replace").rstrip("\n")
         lines.append(line)
-        if " FAIL " in line or line.startswith("FAIL"):
+        if failure_line(line):
             unseen = [pattern for pattern in unseen if not re.search(pattern, line)]
         if not unseen:
             lines.append("stopped once every planted message had appeared")
@@ -114,7 +142,7 @@ def run_until(test, simulator, build, wall_limit, patterns):
     timer.cancel()
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n" + "\n".join(lines) + "\n")
-    failures = [line for line in lines if " FAIL " in line or line.startswith("FAIL")]
+    failures = [line for line in lines if failure_line(line)]
     return unseen, failures, time.time() - started, log_path
 
 
@@ -198,21 +226,27 @@ def main():
                                ["+" + plusarg for plusarg in arguments.plusarg])
                    for test in tests]
         for future in futures:
-            name, ok, elapsed, details, log_path, rows = future.result()
+            name, ok, elapsed, details, log_path, rows, output = future.result()
             table += rows
             # a listed miss stays in the run and is reported, and one that starts to pass must leave the list
+            as_listed = False
             if name in misses:
-                verdict = "FAIL listed miss now passes, take it off known_misses.txt" if ok else "MISS"
+                pattern, reason = misses[name]
+                as_listed = not ok and (pattern is None or failed_as_listed(name, output, pattern))
+                if ok:
+                    verdict = "FAIL listed miss now passes, take it off known_misses.txt"
+                else:
+                    verdict = "MISS" if as_listed else "FAIL listed miss failed otherwise than listed"
             else:
                 verdict = "PASS" if ok else "FAIL"
             print("%s %-18s %7.1f s  %s" % (verdict, name, elapsed, log_path))
             if name in misses and not ok:
-                print("    listed miss: " + misses[name])
+                print("    listed miss: " + reason)
             for line in details[:12]:
                 print("    " + line)
             if ok and name not in misses:
                 passed += 1
-            elif not ok and name in misses:
+            elif as_listed:
                 missed += 1
             else:
                 failed += 1

@@ -130,6 +130,7 @@ module tb_top;
   wire rgmii_b_tx_clk, rgmii_b_tx_ctl;
   wire [3:0] rgmii_b_txd;
   wire mdc, phy_a_rst_n, phy_b_rst_n;
+  wire phy_mdc;
   tri1 mdio;
   wire [7:0] hr_dq;
   wire hr_rwds, hr_cs_n, hr_ck;
@@ -143,14 +144,14 @@ module tb_top;
     .phy_reset_n(phy_a_rst_n),
     .rx_clk(rgmii_a_rx_clk), .rx_ctl(rgmii_a_rx_ctl), .rxd(rgmii_a_rxd),
     .tx_clk(rgmii_a_tx_clk), .tx_ctl(rgmii_a_tx_ctl), .txd(rgmii_a_txd),
-    .mdc, .mdio
+    .mdc(phy_mdc), .mdio
   );
 
   rgmii_phy #(.NAME("phy B"), .MDIO_ADDRESS(5'd2)) phy_b (
     .phy_reset_n(phy_b_rst_n),
     .rx_clk(rgmii_b_rx_clk), .rx_ctl(rgmii_b_rx_ctl), .rxd(rgmii_b_rxd),
     .tx_clk(rgmii_b_tx_clk), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd),
-    .mdc, .mdio
+    .mdc(phy_mdc), .mdio
   );
 
   hyperram memory (.dq(hr_dq), .rwds(hr_rwds), .cs_n(hr_cs_n), .ck(hr_ck));
@@ -188,7 +189,28 @@ module tb_top;
   // a planted fault of the testbench's own monitors, named by +plant
   string plant = "";
 
-  initial void'($value$plusargs("plant=%s", plant));
+  bit mdc_high_short = 1'b0;
+  bit mdc_low_short = 1'b0;
+
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    mdc_high_short = plant == "mdc_high_short";
+    mdc_low_short = plant == "mdc_low_short";
+  end
+
+  // MDC at the PHYs
+  // The faults keep every rising edge of mdc and move its falling edge to one
+  // search cycle after the rise (mdc_high_short) or one search cycle before the
+  // next rise (mdc_low_short). MDC repeats every 32 search cycles, so the level
+  // 31 cycles back is that of the next cycle.
+  logic [31:0] mdc_history = '0;
+
+  always @(posedge dut.search_clock)
+    mdc_history <= {mdc_history[30:0], mdc};
+
+  assign phy_mdc = mdc_high_short ? mdc && !mdc_history[0]
+                 : mdc_low_short ? mdc || !mdc_history[30]
+                 : mdc;
 
   // search cycles for which the host stops reading at the last query of a pass
   int host_pause_cycles = 0;

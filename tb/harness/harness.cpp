@@ -511,7 +511,7 @@ const char* const tail_keys[] = {"tail_raised", "tail_unsearched", "stopped"};
 const char* const tail_amounts[] = {"none", "any"};
 
 // Planted faults of the testbench's own monitors. The first group corrupts what tb_top watches, the second the
-// words that the harness reads, and each must make its check fail.
+// words that the harness reads, the third the MDC that the PHY models see, and each must make its check fail.
 const char* const planted_faults[] = {
     "q_lost", "q_cycle", "q_early", "q_twice", "q_outside", "raise_in_census", "raise_early", "raise_late",
     "cutoff_outside", "census_late", "census_count", "limit_read", "bound_unreported", "bound_on_build",
@@ -520,6 +520,7 @@ const char* const planted_faults[] = {
     "word_11", "word_12_wide", "word_12_13_zero", "refused_words", "result_query", "result_rung", "result_word",
     "result_flags", "expect_pass_flip", "word_14_raised", "word_14_unsearched", "word_15", "word_16_unused",
     "word_16_one", "end_record_short", "aim_late", "stop_edge", "stop_ended",
+    "mdc_high_short", "mdc_low_short",
 };
 
 bool planted_fault(const std::string& name)

@@ -293,6 +293,11 @@ module rgmii_phy #(
   logic [12:0] header;
   logic [15:0] shift;
   realtime last_mdc_rise = 0;
+  realtime mdc_rise_time = 0;
+  realtime mdc_fall_time = 0;
+  bit mdc_rise_seen = 1'b0;
+  bit mdc_fall_seen = 1'b0;
+  logic mdc_level = 1'bx;
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
 
@@ -306,6 +311,27 @@ module rgmii_phy #(
     registers[1] = 16'h796D;
     registers[2] = 16'h4B4E;
     registers[3] = {11'h0, MDIO_ADDRESS};
+  end
+
+  // high and low time of mdc
+  // Only edges between 0 and 1 are timed, and an unknown level forgets both
+  // edges, because mdc is unknown before reset in the four-state run.
+  always @(mdc) begin
+    if (mdc === 1'b1 && mdc_level === 1'b0) begin
+      if (mdc_fall_seen && $realtime - mdc_fall_time < 160.0)
+        report($sformatf("MDC low time %0.1f ns is below 160 ns", $realtime - mdc_fall_time));
+      mdc_rise_seen = 1'b1;
+      mdc_rise_time = $realtime;
+    end else if (mdc === 1'b0 && mdc_level === 1'b1) begin
+      if (mdc_rise_seen && $realtime - mdc_rise_time < 160.0)
+        report($sformatf("MDC high time %0.1f ns is below 160 ns", $realtime - mdc_rise_time));
+      mdc_fall_seen = 1'b1;
+      mdc_fall_time = $realtime;
+    end else if (mdc !== 1'b0 && mdc !== 1'b1) begin
+      mdc_rise_seen = 1'b0;
+      mdc_fall_seen = 1'b0;
+    end
+    mdc_level = mdc;
   end
 
   always @(posedge mdc) begin

@@ -69,13 +69,16 @@ commit 1a3c7dc on a clean checkout (runs/2026-12-23-pnr-1a3c7dc). Every
 other release figure comes from `make full` of commit 2086c55 on a clean
 checkout, whose RTL, testbench and synthesis scripts are those of 1a3c7dc
 (runs/2026-12-23-release-1.4). Later commits change only documents, run
-records, scripts that read the routed netlists and their flow tests. The
-short tests and CI come from the clean-clone CI run of the commit named in
-their row.
+records, scripts that read the routed netlists and their flow tests, and the
+testbench, whose PHY models now also check the MDC high and low time. The
+full-length runs, coverage and the four-state runs of 2086c55 ran without
+those two checks. The short tests and CI come from the clean-clone CI run of
+the commit named in their row.
 
-Two bars are missed and listed under Open: every clock on every seed
-(seeds 1 and 3 miss the search clock) and every unit alone a third above
-its clock (search_back misses).
+Three bars are missed and listed under Open: every clock on every seed
+(seeds 1 and 3 miss the search clock), every unit alone a third above its
+clock (search_back misses) and the MDC high time of clause 22, which a
+search reset cuts short.
 
 ### Met
 
@@ -118,6 +121,7 @@ its clock (search_back misses).
 | Every clock on every seed | seeds 2 and 4 meet every clock; seeds 1 and 3 reach 73.15 and 72.30 MHz on the search clock (-0.34 and -0.50 ns), all their other clocks met | the worst path runs from the front's tail room register through the scheduler's queue pop and back, two routes of 3.2 to 4.6 ns, a path the release did not touch; it keeps 0.46 ns on seed 2; several search paths have kept under 0.5 ns on every seed since release 1.2, three attempts of release 1.2 that differ in kind each moved the worst path elsewhere (runs/2026-12-22-pnr-5e19e06, runs/2026-12-22-pnr-c096a9a, runs/2026-12-22-pnr-40b1870), and the host region of this release moved it from the packer to the front (runs/2026-12-23-release-1.4) |
 | Units alone a third above their clocks | every unit but one meets; search_back reaches 99.9 and 108.6 MHz against 100 on seeds 1 and 2 | its worst path runs between two lanes' registers and has been near its target since release 1.1; not reworked, since the full device does not miss on it |
 | LUT estimate | 61,741 TRELLIS_COMB (73.8 %) and 47,681 flip-flops against the estimate of 45,200 LUTs | an estimate, neither padded nor cut |
+| MDC high time of clause 22 at a search reset | a search reset that comes while MDC is high clears it at once, so the high time can be far below 160 ns (55.3 ns, 95.3 ns and 122.0 ns in the short set); reset_search, reset_search_record, command_burst and tail_stop_reset are listed misses for it, and each still passes every other check | the MDIO master's divider and mdc flip-flop take the search reset asynchronously (*Verification*, section Pin models, and *Interface timing budgets*, section MDIO) |
 | 20 % of the pass budget free at 150 MB/s | missed on most scenes | the drain of 1.15 MB at the assumed host rate takes 7.7 ms; voxel_spread leaves 1.7 % |
 
 ### Known issues
@@ -145,5 +149,7 @@ its clock (search_back misses).
 - The store's group table puts banks 3 apart in one group in 28 of 32 pairs; on crowd_wide it costs 11 % of the search-limited pass and nothing at 150 MB/s.
 - The bucket streamer's pending bucket queue repeats the pointer and count logic of lut_fifo, and its remaining-words intake works out n > C again although the queue entry already holds it.
 - The testbench's second reset write of reset_hram_build sets the harness's reset write time by hand instead of through the shared reset bookkeeping.
+- The PHY models check the MDC period and its high and low time, but not the 10 ns setup and hold of MDIO at the PHY's MDC rising edge that *Interface timing budgets* gives; that margin comes from the budget alone.
+- A listed miss with a pattern accepts any model error that matches it, so the four tests listed for the MDC high time would also accept a short high time away from a search reset; the other 44 tests fail on one.
 - `tb/make_cases.py` repeats a block of its reset directives, and the unit testbenches repeat their wait-loop helpers.
 - The four-state run starts every register at the value that configuration leaves in the device, so it cannot show a register without reset being read before it is written (*Verification*, section Limits).
