@@ -50,12 +50,26 @@ def read_misses(path):
     return misses
 
 
+def harness_failure(line):
+    return " FAIL " in line or line.startswith("FAIL")
+
+
+# A model prints each protocol error as "<time> ERROR <model>: ..." and the harness counts it into the failure at
+# the end of the run, so a planted run reads those lines as failure lines as well.
+def model_error(line):
+    return re.match(r"[0-9]+ ERROR ", line) is not None
+
+
+def failure_line(line):
+    return harness_failure(line) or model_error(line)
+
+
 # A listed miss with a pattern fails only as listed when the harness fails on nothing but the count of model errors
 # and every one of them matches the pattern, so the run's other checks still hold.
 def failed_as_listed(name, output, pattern):
     lines = output.splitlines()
-    errors = [line for line in lines if re.match(r"[0-9]+ ERROR ", line)]
-    failures = [line for line in lines if " FAIL " in line or line.startswith("FAIL")]
+    errors = [line for line in lines if model_error(line)]
+    failures = [line for line in lines if harness_failure(line)]
     counted = r"[0-9]+ ns FAIL %s: the PHY, HyperRAM and FT601 models reported %d protocol errors$" \
         % (re.escape(name), len(errors))
     return len(errors) > 0 and all(re.search(pattern, line) for line in errors) and len(failures) == 2 \
@@ -105,17 +119,11 @@ def run(test, simulator, build, coverage, wall_limit, plusargs):
         log.write(" ".join(command) + "\n" + output)
     passed = code == 0 and re.search(r"^PASS %s$" % re.escape(name), output, re.MULTILINE) is not None \
         and re.search(r"^1 passed, 0 failed$", output, re.MULTILINE) is not None
-    details = [line for line in output.splitlines() if " FAIL " in line or line.startswith("FAIL")
+    details = [line for line in output.splitlines() if harness_failure(line)
                or " pass " in line and "cycles" in line]
     rows = [line for line in output.splitlines() if line.startswith("| ") and not line.startswith("| Test |")
             and not line.startswith("| --- |")]
     return name, passed, elapsed, details, log_path, rows, output
-
-
-# A model prints each protocol error as "<time> ERROR <model>: ..." and the harness counts it into the failure at
-# the end of the run, so those lines are failure lines as well.
-def failure_line(line):
-    return " FAIL " in line or line.startswith("FAIL") or re.match(r"[0-9]+ ERROR ", line) is not None
 
 
 # A failure that the harness or a model has printed fails the run, so a planted run is stopped once the message of
