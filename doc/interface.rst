@@ -237,7 +237,7 @@ domain.
 Address    Name              Access  Reset         Content
 =========  ================  ======  ============  ==========================================
 0x0000     ID                RO      0x4B4E4E31    identifies the design
-0x0001     VERSION           RO      0x00010004    major 31:16, minor 15:0
+0x0001     VERSION           RO      0x00010005    major 31:16, minor 15:0
 0x0002     STATUS            RO      see below     state summary
 0x0003     RESET_CONTROL     WO                    a 1 pulses the domain's reset
 0x0004     JOB               WO                    queues a job
@@ -448,7 +448,8 @@ out of reset. A board reset (rst_n low) resets every domain at once, and an
 access that has entered the register crossing is executed after it, with no
 answer to a read. The bridge holds ft_wr_n, ft_rd_n and ft_oe_n high, the
 HyperRAM controller stops CK and raises CS#, the receiver discards what
-arrives and the transmitter holds TX_CTL low.
+arrives and the transmitter holds TX_CTL low. MDC and an MDIO access in
+flight go through a board reset as through a search reset.
 
 .. list-table::
    :header-rows: 1
@@ -490,14 +491,21 @@ arrives and the transmitter holds TX_CTL low.
        in *kNN accelerator specification*, section Resets. Upstream words
        that have left the result FIFO are sent, and the FIFO finishes the
        record it has started to hand to the bridge, so the host receives
-       whole records only (see below).
+       whole records only (see below). MDC keeps its period and its high and
+       low times, and the PHYs see whole MDIO frames only. An MDIO access that
+       has started on the wire is finished as written, and one that has not
+       is either sent whole or dropped.
      - cleared
      - every register and counter returns to its reset value, PASS_SEQUENCE
        included. A port count that is still crossing from a receive domain
        is added after the reset, so an event from before the reset can
        appear in the count after it. The clock monitors keep their state.
+       MDIO_STATUS shows busy until an access in flight has ended, at most
+       28 us after the reset starts, and its read data is 0, since the data
+       of a read that the reset finds in flight is dropped.
      - register accesses and JOB writes when the reset ends, HyperRAM
-       traffic 128 search cycles later
+       traffic 128 search cycles later, an MDIO command once MDIO_STATUS
+       shows busy clear
    * - hram
      - The burst on the bus is cut. While CS# is low, hr_ck gives only
        whole pulses, the last of them ending at most 15 ns after the reset

@@ -254,7 +254,7 @@ bool Device::read_register(uint32_t address, uint32_t& value) const
     const Scan& fill = writer.fill;
     switch (address) {
     case 0x0000: value = 0x4B4E4E31; return true;
-    case 0x0001: value = 0x00010004; return true;
+    case 0x0001: value = 0x00010005; return true;
     case 0x0005: value = jobs_refused; return true;
     case 0x0006: value = pass_sequence; return true;
     case 0x0007: value = last_job; return true;

@@ -450,7 +450,7 @@ def reset_search():
     case.build(8)
     case.tb("sync")
     case.tb("reset search records 100")
-    case.tb("read_at_release search 0x0001 0x00010004")
+    case.tb("read_at_release search 0x0001 0x00010005")
     case.pass_()
     case.pass_(yaw=1.0)
     case.tb("sync")

@@ -69,7 +69,7 @@ module register_file
 );
 
   localparam logic [31:0] DESIGN_ID = 32'h4B4E4E31;
-  localparam logic [31:0] DESIGN_VERSION = 32'h0001_0004;
+  localparam logic [31:0] DESIGN_VERSION = 32'h0001_0005;
   localparam logic [31:0] UNDEFINED = 32'hDEAD_BEEF;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
