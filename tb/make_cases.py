@@ -1119,6 +1119,71 @@ def reset_hram_ready():
     case.write()
 
 
+# MDC at 2.34 MHz, 32 search cycles
+MDC_PERIOD = 426.7
+
+
+def mdio_reset():
+    case = Scenario("mdio_reset", "search and board resets at random MDC phases, with no MDIO access and in MDIO "
+                    "accesses to both PHYs, each followed by an MDIO write and read")
+    generator = random.Random(1153)
+    held = {(phy, index): 0 for phy in (1, 2) for index in range(32)}
+    for phy in (1, 2):
+        held.update({(phy, 0): 0x1140, (phy, 1): 0x796D, (phy, 2): 0x4B4E, (phy, 3): phy})
+
+    # a search reset lands within 3 search cycles of its aim, so it keeps 45 ns clear of the MDC edges
+    def phase(kind):
+        while True:
+            value = round(generator.uniform(0.0, MDC_PERIOD - 0.1), 1)
+            if kind == "board" or min(abs(value - edge) for edge in (0.0, MDC_PERIOD / 2, MDC_PERIOD)) >= 45.0:
+                return value
+
+    # Values keep bit 0 clear, so that a frame cut in its data and padded with
+    # ones gives neither the old value nor the new one, at any data bit.
+    def fresh(phy, index, data_from=65):
+        old = held[(phy, index)]
+        while True:
+            value = generator.randrange(1, 0x10000) & 0xFFFE
+            padded = [value | ((1 << (65 - bit)) - 1) for bit in range(data_from, 65)]
+            if value != old and old not in padded and value | 0x00FF != old:
+                return value
+
+    def follow(phy, index):
+        value = fresh(phy, index)
+        held[(phy, index)] = value
+        case.tb("mdio write %d %d 0x%04X" % (phy, index, value))
+        case.tb("mdio read %d %d 0x%04X" % (phy, index, value))
+
+    places = [(4, 31), (33, 36), (37, 41), (42, 46), (47, 48), (49, 53), (59, 64)]
+    targets = {"search": [(1, 0), (2, 0), (1, 4), (2, 9), (1, 16), (2, 31), (1, 0)],
+               "board": [(2, 0), (1, 0), (2, 4), (1, 9), (2, 16), (1, 31), (2, 0)]}
+    cuts = []
+    for kind in ("search", "board"):
+        cuts += [(kind, None, None, None)] * 2
+        generator.shuffle(targets[kind])
+        cuts += [(kind, "write", target, generator.randint(*place)) for target, place in zip(targets[kind], places)]
+        cuts.append((kind, "read", (1 if kind == "search" else 2, 2), generator.randint(49, 64)))
+    generator.shuffle(cuts)
+
+    case.tb("reset search")
+    case.tb("wait 5us")
+    case.tb("mdio read 1 2 0x4B4E")
+    for kind, access, target, bit in cuts:
+        if access is None:
+            case.tb("reset %s mdc %.1fns" % (kind, phase(kind)))
+            follow(generator.choice((1, 2)), generator.choice((0, 4, 9, 16, 31)))
+            continue
+        phy, index = target
+        if access == "write":
+            value = fresh(phy, index, data_from=max(bit, 49))
+            held[(phy, index)] = value
+        else:
+            value = 0
+        case.tb("reset %s mdio %s %d %d 0x%04X %d %.1fns" % (kind, access, phy, index, value, bit, phase(kind)))
+        follow(phy, index)
+    case.write()
+
+
 def smoke():
     case = Scenario("smoke", "short scan, build and pass for the four-state and netlist runs")
     keyframe = street(151, 512)
@@ -1139,7 +1204,7 @@ def main():
                      reset_bridge, match_edge, match_street, match_counters, match_reset, bound_forced, census_empty,
                      tail_forced, tail_stop, tail_stop_reset, tail_small_crowd, tail_crowd_28, tail_pause,
                      refusals, refuse_patterns, reset_bridge_record, command_burst, reset_hram_ready, census_limit,
-                     ft_stops, ft_stop_downstream, smoke):
+                     ft_stops, ft_stop_downstream, mdio_reset, smoke):
         generate()
 
 if __name__ == "__main__":

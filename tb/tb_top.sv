@@ -60,6 +60,8 @@ module tb_top;
   localparam int ACTION_HOST_PAUSE = 25;
   localparam int ACTION_BRIDGE_STOP = 26;
   localparam int ACTION_RESYNC = 27;
+  localparam int ACTION_BOARD_RESET = 28;
+  localparam int ACTION_MDIO_RESET = 29;
 
   // trigger codes of a reset or a clock stop
   localparam int TRIGGER_NOW = 0;
@@ -96,6 +98,7 @@ module tb_top;
   localparam int EVENT_READ_AT_FALL = 21;
   localparam int EVENT_DUMP_READ_END = 22;
   localparam int EVENT_LOCK_LOSS = 23;
+  localparam int EVENT_BOARD_RESET = 24;
 
   // board
   logic clk25 = 1'b0;
@@ -191,11 +194,13 @@ module tb_top;
 
   bit mdc_high_short = 1'b0;
   bit mdc_low_short = 1'b0;
+  bit mdio_data_high = 1'b0;
 
   initial begin
     void'($value$plusargs("plant=%s", plant));
     mdc_high_short = plant == "mdc_high_short";
     mdc_low_short = plant == "mdc_low_short";
+    mdio_data_high = plant == "mdio_data_high";
   end
 
   // MDC at the PHYs
@@ -321,6 +326,9 @@ module tb_top;
     reply_aim = -1;
   endfunction
 
+  // the read data of MDIO_STATUS, that of the last read and 0 after power-up and every search reset
+  int mdio_read_data = 0;
+
   always @(domain_reset) begin
     for (int domain = 0; domain < 6; domain++) begin
       if (started && domain_reset[domain] === 1'b1 && previous_reset[domain] !== 1'b1) begin
@@ -332,6 +340,8 @@ module tb_top;
         end
         if (domain == 2)
           check_reply_cut();
+        if (domain == 3)
+          mdio_read_data = 0;
         if (domain == 4)
           check_hram_landing();
         tb_event(EVENT_RESET_START, domain, $realtime);
@@ -1095,6 +1105,307 @@ module tb_top;
     bridge_stops++;
   endtask
 
+  // MDIO frame at the pins
+  // A frame starts at the first MDC rising edge at which the chip drives mdio,
+  // and bit k runs from the MDC falling edge before its k-th rising edge to the
+  // next falling edge. The chip drives a write for all 64 bits and a read for
+  // the first 46.
+  localparam int MDIO_FRAME_BITS = 64;
+  localparam int MDIO_DRIVEN_READ_BITS = 46;
+  localparam real MDIO_BUSY_LIMIT = 28000.0;
+  localparam real BOARD_RESET_TIME = 1000.0;
+
+  int mdio_rises = 0;
+  realtime mdc_fall = -1.0;
+  realtime mdc_rise = -1.0;
+  real mdc_period = 1280.0 / 3.0;
+
+  function automatic bit mdio_driven();
+    return dut.mdio_pad.T === 1'b0;
+  endfunction
+
+  always @(negedge mdc)
+    mdc_fall = $realtime;
+
+  always @(posedge mdc) begin
+    if (mdc_rise >= 0.0)
+      mdc_period = $realtime - mdc_rise;
+    mdc_rise = $realtime;
+    if (mdio_rises > 0 && mdio_rises < MDIO_FRAME_BITS && (mdio_rises >= MDIO_DRIVEN_READ_BITS || mdio_driven()))
+      mdio_rises++;
+    else
+      mdio_rises = mdio_driven() && (mdio_rises == 0 || mdio_rises == MDIO_FRAME_BITS) ? 1 : 0;
+  end
+
+  // the frame bit on the wire now, 0 when there is none
+  function automatic int mdio_bit();
+    if ($realtime - mdc_rise < mdc_period / 2.0 && mdio_rises > 0)
+      return mdio_rises;
+    if (mdio_rises == 0 || mdio_rises == MDIO_FRAME_BITS)
+      return mdio_driven() ? 1 : 0;
+    return mdio_rises + 1;
+  endfunction
+
+  // MDIO_COMMAND, then MDIO_STATUS until busy clears
+  task automatic mdio_access(input bit read, input int phy, input int register_address, input int data,
+                             input int expected);
+    int status;
+    realtime deadline;
+    host_write(16'h0050, (data << 16) | (int'(read) << 10) | (phy << 5) | register_address);
+    #(200);
+    deadline = $realtime + 200000.0;
+    forever begin
+      host_read(16'h0051, status);
+      if (!status[16])
+        break;
+      if ($realtime > deadline) begin
+        tb_fail($sformatf("MDIO access: register 0x0051 reads 0x%08x, busy after 200 us", status), $realtime);
+        return;
+      end
+      #(2000);
+    end
+    if (read) begin
+      if (status[15:0] != expected[15:0])
+        tb_fail($sformatf("MDIO read of PHY %0d register %0d gave 0x%04x, expected 0x%04x", phy, register_address,
+                          status[15:0], expected[15:0]), $realtime);
+      mdio_read_data = status[15:0];
+      return;
+    end
+    if (status[15:0] != mdio_read_data[15:0])
+      tb_fail($sformatf("MDIO_STATUS read data is 0x%04x after an MDIO write, the last read left 0x%04x",
+                        status[15:0], mdio_read_data[15:0]), $realtime);
+    if ((phy == 1 && phy_a.registers[register_address] !== data[15:0])
+        || (phy == 2 && phy_b.registers[register_address] !== data[15:0]))
+      tb_fail($sformatf("MDIO write of 0x%04x to PHY %0d register %0d left 0x%04x in the PHY", data[15:0], phy,
+                        register_address, phy == 1 ? phy_a.registers[register_address]
+                                                   : phy_b.registers[register_address]), $realtime);
+  endtask
+
+  // rst_n low, which resets every domain of the design and neither PHY
+  realtime board_reset_time = -1.0;
+
+  task automatic board_reset(input real duration);
+    tb_event(EVENT_BOARD_RESET, $rtoi(duration), $realtime);
+    board_reset_time = $realtime;
+    rst_n = 1'b0;
+    #(duration);
+    rst_n = 1'b1;
+  endtask
+
+  int phy_reset_falls = 0;
+
+  always @(negedge phy_a_rst_n) if (started) phy_reset_falls++;
+  always @(negedge phy_b_rst_n) if (started) phy_reset_falls++;
+
+  // mdio_data_high: the PHYs see mdio high through the last eight data bits of the first write aimed at
+  bit mdio_planted = 1'b0;
+
+  task automatic force_mdio_high(input realtime first_fall);
+    #(first_fall + (MDIO_FRAME_BITS - 8) * mdc_period + 1.0 - $realtime);
+    force mdio = 1'b1;
+    #(8.0 * mdc_period - 2.0);
+    release mdio;
+  endtask
+
+  // A search reset (board 0) or a board reset that starts phase ns after the
+  // MDC falling edge that begins bit frame_bit of an MDIO access, or after any
+  // MDC falling edge with no access on the wire when frame_bit is 0. The board
+  // reset starts when rst_n falls. The search reset's write is sent a whole
+  // number of 40 ns after the measured one, and it lands within 3 search
+  // cycles of its aim, as the latency of a write varies by a few cycles.
+  logic [15:0] phy_before [2][32];
+
+  task automatic mdio_reset(input bit board, input int frame_bit, input real phase, input bit read, input int phy,
+                            input int register_address, input int data);
+    realtime first_fall;
+    realtime target;
+    realtime send;
+    realtime deadline;
+    realtime landed;
+    realtime sent;
+    real tolerance;
+    real error;
+    real landed_phase;
+    int landed_bit;
+    int wire_bit;
+    int falls_before;
+    int status;
+    bit data_seen;
+    bit ignored_sent;
+    logic [15:0] value;
+    string kind;
+    string place;
+    string aim;
+    string level;
+    kind = board ? "board" : "search";
+    if (!board && write_latency < 0.0) begin
+      tb_fail("a search reset aimed at MDC needs an earlier RESET_CONTROL write to time it", $realtime);
+      return;
+    end
+    if (mdio_bit() != 0) begin
+      tb_fail("an MDIO frame was still on the wire when an aimed reset was due", $realtime);
+      return;
+    end
+    if (phase >= mdc_period) begin
+      tb_fail($sformatf("the aimed phase of %0.1f ns is not within the MDC period of %0.1f ns", phase, mdc_period),
+              $realtime);
+      return;
+    end
+    for (int i = 0; i < 32; i++) begin
+      phy_before[0][i] = phy_a.registers[i];
+      phy_before[1][i] = phy_b.registers[i];
+    end
+    falls_before = phy_reset_falls;
+
+    // the falling edge that begins the aimed bit
+    if (frame_bit == 0) begin
+      @(negedge mdc);
+      first_fall = $realtime;
+      place = "with no MDIO access on the wire";
+      aim = $sformatf("%0.1f ns after an MDC falling edge %s", phase, place);
+    end else begin
+      host_write(16'h0050, (data << 16) | (int'(read) << 10) | (phy << 5) | register_address);
+      deadline = $realtime + 5000.0;
+      while (!mdio_driven() && $realtime < deadline)
+        @(posedge dut.search_clock);
+      if (!mdio_driven()) begin
+        tb_fail("the MDIO access aimed at never started on the wire", $realtime);
+        return;
+      end
+      first_fall = mdc_fall;
+      if (read)
+        place = $sformatf("an MDIO read of PHY %0d register %0d", phy, register_address);
+      else
+        place = $sformatf("an MDIO write of 0x%04x to PHY %0d register %0d", data[15:0], phy, register_address);
+      aim = $sformatf("%0.1f ns into bit %0d of %s", phase, frame_bit, place);
+      if (mdio_data_high && !read && !mdio_planted) begin
+        mdio_planted = 1'b1;
+        fork
+          force_mdio_high(first_fall);
+        join_none
+      end
+    end
+    target = first_fall + (frame_bit == 0 ? 0 : frame_bit - 1) * mdc_period + phase;
+
+    if (board) begin
+      tolerance = 1.0;
+      if (target < $realtime) begin
+        tb_fail($sformatf("the board reset cannot reach %s", aim), $realtime);
+        return;
+      end
+      #(target - $realtime);
+      fork
+        board_reset(BOARD_RESET_TIME);
+      join_none
+    end else begin
+      tolerance = 3.0 * search_period + 1.0;
+      send = aligned_send(target);
+      while (frame_bit == 0 && send < $realtime) begin
+        target += mdc_period;
+        send = aligned_send(target);
+      end
+      if (send < $realtime) begin
+        tb_fail($sformatf("the search reset cannot reach %s", aim), $realtime);
+        return;
+      end
+      #(send - $realtime);
+      pulse_reset(3);
+    end
+
+    // where the reset landed, by time and by the frame bit on the wire
+    wait (domain_reset[3] === 1'b1);
+    landed = board ? board_reset_time : $realtime;
+    wire_bit = mdio_bit();
+    level = mdc === 1'b1 ? "high" : "low";
+    if (frame_bit == 0) begin
+      landed_bit = 0;
+      landed_phase = landed - first_fall - mdc_period * $floor((landed - first_fall) / mdc_period);
+      error = landed_phase - phase;
+      if (error > mdc_period / 2.0)
+        error -= mdc_period;
+      if (error < -mdc_period / 2.0)
+        error += mdc_period;
+    end else begin
+      landed_bit = $rtoi($floor((landed - first_fall) / mdc_period)) + 1;
+      landed_phase = landed - first_fall - (landed_bit - 1) * mdc_period;
+      error = landed - target;
+    end
+    if (error > tolerance || error < -tolerance || wire_bit != landed_bit)
+      tb_fail($sformatf("the %s reset aimed %s came %0.1f ns into bit %0d with bit %0d on the wire", kind, aim,
+                        landed_phase, landed_bit, wire_bit), $realtime);
+    else if (frame_bit == 0)
+      tb_note($sformatf("%s reset %0.1f ns after an MDC falling edge %s, MDC %s", kind, landed_phase, place, level),
+              $realtime);
+    else
+      tb_note($sformatf("%s reset %0.1f ns into bit %0d of %s, MDC %s", kind, landed_phase, landed_bit, place, level),
+              $realtime);
+
+    // MDIO_STATUS from the end of the reset until busy clears
+    if (board)
+      wait (domain_reset === 6'b0);
+    else
+      wait (domain_reset[3] === 1'b0);
+    data_seen = 1'b0;
+    ignored_sent = 1'b0;
+    forever begin
+      sent = $realtime;
+      host_read(16'h0051, status);
+      if (status[15:0] != 0 && !data_seen) begin
+        data_seen = 1'b1;
+        tb_fail($sformatf("MDIO_STATUS read data is 0x%04x after the %s reset, expected 0", status[15:0], kind),
+                $realtime);
+      end
+      if (!status[16]) begin
+        if (mdio_bit() != 0)
+          tb_fail($sformatf("MDIO_STATUS shows busy clear while bit %0d of the frame is on the wire", mdio_bit()),
+                  $realtime);
+        tb_note($sformatf("MDIO_STATUS shows busy clear %0.1f us after the %s reset started",
+                          ($realtime - landed) / 1000.0, kind), $realtime);
+        break;
+      end
+      if (sent > landed + MDIO_BUSY_LIMIT) begin
+        tb_fail($sformatf("MDIO_STATUS still shows busy %0.1f us after the %s reset started", (sent - landed) / 1000.0,
+                          kind), $realtime);
+        break;
+      end
+
+      // A write to the other PHY while 12 bits or more remain, which must be
+      // ignored. Were it taken, busy would outlast the limit.
+      if (!ignored_sent && mdio_bit() != 0 && mdio_bit() <= MDIO_FRAME_BITS - 12) begin
+        ignored_sent = 1'b1;
+        host_write(16'h0050, 32'h5A5A_0000 | ((phy == 1 ? 2 : 1) << 5) | ((register_address + 1) % 32));
+        tb_note($sformatf("MDIO command written while busy, with bit %0d on the wire", mdio_bit()), $realtime);
+      end
+      #(1000.0);
+    end
+
+    // the PHY registers once the frame has ended, against those before the access
+    if ($realtime < landed + MDIO_BUSY_LIMIT)
+      #(landed + MDIO_BUSY_LIMIT - $realtime);
+    if (phy_a.position >= 0 || phy_b.position >= 0)
+      tb_fail($sformatf("PHY %s is still taking an MDIO frame %0.0f us after the %s reset",
+                        phy_a.position >= 0 ? "A" : "B", MDIO_BUSY_LIMIT / 1000.0, kind), $realtime);
+    for (int index = 0; index < 2; index++)
+      for (int i = 0; i < 32; i++) begin
+        value = index == 0 ? phy_a.registers[i] : phy_b.registers[i];
+        if (frame_bit != 0 && !read && phy == index + 1 && register_address == i) begin
+          if (value !== phy_before[index][i] && value !== data[15:0])
+            tb_fail($sformatf({"phy %s register %0d holds 0x%04x after %s cut in bit %0d, neither its old value ",
+                               "0x%04x nor the value written"}, index == 0 ? "A" : "B", i, value, place, landed_bit,
+                              phy_before[index][i]), $realtime);
+          else
+            tb_note($sformatf("phy %s register %0d holds %s 0x%04x", index == 0 ? "A" : "B", i,
+                              value === data[15:0] ? "the value written," : "its old value,", value), $realtime);
+        end else if (value !== phy_before[index][i])
+          tb_fail($sformatf("phy %s register %0d changed from 0x%04x to 0x%04x in a %s reset %s",
+                            index == 0 ? "A" : "B", i, phy_before[index][i], value, kind, place), $realtime);
+      end
+    if (phy_reset_falls != falls_before)
+      tb_fail($sformatf("phy_a_rst_n or phy_b_rst_n fell in the %s reset", kind), $realtime);
+    if (!phy_a.mdc_rise_seen || !phy_a.mdc_fall_seen || !phy_b.mdc_rise_seen || !phy_b.mdc_fall_seen)
+      tb_fail("the PHY models time no MDC edge", $realtime);
+  endtask
+
   // search cycles of the dump's read start and of cycle F, the first cycle of low ready after a HyperRAM reset
   longint search_cycle = 0;
   int dump_read_starts = 0;
@@ -1631,18 +1942,12 @@ module tb_top;
           poll(16'h0025, 32'h7FFF_7FFF, count_a | (count_b << 16), 200000.0, "fill level", ok);
         end
 
-        // MDIO_COMMAND then MDIO_STATUS until the access is done
-        ACTION_MDIO: begin
-          host_write(16'h0050, (arguments[3] << 16) | (arguments[0] << 10) | (arguments[1] << 5) | arguments[2]);
-          #(200);
-          poll(16'h0051, 32'h0001_0000, 0, 200000.0, "MDIO access", ok);
-          if (arguments[0] != 0) begin
-            host_read(16'h0051, register_value);
-            if ((register_value & 16'hFFFF) != arguments[4])
-              tb_fail($sformatf("MDIO read of PHY %0d register %0d gave 0x%04x, expected 0x%04x", arguments[1],
-                                arguments[2], register_value & 16'hFFFF, arguments[4]), $realtime);
-          end
-        end
+        ACTION_MDIO: mdio_access(arguments[0] != 0, arguments[1], arguments[2], arguments[3], arguments[4]);
+
+        ACTION_BOARD_RESET: board_reset(value);
+
+        ACTION_MDIO_RESET: mdio_reset(arguments[0] != 0, arguments[1], value, arguments[2] != 0, arguments[3],
+                                      arguments[4], arguments[5]);
 
         default: tb_fail($sformatf("unknown action %0d", action), $realtime);
       endcase

@@ -50,6 +50,8 @@ enum Action {
     action_host_pause = 25,
     action_bridge_stop = 26,
     action_resync = 27,
+    action_board_reset = 28,
+    action_mdio_reset = 29,
     action_final_checks = 1000,
 };
 
@@ -89,6 +91,7 @@ enum Event {
     event_read_at_fall = 21,
     event_dump_read_end = 22,
     event_lock_loss = 23,
+    event_board_reset = 24,
 };
 
 // where a forced loss of PLL C's lock lands
@@ -444,6 +447,7 @@ public:
     int next(ActionRecord& action);
     void plan_step(int index);
     void plan_directive(const Directive& directive);
+    void plan_board_reset(const Directive& directive);
     Snapshot snapshot() const;
     void restore(const Snapshot& state);
     void evaluate(Job& job);
@@ -511,7 +515,8 @@ const char* const tail_keys[] = {"tail_raised", "tail_unsearched", "stopped"};
 const char* const tail_amounts[] = {"none", "any"};
 
 // Planted faults of the testbench's own monitors. The first group corrupts what tb_top watches, the second the
-// words that the harness reads, the third the MDC that the PHY models see, and each must make its check fail.
+// words that the harness reads, the third the MDC and MDIO that the PHY models see, and each must make its check
+// fail.
 const char* const planted_faults[] = {
     "q_lost", "q_cycle", "q_early", "q_twice", "q_outside", "raise_in_census", "raise_early", "raise_late",
     "cutoff_outside", "census_late", "census_count", "limit_read", "bound_unreported", "bound_on_build",
@@ -520,7 +525,7 @@ const char* const planted_faults[] = {
     "word_11", "word_12_wide", "word_12_13_zero", "refused_words", "result_query", "result_rung", "result_word",
     "result_flags", "expect_pass_flip", "word_14_raised", "word_14_unsearched", "word_15", "word_16_unused",
     "word_16_one", "end_record_short", "aim_late", "stop_edge", "stop_ended",
-    "mdc_high_short", "mdc_low_short",
+    "mdc_high_short", "mdc_low_short", "mdio_data_high",
 };
 
 bool planted_fault(const std::string& name)
@@ -934,6 +939,8 @@ void Harness::plan_directive(const Directive& directive)
         push(action_sync, {}, w.size() > 1 ? number_with_unit(w[1]) : 1e9);
     } else if (op == "idle") {
         push(action_port_idle, {});
+    } else if (op == "reset" && need(2) && (w[1] == "board" || (w.size() >= 3 && (w[2] == "mdc" || w[2] == "mdio")))) {
+        plan_board_reset(directive);
     } else if (op == "reset" && need(2)) {
         int domain = -1;
         for (int i = 0; i < 6; i++)
@@ -1216,6 +1223,52 @@ void Harness::plan_directive(const Directive& directive)
     } else {
         fail("line %d: unknown directive %s", directive.line, op.c_str());
     }
+}
+
+// A board reset, at once or aimed at MDC with no MDIO access or at a bit of
+// one, and a search reset aimed the same way. The harness follows the board
+// reset through the reset of each domain that the testbench reports.
+void Harness::plan_board_reset(const Directive& directive)
+{
+    const std::vector<std::string>& w = directive.words;
+    bool board = w[1] == "board";
+    if (!board && w[1] != "search") {
+        fail("line %d: only a search or board reset can be aimed at MDC", directive.line);
+        return;
+    }
+    if (w.size() == 2 || (board && w.size() == 3 && w[2] != "mdc" && w[2] != "mdio")) {
+        if (!board) {
+            fail("line %d: reset search needs mdc or mdio to be aimed", directive.line);
+            return;
+        }
+        double duration = w.size() == 3 ? number_with_unit(w[2]) : 1e3;
+        if (duration <= 0.0)
+            fail("line %d: a board reset needs a time above 0", directive.line);
+        else
+            push(action_board_reset, {}, duration);
+        return;
+    }
+    long phy = 0, register_address = 0, value = 0, bit = 0;
+    double phase = -1.0;
+    bool read = false;
+    if (w[2] == "mdc" && w.size() == 4) {
+        phase = number_with_unit(w[3]);
+    } else if (w[2] == "mdio" && w.size() == 9 && (w[3] == "read" || w[3] == "write") && whole_number(w[4], phy)
+               && whole_number(w[5], register_address) && whole_number(w[6], value) && whole_number(w[7], bit)
+               && phy < 32 && register_address < 32 && value <= 0xFFFF && bit >= 1 && bit <= 64) {
+        read = w[3] == "read";
+        phase = number_with_unit(w[8]);
+    } else {
+        fail("line %d: reset %s needs mdc <phase> or mdio <read|write> <phy> <register> <value> <bit 1 to 64> <phase>",
+             directive.line, w[1].c_str());
+        return;
+    }
+    if (phase < 0.0) {
+        fail("line %d: the phase of an aimed reset cannot be negative", directive.line);
+        return;
+    }
+    push(action_mdio_reset, {board ? 1 : 0, int(bit), read ? 1 : 0, int(phy), int(register_address), int(value)},
+         phase);
 }
 
 // counters and registers that the run must leave behind
@@ -2474,6 +2527,9 @@ void Harness::event(int kind, int argument, double time)
         break;
     case event_reset_request:
         note("RESET_CONTROL write for the %s domain", domain_names[argument]);
+        break;
+    case event_board_reset:
+        note("board reset, rst_n low for %d ns", argument);
         break;
     case event_frame_at_reset:
         if (argument >= 0)
