@@ -1109,13 +1109,15 @@ module tb_top;
   // A frame starts at the first MDC rising edge at which the chip drives mdio,
   // and bit k runs from the MDC falling edge before its k-th rising edge to the
   // next falling edge. The chip drives a write for all 64 bits and a read for
-  // the first 46.
+  // the first 46, and bit 35, the first opcode bit, tells them apart.
   localparam int MDIO_FRAME_BITS = 64;
   localparam int MDIO_DRIVEN_READ_BITS = 46;
+  localparam int MDIO_OPCODE_BIT = 35;
   localparam real MDIO_BUSY_LIMIT = 28000.0;
   localparam real BOARD_RESET_TIME = 1000.0;
 
   int mdio_rises = 0;
+  bit mdio_frame_read = 1'b1;
   realtime mdc_fall = -1.0;
   realtime mdc_rise = -1.0;
   real mdc_period = 1280.0 / 3.0;
@@ -1131,10 +1133,15 @@ module tb_top;
     if (mdc_rise >= 0.0)
       mdc_period = $realtime - mdc_rise;
     mdc_rise = $realtime;
-    if (mdio_rises > 0 && mdio_rises < MDIO_FRAME_BITS && (mdio_rises >= MDIO_DRIVEN_READ_BITS || mdio_driven()))
+    if (mdio_rises > 0 && mdio_rises < MDIO_FRAME_BITS
+        && ((mdio_frame_read && mdio_rises >= MDIO_DRIVEN_READ_BITS) || mdio_driven()))
       mdio_rises++;
-    else
+    else begin
       mdio_rises = mdio_driven() && (mdio_rises == 0 || mdio_rises == MDIO_FRAME_BITS) ? 1 : 0;
+      mdio_frame_read = 1'b1;
+    end
+    if (mdio_rises == MDIO_OPCODE_BIT)
+      mdio_frame_read = mdio === 1'b1;
   end
 
   // the frame bit on the wire now, 0 when there is none
@@ -1184,9 +1191,12 @@ module tb_top;
   // rst_n low, which resets every domain of the design and neither PHY
   realtime board_reset_time = -1.0;
 
+  // A RESET_CONTROL write still on its way is lost or executed after the
+  // reset, so its latency is not measured.
   task automatic board_reset(input real duration);
     tb_event(EVENT_BOARD_RESET, $rtoi(duration), $realtime);
     board_reset_time = $realtime;
+    reset_write_time = '{default: -1.0};
     rst_n = 1'b0;
     #(duration);
     rst_n = 1'b1;
@@ -1359,6 +1369,8 @@ module tb_top;
         if (mdio_bit() != 0)
           tb_fail($sformatf("MDIO_STATUS shows busy clear while bit %0d of the frame is on the wire", mdio_bit()),
                   $realtime);
+        if (phy_a.position >= 0 || phy_b.position >= 0)
+          tb_fail("MDIO_STATUS shows busy clear while the PHYs are still taking a frame", $realtime);
         tb_note($sformatf("MDIO_STATUS shows busy clear %0.1f us after the %s reset started",
                           ($realtime - landed) / 1000.0, kind), $realtime);
         break;
@@ -1390,15 +1402,20 @@ module tb_top;
         value = index == 0 ? phy_a.registers[i] : phy_b.registers[i];
         if (frame_bit != 0 && !read && phy == index + 1 && register_address == i) begin
           if (value !== phy_before[index][i] && value !== data[15:0])
-            tb_fail($sformatf({"phy %s register %0d holds 0x%04x after %s cut in bit %0d, neither its old value ",
-                               "0x%04x nor the value written"}, index == 0 ? "A" : "B", i, value, place, landed_bit,
-                              phy_before[index][i]), $realtime);
+            tb_fail($sformatf("phy %s register %0d holds 0x%04x after %s cut in bit %0d, %s", index == 0 ? "A" : "B",
+                              i, value, place, landed_bit,
+                              $sformatf("neither its old value 0x%04x nor the value written", phy_before[index][i])),
+                    $realtime);
+          else if (value === data[15:0])
+            tb_note($sformatf("phy %s register %0d holds the value written, 0x%04x", index == 0 ? "A" : "B", i,
+                              value), $realtime);
           else
-            tb_note($sformatf("phy %s register %0d holds %s 0x%04x", index == 0 ? "A" : "B", i,
-                              value === data[15:0] ? "the value written," : "its old value,", value), $realtime);
+            tb_note($sformatf("phy %s register %0d holds its old value, 0x%04x", index == 0 ? "A" : "B", i, value),
+                    $realtime);
         end else if (value !== phy_before[index][i])
-          tb_fail($sformatf("phy %s register %0d changed from 0x%04x to 0x%04x in a %s reset %s",
-                            index == 0 ? "A" : "B", i, phy_before[index][i], value, kind, place), $realtime);
+          tb_fail($sformatf("phy %s register %0d changed from 0x%04x to 0x%04x after a %s reset %s",
+                            index == 0 ? "A" : "B", i, phy_before[index][i], value, kind,
+                            frame_bit == 0 ? place : {"in ", place}), $realtime);
       end
     if (phy_reset_falls != falls_before)
       tb_fail($sformatf("phy_a_rst_n or phy_b_rst_n fell in the %s reset", kind), $realtime);
