@@ -1167,6 +1167,8 @@ def mdio_reset():
 
     case.tb("reset search")
     case.tb("wait 5us")
+    case.tb("reset board")
+    case.tb("wait 5us")
     case.tb("mdio read 1 2 0x4B4E")
     for kind, access, target, bit in cuts:
         if access is None:
