@@ -117,7 +117,9 @@ its first byte was sampled. The harness expects only ARP replies.
 The MDIO side answers clause 22 reads and writes to its own PHY address, 1
 for PHY A and 2 for PHY B. It checks every MDC period against 400 ns and
 every high and low time against 160 ns, the clause 22 figures of *Timing
-budgets*, timing only edges between 0 and 1.
+budgets*, timing only edges between 0 and 1. A frame that the master stops
+in mid-frame is completed with the ones of the pulled-up line. ``tb_top``
+reads the 32 registers of both models directly.
 
 HyperRAM
 ~~~~~~~~
@@ -359,6 +361,14 @@ Directive                                    Effect
                                              that the read of the next dump starts n search
                                              cycles after cycle F, failing the run when it
                                              starts at another cycle
+``reset board [<time>]``                     a board reset, rst_n held low for that time
+                                             (1 us unless given)
+``reset <search|board> mdc <phase>``         a search reset through RESET_CONTROL or a 1 us
+                                             board reset that starts that time after an MDC
+                                             falling edge with no MDIO access on the wire,
+                                             then the checks of section Resets
+``reset <search|board> mdio ...``            the same in a chosen bit of an MDIO access, as
+                                             section Resets gives
 ``reset_twice <domains> <cycles>``           a RESET_CONTROL write for the domains, separated
                                              by commas, and a second one sent that many search
                                              cycles after the first
@@ -392,7 +402,9 @@ Directive                                    Effect
 ``write <address> <value>``                  a register write the model does not follow
 ``command <word>``                           a raw command word for the bridge
 ``mdio <read|write> <phy> <reg> <value>``    an MDIO access through MDIO_COMMAND and
-                                             MDIO_STATUS
+                                             MDIO_STATUS. A write must leave its value in
+                                             the PHY model and the read data of MDIO_STATUS
+                                             unchanged
 ``check_memory``                             compares the search buffer in the HyperRAM model
                                              with the model's scan
 ``expect_pass <key>=<amount> ...``           what the next pass must show: census, raised and
@@ -479,6 +491,42 @@ first read) must not reach the pins before 16 HyperRAM clocks and must reach
 them within 48, the 16 clocks after which the controller accepts transfers
 plus the crossings of its ready flag to the search domain and of the read
 request back.
+
+A board reset holds rst_n low. The design resets every domain, and the
+harness follows it as a reset of each domain that ``tb_top`` reports, with
+no rule of its own. A RESET_CONTROL write still on its way at a board reset
+gives no write latency. The harness does not follow the reset of the FT601
+chip, since the model ignores ft_rst_n and keeps the words in its FIFOs, and
+board resets are given only with no job, frame or register access in
+flight. What a board reset does to such traffic is therefore not checked.
+
+Resets aimed at MDIO count the frame at the pins. A frame starts at the
+first MDC rising edge at which the chip drives mdio, and bit k runs from the
+MDC falling edge before its k-th rising edge. The first opcode bit (bit 35)
+tells a write, which the chip drives for all 64 bits, from a read, driven for
+46. The directive ``reset <search|board> mdio <read|write> <phy> <reg>
+<value> <bit> <phase>`` writes MDIO_COMMAND, takes the MDC falling edge
+before the chip first drives mdio and places the reset bit - 1 measured MDC
+periods and the phase after it. A board reset starts exactly there. A search
+reset is a RESET_CONTROL write on the 40 ns grid of the last measured write.
+Its latency differed from the measured one by up to 2.4 search cycles in
+this test, so it must land within 3 search cycles (40 ns) of its aim, and
+the generator keeps search resets 45 ns clear of the MDC edges. The run fails
+when a reset lands further off or when the bit on the wire at its start is
+not the bit aimed at. With ``mdc <phase>`` no frame may be on the wire when
+the reset starts. After the reset ``tb_top`` checks:
+
+- MDIO_STATUS, read every microsecond from the end of the reset: read data 0
+  in every read, busy clear in a read sent at most 28 us after the reset
+  started, and busy never clear while a frame bit is on the wire or a PHY
+  model is inside a frame,
+- a write to the other PHY, sent while busy with 12 or more frame bits to
+  go, which must be ignored. Were it taken, busy would last past 28 us,
+- 28 us after the reset started, neither PHY model inside a frame, the
+  register that a cut write addressed holding its old value or the value
+  written, and every other register of both models as before the access,
+- phy_a_rst_n and phy_b_rst_n high throughout, and both PHY models timing
+  MDC edges, whose period and high and low times they check themselves.
 
 Test plan
 ---------
@@ -747,6 +795,21 @@ Test plan
        exact, word 3 equal to the records not received whole, the second
        pass exact
      - Bridge bus for a stop that the ft_clk watch does not see
+   * - mdio_reset
+     - a plain search reset, which times the RESET_CONTROL write, and a
+       plain board reset, then 20 resets from a fixed seed of the generator:
+       2 search and 2 board resets at random MDC phases with no MDIO
+       access, 7 of each in writes
+       to PHY A and B, registers 0, 4, 9, 16 and 31, one each in the
+       preamble, start and opcode, PHY address, register address,
+       turnaround, first five and last six data bits, and one of each in
+       the data of a read, each reset followed by an MDIO write and read
+     - each reset at its bit and phase, MDC period and high and low times,
+       MDIO_STATUS busy and read data after the reset, a command written
+       while busy ignored, every register of both PHYs old or as written,
+       the write and read after the reset
+     - Interface specification, MDIO_COMMAND and Reset of one domain
+       (search row and board reset)
    * - command_burst
      - twice a RESET_CONTROL search write followed at once by 12 register
        writes and 12 reads (38 command words)
@@ -1132,7 +1195,11 @@ for only the search cycle after each rising edge, and mdc_low_short one that
 is low for only the search cycle before each rising edge. Both keep every
 rising edge of the design's mdc, so the period check still passes and only
 the high time or the low time check can fail. The design's own mdc port is
-unchanged.
+unchanged. mdio_data_high, run on mdio_reset, forces mdio high at the PHY
+models from the start of bit 57 to the end of bit 64 of the first write that
+a reset is aimed at, as a PHY sees the pulled-up line after a master that
+stops in mid-frame. The PHY then takes the value with its last eight bits
+set, and the register check of mdio_reset must fail.
 
 The three checks of the registered pass settings and clears (a stream that
 takes a query while its pass settings change, a query that reaches the
@@ -2067,6 +2134,57 @@ repository. Without a reference its outputs ran on at 10.000 ns with LOCK
 high, and a reference that returned 3 ns off its old grid gave one period of
 13 ns and then 10.000 ns again.
 
+MDIO through resets
+~~~~~~~~~~~~~~~~~~~
+
+mdio_reset was run on the RTL of commit 636b38b, whose MDIO master keeps MDC
+and the frame on the wire through a search or board reset, and on a copy
+outside the repository with the master of commit 85338a9, which the search
+reset cleared at once. With the testbench of commit 5f08ffa the run passes
+on the first and fails on the second.
+
+On commit 636b38b the run took 42.8 s of wall time for 2.24 ms of simulated
+time, beside the rest of the short set. The board resets landed at their
+aim and the search resets from 31.7 ns early to 30.2 ns late. Eight of the
+20 aimed resets came while MDC was high. Every one of the 14 cut writes left
+the value written, MDIO_STATUS showed busy clear 1.2 to 23.4 us after the
+reset started, and the 11 commands written while busy were ignored.
+
+=============================================  =====  ======================================================
+Check on the earlier master                    Fails  Message
+=============================================  =====  ======================================================
+MDC high time, in each PHY model               8      MDC high time 55.3 ns is below 160 ns
+register of a cut write old or as written      7      phy B register 0 holds 0xffff after an MDIO write of
+                                                      0xf17e to PHY 2 register 0 cut in bit 47
+other registers unchanged                      2      phy A register 31 changed from 0x0000 to 0xffff after
+                                                      a search reset in an MDIO write of 0x3f42 to PHY 1
+                                                      register 4
+busy clear while the PHYs take a frame         13     MDIO_STATUS shows busy clear while the PHYs are still
+                                                      taking a frame
+busy clear while a frame bit is on the wire    2      MDIO_STATUS shows busy clear while bit 60 of the frame
+                                                      is on the wire
+=============================================  =====  ======================================================
+
+One of the eight short MDC high times comes from the plain search reset at
+the start of the scenario. The write to PHY B register 0 cut in its
+turnaround left 0xFFFF, which sets reset, loopback, power-down and isolate in
+a clause 22 PHY. With ``make -C tb test JOBS=8`` on commit 5f08ffa the short
+set passed 49 of 49 tests in 4 min 9 s, and the planted set caught 43 of 43
+faults, mdio_data_high among them, in 7 min 9 s for both.
+
+Other checks were seen to fail on copies outside the repository. A master
+that kept its read data through the reset and took a command while busy
+failed with "MDIO_STATUS read data is 0x4b4e after the search reset,
+expected 0", "MDIO_STATUS still shows busy 28.0 us after the search reset
+started", "PHY A is still taking an MDIO frame 28 us after the search
+reset" and "MDIO_STATUS read data is 0x4b4e after an MDIO write, the last
+read left 0x0000". Search resets sent 120 ns late failed their aims, for
+example "the search reset aimed 296.3 ns into bit 41 ... came 415.3 ns into
+bit 41", and directives with a value of 0x10000 or without a phase failed on
+their lines. The aim check of a reset with no MDIO access, the check of the
+PHY reset pins, the guard on the PHY models' MDC timing and the check of the
+PHY register after ``mdio write`` were not seen to fail.
+
 Bridge bus equivalence
 ----------------------
 
@@ -2130,8 +2248,15 @@ Limits
   tested.
 - No test sends more than 16,384 points to one port's scan, so the excess
   rule and PORT_A_EXCESS are checked only at zero.
-- PHY_RESET, TIME_LO and TIME_HI, COMMIT_TIME_A and COMMIT_TIME_B and an
-  MDIO command written while MDIO_STATUS shows busy are not tested.
+- PHY_RESET, TIME_LO and TIME_HI, COMMIT_TIME_A and COMMIT_TIME_B are not
+  tested. An MDIO command written while MDIO_STATUS shows busy is tested
+  only after a reset, in mdio_reset.
+- mdio_reset aims no reset between the MDIO_COMMAND write and the first bit
+  of its frame, where the specification lets the access be sent whole or
+  dropped, because that window is inside the design. A cut read is aimed
+  only in its data bits. The PHY models
+  do not act on the values written, so register 0 holding 0xFFFF is caught
+  by the register check and not by a PHY entering reset or isolate.
 - The harness counts a sequence gap against the last datagram that reached
   the search domain and none for the first one after power-up, as
   *kNN accelerator specification*, section Point packet, gives it.
