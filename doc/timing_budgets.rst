@@ -630,13 +630,6 @@ MDC is 32 search cycles, 426.7 ns, with 213.3 ns high and low, which leaves
 oscillator that runs fast by its tolerance of a few tens of ppm takes a few
 hundredths of a nanosecond of that.
 
-This holds outside a search reset only. A search reset clears mdc at once,
-so a reset that comes while MDC is high cuts the high time short, down to
-55.3 ns in the short testbench runs, which misses the 160 ns of clause 22.
-reset_search, reset_search_record, command_burst and tail_stop_reset are
-listed misses for it. The low time after a reset is at least 16 search
-cycles.
-
 Results
 -------
 

@@ -2134,57 +2134,6 @@ repository. Without a reference its outputs ran on at 10.000 ns with LOCK
 high, and a reference that returned 3 ns off its old grid gave one period of
 13 ns and then 10.000 ns again.
 
-MDIO through resets
-~~~~~~~~~~~~~~~~~~~
-
-mdio_reset was run on the RTL of commit 636b38b, whose MDIO master keeps MDC
-and the frame on the wire through a search or board reset, and on a copy
-outside the repository with the master of commit 85338a9, which the search
-reset cleared at once. With the testbench of commit 5f08ffa the run passes
-on the first and fails on the second.
-
-On commit 636b38b the run took 42.8 s of wall time for 2.24 ms of simulated
-time, beside the rest of the short set. The board resets landed at their
-aim and the search resets from 31.7 ns early to 30.2 ns late. Eight of the
-20 aimed resets came while MDC was high. Every one of the 14 cut writes left
-the value written, MDIO_STATUS showed busy clear 1.2 to 23.4 us after the
-reset started, and the 11 commands written while busy were ignored.
-
-=============================================  =====  ======================================================
-Check on the earlier master                    Fails  Message
-=============================================  =====  ======================================================
-MDC high time, in each PHY model               8      MDC high time 55.3 ns is below 160 ns
-register of a cut write old or as written      7      phy B register 0 holds 0xffff after an MDIO write of
-                                                      0xf17e to PHY 2 register 0 cut in bit 47
-other registers unchanged                      2      phy A register 31 changed from 0x0000 to 0xffff after
-                                                      a search reset in an MDIO write of 0x3f42 to PHY 1
-                                                      register 4
-busy clear while the PHYs take a frame         13     MDIO_STATUS shows busy clear while the PHYs are still
-                                                      taking a frame
-busy clear while a frame bit is on the wire    2      MDIO_STATUS shows busy clear while bit 60 of the frame
-                                                      is on the wire
-=============================================  =====  ======================================================
-
-One of the eight short MDC high times comes from the plain search reset at
-the start of the scenario. The write to PHY B register 0 cut in its
-turnaround left 0xFFFF, which sets reset, loopback, power-down and isolate in
-a clause 22 PHY. With ``make -C tb test JOBS=8`` on commit 5f08ffa the short
-set passed 49 of 49 tests in 4 min 9 s, and the planted set caught 43 of 43
-faults, mdio_data_high among them, in 7 min 9 s for both.
-
-Other checks were seen to fail on copies outside the repository. A master
-that kept its read data through the reset and took a command while busy
-failed with "MDIO_STATUS read data is 0x4b4e after the search reset,
-expected 0", "MDIO_STATUS still shows busy 28.0 us after the search reset
-started", "PHY A is still taking an MDIO frame 28 us after the search
-reset" and "MDIO_STATUS read data is 0x4b4e after an MDIO write, the last
-read left 0x0000". Search resets sent 120 ns late failed their aims, for
-example "the search reset aimed 296.3 ns into bit 41 ... came 415.3 ns into
-bit 41", and directives with a value of 0x10000 or without a phase failed on
-their lines. The aim check of a reset with no MDIO access, the check of the
-PHY reset pins, the guard on the PHY models' MDC timing and the check of the
-PHY register after ``mdio write`` were not seen to fail.
-
 Bridge bus equivalence
 ----------------------
 
