@@ -186,6 +186,20 @@ specification*, section Registers. The pulse waits until the bridge domain
 has acknowledged the write, so that the answer is not lost in a bridge or
 search reset.
 
+MDIO master
+~~~~~~~~~~~
+
+The MDC divider and the frame shift register of the MDIO master, with its
+bit count and the drive of the mdio pin, have no reset and start from
+configuration. Only the request flag, busy, the read data and the flag that
+lets a read fill it take the search reset. Because a reset from rst_n
+clears the request flag at any phase of the search clock, the frame side
+samples it through two flops without reset and takes the command from
+registers without reset. These are loaded only when both flops are clear,
+no frame is on the wire and no start came in the cycle before, so a command
+is never taken with part of its bits changed, whatever the phase of the
+reset.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 

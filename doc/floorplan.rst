@@ -160,8 +160,8 @@ Placement of the committed seed
 .. image:: floorplan.png
    :alt: placement of seed 2, each tile coloured by the unit with the most cells in it
 
-The picture shows seed 2 of commit 1a3c7dc, the committed seed of the
-release 1.4 run (runs/2026-12-23-release-1.4), as placed by the static
+The picture shows seed 2 of commit 636b38b, the committed seed of the
+release 1.5 run (runs/2026-12-24-release-1.5), as placed by the static
 placer and routed by router1 with the floorplan of that commit. Each tile is
 one square in the colour of the unit with the most cells in it, white where
 no cell is placed, and the legend gives the cells of each unit. The rows of
@@ -181,8 +181,8 @@ multipliers and the RAMs appear.
 - Both Ethernet ports sit in the upper right, next to their pins in bank 2,
   port A along the top and port B down the right edge.
 - The host port fills the lower right quarter inside its region, next to
-  banks 3 and 4, and the census and result collector sit above it, below
-  the lanes of stream 3.
+  banks 3 and 4, and the census and result collector sit in its middle,
+  below the lanes of stream 3.
 
 Drawing the picture
 -------------------
@@ -200,7 +200,7 @@ above was made with
 ::
 
     python3 scripts/placement_picture.py build/pnr/seed2/routed.json \
-        --out doc/floorplan.png --title "Seed 2, commit 1a3c7dc"
+        --out doc/floorplan.png --title "Seed 2, commit 636b38b"
 
 The table of placed cells, the picture and the list above describe one floorplan
 and one routed seed, so they are redrawn and rewritten together whenever

@@ -30,17 +30,17 @@ when ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``, the Makefile or
 Files
 -----
 
-The files of release 1.4 (USERCODE 0x00010004) come from ``make release`` on
-commit 1a3c7dc, and ``scripts/release.py`` rewrites this section at the end of
+The files of release 1.5 (USERCODE 0x00010005) come from ``make release`` on
+commit 636b38b, and ``scripts/release.py`` rewrites this section at the end of
 every run. ``SHA256SUMS`` in the same folder holds the checksums in the form
 that ``sha256sum -c`` reads.
 
 =====================  =========  ================================================================  =======
 File                   Bytes      SHA-256                                                           Commit
 =====================  =========  ================================================================  =======
-``knn_top.bit``        1,694,888  e590a7a1efa39936c5bff2f8bf2e2ceee64ffe712f71c4efffda40ac7d0e1232  1a3c7dc
-``knn_top_flash.bin``  1,694,892  e7bf02a1fdda3f420132c0bdc8aaaf5b2caecea5cfdb400cce67dec7b94c1c5b  1a3c7dc
-``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  1a3c7dc
+``knn_top.bit``        1,699,824  7a3871945cda6754d6a8ab9fd99ede3fcb4f2557cb20709877d3323dca6f5c1b  636b38b
+``knn_top_flash.bin``  1,699,828  492d81ae4c5e5771fb87dec2265cebd506e3ff3b2858ccfb605a864fa28a04d5  636b38b
+``knn_top_pins.csv``   4,208      fcb7c17912864f28029d0730a087b30f4043d5a8320abdac56060d9cab66fa6d  636b38b
 =====================  =========  ================================================================  =======
 
 Loading

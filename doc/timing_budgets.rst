@@ -392,6 +392,23 @@ least 0 at both ends of the network range on these four seeds, and every
 FT601 budget keeps at least 0.70 ns. The route is still the router's
 choice, so a later netlist can again take a longer one.
 
+In the release 1.5 run (commit 636b38b, recorded in
+runs/2026-12-24-release-1.5) seeds 1 and 4 took longer routes.
+
+====  ========================  ============================  ===========================  ==================
+Seed  ft_clk, pad to CLKI (ns)  Worst FT601 setup at 39 (ns)  Worst FT601 hold at 39 (ns)  Best phase (steps)
+====  ========================  ============================  ===========================  ==================
+1     2.31 to 2.76              1.15                          0.34                         37
+2     2.03 to 2.40              0.87                          0.70                         39
+3     2.03 to 2.40              0.87                          0.70                         39
+4     2.42 to 2.88              1.25                          0.22                         36
+====  ========================  ============================  ===========================  ==================
+
+Every budget keeps a margin of at least 0 on all four seeds, but the FT601
+inputs of seeds 1 and 4 keep less than 0.5 ns of hold at 39 steps. At 37
+steps the worst FT601 margin of the four seeds would be 0.51 ns. The phase
+was left at 39 steps, which keeps 0.70 ns on the committed seed.
+
 FT601 to FPGA
 ~~~~~~~~~~~~~
 
@@ -516,7 +533,8 @@ margin at 2.50 ns                                               4.42        3.32
 ==============================================================  ==========  =========  ==========
 
 The marker keeps at least 4.42 ns of setup and 2.20 ns of hold on every
-seed of that run, so it leaves the choice of the bridge phase to the FT601
+seed of that run, and at least 4.12 ns and 1.77 ns on every seed of the
+release 1.5 run, so it leaves the choice of the bridge phase to the FT601
 inputs.
 
 HyperRAM
