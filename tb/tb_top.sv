@@ -1157,20 +1157,13 @@ module tb_top;
   task automatic mdio_access(input bit read, input int phy, input int register_address, input int data,
                              input int expected);
     int status;
-    realtime deadline;
+    bit ok;
     host_write(16'h0050, (data << 16) | (int'(read) << 10) | (phy << 5) | register_address);
     #(200);
-    deadline = $realtime + 200000.0;
-    forever begin
-      host_read(16'h0051, status);
-      if (!status[16])
-        break;
-      if ($realtime > deadline) begin
-        tb_fail($sformatf("MDIO access: register 0x0051 reads 0x%08x, busy after 200 us", status), $realtime);
-        return;
-      end
-      #(2000);
-    end
+    poll(16'h0051, 32'h0001_0000, 0, 200000.0, "MDIO access", ok);
+    if (!ok)
+      return;
+    host_read(16'h0051, status);
     if (read) begin
       if (status[15:0] != expected[15:0])
         tb_fail($sformatf("MDIO read of PHY %0d register %0d gave 0x%04x, expected 0x%04x", phy, register_address,
