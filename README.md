@@ -86,11 +86,11 @@ the design's bridge phase (seeds 1 and 4 keep 0.34 and 0.22 ns).
 | Item | Figure | Source |
 | --- | --- | --- |
 | Pins and I/O standards | every port has a pin and an I/O standard, checked against iodb.json, 86 pins; the bridge's placement departs from the requirements (Known issues) | `make pins` |
-| Short top-level testbench | 49 of 49 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the tail switch forced, a stop in mid-bucket and a search reset during a stop, FT601 refusals of one, two and three clocks, ft_clk stopped upstream and downstream with PLL C stopping or running on, the census under a distance limit, the PHY skew at both ends, search and board resets at random phases of MDC and in MDIO frames with every PHY register checked; 43 of 43 planted faults of the testbench's monitors caught, among them MDC held high or low for one search cycle and MDIO forced high in a write | `make tb-test`, commit 4fb693f |
-| Unit testbenches | every run passes and every planted fault of the unit runs is caught | `make unit-test`, commit 4fb693f |
-| Flow-script tests | 65 of 65 cases, among them the ft_clk edge marker in the crossing check and the interface budget | `make flow-test`, commit 4fb693f |
-| Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit 4fb693f |
-| CI on a clean clone | `.ci/run` passed with an empty HOME in 1,255 s (21 minutes) | commit 4fb693f |
+| Short top-level testbench | 49 of 49 tests pass, every record compared word for word with the model at the rung or flag it states, each reset alone, in mid-traffic and with an access in the first cycle after it, the tail switch forced, a stop in mid-bucket and a search reset during a stop, FT601 refusals of one, two and three clocks, ft_clk stopped upstream and downstream with PLL C stopping or running on, the census under a distance limit, the PHY skew at both ends, search and board resets at random phases of MDC and in MDIO frames with every PHY register checked; 43 of 43 planted faults of the testbench's monitors caught, among them MDC held high or low for one search cycle and MDIO forced high in a write | `make tb-test`, commit e25a7fb |
+| Unit testbenches | every run passes and every planted fault of the unit runs is caught | `make unit-test`, commit e25a7fb |
+| Flow-script tests | 65 of 65 cases, among them the ft_clk edge marker in the crossing check and the interface budget | `make flow-test`, commit e25a7fb |
+| Planted faults | 3 of 3 caught (two in RTL, one in the constraints) | `make faults`, commit e25a7fb |
+| CI on a clean clone | `.ci/run` passed with an empty HOME in 1,315 s (22 minutes) | commit e25a7fb |
 | Every clock on the committed seed and on another | seeds 2 (committed) and 3 meet every clock, hold too: search 77.06 and 75.41 MHz against 75, HyperRAM 162.05 and 156.10 against 100, bridge 120.60 and 130.17 against 100, receive and transmit at least 134.16 against 125 | runs/2026-12-24-pnr-636b38b |
 | Bridge clock margin | the full device reaches 120.60 to 130.17 MHz on the four seeds, against 107.48 at least in release 1.2; host_port alone 133.6 and 134.4 MHz against 133 | runs/2026-12-24-release-1.5 |
 | Hold | 0 violations on every seed | runs/2026-12-24-pnr-636b38b |
@@ -138,7 +138,7 @@ the design's bridge phase (seeds 1 and 4 keep 0.34 and 0.22 ns).
 - The bridge bus equivalence with release 1.3 is proved for the control outputs only; the data words are compared over 20 cycles from reset, which does not reach a full command FIFO (*Verification*, section Bridge bus equivalence).
 - When PLL C stops within three of its periods after ft_clk while keeping its lock, the chip can see at its first edges after the stop the strobes that the bridge set before it saw the stop; the specification states the outcome, and no test runs it. The ft_stop tests stop ft_clk only right after a word moves, for 1 us and 6 us, and the PLL model steps to the new phase at once when its reference returns.
 - After a stop in the middle of a write, the chip still holds the write's data word when ft_clk returns, and the bridge reads it as a command after its reset, so BRIDGE_ERRORS counts one (ft_stop_downstream).
-- CI took 21 minutes on a clean clone of 4fb693f, 27 minutes on 8e1844c beside the simulations of `make full`, 20 minutes on a5e7f77, 21 minutes on dd021b2 and 36 minutes on c60308d, at or above the 20 minutes it aims at; the short top-level set and its planted faults take most of it.
+- CI took 22 minutes on a clean clone of e25a7fb, 21 minutes on 4fb693f, 27 minutes on 8e1844c beside the simulations of `make full`, 20 minutes on a5e7f77, 21 minutes on dd021b2 and 36 minutes on c60308d, at or above the 20 minutes it aims at; the short top-level set and its planted faults take most of it.
 - The front's pacing of the last query also waits until the probe engine's bucket queues toward the streams are empty (*kNN accelerator specification*, section Pacing), which the model's estimator does not do, so its Q can come earlier than the RTL's. A batch with another queued behind it on its stream therefore ends before Q and is never stopped. The tail bound still holds (*Verification*, section Results, Tail bound).
 - tail_stop and tail_stop_reset depend on which stream the probe engine gives the last batches; a timing change that moves them makes both fail through their own checks and needs a new aim.
 - Which queries the pass time bound and the tail switches raise, stop or answer unsearched depends on timing (the host's read rate, the HyperRAM traffic). voxel_spread answers 26,794 of its queries a pass unsearched, and census_object raises about 30,800 to rung 7. Below 150 MB/s neither the pass time nor the tail is bounded, and a slow host also hides a slow search.
